@@ -1,66 +1,113 @@
-=====================================
+===================================
 Tanana-RXD detector: specification
-=====================================
+===================================
 
 Tanana-RXD is the local dual-window RX anomaly detector of the on-board
-hyperspectral processor. It takes a stream of pixels, each six signed 10-bit
-principal-component scores with a bad-pixel flag, and for every pixel whose
-outer window fits inside the strip it returns the squared Mahalanobis distance
-of the centre pixel from the background. The background is the 9x9 (or 7x7)
-outer window minus the 3x3 guard window around the centre. The block is one
-flat level, ``rxd``, with top module ``rxd_top``, in IHP SG13G2. The core logic
-and the 19 single-port SRAMs run on clk_core at 150 MHz. The score port runs on
-clk_mem at 125 MHz, asynchronous to clk_core.
+hyperspectral processor. Each pixel arrives as six signed 10-bit
+principal-component scores and a bad-pixel flag. For every pixel whose outer
+window fits inside the strip, the block returns the squared Mahalanobis
+distance of the centre pixel from its background. The background is the 9x9
+(or 7x7) outer window minus the 3x3 guard window around the centre.
 
-What is seen at the ports is specified in the interface specification
-(``doc/interface.rst``). This document gives the function, the
-micro-architecture that sets timing and area, and the derivations.
+The block is one flat level, ``rxd``, with top module ``rxd_top``, in IHP
+SG13G2. The core logic and the 19 single-port SRAM macros run on clk_core at
+150 MHz. The score port runs on clk_mem at 125 MHz, which is asynchronous to
+clk_core. Everything seen at the ports, including the word formats, the strip
+rules and the reset behaviour, is specified in *Tanana-RXD detector:
+interface*.
 
-Sizes
-=====
+Column step
+===========
 
-========================  ==========================================  =========
-Name                      Rule                                        Value
-========================  ==========================================  =========
-LANES                     sizing parameter in ``rxd_pkg``, 3 to 10     8
-Step P                    ceil(120 / LANES) clk_core cycles            15
-Lane frame F              LANES * P cycles                             120
-Solver issue slots        one a cycle in each lane                     120
-Line length L             1 to 256 columns                             256 max
-Window H = W              9 (window bit 0) or 7 (window bit 1)
-Half window h             (H - 1) / 2                                  4 or 3
-Background pixels N       W * H - 9                                    72 or 40
-FIFO depth                covers 2*LANES + 8 scores and the pointers   32
-========================  ==========================================  =========
+Everything in the block is paced by the column step. The solver needs 120
+issue slots for one pixel, and it has LANES lanes that each issue one
+operation a cycle. The block can therefore take one pixel every 120 / LANES
+cycles, rounded up to a whole step of P cycles.
 
-Throughput is one pixel a step, 150 MHz / 15 = 10 Mpixel/s at 8 lanes.
+A free-running step counter starts a step every P cycles. The input unit
+admits at most one pixel at the start of a step. The admitted pixel starts a
+token that travels down a fixed schedule, and every unit acts at a fixed
+offset from its token. A step without a pixel is a bubble that changes no
+state. No unit stalls, so the only flow control inside the block is the
+admission decision at the input.
 
-Strips and positions
-====================
+======================  ==========================================  ========
+Name                    Rule                                        Value
+======================  ==========================================  ========
+LANES                   sizing parameter in ``rxd_pkg``, 3 to 10    8
+Step P                  ceil(120 / LANES) clk_core cycles           15
+Lane frame F            LANES * P cycles                            120
+Solver issue slots      one a cycle in each lane                    120
+Line length L           1 to 256 columns                            256 max
+Window H = W            9 (window bit 0) or 7 (window bit 1)
+Half window h           (H - 1) / 2                                 4 or 3
+Background pixels N     W * H - 9                                   72 or 40
+FIFO depth              covers about 2 * LANES + 8 scores           32
+======================  ==========================================  ========
+
+At 8 lanes the step is 15 cycles, so the block takes 150 MHz / 15 = 10
+Mpixel/s, and a row of 256 columns takes 3,840 cycles (25.6 us). At 7 lanes
+the step is ceil(17.1) = 18 cycles and at 9 lanes ceil(13.3) = 14 cycles, so
+the lane frame is 126 cycles in both cases. At 3 and 10 lanes the frame is
+120 cycles. The step is never shorter than 12 cycles, which the column-sum
+update below relies on.
+
+The work of one step for the pixel at row y and column c is listed below. The
+centre of its windows is at row y - h and column c - h.
+
+============  ==============================================================
+Unit          Work in the step of the pixel at row y, column c
+============  ==============================================================
+Line buffer   read the leaving pixel (row y - H, column c) and the three guard
+              pixels (rows y - h - 1 to y - h + 1, column c - h + 1) from four
+              different macros in one cycle, then write the arriving pixel to
+              slot y mod 9 at column c in a later cycle
+Outer         form the 21 products and 6 linear terms of the arriving, leaving
+products      and three guard pixels, one pixel a cycle
+Column sums   read column c, add (arriving - leaving), write column c back
+              three cycles after the read, then re-read column c - W
+Covariance    update the horizontal outer sum by column c minus column c - W,
+former        keep the last three guard columns, form Sb, Qb, A and b, convert
+              to FP32, load the lane
+Solver        lane (step number mod LANES) runs the operation list in its
+              two frames
+Output        compare, mark, write the FIFO
+============  ==============================================================
+
+Reads of a row before the strip's first row, the column-sum read in the
+strip's first row, and re-reads of a column below zero all give zero. The
+SRAMs therefore never need to be cleared. The horizontal sums restart at
+column 0 of every row, because the re-read alone would keep the last W
+columns of the previous row.
+
+Strips
+======
 
 A strip starts with a configuration word and holds rows of L pixels, row 0
-first, column 0 first. The pixel at row y and column c scores the centre pixel
-at row y - h and column c - h when y >= H - 1 and c >= W - 1. Every other
-pixel gives no score. Scores leave in the order in which their pixels arrived.
+first and column 0 first. The pixel at row y and column c scores the centre
+pixel at row y - h and column c - h when y >= H - 1 and c >= W - 1. Every
+other pixel gives no score. Scores leave in the order in which their pixels
+arrived.
 
-A configuration word ends the strip before it. A partial last row gives the
-scores of the pixels that arrived, none of them marked last of row. The
-configuration takes effect only after every score of the old strip has been
-written to the FIFO (or dropped by a flush, see below) and the old strip's
-last pixel has left the front end. The threshold, window and line length are
-therefore constant for every score of a strip.
+A configuration word ends the strip before it. The input unit holds the word
+until every score of the old strip has been written to the FIFO (or dropped
+by a flush) and the old strip's last pixel has left the front end. Only then
+does the new configuration take effect, so the threshold, window and line
+length are constant for every score of a strip. A partial last row gives the
+scores of the pixels that arrived, and none of them is marked last of its
+row.
 
-After rst_core_n the block has the default configuration (line length 256,
-9x9, threshold +infinity) but no open strip. Pixel words are accepted and
-discarded until the first configuration word arrives. This keeps a sender that
-continues a strip across a clk_core reset from having its lines cut at the
-wrong length.
+After rst_core_n the block holds the default configuration (line length 256,
+9x9, threshold +infinity) but has no open strip. Pixel words are accepted and
+discarded until the first configuration word arrives. A sender that carries
+on with a strip across a clk_core reset would otherwise have the rest of its
+rows cut at 256 columns, whatever its real line length.
 
 Arithmetic
 ==========
 
-For a scoring pixel with centre x (six integers) let Sb be the background sum
-of x over the N background pixels and Qb the background sum of x*x' (21
+For a scoring pixel with centre x (six integers), let Sb be the background sum
+of x over the N background pixels, and Qb the background sum of x*x' (21
 distinct entries). The block computes exactly, in integers,
 
 ::
@@ -69,14 +116,35 @@ distinct entries). The block computes exactly, in integers,
     b = N*x  - Sb            6 entries, 18-bit signed
 
 and then rounds each entry once to FP32 (round to nearest, ties to even). The
-score is b' * inverse(A) * b, which equals d' * inverse(C) * d with C the
-background covariance and d the centre's deviation, since the factors of N
-cancel.
+score is b' * inverse(A) * b. With C the background covariance and d the
+centre's deviation from the background mean, A = N^2 * C and b = N * d, so the
+factors of N cancel and the score equals d' * inverse(C) * d.
 
-Field widths: a column sum of the outer height holds up to 9 pixels, so the
-linear fields need 14 bits (9 * 512 = 4,608) and the product fields 24 bits
-(9 * 512^2 = 2,359,296). The horizontal and background sums over up to 81
-pixels need 17 and 26 bits.
+Field widths
+------------
+
+A score lies in -512 to 511, so a linear term is at most 512 and a product at
+most 512^2 = 262,144 in magnitude. The widths follow from the number of pixels
+that each sum covers.
+
+=========================  ======  =====================  ==============
+Quantity                   Pixels  Largest magnitude      Signed bits
+=========================  ======  =====================  ==============
+Column sum, linear         9       4,608                  14
+Column sum, product        9       2,359,296              24 (23 needed)
+Horizontal sum, linear     81      41,472                 17
+Horizontal sum, product    81      21,233,664             26
+b                                  73,728                 18
+A                                  below 1,358,954,496    34
+=========================  ======  =====================  ==============
+
+A column product sum needs 23 bits (2,359,296 is below 2^22). The field is
+24 bits wide, which leaves one bit of margin and places eight product fields
+in the 192 bits of row S3 with nothing left over. The background sums are
+outer sums minus guard sums and fit the horizontal widths. A is carried at 34
+bits, the width of the 17 x 17-bit product Sb*Sb'. Its entries themselves stay
+below N^2 * 512^2 = 1,358,954,496 in magnitude, which is below 2^31, so no
+entry can overflow.
 
 FP32 operations
 ---------------
@@ -100,14 +168,15 @@ in 1 to 252, with the top seven mantissa bits i = d[22:16], the seed has sign
 
     T[i] = min(127, floor(128 * (2 / (1 + (2i + 1)/256) - 1) + 0.5))
 
-For every other d the seed is +0.0.
+For every other d the seed is +0.0. Two Newton steps on the FMA take the
+7-bit seed to full FP32 precision.
 
 Solver operation list
 ---------------------
 
-Indices run from 0 to 5. A[i][j] with i >= j is the lower triangle. Each line
-is one issue slot. Accumulations run in increasing k. The result depends only
-on this list, not on when each operation issues.
+Indices run from 0 to 5, and A[i][j] with i >= j is the lower triangle. Each
+line below is one issue slot. Accumulations run in increasing k. The result
+depends only on this list, not on when each operation issues.
 
 ::
 
@@ -137,83 +206,104 @@ on this list, not on when each operation issues.
     q = t[0]
     for j in 1..5:  q = MUL(q, t[j])
 
-That is 35 + 30 + 15 + 15 + 12 + 11 = 118 operations (SEED counts as one), in
-120 slots.
+The list has 118 operations in 120 slots, with SEED counted as one. They are
+35 for the off-diagonal entries W and L, 30 for the six reciprocals, 15 for
+the diagonal accumulations, 15 for the forward substitution, 12 for the
+weighted norm s and 11 for the conditioning product q.
 
 Marks
 -----
 
 A score is invalid when any of these holds:
 
-* some pivot d[j] is not above zero (negative, zero, flushed or NaN);
-* q is not below 2^20 (this includes infinity and NaN);
-* s is not finite;
-* the bad-pixel mark is set. In the base revision the mark is the flag of the
-  centre pixel.
+* some pivot d[j] is not above zero (negative, zero, flushed or NaN)
+* q is not below 2^20, which includes infinity and NaN
+* s is not finite
+* the bad-pixel mark is set
 
-q is the product of A[j][j] / d[j] over the pivots, the ratio det-free measure
-of how far the background is from singular. FP32 keeps about 2^-24 of
-relative error in each operation, and that error reaches the pivots multiplied
-by q, so q below 2^20 keeps the pivots' relative error under about 2^-4. This
-test replaces the plan's per-pivot floor (2^-20 of the diagonal), which let
-through an exactly singular background whose rounding left every single pivot
-large enough (second review of the plan, case 1). Every pivot ratio is at least
-one in exact arithmetic, so q bounds each ratio as well.
+In the base revision the bad-pixel mark is the flag of the centre pixel.
 
-An invalid score is sent as +0.0 with anomaly clear. A valid score is
-anomalous when it is above the threshold by the FP32 comparison (never when the
-threshold is NaN).
+An invalid score is sent as +0.0 with the anomaly bit clear. A valid score is
+anomalous when it is above the threshold by the FP32 comparison, and never
+when the threshold is NaN.
 
-Column step and units
-=====================
+The product q measures how close the background is to singular. Each t[j] is
+about A[j][j] / d[j], so q is the product of the diagonal of A divided by its
+determinant. In exact arithmetic every pivot is its diagonal entry minus a
+non-negative term, so every ratio is at least one and q bounds each of them.
+Each FP32 operation adds a relative error of up to 2^-24, and that error
+reaches the pivots multiplied by about q. A bound of 2^20 on q therefore keeps
+the pivots' relative error under about 2^-4.
 
-A free-running step counter starts a step every P cycles. The input unit
-admits at most one pixel at the start of a step. The admitted pixel starts a
-token that travels down a fixed schedule, and every unit acts at a fixed
-offset from its token. A step without a pixel is a bubble that changes no
-state. No unit stalls.
+A bound on each pivot alone is not enough. Take a 9x9 background in which s
+and e are +1 or -1, balanced and uncorrelated, with x1 = 501s, x2 = x1 + e and
+x3 = 500e, and x4 to x6 independent. The background is exactly singular, but
+FP32 rounding leaves the third pivot d[2] at about 15.8 million, far above
+2^-20 * A[2][2] = 1,236. A centre of (0, 0, 500, 0, 0, 0) then scores a
+plausible 82. Worked through the operation list, q comes to about 2^24 for
+this background, so the score is marked invalid. A background in which
+components 1 and 2 are equal (four pixels at +1, two at -1, the rest 0) leaves
+d[1] at about 2.5e-5 and gives q of about 2^24 as well.
 
-============  ==============================================================
-Unit          Work in the step of the pixel at row y, column c
-============  ==============================================================
-Line buffer   read the leaving pixel (row y - H, column c) and the three guard
-              pixels (rows y - h - 1 to y - h + 1, column c - h + 1) from four
-              different macros in one cycle, then write the arriving pixel to
-              slot y mod 9 at column c in a later cycle
-Outer         form the 21 products and 6 linear terms of the arriving, leaving
-products      and three guard pixels, one pixel a cycle
-Column sums   read column c, add (arriving - leaving), write column c back
-              three cycles after the read, then re-read column c - W
-Covariance    update the horizontal outer sum by (column c - column c - W),
-former        keep the last three guard columns, form Sb, Qb, A, b, convert to
-              FP32, load the lane
-Solver        lane (step number mod LANES) runs the operation list in its
-              two frames
-Output        compare, mark, write the FIFO
-============  ==============================================================
+The reference model implements these operations in the same order, so the
+testbench compares every score bit for bit. Because the model shares the
+block's rounding, it cannot find a case like the one above by itself. The
+model is therefore also checked against an exact rational evaluation of
+b' * inverse(A) * b, and both singular backgrounds are directed tests that
+expect an invalid score.
 
-Reads of a row before the strip's first row, the column-sum read in the strip's
-first row, and re-reads of a column below zero all give zero, so no SRAM is
-ever cleared. The horizontal sums restart at column 0 of every row.
+Units
+=====
+
+=================  ===========================  ================================
+Unit               Module                       Contents
+=================  ===========================  ================================
+Input              rxd_input                    port flops, two-entry skid
+                                                buffer, word decode,
+                                                configuration registers, strip
+                                                counters, credit, step counter
+Line buffer        rxd_line_buffer              nine 256x64 macros, a capture
+                                                and select slice at each, row
+                                                select
+Column sums        rxd_column_sum               21 10x10 signed multipliers,
+                                                nine 256x64 macros and one
+                                                256x16, an add slice at each
+Covariance former  rxd_covariance               horizontal and guard sums, A and
+                                                b, FP32 conversion, mark_q, lane
+                                                loading
+Solver             rxd_solver, rxd_lane,        LANES lanes, each an FP32 FMA
+                   rxd_fma                      and a register file for two
+                                                pixel contexts
+Output             rxd_output, rxd_async_fifo   threshold compare, marks,
+                                                32-entry asynchronous FIFO
+Wrappers           rxd_sram_256x64,             every SRAM, clock gate and
+                   rxd_sram_256x16,             synchronizer is instantiated
+                   rxd_clock_gate, rxd_sync,    through these
+                   rxd_reset_sync
+=================  ===========================  ================================
 
 Line buffer
 -----------
 
-Slot s (0 to 8) is macro ``u_line_buffer`` slot s, address = column. Word
-[59:0] holds the six scores (score k in [10k+9:10k]), [60] the flag, [63:61]
-zero. With H = 9 the leaving row is in the write slot itself; the read comes
-first in the step, so the leaving pixel is the old word. The five slots used
-in one step are always different. Each macro has a capture and select slice at
-its pins, and the captured words are gated one at a time onto one 64-bit row
-bus to the row select.
+Row slot s (0 to 8) is one 256x64 macro, addressed by column. Word [59:0]
+holds the six scores (score k in [10k+9:10k]), [60] the flag and [63:61]
+zero.
+
+The four reads of a step (the leaving pixel and three guard pixels) always
+come from four different macros. With a 9x9 window the leaving row y - 9 is
+in the write slot y mod 9 itself. The read comes first in the step, so the
+leaving pixel is the old word. With a 7x7 window the write goes to a fifth
+macro. Each macro has a capture and select slice at its pins, and the
+captured words are gated one at a time onto one 64-bit row bus to the row
+select. Only 64 bits, not 576, therefore reach the centre.
 
 Column sums
 -----------
 
-The 592-bit column word lives in macros cs0 to cs8 (256x64) and cs9
-(256x16), at the same address. Word bits [383:0] are cs0 to cs5 in order (cs0
-holds [63:0]), bits [395:384] are cs9[11:0], bits [587:396] are cs6 to cs8 in
-order, and cs9[15:12] is spare and written zero.
+The 592-bit column word lives in macros cs0 to cs8 (256x64) and cs9 (256x16)
+at the same address. Word bits [383:0] are cs0 to cs5 in order (cs0 holds
+[63:0]), bits [395:384] are cs9[11:0], and bits [587:396] are cs6 to cs8 in
+order. cs9[15:12] is spare and written as zero in the base revision.
 
 ==============  ==========================================
 Word bits       Fields, least significant first
@@ -223,48 +313,70 @@ Word bits       Fields, least significant first
 [587:396]       product sums 13 to 20, 24 bits each
 ==============  ==========================================
 
-Product index k for (i, j)
-with i >= j is i(i+1)/2 + j. Row S3 of the floorplan holds cs6 to cs8, exactly
-eight product fields, so no field crosses out of that row. Every other
-crossing is between macros that sit next to each other in channel S.
+The product index k of the pair (i, j) with i >= j is i(i+1)/2 + j. Row S3 of
+the floorplan holds cs6 to cs8, which are exactly eight product fields, so no
+field crosses out of that row. Inside it, product sums 15 and 18 cross from
+cs6 to cs7 and from cs7 to cs8, which are neighbours in that row. The other
+fields that cross a macro boundary are linear sum 4 and product sums 1, 4, 7,
+9 and 12. Their carries join cs0 and cs1, cs1 and cs2, cs2 and cs3, cs3 and
+cs4, cs4 and cs5, and cs5 and cs9. The floorplan must place each of these
+pairs next to each other in channel S, so that every carry stays between two
+neighbouring slices.
 
-The read-modify-write takes the macro read at cycle r, captures the data at
-the macro at r + 1, adds at r + 2 into the write-data register, and writes at
-r + 3. The re-read of column c - W uses the same port at r + 4. Because the
-step is 12 cycles or more and consecutive steps address different columns, no
-step reads a column that another step has still to write, and there is no
-bypass.
+The read-modify-write reads the macro at cycle r, captures the data at the
+macro at r + 1, adds at r + 2 into the write-data register, and writes at
+r + 3. The re-read of column c - W uses the same port at r + 4. The port is
+busy for five cycles of a step of at least 12. The next step reads column
+c + 1 at r + P, well after the write of column c, and the re-read addresses a
+column that was written W steps earlier. No step reads a column that another
+step has still to write, so there is no bypass.
 
 Solver
 ------
 
-Each lane is a pipelined FP32 FMA of latency 5 and a register file for two
-pixel contexts. A fixed 120-slot schedule, generated from the operation list,
-gives for every slot at most one operation and the context (current frame or
-previous frame) it belongs to. A pixel's operations span its lane's two
-frames. The lane is chosen by step number, so every lane has a frame of
-exactly LANES * P cycles. At 7 and 9 lanes the frame is 126 cycles and the
-schedule has an idle tail. A frame that starts with a bubble leaves its context
-empty and gives no score.
+Each lane is a pipelined FP32 FMA with a latency of 5 cycles and a register
+file for two pixel contexts. A fixed 120-slot schedule, generated from the
+operation list, gives for every slot at most one operation and the context
+(current frame or previous frame) it belongs to. A pixel's operations span
+its lane's two frames. The lane is chosen by step number, so every lane has a
+frame of exactly LANES * P cycles, and the lane itself does not change with
+LANES. At 7 and 9 lanes the frame is 126 cycles and the schedule has an idle
+tail. A frame that starts with a bubble leaves its context empty and gives no
+score.
 
-The longest chain of the operation list is six pivots of 35 cycles (final
-accumulation, seed, four Newton operations, the multiplier L) plus the norm,
-about 210 cycles, inside two frames of 240.
+The latency and the seed width are fixed together, because the longest chain
+must fit in two frames. One pivot takes 35 cycles on that chain: the final
+accumulation, the seed, four Newton operations and the multiplier L, each 5
+cycles. Six pivots and the norm come to about 210 cycles, inside two frames
+of 240.
 
 Output and FIFO
 ---------------
 
 The output unit takes each lane's result at a fixed offset, forms the score
-word and writes it into a 32-entry asynchronous FIFO, whose read side in
-clk_mem drives the score port from flops.
+word and writes it into a 32-entry asynchronous FIFO. Its read side in
+clk_mem drives the score port from flops. Lane frames are staggered by one
+step, so at most one result reaches the output unit in a step.
 
-Credit
-------
+Credit and FIFO depth
+---------------------
 
 The input unit admits a pixel only when the FIFO, as the write side sees it,
 has a free entry for every score in flight plus one. The scores in flight are
 counted from admission to the FIFO write (or drop), so the count stays right
 across either reset.
+
+A credit comes back only when clk_mem pops a score and the read pointer has
+crossed back into clk_core. At 8 lanes the loop from admission through the
+front end (about 30 cycles), the lane load, two lane frames (240 cycles), the
+FIFO write, the write pointer's crossing, the pop and the read pointer's
+crossing is about 280 cycles, or 19 steps. With D entries the block can
+admit one pixel every max(P, 280 / D) cycles. A 16-entry FIFO would allow one
+pixel every 17.5 cycles against a step of 15, while 32 entries give 8.75, so
+the step sets the rate. In general the loop is two frames (2 * LANES steps)
+plus a few steps of front end and pointer round trip, about 2 * LANES + 8
+entries with margin. That is 28 at 10 lanes, so 32 entries cover the whole
+range of LANES.
 
 Unit interfaces
 ===============
@@ -285,19 +397,26 @@ a scoring pixel to a ``score_retired`` pulse from ``rxd_output``, and takes
 from ``rxd_async_fifo``. It admits a pixel only when ``flush_busy`` is low and
 ``fifo_free`` exceeds the scores in flight.
 
-Covariance former to solver (load bus)
---------------------------------------
+Covariance former to solver
+---------------------------
 
-Every step, including bubbles, loads one lane, lane = ``step_lane`` of that
-step. A load lasts nine consecutive cycles with ``load_valid`` high,
-``load_index`` 0 to 8, ``load_lane`` constant and ``load_data[95:0]`` carrying
-words 3k, 3k+1 and 3k+2 in [31:0], [63:32] and [95:64]. Words 0 to 20 are A in
-lower-triangle row order (A00, A10, A11, A20, A21, A22, ..., A55) and words 21
-to 26 are b0 to b5, all FP32. With index 0 come ``load_score`` (the pixel gives
-a score), ``load_last_row``, ``load_first_strip`` and ``load_mark`` (the
-bad-pixel mark, driven straight from the single flop ``mark_q`` in the
-covariance former). The lane's frame for this pixel starts a fixed number of
-cycles after the load's last cycle, the same for every lane.
+Every step, including a bubble, loads one lane, the lane given by
+``step_lane`` of that step. A load lasts nine consecutive cycles with
+``load_valid`` high, ``load_index`` 0 to 8, ``load_lane`` constant and
+``load_data[95:0]`` carrying words 3k, 3k+1 and 3k+2 in [31:0], [63:32] and
+[95:64]. Words 0 to 20 are A in lower-triangle row order (A00, A10, A11, A20,
+A21, A22, ..., A55) and words 21 to 26 are b0 to b5, all FP32. With index 0
+come ``load_score`` (the pixel gives a score), ``load_last_row``,
+``load_first_strip`` and ``load_mark``. The lane's frame for this pixel starts
+a fixed number of cycles after the load's last cycle, the same for every lane.
+
+``load_mark`` is the bad-pixel mark. It is driven straight from the single
+flop ``mark_q`` in the covariance former, which is loaded together with A and
+b and carried through the lane with the pixel. The mark register must sit
+here and not in the output unit, because the output unit sees a pixel two
+lane frames (16 steps at 8 lanes) after the front end. The ECO's box count is
+formed in the front end, and it would meet a mark register in the output unit
+up to 16 pixels late.
 
 Solver to output
 ----------------
@@ -323,31 +442,95 @@ Wrappers
 Wrapper            Ports
 =================  ===================================================
 rxd_sram_256x64    clk, enable, write, address[7:0], write_data[63:0],
-                   read_data[63:0]; read data is valid after the edge
-                   of a read and held until the next read
+                   read_data[63:0]. Read data is valid after the edge
+                   of a read and held until the next read.
 rxd_sram_256x16    the same with 16-bit data
 rxd_clock_gate     clk, enable, test_enable, gated_clk (sg13g2_slgcp_1)
-rxd_sync           clk, rst_n, d, q; parameters WIDTH, STAGES
+rxd_sync           clk, rst_n, d, q, with parameters WIDTH, STAGES and
+                   RESET_VALUE
 rxd_reset_sync     clk, rst_in_n, test_mode, rst_out_n
 =================  ===================================================
 
 The SRAM wrappers tie A_DLY high, the bit masks high and every BIST input
 inactive.
 
-Clocks and resets
-=================
+Memories
+========
 
-========  ===========  ==============================  =====================
+==========================  ===============================  =====  =================
+Instance group              Macro                            Count  Word
+==========================  ===============================  =====  =================
+Line buffer slots 0 to 8    RM_IHPSG13_1P_256x64_c2_bm_bist  9      scores and flag
+Column sums, bits 0 to 575  RM_IHPSG13_1P_256x64_c2_bm_bist  9      packed fields
+Column sums, 576 to 591     RM_IHPSG13_1P_256x16_c2_bm_bist  1      packed fields,
+                                                                    [15:12] spare
+==========================  ===============================  =====  =================
+
+The address is always the column. The macros' slow-corner access time is
+5.2 ns of the 6.667 ns period. Their data-in hold is 1.05 ns at the slow
+corner and 0.41 ns at the fast one, and it grows with slow input slews. It
+binds ahead of the address hold of 0.85 ns. Each macro's outputs therefore go
+straight into capture flops at its pins, its inputs are driven by flops in its
+slice with sharp slews, and its clock pin is fed from an early branch of the
+clk_core tree.
+
+The lead of that branch over the register leaves is about 1.1 ns at the slow
+corner. The figures below are for the slow corner, with 0.28 ns of clock to
+output at the slice flops.
+
+========================  ======================================  ==========
+Check                     Arithmetic                              Left
+========================  ======================================  ==========
+Read into pin flops       6.667 + 1.1 - 5.2 - 0.2 uncertainty     2.37 ns
+Write into the macro      6.667 - 1.1 - 1.0 setup - 0.2 - 0.28    about 4 ns
+Data-in hold              1.1 + 0.28 - (1.05 + 0.05)              0.28 ns
+Same with a 0.4 ns lead   0.4 + 0.28 - (1.05 + 0.05)              -0.42 ns
+========================  ======================================  ==========
+
+The read gains the lead, and the write still leaves about 4 ns for logic. The
+hold margin of 0.28 ns is before on-chip variation. A lead of only 0.4 ns
+would fail by about 0.5 ns after derates on about 1,300 data and address pins.
+The address hold reaches 1.38 ns with slow input slews, which the same lead
+would not cover, so the slices must drive the macro inputs with sharp slews.
+At the fast corner the tree delays and the lead shrink together with the
+hold requirement. The clock tree report gives the lead at both corners.
+
+Clocks, resets and modes
+========================
+
+========  ===========  ==============================  ======================
 Mode      clk_core     clk_mem                         Case analysis
-========  ===========  ==============================  =====================
+========  ===========  ==============================  ======================
 func      6.667 ns     8.0 ns, asynchronous            scan_en 0, test_mode 0
 shift     40 ns        40 ns, same source              scan_en 1, test_mode 1
 capture   40 ns        40 ns, same source              scan_en 0, test_mode 1
-========  ===========  ==============================  =====================
+========  ===========  ==============================  ======================
+
+Uncertainty is 0.2 ns for setup and 50 ps for hold in every mode. The SRAMs
+run on clk_core. clk_mem clocks only the read side of the output FIFO and the
+score port.
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. No reset reaches the other domain. In
-test_mode the synchronizers are bypassed.
+test_mode the synchronizers are bypassed, so that the reset pins reach the
+registers directly.
+
+Crossings in the test modes
+---------------------------
+
+In shift and capture both clocks come from one source, so the FIFO's
+crossings get a same-edge hold check against the skew between the two trees.
+A read-pointer bit launched on the short clk_mem tree (about 0.6 ns) arrives
+at a clk_core synchronizer on a 2.0 ns tree about 1.15 ns early, uncertainty
+included.
+
+In func and shift the crossings are bounded by a maximum delay that ignores
+clock latency, and hold is cut on the synchronizers' data pins only. In shift
+the scan flop captures its scan input, not the functional D path, so that
+check guards nothing. Capture keeps the hold check, because both clocks pulse
+from one source and a real hold failure there would fail the scan test. The
+layout meets it with delay cells on those data pins. The scan path through the
+lockup latch keeps every check in every mode.
 
 Flush handshake
 ---------------
@@ -356,21 +539,237 @@ Each side of the FIFO has a flush request flop, reset to "requested", and a
 flush acknowledge flop, reset to zero. Requests and acknowledges cross through
 two-stage synchronizers. The Gray pointers cross through three stages, one
 more than the request, so that a side sees the other's request no later than
-the pointer change that its reset made.
+the pointer change that its reset made. The FIFO storage has no reset.
 
 The side that comes out of reset keeps its request high until it sees the
 other side's acknowledge, then drops it, and is done when it sees the
 acknowledge fall. A side that sees the other's request first finishes a
-transfer already offered on its port, empties its own pointer (read side: read
-pointer to zero and no offer; write side: write pointer to zero and scores
-dropped), raises its acknowledge, and lowers it once the request has fallen.
+transfer already offered on its port, empties its own pointer, raises its
+acknowledge, and lowers it once the request has fallen. The read side empties
+by setting its read pointer to zero and offering nothing. The write side sets
+its write pointer to zero and drops scores.
 
 While either handshake is open on the core side, the input unit admits no
 pixel. While either is open on the memory side, the read side offers no new
 score. After a flush the write side drops scores until a score marked first of
 its strip, so the score stream always restarts at a strip.
 
-Review table
+The extra pointer stage matters after a reset of clk_core alone. The write
+pointer goes to zero at once, while the read side still holds its own
+pointer (at 20, say). Without the extra stage the read side would see the
+pointers differ before it saw the request, and it would offer stale words.
+With it, the request arrives first and blocks every new offer.
+
+Reset lengths and restart times
+-------------------------------
+
+Every register behind a reset is cleared when the reset is asserted, and the
+request flop is set at the same moment. A flush therefore starts whatever the
+length of the reset. The minimum length must still cover the reset
+synchronizer and the flops' own reset pulse width, and it must clear every
+handshake in flight between the clocks.
+
+After release, the side that was reset returns to traffic in the steps
+below. The cycle counts are those of the synchronizers. A crossing can take
+one more cycle of the receiving clock, depending on the phase of the two
+clocks.
+
+============================================================  ==========  =============================
+Step                                                          Clock       Cycles
+============================================================  ==========  =============================
+Reset synchronizer releases the domain                        reset side  2
+Acknowledge reaches the reset side                            reset side  2
+Request falls                                                 reset side  1
+The fall reaches the other side, which drops its acknowledge  other side  2 + 1
+The fall of the acknowledge reaches the reset side            reset side  2
+Port flop offers again                                        port        1
+FIFO internal steps                                                       [pending figure: FIFO design]
+============================================================  ==========  =============================
+
+The second step assumes that the reset lasted long enough for the other side
+to see the request and acknowledge it, which takes 2 + 1 cycles of the other
+clock. After a shorter reset the difference is added after release.
+
+These times assume that the other port is not stalled. A side that sees a
+flush request first finishes a transfer already offered on its port, so a
+consumer that holds score_ready low delays the flush for as long as it does
+so.
+
+The minimum length of each reset and the times from its release to the first
+accepted transfer follow from these steps. They are given in *Tanana-RXD
+detector: interface*, section Resets.
+
+Port budgets
 ============
 
-See the review table (``doc/design_review.rst``).
+The port delays outside the block are fixed by its neighbours. The rest of
+the period, less the setup uncertainty, is left for the path inside.
+
+========================  ========  =============  =======  ==================================
+Ports                     Period    Outside        Inside   Inside path
+========================  ========  =============  =======  ==================================
+pix_valid, pix_data       6.667 ns  4.33 ns (65%)  2.1 ns   pin to capture flop, scan mux only
+pix_ready                 6.667 ns  4.33 ns (65%)  2.1 ns   flop straight to the pin
+score_valid, score_data   8.0 ns    3.6 ns (45%)   4.2 ns   read-side flops to the pins
+score_ready               8.0 ns    3.6 ns (45%)   4.2 ns   pin to the read side
+scan, reset, mode pins    40 ns     16 ns (40%)    23.8 ns  in shift and capture
+========================  ========  =============  =======  ==================================
+
+The pixel budget is the tight one. The projection block sits across the die,
+launches from its last adder stage and takes pix_ready straight into its stall
+logic. pix_valid and pix_data therefore go straight into flops at the west
+pins, with only the scan mux in front. pix_ready comes straight from a flop,
+so the input unit predicts it one cycle ahead and keeps a two-entry skid
+buffer for the words that arrive meanwhile. The budgets assume that the
+block's clk_core insertion delay is at most 3.0 ns, the figure on which the
+neighbours' budgets are built.
+
+Floorplan
+=========
+
+Core and die
+------------
+
+The core is sized from the macros and the cells at a starting utilization of
+62%. The macros take 1.705 mm2 by their LEF sizes (18 of 784.48 x 118.78 um
+and one of 236.8 x 118.78 um). The cells of the units above come to an
+estimated 2.5 mm2, mostly the lanes' two contexts (about 17,000 scan flops at
+8 lanes). That gives (1.705 + 2.5) / 0.62 = 6.8 mm2, or 3,010 by 2,260 um at
+4:3, inside a die with a 10 um margin (3,030 by 2,280 um, aspect 1.33).
+
+The measured cell area of the first synthesis is
+[pending figure: first synthesis] mm2. It gives a core of
+[pending figure: first synthesis] um and a die of
+[pending figure: first synthesis] um. The outline is fixed at RTL freeze.
+
+The width must hold three 256x64 macros and four corridors in one row:
+3 x 784.48 + 4 x 160 = 2,993 um, within 3,010. Row S1 holds three 256x64
+macros and the 256x16, 2,590 um in all, which leaves about 420 um of gaps.
+
+Macro rows
+----------
+
+The macros block Metal1 to Metal4, so nothing crosses a macro row vertically,
+and the only signal layer over a macro is Metal5. Their pins are on Metal2
+along one long edge. We keep the macros horizontal (R0 or MX), where the pins
+escape in their own preferred direction. The macros form two bands, the line
+buffer along the north edge and the column sums along the south edge. All
+other logic lies in the centre between them and flows from the input at the
+west edge to the output at the east edge.
+
+=====  ======================  ===========  ==========  ==========================
+Row    Band                    Orientation  Pins face   Macros
+=====  ======================  ===========  ==========  ==========================
+N1     north, at the core      R0           channel N   3 line buffer
+       edge
+N2     north                   MX           channel N   3 line buffer
+N3     north, facing the       R0           centre      3 line buffer
+       centre
+S3     south, facing the       MX           centre      cs6 to cs8 (eight product
+       centre                                           fields)
+S2     south                   R0           channel S   3 column sums
+S1     south, at the core      MX           channel S   3 column sums and cs9
+       edge
+=====  ======================  ===========  ==========  ==========================
+
+Channels and corridors
+----------------------
+
+N2 and N3 sit back to back 20 um apart, as do S2 and S3. Channel N is 100 um
+high and channel S 120 um, because the column-sum slices are larger. The
+north band is then 3 x 118.78 + 100 + 20 = 476 um deep and the south band
+496 um, which leaves a centre about 1,290 um high.
+
+In rows N2, N3, S2 and S3 the gaps between macros and at the row ends are
+corridors of about 160 um, aligned from row to row. They carry every signal
+between the outer channels and the centre. Cells stay 10 um clear of a
+macro's edge without pins. One gap of row S1, at least 100 um wide, lines up
+with the corridor nearest the middle of the south edge, and the south pins
+pass through it. cs9 sits in row S1 beside that gap, so its slice is one
+corridor away from the covariance former.
+
+The column-sum adders sit at their own macros, so the 592-bit word never
+travels to a central adder. No other bus wider than about 200 bits leaves a
+band. Wider transfers are spread over the cycles of the step.
+
+Centre and pins
+---------------
+
+In the centre the row select lies under the middle of N3, and the
+outer-product unit and the covariance former above the middle of S3. The
+lanes fill the centre east of the covariance former as a two-by-four array,
+each lane kept together by a placement region. The input unit sits at the
+west edge at mid height, and the output unit and the FIFO at the east edge at
+mid height.
+
+The 66 west pins (pix_data, pix_valid and pix_ready) and the 38 east signal
+pins (score_data, score_valid and score_ready) are on Metal3 at mid height.
+clk_mem sits on the east edge beside the score pins. The 21 south pins
+(clk_core, both resets, scan_en, test_mode and the sixteen scan pins) pass
+through the gap of row S1, about 5 um apart in 100 um. Signals stay on Metal1
+to Metal5, and TopMetal2 is left to the chip.
+
+Clock tree
+==========
+
+The clk_core pin sits in the S1 gap that lines up with the middle corridor.
+The tree is an H-shaped trunk over the centre, buffered at a fixed spacing,
+with branches into each band through the corridors. The trunk to the far
+corners is about 3.4 mm long, and the buffer spacing is set so that this path
+meets the insertion limit. The macros' clock pins hang on an early branch
+that leads the register leaves by about 1.1 ns at the slow corner.
+
+The clk_core insertion delay must stay at or below 3.0 ns at the slow corner.
+A project script measures it over the registers and the macro clock pins. The
+clk_mem pin is on the east edge next to the FIFO, so its tree stays short.
+
+Clock gates are sg13g2_slgcp_1 with scan_en on the test enable. Scan has
+eight chains, balanced within 10%. Seven hold clk_core flops only. Chain 7
+starts with the clk_mem flops and continues into clk_core flops behind a
+lockup latch. Scan flops are swapped in after the floorplan and stitched by
+location after the first global placement.
+
+Power grid
+==========
+
+The grid uses Metal1 rails along the cell rows, TopMetal1 straps across the
+whole die, which are also the block's supply pins, and Metal5 straps over the
+macros only, which cross the macros' Metal4 supply pins. The channels and the
+centre carry no Metal5 straps, so Metal5 stays free for signals there.
+TopMetal2 belongs to the chip.
+
+The block is one level, so the whole static drop limit of 3% per rail is its
+own share, measured from its TopMetal1 pins. The chip's drop above those pins
+is counted at the chip level.
+
+ECO provisions
+==============
+
+The ECO revision marks a score invalid when any pixel of its outer window is
+flagged. It keeps a per-column flagged count in the four spare bits of cs9,
+updated in the same read-modify-write, and forms a box count over the outer
+window. A box count above zero is ORed into the input of ``mark_q``. The count
+of one column is at most 9, so four bits hold it. The re-read of column
+c - W, which the horizontal sums already use, gives the count of the column
+that drops out of the window.
+
+The base layout prepares for this change in these ways:
+
+* free placement sites of about 2,500 um2 each beside the cs9 slice and
+  beside ``mark_q`` in the covariance former, where the ECO needs about
+  2,100 um2 in all
+* clock leaves in both places with at most six sinks, so that new flops join
+  them without a new clock buffer
+* the flags of the arriving and leaving pixels tapped where the outer-product
+  unit receives them
+* ``mark_q`` kept as a single flop that a new gate can drive, loaded with A
+  and b, so that the box count meets the mark of the same pixel.
+
+Macros, pins and the clock tree are frozen for the ECO, and at most 200
+existing cells may move or resize.
+
+Design review
+=============
+
+The findings of the reviews of this specification, their fixes and the tests
+or runs that cover them are listed in *Tanana-RXD detector: design review*.

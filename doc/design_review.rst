@@ -1,0 +1,197 @@
+===================================
+Tanana-RXD detector: design review
+===================================
+
+The specification was reviewed before any design work by engineers who had no
+part in it. They worked concrete cases through it and reported only faults
+that they could show with a failing case. Rows R1 to R9 are the serious
+findings of the first review and rows L1 to L8 its less serious ones. Rows C1
+to C5 come from a second review of the revised specification. Every fix below
+is part of *Tanana-RXD detector: specification*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the lane chosen by pixel index at 8 lanes, a one-step gap before
+       pixel 8 puts its first half on slots that pixel 0's second half still
+       uses. At 7 or 9 lanes the 126-cycle frame collides without any gap.
+     - Serious
+     - A free-running step counter chooses the lane (step number mod LANES).
+       A bubble leaves its context empty, and the schedule is built for a
+       frame of LANES * P cycles with an idle tail.
+     - bubbles, lanes7 build
+   * - R2
+     - The credit loop is about 280 cycles (19 steps) at 8 lanes, so a
+       16-entry FIFO admits one pixel every 17.5 cycles against a step of 15.
+     - Serious
+     - The FIFO has 32 entries, from about 2 * LANES + 8.
+     - workload (15.0 cycles per pixel with score_ready high), stalls
+       (score_ready toggling, no score lost)
+   * - R3
+     - Packing the column-sum fields in plain order split a field between a
+       macro of row S3 (pins to the centre) and one of row S2 (pins to
+       channel S). Its carry would travel about 260 um inside the one-cycle
+       add.
+     - Serious
+     - Row S3 holds exactly eight product fields. Every other crossing is
+       between neighbouring macros.
+     - first placement record (worst column-sum add path)
+   * - R4
+     - With score_valid high and score_ready low, rst_core_n dropped
+       score_valid up to 4.4 ns into a clk_mem cycle, and the consumer could
+       take a dropped score. rst_mem_n dropped pix_ready late in a clk_core
+       cycle, and a pixel that the sender counted as sent was lost.
+     - Serious
+     - No reset crosses domains. A synchronized flush handshake empties the
+       other side after any offered transfer completes. Only rst_core_n drops
+       pix_ready, and after a flush scores are dropped until the next strip.
+     - reset_core, reset_mem, reset_both (mid-traffic, other port stalled and
+       free, each cycle of a pointer transfer, minimum length, random start,
+       access in the first cycle after release)
+   * - R5
+     - In shift and capture both clocks share a source, so a read-pointer bit
+       from the short clk_mem tree reaches a clk_core synchronizer about
+       1.15 ns early. The scan flop's D hold arc ignores scan_en, so shift
+       checks it too.
+     - Serious
+     - Hold was cut on the synchronizers' data pins only, with a maximum
+       delay as in func. C4 later kept the check in capture.
+     - sign-off timing shift/capture
+   * - R6
+     - With background components 1 and 2 equal, FP32 leaves the second
+       pivot at +2.55e-5, and a centre with x2 = 1 scores about 2.0e8 as a
+       valid anomaly. The bit-exact model agrees, so the testbench alone
+       cannot catch it.
+     - Serious
+     - A floor on each pivot was adopted first. The bound on q (C1) replaced
+       it, and q is about 2^24 in this case, so the score is invalid.
+     - singular
+   * - R7
+     - With a 0.4 ns lead of the SRAM clock, the data-in hold of 1.05 ns
+       fails by about 0.5 ns at the slow corner on about 1,300 pins, which
+       would need about 1,300 delay cells.
+     - Serious
+     - The macros' clock branch leads the register leaves by about 1.1 ns at
+       the slow corner, which still leaves about 4 ns for the write logic.
+     - clock tree report (lead at both corners), sign-off timing func (hold
+       into the SRAMs)
+   * - R8
+     - The planned units need about 2.5 mm2 of cells, not 1.8 mm2, and a
+       2,750 um core cannot hold three 784.48 um macros and four 100 um
+       corridors (2,753 um).
+     - Serious
+     - The core is derived from the units, about 6.8 mm2 (3,010 by
+       2,260 um). The measured area of the first synthesis replaces the
+       estimate.
+     - first synthesis record (cells and area), first placement record
+       (utilization and density)
+   * - R9
+     - With the 256x16 macro in row S1, no gap lay under the middle corridor,
+       so clk_core had to detour through channel S.
+     - Serious
+     - A gap of row S1, at least 100 um wide, lines up with the middle
+       corridor and carries the south pins. clk_mem moved to the east edge
+       beside the FIFO.
+     - floorplan check (pin sides), clock tree report (insertion delay)
+   * - L1
+     - The zero re-read alone leaves the previous row's last W columns in the
+       horizontal sums.
+     - Less serious
+     - The horizontal outer and guard sums restart at column 0 of every row.
+     - short7 (two rows of different data, 20 columns, 7x7)
+   * - L2
+     - The throughput limit of 15.0 cycles per pixel holds at 8 lanes only.
+     - Less serious
+     - The limit becomes ceil(120 / LANES) if the first synthesis sets
+       another LANES.
+     - workload, lanes7 build
+   * - L3
+     - The solver's dependency chain must fit two lane frames, which ties the
+       multiply-add latency to the seed width.
+     - Less serious
+     - Latency 5, a 7-bit seed and two Newton steps, with a chain of about
+       210 of 240 cycles.
+     - workload and bubbles (bit-exact compare with the model)
+   * - L4
+     - A score that is not finite, or an invalid score against a negative
+       threshold, could carry the anomaly bit.
+     - Less serious
+     - A score that is not finite is invalid, and an invalid score never
+       carries the anomaly bit.
+     - singular, with a negative threshold
+   * - L5
+     - A configuration word in mid-row ends the strip, and the result of the
+       partial last row was not specified.
+     - Less serious
+     - The partial row gives the scores of the pixels that arrived, none
+       marked last of its row.
+     - short7 (configuration word in mid-row)
+   * - L6
+     - The clock trunk to the far corners is about 3.4 mm long.
+     - Less serious
+     - The buffer spacing is set for the 3.0 ns insertion limit.
+     - clock tree report
+   * - L7
+     - The ECO needs about 2,100 um2 of free sites in two places, with clock
+       leaves of at most six sinks.
+     - Less serious
+     - Both places are reserved, about 2,500 um2 each, with leaves of at
+       most six sinks.
+     - first placement record (free sites), ECO sign-off
+   * - L8
+     - The SRAM address hold reaches 1.38 ns at the slow corner with slow
+       input slews.
+     - Less serious
+     - Flops in each slice drive the macro inputs with sharp slews.
+     - sign-off timing func (hold into the SRAMs)
+   * - C1
+     - A 9x9 background with x1 = 501s, x2 = x1 + e and x3 = 500e (s and e
+       balanced and uncorrelated) is exactly singular, but rounding leaves
+       the third pivot at 15.8 million against a floor of 1,236. The centre
+       (0, 0, 500, 0, 0, 0) scores a valid 82.
+     - Serious
+     - The product q of the diagonal-to-pivot ratios must stay below 2^20,
+       and q is about 2^24 here. The model is checked against exact rational
+       arithmetic.
+     - singular (this case, expecting invalid), model check against exact
+       arithmetic
+   * - C2
+     - A clk_core reset alone clears the write pointer while the read side
+       still holds its own (at 20, say), so the read side offers stale words
+       until the flush request arrives.
+     - Serious
+     - The request flop resets to "requested". The Gray pointers cross in
+       three stages against the request's two, offers are blocked while the
+       request is seen, and the storage has no reset.
+     - FIFO bench, reset_core, reset_both
+   * - C3
+     - With the mark register in the output unit behind the solver, the
+       ECO's box count would meet the mark up to 16 pixels late.
+     - Serious
+     - The mark register is the single flop mark_q in the covariance former,
+       loaded with A and b and carried through the lane. The ECO's free
+       sites and clock leaves are beside it.
+     - workload with flagged pixels in both revisions, first placement
+       record (free sites)
+   * - C4
+     - Cutting hold on the FIFO crossings in capture hides a real scan-test
+       failure, because both clocks pulse from one source.
+     - Serious
+     - Hold is cut on the synchronizers' data pins in func and shift only.
+       In shift the functional D path is not captured. Capture keeps the
+       check, and the layout meets it with delay cells.
+     - sign-off timing shift/capture
+   * - C5
+     - After a clk_core reset in mid-strip, the rest of the strip would be
+       cut at the default line length of 256.
+     - Serious
+     - After rst_core_n the input unit accepts and discards pixel words until
+       a configuration word arrives.
+     - reset_core with a strip narrower than 256
