@@ -1,0 +1,192 @@
+// Add slice at one column-sum macro. The capture flops sit at the macro's
+// outputs and the command and write-data flops drive its inputs. Fields are
+// added with the carry cut at each field's top bit, and a field that runs on
+// into the next macro passes its carry to that macro's slice. The same
+// structure forms the change of each field between the written column and
+// the re-read one for the covariance former.
+module rxd_column_slice #(
+  parameter int MACRO = 0,
+  parameter int WIDTH = (MACRO == 9) ? 16 : 64
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  // addend from the addend bus
+  input  logic                addend_load,
+  input  logic [63:0]         addend_data,
+
+  // next command, registered here at the macro
+  input  logic                command_enable,
+  input  logic                command_write,
+  input  logic [7:0]          command_address,
+  input  logic                command_zero,
+  input  logic                command_select,
+
+  // add and delta
+  input  logic                add_load,
+  input  logic                add_carry_in,
+  output logic                add_carry_out,
+  input  logic                delta_load,
+  input  logic                delta_carry_in,
+  output logic                delta_carry_out,
+
+  // macro pins
+  output logic                sram_enable,
+  output logic                sram_write,
+  output logic [7:0]          sram_address,
+  output logic [WIDTH-1:0]    sram_write_data,
+  input  logic [WIDTH-1:0]    sram_read_data,
+
+  // gated change to the column bus, [67:64] the signs of linear-field changes
+  output logic [67:0]         bus_word
+);
+
+  import rxd_frontend_pkg::*;
+
+  localparam int USED = (MACRO == 9) ? 12 : 64;
+  localparam logic [63:0] FIELD_TOP = field_top_mask(MACRO);
+  localparam logic [63:0] LINEAR_TOP = linear_top_mask(MACRO);
+  localparam logic [USED-1:0] TOP = FIELD_TOP[USED-1:0];
+
+  function automatic int signs_below(int position);
+    int count;
+    count = 0;
+    for (int i = 0; i < position; i++) begin
+      if (LINEAR_TOP[i]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  localparam int SIGNS = signs_below(USED);
+
+  // command flops
+  logic       enable_q;
+  logic       write_q;
+  logic       zero_q;
+  logic       select_q;
+  logic [7:0] address_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+      write_q <= 1'b0;
+      zero_q <= 1'b0;
+      select_q <= 1'b0;
+    end else begin
+      enable_q <= command_enable;
+      write_q <= command_write;
+      zero_q <= command_zero;
+      select_q <= command_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    address_q <= command_address;
+  end
+
+  // capture, every cycle
+  logic [USED-1:0] capture_q;
+  logic [USED-1:0] old_value;
+
+  always_ff @(posedge clk) begin
+    capture_q <= sram_read_data[USED-1:0];
+  end
+
+  assign old_value = zero_q ? '0 : capture_q;
+
+  // addend
+  logic            addend_clk;
+  logic [USED-1:0] addend_q;
+
+  rxd_clock_gate u_addend_gate (
+    .clk         (clk),
+    .enable      (addend_load),
+    .test_enable (scan_en),
+    .gated_clk   (addend_clk)
+  );
+
+  always_ff @(posedge addend_clk) begin
+    addend_q <= addend_data[USED-1:0];
+  end
+
+  // field add
+  logic            add_clk;
+  logic [USED-1:0] add_raw;
+  logic [USED-1:0] sum;
+  logic [USED-1:0] sum_q;
+
+  assign {add_carry_out, add_raw} = {1'b0, old_value & ~TOP} + {1'b0, addend_q & ~TOP}
+                                  + {{USED{1'b0}}, add_carry_in};
+  assign sum = add_raw ^ ((old_value ^ addend_q) & TOP);
+
+  rxd_clock_gate u_add_gate (
+    .clk         (clk),
+    .enable      (add_load),
+    .test_enable (scan_en),
+    .gated_clk   (add_clk)
+  );
+
+  always_ff @(posedge add_clk) begin
+    sum_q <= sum;
+  end
+
+  // field delta: new - old is the complement of (~new + old)
+  logic            delta_clk;
+  logic [USED-1:0] inverted;
+  logic [USED-1:0] delta_raw;
+  logic [USED-1:0] delta;
+  logic [USED-1:0] delta_q;
+  logic [3:0]      sign_bits;
+
+  assign inverted = ~sum_q;
+  assign {delta_carry_out, delta_raw} = {1'b0, inverted & ~TOP} + {1'b0, old_value & ~TOP}
+                                      + {{USED{1'b0}}, delta_carry_in};
+  assign delta = ~(delta_raw ^ ((inverted ^ old_value) & TOP));
+
+  rxd_clock_gate u_delta_gate (
+    .clk         (clk),
+    .enable      (delta_load),
+    .test_enable (scan_en),
+    .gated_clk   (delta_clk)
+  );
+
+  always_ff @(posedge delta_clk) begin
+    delta_q <= delta;
+  end
+
+  // A linear field's change needs one bit more than the field; on overflow
+  // the true sign is the sign of the new value.
+  if (SIGNS > 0) begin : g_sign
+    logic [SIGNS-1:0] sign;
+    logic [SIGNS-1:0] sign_q;
+
+    always_comb begin
+      sign = '0;
+      for (int i = 0; i < USED; i++) begin
+        if (LINEAR_TOP[i]) begin
+          sign[signs_below(i)] = ((sum_q[i] ^ old_value[i]) & (delta[i] ^ sum_q[i])) ? sum_q[i] : delta[i];
+        end
+      end
+    end
+
+    always_ff @(posedge delta_clk) begin
+      sign_q <= sign;
+    end
+
+    assign sign_bits = 4'(sign_q);
+  end else begin : g_no_sign
+    assign sign_bits = '0;
+  end
+
+  // macro pins, spare bits written zero
+  assign sram_enable = enable_q;
+  assign sram_write = write_q;
+  assign sram_address = address_q;
+  assign sram_write_data = WIDTH'(sum_q);
+
+  assign bus_word = select_q ? {sign_bits, 64'(delta_q)} : '0;
+
+endmodule

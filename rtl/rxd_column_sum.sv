@@ -1,0 +1,254 @@
+// Column sums. The outer-product unit forms the terms of the arriving, the
+// leaving and the three guard pixels, one a cycle. The change of the column
+// (arriving minus leaving) goes in ten chunks over a 64-bit addend bus to the
+// add slices, which then read column c at one address in all ten macros, add,
+// write back three cycles after the read and re-read column c - W. Each slice
+// forms the change between the new column and the re-read one, and the
+// chunks of that change go over a 64-bit column bus to the covariance former.
+module rxd_column_sum (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         window_seven,
+
+  // token
+  input  logic         token_start,
+  input  logic         token_valid,
+  input  logic [3:0]   token_row,
+  input  logic [7:0]   token_column,
+
+  // row select
+  input  logic [60:0]  row_pixel,
+
+  // outer products of the row select, one cycle later
+  output logic [479:0] terms,
+
+  // column change chunks, [67:64] the signs of the linear fields' changes
+  output logic [67:0]  column_bus
+);
+
+  import rxd_frontend_pkg::*;
+
+  localparam int DIFFERENCE_LINEAR_BITS = SCORE_BITS + 1;
+  localparam int DIFFERENCE_PRODUCT_BITS = PRODUCT_BITS + 1;
+  localparam int DIFFERENCE_BITS = COMPONENTS * DIFFERENCE_LINEAR_BITS + PRODUCTS * DIFFERENCE_PRODUCT_BITS;
+  localparam int DESCRIPTOR = 12;
+  localparam int LAST = COLUMN_DELTA + COLUMN_MACROS - 2;
+
+  // token timing
+  logic [LAST:TOKEN+1] at_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      at_q <= '0;
+    end else begin
+      at_q <= {at_q[LAST-1:TOKEN+1], token_start};
+    end
+  end
+
+  // Flags of the arriving and leaving pixels as the outer-product unit takes them
+  logic arriving_flag;
+  logic leaving_flag;
+
+  assign arriving_flag = at_q[ROW_ARRIVING] & row_pixel[FLAG_BIT];
+  assign leaving_flag = at_q[ROW_LEAVING] & row_pixel[FLAG_BIT];
+
+  // outer products
+  rxd_outer_product u_outer_product (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .pixel (row_pixel[59:0]),
+    .terms (terms)
+  );
+
+  // arriving minus leaving
+  logic                       difference_clk;
+  logic [DIFFERENCE_BITS-1:0] difference_q;
+  logic [DIFFERENCE_BITS-1:0] difference_next;
+
+  for (genvar f = 0; f < FIELDS; f++) begin : g_difference
+    localparam bit IS_LINEAR = (f < COMPONENTS);
+    localparam int WIDTH = IS_LINEAR ? SCORE_BITS : PRODUCT_BITS;
+    localparam int TERM = IS_LINEAR ? SCORE_BITS * f : COMPONENTS * SCORE_BITS + PRODUCT_BITS * (f - COMPONENTS);
+    localparam int OUT_WIDTH = WIDTH + 1;
+    localparam int OUT = IS_LINEAR ? DIFFERENCE_LINEAR_BITS * f
+                                   : COMPONENTS * DIFFERENCE_LINEAR_BITS + DIFFERENCE_PRODUCT_BITS * (f - COMPONENTS);
+
+    logic signed [OUT_WIDTH-1:0] term;
+    logic signed [OUT_WIDTH-1:0] held;
+
+    assign term = OUT_WIDTH'($signed(terms[TERM +: WIDTH]));
+    assign held = difference_q[OUT +: OUT_WIDTH];
+    assign difference_next[OUT +: OUT_WIDTH] = at_q[PRODUCT_LEAVING] ? held - term : term;
+  end
+
+  rxd_clock_gate u_difference_gate (
+    .clk         (clk),
+    .enable      (at_q[PRODUCT_ARRIVING] | at_q[PRODUCT_LEAVING]),
+    .test_enable (scan_en),
+    .gated_clk   (difference_clk)
+  );
+
+  always_ff @(posedge difference_clk) begin
+    difference_q <= difference_next;
+  end
+
+  // addend in column-word order, fields sign-extended
+  logic [COLUMN_BITS-1:0] addend;
+
+  for (genvar f = 0; f < FIELDS; f++) begin : g_addend
+    localparam bit IS_LINEAR = (f < COMPONENTS);
+    localparam int WIDTH = IS_LINEAR ? DIFFERENCE_LINEAR_BITS : DIFFERENCE_PRODUCT_BITS;
+    localparam int SOURCE = IS_LINEAR ? DIFFERENCE_LINEAR_BITS * f
+                                      : COMPONENTS * DIFFERENCE_LINEAR_BITS + DIFFERENCE_PRODUCT_BITS * (f - COMPONENTS);
+
+    assign addend[field_low(f) +: field_width(f)] = field_width(f)'($signed(difference_q[SOURCE +: WIDTH]));
+  end
+
+  // addend bus, chunk j at ADDEND_BUS + j
+  logic [CHUNK_BITS-1:0] addend_chunk [COLUMN_MACROS];
+  logic [CHUNK_BITS-1:0] addend_bus;
+  logic [CHUNK_BITS-1:0] addend_bus_q;
+
+  for (genvar j = 0; j < COLUMN_MACROS; j++) begin : g_addend_chunk
+    assign addend_chunk[j] = CHUNK_BITS'(addend[chunk_low(j) +: chunk_width(j)]);
+  end
+
+  always_comb begin
+    addend_bus = '0;
+    for (int j = 0; j < COLUMN_MACROS; j++) begin
+      if (at_q[ADDEND_BUS-1+j]) begin
+        addend_bus = addend_bus | addend_chunk[j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    addend_bus_q <= addend_bus;
+  end
+
+  // token descriptor for the read-modify-write
+  logic       valid_q;
+  logic       first_row_q;
+  logic       reread_zero_q;
+  logic [7:0] column_q;
+  logic [7:0] reread_column_q;
+  logic [7:0] window_size;
+
+  assign window_size = window_seven ? 8'd7 : 8'd9;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+    end else if (at_q[DESCRIPTOR-1]) begin
+      valid_q <= token_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (at_q[DESCRIPTOR-1]) begin
+      first_row_q <= (token_row == 4'd0);
+      reread_zero_q <= (token_column < window_size);
+      column_q <= token_column;
+      reread_column_q <= token_column - window_size;
+    end
+  end
+
+  // commands to every slice
+  logic       command_enable;
+  logic       command_write;
+  logic [7:0] command_address;
+  logic       command_zero;
+  logic       add_load;
+  logic       delta_load;
+
+  assign command_enable = valid_q & (at_q[COLUMN_READ-2] | at_q[COLUMN_WRITE-2] | at_q[COLUMN_REREAD-2]);
+  assign command_write = at_q[COLUMN_WRITE-2];
+  assign command_address = at_q[COLUMN_REREAD-2] ? reread_column_q : column_q;
+  assign command_zero = (at_q[COLUMN_CAPTURE-1] & first_row_q) | (at_q[COLUMN_RECAPTURE-1] & reread_zero_q);
+  assign add_load = valid_q & at_q[COLUMN_ADD-1];
+  assign delta_load = valid_q & at_q[COLUMN_DELTA-1];
+
+  // slices and macros
+  logic                  add_carry [COLUMN_MACROS];
+  logic                  delta_carry [COLUMN_MACROS];
+  logic [BUS_BITS-1:0]   bus_word [COLUMN_MACROS];
+
+  for (genvar m = 0; m < COLUMN_MACROS; m++) begin : u_cs
+    localparam int WIDTH = (m == 9) ? 16 : 64;
+    localparam int CHUNK_INDEX = macro_chunk(m);
+    localparam bit CROSSING = field_crosses_into(m);
+
+    logic             add_carry_in;
+    logic             delta_carry_in;
+    logic             sram_enable;
+    logic             sram_write;
+    logic [7:0]       sram_address;
+    logic [WIDTH-1:0] sram_write_data;
+    logic [WIDTH-1:0] sram_read_data;
+
+    if (CROSSING) begin : g_carry
+      assign add_carry_in = add_carry[macro_below(m)];
+      assign delta_carry_in = delta_carry[macro_below(m)];
+    end else begin : g_no_carry
+      assign add_carry_in = 1'b0;
+      assign delta_carry_in = 1'b0;
+    end
+
+    rxd_column_slice #(
+      .MACRO (m)
+    ) u_slice (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .scan_en         (scan_en),
+      .addend_load     (at_q[ADDEND_BUS+CHUNK_INDEX]),
+      .addend_data     (addend_bus_q),
+      .command_enable  (command_enable),
+      .command_write   (command_write),
+      .command_address (command_address),
+      .command_zero    (command_zero),
+      .command_select  (at_q[COLUMN_DELTA-1+CHUNK_INDEX]),
+      .add_load        (add_load),
+      .add_carry_in    (add_carry_in),
+      .add_carry_out   (add_carry[m]),
+      .delta_load      (delta_load),
+      .delta_carry_in  (delta_carry_in),
+      .delta_carry_out (delta_carry[m]),
+      .sram_enable     (sram_enable),
+      .sram_write      (sram_write),
+      .sram_address    (sram_address),
+      .sram_write_data (sram_write_data),
+      .sram_read_data  (sram_read_data),
+      .bus_word        (bus_word[m])
+    );
+
+    if (m == 9) begin : g_narrow
+      rxd_sram_256x16 u_sram (
+        .clk        (clk),
+        .enable     (sram_enable),
+        .write      (sram_write),
+        .address    (sram_address),
+        .write_data (sram_write_data),
+        .read_data  (sram_read_data)
+      );
+    end else begin : g_wide
+      rxd_sram_256x64 u_sram (
+        .clk        (clk),
+        .enable     (sram_enable),
+        .write      (sram_write),
+        .address    (sram_address),
+        .write_data (sram_write_data),
+        .read_data  (sram_read_data)
+      );
+    end
+  end
+
+  // column bus
+  always_comb begin
+    column_bus = '0;
+    for (int m = 0; m < COLUMN_MACROS; m++) begin
+      column_bus = column_bus | bus_word[m];
+    end
+  end
+
+endmodule

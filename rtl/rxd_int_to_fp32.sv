@@ -1,0 +1,87 @@
+// Signed integer to FP32, exact, round to nearest with ties to even. Three
+// stages: magnitude, the coarse normalising shifts, then the fine shifts with
+// the rounding.
+module rxd_int_to_fp32 #(
+  parameter int WIDTH = 34
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] value,
+  output logic [31:0]      result
+);
+
+  localparam int LEVELS = $clog2(WIDTH);
+  localparam int COARSE = LEVELS / 2;
+  localparam int BIAS_TOP = 127 + WIDTH - 1;
+
+  // magnitude
+  logic             sign_q;
+  logic [WIDTH-1:0] magnitude_q;
+
+  always_ff @(posedge clk) begin
+    sign_q <= value[WIDTH-1];
+    magnitude_q <= value[WIDTH-1] ? WIDTH'(-value) : value;
+  end
+
+  // coarse shifts by 2^(LEVELS-1) down to 2^(LEVELS-COARSE)
+  logic [WIDTH-1:0]  coarse;
+  logic [LEVELS-1:0] coarse_count;
+  logic              coarse_sign_q;
+  logic [WIDTH-1:0]  coarse_q;
+  logic [LEVELS-1:0] coarse_count_q;
+
+  always_comb begin
+    coarse = magnitude_q;
+    coarse_count = '0;
+    for (int level = LEVELS - 1; level >= LEVELS - COARSE; level--) begin
+      if ((coarse >> (WIDTH - (1 << level))) == '0) begin
+        coarse = coarse << (1 << level);
+        coarse_count[level] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    coarse_sign_q <= sign_q;
+    coarse_q <= coarse;
+    coarse_count_q <= coarse_count;
+  end
+
+  // fine shifts, rounding and packing
+  logic [WIDTH-1:0]  normal;
+  logic [LEVELS-1:0] count;
+  logic              zero;
+  logic [22:0]       fraction;
+  logic              guard;
+  logic              sticky;
+  logic              round_up;
+  logic [23:0]       rounded;
+  logic [7:0]        exponent;
+  logic [31:0]       result_q;
+
+  always_comb begin
+    normal = coarse_q;
+    count = coarse_count_q;
+    for (int level = LEVELS - COARSE - 1; level >= 0; level--) begin
+      if ((normal >> (WIDTH - (1 << level))) == '0) begin
+        normal = normal << (1 << level);
+        count[level] = 1'b1;
+      end
+    end
+  end
+
+  assign zero = ~normal[WIDTH-1];
+  assign fraction = normal[WIDTH-2 -: 23];
+  assign guard = normal[WIDTH-25];
+  assign sticky = |normal[WIDTH-26:0];
+  assign round_up = guard & (sticky | fraction[0]);
+  assign rounded = {1'b0, fraction} + {23'd0, round_up};
+  assign exponent = 8'(BIAS_TOP) - 8'(count) + {7'd0, rounded[23]};
+
+  always_ff @(posedge clk) begin
+    result_q <= zero ? 32'd0 : {coarse_sign_q, exponent, rounded[22:0]};
+  end
+
+  assign result = result_q;
+
+endmodule

@@ -1,0 +1,58 @@
+// Capture and select slice at one line-buffer macro
+module rxd_line_slice (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // next command, registered here at the macro
+  input  logic        command_enable,
+  input  logic        command_write,
+  input  logic [7:0]  command_address,
+  input  logic [60:0] command_data,
+  input  logic        command_select,
+
+  // macro pins
+  output logic        sram_enable,
+  output logic        sram_write,
+  output logic [7:0]  sram_address,
+  output logic [63:0] sram_write_data,
+  input  logic [63:0] sram_read_data,
+
+  // gated word to the row bus
+  output logic [60:0] bus_word
+);
+
+  logic        enable_q;
+  logic        write_q;
+  logic        select_q;
+  logic [7:0]  address_q;
+  logic [60:0] data_q;
+  logic [60:0] capture_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+      write_q <= 1'b0;
+      select_q <= 1'b0;
+    end else begin
+      enable_q <= command_enable;
+      write_q <= command_write;
+      select_q <= command_select;
+    end
+  end
+
+  // The macro holds read data until its next read, so capturing every cycle
+  // keeps the flops straight at the pins without a load enable.
+  always_ff @(posedge clk) begin
+    address_q <= command_address;
+    data_q <= command_data;
+    capture_q <= sram_read_data[60:0];
+  end
+
+  assign sram_enable = enable_q;
+  assign sram_write = write_q;
+  assign sram_address = address_q;
+  assign sram_write_data = {3'b000, data_q};
+
+  assign bus_word = select_q ? capture_q : '0;
+
+endmodule
