@@ -94,8 +94,9 @@ def solve(a_words, b_words):
         operations += 1
 
     invalid = False
+    # a pivot with a zero exponent field counts as flushed to zero
     for pivot in d:
-        if not fp32_gt(pivot, POSITIVE_ZERO):
+        if (pivot >> 23) & 0xFF == 0 or not fp32_gt(pivot, POSITIVE_ZERO):
             invalid = True
     if not fp32_lt(q, QUALITY_LIMIT):
         invalid = True
