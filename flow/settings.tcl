@@ -1,0 +1,102 @@
+# Layout settings of the rxd block, by stage
+
+# Kit
+set site_name CoreSite
+set signal_layers Metal1-Metal5
+
+# Routing tracks on the cells' grid, Metal1 to Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Share of each layer's capacity that global routing leaves free
+set route_layer_adjustment {
+  Metal1 0.3
+  Metal2 0.65
+  Metal3 0.5
+  Metal4 0.15
+  Metal5 0.15
+}
+
+# Floorplan outline
+set core_utilization 0.62
+set core_aspect [expr {4.0 / 3.0}]
+set die_aspect_range {1.27 1.40}
+set die_margin 10.0
+
+# An empty value takes the cell area from the netlist, scan flops counted at
+# their scan size; a number (um2) holds the outline fixed.
+set core_cell_area ""
+
+# Macro bands
+set channel_north 100.0
+set channel_south 120.0
+set back_to_back 20.0
+set macro_keepout 10.0
+set macro_pin_keepout 2.0
+set macro_spacing 20.0
+set corridor_least 100.0
+set south_gap_least 100.0
+
+# Macro groups, by master and instance path
+set line_buffer_macros {RM_IHPSG13_1P_256x64_c2_bm_bist u_line_buffer.*}
+set column_sum_macros {RM_IHPSG13_1P_256x64_c2_bm_bist u_column_sum.*}
+set column_sum_narrow {RM_IHPSG13_1P_256x16_c2_bm_bist u_column_sum.*}
+
+# Unit regions, as instance patterns; each must match cells. Patterns with
+# brackets are built with list, which keeps their backslashes.
+set unit_input {u_input.*}
+set unit_output {u_output.* u_fifo.*}
+set unit_row_select [list {u_line_buffer.*} {-u_line_buffer.u_slot\[*\].*}]
+set unit_covariance {u_column_sum.u_outer_product.* u_covariance.*}
+set unit_lane {u_solver.g_lane\[%d\].*}
+set lane_count 8
+set region_density 0.65
+set region_density_most 0.9
+set region_gap 15.0
+set slice_depth 40.0
+
+# ECO reserves: free sites beside the narrow column-sum slice and the mark register
+set eco_reserve_area 2500.0
+set eco_mark_register {u_covariance.mark_q*}
+
+# Pins
+set pin_layer_side Metal3
+set pin_layer_south Metal2
+set pins_west {pix_valid pix_data* pix_ready}
+set pins_east {score_valid score_data* score_ready clk_mem}
+set pins_south {clk_core rst_core_n rst_mem_n scan_en test_mode scan_in* scan_out*}
+set pin_span_side 300.0
+
+# Power grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 60.0
+set strap_offset 15.0
+set macro_strap_width 2.0
+set macro_strap_pitch 28.0
+set macro_strap_offset 8.0
+
+# Scan
+set scan_chains 8
+set scan_clock_main clk_core
+set scan_clock_mixed clk_mem
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_flops {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_lockup_latch sg13g2_dllrq_1
+set clock_gate_cell sg13g2_slgcp_1
+set scan_tie_high {sg13g2_tiehi L_HI}
+set scan_band_height 20.0
+set synchronizer_first_stages [list {*.stage_q\[0\]*} {*.first_q*}]
+
+# Placement
+set place_dont_use {sg13g2_lgcp_1 sg13g2_sighold}
+set place_density 0.70
+set place_seed 1
+set timing_derate 0.05
