@@ -165,10 +165,10 @@ Throughput
 ==========
 
 The block works in column steps of P = ceil(120 / LANES) clk_core cycles,
-where LANES is a build parameter of 3 to 10. The step is 15 cycles at the
-planned 8 lanes. The block admits at most one pixel word at the start of each
-step. With pix_valid always high and score_ready always high, it takes one
-pixel every 15 cycles, which is 10 Mpixel/s at 150 MHz. The exact cycles in
+where LANES is a build parameter of 3 to 10. The step is 30 cycles at the
+built 4 lanes (15 at the planned 8). The block admits at most one pixel word
+at the start of each step. With pix_valid always high and score_ready always
+high, it takes one pixel every 30 cycles, which is 5 Mpixel/s at 150 MHz. The exact cycles in
 which pix_ready is high are not specified. The block keeps a two-entry skid
 buffer behind the port, so it can take two words in a row and then hold
 pix_ready low.
@@ -181,8 +181,8 @@ the block stops admitting pixels once the scores in flight fill the FIFO,
 pix_ready falls after the skid buffer fills, and no score is lost.
 
 A configuration word waits until every score of the old strip has been
-written into the FIFO. That is about 280 clk_core cycles after the old
-strip's last pixel at 8 lanes.
+written into the FIFO. That is about 300 clk_core cycles after the old
+strip's last pixel.
 
 Where requests meet
 ===================

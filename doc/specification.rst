@@ -34,8 +34,8 @@ admission decision at the input.
 ======================  ==========================================  ========
 Name                    Rule                                        Value
 ======================  ==========================================  ========
-LANES                   sizing parameter in ``rxd_pkg``, 3 to 10    8
-Step P                  ceil(120 / LANES) clk_core cycles           15
+LANES                   sizing parameter in ``rxd_pkg``, 3 to 10    4
+Step P                  ceil(120 / LANES) clk_core cycles           30
 Lane frame F            LANES * P cycles                            120
 Solver issue slots      one a cycle in each lane                    120
 Line length L           1 to 256 columns                            256 max
@@ -45,9 +45,14 @@ Background pixels N     W * H - 9                                   72 or 40
 FIFO depth              covers about 2 * LANES + 8 scores           32
 ======================  ==========================================  ========
 
-At 8 lanes the step is 15 cycles, so the block takes 150 MHz / 15 = 10
-Mpixel/s, and a row of 256 columns takes 3,840 cycles (25.6 us). At 7 lanes
-the step is ceil(17.1) = 18 cycles and at 9 lanes ceil(13.3) = 14 cycles, so
+LANES was planned at 8 and is set by the first synthesis to the value whose
+cell count comes nearest the planned 105,000. At 8 lanes the block came to
+159,531 cells, of which each lane is about 12,400 and the rest about 60,100,
+so 4 lanes give about 109,800 and 3 lanes about 97,400 (the sizing record in
+runs/). With 4 lanes the step is 30 cycles, so the block takes 150 MHz / 30 =
+5 Mpixel/s, and a row of 256 columns takes 7,680 cycles (51.2 us). The lane
+frame stays 120 cycles. At 7 lanes the step would be ceil(17.1) = 18 cycles
+and at 9 lanes ceil(13.3) = 14 cycles, so
 the lane frame is 126 cycles in both cases. At 3 and 10 lanes the frame is
 120 cycles. The step is never shorter than 12 cycles, which the column-sum
 update below relies on.

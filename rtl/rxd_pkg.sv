@@ -1,7 +1,7 @@
 package rxd_pkg;
 
   // sizing
-  localparam int LANES = 8;
+  localparam int LANES = 4;
   localparam int STEP = (120 + LANES - 1) / LANES;
   localparam int FRAME = LANES * STEP;
   localparam int LANE_BITS = (LANES > 8) ? 4 : 3;
