@@ -200,8 +200,8 @@ Where requests meet
        y - 9. With a 7x7 window the two go to different macros.
    * - Column sums: the read-modify-write of column c and the re-read of
        column c - W share the single port of each macro in one step
-     - The read is at cycle r, the write-back at r + 3 and the re-read at
-       r + 4. They never overlap, the re-read addresses a column written W
+     - The read is at cycle r, the write-back at r + 4 and the re-read at
+       r + 5. They never overlap, the re-read addresses a column written W
        steps earlier, and no bypass is needed.
    * - Column sums: the next step's read of column c + 1 and this step's
        write of column c

@@ -70,7 +70,7 @@ Line buffer   read the leaving pixel (row y - H, column c) and the three guard
 Outer         form the 21 products and 6 linear terms of the arriving, leaving
 products      and three guard pixels, one pixel a cycle
 Column sums   read column c, add (arriving - leaving), write column c back
-              three cycles after the read, then re-read column c - W
+              four cycles after the read, then re-read column c - W
 Covariance    update the horizontal outer sum by column c minus column c - W,
 former        keep the last three guard columns, form Sb, Qb, A and b, convert
               to FP32, load the lane
@@ -329,9 +329,11 @@ pairs next to each other in channel S, so that every carry stays between two
 neighbouring slices.
 
 The read-modify-write reads the macro at cycle r, captures the data at the
-macro at r + 1, adds at r + 2 into the write-data register, and writes at
-r + 3. The re-read of column c - W uses the same port at r + 4. The port is
-busy for five cycles of a step of at least 12. The next step reads column
+macro at r + 1, registers the carries between neighbouring slices at r + 2,
+adds at r + 3 into the write-data register, and writes at r + 4, four cycles
+after the read and within the plan's five. The re-read of column c - W uses
+the same port at r + 5. The port is busy for six cycles of a step of at least
+12. The next step reads column
 c + 1 at r + P, well after the write of column c, and the re-read addresses a
 column that was written W steps earlier. No step reads a column that another
 step has still to write, so there is no bypass.

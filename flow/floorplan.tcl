@@ -10,6 +10,18 @@ set block [ord::get_db_block]
 # Scan twins, to count the flops at the size they take after the swap
 array set scan_twin $scan_flops
 
+# Lanes, counted from the netlist's instance names
+set lane_indices {}
+foreach inst [$block getInsts] {
+  if {[regexp $lane_index_pattern [plain_name $inst] -> lane]} {
+    dict set lane_indices $lane 1
+  }
+}
+set lane_count [dict size $lane_indices]
+if {$lane_count == 0 || [lindex [lsort -integer [dict keys $lane_indices]] end] != $lane_count - 1} {
+  error "floorplan: lanes [lsort -integer [dict keys $lane_indices]] are not numbered 0 to [expr {$lane_count - 1}]"
+}
+
 # Cell area by unit
 set unit_patterns [list \
   u_input u_input.* \

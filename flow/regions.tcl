@@ -87,8 +87,8 @@ make_region input $unit_input $input_box
 report_region input $input_box $area
 
 set area [unit_area $unit_output]
-set height [expr {max($pin_span_side, sqrt($area / $region_density))}]
-set width [expr {$area / $region_density / $height}]
+set height [expr {max($pin_span_side, sqrt($area / $output_density))}]
+set width [expr {$area / $output_density / $height}]
 set output_box [list [expr {$core_width - $width}] [expr {$centre_middle - $height / 2}] $core_width [expr {$centre_middle + $height / 2}]]
 make_region output $unit_output $output_box
 report_region output $output_box $area
@@ -105,7 +105,8 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 set west_x0 [expr {[lindex $input_box 2] + $region_gap}]
 set east_x1 [expr {[lindex $output_box 0] - $region_gap}]
 set centre_height [expr {$centre_top - $centre_bottom}]
-set centre_room [expr {($east_x1 - $west_x0 - 4 * $region_gap) * ($centre_height - $region_gap)}]
+set lane_columns [expr {($lane_count + 1) / 2}]
+set centre_room [expr {($east_x1 - $west_x0 - $lane_columns * $region_gap) * ($centre_height - $region_gap)}]
 set centre_density [expr {max($region_density, ($row_select_area + $covariance_area + $lane_area) / $centre_room)}]
 
 # The middle column sits over the middle of S3, halfway between the input and
@@ -126,20 +127,43 @@ set covariance_box [list [expr {$middle - $width / 2}] $centre_bottom [expr {$mi
 make_region covariance $unit_covariance $covariance_box
 report_region covariance $covariance_box $covariance_area
 
-# Lanes: two rows of four around the middle column that holds the row select
-# and the covariance former. East of the covariance former alone, the lanes
-# would need a density far over the target, so the first two columns lie west.
+# Lanes: two rows of as many columns as half the lanes need. The plan puts
+# every column east of the middle column; they go there when the lanes fit
+# in that room at the centre density. Otherwise the columns are shared out
+# on both sides of the middle column, the larger share east, next to the
+# output unit.
 set middle_x0 [expr {min([lindex $covariance_box 0], [lindex $row_select_box 0]) - $region_gap}]
 set middle_x1 [expr {max([lindex $covariance_box 2], [lindex $row_select_box 2]) + $region_gap}]
-set west_width [expr {($middle_x0 - $west_x0 - $region_gap) / 2.0}]
-set east_width [expr {($east_x1 - $middle_x1 - $region_gap) / 2.0}]
 set lane_height [expr {($centre_height - $region_gap) / 2.0}]
-set column_x0 [list $west_x0 [expr {$west_x0 + $west_width + $region_gap}] \
-  $middle_x1 [expr {$middle_x1 + $east_width + $region_gap}]]
-set column_width [list $west_width $west_width $east_width $east_width]
+set east_room [expr {($east_x1 - $middle_x1 - ($lane_columns - 1) * $region_gap) * 2 * $lane_height}]
+set east_density [expr {$lane_area / $east_room}]
+if {$east_density <= $centre_density} {
+  set west_columns 0
+} else {
+  set west_columns [expr {$lane_columns / 2}]
+}
+set east_columns [expr {$lane_columns - $west_columns}]
+puts $region_report [format "lanes %d in %d columns, east of the middle alone at density %.2f: %d columns west, %d east" \
+  $lane_count $lane_columns $east_density $west_columns $east_columns]
+
+set column_x0 {}
+set column_width {}
+if {$west_columns > 0} {
+  set width [expr {($middle_x0 - $west_x0 - ($west_columns - 1) * $region_gap) / double($west_columns)}]
+  for {set column 0} {$column < $west_columns} {incr column} {
+    lappend column_x0 [expr {$west_x0 + $column * ($width + $region_gap)}]
+    lappend column_width $width
+  }
+}
+set width [expr {($east_x1 - $middle_x1 - ($east_columns - 1) * $region_gap) / double($east_columns)}]
+for {set column 0} {$column < $east_columns} {incr column} {
+  lappend column_x0 [expr {$middle_x1 + $column * ($width + $region_gap)}]
+  lappend column_width $width
+}
+
 for {set lane 0} {$lane < $lane_count} {incr lane} {
-  set column [expr {$lane % 4}]
-  set row [expr {$lane / 4}]
+  set column [expr {$lane % $lane_columns}]
+  set row [expr {$lane / $lane_columns}]
   set x0 [lindex $column_x0 $column]
   set y0 [expr {$centre_bottom + $row * ($lane_height + $region_gap)}]
   set box [list $x0 $y0 [expr {$x0 + [lindex $column_width $column]}] [expr {$y0 + $lane_height}]]

@@ -44,13 +44,24 @@ set column_sum_narrow {RM_IHPSG13_1P_256x16_c2_bm_bist u_column_sum.*}
 
 # Unit regions, as instance patterns; each must match cells. Patterns with
 # brackets are built with list, which keeps their backslashes.
-set unit_input {u_input.*}
-set unit_output {u_output.* u_fifo.*}
+set unit_input {u_input.* -u_input.threshold_output_q*}
 set unit_row_select [list {u_line_buffer.*} {-u_line_buffer.u_slot\[*\].*}]
-set unit_covariance {u_column_sum.u_outer_product.* u_covariance.*}
+
+# The input unit's copy of the threshold is read only by the output unit,
+# across the die, so it sits with its reader
+set unit_output {u_output.* u_fifo.* u_input.threshold_output_q*}
+
+# The column sums' own logic (difference, addend bus, commands, column bus)
+# sits with the outer products and the covariance former; the slices stay at
+# their macros
+set unit_covariance [list {u_column_sum.*} {-u_column_sum.u_cs\[*\].*} {u_covariance.*}]
 set unit_lane {u_solver.g_lane\[%d\].*}
-set lane_count 8
+set lane_index_pattern {^u_solver\.g_lane\[([0-9]+)\]\.}
 set region_density 0.65
+
+# The FIFO's storage and read select are wire-heavy; at 0.65 the output
+# region held the worst congestion of the placed design
+set output_density 0.5
 set region_density_most 0.9
 set region_gap 15.0
 set slice_depth 40.0

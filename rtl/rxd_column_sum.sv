@@ -1,10 +1,11 @@
 // Column sums. The outer-product unit forms the terms of the arriving, the
 // leaving and the three guard pixels, one a cycle. The change of the column
 // (arriving minus leaving) goes in ten chunks over a 64-bit addend bus to the
-// add slices, which then read column c at one address in all ten macros, add,
-// write back three cycles after the read and re-read column c - W. Each slice
-// forms the change between the new column and the re-read one, and the
-// chunks of that change go over a 64-bit column bus to the covariance former.
+// add slices, which then read column c at one address in all ten macros, pass
+// the carries of fields that run on between macros, add, write back four
+// cycles after the read and re-read column c - W. Each slice forms the change
+// between the new column and the re-read one in the same way, and the chunks
+// of that change go over a 64-bit column bus to the covariance former.
 module rxd_column_sum (
   input  logic         clk,
   input  logic         rst_n,
@@ -32,8 +33,15 @@ module rxd_column_sum (
   localparam int DIFFERENCE_LINEAR_BITS = SCORE_BITS + 1;
   localparam int DIFFERENCE_PRODUCT_BITS = PRODUCT_BITS + 1;
   localparam int DIFFERENCE_BITS = COMPONENTS * DIFFERENCE_LINEAR_BITS + PRODUCTS * DIFFERENCE_PRODUCT_BITS;
-  localparam int DESCRIPTOR = 12;
+  localparam int DESCRIPTOR = 13;
   localparam int LAST = COLUMN_DELTA + COLUMN_MACROS - 2;
+
+  // The descriptor is taken while the token still holds it and kept until the
+  // last command of the read-modify-write, also at the shortest step
+  if (DESCRIPTOR - 1 > MIN_STEP || DESCRIPTOR > COLUMN_READ - 2
+      || DESCRIPTOR + MIN_STEP - 1 < COLUMN_DELTA - 2) begin : g_descriptor_check
+    $error("rxd_column_sum: descriptor at %0d does not cover its commands", DESCRIPTOR);
+  end
 
   // token timing
   logic [LAST:TOKEN+1] at_q;
@@ -46,20 +54,35 @@ module rxd_column_sum (
     end
   end
 
+  // The window setting changes only between strips, with the front end
+  // empty, so a local copy one cycle late serves every command here
+  logic window_seven_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_seven_q <= 1'b0;
+    end else begin
+      window_seven_q <= window_seven;
+    end
+  end
+
+  // outer products
+  logic [60:0] received;
+
+  rxd_outer_product u_outer_product (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .pixel    (row_pixel),
+    .received (received),
+    .terms    (terms)
+  );
+
   // Flags of the arriving and leaving pixels as the outer-product unit takes them
   logic arriving_flag;
   logic leaving_flag;
 
-  assign arriving_flag = at_q[ROW_ARRIVING] & row_pixel[FLAG_BIT];
-  assign leaving_flag = at_q[ROW_LEAVING] & row_pixel[FLAG_BIT];
-
-  // outer products
-  rxd_outer_product u_outer_product (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .pixel (row_pixel[59:0]),
-    .terms (terms)
-  );
+  assign arriving_flag = at_q[PRODUCT_ARRIVING-1] & received[FLAG_BIT];
+  assign leaving_flag = at_q[PRODUCT_LEAVING-1] & received[FLAG_BIT];
 
   // arriving minus leaving
   logic                       difference_clk;
@@ -135,7 +158,7 @@ module rxd_column_sum (
   logic [7:0] reread_column_q;
   logic [7:0] window_size;
 
-  assign window_size = window_seven ? 8'd7 : 8'd9;
+  assign window_size = window_seven_q ? 8'd7 : 8'd9;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,7 +177,8 @@ module rxd_column_sum (
     end
   end
 
-  // commands to every slice
+  // Commands to every slice, one cycle ahead, since each slice registers
+  // them. A zero read stays zero for the carry cycle as well.
   logic       command_enable;
   logic       command_write;
   logic [7:0] command_address;
@@ -165,11 +189,13 @@ module rxd_column_sum (
   assign command_enable = valid_q & (at_q[COLUMN_READ-2] | at_q[COLUMN_WRITE-2] | at_q[COLUMN_REREAD-2]);
   assign command_write = at_q[COLUMN_WRITE-2];
   assign command_address = at_q[COLUMN_REREAD-2] ? reread_column_q : column_q;
-  assign command_zero = (at_q[COLUMN_CAPTURE-1] & first_row_q) | (at_q[COLUMN_RECAPTURE-1] & reread_zero_q);
-  assign add_load = valid_q & at_q[COLUMN_ADD-1];
-  assign delta_load = valid_q & at_q[COLUMN_DELTA-1];
+  assign command_zero = ((at_q[COLUMN_CAPTURE-1] | at_q[COLUMN_CARRY-1]) & first_row_q)
+                      | ((at_q[COLUMN_RECAPTURE-1] | at_q[COLUMN_DELTA_CARRY-1]) & reread_zero_q);
+  assign add_load = valid_q & at_q[COLUMN_ADD-2];
+  assign delta_load = valid_q & at_q[COLUMN_DELTA-2];
 
-  // slices and macros
+  // Slices and macros. Each carry goes straight to the slice above, which
+  // registers it.
   logic                  add_carry [COLUMN_MACROS];
   logic                  delta_carry [COLUMN_MACROS];
   logic [BUS_BITS-1:0]   bus_word [COLUMN_MACROS];
@@ -201,7 +227,7 @@ module rxd_column_sum (
       .clk             (clk),
       .rst_n           (rst_n),
       .scan_en         (scan_en),
-      .addend_load     (at_q[ADDEND_BUS+CHUNK_INDEX]),
+      .addend_load     (at_q[ADDEND_BUS+CHUNK_INDEX-1]),
       .addend_data     (addend_bus_q),
       .command_enable  (command_enable),
       .command_write   (command_write),
@@ -209,9 +235,9 @@ module rxd_column_sum (
       .command_zero    (command_zero),
       .command_select  (at_q[COLUMN_DELTA-1+CHUNK_INDEX]),
       .add_load        (add_load),
+      .delta_load      (delta_load),
       .add_carry_in    (add_carry_in),
       .add_carry_out   (add_carry[m]),
-      .delta_load      (delta_load),
       .delta_carry_in  (delta_carry_in),
       .delta_carry_out (delta_carry[m]),
       .sram_enable     (sram_enable),

@@ -40,12 +40,42 @@ module rxd_covariance (
   localparam int LANE_BITS = rxd_pkg::LANE_BITS;
   localparam int LOADS = rxd_pkg::LOAD_CYCLES;
   localparam int WORD_LANES = 3;
-  localparam int FIRST_DESCRIPTOR = 12;
-  localparam int SECOND_DESCRIPTOR = CHUNK - 1;
+  localparam int FIRST_DESCRIPTOR = 13;
+  localparam int SECOND_DESCRIPTOR = GUARD_SHIFT - 1;
   localparam int THIRD_DESCRIPTOR = BACKGROUND - 1;
   localparam int CENTRE_CAPTURE = ROW_GUARD + 2;
   localparam int CENTRE_FIRST = ROW_GUARD + 1;
   localparam int LAST = LOAD_LAST - 1;
+
+  // Each descriptor and delay line register is written once a step, so at
+  // the shortest step it must be read within MIN_STEP cycles of its write
+  localparam bit WINDOWS_FIT = (FIRST_DESCRIPTOR - 1 <= MIN_STEP)
+                             && (SECOND_DESCRIPTOR - 1 < FIRST_DESCRIPTOR + MIN_STEP)
+                             && (SECOND_DESCRIPTOR <= GUARD_SHIFT - 1)
+                             && (BACKGROUND - 2 < SECOND_DESCRIPTOR + MIN_STEP)
+                             && (CHUNK + COLUMN_MACROS - 1 < SECOND_DESCRIPTOR + MIN_STEP)
+                             && (LOAD_SELECT + LOADS - 1 < THIRD_DESCRIPTOR + MIN_STEP)
+                             && (LOAD_FIRST - 1 < THIRD_DESCRIPTOR + MIN_STEP)
+                             && (GUARD_SHIFT - 1 >= PRODUCT_GUARD + 2)
+                             && (GUARD_SHIFT - 1 <= PRODUCT_GUARD + MIN_STEP)
+                             && (GUARD_SHIFT - 1 < CENTRE_FIRST + MIN_STEP)
+                             && (BACKGROUND - 1 < GUARD_SHIFT + MIN_STEP);
+
+  if (!WINDOWS_FIT) begin : g_window_check
+    $error("rxd_covariance: the schedule offsets do not fit a step of %0d cycles", MIN_STEP);
+  end
+
+  // The window setting changes only between strips, with the front end
+  // empty, so a local copy one cycle late serves the whole former
+  logic window_seven_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_seven_q <= 1'b0;
+    end else begin
+      window_seven_q <= window_seven;
+    end
+  end
 
   // token timing
   logic [LAST:TOKEN+1] at_q;
@@ -362,7 +392,7 @@ module rxd_covariance (
     always_ff @(posedge clk) begin
       partial_low_q <= first_operand_q * second_low;
       partial_high_q <= first_operand_q * second_high;
-      scaled_q <= (window_seven ? (value_wide <<< 5) : (value_wide <<< 6)) + (value_wide <<< 3);
+      scaled_q <= (window_seven_q ? (value_wide <<< 5) : (value_wide <<< 6)) + (value_wide <<< 3);
     end
 
     // A or b

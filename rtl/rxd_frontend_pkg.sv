@@ -41,28 +41,41 @@ package rxd_frontend_pkg;
   localparam int ROW_LEAVING = 5;
   localparam int ROW_GUARD = 13;
 
-  // outer products one cycle after the row select
-  localparam int PRODUCT_ARRIVING = ROW_ARRIVING + 1;
-  localparam int PRODUCT_LEAVING = ROW_LEAVING + 1;
-  localparam int PRODUCT_GUARD = ROW_GUARD + 1;
+  // Outer products two cycles after the row select: the pixel crosses the
+  // centre into a register at the multipliers, which fill the terms register
+  // one cycle later
+  localparam int PRODUCT_ARRIVING = ROW_ARRIVING + 2;
+  localparam int PRODUCT_LEAVING = ROW_LEAVING + 2;
+  localparam int PRODUCT_GUARD = ROW_GUARD + 2;
 
-  // column sums: addend chunk j on the addend bus at ADDEND_BUS + j
+  // Column sums: addend chunk j on the addend bus at ADDEND_BUS + j. The read
+  // of column c is followed by the carry between neighbouring slices, the add
+  // into the write-data register and the write-back, four cycles from the
+  // read edge to the write edge. The change against the re-read column takes
+  // a carry cycle and a subtract cycle as well.
   localparam int DIFFERENCE = PRODUCT_LEAVING + 1;
   localparam int ADDEND_BUS = DIFFERENCE + 1;
   localparam int COLUMN_READ = ADDEND_BUS + COLUMN_MACROS - 1;
   localparam int COLUMN_CAPTURE = COLUMN_READ + 1;
-  localparam int COLUMN_ADD = COLUMN_READ + 2;
-  localparam int COLUMN_WRITE = COLUMN_READ + 3;
-  localparam int COLUMN_REREAD = COLUMN_READ + 4;
-  localparam int COLUMN_RECAPTURE = COLUMN_READ + 5;
-  localparam int COLUMN_DELTA = COLUMN_READ + 6;
+  localparam int COLUMN_CARRY = COLUMN_READ + 2;
+  localparam int COLUMN_ADD = COLUMN_READ + 3;
+  localparam int COLUMN_WRITE = COLUMN_READ + 4;
+  localparam int COLUMN_REREAD = COLUMN_READ + 5;
+  localparam int COLUMN_RECAPTURE = COLUMN_READ + 6;
+  localparam int COLUMN_DELTA_CARRY = COLUMN_READ + 7;
+  localparam int COLUMN_DELTA = COLUMN_READ + 8;
 
-  // covariance former: delta chunk j in the chunk register at CHUNK + j
+  // Covariance former: delta chunk j in the chunk register at CHUNK + j. The
+  // guard column and the centre pixel move down their delay lines at
+  // GUARD_SHIFT. That must come after the guard column is complete, before
+  // the next token moves its centre pixel in (ROW_GUARD + 1 + MIN_STEP), and
+  // no earlier than one step before the background takes them, which leaves
+  // exactly one cycle at the shortest step.
   localparam int CHUNK = COLUMN_DELTA + 1;
-  localparam int GUARD_SHIFT = CHUNK + 1;
   localparam int BACKGROUND = CHUNK + COLUMN_MACROS + 1;
+  localparam int GUARD_SHIFT = BACKGROUND - MIN_STEP;
   localparam int LOAD_SELECT = BACKGROUND;
-  localparam int WORD_STAGES = 6;
+  localparam int WORD_STAGES = 7;
   localparam int LOAD_FIRST = LOAD_SELECT + WORD_STAGES;
   localparam int LOAD_LAST = LOAD_FIRST + rxd_pkg::LOAD_CYCLES - 1;
 

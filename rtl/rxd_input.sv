@@ -211,17 +211,35 @@ module rxd_input #(
     end
   end
 
-  assign threshold = threshold_q;
+  // The output unit, across the die, reads a copy placed beside it. A new
+  // threshold takes effect only once the old strip's scores have left, so
+  // the copy's cycle of delay is never seen. The copy has no reset of its
+  // own and takes +infinity at the first clock edge of a reset, long before
+  // any score. A reset to +infinity needs set flops, which synthesis builds
+  // with an inverter that would stay in the input unit, across the die.
+  logic [31:0] threshold_output_q;
+
+  always_ff @(posedge clk) begin
+    threshold_output_q <= threshold_q;
+  end
+
+  assign threshold = threshold_output_q;
   assign window_seven = window_seven_q;
   assign line_last = line_last_q;
 
-  // credit and drain
+  // Credit and drain. The retire pulse comes from the output unit across
+  // the die and is registered here first. The count then stays one higher
+  // for a cycle, which only delays an admission.
+  logic retired_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      retired_q <= 1'b0;
       in_flight_q <= '0;
       drain_q <= '0;
     end else begin
-      in_flight_q <= in_flight_q + {5'd0, admit & pixel_score} - {5'd0, score_retired};
+      retired_q <= score_retired;
+      in_flight_q <= in_flight_q + {5'd0, admit & pixel_score} - {5'd0, retired_q};
       if (admit) begin
         drain_q <= 6'(LOAD_LAST);
       end else if (!drained) begin

@@ -1,6 +1,6 @@
-// Signed integer to FP32, exact, round to nearest with ties to even. Three
-// stages: magnitude, the coarse normalising shifts, then the fine shifts with
-// the rounding.
+// Signed integer to FP32, exact, round to nearest with ties to even. Four
+// stages: magnitude, the coarse normalising shifts, the fine shifts with the
+// rounding decision, then the rounding increment and packing.
 module rxd_int_to_fp32 #(
   parameter int WIDTH = 34
 ) (
@@ -47,17 +47,16 @@ module rxd_int_to_fp32 #(
     coarse_count_q <= coarse_count;
   end
 
-  // fine shifts, rounding and packing
+  // fine shifts and the rounding decision
   logic [WIDTH-1:0]  normal;
   logic [LEVELS-1:0] count;
-  logic              zero;
-  logic [22:0]       fraction;
   logic              guard;
   logic              sticky;
-  logic              round_up;
-  logic [23:0]       rounded;
-  logic [7:0]        exponent;
-  logic [31:0]       result_q;
+  logic              fine_sign_q;
+  logic              zero_q;
+  logic              round_up_q;
+  logic [22:0]       fraction_q;
+  logic [7:0]        exponent_q;
 
   always_comb begin
     normal = coarse_q;
@@ -70,16 +69,27 @@ module rxd_int_to_fp32 #(
     end
   end
 
-  assign zero = ~normal[WIDTH-1];
-  assign fraction = normal[WIDTH-2 -: 23];
   assign guard = normal[WIDTH-25];
   assign sticky = |normal[WIDTH-26:0];
-  assign round_up = guard & (sticky | fraction[0]);
-  assign rounded = {1'b0, fraction} + {23'd0, round_up};
-  assign exponent = 8'(BIAS_TOP) - 8'(count) + {7'd0, rounded[23]};
 
   always_ff @(posedge clk) begin
-    result_q <= zero ? 32'd0 : {coarse_sign_q, exponent, rounded[22:0]};
+    fine_sign_q <= coarse_sign_q;
+    zero_q <= ~normal[WIDTH-1];
+    fraction_q <= normal[WIDTH-2 -: 23];
+    round_up_q <= guard & (sticky | normal[WIDTH-24]);
+    exponent_q <= 8'(BIAS_TOP) - 8'(count);
+  end
+
+  // rounding and packing
+  logic [23:0] rounded;
+  logic [7:0]  exponent;
+  logic [31:0] result_q;
+
+  assign rounded = {1'b0, fraction_q} + {23'd0, round_up_q};
+  assign exponent = exponent_q + {7'd0, rounded[23]};
+
+  always_ff @(posedge clk) begin
+    result_q <= zero_q ? 32'd0 : {fine_sign_q, exponent, rounded[22:0]};
   end
 
   assign result = result_q;

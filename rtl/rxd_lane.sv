@@ -1,8 +1,9 @@
 // One solver lane: a multiply-add, a register file with two pixel contexts and
 // the fixed issue schedule of rxd_schedule_pkg. Each frame runs frame 0 of the
 // pixel loaded last and frame 1 of the pixel before it, one slot a cycle. The
-// load of a pixel writes the context that the previous frame's pixel has just
-// left, and its frame starts in the cycle after the load's last word.
+// load is registered at the lane's inputs. It writes the context that the
+// previous frame's pixel has just left, and its frame starts in the cycle
+// after the registered load's last word.
 module rxd_lane
   import rxd_schedule_pkg::*;
 #(
@@ -35,6 +36,33 @@ module rxd_lane
   localparam logic [31:0] ONE = 32'h3F80_0000;
   localparam logic [31:0] MINUS_ZERO = 32'h8000_0000;
 
+  // Load registers. The load bus comes from the covariance former across
+  // the centre, so it gets a cycle of its own before the lane decodes it.
+  logic        load_valid_q;
+  logic [3:0]  load_index_q;
+  logic [95:0] load_data_q;
+  logic        load_score_q;
+  logic        load_last_row_q;
+  logic        load_first_strip_q;
+  logic        load_mark_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_valid_q <= 1'b0;
+    end else begin
+      load_valid_q <= load_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_index_q <= load_index;
+    load_data_q <= load_data;
+    load_score_q <= load_score;
+    load_last_row_q <= load_last_row;
+    load_first_strip_q <= load_first_strip;
+    load_mark_q <= load_mark;
+  end
+
   // frame timing
 
   logic running_q;
@@ -49,8 +77,8 @@ module rxd_lane
   logic [SLOT_BITS-1:0] next_slot;
   logic next_current;
 
-  assign load_first = load_valid && load_index == 4'd0;
-  assign load_last = load_valid && load_index == 4'(LOAD_CYCLES - 1);
+  assign load_first = load_valid_q && load_index_q == 4'd0;
+  assign load_last = load_valid_q && load_index_q == 4'(LOAD_CYCLES - 1);
   assign frame_end = slot_q == SLOT_BITS'(FRAME - 1);
 
   // A load fills the context that becomes current with the next frame
@@ -84,21 +112,28 @@ module rxd_lane
     end
   end
 
-  // schedule lookup, one cycle ahead of issue
-
+  // Schedule lookup, one cycle ahead of issue. Each operand has its own copy
+  // of the context, which picks between the two contexts' words after the
+  // source select, so that no one register drives a select at every word of
+  // the file.
   slot_t next_entry;
   slot_t issue_q;
   logic issue_context_q;
+  logic [2:0] operand_context_q;
+  logic next_context;
 
   assign next_entry = slot_entry(next_slot);
+  assign next_context = next_current ^ next_entry.previous;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_q <= '0;
       issue_context_q <= 1'b0;
+      operand_context_q <= '0;
     end else begin
       issue_q <= next_running ? next_entry : '0;
-      issue_context_q <= next_current ^ next_entry.previous;
+      issue_context_q <= next_context;
+      operand_context_q <= {3{next_context}};
     end
   end
 
@@ -109,9 +144,9 @@ module rxd_lane
 
   // operand sources
 
-  logic [31:0] a_inputs [2**A_BITS];
-  logic [31:0] b_inputs [2**B_BITS];
-  logic [31:0] c_inputs [2**C_BITS];
+  logic [31:0] a_inputs [2][2**A_BITS];
+  logic [31:0] b_inputs [2][2**B_BITS];
+  logic [31:0] c_inputs [2][2**C_BITS];
   logic [31:0] operand_a;
   logic [31:0] operand_b;
   logic [31:0] operand_c;
@@ -135,9 +170,11 @@ module rxd_lane
     if (k < A_SOURCES) begin : g_used
       localparam int SOURCE = A_SOURCE[k];
       localparam int WORD = SOURCE < REGISTERS ? SOURCE : 0;
-      assign a_inputs[k] = source_word(SOURCE, issue_context_q, fma_result, file_words[0][WORD], file_words[1][WORD]);
+      assign a_inputs[0][k] = source_word(SOURCE, 1'b0, fma_result, file_words[0][WORD], file_words[1][WORD]);
+      assign a_inputs[1][k] = source_word(SOURCE, 1'b1, fma_result, file_words[0][WORD], file_words[1][WORD]);
     end else begin : g_unused
-      assign a_inputs[k] = '0;
+      assign a_inputs[0][k] = '0;
+      assign a_inputs[1][k] = '0;
     end
   end
 
@@ -145,9 +182,11 @@ module rxd_lane
     if (k < B_SOURCES) begin : g_used
       localparam int SOURCE = B_SOURCE[k];
       localparam int WORD = SOURCE < REGISTERS ? SOURCE : 0;
-      assign b_inputs[k] = source_word(SOURCE, issue_context_q, fma_result, file_words[0][WORD], file_words[1][WORD]);
+      assign b_inputs[0][k] = source_word(SOURCE, 1'b0, fma_result, file_words[0][WORD], file_words[1][WORD]);
+      assign b_inputs[1][k] = source_word(SOURCE, 1'b1, fma_result, file_words[0][WORD], file_words[1][WORD]);
     end else begin : g_unused
-      assign b_inputs[k] = '0;
+      assign b_inputs[0][k] = '0;
+      assign b_inputs[1][k] = '0;
     end
   end
 
@@ -155,15 +194,17 @@ module rxd_lane
     if (k < C_SOURCES) begin : g_used
       localparam int SOURCE = C_SOURCE[k];
       localparam int WORD = SOURCE < REGISTERS ? SOURCE : 0;
-      assign c_inputs[k] = source_word(SOURCE, issue_context_q, fma_result, file_words[0][WORD], file_words[1][WORD]);
+      assign c_inputs[0][k] = source_word(SOURCE, 1'b0, fma_result, file_words[0][WORD], file_words[1][WORD]);
+      assign c_inputs[1][k] = source_word(SOURCE, 1'b1, fma_result, file_words[0][WORD], file_words[1][WORD]);
     end else begin : g_unused
-      assign c_inputs[k] = '0;
+      assign c_inputs[0][k] = '0;
+      assign c_inputs[1][k] = '0;
     end
   end
 
-  assign operand_a = a_inputs[issue_q.source_a];
-  assign operand_b = b_inputs[issue_q.source_b];
-  assign operand_c = c_inputs[issue_q.source_c];
+  assign operand_a = operand_context_q[0] ? a_inputs[1][issue_q.source_a] : a_inputs[0][issue_q.source_a];
+  assign operand_b = operand_context_q[1] ? b_inputs[1][issue_q.source_b] : b_inputs[0][issue_q.source_b];
+  assign operand_c = operand_context_q[2] ? c_inputs[1][issue_q.source_c] : c_inputs[0][issue_q.source_c];
 
   // multiply-add
 
@@ -220,10 +261,10 @@ module rxd_lane
     logic loading;
     logic [31:0] load_words [3];
 
-    assign loading = load_valid && load_target == context_index;
-    assign load_words[0] = loading ? load_data[31:0] : fma_result;
-    assign load_words[1] = loading ? load_data[63:32] : fma_result;
-    assign load_words[2] = loading ? load_data[95:64] : fma_result;
+    assign loading = load_valid_q && load_target == context_index;
+    assign load_words[0] = loading ? load_data_q[31:0] : fma_result;
+    assign load_words[1] = loading ? load_data_q[63:32] : fma_result;
+    assign load_words[2] = loading ? load_data_q[95:64] : fma_result;
 
     for (genvar word = 0; word < REGISTERS; word++) begin : g_word
       logic result_write;
@@ -235,7 +276,7 @@ module rxd_lane
                             && writeback_destination == REGISTER_BITS'(word);
 
       if (word < LOAD_WORDS) begin : g_loaded
-        assign load_write = loading && load_index == 4'(word / 3);
+        assign load_write = loading && load_index_q == 4'(word / 3);
       end else begin : g_computed
         assign load_write = 1'b0;
       end
@@ -293,10 +334,10 @@ module rxd_lane
     end else begin
       for (int c = 0; c < 2; c++) begin
         if (load_first && load_target == 1'(c)) begin
-          score_q[c] <= load_score;
-          last_row_q[c] <= load_last_row;
-          first_strip_q[c] <= load_first_strip;
-          invalid_q[c] <= load_mark;
+          score_q[c] <= load_score_q;
+          last_row_q[c] <= load_last_row_q;
+          first_strip_q[c] <= load_first_strip_q;
+          invalid_q[c] <= load_mark_q;
         end else begin
           if (issue_q.valid && issue_q.seed && issue_context_q == 1'(c) && pivot_bad) begin
             invalid_q[c] <= 1'b1;

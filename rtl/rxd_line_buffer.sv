@@ -36,6 +36,18 @@ module rxd_line_buffer (
     end
   end
 
+  // The window setting changes only between strips, with the front end
+  // empty, so a local copy one cycle late serves every token
+  logic window_seven_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_seven_q <= 1'b0;
+    end else begin
+      window_seven_q <= window_seven;
+    end
+  end
+
   // slots and zero reads
   logic [3:0] half;
   logic [3:0] leaving_slot;
@@ -50,12 +62,12 @@ module rxd_line_buffer (
     return (sum >= 5'd9) ? 4'(sum - 5'd9) : sum[3:0];
   endfunction
 
-  assign half = window_seven ? 4'd3 : 4'd4;
+  assign half = window_seven_q ? 4'd3 : 4'd4;
 
   // Row y - H sits in slot y (9x9) or slot y + 2 (7x7), and guard row
   // y - h - 1 + g in slot y + 9 - h - 1 + g.
-  assign leaving_slot = window_seven ? slot_add(token_slot, 4'd2) : token_slot;
-  assign leaving_zero = token_row < (window_seven ? 4'd7 : 4'd9);
+  assign leaving_slot = window_seven_q ? slot_add(token_slot, 4'd2) : token_slot;
+  assign leaving_zero = token_row < (window_seven_q ? 4'd7 : 4'd9);
   assign guard_column = token_column - {4'd0, half} + 8'd1;
 
   for (genvar g = 0; g < 3; g++) begin : g_guard

@@ -1,6 +1,6 @@
 // The solver: LANES lanes that each take a pixel every LANES steps and return
 // its score two lane frames later. The load bus is registered once here and
-// decoded per lane, and a lane's frame starts two cycles after the last
+// decoded per lane, and a lane's frame starts three cycles after the last
 // cycle of its load at these ports. Lanes finish in the order in which they
 // were loaded, at most one a cycle, so the results leave in admission order.
 module rxd_solver #(

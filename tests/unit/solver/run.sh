@@ -5,7 +5,7 @@ set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 bench="$root/tests/unit/solver"
-build="$root/build/solver"
+build="${BUILD:-$root/build/solver}"
 threads=${THREADS:-3}
 lanes=${*:-8 7 9}
 mkdir -p "$build"

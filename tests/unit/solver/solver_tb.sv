@@ -7,9 +7,10 @@ module solver_tb;
   localparam int FRAME = LANES * STEP;
   localparam int LOAD_CYCLES = rxd_pkg::LOAD_CYCLES;
 
-  // A frame starts two cycles after the last load cycle, and the score leaves
-  // the solver one cycle after its write-back
-  localparam int LATENCY = 2 + rxd_schedule_pkg::LAST_WRITE - rxd_schedule_pkg::SLOTS + FRAME + 1;
+  // A frame starts three cycles after the last load cycle, behind the
+  // solver's load register and the lane's, and the score leaves the solver
+  // one cycle after its write-back
+  localparam int LATENCY = 3 + rxd_schedule_pkg::LAST_WRITE - rxd_schedule_pkg::SLOTS + FRAME + 1;
 
   logic clk;
   logic rst_n;
