@@ -31,3 +31,33 @@ named in the last column.
      - not routed
      - 159,531 / 2.751 mm2
      - sizing.rst
+   * - 4 lanes, r1: lane regions, RTL as given
+     - bf478c4
+     - place
+     - -3.124
+     - -332.3
+     - not timed
+     - 5,898 edges over adjusted capacity
+     - not routed
+     - 110,112 / 2.204 mm2 (scan)
+     - placement-4-lanes.rst
+   * - 4 lanes, r2: bus registers and regions
+     - 12a42e4 (part)
+     - place
+     - -2.411
+     - -4.78
+     - not timed
+     - 3,172
+     - not routed
+     - 110,692 / 2.243 mm2
+     - placement-4-lanes.rst
+   * - 4 lanes, r5: retire register, output density
+     - 12a42e4
+     - place
+     - -1.665 (+0.135 without the lockup latch path)
+     - -1.665
+     - not timed
+     - 2,278
+     - not routed
+     - 110,949 / 2.252 mm2
+     - placement-4-lanes.rst
