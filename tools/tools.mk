@@ -26,3 +26,6 @@ TOOL_VERSIONS := $(shell $(SYNTH_EXE) --version 2>&1 | head -1) $(shell $(PNR_EX
 # Four-state netlist simulation with the kit's cell models, specify blocks off; ends in its file-list option
 GATE_SIM := poppy sim --threads 2 --build-threads 2 -nospecify -f
 export GATE_SIM
+
+# Four-state run of the top-level testbench, beside the two-state runs
+BENCH_SIM_RUN := poppy sim --threads 2 --build-threads 2 --top rxd_tb -f
