@@ -1,4 +1,4 @@
-# Layout flow of the rxd block: synthesis, floorplan, placement
+# Layout flow of the rxd block, its checks and continuous integration
 #
 # Each stage keeps a stamp with the hash of its inputs' contents, and runs again
 # only when that hash changes. Later stages hang on the previous database in
@@ -36,7 +36,8 @@ export FLOW_NETLIST := $(FLOW_BUILD)/synth.v
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/tools.mk Makefile \
   $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(RC_SETTINGS) $(SDC)
 
-.PHONY: all synth floorplan place clean FORCE
+.PHONY: all synth floorplan place clean FORCE equiv ci ci-signoff ci-early ci-floorplan ci-scan ci-xprop \
+  signoff signoff-parts signoff-run bench
 all: place
 
 # Rewrite a stamp only when the hash of its files and words changes: $(1) files, $(2) words
@@ -71,6 +72,8 @@ synth: $(BUILD_DIR)/synth.v
 # Later stages (cts, route, finish) join with one line each, such as
 # $(eval $(call layout_stage,cts,$(BUILD_DIR)/place.odb,flow/cts.tcl)).
 define layout_stage
+LAYOUT_STAGES += $(1)
+
 $(BUILD_DIR)/$(1).stamp: $(2) FORCE
 	$$(call stamp,$(2) $(3) $(FLOW_COMMON),$(THREADS) $(TOOL_VERSIONS))
 
@@ -90,6 +93,59 @@ $(BUILD_DIR)/reports/place/density.png: $(BUILD_DIR)/place.odb flow/density_imag
 	$(call run_logged,density_image,env FLOW_IMAGE=$(abspath $@) FLOW_DEF=$(abspath $(BUILD_DIR))/place.def $(VIEW_RUN) flow/density_image.tcl)
 
 place: $(BUILD_DIR)/reports/place/density.png
+
+# The last stage that the flow defines; rules below name it with $$, so that
+# stages defined further down count too
+LAST_STAGE = $(lastword $(LAYOUT_STAGES))
+.SECONDEXPANSION:
+
+# Equivalence of the last stage's netlist with the RTL
+include tools/equiv.mk
+
+# Continuous integration: bench and constraints, the flow as far as it goes,
+# equivalence, floorplan targets and the netlist simulations
+SIGNOFF_CORES := 4
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+ci: ci-signoff $$(LAST_STAGE) ci-early equiv ci-floorplan ci-scan ci-xprop
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench
+
+ci-early: $(BUILD_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD_DIR)/place.def
+
+ci-floorplan: $(BUILD_DIR)/place.odb
+	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/place.def
+
+ci-scan: $(LAYOUT_NETLIST)
+	scripts/scan_shift_sim.sh $(LAYOUT_NETLIST)
+
+ci-xprop: $(LAYOUT_NETLIST)
+	scripts/xprop_sim.sh $(LAYOUT_NETLIST)
+
+# The testbench on its own, two-state runs and the four-state one
+bench:
+	FOUR_STATE_SIM="$(BENCH_SIM_RUN)" scripts/run_bench.sh
+
+# Sign-off: every stage to GDS, the whole sign-off run and the project's own
+# checks. Parts that exist run; a stage that the flow lacks fails the target.
+SIGNOFF_STAGES := floorplan place cts route finish
+
+signoff:
+	@$(MAKE) --no-print-directory -k signoff-parts; \
+	status=$$?; \
+	missing="$(filter-out $(LAYOUT_STAGES),$(SIGNOFF_STAGES))"; \
+	if [ -n "$$missing" ]; then \
+	  echo "signoff: FAIL, the flow has no stage $$missing yet, so no GDS is built"; \
+	  exit 1; \
+	fi; \
+	exit $$status
+
+signoff-parts: $$(LAST_STAGE) signoff-run equiv ci-floorplan ci-scan ci-xprop
+
+signoff-run: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
 clean:
 	rm -rf $(BUILD_DIR)
