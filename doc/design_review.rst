@@ -26,14 +26,15 @@ is part of *Tanana-RXD detector: specification*.
      - A free-running step counter chooses the lane (step number mod LANES).
        A bubble leaves its context empty, and the schedule is built for a
        frame of LANES * P cycles with an idle tail.
-     - bubbles, lanes7 build
+     - bubbles (every run of 1 to LANES empty steps from every lane),
+       solver unit bench at 7 and 9 lanes
    * - R2
      - The credit loop is about 280 cycles (19 steps) at 8 lanes, so a
        16-entry FIFO admits one pixel every 17.5 cycles against a step of 15.
      - Serious
      - The FIFO has 32 entries, from about 2 * LANES + 8.
-     - workload (15.0 cycles per pixel with score_ready high), stalls
-       (score_ready toggling, no score lost)
+     - workload (one pixel a step with score_ready high), stalls
+       (score_ready low, then random, no score lost)
    * - R3
      - Packing the column-sum fields in plain order split a field between a
        macro of row S3 (pins to the centre) and one of row S2 (pins to
@@ -42,7 +43,8 @@ is part of *Tanana-RXD detector: specification*.
      - Serious
      - Row S3 holds exactly eight product fields. Every other crossing is
        between neighbouring macros.
-     - first placement record (worst column-sum add path)
+     - run record *Placement at 4 lanes* (worst column-sum add path, placed).
+       Sign-off timing after routing: not run yet.
    * - R4
      - With score_valid high and score_ready low, rst_core_n dropped
        score_valid up to 4.4 ns into a clk_mem cycle, and the consumer could
@@ -53,8 +55,9 @@ is part of *Tanana-RXD detector: specification*.
        other side after any offered transfer completes. Only rst_core_n drops
        pix_ready, and after a flush scores are dropped until the next strip.
      - reset_core, reset_mem, reset_both (mid-traffic, other port stalled and
-       free, each cycle of a pointer transfer, minimum length, random start,
-       access in the first cycle after release)
+       free, each cycle of a pointer transfer, minimum length, access in the
+       first cycle after release), each also from a random start state, and
+       reset_both in the four-state simulator. FIFO unit bench.
    * - R5
      - In shift and capture both clocks share a source, so a read-pointer bit
        from the short clk_mem tree reaches a clk_core synchronizer about
@@ -63,7 +66,7 @@ is part of *Tanana-RXD detector: specification*.
      - Serious
      - Hold was cut on the synchronizers' data pins only, with a maximum
        delay as in func. C4 later kept the check in capture.
-     - sign-off timing shift/capture
+     - sign-off timing in shift and capture: not run yet
    * - R6
      - With background components 1 and 2 equal, FP32 leaves the second
        pivot at +2.55e-5, and a centre with x2 = 1 scores about 2.0e8 as a
@@ -72,7 +75,7 @@ is part of *Tanana-RXD detector: specification*.
      - Serious
      - A floor on each pivot was adopted first. The bound on q (C1) replaced
        it, and q is about 2^24 in this case, so the score is invalid.
-     - singular
+     - singular, the model's own tests (exact rational arithmetic)
    * - R7
      - With a 0.4 ns lead of the SRAM clock, the data-in hold of 1.05 ns
        fails by about 0.5 ns at the slow corner on about 1,300 pins, which
@@ -80,8 +83,8 @@ is part of *Tanana-RXD detector: specification*.
      - Serious
      - The macros' clock branch leads the register leaves by about 1.1 ns at
        the slow corner, which still leaves about 4 ns for the write logic.
-     - clock tree report (lead at both corners), sign-off timing func (hold
-       into the SRAMs)
+     - clock tree report (lead at both corners) and sign-off timing in func
+       (hold into the SRAMs): not run yet
    * - R8
      - The planned units need about 2.5 mm2 of cells, not 1.8 mm2, and a
        2,750 um core cannot hold three 784.48 um macros and four 100 um
@@ -90,8 +93,9 @@ is part of *Tanana-RXD detector: specification*.
      - The core is derived from the units, about 6.8 mm2 (3,010 by
        2,260 um). The measured area of the first synthesis replaces the
        estimate.
-     - first synthesis record (cells and area), first placement record
-       (utilization and density)
+     - run records *Sizing: first synthesis at 8 lanes* (cells and area) and
+       *Placement at 4 lanes* (utilization and density), floorplan check
+       (utilization)
    * - R9
      - With the 256x16 macro in row S1, no gap lay under the middle corridor,
        so clk_core had to detour through channel S.
@@ -99,58 +103,64 @@ is part of *Tanana-RXD detector: specification*.
      - A gap of row S1, at least 100 um wide, lines up with the middle
        corridor and carries the south pins. clk_mem moved to the east edge
        beside the FIFO.
-     - floorplan check (pin sides), clock tree report (insertion delay)
+     - floorplan check (pin sides). Clock tree report (insertion delay): not
+       run yet.
    * - L1
      - The zero re-read alone leaves the previous row's last W columns in the
        horizontal sums.
      - Less serious
      - The horizontal outer and guard sums restart at column 0 of every row.
-     - short7 (two rows of different data, 20 columns, 7x7)
+     - short7 (7x7 strips of 1 to 256 columns), front-end unit bench, the
+       model's own tests (row start clears the sums)
    * - L2
      - The throughput limit of 15.0 cycles per pixel holds at 8 lanes only.
      - Less serious
      - The limit becomes ceil(120 / LANES) if the first synthesis sets
        another LANES.
-     - workload, lanes7 build
+     - workload (one pixel a step at 4 lanes), solver unit bench at 7 and 9
+       lanes
    * - L3
      - The solver's dependency chain must fit two lane frames, which ties the
        multiply-add latency to the seed width.
      - Less serious
      - Latency 5, a 7-bit seed and two Newton steps, with a chain of about
        210 of 240 cycles.
-     - workload and bubbles (bit-exact compare with the model)
+     - workload and bubbles (bit-exact compare with the model), solver unit
+       bench (every score at its fixed latency)
    * - L4
      - A score that is not finite, or an invalid score against a negative
        threshold, could carry the anomaly bit.
      - Less serious
      - A score that is not finite is invalid, and an invalid score never
        carries the anomaly bit.
-     - singular, with a negative threshold
+     - singular (negative, -0.0 and NaN thresholds), the model's own tests
    * - L5
      - A configuration word in mid-row ends the strip, and the result of the
        partial last row was not specified.
      - Less serious
      - The partial row gives the scores of the pixels that arrived, none
        marked last of its row.
-     - short7 (configuration word in mid-row)
+     - singular (a configuration word in mid-row), reset_core, reset_mem and
+       reset_both (strips cut in mid-row), the model's own tests
    * - L6
      - The clock trunk to the far corners is about 3.4 mm long.
      - Less serious
      - The buffer spacing is set for the 3.0 ns insertion limit.
-     - clock tree report
+     - clock tree report: not run yet
    * - L7
      - The ECO needs about 2,100 um2 of free sites in two places, with clock
        leaves of at most six sinks.
      - Less serious
      - Both places are reserved, about 2,500 um2 each, with leaves of at
        most six sinks.
-     - first placement record (free sites), ECO sign-off
+     - ECO reserves set as blockages by the floorplan and placement
+       scripts. Free sites after routing and ECO sign-off: not run yet.
    * - L8
      - The SRAM address hold reaches 1.38 ns at the slow corner with slow
        input slews.
      - Less serious
      - Flops in each slice drive the macro inputs with sharp slews.
-     - sign-off timing func (hold into the SRAMs)
+     - sign-off timing in func (hold into the SRAMs): not run yet
    * - C1
      - A 9x9 background with x1 = 501s, x2 = x1 + e and x3 = 500e (s and e
        balanced and uncorrelated) is exactly singular, but rounding leaves
@@ -160,8 +170,8 @@ is part of *Tanana-RXD detector: specification*.
      - The product q of the diagonal-to-pivot ratios must stay below 2^20,
        and q is about 2^24 here. The model is checked against exact rational
        arithmetic.
-     - singular (this case, expecting invalid), model check against exact
-       arithmetic
+     - singular (this case, expecting invalid), the model's own tests (exact
+       rational arithmetic)
    * - C2
      - A clk_core reset alone clears the write pointer while the read side
        still holds its own (at 20, say), so the read side offers stale words
@@ -170,7 +180,7 @@ is part of *Tanana-RXD detector: specification*.
      - The request flop resets to "requested". The Gray pointers cross in
        three stages against the request's two, offers are blocked while the
        request is seen, and the storage has no reset.
-     - FIFO bench, reset_core, reset_both
+     - FIFO unit bench, reset_core, reset_both
    * - C3
      - With the mark register in the output unit behind the solver, the
        ECO's box count would meet the mark up to 16 pixels late.
@@ -178,8 +188,9 @@ is part of *Tanana-RXD detector: specification*.
      - The mark register is the single flop mark_q in the covariance former,
        loaded with A and b and carried through the lane. The ECO's free
        sites and clock leaves are beside it.
-     - workload with flagged pixels in both revisions, first placement
-       record (free sites)
+     - workload and singular with flagged pixels (base revision), the
+       model's own tests (mark follows the revision). Runs of the ECO
+       revision: not made yet.
    * - C4
      - Cutting hold on the FIFO crossings in capture hides a real scan-test
        failure, because both clocks pulse from one source.
@@ -187,11 +198,13 @@ is part of *Tanana-RXD detector: specification*.
      - Hold is cut on the synchronizers' data pins in func and shift only.
        In shift the functional D path is not captured. Capture keeps the
        check, and the layout meets it with delay cells.
-     - sign-off timing shift/capture
+     - sign-off timing in capture: not run yet
    * - C5
      - After a clk_core reset in mid-strip, the rest of the strip would be
        cut at the default line length of 256.
      - Serious
      - After rst_core_n the input unit accepts and discards pixel words until
        a configuration word arrives.
-     - reset_core with a strip narrower than 256
+     - reset_core (pixel words after rst_core_n, then a strip narrower than
+       256), singular (pixel words before the first configuration word), the
+       model's own tests

@@ -36,8 +36,11 @@ scan_en      in         1      static in func                south  16 ns in shi
                                                                     capture
 test_mode    in         1      static                        south  16 ns in shift and
                                                                     capture
-scan_in      in         8      both clocks, in shift         south  16 ns
-scan_out     out        8      both clocks, in shift         south  16 ns
+scan_in      in         8      clk_core, scan_in[7] clk_mem  south  16 ns, and in func
+                                                                    2.667 ns
+                                                                    (scan_in[7] 3.2 ns)
+scan_out     out        8      clk_core                      south  16 ns, and in func
+                                                                    2.667 ns
 ===========  =========  =====  ============================  =====  ==================
 
 The supplies VDD and VSS are the TopMetal1 straps that run across the whole
@@ -108,9 +111,10 @@ A score is invalid when its background is too close to singular for FP32, when
 the result is not finite, or when its centre pixel is flagged. The exact rule
 is given in *Tanana-RXD detector: specification*, section Marks. An invalid
 score is sent as +0.0 with anomaly clear. A valid score is anomalous when it
-is above the threshold by the FP32 comparison, so +0.0 and -0.0 compare equal
-and a NaN threshold marks nothing. With a negative threshold every valid score
-is anomalous and no invalid one is.
+is above the threshold by the IEEE comparison, so +0.0 and -0.0 compare
+equal, a subnormal threshold is ordered by its value, and a NaN threshold
+marks nothing. With a negative threshold every valid score is anomalous and
+no invalid one is.
 
 Configuration registers
 =======================
@@ -181,8 +185,8 @@ the block stops admitting pixels once the scores in flight fill the FIFO,
 pix_ready falls after the skid buffer fills, and no score is lost.
 
 A configuration word waits until every score of the old strip has been
-written into the FIFO. That is about 300 clk_core cycles after the old
-strip's last pixel.
+written into the FIFO or dropped by a flush. That is about 300 clk_core
+cycles after the old strip's last pixel, two lane frames and the front end.
 
 Where requests meet
 ===================
@@ -223,7 +227,9 @@ Where requests meet
        transfer at the clock edge at which the reset is asserted is not
        taken.
    * - A configuration word during a flush
-     - It waits like any other word and is taken after the flush ends.
+     - It waits for the old strip like any configuration word, and it may be
+       applied while the flush is still open. No pixel of the new strip is
+       admitted before the flush ends.
 
 Resets
 ======
@@ -267,34 +273,73 @@ Both sides are cleared, and the block behaves as after rst_core_n alone.
 Lengths and restart times
 -------------------------
 
-A reset must stay asserted for at least the minimum length below. The restart
-times run from the release of the reset to the first rising edge at which a
-transfer can complete, with the other port free (score_ready high, or no
-score offered). A consumer that holds score_ready low while a score is
-offered delays the flush for as long as it does so.
+A reset must stay asserted for at least its minimum length, with both clocks
+running. A shorter reset does no harm, because assertion is asynchronous and
+the FIFO's flush request flop holds the request after the release, but the
+times below are given for the minimum length and longer.
+
+==========  ============================  ===============
+Reset       Minimum length                In func
+==========  ============================  ===============
+rst_core_n  2 clk_core cycles             13.4 ns
+rst_mem_n   2 clk_mem cycles              16 ns
+==========  ============================  ===============
+
+After a release the FIFO's flush handshake closes on each side within the
+times below, with score_ready high. With both resets, the times count from
+the later release. While the core side is open the block admits no pixel, and
+while the memory side is open it offers no new score. The bounds assume that
+every crossing between the clocks resolves one edge late. The measured
+figures come from the FIFO's unit testbench at 6.667 ns and 8 ns.
+
+================  ==========================  ==========================
+Reset             Core side closed            Memory side closed
+================  ==========================  ==========================
+rst_core_n alone  16 clk_core cycles          10 clk_mem cycles
+                  (11 to 12 measured)         (7 measured)
+rst_mem_n alone   12 clk_core cycles          14 clk_mem cycles
+                  (9 to 10 measured)          (10 measured)
+both together     22 clk_core cycles          17 clk_mem cycles
+                  (15 measured)               (12 measured)
+================  ==========================  ==========================
+
+The ports then restart as follows. Each time runs to the first rising edge
+at which a transfer can complete.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 16 42 42
 
    * - Reset
-     - Minimum length
-     - Release to the first accepted pixel word
-     - Release to the first score that can be offered
+     - Pixel port
+     - Score port
    * - rst_core_n alone
-     - [pending figure: FIFO design] clk_core cycles
-     - [pending figure: FIFO design] clk_core cycles
-     - the first score of the new strip, once it is formed
+     - pix_ready rises 2 clk_core cycles after the core side closes, so the
+       first pixel word can be accepted within 18 clk_core cycles of the
+       release (13 to 14 measured). If a score waits on the score port, the
+       handshake waits for score_ready to take it and then closes within
+       about 14 clk_core cycles of that transfer.
+     - A score offered when the reset is asserted stays offered and is
+       delivered. New offers stop within 3 clk_mem edges of the assertion.
+       The next score offered is the first score of the new strip.
    * - rst_mem_n alone
-     - [pending figure: FIFO design] clk_mem cycles
-     - the pixel port is not reset, and admission resumes after
-       [pending figure: FIFO design] clk_core cycles
-     - the first score of the next strip, and no earlier than
-       [pending figure: FIFO design] clk_mem cycles
+     - pix_ready does not fall for the reset. Admission stops within 4
+       clk_core cycles of the assertion and resumes when the core side
+       closes. Pixel words of the open strip are then accepted as flow
+       control allows. A configuration word that arrives waits until every
+       score of the old strip has been written or dropped (section
+       Throughput), and once the skid buffer is full pix_ready stays low for
+       that time. That wait bounds the first accepted word when a
+       configuration word is pending.
+     - score_valid falls at once. Nothing is offered before the memory side
+       closes. The first score offered is always the first of a strip, at
+       most 5 clk_mem cycles after it is written into the FIFO.
    * - both together
-     - [pending figure: FIFO design] cycles of each clock
-     - [pending figure: FIFO design] clk_core cycles
-     - the first score of the new strip, once it is formed
+     - pix_ready rises 2 clk_core cycles after the core side closes, within
+       24 clk_core cycles of the later release.
+     - score_valid falls at once. The first score offered is the first score
+       of the new strip, at most 5 clk_mem cycles after it is written into
+       the FIFO.
 
 Modes
 =====

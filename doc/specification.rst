@@ -48,14 +48,15 @@ FIFO depth              covers about 2 * LANES + 8 scores           32
 LANES was planned at 8 and is set by the first synthesis to the value whose
 cell count comes nearest the planned 105,000. At 8 lanes the block came to
 159,531 cells, of which each lane is about 12,400 and the rest about 60,100,
-so 4 lanes give about 109,800 and 3 lanes about 97,400 (the sizing record in
-runs/). With 4 lanes the step is 30 cycles, so the block takes 150 MHz / 30 =
-5 Mpixel/s, and a row of 256 columns takes 7,680 cycles (51.2 us). The lane
-frame stays 120 cycles. At 7 lanes the step would be ceil(17.1) = 18 cycles
-and at 9 lanes ceil(13.3) = 14 cycles, so
-the lane frame is 126 cycles in both cases. At 3 and 10 lanes the frame is
-120 cycles. The step is never shorter than 12 cycles, which the column-sum
-update below relies on.
+so 4 lanes give about 109,800 and 3 lanes about 97,400 (run record *Sizing:
+first synthesis at 8 lanes*). With 4 lanes the step is 30 cycles, so the block
+takes 150 MHz / 30 = 5 Mpixel/s, and a row of 256 columns takes 7,680 cycles
+(51.2 us). The lane frame stays 120 cycles. At 7 lanes the step would be
+ceil(17.1) = 18 cycles and at 9 lanes ceil(13.3) = 14 cycles, so the lane frame
+is 126 cycles in both cases. At 3 and 10 lanes the frame is 120 cycles.
+
+The fixed front-end schedule assumes a step of at least 12 cycles, the step at
+10 lanes. The RTL stops at elaboration when the step is shorter.
 
 The work of one step for the pixel at row y and column c is listed below. The
 centre of its windows is at row y - h and column c - h.
@@ -79,11 +80,11 @@ Solver        lane (step number mod LANES) runs the operation list in its
 Output        compare, mark, write the FIFO
 ============  ==============================================================
 
-Reads of a row before the strip's first row, the column-sum read in the
-strip's first row, and re-reads of a column below zero all give zero. The
-SRAMs therefore never need to be cleared. The horizontal sums restart at
-column 0 of every row, because the re-read alone would keep the last W
-columns of the previous row.
+Reads of a row before the strip's first row, guard reads of a column below
+zero, the column-sum read in the strip's first row, and re-reads of a column
+below zero all give zero. The SRAMs therefore never need to be cleared. The
+horizontal sums restart at column 0 of every row, because the re-read alone
+would keep the last W columns of the previous row.
 
 Strips
 ======
@@ -96,11 +97,11 @@ arrived.
 
 A configuration word ends the strip before it. The input unit holds the word
 until every score of the old strip has been written to the FIFO (or dropped
-by a flush) and the old strip's last pixel has left the front end. Only then
-does the new configuration take effect, so the threshold, window and line
-length are constant for every score of a strip. A partial last row gives the
-scores of the pixels that arrived, and none of them is marked last of its
-row.
+by a flush) and the old strip's last pixel has left the front end, which is
+when its lane load ends (section Front-end schedule). Only then does the new
+configuration take effect, so the threshold, window and line length are
+constant for every score of a strip. A partial last row gives the scores of
+the pixels that arrived, and none of them is marked last of its row.
 
 After rst_core_n the block holds the default configuration (line length 256,
 9x9, threshold +infinity) but has no open strip. Pixel words are accepted and
@@ -228,9 +229,15 @@ A score is invalid when any of these holds:
 
 In the base revision the bad-pixel mark is the flag of the centre pixel.
 
+Each pivot is tested on the operand of its SEED operation, as that operation
+issues. A pivot with a zero exponent field counts as zero, as every FMA input
+does. q is tested when the final q is written back, one cycle before the
+final s, and the score leaves when s is written back.
+
 An invalid score is sent as +0.0 with the anomaly bit clear. A valid score is
-anomalous when it is above the threshold by the FP32 comparison, and never
-when the threshold is NaN.
+anomalous when it is above the threshold by the IEEE comparison, and never
+when the threshold is NaN. A subnormal threshold is ordered by its value,
+because only the solver flushes subnormals.
 
 The product q measures how close the background is to singular. Each t[j] is
 about A[j][j] / d[j], so q is the product of the diagonal of A divided by its
@@ -333,29 +340,86 @@ macro at r + 1, registers the carries between neighbouring slices at r + 2,
 adds at r + 3 into the write-data register, and writes at r + 4, four cycles
 after the read and within the plan's five. The re-read of column c - W uses
 the same port at r + 5. The port is busy for six cycles of a step of at least
-12. The next step reads column
-c + 1 at r + P, well after the write of column c, and the re-read addresses a
-column that was written W steps earlier. No step reads a column that another
-step has still to write, so there is no bypass.
+12. The next step reads column c + 1 at r + P, well after the write of column
+c, and the re-read addresses a column that was written W steps earlier. No
+step reads a column that another step has still to write, so there is no
+bypass. Each slice then forms the change between the written column and the
+re-read one, with a carry cycle of its own, and sends it to the covariance
+former.
+
+Front-end schedule
+------------------
+
+Every front-end unit acts at a fixed offset from the admission of its pixel,
+the same at every LANES. The offsets below count clk_core cycles after the
+cycle in which the input unit admits the pixel at a step start. A register
+"at cycle t" holds its new value from cycle t on.
+
+======  =====================================================================
+Cycle   Step
+======  =====================================================================
+3       line-buffer read of the leaving and three guard pixels
+4       line-buffer write of the arriving pixel, arriving pixel in the row
+        select
+5       leaving pixel in the row select
+6, 7    outer products of the arriving and the leaving pixel
+8       column change (arriving minus leaving) in the difference register
+9       first addend chunk on the addend bus (chunk j at 9 + j)
+13      first guard pixel in the row select (one a cycle, to 15)
+15      outer products of the first guard pixel (one a cycle, to 17)
+18      column-sum read of column c (r)
+19      capture at the macro
+20      carries between neighbouring slices
+21      add into the write-data register
+22      write-back
+23      re-read of column c - W
+24      re-capture
+25      carries of the change
+26      change of the column, guard column and centre pixel shifted down
+        their delay lines
+27      first chunk of the change in the covariance former (chunk j at
+        27 + j)
+38      background sums, first load word selected
+45      load index 0, after seven word stages (select, multiply, subtract
+        and four conversion stages)
+53      load index 8
+======  =====================================================================
+
+The column change goes to the column-sum slices over a 64-bit addend bus, and
+the change against the re-read column goes to the covariance former over a
+64-bit column bus. Both carry ten chunks, one a cycle, in word-bit order: cs0
+to cs5, cs9, cs6 to cs8. The difference of two 14-bit linear sums needs a
+fifteenth bit, so bits [67:64] of the column bus carry the true signs of the
+linear fields that end in the chunk. The product fields have a bit of margin
+and need none.
 
 Solver
 ------
 
 Each lane is a pipelined FP32 FMA with a latency of 5 cycles and a register
-file for two pixel contexts. A fixed 120-slot schedule, generated from the
-operation list, gives for every slot at most one operation and the context
-(current frame or previous frame) it belongs to. A pixel's operations span
-its lane's two frames. The lane is chosen by step number, so every lane has a
-frame of exactly LANES * P cycles, and the lane itself does not change with
-LANES. At 7 and 9 lanes the frame is 126 cycles and the schedule has an idle
-tail. A frame that starts with a bubble leaves its context empty and gives no
-score.
+file of 31 words for each of two pixel contexts. A fixed 120-slot schedule,
+generated from the operation list, gives for every slot at most one operation
+and the context (current frame or previous frame) it belongs to. A pixel's
+operations span its lane's two frames. The lane is chosen by step number, so
+every lane has a frame of exactly LANES * P cycles, and the lane itself does
+not change with LANES. At 7 and 9 lanes the frame is 126 cycles and the
+schedule has an idle tail. A frame that starts with a bubble leaves its
+context empty and gives no score.
+
+An operation issued in the cycle in which a result leaves the FMA, 5 cycles
+after that result's own issue, takes it straight from the FMA (bypass). The
+schedule uses the bypass only inside one frame. A dependency that crosses
+from the first frame into the second waits one cycle more and reads the
+register file, which lets the same 120-slot table run in a 126-cycle frame.
 
 The latency and the seed width are fixed together, because the longest chain
 must fit in two frames. One pivot takes 35 cycles on that chain: the final
 accumulation, the seed, four Newton operations and the multiplier L, each 5
-cycles. Six pivots and the norm come to about 210 cycles, inside two frames
-of 240.
+cycles. The longest chain of the whole list is 211 cycles. Counted from the
+start of a pixel's first frame, the generated table issues its last operation
+at cycle 225 and writes back its last result at cycle 230. That is the limit,
+2 * 120 - 9 - 1, because the next pixel's load writes the context in the last
+nine cycles of the second frame.
 
 Output and FIFO
 ---------------
@@ -364,6 +428,9 @@ The output unit takes each lane's result at a fixed offset, forms the score
 word and writes it into a 32-entry asynchronous FIFO. Its read side in
 clk_mem drives the score port from flops. Lane frames are staggered by one
 step, so at most one result reaches the output unit in a step.
+
+The read side advances its read pointer when it moves a score into its output
+flop, so behind a stalled score port the output flop holds a 33rd score.
 
 Credit and FIFO depth
 ---------------------
@@ -404,6 +471,16 @@ a scoring pixel to a ``score_retired`` pulse from ``rxd_output``, and takes
 from ``rxd_async_fifo``. It admits a pixel only when ``flush_busy`` is low and
 ``fifo_free`` exceeds the scores in flight.
 
+``fifo_free`` is registered in the FIFO and already counts a write made at the
+same edge as that write's ``score_retired`` pulse. The pulse comes from across
+the die and is registered in the input unit before the count, so for one
+cycle the score is counted both in flight and in the FIFO. That can only
+delay an admission by a cycle.
+
+A configuration word is applied at a step start once the scores in flight
+are zero and the last admitted pixel's load has ended. A counter loaded at
+each admission covers the cycles up to that pixel's last load cycle.
+
 Covariance former to solver
 ---------------------------
 
@@ -412,10 +489,17 @@ Every step, including a bubble, loads one lane, the lane given by
 ``load_valid`` high, ``load_index`` 0 to 8, ``load_lane`` constant and
 ``load_data[95:0]`` carrying words 3k, 3k+1 and 3k+2 in [31:0], [63:32] and
 [95:64]. Words 0 to 20 are A in lower-triangle row order (A00, A10, A11, A20,
-A21, A22, ..., A55) and words 21 to 26 are b0 to b5, all FP32. With index 0
-come ``load_score`` (the pixel gives a score), ``load_last_row``,
-``load_first_strip`` and ``load_mark``. The lane's frame for this pixel starts
-a fixed number of cycles after the load's last cycle, the same for every lane.
+A21, A22, ..., A55) and words 21 to 26 are b0 to b5, all FP32. The flags
+``load_score`` (the pixel gives a score), ``load_last_row``,
+``load_first_strip`` and ``load_mark`` are valid with index 0 and held until
+the next load. A bubble or a pixel that gives no score loads all-zero data,
+and its mark is low, because ``mark_q`` is loaded with the centre's flag ANDed
+with ``load_score``.
+
+The solver registers the load bus once, and each lane registers its own load
+again, because the lanes lie up to about 1.7 mm apart. The lane's frame for
+this pixel therefore starts three cycles after the load's last cycle at the
+solver ports, the same for every lane.
 
 ``load_mark`` is the bad-pixel mark. It is driven straight from the single
 flop ``mark_q`` in the covariance former, which is loaded together with A and
@@ -432,6 +516,11 @@ For every frame whose pixel gives a score, the solver pulses ``result_valid``
 for one cycle with ``result_score[31:0]`` (s), ``result_invalid`` (any mark of
 the Marks section, the bad-pixel mark included), ``result_last_row`` and
 ``result_first_strip``. Results leave in admission order.
+
+``result_valid`` comes FRAME + 114 cycles after the load's last cycle at the
+solver ports. That is the three cycles to the frame start, the final s issued
+at slot 105 of the second frame, its write-back 5 cycles later and the
+solver's result register.
 
 Output to FIFO
 --------------
@@ -522,8 +611,8 @@ synchronizer in its own domain. No reset reaches the other domain. In
 test_mode the synchronizers are bypassed, so that the reset pins reach the
 registers directly.
 
-Crossings in the test modes
----------------------------
+Timing exceptions
+-----------------
 
 In shift and capture both clocks come from one source, so the FIFO's
 crossings get a same-edge hold check against the skew between the two trees.
@@ -531,35 +620,83 @@ A read-pointer bit launched on the short clk_mem tree (about 0.6 ns) arrives
 at a clk_core synchronizer on a 2.0 ns tree about 1.15 ns early, uncertainty
 included.
 
-In func and shift the crossings are bounded by a maximum delay that ignores
-clock latency, and hold is cut on the synchronizers' data pins only. In shift
-the scan flop captures its scan input, not the functional D path, so that
-check guards nothing. Capture keeps the hold check, because both clocks pulse
+Every exception of the constraints is listed below with its reason. The
+synchronizers' first-stage data pins are the D pins of the only flops that
+sample a signal of the other clock. Their scan inputs keep every check.
+
+=============================  =========  ======================================
+Paths                          Modes      Constraint and reason
+=============================  =========  ======================================
+Pointers, requests and         func,      maximum delay 6.0 ns, ignoring clock
+acknowledges into the first    shift      latency. This is under the shorter
+synchronizer stage                        period, so every bit of a pointer
+                                          lands before the next change can be
+                                          launched.
+The same pins                  func,      hold cut. In func the clocks have no
+                               shift      phase relation. In shift the scan flop
+                                          captures its scan input, so the D path
+                                          is never captured.
+FIFO storage read by clk_mem   func       maximum delay 8.0 ns, ignoring clock
+                                          latency, and hold cut. A word is
+                                          stable for at least two clk_mem
+                                          periods before its pointer leaves the
+                                          read side's synchronizer.
+rst_core_n, rst_mem_n to       func       maximum delay of one period of the
+their synchronizers                       clock that the pin resets, and no
+                                          removal check. Assertion is
+                                          asynchronous and release is
+                                          synchronized.
+Lockup latch of chain 7 into   func       false path. scan_en holds every scan
+the first clk_core scan flop              flop on its D input, so the latch
+                                          reaches no captured pin.
+=============================  =========  ======================================
+
+Capture keeps every hold check on the crossings, because both clocks pulse
 from one source and a real hold failure there would fail the scan test. The
-layout meets it with delay cells on those data pins. The scan path through the
-lockup latch keeps every check in every mode.
+layout meets it with delay cells on those data pins.
 
 Flush handshake
 ---------------
 
-Each side of the FIFO has a flush request flop, reset to "requested", and a
-flush acknowledge flop, reset to zero. Requests and acknowledges cross through
-two-stage synchronizers. The Gray pointers cross through three stages, one
-more than the request, so that a side sees the other's request no later than
-the pointer change that its reset made. The FIFO storage has no reset.
+Each side of the FIFO runs two handshakes, its own after its own reset and
+the peer's after the peer's reset, with three flops.
 
-The side that comes out of reset keeps its request high until it sees the
-other side's acknowledge, then drops it, and is done when it sees the
-acknowledge fall. A side that sees the other's request first finishes a
-transfer already offered on its port, empties its own pointer, raises its
-acknowledge, and lowers it once the request has fallen. The read side empties
-by setting its read pointer to zero and offering nothing. The write side sets
-its write pointer to zero and drops scores.
+=================  ===========  ============================================
+Flop               Reset value  Meaning
+=================  ===========  ============================================
+``request_q``      1            own flush requested, peer not yet answered
+``release_q``      0            peer's acknowledge seen, waiting for its fall
+``acknowledge_q``  0            peer's request answered
+=================  ===========  ============================================
 
-While either handshake is open on the core side, the input unit admits no
-pixel. While either is open on the memory side, the read side offers no new
-score. After a flush the write side drops scores until a score marked first of
-its strip, so the score stream always restarts at a strip.
+Requests and acknowledges cross through two-stage synchronizers. The Gray
+pointers cross through three stages, one more than the request, so that a
+side sees the other's request no later than the pointer change that its reset
+made. The FIFO storage has no reset.
+
+The own handshake runs from REQUEST (``request_q`` high) to RELEASE
+(``release_q`` high) when the side sees the peer's acknowledge, and from
+RELEASE to IDLE when it sees that acknowledge fall. The peer's handshake
+answers a request. When the synchronized peer request is high,
+``acknowledge_q`` is low and the port is idle, the side sets its pointer to
+zero and raises ``acknowledge_q`` in the same cycle. ``acknowledge_q`` falls
+when the request is seen low. While it is high, the pointer stays at zero and
+the side stays blocked. The read side's port is idle when it offers no score
+or score_ready is high, so a score already offered is taken first. The write
+side has no port to wait for.
+
+A side is blocked while ``request_q``, ``release_q`` or ``acknowledge_q`` is
+high, or while the synchronized peer request is high. While the core side is
+blocked the input unit admits no pixel, and while the memory side is blocked
+the read side offers no new score. ``flush_busy`` is the core side's blocked
+signal. It takes the peer request straight from the synchronizer, with no
+register, because the peer's pointer can jump in the same cycle in which the
+request is seen.
+
+After any flush, and after rst_core_n, the write side drops writes until a
+word with the first-of-strip bit set. The first score that it accepts after a
+flush is therefore always the first of a strip, and the score stream restarts
+at a strip.
 
 The extra pointer stage matters after a reset of clk_core alone. The write
 pointer goes to zero at once, while the read side still holds its own
@@ -572,9 +709,10 @@ Reset lengths and restart times
 
 Every register behind a reset is cleared when the reset is asserted, and the
 request flop is set at the same moment. A flush therefore starts whatever the
-length of the reset. The minimum length must still cover the reset
-synchronizer and the flops' own reset pulse width, and it must clear every
-handshake in flight between the clocks.
+length of the reset, and it clears every handshake in flight between the
+clocks. The minimum length covers the reset synchronizer with both clocks
+running. A shorter reset does no harm, because assertion is asynchronous and
+the request flop holds the request after the release.
 
 After release, the side that was reset returns to traffic in the steps
 below. The cycle counts are those of the synchronizers. A crossing can take
@@ -589,8 +727,8 @@ Acknowledge reaches the reset side                            reset side  2
 Request falls                                                 reset side  1
 The fall reaches the other side, which drops its acknowledge  other side  2 + 1
 The fall of the acknowledge reaches the reset side            reset side  2
-Port flop offers again                                        port        1
-FIFO internal steps                                                       [pending figure: FIFO design]
+The release flop clears and the side is no longer blocked     reset side  1
+pix_ready rises, or the read side offers a score              port        2 on clk_core, 1 on clk_mem
 ============================================================  ==========  =============================
 
 The second step assumes that the reset lasted long enough for the other side
@@ -603,8 +741,10 @@ consumer that holds score_ready low delays the flush for as long as it does
 so.
 
 The minimum length of each reset and the times from its release to the first
-accepted transfer follow from these steps. They are given in *Tanana-RXD
-detector: interface*, section Resets.
+accepted transfer follow from these steps. They were measured on the FIFO's
+unit testbench at 6.667 ns and 8 ns, and bounded by assuming that every
+crossing resolves one edge late. They are given in *Tanana-RXD detector:
+interface*, section Resets.
 
 Port budgets
 ============
@@ -612,15 +752,20 @@ Port budgets
 The port delays outside the block are fixed by its neighbours. The rest of
 the period, less the setup uncertainty, is left for the path inside.
 
-========================  ========  =============  =======  ==================================
-Ports                     Period    Outside        Inside   Inside path
-========================  ========  =============  =======  ==================================
-pix_valid, pix_data       6.667 ns  4.33 ns (65%)  2.1 ns   pin to capture flop, scan mux only
-pix_ready                 6.667 ns  4.33 ns (65%)  2.1 ns   flop straight to the pin
-score_valid, score_data   8.0 ns    3.6 ns (45%)   4.2 ns   read-side flops to the pins
-score_ready               8.0 ns    3.6 ns (45%)   4.2 ns   pin to the read side
-scan, reset, mode pins    40 ns     16 ns (40%)    23.8 ns  in shift and capture
-========================  ========  =============  =======  ==================================
+========================  ========  ==============  =======  ===================================
+Ports                     Period    Outside         Inside   Inside path
+========================  ========  ==============  =======  ===================================
+pix_valid, pix_data       6.667 ns  4.33 ns (65%)   2.1 ns   pin to capture flop, scan mux only
+pix_ready                 6.667 ns  4.33 ns (65%)   2.1 ns   flop straight to the pin
+score_valid, score_data   8.0 ns    3.6 ns (45%)    4.2 ns   read-side flops to the pins
+score_ready               8.0 ns    3.6 ns (45%)    4.2 ns   pin to the read side
+scan, reset, mode pins    40 ns     16 ns (40%)     23.8 ns  in shift and capture
+scan_in[6:0], scan_out    6.667 ns  2.667 ns (40%)  3.8 ns   in func, on clk_core
+scan_in[7]                8.0 ns    3.2 ns (40%)    4.6 ns   in func, head of chain 7 on clk_mem
+========================  ========  ==============  =======  ===================================
+
+In func the scan pins are idle, but they keep 40% of the period of the clock
+whose flops they reach, so that no port is left unconstrained.
 
 The pixel budget is the tight one. The projection block sits across the die,
 launches from its last adder stage and takes pix_ready straight into its stall
@@ -637,21 +782,28 @@ Floorplan
 Core and die
 ------------
 
-The core is sized from the macros and the cells at a starting utilization of
+The layout and the sign-off read the kit's own technology and cell LEFs. The
+core is sized from the macros and the cells at a starting utilization of
 62%. The macros take 1.705 mm2 by their LEF sizes (18 of 784.48 x 118.78 um
 and one of 236.8 x 118.78 um). The cells of the units above come to an
 estimated 2.5 mm2, mostly the lanes' two contexts (about 17,000 scan flops at
 8 lanes). That gives (1.705 + 2.5) / 0.62 = 6.8 mm2, or 3,010 by 2,260 um at
 4:3, inside a die with a 10 um margin (3,030 by 2,280 um, aspect 1.33).
 
-The measured cell area of the first synthesis is
-[pending figure: first synthesis] mm2. It gives a core of
-[pending figure: first synthesis] um and a die of
-[pending figure: first synthesis] um. The outline is fixed at RTL freeze.
+The first synthesis, at 8 lanes, gave 2.751 mm2 of cells, or 3.206 mm2 with
+every flop counted at its scan twin, beside the macros. That set LANES to 4
+(section Column step). At 4 lanes the block has about 110,900 cells and
+2.252 mm2 of cells with their scan twins. That gives a core of 2,917.44 by
+2,188.62 um (6.39 mm2) and a die of 2,937.60 by 2,211.30 um (aspect 1.33).
+After placement repair the placed design is at 64%, and the floorplan check
+accepts 62% within 3 points. The outline is fixed at RTL freeze, which has
+not been declared yet.
 
-The width must hold three 256x64 macros and four corridors in one row:
-3 x 784.48 + 4 x 160 = 2,993 um, within 3,010. Row S1 holds three 256x64
-macros and the 256x16, 2,590 um in all, which leaves about 420 um of gaps.
+The width must hold three 256x64 macros and four corridors of at least 100 um
+in one row. The four corridors are equal and take whatever the core width
+leaves, (2,917.44 - 3 x 784.48) / 4 = 141 um at 4 lanes. Row S1 holds three
+256x64 macros and the 256x16, 2,590 um in all, which leaves about 327 um of
+gaps.
 
 Macro rows
 ----------
@@ -672,12 +824,17 @@ N1     north, at the core      R0           channel N   3 line buffer
 N2     north                   MX           channel N   3 line buffer
 N3     north, facing the       R0           centre      3 line buffer
        centre
-S3     south, facing the       MX           centre      cs6 to cs8 (eight product
-       centre                                           fields)
-S2     south                   R0           channel S   3 column sums
-S1     south, at the core      MX           channel S   3 column sums and cs9
+S3     south, facing the       MX           centre      cs6, cs7, cs8 (eight
+       centre                                           product fields)
+S2     south                   R0           channel S   cs1, cs2, cs3
+S1     south, at the core      MX           channel S   cs0, cs9, cs5, cs4
        edge
 =====  ======================  ===========  ==========  ==========================
+
+The column-sum macros are listed from west to east. cs0 faces cs1 across
+channel S, cs3 faces cs4, and cs4, cs5 and cs9 stand side by side in S1. Every
+pair that a carry joins (section Column sums) is therefore adjacent in channel
+S, or in row S3 for cs6 to cs8.
 
 Channels and corridors
 ----------------------
@@ -685,15 +842,16 @@ Channels and corridors
 N2 and N3 sit back to back 20 um apart, as do S2 and S3. Channel N is 100 um
 high and channel S 120 um, because the column-sum slices are larger. The
 north band is then 3 x 118.78 + 100 + 20 = 476 um deep and the south band
-496 um, which leaves a centre about 1,290 um high.
+496 um, which leaves a centre about 1,210 um high at 4 lanes.
 
-In rows N2, N3, S2 and S3 the gaps between macros and at the row ends are
-corridors of about 160 um, aligned from row to row. They carry every signal
-between the outer channels and the centre. Cells stay 10 um clear of a
-macro's edge without pins. One gap of row S1, at least 100 um wide, lines up
-with the corridor nearest the middle of the south edge, and the south pins
-pass through it. cs9 sits in row S1 beside that gap, so its slice is one
-corridor away from the covariance former.
+In rows N2, N3, S2 and S3 the gaps between macros and at the row ends are the
+corridors, aligned from row to row. They carry every signal between the outer
+channels and the centre. Cells stay 10 um clear of a macro's edges without
+pins, and the placement rows stop 2 um short of every macro edge, the pin
+edge included. One gap of row S1, at least 100 um wide, lines up with the
+corridor west of the middle macro column, and the south pins pass through it.
+cs9 sits in row S1 just east of that gap, so its slice is one corridor away
+from the covariance former.
 
 The column-sum adders sit at their own macros, so the 592-bit word never
 travels to a central adder. No other bus wider than about 200 bits leaves a
@@ -702,12 +860,20 @@ band. Wider transfers are spread over the cycles of the step.
 Centre and pins
 ---------------
 
-In the centre the row select lies under the middle of N3, and the
-outer-product unit and the covariance former above the middle of S3. The
-lanes fill the centre east of the covariance former as a two-by-four array,
-each lane kept together by a placement region. The input unit sits at the
-west edge at mid height, and the output unit and the FIFO at the east edge at
-mid height.
+In the centre the row select lies under the middle of N3. The middle column
+above S3 holds the covariance former together with the column sums' own
+logic (outer products, difference, addend bus, commands and column bus),
+while the add slices stay at their macros. The four lanes stand as one column
+of two lanes on each side of the middle column, each lane kept together by a
+placement region. East of the former alone they would need a density of
+about 1.6, against about 0.7 for the whole centre. The middle column stays
+centred, because the row bus comes from slices along the whole north band and
+the addend and column buses from slices along the whole south band.
+
+The input unit sits at the west edge at mid height, and the output unit and
+the FIFO at the east edge at mid height. The output region is held at a
+density of 0.5, because the FIFO's storage and read select made it the worst
+congestion spot of the placed design.
 
 The 66 west pins (pix_data, pix_valid and pix_ready) and the 38 east signal
 pins (score_data, score_valid and score_ready) are on Metal3 at mid height.
@@ -719,11 +885,11 @@ to Metal5, and TopMetal2 is left to the chip.
 Clock tree
 ==========
 
-The clk_core pin sits in the S1 gap that lines up with the middle corridor.
-The tree is an H-shaped trunk over the centre, buffered at a fixed spacing,
-with branches into each band through the corridors. The trunk to the far
-corners is about 3.4 mm long, and the buffer spacing is set so that this path
-meets the insertion limit. The macros' clock pins hang on an early branch
+The clk_core pin sits in the S1 gap, under the corridor west of the middle
+macro column. The tree is an H-shaped trunk over the centre, buffered at a
+fixed spacing, with branches into each band through the corridors. The trunk
+to the far corners is about 3.4 mm long, and the buffer spacing is set so
+that this path meets the insertion limit. The macros' clock pins hang on an early branch
 that leads the register leaves by about 1.1 ns at the slow corner.
 
 The clk_core insertion delay must stay at or below 3.0 ns at the slow corner.
@@ -734,7 +900,9 @@ Clock gates are sg13g2_slgcp_1 with scan_en on the test enable. Scan has
 eight chains, balanced within 10%. Seven hold clk_core flops only. Chain 7
 starts with the clk_mem flops and continues into clk_core flops behind a
 lockup latch. Scan flops are swapped in after the floorplan and stitched by
-location after the first global placement.
+location after the first global placement. The scan shift simulation expects
+every bit at scan_out after exactly as many shift cycles as the traced chain
+has scan flops, because the lockup latch adds no shift cycle.
 
 Power grid
 ==========
