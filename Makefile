@@ -22,22 +22,27 @@ CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 RC_SETTINGS := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+CAPTURE_SDC := constraints/rxd_capture.sdc
+PYTHON_EXE ?= python3
 
 include tools/tools.mk
 
-export THREADS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS RC_SETTINGS
+export THREADS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_SETTINGS PDK_ROOT PYTHON_EXE
+export FLOW_CAPTURE_SDC := $(abspath $(CAPTURE_SDC))
 export FLOW_DIR := $(CURDIR)/flow
 export FLOW_BUILD := $(abspath $(BUILD_DIR))
 export FLOW_TOP := $(TOP)
 export FLOW_SDC := $(abspath $(SDC))
 export FLOW_NETLIST := $(FLOW_BUILD)/synth.v
 
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/tools.mk Makefile \
-  $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(RC_SETTINGS) $(SDC)
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/tools.mk \
+  $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(RC_SETTINGS) $(SDC) constraints/rxd_common.sdc
 
 .PHONY: all synth floorplan place clean FORCE equiv ci ci-signoff ci-early ci-floorplan ci-scan ci-xprop \
-  signoff signoff-parts signoff-run bench
+  signoff signoff-parts signoff-run bench clock-report picture cts route finish
 all: place
 
 # Rewrite a stamp only when the hash of its files and words changes: $(1) files, $(2) words
@@ -93,6 +98,27 @@ $(BUILD_DIR)/reports/place/density.png: $(BUILD_DIR)/place.odb flow/density_imag
 	$(call run_logged,density_image,env FLOW_IMAGE=$(abspath $@) FLOW_DEF=$(abspath $(BUILD_DIR))/place.def $(VIEW_RUN) flow/density_image.tcl)
 
 place: $(BUILD_DIR)/reports/place/density.png
+
+# Clock trees, routing and the finished layout; these stages also time the
+# fast corner and the capture mode
+LATE_INPUTS := $(FAST_LIBS) $(CAPTURE_SDC) flow/clock_scenes.tcl
+CLOCK_FILES := flow/clock_gates.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_eco_leaves.tcl
+$(eval $(call layout_stage,cts,$(BUILD_DIR)/place.odb,flow/cts.tcl $(CLOCK_FILES) $(LATE_INPUTS)))
+$(eval $(call layout_stage,route,$(BUILD_DIR)/cts.odb,flow/route.tcl $(LATE_INPUTS)))
+$(eval $(call layout_stage,finish,$(BUILD_DIR)/route.odb,flow/finish.tcl flow/merge_gds.py $(LATE_INPUTS)))
+
+# Clock report of the tree: insertion delay, macro lead and port skew
+$(BUILD_DIR)/reports/clock_report/clock.rpt: $(BUILD_DIR)/cts.odb scripts/clock_report.tcl
+	$(call run_logged,clock_report,env CLOCK_REPORT_DB=$(abspath $(BUILD_DIR))/cts.odb FLOW_REPORTS=$(abspath $(BUILD_DIR))/reports/clock_report $(PNR_RUN) scripts/clock_report.tcl)
+	@grep "^clock report\|PASS\|FAIL" $(BUILD_DIR)/logs/clock_report.log > $@
+
+clock-report: $(BUILD_DIR)/reports/clock_report/clock.rpt
+
+# Picture of the finished layout
+$(BUILD_DIR)/reports/finish/layout.png: $(BUILD_DIR)/finish.odb scripts/layout_picture.tcl
+	$(call run_logged,layout_picture,env LAYOUT_DEF=$(abspath $(BUILD_DIR))/final.def LAYOUT_IMAGE=$(abspath $@) $(VIEW_RUN) -gui scripts/layout_picture.tcl)
+
+picture: $(BUILD_DIR)/reports/finish/layout.png
 
 # The last stage that the flow defines; rules below name it with $$, so that
 # stages defined further down count too

@@ -1,0 +1,75 @@
+# Routing stage
+
+source $::env(FLOW_DIR)/setup.tcl
+read_db $build_dir/cts.odb
+set block [ord::get_db_block]
+source $::env(FLOW_DIR)/clock_scenes.tcl
+set_dont_use $place_dont_use
+
+# Signal layers, and the share of each held back for the detailed router,
+# which needs less of it with the tracks on the cells' grid
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment $signal_layers 0.3
+
+# Global route. Every gcell edge over its adjusted capacity is listed in the
+# congestion report, and detailed routing starts only when there is none.
+proc require_no_overflow {title} {
+  global report_dir
+  set edges 0
+  set tracks 0
+  set report [open $report_dir/congestion.rpt]
+  while {[gets $report line] >= 0} {
+    if {[regexp {congestion:(\d+)} $line -> over]} {
+      incr edges
+      incr tracks $over
+    }
+  }
+  close $report
+  set summary [open $report_dir/overflow.rpt a]
+  puts $summary "$title: $tracks tracks of overflow on $edges gcell edges"
+  close $summary
+  if {$edges > 0} {
+    error "route: $title overflows by $tracks tracks on $edges gcell edges, see congestion.rpt"
+  }
+}
+
+file delete $report_dir/overflow.rpt
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+require_no_overflow "global route"
+estimate_parasitics -global_routing
+file delete $report_dir/timing.rpt
+scene_timing "after global route" $report_dir/timing.rpt
+report_wire_length -summary -global_route > $report_dir/wire_length_global.rpt
+
+# Repair on global-route wires, with the routes of changed nets redone
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+scene_timing "after repair on global-route wires" $report_dir/timing.rpt
+
+# Antennas: diodes where a wire collects too much charge, then their routes
+set antenna_diode sg13g2_antennanp
+repair_antennas $antenna_diode -ratio_margin 10
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+require_no_overflow "global route after repairs"
+check_antennas -report_file $report_dir/antenna_global.rpt
+global_connect
+
+# Detailed route, every violation reported
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+set drc_summary [open $report_dir/route_summary.rpt w]
+puts $drc_summary "detailed route violations: $violations"
+close $drc_summary
+check_antennas -report_file $report_dir/antenna.rpt
+report_wire_length -summary -detailed_route > $report_dir/wire_length.rpt
+
+# Saved before any extraction, which drops the router's patches
+write_db $build_dir/route.odb
+write_def $build_dir/route.def
