@@ -29,3 +29,12 @@ export GATE_SIM
 
 # Four-state run of the top-level testbench, beside the two-state runs
 BENCH_SIM_RUN := poppy sim --threads 2 --build-threads 2 --top rxd_tb -f
+
+# Every executable that the flow, the checks and sign-off call
+TOOLS_NEEDED := $(SYNTH_EXE) $(PNR_EXE) $(VIEW_EXE) poppy eqcheck verilator signoff klayout
+tools-check:
+	@for tool in $(TOOLS_NEEDED); do \
+	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed" >&2; exit 1; }; \
+	done
+	@echo "tools: all installed"
+.PHONY: tools-check
