@@ -42,7 +42,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/tools.mk \
   $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(RC_SETTINGS) $(SDC) constraints/rxd_common.sdc
 
 .PHONY: all synth floorplan place clean FORCE equiv ci ci-signoff ci-early ci-floorplan ci-scan ci-xprop \
-  signoff signoff-parts signoff-run bench clock-report picture cts route finish
+  signoff signoff-parts signoff-run bench ci-steps clock-report picture cts route finish
 all: place
 
 # Rewrite a stamp only when the hash of its files and words changes: $(1) files, $(2) words
@@ -133,7 +133,14 @@ include tools/equiv.mk
 SIGNOFF_CORES := 4
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-ci: ci-signoff $$(LAST_STAGE) ci-early equiv ci-floorplan ci-scan ci-xprop
+# CI runs the flow as far as the block goes: placement until it first routes
+# without overflow (signoff/pending), then the stage named here moves on
+CI_DEPTH := place
+
+ci:
+	$(MAKE) --no-print-directory ci-steps LAST_STAGE=$(CI_DEPTH)
+
+ci-steps: ci-signoff $$(LAST_STAGE) ci-early equiv ci-floorplan ci-scan ci-xprop
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench

@@ -85,10 +85,13 @@ set_false_path -hold -from $fifo_storage -to [get_clocks clk_mem]
 
 # In func scan_en = 0 holds every scan flop on its D input, so the lockup
 # latch between chain 7's clk_mem and clk_core flops reaches no captured pin.
-# The scan flop's SCD setup arc does not depend on SCE, so the timer would
-# otherwise time this shift-only clk_mem to clk_core path. The latch exists
-# once the layout has stitched the chains.
+# The scan flop's SCD setup arc does not depend on SCE, so the timer still
+# sees a clk_mem to clk_core path here; it is bounded like the FIFO crossings,
+# with the clk_core period less the uncertainty. The latch exists once the
+# layout has stitched the chains.
 set lockup_latch [get_cells -quiet scan_lockup_latch]
 if {[llength $lockup_latch] > 0} {
-  set_false_path -from $lockup_latch
+  set_max_delay 6.0 -ignore_clock_latency -from $lockup_latch
+  # The two clocks have no phase relation in func, so a hold check has no meaning
+  set_false_path -hold -from $lockup_latch
 }
