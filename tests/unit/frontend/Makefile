@@ -18,7 +18,7 @@ DESIGN := $(RTL)/rxd_pkg.sv $(RTL)/rxd_frontend_pkg.sv $(RTL)/rxd_clock_gate.sv 
   $(RTL)/rxd_line_slice.sv $(RTL)/rxd_line_buffer.sv $(RTL)/rxd_outer_product.sv \
   $(RTL)/rxd_column_slice.sv $(RTL)/rxd_column_sum.sv $(RTL)/rxd_int_to_fp32.sv \
   $(RTL)/rxd_covariance.sv
-MODELS := model/sg13g2_slgcp_1.sv $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+MODELS := ../common/sg13g2_slgcp_1.sv $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_256x16_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 BENCH := rxd_frontend_top.sv tb_frontend.sv
 

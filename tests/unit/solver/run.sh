@@ -1,18 +1,18 @@
 #!/bin/sh
 # Unit benches of the multiply-add and the solver, in Verilator.
-# Usage: tests/unit/solver/run.sh [lane counts, default 8 7 9]
+# Usage: tests/unit/solver/run.sh [lane counts, default 4 7 9]
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 bench="$root/tests/unit/solver"
 build="${BUILD:-$root/build/solver}"
 threads=${THREADS:-3}
-lanes=${*:-8 7 9}
+lanes=${*:-4 7 9}
 mkdir -p "$build"
 
 rtl="$root/rtl"
 solver_files="$rtl/rxd_pkg.sv $rtl/rxd_schedule_pkg.sv $rtl/rxd_clock_gate.sv $rtl/rxd_seed_table.sv
-  $rtl/rxd_fma.sv $rtl/rxd_lane.sv $rtl/rxd_solver.sv $bench/clock_gate_model.sv"
+  $rtl/rxd_fma.sv $rtl/rxd_lane.sv $rtl/rxd_solver.sv $bench/../common/sg13g2_slgcp_1.sv"
 fma_files="$rtl/rxd_pkg.sv $rtl/rxd_seed_table.sv $rtl/rxd_fma.sv"
 options="--binary --timing -Wno-fatal -Wno-lint -Wno-style -j $threads"
 
