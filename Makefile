@@ -42,7 +42,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/tools.mk \
   $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(RC_SETTINGS) $(SDC) constraints/rxd_common.sdc
 
 .PHONY: all synth floorplan place clean FORCE equiv ci ci-signoff ci-early ci-floorplan ci-scan ci-xprop \
-  signoff signoff-parts signoff-run bench ci-steps clock-report picture cts route finish
+  signoff signoff-parts signoff-run bench ci-steps lanes-bench clock-report picture cts route finish
 all: place
 
 # Rewrite a stamp only when the hash of its files and words changes: $(1) files, $(2) words
@@ -140,7 +140,7 @@ CI_DEPTH := place
 ci:
 	$(MAKE) --no-print-directory ci-steps LAST_STAGE=$(CI_DEPTH)
 
-ci-steps: ci-signoff $$(LAST_STAGE) ci-early equiv ci-floorplan ci-scan ci-xprop
+ci-steps: ci-signoff $$(LAST_STAGE) ci-early equiv ci-floorplan ci-scan ci-xprop lanes-bench
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench
@@ -161,6 +161,10 @@ ci-xprop: $(LAYOUT_NETLIST)
 bench:
 	FOUR_STATE_SIM="$(BENCH_SIM_RUN)" scripts/run_bench.sh
 
+# A second build at 7 lanes, whose lane frame of 126 cycles has an idle tail
+lanes-bench:
+	scripts/lanes_bench.sh 7
+
 # Sign-off: every stage to GDS, the whole sign-off run and the project's own
 # checks. Parts that exist run; a stage that the flow lacks fails the target.
 SIGNOFF_STAGES := floorplan place cts route finish
@@ -175,7 +179,7 @@ signoff:
 	fi; \
 	exit $$status
 
-signoff-parts: $$(LAST_STAGE) signoff-run equiv ci-floorplan ci-scan ci-xprop
+signoff-parts: $$(LAST_STAGE) signoff-run equiv ci-floorplan ci-scan ci-xprop lanes-bench
 
 signoff-run: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
