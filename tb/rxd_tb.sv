@@ -6,6 +6,7 @@ module rxd_tb;
   localparam int STEP_CYCLES = rxd_pkg::STEP;
   localparam int LANES = rxd_pkg::LANES;
   localparam int FIFO_DEPTH = 32;
+  localparam real MEM_PERIOD_NS = 8.0;
   localparam int MAX_STIM = 16384;
   localparam int MAX_EXPECT = 8192;
   localparam int MAX_STRIPS = 64;
@@ -13,21 +14,46 @@ module rxd_tb;
   localparam int MAX_RECORDS = 1024;
   localparam int MAX_ERRORS = 20;
 
-  // Reset lengths and restart times. The interface specification leaves these figures open, so
-  // they are taken from the flush handshake: two-stage synchronizers, and four crossings from a
-  // release to the end of the flush, each within three edges of the receiving clock.
-  localparam int SYNC_EDGES = 2;
-  localparam int CORE_RESET_CYCLES = SYNC_EDGES;
-  localparam int MEM_RESET_CYCLES = SYNC_EDGES;
-  localparam int CORE_RESTART_CYCLES = 30;
-  localparam int MEM_ADMIT_CYCLES = 30;
-  localparam int MEM_OFFER_EDGES = SYNC_EDGES + 1;
+  // the first strips of the singular case, which each give one score that a lane may mark
+  localparam int LANE_SWEEP_STRIPS = 4;
 
-  // the read side may still offer FIFO scores until the flush request crosses
-  localparam int OFFER_WINDOW_EDGES = SYNC_EDGES + 1;
+  // interface specification, section Resets
+  localparam int RESET_SYNC_STAGES = 2;
+  // Lengths and restart times: minimum lengths
+  localparam int CORE_RESET_MIN_CYCLES = 2;
+  localparam int MEM_RESET_MIN_CYCLES = 2;
+  // Lengths and restart times: the core side of the flush closed, in clk_core cycles
+  localparam int CORE_RESET_CORE_CLOSE_CYCLES = 16;
+  localparam int MEM_RESET_CORE_CLOSE_CYCLES = 12;
+  localparam int BOTH_RESETS_CORE_CLOSE_CYCLES = 22;
+  // Lengths and restart times: pixel port after rst_core_n alone and after both resets
+  localparam int READY_AFTER_CLOSE_CYCLES = 2;
+  localparam int CORE_RESET_FIRST_PIXEL_CYCLES = 18;
+  localparam int WAITING_SCORE_CLOSE_CYCLES = 14;
+  localparam int BOTH_RESETS_FIRST_PIXEL_CYCLES = 24;
+  // Lengths and restart times: score port after rst_core_n alone
+  localparam int OFFER_STOP_EDGES = 3;
+  // Lengths and restart times: pixel port after rst_mem_n alone
+  localparam int ADMIT_STOP_CYCLES = 4;
 
-  // with score_ready low: the FIFO, the score port's register and the skid buffer
-  localparam int STALL_SCORING_LIMIT = FIFO_DEPTH + 1 + 2;
+  // interface specification, section Throughput
+  localparam int SKID_ENTRIES = 2;
+  localparam int CONFIGURATION_WAIT_CYCLES = 300;
+
+  // specification, section Reset lengths and restart times: the fewest cycles of each step of
+  // the flush after rst_core_n
+  localparam int REQUEST_FALL_CYCLES = 1;
+  localparam int PEER_ANSWER_EDGES = 3;
+  localparam int ACKNOWLEDGE_SYNC_STAGES = 2;
+  localparam int RELEASE_CLEAR_CYCLES = 1;
+
+  // Each port flop stays in reset while its domain's synchronizer holds it, and a sample at the
+  // next edge still shows the value launched then
+  localparam int RESET_QUIET_EDGES = RESET_SYNC_STAGES + 1;
+
+  // with score_ready low: the FIFO, the 33rd score in the score port's flop (specification,
+  // section Output and FIFO) and the skid buffer
+  localparam int STALL_SCORING_LIMIT = FIFO_DEPTH + 1 + SKID_ENTRIES;
 
   // ports
   logic        clk_core;
@@ -119,6 +145,7 @@ module rxd_tb;
   int     accepted_pixels;
   longint pixel_cycle [MAX_STIM];
   int     pix_ready_low_cycles;
+  int     pix_ready_high_cycles;
   bit     pix_waiting;
   logic [63:0] pix_waiting_data;
   real    core_edge_time;
@@ -144,6 +171,7 @@ module rxd_tb;
   int          ready_percent;
 
   // reset bookkeeping
+  int     core_quiet_edges;
   bit     checks_on;
   bit     break_allowed;
   bit     mem_reset_pending;
@@ -153,11 +181,22 @@ module rxd_tb;
   bit     mem_reset_since_edge;
   int     core_edges_since_release;
   int     mem_edges_since_release;
+  bit     resets_overlap;
+  bit     core_reset_seen;
+  bit     core_restart;
+  longint mem_reset_cycle;
   longint release_cycle;
-  int     release_bound;
+  longint release_limit;
   bit     release_pending;
-  bit     bound_check;
+  longint transfer_cycle;
+  longint last_pixel_cycle;
+  longint configuration_anchor;
+  int     pixels_since_configuration;
+  bit     count_words;
+  int     counted_words;
+  bit     watch_ready;
   int     release_worst;
+  int     release_last_bound;
   int     release_last;
   int     reset_events;
   int     restarts;
@@ -336,6 +375,15 @@ module rxd_tb;
     end
   endtask
 
+  // a whole strip, with its first scoring pixel offered a least number of cycles after the word before
+  task automatic queue_strip_gap(input int strip, input int gap);
+    int position;
+    for (position = 0; position < strip_length[strip]; position++) begin
+      queue_push(stim_words[strip_start[strip] + position], strip,
+                 position == strip_first_scoring[strip] + 1 ? gap : 0, strip_length[strip] - 1);
+    end
+  endtask
+
   function automatic int scores_within(input int strip, input int pixels);
     int position;
     int scores;
@@ -401,9 +449,13 @@ module rxd_tb;
       record_count++;
       strip_open = 1'b1;
       strip_pixel = 0;
+      configuration_anchor = last_pixel_cycle;
+      pixels_since_configuration = 0;
     end else begin
       pixel_cycle[accepted_pixels % MAX_STIM] = core_cycle;
       accepted_pixels++;
+      last_pixel_cycle = core_cycle;
+      pixels_since_configuration++;
       if (strip_open) begin
         if (strip_pixel == strip_first_scoring[record_strip[open_record]]) begin
           record_scoring_time[open_record] = $realtime;
@@ -416,6 +468,9 @@ module rxd_tb;
         end
         strip_pixel++;
       end
+    end
+    if (count_words) begin
+      counted_words++;
     end
     -> word_taken;
   endtask
@@ -483,7 +538,7 @@ module rxd_tb;
         note_restart();
       end else if (continuation_ok) begin
         taken = 1'b1;
-        if (core_reset_pending && first_edge > core_window_edge - longint'(OFFER_WINDOW_EDGES)) begin
+        if (core_reset_pending && first_edge > core_window_edge - longint'(OFFER_STOP_EDGES)) begin
           window_scores++;
         end
       end
@@ -557,7 +612,7 @@ module rxd_tb;
   // the odd phase keeps the two clocks from sharing edges
   initial begin : mem_clock
     clk_mem = 1'b0;
-    mem_period_ns = 8.0;
+    mem_period_ns = MEM_PERIOD_NS;
     #(1.913);
     forever begin
       if (mem_reset_at_edge) begin
@@ -585,10 +640,15 @@ module rxd_tb;
       if (rst_core_n !== 1'b1 && core_reset_time < $realtime && pix_ready !== 1'b0) begin
         fail("pix_ready is high while rst_core_n is low");
       end
-      if (rst_core_n === 1'b1 && core_edges_since_release <= SYNC_EDGES + 1 && pix_ready !== 1'b0) begin
-        fail($sformatf("pix_ready is high %0d edges after rst_core_n rose", core_edges_since_release));
+      if (rst_core_n === 1'b1 && core_edges_since_release <= core_quiet_edges && pix_ready !== 1'b0) begin
+        fail($sformatf("pix_ready is high %0d edges after rst_core_n rose, before the flush can close",
+                       core_edges_since_release));
+      end
+      if (watch_ready && pix_ready !== 1'b1) begin
+        fail("pix_ready fell for rst_mem_n with an idle pixel port");
       end
       pix_ready_low_cycles = pix_ready === 1'b0 ? pix_ready_low_cycles + 1 : 0;
+      pix_ready_high_cycles = pix_ready === 1'b1 ? pix_ready_high_cycles + 1 : 0;
       if (core_edges_since_release == 1 && pix_valid === 1'b1) begin
         first_cycle_offers++;
       end
@@ -611,17 +671,13 @@ module rxd_tb;
         void'(queue_cut.pop_front());
       end
       offering = 1'b0;
-      if (release_pending) begin
-        release_pending = 1'b0;
-        release_last = int'(core_cycle - release_cycle);
-        if (int'(core_cycle - release_cycle) > release_worst) begin
-          release_worst = int'(core_cycle - release_cycle);
-        end
-        if (core_cycle - release_cycle > longint'(release_bound)) begin
-          fail($sformatf("first pixel word taken %0d clk_core cycles after the release, the bound is %0d",
-                         core_cycle - release_cycle, release_bound));
-        end
+      if (core_restart && hold_pending) begin
+        fail("a pixel word was taken while the flush waited for a score on the score port");
       end
+      if (release_pending) begin
+        check_first_word();
+      end
+      core_restart = 1'b0;
     end
 
     // steady traffic from a rotation of strips
@@ -668,7 +724,7 @@ module rxd_tb;
       if (rst_mem_n !== 1'b1 && mem_reset_time < $realtime && score_valid !== 1'b0) begin
         fail("score_valid is high while rst_mem_n is low");
       end
-      if (rst_mem_n === 1'b1 && mem_edges_since_release <= MEM_OFFER_EDGES && score_valid !== 1'b0) begin
+      if (rst_mem_n === 1'b1 && mem_edges_since_release <= RESET_QUIET_EDGES && score_valid !== 1'b0) begin
         fail($sformatf("score_valid is high %0d edges after rst_mem_n rose", mem_edges_since_release));
       end
       if (held && score_valid !== 1'b1) begin
@@ -686,6 +742,9 @@ module rxd_tb;
     end
     if (score_valid === 1'b1 && score_ready === 1'b1 && rst_mem_n === 1'b1) begin
       check_score(score_data, offer_edge);
+      if (core_restart) begin
+        transfer_cycle = core_cycle;
+      end
     end
     hold_pending = score_valid === 1'b1 && score_ready !== 1'b1;
     held_data = score_data;
@@ -714,6 +773,11 @@ module rxd_tb;
   // reset events
   always @(negedge rst_core_n) begin
     int index;
+    resets_overlap = resets_overlap | (rst_mem_n !== 1'b1);
+    core_reset_seen = 1'b1;
+    core_restart = 1'b1;
+    transfer_cycle = -1;
+    release_pending = 1'b0;
     if (checks_on) begin
       for (index = 0; index < record_count; index++) begin
         record_live[index] = 1'b0;
@@ -721,8 +785,7 @@ module rxd_tb;
       strip_open = 1'b0;
       break_allowed = 1'b1;
       core_reset_pending = 1'b1;
-      core_window_edge = mem_cycle + longint'(OFFER_WINDOW_EDGES);
-      release_pending = 1'b0;
+      core_window_edge = mem_cycle + longint'(OFFER_STOP_EDGES);
       #(0.001);
       if (pix_ready !== 1'b0) begin
         fail("pix_ready did not fall as rst_core_n was asserted");
@@ -732,13 +795,14 @@ module rxd_tb;
 
   always @(posedge rst_core_n) begin
     core_edges_since_release = 0;
-    release_cycle = core_cycle;
-    release_bound = CORE_RESTART_CYCLES;
-    release_pending = bound_check;
-    flush_bound_time = $realtime + CORE_RESTART_CYCLES * core_period_ns;
+    if (rst_mem_n === 1'b1) begin
+      set_restart_bound();
+    end
   end
 
   always @(negedge rst_mem_n) begin
+    resets_overlap = resets_overlap | (rst_core_n !== 1'b1);
+    mem_reset_cycle = core_cycle;
     mem_reset_since_edge = 1'b1;
     if (checks_on) begin
       break_allowed = 1'b1;
@@ -752,15 +816,70 @@ module rxd_tb;
 
   always @(posedge rst_mem_n) begin
     mem_edges_since_release = 0;
-    if (rst_core_n === 1'b1 && !release_pending) begin
-      release_cycle = core_cycle;
-      release_bound = MEM_ADMIT_CYCLES + STEP_CYCLES + 3;
-      release_pending = bound_check;
-    end
-    if (flush_bound_time < $realtime + MEM_ADMIT_CYCLES * core_period_ns) begin
-      flush_bound_time = $realtime + MEM_ADMIT_CYCLES * core_period_ns;
+    count_words = 1'b0;
+    if (rst_core_n === 1'b1) begin
+      set_restart_bound();
     end
   end
+
+  // Bound on the first word taken after the later release. After rst_mem_n alone the core side
+  // admits again at the first step start after it closes, and the freed skid entry raises
+  // pix_ready as the close does after rst_core_n.
+  task automatic set_restart_bound();
+    int close_cycles;
+    longint anchor;
+    release_cycle = core_cycle;
+    if (resets_overlap) begin
+      close_cycles = BOTH_RESETS_CORE_CLOSE_CYCLES;
+      release_limit = core_cycle + BOTH_RESETS_FIRST_PIXEL_CYCLES;
+    end else if (core_reset_seen) begin
+      close_cycles = CORE_RESET_CORE_CLOSE_CYCLES;
+      release_limit = core_cycle + CORE_RESET_FIRST_PIXEL_CYCLES;
+    end else begin
+      close_cycles = MEM_RESET_CORE_CLOSE_CYCLES;
+      release_limit = core_cycle + MEM_RESET_CORE_CLOSE_CYCLES + STEP_CYCLES + READY_AFTER_CLOSE_CYCLES;
+
+      // A configuration word still waiting for the old strip holds the skid buffer. The old
+      // strip's last pixel is admitted at the first step start after it was taken, or after
+      // the close if the reset stopped admission first. The wait runs from that admission, and
+      // the word is applied at the next step start.
+      anchor = configuration_anchor + STEP_CYCLES;
+      if (anchor >= mem_reset_cycle + ADMIT_STOP_CYCLES &&
+          anchor < core_cycle + MEM_RESET_CORE_CLOSE_CYCLES + STEP_CYCLES) begin
+        anchor = core_cycle + MEM_RESET_CORE_CLOSE_CYCLES + STEP_CYCLES;
+      end
+      anchor += CONFIGURATION_WAIT_CYCLES + STEP_CYCLES + READY_AFTER_CLOSE_CYCLES;
+      if (strip_open && pixels_since_configuration < SKID_ENTRIES && anchor > release_limit) begin
+        release_limit = anchor;
+      end
+    end
+    if ($realtime + close_cycles * core_period_ns > flush_bound_time) begin
+      flush_bound_time = $realtime + close_cycles * core_period_ns;
+    end
+    release_pending = checks_on;
+    resets_overlap = 1'b0;
+    core_reset_seen = 1'b0;
+  endtask
+
+  // the first word taken after a release
+  task automatic check_first_word();
+    longint limit;
+    limit = release_limit;
+    if (core_restart && transfer_cycle >= 0 &&
+        transfer_cycle + WAITING_SCORE_CLOSE_CYCLES + READY_AFTER_CLOSE_CYCLES > limit) begin
+      limit = transfer_cycle + WAITING_SCORE_CLOSE_CYCLES + READY_AFTER_CLOSE_CYCLES;
+    end
+    release_pending = 1'b0;
+    release_last = int'(core_cycle - release_cycle);
+    release_last_bound = int'(limit - release_cycle);
+    if (release_last > release_worst) begin
+      release_worst = release_last;
+    end
+    if (core_cycle > limit) begin
+      fail($sformatf("first word taken %0d clk_core cycles after the release, the bound is %0d",
+                     core_cycle - release_cycle, limit - release_cycle));
+    end
+  endtask
 
   // waits
   task automatic wait_core(input int cycles);
@@ -815,7 +934,8 @@ module rxd_tb;
       fail({what, ": the score stream did not restart"});
     end
     if (release_last >= 0) begin
-      $display("%s: restarted at score %0d, first pixel word %0d cycles after the release", what, received, release_last);
+      $display("%s: restarted at score %0d, first word %0d cycles after the release, bound %0d",
+               what, received, release_last, release_last_bound);
     end else begin
       $display("%s: restarted at score %0d", what, received);
     end
@@ -902,8 +1022,8 @@ module rxd_tb;
 
   task automatic release_both_resets(input int skew_ns);
     fork
-      wait_core(CORE_RESET_CYCLES);
-      wait_mem(MEM_RESET_CYCLES);
+      wait_core(CORE_RESET_MIN_CYCLES);
+      wait_mem(MEM_RESET_MIN_CYCLES);
     join
     #(0.3);
     if (skew_ns >= 0) begin
@@ -917,7 +1037,7 @@ module rxd_tb;
     end
   endtask
 
-  // power-up from any state: both resets together
+  // power-up from any state: both resets together, with the queued words offered from then on
   task automatic start_up();
     wait_core(1);
     #(core_period_ns * 0.21);
@@ -925,9 +1045,8 @@ module rxd_tb;
     reset_events = 0;
     #(0.1);
     checks_on = 1'b1;
+    sender_hold = 1'b0;
     release_both_resets(11);
-    release_pending = 1'b0;
-    wait_core(8);
   endtask
 
   // tests
@@ -941,8 +1060,8 @@ module rxd_tb;
     end
     ready_mode = READY_HIGH;
     watchdog_ns = (stim_count * STEP_CYCLES * 2 + 4000) * core_period_ns;
-    start_up();
     queue_case(0);
+    start_up();
     wait_stream_done(stim_count * STEP_CYCLES * 2);
 
     // rate between two pixels well after the start
@@ -966,24 +1085,42 @@ module rxd_tb;
     end
     ready_mode = READY_HIGH;
     watchdog_ns = (stim_count * STEP_CYCLES * 2 + 4000) * core_period_ns;
-    start_up();
     queue_case(0);
+    start_up();
     wait_stream_done(stim_count * STEP_CYCLES * 2);
   endtask
 
-  // stray pixel words before the first configuration word, then the directed strips
+  // Stray pixel words before the first configuration word, then the directed strips. The
+  // windows that a lane marks by its pivots (the two exactly singular ones, and q just inside and
+  // just outside its limit) then come again in units that follow each other a fixed number of
+  // steps apart. A unit's first scoring pixel is offered alone, at a fixed phase of the step and
+  // one step later in each further set, so that in one set the distance is prime to LANES and
+  // that set's LANES units meet every lane.
   task automatic run_singular();
+    int sets;
+    int set;
+    int unit;
+    int index;
     load_case("stray");
     load_case("singular");
     if (error_count > 0) begin
       return;
     end
     ready_mode = READY_HIGH;
-    watchdog_ns = (stim_count * STEP_CYCLES * 2 + 4000) * core_period_ns;
-    start_up();
     queue_case(0);
     queue_case(1);
-    wait_stream_done(stim_count * STEP_CYCLES * 2);
+    sets = (LANES & (LANES - 1)) == 0 ? 2 : LANES;
+    for (set = 0; set < sets; set++) begin
+      for (unit = 0; unit < LANES; unit++) begin
+        for (index = 0; index < LANE_SWEEP_STRIPS; index++) begin
+          queue_strip_gap(case_strip_first[1] + index,
+                          index == 0 ? (SKID_ENTRIES + 2 + set) * STEP_CYCLES + STEP_CYCLES / 2 : 0);
+        end
+      end
+    end
+    watchdog_ns = (queue_word.size() * STEP_CYCLES * 2 + 4000) * core_period_ns;
+    start_up();
+    wait_stream_done(queue_word.size() * STEP_CYCLES * 2);
   endtask
 
   // Bubble runs of 1 to LANES steps that start in every step of the lane frame, one pixel between
@@ -1037,7 +1174,6 @@ module rxd_tb;
     ready_mode = READY_HIGH;
     watchdog_ns = (stim_count * STEP_CYCLES * 4 + 4000) * core_period_ns;
     plan_bubbles(gap_steps);
-    start_up();
 
     lead = strip_first_scoring[0];
     for (position = 0; position <= lead; position++) begin
@@ -1050,6 +1186,7 @@ module rxd_tb;
     for (position = lead + LANES * LANES + 1; position < strip_length[0]; position++) begin
       queue_push(stim_words[strip_start[0] + position], 0, 0, strip_length[0] - 1);
     end
+    start_up();
     wait_stream_done(stim_count * STEP_CYCLES * 4);
 
     // every planned pixel taken in its planned cycle
@@ -1082,9 +1219,9 @@ module rxd_tb;
     end
     ready_mode = READY_LOW;
     watchdog_ns = (stim_count * STEP_CYCLES * 10 + 4000) * core_period_ns;
-    start_up();
     queue_case(0);
     queue_case(1);
+    start_up();
 
     // pix_ready must stay low once the FIFO and the skid buffer are full
     while (pix_ready_low_cycles < 10 * STEP_CYCLES && scoring_since_pop <= STALL_SCORING_LIMIT && queue_word.size() > 0) begin
@@ -1128,7 +1265,7 @@ module rxd_tb;
     queue_strip_words(rotation_strip[rotation_next % rotation_strip.size()]);
     queue_strip_words(rotation_strip[(rotation_next + 1) % rotation_strip.size()]);
     wait_stream_done(1500 * STEP_CYCLES);
-    $display("%s: %0d resets, %0d restarts, %0d scores, worst release to first pixel word %0d cycles",
+    $display("%s: %0d resets, %0d restarts, %0d scores, worst release to first word %0d cycles",
              test_name, reset_events, restarts, received, release_worst);
     $display("%s: pix_valid high in the first cycle after %0d releases of rst_core_n, score_ready after %0d of rst_mem_n",
              test_name, first_cycle_offers, first_cycle_ready);
@@ -1139,8 +1276,8 @@ module rxd_tb;
   task automatic start_traffic();
     ready_mode = READY_HIGH;
     watchdog_ns = 6000.0 * STEP_CYCLES * core_period_ns;
-    start_up();
     traffic_on = 1'b1;
+    start_up();
   endtask
 
   // wait until the next word to send opens a strip
@@ -1166,7 +1303,7 @@ module rxd_tb;
       wait_core(3 * index);
       assert_core_reset(index % 3 == 0, 0.1 + 0.1 * index);
       queue_drop_waiting();
-      release_core_reset(CORE_RESET_CYCLES);
+      release_core_reset(CORE_RESET_MIN_CYCLES);
       wait_recovered($sformatf("rst_core_n %0d cycles after a pixel word", 3 * index));
     end
 
@@ -1178,11 +1315,9 @@ module rxd_tb;
       wait_mem(1 + 4 * index);
       assert_core_reset(index == 1, 0.3 + 0.2 * index);
       queue_drop_waiting();
-      bound_check = 1'b0;
-      release_core_reset(CORE_RESET_CYCLES + 10 * index);
+      release_core_reset(CORE_RESET_MIN_CYCLES + 10 * index);
       wait_mem(25);
       ready_mode = READY_HIGH;
-      bound_check = 1'b1;
       wait_recovered($sformatf("rst_core_n with a stalled score port, case %0d", index));
     end
 
@@ -1190,7 +1325,7 @@ module rxd_tb;
     wait_strip_end();
     wait_core(5);
     assert_core_reset(1'b0, 0.5);
-    release_core_reset(CORE_RESET_CYCLES);
+    release_core_reset(CORE_RESET_MIN_CYCLES);
     wait_recovered("rst_core_n at a strip boundary");
 
     // the sender goes on with pixel words long enough for a default strip to score
@@ -1199,7 +1334,7 @@ module rxd_tb;
     queue_drop_waiting();
     queue_lead_words(3);
     queue_strip_words(case_strip_first[3]);
-    release_core_reset(CORE_RESET_CYCLES);
+    release_core_reset(CORE_RESET_MIN_CYCLES);
     wait_recovered("rst_core_n followed by stray pixel words");
     end_traffic();
   endtask
@@ -1222,23 +1357,45 @@ module rxd_tb;
       wait_mem(index);
       assert_mem_reset(index % 4 == 1, 0.05 + 0.09 * index);
       queue_keep_pixels(10, kept);
-
-      // a configuration word close behind waits for the old strip, not for the flush
-      bound_check = kept > 4;
-      release_mem_reset(MEM_RESET_CYCLES);
+      release_mem_reset(MEM_RESET_MIN_CYCLES);
       wait_recovered($sformatf("rst_mem_n %0d cycles after a score", index));
-      bound_check = 1'b1;
     end
 
-    // pixel port idle
+    // Pixel port idle, with no configuration word waiting: pix_ready stays high through the
+    // reset and the flush
     wait_mid_traffic();
+    @(word_taken);
+    while (pixels_since_configuration <= SKID_ENTRIES || (offering && queue_word[0][63])) begin
+      @(word_taken);
+    end
     sender_hold = 1'b1;
-    wait_core(4 * STEP_CYCLES);
+    wait (!offering);
+    wait_core((SKID_ENTRIES + 2) * STEP_CYCLES);
+    if (pix_ready_high_cycles < STEP_CYCLES) begin
+      fail("pix_ready was not steadily high with an idle pixel port before rst_mem_n");
+    end
+    watch_ready = 1'b1;
     assert_mem_reset(1'b0, 0.45);
-    release_mem_reset(MEM_RESET_CYCLES + 5);
-    wait_mem(5);
+    release_mem_reset(MEM_RESET_MIN_CYCLES + 5);
+    wait_core(MEM_RESET_CORE_CLOSE_CYCLES + READY_AFTER_CLOSE_CYCLES);
+    watch_ready = 1'b0;
     sender_hold = 1'b0;
     wait_recovered("rst_mem_n with an idle pixel port");
+
+    // pixel port busy through a reset of six steps: admission stops, so only the skid buffer fills
+    wait_mid_traffic();
+    assert_mem_reset(1'b0, 0.4);
+    wait_core(ADMIT_STOP_CYCLES);
+    #(core_period_ns / 2.0);
+    counted_words = 0;
+    count_words = 1'b1;
+    release_mem_reset(int'(6.0 * STEP_CYCLES * core_period_ns / mem_period_ns));
+    $display("rst_mem_n of six steps: %0d words taken after admission stopped", counted_words);
+    if (counted_words > SKID_ENTRIES) begin
+      fail($sformatf("%0d words taken while rst_mem_n blocked admission, the skid buffer holds %0d",
+                     counted_words, SKID_ENTRIES));
+    end
+    wait_recovered("rst_mem_n of six steps");
 
     // pixel port held by back-pressure
     wait_mid_traffic();
@@ -1253,14 +1410,14 @@ module rxd_tb;
     end
     assert_mem_reset(1'b1, 0.0);
     ready_mode = READY_HIGH;
-    release_mem_reset(MEM_RESET_CYCLES);
+    release_mem_reset(MEM_RESET_MIN_CYCLES);
     wait_recovered("rst_mem_n with a full FIFO");
 
     // as a configuration word is taken
     wait_strip_end();
     @(word_taken);
     assert_mem_reset(1'b1, 0.0);
-    release_mem_reset(MEM_RESET_CYCLES);
+    release_mem_reset(MEM_RESET_MIN_CYCLES);
     wait_recovered("rst_mem_n as a configuration word is taken");
     end_traffic();
   endtask
@@ -1291,14 +1448,14 @@ module rxd_tb;
         assert_core_reset(1'b0, 0.3);
         wait_mem(2);
         assert_mem_reset(1'b1, 0.0);
-        release_core_reset(CORE_RESET_CYCLES);
-        release_mem_reset(MEM_RESET_CYCLES);
+        release_core_reset(CORE_RESET_MIN_CYCLES);
+        release_mem_reset(MEM_RESET_MIN_CYCLES);
       end else begin
         assert_mem_reset(1'b0, 0.3);
         wait_core(3);
         assert_core_reset(1'b1, 0.0);
-        release_mem_reset(MEM_RESET_CYCLES);
-        release_core_reset(CORE_RESET_CYCLES);
+        release_mem_reset(MEM_RESET_MIN_CYCLES);
+        release_core_reset(CORE_RESET_MIN_CYCLES);
       end
       wait_recovered($sformatf("overlapping resets, case %0d", index));
     end
@@ -1333,7 +1490,7 @@ module rxd_tb;
     expect_count = 0;
     case_count = 0;
     strip_count = 0;
-    sender_hold = 1'b0;
+    sender_hold = 1'b1;
     offering = 1'b0;
     gap_left = -1;
     traffic_on = 1'b0;
@@ -1345,6 +1502,7 @@ module rxd_tb;
     core_cycle = 0;
     accepted_pixels = 0;
     pix_ready_low_cycles = 0;
+    pix_ready_high_cycles = 0;
     pix_waiting = 1'b0;
     pix_waiting_data = '0;
     core_edge_time = -1.0;
@@ -1371,9 +1529,20 @@ module rxd_tb;
     core_edges_since_release = 1000;
     mem_edges_since_release = 1000;
     release_cycle = 0;
-    release_bound = 0;
+    mem_reset_cycle = 0;
+    release_limit = 0;
+    release_last_bound = 0;
     release_pending = 1'b0;
-    bound_check = 1'b1;
+    resets_overlap = 1'b0;
+    core_reset_seen = 1'b0;
+    core_restart = 1'b0;
+    transfer_cycle = -1;
+    last_pixel_cycle = -100000;
+    configuration_anchor = -100000;
+    pixels_since_configuration = 0;
+    count_words = 1'b0;
+    counted_words = 0;
+    watch_ready = 1'b0;
     release_worst = 0;
     release_last = -1;
     reset_events = 0;
@@ -1386,6 +1555,13 @@ module rxd_tb;
     watchdog_ns = 100000.0;
     core_period_ns = 6.667;
     void'($value$plusargs("period_ns=%f", core_period_ns));
+
+    // The earliest rise of pix_ready after rst_core_n: the request falls in the first cycle out
+    // of reset, the other side's answer needs two whole clk_mem periods, and the fall of its
+    // acknowledge is synchronized before the release flop clears.
+    core_quiet_edges = RESET_SYNC_STAGES + REQUEST_FALL_CYCLES
+                     + int'($floor((PEER_ANSWER_EDGES - 1) * MEM_PERIOD_NS / core_period_ns))
+                     + ACKNOWLEDGE_SYNC_STAGES + RELEASE_CLEAR_CYCLES + READY_AFTER_CLOSE_CYCLES;
 
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
