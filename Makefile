@@ -6,7 +6,7 @@
 
 DESIGN := rxd
 TOP := rxd_top
-THREADS := 6
+THREADS := 8
 
 BUILD_DIR := build/$(DESIGN)
 RTL := rtl/rxd_pkg.sv $(filter-out rtl/rxd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -143,7 +143,7 @@ ci:
 ci-steps: ci-signoff $$(LAST_STAGE) ci-early equiv ci-floorplan ci-scan ci-xprop lanes-bench
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants
 
 ci-early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD_DIR)/place.def
