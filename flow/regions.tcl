@@ -1,4 +1,5 @@
-# Placement regions of the units in the centre, and the ECO reserve at cs9
+# Placement regions of the units, the corners of the macro keepouts, soft
+# blockages in the corridors between rows S2 and S3, and the ECO reserve at cs9
 
 # The centre runs from the top of S3 to the bottom of N3, less the macro slices
 set centre_bottom [expr {$row_y(S3) + $macro_height + $slice_depth}]
@@ -20,22 +21,6 @@ proc unit_member {name patterns} {
   return $member
 }
 
-proc unit_area {patterns} {
-  upvar #0 unit_insts_area area_of
-  set total 0.0
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock] && [unit_member [plain_name $inst] $patterns]} {
-      set total [expr {$total + $area_of([[$inst getMaster] getName])}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    error "regions: no cell matches $patterns"
-  }
-  return $total
-}
-
 # Area of each master; the flops are scan flops by now
 foreach lib [$block_db getLibs] {
   foreach cell [$lib getMasters] {
@@ -43,35 +28,190 @@ foreach lib [$block_db getLibs] {
   }
 }
 
-# A region is an inclusive group: its cells stay inside, others may join them
-proc make_region {name patterns box} {
-  global core_x core_y dbu
-  set block [ord::get_db_block]
-  lassign $box x0 y0 x1 y1
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region \
-    [expr {round(($core_x + $x0) * $dbu)}] [expr {round(($core_y + $y0) * $dbu)}] \
-    [expr {round(($core_x + $x1) * $dbu)}] [expr {round(($core_y + $y1) * $dbu)}]
-  set group [odb::dbGroup_create $region $name]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
+# Region of each cell by its unit's patterns; cells of the top level match
+# none of the floorplan's unit patterns
+set region_patterns [list input $unit_input output $unit_output row_select $unit_row_select \
+  covariance $unit_covariance]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  lappend region_patterns lane$lane [list [format $unit_lane $lane]]
+}
+set top_level {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [plain_name $inst]
+  set in_unit 0
+  foreach {unit pattern} $unit_patterns {
+    if {[string match $pattern $name]} {
+      set in_unit 1
+      break
     }
-    if {[unit_member [plain_name $inst] $patterns]} {
-      $group addInst $inst
+  }
+  if {!$in_unit} {
+    lappend top_level $inst
+    continue
+  }
+  set region_of($inst) ""
+  foreach {region patterns} $region_patterns {
+    if {[unit_member $name $patterns]} {
+      set region_of($inst) $region
+      break
     }
   }
 }
 
+# Synthesis flattens the modules that it does not keep into the top level,
+# under names of its own: the FIFO's read select and write-data holds among
+# them, which the output region would otherwise leave out, so that every
+# storage bit crosses its edge. A cell of the top level joins the region
+# that holds most of the cells it shares nets with, or stays outside every
+# region where those are mostly outside. Rounds repeat until none is
+# decided, so that chains of such cells follow too. Nets with more pins than
+# follow_net_pins (enables, resets) are not counted.
+set follow_net_pins 32
+set undecided $top_level
+set decided 1
+while {$decided > 0} {
+  set decided 0
+  set left {}
+  foreach inst $undecided {
+    set votes {}
+    set total 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $follow_net_pins} {
+        continue
+      }
+      foreach pin [$net getITerms] {
+        set other [$pin getInst]
+        if {$other ne $inst && [info exists region_of($other)]} {
+          dict incr votes $region_of($other)
+          incr total
+        }
+      }
+    }
+    set winner ""
+    set most 0
+    dict for {region count} $votes {
+      if {$count > $most} {
+        set winner $region
+        set most $count
+      }
+    }
+    if {2 * $most > $total} {
+      set region_of($inst) $winner
+      incr decided
+      if {$winner ne ""} {
+        lappend followers($winner) $inst
+      }
+    } else {
+      lappend left $inst
+    }
+  }
+  set undecided $left
+}
+foreach inst $undecided {
+  set region_of($inst) ""
+}
+
+# The column bus ORs the words of the ten slices. Its gates would stand with
+# the covariance former, and each word of the seven slices south of row S3
+# would then cross rows S2 and S3 in the corridors. Its first gates, whose
+# inputs all come straight from the slices, join no region and sit by the
+# slices instead, so that one word of each group of slices crosses. The
+# gates that join the groups stay with the former, so that the groups'
+# words take the nearest corridor rather than run along channel S.
+foreach {inst region} [array get region_of] {
+  if {$region eq "" || [[$inst getMaster] isSequential]} {
+    continue
+  }
+  set inputs 0
+  set from_slices 1
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      set from_slices 0
+      break
+    }
+    set source [$driver getInst]
+    if {!([info exists region_of($source)] && $region_of($source) eq ""
+        && [unit_member [plain_name $source] $column_bus_sources])} {
+      set from_slices 0
+      break
+    }
+    incr inputs
+  }
+  if {$from_slices && $inputs > 0} {
+    set bus_gate($inst) 1
+  }
+}
+foreach inst [array names bus_gate] {
+  set region_of($inst) ""
+}
+
+# Members of each region
+foreach {region patterns} $region_patterns {
+  set region_members($region) {}
+}
+foreach {inst region} [array get region_of] {
+  if {$region ne ""} {
+    lappend region_members($region) $inst
+  }
+}
+
+proc unit_area {region} {
+  upvar #0 unit_insts_area area_of region_members members
+  if {[llength $members($region)] == 0} {
+    error "regions: no cell belongs to $region"
+  }
+  set total 0.0
+  foreach inst $members($region) {
+    set total [expr {$total + $area_of([[$inst getMaster] getName])}]
+  }
+  return $total
+}
+
+# A region is an inclusive group: its cells stay inside its boxes, others
+# may join them
+proc make_region {name boxes} {
+  global core_x core_y dbu region_members
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region \
+      [expr {round(($core_x + $x0) * $dbu)}] [expr {round(($core_y + $y0) * $dbu)}] \
+      [expr {round(($core_x + $x1) * $dbu)}] [expr {round(($core_y + $y1) * $dbu)}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $region_members($name) {
+    $group addInst $inst
+  }
+}
+
 set region_report [open $report_dir/regions.rpt w]
-puts $region_report [format "%-14s %10s %10s %10s %10s %12s %8s" region x0 y0 x1 y1 cells_um2 density]
-proc report_region {name box area} {
+puts $region_report [format "%-14s %10s %10s %10s %10s %12s %8s %6s" region x0 y0 x1 y1 cells_um2 density boxes]
+proc report_region {name boxes area} {
   global region_report core_x core_y region_density_most
-  lassign $box x0 y0 x1 y1
-  set density [expr {$area / (($x1 - $x0) * ($y1 - $y0))}]
-  puts $region_report [format "%-14s %10.1f %10.1f %10.1f %10.1f %12.1f %8.2f" $name \
-    [expr {$core_x + $x0}] [expr {$core_y + $y0}] [expr {$core_x + $x1}] [expr {$core_y + $y1}] $area $density]
+  set room 0.0
+  lassign [lindex $boxes 0] x0 y0 x1 y1
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    set room [expr {$room + ($bx1 - $bx0) * ($by1 - $by0)}]
+    set x0 [expr {min($x0, $bx0)}]
+    set y0 [expr {min($y0, $by0)}]
+    set x1 [expr {max($x1, $bx1)}]
+    set y1 [expr {max($y1, $by1)}]
+  }
+  set density [expr {$area / $room}]
+  puts $region_report [format "%-14s %10.1f %10.1f %10.1f %10.1f %12.1f %8.2f %6d" $name \
+    [expr {$core_x + $x0}] [expr {$core_y + $y0}] [expr {$core_x + $x1}] [expr {$core_y + $y1}] \
+    $area $density [llength $boxes]]
   flush $region_report
   if {$density > $region_density_most} {
     error [format "regions: %s would be %.2f full" $name $density]
@@ -79,28 +219,28 @@ proc report_region {name box area} {
 }
 
 # Input unit at the west edge, output unit and FIFO at the east edge, both at mid height
-set area [unit_area $unit_input]
+set area [unit_area input]
 set height [expr {max($pin_span_side, sqrt($area / $region_density))}]
 set width [expr {$area / $region_density / $height}]
 set input_box [list 0.0 [expr {$centre_middle - $height / 2}] $width [expr {$centre_middle + $height / 2}]]
-make_region input $unit_input $input_box
-report_region input $input_box $area
+make_region input [list $input_box]
+report_region input [list $input_box] $area
 
-set area [unit_area $unit_output]
+set area [unit_area output]
 set height [expr {max($pin_span_side, sqrt($area / $output_density))}]
 set width [expr {$area / $output_density / $height}]
 set output_box [list [expr {$core_width - $width}] [expr {$centre_middle - $height / 2}] $core_width [expr {$centre_middle + $height / 2}]]
-make_region output $unit_output $output_box
-report_region output $output_box $area
+make_region output [list $output_box]
+report_region output [list $output_box] $area
 
 # The centre holds the lanes, the row select and the covariance former. Where
 # they do not fit at the target density, every centre region takes the
 # density that makes them fit.
-set row_select_area [unit_area $unit_row_select]
-set covariance_area [unit_area $unit_covariance]
+set row_select_area [unit_area row_select]
+set covariance_area [unit_area covariance]
 set lane_area 0.0
 for {set lane 0} {$lane < $lane_count} {incr lane} {
-  set lane_area [expr {$lane_area + [unit_area [list [format $unit_lane $lane]]]}]
+  set lane_area [expr {$lane_area + [unit_area lane$lane]}]
 }
 set west_x0 [expr {[lindex $input_box 2] + $region_gap}]
 set east_x1 [expr {[lindex $output_box 0] - $region_gap}]
@@ -113,27 +253,48 @@ set centre_density [expr {max($region_density, ($row_select_area + $covariance_a
 # output regions, so that the lane columns on both sides come out equal
 set middle [expr {($west_x0 + $east_x1) / 2.0}]
 
-# Row select under the middle of N3
-set side [expr {sqrt($row_select_area / $centre_density)}]
-set row_select_box [list [expr {$middle - $side / 2}] [expr {$centre_top - $side}] [expr {$middle + $side / 2}] $centre_top]
-make_region row_select $unit_row_select $row_select_box
-report_region row_select $row_select_box $row_select_area
+# Row select under the middle macro of N3, halfway between the two middle
+# corridors, which bring the capture buses of the outer columns and share
+# those of the middle one; at its own density
+set side [expr {sqrt($row_select_area / min($centre_density, $row_select_density))}]
 
-# Outer products and covariance former above the middle of S3, as tall as the
-# row select leaves room for, so that the middle column stays narrow
-set height [expr {[lindex $row_select_box 1] - $region_gap - $centre_bottom}]
-set width [expr {$covariance_area / $centre_density / $height}]
-set covariance_box [list [expr {$middle - $width / 2}] $centre_bottom [expr {$middle + $width / 2}] [expr {$centre_bottom + $height}]]
-make_region covariance $unit_covariance $covariance_box
-report_region covariance $covariance_box $covariance_area
+# Outer products and covariance former above the middle of S3, the full
+# height of the centre and around the row select on three sides, so that
+# the middle column stays narrow and the lanes keep their room
+set row_select_room [expr {($side + 2 * $region_gap) * ($side + $region_gap)}]
+set width [expr {($covariance_area / $centre_density + $row_select_room) / $centre_height}]
+set covariance_x0 [expr {$middle - $width / 2}]
+set covariance_x1 [expr {$middle + $width / 2}]
+
+# The row select stays inside the middle column
+set row_select_x [expr {$column_x(1) + $macro_width / 2.0}]
+set row_select_x [expr {max($row_select_x, $covariance_x0 + $region_gap + $side / 2)}]
+set row_select_x [expr {min($row_select_x, $covariance_x1 - $region_gap - $side / 2)}]
+set row_select_box [list [expr {$row_select_x - $side / 2}] [expr {$centre_top - $side}] \
+  [expr {$row_select_x + $side / 2}] $centre_top]
+make_region row_select [list $row_select_box]
+report_region row_select [list $row_select_box] $row_select_area
+
+set cut_y [expr {[lindex $row_select_box 1] - $region_gap}]
+set covariance_boxes [list [list $covariance_x0 $centre_bottom $covariance_x1 $cut_y]]
+set beside_x0 [expr {[lindex $row_select_box 0] - $region_gap}]
+set beside_x1 [expr {[lindex $row_select_box 2] + $region_gap}]
+if {$beside_x0 > $covariance_x0} {
+  lappend covariance_boxes [list $covariance_x0 $cut_y $beside_x0 $centre_top]
+}
+if {$beside_x1 < $covariance_x1} {
+  lappend covariance_boxes [list $beside_x1 $cut_y $covariance_x1 $centre_top]
+}
+make_region covariance $covariance_boxes
+report_region covariance $covariance_boxes $covariance_area
 
 # Lanes: two rows of as many columns as half the lanes need. The plan puts
 # every column east of the middle column; they go there when the lanes fit
 # in that room at the centre density. Otherwise the columns are shared out
 # on both sides of the middle column, the larger share east, next to the
 # output unit.
-set middle_x0 [expr {min([lindex $covariance_box 0], [lindex $row_select_box 0]) - $region_gap}]
-set middle_x1 [expr {max([lindex $covariance_box 2], [lindex $row_select_box 2]) + $region_gap}]
+set middle_x0 [expr {$covariance_x0 - $region_gap}]
+set middle_x1 [expr {$covariance_x1 + $region_gap}]
 set lane_height [expr {($centre_height - $region_gap) / 2.0}]
 set east_room [expr {($east_x1 - $middle_x1 - ($lane_columns - 1) * $region_gap) * 2 * $lane_height}]
 set east_density [expr {$lane_area / $east_room}]
@@ -167,11 +328,22 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
   set x0 [lindex $column_x0 $column]
   set y0 [expr {$centre_bottom + $row * ($lane_height + $region_gap)}]
   set box [list $x0 $y0 [expr {$x0 + [lindex $column_width $column]}] [expr {$y0 + $lane_height}]]
-  set pattern [format $unit_lane $lane]
-  make_region lane$lane [list $pattern] $box
-  report_region lane$lane $box [unit_area [list $pattern]]
+  make_region lane$lane [list $box]
+  report_region lane$lane [list $box] [unit_area lane$lane]
 }
 puts $region_report [format "centre density %.2f (target %.2f)" $centre_density $region_density]
+foreach {region patterns} $region_patterns {
+  if {[info exists followers($region)]} {
+    set area 0.0
+    foreach inst $followers($region) {
+      set area [expr {$area + $unit_insts_area([[$inst getMaster] getName])}]
+    }
+    puts $region_report [format "%s takes %d top-level cells by their nets, %.1f um2" \
+      $region [llength $followers($region)] $area]
+  }
+}
+puts $region_report "[llength $undecided] top-level cells join no region and have no majority"
+puts $region_report "[array size bus_gate] column-bus gates join no region"
 close $region_report
 
 # ECO reserve in channel S, west of the narrow macro's slice, over the south gap
@@ -181,3 +353,68 @@ set reserve_y0 [expr {$row_y(S1) + $macro_height + $macro_pin_keepout}]
 create_blockage -region [list \
   [expr {$core_x + $reserve_x1 - $side}] [expr {$core_y + $reserve_y0}] \
   [expr {$core_x + $reserve_x1}] [expr {$core_y + $reserve_y0 + $side}]]
+
+# Corners of the keepouts: the floorplan's blockages run along the pinless
+# edges only, and repair buffers settled in the corners beside them
+foreach name $all_macros {
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr {[$box xMin] / double($dbu)}]
+  set y0 [expr {[$box yMin] / double($dbu)}]
+  set x1 [expr {[$box xMax] / double($dbu)}]
+  set y1 [expr {[$box yMax] / double($dbu)}]
+  if {$row_orientation($macro_row($name)) eq "R0"} {
+    set corner_y [list $y1 [expr {$y1 + $macro_keepout}]]
+  } else {
+    set corner_y [list [expr {$y0 - $macro_keepout}] $y0]
+  }
+  set corner_y0 [expr {max([lindex $corner_y 0], $core_y)}]
+  set corner_y1 [expr {min([lindex $corner_y 1], $core_y + $core_height)}]
+  if {$corner_y1 <= $corner_y0} {
+    continue
+  }
+  foreach corner_x [list [list [expr {$x0 - $macro_keepout}] $x0] [list $x1 [expr {$x1 + $macro_keepout}]]] {
+    set corner_x0 [expr {max([lindex $corner_x 0], $core_x)}]
+    set corner_x1 [expr {min([lindex $corner_x 1], $core_x + $core_width)}]
+    if {$corner_x1 > $corner_x0} {
+      create_blockage -region [list $corner_x0 $corner_y0 $corner_x1 $corner_y1]
+    }
+  }
+}
+
+# The column-sum buses to channel S run down the two middle corridors
+# between rows S2 and S3, where the slices of row S3 would otherwise spread;
+# soft blockages there and at the corridors' mouths leave them to the wires
+# and to repair buffers
+for {set column 1} {$column < 3} {incr column} {
+  set x0 [expr {$core_x + $column_x([expr {$column - 1}]) + $macro_width + $macro_keepout}]
+  set x1 [expr {$core_x + $column_x($column) - $macro_keepout}]
+  set y0 [expr {$core_y + $row_y(S2)}]
+  set y1 [expr {$core_y + $row_y(S3) + $macro_height}]
+  create_blockage -region [list $x0 $y0 $x1 $y1] -soft
+
+  # Where the corridor opens into a band of slices, the wires turn along
+  # it; each mouth reaches half a corridor to each side
+  set reach [expr {($x1 - $x0) / 2.0}]
+
+  # Above S3 they cross the slices' band to the covariance former, which
+  # may stand beside the corridor rather than over it
+  set band_x0 [expr {min($x0 - $reach, $core_x + $covariance_x1)}]
+  set band_x1 [expr {max($x1 + $reach, $core_x + $covariance_x0)}]
+  create_blockage -region [list $band_x0 $y1 $band_x1 [expr {$core_y + $centre_bottom}]] -soft
+
+  # The line buffer's capture buses come down the same corridors between
+  # the north rows and turn along the band under N3 to the row select
+  create_blockage -region [list [expr {$x0 - $reach}] [expr {$core_y + $centre_top}] \
+    [expr {$x1 + $reach}] [expr {$core_y + $row_y(N3)}]] -soft
+
+  # Between rows N3 and N2 the same corridor carries them down from channel
+  # N, where the slices of row N3 would otherwise spread
+  create_blockage -region [list $x0 [expr {$core_y + $row_y(N3)}] $x1 \
+    [expr {$core_y + $row_y(N2) + $macro_height}]] -soft
+
+  # Below the corridor they turn along channel S, among the slices of rows
+  # S1 and S2
+  set mouth_y0 [expr {$core_y + $row_y(S1) + $macro_height + $macro_pin_keepout}]
+  set mouth_y1 [expr {$core_y + $row_y(S2) - $macro_pin_keepout}]
+  create_blockage -region [list [expr {$x0 - $reach}] $mouth_y0 [expr {$x1 + $reach}] $mouth_y1] -soft
+}

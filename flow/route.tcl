@@ -6,10 +6,12 @@ set block [ord::get_db_block]
 source $::env(FLOW_DIR)/clock_scenes.tcl
 set_dont_use $place_dont_use
 
-# Signal layers, and the share of each held back for the detailed router,
-# which needs less of it with the tracks on the cells' grid
+# Signal layers, and the share of each held back for the detailed router:
+# the same as the placement's congestion check
 set_routing_layers -signal $signal_layers
-set_global_routing_layer_adjustment $signal_layers 0.3
+foreach {layer share} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $share
+}
 
 # Global route. Every gcell edge over its adjusted capacity is listed in the
 # congestion report, and detailed routing starts only when there is none.

@@ -11,8 +11,8 @@ set track_pitch_y 0.42
 # Share of each layer's capacity that global routing leaves free
 set route_layer_adjustment {
   Metal1 0.3
-  Metal2 0.65
-  Metal3 0.5
+  Metal2 0.3
+  Metal3 0.3
   Metal4 0.15
   Metal5 0.15
 }
@@ -55,6 +55,8 @@ set unit_output {u_output.* u_fifo.* u_input.threshold_output_q*}
 # sits with the outer products and the covariance former; the slices stay at
 # their macros
 set unit_covariance [list {u_column_sum.*} {-u_column_sum.u_cs\[*\].*} {u_covariance.*}]
+# Sources of the column bus, whose gates stay by them (see the regions)
+set column_bus_sources [list {u_column_sum.u_cs\[*\].*}]
 set unit_lane {u_solver.g_lane\[%d\].*}
 set lane_index_pattern {^u_solver\.g_lane\[([0-9]+)\]\.}
 set region_density 0.65
@@ -63,6 +65,10 @@ set region_density 0.65
 # region held the worst congestion of the placed design
 set output_density 0.5
 set region_density_most 0.9
+
+# The row select takes the nine slices' 576 capture bits into one small
+# square; at the centre density its edges were the worst congestion
+set row_select_density 0.35
 set region_gap 15.0
 set slice_depth 40.0
 
