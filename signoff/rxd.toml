@@ -107,3 +107,15 @@ reason = "reserved in both pixel and configuration words, and ignored by the blo
 
 [power]
 workload = "test=workload"
+
+# Coverage
+
+[[coverage.exclude]]
+module = "rxd_reset_sync"
+text = ["test_mode ? rst_in_n : second_q"]
+reason = "test_mode is held at 0 in function mode (interface specification, section Modes); the scan shift simulation drives the bypass"
+
+[[coverage.exclude]]
+module = "rxd_output"
+text = ["2'b10: above = 1'b0;", "default: above = magnitude_below;"]
+reason = "the score s is a sum of y[j] * z[j] = z[j] * z[j] * r[j] with every r[j] the reciprocal of a positive pivot, so its sign bit is never set"

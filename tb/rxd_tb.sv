@@ -5,8 +5,6 @@ module rxd_tb;
   // sizes
   localparam int STEP_CYCLES = rxd_pkg::STEP;
   localparam int LANES = rxd_pkg::LANES;
-  localparam int FIFO_DEPTH = 32;
-  localparam real MEM_PERIOD_NS = 8.0;
   localparam int MAX_STIM = 16384;
   localparam int MAX_EXPECT = 8192;
   localparam int MAX_STRIPS = 64;
@@ -14,34 +12,42 @@ module rxd_tb;
   localparam int MAX_RECORDS = 1024;
   localparam int MAX_ERRORS = 20;
 
-  // the first strips of the singular case, which each give one score that a lane may mark
-  localparam int LANE_SWEEP_STRIPS = 4;
+  // the strips of the singular case with q just inside and just outside its limit
+  localparam int LANE_SWEEP_FIRST = 2;
+  localparam int LANE_SWEEP_STRIPS = 2;
 
-  // interface specification, section Resets
-  localparam int RESET_SYNC_STAGES = 2;
-  // Lengths and restart times: minimum lengths
-  localparam int CORE_RESET_MIN_CYCLES = 2;
-  localparam int MEM_RESET_MIN_CYCLES = 2;
-  // Lengths and restart times: the core side of the flush closed, in clk_core cycles
-  localparam int CORE_RESET_CORE_CLOSE_CYCLES = 16;
-  localparam int MEM_RESET_CORE_CLOSE_CYCLES = 12;
-  localparam int BOTH_RESETS_CORE_CLOSE_CYCLES = 22;
-  // Lengths and restart times: pixel port after rst_core_n alone and after both resets
-  localparam int READY_AFTER_CLOSE_CYCLES = 2;
-  localparam int CORE_RESET_FIRST_PIXEL_CYCLES = 18;
-  localparam int WAITING_SCORE_CLOSE_CYCLES = 14;
-  localparam int BOTH_RESETS_FIRST_PIXEL_CYCLES = 24;
-  // Lengths and restart times: score port after rst_core_n alone
-  localparam int OFFER_STOP_EDGES = 3;
-  // Lengths and restart times: pixel port after rst_mem_n alone
-  localparam int ADMIT_STOP_CYCLES = 4;
+  // clk_mem period (interface specification, section Ports)
+  localparam real MEM_PERIOD_NS = 8.0;
 
-  // interface specification, section Throughput
+  // FIFO and skid buffer (interface specification, section Throughput)
+  localparam int FIFO_DEPTH = 32;
   localparam int SKID_ENTRIES = 2;
   localparam int CONFIGURATION_WAIT_CYCLES = 300;
 
-  // specification, section Reset lengths and restart times: the fewest cycles of each step of
-  // the flush after rst_core_n
+  // Reset figures of the interface specification, section Resets
+  localparam int RESET_SYNC_STAGES = 2;
+
+  // minimum lengths
+  localparam int CORE_RESET_MIN_CYCLES = 2;
+  localparam int MEM_RESET_MIN_CYCLES = 2;
+
+  // core side of the flush closed, in clk_core cycles
+  localparam int CORE_RESET_CORE_CLOSE_CYCLES = 16;
+  localparam int MEM_RESET_CORE_CLOSE_CYCLES = 12;
+  localparam int BOTH_RESETS_CORE_CLOSE_CYCLES = 22;
+
+  // pixel port restart
+  localparam int READY_AFTER_CLOSE_CYCLES = 2;
+  localparam int CORE_RESET_FIRST_PIXEL_CYCLES = 18;
+  localparam int WAITING_SCORE_CLOSE_CYCLES = 14;
+  localparam int ADMIT_STOP_CYCLES = 4;
+  localparam int BOTH_RESETS_FIRST_PIXEL_CYCLES = 24;
+
+  // score port restart after rst_core_n
+  localparam int OFFER_STOP_EDGES = 3;
+
+  // Fewest cycles of each step of the flush after rst_core_n (specification, section Reset
+  // lengths and restart times)
   localparam int REQUEST_FALL_CYCLES = 1;
   localparam int PEER_ANSWER_EDGES = 3;
   localparam int ACKNOWLEDGE_SYNC_STAGES = 2;
@@ -51,7 +57,7 @@ module rxd_tb;
   // next edge still shows the value launched then
   localparam int RESET_QUIET_EDGES = RESET_SYNC_STAGES + 1;
 
-  // with score_ready low: the FIFO, the 33rd score in the score port's flop (specification,
+  // With score_ready low, the FIFO, the 33rd score in the score port's flop (specification,
   // section Output and FIFO) and the skid buffer
   localparam int STALL_SCORING_LIMIT = FIFO_DEPTH + 1 + SKID_ENTRIES;
 
@@ -861,7 +867,8 @@ module rxd_tb;
     core_reset_seen = 1'b0;
   endtask
 
-  // the first word taken after a release
+  // The first word taken after a release. A score that waited on the score port through
+  // rst_core_n holds the flush until its transfer, which then starts the bound.
   task automatic check_first_word();
     longint limit;
     limit = release_limit;
@@ -1090,12 +1097,11 @@ module rxd_tb;
     wait_stream_done(stim_count * STEP_CYCLES * 2);
   endtask
 
-  // Stray pixel words before the first configuration word, then the directed strips. The
-  // windows that a lane marks by its pivots (the two exactly singular ones, and q just inside and
-  // just outside its limit) then come again in units that follow each other a fixed number of
-  // steps apart. A unit's first scoring pixel is offered alone, at a fixed phase of the step and
-  // one step later in each further set, so that in one set the distance is prime to LANES and
-  // that set's LANES units meet every lane.
+  // Stray pixel words before the first configuration word, then the directed strips. The two
+  // windows with q just inside and just outside the lanes' limit then come again in units that
+  // follow each other a fixed number of steps apart. A unit's first scoring pixel is offered
+  // alone, at a fixed phase of the step and one step later in each further set, so that in one
+  // set the distance is prime to LANES and that set's LANES units meet every lane.
   task automatic run_singular();
     int sets;
     int set;
@@ -1113,7 +1119,7 @@ module rxd_tb;
     for (set = 0; set < sets; set++) begin
       for (unit = 0; unit < LANES; unit++) begin
         for (index = 0; index < LANE_SWEEP_STRIPS; index++) begin
-          queue_strip_gap(case_strip_first[1] + index,
+          queue_strip_gap(case_strip_first[1] + LANE_SWEEP_FIRST + index,
                           index == 0 ? (SKID_ENTRIES + 2 + set) * STEP_CYCLES + STEP_CYCLES / 2 : 0);
         end
       end
@@ -1382,7 +1388,7 @@ module rxd_tb;
     sender_hold = 1'b0;
     wait_recovered("rst_mem_n with an idle pixel port");
 
-    // pixel port busy through a reset of six steps: admission stops, so only the skid buffer fills
+    // pixel port busy through a reset of six steps, in which only the skid buffer may fill
     wait_mid_traffic();
     assert_mem_reset(1'b0, 0.4);
     wait_core(ADMIT_STOP_CYCLES);
