@@ -59,6 +59,24 @@ proc is_leaf {net} {
   return 1
 }
 
+# Clock port at the root of a leaf, through its buffers
+proc clock_root {net} {
+  set driver [$net getFirstOutput]
+  while {$driver ne "NULL"} {
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+    set driver [$net getFirstOutput]
+  }
+  set ports [$net getBTerms]
+  if {[llength $ports] == 0} {
+    return ""
+  }
+  return [[lindex $ports 0] getName]
+}
+
 set eco_report [open $report_dir/clock_eco_leaves.rpt w]
 set reserve_index 0
 foreach box $reserves {
@@ -113,9 +131,15 @@ foreach box $reserves {
         set iterm [lindex $sink 1]
         lassign [iterm_centre $iterm] x y
         set best ""
+        set root [clock_root $net]
+
+        # A sink moves only to a leaf of its own clock
         foreach candidate $nearest {
           set other [lindex $candidate 1]
           if {[lsearch -exact $chosen $other] >= 0 || [llength [$other getITerms]] - 1 >= $max_clock_fanout} {
+            continue
+          }
+          if {$root eq "" || [clock_root $other] ne $root} {
             continue
           }
           set other_box [[[$other getFirstOutput] getInst] getBBox]
