@@ -6,7 +6,8 @@ One row for each run that decided something, newest last. Slacks are at the
 slow corner (1.08 V, 125 C) with 5% derate and the specification's
 uncertainty, from the flow's own timing report unless the row says sign-off.
 Ideal clocks before the clock tree. The record of each run is the .rst file
-named in the last column.
+named in the last column. The mutant draw and coverage are recorded in
+mutants.rst.
 
 .. list-table::
    :header-rows: 1
@@ -61,3 +62,23 @@ named in the last column.
      - not routed
      - 110,949 / 2.252 mm2
      - placement-4-lanes.rst
+   * - CTS and global route, corridor and FIFO fixes
+     - 78fc393
+     - global route (stopped)
+     - -1.742 after CTS repair (a flop moved to clk_mem)
+     - -8.3
+     - +0.165 / +0.020
+     - 8 tracks on 8 edges
+     - not routed
+     - 111,000 / 2.37 mm2 placed
+     - routing-4-lanes.rst
+   * - CTS and global route, ECO leaves on their own clock
+     - abca7ac
+     - global route (stopped)
+     - +0.168 after CTS repair
+     - 0
+     - +0.165 / +0.043
+     - 7 tracks on 7 edges
+     - not routed
+     - 111,000 / 2.37 mm2 placed
+     - routing-4-lanes.rst
