@@ -646,9 +646,11 @@ their synchronizers                       clock that the pin resets, and no
                                           removal check. Assertion is
                                           asynchronous and release is
                                           synchronized.
-Lockup latch of chain 7 into   func       false path. scan_en holds every scan
-the first clk_core scan flop              flop on its D input, so the latch
-                                          reaches no captured pin.
+Lockup latch of chain 7 into   func       6.0 ns maximum delay ignoring clock
+the first clk_core scan flop              latency, no hold check. scan_en
+                                          holds every scan flop on its D input,
+                                          so the latch reaches no captured pin,
+                                          but the crossing keeps a bound.
 =============================  =========  ======================================
 
 Capture keeps every hold check on the crossings, because both clocks pulse
@@ -873,7 +875,12 @@ the addend and column buses from slices along the whole south band.
 The input unit sits at the west edge at mid height, and the output unit and
 the FIFO at the east edge at mid height. The output region is held at a
 density of 0.5, because the FIFO's storage and read select made it the worst
-congestion spot of the placed design.
+congestion spot of the placed design. Synthesis flattens the FIFO, so each
+top-level cell joins the region that holds most of the cells on its nets.
+The row select stands at a density of 0.35, since the nine slices' capture
+words all end in it. Soft blockages keep the corridors between back-to-back
+macro rows, and their mouths into the bands of slices, for the buses that
+turn there, and the corners of every macro's keep-out are blocked.
 
 The 66 west pins (pix_data, pix_valid and pix_ready) and the 38 east signal
 pins (score_data, score_valid and score_ready) are on Metal3 at mid height.
@@ -887,7 +894,12 @@ Clock tree
 
 The clk_core pin sits in the S1 gap, under the corridor west of the middle
 macro column. The tree is an H-shaped trunk over the centre, buffered at a
-fixed spacing, with branches into each band through the corridors. The trunk
+fixed spacing, with branches into each band through the corridors. The
+trunk's four taps feed trees of at most eight sinks a buffer. The SRAM
+clock pins are taken off the register tree and driven by chains of their
+own from the root, tuned with delay buffers to their lead. Clock leaves next
+to the two ECO reserves are cut to at most six sinks, and a sink moved for
+that goes only to a leaf of its own clock. The trunk
 to the far corners is about 3.4 mm long, and the buffer spacing is set so
 that this path meets the insertion limit. The macros' clock pins hang on an early branch
 that leads the register leaves by about 1.1 ns at the slow corner.
