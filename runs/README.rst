@@ -5,9 +5,9 @@ Runs
 One row for each run that decided something, newest last. Slacks are at the
 slow corner (1.08 V, 125 C) with 5% derate and the specification's
 uncertainty, from the flow's own timing report unless the row says sign-off.
-Ideal clocks before the clock tree. The record of each run is the .rst file
-named in the last column. The mutant draw and coverage are recorded in
-mutants.rst.
+Ideal clocks before the clock tree. The last column gives the title of each
+run's record in this folder. The mutant draw and coverage are recorded in
+"First mutant draw".
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ mutants.rst.
      - 3,528 edges (congestion estimate)
      - not routed
      - 159,531 / 2.751 mm2
-     - sizing.rst
+     - Sizing
    * - 4 lanes, r1: lane regions, RTL as given
      - bf478c4
      - place
@@ -41,7 +41,7 @@ mutants.rst.
      - 5,898 edges over adjusted capacity
      - not routed
      - 110,112 / 2.204 mm2 (scan)
-     - placement-4-lanes.rst
+     - Placement at 4 lanes
    * - 4 lanes, r2: bus registers and regions
      - 12a42e4 (part)
      - place
@@ -51,7 +51,7 @@ mutants.rst.
      - 3,172
      - not routed
      - 110,692 / 2.243 mm2
-     - placement-4-lanes.rst
+     - Placement at 4 lanes
    * - 4 lanes, r5: retire register, output density
      - 12a42e4
      - place
@@ -61,7 +61,7 @@ mutants.rst.
      - 2,278
      - not routed
      - 110,949 / 2.252 mm2
-     - placement-4-lanes.rst
+     - Placement at 4 lanes
    * - CTS and global route, corridor and FIFO fixes
      - 78fc393
      - global route (stopped)
@@ -71,7 +71,7 @@ mutants.rst.
      - 8 tracks on 8 edges
      - not routed
      - 111,000 / 2.37 mm2 placed
-     - routing-4-lanes.rst
+     - Clock tree and global routing
    * - CTS and global route, ECO leaves on their own clock
      - abca7ac
      - global route (stopped)
@@ -81,4 +81,4 @@ mutants.rst.
      - 7 tracks on 7 edges
      - not routed
      - 111,000 / 2.37 mm2 placed
-     - routing-4-lanes.rst
+     - Clock tree and global routing
