@@ -28,8 +28,23 @@ Mutant                                                        Why the bench miss
 ============================================================  ==========================================
 
 The two reset mutants of the input unit change nothing that the ports can
-show, since each register masks the other's reset state, and the lane's
-context select is rewritten before use. The q boundary and the release state
-each need a directed test that the bench does not have yet: a window whose q
-lands in [2^20, 2^21) with an odd exponent, and rst_core_n asserted while the
-core side waits for the memory side's acknowledge to fall. Both are open.
+show: the synchronized reset covers at least two clk_core edges, during which
+``ready_last_q`` loads the reset ``ready_q``, and ``port_valid_q`` is read only
+through it. The lane's context select is only used relative to itself, and
+both contexts' side bits are reset. They differ only with test_mode high,
+which bypasses the reset synchronizers.
+
+The other two got tests. The singular run now repeats the windows whose q
+lies just inside and just outside 2^20 in every lane, and reset_core checks
+that pix_ready stays low for the fewest edges that the flush takes after
+rst_core_n. The same draw then gave 30 of 30 caught overall (one proved
+equivalent) and 17 of 20 in control logic, on the testbench of commit
+e6878e2.
+
+Coverage over all runs (``--only coverage``) is 98.85% of lines (687 of 695)
+and 96.91% of branches (251 of 259). Two exclusions with their reasons stand
+in the sign-off configuration. Two reachable gaps are left without one: the
+true sign of a linear column-sum difference that overflows, which needs a
+generated strip with -512 and +511 in alternate window widths, and the
+multiply-add's NaN, infinity and overflow paths, which only an overflowing q
+would reach.
