@@ -1,0 +1,34 @@
+================================
+CI from a clean clone
+================================
+
+``.ci/run`` ran on a fresh clone of commit 78fc393 with an empty HOME, on six
+cores (``taskset``), and passed in about 20 minutes. The clone has no
+locked folder beside it, so sign-off's lock check printed N/A there. The
+lines below are sign-off's own, shortened at the end.
+
+Bench, mutants and design::
+
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        12 of 12 items passed, 44 s
+    PASS  mutants      2 of 2 items passed, 530 s
+    figures: bench_cycles_per_pixel=30
+    SIGNOFF PARTIAL rxd (not signed off): 3 passed; not applicable: lock; ...
+
+Early constraint check on the placed DEF::
+
+    PASS  exceptions   3 of 3 items passed, 315 s
+    PASS  constrained  26 of 26 items passed, 316 s
+    PASS  sdc          33 of 33 items passed, 317 s
+    figures: timed_endpoints=1.3931e+05 exceptions=16 excepted_endpoints=150 max_delays_ns=20.667
+    SIGNOFF PARTIAL rxd (not signed off): 3 passed; not applicable: lock, placement; ...
+
+The project's own steps in the same run: the placed netlist was proved equal
+to the RTL, the floorplan check passed 7 of 7 items, all eight scan chains
+shifted clean, the four-state run saw no unknown control output (36 of 36
+scores), and the 7-lane build passed the bubble run and the workload at
+18.000 cycles a pixel.
+
+Not run in CI: the clock tree, routing, finishing and the whole sign-off,
+because global routing still overflows (see "Clock tree and global
+routing").
