@@ -30,6 +30,9 @@ set reserve_y0 [expr {([$mark_box yMin] + [$mark_box yMax]) / 2.0 / $dbu - $side
 create_blockage -region [list $reserve_x0 $reserve_y0 [expr {$reserve_x0 + $side}] [expr {$reserve_y0 + $side}]]
 
 detailed_placement
+
+# Annealing for wire length, timing and room for routes
+improve_placement
 check_placement -verbose -report_file_name $report_dir/check_placement.rpt
 
 # Supply pins of the cells added since the grid: buffers, lockup latch, ties

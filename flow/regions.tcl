@@ -255,23 +255,26 @@ set middle [expr {($west_x0 + $east_x1) / 2.0}]
 
 # Row select under the middle macro of N3, halfway between the two middle
 # corridors, which bring the capture buses of the outer columns and share
-# those of the middle one; at its own density
-set side [expr {sqrt($row_select_area / min($centre_density, $row_select_density))}]
+# those of the middle one; at its own density. The buses reach it along the
+# band of slices under N3, so it lies wide and flat beneath that band.
+set row_select_room [expr {$row_select_area / min($centre_density, $row_select_density)}]
+set select_height [expr {sqrt($row_select_room * $row_select_aspect)}]
+set select_width [expr {$row_select_room / $select_height}]
 
 # Outer products and covariance former above the middle of S3, the full
 # height of the centre and around the row select on three sides, so that
 # the middle column stays narrow and the lanes keep their room
-set row_select_room [expr {($side + 2 * $region_gap) * ($side + $region_gap)}]
-set width [expr {($covariance_area / $centre_density + $row_select_room) / $centre_height}]
+set select_room [expr {($select_width + 2 * $region_gap) * ($select_height + $region_gap)}]
+set width [expr {($covariance_area / $centre_density + $select_room) / $centre_height}]
 set covariance_x0 [expr {$middle - $width / 2}]
 set covariance_x1 [expr {$middle + $width / 2}]
 
 # The row select stays inside the middle column
 set row_select_x [expr {$column_x(1) + $macro_width / 2.0}]
-set row_select_x [expr {max($row_select_x, $covariance_x0 + $region_gap + $side / 2)}]
-set row_select_x [expr {min($row_select_x, $covariance_x1 - $region_gap - $side / 2)}]
-set row_select_box [list [expr {$row_select_x - $side / 2}] [expr {$centre_top - $side}] \
-  [expr {$row_select_x + $side / 2}] $centre_top]
+set row_select_x [expr {max($row_select_x, $covariance_x0 + $region_gap + $select_width / 2)}]
+set row_select_x [expr {min($row_select_x, $covariance_x1 - $region_gap - $select_width / 2)}]
+set row_select_box [list [expr {$row_select_x - $select_width / 2}] [expr {$centre_top - $select_height}] \
+  [expr {$row_select_x + $select_width / 2}] $centre_top]
 make_region row_select [list $row_select_box]
 report_region row_select [list $row_select_box] $row_select_area
 
@@ -383,8 +386,8 @@ foreach name $all_macros {
 
 # The column-sum buses to channel S run down the two middle corridors
 # between rows S2 and S3, where the slices of row S3 would otherwise spread;
-# soft blockages there and at the corridors' mouths leave them to the wires
-# and to repair buffers
+# soft blockages there, in the same corridors between the north rows and at
+# the corridors' mouths leave them to the wires and to repair buffers
 for {set column 1} {$column < 3} {incr column} {
   set x0 [expr {$core_x + $column_x([expr {$column - 1}]) + $macro_width + $macro_keepout}]
   set x1 [expr {$core_x + $column_x($column) - $macro_keepout}]
@@ -403,14 +406,12 @@ for {set column 1} {$column < 3} {incr column} {
   create_blockage -region [list $band_x0 $y1 $band_x1 [expr {$core_y + $centre_bottom}]] -soft
 
   # The line buffer's capture buses come down the same corridors between
-  # the north rows and turn along the band under N3 to the row select
+  # rows N2 and N3, where the slices of the north rows would spread too, and
+  # turn along the band under N3 to the row select
+  create_blockage -region [list $x0 [expr {$core_y + $row_y(N3)}] \
+    $x1 [expr {$core_y + $row_y(N2) + $macro_height}]] -soft
   create_blockage -region [list [expr {$x0 - $reach}] [expr {$core_y + $centre_top}] \
     [expr {$x1 + $reach}] [expr {$core_y + $row_y(N3)}]] -soft
-
-  # Between rows N3 and N2 the same corridor carries them down from channel
-  # N, where the slices of row N3 would otherwise spread
-  create_blockage -region [list $x0 [expr {$core_y + $row_y(N3)}] $x1 \
-    [expr {$core_y + $row_y(N2) + $macro_height}]] -soft
 
   # Below the corridor they turn along channel S, among the slices of rows
   # S1 and S2

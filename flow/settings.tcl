@@ -66,9 +66,11 @@ set region_density 0.65
 set output_density 0.5
 set region_density_most 0.9
 
-# The row select takes the nine slices' 576 capture bits into one small
-# square; at the centre density its edges were the worst congestion
-set row_select_density 0.35
+# The row select takes the nine slices' 576 capture bits; at the centre
+# density, in a square, its edges were the worst congestion. Height over
+# width: it lies flat under the band that brings the buses.
+set row_select_density 0.5
+set row_select_aspect 0.5
 set region_gap 15.0
 set slice_depth 40.0
 
