@@ -82,3 +82,13 @@ run's record in this folder. The mutant draw and coverage are recorded in
      - not routed
      - 111,000 / 2.37 mm2 placed
      - Clock tree and global routing
+   * - CTS and global route, flat row select
+     - 358767a
+     - global route (stopped)
+     - +0.408 after CTS repair
+     - 0
+     - +0.162 / +0.040
+     - 2 tracks on 2 edges
+     - not routed (a scratch copy with the check off: 0)
+     - about 111,000 placed
+     - Clock tree and global routing

@@ -19,6 +19,8 @@ Metal3 reserve 0.25 instead of 0.30         10 / 10             not kept        
 (not kept)
 ECO leaf moves held to their own clock      7 / 7               +0.168 ns         +0.165 / +0.043 ns
 (abca7ac)
+Flat row select at density 0.5,             2 / 2               +0.408 ns         +0.162 / +0.040 ns
+annealing after detailed placement
 ==========================================  ==================  ================  ==========================
 
 Cause of the overflow
@@ -71,6 +73,32 @@ Placed timing of abca7ac before any repair, with ideal clocks, was
 -1.656 ns on clk_core (60 endpoints) and -1.964 ns on reset recovery,
 almost all from the unbuffered reset fan-out; the tree stage's repair
 meets setup and hold in every scene above.
+
+Flat row select
+===============
+
+The row select had been a square at density 0.35 under the middle macro of
+row N3. The capture buses reach it along the band of slices under N3, so it
+now lies wide and flat beneath that band (height over width 0.5) at density
+0.5, and ``improve_placement`` follows detailed placement. Global routing in
+``build/rxd`` then stopped on 2 tracks over the reserve on 2 edges, Metal3 at
+(1130, 511) and Metal1 at (1850, 1699), each in the gcell beside a TopMetal1
+strap where the via stacks to the rails take tracks. The clock report on that
+tree gave 2.741 ns of insertion, a macro lead of 1.032 to 1.116 ns (slow) and
+0.376 to 0.528 ns (fast), and port skew under 0.09 ns.
+
+Diagnostic route
+================
+
+To see what detailed routing gives, a scratch copy of the same database was
+routed with the overflow check turned off (``build/route-work/tD``, not the
+flow's build, and not a result of the flow). After repair on the
+global-route wires, antenna repair and detailed routing it had 0 router
+violations, 0 antenna violations and a clean final check, and the GDS merged.
+On extracted wires setup was +0.235 ns (slow) and +1.577 ns (fast), hold
++0.100 ns (slow) and +0.049 ns (fast), capture met. Insertion delay was
+2.610 ns, but the fast macro lead came to 0.350 to 0.433 ns, exactly on its
+0.35 ns limit. Detailed routing took 52 s and the route stage 115 s at 5.8 GB.
 
 Not run
 =======
