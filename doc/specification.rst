@@ -307,7 +307,12 @@ in the write slot y mod 9 itself. The read comes first in the step, so the
 leaving pixel is the old word. With a 7x7 window the write goes to a fifth
 macro. Each macro has a capture and select slice at its pins, and the
 captured words are gated one at a time onto one 64-bit row bus to the row
-select. Only 64 bits, not 576, therefore reach the centre.
+select. The bus is built at the slices, three groups of three as the macros
+stand (slot s in macro row N1, N2 or N3 by s / 3, column s mod 3): the middle
+slice of each group ORs the words of its west and east neighbours and the bus
+of the group above onto its own, and slot 7's bus, under the row select, holds
+all nine. Only 61 bits, not 549, therefore reach the centre, and one bus
+passes between two rows of macros.
 
 Column sums
 -----------
@@ -392,6 +397,12 @@ to cs5, cs9, cs6 to cs8. The difference of two 14-bit linear sums needs a
 fifteenth bit, so bits [67:64] of the column bus carry the true signs of the
 linear fields that end in the chunk. The product fields have a bit of margin
 and need none.
+
+The column bus, too, is built at the slices, by the macros' places: in
+channel S, cs1 ORs in cs0 and cs2, cs2 ORs in cs9 and cs5, and cs3 ORs in
+cs4; the west bus (cs1) joins cs6 and the east bus (cs3) joins cs8 in row
+S3, and cs7, under the covariance former, ORs in cs6 and cs8. One 68-bit bus
+thus goes up each of the two middle corridors, and one reaches the former.
 
 Solver
 ------
@@ -864,7 +875,7 @@ Centre and pins
 
 In the centre the row select lies under the middle of N3. The middle column
 above S3 holds the covariance former together with the column sums' own
-logic (outer products, difference, addend bus, commands and column bus),
+logic (outer products, difference, addend bus and commands),
 while the add slices stay at their macros. The four lanes stand as one column
 of two lanes on each side of the middle column, each lane kept together by a
 placement region. East of the former alone they would need a density of
@@ -877,8 +888,9 @@ the FIFO at the east edge at mid height. The output region is held at a
 density of 0.5, because the FIFO's storage and read select made it the worst
 congestion spot of the placed design. Synthesis flattens the FIFO, so each
 top-level cell joins the region that holds most of the cells on its nets.
-The row select stands at a density of 0.35, since the nine slices' capture
-words all end in it. Soft blockages keep the corridors between back-to-back
+The row select stands at a density of 0.5, flat under the band of slices of
+N3. The bands of slices along the macro rows' pin edges are 50 um deep and
+kept clear of the unit regions. Soft blockages keep the corridors between back-to-back
 macro rows, and their mouths into the bands of slices, for the buses that
 turn there, and the corners of every macro's keep-out are blocked.
 

@@ -39,7 +39,11 @@ module rxd_column_slice #(
   output logic [WIDTH-1:0]    sram_write_data,
   input  logic [WIDTH-1:0]    sram_read_data,
 
-  // gated change to the column bus, [67:64] the signs of linear-field changes
+  // column bus: the buses of up to two other slices come in, and this
+  // slice's gated change is ORed onto them; [67:64] the signs of
+  // linear-field changes
+  input  logic [67:0]         bus_first,
+  input  logic [67:0]         bus_second,
   output logic [67:0]         bus_word
 );
 
@@ -265,6 +269,6 @@ module rxd_column_slice #(
   assign sram_address = address_q;
   assign sram_write_data = WIDTH'(sum_q);
 
-  assign bus_word = select_q ? {sign_bits, 64'(delta_q)} : '0;
+  assign bus_word = bus_first | bus_second | (select_q ? {sign_bits, 64'(delta_q)} : '0);
 
 endmodule

@@ -6,6 +6,12 @@
 // cycles after the read and re-read column c - W. Each slice forms the change
 // between the new column and the re-read one in the same way, and the chunks
 // of that change go over a 64-bit column bus to the covariance former.
+//
+// The column bus is built at the slices along the macros' places in the
+// floorplan, so that one bus and not ten words crosses between bands: in
+// channel S, cs1 takes in cs0 and cs2, cs2 takes cs9 and cs5, and cs3 takes
+// cs4; the west bus (cs1) joins cs6 and the east bus (cs3) joins cs8 in
+// row S3, and cs7, below the covariance former, takes cs6 and cs8.
 module rxd_column_sum (
   input  logic         clk,
   input  logic         rst_n,
@@ -194,6 +200,30 @@ module rxd_column_sum (
   assign add_load = valid_q & at_q[COLUMN_ADD-2];
   assign delta_load = valid_q & at_q[COLUMN_DELTA-2];
 
+  // Sources of each slice's column bus inputs, -1 for none
+  function automatic int bus_first_source(int m);
+    case (m)
+      1: return 0;
+      2: return 9;
+      3: return 4;
+      6: return 1;
+      7: return 6;
+      8: return 3;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic int bus_second_source(int m);
+    case (m)
+      1: return 2;
+      2: return 5;
+      7: return 8;
+      default: return -1;
+    endcase
+  endfunction
+
+  localparam int BUS_LAST = 7;
+
   // Slices and macros. Each carry goes straight to the slice above, which
   // registers it.
   logic                  add_carry [COLUMN_MACROS];
@@ -212,6 +242,20 @@ module rxd_column_sum (
     logic [7:0]       sram_address;
     logic [WIDTH-1:0] sram_write_data;
     logic [WIDTH-1:0] sram_read_data;
+    logic [BUS_BITS-1:0] bus_first;
+    logic [BUS_BITS-1:0] bus_second;
+
+    if (bus_first_source(m) >= 0) begin : g_bus_first
+      assign bus_first = bus_word[bus_first_source(m)];
+    end else begin : g_no_bus_first
+      assign bus_first = '0;
+    end
+
+    if (bus_second_source(m) >= 0) begin : g_bus_second
+      assign bus_second = bus_word[bus_second_source(m)];
+    end else begin : g_no_bus_second
+      assign bus_second = '0;
+    end
 
     if (CROSSING) begin : g_carry
       assign add_carry_in = add_carry[macro_below(m)];
@@ -245,6 +289,8 @@ module rxd_column_sum (
       .sram_address    (sram_address),
       .sram_write_data (sram_write_data),
       .sram_read_data  (sram_read_data),
+      .bus_first       (bus_first),
+      .bus_second      (bus_second),
       .bus_word        (bus_word[m])
     );
 
@@ -269,12 +315,11 @@ module rxd_column_sum (
     end
   end
 
-  // column bus
-  always_comb begin
-    column_bus = '0;
-    for (int m = 0; m < COLUMN_MACROS; m++) begin
-      column_bus = column_bus | bus_word[m];
-    end
+  // cs7's bus holds all ten slices' words
+  if (COLUMN_MACROS != 10) begin : g_macros_check
+    $error("rxd_column_sum: the column bus is built for ten macros");
   end
+
+  assign column_bus = bus_word[BUS_LAST];
 
 endmodule

@@ -4,6 +4,12 @@
 // one cycle later. The captured words then go one at a time over a single
 // row bus into the row select register, which feeds the outer products in
 // the order arriving, leaving, guard top, guard centre, guard bottom.
+//
+// The row bus is built at the slices, three groups of three as the macros
+// stand (slot s in macro row s / 3, column s % 3): the middle slice of each
+// group ORs in the words of its west and east neighbours and the bus of the
+// group before it, so that one 61-bit bus runs from group to group and only
+// the last group's bus reaches the row select.
 module rxd_line_buffer (
   input  logic        clk,
   input  logic        rst_n,
@@ -109,8 +115,13 @@ module rxd_line_buffer (
   end
 
   // slices and macros
+  localparam int GROUP = 3;
   logic [60:0] bus_word [SLOTS];
   logic [60:0] row_bus;
+
+  if (SLOTS != GROUP * GROUP) begin : g_slots_check
+    $error("rxd_line_buffer: the row bus is built for nine slots");
+  end
 
   for (genvar s = 0; s < SLOTS; s++) begin : u_slot
     logic        command_enable;
@@ -121,6 +132,24 @@ module rxd_line_buffer (
     logic [7:0]  sram_address;
     logic [63:0] sram_write_data;
     logic [63:0] sram_read_data;
+    logic [60:0] bus_west;
+    logic [60:0] bus_east;
+    logic [60:0] bus_north;
+
+    // only a group's middle slice takes other words in
+    if (s % GROUP == 1) begin : g_middle
+      assign bus_west = bus_word[s - 1];
+      assign bus_east = bus_word[s + 1];
+      if (s >= GROUP) begin : g_after
+        assign bus_north = bus_word[s - GROUP];
+      end else begin : g_first
+        assign bus_north = '0;
+      end
+    end else begin : g_outer
+      assign bus_west = '0;
+      assign bus_east = '0;
+      assign bus_north = '0;
+    end
 
     assign command_enable = (token_start & read_role[s]) | (at_q[LINE_WRITE-2] & write_role[s]);
     assign command_address = (leaving_role[s] | write_role[s]) ? token_column : guard_column;
@@ -142,6 +171,9 @@ module rxd_line_buffer (
       .sram_address    (sram_address),
       .sram_write_data (sram_write_data),
       .sram_read_data  (sram_read_data),
+      .bus_west        (bus_west),
+      .bus_east        (bus_east),
+      .bus_north       (bus_north),
       .bus_word        (bus_word[s])
     );
 
@@ -155,12 +187,8 @@ module rxd_line_buffer (
     );
   end
 
-  always_comb begin
-    row_bus = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      row_bus = row_bus | bus_word[s];
-    end
-  end
+  // the last group's middle slice holds all nine words
+  assign row_bus = bus_word[SLOTS - GROUP + 1];
 
   // row select
   logic [60:0] row_q;

@@ -17,7 +17,11 @@ module rxd_line_slice (
   output logic [63:0] sram_write_data,
   input  logic [63:0] sram_read_data,
 
-  // gated word to the row bus
+  // row bus: the words of up to three other slices come in, and this
+  // slice's gated word is ORed onto them
+  input  logic [60:0] bus_west,
+  input  logic [60:0] bus_east,
+  input  logic [60:0] bus_north,
   output logic [60:0] bus_word
 );
 
@@ -53,6 +57,6 @@ module rxd_line_slice (
   assign sram_address = address_q;
   assign sram_write_data = {3'b000, data_q};
 
-  assign bus_word = select_q ? capture_q : '0;
+  assign bus_word = bus_west | bus_east | bus_north | (select_q ? capture_q : '0);
 
 endmodule
