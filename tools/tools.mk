@@ -14,8 +14,11 @@ SYNTH_RUN = env SYNTH_TOP=$(TOP) SYNTH_NETLIST=$(abspath $(BUILD_DIR))/synth.v \
   SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" SIGNOFF_SDC_DIR=/opt/signoff \
   $(SYNTH_EXE) --run-record $(abspath $(SYNTH_DIR))/run_record.json tools/synth.tcl
 
-# Place and route: OpenROAD Tcl, one session a stage
+# Place and route: OpenROAD Tcl, one session a stage; the layout scripts'
+# steps that need the tool's own commands are procedures in this file
 PNR_RUN = $(PNR_EXE) -threads $(THREADS) -exit
+PNR_HOOKS := tools/pnr_hooks.tcl
+export FLOW_TOOL_HOOKS := $(abspath $(PNR_HOOKS))
 
 # Pictures come from the open tool's viewer, without a display
 VIEW_RUN = env QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -no_init -no_splash -threads $(THREADS) -exit
