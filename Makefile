@@ -38,11 +38,11 @@ export FLOW_TOP := $(TOP)
 export FLOW_SDC := $(abspath $(SDC))
 export FLOW_NETLIST := $(FLOW_BUILD)/synth.v
 
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/tools.mk \
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/tools.mk $(PNR_HOOKS) \
   $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(RC_SETTINGS) $(SDC) constraints/rxd_common.sdc
 
 .PHONY: all synth floorplan place clean FORCE equiv ci ci-signoff ci-early ci-floorplan ci-scan ci-xprop \
-  signoff signoff-parts signoff-run bench ci-steps lanes-bench clock-report picture cts route finish
+  signoff signoff-parts signoff-run bench ci-steps ci-layout ci-clock lanes-bench clock-report picture cts route eco finish
 all: place
 
 # Rewrite a stamp only when the hash of its files and words changes: $(1) files, $(2) words
@@ -105,11 +105,12 @@ LATE_INPUTS := $(FAST_LIBS) $(CAPTURE_SDC) flow/clock_scenes.tcl
 CLOCK_FILES := flow/clock_gates.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_eco_leaves.tcl
 $(eval $(call layout_stage,cts,$(BUILD_DIR)/place.odb,flow/cts.tcl $(CLOCK_FILES) $(LATE_INPUTS)))
 $(eval $(call layout_stage,route,$(BUILD_DIR)/cts.odb,flow/route.tcl $(LATE_INPUTS)))
-$(eval $(call layout_stage,finish,$(BUILD_DIR)/route.odb,flow/finish.tcl flow/merge_gds.py $(LATE_INPUTS)))
+$(eval $(call layout_stage,eco,$(BUILD_DIR)/route.odb,flow/eco.tcl $(LATE_INPUTS)))
+$(eval $(call layout_stage,finish,$(BUILD_DIR)/eco.odb,flow/finish.tcl flow/merge_gds.py $(LATE_INPUTS)))
 
 # Clock report of the tree: insertion delay, macro lead and port skew
-$(BUILD_DIR)/reports/clock_report/clock.rpt: $(BUILD_DIR)/cts.odb scripts/clock_report.tcl
-	$(call run_logged,clock_report,env CLOCK_REPORT_DB=$(abspath $(BUILD_DIR))/cts.odb FLOW_REPORTS=$(abspath $(BUILD_DIR))/reports/clock_report $(PNR_RUN) scripts/clock_report.tcl)
+$(BUILD_DIR)/reports/clock_report/clock.rpt: $(BUILD_DIR)/finish.odb scripts/clock_report.tcl
+	$(call run_logged,clock_report,env CLOCK_REPORT_DB=$(abspath $(BUILD_DIR))/finish.odb FLOW_REPORTS=$(abspath $(BUILD_DIR))/reports/clock_report $(PNR_RUN) scripts/clock_report.tcl)
 	@grep "^clock report\|PASS\|FAIL" $(BUILD_DIR)/logs/clock_report.log > $@
 
 clock-report: $(BUILD_DIR)/reports/clock_report/clock.rpt
@@ -133,20 +134,28 @@ include tools/equiv.mk
 SIGNOFF_CORES := 4
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-# CI runs the flow as far as the block goes: placement until it first routes
-# without overflow (signoff/pending), then the stage named here moves on
-CI_DEPTH := place
+# CI runs the flow to the finished layout and its GDS
+CI_DEPTH := finish
 
 ci:
 	$(MAKE) --no-print-directory ci-steps LAST_STAGE=$(CI_DEPTH)
 
-ci-steps: ci-signoff $$(LAST_STAGE) ci-early equiv ci-floorplan ci-scan ci-xprop lanes-bench
+ci-steps: ci-signoff $$(LAST_STAGE) ci-layout ci-early equiv ci-floorplan ci-clock ci-scan ci-xprop lanes-bench
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants
 
 ci-early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD_DIR)/place.def
+
+# The finished layout against the flow's gates (router and wiring faults,
+# antennas, supplies, placement, constraint gaps, slack), and the same check
+# seen to fail on faulty reports
+ci-layout: $(BUILD_DIR)/finish.odb
+	python3 scripts/check_layout.py --reports $(BUILD_DIR)/reports
+	LAYOUT_FAULTS_DIR=build/layout-faults tests/faults/layout/run.sh
+
+ci-clock: $(BUILD_DIR)/reports/clock_report/clock.rpt
 
 ci-floorplan: $(BUILD_DIR)/place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/place.def
@@ -167,7 +176,7 @@ lanes-bench:
 
 # Sign-off: every stage to GDS, the whole sign-off run and the project's own
 # checks. Parts that exist run; a stage that the flow lacks fails the target.
-SIGNOFF_STAGES := floorplan place cts route finish
+SIGNOFF_STAGES := floorplan place cts route eco finish
 
 signoff:
 	@$(MAKE) --no-print-directory -k signoff-parts; \

@@ -174,7 +174,7 @@ foreach box $reserves {
     set copy_name [$driver getName]_eco
     set copy [odb::dbInst_create $block $copy_master $copy_name]
     [$copy findITerm A] connect $parent
-    set copy_net [odb::dbNet_create $block $copy_name]
+    set copy_net [odb::dbNet_create $block ${copy_name}_net]
     $copy_net setSigType CLOCK
     foreach iterm [$copy getITerms] {
       if {[$iterm isOutputSignal]} {

@@ -67,7 +67,7 @@ foreach gate [$block getInsts] {
       set driver $gate
     } else {
       set driver [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy_$copy_index]
-      set copy_net [odb::dbNet_create $block [$gate getName]_copy_$copy_index]
+      set copy_net [odb::dbNet_create $block [$gate getName]_copy_${copy_index}_net]
       foreach iterm [$gate getITerms] {
         set pin [[$iterm getMTerm] getName]
         if {[$iterm isOutputSignal]} {

@@ -113,7 +113,7 @@ proc trunk_buffer {name x y net} {
   $inst setPlacementStatus PLACED
   $inst setSourceType TIMING
   [$inst findITerm A] connect $net
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   return $output

@@ -1,18 +1,65 @@
 # Finishing stage
 
 source $::env(FLOW_DIR)/setup.tcl
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set block [ord::get_db_block]
+source $::env(FLOW_DIR)/clock_scenes.tcl
 
 # Plain fillers only: the kit's decap cells break Metal1 spacing (M1.b)
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $filler_cells
 global_connect
-check_placement -verbose -report_file_name $report_dir/check_placement.rpt
 
 # Router's own check of the final wiring
 drt::check_drc -output_file $report_dir/final_drc.rpt
-check_antennas -report_file $report_dir/antenna.rpt
+set antenna_nets [check_antennas -report_file $report_dir/antenna.rpt]
+
+# Figures for the layout check (scripts/check_layout.py), one a line: a
+# figure that is not written counts as a check that could not run
+set checks [open $report_dir/layout_checks.rpt w]
+puts $checks "antenna_violations $antenna_nets"
+puts $checks "wiring_faults [wiring_fault_count $report_dir/wiring.rpt]"
+
+# Signal nets with two or more pins and no wire
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts $checks "unrouted_nets $unrouted"
+
+# A net and a cell of one name make the written netlist unreadable
+set cell_names {}
+foreach inst [$block getInsts] {
+  dict set cell_names [$inst getName] 1
+}
+set clashes 0
+foreach net [$block getNets] {
+  if {[dict exists $cell_names [$net getName]]} {
+    incr clashes
+  }
+}
+puts $checks "name_clashes $clashes"
+
+# Supplies: every shape and every cell's supply pin joined to the grid
+foreach supply {VDD VSS} {
+  set faults [catch {check_power_grid -net $supply -error_file $report_dir/grid_$supply.rpt} message]
+  puts $checks "supply_faults_$supply $faults"
+}
+
+# Legal placement of cells and macros
+set placement_faults [catch {check_placement -verbose -report_file_name $report_dir/check_placement.rpt}]
+puts $checks "placement_faults $placement_faults"
+
+# Gaps in the constraints of both modes: endpoints without a check,
+# unclocked or doubly clocked registers, loops (scripts/check_layout.py)
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops \
+  > $report_dir/check_setup.rpt
+close $checks
 
 write_db $build_dir/finish.odb
 write_def $build_dir/final.def

@@ -121,7 +121,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1
 make_tracks TopMetal2
-align_tracks
+tracks_in_step
 set_routing_layers -signal $signal_layers
 
 set outline [open $report_dir/outline.rpt w]

@@ -115,13 +115,10 @@ foreach inst $undecided {
   set region_of($inst) ""
 }
 
-# The column bus ORs the words of the ten slices. Its gates would stand with
-# the covariance former, and each word of the seven slices south of row S3
-# would then cross rows S2 and S3 in the corridors. Its first gates, whose
-# inputs all come straight from the slices, join no region and sit by the
-# slices instead, so that one word of each group of slices crosses. The
-# gates that join the groups stay with the former, so that the groups'
-# words take the nearest corridor rather than run along channel S.
+# The column bus is built at the slices (see the column-sum unit), so one bus
+# and not ten words crosses between bands. A gate outside the slices whose
+# inputs all come straight from the slices joins no region either and sits by
+# them, so that the slices' words are not drawn into the covariance former.
 foreach {inst region} [array get region_of] {
   if {$region eq "" || [[$inst getMaster] isSequential]} {
     continue
@@ -346,7 +343,7 @@ foreach {region patterns} $region_patterns {
   }
 }
 puts $region_report "[llength $undecided] top-level cells join no region and have no majority"
-puts $region_report "[array size bus_gate] column-bus gates join no region"
+puts $region_report "[array size bus_gate] gates fed only by the slices join no region"
 close $region_report
 
 # ECO reserve in channel S, west of the narrow macro's slice, over the south gap

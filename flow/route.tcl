@@ -15,18 +15,25 @@ foreach {layer share} $route_layer_adjustment {
 
 # Global route. Every gcell edge over its adjusted capacity is listed in the
 # congestion report, and detailed routing starts only when there is none.
+# The router writes the report only when some edge is over, so it is deleted
+# before each route, and a route that ends without one left no edge over.
 proc require_no_overflow {title} {
   global report_dir
   set edges 0
   set tracks 0
-  set report [open $report_dir/congestion.rpt]
-  while {[gets $report line] >= 0} {
-    if {[regexp {congestion:(\d+)} $line -> over]} {
-      incr edges
-      incr tracks $over
+  if {[file exists $report_dir/congestion.rpt]} {
+    set report [open $report_dir/congestion.rpt]
+    while {[gets $report line] >= 0} {
+      if {[regexp {congestion:(\d+)} $line -> over]} {
+        incr edges
+        incr tracks $over
+      }
+    }
+    close $report
+    if {$edges == 0} {
+      error "route: $title wrote a congestion report with no edge that could be read"
     }
   }
-  close $report
   set summary [open $report_dir/overflow.rpt a]
   puts $summary "$title: $tracks tracks of overflow on $edges gcell edges"
   close $summary
@@ -35,8 +42,12 @@ proc require_no_overflow {title} {
   }
 }
 
-file delete $report_dir/overflow.rpt
-global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+# Routed for congestion alone: with nets weighted by slack the critical
+# column-sum nets took the straight way through the band of slices above S3
+# and left two edges one track over; timing is repaired on these wires next.
+file delete $report_dir/overflow.rpt $report_dir/congestion.rpt
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose \
+  -critical_nets_percentage 0
 require_no_overflow "global route"
 estimate_parasitics -global_routing
 file delete $report_dir/timing.rpt
@@ -57,6 +68,7 @@ scene_timing "after repair on global-route wires" $report_dir/timing.rpt
 set antenna_diode sg13g2_antennanp
 repair_antennas $antenna_diode -ratio_margin 10
 detailed_placement
+file delete $report_dir/congestion.rpt
 global_route -start_incremental
 global_route -end_incremental
 require_no_overflow "global route after repairs"

@@ -72,7 +72,10 @@ set region_density_most 0.9
 set row_select_density 0.5
 set row_select_aspect 0.5
 set region_gap 15.0
-set slice_depth 40.0
+# Depth of the band of slices along a macro row's pin edge, kept clear of the
+# unit regions. At 40 um global routing overflowed by one track where the
+# column bus and slice words turn along row S3 beside a strap's via stacks.
+set slice_depth 50.0
 
 # ECO reserves: free sites beside the narrow column-sum slice and the mark register
 set eco_reserve_area 2500.0
@@ -119,3 +122,7 @@ set place_dont_use {sg13g2_lgcp_1 sg13g2_sighold}
 set place_density 0.70
 set place_seed 1
 set timing_derate 0.05
+
+# ECO stage on the routed database: margins that the repair aims to keep
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05

@@ -1,6 +1,7 @@
 # Libraries, settings and wire models shared by every stage
 
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_TOOL_HOOKS)
 
 set build_dir $::env(FLOW_BUILD)
 set report_dir $::env(FLOW_REPORTS)

@@ -37,6 +37,11 @@ if {[[[$block findBTerm clk_core] getNet] getWire] ne "NULL"} {
 # slow corner, 0.40 + 0.05 - 0.13 = 0.32 ns at the fast one, each with some
 # margin. Its upper bound keeps about 3.7 ns for the write path.
 set insertion_limit 3.0
+# A lower limit given in the environment shows the check failing
+# (tests/faults/README.rst)
+if {[info exists ::env(CLOCK_INSERTION_LIMIT)]} {
+  set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
+}
 set lead_slow_least 0.9
 set lead_slow_most 1.5
 set lead_fast_least 0.35
