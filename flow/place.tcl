@@ -13,6 +13,10 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 # Chains follow the cells' places
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# A buffer at every signal port, the scan outputs too, so that no port
+# meets the logic itself; the clock ports get the trees' roots
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design -case_ports
 
