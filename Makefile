@@ -143,7 +143,7 @@ ci:
 ci-steps: ci-signoff $$(LAST_STAGE) ci-layout ci-early equiv ci-floorplan ci-clock ci-scan ci-xprop lanes-bench
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
 
 ci-early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD_DIR)/place.def

@@ -6,10 +6,21 @@ design = "design.json"
 # About 105,000 cells and 19 macros at three modes and three corners
 patience = 3
 
+# The flow's build folder; -D layout=FOLDER reads another build of the same flow
+[vars]
+layout = "build/rxd"
+
 [files]
-synth = "build/rxd/synth.v"
-def = "build/rxd/final.def"
-gds = "build/rxd/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# The kit's extra DRC rules are left out, as a release run of a block over
+# 10,000 cells leaves them out: on this 6.4 mm2 core each extra deck ran for
+# over 90 minutes on one core, and the run of 00400c8 was stopped before the
+# main deck had started. The main deck runs in full.
+[decks]
+extra_rules = false
 
 # The layout is made with the kit's own technology and cell LEFs, whose via
 # rules (viaTop1Array) the grid uses
