@@ -188,10 +188,11 @@ signoff:
 	fi; \
 	exit $$status
 
-signoff-parts: $$(LAST_STAGE) signoff-run equiv ci-floorplan ci-scan ci-xprop lanes-bench
+signoff-parts: $$(LAST_STAGE) signoff-run ci-layout equiv ci-floorplan ci-clock ci-scan ci-xprop lanes-bench
 
-signoff-run: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+# The finish stage writes final.def, final.v and final.gds beside finish.odb
+signoff-run: $(BUILD_DIR)/finish.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(BUILD_DIR) --record
 
 clean:
 	rm -rf $(BUILD_DIR)

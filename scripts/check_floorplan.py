@@ -692,6 +692,30 @@ def read_pending(path):
     return rows
 
 
+def report_results(group, results, pending, pending_path):
+    """Prints a PASS, OPEN or FAIL line for each (name, passed, text); a check
+    that passes while pending still lists GROUP_NAME fails. Returns the exit code."""
+    failed = 0
+    passed_count = 0
+    width = max([len(name) for name, _, _ in results] + [10])
+    for name, passed, text in results:
+        key = f"{group}_{name}"
+        if passed and key in pending:
+            failed += 1
+            print(f"FAIL {name:{width}} {text}; {pending_path} still lists {key}, which must go")
+        elif passed:
+            passed_count += 1
+            print(f"PASS {name:{width}} {text}")
+        elif key in pending:
+            print(f"OPEN {name:{width}} {text} (pending: {pending[key]})")
+        else:
+            failed += 1
+            print(f"FAIL {name:{width}} {text}")
+    opened = len(results) - failed - passed_count
+    print(f"{group}: {passed_count} passed, {failed} failed" + (f", {opened} open" if opened else ""))
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", default="build/rxd/place.def")
@@ -735,24 +759,7 @@ def main():
                 passed, text = False, f"can't run: {reason}"
             results.append((name, passed, text))
 
-    failed = 0
-    passed_count = 0
-    for name, passed, text in results:
-        key = f"floorplan_{name}"
-        if passed and key in pending:
-            failed += 1
-            print(f"FAIL {name:15} {text}; {arguments.pending} still lists {key}, which must go")
-        elif passed:
-            passed_count += 1
-            print(f"PASS {name:15} {text}")
-        elif key in pending:
-            print(f"OPEN {name:15} {text} (pending: {pending[key]})")
-        else:
-            failed += 1
-            print(f"FAIL {name:15} {text}")
-    opened = len(results) - failed - passed_count
-    print(f"floorplan: {passed_count} passed, {failed} failed" + (f", {opened} skipped" if opened else ""))
-    return 1 if failed else 0
+    return report_results("floorplan", results, pending, arguments.pending)
 
 
 if __name__ == "__main__":

@@ -14,7 +14,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import read_pending  # noqa: E402
+from check_floorplan import read_pending, report_results  # noqa: E402
 
 CHECKS = ["router", "final_drc", "antenna", "wires", "unrouted", "names", "supply",
           "placement", "endpoints", "slack"]
@@ -180,8 +180,7 @@ def main():
     except CheckError as error:
         figures_error = str(error)
 
-    failed = 0
-    passed_count = 0
+    results = []
     for name in selected:
         try:
             if figures is None and name not in ("router", "final_drc", "slack", "endpoints"):
@@ -189,21 +188,8 @@ def main():
             passed, text = globals()[f"check_{name}"](arguments.reports, figures or {})
         except (CheckError, ValueError) as error:
             passed, text = False, f"can't run: {error}"
-        key = f"layout_{name}"
-        if passed and key in pending:
-            failed += 1
-            print(f"FAIL {name:10} {text}; {arguments.pending} still lists {key}, which must go")
-        elif passed:
-            passed_count += 1
-            print(f"PASS {name:10} {text}")
-        elif key in pending:
-            print(f"OPEN {name:10} {text} (pending: {pending[key]})")
-        else:
-            failed += 1
-            print(f"FAIL {name:10} {text}")
-    opened = len(selected) - failed - passed_count
-    print(f"layout: {passed_count} passed, {failed} failed" + (f", {opened} open" if opened else ""))
-    return 1 if failed else 0
+        results.append((name, passed, text))
+    return report_results("layout", results, pending, arguments.pending)
 
 
 if __name__ == "__main__":
