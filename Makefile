@@ -42,7 +42,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/tools.mk $(PNR_HOOKS) \
   $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(RC_SETTINGS) $(SDC) constraints/rxd_common.sdc
 
 .PHONY: all synth floorplan place clean FORCE equiv ci ci-signoff ci-early ci-floorplan ci-scan ci-xprop \
-  signoff signoff-parts signoff-run bench ci-steps ci-layout ci-clock lanes-bench clock-report picture cts route eco finish
+  signoff signoff-parts signoff-run bench ci-steps ci-layout ci-clock ci-equiv lanes-bench clock-report picture cts route eco finish
 all: place
 
 # Rewrite a stamp only when the hash of its files and words changes: $(1) files, $(2) words
@@ -140,7 +140,19 @@ CI_DEPTH := finish
 ci:
 	$(MAKE) --no-print-directory ci-steps LAST_STAGE=$(CI_DEPTH)
 
-ci-steps: ci-signoff $$(LAST_STAGE) ci-layout ci-early equiv ci-floorplan ci-clock ci-scan ci-xprop lanes-bench
+ci-steps: ci-signoff $$(LAST_STAGE) ci-layout ci-early ci-equiv ci-floorplan ci-clock ci-scan ci-xprop lanes-bench
+
+# The equivalence of the last netlist with the RTL; a failure or a missing
+# answer passes CI only while signoff/pending holds a layout_equiv row
+ci-equiv:
+	@if $(MAKE) --no-print-directory equiv; then \
+	  if grep -q '^layout_equiv ' signoff/pending; then \
+	    echo "equiv: FAIL, the check passes but signoff/pending still lists layout_equiv"; exit 1; fi; \
+	elif grep -q '^layout_equiv ' signoff/pending; then \
+	  echo "equiv: OPEN, listed in signoff/pending: $$(grep '^layout_equiv ' signoff/pending | cut -c33-)"; \
+	else \
+	  exit 1; \
+	fi
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants

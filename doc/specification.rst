@@ -16,6 +16,14 @@ clk_core. Everything seen at the ports, including the word formats, the strip
 rules and the reset behaviour, is specified in *Tanana-RXD detector:
 interface*.
 
+RTL freeze
+==========
+
+The RTL is frozen from commit 3bfd4e2 on, the first whose layout was routed
+to GDS at full size. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, written in its commit. The ECO revision
+of section *ECO provisions* is such a change.
+
 Column step
 ===========
 
