@@ -92,3 +92,23 @@ run's record in this folder. The mutant draw and coverage are recorded in
      - not routed (a scratch copy with the check off: 0)
      - about 111,000 placed
      - Clock tree and global routing
+   * - Row and column buses at the slices, 50 um bands, route for congestion
+     - 00400c8
+     - finish (GDS)
+     - +0.235 on extracted wires
+     - 0
+     - +0.208 / +0.099 after the ECO stage (875 hold buffers)
+     - 0
+     - 0 router, 0 antenna; 2 rings of Metal1
+     - 135,800 placed (flow's build)
+     - Routing to GDS and the first whole sign-off
+   * - Port buffers
+     - 3dff402
+     - finish (GDS), whole sign-off
+     - +0.296 on extracted wires
+     - 0
+     - +0.218 / +0.097 after the ECO stage (772 hold buffers)
+     - 0
+     - 0 router, 0 antenna; 2 rings of Metal1
+     - 135,727 / 2.500 mm2 placed
+     - Routing to GDS and the first whole sign-off
