@@ -1,11 +1,14 @@
-# Copies of the large clock gates
+# Buffers behind the large clock gates
 
 # A gate with a thousand registers behind it needs a tree a level or two
 # deeper than its neighbours, which the tree builder balances only coarsely
-# and which then sets the insertion delay. So each gate with more than
-# gate_sinks registers gets copies, each with the same inputs, and every copy
-# takes a group of its registers cut by location.
+# and which then sets the insertion delay. So the registers of each gate with
+# more than gate_sinks of them are cut by location into groups, and each
+# group gets a buffer of its own behind the gate. Copies of the gate would
+# save that buffer's delay, but a copy has no partner in the RTL, and the
+# equivalence check of the routed netlist then finds no answer.
 set gate_sinks 512
+set gate_group_buffer sg13g2_buf_8
 
 # Halves of a list of {x y iterm} along its wider side
 proc split_sinks {sinks} {
@@ -20,6 +23,7 @@ proc split_sinks {sinks} {
 
 set gate_report [open $report_dir/clock_gates.rpt w]
 set gate_count 0
+set gate_groups 0
 foreach gate [$block getInsts] {
   if {[[$gate getMaster] getName] ne $clock_gate_cell} {
     continue
@@ -59,28 +63,19 @@ foreach gate [$block getInsts] {
     set groups $next
   }
 
-  # The gate keeps the first group and each other group gets a copy, each at
-  # the middle of its group
-  set copy_index 0
+  # One buffer a group, at the middle of its group
+  set buffer_master [$block_db findMaster $gate_group_buffer]
+  set group_index 0
   foreach group $groups {
-    if {$copy_index == 0} {
-      set driver $gate
-    } else {
-      set driver [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy_$copy_index]
-      set copy_net [odb::dbNet_create $block [$gate getName]_copy_${copy_index}_net]
-      foreach iterm [$gate getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {[$iterm isOutputSignal]} {
-          [$driver findITerm $pin] connect $copy_net
-        } elseif {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-          [$driver findITerm $pin] connect [$iterm getNet]
-        }
-      }
-      foreach sink $group {
-        set iterm [lindex $sink 2]
-        $iterm disconnect
-        $iterm connect $copy_net
-      }
+    set buffer [odb::dbInst_create $block $buffer_master clock_gate_group_[incr gate_groups]]
+    set group_net [odb::dbNet_create $block [$buffer getName]_net]
+    $group_net setSigType CLOCK
+    [$buffer findITerm A] connect $output_net
+    [$buffer findITerm X] connect $group_net
+    foreach sink $group {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $group_net
     }
     set x 0
     set y 0
@@ -88,13 +83,13 @@ foreach gate [$block getInsts] {
       incr x [lindex $sink 0]
       incr y [lindex $sink 1]
     }
-    $driver setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    $driver setPlacementStatus PLACED
-    $driver setSourceType TIMING
-    incr copy_index
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    incr group_index
   }
-  puts $gate_report [format "%-60s %5d sinks, %d copies, groups of %s" [$gate getName] \
-    [llength $sinks] [expr {$copy_index - 1}] [join [lmap group $groups {llength $group}] " "]]
+  puts $gate_report [format "%-60s %5d sinks, %d buffers, groups of %s" [$gate getName] \
+    [llength $sinks] $group_index [join [lmap group $groups {llength $group}] " "]]
 }
-puts $gate_report "$gate_count clock gates, copies only for those listed"
+puts $gate_report "$gate_count clock gates, group buffers only behind those listed"
 close $gate_report

@@ -86,11 +86,8 @@ puts $units [format "%-20s %8d %14.1f %14.1f" "macros" $macro_count $macro_area 
 puts $units "The last column counts each flop at the area of its scan twin."
 close $units
 
-# Core at the starting utilization, about 4:3
-if {$core_cell_area ne ""} {
-  set cell_area $core_cell_area
-}
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+# Fixed core; its utilization follows from the netlist
+set core_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 foreach lib [$block_db getLibs] {
   if {[$lib findSite $site_name] ne "NULL"} {
     set site [$lib findSite $site_name]
@@ -98,8 +95,11 @@ foreach lib [$block_db getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $core_aspect / $row_height) * $row_height}]
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error "floorplan: core size $size is not a whole number of steps of $step um"
+  }
+}
 
 # The core's corner sits on the site and row grid, at least the margin in
 set core_x [expr {ceil($die_margin / $site_width) * $site_width}]
@@ -125,7 +125,7 @@ tracks_in_step
 set_routing_layers -signal $signal_layers
 
 set outline [open $report_dir/outline.rpt w]
-puts $outline [format "cell area %.1f um2, macro area %.1f um2, utilization %.2f" $cell_area $macro_area $core_utilization]
+puts $outline [format "cell area %.1f um2, macro area %.1f um2, utilization %.3f" $cell_area $macro_area $core_utilization]
 puts $outline [format "core %.2f x %.2f um (%.3f mm2), aspect %.3f" $core_width $core_height \
   [expr {$core_width * $core_height / 1e6}] [expr {$core_width / $core_height}]]
 puts $outline [format "die %.2f x %.2f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]]

@@ -2,37 +2,47 @@
 
 # Kit
 set site_name CoreSite
-set signal_layers Metal1-Metal5
+# Signal wires from Metal2 up; Metal1 serves only the ways into the cells'
+# pins. With Metal1 open to wires the router ran short Metal1 wires beside
+# cell pins, and where such a wire touched its own pin twice it left a ring
+# of metal (one or two a run, on other nets each time).
+set signal_layers Metal2-Metal5
 
 # Routing tracks on the cells' grid, Metal1 to Metal5
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
-# Share of each layer's capacity that global routing leaves free
+# Share of each layer's capacity that global routing leaves free. Metal4
+# carries no pin access, so it keeps the smallest reserve: at 0.15, with
+# Metal1 closed to wires, one vertical edge in lane 1 went one track over
+# after the hold repair.
 set route_layer_adjustment {
-  Metal1 0.3
   Metal2 0.3
   Metal3 0.3
-  Metal4 0.15
+  Metal4 0.1
   Metal5 0.15
 }
 
-# Floorplan outline
-set core_utilization 0.62
-set core_aspect [expr {4.0 / 3.0}]
+# Floorplan outline, fixed at RTL freeze: the frozen netlist's cells at their
+# scan size and the 19 macros at the starting utilization of 62%, at 4:3. A
+# later netlist change keeps this outline and only shows another utilization.
+set core_width 2918.40
+set core_height 2188.62
 set die_aspect_range {1.27 1.40}
 set die_margin 10.0
-
-# An empty value takes the cell area from the netlist, scan flops counted at
-# their scan size; a number (um2) holds the outline fixed.
-set core_cell_area ""
 
 # Macro bands
 set channel_north 100.0
 set channel_south 120.0
 set back_to_back 20.0
 set macro_keepout 10.0
-set macro_pin_keepout 2.0
+# Rows end this far from every macro edge. NW.b1 asks 1.8 um between NWells
+# of different nets; a cell's NWell reaches 0.39 um past its row and the
+# macro's 0.225 um past its pin edge, so 2.42 um holds in either row
+# orientation. At 2.0 um the first row beyond a mirrored macro's pin edge
+# stood 2.18 um away and, where it was a flipped row, its NWell came within
+# 1.56 um of the macro's.
+set macro_pin_keepout 2.42
 set macro_spacing 20.0
 set corridor_least 100.0
 set south_gap_least 100.0

@@ -381,17 +381,17 @@ def check_utilization(layout, masters, settings):
         else:
             cell_area += area
     percent = 100.0 * (cell_area + macro_area) / core_area
-    planned = float(setting(settings, "core_utilization")) * 100.0
-    passed = abs(percent - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT and abs(planned - UTILIZATION_PCT) < 0.01
+    planned = float(setting(settings, "core_width")) * float(setting(settings, "core_height"))
+    passed = abs(percent - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT and abs(planned - core_area) < 1.0
     return passed, (f"{percent:.1f}% of the {core_area / 1e6:.3f} mm2 core "
                     f"(cells {cell_area / 1e6:.3f}, macros {macro_area / 1e6:.3f} mm2); "
-                    f"flow setting {planned:.1f}%; target {UTILIZATION_PCT:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f}")
+                    f"flow setting {planned / 1e6:.3f} mm2; target {UTILIZATION_PCT:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f}")
 
 
 def check_die_aspect(layout, masters, settings):
     x1, y1, x2, y2 = layout.die
     aspect = (x2 - x1) / (y2 - y1)
-    planned = float(setting(settings, "core_aspect"))
+    planned = float(setting(settings, "core_width")) / float(setting(settings, "core_height"))
     low, high = DIE_ASPECT
     passed = low <= aspect <= high and low <= planned <= high
     return passed, (f"die {x2 - x1:.1f} x {y2 - y1:.1f} um, aspect {aspect:.3f}; "
