@@ -2,9 +2,10 @@
 Tanana-RXD detector: design review
 ===================================
 
-The specification was reviewed before any design work by engineers who had no
-part in it. They worked concrete cases through it and reported only faults
-that they could show with a failing case. Rows R1 to R9 are the serious
+Before any design work the plan was read against the requirements by
+reviewers who had no part in it and were given only the requirements and the
+plan. They worked concrete cases through it and reported only faults that
+they could show with a failing case. Rows R1 to R9 are the serious
 findings of the first review and rows L1 to L8 its less serious ones. Rows C1
 to C5 come from a second review of the revised specification. Every fix below
 is part of *Tanana-RXD detector: specification*.

@@ -116,6 +116,17 @@ equal, a subnormal threshold is ordered by its value, and a NaN threshold
 marks nothing. With a negative threshold every valid score is anomalous and
 no invalid one is.
 
+The block's ECO revision widens the last condition. There a score is also
+invalid when any pixel of its outer window is flagged, guard window and
+centre included. For the score of the pixel at row y and column c (section
+Strips), these are the H x W pixels in rows y - H + 1 to y and columns
+c - W + 1 to c of the same strip. Every such window lies inside its strip, so
+flags of an earlier strip never count. Both revisions are otherwise the same
+at the ports. For example, with a 7x7 window and L = 20, one flagged pixel at
+row 10 and column 5 makes invalid the scores of the centres in rows 7 to 13
+and columns 3 to 8, which are the scores of the pixels in rows 10 to 16 and
+columns 6 to 11, as far as the strip has those rows.
+
 Configuration registers
 =======================
 

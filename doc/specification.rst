@@ -235,7 +235,9 @@ A score is invalid when any of these holds:
 * s is not finite
 * the bad-pixel mark is set
 
-In the base revision the bad-pixel mark is the flag of the centre pixel.
+In the base revision the bad-pixel mark is the flag of the centre pixel. In
+the ECO revision it is set when any pixel of the outer window is flagged
+(section ECO provisions).
 
 Each pivot is tested on the operand of its SEED operation, as that operation
 issues. A pivot with a zero exponent field counts as zero, as every FMA input
@@ -328,7 +330,8 @@ Column sums
 The 592-bit column word lives in macros cs0 to cs8 (256x64) and cs9 (256x16)
 at the same address. Word bits [383:0] are cs0 to cs5 in order (cs0 holds
 [63:0]), bits [395:384] are cs9[11:0], and bits [587:396] are cs6 to cs8 in
-order. cs9[15:12] is spare and written as zero in the base revision.
+order. cs9[15:12] is spare and written as zero in the base revision. In the
+ECO revision it holds the column's flagged count (section ECO provisions).
 
 ==============  ==========================================
 Word bits       Fields, least significant first
@@ -814,15 +817,21 @@ estimated 2.5 mm2, mostly the lanes' two contexts (about 17,000 scan flops at
 The first synthesis, at 8 lanes, gave 2.751 mm2 of cells, or 3.206 mm2 with
 every flop counted at its scan twin, beside the macros. That set LANES to 4
 (section Column step). At 4 lanes the block has about 110,900 cells and
-2.252 mm2 of cells with their scan twins. That gives a core of 2,917.44 by
-2,188.62 um (6.39 mm2) and a die of 2,937.60 by 2,211.30 um (aspect 1.33).
-After placement repair the placed design is at 64%, and the floorplan check
-accepts 62% within 3 points. The outline is fixed at RTL freeze, which has
-not been declared yet.
+2.252 mm2 of cells with their scan twins. That gives a core of 2,918.40 by
+2,188.62 um (6.387 mm2) and a die of 2,938.56 by 2,211.30 um (6.498 mm2,
+aspect 1.33).
+
+The outline was fixed at RTL freeze at exactly that core and die, and the
+specification's limits hold the die area to 6.40 to 6.60 mm2. The floorplan
+no longer derives the core from the netlist: it takes the core's width and
+height from the flow's settings and reports the utilization that the netlist
+gives. After placement repair the placed design is at about 64%, and the
+floorplan check accepts 62% within 3 points. An ECO or another netlist change
+therefore keeps the outline, the macro places and the pins.
 
 The width must hold three 256x64 macros and four corridors of at least 100 um
 in one row. The four corridors are equal and take whatever the core width
-leaves, (2,917.44 - 3 x 784.48) / 4 = 141 um at 4 lanes. Row S1 holds three
+leaves, (2,918.40 - 3 x 784.48) / 4 = 141 um. Row S1 holds three
 256x64 macros and the 256x16, 2,590 um in all, which leaves about 327 um of
 gaps.
 
@@ -868,8 +877,11 @@ north band is then 3 x 118.78 + 100 + 20 = 476 um deep and the south band
 In rows N2, N3, S2 and S3 the gaps between macros and at the row ends are the
 corridors, aligned from row to row. They carry every signal between the outer
 channels and the centre. Cells stay 10 um clear of a macro's edges without
-pins, and the placement rows stop 2 um short of every macro edge, the pin
-edge included. One gap of row S1, at least 100 um wide, lines up with the
+pins, and the placement rows stop 2.42 um short of every macro edge, the pin
+edge included. That distance comes from rule NW.b1 (1.8 um between NWells of
+different nets): a cell's NWell reaches 0.39 um past its row, and a macro's
+NWell 0.225 um past its pin edge, so a row of either orientation keeps its
+NWell far enough from the macro's. One gap of row S1, at least 100 um wide, lines up with the
 corridor west of the middle macro column, and the south pins pass through it.
 cs9 sits in row S1 just east of that gap, so its slice is one corridor away
 from the covariance former.
@@ -953,22 +965,140 @@ ECO provisions
 ==============
 
 The ECO revision marks a score invalid when any pixel of its outer window is
-flagged. It keeps a per-column flagged count in the four spare bits of cs9,
-updated in the same read-modify-write, and forms a box count over the outer
-window. A box count above zero is ORed into the input of ``mark_q``. The count
-of one column is at most 9, so four bits hold it. The re-read of column
-c - W, which the horizontal sums already use, gives the count of the column
-that drops out of the window.
+flagged, the guard ring and the centre included. Both revisions are built from
+the one frozen base, and they differ only in this mark. The base revision's
+rule stays as written in section Marks.
+
+Window rule
+-----------
+
+Each column keeps a flagged count in the four spare bits of cs9. After the
+step of the pixel at row y and column c, cs9[15:12] at address c holds the
+number of flagged pixels in rows y - H + 1 to y of column c, at most 9. The
+count is updated in the same read-modify-write as the column sums, by the
+arriving flag minus the leaving flag, and it reads as zero exactly where the
+sums do: the read in the strip's first row gives zero, and a leaving pixel of
+a row before the strip has no flag. The re-read of column c - W, which the
+horizontal sums already use, gives the count of the column that leaves the
+window, and zero when c < W.
+
+The box count follows the horizontal sums. It restarts at column 0 of every
+row and then changes once a step by the count of column c minus the count of
+column c - W. For the pixel at row y and column c it is the number of flagged
+pixels in rows y - H + 1 to y and columns c - W + 1 to c, which is the outer
+window of the centre at row y - h and column c - h. At most 81 pixels are
+flagged, so it has 7 bits. The change of one column's count lies in -9 to 9
+and is carried in 5 bits.
+
+``mark_q`` is loaded high when the pixel gives a score and its box count is
+above zero. The base revision's term, the centre's flag, stays ORed in. The
+box count already includes the centre, so the term changes nothing.
+
+For example, with a 7x7 window and L = 20, a flagged pixel at row 10 and
+column 5 marks the scores of the centres in rows 7 to 13 and columns 3 to 8.
+Centres in column 2 would also hold it in their windows, but they give no
+score.
+
+Timing
+------
+
+The count is held in one 5-bit register beside the cs9 slice. It takes the
+flag difference, then the new count, which drives cs9[15:12] on the write,
+and then the change against the re-read count. The cycles below count from
+admission as in section Front-end schedule.
+
+======  =====================================================================
+Cycle   Step
+======  =====================================================================
+4       arriving flag in the row select register
+5       arriving flag registered beside the cs9 slice, leaving flag in the
+        row select register
+6       leaving flag registered
+16      arriving minus leaving flag in the count register
+19      count of column c captured at the macro with the sums
+21      count plus the flag difference in the count register, with the add
+22      write-back of cs9[15:12]
+24      count of column c - W re-captured
+26      count register holds the new count minus the re-read count
+27      box count updated, or set to that change at column 0
+38      box count above zero registered as the window flag
+45      ``mark_q`` loaded, high when the pixel gives a score and the
+        centre's flag or the window flag is set
+======  =====================================================================
+
+The times fit the shortest step of 12 cycles. The two flag registers hold
+until the next step's flags arrive at 17, so the difference moves into the
+count register at 16. That is after the previous step's change has been
+taken into the box count, at its cycle 26, which is cycle 14 of this step.
+The box count needs the restart bit of the descriptor that the covariance
+former takes at 26, so it is updated at 27. At the shortest step it is
+overwritten at 39, before the load of ``mark_q`` at 45, and the window flag
+carries it across. The capture flops at the macro hold the count of column
+c - W only until the next step's read, at 30 at the shortest step, so the
+change is formed from it at 25, together with the slices' own change.
+
+The window flag reaches the input of ``mark_q`` only in the cycle in which
+``mark_q`` is loaded with A and b, and only for a pixel that gives a score.
+``mark_q`` therefore still holds its value between loads, and a pixel that
+gives no score still loads a low mark.
+
+Reset and start of a strip
+--------------------------
+
+The new registers have no reset, as the column-sum data path has none. Every
+value is written in each step before it is used: the flag and count
+registers at their cycles above, and the window flag at 38, which meets
+``mark_q`` only together with the load strobe and the score bit. The box
+count restarts at column 0, and every strip starts at column 0. rst_core_n
+clears ``mark_q`` as in the base. The spare bits of cs9 are never cleared,
+because the read in a strip's first row gives a count of zero. A step without
+a pixel writes no count, because its read-modify-write is not enabled, and it
+does not change the box count, whose update is gated by the descriptor's
+valid bit. The window setting changes only between strips, so the column
+count and the box count always cover the window of the strip they serve.
+
+Logic
+-----
+
+The ECO revision adds two modules, each synthesized on its own and inserted
+into the routed base. ``rxd_flag_column`` sits beside the cs9 slice and holds
+the two flag registers, four capture flops at the macro's outputs Q[15:12],
+and the count register, which drives the macro's inputs D[15:12] (tied low
+in the base). ``rxd_flag_window`` sits beside ``mark_q`` and holds the box
+count, the window flag and the OR at the input of ``mark_q``. Every signal
+between a new module and the base comes from a register output, a macro pin
+or the clock, except the input of ``mark_q`` itself. The two modules are
+joined by the five bits of the count register.
+
+The column count takes the row select's flag register, bits 4 and 5 of the
+column-sum unit's token delay line, and the addend, add, delta and zero
+command registers of the cs9 slice. The window count takes bits 26, 37 and 44
+of the covariance former's token delay line, the valid and restart bits of
+its second descriptor and the score bit of the third. Synthesized alone at
+the slow corner, the two modules come to the figures below. The figures are
+before the scan flops are swapped in, which adds 14.5 um2 per flop, and the
+tie cell holds the flops' unused reset pins high.
+
+================  =====  =====  ==========  ===========
+Module            Flops  Gates  Tie cells   Area (um2)
+================  =====  =====  ==========  ===========
+rxd_flag_column   11     41     1           990
+rxd_flag_window   8      52     1           923
+================  =====  =====  ==========  ===========
+
+The base provisions list the flags of the arriving and leaving pixels as
+tapped where the outer-product unit receives them. That register has no load
+in the base, so synthesis removes it. The ECO takes the flag from the row
+select register instead, one cycle earlier, and the path from the row select
+under row N3 to the cs9 slice in row S1 crosses the whole centre in one
+cycle.
 
 The base layout prepares for this change in these ways:
 
 * free placement sites of about 2,500 um2 each beside the cs9 slice and
-  beside ``mark_q`` in the covariance former, where the ECO needs about
-  2,100 um2 in all
+  beside ``mark_q`` in the covariance former
 * clock leaves in both places with at most six sinks, so that new flops join
   them without a new clock buffer
-* the flags of the arriving and leaving pixels tapped where the outer-product
-  unit receives them
 * ``mark_q`` kept as a single flop that a new gate can drive, loaded with A
   and b, so that the box count meets the mark of the same pixel.
 

@@ -63,10 +63,11 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# Sustained throughput: one pixel every 15 clk_core cycles (10 Mpixel/s at 8 lanes)
+# Sustained throughput: one pixel every ceil(120 / LANES) clk_core cycles. The
+# first synthesis set LANES = 4, so 30 cycles (5 Mpixel/s)
 [[goal]]
 figure = "bench_cycles_per_pixel"
-max = 15.0
+max = 30.0
 
 # Outline about 4:3
 [[goal]]
@@ -74,3 +75,11 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.27
 max = 1.40
+
+# Outline fixed at RTL freeze: the frozen RTL's cells with their scan twins
+# and the 19 macros at a starting utilization of 62%, at 4:3, give a die of
+# 2,938.56 x 2,211.30 um (6.498 mm2)
+[[goal]]
+figure = "die_area_um2"
+min = 6400000
+max = 6600000
