@@ -1,4 +1,4 @@
-# Picture of the routed layout in LAYOUT_DEF: macros and clock wiring
+# Picture of the routed layout in LAYOUT_DEF: macros, cells by unit, ECO reserves and clock wiring
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
@@ -7,22 +7,29 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(LAYOUT_DEF)
 
-# Clock wiring only, over the macros
+# Cells and macros, clock wiring, placement blockages; no other wires or fill
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Nets/Clock" visible true
-gui::set_display_controls "Instances/StdCells/*" visible false
+gui::set_display_controls "Instances/StdCells/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/Metal5" visible true
+gui::set_display_controls "Layers/TopMetal1" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible false
-gui::set_display_controls "Blockages/*" visible false
+gui::set_display_controls "Blockages/*" visible true
 gui::set_display_controls "Tracks/*" visible false
 
-# The trunk and its taps in the first highlight colour
+# Units in the highlight colours 1 to 6, the clock trunk in colour 0
+set group 1
+foreach pattern {u_input.* u_line_buffer.* u_column_sum.* u_covariance.* u_solver.* u_fifo.*} {
+  select -type Inst -name $pattern -highlight $group
+  incr group
+}
+select -type Inst -name u_output.* -highlight 6
 select -type Net -name clock_* -highlight 0
 gui::clear_selections
-
 
 # The whole die, about 800 pixels wide
 set block [ord::get_db_block]
