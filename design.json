@@ -69,7 +69,9 @@
       "+test=reset_core",
       "+test=reset_mem",
       "+test=reset_both",
-      "+test=singular"
+      "+test=singular",
+      "+test=flags",
+      "+test=flag_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -184,6 +184,145 @@ def reset_case(seed, window, line_length, threshold):
     return strip(fp32.from_float(threshold), line_length, window, scene.image(12, line_length))
 
 
+# Directed cases of the window bad-pixel rule. Their pixels have no targets and
+# no saturation, and every score must pass the solver's own tests, so that a
+# flag is the only reason for an invalid score.
+
+def clean_image(generator, rows, columns):
+    return Scene(generator, target_rate=0.0, saturation_rate=0.0).image(rows, columns)
+
+
+def with_flags(image, positions):
+    positions = set(positions)
+    return [[(scores, 1 if (row, column) in positions else 0) for column, (scores, _) in enumerate(line)]
+            for row, line in enumerate(image)]
+
+
+def position_classes(size):
+    """Window offsets of one flag: corners, edges, inner background, guard ring and centre."""
+    half = (size - 1) // 2
+    last = size - 1
+    corners = [(0, 0), (0, last), (last, 0), (last, last)]
+    edges = [(0, half), (half, 0), (half, last), (last, half)]
+    inner = [(1, last - 1), (last - 1, 1), (half - 2, half)]
+    guard = [(half + row, half + column) for row in (-1, 0, 1) for column in (-1, 0, 1) if (row, column) != (0, 0)]
+    return corners + edges + inner + guard + [(half, half)]
+
+
+def flag_window_case():
+    # One window a strip, so one score each: unflagged, then one flag at each
+    # position class, then unflagged again; a negative threshold marks every
+    # valid score anomalous
+    generator = random.Random(1101)
+    words = []
+    for size in (9, 7):
+        image = clean_image(generator, size, size)
+        words += strip(MINUS_ONE, size, size, image)
+        for position in position_classes(size):
+            words += strip(MINUS_ONE, size, size, with_flags(image, [position]))
+        words += strip(MINUS_ONE, size, size, image)
+    return words
+
+
+def flag_sweep_case():
+    # One flag in the middle of a (2H + 1) square strip: H x W scores hold it,
+    # one at each position of the window, and the scores of the row above, the
+    # row below, the column to the left and the column to the right do not
+    generator = random.Random(1102)
+    words = []
+    for size in (9, 7):
+        lines = 2 * size + 1
+        image = with_flags(clean_image(generator, lines, lines), [(size, size)])
+        words += strip(fp32.from_float(20.0), lines, size, image)
+    return words
+
+
+def flag_edges_case():
+    generator = random.Random(1103)
+    words = []
+    for size, line_length, rows, full_column in ((9, 20, 22, 10), (7, 14, 16, 6)):
+        last = line_length - 1
+
+        # First and last column, at row 0 and in mid-strip
+        flags = [(0, 0), (size, 0), (2, last), (size + 3, last)]
+        image = with_flags(clean_image(generator, rows, line_length), flags)
+        words += strip(fp32.from_float(20.0), line_length, size, image)
+
+        # Every pixel of column 0 and of one inner column flagged
+        flags = [(row, column) for row in range(rows) for column in (0, full_column)]
+        image = with_flags(clean_image(generator, rows, line_length), flags)
+        words += strip(fp32.from_float(20.0), line_length, size, image)
+    return words
+
+
+def flag_counts_case():
+    # Windows with 16, 32 and 64 flagged pixels and with every pixel flagged,
+    # the counts at which a box count of too few bits wraps to zero
+    generator = random.Random(1104)
+    words = []
+    for size, counts in ((9, (16, 32, 64, 81)), (7, (16, 32, 49))):
+        image = clean_image(generator, size, size)
+        cells = [(row, column) for row in range(size) for column in range(size)]
+        for count in counts:
+            words += strip(MINUS_ONE, size, size, with_flags(image, generator.sample(cells, count)))
+    return words
+
+
+def tail_flags(generator, rows, line_length, first_row, rate, last_pixel=True):
+    """Flags from first_row on at the given rate, the last pixel and the last row's first pixel flagged."""
+    flags = [(row, column) for row in range(first_row, rows) for column in range(line_length)
+             if generator.random() < rate]
+    if last_pixel:
+        flags += [(rows - 1, line_length - 1), (rows - 1, 0)]
+    return flags
+
+
+def flag_strips_case():
+    # Strips whose last rows are flagged, each followed by an unflagged strip
+    # whose scores must all stay valid: the line buffer and the flagged counts
+    # still hold the old strip's flags
+    generator = random.Random(1105)
+    words = []
+    for size, line_length, rows, next_size, next_length, next_rows in (
+            (9, 16, 12, 9, 16, 10), (9, 12, 12, 7, 12, 9), (7, 10, 10, 7, 10, 8)):
+        flags = tail_flags(generator, rows, line_length, rows - size, 0.15)
+        words += strip(fp32.from_float(20.0), line_length, size,
+                       with_flags(clean_image(generator, rows, line_length), flags))
+        words += strip(fp32.from_float(20.0), next_length, next_size, clean_image(generator, next_rows, next_length))
+
+    # A 7x7 strip cut in mid-row by the next configuration word, right after a
+    # flagged pixel, then a 9x9 strip of more columns
+    flags = tail_flags(generator, 11, 20, 4, 0.15, last_pixel=False) + [(10, 12)]
+    words += strip(fp32.from_float(20.0), 20, 7, with_flags(clean_image(generator, 11, 20), flags),
+                   stop=10 * 20 + 13)
+    words += strip(fp32.from_float(20.0), 24, 9, clean_image(generator, 10, 24))
+    return words
+
+
+def flag_stray_case():
+    # Flagged pixel words before the first configuration word, all dropped
+    generator = random.Random(1106)
+    stray = [stream.pixel_word(scores, 1) for line in clean_image(generator, 2, 150) for scores, _ in line]
+    return stray + strip(fp32.from_float(20.0), 12, 7, clean_image(generator, 9, 12))
+
+
+def flag_reset_case():
+    # Pairs of strips for a reset of clk_core with flags in flight: the first
+    # is sent up to its last flagged pixel, in mid-row, and the reset follows;
+    # the second is unflagged and must score as after any reset
+    generator = random.Random(1107)
+    words = []
+    for size, line_length, rows, cut_row, cut_column in ((9, 12, 12, 10, 9), (7, 10, 10, 8, 7)):
+        flags = [(row, column) for row in range(cut_row - 2, cut_row) for column in range(line_length)
+                 if generator.random() < 0.3]
+        flags += [(cut_row, column) for column in range(cut_column - 2, cut_column + 1)]
+        flags += [(row, line_length - 1) for row in range(cut_row - size + 1, cut_row)]
+        words += strip(fp32.from_float(20.0), line_length, size,
+                       with_flags(clean_image(generator, rows, line_length), flags))
+        words += strip(fp32.from_float(20.0), line_length, size, clean_image(generator, rows - 1, line_length))
+    return words
+
+
 CASES = {
     "workload": workload_case,
     "short7": short7_case,
@@ -193,7 +332,17 @@ CASES = {
     "reset_a": lambda: reset_case(1006, 9, 16, 20.0),
     "reset_b": lambda: reset_case(1007, 7, 12, 16.0),
     "reset_c": lambda: reset_case(1008, 9, 20, 10.0),
+    "flag_window": flag_window_case,
+    "flag_sweep": flag_sweep_case,
+    "flag_edges": flag_edges_case,
+    "flag_counts": flag_counts_case,
+    "flag_strips": flag_strips_case,
+    "flag_stray": flag_stray_case,
+    "flag_reset": flag_reset_case,
 }
+
+# Cases of the window rule, whose only invalid scores come from flags
+FLAG_CASES = [name for name in CASES if name.startswith("flag_")]
 
 
 def write_hex(path, words, digits):
@@ -208,19 +357,27 @@ def main():
     arguments.output.mkdir(parents=True, exist_ok=True)
 
     start = time.monotonic()
-    print("%-10s %7s %7s %8s %10s" % ("case", "words", "scores", "invalid", "anomalous"))
+    print("%-12s %7s %7s %8s %10s %12s %14s" % ("case", "words", "scores", "invalid", "anomalous",
+                                                "eco invalid", "eco anomalous"))
     for name, build in CASES.items():
         words = build()
         scores = stream.run(words)
+        eco_scores = stream.run(words, revision="eco")
         expected = [score.word for score in scores]
+        eco_expected = [score.word for score in eco_scores]
+        if name in FLAG_CASES and any(score.arithmetic_invalid for score in scores):
+            raise SystemExit("%s: a score is invalid without a flag" % name)
 
+        # NAME.eco.expect.hex holds the ECO revision's stream of the same stimulus
         write_hex(arguments.output / (name + ".stim.hex"), words, 16)
         write_hex(arguments.output / (name + ".expect.hex"), expected, 9)
+        write_hex(arguments.output / (name + ".eco.expect.hex"), eco_expected, 9)
         write_hex(arguments.output / (name + ".len.hex"), [len(words), len(expected)], 8)
 
-        invalid = sum(score.invalid for score in scores)
-        anomalous = sum(score.anomaly for score in scores)
-        print("%-10s %7d %7d %8d %10d" % (name, len(words), len(scores), invalid, anomalous))
+        print("%-12s %7d %7d %8d %10d %12d %14d" % (
+            name, len(words), len(scores), sum(score.invalid for score in scores),
+            sum(score.anomaly for score in scores), sum(score.invalid for score in eco_scores),
+            sum(score.anomaly for score in eco_scores)))
     print("generated in %.1f s" % (time.monotonic() - start))
 
 

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 period_ns=6.667
 threads=2
-four_state_run="+test=reset_both"
+four_state_test="+test=reset_both"
 out=build/bench
 rtl=rtl
 random_seed=""
@@ -97,11 +97,16 @@ run_one() {
 export -f run_one verdict
 export out period_ns random_seed
 
-# Runs, two at a time
+# Runs, two at a time. A run is selected by its test, the first of its plusargs, so that a
+# revision's runs keep their other plusargs.
 selected=()
+four_state_run="$four_state_test"
 for plusargs in "${runs[@]}"; do
-  if [ -z "$only" ] || [ "$plusargs" = "+test=$only" ]; then
+  if [ -z "$only" ] || [ "${plusargs%% *}" = "+test=$only" ]; then
     selected+=("$plusargs")
+  fi
+  if [ "${plusargs%% *}" = "$four_state_test" ]; then
+    four_state_run="$plusargs"
   fi
 done
 start=$(date +%s.%N)

@@ -12,6 +12,10 @@ module rxd_tb;
   localparam int MAX_RECORDS = 1024;
   localparam int MAX_ERRORS = 20;
 
+  // clk_core cycles from taking the last flagged pixel of a strip to rst_core_n, so that its flag
+  // is caught in the line buffer, the flagged count, the box count, the mark and the solver
+  localparam int FLAG_RESET_DELAYS [4] = '{2, 24, 40, 240};
+
   // the strips of the singular case with q just inside and just outside its limit
   localparam int LANE_SWEEP_FIRST = 2;
   localparam int LANE_SWEEP_STRIPS = 2;
@@ -97,6 +101,7 @@ module rxd_tb;
   // run settings
   string       test_name;
   string       case_folder;
+  string       revision;
   int          seed;
   real         core_period_ns;
   real         mem_period_ns;
@@ -259,6 +264,7 @@ module rxd_tb;
   // case files
   task automatic load_case(input string name);
     string base;
+    string expect_file;
     int words;
     int scores;
     int position;
@@ -287,11 +293,13 @@ module rxd_tb;
       fail({"cannot read all of ", base, ".stim.hex"});
       return;
     end
+    // each revision's expected scores of the same stimulus
     if (scores > 0) begin
+      expect_file = revision == "base" ? {base, ".expect.hex"} : {base, ".", revision, ".expect.hex"};
       expect_words[expect_count + scores - 1] = '1;
-      $readmemh({base, ".expect.hex"}, expect_words, expect_count, expect_count + scores - 1);
+      $readmemh(expect_file, expect_words, expect_count, expect_count + scores - 1);
       if (expect_words[expect_count + scores - 1] == '1) begin
-        fail({"cannot read all of ", base, ".expect.hex"});
+        fail({"cannot read all of ", expect_file});
         return;
       end
     end
@@ -1254,6 +1262,84 @@ module rxd_tb;
     end
   endtask
 
+  // Windows with one flag at each position class, a flag that leaves the window, flags in the
+  // first and last columns and in whole columns, and windows with 16 to 81 flags
+  task automatic run_flags();
+    int index;
+    load_case("flag_window");
+    load_case("flag_sweep");
+    load_case("flag_edges");
+    load_case("flag_counts");
+    if (error_count > 0) begin
+      return;
+    end
+    ready_mode = READY_HIGH;
+    for (index = 0; index < case_count; index++) begin
+      queue_case(index);
+    end
+    watchdog_ns = (stim_count * STEP_CYCLES * 2 + 4000) * core_period_ns;
+    start_up();
+    wait_stream_done(stim_count * STEP_CYCLES * 2);
+  endtask
+
+  // the strip's words up to its last flagged pixel
+  function automatic int last_flag_position(input int strip);
+    int position;
+    int last;
+    last = 0;
+    for (position = 1; position < strip_length[strip]; position++) begin
+      if (stim_words[strip_start[strip] + position][60]) begin
+        last = position;
+      end
+    end
+    return last;
+  endfunction
+
+  // Flagged pixel words before the first configuration word, and flagged strips each followed by
+  // an unflagged one. Then each flagged strip of flag_reset is sent up to its last flagged pixel,
+  // rst_core_n follows at several delays, and the unflagged strip after it must score as if no
+  // flag had come before.
+  task automatic run_flag_reset();
+    int first;
+    int pair;
+    int index;
+    int strip;
+    load_case("flag_stray");
+    load_case("flag_strips");
+    load_case("flag_reset");
+    if (error_count > 0) begin
+      return;
+    end
+    ready_mode = READY_HIGH;
+    queue_case(0);
+    queue_case(1);
+    watchdog_ns = (stim_count * STEP_CYCLES * 6 + 4000) * core_period_ns;
+    start_up();
+    wait_stream_done(stim_count * STEP_CYCLES * 2);
+
+    first = case_strip_first[2];
+    for (pair = 0; pair < case_strip_count[2] / 2; pair++) begin
+      strip = first + 2 * pair;
+      if (last_flag_position(strip) == 0) begin
+        fail($sformatf("strip %0d of flag_reset has no flagged pixel", strip));
+      end
+      for (index = 0; index < $size(FLAG_RESET_DELAYS); index++) begin
+        queue_strip_cut(strip, last_flag_position(strip));
+        while (queue_word.size() > 0) begin
+          @(word_taken);
+        end
+        wait_core(FLAG_RESET_DELAYS[index] + 7 * pair);
+        assert_core_reset(1'b0, 0.3);
+        queue_drop_waiting();
+        release_core_reset(CORE_RESET_MIN_CYCLES);
+        queue_strip_words(strip + 1);
+        wait_recovered($sformatf("rst_core_n %0d cycles after the last flagged pixel of strip %0d",
+                                 FLAG_RESET_DELAYS[index] + 7 * pair, strip));
+      end
+    end
+    wait_stream_done(stim_count * STEP_CYCLES * 2);
+  endtask
+
   // short strips, some cut in mid-row, so that resets come often
   task automatic load_reset_cases();
     load_case("reset_a");
@@ -1578,17 +1664,29 @@ module rxd_tb;
     if (!$value$plusargs("cases=%s", case_folder)) begin
       case_folder = "tests/cases";
     end
-    $display("test %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period_ns);
+
+    // the revision whose expected scores are compared: base, or eco for window bad-pixel rejection
+    if (!$value$plusargs("revision=%s", revision)) begin
+      revision = "base";
+    end
+    $display("test %s, revision %s, seed %0d, clk_core %0.3f ns", test_name, revision, seed, core_period_ns);
+    if (revision != "base" && revision != "eco") begin
+      fail({"no revision named ", revision});
+      test_name = "none";
+    end
 
     case (test_name)
       "workload": run_workload();
       "short7": run_compare("short7");
       "bubbles": run_bubbles();
       "singular": run_singular();
+      "flags": run_flags();
+      "flag_reset": run_flag_reset();
       "stalls": run_stalls();
       "reset_core": run_reset_core();
       "reset_mem": run_reset_mem();
       "reset_both": run_reset_both();
+      "none": ;
       default: fail({"no test named ", test_name});
     endcase
     finish_run();

@@ -46,7 +46,7 @@ class CaseFileTest(unittest.TestCase):
             self.assertTrue(all(word < 2 ** 64 for word in stimulus))
             self.assertTrue(all(word < 2 ** 36 for word in expected))
             self.assertEqual([score.word for score in stream.run(stimulus)], expected, name)
-            if name != "stray":
+            if not name.endswith("stray"):
                 self.assertTrue(stream.is_configuration(stimulus[0]), name)
 
 
