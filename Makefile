@@ -42,7 +42,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/tools.mk $(PNR_HOOKS) \
   $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(RC_SETTINGS) $(SDC) constraints/rxd_common.sdc
 
 .PHONY: all synth floorplan place clean FORCE equiv ci ci-signoff ci-early ci-floorplan ci-scan ci-xprop \
-  signoff signoff-parts signoff-run bench ci-steps ci-layout ci-clock ci-equiv lanes-bench clock-report picture cts route eco finish
+  signoff signoff-parts signoff-run bench ci-steps ci-layout ci-clock ci-equiv lanes-bench clock-report interface-paths picture cts route eco finish
 all: place
 
 # Rewrite a stamp only when the hash of its files and words changes: $(1) files, $(2) words
@@ -114,6 +114,17 @@ $(BUILD_DIR)/reports/clock_report/clock.rpt: $(BUILD_DIR)/finish.odb scripts/clo
 	@grep "^clock report\|PASS\|FAIL" $(BUILD_DIR)/logs/clock_report.log > $@
 
 clock-report: $(BUILD_DIR)/reports/clock_report/clock.rpt
+
+# Worst paths by clock and by interface in every mode, on extracted wires
+INTERFACE_PATHS_DIR := $(BUILD_DIR)/reports/interface_paths
+SHIFT_SDC := constraints/rxd_shift.sdc
+$(INTERFACE_PATHS_DIR)/interface_paths.rpt: $(BUILD_DIR)/finish.odb flow/interface_paths.tcl $(FLOW_COMMON) \
+  $(LATE_INPUTS) $(SHIFT_SDC)
+	$(call run_logged,interface_paths,env INTERFACE_PATHS_DB=$(abspath $(BUILD_DIR))/finish.odb \
+	  FLOW_SHIFT_SDC=$(abspath $(SHIFT_SDC)) FLOW_REPORTS=$(abspath $(INTERFACE_PATHS_DIR)) \
+	  $(PNR_RUN) flow/interface_paths.tcl)
+
+interface-paths: $(INTERFACE_PATHS_DIR)/interface_paths.rpt
 
 # Picture of the finished layout
 $(BUILD_DIR)/reports/finish/layout.png: $(BUILD_DIR)/finish.odb scripts/layout_picture.tcl
@@ -205,6 +216,9 @@ signoff-parts: $$(LAST_STAGE) signoff-run ci-layout equiv ci-floorplan ci-clock 
 # The finish stage writes final.def, final.v and final.gds beside finish.odb
 signoff-run: $(BUILD_DIR)/finish.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(BUILD_DIR) --record
+
+include eco/eco.mk
+-include flow/views.mk
 
 clean:
 	rm -rf $(BUILD_DIR)
