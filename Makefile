@@ -218,7 +218,7 @@ signoff-run: $(BUILD_DIR)/finish.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(BUILD_DIR) --record
 
 include eco/eco.mk
--include flow/views.mk
+include flow/views.mk
 
 clean:
 	rm -rf $(BUILD_DIR)
