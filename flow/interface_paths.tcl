@@ -256,16 +256,18 @@ proc ends_text {worst} {
 
 set table [open $report_file.new w]
 set paths [open $paths_file.new w]
-set row "%-16s %-8s %13s %13s  %-5s  %s"
-puts $table [format $row group mode setup_slow hold_fast path "startpoint  endpoint"]
+set row "%-16s %-8s %11s %11s %11s  %-5s  %s"
+puts $table [format $row group mode setup_slow hold_fast hold_slow path "startpoint  endpoint"]
 
 # One row of the table, the path's start and end for setup and below them for hold
 proc report_group {title mode parts} {
   global table paths row
   set setup [worst_path $title $parts max ${mode}_slow]
   set hold [worst_path $title $parts min ${mode}_fast]
-  puts $table [format $row $title $mode [slack_text $setup] [slack_text $hold] setup [ends_text $setup]]
-  puts $table [format $row "" "" "" "" hold [ends_text $hold]]
+  set hold_slow [worst_path $title $parts min ${mode}_slow]
+  puts $table [format $row $title $mode [slack_text $setup] [slack_text $hold] [slack_text $hold_slow] \
+    setup [ends_text $setup]]
+  puts $table [format $row "" "" "" "" "" hold [ends_text $hold]]
   foreach worst [list $setup $hold] check {max min} scene [list ${mode}_slow ${mode}_fast] {
     puts $paths "==== $title, $mode, [expr {$check eq "max" ? "setup" : "hold"}], $scene"
     if {$worst eq "unconstrained"} {
