@@ -13,7 +13,7 @@ eco-tree: FORCE
 	@for patch_file in $(ECO_PATCHES); do \
 	  patch -s -p1 -d $(ECO_TREE).new < $$patch_file || { echo "eco: $$patch_file does not apply"; exit 1; }; \
 	done
-	@rsync -a -c --delete $(ECO_TREE).new/ $(ECO_TREE)/
+	@rsync -a -c --delete --exclude /build $(ECO_TREE).new/ $(ECO_TREE)/
 	@rm -rf $(ECO_TREE).new
 	@echo "eco: $(ECO_TREE) holds the checkout with $(words $(ECO_PATCHES)) patches"
 

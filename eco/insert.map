@@ -38,7 +38,7 @@
 \u_covariance.u_flag_window box_update netof \u_covariance.at_q[26]$_DFF_PN0_/Q
 \u_covariance.u_flag_window box_valid netof \u_covariance.second_q[7]$_DFFE_PN0P_/Q
 \u_covariance.u_flag_window box_restart netof \u_covariance.second_q[6]$_DFFE_PN0P_/Q
-\u_covariance.u_flag_window flag_take netof \u_covariance.at_q[37]$_DFF_PN0_/Q
+\u_covariance.u_flag_window flag_take netof \u_covariance.at_q[36]$_DFF_PN0_/Q
 \u_covariance.u_flag_window mark_load netof \u_covariance.at_q[44]$_DFF_PN0_/Q
 \u_covariance.u_flag_window mark_score netof \u_covariance.third_q[5]$_DFFE_PN0P_/Q
 \u_covariance.u_flag_window mark_in net \u_covariance._12677_

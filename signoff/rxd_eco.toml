@@ -9,7 +9,38 @@ design = "design.json"
 # About 105,000 cells and 19 macros at three modes and three corners
 patience = 3
 
-# The layout files, the [frozen] table and the layout goals of the ECO stage go here
+# The ECO's synthesis and layout lie beside the copy (build/eco), and the base
+# build that the ECO starts from beside that; -D eco=FOLDER or -D base=FOLDER
+# reads other builds of the same flow
+[vars]
+eco = ".."
+base = "../../rxd"
+
+# synth is the whole ECO RTL synthesized, the reference of the equiv check
+[files]
+synth = "$eco/synth/synth.v"
+def = "$eco/layout/final.def"
+gds = "$eco/layout/final.gds"
+
+# The start is the base's routed and repaired database before fill, which
+# the ECO stage reads. Macros, pins and the clock tree are frozen; the new
+# flops join the clock leaves, so the tree's sinks change and the project's
+# ECO check (scripts/check_eco.py) holds its cells and places instead.
+[frozen]
+start = "$base/eco.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# The specification's limit: at most 200 base cells moved or resized
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_moved + cells_resized"
+max = 200
+
+# The change is about 80 gates and under twenty flops; the two modules come
+# to 113 cells with their tie cells, and the repair may add a few buffers
+[[goal]]
+figure = "cells_added"
+max = 150
 
 # As in the base: the kit's extra DRC rules are left out, as a release run of a
 # block over 10,000 cells leaves them out, and the main deck runs in full
