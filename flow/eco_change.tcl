@@ -921,6 +921,13 @@ foreach net [$block getNets] {
 }
 set cells_before_repair [llength [$block getInsts]]
 global_route -start_incremental
+
+# Slew, load and fanout first: the new count drives the narrow macro's spare
+# write-data pins from the reserve, about 190 um away, and two base registers
+# take new loads past sign-off's fanout limit of 8, which the clock stage
+# sets as well
+set_max_fanout 8 [current_design]
+repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffer_removal
 repair_hold_misses $eco_hold_margin
 detailed_placement
