@@ -67,7 +67,10 @@ is part of *Tanana-RXD detector: specification*.
      - Serious
      - Hold was cut on the synchronizers' data pins only, with a maximum
        delay as in func. C4 later kept the check in capture.
-     - sign-off timing in shift and capture: not run yet
+     - hold on the FIFO crossings in capture at +0.335 ns (fast) and
+       +0.947 ns (slow), ``make interface-paths`` on the layout of c061362;
+       sign-off's slack check passes every mode and corner in the whole run
+       of 42704d1 (run record *Closure of the frozen design to sign-off*)
    * - R6
      - With background components 1 and 2 equal, FP32 leaves the second
        pivot at +2.55e-5, and a centre with x2 = 1 scores about 2.0e8 as a
@@ -84,8 +87,11 @@ is part of *Tanana-RXD detector: specification*.
      - Serious
      - The macros' clock branch leads the register leaves by about 1.1 ns at
        the slow corner, which still leaves about 4 ns for the write logic.
-     - clock tree report (lead at both corners) and sign-off timing in func
-       (hold into the SRAMs): not run yet
+     - clock tree report (lead 0.967 to 1.193 ns slow, 0.388 to 0.460 ns
+       fast) and hold into the SRAMs' inputs at +0.118 ns (fast) and
+       +0.156 ns (slow), ``make interface-paths`` on the layout of c061362;
+       sign-off's slack check passes hold in every mode and corner in the
+       whole run of 42704d1
    * - R8
      - The planned units need about 2.5 mm2 of cells, not 1.8 mm2, and a
        2,750 um core cannot hold three 784.48 um macros and four 100 um

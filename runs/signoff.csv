@@ -1,16 +1,16 @@
 name,figure,value
 rxd,bench_cycles_per_pixel,30
-rxd,cell_area_um2,2.49968e+06
+rxd,cell_area_um2,2.49878e+06
 rxd,core_area_um2,6.38727e+06
 rxd,die_area_um2,6.49804e+06
 rxd,die_aspect,1.32888
 rxd,excepted_endpoints,150
 rxd,exceptions,16
-rxd,hold_slack_ns,0.103591
+rxd,hold_slack_ns,0.078761
 rxd,max_delays_ns,20.667
 rxd,period_ns,6.667
-rxd,power_mw,125.913
-rxd,setup_slack_ns,0.270474
+rxd,power_mw,126.06
+rxd,setup_slack_ns,0.363307
 rxd,synth_cells,111044
-rxd,timed_endpoints,139325
-rxd,wire_length_um,8.91208e+06
+rxd,timed_endpoints,139310
+rxd,wire_length_um,8.9461e+06
