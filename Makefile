@@ -42,7 +42,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/tools.mk $(PNR_HOOKS) \
   $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(RC_SETTINGS) $(SDC) constraints/rxd_common.sdc
 
 .PHONY: all synth floorplan place clean FORCE equiv ci ci-signoff ci-early ci-floorplan ci-scan ci-xprop \
-  signoff signoff-parts signoff-run bench ci-steps ci-layout ci-clock ci-equiv lanes-bench clock-report interface-paths picture cts route eco finish
+  signoff signoff-parts signoff-run eco-signoff-run eco-views-check ci-eco bench ci-steps ci-layout ci-clock ci-equiv lanes-bench clock-report interface-paths picture cts route eco finish
 all: place
 
 # Rewrite a stamp only when the hash of its files and words changes: $(1) files, $(2) words
@@ -151,7 +151,11 @@ CI_DEPTH := finish
 ci:
 	$(MAKE) --no-print-directory ci-steps LAST_STAGE=$(CI_DEPTH)
 
-ci-steps: ci-signoff $$(LAST_STAGE) ci-layout ci-early ci-equiv ci-floorplan ci-clock ci-scan ci-xprop lanes-bench
+ci-steps: ci-signoff $$(LAST_STAGE) ci-layout ci-early ci-equiv ci-floorplan ci-clock ci-scan ci-xprop lanes-bench ci-eco
+
+# The ECO revision: its bench on the patched copy, its stage on the routed
+# base with the layout and ECO checks, and the equivalence of its netlist
+ci-eco: eco-bench eco-check eco-equiv
 
 # The equivalence of the last netlist with the RTL; a failure or a missing
 # answer passes CI only while signoff/pending holds a layout_equiv row
@@ -211,11 +215,22 @@ signoff:
 	fi; \
 	exit $$status
 
-signoff-parts: $$(LAST_STAGE) signoff-run ci-layout equiv ci-floorplan ci-clock ci-scan ci-xprop lanes-bench
+signoff-parts: $$(LAST_STAGE) signoff-run ci-layout equiv ci-floorplan ci-clock ci-scan ci-xprop lanes-bench \
+  interface-paths views-check eco-check eco-equiv eco-signoff-run eco-views-check
 
 # The finish stage writes final.def, final.v and final.gds beside finish.odb
 signoff-run: $(BUILD_DIR)/finish.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(BUILD_DIR) --record
+
+# The ECO revision's whole sign-off runs in the patched copy, whose record
+# file then holds both revisions' figures
+eco-signoff-run: eco-layout
+	cd $(ECO_TREE) && signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --record
+	cp $(ECO_TREE)/runs/signoff.csv runs/signoff.csv
+
+# The ECO revision's views, from its routed database
+eco-views-check: eco-layout
+	$(MAKE) --no-print-directory views-check BUILD_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/finish.odb
 
 include eco/eco.mk
 include flow/views.mk
