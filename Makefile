@@ -219,13 +219,16 @@ signoff-parts: $$(LAST_STAGE) signoff-run ci-layout equiv ci-floorplan ci-clock 
   interface-paths views-check eco-check eco-equiv eco-signoff-run eco-views-check
 
 # The finish stage writes final.def, final.v and final.gds beside finish.odb
+# A release run takes SIGNOFF_FLAGS="--release --record"
+SIGNOFF_FLAGS := --record
+
 signoff-run: $(BUILD_DIR)/finish.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(BUILD_DIR) --record
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D layout=$(BUILD_DIR) $(SIGNOFF_FLAGS)
 
 # The ECO revision's whole sign-off runs in the patched copy, whose record
 # file then holds both revisions' figures
 eco-signoff-run: eco-layout
-	cd $(ECO_TREE) && signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --record
+	cd $(ECO_TREE) && signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	cp $(ECO_TREE)/runs/signoff.csv runs/signoff.csv
 
 # The ECO revision's views, from its routed database
