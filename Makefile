@@ -219,7 +219,7 @@ signoff-parts: $$(LAST_STAGE) signoff-run ci-layout equiv ci-floorplan ci-clock 
   interface-paths views-check eco-check eco-equiv eco-signoff-run eco-views-check
 
 # The finish stage writes final.def, final.v and final.gds beside finish.odb
-# A release run takes SIGNOFF_FLAGS="--release --record"
+# A release run takes SIGNOFF_FLAGS=--release, which compares with the record
 SIGNOFF_FLAGS := --record
 
 signoff-run: $(BUILD_DIR)/finish.odb
