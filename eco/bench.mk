@@ -3,10 +3,9 @@
 ECO_CONFIG := signoff/rxd_eco.toml
 ECO_BENCH_OUT := $(abspath $(ECO_DIR))/signoff
 
-# The copy has no locked limits beside it, so the lock is checked from the
-# checkout, whose limits file the copy holds unchanged
+# The copy holds the checkout's limits file unchanged, and the base's own
+# lock check compares it with the lock wherever one is beside the checkout
 eco-bench: eco-tree
-	signoff run $(ECO_CONFIG) --only lock -j 1 --out $(ECO_BENCH_OUT)/lock
 	cd $(ECO_TREE) && signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(ECO_BENCH_OUT)/bench
 
 eco-mutants: eco-tree
