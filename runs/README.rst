@@ -112,3 +112,83 @@ run's record in this folder. The mutant draw and coverage are recorded in
      - 0 router, 0 antenna; 2 rings of Metal1
      - 135,727 / 2.500 mm2 placed
      - Routing to GDS and the first whole sign-off
+   * - Row ends 2.42 um from macros, fixed outline
+     - (not kept)
+     - finish (GDS)
+     - +0.194 on extracted wires
+     - 0
+     - +0.221 / +0.099 (1,814 ECO hold buffers)
+     - 0
+     - 0 router; 1 ring of Metal1
+     - not counted
+     - Closure of the frozen design to sign-off
+   * - Buffers behind the large clock gates
+     - (not kept)
+     - finish (GDS)
+     - +0.213 on extracted wires
+     - 0
+     - +0.178 / +0.101 (683 ECO hold buffers)
+     - 0
+     - 0 router; 1 ring of Metal1
+     - not counted
+     - Closure of the frozen design to sign-off
+   * - Signal wires from Metal2 up, Metal4 reserve 0.15
+     - (not kept)
+     - route (stopped by the overflow check)
+     - not reached
+     - not reached
+     - not reached
+     - 1 track on 1 edge after the hold repair
+     - not routed
+     - not counted
+     - Closure of the frozen design to sign-off
+   * - Metal4 reserve 0.10
+     - c061362
+     - finish (GDS), sign-off drc, slack, electrical
+     - +0.127 on extracted wires; sign-off +0.363
+     - 0
+     - +0.156 / +0.099; sign-off +0.079 (fast)
+     - 0
+     - 0 router, 0 wiring faults; sign-off DRC 0
+     - 63.8% placed
+     - Closure of the frozen design to sign-off
+   * - make signoff from a fresh clone
+     - 42704d1
+     - whole sign-off, SIGNOFF PASS (28 checks)
+     - sign-off +0.363
+     - 0
+     - sign-off +0.079 (fast), +0.317 (slow)
+     - 0
+     - DRC 0, LVS pass
+     - 135,177 / 2.499 mm2 placed
+     - Closure of the frozen design to sign-off
+   * - ECO stage, map on at_q[37]
+     - 5e783d0 (map before the fix)
+     - ECO layout; sign-off frozen, equiv
+     - +0.127 on extracted wires
+     - 0
+     - +0.155 / +0.099
+     - 0
+     - 0 router; sign-off equiv fails on window_flag_q
+     - 114 cells added
+     - ECO revision: window bad-pixel rejection
+   * - ECO stage without design repair
+     - 5e783d0
+     - ECO whole sign-off, stopped after 20 checks
+     - sign-off +0.363
+     - 0
+     - sign-off +0.078
+     - 0
+     - electrical 10 of 28 (slew at cs9 A_DIN, fanout 10 and 9)
+     - 114 cells added
+     - ECO revision: window bad-pixel rejection
+   * - ECO stage with design repair
+     - 16d54c2
+     - ECO whole sign-off, SIGNOFF PASS (29 checks)
+     - sign-off +0.363
+     - 0
+     - sign-off +0.078 (fast)
+     - 0
+     - DRC 0, LVS pass, 0 cells moved or resized
+     - 135,301 placed, 127 added
+     - ECO revision: window bad-pixel rejection
