@@ -38,3 +38,17 @@ proc scene_timing {title file} {
   }
   close $report
 }
+
+# Extraction of the routed wires, its SPEF for the next stage, the scenes'
+# slack and the worst paths, all into one stage's reports
+proc extracted_timing {title spef_name} {
+  global report_dir
+  extract_parasitics -ext_model_file [file dirname $::env(RC_SETTINGS)]/IHP_rcx_patterns.rules
+  write_spef $report_dir/$spef_name
+  read_spef $report_dir/$spef_name
+  scene_timing $title $report_dir/timing.rpt
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 3 > $report_dir/worst_setup.rpt
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 3 > $report_dir/worst_hold.rpt
+}

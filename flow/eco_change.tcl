@@ -979,11 +979,4 @@ write_db $build_dir/eco.odb
 write_def $build_dir/eco.def
 
 # Timing on the extracted wires after the repair
-extract_parasitics -ext_model_file $rc_rules
-write_spef $report_dir/eco.spef
-read_spef $report_dir/eco.spef
-scene_timing "after detailed route, extracted wires" $report_dir/timing.rpt
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 3 > $report_dir/worst_setup.rpt
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 3 > $report_dir/worst_hold.rpt
+extracted_timing "after detailed route, extracted wires" eco.spef

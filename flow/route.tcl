@@ -89,11 +89,4 @@ write_db $build_dir/route.odb
 write_def $build_dir/route.def
 
 # Timing on the extracted wires
-extract_parasitics -ext_model_file [file dirname $::env(RC_SETTINGS)]/IHP_rcx_patterns.rules
-write_spef $report_dir/route.spef
-read_spef $report_dir/route.spef
-scene_timing "after detailed route, extracted wires" $report_dir/timing.rpt
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 3 > $report_dir/worst_setup.rpt
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 3 > $report_dir/worst_hold.rpt
+extracted_timing "after detailed route, extracted wires" route.spef
