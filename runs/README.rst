@@ -192,3 +192,23 @@ run's record in this folder. The mutant draw and coverage are recorded in
      - DRC 0, LVS pass, 0 cells moved or resized
      - 135,301 placed, 127 added
      - ECO revision: window bad-pixel rejection
+   * - Release runs, base
+     - 55cc498
+     - signoff --release, SIGNOFF PASS (29 checks)
+     - sign-off +0.363
+     - 0
+     - sign-off +0.079 (fast)
+     - 0
+     - DRC 0, LVS pass, record 17 of 17
+     - 135,177 placed
+     - Release 1.0
+   * - Release runs, ECO revision
+     - 55cc498
+     - signoff --release, SIGNOFF PASS (30 checks)
+     - sign-off +0.363
+     - 0
+     - sign-off +0.078 (fast)
+     - 0
+     - DRC 0, LVS pass, frozen 4 of 4, record 18 of 18
+     - 135,301 placed, 127 added
+     - Release 1.0
