@@ -45,7 +45,8 @@ over 10,000 cells leaves out, and the lock check, which needs the lock
 beside the checkout; ``signoff lock`` in the working copy passes (0 of 1
 locked files missing or changed).
 
-The release commit is the one tagged ``v1.0``. Between 55cc498 and it only
+Release 1.0 is commit ff84c99 (tagged ``v1.0`` where tags were fetched; a
+clone holds none). Between 55cc498 and it only
 documents, run records, the tool notes, the ECO bench's make rule (its
 lock-only run, see "Trials with both revisions" in the CI record) and one
 shared Tcl procedure for the timing reports changed; with that procedure the
