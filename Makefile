@@ -41,7 +41,7 @@ export FLOW_NETLIST := $(FLOW_BUILD)/synth.v
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/tools.mk $(PNR_HOOKS) \
   $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(RC_SETTINGS) $(SDC) constraints/rxd_common.sdc
 
-.PHONY: all synth floorplan place clean FORCE equiv ci ci-signoff ci-early ci-floorplan ci-scan ci-xprop \
+.PHONY: all synth floorplan place clean FORCE equiv ci model-tests ci-signoff ci-early ci-floorplan ci-scan ci-xprop \
   signoff signoff-parts signoff-run eco-signoff-run eco-views-check ci-eco bench ci-steps ci-layout ci-clock ci-equiv lanes-bench clock-report interface-paths picture cts route eco finish
 all: place
 
@@ -151,7 +151,8 @@ CI_DEPTH := finish
 ci:
 	$(MAKE) --no-print-directory ci-steps LAST_STAGE=$(CI_DEPTH)
 
-ci-steps: ci-signoff $$(LAST_STAGE) ci-layout ci-early ci-equiv ci-floorplan ci-clock ci-scan ci-xprop lanes-bench ci-eco
+ci-steps: model-tests ci-signoff $$(LAST_STAGE) ci-layout ci-early ci-equiv ci-floorplan ci-clock ci-scan ci-xprop lanes-bench \
+  ci-eco
 
 # The ECO revision: its bench on the patched copy, its stage on the routed
 # base with the layout and ECO checks, and the equivalence of its netlist
@@ -192,6 +193,11 @@ ci-scan: $(LAYOUT_NETLIST)
 
 ci-xprop: $(LAYOUT_NETLIST)
 	scripts/xprop_sim.sh $(LAYOUT_NETLIST)
+
+# The bit-exact model's own unit tests, which also compare the committed
+# bench cases with what the case generator writes now
+model-tests:
+	PYTHONPATH=model python3 -m unittest discover -s tests/model
 
 # The testbench on its own, two-state runs and the four-state one
 bench:
