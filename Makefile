@@ -42,7 +42,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/tools.mk $(PNR_HOOKS) \
   $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(RC_SETTINGS) $(SDC) constraints/rxd_common.sdc
 
 .PHONY: all synth floorplan place clean FORCE equiv ci model-tests ci-signoff ci-early ci-floorplan ci-scan ci-xprop \
-  signoff signoff-parts signoff-run eco-signoff-run eco-views-check ci-eco bench ci-steps ci-layout ci-clock ci-equiv lanes-bench clock-report interface-paths picture cts route eco finish
+  signoff signoff-parts signoff-run eco-signoff-run eco-views-check ci-eco bench ci-steps ci-layout ci-clock ci-equiv lanes-bench clock-report interface-paths picture doc-pictures cts route eco finish
 all: place
 
 # Rewrite a stamp only when the hash of its files and words changes: $(1) files, $(2) words
@@ -131,6 +131,18 @@ $(BUILD_DIR)/reports/finish/layout.png: $(BUILD_DIR)/finish.odb scripts/layout_p
 	$(call run_logged,layout_picture,env LAYOUT_DEF=$(abspath $(BUILD_DIR))/final.def LAYOUT_IMAGE=$(abspath $@) $(VIEW_RUN) -gui scripts/layout_picture.tcl)
 
 picture: $(BUILD_DIR)/reports/finish/layout.png
+
+# The README's pictures, written by this rule into doc/: the base's layout,
+# and the ECO revision's two sites with its new cells in colour 7, reduced to
+# a palette of 48 colours by ImageMagick
+ECO_PICTURE_MARK := *u_flag_column* *u_flag_window*
+doc-pictures: $(BUILD_DIR)/reports/finish/layout.png eco-layout
+	$(call run_logged,eco_picture,env LAYOUT_DEF=$(abspath $(ECO_LAYOUT))/final.def \
+	  LAYOUT_IMAGE=$(abspath $(ECO_LAYOUT))/reports/finish/site.png LAYOUT_MARK="$(ECO_PICTURE_MARK)" LAYOUT_MARGIN=35 \
+	  LAYOUT_WIDTH=400 $(VIEW_RUN) -gui scripts/layout_picture.tcl)
+	magick $< -colors 48 doc/layout.png
+	magick $(ECO_LAYOUT)/reports/finish/site0.png $(ECO_LAYOUT)/reports/finish/site1.png -bordercolor white -border 2 \
+	  +append -colors 48 doc/layout_eco.png
 
 # The last stage that the flow defines; rules below name it with $$, so that
 # stages defined further down count too

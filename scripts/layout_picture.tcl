@@ -1,4 +1,9 @@
-# Picture of the routed layout in LAYOUT_DEF: macros, cells by unit, ECO reserves and clock wiring
+# Picture of the routed layout in LAYOUT_DEF: macros, cells by unit, ECO reserves and clock wiring.
+# LAYOUT_WIDTH sets the picture's width in pixels (800 if unset). With
+# LAYOUT_MARK (instance name patterns), those cells are drawn in colour 7 and,
+# with LAYOUT_MARGIN (um), one picture is written of each pattern's cells and
+# that margin around them, as LAYOUT_IMAGE with the pattern's index before its
+# extension, instead of the whole die.
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
@@ -29,11 +34,52 @@ foreach pattern {u_input.* u_line_buffer.* u_column_sum.* u_covariance.* u_solve
 }
 select -type Inst -name u_output.* -highlight 6
 select -type Net -name clock_* -highlight 0
+if {[info exists ::env(LAYOUT_MARK)]} {
+  foreach pattern $::env(LAYOUT_MARK) {
+    if {[select -type Inst -name $pattern -highlight 7] == 0} {
+      error "layout picture: no instance matches $pattern"
+    }
+  }
+}
 gui::clear_selections
 
-# The whole die, about 800 pixels wide
+set width 800
+if {[info exists ::env(LAYOUT_WIDTH)]} {
+  set width $::env(LAYOUT_WIDTH)
+}
 set block [ord::get_db_block]
-set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
-set die_um [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-save_image -area $die_um -resolution [expr {[lindex $die_um 2] / 800.0}] $::env(LAYOUT_IMAGE)
+if {[info exists ::env(LAYOUT_MARGIN)]} {
+  # A square around each pattern's cells, as its own picture
+  set index 0
+  foreach pattern $::env(LAYOUT_MARK) {
+    set box {}
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        set inst_box [$inst getBBox]
+        set corners [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax] [$inst_box yMax]]
+        if {$box eq {}} {
+          set box $corners
+        } else {
+          lassign $box x0 y0 x1 y1
+          set box [list [expr {min($x0, [lindex $corners 0])}] [expr {min($y0, [lindex $corners 1])}] \
+            [expr {max($x1, [lindex $corners 2])}] [expr {max($y1, [lindex $corners 3])}]]
+        }
+      }
+    }
+    lassign $box x0 y0 x1 y1
+    set side [expr {max($x1 - $x0, $y1 - $y0) / double($dbu) + 2 * $::env(LAYOUT_MARGIN)}]
+    set cx [expr {($x0 + $x1) / 2.0 / $dbu}]
+    set cy [expr {($y0 + $y1) / 2.0 / $dbu}]
+    set area [list [expr {$cx - $side / 2}] [expr {$cy - $side / 2}] [expr {$cx + $side / 2}] [expr {$cy + $side / 2}]]
+    set image [file rootname $::env(LAYOUT_IMAGE)]$index[file extension $::env(LAYOUT_IMAGE)]
+    save_image -area $area -resolution [expr {$side / double($width)}] $image
+    puts "layout picture: $pattern in [format {%.1f %.1f %.1f %.1f} {*}$area] um, $image"
+    incr index
+  }
+} else {
+  # The whole die
+  set die [$block getDieArea]
+  set die_um [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  save_image -area $die_um -resolution [expr {[lindex $die_um 2] / double($width)}] $::env(LAYOUT_IMAGE)
+}
