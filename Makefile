@@ -234,7 +234,14 @@ signoff:
 	exit $$status
 
 signoff-parts: $$(LAST_STAGE) signoff-run ci-layout equiv ci-floorplan ci-clock ci-scan ci-xprop lanes-bench \
-  interface-paths views-check eco-check eco-equiv eco-signoff-run eco-views-check
+  interface-paths views-check views-rc-check eco-check eco-equiv eco-signoff-run eco-views-check eco-views-rc-check
+
+# The views' parasitics are compared with those of their revision's whole
+# sign-off run, which empties its folder first
+ifneq ($(filter signoff-parts,$(MAKECMDGOALS)),)
+views-rc-check: signoff-run
+eco-views-rc-check: eco-signoff-run
+endif
 
 # The finish stage writes final.def, final.v and final.gds beside finish.odb
 # A release run takes SIGNOFF_FLAGS=--release, which compares with the record

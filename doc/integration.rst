@@ -9,23 +9,23 @@ integration needs to place, power, clock, time and test it. What is seen at
 the ports is specified in *Tanana-RXD detector: interface*.
 
 Two revisions ship from one frozen base (section Revisions). The base
-revision's figures come from the routed layout of commit c061362, which later
-commits build unchanged. Its views and their checks were written by
-``make views`` and ``make views-check`` of commit 42704d1 in ``build/rxd``.
-The whole sign-off run of 42704d1 then rebuilt the same layout (the netlist
-is identical and the GDS differs only in its time stamps), and the clock
-report's figures come from ``make clock-report`` on that rebuild. The ECO
-revision's figures come from ``build/eco/layout``, which the ECO stage of
-commit 16d54c2 built on that base, and from the same targets run there with
-``BUILD_DIR=build/eco/layout``. Where a figure is given once, it holds for
-both revisions.
+revision's layout is that of commit c061362, which later commits build
+unchanged, and the ECO revision's is the one that the ECO stage of commit
+16d54c2 built on it in ``build/eco/layout``. The release runs of both
+revisions read these layouts, rebuilt from a fresh clone of commit 55cc498
+with the same netlists (run record "Release 1.0"). The views of both
+revisions, their checks and the correlation of their parasitics with
+sign-off's were written by ``make views-check`` and ``make views-rc-check``
+of release 1.0.1, in ``build/rxd`` and, with ``BUILD_DIR=build/eco/layout``,
+in ``build/eco/layout``. The clock report's figures come from ``make
+clock-report`` on the same layouts. Where a figure is given once, it holds
+for both revisions.
 
-The base revision is signed off. The whole sign-off of commit 42704d1 gave
-SIGNOFF PASS with 28 checks passed, with a setup slack of +0.363 ns (func
-mode, slow corner) and a hold slack of +0.079 ns (fast corner). The ECO
-revision's whole sign-off was still running when these notes were written.
-Its result is recorded in the README and in the run table and records of
-``runs/``.
+Both revisions are signed off. Their release runs (``signoff run
+--release``) gave SIGNOFF PASS with 29 checks for the base and 30 for the
+ECO revision, frozen included. The setup slack is +0.363 ns in both (func
+mode, slow corner), and the hold slack +0.079 ns in the base and +0.078 ns
+in the ECO revision (fast corner).
 
 Views
 =====
@@ -53,33 +53,85 @@ builds and checks them). None of them is committed.
    * - ``rxd_top.v``
      - netlist without the fill cells
    * - ``rxd_top_slow_1p08V_125C.lib``
-     - timing model at the slow corner, on the max extraction
+     - timing model of the func mode at the slow corner, on the max
+       extraction
    * - ``rxd_top_typ_1p20V_25C.lib``
-     - timing model at the typical corner, on the nominal extraction
+     - timing model of the func mode at the typical corner, on the nominal
+       extraction
    * - ``rxd_top_fast_1p32V_m40C.lib``
-     - timing model at the fast corner, on the min extraction
+     - timing model of the func mode at the fast corner, on the min
+       extraction
+   * - ``rxd_top_shift_CORNER.lib``, ``rxd_top_capture_CORNER.lib``
+     - timing models of the shift and capture modes at the same three
+       corners and extractions
    * - ``rxd_top_max.spef``, ``rxd_top_nom.spef``, ``rxd_top_min.spef``
-     - parasitics of the three extraction corners
+     - parasitics of the three extraction corners, as sign-off extracts
+       them (section Parasitics)
    * - ``rxd_func.sdc``, ``rxd_shift.sdc``, ``rxd_capture.sdc``
      - the constraints of each mode as the block is timed, with the port
        delays written against a register clock pin at the clock tree's mean
        arrival
 
-The nominal extraction uses the rules of the kit's OpenROAD platform, which
-the flow uses too. The kit has no max or min rules of that kind, so those
-are the nominal rules with each layer scaled by the spread that the kit's own
-min, nominal and max rule sets show. The max corner takes resistance 1.17
-times nominal on Metal2 to Metal5 (1.23 on Metal1) and capacitance 1.13 to
-1.14 times, and the min corner 0.83 and 0.86 to 0.88 times
-(``reports/views/rc_max.rpt`` and ``rc_min.rpt``, the same in both
-revisions).
+Each timing model is written in a session of its own, with only its
+corner's libraries loaded, from its mode's constraints less the driving
+cells, which would otherwise be counted into every arc of the clock pins.
+The func models keep the file names of release 1.0. scan_en and test_mode
+are held by case analysis in every mode, so no model has arcs for them, and
+none has arcs for pix_data[62:61], which the block does not read. In shift
+and capture the reset synchronizers are bypassed, so the reset pins have
+recovery and removal arcs (setup and hold) against their clocks. The shift
+models also keep the arcs of the pixel and score ports, which the shift
+constraints time like every other port.
 
-Each timing model is written in a session of its own, with only its corner's
-libraries loaded, from the func mode's constraints less the driving cells,
-which would otherwise be counted into every arc of the clock pins. The
-models hold the func mode only. scan_en and test_mode are held at 0 there, so
-they have no arcs, and neither do pix_data[62:61], which the block does not
-read.
+Parasitics
+==========
+
+The views' parasitics are the ones that sign-off times the block on.
+OpenROAD's extractor reads the finished DEF with the flow's rule set (the
+kit's OpenROAD platform rules) and the via resistance of the kit's
+high-resistance extraction rules: 22 ohm a cut on Cont, 20 ohm on Via1 to
+Via4, 4 ohm on TopVia1 and 2.2 ohm on TopVia2. The nominal file is that
+extraction. The max and min files scale every ground and coupling
+capacitance by 1.12 and 0.88 and keep the nominal resistance, as sign-off's
+max and min corners do. The kit's own spread of wire resistance (about 17%
+either way between its min and max rule sets) is therefore in neither.
+
+``make views-rc-check`` compares each file with the parasitics that the
+whole sign-off run of the same layout wrote for its corner
+(``build/signoff/rxd/parasitics`` for the base and
+``build/eco/tree/build/signoff/rxd_eco/parasitics`` for the ECO revision,
+or the folder that ``VIEWS_RC_REFERENCE`` names). Every net must be in both
+files. The total capacitance of each net must agree within 1% or 0.1 fF,
+with a mean difference of at most 0.2%, and the sum of its resistors within
+1% or 1 ohm. The block's func port timing on either file must agree within
+0.5% or 2 ps at every point of the slew and load grid of section Checks.
+The check was run against the parasitics of the release runs.
+
+========  =================  =======  ====================  ==============  ============
+Revision  Corner             Nets     Capacitance per net,  Resistance per  Port timing,
+                                      largest and mean      net, largest    largest
+========  =================  =======  ====================  ==============  ============
+base      slow, max RC       136,379  0.001%, under 0.001%  under 0.001%    0.1 ps
+base      typical, nom RC    136,379  0.001%, under 0.001%  under 0.001%    0.0 ps
+base      fast, min RC       136,379  0.001%, under 0.001%  under 0.001%    0.1 ps
+ECO       slow, max RC       136,506  0.001%, under 0.001%  under 0.001%    0.1 ps
+ECO       typical, nom RC    136,506  0.001%, under 0.001%  under 0.001%    0.0 ps
+ECO       fast, min RC       136,506  0.001%, under 0.001%  under 0.001%    0.1 ps
+========  =================  =======  ====================  ==============  ============
+
+The files match to the rounding of their figures, as they should, since both
+come from the same extractor, rules and layout.
+
+Up to release 1.0 the views' parasitics came from the layout tool's own
+extraction, with the via resistance of the flow's wire estimates (2 ohm a
+cut), and max and min corners scaled layer by layer by the kit's rule sets
+(resistance 1.17 and 0.83 times, capacitance 1.13 to 1.14 and 0.86 to 0.88
+times). Against sign-off's nominal extraction of the base, the nominal file
+had 10.6% more capacitance per net on average (1.9% more in total, and up to
+2.6 times as much on small nets) and a quarter of the resistance. With the
+kit's via resistance, that extraction's resistance came within 0.5% of
+sign-off's on average, but its capacitance did not move, so the views now
+take OpenROAD's extractor.
 
 Pins
 ====
@@ -118,12 +170,12 @@ join every strap from its TopMetal2 grid.
 
 Below the straps the block has Metal1 rails along the cell rows and Metal5
 straps over the macros only, 2.0 um wide at a 28 um pitch, which cross the
-macros' Metal4 supply pins. The base revision's own static drop from its
-TopMetal1 pins is 0.10% on VDD and 0.07% on VSS, and its power is 126.1 mW at
-the typical corner on the testbench's sustained workload (whole sign-off run
-of commit 42704d1). Neither has been measured on the ECO revision yet, whose
-sign-off is still running. The limit of 3% per rail in the specification is
-the block's alone, and the chip's drop above the pins comes on top.
+macros' Metal4 supply pins. The block's own static drop from its TopMetal1
+pins is 0.10% on VDD and 0.07% on VSS in both revisions, and its power at
+the typical corner on the testbench's sustained workload is 126.1 mW in the
+base and 126.4 mW in the ECO revision (release runs). The limit of 3% per
+rail in the specification is the block's alone, and the chip's drop above
+the pins comes on top.
 
 Clocks
 ======
@@ -153,58 +205,60 @@ base's 21,943, because its 19 new flops joined existing leaves.
      - fast, min RC, base
      - fast, min RC, ECO
    * - clk_core registers, latest
-     - 2.592
-     - 2.594
-     - 1.613
-     - 1.614
-     - 1.063
-     - 1.063
+     - 2.666
+     - 2.668
+     - 1.732
+     - 1.733
+     - 1.209
+     - 1.209
    * - clk_core registers, earliest
-     - 1.246
-     - 1.248
-     - 0.774
-     - 0.776
-     - 0.522
-     - 0.523
+     - 1.273
+     - 1.275
+     - 0.810
+     - 0.812
+     - 0.563
+     - 0.564
    * - clk_core registers, mean
-     - 2.301
-     - 2.303
-     - 1.429
-     - 1.430
-     - 0.940
-     - 0.941
+     - 2.370
+     - 2.372
+     - 1.529
+     - 1.530
+     - 1.056
+     - 1.057
    * - clk_core macros
-     - 1.082 to 1.403
-     - 1.083 to 1.405
-     - 0.676 to 0.875
-     - 0.677 to 0.876
-     - 0.450 to 0.591
-     - 0.450 to 0.592
+     - 1.110 to 1.435
+     - 1.112 to 1.437
+     - 0.724 to 0.918
+     - 0.725 to 0.919
+     - 0.509 to 0.642
+     - 0.509 to 0.643
    * - macro lead
-     - 0.90 to 1.22
-     - 0.90 to 1.22
-     - 0.55 to 0.75
-     - 0.55 to 0.75
-     - 0.35 to 0.49
-     - 0.35 to 0.49
+     - 0.94 to 1.26
+     - 0.94 to 1.26
+     - 0.61 to 0.80
+     - 0.61 to 0.81
+     - 0.41 to 0.55
+     - 0.41 to 0.55
    * - clk_mem registers, latest
-     - 0.425
-     - 0.425
-     - 0.265
-     - 0.265
-     - 0.178
-     - 0.178
+     - 0.436
+     - 0.436
+     - 0.279
+     - 0.279
+     - 0.198
+     - 0.198
    * - clk_mem registers, mean
-     - 0.382
-     - 0.382
-     - 0.241
-     - 0.241
-     - 0.164
-     - 0.164
+     - 0.394
+     - 0.394
+     - 0.257
+     - 0.257
+     - 0.181
+     - 0.181
 
-The earliest clk_core register arrives within the macros' range, 1.05 ns
+The earliest clk_core register arrives within the macros' range, 1.10 ns
 ahead of the mean at slow. The port budgets count from the mean, not from
-these extremes.
+these extremes. The figures are on the views' parasitics, which are
+sign-off's. Up to release 1.0 they were on the layout tool's own extraction,
+which put the mean at slow 69 ps earlier (2.301 ns).
 
 The specification limits the clk_core insertion delay to 3.0 ns at the slow
 corner. The project's clock report, on the flow's nominal extraction, gives
@@ -217,10 +271,10 @@ registers 0.006 and 0.002 ns in both.
 
 The timing models carry the tree as clock tree path arcs, from the earliest
 sink (a macro) to the latest register, without the derate. For clk_core in
-the base these are 1.139 and 2.469 ns at slow, 0.711 and 1.536 ns at typical
-and 0.473 and 1.012 ns at fast, which with the derate are the table's macro
-and register extremes. The ECO revision's models give 1.140 and 2.470 ns,
-0.712 and 1.537 ns, and 0.474 and 1.012 ns.
+the base these are 1.169 and 2.539 ns at slow, 0.762 and 1.650 ns at typical
+and 0.536 and 1.151 ns at fast, which with the derate are the table's macro
+and register extremes. The ECO revision's models give 1.170 and 2.541 ns,
+0.763 and 1.651 ns, and 0.536 and 1.152 ns.
 
 Port budgets
 ============
@@ -232,15 +286,16 @@ edge at the block's own clock pin instead, with the tree inside counted in.
 That is why the input setup figures below are negative and the hold figures
 large. A neighbour whose flops are clocked at the block's mean arrival M
 has T - M - setup for its outside path. That is the budget plus the block's
-slack in the last columns, plus about 0.14 ns at slow and 0.06 ns at fast,
+slack in the last columns, plus about 0.15 ns at slow and 0.07 ns at fast,
 mostly the late derate on M that the block's own timing applies and the
-model leaves out. For pix_valid at slow it is 6.667 - 2.301 + 1.130 =
-5.50 ns against the budget of 4.33 ns.
+model leaves out. For pix_valid at slow it is 6.667 - 2.370 + 1.193 =
+5.49 ns against the budget of 4.33 ns.
 
-The figures are the worst of each group, as the timer reads the models in a
-small top with the func mode's 0.2 ns setup and 50 ps hold uncertainty and
-5% derate, and they equal the block's own to within 2.9 ps in either
-revision (section Checks). The models' setup and hold arcs already hold the
+The figures are the worst of each group at no input slew and 20 fF on each
+output, as the timer reads the models in a small top with the func mode's
+0.2 ns setup and 50 ps hold uncertainty and 5% derate. Over the slew and
+load grid of section Checks they equal the block's own within 3.8 ps in
+either revision. The models' setup and hold arcs already hold the
 block's derate, and their delay arcs do not, so the chip must apply its usual
 5% cell derate to the models as well and add its own uncertainty.
 
@@ -261,73 +316,83 @@ Revisions.
    * - pix_data, pix_valid
      - clk_core
      - input 4.33 ns
-     - setup -0.766, hold 1.854
-     - setup -0.211, hold 0.784
-     - 0.661 and 0.307
-     - 1.545 and 0.092
+     - setup -0.849, hold 1.936
+     - setup -0.338, hold 0.916
+     - 0.671 and 0.289
+     - 1.548 and 0.069
    * - pix_ready
      - clk_core
      - output 4.33 ns
-     - out 2.791 to 3.175
-     - out 1.114 to 1.277
-     - 1.216 and 0.394
-     - 1.779 and 0.104
+     - out 2.851 to 3.245
+     - out 1.225 to 1.410
+     - 1.213 and 0.384
+     - 1.792 and 0.127
    * - score_data, score_valid
      - clk_mem
      - output 3.6 ns
-     - out 1.077 to 1.627
-     - out 0.426 to 0.612
-     - 2.966 and 0.638
-     - 3.757 and 0.209
+     - out 1.082 to 1.639
+     - out 0.442 to 0.638
+     - 2.946 and 0.629
+     - 3.755 and 0.205
    * - score_ready
      - clk_mem
      - input 3.6 ns
-     - setup 2.093, hold -0.479
-     - setup 0.963, hold -0.142
-     - 1.901 and 0.836
-     - 3.262 and 0.295
+     - setup 2.067, hold -0.462
+     - setup 0.954, hold -0.128
+     - 1.914 and 0.831
+     - 3.251 and 0.296
    * - scan_in[6:0]
      - clk_core
      - input 2.667 ns
-     - setup 0.374, hold 1.472
-     - setup 0.210, hold 0.661
-     - 1.184 and 0.688
-     - 2.787 and 0.216
+     - setup 0.298, hold 1.554
+     - setup 0.085, hold 0.780
+     - 1.187 and 0.670
+     - 2.788 and 0.205
    * - scan_in[7]
      - clk_mem
      - input 3.2 ns
-     - setup 1.906, hold -1.187
-     - setup 0.750, hold -0.329
-     - 2.488 and 1.544
-     - 3.875 and 0.481
+     - setup 1.931, hold -1.203
+     - setup 0.794, hold -0.368
+     - 2.450 and 1.572
+     - 3.812 and 0.536
    * - scan_out[7:0]
      - clk_core
      - output 2.667 ns
-     - out 2.775 to 4.176
-     - out 1.112 to 1.607
-     - 1.858 and 0.376
-     - 3.103 and 0.101
+     - out 2.844 to 4.316
+     - out 1.248 to 1.817
+     - 1.784 and 0.375
+     - 3.009 and 0.136
    * - rst_core_n
      - clk_core
      - one period to the synchronizer
-     - setup -0.858
-     - setup -0.255
+     - setup -0.923
+     - setup -0.355
      - see Resets
      - see Resets
    * - rst_mem_n
      - clk_mem
      - one period to the synchronizer
-     - setup 1.279
-     - setup 0.596
+     - setup 1.284
+     - setup 0.610
      - see Resets
      - see Resets
 
-The slack is the block's own, against the budget in its func constraints,
-for setup and then hold. The typical model lies between the two (pix_* setup
--0.409 ns and hold 1.169 ns, pix_ready 1.712 to 1.958 ns). In shift and
-capture every port has 16 ns, which the models do not hold, because they are
-written for func alone. Timing in those modes at the chip needs the
-netlist, the parasitics and the mode's constraints of the views.
+The slack is the block's own, against the budget in its func constraints
+without the driving cells, for setup and then hold. The typical model lies
+between the two (pix_* setup -0.521 ns and hold 1.285 ns, pix_ready 1.807 to
+2.070 ns).
+
+In shift and capture both clocks run at 25 MHz and every port has 16 ns
+outside. The shift and capture models give the same figures as the func
+model at every port but the resets, because the scan flops' data and scan
+inputs have their setup and hold arcs whatever the scan enable, and the
+tree is the same. The resets reach their registers directly in those modes.
+At slow, rst_core_n has setup 3.497 ns and hold 1.634 ns against clk_core,
+and rst_mem_n setup 2.770 ns and hold -0.821 ns against clk_mem (ECO
+revision 3.503 and 1.629 ns, 2.775 and -0.825 ns). The block's worst slack
+against the test modes' budgets at slow is 17.99 ns for setup (rst_core_n)
+and 0.289 ns for hold (pix_data) in the base, and 17.98 and 0.290 ns in the
+ECO revision.
 
 Resets
 ======
@@ -342,18 +407,19 @@ release (*Tanana-RXD detector: interface*, section Resets).
 Reset       Minimum length               Pin to synchronizer,  Pin to synchronizer,
                                          slow, base            slow, ECO
 ==========  ===========================  ====================  ====================
-rst_core_n  2 clk_core cycles (13.4 ns)  0.767 of 6.667 ns     0.774 of 6.667 ns
-rst_mem_n   2 clk_mem cycles (16 ns)     1.219 of 8.0 ns       1.224 of 8.0 ns
+rst_core_n  2 clk_core cycles (13.4 ns)  0.771 of 6.667 ns     0.778 of 6.667 ns
+rst_mem_n   2 clk_mem cycles (16 ns)     1.237 of 8.0 ns       1.242 of 8.0 ns
 ==========  ===========================  ====================  ====================
 
 The block's func constraints bound each reset's wire to one period of its
 clock, with the clock latency left out, and take off its removal check. A
-timing model keeps no such bound on a pin, so the models give the reset pins
-only as setup against their clock (the synchronizer's recovery check). The
+timing model keeps no such bound on a pin, so the func models give the reset
+pins only as setup against their clock (the synchronizer's recovery check). The
 chip must keep the bound in its own constraints, or take it from
 ``rxd_func.sdc`` of the views. In test_mode the synchronizers are bypassed and
 the reset pins reach the registers directly, with 16 ns in shift and
-capture.
+capture, and the shift and capture models give their recovery and removal
+arcs (section Port budgets).
 
 Test
 ====
@@ -425,73 +491,76 @@ picoseconds, except at the scan ports of chains 2 and 3.
    * - pix_data, pix_valid
      - clk_core
      - input 4.33 ns
-     - setup -0.769, hold 1.855
-     - setup -0.212, hold 0.785
-     - 0.660 and 0.305
-     - 1.545 and 0.092
+     - setup -0.852, hold 1.938
+     - setup -0.339, hold 0.917
+     - 0.672 and 0.290
+     - 1.546 and 0.067
    * - pix_ready
      - clk_core
      - output 4.33 ns
-     - out 2.793 to 3.177
-     - out 1.115 to 1.278
-     - 1.214 and 0.391
-     - 1.779 and 0.103
+     - out 2.853 to 3.246
+     - out 1.225 to 1.410
+     - 1.193 and 0.361
+     - 1.752 and 0.086
    * - score_data, score_valid
      - clk_mem
      - output 3.6 ns
-     - out 1.077 to 1.627
-     - out 0.426 to 0.612
-     - 2.966 and 0.638
-     - 3.757 and 0.209
+     - out 1.082 to 1.639
+     - out 0.442 to 0.638
+     - 2.946 and 0.629
+     - 3.755 and 0.205
    * - score_ready
      - clk_mem
      - input 3.6 ns
-     - setup 2.093, hold -0.479
-     - setup 0.963, hold -0.142
-     - 1.901 and 0.836
-     - 3.262 and 0.295
+     - setup 2.067, hold -0.462
+     - setup 0.954, hold -0.128
+     - 1.914 and 0.831
+     - 3.251 and 0.296
    * - scan_in[6:0]
      - clk_core
      - input 2.667 ns
-     - setup 0.372, hold 1.464
-     - setup 0.209, hold 0.658
-     - 1.181 and 0.697
-     - 2.786 and 0.219
+     - setup 0.297, hold 1.546
+     - setup 0.085, hold 0.777
+     - 1.186 and 0.681
+     - 2.785 and 0.207
    * - scan_in[7]
      - clk_mem
      - input 3.2 ns
-     - setup 1.906, hold -1.187
-     - setup 0.750, hold -0.329
-     - 2.488 and 1.544
-     - 3.875 and 0.481
+     - setup 1.931, hold -1.203
+     - setup 0.794, hold -0.368
+     - 2.450 and 1.572
+     - 3.811 and 0.536
    * - scan_out[7:0]
      - clk_core
      - output 2.667 ns
-     - out 2.824 to 4.181
-     - out 1.129 to 1.609
-     - 1.853 and 0.422
-     - 3.102 and 0.117
+     - out 2.891 to 4.322
+     - out 1.264 to 1.820
+     - 1.839 and 0.398
+     - 3.053 and 0.124
    * - rst_core_n
      - clk_core
      - one period to the synchronizer
-     - setup -0.852
-     - setup -0.253
+     - setup -0.918
+     - setup -0.353
      - see Resets
      - see Resets
    * - rst_mem_n
      - clk_mem
      - one period to the synchronizer
-     - setup 1.284
-     - setup 0.598
+     - setup 1.289
+     - setup 0.611
      - see Resets
      - see Resets
 
-The typical model gives pix_* setup -0.411 ns and hold 1.171 ns, and
-pix_ready 1.713 to 1.959 ns. Per port, the largest changes are at slow:
-scan_out[2] leaves up to 58 ps later, the setup and hold figures of
-scan_in[3] shift by 43 ps, and the other scan pins move by up to 25 ps.
+The typical model gives pix_* setup -0.523 ns and hold 1.286 ns, and
+pix_ready 1.808 to 2.071 ns. Per port, the largest changes of the models are
+at slow: scan_out[2] leaves up to 55 ps later, the setup and hold figures of
+scan_in[3] shift by 40 ps, and the other scan pins move by up to 21 ps.
 Across the pixel stream, pix_ready and the resets the change is at most
-7 ps, and the score stream and the clk_mem arrivals do not change. Every port
+6 ps, and the score stream and the clk_mem arrivals do not change. The
+block's own slack at pix_ready is 20 ps smaller at slow and 41 ps smaller at
+fast than in the base, for setup and hold alike, while its model figures are
+within 2 ps of the base's. We have not traced that difference. Every port
 keeps its budget with room in both revisions.
 
 The other figures that differ are these.
@@ -523,17 +592,19 @@ The other figures that differ are these.
      - 85.3
    * - Register clock pin that stands for the mean arrival in the views'
        constraints (clk_core)
-     - ``u_column_sum.u_cs[3].u_slice.addend_q[4]$_DFF_P_/CLK``
-     - ``u_covariance.delay_product_q[2][13][4]$_DFF_P_/CLK``
-   * - Whole sign-off
-     - SIGNOFF PASS, 28 checks (42704d1)
-     - still running, recorded in the README and ``runs/``
-   * - Static IR drop, power
-     - 0.10% (VDD), 0.07% (VSS), 126.1 mW
-     - not measured yet (part of its sign-off)
+     - ``u_solver.g_lane[2].u_lane.g_context[0].g_word[17].word_q[7]$_DFF_P_/CLK``
+     - ``u_column_sum.u_cs[4].u_slice.delta_q[18]$_DFF_P_/CLK``
+   * - Release run of the whole sign-off
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+   * - Power at the typical corner
+     - 126.1 mW
+     - 126.4 mW
 
 The flow timing is that of ``reports/eco/timing.rpt`` in each build folder,
-on the flow's nominal extraction. The two abstracts differ only in the
+on the flow's nominal extraction. The register that stands for the mean
+arrival was chosen again on the views' new parasitics, so both differ from
+those of release 1.0. The two abstracts differ only in the
 antenna figures of rst_mem_n. Each revision's constraints refer the port
 delays to a register whose clock arrives at that revision's own mean, so the
 chip should take the SDC of the same revision as the netlist and the models.
@@ -542,9 +613,10 @@ Checks
 ======
 
 ``make views-check`` holds the views to the routed database that they came
-from. Both checks are seen to fail on the faulty inputs in
-``tests/faults/views``, which the same target runs each time, and they did
-so in both build folders.
+from, and ``make views-rc-check`` holds the parasitics to sign-off's
+(section Parasitics). Every check is seen to fail on the faulty inputs in
+``tests/faults/views``, which the same targets run each time, and they did so
+in both build folders.
 
 The abstract check (``scripts/check_abstract.py``) reads the abstract and
 the layout's DEF. Every pin must have the same name, direction, use, layer
@@ -555,39 +627,69 @@ may be blocked. In both revisions all 128 pins with 421 shapes match, the
 layout uses Metal1 to TopMetal1, and TopMetal2 is free.
 
 The port timing check (``scripts/port_timing.tcl`` and
-``scripts/compare_port_timing.py``) times the routed block itself, with its
-libraries and parasitics of the corner, and a small top whose only cell is
-the block, read from the abstract and that corner's model. Both take the
-block's func constraints with every port delay at zero against the port's
-own clock, and the top keeps every command of them that names no object
-inside the block. For each input the check compares setup and hold, and for
-each output the latest and earliest clock to output. Every figure of the
-block must be matched within 3% or 10 ps.
+``scripts/compare_port_timing.py``) runs for each mode at each corner. It
+times the routed block itself, with its libraries and parasitics of the
+corner, and a small top whose only cell is the block, read from the abstract
+and that mode's model. Both take the mode's constraints with every port delay
+at zero against the port's own clock, and the top keeps every command of
+them that names no object inside the block. For each input the check
+compares setup and hold, and for each output the latest and earliest clock
+to output. Every figure of the block must be matched within 3% or 10 ps.
 
-============  =================  =======  ==================================  ============
-Revision      Corner             Figures  Largest difference                  Result
-============  =================  =======  ==================================  ============
-base          slow, max RC       238      2.9 ps (scan_out)                   pass
-base          typical, nom RC    238      1.3 ps (scan_out)                   pass
-base          fast, min RC       238      0.6 ps (score_data)                 pass
-ECO           slow, max RC       238      2.9 ps (scan_out)                   pass
-ECO           typical, nom RC    238      1.5 ps (scan_out)                   pass
-ECO           fast, min RC       238      0.6 ps (score_data)                 pass
-============  =================  =======  ==================================  ============
+The ports are driven and loaded as a chip may do it, on a grid that spans
+the models' tables within the design rules. The input slews are 0, 1.0 and
+2.49 ns, on the clock pins and the other inputs alike, and the loads on the
+outputs are 0, 0.1 and 0.26 pF. The tables run from 0 to 2.49 ns and from
+each output's own capacitance (at most 0.036 pF) to 0.3 pF, and the design
+rules allow a transition of 2.5 ns and 0.3 pF on an output. Each clock slew
+meets each data slew at the inputs and each load at the outputs, which with
+the constraints' own point (no slew, 20 fF) gives 9 points for the inputs
+and 10 for the outputs. The largest differences, over the grid and all
+ports, were these.
+
+========  =================  =======================  =======================  =======================
+Revision  Corner             func                     shift                    capture
+========  =================  =======================  =======================  =======================
+base      slow, max RC       3.7 ps (scan_out)        3.7 ps (scan_out)        3.7 ps (scan_out)
+base      typical, nom RC    2.5 ps (scan_out)        2.5 ps (scan_out)        2.5 ps (scan_out)
+base      fast, min RC       1.4 ps (scan_out)        1.4 ps (scan_out)        1.4 ps (scan_out)
+ECO       slow, max RC       3.8 ps (scan_out)        3.7 ps (scan_out)        3.8 ps (scan_out)
+ECO       typical, nom RC    2.5 ps (scan_out)        2.5 ps (scan_out)        2.5 ps (scan_out)
+ECO       fast, min RC       1.5 ps (scan_out)        1.4 ps (scan_out)        1.5 ps (scan_out)
+========  =================  =======================  =======================  =======================
+
+Every check passed, with 2,234 figures in func and 2,252 in shift and
+capture. The largest difference is 0.10% of its figure, always a latest clock
+to output of scan_out, and it does not grow towards the edges of the grid.
+Each model fault below was seen to fail, the first two at the constraints'
+point and the next two only at the far end of a table:
+
+* score_valid 0.5 ns late (func model), and pix_valid without its setup arc
+* score_valid 0.4 ns late at the largest load of its tables alone
+* pix_valid's setup 0.5 ns larger at the largest data slew of its tables alone
+* scan_out[3] 0.5 ns late (shift model), and score_ready without its hold arc
+  (capture model)
+
+The parasitics check failed on the max file with its capacitance back at
+nominal, with the net score_valid 50% heavier, and without that net, and the
+port timing on it failed with every resistance 50% higher.
 
 What was not checked
 ====================
 
-* The ECO revision's whole sign-off, which was still running, and with it
-  its static IR drop and power. Its result is recorded in the README and in
-  ``runs/``.
-* The timing models outside func mode, and away from zero input slew and the
-  20 fF load of the constraints, where they interpolate their tables.
-* The max and min extraction against a reference extractor. They rest on the
-  scaled rules above, while sign-off extracts its own corners.
+* Slews and loads between the points of the grid, where the models
+  interpolate their tables, and beyond the tables (2.49 ns, 0.3 pF), where
+  they extrapolate.
+* Different slews on the two clock pins. The grid drives both alike.
+* The change of mode itself. scan_en and test_mode are held by case analysis
+  in every mode, so neither the block's constraints nor the models time
+  scan_en between the last shift and the capture pulse.
+* The kit's spread of wire resistance between its min and max rule sets,
+  which neither sign-off's nor the views' max and min parasitics hold
+  (section Parasitics).
 * The abstract's antenna figures, and obstructions against wire widths
   rather than wire centres.
-* The GDS and the netlist of the views beyond the block's own sign-off. For
-  the base, that run's DRC and LVS passed on the same layout.
+* The GDS and the netlist of the views beyond the blocks' own sign-off. The
+  release runs' DRC and LVS passed on the same layouts.
 * The reset bound of one period, which the models cannot hold (section
   Resets).

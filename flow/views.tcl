@@ -6,104 +6,34 @@ set work_dir $::env(VIEWS_WORK)
 set design_top $::env(FLOW_TOP)
 file mkdir $views_dir $work_dir
 
-read_db $::env(VIEWS_DB)
-
-proc read_file {name} {
-  set channel [open $name]
-  set text [read $channel]
-  close $channel
-  return $text
-}
-
-# Extraction rules of the max and min corners: the flow's nominal rules, each
-# layer scaled by the kit's own spread between its corner and nominal rule
-# sets. Resistance takes the ratio of the layer's sheet resistance tables,
-# capacitance the mean ratio over its coupling and fringe entries.
-proc corner_factors {kit_nominal kit_corner} {
-  set nominal_lines [split [read_file $kit_nominal] \n]
-  set corner_lines [split [read_file $kit_corner] \n]
-  if {[llength $nominal_lines] != [llength $corner_lines]} {
-    error "views: $kit_nominal and $kit_corner differ in length"
-  }
-  set layer ""
-  set table ""
-  foreach nominal $nominal_lines corner $corner_lines {
-    if {[regexp {^Metal (\d+) (\S+)} $nominal -> layer table]} {
-      if {$nominal ne $corner} {
-        error "views: the rule sets differ in their tables at '$nominal'"
-      }
-      continue
-    }
-    if {[llength $nominal] != 4 || ![string is double -strict [lindex $nominal 3]]} {
-      continue
-    }
-    if {$table eq "RESOVER"} {
-      if {[lindex $nominal 3] > 0} {
-        lappend resistance($layer) [expr {[lindex $corner 3] / [lindex $nominal 3]}]
-      }
-      continue
-    }
-    foreach column {1 2} {
-      if {[lindex $nominal $column] > 1e-9} {
-        lappend capacitance($layer) [expr {[lindex $corner $column] / [lindex $nominal $column]}]
-      }
-    }
-  }
-  set factors {}
-  foreach layer [lsort -integer [array names resistance]] {
-    set r [expr {[tcl::mathop::+ {*}$resistance($layer)] / [llength $resistance($layer)]}]
-    set c [expr {[tcl::mathop::+ {*}$capacitance($layer)] / [llength $capacitance($layer)]}]
-    dict set factors $layer [list $r $c]
-  }
-  return $factors
-}
-
-proc write_scaled_rules {nominal factors out} {
-  set channel [open $out w]
-  set layer ""
-  set table ""
-  foreach line [split [read_file $nominal] \n] {
-    if {[regexp {^Metal (\d+) (\S+)} $line -> layer table]} {
-      puts $channel $line
-      continue
-    }
-    if {[llength $line] == 4 && [string is double -strict [lindex $line 3]] && [dict exists $factors $layer]} {
-      lassign [dict get $factors $layer] r c
-      lassign $line distance coupling fringe resistance
-      if {$table ne "RESOVER"} {
-        set coupling [expr {$coupling * $c}]
-        set fringe [expr {$fringe * $c}]
-      }
-      set line [format "%s %.6g %.6g %.6g" $distance $coupling $fringe [expr {$resistance * $r}]]
-    }
-    puts $channel $line
-  }
-  close $channel
-}
-
-# Parasitics of one extraction corner
+# Parasitics of the three extraction corners, from the finished DEF. Sign-off
+# extracts once with the flow's rules and the kit's high-resistance via
+# figures, and its max and min corners scale every capacitance and keep the
+# nominal resistance. The views follow it, so that the chip times the block on
+# the parasitics that signed it off.
 if {$step eq "spef"} {
-  set corner $::env(VIEWS_RC)
-  set rules $::env(VIEWS_RC_RULES)
-  if {$corner ne "nom"} {
-    set kit_rules $::env(VIEWS_KIT_RULES)
-    set factors [corner_factors $kit_rules/ihp-sg13g2.nom.magic.rules $kit_rules/ihp-sg13g2.$corner.magic.rules]
-    set report [open $work_dir/rc_$corner.rpt w]
-    puts $report [format "%-8s %10s %10s" layer resistance capacitance]
-    dict for {layer pair} $factors {
-      puts $report [format "%-8s %10.4f %10.4f" $layer {*}$pair]
-    }
-    close $report
-    set rules $work_dir/rules_$corner.rules
-    write_scaled_rules $::env(VIEWS_RC_RULES) $factors $rules
+  foreach lef $::env(VIEWS_LEFS) {
+    read_lef $lef
   }
-  extract_parasitics -ext_model_file $rules
-  write_spef $::env(VIEWS_SPEF)
+  read_def $::env(VIEWS_DEF)
+  foreach {layer ohms} $::env(VIEWS_CUT_RESISTANCE) {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::env(VIEWS_RC_RULES)
+
+  # adjust_rc scales the extraction as it came, not the last adjustment
+  foreach {corner factor spef} $::env(VIEWS_RC_SCALES) {
+    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+    write_spef $spef
+    puts "views: parasitics of the $corner corner, capacitance $factor times nominal, in $spef"
+  }
   exit
 }
 
-# Timing model of one corner, with only that corner's libraries loaded, so
-# that no arc takes its delays from another corner
+read_db $::env(VIEWS_DB)
+
+# Timing model of one mode at one corner, with only that corner's libraries
+# loaded, so that no arc takes its delays from another corner
 if {$step eq "model"} {
   foreach lib $::env(VIEWS_LIBS) {
     read_liberty $lib
@@ -112,7 +42,7 @@ if {$step eq "model"} {
   set ::clock_tree_built 1
   read_sdc $::env(VIEWS_MODEL_SDC)
   report_parasitic_annotation
-  write_timing_model -library_name ${design_top}_$::env(VIEWS_CORNER) -cell_name $design_top $::env(VIEWS_LIBERTY)
+  write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name $design_top $::env(VIEWS_LIBERTY)
   exit
 }
 

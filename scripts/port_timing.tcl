@@ -5,27 +5,52 @@ set figures_file $::env(PORT_FIGURES)
 set boundary_file $::env(PORT_BOUNDARY)
 
 # Setup and hold at each input, clock to output at each output, with every
-# port delay at zero against the port's own clock: one line a figure
-proc write_figures {file} {
+# port delay at zero against the port's own clock, at each point of the grid
+# of clock slew, data slew (ns) and output load (pF): one line a figure
+proc write_figures {file grid spef} {
   set out [open $file w]
-  foreach port [lsort [lmap object [all_inputs -no_clocks] {get_full_name $object}]] {
-    set path [lindex [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1] 0]
-    if {$path ne ""} {
-      set clock [get_property $path endpoint_clock]
-      set period [get_property $clock period]
-      puts $out [format "%s setup %s %.4f" $port [get_name $clock] [expr {$period - [get_property $path slack]}]]
-    }
-    set path [lindex [find_timing_paths -from [get_ports $port] -path_delay min -group_path_count 1] 0]
-    if {$path ne ""} {
-      set clock [get_property $path endpoint_clock]
-      puts $out [format "%s hold %s %.4f" $port [get_name $clock] [expr {-[get_property $path slack]}]]
+  set data_ports [all_inputs -no_clocks]
+  set data_names [lmap object $data_ports {get_full_name $object}]
+  set clock_ports {}
+  foreach object [all_inputs] {
+    if {[get_full_name $object] ni $data_names} {
+      lappend clock_ports $object
     }
   }
-  foreach port [lsort [lmap object [all_outputs] {get_full_name $object}]] {
-    foreach {delay kind} {max clock_to_out_max min clock_to_out_min} {
-      set path [lindex [find_timing_paths -to [get_ports $port] -path_delay $delay -group_path_count 1] 0]
+  set last_load ""
+  foreach {clock_slew data_slew load} $grid {
+    set_input_transition $clock_slew $clock_ports
+    set_input_transition $data_slew $data_ports
+    set_load $load [all_outputs]
+
+    # The parasitics are read again after each change of load, which some
+    # timers take in only with them
+    if {$spef ne "" && $load ne $last_load} {
+      read_spef $spef
+    }
+    set last_load $load
+    set point [format "%g %g %g" $clock_slew $data_slew $load]
+
+    foreach port [lsort $data_names] {
+      set path [lindex [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1] 0]
       if {$path ne ""} {
-        puts $out [format "%s %s %s %.4f" $port $kind [get_name [get_property $path endpoint_clock]] [get_property $path arrival]]
+        set clock [get_property $path endpoint_clock]
+        set period [get_property $clock period]
+        puts $out [format "%s %s setup %s %.4f" $point $port [get_name $clock] [expr {$period - [get_property $path slack]}]]
+      }
+      set path [lindex [find_timing_paths -from [get_ports $port] -path_delay min -group_path_count 1] 0]
+      if {$path ne ""} {
+        set clock [get_property $path endpoint_clock]
+        puts $out [format "%s %s hold %s %.4f" $point $port [get_name $clock] [expr {-[get_property $path slack]}]]
+      }
+    }
+    foreach port [lsort [lmap object [all_outputs] {get_full_name $object}]] {
+      foreach {delay kind} {max clock_to_out_max min clock_to_out_min} {
+        set path [lindex [find_timing_paths -to [get_ports $port] -path_delay $delay -group_path_count 1] 0]
+        if {$path ne ""} {
+          puts $out [format "%s %s %s %s %.4f" $point $port $kind [get_name [get_property $path endpoint_clock]] \
+            [get_property $path arrival]]
+        }
       }
     }
   }
@@ -141,7 +166,7 @@ if {$side eq "block"} {
   }
   close $clocks_out
 
-  write_figures $figures_file
+  write_figures $figures_file $::env(PORT_GRID) $::env(PORT_SPEF)
   exit
 }
 
@@ -207,4 +232,4 @@ foreach command [split $text \n] {
   incr kept
 }
 puts "port timing: $kept commands of the block's constraints kept, $skipped that name inner objects left out"
-write_figures $figures_file
+write_figures $figures_file $::env(PORT_GRID) ""
