@@ -39,7 +39,7 @@ export GATE_SIM
 BENCH_SIM_RUN := poppy sim --threads 2 --build-threads 2 --top rxd_tb -f
 
 # Every executable that the flow, the checks and sign-off call
-TOOLS_NEEDED := $(SYNTH_EXE) $(PNR_EXE) $(VIEW_EXE) poppy eqcheck verilator signoff klayout
+TOOLS_NEEDED := $(SYNTH_EXE) $(PNR_EXE) $(VIEW_EXE) poppy eqcheck verilator signoff klayout sby yosys yices-smt2
 tools-check:
 	@for tool in $(TOOLS_NEEDED); do \
 	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed" >&2; exit 1; }; \
