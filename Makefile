@@ -163,8 +163,8 @@ CI_DEPTH := finish
 ci:
 	$(MAKE) --no-print-directory ci-steps LAST_STAGE=$(CI_DEPTH)
 
-ci-steps: model-tests ci-signoff $$(LAST_STAGE) ci-layout ci-early ci-equiv ci-floorplan ci-clock ci-scan ci-xprop lanes-bench \
-  ci-eco
+ci-steps: model-tests ci-signoff mutant-proofs mutant-lanes-background $$(LAST_STAGE) ci-layout ci-early ci-equiv \
+  ci-floorplan ci-clock ci-scan ci-xprop lanes-bench ci-eco
 
 # The ECO revision: its bench on the patched copy, its stage on the routed
 # base with the layout and ECO checks, and the equivalence of its netlist
@@ -262,6 +262,7 @@ eco-views-check: eco-layout
 
 include eco/eco.mk
 include flow/views.mk
+include tests/mutants/mutant_proofs.mk
 
 clean:
 	rm -rf $(BUILD_DIR)

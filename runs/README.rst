@@ -6,8 +6,8 @@ One row for each run that decided something, newest last. Slacks are at the
 slow corner (1.08 V, 125 C) with 5% derate and the specification's
 uncertainty, from the flow's own timing report unless the row says sign-off.
 Ideal clocks before the clock tree. The last column gives the title of each
-run's record in this folder. The mutant draw and coverage are recorded in
-"First mutant draw".
+run's record in this folder. The mutant draws and coverage are recorded in
+"First mutant draw" and "Second mutant draw".
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +212,13 @@ run's record in this folder. The mutant draw and coverage are recorded in
      - DRC 0, LVS pass, frozen 4 of 4, record 18 of 18
      - 135,301 placed, 127 added
      - Release 1.0
+   * - Second mutant draw, both revisions
+     - RTL and bench of ff84c99
+     - signoff --only mutants; make mutant-proofs
+     - not timed
+     - -
+     - not timed
+     - -
+     - base 30 of 30, 17 of 20; ECO 27 of 30, 15 of 20; 5 survivors proved to change no output read
+     - -
+     - Second mutant draw

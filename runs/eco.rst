@@ -112,11 +112,17 @@ Lines / branches covered           99.1% / 98.0%          99.2% / 98.2%
 The ECO's mutants fall only in the modules that it changes or adds. Eight
 survive, none of them in the two new modules: ``enable_q`` and
 ``addend_load_q`` of three column slices never reset (9, 99, 109), the scan
-enable inverted at a clock gate's test pin (10), an inverted address bit of
-cs8 (13), ``mark_q``'s hold branch stuck at 1 (101), and the hold paths of
-``load_last_row_q`` and ``load_first_strip_q`` (104, 107). The lane reads
-the load flags and ``mark_q`` only in the cycle after they load, so 101,
-104 and 107 cannot be seen at the ports; 13 inverts the address of every
-read and write of that macro alike. The others are listed as misses that
-want a better test: a bench run in test mode for 10, and a check of the
-slices' first step after reset for 9, 99 and 109.
+enable inverted at the background clock gate's test pin (10), an inverted
+address bit of cs8 (13), ``mark_q``'s hold branch stuck at 1 (101), and the
+hold paths of ``load_last_row_q`` and ``load_first_strip_q`` (104, 107). A
+second draw on the working tree of 2026-12-24 gave the same survivors and
+figures (run record "Second mutant draw"). The lanes read the load flags and
+``mark_q`` only at a load's first word, and a proof of the covariance former
+against each mutant (``make mutant-proofs``) shows that 101, 104 and 107
+change no flag at that word and reach no other output. Mutant 10 reloads the
+background in every load cycle, which a step of 30 cycles at 4 lanes hides;
+the bubble run of a 7-lane copy catches it (``make
+mutant-lanes-background``), but the draw runs at 4 lanes. 9, 99 and 109
+differ only between a reset's assertion and its first edge, and 13 moves
+every access of cs8 alike; none of the four has a proof or a test yet, so
+they stay listed misses.

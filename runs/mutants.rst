@@ -48,3 +48,122 @@ true sign of a linear column-sum difference that overflows, which needs a
 generated strip with -512 and +511 in alternate window widths, and the
 multiply-add's NaN, infinity and overflow paths, which only an overflowing q
 would reach.
+
+==========================
+Second mutant draw
+==========================
+
+Sign-off drew the mutants again on the working tree of 2026-12-24, with the
+bench of release 1.0 unchanged: ``signoff run signoff/rxd.toml --only mutants
+-j 2 --out build/mut/base`` for the base (706 s), and ``signoff run
+signoff/rxd_eco.toml --only mutants -j 3 --out build/mut/eco/mutants0`` in
+the ECO revision's copy, made by ``make eco-tree ECO_DIR=build/mut/eco``
+(201 s). All 51 change texts of the base draw are those of the first draw, so
+the numbers name the same mutants, and the ECO draw's survivors are the eight
+of the ECO run record.
+
+==========  ======================  ======================  ======================
+Revision    All modules             Control logic           Survivors
+==========  ======================  ======================  ======================
+Base        30 of 30 (1 proved      17 of 20                90, 98, 109
+            equivalent)
+ECO         27 of 30                15 of 20                9, 10, 13, 99, 101,
+                                                            104, 107, 109
+==========  ======================  ======================  ======================
+
+The figures are those of the first draws: the bench is unchanged, because
+tracing each survivor's readers in the RTL showed no bench case at the
+signed-off size of 4 lanes that a survivor would fail. Five change no output
+that is read, which a proof now shows, one is caught by a run at 7 lanes,
+and five stay listed misses.
+
+==========================================  ========================  ==========================================
+Mutant                                      Outcome                   Reason
+==========================================  ========================  ==========================================
+Base 90, ``u_input.port_valid_q`` never     proved: no output of the  push is its only reader, and
+reset                                       input unit changes        ``ready_last_q`` is low in every cycle in
+                                                                      which it can differ (during a reset and
+                                                                      up to the first edge after it, which
+                                                                      loads the reset ``ready_q``)
+Base 109, ``u_input.ready_last_q`` never    proved, as for 90         the mirror case: ``port_valid_q`` is low
+reset                                                                 whenever it can differ
+Base 98, lane 3 ``current_q`` never reset   listed miss               The two contexts of a lane are alike and
+                                                                      all their side bits are reset, so the
+                                                                      lane runs as the clean one with its
+                                                                      contexts swapped. A lockstep miter cannot
+                                                                      state that; a proof under the swap was
+                                                                      not written
+ECO 9 and 99, ``enable_q`` of cs3 and cs1;  listed miss               In function mode the reset lasts two
+ECO 109, ``addend_load_q`` of cs7, never                              clk_core edges after the synchronizer,
+reset                                                                 and their inputs come from the reset
+                                                                      token timing, so they end a reset low.
+                                                                      Between a reset's assertion and its first
+                                                                      edge they may give one more macro read or
+                                                                      addend load, which is overwritten before
+                                                                      use. The proof needs the column sums with
+                                                                      a model of the macros; sign-off's own,
+                                                                      with the macros cut and test_mode free,
+                                                                      finds a difference
+ECO 10, scan enable inverted at the         caught at 7 lanes,        The gate is always open, so the
+background clock gate's test pin            survives the draw         background reloads in each of the nine
+                                                                      load cycles. At 4 lanes its inputs hold
+                                                                      for those cycles (a step is 30 cycles);
+                                                                      at 7 lanes the step is 18 and the
+                                                                      bubble run fails at score 33. Sign-off
+                                                                      runs the bench at 4 lanes only
+ECO 13, cs8 ``address_q[2]`` inverted       listed miss               Every read, write and re-read of cs8
+                                                                      moves alike, and every column word is
+                                                                      written before it is read (the first row
+                                                                      of a strip reads zero). Not proved: it
+                                                                      needs a model of the macro, and
+                                                                      sign-off's analysis did not set it aside
+ECO 101, ``mark_q`` stuck at 1 on its hold  proved: the flags match   The lanes read the four load flags only
+path; 104 and 107, hold paths of            at every load's first     at a load's first word, two registers
+``load_last_row_q`` and                     word                      after the covariance former, and the
+``load_first_strip_q``                                                mutated register reaches no other output
+==========================================  ========================  ==========================================
+
+The proofs
+==========
+
+``make mutant-proofs`` (include ``tests/mutants/mutant_proofs.mk``) writes
+each mutant as a sed script on its module, puts the clean and the mutated
+module side by side in a miter and proves it with SymbiYosys: k-induction of
+depth 8 with Yices, the clocks and asynchronous resets modelled edge by edge,
+from a start of zeros and with every reset a free input. The input unit's
+miter compares every output in every cycle, so its proofs cover resets of any
+length, also the edge-less reset that test_mode allows. The covariance
+former's miter holds scan_en low, models the kit's clock gate as a latch and
+an AND (``tests/mutants/clock_gate_cell.sv``), compares the mutated flag at
+each load's first word and the other flags, load_valid, load_index and
+load_lane in every cycle. A Yosys cone check shows that the mutated register
+reaches no output but its own flag, which is why load_data is left out. Both
+miters also assert that the registers the mutant leaves alone match, which
+lets the induction close.
+
+Each miter has a control mutant that the ports do see, and it must end in
+FAIL with a trace. ``skid_count_q`` without its reset changes pix_ready at
+step 13, and ``load_first_strip_q`` loading the last-row bit changes the
+flag of a load's first word at step 87 (bounded check of 120 steps). The cone
+check fails on ``third_q``, which reaches other outputs.
+
+==========================================  ===================  ========
+Proof                                       Result               Time
+==========================================  ===================  ========
+input unit, 90 (port_valid)                 PASS                 1.7 s
+input unit, 109 (ready_last)                PASS                 1.6 s
+input unit, control (skid_count)            FAIL at step 13      1.3 s
+covariance former, 101 (mark_hold)          PASS, cone check     1.7 s
+covariance former, 104 (last_row_hold)      PASS, cone check     1.8 s
+covariance former, 107 (first_strip_hold)   PASS, cone check     1.9 s
+covariance former, control                  FAIL at step 87      50 s
+==========================================  ===================  ========
+
+The whole target took 51 s on three threads (60 s in an earlier run). An
+earlier input-unit miter without the state assertions was proved for 90 by property-directed
+reachability alone, in 1,224 s. ``make mutant-lanes-background`` runs the
+bubble run on a 7-lane copy of the ECO RTL, which passes, and on the same
+copy with ECO 10, which fails (100 s). Not checked: that the solver and the
+lanes read the load flags only at a load's first word is taken from their RTL
+and not proved, and base 98 and ECO 9, 13, 99 and 109 have neither a proof
+nor a test.

@@ -1,0 +1,20 @@
+// Behaviour of the kit's clock gate cell for the proofs: the enable, or the
+// scan enable, is latched while the clock is low and gates its high phase
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
