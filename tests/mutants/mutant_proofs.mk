@@ -22,8 +22,11 @@ COVARIANCE_REGISTER_mark_hold := mark_q load_mark
 COVARIANCE_REGISTER_last_row_hold := load_last_row_q load_last_row
 COVARIANCE_REGISTER_first_strip_hold := load_first_strip_q load_first_strip
 
-$(MUTANT_ECO_TREE)/rtl/rxd_covariance.sv: eco/rtl.patch rtl/rxd_covariance.sv
+# The ECO revision's sources, from a copy of its own; the copy keeps the
+# dates of unchanged files, so the sources are touched to stand as made
+$(COVARIANCE_RTL) &: eco/rtl.patch $(RTL)
 	$(MAKE) eco-tree ECO_DIR=$(patsubst %/tree,%,$(MUTANT_ECO_TREE))
+	@touch $(COVARIANCE_RTL)
 
 # Mutated sources. A script that changes no more than the module name fails.
 $(MUTANT_PROOF_DIR)/mutants/input_%.sv: tests/mutants/input_%.sed rtl/rxd_input.sv
