@@ -41,7 +41,7 @@ export FLOW_NETLIST := $(FLOW_BUILD)/synth.v
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/tools.mk $(PNR_HOOKS) \
   $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(RC_SETTINGS) $(SDC) constraints/rxd_common.sdc
 
-.PHONY: all synth floorplan place clean FORCE equiv ci ci-signoff ci-early ci-floorplan ci-scan ci-xprop \
+.PHONY: all synth floorplan place clean FORCE equiv ci ci-signoff ci-early ci-floorplan ci-spares ci-scan ci-xprop \
   signoff signoff-parts signoff-run eco-signoff-run eco-views-check ci-eco bench ci-steps ci-layout ci-clock ci-equiv lanes-bench clock-report interface-paths picture cts route eco finish
 all: place
 
@@ -91,7 +91,7 @@ endef
 $(eval $(call layout_stage,floorplan,$(BUILD_DIR)/synth.v,\
   flow/floorplan.tcl flow/macros.tcl flow/regions.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl))
 $(eval $(call layout_stage,place,$(BUILD_DIR)/floorplan.odb,\
-  flow/place.tcl flow/scan_stitch.tcl flow/timing_report.tcl))
+  flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/timing_report.tcl))
 
 # Density picture of the placed design
 $(BUILD_DIR)/reports/place/density.png: $(BUILD_DIR)/place.odb flow/density_image.tcl
@@ -151,7 +151,8 @@ CI_DEPTH := finish
 ci:
 	$(MAKE) --no-print-directory ci-steps LAST_STAGE=$(CI_DEPTH)
 
-ci-steps: ci-signoff $$(LAST_STAGE) ci-layout ci-early ci-equiv ci-floorplan ci-clock ci-scan ci-xprop lanes-bench ci-eco
+ci-steps: ci-signoff $$(LAST_STAGE) ci-layout ci-early ci-equiv ci-floorplan ci-clock ci-spares ci-scan ci-xprop \
+  lanes-bench ci-eco
 
 # The ECO revision: its bench on the patched copy, its stage on the routed
 # base with the layout and ECO checks, and the equivalence of its netlist
@@ -184,6 +185,17 @@ ci-layout: $(BUILD_DIR)/finish.odb
 
 ci-clock: $(BUILD_DIR)/reports/clock_report/clock.rpt
 
+# Spare islands of the finished layout against the flow's settings, with the
+# ECO's modules mapped onto the spare types, and the same check seen to fail
+# on broken copies of the layout
+SPARE_MODULES := column=rxd_flag_column mark=rxd_flag_window
+SPARE_NETLISTS = $(foreach pair,$(SPARE_MODULES),$(firstword $(subst =, ,$(pair)))=$(ECO_SPARE_MAP_DIR)/$(lastword $(subst =, ,$(pair)))/synth.v)
+
+ci-spares: $(BUILD_DIR)/finish.odb eco-spare-map
+	python3 scripts/check_spares.py --def $(BUILD_DIR)/final.def $(addprefix --eco-netlist ,$(SPARE_NETLISTS))
+	SPARES_FAULTS_DIR=build/spares-faults tests/faults/spares/run.sh $(BUILD_DIR)/final.def \
+	  $(foreach pair,$(SPARE_NETLISTS),$(lastword $(subst =, ,$(pair))))
+
 ci-floorplan: $(BUILD_DIR)/place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/place.def
 
@@ -215,7 +227,7 @@ signoff:
 	fi; \
 	exit $$status
 
-signoff-parts: $$(LAST_STAGE) signoff-run ci-layout equiv ci-floorplan ci-clock ci-scan ci-xprop lanes-bench \
+signoff-parts: $$(LAST_STAGE) signoff-run ci-layout equiv ci-floorplan ci-clock ci-spares ci-scan ci-xprop lanes-bench \
   interface-paths views-check eco-check eco-equiv eco-signoff-run eco-views-check
 
 # The finish stage writes final.def, final.v and final.gds beside finish.odb

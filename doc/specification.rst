@@ -1105,6 +1105,138 @@ The base layout prepares for this change in these ways:
 Macros, pins and the clock tree are frozen for the ECO, and at most 200
 existing cells may move or resize.
 
+Spare cells
+-----------
+
+After release 1.0, the base also carries spare cells, so that a later fix
+can be made in the metal layers alone. They go in after the first global
+placement, before the scan chains are stitched, and are held in place
+through every later stage. The flow's setting ``spares`` turns them off,
+and the flow then builds the base of release 1.0, with its two empty
+reserves and the cut clock leaves described above.
+
+Every spare is named ``spare_ISLAND_TYPE_N``, where ISLAND is ``xCCyRR``
+for a regular island (grid column and row), ``column`` or ``mark``, and
+TYPE is the cell's name without ``sg13g2_``. The gates and tie cells are
+marked dont_touch, so that no repair resizes or removes them. Each gate
+input is tied low and each output is left open. Each spare flop has its data
+input tied low, its reset tied high, its clock on clk_core and its scan
+enable on scan_en. It is an ordinary sink for the tree builder, so it hangs
+on a free-running clk_core leaf. In the scan stitch it follows the nearest
+clk_core flop of the chains, which keeps the order of the design's own flops
+as it is without spares. A tie cell drives at most eight inputs, the
+sign-off fanout limit.
+
+Regular islands stand on a grid of 250 um, 12 by 9 points centred on the
+core. An island takes the free rows nearest its grid point, within 100 um,
+and spreads its cells evenly over four rows at 70% fill. It keeps out of the
+macros and the hard blockages, and out of the corridors' soft blockages,
+which hold the buses, unless they hold the only free rows within reach. That
+is so for four islands, in the two middle corridors between back-to-back
+rows in each band. Other grid points over the macro bands find no rows, so
+92 of the 108 points get an island. A fix anywhere in the rows then has an island within 250 um, and
+about as far as the column count's wires reached in release 1.0 (190 um).
+A finer pitch costs more cells than the base can spare: at 150 um nearly
+three times as many islands would take about 4.5% of the cells.
+
+A regular island holds the mix below, 18 cells, and its own four tie-low
+and one tie-high cells for its 28 tied inputs and the two resets. The mix's
+own tie pair stays free for the constants of a fix.
+
+==================  =====  ======================================
+Cell                Count  Use in a fix
+==================  =====  ======================================
+sg13g2_sdfrbpq_1    2      register, with scan and reset
+sg13g2_nand2_1      2      logic
+sg13g2_nor2_1       2      logic
+sg13g2_inv_1        2      logic
+sg13g2_inv_4        1      inversion on a long net
+sg13g2_buf_2        1      buffer
+sg13g2_buf_8        1      buffer on a long net
+sg13g2_mux2_1       1      enable or select
+sg13g2_xor2_1       1      adders and compares
+sg13g2_xnor2_1      1      adders and compares
+sg13g2_a21oi_1      1      logic
+sg13g2_o21ai_1      1      logic
+sg13g2_tiehi        1      constant
+sg13g2_tielo        1      constant
+==================  =====  ======================================
+
+Two large islands take the place of the reserves: ``column`` is centred on
+the reserve beside the cs9 slice and ``mark`` on the reserve east of
+``mark_q``, each within 40 um of it, at 60% fill. They are sized from the
+ECO's own logic. ``make eco-spare-map`` synthesizes each new module with
+every cell outside the spare types barred, and each large island holds one
+and a half times every type that its module needs. Their buffers cover one
+and a half times the 14 that the ECO's long nets took in release 1.0.
+
+==================  ====================  ====================
+Cell                rxd_flag_column /     rxd_flag_window /
+                    ``column`` island     ``mark`` island
+==================  ====================  ====================
+sg13g2_sdfrbpq_1    11 / 17               8 / 12
+sg13g2_nand2_1      6 / 9                 15 / 23
+sg13g2_nor2_1       10 / 15               7 / 11
+sg13g2_inv_1        9 / 14                8 / 12
+sg13g2_inv_4        0 / 4                 0 / 4
+sg13g2_buf_2        0 / 6                 0 / 5
+sg13g2_buf_8        0 / 6                 0 / 5
+sg13g2_mux2_1       4 / 6                 6 / 9
+sg13g2_xor2_1       8 / 12                4 / 6
+sg13g2_xnor2_1      3 / 5                 6 / 9
+sg13g2_a21oi_1      9 / 14                5 / 8
+sg13g2_o21ai_1      5 / 8                 6 / 9
+sg13g2_tiehi        1 / 2                 1 / 2
+sg13g2_tielo        0 / 2                 0 / 2
+==================  ====================  ====================
+
+The spare flops count as the module's flops after the scan swap, and the
+module's tie-high cell holds the flops' resets, which the spare flops have
+tied already. ``scripts/check_spares.py`` (``make ci-spares``) holds the
+finished layout to these rules: names and fixed placement, the islands'
+spread and grid, the pitch, the mix, the ties, the open outputs, the flops'
+clock leaves, scan enable and chains, the chains' balance, and the large
+islands against the mapped modules.
+
+Metal-only change
+-----------------
+
+From release 1.1 the ECO revision is built on these spares and changes no
+cell of the base: its layout has the base's cells, fill included, at the
+base's places, and differs from it in wires and vias alone. The ECO stage
+(``flow/eco_spares.tcl``) reads the base's finished, filled layout, and:
+
+- maps each cell of the two modules, synthesized onto the spare types
+  (``make eco-spare-map``), onto a free spare of its type in the island
+  nearest the module's connections. The committed map ``eco/spares.map``
+  names the spare of every gate and flop; ``make eco-spare-assign`` writes it
+  afresh, and the stage checks it against the modules and the base;
+- takes each used spare's inputs off their tie cells onto the modules'
+  nets and connects its outputs; a spare flop keeps its clock leaf and its
+  place in the chains, and its Q net, which is its scan path, takes the
+  module's loads as well. Constants take a free tie cell of the island.
+  The four tie cells of cs9's spare data bits stay placed and lose their
+  loads;
+- puts a spare buffer (buf_8, else buf_2) beside the driver of every
+  changed net whose new loads lie more than 500 um away, for those loads
+  alone: the arriving flag's tap from the row select, about 2 mm, the
+  column count's five wires to the mark island, two of the column sum's
+  token bits and the box count's restart bit;
+- routes only the nets whose pins changed (``flow/eco_route.tcl``): every
+  other net's wiring is written as special wiring that the router holds
+  (``scripts/hold_wires.py``), the changed nets are routed on Metal2 to
+  Metal4 in that scratch design, and their wiring is spliced into the
+  patched layout. The splice is compared net by net with the patched layout,
+  and fails if any held net's wiring differs;
+- times the result on extracted wires and checks it as the base's finish
+  stage checks the base (``flow/eco_final.tcl``), then writes the netlist
+  and the GDS.
+
+A spare whose open output the base's wires leave without access for the
+router is passed by; ``eco_spares_blocked`` in ``flow/eco_settings.tcl``
+lists the two that a first route of the change found.
+
+
 Design review
 =============
 

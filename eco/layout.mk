@@ -48,42 +48,105 @@ $(ECO_MODULES_DIR)/%/synth.v: $(ECO_MODULES_DIR)/%/module.sdc FORCE
 	@$(MAKE) --no-print-directory -C $(ECO_TREE) ECO_COPY=1 synth TOP=$* BUILD_DIR=$(abspath $(@D)) \
 	  SDC=$(abspath $<) SYNTH_KEEP_MODULES=
 
-# ECO stage on the base's eco.odb: routed and repaired, with no fill to take
-# out of the reserves, as the base's finish stage reads it
-ECO_STAGE_INPUTS = $(ECO_BASE)/eco.odb $(ECO_BASE)/scan_chains.txt $(ECO_MAP) $(ECO_SYNTH)/synth.v \
-  $(ECO_MODULE_NETLISTS) flow/eco_change.tcl $(LATE_INPUTS) $(FLOW_COMMON)
+# Each new module mapped onto the spare cells' types alone, flops on their
+# plain twins, which sizes the large spare islands (scripts/check_spares.py)
+ECO_SPARE_MAP_DIR := $(ECO_DIR)/spare_map
+SPARE_TYPES = $(shell printf '%s\n' 'source flow/settings.tcl' \
+  'set types [concat [dict keys $$spare_mix] [dict keys $$spare_column_mix] [dict keys $$spare_mark_mix]]' \
+  'foreach {plain scan} $$scan_flops {set types [lmap type $$types {expr {$$type eq $$scan ? $$plain : $$type}}]}' \
+  'puts [lsort -unique $$types]' | tclsh)
+KIT_CELLS = $(shell sed -n 's/^ *cell *( *"\{0,1\}\(sg13g2_[a-z0-9_]*\)"\{0,1\} *).*/\1/p' $(firstword $(SLOW_LIBS)))
+ECO_SPARE_NETLISTS = $(foreach module,$(ECO_MODULES),$(ECO_SPARE_MAP_DIR)/$(module)/synth.v)
+
+$(ECO_SPARE_MAP_DIR)/%/synth.v: $(ECO_MODULES_DIR)/%/module.sdc FORCE
+	@test -n "$(SPARE_TYPES)" || { echo "eco: no spare types in flow/settings.tcl"; exit 1; }
+	@rm -f $(@D)/synth.stamp
+	@$(MAKE) --no-print-directory -C $(ECO_TREE) ECO_COPY=1 synth TOP=$* BUILD_DIR=$(abspath $(@D)) \
+	  SDC=$(abspath $<) SYNTH_KEEP_MODULES= SYNTH_DONT_USE="$(filter-out $(SPARE_TYPES),$(KIT_CELLS))"
+	@grep -E '^ +[0-9]+ +[0-9.]+ +(sg13g2|cells)' $(@D)/reports/synth/cells.rpt
+
+eco-spare-map: eco-tree
+	@$(MAKE) --no-print-directory eco-spare-map-parts
+
+eco-spare-map-parts: $$(ECO_SPARE_NETLISTS)
+	@test -n "$(ECO_MODULES)" || { echo "eco: the patches add no RTL module"; exit 1; }
+
+# ECO stage on metal and via layers only, on the base's finished layout:
+# the modules' cells are spares of the base (ECO_SPARE_MAP names each), and
+# only the nets whose pins change are routed, every other wire held
+ECO_SPARE_MAP := eco/spares.map
+ECO_STAGE_INPUTS = $(ECO_BASE)/finish.odb $(ECO_MAP) $(ECO_SPARE_MAP) $(ECO_SPARE_NETLISTS) \
+  flow/eco_spares.tcl flow/eco_netlist.tcl flow/eco_settings.tcl $(FLOW_COMMON)
+ECO_STAGE_ENV = env FLOW_BUILD=$(abspath $(ECO_LAYOUT)) FLOW_REPORTS=$(abspath $(ECO_LAYOUT))/reports/eco \
+  ECO_BASE_DB=$(abspath $(ECO_BASE))/finish.odb ECO_MAP=$(abspath $(ECO_MAP)) \
+  ECO_MODULE_NETLISTS="$(abspath $(ECO_SPARE_NETLISTS))"
 
 $(ECO_LAYOUT)/eco.stamp: $$(ECO_STAGE_INPUTS) FORCE
-	$(call stamp,$(ECO_STAGE_INPUTS),$(THREADS) $(TOOL_VERSIONS) $(ECO_MODULE_NETLISTS))
+	$(call stamp,$(ECO_STAGE_INPUTS),$(THREADS) $(TOOL_VERSIONS) $(ECO_SPARE_NETLISTS))
 
-$(ECO_LAYOUT)/eco.odb: $(ECO_LAYOUT)/eco.stamp
-	$(call eco_logged,eco,env FLOW_BUILD=$(abspath $(ECO_LAYOUT)) FLOW_REPORTS=$(abspath $(ECO_LAYOUT))/reports/eco \
-	  ECO_BASE_DB=$(abspath $(ECO_BASE))/eco.odb ECO_BASE_CHAINS=$(abspath $(ECO_BASE))/scan_chains.txt \
-	  ECO_MAP=$(abspath $(ECO_MAP)) ECO_SYNTH_NETLIST=$(abspath $(ECO_SYNTH))/synth.v \
-	  ECO_MODULE_NETLISTS="$(abspath $(ECO_MODULE_NETLISTS))" $(PNR_RUN) flow/eco_change.tcl)
+# The reconnected database, its DEF and the list of nets to route
+$(ECO_LAYOUT)/patched.def: $(ECO_LAYOUT)/eco.stamp
+	$(call eco_logged,eco,$(ECO_STAGE_ENV) ECO_SPARE_MAP=$(abspath $(ECO_SPARE_MAP)) $(PNR_RUN) flow/eco_spares.tcl)
 
-# Fill, checks and GDS: the base's finish stage, on the ECO's folder
-$(ECO_LAYOUT)/finish.stamp: $(ECO_LAYOUT)/eco.odb FORCE
-	$(call stamp,$(ECO_LAYOUT)/eco.odb flow/finish.tcl flow/merge_gds.py $(LATE_INPUTS) $(FLOW_COMMON),$(THREADS) $(TOOL_VERSIONS))
+# Every other wire held, the changed nets routed alone, their wiring spliced
+# into the patched DEF, and every held net's wiring compared with it
+$(ECO_LAYOUT)/scratch.def: $(ECO_LAYOUT)/patched.def scripts/hold_wires.py
+	python3 scripts/hold_wires.py hold --def $< --nets $(ECO_LAYOUT)/eco_nets.txt --lef $(TECH_LEF) --out $@
 
-$(ECO_LAYOUT)/finish.odb: $(ECO_LAYOUT)/finish.stamp
+$(ECO_LAYOUT)/routed.def: $(ECO_LAYOUT)/scratch.def flow/eco_route.tcl flow/eco_settings.tcl $(FLOW_COMMON)
+	$(call eco_logged,route,env FLOW_REPORTS=$(abspath $(ECO_LAYOUT))/reports/route ECO_SCRATCH_DEF=$(abspath $<) \
+	  ECO_NETS=$(abspath $(ECO_LAYOUT))/eco_nets.txt \
+	  ECO_ROUTED_DEF=$(abspath $@) $(PNR_RUN) flow/eco_route.tcl)
+
+$(ECO_LAYOUT)/spliced.def: $(ECO_LAYOUT)/routed.def
+	python3 scripts/hold_wires.py splice --def $(ECO_LAYOUT)/patched.def --routed $< \
+	  --nets $(ECO_LAYOUT)/eco_nets.txt --out $@.new
+	python3 scripts/hold_wires.py compare --def $(ECO_LAYOUT)/patched.def --def $@.new --nets $(ECO_LAYOUT)/eco_nets.txt
+	mv $@.new $@
+
+# Timing on extracted wires, the layout's checks, netlist and GDS
+$(ECO_LAYOUT)/finish.odb: $(ECO_LAYOUT)/spliced.def flow/eco_final.tcl flow/layout_checks.tcl flow/merge_gds.py \
+  $(LATE_INPUTS) $(FLOW_COMMON)
 	$(call eco_logged,finish,env FLOW_BUILD=$(abspath $(ECO_LAYOUT)) FLOW_REPORTS=$(abspath $(ECO_LAYOUT))/reports/finish \
-	  $(PNR_RUN) flow/finish.tcl)
+	  ECO_FINAL_DEF=$(abspath $<) $(PNR_RUN) flow/eco_final.tcl)
+
+# A fresh assignment of spares to the modules' cells, written into the
+# committed map: run after the modules or the base's spares change
+eco-spare-assign: eco-tree
+	@$(MAKE) --no-print-directory eco-spare-map-parts
+	$(call eco_logged,spare_assign,$(ECO_STAGE_ENV) ECO_SPARE_ASSIGN=$(abspath $(ECO_SPARE_MAP)) $(PNR_RUN) flow/eco_spares.tcl)
 
 eco-synth: eco-tree
 	@$(MAKE) --no-print-directory eco-synth-parts
 
-eco-synth-parts: $(ECO_SYNTH)/synth.v $$(ECO_MODULE_NETLISTS)
+eco-synth-parts: $(ECO_SYNTH)/synth.v $$(ECO_SPARE_NETLISTS)
 	@test -n "$(ECO_MODULES)" || { echo "eco: the patches add no RTL module"; exit 1; }
 
 eco-layout: eco-synth
 	@$(MAKE) --no-print-directory $(ECO_LAYOUT)/finish.odb
 
-# The layout's own gates, as for the base, and the ECO's limits
+# The layout's own gates, as for the base, and the ECO's limits against the
+# base's finished layout; then the ECO check seen to fail on copies of the
+# ECO's DEF in which a spare moved, a cell was added and a fill cell moved
+ECO_CHECK = python3 scripts/check_eco.py --base-def $(ECO_BASE)/final.def --base-netlist $(ECO_BASE)/final.v \
+  --eco-netlist $(ECO_LAYOUT)/final.v --spare-map $(ECO_SPARE_MAP)
+ECO_FAULTS := cell_moved cell_added fill_moved
+ECO_FAULTS_DIR := $(ECO_DIR)/faults
+
 eco-check: eco-layout
 	python3 scripts/check_layout.py --reports $(ECO_LAYOUT)/reports
-	python3 scripts/check_eco.py --base-def $(ECO_BASE)/eco.def --base-netlist $(ECO_BASE)/final.v \
-	  --eco-def $(ECO_LAYOUT)/final.def --eco-netlist $(ECO_LAYOUT)/final.v
+	$(ECO_CHECK) --eco-def $(ECO_LAYOUT)/final.def
+	@mkdir -p $(ECO_FAULTS_DIR)
+	@status=0; for fault in $(ECO_FAULTS); do \
+	  awk -f tests/faults/eco/$$fault.awk $(ECO_LAYOUT)/final.def > $(ECO_FAULTS_DIR)/$$fault.def; \
+	  if cmp -s $(ECO_LAYOUT)/final.def $(ECO_FAULTS_DIR)/$$fault.def; then \
+	    echo "FAIL eco fault $$fault: the fault changes nothing"; status=1; continue; fi; \
+	  $(ECO_CHECK) --eco-def $(ECO_FAULTS_DIR)/$$fault.def --only changed --pending /dev/null \
+	    > $(ECO_FAULTS_DIR)/$$fault.out 2>&1; code=$$?; \
+	  line=$$(grep "^FAIL changed" $(ECO_FAULTS_DIR)/$$fault.out); \
+	  if [ $$code -eq 1 ] && [ -n "$$line" ]; then echo "eco fault $$fault: seen to fail: $$line"; \
+	  else echo "FAIL eco fault $$fault: the check did not fail (exit $$code)"; cat $(ECO_FAULTS_DIR)/$$fault.out; status=1; fi; \
+	done; exit $$status
 
 # The ECO's routed netlist against the ECO RTL, by the project's equivalence
 # check run in the copy; -o keeps the copy's make from building the layout
@@ -96,6 +159,6 @@ eco-frozen: eco-layout
 	cd $(ECO_TREE) && signoff run $(ECO_CONFIG) --only frozen,equiv -j $(SIGNOFF_CORES) \
 	  -D eco=$(abspath $(ECO_DIR)) -D base=$(abspath $(ECO_BASE)) --out $(abspath $(ECO_DIR))/signoff-frozen
 
-.PHONY: eco-synth eco-synth-parts eco-layout eco-check eco-equiv eco-frozen
+.PHONY: eco-synth eco-synth-parts eco-layout eco-check eco-equiv eco-frozen eco-spare-map eco-spare-map-parts eco-spare-assign
 
 endif

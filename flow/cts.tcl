@@ -55,7 +55,12 @@ detailed_placement
 estimate_parasitics -placement
 
 source $::env(FLOW_DIR)/clock_balance.tcl
-source $::env(FLOW_DIR)/clock_eco_leaves.tcl
+
+# Spare flops are sinks of the tree already, so the ECO sites need no leaves
+# with room for new flops
+if {!$spares} {
+  source $::env(FLOW_DIR)/clock_eco_leaves.tcl
+}
 detailed_placement
 estimate_parasitics -placement
 file delete $report_dir/timing.rpt

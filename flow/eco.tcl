@@ -33,7 +33,7 @@ foreach inst $placed_before {
   $inst setPlacementStatus LOCKED
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin [expr {$spares ? $spare_setup_margin : $eco_setup_margin}]
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental

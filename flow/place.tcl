@@ -10,6 +10,11 @@ set_dont_use $place_dont_use
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# Spare islands, held in place from here on
+if {$spares} {
+  source $::env(FLOW_DIR)/spares.tcl
+}
+
 # Chains follow the cells' places
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
@@ -20,18 +25,21 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -case_ports
 
-# ECO reserve beside the mark register; detailed placement clears it
-set mark_cells [get_cells $eco_mark_register]
-if {[llength $mark_cells] != 1} {
-  error "place: $eco_mark_register matches [llength $mark_cells] cells, not one"
+# ECO reserve beside the mark register; detailed placement clears it. With
+# spares the mark island stands there instead.
+if {!$spares} {
+  set mark_cells [get_cells $eco_mark_register]
+  if {[llength $mark_cells] != 1} {
+    error "place: $eco_mark_register matches [llength $mark_cells] cells, not one"
+  }
+  set mark [$block findInst [get_full_name $mark_cells]]
+  set mark_box [$mark getBBox]
+  set side [expr {sqrt($eco_reserve_area)}]
+  set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+  set reserve_x0 [expr {[$mark_box xMax] / double($dbu) + $site_width}]
+  set reserve_y0 [expr {([$mark_box yMin] + [$mark_box yMax]) / 2.0 / $dbu - $side / 2}]
+  create_blockage -region [list $reserve_x0 $reserve_y0 [expr {$reserve_x0 + $side}] [expr {$reserve_y0 + $side}]]
 }
-set mark [$block findInst [get_full_name $mark_cells]]
-set mark_box [$mark getBBox]
-set side [expr {sqrt($eco_reserve_area)}]
-set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
-set reserve_x0 [expr {[$mark_box xMax] / double($dbu) + $site_width}]
-set reserve_y0 [expr {([$mark_box yMin] + [$mark_box yMax]) / 2.0 / $dbu - $side / 2}]
-create_blockage -region [list $reserve_x0 $reserve_y0 [expr {$reserve_x0 + $side}] [expr {$reserve_y0 + $side}]]
 
 detailed_placement
 

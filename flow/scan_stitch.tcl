@@ -90,16 +90,22 @@ proc driver_of {net} {
   return ""
 }
 
-# Flops by the clock that reaches them
+# Flops by the clock that reaches them; spare flops join the chains last
 set main_flops {}
 set mixed_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     continue
   }
   set source [clock_source [$inst findITerm CLK]]
   set flop_clock([$inst getName]) $source
-  if {$source eq $scan_clock_main} {
+  if {[string match spare_* [$inst getName]]} {
+    if {$source ne $scan_clock_main} {
+      error "scan stitch: spare flop [$inst getName] is clocked from '$source'"
+    }
+    lappend spare_flops $inst
+  } elseif {$source eq $scan_clock_main} {
     lappend main_flops $inst
   } elseif {$source eq $scan_clock_mixed} {
     lappend mixed_flops $inst
@@ -188,6 +194,35 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set chain_flops($chain) $flops
 }
 
+# Each spare flop follows the nearest clk_core flop of the chains, so that
+# the order of the design's own flops stays as it is without spares
+set spare_after {}
+foreach spare $spare_flops {
+  lassign [centre_of $spare] sx sy
+  set best ""
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    foreach inst $chain_flops($chain) {
+      lassign [centre_of $inst] x y
+      set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+  }
+  dict lappend spare_after $best $spare
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set flops {}
+  foreach inst $chain_flops($chain) {
+    lappend flops $inst
+    if {[dict exists $spare_after $inst]} {
+      lappend flops {*}[dict get $spare_after $inst]
+    }
+  }
+  set chain_flops($chain) $flops
+}
+
 # Old drivers of the scan outputs, tied low in the RTL
 set old_nets {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -271,4 +306,7 @@ set shortest [tcl::mathfunc::min {*}$sizes]
 set longest [tcl::mathfunc::max {*}$sizes]
 puts $chain_report [format "flops %d (clk_core %d, clk_mem %d), longest %d, shortest %d, spread %.1f%%" \
   $total [llength $main_flops] [llength $mixed_flops] $longest $shortest [expr {100.0 * ($longest - $shortest) / $longest}]]
+if {[llength $spare_flops] > 0} {
+  puts $chain_report "spare flops [llength $spare_flops], each after the nearest clk_core flop of the chains"
+}
 close $chain_report

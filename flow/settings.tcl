@@ -133,6 +133,87 @@ set place_density 0.70
 set place_seed 1
 set timing_derate 0.05
 
+# Spare cells for metal-only fixes, placed after global placement (flow/spares.tcl).
+# With spares at 0 the placement keeps the two ECO reserves empty instead, as
+# release 1.0 did.
+set spares 1
+
+# Regular islands on a grid of this pitch over the cell rows, each with the
+# mix below: master and count. Their inputs are tied low, the flops' resets
+# high, through tie cells of at most spare_tie_fanout loads.
+set spare_pitch 250.0
+set spare_mix {
+  sg13g2_sdfrbpq_1 2
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 2
+  sg13g2_inv_1 2
+  sg13g2_inv_4 1
+  sg13g2_buf_2 1
+  sg13g2_buf_8 1
+  sg13g2_mux2_1 1
+  sg13g2_xor2_1 1
+  sg13g2_xnor2_1 1
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_tiehi 1
+  sg13g2_tielo 1
+}
+set spare_tie_fanout 8
+set spare_island_rows 4
+set spare_island_fill 0.7
+
+# A regular island may move this far from its grid point to find free rows
+set spare_reach 100.0
+
+# Large islands at the ECO sites: one and a half times each type of the
+# ECO's modules mapped onto the spare types. rxd_flag_column maps to 11
+# flops, 9 a21oi, 9 inv_1, 4 mux2, 6 nand2, 10 nor2, 5 o21ai, 3 xnor2 and
+# 8 xor2; rxd_flag_window to 8 flops, 5 a21oi, 8 inv_1, 6 mux2, 15 nand2,
+# 7 nor2, 6 o21ai, 6 xnor2 and 4 xor2. The buffers cover one and a half
+# times the 14 that the ECO's long nets took in release 1.0, most of them
+# on the column count's wires to the narrow macro.
+set spare_column_mix {
+  sg13g2_sdfrbpq_1 17
+  sg13g2_nand2_1 9
+  sg13g2_nor2_1 15
+  sg13g2_inv_1 14
+  sg13g2_inv_4 4
+  sg13g2_buf_2 6
+  sg13g2_buf_8 6
+  sg13g2_mux2_1 6
+  sg13g2_xor2_1 12
+  sg13g2_xnor2_1 5
+  sg13g2_a21oi_1 14
+  sg13g2_o21ai_1 8
+  sg13g2_tiehi 2
+  sg13g2_tielo 2
+}
+set spare_mark_mix {
+  sg13g2_sdfrbpq_1 12
+  sg13g2_nand2_1 23
+  sg13g2_nor2_1 11
+  sg13g2_inv_1 12
+  sg13g2_inv_4 4
+  sg13g2_buf_2 5
+  sg13g2_buf_8 5
+  sg13g2_mux2_1 9
+  sg13g2_xor2_1 6
+  sg13g2_xnor2_1 9
+  sg13g2_a21oi_1 8
+  sg13g2_o21ai_1 9
+  sg13g2_tiehi 2
+  sg13g2_tielo 2
+}
+# The large islands are filled less, so that the ECO's wiring finds room
+set spare_large_fill 0.6
+set spare_large_reach 40.0
+
 # ECO stage on the routed database: margins that the repair aims to keep
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
+
+# With spares the base's last repair keeps a wider setup margin. On the first
+# base with spares the flow's extraction read the column bus's long wires
+# 0.34 ns more optimistic than sign-off's: u_covariance.chunk_q[59] met by
+# 0.129 ns here and missed by 0.214 ns there.
+set spare_setup_margin 0.45

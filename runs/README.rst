@@ -212,3 +212,33 @@ run's record in this folder. The mutant draw and coverage are recorded in
      - DRC 0, LVS pass, frozen 4 of 4, record 18 of 18
      - 135,301 placed, 127 added
      - Release 1.0
+   * - Spares, chains stitched by strips
+     - uncommitted
+     - route, stopped after the repairs
+     - +0.216 (global route)
+     - 0
+     - +0.068 (fast, global route)
+     - 1 track on 1 edge
+     - not routed
+     - 2,406 spares placed
+     - Spare cells in the base
+   * - Spares after the nearest chain flop
+     - uncommitted
+     - GDS; sign-off slack and electrical
+     - flow +0.129, sign-off -0.214
+     - sign-off -0.214
+     - sign-off +0.102
+     - 0
+     - router 0, electrical 28 of 28
+     - 2,406 spares
+     - Spare cells in the base
+   * - Spares, setup margin 0.45 ns in the last repair
+     - uncommitted
+     - GDS; sign-off slack and electrical
+     - flow +0.456, sign-off +0.308
+     - 0
+     - sign-off +0.095 (fast)
+     - 0
+     - router 0, electrical 28 of 28
+     - 137,165 placed (2,412 spares) / 2.529 mm2
+     - Spare cells in the base

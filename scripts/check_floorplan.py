@@ -152,6 +152,7 @@ class Layout:
         self.nets = {}
         self.net_use = {}
         self.net_layers = {}
+        self.status = {}
 
 
 SECTIONS = ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "SCANCHAINS", "BLOCKAGES", "VIAS",
@@ -241,6 +242,7 @@ def read_component(layout, tokens):
         if token in ("PLACED", "FIXED", "COVER") and tokens[i + 1] == "(":
             x, y = point_after(tokens, i + 1)
             place = (x / layout.dbu, y / layout.dbu, tokens[i + 5])
+            layout.status[name] = token
     layout.components[name] = (master, place)
 
 
@@ -616,14 +618,12 @@ class Netlist:
         return None
 
 
-def check_scan_chains(layout, masters, settings):
-    planned = int(setting(settings, "scan_chains"))
-    netlist = Netlist(layout, masters)
-    scan_inputs = sorted(name for name in layout.pins if fnmatch.fnmatchcase(name, "scan_in*"))
-    if not scan_inputs:
-        return False, "no scan_in pin"
+def trace_chains(netlist, scan_inputs):
+    """Follows each chain from its scan input; returns the flops of each
+    chain, the faults met, the lockup latches passed and the chains that
+    hold clk_mem flops."""
     faults = []
-    lengths = []
+    chains = []
     on_chain = set()
     lockups = 0
     mixed = set()
@@ -659,7 +659,19 @@ def check_scan_chains(layout, masters, settings):
             faults.append(f"chain from {port} stops at an unconnected pin after {len(chain)} flops")
         elif ending is not None and ending.replace("scan_out", "") != port.replace("scan_in", ""):
             faults.append(f"chain from {port} ends at {ending}")
-        lengths.append(len(chain))
+        chains.append([target for target, _ in chain])
+    return chains, faults, lockups, mixed
+
+
+def check_scan_chains(layout, masters, settings):
+    planned = int(setting(settings, "scan_chains"))
+    netlist = Netlist(layout, masters)
+    scan_inputs = sorted(name for name in layout.pins if fnmatch.fnmatchcase(name, "scan_in*"))
+    if not scan_inputs:
+        return False, "no scan_in pin"
+    chains, faults, lockups, mixed = trace_chains(netlist, scan_inputs)
+    lengths = [len(chain) for chain in chains]
+    on_chain = set(flop for chain in chains for flop in chain)
     scan_flops = [name for name in layout.components if netlist.is_scan_flop(name)]
     plain_flops = [name for name in layout.components if netlist.is_flop(name) and not netlist.is_scan_flop(name)]
     loose = len(scan_flops) - len(on_chain)

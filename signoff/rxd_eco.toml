@@ -22,25 +22,34 @@ synth = "$eco/synth/synth.v"
 def = "$eco/layout/final.def"
 gds = "$eco/layout/final.gds"
 
-# The start is the base's routed and repaired database before fill, which
-# the ECO stage reads. Macros, pins and the clock tree are frozen; the new
-# flops join the clock leaves, so the tree's sinks change and the project's
-# ECO check (scripts/check_eco.py) holds its cells and places instead.
+# The start is the base's finished layout, filled, from which the metal-only
+# ECO stage starts. Its cells, places and fill (base_layers), its clock tree,
+# macros, pins and outline stay; so do the wires, vias and fill of the grid's
+# layers, TopMetal1 and above. The ECO routes on Metal2 to Metal4, but a base
+# net that takes a new load is routed again whole, and three such nets had
+# Metal5 wires in the base, so Metal5 and Via4 change too.
+# The project's ECO check (scripts/check_eco.py) covers what this cannot state.
 [frozen]
-start = "$base/eco.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+start = "$base/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
-# The specification's limit: at most 200 base cells moved or resized
-[[goal]]
-figure = "eco_cells_changed"
-value = "cells_moved + cells_resized"
-max = 200
-
-# The change is about 80 gates and under twenty flops; the two modules come
-# to 113 cells with their tie cells, and the repair may add a few buffers
+# A change on metal and via layers only: no cell added, removed, moved or resized
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 # As in the base: the kit's extra DRC rules are left out, as a release run of a
 # block over 10,000 cells leaves them out, and the main deck runs in full

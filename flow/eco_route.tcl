@@ -1,0 +1,70 @@
+# ECO routing: the nets whose pins changed, alone, in a scratch design where
+# every other wire is held as special wiring (scripts/hold_wires.py), on the
+# ECO's layers only. Reads ECO_SCRATCH_DEF and writes ECO_ROUTED_DEF.
+
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/eco_settings.tcl
+source $::env(FLOW_TOOL_HOOKS)
+set report_dir $::env(FLOW_REPORTS)
+file mkdir $report_dir
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(ECO_SCRATCH_DEF)
+
+set_routing_layers -signal $eco_signal_layers
+foreach {layer share} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $share
+}
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+
+# The router also reports marks between held shapes alone, which the held
+# special wiring shows where the base's regular wiring merged them (slivers
+# of a net's own patches); the finished layout's own check covers those. The
+# count for the layout check is that of marks on the routed nets.
+set routed {}
+set handle [open $::env(ECO_NETS)]
+foreach name [split [read $handle] "\n"] {
+  if {$name ne ""} {
+    dict set routed $name 1
+  }
+}
+close $handle
+set on_routed 0
+set held_only 0
+set handle [open $report_dir/route_drc.rpt]
+set sources {}
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^violation type:} $line]} {
+    set sources {}
+  } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> text]} {
+    set sources [regexp -all -inline {net:(\S+)} $text]
+  } elseif {[regexp {^\s*bbox} $line]} {
+    set hit 0
+    foreach {whole name} $sources {
+      if {[dict exists $routed [string map {\\ ""} $name]] || [dict exists $routed $name]} {
+        set hit 1
+      }
+    }
+    if {$hit} {
+      incr on_routed
+    } else {
+      incr held_only
+    }
+  }
+}
+close $handle
+if {$on_routed + $held_only != [detailed_route_num_drvs]} {
+  error "ECO route: [expr {$on_routed + $held_only}] marks read from route_drc.rpt, the router counts [detailed_route_num_drvs]"
+}
+set summary_dir [file dirname $report_dir]/eco
+file mkdir $summary_dir
+set handle [open $summary_dir/route_summary.rpt w]
+puts $handle "detailed route violations: $on_routed"
+puts $handle "marks between held shapes alone: $held_only"
+close $handle
+write_def $::env(ECO_ROUTED_DEF)

@@ -1,0 +1,17 @@
+# Settings of the metal-only ECO stage, apart from the base's so that a
+# change here leaves the base's stages as they are
+
+# The layers that the ECO's nets may take (Metal5 and above are held)
+set eco_signal_layers Metal2-Metal4
+
+# A spare buffer beside the driver of any changed net whose new loads lie
+# further than this length (um), the first of these cells that is free within
+# the reach (um) of the driver
+set eco_buffer_length 500.0
+set eco_buffer_reach 250.0
+set eco_buffer_cells {sg13g2_buf_8 sg13g2_buf_2}
+
+# Spares whose open outputs the base's wires leave without access: the
+# router found none for these on a first route of the change (DRT-0073), so
+# the assignment passes them by
+set eco_spares_blocked {spare_x03y02_buf_2_0 spare_mark_mux2_1_5}
