@@ -107,7 +107,7 @@ CLOCK_FILES := flow/clock_gates.tcl flow/clock_trunk.tcl flow/clock_balance.tcl 
 $(eval $(call layout_stage,cts,$(BUILD_DIR)/place.odb,flow/cts.tcl $(CLOCK_FILES) $(LATE_INPUTS)))
 $(eval $(call layout_stage,route,$(BUILD_DIR)/cts.odb,flow/route.tcl $(LATE_INPUTS)))
 $(eval $(call layout_stage,eco,$(BUILD_DIR)/route.odb,flow/eco.tcl $(LATE_INPUTS)))
-$(eval $(call layout_stage,finish,$(BUILD_DIR)/eco.odb,flow/finish.tcl flow/merge_gds.py $(LATE_INPUTS)))
+$(eval $(call layout_stage,finish,$(BUILD_DIR)/eco.odb,flow/finish.tcl flow/layout_checks.tcl flow/merge_gds.py $(LATE_INPUTS)))
 
 # Clock report of the tree: insertion delay, macro lead and port skew
 $(BUILD_DIR)/reports/clock_report/clock.rpt: $(BUILD_DIR)/finish.odb scripts/clock_report.tcl
