@@ -15,9 +15,3 @@ proc wiring_fault_count {file} {
   utl::redirectFileEnd
   return $count
 }
-
-# Hold repair of the ends that miss the margin alone: ends that meet it get
-# no further padding, so that an ECO changes no more of the base than it must
-proc repair_hold_misses {margin} {
-  repair_timing -hold -hold_margin $margin -hold_missed_only
-}
