@@ -560,7 +560,7 @@ Across the pixel stream, pix_ready and the resets the change is at most
 6 ps, and the score stream and the clk_mem arrivals do not change. The
 block's own slack at pix_ready is 20 ps smaller at slow and 41 ps smaller at
 fast than in the base, for setup and hold alike, while its model figures are
-within 2 ps of the base's. We have not traced that difference. Every port
+within 2 ps of the base's. That difference has not been traced. Every port
 keeps its budget with room in both revisions.
 
 The other figures that differ are these.
@@ -608,6 +608,49 @@ those of release 1.0. The two abstracts differ only in the
 antenna figures of rst_mem_n. Each revision's constraints refer the port
 delays to a register whose clock arrives at that revision's own mean, so the
 chip should take the SDC of the same revision as the netlist and the models.
+
+Spare cells
+===========
+
+The flow now builds the base toward release 1.1, which is not yet signed
+off in both revisions; the views and figures of the sections above are
+those of release 1.0.1, whose layouts the commit of that release builds.
+The base toward release 1.1 carries 2,412 spare cells for
+metal-only fixes (*Tanana-RXD detector: specification*, section Spare
+cells): 92 regular islands on a 250 um grid, each of 23 cells (two scan
+flops, two NAND2, two NOR2, two inverters of drive 1 and one of drive 4, a
+buffer of drive 2 and one of drive 8, MUX2, XOR2, XNOR2, AOI21, OAI21, a
+free tie pair and the five ties that hold the inputs), and two large islands
+at the ECO's sites: ``column`` beside the cs9 slice, near
+(1045, 136) um, and ``mark`` east of ``mark_q`` in the covariance former.
+Every spare is named ``spare_ISLAND_TYPE_N`` and is fixed in place. Gate
+inputs are tied low and outputs open; spare flops hang on free-running
+clk_core leaves and sit in the scan chains. They cost 1.4% of the cell area
+(0.0345 mm2), 0.5 points of utilization and 0.42 uW of leakage at the
+typical corner.
+
+The ECO revision uses 141 of them (run record "ECO revision on the spares,
+metal only"). By unit, taking each island to the unit with the most cells
+around it:
+
+===================  =======  ======  ==============  =====
+Unit                 Islands  Spares  Used by the ECO  Left
+===================  =======  ======  ==============  =====
+column sums          24       679     72              607
+covariance former    18       537     69              468
+input unit           1        23      0               23
+line buffer          14       322     0               322
+output and FIFO      4        92      0               92
+solver lanes 0 to 3  33       759     0               759
+===================  =======  ======  ==============  =====
+
+A comparison of the two revisions' GDS, layer by layer, shows the masks
+that the ECO revision changes: Metal2, Metal3, Metal4 and Metal5, and Via1
+to Via4. Every front-end layer, Metal1, TopVia1 and TopMetal1 are those of
+the base, so the base's front-end masks, Metal1 and the grid's top layers
+serve both revisions. Metal5 and Via4 change only on three base nets that
+take a new load and were routed again whole.
+
 
 Checks
 ======

@@ -840,7 +840,7 @@ Macro rows
 
 The macros block Metal1 to Metal4, so nothing crosses a macro row vertically,
 and the only signal layer over a macro is Metal5. Their pins are on Metal2
-along one long edge. We keep the macros horizontal (R0 or MX), where the pins
+along one long edge. The macros stay horizontal (R0 or MX), where the pins
 escape in their own preferred direction. The macros form two bands, the line
 buffer along the north edge and the column sums along the south edge. All
 other logic lies in the centre between them and flows from the input at the
@@ -1214,14 +1214,19 @@ base's places, and differs from it in wires and vias alone. The ECO stage
 - takes each used spare's inputs off their tie cells onto the modules'
   nets and connects its outputs; a spare flop keeps its clock leaf and its
   place in the chains, and its Q net, which is its scan path, takes the
-  module's loads as well. Constants take a free tie cell of the island.
-  The four tie cells of cs9's spare data bits stay placed and lose their
-  loads;
+  module's loads as well. The modules' own tie cells take no spare: a
+  constant input keeps the tie that it has where that gives its value, and
+  otherwise joins a tie net of the island with room under the fanout limit
+  of eight. The four tie cells of cs9's spare data bits stay placed and lose
+  their loads;
 - puts a spare buffer (buf_8, else buf_2) beside the driver of every
-  changed net whose new loads lie more than 500 um away, for those loads
-  alone: the arriving flag's tap from the row select, about 2 mm, the
-  column count's five wires to the mark island, two of the column sum's
-  token bits and the box count's restart bit;
+  changed net whose new loads reach more than 500 um away, or whose driver
+  would drive more than eight loads: the buffer takes every new load, and
+  the furthest base loads as well where the driver would still pass eight.
+  Among them are the arriving flag's tap from the row select, about 2 mm,
+  the column count's five outputs, which drive cs9's spare data pins and
+  the mark island, and two base registers of cs9 that take new loads at a
+  fanout of eight;
 - routes only the nets whose pins changed (``flow/eco_route.tcl``): every
   other net's wiring is written as special wiring that the router holds
   (``scripts/hold_wires.py``), the changed nets are routed on Metal2 to

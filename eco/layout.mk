@@ -125,9 +125,10 @@ eco-synth-parts: $(ECO_SYNTH)/synth.v $$(ECO_SPARE_NETLISTS)
 eco-layout: eco-synth
 	@$(MAKE) --no-print-directory $(ECO_LAYOUT)/finish.odb
 
-# The layout's own gates, as for the base, and the ECO's limits against the
-# base's finished layout; then the ECO check seen to fail on copies of the
-# ECO's DEF in which a spare moved, a cell was added and a fill cell moved
+# The layout's own gates, as for the base, the ECO's limits against the
+# base's finished layout and every other net's wiring against the base's;
+# then the ECO check seen to fail on copies of the ECO's DEF in which a
+# spare moved, a cell was added and a fill cell moved
 ECO_CHECK = python3 scripts/check_eco.py --base-def $(ECO_BASE)/final.def --base-netlist $(ECO_BASE)/final.v \
   --eco-netlist $(ECO_LAYOUT)/final.v --spare-map $(ECO_SPARE_MAP)
 ECO_FAULTS := cell_moved cell_added fill_moved
@@ -136,6 +137,8 @@ ECO_FAULTS_DIR := $(ECO_DIR)/faults
 eco-check: eco-layout
 	python3 scripts/check_layout.py --reports $(ECO_LAYOUT)/reports
 	$(ECO_CHECK) --eco-def $(ECO_LAYOUT)/final.def
+	python3 scripts/hold_wires.py compare --def $(ECO_BASE)/final.def --def $(ECO_LAYOUT)/final.def \
+	  --nets $(ECO_LAYOUT)/eco_nets.txt
 	@mkdir -p $(ECO_FAULTS_DIR)
 	@status=0; for fault in $(ECO_FAULTS); do \
 	  awk -f tests/faults/eco/$$fault.awk $(ECO_LAYOUT)/final.def > $(ECO_FAULTS_DIR)/$$fault.def; \

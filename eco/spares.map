@@ -67,7 +67,6 @@ u_column_sum.u_cs[9].g_narrow.u_flag_column _099_ spare_column_mux2_1_0
 u_column_sum.u_cs[9].g_narrow.u_flag_column _101_ spare_column_mux2_1_1
 u_column_sum.u_cs[9].g_narrow.u_flag_column _105_ spare_column_mux2_1_2
 u_column_sum.u_cs[9].g_narrow.u_flag_column _108_ spare_column_mux2_1_3
-u_column_sum.u_cs[9].g_narrow.u_flag_column _110_ spare_column_tiehi_3
 u_covariance.u_flag_window box_q[0]$_DFFE_PP_ spare_mark_sdfrbpq_1_0
 u_covariance.u_flag_window box_q[1]$_DFFE_PP_ spare_mark_sdfrbpq_1_1
 u_covariance.u_flag_window box_q[2]$_DFFE_PP_ spare_mark_sdfrbpq_1_2
@@ -133,4 +132,3 @@ u_covariance.u_flag_window _098_ spare_mark_mux2_1_2
 u_covariance.u_flag_window _099_ spare_mark_mux2_1_3
 u_covariance.u_flag_window _104_ spare_mark_mux2_1_4
 u_covariance.u_flag_window _109_ spare_mark_mux2_1_6
-u_covariance.u_flag_window _115_ spare_mark_tiehi_2

@@ -5,8 +5,9 @@
 set eco_signal_layers Metal2-Metal4
 
 # A spare buffer beside the driver of any changed net whose new loads lie
-# further than this length (um), the first of these cells that is free within
-# the reach (um) of the driver
+# further than this length (um) or whose driver would pass sign-off's fanout
+# limit, the first of these cells that is free within the reach (um) of the
+# driver
 set eco_buffer_length 500.0
 set eco_buffer_reach 250.0
 set eco_buffer_cells {sg13g2_buf_8 sg13g2_buf_2}
@@ -15,3 +16,6 @@ set eco_buffer_cells {sg13g2_buf_8 sg13g2_buf_2}
 # router found none for these on a first route of the change (DRT-0073), so
 # the assignment passes them by
 set eco_spares_blocked {spare_x03y02_buf_2_0 spare_mark_mux2_1_5}
+
+# Sign-off's fanout limit, which the changed nets and the ties keep
+set eco_max_fanout 8

@@ -25,6 +25,24 @@ foreach {plain scan} $scan_flops {
   set plain_twin($scan) $plain
 }
 
+# Tie cells of the modules give constants, which the islands' ties serve;
+# they take no spare of their own. tie_value holds each module's tied nets.
+set tie_value {}
+foreach module_path $module_paths {
+  set kept {}
+  foreach cell [dict get $netlist_of $module_path cells] {
+    lassign $cell name master pins
+    if {$master in {sg13g2_tiehi sg13g2_tielo}} {
+      foreach {pin net_name} $pins {
+        dict set tie_value "$module_path $net_name" [expr {$master eq "sg13g2_tiehi"}]
+      }
+      continue
+    }
+    lappend kept $cell
+  }
+  dict set netlist_of $module_path cells $kept
+}
+
 # Spares by island and type, from their names: spare_ISLAND_TYPE_N
 set spares {}
 foreach inst [$block getInsts] {
@@ -281,13 +299,35 @@ proc reconnect {iterm net} {
 }
 
 # A constant takes a free tie spare of the module's island, one net each
+proc constant_value {name} {
+  global tie_value module_path
+  if {[regexp {^1'[bh]([01])$} $name -> value]} {
+    return $value
+  }
+  if {[dict exists $tie_value "$module_path $name"]} {
+    return [dict get $tie_value "$module_path $name"]
+  }
+  return ""
+}
+
+# A constant takes a tie net of the module's island with room under the
+# fanout limit, else a free tie spare of the island with a net of its own
 proc constant_net {value} {
-  global constant_nets spares module_island block module_path
+  global constant_nets spares module_island block module_path eco_max_fanout
+  set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+  set pin [expr {$value ? "L_HI" : "L_LO"}]
+  foreach inst [dict get $spares $module_island] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] - 1 < $eco_max_fanout} {
+      return $net
+    }
+  }
   if {[dict exists $constant_nets "$module_island $value"]} {
     return [dict get $constant_nets "$module_island $value"]
   }
-  set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
-  set pin [expr {$value ? "L_HI" : "L_LO"}]
   foreach inst [dict get $spares $module_island] {
     if {[[$inst getMaster] getName] eq $master && [[$inst findITerm $pin] getNet] eq "NULL"} {
       set net [odb::dbNet_create $block [db_name "$module_path.eco_constant_$value"]]
@@ -314,7 +354,8 @@ proc module_net {name {driver ""}} {
     return $net
   }
   set key "$module_path [port_key $ports $name]"
-  if {[regexp {^1'[bh]([01])$} $name -> value]} {
+  set value [constant_value $name]
+  if {$value ne ""} {
     return [constant_net $value]
   }
   set net ""
@@ -458,7 +499,8 @@ foreach module_path $module_paths {
         # An input that the module ties to the value that the spare's tie
         # gives already keeps its tie
         set old [$iterm getNet]
-        if {[regexp {^1'[bh]([01])$} $net_name -> value] && $old ne "NULL" && [$old getFirstOutput] ne "NULL"
+        set value [constant_value $net_name]
+        if {$value ne "" && $old ne "NULL" && [$old getFirstOutput] ne "NULL"
             && [[[$old getFirstOutput] getInst] getMaster] eq [$block_db findMaster [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]]} {
           continue
         }
@@ -488,8 +530,10 @@ dict for {name flag} $touched {
 }
 puts $change_report "nets left without a load: [llength $lost] ([join [lrange $lost 0 9] { }])"
 
-# A changed net whose new loads lie far from its driver gets a spare buffer
-# beside the driver for those loads; the base's own loads stay
+# A changed net whose new loads reach far from its driver, or whose driver
+# would pass the fanout limit, gets a spare buffer beside the driver. The
+# buffer takes every new load, and base loads too where the driver would
+# still drive more than the limit, those furthest from the driver first.
 set buffered 0
 proc free_buffer_near {x y master_names} {
   global spares eco_spares_blocked
@@ -512,22 +556,42 @@ proc free_buffer_near {x y master_names} {
 dict for {name flag} $touched {
   set net [$block findNet $name]
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+  if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL"
+      || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
   lassign [pin_point $driver] dx dy
-  set far {}
+  set new_loads {}
+  set base_loads {}
+  set farthest 0
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || ![dict exists $eco_pins $iterm]} {
+    if {![$iterm isInputSignal]} {
       continue
     }
     lassign [pin_point $iterm] x y
-    if {abs($x - $dx) + abs($y - $dy) > $eco_buffer_length * $dbu} {
-      lappend far $iterm
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {[dict exists $eco_pins $iterm]} {
+      lappend new_loads $iterm
+      set farthest [expr {max($farthest, $distance)}]
+    } else {
+      lappend base_loads [list $distance $iterm]
     }
   }
-  if {[llength $far] == 0} {
+  set fanout [expr {[llength $new_loads] + [llength $base_loads] + [llength [$net getBTerms]]}]
+  if {[llength $new_loads] == 0 || ($farthest <= $eco_buffer_length * $dbu && $fanout <= $eco_max_fanout)} {
     continue
+  }
+  set far $new_loads
+  set left [expr {$fanout - [llength $new_loads] + 1}]
+  foreach entry [lsort -integer -decreasing -index 0 $base_loads] {
+    if {$left <= $eco_max_fanout} {
+      break
+    }
+    lappend far [lindex $entry 1]
+    incr left -1
+  }
+  if {[llength $far] > $eco_max_fanout} {
+    error "ECO: a buffer of $name would drive [llength $far] loads, over $eco_max_fanout"
   }
   set buffer ""
   foreach cell $eco_buffer_cells {
@@ -548,8 +612,9 @@ dict for {name flag} $touched {
   }
   lappend used_spares [$buffer getName]
   incr buffered
-  puts $change_report [format "buffer: %s drives %d loads of %s over %.0f um, %.1f um from the driver" \
-    [$buffer getName] [llength $far] [plain_name $net] [expr {$eco_buffer_length}] [expr {$distance / double($dbu)}]]
+  puts $change_report [format "buffer: %s drives %d loads of %s (%d new, the farthest %.0f um away; fanout %d), %.1f um from the driver" \
+    [$buffer getName] [llength $far] [plain_name $net] [llength $new_loads] [expr {$farthest / double($dbu)}] $fanout \
+    [expr {$distance / double($dbu)}]]
 }
 
 # Nothing but connections changed

@@ -1,0 +1,159 @@
+=========================================
+ECO revision on the spares, metal only
+=========================================
+
+These runs rebuilt the ECO revision (window bad-pixel rejection) on the base
+with spares (run record "Spare cells in the base") as a change of wires and
+vias alone (specification, section *Metal-only change*). Every run was on
+this machine at THREADS 8, in a working tree after 1f833c2 that joins main
+after 6ca3c24; the base was the spares base of that tree.
+
+Spare map
+=========
+
+``make eco-spare-map`` synthesized the two modules onto the spare types:
+``rxd_flag_column`` 66 cells (11 flops, 54 gates, one tie-high) and
+``rxd_flag_window`` 66 cells (8 flops, 57 gates, one tie-high), 132 in all
+against 113 with the whole library. ``make eco-spare-assign`` gave each its
+spare in the island nearest the module's base pins: the column count in the
+``column`` island (226 um from the mean of its base pins, which the arriving
+flag's tap in the line buffer pulls north) and the window count in the
+``mark`` island (38 um). The map is ``eco/spares.map``, 132 lines.
+
+Runs
+====
+
+==========================================  ==================================  ===================================
+Run                                         Result                              Next
+==========================================  ==================================  ===================================
+Buffer beside the driver of every changed   stops: no free buf_8 within 250 um  buffer only the new loads, past
+net with a load over 300 um away            of ``u_column_sum.at_q[4]``, whose  500 um, with buf_2 as a second
+                                            base loads spread over the column   choice
+                                            sums
+Spares reconnected                          stops: the spares are dont_touch    free each spare, tie net and net
+                                                                                that the change touches
+Changed nets routed with every other wire   stops: no access point for the      Metal2 bars over every open spare
+held                                        outputs of                          output in the base
+                                            ``spare_x03y02_buf_2_0`` and
+                                            ``spare_mark_mux2_1_5``, which the
+                                            base's Metal2 covers
+Metal2 bars over the 1,893 open outputs     the base's router left 2,114        bars taken out again; the two
+in the base                                 violations after 16 rounds (the     spares listed as blocked, which
+                                            tie nets against the bars) and 273  the assignment passes by
+                                            nets over the antenna ratio
+Two spares listed as blocked                215 nets routed in 12 s, 0 marks    sign-off frozen and equiv
+                                            on them; held wiring unchanged;
+                                            flow setup +0.459 ns, hold +0.099
+                                            ns (fast)
+Sign-off frozen and equiv                   equiv 6 of 6; frozen fails on       hold the grid's layers only
+(``make eco-frozen``)                       Via4 and Metal5: three base nets
+                                            that take a new load were routed
+                                            again whole and lost their Metal5
+                                            wires
+Those three nets' wiring kept for the       the router kept the base wiring of  not taken; Via4 and Metal5 are not
+router to extend (a trial in a copy)        23 of the 32 nets that only gain a  held
+                                            load, not that of
+                                            ``u_column_sum.at_q[5]``
+==========================================  ==================================  ===================================
+
+The change
+==========
+
+From ``reports/eco/eco_change.rpt`` of the last run: 132 spares take the
+modules' cells and nine more spare buffers drive the new loads of long nets
+(five column count outputs to the ``mark`` island, the arriving flag's tap
+from ``u_line_buffer.row_q[60]``, about 2 mm, the column sum's
+``at_q[4]`` and ``at_q[5]`` and the covariance former's ``second_q[6]``).
+19 spare flops are taken, all in the two large islands. 215 nets change
+pins: 122 new, 36 base nets that gain a load and 57 that lose one (among
+them the tie nets and the four ties of cs9's spare data bits, which stay
+placed without loads). No cell is added, removed, moved or resized.
+
+The scratch design held 136,593 nets as special wiring. The router left no
+mark on a routed net and three between held shapes alone, where the base's
+merged wiring had slivers. Splicing the routes back changed no held net's
+wiring (``hold_wires.py compare``: 136,622 nets compared, 0 differ), the
+finished ECO layout's wiring equals the base's final DEF on every net but
+the 215 (the same comparison, which ``make eco-check`` runs), and the
+router's check of the finished wiring found nothing.
+
+============================================  =====================================
+Check                                         Result
+============================================  =====================================
+Layout check (``scripts/check_layout.py``)    10 of 10: router 0, final DRC 0,
+                                              antenna 0, wiring 0, unrouted 0,
+                                              supply, placement, endpoints; setup
+                                              +0.459 ns, hold +0.099 ns over 4
+                                              scenes
+ECO check (``scripts/check_eco.py``)          6 of 6: 317,455 cells, fill
+                                              included, none moved, resized,
+                                              removed or added; clock cells and
+                                              every register's clock net as in
+                                              the base; 141 of 2,412 spares used;
+                                              19 spare flops; scan connections
+                                              as in the base; chains 2,766 to
+                                              2,801 flops (1.2%)
+ECO check, fault inputs                       a spare moved two sites, a cell
+                                              added and a fill cell moved: each
+                                              fails ``changed``
+Spares by unit (``scripts/spare_report.py``)  column sums 72 of 679 used, the
+                                              covariance former 69 of 537; no
+                                              other unit's islands used
+============================================  =====================================
+
+Masks
+=====
+
+``scripts/compare_gds_layers.py`` compared the two revisions' GDS layer by
+layer (5 min 37 s). Of 34 layers, eight differ: Metal2, Via1, Via2, Metal3,
+Via3, Metal4, Via4 and Metal5. Every front-end layer, Metal1, TopVia1 and
+TopMetal1 are the same; the layout has no TopVia2 or TopMetal2 shape. Metal1
+stays the same because the new wires' Metal1 lies inside the cells' own pin
+shapes. Via4 (6 shapes) and Metal5 (17 shapes) change only on the three
+base nets above.
+
+Whole sign-off runs
+===================
+
+Both whole runs read the layouts of the working tree above, side by side at
+-j 4 each; a fresh clone of that tree's commit rebuilt both layouts byte for
+byte the same (the CI trial of the same day, final DEF and netlist compared
+with ``cmp``). The lock check has no lock beside that tree and stands as not
+applicable.
+
+=============================  ===================================  ===================================
+Figure (sign-off)              Base with spares (``make             ECO on the spares (``make
+                               signoff-run``)                       eco-signoff-run``)
+=============================  ===================================  ===================================
+Verdict                        SIGNOFF PASS, 28 checks              SIGNOFF FAIL: 27 passed, electrical
+                                                                    and goals failed
+Wall time, peak memory         58 min, 12.2 GB                      53 min
+Setup slack, func slow         +0.308 ns                            +0.308 ns
+Hold slack, fast               +0.095 ns                            +0.095 ns
+Power (workload, typical)      127.4 mW                             127.6 mW
+Wire length                    8.954 m                              8.972 m
+Cell area                      2.5287 mm2                           2.5287 mm2
+frozen                         not applicable                       10 of 10: ports, pins, pin order,
+                                                                    outline, base layers, clock tree,
+                                                                    TopVia1 and TopMetal1 unchanged
+equiv, lvs, drc, mutants       6 of 6, 11 of 11, 3 of 3, 2 of 2     6 of 6, 11 of 11, 3 of 3, 13 of 13
+=============================  ===================================  ===================================
+
+The ECO run failed on two counts:
+
+- electrical, 16 of 28: the slew at cs9's spare data pins A_DIN[12:15] is
+  0.751 ns against the macro's 0.595 ns, since the spare flops of the column
+  count (sdfrbpq_1) drive them together with their scan wires; and
+  ``addend_load_q`` and ``delta_load_q`` of cs9's slice drive 10 loads
+  against the limit of 8, their base fanout of 8 and two new loads.
+- goals, cells_added 2 of at most 0: the modules' two tie-high cells took
+  the two free tie spares ``spare_column_tiehi_3`` and ``spare_mark_tiehi_2``.
+  A free tie spare has no connection at all, and sign-off counts a cell as
+  added when the start's netlist has none of its pins connected.
+
+The stage now buffers every new load of a net that has one far away, and the
+furthest base loads where the driver would pass 8, and the modules' tie
+cells take no spare: their constants join the islands' tie nets. That change
+was written during the release run of 1.0.1, which had the machine alone,
+and the ECO's whole sign-off was not run again after it (see the README's
+release notes for what stays open).
