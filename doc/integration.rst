@@ -560,7 +560,7 @@ Across the pixel stream, pix_ready and the resets the change is at most
 6 ps, and the score stream and the clk_mem arrivals do not change. The
 block's own slack at pix_ready is 20 ps smaller at slow and 41 ps smaller at
 fast than in the base, for setup and hold alike, while its model figures are
-within 2 ps of the base's. We have not traced that difference. Every port
+within 2 ps of the base's. That difference has not been traced. Every port
 keeps its budget with room in both revisions.
 
 The other figures that differ are these.

@@ -840,7 +840,7 @@ Macro rows
 
 The macros block Metal1 to Metal4, so nothing crosses a macro row vertically,
 and the only signal layer over a macro is Metal5. Their pins are on Metal2
-along one long edge. We keep the macros horizontal (R0 or MX), where the pins
+along one long edge. The macros stay horizontal (R0 or MX), where the pins
 escape in their own preferred direction. The macros form two bands, the line
 buffer along the north edge and the column sums along the south edge. All
 other logic lies in the centre between them and flows from the input at the
