@@ -222,3 +222,13 @@ run's record in this folder. The mutant draws and coverage are recorded in
      - base 30 of 30, 17 of 20; ECO 27 of 30, 15 of 20; 5 survivors proved to change no output read
      - -
      - Second mutant draw
+   * - Release 1.0.1, make signoff --release from a fresh clone
+     - c543cd6
+     - both revisions, SIGNOFF PASS (30 checks each), 2 h 25 min, 14.1 GB
+     - sign-off +0.363
+     - 0
+     - sign-off +0.079 / +0.078 (fast)
+     - 0
+     - DRC 0, LVS pass, lock 2 of 2 (base), frozen 4 of 4 (ECO), records 17 and 18
+     - 135,177 / 135,301 placed
+     - Release 1.0.1

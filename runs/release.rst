@@ -1,3 +1,58 @@
+==============
+Release 1.0.1
+==============
+
+Release 1.0.1 is commit c543cd6. ``make signoff SIGNOFF_FLAGS=--release``
+ran once from a fresh clone of it (``/work/rel101``, the lock beside the
+checkout, an empty home and a new build folder), with nothing else running
+on the machine: 2 h 24 min 41 s of wall time (8,682 s), a peak of 14.1 GB,
+exit 0. It rebuilt every stage of both revisions, ran both whole sign-offs
+with the release bars, and every project check, both revisions' view checks
+and the correlation of their parasitics with sign-off's passed.
+
+Base revision::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  lvs          11 of 11 items passed, 1239 s
+    PASS  electrical   28 of 28 items passed, 1566 s
+    PASS  slack        63 of 63 items passed, 1573 s
+    PASS  drc          3 of 3 items passed, 2276 s
+    PASS  power        4 of 4 items passed, 2416 s
+    PASS  ir           2 of 2 items passed, 2867 s
+    PASS  gatesim      20 of 20 items passed, 3634 s
+    PASS  mutants      2 of 2 items passed, 3880 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rxd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+ECO revision, in its patched copy (no lock beside it)::
+
+    PASS  equiv        6 of 6 items passed, 453 s
+    PASS  frozen       4 of 4 items passed, 586 s
+    PASS  electrical   28 of 28 items passed, 624 s
+    PASS  slack        63 of 63 items passed, 636 s
+    PASS  lvs          11 of 11 items passed, 1438 s
+    PASS  drc          3 of 3 items passed, 2142 s
+    PASS  ir           2 of 2 items passed, 2620 s
+    PASS  mutants      13 of 13 items passed, 3686 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rxd_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Figures (sign-off): setup +0.363 ns in both, hold +0.079 ns (base) and
++0.078 ns (ECO) at the fast corner, power 126.06 and 126.39 mW, cell area
+2.4988 and 2.5011 mm2, the same as ``runs/signoff.csv``. The project's
+checks in the same run: the layout check 10 of 10 in both revisions, the
+equivalence of both routed netlists with their RTL (EQUIVALENT), the
+floorplan check 7 of 7, the clock report, the scan shift (8 chains) and
+four-state simulations, the bubble run at 7 lanes, the ECO check 6 of 6,
+the interface paths, and for each revision the view checks (abstract, the
+models of func, shift and capture at three corners over the slew and load
+grid, every fault input seen to fail) and ``views-rc-check`` (every net's
+capacitance within 1% or 0.1 fF of sign-off's, the largest difference
+0.00%). The kit's extra DRC rules are not run, as a release of a block over
+10,000 cells leaves them out.
+
 ============
 Release 1.0
 ============
