@@ -223,7 +223,7 @@ run's record in this folder. The mutant draws and coverage are recorded in
      - -
      - Second mutant draw
    * - Spares, chains stitched by strips
-     - working tree after 6ca3c24
+     - working tree after 1f833c2
      - route, stopped after the repairs
      - +0.216 (global route)
      - 0
@@ -233,7 +233,7 @@ run's record in this folder. The mutant draws and coverage are recorded in
      - 2,406 spares placed
      - Spare cells in the base
    * - Spares after the nearest chain flop
-     - working tree after 6ca3c24
+     - working tree after 1f833c2
      - GDS; sign-off slack and electrical
      - flow +0.129, sign-off -0.214
      - sign-off -0.214
@@ -243,7 +243,7 @@ run's record in this folder. The mutant draws and coverage are recorded in
      - 2,406 spares
      - Spare cells in the base
    * - Spares, setup margin 0.45 ns in the last repair
-     - working tree after 6ca3c24
+     - working tree after 1f833c2
      - GDS; sign-off slack and electrical
      - flow +0.456, sign-off +0.308
      - 0
@@ -252,3 +252,13 @@ run's record in this folder. The mutant draws and coverage are recorded in
      - router 0, electrical 28 of 28
      - 137,165 placed (2,412 spares) / 2.529 mm2
      - Spare cells in the base
+   * - Release 1.0.1, make signoff --release from a fresh clone
+     - c543cd6
+     - both revisions, SIGNOFF PASS (30 checks each), 2 h 25 min, 14.1 GB
+     - sign-off +0.363
+     - 0
+     - sign-off +0.079 / +0.078 (fast)
+     - 0
+     - DRC 0, LVS pass, lock 2 of 2 (base), frozen 4 of 4 (ECO), records 17 and 18
+     - 135,177 / 135,301 placed
+     - Release 1.0.1
