@@ -151,9 +151,21 @@ The ECO run failed on two counts:
   A free tie spare has no connection at all, and sign-off counts a cell as
   added when the start's netlist has none of its pins connected.
 
-The stage now buffers every new load of a net that has one far away, and the
-furthest base loads where the driver would pass 8, and the modules' tie
-cells take no spare: their constants join the islands' tie nets. That change
-was written during the release run of 1.0.1, which had the machine alone,
-and the ECO's whole sign-off was not run again after it (see the README's
-release notes for what stays open).
+The stage now buffers every new load of a net that has one far away or
+whose driver would pass 8 (and the furthest base loads where the driver
+would still pass 8), and the modules' tie cells take no spare: their
+constants join the islands' tie nets. The map lost its two tie lines (130
+cells); ``make eco-spare-assign`` wrote the same map. Eleven spare buffers
+now drive the new loads: the five column count outputs (4 to 6 loads each,
+the farthest about 1.3 mm away, cs9's spare data pins among them), cs9's
+``delta_load_q`` and ``addend_load_q`` (8 new loads each, the drivers down
+to 3), the arriving flag's tap (2 loads 1,978 um away), ``at_q[4]``,
+``at_q[5]`` and ``second_q[6]``. Layout check 10 of 10 (setup +0.462 ns,
+hold +0.099 ns), ECO check 6 of 6 (141 spares used), every other net's
+wiring equal to the base's. ``signoff run signoff/rxd_eco.toml --only
+electrical,frozen,goals`` on that layout: electrical 28 of 28, frozen 10 of
+10, and the goals on cells added, removed, moved and resized all met at 0;
+the goals whose figures only a whole run measures gave errors for want of
+them, so the run ended SIGNOFF FAIL. The ECO's whole sign-off was not run
+again. A clean-clone CI trial of the branch's last commit passed in 1,309 s
+and rebuilt this ECO layout byte for byte.
