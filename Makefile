@@ -133,14 +133,20 @@ $(BUILD_DIR)/reports/finish/layout.png: $(BUILD_DIR)/finish.odb scripts/layout_p
 
 picture: $(BUILD_DIR)/reports/finish/layout.png
 
-# The README's pictures, written by this rule into doc/: the base's layout,
-# and the ECO revision's two sites with its new cells in colour 7, reduced to
-# a palette of 48 colours by ImageMagick
-ECO_PICTURE_MARK := *u_flag_column* *u_flag_window*
-doc-pictures: $(BUILD_DIR)/reports/finish/layout.png eco-layout
+# The README's pictures, written by this rule into doc/: the base's layout
+# with its spare cells in colour 7, and the ECO revision's two sites (the
+# large spare islands) with the spares that the ECO connects in colour 7,
+# reduced to a palette of 48 colours by ImageMagick
+BASE_PICTURE_MARK := spare_*
+ECO_PICTURE_SITES := spare_column_* spare_mark_*
+$(BUILD_DIR)/reports/finish/layout_spares.png: $(BUILD_DIR)/finish.odb scripts/layout_picture.tcl
+	$(call run_logged,layout_spares_picture,env LAYOUT_DEF=$(abspath $(BUILD_DIR))/final.def LAYOUT_IMAGE=$(abspath $@) \
+	  LAYOUT_MARK="$(BASE_PICTURE_MARK)" $(VIEW_RUN) -gui scripts/layout_picture.tcl)
+
+doc-pictures: $(BUILD_DIR)/reports/finish/layout_spares.png eco-layout
 	$(call run_logged,eco_picture,env LAYOUT_DEF=$(abspath $(ECO_LAYOUT))/final.def \
-	  LAYOUT_IMAGE=$(abspath $(ECO_LAYOUT))/reports/finish/site.png LAYOUT_MARK="$(ECO_PICTURE_MARK)" LAYOUT_MARGIN=35 \
-	  LAYOUT_WIDTH=400 $(VIEW_RUN) -gui scripts/layout_picture.tcl)
+	  LAYOUT_IMAGE=$(abspath $(ECO_LAYOUT))/reports/finish/site.png LAYOUT_MARK_FILE=$(abspath $(ECO_LAYOUT))/eco_spares_used.txt \
+	  LAYOUT_SITES="$(ECO_PICTURE_SITES)" LAYOUT_MARGIN=35 LAYOUT_WIDTH=400 $(VIEW_RUN) -gui scripts/layout_picture.tcl)
 	magick $< -colors 48 doc/layout.png
 	magick $(ECO_LAYOUT)/reports/finish/site0.png $(ECO_LAYOUT)/reports/finish/site1.png -bordercolor white -border 2 \
 	  +append -colors 48 doc/layout_eco.png

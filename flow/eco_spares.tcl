@@ -644,6 +644,12 @@ foreach name [lsort [dict keys $touched]] {
   puts $route_list $name
 }
 close $route_list
+set used_list [open $build_dir/eco_spares_used.txt w]
+puts $used_list "# Spare cells that the ECO connects, written by the ECO stage (flow/eco_spares.tcl)"
+foreach name [lsort -unique $used_spares] {
+  puts $used_list $name
+}
+close $used_list
 puts $change_report "spares used: [llength $used_spares] ([llength [lsort -unique $used_spares]] distinct), $buffered as buffers"
 puts $change_report "nets to route: [dict size $touched]"
 puts $change_report "cells added 0, removed 0, moved 0, resized 0"

@@ -1,9 +1,11 @@
-# Picture of the routed layout in LAYOUT_DEF: macros, cells by unit, ECO reserves and clock wiring.
-# LAYOUT_WIDTH sets the picture's width in pixels (800 if unset). With
-# LAYOUT_MARK (instance name patterns), those cells are drawn in colour 7 and,
-# with LAYOUT_MARGIN (um), one picture is written of each pattern's cells and
-# that margin around them, as LAYOUT_IMAGE with the pattern's index before its
-# extension, instead of the whole die.
+# Picture of the routed layout in LAYOUT_DEF: macros, cells by unit, marked cells and clock wiring.
+# LAYOUT_WIDTH sets the picture's width in pixels (800 if unset). Cells that
+# match LAYOUT_MARK (instance name patterns) or are named in the file
+# LAYOUT_MARK_FILE (one name a line, # starts a comment) are drawn in colour 7.
+# With LAYOUT_SITES (instance name patterns) and LAYOUT_MARGIN (um), one
+# picture is written of each pattern's cells and that margin around them, as
+# LAYOUT_IMAGE with the pattern's index before its extension, instead of the
+# whole die.
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
@@ -41,6 +43,28 @@ if {[info exists ::env(LAYOUT_MARK)]} {
     }
   }
 }
+if {[info exists ::env(LAYOUT_MARK_FILE)]} {
+  set marked 0
+  set names [open $::env(LAYOUT_MARK_FILE)]
+  foreach line [split [read $names] "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string index $name 0] eq "#"} {
+      continue
+    }
+    if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+      error "layout picture: no instance $name, named in $::env(LAYOUT_MARK_FILE)"
+    }
+    if {[select -type Inst -name $name -highlight 7] != 1} {
+      error "layout picture: $name, named in $::env(LAYOUT_MARK_FILE), does not select one instance"
+    }
+    incr marked
+  }
+  close $names
+  if {$marked == 0} {
+    error "layout picture: $::env(LAYOUT_MARK_FILE) names no instance"
+  }
+  puts "layout picture: $marked cells of $::env(LAYOUT_MARK_FILE) marked"
+}
 gui::clear_selections
 
 set width 800
@@ -49,10 +73,10 @@ if {[info exists ::env(LAYOUT_WIDTH)]} {
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-if {[info exists ::env(LAYOUT_MARGIN)]} {
+if {[info exists ::env(LAYOUT_SITES)]} {
   # A square around each pattern's cells, as its own picture
   set index 0
-  foreach pattern $::env(LAYOUT_MARK) {
+  foreach pattern $::env(LAYOUT_SITES) {
     set box {}
     foreach inst [$block getInsts] {
       if {[string match $pattern [$inst getName]]} {
@@ -66,6 +90,9 @@ if {[info exists ::env(LAYOUT_MARGIN)]} {
             [expr {max($x1, [lindex $corners 2])}] [expr {max($y1, [lindex $corners 3])}]]
         }
       }
+    }
+    if {$box eq {}} {
+      error "layout picture: no instance matches the site $pattern"
     }
     lassign $box x0 y0 x1 y1
     set side [expr {max($x1 - $x0, $y1 - $y0) / double($dbu) + 2 * $::env(LAYOUT_MARGIN)}]
