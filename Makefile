@@ -175,7 +175,7 @@ ci-steps: model-tests ci-signoff mutant-proofs mutant-lanes-background $$(LAST_S
 
 # The ECO revision: its bench on the patched copy, its stage on the routed
 # base with the layout and ECO checks, and the equivalence of its netlist
-ci-eco: eco-bench eco-check eco-equiv
+ci-eco: eco-bench eco-check eco-masks eco-equiv
 
 # The equivalence of the last netlist with the RTL; a failure or a missing
 # answer passes CI only while signoff/pending holds a layout_equiv row
@@ -252,7 +252,7 @@ signoff:
 	exit $$status
 
 signoff-parts: $$(LAST_STAGE) signoff-run ci-layout equiv ci-floorplan ci-clock ci-spares ci-scan ci-xprop lanes-bench \
-  interface-paths views-check views-rc-check eco-check eco-equiv eco-signoff-run eco-views-check eco-views-rc-check
+  interface-paths views-check views-rc-check eco-check eco-masks eco-equiv eco-signoff-run eco-views-check eco-views-rc-check
 
 # The views' parasitics are compared with those of their revision's whole
 # sign-off run, which empties its folder first

@@ -88,20 +88,49 @@ $(ECO_LAYOUT)/eco.stamp: $$(ECO_STAGE_INPUTS) FORCE
 $(ECO_LAYOUT)/patched.def: $(ECO_LAYOUT)/eco.stamp
 	$(call eco_logged,eco,$(ECO_STAGE_ENV) ECO_SPARE_MAP=$(abspath $(ECO_SPARE_MAP)) $(PNR_RUN) flow/eco_spares.tcl)
 
-# Every other wire held, the changed nets routed alone, their wiring spliced
-# into the patched DEF, and every held net's wiring compared with it
-$(ECO_LAYOUT)/scratch.def: $(ECO_LAYOUT)/patched.def scripts/hold_wires.py
-	python3 scripts/hold_wires.py hold --def $< --nets $(ECO_LAYOUT)/eco_nets.txt --lef $(TECH_LEF) --out $@
+# Every other wire held, the changed nets routed alone in two passes, their
+# wiring spliced into the patched DEF, and every held net's wiring compared
+# with it. The first pass routes the changed nets on the ECO's layers. The
+# second routes the base nets that only gain pins and have wires on Metal5,
+# with their wires kept and routing blockages on Metal5 and Via4 but around
+# their own shapes there; every net's wiring on the held layers is then
+# compared with the base's.
+ECO_UPPER_LAYERS := Metal5,Via4
+ECO_HELD_LAYERS := Metal5,Via4,TopVia1,TopMetal1,TopVia2,TopMetal2
+
+$(ECO_LAYOUT)/eco_upper_nets.txt: $(ECO_LAYOUT)/patched.def scripts/hold_wires.py
+	python3 scripts/hold_wires.py upper --def $< --nets $(ECO_LAYOUT)/eco_gain_nets.txt --layers $(ECO_UPPER_LAYERS) \
+	  --out $@
+
+$(ECO_LAYOUT)/eco_first_nets.txt: $(ECO_LAYOUT)/eco_upper_nets.txt
+	awk 'NR == FNR { upper[$$0] = 1; next } !($$0 in upper)' $< $(ECO_LAYOUT)/eco_nets.txt > $@
+
+$(ECO_LAYOUT)/scratch.def: $(ECO_LAYOUT)/eco_first_nets.txt
+	python3 scripts/hold_wires.py hold --def $(ECO_LAYOUT)/patched.def --nets $< --lef $(TECH_LEF) --out $@
 
 $(ECO_LAYOUT)/routed.def: $(ECO_LAYOUT)/scratch.def flow/eco_route.tcl flow/eco_settings.tcl $(FLOW_COMMON)
 	$(call eco_logged,route,env FLOW_REPORTS=$(abspath $(ECO_LAYOUT))/reports/route ECO_SCRATCH_DEF=$(abspath $<) \
-	  ECO_NETS=$(abspath $(ECO_LAYOUT))/eco_nets.txt \
+	  ECO_NETS=$(abspath $(ECO_LAYOUT))/eco_first_nets.txt ECO_ROUTE_PASS=first \
 	  ECO_ROUTED_DEF=$(abspath $@) $(PNR_RUN) flow/eco_route.tcl)
 
-$(ECO_LAYOUT)/spliced.def: $(ECO_LAYOUT)/routed.def
+$(ECO_LAYOUT)/spliced_first.def: $(ECO_LAYOUT)/routed.def
 	python3 scripts/hold_wires.py splice --def $(ECO_LAYOUT)/patched.def --routed $< \
-	  --nets $(ECO_LAYOUT)/eco_nets.txt --out $@.new
+	  --nets $(ECO_LAYOUT)/eco_first_nets.txt --out $@
+
+$(ECO_LAYOUT)/scratch_upper.def: $(ECO_LAYOUT)/spliced_first.def
+	python3 scripts/hold_wires.py hold --def $< --nets $(ECO_LAYOUT)/eco_upper_nets.txt \
+	  --keep $(ECO_LAYOUT)/eco_upper_nets.txt --block $(ECO_UPPER_LAYERS) --lef $(TECH_LEF) --out $@
+
+$(ECO_LAYOUT)/routed_upper.def: $(ECO_LAYOUT)/scratch_upper.def flow/eco_route.tcl flow/eco_settings.tcl $(FLOW_COMMON)
+	$(call eco_logged,route_upper,env FLOW_REPORTS=$(abspath $(ECO_LAYOUT))/reports/route_upper \
+	  ECO_SCRATCH_DEF=$(abspath $<) ECO_NETS=$(abspath $(ECO_LAYOUT))/eco_upper_nets.txt ECO_ROUTE_PASS=upper \
+	  ECO_ROUTED_DEF=$(abspath $@) $(PNR_RUN) flow/eco_route.tcl)
+
+$(ECO_LAYOUT)/spliced.def: $(ECO_LAYOUT)/routed_upper.def
+	python3 scripts/hold_wires.py splice --def $(ECO_LAYOUT)/spliced_first.def --routed $< \
+	  --nets $(ECO_LAYOUT)/eco_upper_nets.txt --out $@.new
 	python3 scripts/hold_wires.py compare --def $(ECO_LAYOUT)/patched.def --def $@.new --nets $(ECO_LAYOUT)/eco_nets.txt
+	python3 scripts/hold_wires.py compare --def $(ECO_BASE)/final.def --def $@.new --layers $(ECO_HELD_LAYERS)
 	mv $@.new $@
 
 # Timing on extracted wires, the layout's checks, netlist and GDS
@@ -139,6 +168,18 @@ eco-check: eco-layout
 	$(ECO_CHECK) --eco-def $(ECO_LAYOUT)/final.def
 	python3 scripts/hold_wires.py compare --def $(ECO_BASE)/final.def --def $(ECO_LAYOUT)/final.def \
 	  --nets $(ECO_LAYOUT)/eco_nets.txt
+	python3 scripts/hold_wires.py compare --def $(ECO_BASE)/final.def --def $(ECO_LAYOUT)/final.def \
+	  --layers $(ECO_HELD_LAYERS)
+	@mkdir -p $(ECO_FAULTS_DIR)
+	@awk -f tests/faults/eco/metal5_moved.awk $(ECO_LAYOUT)/final.def > $(ECO_FAULTS_DIR)/metal5_moved.def
+	@if cmp -s $(ECO_LAYOUT)/final.def $(ECO_FAULTS_DIR)/metal5_moved.def; then \
+	  echo "FAIL eco fault metal5_moved: the fault changes nothing"; exit 1; fi
+	@if python3 scripts/hold_wires.py compare --def $(ECO_BASE)/final.def --def $(ECO_FAULTS_DIR)/metal5_moved.def \
+	  --layers $(ECO_HELD_LAYERS) > $(ECO_FAULTS_DIR)/metal5_moved.out 2>&1 \
+	  || ! grep -q '^hold_wires: wiring of .* differs$$' $(ECO_FAULTS_DIR)/metal5_moved.out; then \
+	  echo "FAIL eco fault metal5_moved: the held layers' compare did not fail on a wiring"; \
+	  cat $(ECO_FAULTS_DIR)/metal5_moved.out; exit 1; \
+	else echo "eco fault metal5_moved: seen to fail: $$(tail -1 $(ECO_FAULTS_DIR)/metal5_moved.out)"; fi
 	@mkdir -p $(ECO_FAULTS_DIR)
 	@status=0; for fault in $(ECO_FAULTS); do \
 	  awk -f tests/faults/eco/$$fault.awk $(ECO_LAYOUT)/final.def > $(ECO_FAULTS_DIR)/$$fault.def; \
@@ -151,6 +192,18 @@ eco-check: eco-layout
 	  else echo "FAIL eco fault $$fault: the check did not fail (exit $$code)"; cat $(ECO_FAULTS_DIR)/$$fault.out; status=1; fi; \
 	done; exit $$status
 
+# The masks that the ECO changes: the two revisions' GDS compared layer by
+# layer; only the layers named here (layer/datatype of the kit's map: Via1,
+# Metal2, Via2, Metal3, Via3, Metal4) may differ
+ECO_MASKS_MAY_DIFFER := 19/0 10/0 29/0 30/0 49/0 50/0
+ECO_MASKS := $(ECO_DIR)/masks.txt
+eco-masks: eco-layout
+	python3 scripts/compare_gds_layers.py --base $(ECO_BASE)/final.gds --eco $(ECO_LAYOUT)/final.gds --top $(TOP) \
+	  --map $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map --may-differ $(ECO_MASKS_MAY_DIFFER) > $(ECO_MASKS).new \
+	  || { cat $(ECO_MASKS).new; exit 1; }
+	mv $(ECO_MASKS).new $(ECO_MASKS)
+	grep -v " same " $(ECO_MASKS)
+
 # The ECO's routed netlist against the ECO RTL, by the project's equivalence
 # check run in the copy; -o keeps the copy's make from building the layout
 eco-equiv: eco-layout
@@ -162,6 +215,6 @@ eco-frozen: eco-layout
 	cd $(ECO_TREE) && signoff run $(ECO_CONFIG) --only frozen,equiv -j $(SIGNOFF_CORES) \
 	  -D eco=$(abspath $(ECO_DIR)) -D base=$(abspath $(ECO_BASE)) --out $(abspath $(ECO_DIR))/signoff-frozen
 
-.PHONY: eco-synth eco-synth-parts eco-layout eco-check eco-equiv eco-frozen eco-spare-map eco-spare-map-parts eco-spare-assign
+.PHONY: eco-synth eco-synth-parts eco-layout eco-check eco-masks eco-equiv eco-frozen eco-spare-map eco-spare-map-parts eco-spare-assign
 
 endif

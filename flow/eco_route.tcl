@@ -1,6 +1,10 @@
 # ECO routing: the nets whose pins changed, alone, in a scratch design where
 # every other wire is held as special wiring (scripts/hold_wires.py), on the
 # ECO's layers only. Reads ECO_SCRATCH_DEF and writes ECO_ROUTED_DEF.
+# With ECO_ROUTE_PASS=upper it routes the second pass: base nets that gain
+# pins and keep their wires, some of them above the ECO's layers; the layers
+# are open up to those wires, so that the router keeps them, but global
+# routing gets no capacity on the upper ones.
 
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/eco_settings.tcl
@@ -15,17 +19,10 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(ECO_SCRATCH_DEF)
 
-set_routing_layers -signal $eco_signal_layers
-foreach {layer share} $route_layer_adjustment {
-  set_global_routing_layer_adjustment $layer $share
+set upper_pass [expr {[info exists ::env(ECO_ROUTE_PASS)] && $::env(ECO_ROUTE_PASS) eq "upper"}]
+if {[info exists ::env(ECO_ROUTE_PASS)] && !$upper_pass && $::env(ECO_ROUTE_PASS) ne "first"} {
+  error "ECO route: ECO_ROUTE_PASS is $::env(ECO_ROUTE_PASS), not first or upper"
 }
-global_route -congestion_report_file $report_dir/congestion.rpt -verbose
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
-
-# The router also reports marks between held shapes alone, which the held
-# special wiring shows where the base's regular wiring merged them (slivers
-# of a net's own patches); the finished layout's own check covers those. The
-# count for the layout check is that of marks on the routed nets.
 set routed {}
 set handle [open $::env(ECO_NETS)]
 foreach name [split [read $handle] "\n"] {
@@ -34,6 +31,34 @@ foreach name [split [read $handle] "\n"] {
   }
 }
 close $handle
+
+if {$upper_pass} {
+  set_routing_layers -signal $eco_upper_signal_layers
+} else {
+  set_routing_layers -signal $eco_signal_layers
+}
+foreach {layer share} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $share
+}
+if {$upper_pass} {
+  foreach layer $eco_upper_held_layers {
+    set_global_routing_layer_adjustment $layer 1.0
+  }
+}
+if {[dict size $routed] > 0} {
+  global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+  detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+  set marks [detailed_route_num_drvs]
+} else {
+  # No net for this pass: the scratch design goes on as it is
+  close [open $report_dir/route_drc.rpt w]
+  set marks 0
+}
+
+# The router also reports marks between held shapes alone, which the held
+# special wiring shows where the base's regular wiring merged them (slivers
+# of a net's own patches); the finished layout's own check covers those. The
+# count for the layout check is that of marks on the routed nets.
 set on_routed 0
 set held_only 0
 set handle [open $report_dir/route_drc.rpt]
@@ -58,12 +83,13 @@ foreach line [split [read $handle] "\n"] {
   }
 }
 close $handle
-if {$on_routed + $held_only != [detailed_route_num_drvs]} {
-  error "ECO route: [expr {$on_routed + $held_only}] marks read from route_drc.rpt, the router counts [detailed_route_num_drvs]"
+if {$on_routed + $held_only != $marks} {
+  error "ECO route: [expr {$on_routed + $held_only}] marks read from route_drc.rpt, the router counts $marks"
 }
 set summary_dir [file dirname $report_dir]/eco
 file mkdir $summary_dir
-set handle [open $summary_dir/route_summary.rpt w]
+set handle [open $summary_dir/route_summary[expr {$upper_pass ? "_upper" : ""}].rpt w]
+puts $handle "nets routed: [dict size $routed]"
 puts $handle "detailed route violations: $on_routed"
 puts $handle "marks between held shapes alone: $held_only"
 close $handle

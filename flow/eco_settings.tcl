@@ -4,6 +4,15 @@
 # The layers that the ECO's nets may take (Metal5 and above are held)
 set eco_signal_layers Metal2-Metal4
 
+# A second pass routes the base nets that gain pins and have wires on Metal5,
+# keeping their wires and adding the new branches. The router keeps a net's
+# wires only on layers that it may route, so the pass opens Metal5, gives
+# global routing no capacity there, and blocks Metal5 and Via4 but around
+# those nets' own shapes (scripts/hold_wires.py); the stage then compares
+# every net's Metal5 and Via4 wiring with the base's (eco/layout.mk).
+set eco_upper_signal_layers Metal2-Metal5
+set eco_upper_held_layers {Metal5}
+
 # A spare buffer beside the driver of any changed net whose new loads lie
 # further than this length (um) or whose driver would pass sign-off's fanout
 # limit, the first of these cells that is free within the reach (um) of the

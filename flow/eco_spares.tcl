@@ -271,14 +271,21 @@ proc touch {net} {
   }
 }
 set eco_pins {}
+# Nets that lose a pin: their old wires would lead to it
+set lost_pin {}
 proc reconnect {iterm net} {
-  global eco_pins
+  global eco_pins lost_pin
   set old [$iterm getNet]
   if {$old eq $net} {
     return
   }
   touch $old
   touch $net
+  # A pin that the ECO moves for the first time leaves its base net; one
+  # that it moves again leaves a net that it joined in the ECO
+  if {$old ne "NULL" && ![dict exists $eco_pins $iterm]} {
+    dict set lost_pin [$old getName] 1
+  }
   dict set eco_pins $iterm 1
 
   # Spares and their ties are kept from the base's repairs; the ECO frees
@@ -633,17 +640,28 @@ if {[llength [$block getInsts]] != [dict size $before]} {
   error "ECO: a cell was removed"
 }
 
-# The nets to route: every net whose pins changed, without its old wires
+# The nets to route: every net whose pins changed. A base net that only
+# gains pins keeps its wires, and is listed in eco_gain_nets.txt, so that the
+# routing can hold those on the layers above the ECO's; every other changed
+# net loses its old wires.
 set route_list [open $build_dir/eco_nets.txt w]
+set gain_list [open $build_dir/eco_gain_nets.txt w]
+set gained 0
 foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+    if {[dict exists $lost_pin $name]} {
+      odb::dbWire_destroy $wire
+    } else {
+      puts $gain_list $name
+      incr gained
+    }
   }
   puts $route_list $name
 }
 close $route_list
+close $gain_list
 set used_list [open $build_dir/eco_spares_used.txt w]
 puts $used_list "# Spare cells that the ECO connects, written by the ECO stage (flow/eco_spares.tcl)"
 foreach name [lsort -unique $used_spares] {
@@ -651,7 +669,7 @@ foreach name [lsort -unique $used_spares] {
 }
 close $used_list
 puts $change_report "spares used: [llength $used_spares] ([llength [lsort -unique $used_spares]] distinct), $buffered as buffers"
-puts $change_report "nets to route: [dict size $touched]"
+puts $change_report "nets to route: [dict size $touched], $gained of them base nets that only gain pins, with their wires"
 puts $change_report "cells added 0, removed 0, moved 0, resized 0"
 close $change_report
 write_def $build_dir/patched.def

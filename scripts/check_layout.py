@@ -59,12 +59,19 @@ def figure(figures, name):
 
 
 def check_router(reports, figures):
-    text = read_text(os.path.join(reports, "eco", "route_summary.rpt"))
-    found = re.search(r"^detailed route violations: (\d+)$", text, re.M)
-    if not found:
-        raise CheckError("route_summary.rpt has no count of violations")
-    count = int(found.group(1))
-    return count == 0, f"{count} violations left by the detailed router"
+    # The last routing stage's summary, and that of the ECO's second routing
+    # pass where one was run
+    count = 0
+    names = ["route_summary.rpt"]
+    if os.path.exists(os.path.join(reports, "eco", "route_summary_upper.rpt")):
+        names.append("route_summary_upper.rpt")
+    for name in names:
+        text = read_text(os.path.join(reports, "eco", name))
+        found = re.search(r"^detailed route violations: (\d+)$", text, re.M)
+        if not found:
+            raise CheckError(f"{name} has no count of violations")
+        count += int(found.group(1))
+    return count == 0, f"{count} violations left by the detailed router ({' and '.join(names)})"
 
 
 def check_final_drc(reports, figures):

@@ -4,8 +4,9 @@
 For every layer and datatype in either file, the shapes of the top cell with
 everything below it are compared as regions (an exclusive or); a layer
 differs when that leaves any area. The kit's layer map names the layers.
-Writes one line a layer, and fails if a layer given with --held differs, or
-if the files have no layer in common.
+Writes one line a layer, and fails if a layer given with --held differs, if
+--may-differ is given and a layer that it does not name differs, or if the
+files have no layer in common.
 """
 
 import argparse
@@ -38,6 +39,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--map", dest="map_file", required=True, help="the kit's LEF/DEF layer map")
     parser.add_argument("--held", nargs="*", default=[], help="layer/datatype pairs that must not differ, as 126/0")
+    parser.add_argument("--may-differ", nargs="*", default=None,
+                        help="the only layer/datatype pairs that may differ; every other must be the same")
     arguments = parser.parse_args()
 
     names = layer_names(arguments.map_file)
@@ -77,18 +80,25 @@ def main():
         if count:
             differing.append(key)
 
-    held = set()
-    for text in arguments.held:
-        layer, datatype = text.split("/")
-        held.add((int(layer), int(datatype)))
+    def pairs(texts):
+        found = set()
+        for text in texts:
+            layer, datatype = text.split("/")
+            found.add((int(layer), int(datatype)))
+        return found
+
+    held = pairs(arguments.held)
     broken = sorted(held & set(differing))
+    if arguments.may_differ is not None:
+        broken = sorted(set(broken) | (set(differing) - pairs(arguments.may_differ)))
     missing = sorted(held - keys)
     print(f"compare_gds_layers: {len(differing)} of {len(keys)} layers differ")
     if missing:
         print(f"compare_gds_layers: FAIL, held layers in neither file: {missing}")
         return 1
     if broken:
-        print(f"compare_gds_layers: FAIL, held layers differ: {broken}")
+        print(f"compare_gds_layers: FAIL, held layers differ: "
+              f"{', '.join(f'{key[0]}/{key[1]} {names.get(key, str())}'.strip() for key in broken)}")
         return 1
     return 0
 

@@ -1,17 +1,26 @@
 #!/usr/bin/env python3
 """Hold every wire of a routed DEF but those of the nets to route.
 
-  hold  --def IN --nets LIST --lef TECH.lef --out SCRATCH.def
+  hold  --def IN --nets LIST --lef TECH.lef [--keep KEEP [--block L1,L2]] --out SCRATCH.def
         Every regular net with wiring that LIST does not name becomes a special
         net whose wires, vias and patches are the same shapes as special wiring,
         so that a router takes them as fixed; the nets that LIST names keep
-        their pins and lose their wiring. Special nets stay as they are.
+        their pins and lose their wiring, but for those that KEEP names too,
+        which keep their wiring as it is. Special nets stay as they are.
+        With --block, each of those layers gets routing blockages over the
+        whole die but for a margin around the kept nets' own wires and vias
+        there, so that a router can add nothing on them.
+  upper --def IN --nets LIST --layers L1,L2 --out OUT
+        Writes the nets of LIST that have wiring in IN on one of the layers
+        (a wire on a layer, or a via whose name starts with a cut layer's name
+        and an underscore).
   splice --def IN --routed ROUTED.def --nets LIST --out OUT.def
         OUT is IN with the wiring of each listed net taken from ROUTED (the
         scratch design after routing); every other line of IN is kept.
-  compare --def A --def B [--nets LIST]
+  compare --def A --def B [--nets LIST] [--layers L1,L2]
         Lists the nets whose wiring differs between A and B, apart from LIST;
-        fails if there is one.
+        fails if there is one. With --layers, only the wires and vias on those
+        layers are compared, on every net that either DEF routes.
 
 A regular wire extends by half its width past each end point; the special
 wire that holds it is drawn with its end points moved out by that much. A
@@ -58,6 +67,28 @@ def layer_widths(lef_path):
     if not widths or grid is None:
         fail("%s names no routing layer with a width or no manufacturing grid" % lef_path)
     return widths, grid
+
+
+def cut_neighbours(lef_path):
+    """The routing layers below and above each cut layer of the LEF."""
+    order = []
+    layer = None
+    for line in read_lines(lef_path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "LAYER":
+            layer = words[1]
+        elif len(words) >= 2 and words[0] == "TYPE" and layer is not None:
+            kind = words[1].rstrip(";")
+            if kind in ("ROUTING", "CUT"):
+                order.append((layer, kind))
+            layer = None
+    neighbours = {}
+    for index, (name, kind) in enumerate(order):
+        if kind == "CUT" and 0 < index < len(order) - 1:
+            neighbours[name] = (order[index - 1][0], order[index + 1][0])
+    if not neighbours:
+        fail("%s has no cut layer between two routing layers" % lef_path)
+    return neighbours
 
 
 def section_bounds(lines, name):
@@ -208,6 +239,80 @@ def database_units(lines):
     fail("no UNITS DISTANCE MICRONS line")
 
 
+# Margin around a kept net's own shapes on a blocked layer, in microns: more
+# than half a wire's width and a spacing on Metal5 and Via4
+BLOCK_MARGIN_UM = 0.6
+
+
+def segment_boxes(segment, widths, neighbours, dbu, blocked, where):
+    """Boxes (layer, x1, y1, x2, y2) of one routing segment on the blocked
+    layers: a wire or patch on its layer, a via at its point on its cut layer
+    and on the routing layers below and above that cut."""
+    words = segment.split(None, 1)
+    layer = words[0]
+    rest = words[1] if len(words) > 1 else ""
+    points = []
+    last = None
+    for match in POINT.finditer(rest.split("RECT")[0]):
+        x = last[0] if match.group(1) == "*" else int(match.group(1))
+        y = last[1] if match.group(2) == "*" else int(match.group(2))
+        last = (x, y)
+        points.append(last)
+    if not points:
+        fail("%s: a segment without a point: '%s'" % (where, segment))
+    boxes = []
+    rect = re.search(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)", rest)
+    if rect:
+        dx1, dy1, dx2, dy2 = (int(value) for value in rect.groups())
+        if layer in blocked:
+            boxes.append((layer, points[0][0] + dx1, points[0][1] + dy1, points[0][0] + dx2, points[0][1] + dy2))
+        return boxes
+    if layer in blocked and len(points) > 1:
+        half = int(round(widths[layer] * dbu)) // 2
+        xs = [x for x, y in points]
+        ys = [y for x, y in points]
+        boxes.append((layer, min(xs) - half, min(ys) - half, max(xs) + half, max(ys) + half))
+    via = VIA_NAME.search(rest)
+    if via:
+        cut = via.group(1).split("_")[0]
+        if cut not in neighbours:
+            fail("%s: via %s names no cut layer of the LEF" % (where, via.group(1)))
+        x, y = points[-1]
+        for name in (cut,) + neighbours[cut]:
+            if name in blocked:
+                boxes.append((name, x, y, x, y))
+    return boxes
+
+
+def complement(die, holes):
+    """Rectangles that cover the die but for the holes, row by row of the
+    grid that their edges make."""
+    x1, y1, x2, y2 = die
+    xs = sorted({x1, x2} | {min(max(v, x1), x2) for hole in holes for v in (hole[0], hole[2])})
+    ys = sorted({y1, y2} | {min(max(v, y1), y2) for hole in holes for v in (hole[1], hole[3])})
+    rects = []
+    for low, high in zip(ys, ys[1:]):
+        start = None
+        for left, right in zip(xs, xs[1:]):
+            inside = any(hole[0] <= left and right <= hole[2] and hole[1] <= low and high <= hole[3] for hole in holes)
+            if not inside and start is None:
+                start = left
+            if inside and start is not None:
+                rects.append((start, low, left, high))
+                start = None
+        if start is not None:
+            rects.append((start, low, xs[-1], high))
+    return rects
+
+
+def die_area(lines):
+    for line in lines[:200]:
+        match = re.match(r"^DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", line)
+        if match:
+            return tuple(int(value) for value in match.groups())
+    fail("no DIEAREA line of two points")
+
+
 def read_list(path):
     names = set()
     for line in read_lines(path):
@@ -225,6 +330,10 @@ def hold(arguments):
     if grid % 2 == 0:
         fail("the manufacturing grid is an even number of database units")
     to_route = read_list(arguments.nets)
+    keep = read_list(arguments.keep) if arguments.keep else set()
+    if keep - to_route:
+        fail("%d nets to keep are not among the nets to route, such as %s"
+             % (len(keep - to_route), sorted(keep - to_route)[0]))
     nets_start, nets_end = section_bounds(lines, "NETS")
     special_start, special_end = section_bounds(lines, "SPECIALNETS")
     kept = []
@@ -235,7 +344,12 @@ def hold(arguments):
         head, route = split_net(statement)
         if name in to_route:
             seen.add(name)
-            kept.append(head if head[-1].rstrip().endswith(";") else head + ["      ;"])
+            if name in keep:
+                if not route:
+                    fail("net %s is to keep its wiring but has none" % name)
+                kept.append(statement)
+            else:
+                kept.append(head if head[-1].rstrip().endswith(";") else head + ["      ;"])
             continue
         if not route:
             kept.append(statement)
@@ -249,6 +363,43 @@ def hold(arguments):
     missing = to_route - seen
     if missing:
         fail("%d nets to route are not in the DEF, such as %s" % (len(missing), sorted(missing)[0]))
+    if arguments.block:
+        if not keep:
+            fail("--block needs --keep")
+        blocked = layer_list(arguments.block)
+        neighbours = cut_neighbours(arguments.lef)
+        margin = int(round(BLOCK_MARGIN_UM * dbu))
+        holes = {layer: [] for layer in blocked}
+        for statement in kept:
+            name = net_name(statement)
+            if name not in keep:
+                continue
+            for segment in segments(split_net(statement)[1]):
+                for layer, bx1, by1, bx2, by2 in segment_boxes(segment, widths, neighbours, dbu, blocked, "net " + name):
+                    holes[layer].append((bx1 - margin, by1 - margin, bx2 + margin, by2 + margin))
+        blockages = []
+        die = die_area(lines)
+        for layer in sorted(blocked):
+            for rx1, ry1, rx2, ry2 in complement(die, holes[layer]):
+                blockages.append("    - LAYER %s RECT ( %d %d ) ( %d %d ) ;" % (layer, rx1, ry1, rx2, ry2))
+        block_start = block_end = None
+        for index, line in enumerate(lines):
+            if re.match(r"^BLOCKAGES \d+ ;", line):
+                block_start = index
+            elif line.strip() == "END BLOCKAGES":
+                block_end = index
+        if block_start is None or block_end is None or not block_end < special_start:
+            fail("no BLOCKAGES section before SPECIALNETS")
+        count = int(lines[block_start].split()[1])
+        lines = (lines[:block_start] + ["BLOCKAGES %d ;" % (count + len(blockages))] + lines[block_start + 1:block_end]
+                 + blockages + lines[block_end:])
+        shift = len(blockages)
+        special_start += shift
+        special_end += shift
+        nets_start += shift
+        nets_end += shift
+        print("hold_wires: %d routing blockages on %s, around %s holes"
+              % (len(blockages), ", ".join(sorted(blocked)), "/".join(str(len(holes[layer])) for layer in sorted(blocked))))
     special_body = lines[special_start + 1:special_end]
     special_count = int(lines[special_start].split()[1])
     output = (lines[:special_start]
@@ -261,8 +412,8 @@ def hold(arguments):
               + lines[nets_end:])
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(output))
-    print("hold_wires: %d nets held as special wiring, %d to route, %d regular nets without wiring kept"
-          % (len(held), len(seen), len(kept) - len(seen)))
+    print("hold_wires: %d nets held as special wiring, %d to route (%d with their wiring), "
+          "%d regular nets without wiring kept" % (len(held), len(seen), len(keep), len(kept) - len(seen)))
 
 
 def net_statements(path):
@@ -308,40 +459,103 @@ def splice(arguments):
     print("hold_wires: wiring of %d nets spliced" % replaced)
 
 
+ROUTE_WORDS = re.compile(r"^(?:\+ ROUTED|\+ FIXED|\+ COVER|NEW)\s+(\S+)")
+VIA_NAME = re.compile(r"\)\s+([A-Za-z][\w]*)\s*$")
+
+
+def segments(route):
+    """The routing segments of a net, each as its text without the keyword."""
+    return [line.strip().rstrip(";").strip().replace("+ ROUTED ", "").replace("NEW ", "") for line in route]
+
+
+def segment_layers(segment, where):
+    """The routing layer of a segment, with the cut layer of its via if it ends on one."""
+    words = segment.split()
+    if not words:
+        fail("%s: an empty routing segment" % where)
+    layers = {words[0]}
+    via = VIA_NAME.search(segment)
+    if via and "RECT" not in segment:
+        if "_" not in via.group(1):
+            fail("%s: via %s has no cut layer before an underscore" % (where, via.group(1)))
+        layers.add(via.group(1).split("_")[0])
+    return layers
+
+
+def layer_list(text):
+    layers = {name for name in text.split(",") if name}
+    if not layers:
+        fail("--layers names no layer")
+    return layers
+
+
+def upper(arguments):
+    layers = layer_list(arguments.layers)
+    listed = read_list(arguments.nets)
+    found = []
+    seen = set()
+    for statement in net_statements(arguments.def_[0])[3]:
+        name = net_name(statement)
+        if name not in listed:
+            continue
+        seen.add(name)
+        if any(segment_layers(segment, "net " + name) & layers for segment in segments(split_net(statement)[1])):
+            found.append(name)
+    if listed - seen:
+        fail("%d listed nets are not in %s, such as %s" % (len(listed - seen), arguments.def_[0], sorted(listed - seen)[0]))
+    with open(arguments.out, "w") as handle:
+        handle.write("".join(name + "\n" for name in sorted(found)))
+    print("hold_wires: %d of %d listed nets have wiring on %s" % (len(found), len(listed), ", ".join(sorted(layers))))
+
+
 def compare(arguments):
     if len(arguments.def_) != 2:
         fail("compare takes two --def")
+    layers = layer_list(arguments.layers) if arguments.layers else None
     wiring = []
     for path in arguments.def_:
         nets = {}
         for statement in net_statements(path)[3]:
-            nets[net_name(statement)] = sorted(line.strip().rstrip(";").strip()
-                                               .replace("+ ROUTED ", "").replace("NEW ", "")
-                                               for line in split_net(statement)[1])
+            name = net_name(statement)
+            found = segments(split_net(statement)[1])
+            if layers is not None:
+                found = [segment for segment in found if segment_layers(segment, "net " + name) & layers]
+            nets[name] = sorted(found)
         wiring.append(nets)
     skip = read_list(arguments.nets) if arguments.nets else set()
+    # On some layers, a net that one DEF lacks has no wiring there; in full,
+    # a net that one DEF lacks differs
+    absent = [] if layers is not None else None
     differ = sorted(name for name in set(wiring[0]) | set(wiring[1])
-                    if name not in skip and wiring[0].get(name) != wiring[1].get(name))
+                    if name not in skip and wiring[0].get(name, absent) != wiring[1].get(name, absent))
     for name in differ[:20]:
         print("hold_wires: wiring of %s differs" % name)
-    print("hold_wires: %d nets compared, %d differ" % (len(set(wiring[0]) | set(wiring[1])) - len(skip), len(differ)))
+    print("hold_wires: %d nets compared%s, %d differ" % (len(set(wiring[0]) | set(wiring[1]) - skip),
+          " on " + ", ".join(sorted(layers)) if layers else "", len(differ)))
     if differ:
         sys.exit(1)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("action", choices=["hold", "splice", "compare"])
+    parser.add_argument("action", choices=["hold", "splice", "compare", "upper"])
     parser.add_argument("--def", dest="def_", action="append", required=True)
     parser.add_argument("--nets")
     parser.add_argument("--lef")
     parser.add_argument("--routed")
     parser.add_argument("--out")
+    parser.add_argument("--keep")
+    parser.add_argument("--block")
+    parser.add_argument("--layers")
     arguments = parser.parse_args()
     if arguments.action == "hold":
         if not (arguments.nets and arguments.lef and arguments.out):
             fail("hold takes --nets, --lef and --out")
         hold(arguments)
+    elif arguments.action == "upper":
+        if not (arguments.nets and arguments.layers and arguments.out):
+            fail("upper takes --nets, --layers and --out")
+        upper(arguments)
     elif arguments.action == "splice":
         if not (arguments.nets and arguments.routed and arguments.out):
             fail("splice takes --nets, --routed and --out")

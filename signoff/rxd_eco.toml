@@ -24,15 +24,15 @@ gds = "$eco/layout/final.gds"
 
 # The start is the base's finished layout, filled, from which the metal-only
 # ECO stage starts. Its cells, places and fill (base_layers), its clock tree,
-# macros, pins and outline stay; so do the wires, vias and fill of the grid's
-# layers, TopMetal1 and above. The ECO routes on Metal2 to Metal4, but a base
-# net that takes a new load is routed again whole, and three such nets had
-# Metal5 wires in the base, so Metal5 and Via4 change too.
+# macros, pins and outline stay; so do the wires, vias and fill of Via4 and
+# above: the ECO routes on Metal2 to Metal4, and the three base nets with
+# Metal5 wires that take a new load keep their wires, routed in a pass of
+# their own with Metal5 and Via4 blocked around them.
 # The project's ECO check (scripts/check_eco.py) covers what this cannot state.
 [frozen]
 start = "$base/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # A change on metal and via layers only: no cell added, removed, moved or resized
 [[goal]]
