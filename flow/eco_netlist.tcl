@@ -12,28 +12,48 @@ proc plain {name} {
   return [regsub {^\\} $name ""]
 }
 
-proc find_inst {name} {
+# An instance (kind Inst) or a net (kind Net) of the block by its name, as
+# the database or the netlist spells it
+proc find_object {kind name} {
   set block [ord::get_db_block]
   set name [plain $name]
   foreach spelling [list [db_name $name] $name] {
-    set inst [$block findInst $spelling]
-    if {$inst ne "NULL"} {
-      return $inst
+    set object [$block find$kind $spelling]
+    if {$object ne "NULL"} {
+      return $object
     }
   }
-  error "ECO: no instance $name"
+  error "ECO: no [string map {Inst instance Net net} $kind] $name"
+}
+
+proc find_inst {name} {
+  return [find_object Inst $name]
 }
 
 proc find_net {name} {
-  set block [ord::get_db_block]
-  set name [plain $name]
-  foreach spelling [list [db_name $name] $name] {
-    set net [$block findNet $spelling]
-    if {$net ne "NULL"} {
-      return $net
+  return [find_object Net $name]
+}
+
+# The lines of a map file that are neither blank nor comments, each as its
+# line number and words; a line of another count of words than words_each stops
+proc read_map {path words_each} {
+  set entries {}
+  set handle [open $path]
+  set line_number 0
+  while {[gets $handle line] >= 0} {
+    incr line_number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
     }
+    set words [regexp -inline -all {\S+} $line]
+    if {[llength $words] != $words_each} {
+      error "ECO: $path:$line_number: cannot read '$line'"
+    }
+    lappend entries [list $line_number $words]
   }
-  error "ECO: no net $name"
+  close $handle
+  return $entries
 }
 
 # INST/PIN, the instance path may hold slashes of its own only before the last one
@@ -155,22 +175,14 @@ proc read_gate_netlist {path} {
 
 # Insert map: one line a port bit of a new module, grouped by instance path
 set map_lines {}
-set handle [open $::env(ECO_MAP)]
-set line_number 0
-while {[gets $handle line] >= 0} {
-  incr line_number
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
-  }
-  set words [regexp -inline -all {\S+} $line]
-  if {[llength $words] != 4 || [lindex $words 2] ni {net netof takes clock}} {
-    error "ECO: $::env(ECO_MAP):$line_number: cannot read '$line'"
-  }
+foreach entry [read_map $::env(ECO_MAP) 4] {
+  lassign $entry line_number words
   lassign $words module_path port kind object
+  if {$kind ni {net netof takes clock}} {
+    error "ECO: $::env(ECO_MAP):$line_number: cannot read the kind $kind"
+  }
   lappend map_lines [list [plain $module_path] $port $kind [plain $object] $line_number]
 }
-close $handle
 
 # Modules go in in the map's order, so that a later module can join a port
 # of an earlier one (INSTANCE/PORT with the earlier module's path)

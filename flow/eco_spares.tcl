@@ -206,18 +206,8 @@ if {[info exists ::env(ECO_SPARE_ASSIGN)]} {
 
 # The committed assignment: every module cell once, on a free spare of its type
 set spare_of {}
-set handle [open $::env(ECO_SPARE_MAP)]
-set line_number 0
-while {[gets $handle line] >= 0} {
-  incr line_number
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
-  }
-  set words [regexp -inline -all {\S+} $line]
-  if {[llength $words] != 3} {
-    error "ECO: $::env(ECO_SPARE_MAP):$line_number: cannot read '$line'"
-  }
+foreach entry [read_map $::env(ECO_SPARE_MAP) 3] {
+  lassign $entry line_number words
   lassign $words module_path cell spare
   set module_path [plain $module_path]
   if {[dict exists $spare_of "$module_path $cell"]} {
@@ -225,7 +215,6 @@ while {[gets $handle line] >= 0} {
   }
   dict set spare_of "$module_path $cell" $spare
 }
-close $handle
 set taken {}
 foreach module_path $module_paths {
   foreach cell [dict get $netlist_of $module_path cells] {
