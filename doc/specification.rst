@@ -1231,11 +1231,24 @@ base's places, and differs from it in wires and vias alone. The ECO stage
   other net's wiring is written as special wiring that the router holds
   (``scripts/hold_wires.py``), the changed nets are routed on Metal2 to
   Metal4 in that scratch design, and their wiring is spliced into the
-  patched layout. The splice is compared net by net with the patched layout,
-  and fails if any held net's wiring differs;
+  patched layout. A base net that only gains pins keeps its wires; those
+  of them with wires on Metal5 are routed in a second pass of their own,
+  with their wiring kept, Metal5 open to the router and routing blockages
+  on Metal5 and Via4 everywhere but 0.6 um around their own shapes there,
+  so that only their new branches are added, on Metal2 to Metal4. The
+  splice is compared net by net with the patched layout, and fails if any
+  held net's wiring differs; every net's wiring on Metal5, Via4 and the top
+  layers is compared with the base's, and any difference fails the stage;
 - times the result on extracted wires and checks it as the base's finish
   stage checks the base (``flow/eco_final.tcl``), then writes the netlist
   and the GDS.
+
+The ECO revision so changes the masks of Via1, Metal2, Via2, Metal3, Via3
+and Metal4 alone; ``make eco-masks`` compares the two revisions' GDS layer by
+layer and fails if any other layer differs. A base load that the buffer
+takes over leaves its net, which is then routed again whole on Metal2 to
+Metal4: should such a net have Metal5 wires, the stage fails on the held
+layers' compare, and the change needs another spare or a Metal5 mask.
 
 A spare whose open output the base's wires leave without access for the
 router is passed by; ``eco_spares_blocked`` in ``flow/eco_settings.tcl``
