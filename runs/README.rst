@@ -262,3 +262,56 @@ run's record in this folder. The mutant draws and coverage are recorded in
      - DRC 0, LVS pass, lock 2 of 2 (base), frozen 4 of 4 (ECO), records 17 and 18
      - 135,177 / 135,301 placed
      - Release 1.0.1
+   * - Base with spares, whole sign-off
+     - working tree after 1f833c2
+     - GDS; SIGNOFF PASS (28 checks, lock not applicable), 58 min, 12.2 GB
+     - sign-off +0.308
+     - 0
+     - sign-off +0.095 (fast)
+     - 0
+     - DRC 0, LVS pass
+     - 137,165 placed / 2.529 mm2
+     - ECO revision on the spares, metal only
+   * - ECO on the spares, first whole sign-off
+     - working tree after 1f833c2
+     - GDS; SIGNOFF FAIL: electrical (slew at cs9's A_DIN[15:12], fanout
+       10 on two cs9 registers) and goals (2 cells added); frozen 10 of 10
+     - sign-off +0.308
+     - 0
+     - sign-off +0.095 (fast)
+     - 0
+     - DRC 0, LVS pass
+     - 137,165 placed; sign-off counted 2 free tie spares as added
+     - ECO revision on the spares, metal only
+   * - ECO: new loads of far or full nets behind spare buffers, ties on
+       island tie nets
+     - working tree after 1f833c2
+     - GDS; sign-off electrical 28 of 28, frozen 10 of 10, four cell goals
+       at 0 (partial run)
+     - flow +0.462
+     - 0
+     - flow +0.099 (fast)
+     - 0
+     - router 0
+     - 141 spares used
+     - ECO revision on the spares, metal only
+   * - ECO: Metal5 and Via4 held by a second routing pass
+     - e94ab80
+     - GDS; 6 of 34 GDS layers differ from the base (Via1 to Metal4)
+     - flow +0.462
+     - 0
+     - flow +0.099 (fast)
+     - 0
+     - router 0
+     - 141 spares used
+     - ECO revision on the spares, metal only
+   * - Whole sign-off of the 1.1 layouts, --record
+     - be35c8c
+     - both revisions, SIGNOFF PASS (29 checks each), frozen 12 of 12
+     - sign-off +0.308
+     - 0
+     - sign-off +0.095 (fast)
+     - 0
+     - DRC 0, LVS pass, cell goals 0 (ECO)
+     - 137,165 placed / 2.529 mm2 in both
+     - ECO revision on the spares, metal only

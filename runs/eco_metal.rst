@@ -4,9 +4,11 @@ ECO revision on the spares, metal only
 
 These runs rebuilt the ECO revision (window bad-pixel rejection) on the base
 with spares (run record "Spare cells in the base") as a change of wires and
-vias alone (specification, section *Metal-only change*). Every run was on
-this machine at THREADS 8, in a working tree after 1f833c2 that joins main
-after 6ca3c24; the base was the spares base of that tree.
+vias alone (specification, section *Metal-only change*). The runs up to
+section Whole sign-off runs were on this machine at THREADS 8, in a working
+tree after 1f833c2 that joins main after 6ca3c24; the base was the spares
+base of that tree. Section Metal5 and Via4 held records the runs of 24
+December 2026, on the same base rebuilt from b411eaa.
 
 Spare map
 =========
@@ -169,3 +171,92 @@ the goals whose figures only a whole run measures gave errors for want of
 them, so the run ended SIGNOFF FAIL. The ECO's whole sign-off was not run
 again. A clean-clone CI trial of the branch's last commit passed in 1,309 s
 and rebuilt this ECO layout byte for byte.
+
+Metal5 and Via4 held
+====================
+
+The three base nets that lost their Metal5 wires (``u_column_sum.at_q[5]``
+and cs9's ``add_load_q`` and ``delta_load_q``) each take one new load. These
+runs kept their wires. Runs 1 to 4 were trials on the scratch DEF of the
+ECO layout of 99faf2f, whose layout is b411eaa's, with the route script
+edited in a scratch folder; runs 5 and 6 ran the flow in a copy of the
+checkout. No run's router left a mark on a routed net.
+
+==========================================  ==================================  ===================================
+Run                                         Result                              Next
+==========================================  ==================================  ===================================
+1: the three nets keep their base wiring    the router rerouted them whole on   open Metal5 to the router
+in the scratch design, layers Metal2 to     Metal2 to Metal4, keeping 2 of 25,
+Metal4                                      12 of 18 and 8 of 23 segments;
+                                            their Metal5 wires were gone
+2: as 1, layers Metal2 to Metal5, no        the three kept 25 of 25, 17 of 18   route the three apart from the rest
+capacity for global routing on Metal5       and 22 of 23 segments, but 165 new
+                                            Metal5 or Via4 segments on 24
+                                            other routed nets
+3: as 2, detailed routing on Metal2 to      the three rerouted whole, as in 1   a second pass for the three alone
+Metal4
+4: a second pass for the three alone,       all their Metal5 and Via4 segments  into the flow
+after the others were routed on Metal2 to   kept, none added
+Metal4, layers Metal2 to Metal5
+5: the pass in the flow (commit e94ab80's   only ``add_load_q`` came to the     count a pin as lost only when it
+parent in a copy): a net that keeps its     second pass: at_q[5] and            leaves its base net; block Metal5
+wires is one that lost no pin               delta_load_q had a new load moved   and Via4
+                                            on behind a spare buffer, which
+                                            counted as a lost pin, and were
+                                            rerouted; the pass added a Metal5
+                                            wire to add_load_q's branch; the
+                                            held layers' compare failed on the
+                                            three nets
+6: a pin lost only when it leaves its base  32 base nets keep their wires, 3    whole sign-off of the ECO
+net; routing blockages on Metal5 and Via4   go to the second pass; 63
+over the die but 0.6 um around the          blockages around 17 and 6 holes;
+three nets' shapes there (e94ab80)          0 of 136,837 nets differ from the
+                                            base on Metal5, Via4 and the top
+                                            layers; flow setup +0.462 ns, hold
+                                            +0.099 ns (fast)
+==========================================  ==================================  ===================================
+
+On run 6's layout the layout check passed 10 of 10 and the ECO check 6 of 6
+(141 of 2,412 spares used: ``column`` 71, ``mark`` 65 and one in each of five
+small islands; 19 spare flops; chains of 2,766 to 2,801 flops). The second
+pass's router marked its blockages against the held shapes under them
+(209,534 marks, none on a routed net). The layout built twice at THREADS 8
+gave the same DEF byte for byte.
+
+``make eco-masks`` compared the GDS of the base and of run 6 layer by layer
+(about 6 min): 6 of 34 layers differ, Via1 (625 shapes of the difference),
+Metal2 (5,493), Via2 (4,109), Metal3 (2,283), Via3 (262) and Metal4 (485).
+The same comparison of the ECO GDS of b411eaa fails on Via4 (6 shapes) and
+Metal5 (17 shapes), the bad input that it is seen to fail on.
+
+Whole sign-off runs of the 1.1 layouts
+======================================
+
+On 24 December 2026 both revisions were signed off whole with ``--record``
+on the layouts that be35c8c builds (the base as b411eaa builds it, the ECO
+with Metal5 and Via4 held), one after the other at -j 4: ``make
+signoff-run`` and then ``make eco-signoff-run``, which wrote the figures of
+``runs/signoff.csv``. A first pair of these runs, side by side with two
+runs of the extra DRC rules, was stopped by the machine's memory limit
+(each process killed) and gave no verdict.
+
+=============================  ===================================  ===================================
+Figure (sign-off)              Base                                 ECO revision
+=============================  ===================================  ===================================
+Verdict                        SIGNOFF PASS, 29 checks (lock 2 of  SIGNOFF PASS, 29 checks (lock not
+                               2)                                   applicable in the patched copy)
+Wall time                      68 min                               64 min
+Setup slack, func slow         +0.308 ns                            +0.308 ns
+Hold slack, fast and slow      +0.095 and +0.338 ns                 +0.095 and +0.338 ns
+Power (workload, typical)      127.44 mW                            127.64 mW
+Static IR drop, VDD and VSS    0.068% and 0.072%                    0.068% and 0.072%
+Wire length                    8.954 m                              8.972 m
+Placed cells, cell area        137,165, 2.5287 mm2                  137,165, 2.5287 mm2
+frozen                         not applicable                       12 of 12: ports, pins, pin order,
+                                                                    outline, base layers, clock tree,
+                                                                    Via4, Metal5, TopVia1, TopMetal1,
+                                                                    TopVia2, TopMetal2 unchanged
+goals                          5 of 5                               9 of 9, cells added, removed,
+                                                                    moved and resized all 0
+electrical, drc, lvs           28 of 28, 3 of 3, 11 of 11           28 of 28, 3 of 3, 11 of 11
+=============================  ===================================  ===================================

@@ -1,32 +1,31 @@
 name,figure,value
 rxd,bench_cycles_per_pixel,30
-rxd,cell_area_um2,2.49878e+06
+rxd,cell_area_um2,2.52868e+06
 rxd,core_area_um2,6.38727e+06
 rxd,die_area_um2,6.49804e+06
 rxd,die_aspect,1.32888
 rxd,excepted_endpoints,150
 rxd,exceptions,16
-rxd,hold_slack_ns,0.078761
+rxd,hold_slack_ns,0.095377
 rxd,max_delays_ns,20.667
 rxd,period_ns,6.667
-rxd,power_mw,126.06
-rxd,setup_slack_ns,0.363307
+rxd,power_mw,127.444
+rxd,setup_slack_ns,0.308376
 rxd,synth_cells,111044
-rxd,timed_endpoints,139310
-rxd,wire_length_um,8.9461e+06
+rxd,timed_endpoints,139949
+rxd,wire_length_um,8.95392e+06
 rxd_eco,bench_cycles_per_pixel,30
-rxd_eco,cell_area_um2,2.50107e+06
+rxd_eco,cell_area_um2,2.52868e+06
 rxd_eco,core_area_um2,6.38727e+06
 rxd_eco,die_area_um2,6.49804e+06
 rxd_eco,die_aspect,1.32888
-rxd_eco,eco_cells_changed,0
 rxd_eco,excepted_endpoints,150
 rxd_eco,exceptions,16
-rxd_eco,hold_slack_ns,0.078101
+rxd_eco,hold_slack_ns,0.095377
 rxd_eco,max_delays_ns,20.667
 rxd_eco,period_ns,6.667
-rxd_eco,power_mw,126.387
-rxd_eco,setup_slack_ns,0.363304
+rxd_eco,power_mw,127.638
+rxd_eco,setup_slack_ns,0.308375
 rxd_eco,synth_cells,111234
-rxd_eco,timed_endpoints,139436
-rxd_eco,wire_length_um,8.96333e+06
+rxd_eco,timed_endpoints,140018
+rxd_eco,wire_length_um,8.97186e+06
