@@ -8,24 +8,23 @@ straps and TopMetal2 left free for the chip. These notes give what chip
 integration needs to place, power, clock, time and test it. What is seen at
 the ports is specified in *Tanana-RXD detector: interface*.
 
-Two revisions ship from one frozen base (section Revisions). The base
-revision's layout is that of commit c061362, which later commits build
-unchanged, and the ECO revision's is the one that the ECO stage of commit
-16d54c2 built on it in ``build/eco/layout``. The release runs of both
-revisions read these layouts, rebuilt from a fresh clone of commit 55cc498
-with the same netlists (run record "Release 1.0"). The views of both
+Two revisions ship from one frozen base (section Revisions). The figures in
+these notes are from the runs of the release 1.1 layouts. The base
+revision's layout is the one in ``build/rxd``, and the ECO revision's is the
+one that the ECO stage built on it in ``build/eco/layout``. The views of both
 revisions, their checks and the correlation of their parasitics with
 sign-off's were written by ``make views-check`` and ``make views-rc-check``
-of release 1.0.1, in ``build/rxd`` and, with ``BUILD_DIR=build/eco/layout``,
-in ``build/eco/layout``. The clock report's figures come from ``make
-clock-report`` on the same layouts. Where a figure is given once, it holds
+in ``build/rxd`` and, with ``BUILD_DIR=build/eco/layout``, in
+``build/eco/layout``. The clock report's figures come from ``make
+clock-report`` on the base layout. Where a figure is given once, it holds
 for both revisions.
 
-Both revisions are signed off. Their release runs (``signoff run
---release``) gave SIGNOFF PASS with 29 checks for the base and 30 for the
-ECO revision, frozen included. The setup slack is +0.363 ns in both (func
-mode, slow corner), and the hold slack +0.079 ns in the base and +0.078 ns
-in the ECO revision (fast corner).
+The whole sign-off runs of these layouts (``make signoff-run`` and ``make
+eco-signoff-run``) gave SIGNOFF PASS with 29 checks each. The base's run
+includes the lock check and the ECO revision's the frozen check, and each
+run found the other check not applicable. The setup slack is +0.308 ns in
+both (func mode, slow corner), and the hold slack +0.095 ns in both (fast
+corner).
 
 Views
 =====
@@ -105,18 +104,19 @@ files. The total capacitance of each net must agree within 1% or 0.1 fF,
 with a mean difference of at most 0.2%, and the sum of its resistors within
 1% or 1 ohm. The block's func port timing on either file must agree within
 0.5% or 2 ps at every point of the slew and load grid of section Checks.
-The check was run against the parasitics of the release runs.
+The check was run against the parasitics of the whole sign-off runs of
+these layouts.
 
 ========  =================  =======  ====================  ==============  ============
 Revision  Corner             Nets     Capacitance per net,  Resistance per  Port timing,
                                       largest and mean      net, largest    largest
 ========  =================  =======  ====================  ==============  ============
-base      slow, max RC       136,379  0.001%, under 0.001%  under 0.001%    0.1 ps
-base      typical, nom RC    136,379  0.001%, under 0.001%  under 0.001%    0.0 ps
-base      fast, min RC       136,379  0.001%, under 0.001%  under 0.001%    0.1 ps
-ECO       slow, max RC       136,506  0.001%, under 0.001%  under 0.001%    0.1 ps
-ECO       typical, nom RC    136,506  0.001%, under 0.001%  under 0.001%    0.0 ps
-ECO       fast, min RC       136,506  0.001%, under 0.001%  under 0.001%    0.1 ps
+base      slow, max RC       136,682  0.001%, under 0.001%  under 0.001%    0.1 ps
+base      typical, nom RC    136,682  0.001%, under 0.001%  under 0.001%    0.0 ps
+base      fast, min RC       136,682  0.001%, under 0.001%  under 0.001%    0.1 ps
+ECO       slow, max RC       136,787  0.001%, under 0.001%  under 0.001%    0.1 ps
+ECO       typical, nom RC    136,787  0.001%, under 0.001%  under 0.001%    0.0 ps
+ECO       fast, min RC       136,787  0.001%, under 0.001%  under 0.001%    0.1 ps
 ========  =================  =======  ====================  ==============  ============
 
 The files match to the rounding of their figures, as they should, since both
@@ -171,11 +171,11 @@ join every strap from its TopMetal2 grid.
 Below the straps the block has Metal1 rails along the cell rows and Metal5
 straps over the macros only, 2.0 um wide at a 28 um pitch, which cross the
 macros' Metal4 supply pins. The block's own static drop from its TopMetal1
-pins is 0.10% on VDD and 0.07% on VSS in both revisions, and its power at
-the typical corner on the testbench's sustained workload is 126.1 mW in the
-base and 126.4 mW in the ECO revision (release runs). The limit of 3% per
-rail in the specification is the block's alone, and the chip's drop above
-the pins comes on top.
+pins is 0.07% on VDD and 0.07% on VSS in both revisions, and its power at
+the typical corner on the testbench's sustained workload is 127.4 mW in the
+base and 127.6 mW in the ECO revision (whole sign-off runs). The limit of 3%
+per rail in the specification is the block's alone, and the chip's drop
+above the pins comes on top.
 
 Clocks
 ======
@@ -190,8 +190,9 @@ block, counted from the edge at the block's pin, with the 5% derate of
 sign-off (late at the latest, early at the earliest). The mean over the
 registers is the point from which the port budgets count. The macros' clock
 pins hang on an early branch, and their lead is the registers' mean less the
-macros' arrival. The ECO revision has 21,962 clk_core registers against the
-base's 21,943, because its 19 new flops joined existing leaves.
+macros' arrival. Both revisions have 22,156 clk_core registers, the 213
+spare flops among them, because the ECO revision's 19 new flops are spare
+flops that hang on clk_core leaves in the base already.
 
 .. list-table::
    :header-rows: 1
@@ -205,76 +206,85 @@ base's 21,943, because its 19 new flops joined existing leaves.
      - fast, min RC, base
      - fast, min RC, ECO
    * - clk_core registers, latest
-     - 2.666
-     - 2.668
-     - 1.732
-     - 1.733
-     - 1.209
-     - 1.209
+     - 2.657
+     - 2.675
+     - 1.707
+     - 1.719
+     - 1.175
+     - 1.184
    * - clk_core registers, earliest
-     - 1.273
-     - 1.275
-     - 0.810
-     - 0.812
-     - 0.563
-     - 0.564
+     - 2.061
+     - 2.070
+     - 1.324
+     - 1.332
+     - 0.906
+     - 0.912
    * - clk_core registers, mean
-     - 2.370
-     - 2.372
-     - 1.529
-     - 1.530
-     - 1.056
-     - 1.057
+     - 2.318
+     - 2.331
+     - 1.494
+     - 1.503
+     - 1.031
+     - 1.037
    * - clk_core macros
-     - 1.110 to 1.435
-     - 1.112 to 1.437
-     - 0.724 to 0.918
-     - 0.725 to 0.919
-     - 0.509 to 0.642
-     - 0.509 to 0.643
+     - 1.117 to 1.345
+     - 1.119 to 1.346
+     - 0.728 to 0.886
+     - 0.735 to 0.886
+     - 0.509 to 0.635
+     - 0.510 to 0.635
    * - macro lead
-     - 0.94 to 1.26
-     - 0.94 to 1.26
-     - 0.61 to 0.80
-     - 0.61 to 0.81
-     - 0.41 to 0.55
-     - 0.41 to 0.55
+     - 0.97 to 1.20
+     - 0.98 to 1.21
+     - 0.61 to 0.77
+     - 0.62 to 0.77
+     - 0.40 to 0.52
+     - 0.40 to 0.53
    * - clk_mem registers, latest
-     - 0.436
-     - 0.436
-     - 0.279
-     - 0.279
-     - 0.198
-     - 0.198
+     - 0.432
+     - 0.432
+     - 0.283
+     - 0.283
+     - 0.201
+     - 0.201
    * - clk_mem registers, mean
-     - 0.394
-     - 0.394
-     - 0.257
-     - 0.257
-     - 0.181
-     - 0.181
+     - 0.400
+     - 0.400
+     - 0.261
+     - 0.261
+     - 0.185
+     - 0.185
 
-The earliest clk_core register arrives within the macros' range, 1.10 ns
-ahead of the mean at slow. The port budgets count from the mean, not from
-these extremes. The figures are on the views' parasitics, which are
-sign-off's. Up to release 1.0 they were on the layout tool's own extraction,
-which put the mean at slow 69 ps earlier (2.301 ns).
+The earliest clk_core register arrives 0.26 ns ahead of the mean at slow
+and 0.72 ns after the latest macro. The port budgets count from the mean,
+not from these extremes. The figures are on the views' parasitics, which
+are sign-off's.
+
+The ECO revision's clk_core registers see their clock later than the base's,
+by 13 ps at the mean and 18 ps at the latest at slow, although its clock
+cells and clock wires are the base's. In the ECO revision's max parasitics
+three of the tree's trunk nets (``clock_macro_line_4_1_net``,
+``clock_arm_west_1_net`` and ``clock_feed_1_net``) carry 10 to 13 fF more
+than in the base's; coupling to the ECO's new wires beside them would
+explain that, but it was not traced net by net. The clk_mem arrivals do not
+change.
 
 The specification limits the clk_core insertion delay to 3.0 ns at the slow
 corner. The project's clock report, on the flow's nominal extraction, gives
-2.557 ns there for the base and 2.558 ns for the ECO revision. In both, the
-macro lead over the registers that launch into each macro is 0.967 to
-1.193 ns at slow and 0.388 to 0.460 ns at fast. The skew of the clk_core port
-registers about the mean is 0.110 ns at slow and 0.048 ns at fast in the base
-(0.109 and 0.050 ns in the ECO revision), and that of the clk_mem port
-registers 0.006 and 0.002 ns in both.
+2.519 ns there for the base. The macro lead over the registers that launch
+into each macro is 0.990 to 1.092 ns at slow and 0.380 to 0.446 ns at fast.
+The skew of the clk_core port registers about the mean is 0.115 ns at slow
+and 0.041 ns at fast, and that of the clk_mem port registers 0.007 and
+0.002 ns. The clock report was not run on the ECO revision's layout, whose
+clock cells and the clock nets of all 22,233 registers are the base's (the
+ECO stage's check).
 
 The timing models carry the tree as clock tree path arcs, from the earliest
 sink (a macro) to the latest register, without the derate. For clk_core in
-the base these are 1.169 and 2.539 ns at slow, 0.762 and 1.650 ns at typical
-and 0.536 and 1.151 ns at fast, which with the derate are the table's macro
-and register extremes. The ECO revision's models give 1.170 and 2.541 ns,
-0.763 and 1.651 ns, and 0.536 and 1.152 ns.
+the base these are 1.175 and 2.530 ns at slow, 0.766 and 1.626 ns at typical
+and 0.536 and 1.119 ns at fast, which with the derate are the table's macro
+and register extremes. The ECO revision's models give 1.178 and 2.547 ns,
+0.774 and 1.637 ns, and 0.537 and 1.128 ns.
 
 Port budgets
 ============
@@ -288,13 +298,13 @@ large. A neighbour whose flops are clocked at the block's mean arrival M
 has T - M - setup for its outside path. That is the budget plus the block's
 slack in the last columns, plus about 0.15 ns at slow and 0.07 ns at fast,
 mostly the late derate on M that the block's own timing applies and the
-model leaves out. For pix_valid at slow it is 6.667 - 2.370 + 1.193 =
-5.49 ns against the budget of 4.33 ns.
+model leaves out. For pix_valid at slow it is 6.667 - 2.318 + 0.880 =
+5.23 ns against the budget of 4.33 ns.
 
 The figures are the worst of each group at no input slew and 20 fF on each
 output, as the timer reads the models in a small top with the func mode's
 0.2 ns setup and 50 ps hold uncertainty and 5% derate. Over the slew and
-load grid of section Checks they equal the block's own within 3.8 ps in
+load grid of section Checks they equal the block's own within 3.9 ps in
 either revision. The models' setup and hold arcs already hold the
 block's derate, and their delay arcs do not, so the chip must apply its usual
 5% cell derate to the models as well and add its own uncertainty.
@@ -316,82 +326,82 @@ Revisions.
    * - pix_data, pix_valid
      - clk_core
      - input 4.33 ns
-     - setup -0.849, hold 1.936
-     - setup -0.338, hold 0.916
-     - 0.671 and 0.289
-     - 1.548 and 0.069
+     - setup -0.800, hold 1.743
+     - setup -0.281, hold 0.852
+     - 0.677 and 0.432
+     - 1.516 and 0.108
    * - pix_ready
      - clk_core
      - output 4.33 ns
-     - out 2.851 to 3.245
-     - out 1.225 to 1.410
-     - 1.213 and 0.384
-     - 1.792 and 0.127
+     - out 2.929 to 3.346
+     - out 1.270 to 1.464
+     - 1.042 and 0.497
+     - 1.685 and 0.171
    * - score_data, score_valid
      - clk_mem
      - output 3.6 ns
-     - out 1.082 to 1.639
-     - out 0.442 to 0.638
-     - 2.946 and 0.629
-     - 3.755 and 0.205
+     - out 1.072 to 1.550
+     - out 0.439 to 0.615
+     - 3.056 and 0.615
+     - 3.764 and 0.199
    * - score_ready
      - clk_mem
      - input 3.6 ns
-     - setup 2.067, hold -0.462
-     - setup 0.954, hold -0.128
-     - 1.914 and 0.831
-     - 3.251 and 0.296
+     - setup 2.074, hold -0.400
+     - setup 0.940, hold -0.114
+     - 1.901 and 0.774
+     - 3.262 and 0.286
    * - scan_in[6:0]
      - clk_core
      - input 2.667 ns
-     - setup 0.298, hold 1.554
-     - setup 0.085, hold 0.780
-     - 1.187 and 0.670
-     - 2.788 and 0.205
+     - setup -0.048, hold 1.572
+     - setup -0.104, hold 0.846
+     - 1.587 and 0.602
+     - 3.002 and 0.114
    * - scan_in[7]
      - clk_mem
      - input 3.2 ns
-     - setup 1.931, hold -1.203
-     - setup 0.794, hold -0.368
-     - 2.450 and 1.572
-     - 3.812 and 0.536
+     - setup 2.346, hold -1.533
+     - setup 0.954, hold -0.495
+     - 2.029 and 1.907
+     - 3.648 and 0.667
    * - scan_out[7:0]
      - clk_core
      - output 2.667 ns
-     - out 2.844 to 4.316
-     - out 1.248 to 1.817
-     - 1.784 and 0.375
-     - 3.009 and 0.136
+     - out 2.804 to 4.716
+     - out 1.226 to 1.944
+     - 1.357 and 0.372
+     - 2.857 and 0.127
    * - rst_core_n
      - clk_core
      - one period to the synchronizer
-     - setup -0.923
-     - setup -0.355
+     - setup -0.987
+     - setup -0.358
      - see Resets
      - see Resets
    * - rst_mem_n
      - clk_mem
      - one period to the synchronizer
-     - setup 1.284
-     - setup 0.610
+     - setup 2.151
+     - setup 0.949
      - see Resets
      - see Resets
 
 The slack is the block's own, against the budget in its func constraints
 without the driving cells, for setup and then hold. The typical model lies
-between the two (pix_* setup -0.521 ns and hold 1.285 ns, pix_ready 1.807 to
-2.070 ns).
+between the two (pix_* setup -0.462 ns and hold 1.157 ns, pix_ready 1.865 to
+2.140 ns).
 
 In shift and capture both clocks run at 25 MHz and every port has 16 ns
 outside. The shift and capture models give the same figures as the func
 model at every port but the resets, because the scan flops' data and scan
 inputs have their setup and hold arcs whatever the scan enable, and the
 tree is the same. The resets reach their registers directly in those modes.
-At slow, rst_core_n has setup 3.497 ns and hold 1.634 ns against clk_core,
-and rst_mem_n setup 2.770 ns and hold -0.821 ns against clk_mem (ECO
-revision 3.503 and 1.629 ns, 2.775 and -0.825 ns). The block's worst slack
-against the test modes' budgets at slow is 17.99 ns for setup (rst_core_n)
-and 0.289 ns for hold (pix_data) in the base, and 17.98 and 0.290 ns in the
+At slow, rst_core_n has setup 3.352 ns and hold 1.655 ns against clk_core,
+and rst_mem_n setup 3.808 ns and hold -1.582 ns against clk_mem (ECO
+revision 3.354 and 1.663 ns, 3.808 and -1.583 ns). The block's worst slack
+against the test modes' budgets at slow is 18.19 ns for setup (rst_core_n)
+and 0.372 ns for hold (scan_out) in the base, and 18.17 and 0.406 ns in the
 ECO revision.
 
 Resets
@@ -407,8 +417,8 @@ release (*Tanana-RXD detector: interface*, section Resets).
 Reset       Minimum length               Pin to synchronizer,  Pin to synchronizer,
                                          slow, base            slow, ECO
 ==========  ===========================  ====================  ====================
-rst_core_n  2 clk_core cycles (13.4 ns)  0.771 of 6.667 ns     0.778 of 6.667 ns
-rst_mem_n   2 clk_mem cycles (16 ns)     1.237 of 8.0 ns       1.242 of 8.0 ns
+rst_core_n  2 clk_core cycles (13.4 ns)  0.786 of 6.667 ns     0.797 of 6.667 ns
+rst_mem_n   2 clk_mem cycles (16 ns)     2.079 of 8.0 ns       2.080 of 8.0 ns
 ==========  ===========================  ====================  ====================
 
 The block's func constraints bound each reset's wire to one period of its
@@ -427,27 +437,32 @@ Test
 scan_en and test_mode are tied to 0 in function. In shift both are 1, in
 capture scan_en is 0 and test_mode 1, and both clock pins then run at
 25 MHz from one tester source. scan_en also holds every clock gate open in
-shift. Its buffer tree in the views' netlist has 3,813 cells in the base
-(2,728 buffers and 1,085 inverters) and 3,817 in the ECO revision, none
-driving more than eight loads.
+shift. Its buffer tree in the views' netlist has 4,034 cells (2,641 buffers
+and 1,393 inverters), none driving more than eight loads.
 
-There are eight chains from scan_in[k] to scan_out[k], with 22,019 scan flops
-in the base (place stage's chain report) and 22,038 in the ECO revision (its
-ECO stage's change report). Every chain ends on a clk_core flop, and
-on the same flop in both revisions. Chain 7 starts with the 76 clk_mem flops and
-continues into clk_core flops behind the lockup latch ``scan_lockup_latch``
+There are eight chains from scan_in[k] to scan_out[k], with 22,232 scan
+flops, the 213 spare flops among them (place stage's chain report). The ECO
+revision has the same chains, flop for flop, because its new flops are spare
+flops that sit in them already (the ECO stage's check). Every chain ends on a
+clk_core flop. Chain 7 starts with the 76 clk_mem flops and continues into
+clk_core flops behind the lockup latch ``scan_lockup_latch``
 (sg13g2_dllrq_1), which adds no shift cycle, so each chain shifts in exactly
 as many cycles as it has flops.
 
 =======  ===========  ===========  =======================================
 Chain    Flops, base  Flops, ECO   Clocks
 =======  ===========  ===========  =======================================
-0 to 1   2,753        2,753        clk_core
-2        2,753        2,761        clk_core
-3        2,752        2,763        clk_core
-4 to 6   2,752        2,752        clk_core
-7        2,752        2,752        clk_mem (76), lockup latch, clk_core
+0        2,785        2,785        clk_core
+1        2,767        2,767        clk_core
+2        2,779        2,779        clk_core
+3        2,801        2,801        clk_core
+4        2,766        2,766        clk_core
+5        2,770        2,770        clk_core
+6        2,766        2,766        clk_core
+7        2,798        2,798        clk_mem (76), lockup latch, clk_core
 =======  ===========  ===========  =======================================
+
+The chains differ in length by at most 35 flops.
 
 Revisions
 =========
@@ -462,20 +477,33 @@ section ECO provisions). At the ports they differ only in which scores leave
 with the invalid bit (score_data[33]) set, and so as +0.0 with anomaly
 clear. Every other behaviour at the ports is the same.
 
-The ECO stage added 128 cells, which are the two new modules' 113 cells
-(19 of them registers), 14 buffers of the repair and one antenna diode, all
-inside the two reserves. The column count sits beside the cs9 macro near the
-south edge, at (1027.1, 132.5) um, and the window count in the covariance
-former, at (915.7, 1276.4) um. No base cell was moved or resized. Four tie cells on the spare data bits of the cs9
-macro were removed, because the new logic drives those pins. The new flops
-joined existing clock leaves, eight of them in chain 2 and eleven in
-chain 3.
+The ECO revision is a change of wires and vias on the base's spare cells
+(*Tanana-RXD detector: specification*, section Metal-only change). Its
+layout has every cell of the base, fill included, of the same master at the
+same place, and no cell was added, removed, moved or resized. The ECO stage
+connects 141 of the 2,412 spares. 130 take the cells of the two new modules,
+19 of them flops: the column count's 65 in the ``column`` island beside the
+cs9 slice near the south edge, and the window count's 65 in the ``mark``
+island in the covariance former. The other 11 are spare buffers that drive
+the new loads of long nets, six in the ``column`` island and one in each of
+five regular islands, each within 250 um of its net's driver. Among these
+nets are the column count's five outputs to cs9's spare data pins and the
+``mark`` island, and the arriving flag's tap from the row select, whose two
+new loads are about 2 mm away. The four tie cells of cs9's spare data bits
+stay placed and lose their loads, because the column count now drives those
+pins. The new flops are spare flops that already hang on clk_core leaves and
+sit in the chains, eight of them in chain 2 and eleven in chain 3, so the
+clock tree and the chains are those of the base.
+
+The stage routes the 210 changed nets on Metal2 to Metal4 with every other
+wire held. The three base nets with Metal5 wires that gain a load keep their
+wires, and a second pass adds their new branches. The ECO revision so
+changes only the masks of Via1 to Metal4 (section Spare cells).
 
 The ECO revision's views and checks are those of its own build folder. Its
 port figures follow, in the form of the table in section Port budgets.
-score_data, score_valid and score_ready have exactly the base's figures and
-scan_in[7] is within 0.1 ps of them. The other rows move by a few
-picoseconds, except at the scan ports of chains 2 and 3.
+score_data, score_valid and score_ready have exactly the base's figures, and
+scan_in[7] and rst_mem_n are within 1 ps of them.
 
 .. list-table::
    :header-rows: 1
@@ -491,77 +519,75 @@ picoseconds, except at the scan ports of chains 2 and 3.
    * - pix_data, pix_valid
      - clk_core
      - input 4.33 ns
-     - setup -0.852, hold 1.938
-     - setup -0.339, hold 0.917
-     - 0.672 and 0.290
-     - 1.546 and 0.067
+     - setup -0.814, hold 1.758
+     - setup -0.286, hold 0.860
+     - 0.679 and 0.432
+     - 1.515 and 0.105
    * - pix_ready
      - clk_core
      - output 4.33 ns
-     - out 2.853 to 3.246
-     - out 1.225 to 1.410
-     - 1.193 and 0.361
-     - 1.752 and 0.086
+     - out 2.945 to 3.364
+     - out 1.277 to 1.472
+     - 1.062 and 0.524
+     - 1.672 and 0.161
    * - score_data, score_valid
      - clk_mem
      - output 3.6 ns
-     - out 1.082 to 1.639
-     - out 0.442 to 0.638
-     - 2.946 and 0.629
-     - 3.755 and 0.205
+     - out 1.072 to 1.550
+     - out 0.439 to 0.615
+     - 3.056 and 0.615
+     - 3.764 and 0.199
    * - score_ready
      - clk_mem
      - input 3.6 ns
-     - setup 2.067, hold -0.462
-     - setup 0.954, hold -0.128
-     - 1.914 and 0.831
-     - 3.251 and 0.296
+     - setup 2.074, hold -0.400
+     - setup 0.940, hold -0.114
+     - 1.901 and 0.774
+     - 3.262 and 0.286
    * - scan_in[6:0]
      - clk_core
      - input 2.667 ns
-     - setup 0.297, hold 1.546
-     - setup 0.085, hold 0.777
-     - 1.186 and 0.681
-     - 2.785 and 0.207
+     - setup -0.056, hold 1.597
+     - setup -0.108, hold 0.842
+     - 1.584 and 0.593
+     - 3.000 and 0.123
    * - scan_in[7]
      - clk_mem
      - input 3.2 ns
-     - setup 1.931, hold -1.203
-     - setup 0.794, hold -0.368
-     - 2.450 and 1.572
-     - 3.811 and 0.536
+     - setup 2.346, hold -1.533
+     - setup 0.954, hold -0.495
+     - 2.028 and 1.907
+     - 3.648 and 0.667
    * - scan_out[7:0]
      - clk_core
      - output 2.667 ns
-     - out 2.891 to 4.322
-     - out 1.264 to 1.820
-     - 1.839 and 0.398
-     - 3.053 and 0.124
+     - out 2.827 to 4.727
+     - out 1.236 to 1.949
+     - 1.339 and 0.406
+     - 2.870 and 0.121
    * - rst_core_n
      - clk_core
      - one period to the synchronizer
-     - setup -0.918
-     - setup -0.353
+     - setup -0.992
+     - setup -0.362
      - see Resets
      - see Resets
    * - rst_mem_n
      - clk_mem
      - one period to the synchronizer
-     - setup 1.289
-     - setup 0.611
+     - setup 2.152
+     - setup 0.949
      - see Resets
      - see Resets
 
-The typical model gives pix_* setup -0.523 ns and hold 1.286 ns, and
-pix_ready 1.808 to 2.071 ns. Per port, the largest changes of the models are
-at slow: scan_out[2] leaves up to 55 ps later, the setup and hold figures of
-scan_in[3] shift by 40 ps, and the other scan pins move by up to 21 ps.
-Across the pixel stream, pix_ready and the resets the change is at most
-6 ps, and the score stream and the clk_mem arrivals do not change. The
-block's own slack at pix_ready is 20 ps smaller at slow and 41 ps smaller at
-fast than in the base, for setup and hold alike, while its model figures are
-within 2 ps of the base's. That difference has not been traced. Every port
-keeps its budget with room in both revisions.
+The typical model gives pix_* setup -0.471 ns and hold 1.169 ns, and
+pix_ready 1.876 to 2.151 ns. Per port, the largest changes of the models are
+at slow: scan_out[3] leaves up to 27 ps later, and the figures of the other
+clk_core scan pins move by up to 25 ps. The pixel stream and pix_ready move
+by up to 18 ps and rst_core_n by 5.5 ps. Most of these changes follow the
+later clk_core arrivals of section Clocks. At slow and fast, the block's own
+slack at any port changes by at most 37 ps (scan_in[6], setup at slow).
+Every port keeps its budget with room in both revisions.
 
 The other figures that differ are these.
 
@@ -572,85 +598,73 @@ The other figures that differ are these.
    * - Figure
      - Base
      - ECO revision
-   * - Cells added to the frozen base, and removed
+   * - Spare cells connected
      - none
-     - 128 added, 4 tie cells removed
-   * - clk_core registers
-     - 21,943
-     - 21,962
-   * - Scan flops, chains 2 and 3
-     - 2,753 and 2,752
-     - 2,761 and 2,763
-   * - clk_core insertion delay, slow (clock report)
-     - 2.557 ns
-     - 2.558 ns
+     - 141 (130 of the modules, 11 buffers)
+   * - Nets routed by the ECO stage
+     - none
+     - 213 (210, and 3 in the second pass)
+   * - clk_core registers' mean arrival, slow (views)
+     - 2.318 ns
+     - 2.331 ns
    * - Flow timing after routing, setup at slow, hold at slow and fast
-     - +0.127, +0.156 and +0.099 ns
-     - +0.127, +0.155 and +0.099 ns
-   * - Largest area ratio of rst_mem_n on Metal4 (abstract)
-     - 82.4
-     - 85.3
+     - +0.456, +0.206 and +0.099 ns
+     - +0.462, +0.212 and +0.099 ns
    * - Register clock pin that stands for the mean arrival in the views'
        constraints (clk_core)
-     - ``u_solver.g_lane[2].u_lane.g_context[0].g_word[17].word_q[7]$_DFF_P_/CLK``
-     - ``u_column_sum.u_cs[4].u_slice.delta_q[18]$_DFF_P_/CLK``
-   * - Release run of the whole sign-off
-     - SIGNOFF PASS, 29 checks
-     - SIGNOFF PASS, 30 checks
+     - ``u_solver.g_lane[3].u_lane.g_context[0].g_word[20].word_q[31]$_DFF_P_/CLK``
+     - ``u_solver.g_lane[2].u_lane.g_context[1].g_word[17].word_q[15]$_DFF_P_/CLK``
+   * - Whole sign-off run
+     - SIGNOFF PASS, 29 checks (lock, no frozen)
+     - SIGNOFF PASS, 29 checks (frozen, no lock)
    * - Power at the typical corner
-     - 126.1 mW
-     - 126.4 mW
+     - 127.4 mW
+     - 127.6 mW
 
 The flow timing is that of ``reports/eco/timing.rpt`` in each build folder,
-on the flow's nominal extraction. The register that stands for the mean
-arrival was chosen again on the views' new parasitics, so both differ from
-those of release 1.0. The two abstracts differ only in the
-antenna figures of rst_mem_n. Each revision's constraints refer the port
-delays to a register whose clock arrives at that revision's own mean, so the
-chip should take the SDC of the same revision as the netlist and the models.
+on the flow's nominal extraction. The two abstracts are the same, pin for
+pin and shape for shape. Each revision's constraints refer the port delays
+to a register whose clock arrives at that revision's own mean, so the chip
+should take the SDC of the same revision as the netlist and the models.
 
 Spare cells
 ===========
 
-The flow now builds the base toward release 1.1, which is not yet signed
-off in both revisions; the views and figures of the sections above are
-those of release 1.0.1, whose layouts the commit of that release builds.
-The base toward release 1.1 carries 2,412 spare cells for
-metal-only fixes (*Tanana-RXD detector: specification*, section Spare
-cells): 92 regular islands on a 250 um grid, each of 23 cells (two scan
-flops, two NAND2, two NOR2, two inverters of drive 1 and one of drive 4, a
-buffer of drive 2 and one of drive 8, MUX2, XOR2, XNOR2, AOI21, OAI21, a
-free tie pair and the five ties that hold the inputs), and two large islands
-at the ECO's sites: ``column`` beside the cs9 slice, near
-(1045, 136) um, and ``mark`` east of ``mark_q`` in the covariance former.
-Every spare is named ``spare_ISLAND_TYPE_N`` and is fixed in place. Gate
-inputs are tied low and outputs open; spare flops hang on free-running
-clk_core leaves and sit in the scan chains. They cost 1.4% of the cell area
-(0.0345 mm2), 0.5 points of utilization and 0.42 uW of leakage at the
-typical corner.
+The base carries 2,412 spare cells for metal-only fixes (*Tanana-RXD
+detector: specification*, section Spare cells): 92 regular islands on a
+250 um grid, each of 23 cells (two scan flops, two NAND2, two NOR2, two
+inverters of drive 1 and one of drive 4, a buffer of drive 2 and one of
+drive 8, MUX2, XOR2, XNOR2, AOI21, OAI21, a free tie pair and the five ties
+that hold the inputs), and two large islands at the ECO's sites: ``column``
+beside the cs9 slice, near (1045, 136) um, and ``mark`` east of ``mark_q``
+in the covariance former. Every spare is named ``spare_ISLAND_TYPE_N`` and
+is fixed in place. Gate inputs are tied low and outputs open. Spare flops
+hang on free-running clk_core leaves and sit in the scan chains. The spares
+take 0.0345 mm2, which is 1.4% of the cell area and 0.5 points of
+utilization.
 
-The ECO revision uses 141 of them (run record "ECO revision on the spares,
-metal only"). By unit, taking each island to the unit with the most cells
-around it:
+The ECO revision uses 141 of them (section Revisions). The ``column``
+island gives 71 and keeps 79, the ``mark`` island gives 65 and keeps 81,
+and five regular islands give one buffer each. By unit, taking each island
+to the unit with the most cells around it:
 
-===================  =======  ======  ==============  =====
+===================  =======  ======  ===============  =====
 Unit                 Islands  Spares  Used by the ECO  Left
-===================  =======  ======  ==============  =====
-column sums          24       679     72              607
-covariance former    18       537     69              468
-input unit           1        23      0               23
-line buffer          14       322     0               322
-output and FIFO      4        92      0               92
-solver lanes 0 to 3  33       759     0               759
-===================  =======  ======  ==============  =====
+===================  =======  ======  ===============  =====
+column sums          24       679     73               606
+covariance former    18       537     68               469
+input unit           1        23      0                23
+line buffer          14       322     0                322
+output and FIFO      4        92      0                92
+solver lanes 0 to 3  33       759     0                759
+===================  =======  ======  ===============  =====
 
-A comparison of the two revisions' GDS, layer by layer, shows the masks
-that the ECO revision changes: Metal2, Metal3, Metal4 and Metal5, and Via1
-to Via4. Every front-end layer, Metal1, TopVia1 and TopMetal1 are those of
-the base, so the base's front-end masks, Metal1 and the grid's top layers
-serve both revisions. Metal5 and Via4 change only on three base nets that
-take a new load and were routed again whole.
-
+A comparison of the two revisions' GDS, layer by layer (``make
+eco-masks``), finds 6 of the 34 layers changed: Via1, Metal2, Via2,
+Metal3, Via3 and Metal4. Every front-end layer, Metal1, Via4, Metal5,
+TopVia1 and TopMetal1 are those of the base, and the layout has no TopVia2
+or TopMetal2 shape. The base's front-end masks, its Metal1 mask and its
+masks from Via4 up therefore serve both revisions.
 
 Checks
 ======
@@ -683,27 +697,28 @@ The ports are driven and loaded as a chip may do it, on a grid that spans
 the models' tables within the design rules. The input slews are 0, 1.0 and
 2.49 ns, on the clock pins and the other inputs alike, and the loads on the
 outputs are 0, 0.1 and 0.26 pF. The tables run from 0 to 2.49 ns and from
-each output's own capacitance (at most 0.036 pF) to 0.3 pF, and the design
-rules allow a transition of 2.5 ns and 0.3 pF on an output. Each clock slew
-meets each data slew at the inputs and each load at the outputs, which with
-the constraints' own point (no slew, 20 fF) gives 9 points for the inputs
-and 10 for the outputs. The largest differences, over the grid and all
+each output's own capacitance (at most 0.049 pF, score_data[0] at slow) to
+0.3 pF, and the design rules allow a transition of 2.5 ns and 0.3 pF on an
+output. Each clock slew meets each data slew at the inputs and each load at
+the outputs, which with the constraints' own point (no slew, 20 fF) gives 9
+points for the inputs and 10 for the outputs. The largest differences, over the grid and all
 ports, were these.
 
 ========  =================  =======================  =======================  =======================
 Revision  Corner             func                     shift                    capture
 ========  =================  =======================  =======================  =======================
-base      slow, max RC       3.7 ps (scan_out)        3.7 ps (scan_out)        3.7 ps (scan_out)
-base      typical, nom RC    2.5 ps (scan_out)        2.5 ps (scan_out)        2.5 ps (scan_out)
-base      fast, min RC       1.4 ps (scan_out)        1.4 ps (scan_out)        1.4 ps (scan_out)
-ECO       slow, max RC       3.8 ps (scan_out)        3.7 ps (scan_out)        3.8 ps (scan_out)
-ECO       typical, nom RC    2.5 ps (scan_out)        2.5 ps (scan_out)        2.5 ps (scan_out)
-ECO       fast, min RC       1.5 ps (scan_out)        1.4 ps (scan_out)        1.5 ps (scan_out)
+base      slow, max RC       3.9 ps (scan_out)        3.9 ps (scan_out)        3.9 ps (scan_out)
+base      typical, nom RC    2.3 ps (scan_out)        2.3 ps (scan_out)        2.3 ps (scan_out)
+base      fast, min RC       1.7 ps (scan_out)        1.7 ps (scan_out)        1.7 ps (scan_out)
+ECO       slow, max RC       3.9 ps (scan_out)        3.9 ps (scan_out)        3.9 ps (scan_out)
+ECO       typical, nom RC    2.3 ps (scan_out)        2.3 ps (scan_out)        2.3 ps (scan_out)
+ECO       fast, min RC       1.7 ps (scan_out)        1.7 ps (scan_out)        1.7 ps (scan_out)
 ========  =================  =======================  =======================  =======================
 
 Every check passed, with 2,234 figures in func and 2,252 in shift and
-capture. The largest difference is 0.10% of its figure, always a latest clock
-to output of scan_out, and it does not grow towards the edges of the grid.
+capture. The largest difference is at most 0.09% of its figure, always a
+latest clock to output of scan_out, and it does not grow towards the edges
+of the grid.
 Each model fault below was seen to fail, the first two at the constraints'
 point and the next two only at the far end of a table:
 
@@ -732,7 +747,9 @@ What was not checked
   (section Parasitics).
 * The abstract's antenna figures, and obstructions against wire widths
   rather than wire centres.
-* The GDS and the netlist of the views beyond the blocks' own sign-off. The
-  release runs' DRC and LVS passed on the same layouts.
+* The GDS and the netlist of the views beyond the blocks' own sign-off.
+  The whole sign-off runs' DRC and LVS passed on the same layouts.
 * The reset bound of one period, which the models cannot hold (section
   Resets).
+* The clock report on the ECO revision's layout, which was not run (section
+  Clocks).
