@@ -106,3 +106,25 @@ documents, run records, the tool notes, the ECO bench's make rule (its
 lock-only run, see "Trials with both revisions" in the CI record) and one
 shared Tcl procedure for the timing reports changed; with that procedure the
 rebuilt base and ECO layouts are byte for byte the same DEF and netlist.
+
+================
+Extra DRC rules
+================
+
+The whole sign-off leaves the kit's extra DRC rules out, as a release of a
+block over 10,000 cells does. ``signoff/rxd_drc_extra.toml`` runs them with
+the main deck on one revision's GDS: ``signoff run
+signoff/rxd_drc_extra.toml --only drc -j 2 -D layout=FOLDER --out OUT``.
+Sign-off runs the extra deck flat on one core.
+
+Base (``build/rxd``, the layout of the 1.1 candidate), started 15:43 on
+24 December 2026 beside other runs: the main deck's three parts (front end,
+back end, wells) passed with no marker in 14 minutes; the extra deck ran
+for 2 h 35 min, grew to 12.9 GB and was then killed by the machine's memory
+limit, while two whole sign-off runs ran beside it. Sign-off reported
+``ERROR drc 2 of 3 items passed`` and SIGNOFF FAIL; no extra rule was
+judged. It was not run again.
+
+ECO revision (``build/eco/layout`` with Metal5 and Via4 held), started
+17:55 beside the record and release runs: not ended when this was written
+(10.4 GB after 2 h).
