@@ -315,3 +315,13 @@ run's record in this folder. The mutant draws and coverage are recorded in
      - DRC 0, LVS pass, cell goals 0 (ECO)
      - 137,165 placed / 2.529 mm2 in both
      - ECO revision on the spares, metal only
+   * - Release 1.1, make signoff --release from a fresh clone
+     - 3121e7a
+     - both revisions, SIGNOFF PASS (30 checks each), 2 h 53 min, 13.4 GB
+     - sign-off +0.308
+     - 0
+     - sign-off +0.095 (fast)
+     - 0
+     - DRC 0, LVS pass, lock 2 of 2 (base), frozen 12 of 12 (ECO), records 17 and 17
+     - 137,165 placed in both
+     - Release 1.1

@@ -128,3 +128,45 @@ judged. It was not run again.
 ECO revision (``build/eco/layout`` with Metal5 and Via4 held), started
 17:55 beside the record and release runs: not ended when this was written
 (10.4 GB after 2 h).
+
+============
+Release 1.1
+============
+
+Release 1.1 is commit 3121e7a. ``make signoff SIGNOFF_FLAGS=--release`` ran
+once from a fresh clone of it (``/var/cache/rel11/main``, the lock beside the
+checkout, an empty home and a new build folder), from 18:55 on 24 December
+2026, beside the run of the extra DRC rules on the ECO revision: 2 h 52 min
+48 s of wall time (10,368 s), a peak of 13.4 GB, exit 0. It rebuilt every
+stage of both revisions, ran both whole sign-offs with the release bars,
+and every project check, ``make eco-masks`` (6 of 34 layers differ, Via1 to
+Metal4), both revisions' view checks and ``views-rc-check`` passed; 53
+fault inputs were each seen to fail.
+
+Base revision::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  routing      6 of 6 items passed, 3004 s
+    PASS  gatesim      20 of 20 items passed, 4091 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rxd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+ECO revision, in its patched copy (no lock beside it)::
+
+    PASS  frozen       12 of 12 items passed, 645 s
+    PASS  electrical   28 of 28 items passed, 1210 s
+    PASS  slack        63 of 63 items passed, 1220 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rxd_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Figures (sign-off): setup +0.308 ns in both, hold +0.095 ns at the fast
+corner in both, power 127.44 and 127.64 mW, cell area 2.5287 mm2, wire
+length 8.954 and 8.972 m, the figures of ``runs/signoff.csv``. Both final
+DEFs are byte for byte those of the working build that the record runs and
+the integration notes read. Against release 1.0.1: setup -0.055 ns, hold
++0.016 ns, power +1.4 and +1.3 mW, cell area +1.2%, and the ECO's cells
+added go from 127 to 0. The kit's extra DRC rules are not in this run, as
+a release of a block over 10,000 cells leaves them out (record "Extra DRC
+rules").
