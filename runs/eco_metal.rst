@@ -243,7 +243,7 @@ runs of the extra DRC rules, was stopped by the machine's memory limit
 =============================  ===================================  ===================================
 Figure (sign-off)              Base                                 ECO revision
 =============================  ===================================  ===================================
-Verdict                        SIGNOFF PASS, 29 checks (lock 2     SIGNOFF PASS, 29 checks (lock not
+Verdict                        SIGNOFF PASS, 29 checks (lock 2      SIGNOFF PASS, 29 checks (lock not
                                of 2)                                applicable in the patched copy)
 Wall time                      68 min                               64 min
 Setup slack, func slow         +0.308 ns                            +0.308 ns
