@@ -325,3 +325,14 @@ run's record in this folder. The mutant draws and coverage are recorded in
      - DRC 0, LVS pass, lock 2 of 2 (base), frozen 12 of 12 (ECO), records 17 and 17
      - 137,165 placed in both
      - Release 1.1
+   * - Kit's extra DRC rules, --only drc
+     - 3121e7a's layouts
+     - ECO: drc 3 of 3, 862 rules, no marker, 3 h 49 min; base: stopped by
+       the memory limit after 2 h 35 min, main deck without marker
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - ECO 0 markers; base extra rules not judged
+     - 137,165 placed
+     - Extra DRC rules

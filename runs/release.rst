@@ -125,9 +125,19 @@ limit, while two whole sign-off runs ran beside it. Sign-off reported
 ``ERROR drc 2 of 3 items passed`` and SIGNOFF FAIL; no extra rule was
 judged. It was not run again.
 
-ECO revision (``build/eco/layout`` with Metal5 and Via4 held), started
-17:55 beside the record and release runs: not ended when this was written
-(10.4 GB after 2 h).
+ECO revision (``build/eco/layout`` with Metal5 and Via4 held, the layout of
+release 1.1), started 17:55 beside the record and release runs: the drc
+check passed, 3 of 3 items, in 13,757 s (3 h 49 min). It ran 862 KLayout
+rules, the main deck's and the extra ones, and every report (front end,
+back end, wells, extra) holds no marker. The GDS held to the database:
+no shape missing, no cell different. The kit's SRAMs are black boxes, and
+density was not checked. Sign-off ended SIGNOFF PARTIAL, as a run of one
+check does.
+
+The base's extra rules remain unjudged. Its GDS differs from the ECO
+revision's only on Via1 to Metal4 (run record "ECO revision on the spares,
+metal only"), but the ECO's pass says nothing for the base's wires on those
+layers.
 
 ============
 Release 1.1
