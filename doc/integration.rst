@@ -262,11 +262,21 @@ are sign-off's.
 
 The ECO revision's clk_core registers see their clock later than the base's,
 by 13 ps at the mean and 18 ps at the latest at slow, although its clock
-cells and clock wires are the base's. In the ECO revision's max parasitics
-three of the tree's trunk nets (``clock_macro_line_4_1_net``,
-``clock_arm_west_1_net`` and ``clock_feed_1_net``) carry 10 to 13 fF more
-than in the base's; coupling to the ECO's new wires beside them would
-explain that, but it was not traced net by net. The clk_mem arrivals do not
+cells and clock wires are the base's: all 4,058 clock nets of the two final
+DEFs have the same pins and the same wiring. The difference is coupling to
+the ECO's new wires. ``make eco-clock-coupling`` compares the clock nets of
+the two revisions' sign-off extractions (slow corner) and lists 41 whose
+capacitance changed by over 1 fF. The largest are three of the tree's trunk
+nets, ``clock_macro_line_4_1_net`` (+12.95 fF), ``clock_arm_west_1_net``
+(+11.49 fF) and ``clock_feed_1_net`` (+10.01 fF), and
+``clock_gate_group_3_net`` (+7.97 fF); each gains 10 to 17 fF of coupling
+and loses 2 to 4 fF to ground. Nearly all of the gained coupling is to the
+five nets that the ECO buffers from the column island's flops to their
+loads beside the cs9 slice and in the window site's island, up to 1.3 mm
+away (``scan_net_80_eco_buffered`` to ``scan_net_84_eco_buffered``), which
+run beside the trunks on Metal2 to Metal4; the rest is to other new ECO
+nets. The ECO routing keeps no spacing
+from clock wires. The clk_mem arrivals do not
 change.
 
 The specification limits the clk_core insertion delay to 3.0 ns at the slow

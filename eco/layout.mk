@@ -215,6 +215,21 @@ eco-frozen: eco-layout
 	cd $(ECO_TREE) && signoff run $(ECO_CONFIG) --only frozen,equiv -j $(SIGNOFF_CORES) \
 	  -D eco=$(abspath $(ECO_DIR)) -D base=$(abspath $(ECO_BASE)) --out $(abspath $(ECO_DIR))/signoff-frozen
 
-.PHONY: eco-synth eco-synth-parts eco-layout eco-check eco-masks eco-equiv eco-frozen eco-spare-map eco-spare-map-parts eco-spare-assign
+# Where the clock nets' capacitance went: the clock nets whose total
+# capacitance in the ECO revision's sign-off extraction differs from the
+# base's by over 1 fF, with the neighbours that their coupling gained or lost,
+# at the slow corner. A report, not a check: it reads the parasitics that the
+# two revisions' whole sign-off runs left (make signoff-run eco-signoff-run).
+ECO_COUPLING_CORNER := slow_1p08V_125C
+ECO_COUPLING := $(ECO_LAYOUT)/reports/eco/clock_coupling_$(ECO_COUPLING_CORNER).rpt
+eco-clock-coupling:
+	@mkdir -p $(dir $(ECO_COUPLING))
+	python3 scripts/spef_coupling.py --reference build/signoff/$(DESIGN)/parasitics/$(ECO_COUPLING_CORNER).spef \
+	  --spef $(ECO_TREE)/build/signoff/$(basename $(notdir $(ECO_CONFIG)))/parasitics/$(ECO_COUPLING_CORNER).spef \
+	  --changed-over-ff 1 --match '^(clk|clock)' > $(ECO_COUPLING).new || { cat $(ECO_COUPLING).new; exit 1; }
+	mv $(ECO_COUPLING).new $(ECO_COUPLING)
+	@echo "eco-clock-coupling: $$(grep -c '^[a-z].*: total' $(ECO_COUPLING)) clock nets changed by over 1 fF, in $(ECO_COUPLING)"
+
+.PHONY: eco-clock-coupling eco-synth eco-synth-parts eco-layout eco-check eco-masks eco-equiv eco-frozen eco-spare-map eco-spare-map-parts eco-spare-assign
 
 endif
