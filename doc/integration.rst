@@ -710,25 +710,35 @@ outputs are 0, 0.1 and 0.26 pF. The tables run from 0 to 2.49 ns and from
 each output's own capacitance (at most 0.049 pF, score_data[0] at slow) to
 0.3 pF, and the design rules allow a transition of 2.5 ns and 0.3 pF on an
 output. Each clock slew meets each data slew at the inputs and each load at
-the outputs, which with the constraints' own point (no slew, 20 fF) gives 9
-points for the inputs and 10 for the outputs. The largest differences, over the grid and all
-ports, were these.
+the outputs, and the constraints' own point (no slew, 20 fF) follows. Seven
+points lie off that grid. In four the two clock pins are driven apart
+(clk_core and clk_mem at 0 and 2.49 ns, 2.49 and 0, 0 and 1.0, 1.0 and 0
+ns), with data slews and loads from both ends and the middle of the tables;
+there each port's figures follow the slew on its own clock's pin. Three lie
+between the grid's slews and loads, where the models interpolate: 0.5 ns
+with 0.05 pF, 1.75 ns with 0.18 pF, and clock pins at 0.25 and 1.75 ns with
+0.25 ns and 0.18 pF. That gives 16 points for the inputs and 17 for the
+outputs. The largest differences, over all points and ports, were these
+(``make views-check`` and ``make eco-views-check``, 24 December 2026, on the
+layouts of release 1.1).
 
 ========  =================  =======================  =======================  =======================
 Revision  Corner             func                     shift                    capture
 ========  =================  =======================  =======================  =======================
 base      slow, max RC       3.9 ps (scan_out)        3.9 ps (scan_out)        3.9 ps (scan_out)
 base      typical, nom RC    2.3 ps (scan_out)        2.3 ps (scan_out)        2.3 ps (scan_out)
-base      fast, min RC       1.7 ps (scan_out)        1.7 ps (scan_out)        1.7 ps (scan_out)
+base      fast, min RC       1.8 ps (scan_out)        1.7 ps (scan_out)        1.8 ps (scan_out)
 ECO       slow, max RC       3.9 ps (scan_out)        3.9 ps (scan_out)        3.9 ps (scan_out)
 ECO       typical, nom RC    2.3 ps (scan_out)        2.3 ps (scan_out)        2.3 ps (scan_out)
-ECO       fast, min RC       1.7 ps (scan_out)        1.7 ps (scan_out)        1.7 ps (scan_out)
+ECO       fast, min RC       1.8 ps (scan_out)        1.7 ps (scan_out)        1.8 ps (scan_out)
 ========  =================  =======================  =======================  =======================
 
-Every check passed, with 2,234 figures in func and 2,252 in shift and
+Every check passed, with 3,900 figures in func and 3,932 in shift and
 capture. The largest difference is at most 0.09% of its figure, always a
 latest clock to output of scan_out, and it does not grow towards the edges
-of the grid.
+of the grid or off it (at fast, 1.8 ps is at 0.5 ns and 0.05 pF, one of the
+points between the grid's). With the grid of release 1.1 alone (19 points)
+the largest differences were the same, 1.7 ps at fast.
 Each model fault below was seen to fail, the first two at the constraints'
 point and the next two only at the far end of a table:
 
@@ -745,10 +755,11 @@ port timing on it failed with every resistance 50% higher.
 What was not checked
 ====================
 
-* Slews and loads between the points of the grid, where the models
-  interpolate their tables, and beyond the tables (2.49 ns, 0.3 pF), where
-  they extrapolate.
-* Different slews on the two clock pins. The grid drives both alike.
+* Slews and loads other than the 33 points, in particular beyond the
+  tables (2.49 ns, 0.3 pF), where the models extrapolate.
+* No fault input was made that only the points with the clock pins apart
+  would catch; a model arc on the wrong clock pin already fails on the
+  clock name at every point.
 * The change of mode itself. scan_en and test_mode are held by case analysis
   in every mode, so neither the block's constraints nor the models time
   scan_en between the last shift and the capture pulse.

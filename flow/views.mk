@@ -115,11 +115,18 @@ PORT_COMPARE = python3 scripts/compare_port_timing.py
 # capacitance (at most 0.036 pF) to 0.3 pF, the design rules' limits being a
 # transition of 2.5 ns and 0.3 pF on an output. Every clock slew meets every
 # data slew and every load, the k-th data slew with the k-th load. The
-# constraints' own point (no slew, 20 fF) comes last, for the integration notes.
+# constraints' own point (no slew, 20 fF) follows, for the integration notes.
 VIEWS_SLEWS := 0 1.0 2.49
 VIEWS_LOADS := 0 0.1 0.26
+
+# Points off that grid: the two clock pins driven apart (A/B gives clk_core
+# A and clk_mem B), both ways round and at both ends of the tables, and
+# points between the grid's slews and loads, where the models interpolate
+VIEWS_CLOCK_ORDER := clk_core clk_mem
+VIEWS_GRID_APART := 0/2.49 1.0 0.1 2.49/0 1.0 0.1 0/1.0 2.49 0.26 1.0/0 0 0
+VIEWS_GRID_BETWEEN := 0.5 0.5 0.05 1.75 1.75 0.18 0.25/1.75 0.25 0.18
 VIEWS_GRID := $(foreach clock,$(VIEWS_SLEWS),$(foreach pair,$(join $(VIEWS_SLEWS),$(addprefix :,$(VIEWS_LOADS))),\
-  $(clock) $(subst :, ,$(pair)))) 0 0 0.02
+  $(clock) $(subst :, ,$(pair)))) 0 0 0.02 $(VIEWS_GRID_APART) $(VIEWS_GRID_BETWEEN)
 
 # Run a check and keep its output as the target only when it passes: $(1) command
 define views_checked
@@ -135,7 +142,7 @@ $(VIEWS_CHECK)/abstract.rpt: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DEF) scripts/check_
 define views_block_timing
 $(call views_logged,$(7),env PORT_SIDE=block PORT_DB=$(abspath $(VIEWS_DB)) \
   PORT_LIBS="$(2)" PORT_SPEF=$(abspath $(3)) PORT_SDC=$(abspath $(4)) PORT_FIGURES=$(abspath $(1)) \
-  PORT_GRID="$(VIEWS_GRID)" PORT_BOUNDARY=$(abspath $(5))/boundary_$(6).sdc \
+  PORT_GRID="$(VIEWS_GRID)" PORT_CLOCK_ORDER="$(VIEWS_CLOCK_ORDER)" PORT_BOUNDARY=$(abspath $(5))/boundary_$(6).sdc \
   PORT_BUDGETS=$(abspath $(5))/budgets_$(6).txt PORT_CLOCKS=$(abspath $(5))/clocks_$(6).txt \
   $(PNR_RUN) scripts/port_timing.tcl)
 endef
@@ -144,6 +151,7 @@ endef
 define views_top_timing
 $(call views_logged,$(4),env PORT_SIDE=top PORT_TECH_LEF=$(TECH_LEF) PORT_LEF=$(abspath $(VIEWS_DIR)/$(TOP).lef) \
   PORT_LIBERTY=$(abspath $(1)) PORT_CELL=$(TOP) PORT_FIGURES=$(abspath $(2)) PORT_GRID="$(VIEWS_GRID)" \
+  PORT_CLOCK_ORDER="$(VIEWS_CLOCK_ORDER)" \
   PORT_BOUNDARY=$(abspath $(VIEWS_CHECK))/boundary_$(3).sdc $(PNR_RUN) scripts/port_timing.tcl)
 endef
 

@@ -49,6 +49,18 @@ class CheckError(Exception):
     pass
 
 
+# A clock slew of one figure, or A/B for the two clock ports apart
+CLOCK_SLEW = re.compile(r"-?\d+(\.\d+)?(e-?\d+)?(/-?\d+(\.\d+)?(e-?\d+)?)*")
+
+
+def clock_slew_key(word):
+    return tuple(float(part) for part in word.split("/"))
+
+
+def slew_text(key):
+    return "/".join(f"{part:g}" for part in key)
+
+
 # Lines 'CLOCK_SLEW DATA_SLEW LOAD PORT KIND CLOCK VALUE' of scripts/port_timing.tcl, in ns and pF
 def read_figures(path):
     if not os.path.isfile(path):
@@ -59,10 +71,11 @@ def read_figures(path):
             words = line.split()
             if not words:
                 continue
-            if (len(words) != 7 or words[4] not in KINDS
-                    or not all(NUMBER.fullmatch(word) for word in words[:3] + [words[6]])):
+            if (len(words) != 7 or words[4] not in KINDS or not CLOCK_SLEW.fullmatch(words[0])
+                    or not all(NUMBER.fullmatch(word) for word in words[1:3] + [words[6]])):
                 raise CheckError(f"{path}:{number}: unreadable line '{line.strip()}'")
-            clock_slew, data_slew, load = (float(word) for word in words[:3])
+            clock_slew = clock_slew_key(words[0])
+            data_slew, load = (float(word) for word in words[1:3])
             # An input's figure hangs on the two slews, an output's on the clock slew and the load
             point = (clock_slew, data_slew if words[4] in ("setup", "hold") else load)
             figures[(words[3], words[4], point)] = (words[5], float(words[6]))
@@ -102,7 +115,7 @@ def main():
         faults = []
         for key in sorted(set(block) | set(model)):
             port, kind, point = key
-            where = f"{port} {kind} at {point[0]:g} ns clock slew, " + (
+            where = f"{port} {kind} at {slew_text(point[0])} ns clock slew, " + (
                 f"{point[1]:g} ns data slew" if kind in ("setup", "hold") else f"{point[1]:g} pF")
             if key not in model:
                 faults.append(f"{where}: the {theirs_label} gives none, the {ours_label} {block[key][1]:.3f} ns")
@@ -143,11 +156,11 @@ def main():
               f"{'largest difference':>20}  at (clock slew, data slew or load)")
         for (group, kind, clock), (ours, theirs, difference, percent, count, point) in sorted(rows.items()):
             print(f"  {group:12} {kind:17} {clock:9} {count:5d} {ours:8.3f} {theirs:8.3f} "
-                  f"{difference:+9.4f} ({percent:+.2f}%)  ({point[0]:g}, {point[1]:g})")
+                  f"{difference:+9.4f} ({percent:+.2f}%)  ({slew_text(point[0])}, {point[1]:g})")
         print("  largest difference at each point of the grid, ns")
         for (side, point), (difference, where) in sorted(points.items()):
             unit = "ns data slew" if side == "inputs" else "pF"
-            print(f"  {side:8} clock slew {point[0]:5g} ns, {point[1]:5g} {unit:12} {difference:+9.4f}  {where}")
+            print(f"  {side:8} clock slew {slew_text(point[0]):>9} ns, {point[1]:5g} {unit:12} {difference:+9.4f}  {where}")
         figures = sum(row[4] for row in rows.values())
         inputs = len([key for key in points if key[0] == "inputs"])
         grid = f"{inputs} input and {len(points) - inputs} output points of the grid"

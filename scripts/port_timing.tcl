@@ -6,7 +6,9 @@ set boundary_file $::env(PORT_BOUNDARY)
 
 # Setup and hold at each input, clock to output at each output, with every
 # port delay at zero against the port's own clock, at each point of the grid
-# of clock slew, data slew (ns) and output load (pF): one line a figure
+# of clock slew, data slew (ns) and output load (pF): one line a figure. A
+# clock slew A/B drives the clock ports of PORT_CLOCK_ORDER with A and B, the
+# first named with A; a single figure drives every clock port alike.
 proc write_figures {file grid spef} {
   set out [open $file w]
   set data_ports [all_inputs -no_clocks]
@@ -17,9 +19,21 @@ proc write_figures {file grid spef} {
       lappend clock_ports $object
     }
   }
+  set clock_order [expr {[info exists ::env(PORT_CLOCK_ORDER)] ? $::env(PORT_CLOCK_ORDER) : {}}]
   set last_load ""
   foreach {clock_slew data_slew load} $grid {
-    set_input_transition $clock_slew $clock_ports
+    set slews [split $clock_slew /]
+    if {[llength $slews] == 1} {
+      set_input_transition $clock_slew $clock_ports
+    } else {
+      set clock_names [lsort [lmap object $clock_ports {get_full_name $object}]]
+      if {[llength $slews] != [llength $clock_order] || [lsort $clock_order] ne $clock_names} {
+        error "port timing: clock slew $clock_slew needs PORT_CLOCK_ORDER to name the clock ports $clock_names"
+      }
+      foreach name $clock_order slew $slews {
+        set_input_transition $slew [get_ports $name]
+      }
+    }
     set_input_transition $data_slew $data_ports
     set_load $load [all_outputs]
 
@@ -29,7 +43,7 @@ proc write_figures {file grid spef} {
       read_spef $spef
     }
     set last_load $load
-    set point [format "%g %g %g" $clock_slew $data_slew $load]
+    set point [format "%s %g %g" [join [lmap slew $slews {format %g $slew}] /] $data_slew $load]
 
     foreach port [lsort $data_names] {
       set path [lindex [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1] 0]
