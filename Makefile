@@ -42,7 +42,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/tools.mk $(PNR_HOOKS) \
   $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(RC_SETTINGS) $(SDC) constraints/rxd_common.sdc
 
 .PHONY: all synth floorplan place clean FORCE equiv ci model-tests ci-signoff ci-early ci-floorplan ci-spares ci-scan \
-  ci-xprop signoff signoff-parts signoff-run eco-signoff-run eco-views-check ci-eco bench ci-steps ci-layout ci-clock \
+  ci-xprop signoff signoff-parts signoff-run eco-signoff-run eco-clock-report eco-views-check ci-eco bench ci-steps ci-layout ci-clock \
   ci-equiv lanes-bench clock-report interface-paths picture doc-pictures cts route eco finish
 all: place
 
@@ -252,7 +252,8 @@ signoff:
 	exit $$status
 
 signoff-parts: $$(LAST_STAGE) signoff-run ci-layout equiv ci-floorplan ci-clock ci-spares ci-scan ci-xprop lanes-bench \
-  interface-paths views-check views-rc-check eco-check eco-masks eco-equiv eco-signoff-run eco-views-check eco-views-rc-check
+  interface-paths views-check views-rc-check eco-check eco-masks eco-equiv eco-signoff-run eco-clock-report eco-views-check \
+  eco-views-rc-check
 
 # The views' parasitics are compared with those of their revision's whole
 # sign-off run, which empties its folder first
@@ -273,6 +274,11 @@ signoff-run: $(BUILD_DIR)/finish.odb
 eco-signoff-run: eco-layout
 	cd $(ECO_TREE) && signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	cp $(ECO_TREE)/runs/signoff.csv runs/signoff.csv
+
+# The ECO revision's clock report, on its routed database
+eco-clock-report: eco-layout
+	$(MAKE) --no-print-directory clock-report BUILD_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/finish.odb
+	@cat $(ECO_LAYOUT)/reports/clock_report/clock.rpt
 
 # The ECO revision's views, from its routed database
 eco-views-check: eco-layout

@@ -285,9 +285,13 @@ corner. The project's clock report, on the flow's nominal extraction, gives
 into each macro is 0.990 to 1.092 ns at slow and 0.380 to 0.446 ns at fast.
 The skew of the clk_core port registers about the mean is 0.115 ns at slow
 and 0.041 ns at fast, and that of the clk_mem port registers 0.007 and
-0.002 ns. The clock report was not run on the ECO revision's layout, whose
-clock cells and the clock nets of all 22,233 registers are the base's (the
-ECO stage's check).
+0.002 ns. On the ECO revision's layout (``make eco-clock-report``, run on the
+layout of release 1.1 after the release) the same report gives 2.531 ns of
+insertion delay, a macro lead of 0.996 to 1.105 ns at slow and 0.382 to
+0.451 ns at fast, and port register skews of 0.119 and 0.043 ns (clk_core)
+and 0.007 and 0.002 ns (clk_mem); every figure passes. Its clock cells and
+the clock nets of all 22,233 registers are the base's (the ECO stage's
+check).
 
 The timing models carry the tree as clock tree path arcs, from the earliest
 sink (a macro) to the latest register, without the derate. For clk_core in
@@ -772,5 +776,3 @@ What was not checked
   The whole sign-off runs' DRC and LVS passed on the same layouts.
 * The reset bound of one period, which the models cannot hold (section
   Resets).
-* The clock report on the ECO revision's layout, which was not run (section
-  Clocks).
