@@ -252,8 +252,8 @@ signoff:
 	exit $$status
 
 signoff-parts: $$(LAST_STAGE) signoff-run ci-layout equiv ci-floorplan ci-clock ci-spares ci-scan ci-xprop lanes-bench \
-  interface-paths views-check views-rc-check eco-check eco-masks eco-equiv eco-signoff-run eco-clock-report eco-views-check \
-  eco-views-rc-check
+  interface-paths views-check views-rc-check rc-spread eco-check eco-masks eco-equiv eco-signoff-run eco-clock-report \
+  eco-views-check eco-views-rc-check eco-rc-spread
 
 # The views' parasitics are compared with those of their revision's whole
 # sign-off run, which empties its folder first
@@ -286,6 +286,7 @@ eco-views-check: eco-layout
 
 include eco/eco.mk
 include flow/views.mk
+include flow/rc_spread.mk
 include tests/mutants/mutant_proofs.mk
 
 clean:

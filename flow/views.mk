@@ -78,7 +78,7 @@ $(VIEWS_SPEF) &: $(VIEWS_STAMP)
 	$(call views_logged,spef,$(VIEWS_RUN) VIEWS_STEP=spef VIEWS_DEF=$(abspath $(VIEWS_DEF)) \
 	  VIEWS_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" VIEWS_RC_RULES=$(VIEWS_RC_RULES) \
 	  VIEWS_CUT_RESISTANCE="$(VIEWS_CUT_RESISTANCE)" \
-	  VIEWS_RC_SCALES="$(foreach rc,$(VIEWS_RC_CORNERS),$(rc) $(VIEWS_RC_SCALE_$(rc)) $(abspath $(VIEWS_DIR)/$(TOP)_$(rc).spef))" \
+	  VIEWS_RC_SCALES="$(foreach rc,$(VIEWS_RC_CORNERS),$(rc) $(VIEWS_RC_SCALE_$(rc)) 1.0 $(abspath $(VIEWS_DIR)/$(TOP)_$(rc).spef))" \
 	  $(EXTRACT_RUN) flow/views.tcl)
 
 # The timing models' constraints: each mode without the driving cells, which

@@ -21,11 +21,12 @@ if {$step eq "spef"} {
   }
   extract_parasitics -ext_model_file $::env(VIEWS_RC_RULES)
 
-  # adjust_rc scales the extraction as it came, not the last adjustment
-  foreach {corner factor spef} $::env(VIEWS_RC_SCALES) {
-    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+  # adjust_rc scales the extraction as it came, not the last adjustment.
+  # Each entry: corner, capacitance factor, resistance factor, file.
+  foreach {corner factor res_factor spef} $::env(VIEWS_RC_SCALES) {
+    adjust_rc -res_factor $res_factor -cc_factor $factor -gndc_factor $factor
     write_spef $spef
-    puts "views: parasitics of the $corner corner, capacitance $factor times nominal, in $spef"
+    puts "views: parasitics of the $corner corner, capacitance $factor and resistance $res_factor times nominal, in $spef"
   }
   exit
 }

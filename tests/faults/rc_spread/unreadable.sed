@@ -1,0 +1,2 @@
+# A word of the line lost
+s/ hold / /
