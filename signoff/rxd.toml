@@ -1,6 +1,6 @@
 # Sign-off of the rxd level: the detector block, flat, with its 19 SRAMs
 
-include = "signoff/rxd.limits.toml"
+include = ["signoff/rxd.limits.toml", "signoff/rxd_corners.toml"]
 design = "design.json"
 
 # About 105,000 cells and 19 macros at three modes and three corners

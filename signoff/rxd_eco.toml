@@ -3,7 +3,7 @@
 # The copy (make eco-tree) is a project root of its own, with the patched RTL,
 # and its design.json lists the ECO's modules and runs every bench run against
 # the ECO revision's expected scores
-include = "signoff/rxd.limits.toml"
+include = ["signoff/rxd.limits.toml", "signoff/rxd_corners.toml"]
 design = "design.json"
 
 # About 105,000 cells and 19 macros at three modes and three corners
