@@ -165,12 +165,12 @@ $(call views_model,$(1),$(2)): $(VIEWS_STAMP) $(VIEWS_DIR)/$(TOP)_$(VIEWS_RC_$(2
 	  $(PNR_RUN) flow/views.tcl)
 
 $(VIEWS_CHECK)/block_$(1)_$(2).txt: $(VIEWS_STAMP) $(VIEWS_DIR)/$(TOP)_$(VIEWS_RC_$(2)).spef \
-  $(VIEWS_MODEL_SDC)/$(DESIGN)_func.sdc scripts/port_timing.tcl
+  $(VIEWS_MODEL_SDC)/$(DESIGN)_func.sdc scripts/port_timing.tcl scripts/timing_session.tcl
 	@mkdir -p $$(@D)
 	$$(call views_block_timing,$$@,$(VIEWS_LIBS_$(2)),$(VIEWS_DIR)/$(TOP)_$(VIEWS_RC_$(2)).spef,$(VIEWS_MODEL_SDC)/$(DESIGN)_$(1).sdc,$(VIEWS_CHECK),$(1)_$(2),check_block_$(1)_$(2))
 
 $(VIEWS_CHECK)/top_$(1)_$(2).txt: $(VIEWS_CHECK)/block_$(1)_$(2).txt $(call views_model,$(1),$(2)) \
-  $(VIEWS_DIR)/$(TOP).lef scripts/port_timing.tcl
+  $(VIEWS_DIR)/$(TOP).lef scripts/port_timing.tcl scripts/timing_session.tcl
 	$$(call views_top_timing,$(call views_model,$(1),$(2)),$$@,$(1)_$(2),check_top_$(1)_$(2))
 
 $(VIEWS_CHECK)/port_timing_$(1)_$(2).rpt: $(VIEWS_CHECK)/block_$(1)_$(2).txt $(VIEWS_CHECK)/top_$(1)_$(2).txt \
@@ -255,7 +255,7 @@ $(VIEWS_RC_CHECK)/parasitics_$(1).rpt: $(VIEWS_DIR)/$(TOP)_$(VIEWS_RC_$(1)).spef
 	$$(call views_checked,$(SPEF_COMPARE) --corner $(1) --spef $(VIEWS_DIR)/$(TOP)_$(VIEWS_RC_$(1)).spef \
 	  --reference $(VIEWS_RC_REFERENCE)/$(1).spef)
 
-$(VIEWS_RC_CHECK)/block_$(1).txt: $(VIEWS_STAMP) $(VIEWS_MODEL_SDC)/$(DESIGN)_func.sdc scripts/port_timing.tcl FORCE
+$(VIEWS_RC_CHECK)/block_$(1).txt: $(VIEWS_STAMP) $(VIEWS_MODEL_SDC)/$(DESIGN)_func.sdc scripts/port_timing.tcl scripts/timing_session.tcl FORCE
 	@mkdir -p $$(@D)
 	@test -f $(VIEWS_RC_REFERENCE)/$(1).spef || { echo "views: no sign-off parasitics $(VIEWS_RC_REFERENCE)/$(1).spef"; exit 1; }
 	$$(call views_block_timing,$$@,$(VIEWS_LIBS_$(1)),$(VIEWS_RC_REFERENCE)/$(1).spef,$(VIEWS_MODEL_SDC)/$(DESIGN)_func.sdc,$(VIEWS_RC_CHECK),$(1),rc_block_$(1))

@@ -72,13 +72,8 @@ proc write_figures {file grid spef} {
 }
 
 if {$side eq "block"} {
-  read_db $::env(PORT_DB)
-  foreach lib $::env(PORT_LIBS) {
-    read_liberty $lib
-  }
-  read_spef $::env(PORT_SPEF)
-  set ::clock_tree_built 1
-  read_sdc $::env(PORT_SDC)
+  source [file join [file dirname [info script]] timing_session.tcl]
+  load_routed_block $::env(PORT_DB) $::env(PORT_LIBS) $::env(PORT_SPEF) $::env(PORT_SDC)
   set inputs [all_inputs -no_clocks]
   set outputs [all_outputs]
 

@@ -4,13 +4,8 @@
 # in ns, appended to SPREAD_FIGURES. Used with parasitics whose wire
 # resistance is scaled to the kit's min and max rule sets.
 
-read_db $::env(SPREAD_DB)
-foreach lib $::env(SPREAD_LIBS) {
-  read_liberty $lib
-}
-read_spef $::env(SPREAD_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SPREAD_SDC)
+source [file join [file dirname [info script]] timing_session.tcl]
+load_routed_block $::env(SPREAD_DB) $::env(SPREAD_LIBS) $::env(SPREAD_SPEF) $::env(SPREAD_SDC)
 
 # Worst and total negative slack and the failing endpoints of one kind
 proc slack_figures {delay} {
