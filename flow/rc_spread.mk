@@ -66,8 +66,9 @@ rc-spread-faults: $(SPREAD_FIGURES)
 
 rc-spread: $(SPREAD_DIR)/rc_spread.rpt rc-spread-faults
 
-# The ECO revision's, on its routed database
-eco-rc-spread: eco-layout
+# The ECO revision's, on its routed database, after its views (whose stamp
+# both sub-makes would otherwise write at once)
+eco-rc-spread: eco-views-check
 	$(MAKE) --no-print-directory rc-spread BUILD_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/finish.odb
 
 .PHONY: rc-spread rc-spread-faults eco-rc-spread
