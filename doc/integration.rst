@@ -95,6 +95,26 @@ capacitance by 1.12 and 0.88 and keep the nominal resistance, as sign-off's
 max and min corners do. The kit's own spread of wire resistance (about 17%
 either way between its min and max rule sets) is therefore in neither.
 
+``make rc-spread`` (and ``make eco-rc-spread``) shows what that spread does.
+It writes copies of the slow corner's and the fast corner's parasitics with
+every resistor 0.83 and 1.17 times nominal and the corner's capacitance
+kept, and times the whole block in each mode at each corner, one corner a
+session, with the layout tool's timer and the kit's Liberty. Against the
+same timing on the nominal resistance, on the layouts of release 1.1:
+
+==========================  =================  ===================  =================
+Slack                       Nominal resistance  0.83 times           1.17 times
+==========================  =================  ===================  =================
+setup, slow (func)          +0.204 ns          +0.205 ns (+0.6 ps)  +0.204 ns (0.0 ps)
+hold, slow (every mode)     +0.305 ns          +0.289 ns (-16.3 ps) +0.306 ns (+1.3 ps)
+hold, fast (every mode)     +0.071 ns          +0.081 ns (+9.6 ps)  +0.055 ns (-16.3 ps)
+==========================  =================  ===================  =================
+
+These are the base's. The ECO revision's are the same but for hold at slow
+at 0.83 times, +0.296 ns (-9.0 ps). No slack turns negative, and the largest
+loss is 16.3 ps of hold. This is a report, not sign-off: sign-off times the
+nominal resistance only.
+
 ``make views-rc-check`` compares each file with the parasitics that the
 whole sign-off run of the same layout wrote for its corner
 (``build/signoff/rxd/parasitics`` for the base and
@@ -767,9 +787,10 @@ What was not checked
 * The change of mode itself. scan_en and test_mode are held by case analysis
   in every mode, so neither the block's constraints nor the models time
   scan_en between the last shift and the capture pulse.
-* The kit's spread of wire resistance between its min and max rule sets,
-  which neither sign-off's nor the views' max and min parasitics hold
-  (section Parasitics).
+* The kit's spread of wire resistance between its min and max rule sets in
+  sign-off or in the views: neither's max and min parasitics hold it. Its
+  effect on the block's own slack is reported (section Parasitics), not
+  signed off.
 * The abstract's antenna figures, and obstructions against wire widths
   rather than wire centres.
 * The GDS and the netlist of the views beyond the blocks' own sign-off.
