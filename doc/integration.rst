@@ -24,7 +24,13 @@ eco-signoff-run``) gave SIGNOFF PASS with 29 checks each. The base's run
 includes the lock check and the ECO revision's the frozen check, and each
 run found the other check not applicable. The setup slack is +0.308 ns in
 both (func mode, slow corner), and the hold slack +0.095 ns in both (fast
-corner).
+corner). Those runs timed the block with the flow platform's older copy of
+the cell Liberty (revision 0.1.3). Sign-off now takes the kit's own
+(revision 0.1.4), which synthesis, the layout and these views use; on it
+the same layouts gave SIGNOFF PASS again, with setup +0.203 ns and hold
++0.071 ns in both revisions, and 128.8 and 129.0 mW (run record "Sign-off
+on the kit's own Liberty"). The views were always written with the kit's
+library, so they match the newer runs.
 
 Views
 =====
@@ -110,6 +116,7 @@ hold, slow (every mode)     +0.305 ns          +0.289 ns (-16.3 ps) +0.306 ns (+
 hold, fast (every mode)     +0.071 ns          +0.081 ns (+9.6 ps)  +0.055 ns (-16.3 ps)
 ==========================  =================  ===================  =================
 
+The nominal column equals sign-off's slacks on the kit's Liberty to 1 ps.
 These are the base's. The ECO revision's are the same but for hold at slow
 at 0.83 times, +0.296 ns (-9.0 ps). No slack turns negative, and the largest
 loss is 16.3 ps of hold. This is a report, not sign-off: sign-off times the
@@ -192,8 +199,9 @@ Below the straps the block has Metal1 rails along the cell rows and Metal5
 straps over the macros only, 2.0 um wide at a 28 um pitch, which cross the
 macros' Metal4 supply pins. The block's own static drop from its TopMetal1
 pins is 0.07% on VDD and 0.07% on VSS in both revisions, and its power at
-the typical corner on the testbench's sustained workload is 127.4 mW in the
-base and 127.6 mW in the ECO revision (whole sign-off runs). The limit of 3%
+the typical corner on the testbench's sustained workload is 128.8 mW in the
+base and 129.0 mW in the ECO revision (whole sign-off runs on the kit's
+Liberty; 127.4 and 127.6 mW on the platform's copy). The limit of 3%
 per rail in the specification is the block's alone, and the chip's drop
 above the pins comes on top.
 
@@ -651,9 +659,9 @@ The other figures that differ are these.
    * - Whole sign-off run
      - SIGNOFF PASS, 29 checks (lock, no frozen)
      - SIGNOFF PASS, 29 checks (frozen, no lock)
-   * - Power at the typical corner
-     - 127.4 mW
-     - 127.6 mW
+   * - Power at the typical corner (kit's Liberty; platform's copy)
+     - 128.8 mW (127.4 mW)
+     - 129.0 mW (127.6 mW)
 
 The flow timing is that of ``reports/eco/timing.rpt`` in each build folder,
 on the flow's nominal extraction. The two abstracts are the same, pin for

@@ -336,3 +336,13 @@ run's record in this folder. The mutant draws and coverage are recorded in
      - ECO 0 markers; base extra rules not judged
      - 137,165 placed
      - Extra DRC rules
+   * - Whole sign-off of the 1.1 layouts on the kit's Liberty, --record
+     - 70eb77d (configuration 3b625f4)
+     - both revisions, SIGNOFF PASS (29 checks each), frozen 12 of 12
+     - sign-off +0.203
+     - 0
+     - sign-off +0.071 (fast)
+     - 0
+     - DRC 0, LVS pass, cell goals 0 (ECO)
+     - 137,165 placed in both
+     - Sign-off on the kit's own Liberty

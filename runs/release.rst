@@ -180,3 +180,64 @@ the integration notes read. Against release 1.0.1: setup -0.055 ns, hold
 added go from 127 to 0. The kit's extra DRC rules are not in this run, as
 a release of a block over 10,000 cells leaves them out (record "Extra DRC
 rules").
+
+=================================
+Sign-off on the kit's own Liberty
+=================================
+
+Until this run sign-off timed the block with the flow platform's copy of
+the standard-cell Liberty (revision 0.1.3 of June 2025), the copy it takes
+when the configuration names no corner library, while synthesis, the
+layout's repairs, the clock report and the hand-off views use the kit's own
+(``libs.ref``, revision 0.1.4 of November 2025). The two differ in the
+tables of eleven cells (AOI21 of drive 1 and 2, AOI22, NAND4, NOR4, OAI21,
+and the reset and scan flops sdfrbp, sdfrbpq_2 and dfrbpq); the SRAM
+models are the same. The gap showed when the layout tool's timer, on the
+views' max parasitics (which equal sign-off's), gave the base +0.204 ns of
+setup slack against sign-off's +0.308 ns; with the platform's copy loaded
+in its place the same timer gave +0.309 ns.
+
+``signoff/rxd_corners.toml`` now gives each of the three corners the kit's
+library, for both revisions (3b625f4). Whole sign-off runs with
+``--record`` of the release 1.1 layouts, on 24 and 25 December 2026, beside
+the run of the extra DRC rules on the base (``make signoff-run`` 1 h 07 min,
+its largest process 11.4 GB; ``make eco-signoff-run`` 1 h 03 min):
+
+Base revision::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        63 of 63 items passed, 759 s
+    PASS  power        4 of 4 items passed, 2414 s
+    PASS  ir           2 of 2 items passed, 3170 s
+    SIGNOFF PASS rxd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+ECO revision, in its patched copy::
+
+    PASS  frozen       12 of 12 items passed, 539 s
+    PASS  slack        63 of 63 items passed, 1885 s
+    PASS  goals        9 of 9 items passed, 0 s
+    SIGNOFF PASS rxd_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+================================  ====================  ====================
+Figure (sign-off)                 Platform's 0.1.3      Kit's 0.1.4
+                                  (release 1.1 run)     (these runs)
+================================  ====================  ====================
+Setup, func, slow                 +0.308 ns             +0.203 ns
+Hold, func, slow                  +0.338 ns             +0.305 ns
+Hold, fast                        +0.095 ns             +0.071 ns
+Power, typical, base / ECO        127.44 / 127.64 mW    128.85 / 129.04 mW
+Static drop VDD / VSS             0.07% / 0.07%         0.069% / 0.072%
+================================  ====================  ====================
+
+The worst setup path is the same (lane 0's ``issue_q[7]`` to the FMA's
+``s1_infinite``), and so is the worst hold path at slow (lane 0's
+``load_data_q[59]`` into a scan input); the worst hold at fast moves from a
+scan input in lane 1 to one in lane 3. Every slack stays positive. The ECO revision's figures equal the base's within 2 ps.
+``runs/signoff.csv`` holds the new figures. Both revisions'
+``views-rc-check`` passed again against these runs' parasitics (0.1 ps of
+port timing at most). The views did not change: they were always written
+with the kit's library.
+
+No release run was made with this configuration: release 1.1 (3121e7a) was
+signed off with the platform's copy, and its figures stand as recorded
+above in "Release 1.1".

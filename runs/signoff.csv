@@ -6,11 +6,11 @@ rxd,die_area_um2,6.49804e+06
 rxd,die_aspect,1.32888
 rxd,excepted_endpoints,150
 rxd,exceptions,16
-rxd,hold_slack_ns,0.095377
+rxd,hold_slack_ns,0.071329
 rxd,max_delays_ns,20.667
 rxd,period_ns,6.667
-rxd,power_mw,127.444
-rxd,setup_slack_ns,0.308376
+rxd,power_mw,128.847
+rxd,setup_slack_ns,0.203312
 rxd,synth_cells,111044
 rxd,timed_endpoints,139949
 rxd,wire_length_um,8.95392e+06
@@ -21,11 +21,11 @@ rxd_eco,die_area_um2,6.49804e+06
 rxd_eco,die_aspect,1.32888
 rxd_eco,excepted_endpoints,150
 rxd_eco,exceptions,16
-rxd_eco,hold_slack_ns,0.095377
+rxd_eco,hold_slack_ns,0.07133
 rxd_eco,max_delays_ns,20.667
 rxd_eco,period_ns,6.667
-rxd_eco,power_mw,127.638
-rxd_eco,setup_slack_ns,0.308375
+rxd_eco,power_mw,129.041
+rxd_eco,setup_slack_ns,0.203314
 rxd_eco,synth_cells,111234
 rxd_eco,timed_endpoints,140018
 rxd_eco,wire_length_um,8.97186e+06
