@@ -802,6 +802,9 @@ What was not checked
 * The abstract's antenna figures, and obstructions against wire widths
   rather than wire centres.
 * The GDS and the netlist of the views beyond the blocks' own sign-off.
-  The whole sign-off runs' DRC and LVS passed on the same layouts.
+  The whole sign-off runs' DRC and LVS passed on the same layouts, and
+  the kit's extra DRC rules, which those runs leave out, passed with no
+  marker on each revision's final GDS in a run of their own (run record
+  "Extra DRC rules").
 * The reset bound of one period, which the models cannot hold (section
   Resets).

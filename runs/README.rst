@@ -346,3 +346,13 @@ run's record in this folder. The mutant draws and coverage are recorded in
      - DRC 0, LVS pass, cell goals 0 (ECO)
      - 137,165 placed in both
      - Sign-off on the kit's own Liberty
+   * - Kit's extra DRC rules on the base, --only drc, again
+     - 3121e7a's base layout (release run's GDS)
+     - base: drc 3 of 3, 862 rules, no marker, 3 h 29 min, 16.3 GB
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - base 0 markers; both revisions' extra rules judged
+     - 137,165 placed
+     - Extra DRC rules

@@ -134,10 +134,23 @@ no shape missing, no cell different. The kit's SRAMs are black boxes, and
 density was not checked. Sign-off ended SIGNOFF PARTIAL, as a run of one
 check does.
 
-The base's extra rules remain unjudged. Its GDS differs from the ECO
-revision's only on Via1 to Metal4 (run record "ECO revision on the spares,
-metal only"), but the ECO's pass says nothing for the base's wires on those
-layers.
+Base again, on the GDS of the release 1.1 run itself (``build/rxd`` of the
+fresh clone of 3121e7a, whose final DEF is byte for byte the working
+build's), started 23:03 on 24 December 2026 with the same command and
+configuration from that clone, beside the record runs of section "Sign-off
+on the kit's own Liberty" but no other DRC: the drc check passed, 3 of 3
+items, in 12,557 s (3 h 29 min; the run's largest process 16.3 GB). It ran
+the same rules, and every report holds no marker::
+
+    PASS  drc          3 of 3 items passed, 12557 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL rxd_drc_extra (not signed off): 1 passed; not run: ...
+
+The reports' categories are 41 (front end), 540 (back end), 9 (wells) and
+272 (extra rules), 862 in all, as in the ECO revision's run, and each holds
+no item. Both revisions' final GDS have now passed the kit's extra DRC
+rules with no marker.
 
 ============
 Release 1.1
