@@ -356,3 +356,13 @@ run's record in this folder. The mutant draws and coverage are recorded in
      - base 0 markers; both revisions' extra rules judged
      - 137,165 placed
      - Extra DRC rules
+   * - Whole sign-off of the 1.1 layouts on the kit's Liberty, --release
+     - 4527d32
+     - both revisions, SIGNOFF PASS (30 checks each), records 17 and 17
+     - sign-off +0.203
+     - 0
+     - sign-off +0.071 (fast)
+     - 0
+     - DRC 0, LVS pass, lock 2 of 2 (base), frozen 12 of 12 (ECO)
+     - 137,165 placed in both
+     - Sign-off on the kit's own Liberty

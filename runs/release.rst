@@ -251,6 +251,22 @@ scan input in lane 1 to one in lane 3. Every slack stays positive. The ECO revis
 port timing at most). The views did not change: they were always written
 with the kit's library.
 
-No release run was made with this configuration: release 1.1 (3121e7a) was
-signed off with the platform's copy, and its figures stand as recorded
-above in "Release 1.1".
+Then ``signoff run --release`` on the same layouts, both revisions side by
+side on 25 December 2026 from 4527d32 (``make signoff-run
+SIGNOFF_FLAGS=--release`` 1 h 04 min, ``make eco-signoff-run
+SIGNOFF_FLAGS=--release`` 1 h 03 min), against the figures above::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        63 of 63 items passed, 1663 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rxd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  frozen       12 of 12 items passed, 555 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rxd_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+These runs read the working build's layouts; ``make signoff`` from a fresh
+clone was not run with this configuration. Release 1.1 (3121e7a) stays the
+named release, signed off with the platform's copy, and its figures stand
+as recorded above in "Release 1.1".
