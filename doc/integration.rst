@@ -108,13 +108,13 @@ kept, and times the whole block in each mode at each corner, one corner a
 session, with the layout tool's timer and the kit's Liberty. Against the
 same timing on the nominal resistance, on the layouts of release 1.1:
 
-==========================  =================  ===================  =================
-Slack                       Nominal resistance  0.83 times           1.17 times
-==========================  =================  ===================  =================
-setup, slow (func)          +0.204 ns          +0.205 ns (+0.6 ps)  +0.204 ns (0.0 ps)
-hold, slow (every mode)     +0.305 ns          +0.289 ns (-16.3 ps) +0.306 ns (+1.3 ps)
-hold, fast (every mode)     +0.071 ns          +0.081 ns (+9.6 ps)  +0.055 ns (-16.3 ps)
-==========================  =================  ===================  =================
+==========================  ==================  ====================  ====================
+Slack                       Nominal resistance  0.83 times            1.17 times
+==========================  ==================  ====================  ====================
+setup, slow (func)          +0.204 ns           +0.205 ns (+0.6 ps)   +0.204 ns (0.0 ps)
+hold, slow (every mode)     +0.305 ns           +0.289 ns (-16.3 ps)  +0.306 ns (+1.3 ps)
+hold, fast (every mode)     +0.071 ns           +0.081 ns (+9.6 ps)   +0.055 ns (-16.3 ps)
+==========================  ==================  ====================  ====================
 
 The nominal column equals sign-off's slacks on the kit's Liberty to 1 ps.
 These are the base's. The ECO revision's are the same but for hold at slow

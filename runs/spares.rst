@@ -22,7 +22,7 @@ Runs
 ==========================================  ==============================  ===================================
 Run                                         Result                          Next
 ==========================================  ==============================  ===================================
-Spares placed, chains stitched by strips    route stage: global route after the spare flops changed every
+Spares placed, chains stitched by strips    route stage: global route       after the spare flops changed every
 with the spare flops among the rest         repairs 1 track over on one     chain's strip, and with it the
                                             edge (856.8, 525.6) in cs6's    scan wiring of the whole die; the
                                             band of slices                  placement density there was the
