@@ -28,6 +28,10 @@ VIEW_RUN = env QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -no_init -no_splash -thread
 # own extraction gave 10.6% more capacitance per net on average.
 EXTRACT_RUN = $(VIEW_EXE) -no_init -no_splash -threads $(THREADS) -exit
 
+# The power breakdown uses the open tool's timer on a sign-off run's inputs,
+# as sign-off's own power figure does
+POWER_STA_RUN = $(VIEW_EXE) -no_init -no_splash -threads $(POWER_THREADS) -exit
+
 # Versions go into each stage's stamp
 TOOL_VERSIONS := $(shell $(SYNTH_EXE) --version 2>&1 | head -1) $(shell $(PNR_EXE) -version 2>&1 | tail -1)
 
