@@ -287,6 +287,7 @@ eco-views-check: eco-layout
 include eco/eco.mk
 include flow/views.mk
 include flow/rc_spread.mk
+include flow/power.mk
 include tests/mutants/mutant_proofs.mk
 
 clean:

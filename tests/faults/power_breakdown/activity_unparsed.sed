@@ -1,0 +1,2 @@
+# One activity line loses its closing brace
+200000s/}$//
