@@ -24,6 +24,22 @@ to GDS at full size. After the freeze an RTL change needs a reason from a
 report, a review or a failing test, written in its commit. The ECO revision
 of section *ECO provisions* is such a change.
 
+2026-12-25, clock gates in the covariance former's word pipelines. The power
+run of release 1.1 (typical corner, bench workload) found the three word
+pipelines' 966 flops (select, partial products, entry and the four stages of
+the integer-to-FP32 conversion, 6.51 mW) on the free-running clock, though
+each stage carries a word only in the nine load cycles of a pixel that gives
+a score. Each of the seven stages now has one gate for all three pipelines,
+opened by a shift register of open flags: the select stage over the nine
+select cycles of a scored pixel and the cycle after, which loads the zero
+that follows, and each later stage one cycle after the stage before it.
+Outside its window a stage holds its response to a zero input, which is the
+value it would have loaded, so every stage holds the same value in every
+cycle as before once the first flags have passed. The flags reset to all
+ones, so each stage also loads that response once after a reset. A scratch
+layout of this change alone gave 122.93 mW by sign-off's power check, against
+128.85 mW.
+
 Column step
 ===========
 

@@ -329,6 +329,41 @@ module rxd_covariance (
   // word pipelines: lane L forms words 3k + L, k = load index
   logic [31:0]              word [WORD_LANES];
 
+  // Word pipeline clocks. Stage s of all three word pipelines loads only in
+  // the cycles in which its input can differ from what it holds: the select
+  // stage over the nine select cycles of a pixel that gives a score and the
+  // cycle after, which loads the zero that follows, and each later stage one
+  // cycle after the stage before it. Outside these windows every stage holds
+  // its response to a zero input, which is what it would load. The open
+  // flags reset to all ones, so that after the reset each stage loads that
+  // response once.
+  localparam int OPEN_FIRST = LOAD_SELECT - 1;
+  localparam int OPEN_LAST = LOAD_SELECT + LOADS - 1;
+
+  if (OPEN_FIRST < TOKEN + 1 || OPEN_LAST > LAST) begin : g_open_check
+    $error("rxd_covariance: the word pipeline window lies outside the token timing");
+  end
+
+  logic [WORD_STAGES-1:0] open_q;
+  logic [WORD_STAGES-1:0] stage_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_q <= '1;
+    end else begin
+      open_q <= {open_q[WORD_STAGES-2:0], (|at_q[OPEN_LAST:OPEN_FIRST]) & third_q.score};
+    end
+  end
+
+  for (genvar s = 0; s < WORD_STAGES; s++) begin : g_stage_gate
+    rxd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (open_q[s]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[s])
+    );
+  end
+
   for (genvar lane = 0; lane < WORD_LANES; lane++) begin : g_word
     logic signed [SUM_LINEAR_BITS-1:0]  first_choice [LOADS];
     logic signed [SUM_LINEAR_BITS-1:0]  second_choice [LOADS];
@@ -371,7 +406,7 @@ module rxd_covariance (
     logic signed [SUM_LINEAR_BITS-1:0]  second_operand_q;
     logic signed [SUM_PRODUCT_BITS-1:0] value_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[0]) begin
       first_operand_q <= first_next;
       second_operand_q <= second_next;
       value_q <= value_next;
@@ -389,7 +424,7 @@ module rxd_covariance (
     assign second_high = second_operand_q[16:8];
     assign value_wide = A_BITS'(value_q);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[1]) begin
       partial_low_q <= first_operand_q * second_low;
       partial_high_q <= first_operand_q * second_high;
       scaled_q <= (window_seven_q ? (value_wide <<< 5) : (value_wide <<< 6)) + (value_wide <<< 3);
@@ -398,14 +433,14 @@ module rxd_covariance (
     // A or b
     logic signed [A_BITS-1:0] entry_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[2]) begin
       entry_q <= scaled_q - (A_BITS'(partial_high_q) <<< 8) - A_BITS'(partial_low_q);
     end
 
     rxd_int_to_fp32 #(
       .WIDTH (A_BITS)
     ) u_convert (
-      .clk    (clk),
+      .stage_clk (stage_clk[WORD_STAGES-1:3]),
       .rst_n  (rst_n),
       .value  (entry_q),
       .result (word[lane])

@@ -4,7 +4,7 @@
 module rxd_int_to_fp32 #(
   parameter int WIDTH = 34
 ) (
-  input  logic             clk,
+  input  logic [3:0]       stage_clk,
   input  logic             rst_n,
   input  logic [WIDTH-1:0] value,
   output logic [31:0]      result
@@ -18,7 +18,7 @@ module rxd_int_to_fp32 #(
   logic             sign_q;
   logic [WIDTH-1:0] magnitude_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     sign_q <= value[WIDTH-1];
     magnitude_q <= value[WIDTH-1] ? WIDTH'(-value) : value;
   end
@@ -41,7 +41,7 @@ module rxd_int_to_fp32 #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     coarse_sign_q <= sign_q;
     coarse_q <= coarse;
     coarse_count_q <= coarse_count;
@@ -72,7 +72,7 @@ module rxd_int_to_fp32 #(
   assign guard = normal[WIDTH-25];
   assign sticky = |normal[WIDTH-26:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     fine_sign_q <= coarse_sign_q;
     zero_q <= ~normal[WIDTH-1];
     fraction_q <= normal[WIDTH-2 -: 23];
@@ -88,7 +88,7 @@ module rxd_int_to_fp32 #(
   assign rounded = {1'b0, fraction_q} + {23'd0, round_up_q};
   assign exponent = exponent_q + {7'd0, rounded[23]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     result_q <= zero_q ? 32'd0 : {fine_sign_q, exponent, rounded[22:0]};
   end
 
