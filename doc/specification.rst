@@ -40,6 +40,70 @@ ones, so each stage also loads that response once after a reset. A scratch
 layout of this change alone gave 122.93 mW by sign-off's power check, against
 128.85 mW.
 
+2026-12-25, clock gates in the output, solver and input units. The power run
+of release 1.1 (typical corner, workload) showed these registers without a
+gate although they change rarely or carry data in few cycles. Each entry of
+the output FIFO's storage now has its own gate, opened by a write of that
+entry (1,152 flops, 6.66 mW). The storage is a packed array for that, so its
+flops are now numbered ``storage_q[36 * entry + bit]``. The score word
+``u_output.word_q`` opens on ``result_valid`` (36 flops, 0.21 mW). The
+solver's load registers open for the load cycles and one cycle more
+(``load_data_q`` 96 flops, 0.67 mW), and each lane's load registers open for
+that lane's own load only (96 flops, 0.64 mW a lane). The solver's
+``result_score`` opens for a result and the cycle after it (32 flops, 0.21
+mW). In the input unit the capture word opens while pix_ready is high
+(``port_data_q``, 62 flops, 0.33 mW) and the skid buffer on a push or a step
+start with a word waiting (124 flops, 0.65 mW). The configuration, strip
+position and token registers open on a step start with a word waiting and keep
+their exact load conditions (``threshold_q`` 0.21 mW, ``line_last_q`` 0.05 mW,
+``token_pixel_q`` 61 flops, 0.33 mW). The threshold copy opens at each token
+start and from a reset until the port is enabled (32 flops, 0.21 mW). The
+lanes' multiply-add stages stay ungated, because the schedule issues an
+operation in 118 of its 120 slots.
+
+2026-12-25, clock gates in the line buffer and the column sums. The power
+run of release 1.1 (typical corner, bench workload) found the registers below
+on the free-running clock, although each changes in a few cycles of a step.
+Each group now has a clock gate that opens only in the cycles in which its
+input can change, so it holds the same value in every cycle as before, with
+two exceptions. The line-buffer address holds while its macro is idle, and
+only the macro reads it, while its enable is asserted. The capture flops of
+cs0 to cs8 keep the last word read where a read is now skipped (below), and
+the slice replaces that word by zero (zero_q) in both cycles that use it.
+The cs9 capture flops stay on the free-running clock, since the ECO
+revision's flagged count joins their clock leaf.
+
+==============================  =====  =========  ===================================
+Registers                       Flops  Power 1.1  Clocked in
+==============================  =====  =========  ===================================
+line slices, capture_q          549    3.09 mW    the cycle after a read of the macro
+line slices, data_q, address_q  621    3.22 mW    the token_start cycle
+row select, row_q               61     0.45 mW    the cycles before ROW_ARRIVING,
+                                                  ROW_LEAVING, ROW_LEAVING + 1 and
+                                                  ROW_GUARD to ROW_GUARD + 3
+line buffer, role registers     36     0.22 mW    at_q[LINE_READ-1]
+line buffer, at_q               12     0.08 mW    while a token is in the chain
+outer products, pixel_q         60     0.42 mW    one cycle after row_q
+outer products, terms_q         480    3.46 mW    two cycles after row_q
+addend bus, addend_bus_q        64     0.51 mW    ADDEND_BUS - 1 to ADDEND_BUS + 9
+column slices, capture_q        576    3.17 mW    the cycle after a read, cs0 to cs8
+column slices, address_q        80     0.42 mW    DESCRIPTOR, COLUMN_REREAD - 2 and
+                                                  COLUMN_REREAD - 1
+column-sum descriptor           19     0.08 mW    at_q[DESCRIPTOR-1]
+==============================  =====  =========  ===================================
+
+The load windows come from flops that are set in reset, so that the gates
+stay open in reset and the registers take the same values there too. Macros
+cs0 to cs8 no longer read column c in the first row of a strip or re-read a
+column below zero, since the slices replace those words by zero. Macro cs9
+keeps those reads, so that its pins carry the same values in the ECO
+revision. The write pin of every macro now rises only with a write of that
+macro. In the bench workload this takes cs0 to cs8 from 3.00 to 2.88
+accesses a pixel each and leaves the nine line-buffer macros at 3.23
+accesses a pixel in all. Each macro's read enable now rises only with a
+read of that macro, where it was the complement of the write pin and so
+high in every idle cycle.
+
 Column step
 ===========
 

@@ -14,7 +14,7 @@
 diff -ruN a/rtl/rxd_column_slice.sv b/rtl/rxd_column_slice.sv
 --- a/rtl/rxd_column_slice.sv	2026-12-23 21:24:12.236269376 +0000
 +++ b/rtl/rxd_column_slice.sv	2026-12-23 21:46:45.239229235 +0000
-@@ -44,7 +44,13 @@
+@@ -46,7 +46,13 @@
    // linear-field changes
    input  logic [67:0]         bus_first,
    input  logic [67:0]         bus_second,
@@ -29,7 +29,7 @@ diff -ruN a/rtl/rxd_column_slice.sv b/rtl/rxd_column_slice.sv
  );
  
    import rxd_frontend_pkg::*;
-@@ -271,4 +277,9 @@
+@@ -318,4 +324,9 @@
  
    assign bus_word = bus_first | bus_second | (select_q ? {sign_bits, 64'(delta_q)} : '0);
  
@@ -73,7 +73,7 @@ diff -ruN a/rtl/rxd_column_sum.sv b/rtl/rxd_column_sum.sv
    // token timing
    logic [LAST:TOKEN+1] at_q;
  
-@@ -244,6 +259,10 @@
+@@ -291,6 +306,10 @@
      logic [WIDTH-1:0] sram_read_data;
      logic [BUS_BITS-1:0] bus_first;
      logic [BUS_BITS-1:0] bus_second;
@@ -84,7 +84,7 @@ diff -ruN a/rtl/rxd_column_sum.sv b/rtl/rxd_column_sum.sv
  
      if (bus_first_source(m) >= 0) begin : g_bus_first
        assign bus_first = bus_word[bus_first_source(m)];
-@@ -291,18 +310,40 @@
+@@ -342,18 +361,40 @@
        .sram_read_data  (sram_read_data),
        .bus_first       (bus_first),
        .bus_second      (bus_second),
@@ -349,7 +349,7 @@ diff -ruN a/rtl/rxd_top.sv b/rtl/rxd_top.sv
  
    logic                   load_valid;
    logic [3:0]             load_index;
-@@ -142,7 +143,8 @@
+@@ -143,7 +144,8 @@
      .token_column (token_column),
      .row_pixel    (row_pixel),
      .terms        (terms),
@@ -359,7 +359,7 @@ diff -ruN a/rtl/rxd_top.sv b/rtl/rxd_top.sv
    );
  
    rxd_covariance u_covariance (
-@@ -160,6 +162,7 @@
+@@ -161,6 +163,7 @@
      .row_pixel         (row_pixel),
      .terms             (terms),
      .column_bus        (column_bus),

@@ -8,6 +8,7 @@ module rxd_async_fifo
 (
   input  logic                   clk_core,
   input  logic                   core_rst_n,
+  input  logic                   scan_en,
   input  logic                   fifo_write,
   input  logic [SCORE_WIDTH-1:0] fifo_data,
   output logic [5:0]             fifo_free,
@@ -40,7 +41,13 @@ module rxd_async_fifo
     return binary;
   endfunction
 
-  logic [SCORE_WIDTH-1:0] storage_q [DEPTH];
+  // Each entry is written in a process of its own on its own gated clock.
+  // The array is packed, because an unpacked one would be read as a memory
+  // with a write port for each clock, which cannot be mapped to flops. Lint
+  // would report the processes as several drivers of one signal.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [DEPTH-1:0][SCORE_WIDTH-1:0] storage_q;
+  /* verilator lint_on MULTIDRIVEN */
 
   logic [POINTER_BITS-1:0] write_pointer_q;
   logic [POINTER_BITS-1:0] write_pointer_next;
@@ -161,10 +168,19 @@ module rxd_async_fifo
     end
   end
 
-  // storage
-  always_ff @(posedge clk_core) begin
-    if (write_accept) begin
-      storage_q[write_pointer_q[ADDRESS_BITS-1:0]] <= fifo_data;
+  // storage, one clock gate an entry
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    rxd_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (write_accept && write_pointer_q[ADDRESS_BITS-1:0] == ADDRESS_BITS'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage_q[entry] <= fifo_data;
     end
   end
 

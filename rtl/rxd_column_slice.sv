@@ -7,7 +7,8 @@
 // for the covariance former.
 module rxd_column_slice #(
   parameter int MACRO = 0,
-  parameter int WIDTH = (MACRO == 9) ? 16 : 64
+  parameter int WIDTH = (MACRO == 9) ? 16 : 64,
+  parameter bit CAPTURE_GATE = 1'b1
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -20,6 +21,7 @@ module rxd_column_slice #(
   // next command, registered here at the macro
   input  logic                command_enable,
   input  logic                command_write,
+  input  logic                address_load,
   input  logic [7:0]          command_address,
   input  logic                command_zero,
   input  logic                command_select,
@@ -132,16 +134,61 @@ module rxd_column_slice #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The command address changes only in the cycles that address_load marks
+  // one cycle ahead, so the address is clocked only then and holds the same
+  // value as if it loaded every cycle. Both gates here stay open in reset for
+  // the same reason.
+  logic address_load_q;
+  logic address_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address_load_q <= 1'b1;
+    end else begin
+      address_load_q <= address_load;
+    end
+  end
+
+  rxd_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_load_q),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     address_q <= command_address;
   end
 
-  // Capture, every cycle. The macro holds its read data until its next
-  // access, so the captured word stays for the carry cycle and the add.
+  // Capture. The macro holds its read data until its next read, so the
+  // captured word stays for the carry cycle and the add, and the capture
+  // flops need their clock only in the cycle after a read.
+  logic            capture_clk;
   logic [USED-1:0] capture_q;
   logic [USED-1:0] old_value;
 
-  always_ff @(posedge clk) begin
+  if (CAPTURE_GATE) begin : g_capture_gate
+    logic capture_load_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        capture_load_q <= 1'b1;
+      end else begin
+        capture_load_q <= enable_q & ~write_q;
+      end
+    end
+
+    rxd_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (capture_load_q),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+  end else begin : g_capture_free
+    assign capture_clk = clk;
+  end
+
+  always_ff @(posedge capture_clk) begin
     capture_q <= sram_read_data[USED-1:0];
   end
 

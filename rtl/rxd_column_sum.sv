@@ -72,15 +72,23 @@ module rxd_column_sum (
     end
   end
 
-  // outer products
+  // Outer products. The row select's word changes only at ROW_ARRIVING,
+  // ROW_LEAVING and the cycle after, and ROW_GUARD to ROW_GUARD + 3, the last
+  // of each run being the zero of the idle row bus.
   logic [60:0] received;
+  logic        row_change;
+
+  assign row_change = at_q[ROW_ARRIVING-1] | at_q[ROW_LEAVING-1] | at_q[ROW_LEAVING]
+                    | at_q[ROW_GUARD-1] | at_q[ROW_GUARD] | at_q[ROW_GUARD+1] | at_q[ROW_GUARD+2];
 
   rxd_outer_product u_outer_product (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .pixel    (row_pixel),
-    .received (received),
-    .terms    (terms)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .row_change (row_change),
+    .pixel      (row_pixel),
+    .received   (received),
+    .terms      (terms)
   );
 
   // Flags of the arriving and leaving pixels as the outer-product unit takes them
@@ -152,7 +160,29 @@ module rxd_column_sum (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The addend bus carries chunks from ADDEND_BUS on and the zero of the
+  // idle bus after the last, so its register is clocked only in those cycles
+  // and holds the same value as if it loaded every cycle. The gate stays
+  // open in reset for the same reason.
+  logic addend_bus_load_q;
+  logic addend_bus_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      addend_bus_load_q <= 1'b1;
+    end else begin
+      addend_bus_load_q <= |at_q[ADDEND_BUS+COLUMN_MACROS-2:ADDEND_BUS-2];
+    end
+  end
+
+  rxd_clock_gate u_addend_bus_gate (
+    .clk         (clk),
+    .enable      (addend_bus_load_q),
+    .test_enable (scan_en),
+    .gated_clk   (addend_bus_clk)
+  );
+
+  always_ff @(posedge addend_bus_clk) begin
     addend_bus_q <= addend_bus;
   end
 
@@ -166,39 +196,56 @@ module rxd_column_sum (
 
   assign window_size = window_seven_q ? 8'd7 : 8'd9;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic descriptor_clk;
+
+  rxd_clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (at_q[DESCRIPTOR-1]),
+    .test_enable (scan_en),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
-    end else if (at_q[DESCRIPTOR-1]) begin
+    end else begin
       valid_q <= token_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (at_q[DESCRIPTOR-1]) begin
-      first_row_q <= (token_row == 4'd0);
-      reread_zero_q <= (token_column < window_size);
-      column_q <= token_column;
-      reread_column_q <= token_column - window_size;
-    end
+  always_ff @(posedge descriptor_clk) begin
+    first_row_q <= (token_row == 4'd0);
+    reread_zero_q <= (token_column < window_size);
+    column_q <= token_column;
+    reread_column_q <= token_column - window_size;
   end
 
   // Commands to every slice, one cycle ahead, since each slice registers
-  // them. A zero read stays zero for the carry cycle as well.
+  // them. A zero read stays zero for the carry cycle as well. The macros
+  // skip the reads that give zero, except cs9, whose read data the ECO
+  // revision's flagged count takes, so that its pins keep the same values.
   logic       command_enable;
+  logic       command_access;
   logic       command_write;
+  logic       address_load;
   logic [7:0] command_address;
   logic       command_zero;
   logic       add_load;
   logic       delta_load;
 
   assign command_enable = valid_q & (at_q[COLUMN_READ-2] | at_q[COLUMN_WRITE-2] | at_q[COLUMN_REREAD-2]);
-  assign command_write = at_q[COLUMN_WRITE-2];
+  assign command_access = valid_q & ((at_q[COLUMN_READ-2] & ~first_row_q) | at_q[COLUMN_WRITE-2]
+                                   | (at_q[COLUMN_REREAD-2] & ~reread_zero_q));
+  assign command_write = valid_q & at_q[COLUMN_WRITE-2];
   assign command_address = at_q[COLUMN_REREAD-2] ? reread_column_q : column_q;
   assign command_zero = ((at_q[COLUMN_CAPTURE-1] | at_q[COLUMN_CARRY-1]) & first_row_q)
                       | ((at_q[COLUMN_RECAPTURE-1] | at_q[COLUMN_DELTA_CARRY-1]) & reread_zero_q);
   assign add_load = valid_q & at_q[COLUMN_ADD-2];
   assign delta_load = valid_q & at_q[COLUMN_DELTA-2];
+
+  // The command address changes only at DESCRIPTOR, when the re-read address
+  // comes in and in the cycle after, when it goes back
+  assign address_load = at_q[DESCRIPTOR-1] | at_q[COLUMN_REREAD-3] | at_q[COLUMN_REREAD-2];
 
   // Sources of each slice's column bus inputs, -1 for none
   function automatic int bus_first_source(int m);
@@ -265,16 +312,20 @@ module rxd_column_sum (
       assign delta_carry_in = 1'b0;
     end
 
+    // cs9's capture flops stay on the free-running clock, since the ECO
+    // revision's flagged count joins their clock leaf
     rxd_column_slice #(
-      .MACRO (m)
+      .MACRO        (m),
+      .CAPTURE_GATE (m != 9)
     ) u_slice (
       .clk             (clk),
       .rst_n           (rst_n),
       .scan_en         (scan_en),
       .addend_load     (at_q[ADDEND_BUS+CHUNK_INDEX-1]),
       .addend_data     (addend_bus_q),
-      .command_enable  (command_enable),
+      .command_enable  ((m == 9) ? command_enable : command_access),
       .command_write   (command_write),
+      .address_load    (address_load),
       .command_address (command_address),
       .command_zero    (command_zero),
       .command_select  (at_q[COLUMN_DELTA-1+CHUNK_INDEX]),

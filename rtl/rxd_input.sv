@@ -9,6 +9,7 @@ module rxd_input #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // pixel port
   input  logic                          pix_valid,
@@ -70,7 +71,18 @@ module rxd_input #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The word is captured only while ready is high. A push later writes it
+  // into the skid buffer only when ready was high, so no other word is read.
+  logic port_clk;
+
+  rxd_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (ready_q),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     port_data_q <= pix_data;
   end
 
@@ -91,15 +103,6 @@ module rxd_input #(
       skid_count_q <= '0;
     end else begin
       skid_count_q <= next_count;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      skid_data_q[0] <= skid_data_q[1];
-    end
-    if (push) begin
-      skid_data_q[kept_count[0]] <= port_data_q;
     end
   end
 
@@ -183,7 +186,40 @@ module rxd_input #(
                & (fifo_free > in_flight_q);
   assign pop = discard | apply | admit;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Admission waits on the credit from the FIFO across the die, too late for
+  // a clock gate. So the gates open on the early part of each condition, and
+  // the registers behind them keep their exact load conditions. The step
+  // gate is also open until the port is enabled after a reset, so that its
+  // registers with a reset see clock edges in reset. A simulation that
+  // starts in reset, with no reset edge, then resets them as well.
+  logic skid_clk;
+  logic step_clk;
+
+  rxd_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (push | (head_valid & (step_start_q | ~strip_open_q))),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  rxd_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      ((head_valid & step_start_q) | ~enabled_q),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  // skid buffer words
+  always_ff @(posedge skid_clk) begin
+    if (pop) begin
+      skid_data_q[0] <= skid_data_q[1];
+    end
+    if (push) begin
+      skid_data_q[kept_count[0]] <= port_data_q;
+    end
+  end
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold_q <= INFINITY;
       window_seven_q <= 1'b0;
@@ -211,19 +247,6 @@ module rxd_input #(
     end
   end
 
-  // The output unit, across the die, reads a copy placed beside it. A new
-  // threshold takes effect only once the old strip's scores have left, so
-  // the copy's cycle of delay is never seen. The copy has no reset of its
-  // own and takes +infinity at the first clock edge of a reset, long before
-  // any score. A reset to +infinity needs set flops, which synthesis builds
-  // with an inverter that would stay in the input unit, across the die.
-  logic [31:0] threshold_output_q;
-
-  always_ff @(posedge clk) begin
-    threshold_output_q <= threshold_q;
-  end
-
-  assign threshold = threshold_output_q;
   assign window_seven = window_seven_q;
   assign line_last = line_last_q;
 
@@ -280,7 +303,7 @@ module rxd_input #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (admit) begin
       token_pixel_q <= head[60:0];
       token_row_q <= row_q;
@@ -299,5 +322,30 @@ module rxd_input #(
   assign token_last_row = token_last_row_q;
   assign token_first_strip = token_first_strip_q;
   assign token_lane = token_lane_q;
+
+  // The output unit, across the die, reads a copy placed beside it. A new
+  // threshold takes effect only once the old strip's scores have left, so
+  // the copy's cycle of delay is never seen. The copy loads at each token
+  // start, the cycle after every step start and so after every change of
+  // threshold_q, and in every cycle from a reset until the port is enabled.
+  // It has no reset of its own and takes +infinity in reset, long before
+  // any score. A reset to +infinity needs set flops, which synthesis builds
+  // with an inverter that would stay in the input unit, across the die. The
+  // gate's name keeps it in the placement region of the copy.
+  logic [31:0] threshold_output_q;
+  logic        threshold_output_clk;
+
+  rxd_clock_gate threshold_output_q_gate (
+    .clk         (clk),
+    .enable      (token_start_q | ~enabled_q),
+    .test_enable (scan_en),
+    .gated_clk   (threshold_output_clk)
+  );
+
+  always_ff @(posedge threshold_output_clk) begin
+    threshold_output_q <= threshold_q;
+  end
+
+  assign threshold = threshold_output_q;
 
 endmodule

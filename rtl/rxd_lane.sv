@@ -39,6 +39,7 @@ module rxd_lane
   // Load registers. The load bus comes from the covariance former across
   // the centre, so it gets a cycle of its own before the lane decodes it.
   logic        load_valid_q;
+  logic        load_clk;
   logic [3:0]  load_index_q;
   logic [95:0] load_data_q;
   logic        load_score_q;
@@ -54,7 +55,17 @@ module rxd_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The gate opens only for this lane's own load. Between loads the
+  // registers keep this lane's last word rather than the other lanes' words
+  // on the bus, so every use of them is qualified by load_valid_q.
+  rxd_clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (load_valid),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
     load_index_q <= load_index;
     load_data_q <= load_data;
     load_score_q <= load_score;

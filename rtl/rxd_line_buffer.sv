@@ -13,6 +13,7 @@
 module rxd_line_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        window_seven,
 
   // token
@@ -31,14 +32,22 @@ module rxd_line_buffer (
 
   localparam int SLOTS = rxd_pkg::SLOTS;
 
-  // token timing
-  logic [ROW_GUARD:TOKEN+1] at_q;
+  // Token timing. The chain changes only while a token is in it.
+  logic                       at_clk;
+  logic [ROW_GUARD+1:TOKEN+1] at_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rxd_clock_gate u_at_gate (
+    .clk         (clk),
+    .enable      (token_start | (|at_q)),
+    .test_enable (scan_en),
+    .gated_clk   (at_clk)
+  );
+
+  always_ff @(posedge at_clk or negedge rst_n) begin
     if (!rst_n) begin
       at_q <= '0;
     end else begin
-      at_q <= {at_q[ROW_GUARD-1:TOKEN+1], token_start};
+      at_q <= {at_q[ROW_GUARD:TOKEN+1], token_start};
     end
   end
 
@@ -100,13 +109,22 @@ module rxd_line_buffer (
 
   assign read_role = leaving_role | guard_role[0] | guard_role[1] | guard_role[2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic role_clk;
+
+  rxd_clock_gate u_role_gate (
+    .clk         (clk),
+    .enable      (at_q[LINE_READ-1]),
+    .test_enable (scan_en),
+    .gated_clk   (role_clk)
+  );
+
+  always_ff @(posedge role_clk or negedge rst_n) begin
     if (!rst_n) begin
       leaving_role_q <= '0;
       guard_role_q[0] <= '0;
       guard_role_q[1] <= '0;
       guard_role_q[2] <= '0;
-    end else if (at_q[LINE_READ-1]) begin
+    end else begin
       leaving_role_q <= leaving_role;
       guard_role_q[0] <= guard_role[0];
       guard_role_q[1] <= guard_role[1];
@@ -125,6 +143,7 @@ module rxd_line_buffer (
 
   for (genvar s = 0; s < SLOTS; s++) begin : u_slot
     logic        command_enable;
+    logic        command_write;
     logic        command_select;
     logic [7:0]  command_address;
     logic        sram_enable;
@@ -152,6 +171,7 @@ module rxd_line_buffer (
     end
 
     assign command_enable = (token_start & read_role[s]) | (at_q[LINE_WRITE-2] & write_role[s]);
+    assign command_write = at_q[LINE_WRITE-2] & write_role[s];
     assign command_address = (leaving_role[s] | write_role[s]) ? token_column : guard_column;
     assign command_select = (at_q[ROW_LEAVING-2] & leaving_role_q[s])
                           | (at_q[ROW_GUARD-2] & guard_role_q[0][s])
@@ -161,8 +181,10 @@ module rxd_line_buffer (
     rxd_line_slice u_slice (
       .clk             (clk),
       .rst_n           (rst_n),
+      .scan_en         (scan_en),
+      .command_load    (token_start),
       .command_enable  (command_enable),
-      .command_write   (at_q[LINE_WRITE-2]),
+      .command_write   (command_write),
       .command_address (command_address),
       .command_data    (token_pixel),
       .command_select  (command_select),
@@ -190,10 +212,32 @@ module rxd_line_buffer (
   // the last group's middle slice holds all nine words
   assign row_bus = bus_word[SLOTS - GROUP + 1];
 
-  // row select
+  // Row select. Its word changes only when the arriving pixel or a word on
+  // the row bus comes in, and in the cycle after each run of them, when the
+  // zero of the idle bus comes in. It is clocked only in those cycles, so it
+  // holds the same value as if it loaded every cycle. The gate stays open in
+  // reset for the same reason.
+  logic        row_load_q;
+  logic        row_clk;
   logic [60:0] row_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_load_q <= 1'b1;
+    end else begin
+      row_load_q <= at_q[ROW_ARRIVING-2] | at_q[ROW_LEAVING-2] | at_q[ROW_LEAVING-1]
+                  | at_q[ROW_GUARD-2] | at_q[ROW_GUARD-1] | at_q[ROW_GUARD] | at_q[ROW_GUARD+1];
+    end
+  end
+
+  rxd_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (row_load_q),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     row_q <= at_q[ROW_ARRIVING-1] ? token_pixel : row_bus;
   end
 

@@ -2,8 +2,11 @@
 module rxd_line_slice (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
-  // next command, registered here at the macro
+  // next command, registered here at the macro; the address and data are
+  // taken only in command_load cycles
+  input  logic        command_load,
   input  logic        command_enable,
   input  logic        command_write,
   input  logic [7:0]  command_address,
@@ -28,6 +31,7 @@ module rxd_line_slice (
   logic        enable_q;
   logic        write_q;
   logic        select_q;
+  logic        capture_load_q;
   logic [7:0]  address_q;
   logic [60:0] data_q;
   logic [60:0] capture_q;
@@ -44,11 +48,42 @@ module rxd_line_slice (
     end
   end
 
-  // The macro holds read data until its next read, so capturing every cycle
-  // keeps the flops straight at the pins without a load enable.
-  always_ff @(posedge clk) begin
+  // address and write data
+  logic command_clk;
+
+  rxd_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (command_load),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
     address_q <= command_address;
     data_q <= command_data;
+  end
+
+  // The macro holds its read data until its next read, so the capture flops
+  // take it in the cycle after each read and hold the same value as if they
+  // loaded every cycle. The gate stays open in reset for the same reason.
+  logic capture_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_load_q <= 1'b1;
+    end else begin
+      capture_load_q <= enable_q & ~write_q;
+    end
+  end
+
+  rxd_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_load_q),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     capture_q <= sram_read_data[60:0];
   end
 

@@ -7,6 +7,7 @@ module rxd_output
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   result_valid,
   input  logic [31:0]            result_score,
   input  logic                   result_invalid,
@@ -27,6 +28,7 @@ module rxd_output
   logic                   anomaly;
   logic [SCORE_WIDTH-1:0] word;
   logic                   write_q;
+  logic                   word_clk;
   logic [SCORE_WIDTH-1:0] word_q;
 
   // IEEE compare, score above threshold
@@ -62,10 +64,15 @@ module rxd_output
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_valid) begin
-      word_q <= word;
-    end
+  rxd_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (result_valid),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_q <= word;
   end
 
   assign fifo_write = write_q;

@@ -35,6 +35,7 @@ module rxd_solver #(
   // load bus registers
 
   logic load_valid_q;
+  logic load_clk;
   logic [3:0] load_index_q;
   logic [LANE_BITS-1:0] load_lane_q;
   logic [95:0] load_data_q;
@@ -51,7 +52,16 @@ module rxd_solver #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The gate stays open for the cycle after a load, so that the registers
+  // also take the bus's idle value. They are read only under load_valid_q.
+  rxd_clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (load_valid || load_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
     load_index_q <= load_index;
     load_lane_q <= load_lane;
     load_data_q <= load_data;
@@ -127,7 +137,19 @@ module rxd_solver #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The score's gate stays open for the cycle after a result, so that it
+  // also takes the zero of the select when no lane finishes. It is read
+  // only under result_valid.
+  logic result_clk;
+
+  rxd_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (|lane_valid || result_valid),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     result_score <= selected_score;
   end
 

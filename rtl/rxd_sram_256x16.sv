@@ -7,12 +7,13 @@ module rxd_sram_256x16 (
   output logic [15:0] read_data
 );
 
-  // BIST inputs held inactive, delay select high as the datasheet asks
+  // BIST inputs held inactive, delay select high as the datasheet asks; the
+  // read enable rises only with a read, since it costs power in idle cycles
   RM_IHPSG13_1P_256x16_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
     .A_WEN       (write),
-    .A_REN       (~write),
+    .A_REN       (enable & ~write),
     .A_ADDR      (address),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),

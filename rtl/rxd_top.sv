@@ -94,6 +94,7 @@ module rxd_top
   rxd_input u_input (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .pix_valid         (pix_valid),
     .pix_data          (pix_data),
     .pix_ready         (pix_ready),
@@ -121,6 +122,7 @@ module rxd_top
   rxd_line_buffer u_line_buffer (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .window_seven (window_seven),
     .token_start  (token_start),
     .token_valid  (token_valid),
@@ -194,6 +196,7 @@ module rxd_top
   rxd_output u_output (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .result_valid       (result_valid),
     .result_score       (result_score),
     .result_invalid     (result_invalid),
@@ -208,6 +211,7 @@ module rxd_top
   rxd_async_fifo u_fifo (
     .clk_core    (clk_core),
     .core_rst_n  (core_rst_n),
+    .scan_en     (scan_en),
     .fifo_write  (fifo_write),
     .fifo_data   (fifo_data),
     .fifo_free   (fifo_free),

@@ -1,9 +1,11 @@
 // The input unit beside a mutant of itself, on the same inputs. Every output
 // must match in every cycle, valid or not, and the reset is a free input, so
-// a reset of any length, also one with no clock edge, is covered.
+// a reset of any length, also one with no clock edge, is covered. The scan
+// enable is a free input too, shared by both.
 module input_miter (
   input logic        clk,
   input logic        rst_n,
+  input logic        scan_en,
   input logic        pix_valid,
   input logic [63:0] pix_data,
   input logic        score_retired,
@@ -20,6 +22,7 @@ module input_miter (
   rxd_input u_clean (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .pix_valid         (pix_valid),
     .pix_data          (pix_data),
     .pix_ready         (clean_outputs[0]),
@@ -46,6 +49,7 @@ module input_miter (
   rxd_input_mutant u_mutant (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .pix_valid         (pix_valid),
     .pix_data          (pix_data),
     .pix_ready         (mutant_outputs[0]),

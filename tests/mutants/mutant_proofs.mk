@@ -54,7 +54,8 @@ define mutant_proof_run
 endef
 
 $(MUTANT_PROOF_DIR)/input_unit_%.status: $(MUTANT_PROOF_DIR)/mutants/input_%.sv tests/mutants/input_unit.sby \
-    tests/mutants/input_miter.sv rtl/rxd_input.sv rtl/rxd_pkg.sv rtl/rxd_frontend_pkg.sv
+    tests/mutants/input_miter.sv tests/mutants/clock_gate_cell.sv rtl/rxd_input.sv rtl/rxd_pkg.sv \
+    rtl/rxd_frontend_pkg.sv rtl/rxd_clock_gate.sv
 	$(call mutant_proof_run,input_unit,$*)
 
 $(MUTANT_PROOF_DIR)/covariance_%.status: $(MUTANT_PROOF_DIR)/mutants/covariance_%.sv tests/mutants/covariance.sby \

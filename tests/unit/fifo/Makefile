@@ -12,8 +12,8 @@ VERILATOR ?= verilator
 VERILATOR_FLAGS := --binary --timing -j $(JOBS) --timescale 1ns/1ps \
   --x-assign unique --x-initial unique -Wno-ZERODLY --top-module tb_fifo
 
-DESIGN := $(RTL)/rxd_pkg.sv $(RTL)/rxd_reset_sync.sv $(RTL)/rxd_fifo_flush.sv \
-  $(RTL)/rxd_async_fifo.sv $(RTL)/rxd_output.sv
+DESIGN := $(RTL)/rxd_pkg.sv $(RTL)/rxd_reset_sync.sv $(RTL)/rxd_clock_gate.sv \
+  ../common/sg13g2_slgcp_1.sv $(RTL)/rxd_fifo_flush.sv $(RTL)/rxd_async_fifo.sv $(RTL)/rxd_output.sv
 BENCH := tb_fifo.sv
 
 RUN = +verilator+rand+reset+2 +verilator+seed+$(1)

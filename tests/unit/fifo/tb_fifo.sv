@@ -60,6 +60,7 @@ module tb_fifo;
   rxd_output u_output (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .scan_en            (1'b0),
     .result_valid       (result_valid),
     .result_score       (result_score),
     .result_invalid     (result_invalid),
@@ -74,6 +75,7 @@ module tb_fifo;
   rxd_async_fifo u_fifo (
     .clk_core    (clk_core),
     .core_rst_n  (core_rst_n),
+    .scan_en     (1'b0),
     .fifo_write  (fifo_write),
     .fifo_data   (fifo_data),
     .fifo_free   (fifo_free),

@@ -57,6 +57,7 @@ module rxd_frontend_top #(
   ) u_input (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .pix_valid         (pix_valid),
     .pix_data          (pix_data),
     .pix_ready         (pix_ready),
@@ -83,6 +84,7 @@ module rxd_frontend_top #(
   rxd_line_buffer u_line_buffer (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .window_seven (window_seven),
     .token_start  (token_start),
     .token_valid  (token_valid),
