@@ -15,10 +15,14 @@ set track_pitch_y 0.42
 # Share of each layer's capacity that global routing leaves free. Metal4
 # carries no pin access, so it keeps the smallest reserve: at 0.15, with
 # Metal1 closed to wires, one vertical edge in lane 1 went one track over
-# after the hold repair.
+# after the hold repair. With the clock gates of the power recovery, 0.3 on
+# Metal2 and Metal3 left one to three horizontal edges one track over, in
+# lane 1 and in the line buffer's channel (the router's passes had brought
+# 34,000 tracks of first overflow down to those); 0.25 routed with none and
+# no violation.
 set route_layer_adjustment {
-  Metal2 0.3
-  Metal3 0.3
+  Metal2 0.25
+  Metal3 0.25
   Metal4 0.1
   Metal5 0.15
 }
