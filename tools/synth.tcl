@@ -37,7 +37,10 @@ link_design $top
 # Constraints may source the sign-off SDC procedures from their folder
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize
+# The inner stages guide the equivalence check from the RTL to this netlist,
+# and change nothing in it
+file delete -force $::env(SYNTH_STAGES)
+synthesize -stages $::env(SYNTH_STAGES)
 
 report_results > $report_dir/results.rpt
 report_cell_usage -flat > $report_dir/cells.rpt

@@ -8,7 +8,7 @@ VIEW_EXE := openroad
 SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold
 SYNTH_KEEP_MODULES := rxd_input rxd_line_buffer rxd_line_slice rxd_column_sum rxd_column_slice \
   rxd_outer_product rxd_covariance rxd_solver rxd_lane rxd_output
-SYNTH_RUN = env SYNTH_TOP=$(TOP) SYNTH_NETLIST=$(abspath $(BUILD_DIR))/synth.v \
+SYNTH_RUN = env SYNTH_TOP=$(TOP) SYNTH_NETLIST=$(abspath $(BUILD_DIR))/synth.v SYNTH_STAGES=$(abspath $(BUILD_DIR))/synth_stages \
   SYNTH_REPORTS=$(abspath $(SYNTH_DIR)) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC) \
   SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(CELL_LEF) $(MACRO_LEFS)" \
   SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" SIGNOFF_SDC_DIR=/opt/signoff \
