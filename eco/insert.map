@@ -41,5 +41,5 @@
 \u_covariance.u_flag_window flag_take netof \u_covariance.at_q[36]$_DFF_PN0_/Q
 \u_covariance.u_flag_window mark_load netof \u_covariance.at_q[44]$_DFF_PN0_/Q
 \u_covariance.u_flag_window mark_score netof \u_covariance.third_q[5]$_DFFE_PN0P_/Q
-\u_covariance.u_flag_window mark_in net \u_covariance._12677_
+\u_covariance.u_flag_window mark_in netof \u_covariance.mark_q$_DFFE_PN0P_/D
 \u_covariance.u_flag_window mark_out takes \u_covariance.mark_q$_DFFE_PN0P_/D

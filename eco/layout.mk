@@ -102,8 +102,10 @@ $(ECO_LAYOUT)/eco_upper_nets.txt: $(ECO_LAYOUT)/patched.def scripts/hold_wires.p
 	python3 scripts/hold_wires.py upper --def $< --nets $(ECO_LAYOUT)/eco_gain_nets.txt --layers $(ECO_UPPER_LAYERS) \
 	  --out $@
 
+# The nets that no upper pass routes (FILENAME, since an empty first file
+# would leave NR equal to FNR in the second)
 $(ECO_LAYOUT)/eco_first_nets.txt: $(ECO_LAYOUT)/eco_upper_nets.txt
-	awk 'NR == FNR { upper[$$0] = 1; next } !($$0 in upper)' $< $(ECO_LAYOUT)/eco_nets.txt > $@
+	awk 'FILENAME == ARGV[1] { upper[$$0] = 1; next } !($$0 in upper)' $< $(ECO_LAYOUT)/eco_nets.txt > $@
 
 $(ECO_LAYOUT)/scratch.def: $(ECO_LAYOUT)/eco_first_nets.txt
 	python3 scripts/hold_wires.py hold --def $(ECO_LAYOUT)/patched.def --nets $< --lef $(TECH_LEF) --out $@
@@ -117,14 +119,26 @@ $(ECO_LAYOUT)/spliced_first.def: $(ECO_LAYOUT)/routed.def
 	python3 scripts/hold_wires.py splice --def $(ECO_LAYOUT)/patched.def --routed $< \
 	  --nets $(ECO_LAYOUT)/eco_first_nets.txt --out $@
 
+# With no base net that gains a load on Metal5 there is no upper pass: the
+# first pass's DEF stands for its result, and no net is spliced from it
 $(ECO_LAYOUT)/scratch_upper.def: $(ECO_LAYOUT)/spliced_first.def
-	python3 scripts/hold_wires.py hold --def $< --nets $(ECO_LAYOUT)/eco_upper_nets.txt \
-	  --keep $(ECO_LAYOUT)/eco_upper_nets.txt --block $(ECO_UPPER_LAYERS) --lef $(TECH_LEF) --out $@
+	if [ -s $(ECO_LAYOUT)/eco_upper_nets.txt ]; then \
+	  python3 scripts/hold_wires.py hold --def $< --nets $(ECO_LAYOUT)/eco_upper_nets.txt \
+	    --keep $(ECO_LAYOUT)/eco_upper_nets.txt --block $(ECO_UPPER_LAYERS) --lef $(TECH_LEF) --out $@; \
+	else echo "eco: no net gains a load on $(ECO_UPPER_LAYERS), no upper pass"; cp $< $@; fi
 
 $(ECO_LAYOUT)/routed_upper.def: $(ECO_LAYOUT)/scratch_upper.def flow/eco_route.tcl flow/eco_settings.tcl $(FLOW_COMMON)
-	$(call eco_logged,route_upper,env FLOW_REPORTS=$(abspath $(ECO_LAYOUT))/reports/route_upper \
-	  ECO_SCRATCH_DEF=$(abspath $<) ECO_NETS=$(abspath $(ECO_LAYOUT))/eco_upper_nets.txt ECO_ROUTE_PASS=upper \
-	  ECO_ROUTED_DEF=$(abspath $@) $(PNR_RUN) flow/eco_route.tcl)
+	@if [ -s $(ECO_LAYOUT)/eco_upper_nets.txt ]; then \
+	  mkdir -p $(ECO_LAYOUT)/logs $(ECO_LAYOUT)/reports/route_upper; \
+	  echo "eco route_upper: running, log in $(ECO_LAYOUT)/logs/route_upper.log"; \
+	  /usr/bin/time -f "eco route_upper %e s wall, %M kB peak" -o $(ECO_LAYOUT)/logs/route_upper.time \
+	    env FLOW_REPORTS=$(abspath $(ECO_LAYOUT))/reports/route_upper ECO_SCRATCH_DEF=$(abspath $<) \
+	    ECO_NETS=$(abspath $(ECO_LAYOUT))/eco_upper_nets.txt ECO_ROUTE_PASS=upper ECO_ROUTED_DEF=$(abspath $@) \
+	    $(PNR_RUN) flow/eco_route.tcl > $(ECO_LAYOUT)/logs/route_upper.log 2>&1 \
+	    || { tail -40 $(ECO_LAYOUT)/logs/route_upper.log; exit 1; }; \
+	  cat $(ECO_LAYOUT)/logs/route_upper.time; \
+	else rm -f $(ECO_LAYOUT)/logs/route_upper.log $(ECO_LAYOUT)/logs/route_upper.time \
+	  $(ECO_LAYOUT)/reports/eco/route_summary_upper.rpt; cp $< $@; fi
 
 $(ECO_LAYOUT)/spliced.def: $(ECO_LAYOUT)/routed_upper.def
 	python3 scripts/hold_wires.py splice --def $(ECO_LAYOUT)/spliced_first.def --routed $< \
@@ -205,10 +219,12 @@ eco-masks: eco-layout
 	grep -v " same " $(ECO_MASKS)
 
 # The ECO's routed netlist against the ECO RTL, by the project's equivalence
-# check run in the copy; -o keeps the copy's make from building the layout
+# check run in the copy, through the ECO RTL's own synthesized netlist; -o
+# keeps the copy's make from building the layout
 eco-equiv: eco-layout
 	@$(MAKE) --no-print-directory -C $(ECO_TREE) ECO_COPY=1 equiv BUILD_DIR=$(abspath $(ECO_LAYOUT)) LAST_STAGE=finish \
-	  EQUIV_DIR=$(abspath $(ECO_DIR))/equiv -o $(abspath $(ECO_LAYOUT))/finish.odb
+	  EQUIV_DIR=$(abspath $(ECO_DIR))/equiv EQUIV_MIDDLE=$(abspath $(ECO_SYNTH))/synth.v \
+	  EQUIV_STAGES=$(abspath $(ECO_SYNTH))/synth_stages -o $(abspath $(ECO_LAYOUT))/finish.odb
 
 # Sign-off's frozen and equiv checks, from the copy, on these builds
 eco-frozen: eco-layout

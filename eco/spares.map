@@ -65,8 +65,8 @@ u_column_sum.u_cs[9].g_narrow.u_flag_column _107_ spare_column_o21ai_1_3
 u_column_sum.u_cs[9].g_narrow.u_flag_column _109_ spare_column_o21ai_1_4
 u_column_sum.u_cs[9].g_narrow.u_flag_column _099_ spare_column_mux2_1_0
 u_column_sum.u_cs[9].g_narrow.u_flag_column _101_ spare_column_mux2_1_1
-u_column_sum.u_cs[9].g_narrow.u_flag_column _105_ spare_column_mux2_1_2
-u_column_sum.u_cs[9].g_narrow.u_flag_column _108_ spare_column_mux2_1_3
+u_column_sum.u_cs[9].g_narrow.u_flag_column _105_ spare_column_mux2_1_4
+u_column_sum.u_cs[9].g_narrow.u_flag_column _108_ spare_column_mux2_1_5
 u_covariance.u_flag_window box_q[0]$_DFFE_PP_ spare_mark_sdfrbpq_1_0
 u_covariance.u_flag_window box_q[1]$_DFFE_PP_ spare_mark_sdfrbpq_1_1
 u_covariance.u_flag_window box_q[2]$_DFFE_PP_ spare_mark_sdfrbpq_1_2
