@@ -105,7 +105,7 @@ place: $(BUILD_DIR)/reports/place/density.png
 LATE_INPUTS := $(FAST_LIBS) $(CAPTURE_SDC) flow/clock_scenes.tcl
 CLOCK_FILES := flow/clock_gates.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_eco_leaves.tcl
 $(eval $(call layout_stage,cts,$(BUILD_DIR)/place.odb,flow/cts.tcl $(CLOCK_FILES) $(LATE_INPUTS)))
-$(eval $(call layout_stage,route,$(BUILD_DIR)/cts.odb,flow/route.tcl $(LATE_INPUTS)))
+$(eval $(call layout_stage,route,$(BUILD_DIR)/cts.odb,flow/route.tcl flow/clock_ndr.tcl $(LATE_INPUTS)))
 $(eval $(call layout_stage,eco,$(BUILD_DIR)/route.odb,flow/eco.tcl $(LATE_INPUTS)))
 $(eval $(call layout_stage,finish,$(BUILD_DIR)/eco.odb,flow/finish.tcl flow/layout_checks.tcl flow/merge_gds.py $(LATE_INPUTS)))
 

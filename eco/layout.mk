@@ -107,10 +107,10 @@ $(ECO_LAYOUT)/eco_upper_nets.txt: $(ECO_LAYOUT)/patched.def scripts/hold_wires.p
 $(ECO_LAYOUT)/eco_first_nets.txt: $(ECO_LAYOUT)/eco_upper_nets.txt
 	awk 'FILENAME == ARGV[1] { upper[$$0] = 1; next } !($$0 in upper)' $< $(ECO_LAYOUT)/eco_nets.txt > $@
 
-$(ECO_LAYOUT)/scratch.def: $(ECO_LAYOUT)/eco_first_nets.txt
+$(ECO_LAYOUT)/scratch.def: $(ECO_LAYOUT)/eco_first_nets.txt scripts/hold_wires.py
 	python3 scripts/hold_wires.py hold --def $(ECO_LAYOUT)/patched.def --nets $< --lef $(TECH_LEF) --out $@
 
-$(ECO_LAYOUT)/routed.def: $(ECO_LAYOUT)/scratch.def flow/eco_route.tcl flow/eco_settings.tcl $(FLOW_COMMON)
+$(ECO_LAYOUT)/routed.def: $(ECO_LAYOUT)/scratch.def flow/eco_route.tcl flow/clock_ndr.tcl flow/eco_settings.tcl $(FLOW_COMMON)
 	$(call eco_logged,route,env FLOW_REPORTS=$(abspath $(ECO_LAYOUT))/reports/route ECO_SCRATCH_DEF=$(abspath $<) \
 	  ECO_NETS=$(abspath $(ECO_LAYOUT))/eco_first_nets.txt ECO_ROUTE_PASS=first \
 	  ECO_ROUTED_DEF=$(abspath $@) $(PNR_RUN) flow/eco_route.tcl)
@@ -127,7 +127,7 @@ $(ECO_LAYOUT)/scratch_upper.def: $(ECO_LAYOUT)/spliced_first.def
 	    --keep $(ECO_LAYOUT)/eco_upper_nets.txt --block $(ECO_UPPER_LAYERS) --lef $(TECH_LEF) --out $@; \
 	else echo "eco: no net gains a load on $(ECO_UPPER_LAYERS), no upper pass"; cp $< $@; fi
 
-$(ECO_LAYOUT)/routed_upper.def: $(ECO_LAYOUT)/scratch_upper.def flow/eco_route.tcl flow/eco_settings.tcl $(FLOW_COMMON)
+$(ECO_LAYOUT)/routed_upper.def: $(ECO_LAYOUT)/scratch_upper.def flow/eco_route.tcl flow/clock_ndr.tcl flow/eco_settings.tcl $(FLOW_COMMON)
 	@if [ -s $(ECO_LAYOUT)/eco_upper_nets.txt ]; then \
 	  mkdir -p $(ECO_LAYOUT)/logs $(ECO_LAYOUT)/reports/route_upper; \
 	  echo "eco route_upper: running, log in $(ECO_LAYOUT)/logs/route_upper.log"; \

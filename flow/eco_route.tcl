@@ -40,6 +40,75 @@ if {$upper_pass} {
 foreach {layer share} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $share
 }
+
+# The clock nets above the leaves are held as special wiring, which carries
+# no routing rule, so the router would keep only the layers' own spacing from
+# them. Each of their shapes on this pass's layers gets a copy that reaches
+# out by the rest of the rule's spacing, so that new wires, which keep the
+# layer's spacing from it, keep the rule's from the real shape. The copies
+# stay in this scratch design: only the routed nets' wiring is spliced.
+source $::env(FLOW_DIR)/clock_ndr.tcl
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set rule [$block findNonDefaultRule $clock_rule]
+if {$rule eq "NULL"} {
+  error "ECO route: the scratch design has no rule $clock_rule"
+}
+lassign [split [expr {$upper_pass ? $eco_upper_signal_layers : $eco_signal_layers}] -] lowest highest
+set reach {}
+set inside 0
+foreach layer [$tech getLayers] {
+  if {[$layer getName] eq $lowest} {
+    set inside 1
+  }
+  if {$inside && [$layer getType] eq "ROUTING"} {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} {
+      error "ECO route: rule $clock_rule has no spacing on [$layer getName]"
+    }
+    dict set reach [$layer getName] [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+  }
+  if {[$layer getName] eq $highest} {
+    set inside 0
+  }
+}
+proc widen_clock_shape {swire layer x1 y1 x2 y2} {
+  global reach copies
+  set name [$layer getName]
+  if {![dict exists $reach $name]} {
+    return
+  }
+  set margin [dict get $reach $name]
+  odb::dbSBox_create $swire $layer [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+    [expr {$x2 + $margin}] [expr {$y2 + $margin}] NONE
+  incr copies
+}
+set copies 0
+set clock_held 0
+foreach port {clk_core clk_mem} {
+  foreach branch [clock_branch_nets $block $port] {
+    set net [lindex $branch 0]
+    if {[dict exists $routed [string map {\\ ""} [$net getName]]] || ![$net isSpecial]} {
+      continue
+    }
+    incr clock_held
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          foreach shape [$box getViaBoxes] {
+            widen_clock_shape $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+          }
+        } else {
+          widen_clock_shape $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+  }
+}
+if {$clock_held == 0} {
+  error "ECO route: no clock net above the leaves is held"
+}
+
 if {$upper_pass} {
   foreach layer $eco_upper_held_layers {
     set_global_routing_layer_adjustment $layer 1.0
@@ -92,5 +161,6 @@ set handle [open $summary_dir/route_summary[expr {$upper_pass ? "_upper" : ""}].
 puts $handle "nets routed: [dict size $routed]"
 puts $handle "detailed route violations: $on_routed"
 puts $handle "marks between held shapes alone: $held_only"
+puts $handle "clock nets held with wider copies: $clock_held, copies: $copies"
 close $handle
 write_def $::env(ECO_ROUTED_DEF)

@@ -24,8 +24,11 @@ set eco_buffer_cells {sg13g2_buf_8 sg13g2_buf_2}
 # Spares whose open outputs the base's wires leave without access: the
 # router found none for these on a first route of the change (DRT-0073), so
 # the assignment passes them by. The first two are of the release 1.1 base,
-# the column island's two mux2 of the base with the power recovery's gates.
-set eco_spares_blocked {spare_x03y02_buf_2_0 spare_mark_mux2_1_5 spare_column_mux2_1_2 spare_column_mux2_1_3}
+# the column island's two mux2 of the base with the power recovery's gates,
+# and its three inverters of that base once the clock rule's wider copies
+# (flow/eco_route.tcl) stand beside their outputs.
+set eco_spares_blocked {spare_x03y02_buf_2_0 spare_mark_mux2_1_5 spare_column_mux2_1_2 spare_column_mux2_1_3
+  spare_column_inv_1_0 spare_column_inv_1_1 spare_column_inv_1_2}
 
 # Sign-off's fanout limit, which the changed nets and the ties keep
 set eco_max_fanout 8

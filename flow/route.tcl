@@ -13,6 +13,13 @@ foreach {layer share} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $share
 }
 
+# Non-default rule of the clock nets above the leaves. The tree is built
+# without rules and repaired in the clock tree stage, where the tree's own
+# rules had stopped the repair (ODB-0445), so the rule is given here, before
+# any net is routed.
+source $::env(FLOW_DIR)/clock_ndr.tcl
+assign_clock_rule $block $report_dir/clock_ndr.rpt
+
 # Global route. Every gcell edge over its adjusted capacity is listed in the
 # congestion report, and detailed routing starts only when there is none.
 # The router writes the report only when some edge is over, so it is deleted

@@ -19,13 +19,28 @@ set track_pitch_y 0.42
 # Metal2 and Metal3 left one to three horizontal edges one track over, in
 # lane 1 and in the line buffer's channel (the router's passes had brought
 # 34,000 tracks of first overflow down to those); 0.25 routed with none and
-# no violation.
+# no violation. The clock rule below takes tracks too: with it, one edge in
+# the line buffer's north channel, where the corridor beside slot 1 meets
+# it, stayed one track over at 0.25 and at 0.2 on Metal2 and Metal3, and
+# Metal5's reserve of 0.1 routed it with none.
 set route_layer_adjustment {
   Metal2 0.25
   Metal3 0.25
   Metal4 0.1
-  Metal5 0.15
+  Metal5 0.1
 }
+
+# Clock nets above the leaves (flow/clock_ndr.tcl): twice the spacing on the
+# signal layers, so that they couple less to their neighbours and a later
+# metal-only change keeps away from them. With a width of 0.2 um and pitches
+# of 0.42 and 0.48 um, the rule takes the tracks on both sides of the wire.
+# Twice the width as well, on the 153 nets whose wire resistance came to
+# half their driver's or more (before the power recovery's gates), cut their
+# resistance by two fifths but added a fifth to their capacitance, and the
+# insertion delay came out 32 ps longer than with the spacing alone.
+set clock_rule clock_spacing
+set clock_rule_layers Metal2:Metal5
+set clock_rule_spacing *2
 
 # Floorplan outline, fixed at RTL freeze: the frozen netlist's cells at their
 # scan size and the 19 macros at the starting utilization of 62%, at 4:3. A

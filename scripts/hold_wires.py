@@ -24,6 +24,9 @@
 
 A regular wire extends by half its width past each end point; the special
 wire that holds it is drawn with its end points moved out by that much. A
+net under a non-default rule has its wires at the rule's width but for
+those marked TAPER, which have the default width (TAPERRULE names another
+rule); the special net that holds it has no rule. A
 patch whose sides are both odd in database units is held one unit wider,
 since the DEF reader takes no such special rectangle. Any routing statement
 that this script cannot read stops it.
@@ -146,8 +149,27 @@ def split_net(statement):
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(\s+-?\d+)?\s*\)")
 
 
-def route_shapes(route, widths, dbu, grid, where):
-    """Special wiring statements for the routing lines of one regular net."""
+def nondefault_widths(lines, dbu):
+    """Wire width of each non-default rule on each layer, in database units."""
+    rules = {}
+    inside = False
+    rule = None
+    for line in lines:
+        words = line.split()
+        if re.match(r"^NONDEFAULTRULES \d+ ;", line):
+            inside = True
+        elif inside and line.strip() == "END NONDEFAULTRULES":
+            break
+        elif inside and len(words) >= 2 and words[0] == "-":
+            rule = rules.setdefault(words[1], {})
+        elif inside and rule is not None and len(words) >= 5 and words[:2] == ["+", "LAYER"] and words[3] == "WIDTH":
+            rule[words[2]] = int(words[4])
+    return rules
+
+
+def route_shapes(route, widths, dbu, grid, where, rules=None, rule=None):
+    """Special wiring statements for the routing lines of one regular net,
+    whose non-default rule, if any, is rule among rules."""
     text = " ".join(line.strip() for line in route).rstrip(";").strip()
     parts = re.split(r"\s*(?:\+ ROUTED|\+ FIXED|\+ COVER|NEW)\s+", " " + text)
     shapes = []
@@ -161,6 +183,19 @@ def route_shapes(route, widths, dbu, grid, where):
         if layer not in widths:
             fail("%s: wire on %s, which is no routing layer of the LEF" % (where, layer))
         width = int(round(widths[layer] * dbu))
+        segment_rule = rule
+        taper = re.match(r"TAPER\s+", rest)
+        taper_rule = re.match(r"TAPERRULE\s+(\S+)\s+", rest)
+        if taper:
+            segment_rule = None
+            rest = rest[taper.end():]
+        elif taper_rule:
+            segment_rule = taper_rule.group(1)
+            rest = rest[taper_rule.end():]
+        if segment_rule is not None:
+            if segment_rule not in (rules or {}):
+                fail("%s: rule %s is not among the DEF's non-default rules" % (where, segment_rule))
+            width = rules[segment_rule].get(layer, width)
         half = width // 2
         if width % 2:
             fail("%s: width %d of %s is odd" % (where, width, layer))
@@ -334,6 +369,7 @@ def hold(arguments):
     if keep - to_route:
         fail("%d nets to keep are not among the nets to route, such as %s"
              % (len(keep - to_route), sorted(keep - to_route)[0]))
+    rules = nondefault_widths(lines, dbu)
     nets_start, nets_end = section_bounds(lines, "NETS")
     special_start, special_end = section_bounds(lines, "SPECIALNETS")
     kept = []
@@ -354,9 +390,10 @@ def hold(arguments):
         if not route:
             kept.append(statement)
             continue
-        shapes = route_shapes(route, widths, dbu, grid, "net " + name)
         connections = " ".join(line.strip() for line in head)
-        connections = re.sub(r"\s*\+\s*USE\s+\w+", "", connections).rstrip(";").strip()
+        rule = re.search(r"\+\s*NONDEFAULTRULE\s+(\S+)", connections)
+        shapes = route_shapes(route, widths, dbu, grid, "net " + name, rules, rule.group(1) if rule else None)
+        connections = re.sub(r"\s*\+\s*(?:USE|NONDEFAULTRULE)\s+\S+", "", connections).rstrip(";").strip()
         use = re.search(r"\+\s*USE\s+(\w+)", " ".join(head))
         held.append(["    %s" % connections] + ["      " + shape for shape in shapes]
                     + ["      + USE %s ;" % (use.group(1) if use else "SIGNAL")])
