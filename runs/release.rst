@@ -270,3 +270,54 @@ These runs read the working build's layouts; ``make signoff`` from a fresh
 clone was not run with this configuration. Release 1.1 (3121e7a) stays the
 named release, signed off with the platform's copy, and its figures stand
 as recorded above in "Release 1.1".
+
+==============
+Release 1.1.1
+==============
+
+Release 1.1.1 is commit 2cefc75: the last commit of main before the power
+recovery (3ca6626) and one change of the make rules that this run found.
+``make signoff SIGNOFF_FLAGS=--release`` first ran from a fresh clone of
+3ca6626 (``/var/cache/rel111/main``, the lock beside it, an empty home and
+build folder), from 04:50 on 25 December 2026. The base's whole sign-off
+passed (SIGNOFF PASS, 30 checks), but the wire-resistance spread stopped:
+its nominal timing sessions, which read the views' own SPEF, ran before the
+spread's extraction had made the report folder, and could not open their
+figure file. The run was stopped there. Commit 2cefc75 (on main as
+b57e10f) makes each session make its folder, and the release run was begun
+again from a fresh clone of it, at 06:15: 2 h 22 min 33 s of wall time, a
+peak of 13.7 GB, exit 0, beside the power recovery's layout runs.
+
+It rebuilt every stage of both revisions, and:
+
+Base revision::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  equiv        6 of 6 items passed, 567 s
+    PASS  slack        63 of 63 items passed, 800 s
+    PASS  drc          3 of 3 items passed, 1840 s
+    PASS  lvs          11 of 11 items passed, 2047 s
+    PASS  power        4 of 4 items passed, 2346 s
+    PASS  gatesim      20 of 20 items passed, 3499 s
+    PASS  mutants      2 of 2 items passed, 3726 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rxd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+ECO revision, in its patched copy::
+
+    PASS  frozen       12 of 12 items passed, 572 s
+    PASS  slack        63 of 63 items passed, 1302 s
+    PASS  mutants      13 of 13 items passed, 3078 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rxd_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The lock now holds the testbench and the bench cases too (3 items). Every
+project check passed: the layout, floorplan, clock, spare, scan and
+four-state checks with their fault inputs (53 seen to fail), equivalence of
+both revisions, ``make eco-masks`` (6 of 34 layers differ, Via1 to Metal4),
+both revisions' view checks, ``views-rc-check``, the clock reports and the
+wire-resistance spread of both. Figures (sign-off, kit's Liberty): setup
++0.203 ns in both, hold +0.071 ns (fast), power 128.85 mW in the base and
+129.04 mW in the ECO revision, cell area 2.5287 mm2, wire length 8.954 and
+8.972 m: those of the record runs on the kit's Liberty, and the baseline of
+the power recovery (run record "Power recovery").
