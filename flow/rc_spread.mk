@@ -26,6 +26,7 @@ $(SPREAD_SPEF) &: $(VIEWS_STAMP)
 # Figures of one mode at one corner on one set of parasitics: $(1) mode, $(2) corner, $(3) name, $(4) SPEF
 define spread_figures
 $(SPREAD_DIR)/$(1)_$(2)_$(3).txt: $(4) $(VIEWS_STAMP) scripts/rc_spread.tcl scripts/timing_session.tcl
+	@mkdir -p $$(@D)
 	$$(call views_logged,spread_$(1)_$(2)_$(3),env SPREAD_DB=$(abspath $(VIEWS_DB)) SPREAD_LIBS="$(VIEWS_LIBS_$(2))" \
 	  SPREAD_SPEF=$(abspath $(4)) SPREAD_SDC=$(abspath $(VIEWS_SDC_DIR)/$(DESIGN)_$(1).sdc) \
 	  SPREAD_MODE=$(1) SPREAD_CORNER=$(2) SPREAD_RC=$(3) SPREAD_FIGURES=$$(abspath $$@) $(PNR_RUN) scripts/rc_spread.tcl)
