@@ -47,7 +47,7 @@ $(EQUIV_SYNTH_DIR)/inputs/reference.v: $(RTL) $(SLOW_LIBS) tools/equiv.mk
 
 # The synthesized netlist and its stages, copied below the first job's folder,
 # and the same netlist without the scan outputs, the golden of the second job
-$(EQUIV_SYNTH_DIR)/inputs/candidate.v $(EQUIV_INPUTS)/middle.v &: $(EQUIV_MIDDLE) tools/equiv_middle.tcl
+$(EQUIV_SYNTH_DIR)/inputs/candidate.v $(EQUIV_INPUTS)/middle.v &: $(EQUIV_MIDDLE) tools/equiv_middle.tcl tools/equiv_ports.tcl
 	@mkdir -p $(EQUIV_SYNTH_DIR)/inputs $(EQUIV_INPUTS)
 	@test -d $(EQUIV_STAGES) || { echo "equiv: no synthesis stages in $(EQUIV_STAGES)"; exit 1; }
 	@rm -rf $(EQUIV_SYNTH_DIR)/inputs/stages
@@ -60,7 +60,7 @@ $(EQUIV_SYNTH_DIR)/inputs/candidate.v $(EQUIV_INPUTS)/middle.v &: $(EQUIV_MIDDLE
 	  > $(EQUIV_DIR)/middle.log 2>&1 || { tail -20 $(EQUIV_DIR)/middle.log; exit 1; }
 
 # Candidate: the last stage's database written out, then without the scan outputs
-$(LAYOUT_NETLIST) $(EQUIV_INPUTS)/candidate.v &: $$(BUILD_DIR)/$$(LAST_STAGE).odb tools/equiv_netlist.tcl $(EQUIV_EDIT)
+$(LAYOUT_NETLIST) $(EQUIV_INPUTS)/candidate.v &: $$(BUILD_DIR)/$$(LAST_STAGE).odb tools/equiv_netlist.tcl tools/equiv_ports.tcl $(EQUIV_EDIT)
 	@mkdir -p $(EQUIV_INPUTS)
 	@echo "equiv: netlists of $(BUILD_DIR)/$(LAST_STAGE).odb, log in $(EQUIV_DIR)/netlist.log"
 	@env EQUIV_DB=$(abspath $<) EQUIV_NETLIST=$(abspath $(LAYOUT_NETLIST)) \

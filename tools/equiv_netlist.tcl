@@ -24,17 +24,6 @@ write_verilog -remove_cells $physical_cells $::env(EQUIV_NETLIST)
 
 # The candidate lacks the scan outputs, as the reference does. Their nets stay
 # as inner wires, driven by the last flop of each chain.
-foreach name $::env(EQUIV_REMOVED_PORTS) {
-  set removed 0
-  foreach port [$block getBTerms] {
-    set port_name [$port getName]
-    if {$port_name eq $name || [string first "$name\[" $port_name] == 0} {
-      odb::dbBTerm_destroy $port
-      incr removed
-    }
-  }
-  if {$removed == 0} {
-    error "no port $name in $::env(EQUIV_DB)"
-  }
-}
+source [file join [file dirname [info script]] equiv_ports.tcl]
+remove_equiv_ports $block $::env(EQUIV_REMOVED_PORTS) $::env(EQUIV_DB)
 write_verilog -remove_cells $physical_cells $::env(EQUIV_CANDIDATE)
