@@ -294,7 +294,8 @@ def read_wiring(tokens, routing, via_layers, coverage):
         elif token == "VIRTUAL":
             index += 5
         elif token in ("SHAPE", "STYLE", "MASK", "USE", "SOURCE", "WEIGHT", "ORIGINAL", "PATTERN",
-                       "NONDEFAULTRULE", "TAPER", "TAPERRULE", "PROPERTY"):
+                       "NONDEFAULTRULE", "TAPERRULE", "PROPERTY"):
+            # TAPER, which takes no value, is read below
             index += 2
         elif token in ("+", "TAPER") or (layer is not None and re.fullmatch(r"-?\d+", token)):
             index += 1
