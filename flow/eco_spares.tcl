@@ -574,7 +574,16 @@ dict for {name flag} $touched {
     }
   }
   set fanout [expr {[llength $new_loads] + [llength $base_loads] + [llength [$net getBTerms]]}]
-  if {[llength $new_loads] == 0 || ($farthest <= $eco_buffer_length * $dbu && $fanout <= $eco_max_fanout)} {
+  # A macro's output pin allows little load (64 fF at the slow corner): on
+  # the base with the power recovery's gates and the clock rule, the column
+  # count's read of cs9's A_DOUT[12] took that net to 66.25 fF. New loads of
+  # a macro's output therefore always hang on a buffer.
+  # It takes a free buffer within reach where there is one; else the net
+  # stays as it is and sign-off's electrical check judges its load.
+  set macro_only [expr {[[[$driver getInst] getMaster] isBlock]
+                        && $farthest <= $eco_buffer_length * $dbu && $fanout <= $eco_max_fanout}]
+  if {[llength $new_loads] == 0
+      || (!$macro_only && $farthest <= $eco_buffer_length * $dbu && $fanout <= $eco_max_fanout)} {
     continue
   }
   set far $new_loads
@@ -596,6 +605,10 @@ dict for {name flag} $touched {
       break
     }
     set buffer ""
+  }
+  if {$buffer eq "" && $macro_only} {
+    puts $change_report "macro output [plain_name $net]: no free buffer within $eco_buffer_reach um, left as it is"
+    continue
   }
   if {$buffer eq ""} {
     error "ECO: no free buffer of $eco_buffer_cells within $eco_buffer_reach um of the driver of $name"
