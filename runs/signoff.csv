@@ -1,19 +1,19 @@
 name,figure,value
 rxd,bench_cycles_per_pixel,30
-rxd,cell_area_um2,2.52868e+06
+rxd,cell_area_um2,2.54678e+06
 rxd,core_area_um2,6.38727e+06
 rxd,die_area_um2,6.49804e+06
 rxd,die_aspect,1.32888
 rxd,excepted_endpoints,150
 rxd,exceptions,16
-rxd,hold_slack_ns,0.071329
+rxd,hold_slack_ns,0.06617
 rxd,max_delays_ns,20.667
 rxd,period_ns,6.667
-rxd,power_mw,128.847
-rxd,setup_slack_ns,0.203312
-rxd,synth_cells,111044
-rxd,timed_endpoints,139949
-rxd,wire_length_um,8.95392e+06
+rxd,power_mw,84.4299
+rxd,setup_slack_ns,0.298215
+rxd,synth_cells,108055
+rxd,timed_endpoints,140591
+rxd,wire_length_um,9.28701e+06
 rxd_eco,bench_cycles_per_pixel,30
 rxd_eco,cell_area_um2,2.52868e+06
 rxd_eco,core_area_um2,6.38727e+06
