@@ -366,3 +366,74 @@ run's record in this folder. The mutant draws and coverage are recorded in
      - DRC 0, LVS pass, lock 2 of 2 (base), frozen 12 of 12 (ECO)
      - 137,165 placed in both
      - Sign-off on the kit's own Liberty
+   * - Release 1.1.1, make signoff --release from a fresh clone
+     - 2cefc75
+     - both revisions to GDS, SIGNOFF PASS (30 checks each), every project
+       check; 2 h 22 min 33 s, 13.7 GB
+     - sign-off +0.203
+     - 0
+     - sign-off +0.071 (fast)
+     - 0
+     - DRC 0, LVS pass, lock 3 of 3, frozen 12 of 12, records 17 and 17
+     - 137,165 placed; 128.85 mW
+     - Release 1.1.1
+   * - Power breakdown of release 1.1.1's base
+     - d6a1ffc on the release run's sign-off folder
+     - report: total 128.847 mW, sign-off's to the last digit
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 9 faulty inputs seen to stop it
+     - 22,233 registers, 62.1% gated
+     - Power recovery
+   * - Covariance word pipelines gated
+     - 145189f (scratch layout, one overflow let through)
+     - route; sign-off power check 122.93 mW
+     - +0.339
+     - 0
+     - +0.064 (fast)
+     - 1 edge, 1 track
+     - 0
+     - 140,492 placed
+     - Power recovery
+   * - All clock gates and SRAM enables, reserve 0.25 on Metal2 and Metal3
+     - 98636f2
+     - GDS; sign-off power check 84.70 mW
+     - +0.394
+     - 0
+     - +0.024 (fast)
+     - 0 (3 edges at 0.3)
+     - 0
+     - 137,685 placed; synthesis 108,074 cells
+     - Power recovery
+   * - Clock rule on all 1,628 clock nets above the leaves
+     - 98636f2 with the rule (scratch)
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 48 edges, 55 tracks (35 and 36 at reserve 0.2)
+     - not routed
+     - 1,628 nets on the rule
+     - Power recovery
+   * - Clock rule on the 504 nets outside the gated trees, Metal5 reserve 0.1
+     - 0a9c5fe
+     - GDS; sign-off slack +0.298 / +0.066 (--only slack)
+     - +0.285
+     - 0
+     - +0.030 (fast)
+     - 0 (1 edge at Metal5 reserve 0.15)
+     - 0
+     - 138,319 placed; demand +2.5%
+     - Power recovery
+   * - Whole sign-off of the base of 1.2, --record
+     - 0a9c5fe's layout
+     - SIGNOFF PASS, 29 checks; 84.43 mW
+     - sign-off +0.298
+     - 0
+     - sign-off +0.066 (fast)
+     - 0
+     - DRC 0, LVS pass; mutants 29 of 30, 18 of 20
+     - 138,319 placed; cell area 2.5468 mm2
+     - Power recovery
