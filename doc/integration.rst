@@ -8,8 +8,26 @@ straps and TopMetal2 left free for the chip. These notes give what chip
 integration needs to place, power, clock, time and test it. What is seen at
 the ports is specified in *Tanana-RXD detector: interface*.
 
-Two revisions ship from one frozen base (section Revisions). The figures in
-these notes are from the runs of the release 1.1 layouts. The base
+Two revisions ship from one frozen base (section Revisions). The layouts of
+release 1.2 carry the power recovery (clock gates, SRAM enables and a
+spacing rule on the clock nets above the leaves; the ports, pins, outline
+and macros are release 1.1's). For them these notes give the power
+(section Power), the clock figures (section Clocks) and the sign-off
+results (below). The other figures in these notes, the models' port
+timing and the tables of section Revisions among them, are from the runs
+of the release 1.1 layouts and have not been written again for 1.2; the
+views of the 1.2 layouts pass ``make views-check`` (base) and are built
+and checked by ``make views``, ``make views-check`` and their ECO
+counterparts as before.
+
+For the release 1.2 layouts, whole sign-off runs with ``--record`` gave
+SIGNOFF PASS for both revisions: setup +0.298 ns (base) and +0.187 ns
+(ECO revision) at slow in func mode, hold +0.066 and +0.066 ns at fast,
+84.43 and 84.45 mW at the typical corner on the workload (run record
+"Power recovery").
+
+The figures below that are not marked as release 1.2's are from the runs
+of the release 1.1 layouts. The base
 revision's layout is the one in ``build/rxd``, and the ECO revision's is the
 one that the ECO stage built on it in ``build/eco/layout``. The views of both
 revisions, their checks and the correlation of their parasitics with
@@ -198,12 +216,51 @@ join every strap from its TopMetal2 grid.
 Below the straps the block has Metal1 rails along the cell rows and Metal5
 straps over the macros only, 2.0 um wide at a 28 um pitch, which cross the
 macros' Metal4 supply pins. The block's own static drop from its TopMetal1
-pins is 0.07% on VDD and 0.07% on VSS in both revisions, and its power at
-the typical corner on the testbench's sustained workload is 128.8 mW in the
-base and 129.0 mW in the ECO revision (whole sign-off runs on the kit's
-Liberty; 127.4 and 127.6 mW on the platform's copy). The limit of 3%
-per rail in the specification is the block's alone, and the chip's drop
-above the pins comes on top.
+pins is 0.076% on VDD and 0.069% on VSS in release 1.2's base (0.07% on
+each in release 1.1), and its power at the typical corner on the
+testbench's sustained workload is 84.43 mW in the base and 84.45 mW in
+the ECO revision of release 1.2 (release 1.1.1: 128.85 and 129.04 mW;
+whole sign-off runs on the kit's Liberty). The limit of 3% per rail in the
+specification is the block's alone, and the chip's drop above the pins
+comes on top.
+
+Where release 1.2's base draws its power, from ``make power-breakdown`` on
+its whole sign-off run (the same activity and parasitics as sign-off's
+figure, whose total it equals)::
+
+    group                                                     mW       %
+    clock network                                         41.876   49.60
+      clock buffers and inverters, internal               11.553   13.68
+      clock gates (390 sg13g2_slgcp_1), internal           0.988    1.17
+      clock wires, switching of the clock nets            10.068   11.92
+      register clock pins, internal with the clock alone  19.267   22.82
+    register internal power otherwise                     17.927   21.23
+    register outputs, switching                            2.157    2.55
+    combinational logic, internal and switching           19.892   23.56
+      hold and repair cells among it                       7.356    8.71
+    SRAM macros (19)                                       1.156    1.37
+    spare cells                                            1.386    1.64
+    leakage, all cells                                     0.036    0.04
+    total                                                 84.430  100.00
+
+    unit, with the clock network shared out by sinks          mW
+    input unit                                             0.664
+    line buffer, with its nine macros                      3.155
+    column sums, with their ten macros                    12.339
+      outer products                                       2.490
+    covariance former                                      8.546
+    solver                                                47.423
+      each of the four lanes                      11.49 to 11.94
+    output unit                                            0.056
+    FIFO                                                   1.783
+    hold and repair cells at the top                       7.359
+    spare cells                                            2.958
+
+87.2% of the registers sit behind a clock gate. The power scales with the
+pixel rate: on the workload a pixel enters every 30 cycles. A chip that
+keeps the block idle gates clk_core outside it; the registers that stay
+ungated inside are mainly the lanes' multiply-add stages, which the
+schedule keeps busy in 118 of 120 slots.
 
 Clocks
 ======
@@ -213,8 +270,8 @@ macros. clk_mem enters at the east edge and clocks only the FIFO's read side
 and the score port. The two are asynchronous in func mode and come from one
 source in the test modes.
 
-The table gives the arrival of the rising edge at the clock pins inside the
-block, counted from the edge at the block's pin, with the 5% derate of
+The table gives, for release 1.1's layouts, the arrival of the rising edge
+at the clock pins inside the block, counted from the edge at the block's pin, with the 5% derate of
 sign-off (late at the latest, early at the earliest). The mean over the
 registers is the point from which the port budgets count. The macros' clock
 pins hang on an early branch, and their lead is the registers' mean less the
@@ -283,8 +340,19 @@ flops that hang on clk_core leaves in the base already.
      - 0.185
      - 0.185
 
-The earliest clk_core register arrives 0.26 ns ahead of the mean at slow
-and 0.72 ns after the latest macro. The port budgets count from the mean,
+In release 1.2's base the views give (ns, same derate): clk_core
+registers latest, earliest and mean 3.172, 2.488 and 2.785 at slow, 2.082,
+1.619 and 1.802 at typical, 1.500, 1.116 and 1.251 at fast; the macros
+1.580 to 1.896, 1.037 to 1.253 and 0.736 to 0.907; the clk_mem registers'
+mean 0.716, 0.479 and 0.342 (``reports/views_check/clocks_func_*.txt``).
+The ECO revision's views give its clk_core registers' mean 1.9 ps and
+their latest 2.3 ps later than the base's at slow (2.787 and 3.174 ns),
+against 13 and 18 ps in release 1.1; its clk_mem figures are the base's.
+The port budgets count from the mean, and the views' checks hold every
+port's budget on them.
+
+The earliest clk_core register of release 1.1 arrives 0.26 ns ahead of the
+mean at slow and 0.72 ns after the latest macro. The port budgets count from the mean,
 not from these extremes. The figures are on the views' parasitics, which
 are sign-off's.
 
@@ -309,17 +377,32 @@ change.
 
 The specification limits the clk_core insertion delay to 3.0 ns at the slow
 corner. The project's clock report, on the flow's nominal extraction, gives
-2.519 ns there for the base. The macro lead over the registers that launch
-into each macro is 0.990 to 1.092 ns at slow and 0.380 to 0.446 ns at fast.
-The skew of the clk_core port registers about the mean is 0.115 ns at slow
-and 0.041 ns at fast, and that of the clk_mem port registers 0.007 and
-0.002 ns. On the ECO revision's layout (``make eco-clock-report``, run on the
-layout of release 1.1 after the release) the same report gives 2.531 ns of
-insertion delay, a macro lead of 0.996 to 1.105 ns at slow and 0.382 to
-0.451 ns at fast, and port register skews of 0.119 and 0.043 ns (clk_core)
-and 0.007 and 0.002 ns (clk_mem); every figure passes. Its clock cells and
-the clock nets of all 22,233 registers are the base's (the ECO stage's
-check).
+2.971 ns there for release 1.2's base (2.519 ns in release 1.1): the trees
+behind the 94 new clock gates are a level deeper, and the latest registers
+are a lane's register file. The macro lead over the registers that launch
+into each macro is 0.909 to 1.102 ns at slow (floor 0.90 ns) and 0.363 to
+0.411 ns at fast. The skew of the clk_core port registers about the mean is
+0.132 ns at slow and 0.048 ns at fast, and that of the clk_mem port
+registers 0.056 and 0.009 ns. On the ECO revision's layout (``make
+eco-clock-report``) the same report gives 2.971 ns, a macro lead of 0.908
+to 1.100 ns at slow and 0.363 to 0.410 ns at fast, and port register skews
+of 0.132 and 0.047 ns (clk_core) and 0.056 and 0.009 ns (clk_mem); every
+figure passes, the insertion delay with 29 ps and the macro lead with 8 ps
+to spare. Its clock cells and the clock nets of all 22,273 registers are
+the base's (the ECO stage's check).
+
+In release 1.2 the 504 clock nets above the leaves (the trunk, the taps and
+the trees down to the clock gates and the leaf buffers, not the trees
+behind the gates) are routed on a rule of twice the spacing on Metal2 to
+Metal5, and the ECO routing keeps that spacing from them. ``make
+eco-clock-coupling`` on the two revisions' sign-off extractions (slow
+corner) lists 31 clock nets whose capacitance changed by over 1 fF: 5 of
+the rule's nets, by +11.8 fF in all and at most +3.5 fF
+(``clock_macro_line_3_1_net``), and 26 nets of the trees behind the clock
+gates, which have no rule, by +88.7 fF in all and at most +9.35 fF. In
+release 1.1 three trunk nets had gained 10 to 13 fF each, and the
+registers' arrivals moved by 13 ps at the mean; in release 1.2 they move
+by 1.9 ps.
 
 The timing models carry the tree as clock tree path arcs, from the earliest
 sink (a macro) to the latest register, without the derate. For clk_core in

@@ -267,3 +267,59 @@ clock gate's enable stuck at 1 in cs1's capture gate: the gate then opens
 every cycle and the flops load the word that the macro still holds, so no
 output and no register value changes, only power. No functional test can
 catch it; it is listed.
+
+The ECO revision on the new base
+================================
+
+The spares, the insert map and the metal-only stage were remade on the
+new base's routed layout (``make eco-spare-assign``, ``make eco-layout``):
+
+- The insert map's one synthesized net name (mark_q's data net) is now
+  taken from mark_q's D pin, so that it follows any new synthesis.
+- Five spares of the column island have no access left for their outputs
+  on the new base (two mux2, and three inverters once the clock rule's wider
+  copies stand beside them, DRT-0073); the assignment passes them by.
+- No base net gains a load on Metal5 on this base, so the second routing
+  pass is left out (the net lists' awk had read an empty first file as the
+  whole second one, and routed nothing).
+- The first whole sign-off of the ECO revision (``--record``) failed
+  electrical: cs9's A_DOUT[12], with the column count's read, carried
+  66.25 fF against the macro pin's 64 fF at the slow corner. New loads of a
+  macro's output now take a spare buffer within 250 um where there is one:
+  A_DOUT[12] and [13] got buffers of a regular island 83 and 66 um away,
+  [14] and [15] found none and stay as they were.
+
+``make eco-check`` (0 cells added, removed, moved or resized, fill
+included; the clock network and the chains as in the base; 145 spares
+used), ``make eco-masks`` (6 of 34 layers differ, Via1 to Metal4) and
+``make eco-equiv`` pass. The second whole sign-off with ``--record``
+(72 min 36 s, beside the base's ``--release`` run): SIGNOFF PASS, 29 checks,
+frozen 12 of 12, setup +0.187 ns, hold +0.066 ns, 84.45 mW (release 1.1.1:
+129.04 mW, -34.6%). Its mutants of the patched units: 26 of 30 and 16 of 20
+control; the survivors are a gate enable stuck at 1 (1, 95), test enables
+of gates inverted or stuck at 0 (15, 29), an enable flop never reset (13,
+98), a schedule bit inverted in an address gate's enable (101) and the
+mark register stuck at its old value (105).
+
+Coupling between the revisions (``make eco-clock-coupling``, slow): 31
+clock nets change by over 1 fF; 5 of the rule's nets by +11.8 fF in all (at
+most +3.5 fF, ``clock_macro_line_3_1_net``) and 26 nets of the gated
+trees, which have no rule, by +88.7 fF (at most +9.35 fF). In release 1.1
+the three largest were trunk nets at +10 to +13 fF. The ECO's clk_core
+register arrivals in its views are 1.9 ps later at the mean than the
+base's (13 ps in release 1.1). The ECO clock report: insertion 2.971 ns,
+macro lead 0.908 to 1.100 ns (slow), 0.363 to 0.410 ns (fast).
+
+Release bars
+============
+
+``signoff run signoff/rxd.toml --release`` on the base's layout (its own
+``--out``): SIGNOFF PASS, 30 checks, lock 3 of 3, record 17 of
+17. Both revisions' view checks pass on the new layouts (``make
+views-check`` and ``make eco-views-check``). ``make signoff
+SIGNOFF_FLAGS=--release`` from a fresh clone of this state was not run,
+for lack of time in the session: release 1.2 is not named.
+
+Not done: the kit's extra DRC rules on the new GDS (about 3.5 hours and
+16 GB each, alone); operand isolation and cell-size recovery (not needed
+for the goal); double width on the clock trunk.
