@@ -437,3 +437,13 @@ run's record in this folder. The mutant draws and coverage are recorded in
      - DRC 0, LVS pass; mutants 29 of 30, 18 of 20
      - 138,319 placed; cell area 2.5468 mm2
      - Power recovery
+   * - Whole sign-off of the ECO revision on the 1.2 base, --record, then both --release
+     - c2a9eda's layouts (first ECO --record failed electrical on cs9 A_DOUT[12])
+     - ECO: SIGNOFF PASS, 29 checks; then --release: base and ECO SIGNOFF PASS, 30 checks each
+     - sign-off +0.187 (ECO)
+     - 0
+     - sign-off +0.066 (fast)
+     - 0
+     - DRC 0, LVS pass, frozen 12 of 12, records 17 and 17; 84.45 mW
+     - 138,319 placed in both
+     - Power recovery

@@ -315,7 +315,9 @@ Release bars
 
 ``signoff run signoff/rxd.toml --release`` on the base's layout (its own
 ``--out``): SIGNOFF PASS, 30 checks, lock 3 of 3, record 17 of
-17. Both revisions' view checks pass on the new layouts (``make
+17. The ECO revision's ``signoff run signoff/rxd_eco.toml --release``, in
+its patched copy with its own ``--out``: SIGNOFF PASS, 30 checks, frozen
+12 of 12, record 17 of 17. Both revisions' view checks pass on the new layouts (``make
 views-check`` and ``make eco-views-check``). ``make signoff
 SIGNOFF_FLAGS=--release`` from a fresh clone of this state was not run,
 for lack of time in the session: release 1.2 is not named.
