@@ -43,7 +43,8 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/tools.mk $(PNR_HOOKS) \
 
 .PHONY: all synth floorplan place clean FORCE equiv ci model-tests ci-signoff ci-early ci-floorplan ci-spares ci-scan \
   ci-xprop signoff signoff-parts signoff-run eco-signoff-run eco-clock-report eco-views-check ci-eco bench ci-steps ci-layout ci-clock \
-  ci-equiv lanes-bench clock-report interface-paths picture doc-pictures cts route eco finish
+  ci-equiv lanes-bench gating-bench gating-bench-eco gating-mutants clock-report interface-paths picture doc-pictures cts \
+  route eco finish
 all: place
 
 # Rewrite a stamp only when the hash of its files and words changes: $(1) files, $(2) words
@@ -170,12 +171,12 @@ CI_DEPTH := finish
 ci:
 	$(MAKE) --no-print-directory ci-steps LAST_STAGE=$(CI_DEPTH)
 
-ci-steps: model-tests ci-signoff mutant-proofs mutant-lanes-background $$(LAST_STAGE) ci-layout ci-early ci-equiv \
-  ci-floorplan ci-clock ci-spares ci-scan ci-xprop lanes-bench ci-eco
+ci-steps: model-tests ci-signoff mutant-proofs mutant-lanes-background gating-bench $$(LAST_STAGE) ci-layout ci-early \
+  ci-equiv ci-floorplan ci-clock ci-spares ci-scan ci-xprop lanes-bench ci-eco
 
 # The ECO revision: its bench on the patched copy, its stage on the routed
 # base with the layout and ECO checks, and the equivalence of its netlist
-ci-eco: eco-bench eco-check eco-masks eco-equiv
+ci-eco: eco-bench gating-bench-eco eco-check eco-masks eco-equiv
 
 # The equivalence of the last netlist with the RTL; a failure or a missing
 # answer passes CI only while signoff/pending holds a layout_equiv row
@@ -236,6 +237,21 @@ bench:
 # A second build at 7 lanes, whose lane frame of 126 cycles has an idle tail
 lanes-bench:
 	scripts/lanes_bench.sh 7
+
+# Clock-gate bench: each gate's window against the column step, every gate
+# open under scan_en, and macro accesses cut by a reset in mid-operation, on
+# the base RTL and on the ECO revision's patched copy. Its mutants are the
+# survivors of sign-off's mutation check that only the gating makes possible.
+GATING_BUILD := $(abspath build/gating)
+
+gating-bench:
+	$(MAKE) --no-print-directory -C tests/unit/gating run BUILD=$(GATING_BUILD)/base
+
+gating-bench-eco: eco-tree
+	$(MAKE) --no-print-directory -C tests/unit/gating run TREE=$(abspath $(ECO_TREE)) REVISION=eco BUILD=$(GATING_BUILD)/eco
+
+gating-mutants: gating-bench gating-bench-eco
+	tests/unit/gating/run_mutants.sh $(CURDIR) $(abspath $(ECO_TREE)) $(GATING_BUILD)/mutants
 
 # Sign-off: every stage to GDS, the whole sign-off run and the project's own
 # checks. Parts that exist run; a stage that the flow lacks fails the target.
