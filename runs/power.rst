@@ -325,3 +325,44 @@ for lack of time in the session: release 1.2 is not named.
 Not done: the kit's extra DRC rules on the new GDS (about 3.5 hours and
 16 GB each, alone); operand isolation and cell-size recovery (not needed
 for the goal); double width on the clock trunk.
+
+Clock-gate bench
+================
+
+The survivors of sign-off's mutation check that the clock gating makes
+possible change no score at the ports, so the locked testbench cannot see
+them. ``tests/unit/gating`` is a bench of the gates' intent, written from
+the specification (section *RTL freeze*, its table of load windows, and
+sections *Front-end schedule*, *Covariance former to solver* and *Clocks,
+resets and modes*): the top on the committed cases ``bubbles``,
+``reset_b``, ``reset_a`` and ``reset_c`` (180 scores compared), each of 91
+gates against its window in the column step, all 390 gates open under
+scan_en, and no macro enabled while a reset, cut into the column sums' and
+line buffer's accesses, holds the core (details in its README).
+
+``make gating-bench`` and ``make gating-bench-eco`` (on the working tree,
+25 December 2026): GATING PASS on both revisions, 33,062 cycles, 28 s with
+the build. ``make gating-mutants``, 10 min 32 s: both clean runs pass, and
+the bench fails on each of the 15 mutants that it claims, every one a sed
+script in ``tests/unit/gating/mutants``: the base's survivor 11 (cs1's
+capture gate open every cycle), the ECO revision's survivors 1, 13, 15, 29,
+95, 98, 101 and 105, and six control mutants of the other checks. First
+failures, for example::
+
+    base_11_capture_gate  GATING FAIL cs1 capture_q gate opened in cycle 65, offset 23 after the step start at cycle 42, outside its window
+    eco_13_enable_reset   GATING FAIL cycle 16451: clk_core is in reset but macro enables are high (line buffer 000000000, column sums 0000001000)
+    eco_29_address_scan   GATING FAIL at 99737 ns: scan_en is high but tb_gating.u_dut.u_column_sum.u_cs[8].u_slice.u_address_gate.u_gate_monitor did not pass the clock edge
+    eco_105_mark_hold     GATING FAIL cycle 88: load flags (score, last row, first strip, mark) went from 0000 to 0001 between loads, index 1
+
+Two survivors of the base's control draw are run and not killed, and are
+listed: 90 (``u_input.port_valid_q`` never reset), which the project's
+proof ``make mutant-proof-input-port_valid`` shows to change no output of
+the input unit, and 99 (lane 3's ``current_q`` never reset), which only
+changes which of a lane's two interchangeable contexts takes the first
+pixel after a reset; the documents give neither flop a reset value. Gates
+that the specification gives no window for (the column slices' addend,
+add and delta gates, the covariance former's sum, guard, delay, background
+and centre gates, the lanes' register files, the input's skid, step and
+threshold-copy gates) get only the scan check. Sign-off's mutant figures
+are not changed by this bench, which sign-off does not run; ``make ci``
+runs both clean benches.
