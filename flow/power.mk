@@ -74,3 +74,15 @@ power-faults: $(POWER_DIR)/power_breakdown.rpt
 power-breakdown: $(POWER_DIR)/power_breakdown.rpt power-faults
 
 .PHONY: power-breakdown power-faults
+
+# The side-by-side release figures (scripts/release_figures.py) seen to stop
+# on broken copies of one column's inputs: by default this build's sign-off
+# run, clock report, final DEF and power breakdown
+RELEASE_FIGURES_INPUTS = $(POWER_REPORT_JSON) $(BUILD_DIR)/reports/clock_report/clock.rpt $(BUILD_DIR)/final.def \
+  $(POWER_DIR)/power_breakdown.rpt
+
+release-figures-faults:
+	RELEASE_FIGURES_FAULTS_DIR=$(BUILD_DIR)/reports/release_figures_faults \
+	  tests/faults/release_figures/run.sh $(RELEASE_FIGURES_INPUTS)
+
+.PHONY: release-figures-faults

@@ -39,22 +39,7 @@ tables() {
   env "$2" POWER_DATA="$work/$name/data" $POWER_STA_RUN scripts/power_breakdown.tcl
 }
 
-# A fault must end its step with the exit code and a line matching the pattern
-expect() {
-  local name=$1 code=$2 pattern=$3
-  shift 3
-  "$@" > "$work/$name.out" 2>&1
-  local got=$?
-  local line
-  line=$(grep -m 1 -E "$pattern" "$work/$name.out")
-  if [ $got -eq "$code" ] && [ -n "$line" ]; then
-    echo "$name: seen to stop: ${line:0:200}"
-  else
-    echo "FAIL $name: expected exit $code and a line like '$pattern', got exit $got"
-    tail -5 "$work/$name.out"
-    status=1
-  fi
-}
+. tests/faults/expect.sh
 
 # A broken copy of a file: $1 fault, $2 file, $3 copy
 broken() {
