@@ -1,31 +1,20 @@
-# Pins: pixel stream west and score stream east at mid height, test and clock pins through the south gap
+# Pins: every signal pin at its place of release 1.1 (flow/pin_places.tcl),
+# so that a new netlist keeps the block's pins, shape for shape, and the
+# chip's floorplan stays valid. The plan puts the pixel stream west and the
+# score stream east at mid height, and the test and clock pins through the
+# south gap; the floorplan check holds the placed pins to both.
 
-set pin_low [expr {$core_y + $centre_middle - $pin_span_side / 2}]
-set pin_high [expr {$core_y + $centre_middle + $pin_span_side / 2}]
-set gap_low [expr {$core_x + [lindex $south_pins 0] + $macro_keepout}]
-set gap_high [expr {$core_x + [lindex $south_pins 1] - $macro_keepout}]
+source $::env(FLOW_DIR)/pin_places.tcl
 
-# Every port belongs to exactly one side
-set placed_ports {}
-foreach {side patterns} [list left $pins_west right $pins_east bottom $pins_south] {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
-  }
-  if {$side eq "bottom"} {
-    set range "$gap_low-$gap_high"
-  } else {
-    set range "$pin_low-$pin_high"
-  }
-  set_io_pin_constraint -pin_names $names -region $side:$range
-  set placed_ports [concat $placed_ports $names]
-}
+# Every port has a place, and every place a port
+set pin_block [ord::get_db_block]
 foreach port [get_ports *] {
-  if {[lsearch -exact $placed_ports [get_full_name $port]] < 0} {
-    error "pins: port [get_full_name $port] has no side"
+  set name [get_full_name $port]
+  set bterm [$pin_block findBTerm $name]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$bterm getBPins]] == 0} {
+    error "pins: port $name has no place in pin_places.tcl"
   }
 }
-
-place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_south -corner_avoidance $macro_keepout

@@ -4,6 +4,7 @@
 import argparse
 import fnmatch
 import os
+import re
 import subprocess
 import sys
 from collections import deque
@@ -42,8 +43,13 @@ PIN_SIDES = [
     ("test_mode", "south"),
 ]
 
-CHECKS = ["utilization", "die_aspect", "macro_rows", "keepout", "pin_sides",
+CHECKS = ["utilization", "die_aspect", "macro_rows", "keepout", "pin_sides", "pin_places",
           "routing_layers", "scan_chains"]
+
+# The pin places that the block keeps from release 1.1 (place_pin commands)
+PIN_PLACES = "flow/pin_places.tcl"
+PIN_PLACE_LINE = re.compile(r"^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} "
+                            r"-pin_size \{(\S+) (\S+)\}$")
 
 PDK = os.environ.get("PDK_ROOT", "/opt/pdk")
 KIT_LEFS = [
@@ -726,6 +732,47 @@ def report_results(group, results, pending, pending_path):
     opened = len(results) - failed - passed_count
     print(f"{group}: {passed_count} passed, {failed} failed" + (f", {opened} open" if opened else ""))
     return 1 if failed else 0
+
+
+def read_pin_places(path):
+    places = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            match = PIN_PLACE_LINE.match(line)
+            if not match:
+                raise CheckError(f"{path}:{number}: unparsed line {line[:80]!r}")
+            name, layer, x, y, _, _ = match.groups()
+            if name in places:
+                raise CheckError(f"{path}:{number}: pin {name} placed twice")
+            places[name] = (layer, float(x), float(y))
+    if not places:
+        raise CheckError(f"{path} places no pin")
+    return places
+
+
+def check_pin_places(layout, masters, settings):
+    places = read_pin_places(PIN_PLACES)
+    faults = []
+    signal = {name: pin for name, pin in layout.pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    for name in sorted(set(places) - set(signal)):
+        faults.append(f"{name} is in {PIN_PLACES} but not in the layout")
+    for name in sorted(set(signal) - set(places)):
+        faults.append(f"{name} has no place in {PIN_PLACES}")
+    for name in sorted(set(places) & set(signal)):
+        layer, x, y = places[name]
+        pin = signal[name]
+        if pin["place"] is None:
+            faults.append(f"{name} is not placed")
+            continue
+        px, py = pin["place"]
+        if pin["layers"] != [layer] or abs(px - x) > 0.0005 or abs(py - y) > 0.0005:
+            faults.append(f"{name} is at ({px:.3f}, {py:.3f}) on {'/'.join(pin['layers'])}, "
+                          f"release 1.1 has it at ({x:.3f}, {y:.3f}) on {layer}")
+    text = f"{len(signal)} signal pins against {len(places)} places of release 1.1"
+    return not faults, "; ".join([text] + faults[:6])
 
 
 def main():
