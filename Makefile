@@ -91,7 +91,8 @@ $(1): $(BUILD_DIR)/$(1).odb
 endef
 
 $(eval $(call layout_stage,floorplan,$(BUILD_DIR)/synth.v,\
-  flow/floorplan.tcl flow/macros.tcl flow/regions.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl))
+  flow/floorplan.tcl flow/macros.tcl flow/regions.tcl flow/pins.tcl flow/pin_places.tcl flow/scan_swap.tcl \
+  flow/pdn.tcl))
 $(eval $(call layout_stage,place,$(BUILD_DIR)/floorplan.odb,\
   flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/timing_report.tcl))
 
@@ -110,8 +111,14 @@ $(eval $(call layout_stage,route,$(BUILD_DIR)/cts.odb,flow/route.tcl flow/clock_
 $(eval $(call layout_stage,eco,$(BUILD_DIR)/route.odb,flow/eco.tcl $(LATE_INPUTS)))
 $(eval $(call layout_stage,finish,$(BUILD_DIR)/eco.odb,flow/finish.tcl flow/layout_checks.tcl flow/merge_gds.py $(LATE_INPUTS)))
 
-# Clock report of the tree: insertion delay, macro lead and port skew
-$(BUILD_DIR)/reports/clock_report/clock.rpt: $(BUILD_DIR)/finish.odb scripts/clock_report.tcl
+# Clock report of the tree: insertion delay, macro lead and port skew. It
+# follows the content of the routed database, since the ECO revision's run
+# names its database old (-o) so as not to rebuild it.
+CLOCK_REPORT_STAMP = $(BUILD_DIR)/reports/clock_report/inputs.stamp
+$(CLOCK_REPORT_STAMP): FORCE
+	$(call stamp,$(BUILD_DIR)/finish.odb scripts/clock_report.tcl,)
+
+$(BUILD_DIR)/reports/clock_report/clock.rpt: $(BUILD_DIR)/finish.odb $(CLOCK_REPORT_STAMP) scripts/clock_report.tcl
 	$(call run_logged,clock_report,env CLOCK_REPORT_DB=$(abspath $(BUILD_DIR))/finish.odb FLOW_REPORTS=$(abspath $(BUILD_DIR))/reports/clock_report $(PNR_RUN) scripts/clock_report.tcl)
 	@grep "^clock report\|PASS\|FAIL" $(BUILD_DIR)/logs/clock_report.log > $@
 
@@ -218,6 +225,14 @@ ci-spares: $(BUILD_DIR)/finish.odb eco-spare-map
 
 ci-floorplan: $(BUILD_DIR)/place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/place.def
+	@mkdir -p $(BUILD_DIR)/reports/floorplan_faults
+	sed -f tests/faults/pin_moved.sed $(BUILD_DIR)/place.def > $(BUILD_DIR)/reports/floorplan_faults/pin_moved.def
+	@if cmp -s $(BUILD_DIR)/place.def $(BUILD_DIR)/reports/floorplan_faults/pin_moved.def; then \
+	  echo "FAIL floorplan fault pin_moved: the fault changes nothing"; exit 1; fi
+	@if python3 scripts/check_floorplan.py --def $(BUILD_DIR)/reports/floorplan_faults/pin_moved.def --only pin_places \
+	  > $(BUILD_DIR)/reports/floorplan_faults/pin_moved.out; then \
+	  echo "FAIL floorplan fault pin_moved: the pin check passed a moved pin"; exit 1; \
+	else echo "floorplan fault pin_moved: seen to fail: $$(grep -m 1 '^FAIL' $(BUILD_DIR)/reports/floorplan_faults/pin_moved.out | cut -c1-160)"; fi
 
 ci-scan: $(LAYOUT_NETLIST)
 	scripts/scan_shift_sim.sh $(LAYOUT_NETLIST)

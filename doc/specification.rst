@@ -1001,6 +1001,22 @@ clk_mem sits on the east edge beside the score pins. The 21 south pins
 through the gap of row S1, about 5 um apart in 100 um. Signals stay on Metal1
 to Metal5, and TopMetal2 is left to the chip.
 
+Every signal pin stands at its place of release 1.1, shape for shape
+(``flow/pin_places.tcl``, written by ``scripts/pin_places.py`` from that
+release's final DEF), and the floorplan check holds the placed pins to that
+list. The pin placer used to choose the places along each edge from the
+netlist, and the power recovery's netlist moved 113 of the 126 signal pins
+(clk_core by 0.96 um, clk_mem by 32.8 um), which the chip's floorplan would
+have had to follow.
+
+The clk_mem reset synchronizer is a top-level module whose two stages share
+no small net with any unit, so the placer was free to split them: on the
+power recovery's netlist it put the first stage by the rst_mem_n pin and
+the second beside the FIFO, 1.7 mm apart, which pulled the clk_mem tree
+down to the south edge. Both stages now join the output region by name
+(``top_level_regions`` in the flow's settings), beside the read side that
+they reset.
+
 Clock tree
 ==========
 
@@ -1014,7 +1030,9 @@ to the two ECO reserves are cut to at most six sinks, and a sink moved for
 that goes only to a leaf of its own clock. The trunk
 to the far corners is about 3.4 mm long, and the buffer spacing is set so
 that this path meets the insertion limit. The macros' clock pins hang on an early branch
-that leads the register leaves by about 1.1 ns at the slow corner.
+that leads the register leaves by about 1.2 ns at the slow corner before
+routing (about 1.0 to 1.25 ns after it, against the clock report's floor of
+0.90 ns).
 
 The clk_core insertion delay must stay at or below 3.0 ns at the slow corner.
 A project script measures it over the registers and the macro clock pins. The

@@ -13,15 +13,15 @@ u_column_sum.u_cs[9].g_narrow.u_flag_column capture_q[2]$_DFF_P_ spare_column_sd
 u_column_sum.u_cs[9].g_narrow.u_flag_column capture_q[3]$_DFF_P_ spare_column_sdfrbpq_1_8
 u_column_sum.u_cs[9].g_narrow.u_flag_column arriving_q$_DFFE_PP_ spare_column_sdfrbpq_1_9
 u_column_sum.u_cs[9].g_narrow.u_flag_column leaving_q$_DFFE_PP_ spare_column_sdfrbpq_1_10
-u_column_sum.u_cs[9].g_narrow.u_flag_column _056_ spare_column_inv_1_3
-u_column_sum.u_cs[9].g_narrow.u_flag_column _059_ spare_column_inv_1_4
-u_column_sum.u_cs[9].g_narrow.u_flag_column _062_ spare_column_inv_1_5
-u_column_sum.u_cs[9].g_narrow.u_flag_column _072_ spare_column_inv_1_6
-u_column_sum.u_cs[9].g_narrow.u_flag_column _074_ spare_column_inv_1_7
-u_column_sum.u_cs[9].g_narrow.u_flag_column _076_ spare_column_inv_1_8
-u_column_sum.u_cs[9].g_narrow.u_flag_column _079_ spare_column_inv_1_9
-u_column_sum.u_cs[9].g_narrow.u_flag_column _083_ spare_column_inv_1_10
-u_column_sum.u_cs[9].g_narrow.u_flag_column _086_ spare_column_inv_1_11
+u_column_sum.u_cs[9].g_narrow.u_flag_column _056_ spare_column_inv_1_4
+u_column_sum.u_cs[9].g_narrow.u_flag_column _059_ spare_column_inv_1_5
+u_column_sum.u_cs[9].g_narrow.u_flag_column _062_ spare_column_inv_1_6
+u_column_sum.u_cs[9].g_narrow.u_flag_column _072_ spare_column_inv_1_7
+u_column_sum.u_cs[9].g_narrow.u_flag_column _074_ spare_column_inv_1_8
+u_column_sum.u_cs[9].g_narrow.u_flag_column _076_ spare_column_inv_1_9
+u_column_sum.u_cs[9].g_narrow.u_flag_column _079_ spare_column_inv_1_10
+u_column_sum.u_cs[9].g_narrow.u_flag_column _083_ spare_column_inv_1_11
+u_column_sum.u_cs[9].g_narrow.u_flag_column _086_ spare_column_inv_1_12
 u_column_sum.u_cs[9].g_narrow.u_flag_column _057_ spare_column_nor2_1_0
 u_column_sum.u_cs[9].g_narrow.u_flag_column _063_ spare_column_nor2_1_1
 u_column_sum.u_cs[9].g_narrow.u_flag_column _068_ spare_column_nor2_1_2

@@ -1,6 +1,10 @@
 # Tap balance and macro lead of clk_core, at the slow corner
 
-set macro_lead_target 1.1
+# The routed lead of the lowest macro came out up to 0.19 ns below this
+# estimate (1.068 ns estimated, 0.880 ns routed, against the clock report's
+# floor of 0.90 ns), and the pads come in steps of about 0.1 ns, so the
+# target stands 0.3 ns above the floor
+set macro_lead_target 1.2
 set insertion_budget 2.85
 set pad_limit 4
 

@@ -26,9 +26,10 @@ set eco_buffer_cells {sg13g2_buf_8 sg13g2_buf_2}
 # the assignment passes them by. The first two are of the release 1.1 base,
 # the column island's two mux2 of the base with the power recovery's gates,
 # and its three inverters of that base once the clock rule's wider copies
-# (flow/eco_route.tcl) stand beside their outputs.
+# (flow/eco_route.tcl) stand beside their outputs, and a fourth inverter on
+# the base with the pins of release 1.1 restored.
 set eco_spares_blocked {spare_x03y02_buf_2_0 spare_mark_mux2_1_5 spare_column_mux2_1_2 spare_column_mux2_1_3
-  spare_column_inv_1_0 spare_column_inv_1_1 spare_column_inv_1_2}
+  spare_column_inv_1_0 spare_column_inv_1_1 spare_column_inv_1_2 spare_column_inv_1_3}
 
 # Sign-off's fanout limit, which the changed nets and the ties keep
 set eco_max_fanout 8

@@ -70,7 +70,25 @@ foreach inst [$block getInsts] {
 # decided, so that chains of such cells follow too. Nets with more pins than
 # follow_net_pins (enables, resets) are not counted.
 set follow_net_pins 32
-set undecided $top_level
+# Top-level cells that the settings place in a region by name
+# (top_level_regions), ahead of the vote
+set undecided {}
+foreach inst $top_level {
+  set name [plain_name $inst]
+  set placed ""
+  foreach {region patterns} $top_level_regions {
+    if {[unit_member $name $patterns]} {
+      set placed $region
+      break
+    }
+  }
+  if {$placed ne ""} {
+    set region_of($inst) $placed
+    lappend followers($placed) $inst
+  } else {
+    lappend undecided $inst
+  }
+}
 set decided 1
 while {$decided > 0} {
   set decided 0

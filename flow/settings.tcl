@@ -80,6 +80,13 @@ set unit_row_select [list {u_line_buffer.*} {-u_line_buffer.u_slot\[*\].*}]
 # across the die, so it sits with its reader
 set unit_output {u_output.* u_fifo.* u_input.threshold_output_q*}
 
+# Top-level cells that join a region by name. The clk_mem reset
+# synchronizer's stages share no small net with any region (the second
+# stage's output resets the whole read side), so without this the placer
+# put its first stage by the rst_mem_n pin, 1.7 mm from the second; both
+# sit with the FIFO's read side, which they reset.
+set top_level_regions {output {u_mem_reset_sync.*}}
+
 # The column sums' own logic (difference, addend bus, commands, column bus)
 # sits with the outer products and the covariance former; the slices stay at
 # their macros
