@@ -60,8 +60,11 @@ def read_coupling(path, wanted):
             elif section == "cap" and len(words) == 3:
                 net["ground"] += float(words[2]) * scale
             elif section == "cap" and len(words) == 4:
-                other = words[2].rsplit(":", 1)[0] if ":" in words[2] else words[2]
-                net["coupling"][names.get(other, other)] += float(words[3]) * scale
+                # A coupling capacitor names this net's node on either side
+                first, second = (names.get(node.rsplit(":", 1)[0], node.rsplit(":", 1)[0])
+                                 for node in (words[1], words[2]))
+                other = first if second == name else second
+                net["coupling"][other] += float(words[3]) * scale
             elif section == "cap":
                 raise CheckError(f"{path}: unreadable capacitor line '{line.strip()}'")
     missing = sorted(set(wanted) - set(nets))
