@@ -447,3 +447,33 @@ run's record in this folder. The mutant draws and coverage are recorded in
      - DRC 0, LVS pass, frozen 12 of 12, records 17 and 17; 84.45 mW
      - 138,319 placed in both
      - Power recovery
+   * - Release 1.2 first candidate: make signoff --release from a fresh clone
+     - a9cbcf4
+     - SIGNOFF PASS both, 30 checks each; held back (pins moved, reset synchronizer split)
+     - sign-off +0.298
+     - 0
+     - sign-off +0.066 (fast)
+     - 0
+     - DRC 0, LVS pass; extra DRC rules 0 markers (base GDS)
+     - 138,306 placed; 84.43 mW
+     - Release 1.2: the first candidate, held back
+   * - Pins of release 1.1, reset synchronizer together, macro lead target 1.2 ns
+     - d38e624
+     - GDS; clock report 2.574 ns, lead 0.978 to 1.252 ns
+     - +0.449
+     - 0
+     - +0.101 (fast)
+     - 0
+     - 0
+     - 136,406 placed
+     - Release 1.2: the first candidate, held back
+   * - Whole sign-off of both revisions with release 1.1's pins, --record
+     - d38e624's layouts
+     - SIGNOFF PASS both, 29 checks each; 82.09 and 82.11 mW
+     - sign-off +0.207 (base), +0.208 (ECO)
+     - 0
+     - sign-off +0.060 (fast)
+     - 0
+     - DRC 0, LVS pass, frozen 12 of 12; mutants 29/30, 18/20 and 26/30, 16/20
+     - cell area 2.5324 mm2
+     - Release 1.2: the first candidate, held back

@@ -321,3 +321,140 @@ wire-resistance spread of both. Figures (sign-off, kit's Liberty): setup
 129.04 mW in the ECO revision, cell area 2.5287 mm2, wire length 8.954 and
 8.972 m: those of the record runs on the kit's Liberty, and the baseline of
 the power recovery (run record "Power recovery").
+
+============================================
+Release 1.2: the first candidate, held back
+============================================
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a fresh clone of a9cbcf4
+(``/var/cache/rel12/main``, the lock beside it, an empty home and build
+folder), from 12:21 on 25 December 2026, beside one run of the kit's extra
+DRC rules: 2 h 46 min 8 s of wall time, a peak of 14.0 GB, exit 0. Its
+final DEFs were byte for byte the working build's, and its GDS differed
+from them only in the date stamps of the library and of 348 structures
+(records compared one by one).
+
+Base revision::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  equiv        6 of 6 items passed, 237 s
+    PASS  lvs          11 of 11 items passed, 1243 s
+    PASS  drc          3 of 3 items passed, 1601 s
+    PASS  slack        63 of 63 items passed, 1950 s
+    PASS  power        4 of 4 items passed, 2907 s
+    PASS  gatesim      20 of 20 items passed, 3762 s
+    PASS  mutants      2 of 2 items passed, 3981 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rxd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+ECO revision, in its patched copy::
+
+    PASS  frozen       12 of 12 items passed, 627 s
+    PASS  equiv        6 of 6 items passed, 1182 s
+    PASS  slack        63 of 63 items passed, 2207 s
+    PASS  mutants      13 of 13 items passed, 3950 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rxd_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Every project check passed, 57 fault inputs among them seen to fail. The
+commit was still not named release 1.2. Reading the run's reports for the
+integration notes showed three misses against release 1.1's targets that
+neither sign-off nor the project's checks had caught:
+
+- 113 of the 126 signal pins had moved (clk_core by 0.96 um, clk_mem by
+  32.8 um, the pixel and score pins along their edges). The pin placer
+  chose the places from the netlist, and the power recovery's netlist is a
+  new one, while the power recovery must keep release 1.1's pins and pin
+  order.
+- The clk_mem reset synchronizer's two stages stood 1.7 mm apart, the first
+  by the rst_mem_n pin and the second beside the FIFO, and the clk_mem tree
+  reached down to the south edge for it (clk_mem registers' mean arrival
+  0.716 ns at slow in the views, 0.400 ns in release 1.1).
+- The clk_core insertion delay, 2.971 ns by the clock report on the flow's
+  extraction, was 3.021 ns before derate on the views' slow-corner
+  parasitics (sign-off's extraction, max RC), over the specification's
+  3.0 ns; in release 1.1 the two readings were 11 ps apart, here 50 ps.
+  The working build's ECO clock report was also stale (its make rule named
+  the ECO database old and so never reran it); the release run's own gave
+  2.972 ns.
+
+The kit's extra DRC rules ran on that base's GDS (the working build's,
+equal to the release run's but for date stamps): the drc check passed, 3 of
+3 items, in 11,943 s (peak 16.6 GB), with every report free of markers.
+The run on the ECO revision's GDS was stopped twice, once for memory beside
+the release run and once when the layout was superseded, and judged nothing.
+
+Fixes, each in a commit of its own: the pins are taken from release 1.1.1's
+final DEF (``flow/pin_places.tcl``, ``scripts/pin_places.py``) and the
+floorplan check holds them (fault ``pin_moved.sed``); the reset
+synchronizer's stages join the output region by name; the macro lead target
+of the tree's balance rose from 1.1 to 1.2 ns, since the routed lead of the
+lowest macro fell to 0.880 ns (floor 0.90) on the first layout with the
+pins restored; the clock report follows its database's content; the ECO
+passes by one more spare inverter that the base's wires shut in. On the new
+layout the clock report gives an insertion delay of 2.574 ns and a macro
+lead of 0.978 to 1.252 ns at slow and 0.380 to 0.466 ns at fast, with every
+pin at its release 1.1 place.
+
+The layouts with release 1.1's pins
+===================================
+
+Commits b16e2aa and d38e624 rebuilt both revisions in the working build
+(``make finish``, ``make eco-spare-assign``, ``make eco-layout``; the
+layout takes about 3 minutes, the ECO stage about 4): the layout check 10
+of 10 in both, flow setup +0.449 ns and hold +0.101 ns (base), +0.371 and
++0.101 ns (ECO), ``make eco-check`` (0 cells added, moved, resized or
+removed, 145 spares used, chains as in the base), ``make eco-masks`` (6 of
+34 layers differ, Via1 to Metal4), ``make equiv`` and ``make eco-equiv``
+(EQUIVALENT), both clock reports (2.574 and 2.575 ns), both view checks,
+both wire-resistance spreads and both parasitics checks against the runs
+below passed. The floorplan check's pin_places check passes (126 pins) and
+fails on the fault that moves clk_core by one track.
+
+Whole sign-off with ``--record`` (base ``make signoff-run``, ECO in its
+patched copy, side by side, 15:29 to 16:49)::
+
+    SIGNOFF PASS rxd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS rxd_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+=================================  ==================  ==================
+Figure (sign-off)                  base                ECO revision
+=================================  ==================  ==================
+power, typical, workload           82.09 mW            82.11 mW
+setup, slow, func                  +0.207 ns           +0.208 ns
+hold, fast                         +0.060 ns           +0.060 ns
+hold, slow                         +0.297 ns           +0.297 ns
+cell area                          2.5324 mm2          2.5324 mm2
+wire length                        9.514 m             9.532 m
+static drop VDD / VSS              0.067 / 0.091%      0.067 / 0.091%
+mutants, all / control             29 of 30, 18 of 20  26 of 30, 16 of 20
+lines / branches                   99.2 / 98.1%        99.2 / 98.2%
+=================================  ==================  ==================
+
+The worst setup path is now the column bus from cs8's slice to the
+covariance former (``u_column_sum.u_cs[8].u_slice.select_q`` to
+``u_covariance.chunk_q[16]``), +0.207 ns against the flow's +0.449 ns on
+its own extraction: the path crosses the die on long wires, where the max
+corner's capacitance and the kit's via resistance weigh most. The mutant
+survivors are the same as on the first candidate, and the clock-gate
+bench kills all but the base's two control survivors 90 and 99 (section
+"Clock-gate bench" of the run record "Power recovery").
+
+Power breakdowns of both runs (``make power-breakdown``, and in the ECO's
+patched copy with ``POWER_RUN=build/signoff/rxd_eco`` and the bench's
+``+revision=eco``): ``runs/power/base-1.2.rpt`` and
+``runs/power/eco-1.2.rpt``, each total equal to sign-off's. Against the
+first candidate (84.43 mW) the base saves 2.3 mW more: the clock network
+draws 39.46 mW (41.88), its buffers and wires 9.57 and 9.65 mW (11.55 and
+10.07), with 4,211 clock buffers and inverters against 4,404, since the
+tree no longer pads three quadrants up to a slow fourth. Release 1.1.1's
+ECO revision was broken down the same way (``runs/power/release-1.1.1-eco.rpt``,
+129.04 mW).
+
+``eco-clock-coupling`` (slow corner, with the fixed attribution of
+``scripts/spef_coupling.py``): 28 clock nets change by over 1 fF between the
+revisions, 3 of the rule's 375 nets by +4.4 fF in all (at most +1.6 fF,
+``clock_root_net``) and 25 leaf and gated-tree nets by +79.5 fF (at most
++13.1 fF, ``clknet_leaf_58_clock_bar_south_west_1_net``, coupled to the
+ECO's buffered ``u_column_sum.at_q[5]``). The ECO's clk_core register
+arrivals in its views are 1.4 ps later at the mean than the base's.
