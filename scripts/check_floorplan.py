@@ -46,6 +46,9 @@ PIN_SIDES = [
 CHECKS = ["utilization", "die_aspect", "macro_rows", "keepout", "pin_sides", "pin_places",
           "routing_layers", "scan_chains"]
 
+# Buffers, inverters and latches that a chain may pass between two flops
+CHAIN_DEPTH = 32
+
 # The pin places that the block keeps from release 1.1 (place_pin commands)
 PIN_PLACES = "flow/pin_places.tcl"
 PIN_PLACE_LINE = re.compile(r"^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} "
@@ -597,8 +600,12 @@ class Netlist:
                 if pin == "SCD" and self.is_scan_flop(instance):
                     found.append(("flop", instance, latches))
                     continue
+                # The repair strings buffers and inverters on functional
+                # nets that also carry the chain: on the layout with release
+                # 1.1's pins one flop reached the next scan input through 9
+                # such cells, so the search goes well past that
                 output = self.passes(instance, pin)
-                if output is None or depth >= 8:
+                if output is None or depth >= CHAIN_DEPTH:
                     continue
                 onward = self.pin_net.get((instance, output))
                 if onward and onward not in seen:
