@@ -8,47 +8,32 @@ straps and TopMetal2 left free for the chip. These notes give what chip
 integration needs to place, power, clock, time and test it. What is seen at
 the ports is specified in *Tanana-RXD detector: interface*.
 
-Two revisions ship from one frozen base (section Revisions). The layouts of
-release 1.2 carry the power recovery (clock gates, SRAM enables and a
-spacing rule on the clock nets above the leaves; the ports, pins, outline
-and macros are release 1.1's). For them these notes give the power
-(section Power), the clock figures (section Clocks) and the sign-off
-results (below). The other figures in these notes, the models' port
-timing and the tables of section Revisions among them, are from the runs
-of the release 1.1 layouts and have not been written again for 1.2; the
-views of the 1.2 layouts pass ``make views-check`` (base) and are built
-and checked by ``make views``, ``make views-check`` and their ECO
-counterparts as before.
+Two revisions ship from one frozen base (section Revisions). The figures in
+these notes are those of the release 1.2 layouts, which carry the power
+recovery: clock gates in front of more registers, SRAM enables, and a
+spacing rule on the clock nets above the leaves. The ports, the outline, the
+macros and every signal pin are release 1.1's (section Pins), and the clock
+reaches the registers about 0.12 ns later at the mean (section Clocks). The
+base revision's layout is the one in ``build/rxd``, and the ECO revision's
+is the one that the ECO stage built on it in ``build/eco/layout``. The views
+of both revisions, their checks and the correlation of their parasitics
+with sign-off's were written by ``make views-check`` and ``make
+views-rc-check`` in ``build/rxd`` and, with ``BUILD_DIR=build/eco/layout``,
+in ``build/eco/layout``. The clock report's figures come from ``make
+clock-report`` on the base layout and ``make eco-clock-report`` on the ECO
+revision's. Where a figure is given once, it holds for both revisions.
 
-For the release 1.2 layouts, whole sign-off runs with ``--record`` gave
-SIGNOFF PASS for both revisions: setup +0.298 ns (base) and +0.187 ns
-(ECO revision) at slow in func mode, hold +0.066 and +0.066 ns at fast,
-84.43 and 84.45 mW at the typical corner on the workload (run record
-"Power recovery").
-
-The figures below that are not marked as release 1.2's are from the runs
-of the release 1.1 layouts. The base
-revision's layout is the one in ``build/rxd``, and the ECO revision's is the
-one that the ECO stage built on it in ``build/eco/layout``. The views of both
-revisions, their checks and the correlation of their parasitics with
-sign-off's were written by ``make views-check`` and ``make views-rc-check``
-in ``build/rxd`` and, with ``BUILD_DIR=build/eco/layout``, in
-``build/eco/layout``. The clock report's figures come from ``make
-clock-report`` on the base layout. Where a figure is given once, it holds
-for both revisions.
-
-The whole sign-off runs of these layouts (``make signoff-run`` and ``make
-eco-signoff-run``) gave SIGNOFF PASS with 29 checks each. The base's run
-includes the lock check and the ECO revision's the frozen check, and each
-run found the other check not applicable. The setup slack is +0.308 ns in
-both (func mode, slow corner), and the hold slack +0.095 ns in both (fast
-corner). Those runs timed the block with the flow platform's older copy of
-the cell Liberty (revision 0.1.3). Sign-off now takes the kit's own
-(revision 0.1.4), which synthesis, the layout and these views use; on it
-the same layouts gave SIGNOFF PASS again, with setup +0.203 ns and hold
-+0.071 ns in both revisions, and 128.8 and 129.0 mW (run record "Sign-off
-on the kit's own Liberty"). The views were always written with the kit's
-library, so they match the newer runs.
+Both revisions were signed off in whole sign-off runs of these layouts in
+the working build (``build/signoff/rxd`` and
+``build/eco/tree/build/signoff/rxd_eco``), with sign-off's ``--record``.
+Each gave SIGNOFF PASS with 29 checks, the lock check in the base's run and
+the frozen check in the ECO revision's, each run finding the other not
+applicable, and each recorded its figures without comparing them. A release
+run of ``make signoff`` from a fresh clone, with ``--release``, has not
+been made on these layouts. The setup slack is +0.207 ns in the base and
++0.208 ns in the ECO revision (func mode, slow corner), and the hold slack
++0.060 ns in both (fast corner). Sign-off, synthesis, the layout and these
+views all take the kit's own cell Liberty.
 
 Views
 =====
@@ -124,21 +109,27 @@ It writes copies of the slow corner's and the fast corner's parasitics with
 every resistor 0.83 and 1.17 times nominal and the corner's capacitance
 kept, and times the whole block in each mode at each corner, one corner a
 session, with the layout tool's timer and the kit's Liberty. Against the
-same timing on the nominal resistance, on the layouts of release 1.1:
+same timing on the nominal resistance:
 
 ==========================  ==================  ====================  ====================
 Slack                       Nominal resistance  0.83 times            1.17 times
 ==========================  ==================  ====================  ====================
-setup, slow (func)          +0.204 ns           +0.205 ns (+0.6 ps)   +0.204 ns (0.0 ps)
-hold, slow (every mode)     +0.305 ns           +0.289 ns (-16.3 ps)  +0.306 ns (+1.3 ps)
-hold, fast (every mode)     +0.071 ns           +0.081 ns (+9.6 ps)   +0.055 ns (-16.3 ps)
+setup, slow (func)          +0.207 ns           +0.227 ns (+20.0 ps)  +0.185 ns (-22.4 ps)
+hold, slow (every mode)     +0.297 ns           +0.260 ns (-37.4 ps)  +0.306 ns (+9.0 ps)
+hold, fast (every mode)     +0.060 ns           +0.074 ns (+13.6 ps)  +0.048 ns (-12.4 ps)
 ==========================  ==================  ====================  ====================
 
-The nominal column equals sign-off's slacks on the kit's Liberty to 1 ps.
-These are the base's. The ECO revision's are the same but for hold at slow
-at 0.83 times, +0.296 ns (-9.0 ps). No slack turns negative, and the largest
-loss is 16.3 ps of hold. This is a report, not sign-off: sign-off times the
-nominal resistance only.
+The nominal column equals sign-off's slacks to 1 ps. These are the base's
+(``reports/rc_spread/rc_spread.rpt``).
+The ECO revision's setup at slow is +0.208 ns on the nominal resistance and
+moves by the same +20.0 and -22.4 ps, and its hold figures are the base's
+within 0.2 ps (-37.6 ps at slow at 0.83 times, -12.5 ps at fast at 1.17
+times). No slack turns negative. The largest loss is 37.6 ps of hold at
+slow when the resistance falls, on a slack of +0.297 ns, and at fast it is
+12.5 ps (release 1.1: 16.3 ps of hold at either corner). Capture mode's
+setup at slow, with 17.0 ns to spare, loses 23.5 ps in the base and 25.0 ps
+in the ECO revision at 1.17 times. This is a report, not sign-off:
+sign-off times the nominal resistance only.
 
 ``make views-rc-check`` compares each file with the parasitics that the
 whole sign-off run of the same layout wrote for its corner
@@ -150,18 +141,18 @@ with a mean difference of at most 0.2%, and the sum of its resistors within
 1% or 1 ohm. The block's func port timing on either file must agree within
 0.5% or 2 ps at every point of the slew and load grid of section Checks.
 The check was run against the parasitics of the whole sign-off runs of
-these layouts.
+the same layouts (see the introduction).
 
 ========  =================  =======  ====================  ==============  ============
 Revision  Corner             Nets     Capacitance per net,  Resistance per  Port timing,
                                       largest and mean      net, largest    largest
 ========  =================  =======  ====================  ==============  ============
-base      slow, max RC       136,682  0.001%, under 0.001%  under 0.001%    0.1 ps
-base      typical, nom RC    136,682  0.001%, under 0.001%  under 0.001%    0.0 ps
-base      fast, min RC       136,682  0.001%, under 0.001%  under 0.001%    0.1 ps
-ECO       slow, max RC       136,787  0.001%, under 0.001%  under 0.001%    0.1 ps
-ECO       typical, nom RC    136,787  0.001%, under 0.001%  under 0.001%    0.0 ps
-ECO       fast, min RC       136,787  0.001%, under 0.001%  under 0.001%    0.1 ps
+base      slow, max RC       135,929  0.001%, under 0.001%  under 0.001%    0.1 ps
+base      typical, nom RC    135,929  0.001%, under 0.001%  under 0.001%    0.0 ps
+base      fast, min RC       135,929  0.001%, under 0.001%  under 0.001%    0.1 ps
+ECO       slow, max RC       136,040  0.001%, under 0.001%  under 0.001%    0.1 ps
+ECO       typical, nom RC    136,040  0.001%, under 0.001%  under 0.001%    0.0 ps
+ECO       fast, min RC       136,040  0.001%, under 0.001%  under 0.001%    0.1 ps
 ========  =================  =======  ====================  ==============  ============
 
 The files match to the rounding of their figures, as they should, since both
@@ -197,11 +188,20 @@ south    Metal2    clk_core, rst_core_n, rst_mem_n, scan_en,          x 947.0 to
 =======  ========  =================================================  ================
 
 The west and east pins sit on a grid of 0.84 um and the south pins on one
-of 0.96 um. They are not in bus order, because each was placed next to the
-logic that it reaches. clk_core is at x = 1064.2 um and clk_mem at
-y = 1032.8 um. The exact shapes are in the abstract, which the check holds to
-the layout pin by pin. The two revisions have the same pins, shape for
-shape.
+of 0.96 um. They are not in bus order, because in release 1.1 each was
+placed next to the logic that it reaches. clk_core is at x = 1064.2 um and
+clk_mem at y = 1032.8 um. The exact shapes are in the abstract, which the
+check holds to the layout pin by pin. The two revisions have the same pins,
+shape for shape.
+
+Every pin is at its place of release 1.1, shape for shape. The floorplan
+places the 126 signal pins from a list written from release 1.1.1's final
+DEF (``flow/pin_places.tcl``), and the floorplan check holds the placed pins
+to it. The abstracts of both revisions have the same signal and supply pins
+as release 1.1.1's abstract, and their final DEFs the same pins as its final
+DEF, so a chip floorplan made for release 1.1 needs no change. The first
+layouts of release 1.2 had moved 113 of the 126 signal pins along their
+edges, and this was undone before the release.
 
 Supplies and grid
 =================
@@ -216,51 +216,52 @@ join every strap from its TopMetal2 grid.
 Below the straps the block has Metal1 rails along the cell rows and Metal5
 straps over the macros only, 2.0 um wide at a 28 um pitch, which cross the
 macros' Metal4 supply pins. The block's own static drop from its TopMetal1
-pins is 0.076% on VDD and 0.069% on VSS in release 1.2's base (0.07% on
-each in release 1.1), and its power at the typical corner on the
-testbench's sustained workload is 84.43 mW in the base and 84.45 mW in
-the ECO revision of release 1.2 (release 1.1.1: 128.85 and 129.04 mW;
-whole sign-off runs on the kit's Liberty). The limit of 3% per rail in the
-specification is the block's alone, and the chip's drop above the pins
-comes on top.
+pins is 0.067% on VDD and 0.091% on VSS in both revisions (release 1.1:
+0.07% on each), and its power at the typical corner on the testbench's
+sustained workload is 82.09 mW in the base and 82.11 mW in the ECO revision
+(release 1.1.1: 128.85 and 129.04 mW), both from the whole sign-off runs.
+The limit of 3% per rail in the specification is the block's alone, and the
+chip's drop above the pins comes on top.
 
-Where release 1.2's base draws its power, from ``make power-breakdown`` on
-its whole sign-off run (the same activity and parasitics as sign-off's
-figure, whose total it equals)::
+Where the base draws its power, from ``make power-breakdown`` on its whole
+sign-off run (the same activity and parasitics as sign-off's figure, whose
+total it equals; ``runs/power/base-1.2.rpt``, and the ECO revision's in
+``runs/power/eco-1.2.rpt``, 82.106 mW)::
 
     group                                                     mW       %
-    clock network                                         41.876   49.60
-      clock buffers and inverters, internal               11.553   13.68
-      clock gates (390 sg13g2_slgcp_1), internal           0.988    1.17
-      clock wires, switching of the clock nets            10.068   11.92
-      register clock pins, internal with the clock alone  19.267   22.82
-    register internal power otherwise                     17.927   21.23
-    register outputs, switching                            2.157    2.55
-    combinational logic, internal and switching           19.892   23.56
-      hold and repair cells among it                       7.356    8.71
-    SRAM macros (19)                                       1.156    1.37
-    spare cells                                            1.386    1.64
+    clock network                                         39.457   48.07
+      clock buffers and inverters, internal                9.567   11.66
+      clock gates (390 sg13g2_slgcp_1), internal           0.987    1.20
+      clock wires, switching of the clock nets             9.651   11.76
+      register clock pins, internal with the clock alone  19.253   23.45
+    register internal power otherwise                     17.937   21.85
+    register outputs, switching                            2.192    2.67
+    combinational logic, internal and switching           19.917   24.26
+      hold and repair cells among it                       7.247    8.83
+    SRAM macros (19)                                       1.157    1.41
+    spare cells                                            1.389    1.69
     leakage, all cells                                     0.036    0.04
-    total                                                 84.430  100.00
+    total                                                 82.085  100.00
 
     unit, with the clock network shared out by sinks          mW
-    input unit                                             0.664
-    line buffer, with its nine macros                      3.155
-    column sums, with their ten macros                    12.339
-      outer products                                       2.490
-    covariance former                                      8.546
-    solver                                                47.423
-      each of the four lanes                      11.49 to 11.94
-    output unit                                            0.056
-    FIFO                                                   1.783
-    hold and repair cells at the top                       7.359
-    spare cells                                            2.958
+    input unit                                             0.733
+    line buffer, with its nine macros                      2.677
+    column sums, with their ten macros                    11.703
+      outer products                                       2.525
+    covariance former                                      8.328
+    solver                                                46.923
+      each of the four lanes                      11.33 to 11.90
+    output unit                                            0.045
+    FIFO                                                   1.477
+    hold and repair cells at the top                       7.250
+    spare cells                                            2.875
 
-87.2% of the registers sit behind a clock gate. The power scales with the
-pixel rate: on the workload a pixel enters every 30 cycles. A chip that
-keeps the block idle gates clk_core outside it; the registers that stay
-ungated inside are mainly the lanes' multiply-add stages, which the
-schedule keeps busy in 118 of 120 slots.
+87.2% of the flops sit behind a clock gate (19,426
+of the 22,272 in the views' netlist, behind 390 gates). The power scales
+with the pixel rate: on the workload a pixel enters every 30 cycles. A chip
+that keeps the block idle gates clk_core outside it. The flops that stay
+ungated inside are mainly the lanes' (2,096 of the 2,846), whose
+multiply-add stages the schedule keeps busy in 118 of 120 slots.
 
 Clocks
 ======
@@ -270,14 +271,16 @@ macros. clk_mem enters at the east edge and clocks only the FIFO's read side
 and the score port. The two are asynchronous in func mode and come from one
 source in the test modes.
 
-The table gives, for release 1.1's layouts, the arrival of the rising edge
-at the clock pins inside the block, counted from the edge at the block's pin, with the 5% derate of
-sign-off (late at the latest, early at the earliest). The mean over the
-registers is the point from which the port budgets count. The macros' clock
-pins hang on an early branch, and their lead is the registers' mean less the
-macros' arrival. Both revisions have 22,156 clk_core registers, the 213
-spare flops among them, because the ECO revision's 19 new flops are spare
-flops that hang on clk_core leaves in the base already.
+The table gives the arrival of the rising edge at the clock pins inside
+the block, counted from the edge at the block's pin, with the 5% derate of
+sign-off (late at the latest, early at the earliest), from
+``reports/views_check/clocks_func_*.txt`` of each build folder. The mean
+over the registers is the point from which the port budgets count. The
+macros' clock pins hang on an early branch, and their lead is the
+registers' mean less the macros' arrival. Both revisions have 22,196
+clk_core registers, the 213 spare flops among them, because the ECO
+revision's 19 new flops are spare flops that hang on clk_core leaves in
+the base already.
 
 .. list-table::
    :header-rows: 1
@@ -291,125 +294,121 @@ flops that hang on clk_core leaves in the base already.
      - fast, min RC, base
      - fast, min RC, ECO
    * - clk_core registers, latest
-     - 2.657
-     - 2.675
-     - 1.707
-     - 1.719
-     - 1.175
-     - 1.184
+     - 2.741
+     - 2.742
+     - 1.788
+     - 1.789
+     - 1.256
+     - 1.256
    * - clk_core registers, earliest
-     - 2.061
-     - 2.070
-     - 1.324
-     - 1.332
-     - 0.906
-     - 0.912
+     - 2.159
+     - 2.160
+     - 1.400
+     - 1.401
+     - 0.977
+     - 0.977
    * - clk_core registers, mean
-     - 2.318
-     - 2.331
-     - 1.494
-     - 1.503
-     - 1.031
-     - 1.037
+     - 2.438
+     - 2.439
+     - 1.586
+     - 1.587
+     - 1.105
+     - 1.105
    * - clk_core macros
-     - 1.117 to 1.345
-     - 1.119 to 1.346
-     - 0.728 to 0.886
-     - 0.735 to 0.886
-     - 0.509 to 0.635
-     - 0.510 to 0.635
+     - 1.147 to 1.440
+     - 1.148 to 1.441
+     - 0.761 to 0.938
+     - 0.761 to 0.939
+     - 0.541 to 0.676
+     - 0.541 to 0.677
    * - macro lead
-     - 0.97 to 1.20
-     - 0.98 to 1.21
-     - 0.61 to 0.77
-     - 0.62 to 0.77
-     - 0.40 to 0.52
-     - 0.40 to 0.53
+     - 1.00 to 1.29
+     - 1.00 to 1.29
+     - 0.65 to 0.83
+     - 0.65 to 0.83
+     - 0.43 to 0.56
+     - 0.43 to 0.56
    * - clk_mem registers, latest
-     - 0.432
-     - 0.432
-     - 0.283
-     - 0.283
-     - 0.201
-     - 0.201
+     - 0.390
+     - 0.390
+     - 0.254
+     - 0.254
+     - 0.182
+     - 0.182
    * - clk_mem registers, mean
-     - 0.400
-     - 0.400
-     - 0.261
-     - 0.261
-     - 0.185
-     - 0.185
+     - 0.364
+     - 0.364
+     - 0.237
+     - 0.237
+     - 0.168
+     - 0.168
 
-In release 1.2's base the views give (ns, same derate): clk_core
-registers latest, earliest and mean 3.172, 2.488 and 2.785 at slow, 2.082,
-1.619 and 1.802 at typical, 1.500, 1.116 and 1.251 at fast; the macros
-1.580 to 1.896, 1.037 to 1.253 and 0.736 to 0.907; the clk_mem registers'
-mean 0.716, 0.479 and 0.342 (``reports/views_check/clocks_func_*.txt``).
-The ECO revision's views give its clk_core registers' mean 1.9 ps and
-their latest 2.3 ps later than the base's at slow (2.787 and 3.174 ns),
-against 13 and 18 ps in release 1.1; its clk_mem figures are the base's.
-The port budgets count from the mean, and the views' checks hold every
-port's budget on them.
-
-The earliest clk_core register of release 1.1 arrives 0.26 ns ahead of the
-mean at slow and 0.72 ns after the latest macro. The port budgets count from the mean,
-not from these extremes. The figures are on the views' parasitics, which
-are sign-off's.
-
-The ECO revision's clk_core registers see their clock later than the base's,
-by 13 ps at the mean and 18 ps at the latest at slow, although its clock
-cells and clock wires are the base's: all 4,058 clock nets of the two final
-DEFs have the same pins and the same wiring. The difference is coupling to
-the ECO's new wires. ``make eco-clock-coupling`` compares the clock nets of
-the two revisions' sign-off extractions (slow corner) and lists 41 whose
-capacitance changed by over 1 fF. The largest are three of the tree's trunk
-nets, ``clock_macro_line_4_1_net`` (+12.95 fF), ``clock_arm_west_1_net``
-(+11.49 fF) and ``clock_feed_1_net`` (+10.01 fF), and
-``clock_gate_group_3_net`` (+7.97 fF); each gains 10 to 17 fF of coupling
-and loses 2 to 4 fF to ground. Nearly all of the gained coupling is to the
-five nets that the ECO buffers from the column island's flops to their
-loads beside the cs9 slice and in the window site's island, up to 1.3 mm
-away (``scan_net_80_eco_buffered`` to ``scan_net_84_eco_buffered``), which
-run beside the trunks on Metal2 to Metal4; the rest is to other new ECO
-nets. The ECO routing keeps no spacing
-from clock wires. The clk_mem arrivals do not
-change.
+The earliest clk_core register arrives 0.28 ns ahead of the mean at slow and
+0.72 ns after the latest macro. The port budgets count from the mean, not
+from these extremes. The figures are on the views' parasitics, which are
+sign-off's. Against release 1.1 the clk_core registers see the clock
+0.12 ns later at the mean at slow (release 1.1: 2.318 ns) and the macros
+0.03 to 0.10 ns later (1.117 to 1.345 ns), and the clk_mem registers
+0.04 ns earlier (0.400 ns). The clk_mem reset synchronizer's two stages sit
+side by side in the output region, 9 um apart and about 460 um from the
+east edge, beside the read side that they reset, so the clk_mem tree stays
+short.
 
 The specification limits the clk_core insertion delay to 3.0 ns at the slow
 corner. The project's clock report, on the flow's nominal extraction, gives
-2.971 ns there for release 1.2's base (2.519 ns in release 1.1): the trees
-behind the 94 new clock gates are a level deeper, and the latest registers
-are a lane's register file. The macro lead over the registers that launch
-into each macro is 0.909 to 1.102 ns at slow (floor 0.90 ns) and 0.363 to
-0.411 ns at fast. The skew of the clk_core port registers about the mean is
-0.132 ns at slow and 0.048 ns at fast, and that of the clk_mem port
-registers 0.056 and 0.009 ns. On the ECO revision's layout (``make
-eco-clock-report``) the same report gives 2.971 ns, a macro lead of 0.908
-to 1.100 ns at slow and 0.363 to 0.410 ns at fast, and port register skews
-of 0.132 and 0.047 ns (clk_core) and 0.056 and 0.009 ns (clk_mem); every
-figure passes, the insertion delay with 29 ps and the macro lead with 8 ps
-to spare. Its clock cells and the clock nets of all 22,273 registers are
-the base's (the ECO stage's check).
+2.574 ns there for the base (release 1.1: 2.519 ns). On the views' max
+extraction, which sign-off's slow corner times, the latest register sits
+at 2.610 ns before the derate (the models' clock tree path below) and at
+2.741 ns with it, so the limit holds there too, by 0.39 and 0.26 ns. The
+clock balance aims the macros' branch 1.2 ns ahead of the register leaves
+at slow before routing. After routing, the macro lead over the registers
+that launch into each macro is 0.978 to 1.252 ns at slow (floor 0.90 ns,
+ceiling 1.50 ns) and 0.380 to 0.466 ns at fast (floor 0.35 ns). The skew
+of the clk_core port registers about the mean is 0.076 ns at slow and
+0.037 ns at fast, and that of the clk_mem port registers 0.004 and
+0.001 ns. On the ECO revision's layout (``make eco-clock-report``) the same
+report gives 2.575 ns, a macro lead of 0.978 to 1.251 ns at slow and 0.380
+to 0.466 ns at fast, and port register skews of 0.076 and 0.036 ns
+(clk_core) and 0.004 and 0.001 ns (clk_mem). Every figure passes in both
+revisions, the insertion delay with 425 ps and the macro lead with 78 ps at
+slow and 30 ps at fast to spare. The ECO revision's clock cells and the
+clock nets of all 22,273 registers are the base's (the ECO stage's check).
 
-In release 1.2 the 504 clock nets above the leaves (the trunk, the taps and
-the trees down to the clock gates and the leaf buffers, not the trees
-behind the gates) are routed on a rule of twice the spacing on Metal2 to
-Metal5, and the ECO routing keeps that spacing from them. ``make
-eco-clock-coupling`` on the two revisions' sign-off extractions (slow
-corner) lists 31 clock nets whose capacitance changed by over 1 fF: 5 of
-the rule's nets, by +11.8 fF in all and at most +3.5 fF
-(``clock_macro_line_3_1_net``), and 26 nets of the trees behind the clock
-gates, which have no rule, by +88.7 fF in all and at most +9.35 fF. In
-release 1.1 three trunk nets had gained 10 to 13 fF each, and the
-registers' arrivals moved by 13 ps at the mean; in release 1.2 they move
-by 1.9 ps.
+The ECO revision's clk_core registers see their clock 1.4 ps later at the
+mean and 0.9 ps later at the latest at slow than the base's, although its
+clock cells and clock wires are the base's: all 4,602 nets that the two
+final DEFs mark as clock nets have the same pins and the same wiring. The
+difference is coupling to the ECO's new wires. The 375 clock nets above
+the leaves (the trunk, the taps and the trees down to the clock gates and
+the leaf buffers, not the trees behind the gates) are routed on a rule of
+twice the spacing on Metal2 to Metal5, and the ECO routing keeps that
+spacing from them. ``make eco-clock-coupling`` compares the clock nets of
+the two revisions' sign-off extractions (slow corner) and lists 28 whose
+capacitance changed by over 1 fF
+(``reports/eco/clock_coupling_slow_1p08V_125C.rpt`` of the ECO revision's
+folder). Three are nets of the rule, by +4.4 fF in all and at most
++1.56 fF (``clock_root_net``), and they gain ground capacitance only, no
+coupling. The other 25 have no rule, leaf nets and nets of the trees behind
+the clock gates, and gain +79.5 fF in all, the largest
+``clknet_leaf_58_clock_bar_south_west_1_net`` (+13.08 fF),
+``clknet_0_u_covariance__00012_`` (+9.51 fF) and
+``clknet_leaf_67_clock_bar_south_west_1_net`` (+6.09 fF). All of the
+coupling that the report lists for them, 99.1 fF, is to nets that the ECO
+stage routed: 54.4 fF to the five nets that the ECO buffers from the column
+island's flops to their loads up to 1.31 mm away
+(``scan_net_82_eco_buffered`` and ``scan_net_89_eco_buffered`` to
+``scan_net_92_eco_buffered``), and 18.9 fF to the buffered copy of
+``u_column_sum.at_q[5]``, 18.2 fF of it on the first of those leaf nets. In
+release 1.1, without the rule, 41 nets changed, three trunk nets gained 10
+to 13 fF each, and the registers' mean moved by 13 ps. The clk_mem arrivals
+do not change.
 
 The timing models carry the tree as clock tree path arcs, from the earliest
 sink (a macro) to the latest register, without the derate. For clk_core in
-the base these are 1.175 and 2.530 ns at slow, 0.766 and 1.626 ns at typical
-and 0.536 and 1.119 ns at fast, which with the derate are the table's macro
-and register extremes. The ECO revision's models give 1.178 and 2.547 ns,
-0.774 and 1.637 ns, and 0.537 and 1.128 ns.
+the base these are 1.208 and 2.610 ns at slow, 0.801 and 1.703 ns at
+typical and 0.570 and 1.196 ns at fast, which with the derate are the
+table's macro and register extremes. The ECO revision's models give 1.209
+and 2.611 ns, 0.801 and 1.704 ns, and 0.570 and 1.197 ns.
 
 Port budgets
 ============
@@ -421,10 +420,10 @@ edge at the block's own clock pin instead, with the tree inside counted in.
 That is why the input setup figures below are negative and the hold figures
 large. A neighbour whose flops are clocked at the block's mean arrival M
 has T - M - setup for its outside path. That is the budget plus the block's
-slack in the last columns, plus about 0.15 ns at slow and 0.07 ns at fast,
+slack in the last columns, plus about 0.15 ns at slow and 0.08 ns at fast,
 mostly the late derate on M that the block's own timing applies and the
-model leaves out. For pix_valid at slow it is 6.667 - 2.318 + 0.880 =
-5.23 ns against the budget of 4.33 ns.
+model leaves out. For pix_valid at slow it is 6.667 - 2.438 + 0.990 =
+5.22 ns against the budget of 4.33 ns.
 
 The figures are the worst of each group at no input slew and 20 fF on each
 output, as the timer reads the models in a small top with the func mode's
@@ -451,83 +450,95 @@ Revisions.
    * - pix_data, pix_valid
      - clk_core
      - input 4.33 ns
-     - setup -0.800, hold 1.743
-     - setup -0.281, hold 0.852
-     - 0.677 and 0.432
-     - 1.516 and 0.108
+     - setup -0.912, hold 1.814
+     - setup -0.375, hold 0.912
+     - 0.659 and 0.471
+     - 1.530 and 0.116
    * - pix_ready
      - clk_core
      - output 4.33 ns
-     - out 2.929 to 3.346
-     - out 1.270 to 1.464
-     - 1.042 and 0.497
-     - 1.685 and 0.171
+     - out 3.002 to 3.447
+     - out 1.332 to 1.547
+     - 1.075 and 0.461
+     - 1.675 and 0.157
    * - score_data, score_valid
      - clk_mem
      - output 3.6 ns
-     - out 1.072 to 1.550
-     - out 0.439 to 0.615
-     - 3.056 and 0.615
-     - 3.764 and 0.199
+     - out 0.948 to 1.527
+     - out 0.399 to 0.601
+     - 3.045 and 0.541
+     - 3.761 and 0.176
    * - score_ready
      - clk_mem
      - input 3.6 ns
-     - setup 2.074, hold -0.400
-     - setup 0.940, hold -0.114
-     - 1.901 and 0.774
-     - 3.262 and 0.286
+     - setup 2.134, hold -0.353
+     - setup 0.954, hold -0.079
+     - 1.879 and 0.694
+     - 3.266 and 0.235
    * - scan_in[6:0]
      - clk_core
      - input 2.667 ns
-     - setup -0.048, hold 1.572
-     - setup -0.104, hold 0.846
-     - 1.587 and 0.602
-     - 3.002 and 0.114
+     - setup -0.402, hold 1.696
+     - setup -0.227, hold 0.853
+     - 1.812 and 0.589
+     - 3.045 and 0.175
    * - scan_in[7]
      - clk_mem
      - input 3.2 ns
-     - setup 2.346, hold -1.533
-     - setup 0.954, hold -0.495
-     - 2.029 and 1.907
-     - 3.648 and 0.667
+     - setup 1.494, hold -0.827
+     - setup 0.665, hold -0.256
+     - 2.919 and 1.168
+     - 3.956 and 0.412
    * - scan_out[7:0]
      - clk_core
      - output 2.667 ns
-     - out 2.804 to 4.716
-     - out 1.226 to 1.944
-     - 1.357 and 0.372
-     - 2.857 and 0.127
+     - out 2.955 to 4.871
+     - out 1.293 to 2.023
+     - 1.290 and 0.416
+     - 2.850 and 0.118
    * - rst_core_n
      - clk_core
      - one period to the synchronizer
-     - setup -0.987
-     - setup -0.358
+     - setup -0.173
+     - setup -0.101
      - see Resets
      - see Resets
    * - rst_mem_n
      - clk_mem
      - one period to the synchronizer
-     - setup 2.151
-     - setup 0.949
+     - setup 1.225
+     - setup 0.603
      - see Resets
      - see Resets
 
 The slack is the block's own, against the budget in its func constraints
 without the driving cells, for setup and then hold. The typical model lies
-between the two (pix_* setup -0.462 ns and hold 1.157 ns, pix_ready 1.865 to
-2.140 ns).
+between the two (pix_* setup -0.569 ns and hold 1.232 ns, pix_ready 1.929 to
+2.230 ns).
+
+Against release 1.1 the clk_core figures of the models moved with the later
+clock of section Clocks (pix_* setup -0.800 and hold 1.743 ns at slow in
+release 1.1), and the block's own slack at the pixel ports moved by at most
+0.04 ns (pix_data hold at slow, from 0.432 to 0.471 ns). The clk_mem inputs
+changed more. scan_in[7] now reaches the first stage of the rst_mem_n
+synchronizer, which is the first flop of chain 7 (release 1.1: the FIFO
+flop ``u_fifo.read_pointer_q[3]``), so its setup at slow went from 2.346 to
+1.494 ns and its hold from -1.533 to -0.827 ns. rst_mem_n, which reaches
+the same synchronizer, went from setup 2.151 to 1.225 ns, and rst_core_n
+from -0.987 to -0.173 ns (section Resets). score_ready's setup went from
+2.074 to 2.134 ns and its hold from -0.400 to -0.353 ns.
 
 In shift and capture both clocks run at 25 MHz and every port has 16 ns
 outside. The shift and capture models give the same figures as the func
-model at every port but the resets, because the scan flops' data and scan
-inputs have their setup and hold arcs whatever the scan enable, and the
-tree is the same. The resets reach their registers directly in those modes.
-At slow, rst_core_n has setup 3.352 ns and hold 1.655 ns against clk_core,
-and rst_mem_n setup 3.808 ns and hold -1.582 ns against clk_mem (ECO
-revision 3.354 and 1.663 ns, 3.808 and -1.583 ns). The block's worst slack
-against the test modes' budgets at slow is 18.19 ns for setup (rst_core_n)
-and 0.372 ns for hold (scan_out) in the base, and 18.17 and 0.406 ns in the
-ECO revision.
+model at every port but the resets, within 0.5 ps, because the scan flops'
+data and scan inputs have their setup and hold arcs whatever the scan
+enable, and the tree is the same. The resets reach their registers directly
+in those modes. At slow, rst_core_n has setup 4.318 ns and hold 0.920 ns
+against clk_core, and rst_mem_n setup 4.676 ns and hold -0.775 ns against
+clk_mem (ECO revision 4.328 and 0.921 ns, 4.679 and -0.777 ns). The block's
+worst slack against the test modes' budgets at slow is 17.09 ns for setup
+(rst_core_n) and 0.416 ns for hold (scan_out[2]) in the base, and 17.08 and
+0.396 ns in the ECO revision.
 
 Resets
 ======
@@ -542,9 +553,14 @@ release (*Tanana-RXD detector: interface*, section Resets).
 Reset       Minimum length               Pin to synchronizer,  Pin to synchronizer,
                                          slow, base            slow, ECO
 ==========  ===========================  ====================  ====================
-rst_core_n  2 clk_core cycles (13.4 ns)  0.786 of 6.667 ns     0.797 of 6.667 ns
-rst_mem_n   2 clk_mem cycles (16 ns)     2.079 of 8.0 ns       2.080 of 8.0 ns
+rst_core_n  2 clk_core cycles (13.4 ns)  1.605 of 6.667 ns     1.605 of 6.667 ns
+rst_mem_n   2 clk_mem cycles (16 ns)     1.158 of 8.0 ns       1.161 of 8.0 ns
 ==========  ===========================  ====================  ====================
+
+Both synchronizers sit side by side about 460 um from the east edge, some
+1.4 mm east and 1 mm north of the reset pins on the south edge, so
+rst_core_n takes longer to reach its synchronizer than in release 1.1
+(0.786 ns) and rst_mem_n less (2.079 ns). Both keep most of their period.
 
 The block's func constraints bound each reset's wire to one period of its
 clock, with the clock latency left out, and take off its removal check. A
@@ -562,32 +578,33 @@ Test
 scan_en and test_mode are tied to 0 in function. In shift both are 1, in
 capture scan_en is 0 and test_mode 1, and both clock pins then run at
 25 MHz from one tester source. scan_en also holds every clock gate open in
-shift. Its buffer tree in the views' netlist has 4,034 cells (2,641 buffers
-and 1,393 inverters), none driving more than eight loads.
+shift. Its buffer tree in the views' netlist has 3,809 cells (2,970 buffers
+and 839 inverters), none driving more than eight loads.
 
-There are eight chains from scan_in[k] to scan_out[k], with 22,232 scan
+There are eight chains from scan_in[k] to scan_out[k], with 22,272 scan
 flops, the 213 spare flops among them (place stage's chain report). The ECO
 revision has the same chains, flop for flop, because its new flops are spare
 flops that sit in them already (the ECO stage's check). Every chain ends on a
-clk_core flop. Chain 7 starts with the 76 clk_mem flops and continues into
-clk_core flops behind the lockup latch ``scan_lockup_latch``
-(sg13g2_dllrq_1), which adds no shift cycle, so each chain shifts in exactly
-as many cycles as it has flops.
+clk_core flop. Chain 7 starts with the 76 clk_mem flops, the first of them
+the first stage of the rst_mem_n synchronizer, and continues into clk_core
+flops behind the lockup latch ``scan_lockup_latch`` (sg13g2_dllrq_1), which
+adds no shift cycle, so each chain shifts in exactly as many cycles as it
+has flops.
 
 =======  ===========  ===========  =======================================
 Chain    Flops, base  Flops, ECO   Clocks
 =======  ===========  ===========  =======================================
-0        2,785        2,785        clk_core
-1        2,767        2,767        clk_core
-2        2,779        2,779        clk_core
-3        2,801        2,801        clk_core
-4        2,766        2,766        clk_core
-5        2,770        2,770        clk_core
-6        2,766        2,766        clk_core
-7        2,798        2,798        clk_mem (76), lockup latch, clk_core
+0        2,790        2,790        clk_core
+1        2,772        2,772        clk_core
+2        2,792        2,792        clk_core
+3        2,798        2,798        clk_core
+4        2,771        2,771        clk_core
+5        2,775        2,775        clk_core
+6        2,777        2,777        clk_core
+7        2,797        2,797        clk_mem (76), lockup latch, clk_core
 =======  ===========  ===========  =======================================
 
-The chains differ in length by at most 35 flops.
+The chains differ in length by at most 27 flops.
 
 Revisions
 =========
@@ -605,30 +622,44 @@ clear. Every other behaviour at the ports is the same.
 The ECO revision is a change of wires and vias on the base's spare cells
 (*Tanana-RXD detector: specification*, section Metal-only change). Its
 layout has every cell of the base, fill included, of the same master at the
-same place, and no cell was added, removed, moved or resized. The ECO stage
-connects 141 of the 2,412 spares. 130 take the cells of the two new modules,
-19 of them flops: the column count's 65 in the ``column`` island beside the
-cs9 slice near the south edge, and the window count's 65 in the ``mark``
-island in the covariance former. The other 11 are spare buffers that drive
-the new loads of long nets, six in the ``column`` island and one in each of
-five regular islands, each within 250 um of its net's driver. Among these
-nets are the column count's five outputs to cs9's spare data pins and the
-``mark`` island, and the arriving flag's tap from the row select, whose two
-new loads are about 2 mm away. The four tie cells of cs9's spare data bits
-stay placed and lose their loads, because the column count now drives those
-pins. The new flops are spare flops that already hang on clk_core leaves and
-sit in the chains, eight of them in chain 2 and eleven in chain 3, so the
-clock tree and the chains are those of the base.
+same place, and no cell was added, removed, moved or resized (the ECO
+stage's check, over 319,040 cells). The ECO stage connects 145 of the 2,412
+spares (release 1.1: 141). 130 take the cells of the two new modules, 19 of
+them flops: the column count's 65 in the ``column`` island beside the cs9
+slice near the south edge, and the window count's 65 in the ``mark`` island
+in the covariance former. The other 15 are spare buffers that drive new
+loads of long or heavily loaded nets, six in the ``column`` island, two in
+the ``mark`` island and seven in six regular islands, each within 250 um of
+its net's driver (at most 185 um). Among these nets are the column count's
+five outputs to cs9's spare data pins and the ``mark`` island, whose
+farthest loads are 1.27 to 1.31 mm away, and the arriving flag's tap from
+the row select, whose two new loads are about 2 mm away
+(``reports/eco/eco_change.rpt``). Two of the buffers, 83 and 66 um from
+cs9's macro, drive the column count's reads of its data outputs A_DOUT[12]
+and A_DOUT[13], so that the macro pins stay within their load limit of
+64 fF. A_DOUT[14] and A_DOUT[15] found no free buffer within reach and drive
+their new loads directly, and A_DOUT[14] then carries 58.34 fF at slow in
+sign-off's electrical check (the base's largest macro output load is
+55.38 fF, on A_DOUT[14] of cs8). Six spares of the ``column`` island, two
+mux2 and four inverters, have no access left for their outputs on this
+base, and the assignment passes them by. The four tie cells of cs9's spare
+data bits stay placed and lose their loads, because the column count now
+drives those pins. The new flops are spare flops that already hang on
+clk_core leaves and sit in the chains, eight of them in chain 2 and eleven
+in chain 3, so the clock tree and the chains are those of the base.
 
-The stage routes the 210 changed nets on Metal2 to Metal4 with every other
-wire held. The three base nets with Metal5 wires that gain a load keep their
-wires, and a second pass adds their new branches. The ECO revision so
-changes only the masks of Via1 to Metal4 (section Spare cells).
+The stage routes the 221 nets that change, 30 of them base nets that only
+gain pins and keep their wires, on Metal2 to Metal4 with every other wire
+held, and it keeps the clock rule's spacing from the 375 clock nets above
+the leaves (section Clocks). None of the 30 base nets that gain a load has
+wires on Metal5 in this layout, so the second routing pass that release 1.1
+needed for three such nets is left out. The ECO revision so changes only
+the masks of Via1 to Metal4 (section Spare cells).
 
 The ECO revision's views and checks are those of its own build folder. Its
 port figures follow, in the form of the table in section Port budgets.
-score_data, score_valid and score_ready have exactly the base's figures, and
-scan_in[7] and rst_mem_n are within 1 ps of them.
+score_data, score_valid, score_ready and scan_in[7] have the base's figures
+to 0.1 ps, and rst_mem_n is within 2.6 ps of them.
 
 .. list-table::
    :header-rows: 1
@@ -644,75 +675,82 @@ scan_in[7] and rst_mem_n are within 1 ps of them.
    * - pix_data, pix_valid
      - clk_core
      - input 4.33 ns
-     - setup -0.814, hold 1.758
-     - setup -0.286, hold 0.860
-     - 0.679 and 0.432
-     - 1.515 and 0.105
+     - setup -0.913, hold 1.815
+     - setup -0.375, hold 0.913
+     - 0.661 and 0.474
+     - 1.530 and 0.115
    * - pix_ready
      - clk_core
      - output 4.33 ns
-     - out 2.945 to 3.364
-     - out 1.277 to 1.472
-     - 1.062 and 0.524
-     - 1.672 and 0.161
+     - out 3.003 to 3.448
+     - out 1.332 to 1.547
+     - 1.056 and 0.441
+     - 1.662 and 0.144
    * - score_data, score_valid
      - clk_mem
      - output 3.6 ns
-     - out 1.072 to 1.550
-     - out 0.439 to 0.615
-     - 3.056 and 0.615
-     - 3.764 and 0.199
+     - out 0.948 to 1.527
+     - out 0.399 to 0.601
+     - 3.045 and 0.541
+     - 3.761 and 0.176
    * - score_ready
      - clk_mem
      - input 3.6 ns
-     - setup 2.074, hold -0.400
-     - setup 0.940, hold -0.114
-     - 1.901 and 0.774
-     - 3.262 and 0.286
+     - setup 2.134, hold -0.353
+     - setup 0.954, hold -0.079
+     - 1.879 and 0.694
+     - 3.266 and 0.235
    * - scan_in[6:0]
      - clk_core
      - input 2.667 ns
-     - setup -0.056, hold 1.597
-     - setup -0.108, hold 0.842
-     - 1.584 and 0.593
-     - 3.000 and 0.123
+     - setup -0.375, hold 1.697
+     - setup -0.227, hold 0.853
+     - 1.786 and 0.592
+     - 3.044 and 0.175
    * - scan_in[7]
      - clk_mem
      - input 3.2 ns
-     - setup 2.346, hold -1.533
-     - setup 0.954, hold -0.495
-     - 2.028 and 1.907
-     - 3.648 and 0.667
+     - setup 1.494, hold -0.827
+     - setup 0.665, hold -0.256
+     - 2.919 and 1.168
+     - 3.956 and 0.412
    * - scan_out[7:0]
      - clk_core
      - output 2.667 ns
-     - out 2.827 to 4.727
-     - out 1.236 to 1.949
-     - 1.339 and 0.406
-     - 2.870 and 0.121
+     - out 2.956 to 4.872
+     - out 1.293 to 2.023
+     - 1.372 and 0.396
+     - 2.889 and 0.105
    * - rst_core_n
      - clk_core
      - one period to the synchronizer
-     - setup -0.992
-     - setup -0.362
+     - setup -0.174
+     - setup -0.101
      - see Resets
      - see Resets
    * - rst_mem_n
      - clk_mem
      - one period to the synchronizer
-     - setup 2.152
-     - setup 0.949
+     - setup 1.227
+     - setup 0.604
      - see Resets
      - see Resets
 
-The typical model gives pix_* setup -0.471 ns and hold 1.169 ns, and
-pix_ready 1.876 to 2.151 ns. Per port, the largest changes of the models are
-at slow: scan_out[3] leaves up to 27 ps later, and the figures of the other
-clk_core scan pins move by up to 25 ps. The pixel stream and pix_ready move
-by up to 18 ps and rst_core_n by 5.5 ps. Most of these changes follow the
-later clk_core arrivals of section Clocks. At slow and fast, the block's own
-slack at any port changes by at most 37 ps (scan_in[6], setup at slow).
-Every port keeps its budget with room in both revisions.
+The typical model gives pix_* setup -0.570 ns and hold 1.233 ns, and
+pix_ready 1.930 to 2.231 ns. Per port, the largest changes of the models
+against the base are at slow and on two chains. scan_out[3] leaves up to
+66.6 ps later (53.2 ps at its earliest), because the ECO's new wires pass
+beside the last flop of chain 3 and its output buffer: on the views' max
+extraction the flop's output net (``u_column_sum._00416_``) gains 7.8 fF
+and the buffer's input net 4.4 fF. scan_in[6]'s setup grows by 31.4 ps and
+its hold falls by 24.6 ps, on an input net of 183 fF that gains 5.6 fF. The
+pixel stream and pix_ready move by up to 1.1 ps, rst_core_n by 0.4 ps and
+rst_mem_n by 2.6 ps. The block's own slack at a port changes by up to
+133 ps (scan_out[3], hold at slow, which gains) and loses at most 30 ps
+(scan_in[6], setup at slow). Each revision's constraints refer the port
+delays to a register of their own (below), and the block's own timing of a
+port depends on where that register sits in the tree. Every port keeps its
+budget with room in both revisions.
 
 The other figures that differ are these.
 
@@ -725,32 +763,48 @@ The other figures that differ are these.
      - ECO revision
    * - Spare cells connected
      - none
-     - 141 (130 of the modules, 11 buffers)
+     - 145 (130 of the modules, 15 buffers)
    * - Nets routed by the ECO stage
      - none
-     - 213 (210, and 3 in the second pass)
+     - 221 (30 of them base nets that gain pins)
    * - clk_core registers' mean arrival, slow (views)
-     - 2.318 ns
-     - 2.331 ns
+     - 2.438 ns
+     - 2.439 ns
    * - Flow timing after routing, setup at slow, hold at slow and fast
-     - +0.456, +0.206 and +0.099 ns
-     - +0.462, +0.212 and +0.099 ns
+     - +0.449, +0.170 and +0.101 ns
+     - +0.371, +0.170 and +0.101 ns
    * - Register clock pin that stands for the mean arrival in the views'
        constraints (clk_core)
-     - ``u_solver.g_lane[3].u_lane.g_context[0].g_word[20].word_q[31]$_DFF_P_/CLK``
-     - ``u_solver.g_lane[2].u_lane.g_context[1].g_word[17].word_q[15]$_DFF_P_/CLK``
+     - ``u_covariance.delay_product_q[2][6][18]$_DFF_P_/CLK``
+     - ``u_fifo.storage_q[278]$_DFF_P_/CLK``
    * - Whole sign-off run
      - SIGNOFF PASS, 29 checks (lock, no frozen)
      - SIGNOFF PASS, 29 checks (frozen, no lock)
-   * - Power at the typical corner (kit's Liberty; platform's copy)
-     - 128.8 mW (127.4 mW)
-     - 129.0 mW (127.6 mW)
+   * - Sign-off setup slack (slow, func) and hold slack (fast)
+     - +0.207 and +0.060 ns
+     - +0.208 and +0.060 ns
+   * - Power at the typical corner on the workload
+     - 82.09 mW
+     - 82.11 mW
 
 The flow timing is that of ``reports/eco/timing.rpt`` in each build folder,
-on the flow's nominal extraction. The two abstracts are the same, pin for
-pin and shape for shape. Each revision's constraints refer the port delays
-to a register whose clock arrives at that revision's own mean, so the chip
-should take the SDC of the same revision as the netlist and the models.
+on the flow's nominal extraction. There the ECO revision loses 0.078 ns of
+setup slack at slow (release 1.1: none). Its worst path starts at
+``u_covariance.second_q[6]``, whose net gains a load 733 um away through a
+spare buffer 142 um from the flop, and ends at
+``u_covariance.g_sum[6].g_product.sum_q[25]`` with +0.371 ns. The flop then
+drives 64 fF, and on the views' max extraction its net's own capacitance
+rises from 0.7 to 35.5 fF. No path from that flop is among the base's ten
+worst at slow, the tenth of which has +0.507 ns. Sign-off, on the max
+extraction and with its derate, finds another worst path in both
+revisions, from ``u_column_sum.u_cs[8].u_slice.select_q`` to
+``u_covariance.chunk_q[16]``, and the ECO revision keeps the base's setup
+slack there (+0.208 against +0.207 ns).
+
+The two abstracts are the same, pin for pin and shape for shape. Each
+revision's constraints refer the port delays to a register whose clock
+arrives at that revision's own mean, so the chip should take the SDC of
+the same revision as the netlist and the models.
 
 Spare cells
 ===========
@@ -761,28 +815,30 @@ detector: specification*, section Spare cells): 92 regular islands on a
 inverters of drive 1 and one of drive 4, a buffer of drive 2 and one of
 drive 8, MUX2, XOR2, XNOR2, AOI21, OAI21, a free tie pair and the five ties
 that hold the inputs), and two large islands at the ECO's sites: ``column``
-beside the cs9 slice, near (1045, 136) um, and ``mark`` east of ``mark_q``
+beside the cs9 slice, near (1050, 168) um, and ``mark`` east of ``mark_q``
 in the covariance former. Every spare is named ``spare_ISLAND_TYPE_N`` and
 is fixed in place. Gate inputs are tied low and outputs open. Spare flops
 hang on free-running clk_core leaves and sit in the scan chains. The spares
 take 0.0345 mm2, which is 1.4% of the cell area and 0.5 points of
 utilization.
 
-The ECO revision uses 141 of them (section Revisions). The ``column``
-island gives 71 and keeps 79, the ``mark`` island gives 65 and keeps 81,
-and five regular islands give one buffer each. By unit, taking each island
-to the unit with the most cells around it:
+The ECO revision uses 145 of them (section Revisions). The ``column``
+island gives 71 and keeps 79, the ``mark`` island gives 67 and keeps 79,
+and six regular islands give seven buffers, two of them from ``x05y00``.
+By unit, taking each island to the unit with the most cells around it
+(``scripts/spare_report.py`` on the two final DEFs):
 
 ===================  =======  ======  ===============  =====
 Unit                 Islands  Spares  Used by the ECO  Left
 ===================  =======  ======  ===============  =====
-column sums          24       679     73               606
-covariance former    18       537     68               469
-input unit           1        23      0                23
-line buffer          14       322     0                322
-output and FIFO      4        92      0                92
-solver lanes 0 to 3  33       759     0                759
+column sums          21       610     75               535
+covariance former    20       583     70               513
+line buffer          15       345     0                345
+output and FIFO      3        69      0                69
+solver lanes 0 to 3  35       805     0                805
 ===================  =======  ======  ===============  =====
+
+No island falls to the input unit on this layout (release 1.1: one).
 
 A comparison of the two revisions' GDS, layer by layer (``make
 eco-masks``), finds 6 of the 34 layers changed: Via1, Metal2, Via2,
@@ -821,12 +877,13 @@ to output. Every figure of the block must be matched within 3% or 10 ps.
 The ports are driven and loaded as a chip may do it, on a grid that spans
 the models' tables within the design rules. The input slews are 0, 1.0 and
 2.49 ns, on the clock pins and the other inputs alike, and the loads on the
-outputs are 0, 0.1 and 0.26 pF. The tables run from 0 to 2.49 ns and from
-each output's own capacitance (at most 0.049 pF, score_data[0] at slow) to
-0.3 pF, and the design rules allow a transition of 2.5 ns and 0.3 pF on an
-output. Each clock slew meets each data slew at the inputs and each load at
-the outputs, and the constraints' own point (no slew, 20 fF) follows. Seven
-points lie off that grid. In four the two clock pins are driven apart
+outputs are 0, 0.1 and 0.26 pF. The tables run from 0 to between 2.494 and 2.500 ns
+(2.494 ns in the arcs of clk_mem) and from each output's own capacitance
+(at most 0.045 pF, score_data[0] at slow) to 0.3 pF, and the design rules
+allow a transition of 2.5 ns and 0.3 pF on an output. Each clock slew meets
+each data slew at the inputs and each load at the outputs, and the
+constraints' own point (no slew, 20 fF) follows. Seven points lie off that
+grid. In four the two clock pins are driven apart
 (clk_core and clk_mem at 0 and 2.49 ns, 2.49 and 0, 0 and 1.0, 1.0 and 0
 ns), with data slews and loads from both ends and the middle of the tables;
 there each port's figures follow the slew on its own clock's pin. Three lie
@@ -834,26 +891,28 @@ between the grid's slews and loads, where the models interpolate: 0.5 ns
 with 0.05 pF, 1.75 ns with 0.18 pF, and clock pins at 0.25 and 1.75 ns with
 0.25 ns and 0.18 pF. That gives 16 points for the inputs and 17 for the
 outputs. The largest differences, over all points and ports, were these
-(``make views-check`` and ``make eco-views-check``, 24 December 2026, on the
-layouts of release 1.1).
+(``make views-check`` and ``make eco-views-check`` on the release 1.2
+layouts).
 
 ========  =================  =======================  =======================  =======================
 Revision  Corner             func                     shift                    capture
 ========  =================  =======================  =======================  =======================
 base      slow, max RC       3.9 ps (scan_out)        3.9 ps (scan_out)        3.9 ps (scan_out)
-base      typical, nom RC    2.3 ps (scan_out)        2.3 ps (scan_out)        2.3 ps (scan_out)
-base      fast, min RC       1.8 ps (scan_out)        1.7 ps (scan_out)        1.8 ps (scan_out)
+base      typical, nom RC    2.8 ps (scan_out)        2.8 ps (scan_out)        2.8 ps (scan_out)
+base      fast, min RC       2.0 ps (scan_out)        2.0 ps (scan_out)        2.0 ps (scan_out)
 ECO       slow, max RC       3.9 ps (scan_out)        3.9 ps (scan_out)        3.9 ps (scan_out)
-ECO       typical, nom RC    2.3 ps (scan_out)        2.3 ps (scan_out)        2.3 ps (scan_out)
-ECO       fast, min RC       1.8 ps (scan_out)        1.7 ps (scan_out)        1.8 ps (scan_out)
+ECO       typical, nom RC    2.8 ps (scan_out)        2.8 ps (scan_out)        2.8 ps (scan_out)
+ECO       fast, min RC       2.0 ps (scan_out)        2.0 ps (scan_out)        2.0 ps (scan_out)
 ========  =================  =======================  =======================  =======================
 
 Every check passed, with 3,900 figures in func and 3,932 in shift and
-capture. The largest difference is at most 0.09% of its figure, always a
-latest clock to output of scan_out, and it does not grow towards the edges
-of the grid or off it (at fast, 1.8 ps is at 0.5 ns and 0.05 pF, one of the
-points between the grid's). With the grid of release 1.1 alone (19 points)
-the largest differences were the same, 1.7 ps at fast.
+capture. The largest difference, 3.9 ps, is 0.09% of its figure, a latest
+clock to output of scan_out[6] at no load. It is the same at clock slews of
+0, 1.0 and 2.49 ns and with the clock pins apart, so the differences do not
+grow towards the edges of the grid. In proportion, over the figures of at
+least 0.1 ns, the largest is 0.85%, 1.0 ps on a setup of pix_data[39] of
+-0.117 ns at fast, which the bound of 10 ps admits.
+
 Each model fault below was seen to fail, the first two at the constraints'
 point and the next two only at the far end of a table:
 
@@ -865,13 +924,15 @@ point and the next two only at the far end of a table:
 
 The parasitics check failed on the max file with its capacitance back at
 nominal, with the net score_valid 50% heavier, and without that net, and the
-port timing on it failed with every resistance 50% higher.
+port timing on it failed with every resistance 50% higher, in both build
+folders.
 
 What was not checked
 ====================
 
 * Slews and loads other than the 33 points, in particular beyond the
-  tables (2.49 ns, 0.3 pF), where the models extrapolate.
+  tables (about 2.49 ns, 0.3 pF), where the models extrapolate. The grid's
+  2.49 ns lies just inside every table, clk_mem's included.
 * No fault input was made that only the points with the clock pins apart
   would catch; a model arc on the wrong clock pin already fails on the
   clock name at every point.
@@ -885,9 +946,17 @@ What was not checked
 * The abstract's antenna figures, and obstructions against wire widths
   rather than wire centres.
 * The GDS and the netlist of the views beyond the blocks' own sign-off.
-  The whole sign-off runs' DRC and LVS passed on the same layouts, and
-  the kit's extra DRC rules, which those runs leave out, passed with no
-  marker on each revision's final GDS in a run of their own (run record
-  "Extra DRC rules").
+  The sign-off runs' DRC (590 rules of the kit's deck, the macros as black
+  boxes) and LVS passed on the same layouts. The kit's extra DRC rules, which those runs leave out, were not
+  run on the release 1.2 GDS (they passed with no marker on release 1.1's,
+  run record "Extra DRC rules").
+* The clock rule's double spacing. Sign-off's routing check holds the nets
+  of a non-default rule to the LEF's spacing, not to the rule's, so the
+  spacing that the route and the ECO routing keep from the 375 rule nets
+  is the router's alone.
 * The reset bound of one period, which the models cannot hold (section
   Resets).
+* The breakdown of the power by group and by unit on these layouts (section
+  Supplies and grid).
+* A release run of sign-off from a fresh clone on these layouts (see the
+  introduction).
