@@ -49,6 +49,16 @@ Commit      Result        Time      Note
                                     checks and equivalence
 14a7645     pass          1,084 s   the same, after the timing procedure was
                                     shared by three stages
+aecf03c     pass          1,941 s   release 1.2's first layouts, with the power
+                                    recovery's RTL and the two equivalence jobs
+5e186f3     fail          stopped   the layout with release 1.1's pins: the
+                                    spare check's chain tracer stopped at 8
+                                    buffers and read chain 4 as ending after
+                                    153 flops (the scan shift simulation
+                                    passed it); stopped after that finding
+27688e4     pass          1,655 s   the tracer fixed; the clock-gate benches,
+                                    the pin check and its fault included, beside
+                                    the fresh-clone release run of the same commit
 ==========  ============  ========  ==============================================
 
 CI thus stays near the 30 minutes that it aims at, with the flow to GDS,
