@@ -1015,7 +1015,10 @@ power recovery's netlist it put the first stage by the rst_mem_n pin and
 the second beside the FIFO, 1.7 mm apart, which pulled the clk_mem tree
 down to the south edge. Both stages now join the output region by name
 (``top_level_regions`` in the flow's settings), beside the read side that
-they reset.
+they reset. The clk_core reset synchronizer, which no setting places, now
+sits beside it too, 1.8 mm from the rst_core_n pin in a straight line (2.5 mm along the axes); its two stages
+stand 4 um apart, and the pin reaches the first in 1.605 ns at slow, within
+the constraints' bound of one clk_core period.
 
 Clock tree
 ==========
