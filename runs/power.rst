@@ -210,6 +210,12 @@ power.
 The base of release 1.2
 =======================
 
+The layouts of this section and the next (commit a9cbcf4 and before) were
+the first candidate of release 1.2. They were held back for moved pins and
+a split reset synchronizer, and the released layouts keep release 1.1's
+pins (run record "Release 1.2: the first candidate, held back"); their
+figures are in that record.
+
 Whole sign-off of the base's layout with ``--record`` (``make signoff-run``,
 commit 0a9c5fe's layout, 1 h 2 min, beside the ECO revision's run and the
 release 1.1.1 run): SIGNOFF PASS, 29 checks (the record is written, not
