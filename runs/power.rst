@@ -212,7 +212,7 @@ The base of release 1.2
 
 The layouts of this section and the next (commit a9cbcf4 and before) were
 the first candidate of release 1.2. They were held back for moved pins and
-a split reset synchronizer, and the released layouts keep release 1.1's
+a split reset synchronizer, and the layouts that replaced them keep release 1.1's
 pins (run record "Release 1.2: the first candidate, held back"); their
 figures are in that record.
 
