@@ -119,14 +119,23 @@ is synthesis's (macros included)::
     1 to 4, reserve 0.25 on   84.70     44.15     +0.394    +0.092 / +0.024       137,685  3,619,646
       Metal2 and Metal3
     1 to 5, the base of 1.2   84.43     44.42     +0.285    +0.061 / +0.030       138,319  3,619,646
+    6. release 1.1's pins,    82.09     46.76     +0.449    +0.170 / +0.101       136,406  3,619,646
+      reset synchronizer
+      together, lead 1.2 ns
 
 The first layout was routed with the global router's one-track overflow
 let through for the measurement alone (a scratch copy of the route stage);
 the others route with none. Its 140,492 cells are repair buffers that the
 placement of that netlist needed; the gated netlist's own layout has 137,685.
-The last row is sign-off's figure on the routed base of release 1.2 (the
-whole sign-off run with ``--record``, section below); its flow slacks are
-those of the same layout.
+Rows 1 to 5 end in sign-off's figure on the first candidate's routed base
+(the whole sign-off run with ``--record``, section below); its flow slacks
+are those of the same layout. The last row is sign-off's figure on the
+base that replaced it (run record "Release 1.2: the first candidate, held
+back"), whose clock tree no longer pads three quadrants up to a slow
+fourth: 4,211 clock buffers and inverters against 4,404, the clock network
+39.46 mW against 41.88. Its sign-off setup slack is +0.207 ns and hold
++0.060 ns (fast). Its cell count is sign-off's (placed_cells), which gives
+138,306 for the row above.
 
 Where the 44.15 mW of changes 1 to 4 came from, by unit, from the two
 layouts' per-cell power (sign-off's power check)::
