@@ -477,3 +477,13 @@ run's record in this folder. The mutant draws and coverage are recorded in
      - DRC 0, LVS pass, frozen 12 of 12; mutants 29/30, 18/20 and 26/30, 16/20
      - cell area 2.5324 mm2
      - Release 1.2: the first candidate, held back
+   * - Release 1.2: make signoff --release from a fresh clone
+     - 27688e4
+     - SIGNOFF PASS both, 30 checks each (lock 3/3, frozen 12/12, records 17/17); every project check
+     - sign-off +0.207 (base), +0.208 (ECO)
+     - 0
+     - sign-off +0.060 (fast)
+     - 0
+     - DRC 0, LVS pass; 2 h 30 min, 14.7 GB
+     - 136,406 placed; 82.09 and 82.11 mW
+     - Release 1.2

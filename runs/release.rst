@@ -458,3 +458,57 @@ revisions, 3 of the rule's 375 nets by +4.4 fF in all (at most +1.6 fF,
 +13.1 fF, ``clknet_leaf_58_clock_bar_south_west_1_net``, coupled to the
 ECO's buffered ``u_column_sum.at_q[5]``). The ECO's clk_core register
 arrivals in its views are 1.4 ps later at the mean than the base's.
+
+===========
+Release 1.2
+===========
+
+Release 1.2 is commit 27688e4. ``make signoff SIGNOFF_FLAGS=--release``
+ran from a fresh clone of it (``/var/cache/rel12b/main``, the lock beside
+it, an empty home and build folder) from 17:10 on 25 December 2026, beside
+the CI trial of the same commit for its first half hour: 2 h 30 min 19 s of wall
+time, a peak of 14.7 GB, exit 0. Its final DEFs are byte for byte the working
+build's, on which the record runs of the run record "Release 1.2: the
+first candidate, held back" were made.
+
+Base revision::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 500 s
+    PASS  slack        63 of 63 items passed, 896 s
+    PASS  power        4 of 4 items passed, 1514 s
+    PASS  lvs          11 of 11 items passed, 1751 s
+    PASS  drc          3 of 3 items passed, 1857 s
+    PASS  gatesim      20 of 20 items passed, 3690 s
+    PASS  mutants      2 of 2 items passed, 3842 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rxd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+ECO revision, in its patched copy::
+
+    PASS  frozen       12 of 12 items passed, 463 s
+    PASS  lvs          11 of 11 items passed, 1169 s
+    PASS  equiv        6 of 6 items passed, 1296 s
+    PASS  slack        63 of 63 items passed, 1297 s
+    PASS  drc          3 of 3 items passed, 1802 s
+    PASS  power        4 of 4 items passed, 2382 s
+    PASS  gatesim      20 of 20 items passed, 3362 s
+    PASS  mutants      13 of 13 items passed, 3399 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rxd_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Every project check passed, 58 fault inputs among them seen to fail:
+the layout, floorplan (with the pin check), clock, spare, scan and
+four-state checks, equivalence of both revisions, ``make eco-masks``,
+both revisions' view checks, ``views-rc-check``, the clock reports and the
+wire-resistance spreads of both, and the 7-lane bubble run.
+
+Side by side with release 1.1.1, from the two releases' own fresh-clone
+runs: ``runs/release-1.2-figures.rst``, written by
+``scripts/release_figures.py`` (its command is in the file), with the power
+by group of ``make power-breakdown`` on the record runs of the same
+layouts (``runs/power``), whose totals equal these runs' figures.
+
+Not run: the kit's extra DRC rules on either GDS of this release (about
+3.5 hours and 16 GB each); they passed with no marker on the first
+candidate's base GDS (section above).
