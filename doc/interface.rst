@@ -108,8 +108,12 @@ Bits       Field
 =========  =================================================================
 
 A score is invalid when its background is too close to singular for FP32, when
-the result is not finite, or when its centre pixel is flagged. The exact rule
-is given in *Tanana-RXD detector: specification*, section Marks. An invalid
+the result is not finite, or when its centre pixel is flagged. A valid score
+is within 2^-8 of the exact b' * inverse(A) * b, as a fraction of that value,
+unless its background is a chain of partly cancelling components, which the
+test for near-singular backgrounds does not see. The exact rule and that
+exception are given in *Tanana-RXD detector: specification*, section Marks.
+An invalid
 score is sent as +0.0 with anomaly clear. A valid score is anomalous when it
 is above the threshold by the IEEE comparison, so +0.0 and -0.0 compare
 equal, a subnormal threshold is ordered by its value, and a NaN threshold

@@ -59,7 +59,7 @@ their exact load conditions (``threshold_q`` 0.21 mW, ``line_last_q`` 0.05 mW,
 ``token_pixel_q`` 61 flops, 0.33 mW). The threshold copy opens at each token
 start and from a reset until the port is enabled (32 flops, 0.21 mW). The
 lanes' multiply-add stages stay ungated, because the schedule issues an
-operation in 118 of its 120 slots.
+operation in 113 of its 120 slots.
 
 2026-12-25, clock gates in the line buffer and the column sums. The power
 run of release 1.1 (typical corner, bench workload) found the registers below
@@ -297,13 +297,11 @@ depends only on this list, not on when each operation issues.
     s = MUL(y[0], z[0])
     for j in 1..5:  s = FMA(y[j], z[j], s)
     for j in 0..5:  t[j] = MUL(A[j][j], r[j])
-    q = t[0]
-    for j in 1..5:  q = MUL(q, t[j])
 
-The list has 118 operations in 120 slots, with SEED counted as one. They are
+The list has 113 operations in 120 slots, with SEED counted as one. They are
 35 for the off-diagonal entries W and L, 30 for the six reciprocals, 15 for
 the diagonal accumulations, 15 for the forward substitution, 12 for the
-weighted norm s and 11 for the conditioning product q.
+weighted norm s and 6 for the ratios t.
 
 Marks
 -----
@@ -311,7 +309,7 @@ Marks
 A score is invalid when any of these holds:
 
 * some pivot d[j] is not above zero (negative, zero, flushed or NaN)
-* q is not below 2^20, which includes infinity and NaN
+* some ratio t[j] is not below 2^13, which includes infinity and NaN
 * s is not finite
 * the bad-pixel mark is set
 
@@ -321,38 +319,59 @@ the ECO revision it is set when any pixel of the outer window is flagged
 
 Each pivot is tested on the operand of its SEED operation, as that operation
 issues. A pivot with a zero exponent field counts as zero, as every FMA input
-does. q is tested when the final q is written back, one cycle before the
-final s, and the score leaves when s is written back.
+does. Each t[j] is tested when it is written back, and all six are written
+back before the final s, where the score leaves.
 
 An invalid score is sent as +0.0 with the anomaly bit clear. A valid score is
 anomalous when it is above the threshold by the IEEE comparison, and never
 when the threshold is NaN. A subnormal threshold is ordered by its value,
 because only the solver flushes subnormals.
 
-The product q measures how close the background is to singular. Each t[j] is
-about A[j][j] / d[j], so q is the product of the diagonal of A divided by its
-determinant. In exact arithmetic every pivot is its diagonal entry minus a
-non-negative term, so every ratio is at least one and q bounds each of them.
-Each FP32 operation adds a relative error of up to 2^-24, and that error
-reaches the pivots multiplied by about q. A bound of 2^20 on q therefore keeps
-the pivots' relative error under about 2^-4.
+The ratio t[j] is about A[j][j] / d[j], and it tells how much of component j
+the components before it explain. It is 1 for a component that is
+uncorrelated with them and grows as 1 / (1 - R^2), where R^2 is the share of
+its variance that they explain. The pivot d[j] is A[j][j] less that share, so
+the roundings of A to FP32 and of the accumulation, each up to 2^-24 of
+A[j][j], reach d[j] multiplied by t[j]. Where one weak direction dominates,
+the model's tests against exact arithmetic saw score errors of up to
+4.75 * t[j] * 2^-24 (600 windows with ratios from 1 to 2^24). We allow a
+factor of 8, so a bound of 2^13 keeps such a score within 8 * 2^13 * 2^-24 =
+2^-8 of the exact value, and a ratio at the bound is where that error can
+first reach 2^-8. The near-singular windows of the testbench's singular case
+have t[1] of 8.3e5 and 8.8e5 and scores about 20% low, and they are marked.
+
+The bound is on each ratio, not on their product. A window across the edge
+of two materials has several moderately weak directions, with ratios of 20 to
+120. Their product, the reciprocal determinant of the background's
+correlation matrix, reaches 2^27 to 2^29 there, although FP32 solves such a
+window to about 2e-6.
 
 A bound on each pivot alone is not enough. Take a 9x9 background in which s
 and e are +1 or -1, balanced and uncorrelated, with x1 = 501s, x2 = x1 + e and
 x3 = 500e, and x4 to x6 independent. The background is exactly singular, but
 FP32 rounding leaves the third pivot d[2] at about 15.8 million, far above
 2^-20 * A[2][2] = 1,236. A centre of (0, 0, 500, 0, 0, 0) then scores a
-plausible 82. Worked through the operation list, q comes to about 2^24 for
-this background, so the score is marked invalid. A background in which
-components 1 and 2 are equal (four pixels at +1, two at -1, the rest 0) leaves
-d[1] at about 2.5e-5 and gives q of about 2^24 as well.
+plausible 82. Its ratio t[1] is about 2.5e5, because x2 differs from x1 only
+by e, so the score is marked invalid. A background in which components 1 and
+2 are equal (four pixels at +1, two at -1, the rest 0) leaves d[1] at about
+2.5e-5 and t[1] at about 1.7e7.
+
+The ratios cannot see every weak direction. Where each component partly
+cancels the ones before it and keeps a fresh part of its own (the pattern of
+a Kahan matrix), every ratio stays small while the smallest eigenvalue of
+the correlation matrix is far smaller. The model's tests hold one such 9x9
+background, with ratios up to 1,363 and a smallest eigenvalue of 1 / 393,000,
+whose valid score is 3.1% from the exact value. A test that sees these
+backgrounds needs the diagonal of the inverse of A, about 50 operations more,
+and the operation list leaves 7 slots free.
 
 The reference model implements these operations in the same order, so the
 testbench compares every score bit for bit. Because the model shares the
-block's rounding, it cannot find a case like the one above by itself. The
+block's rounding, it cannot find a case like the ones above by itself. The
 model is therefore also checked against an exact rational evaluation of
-b' * inverse(A) * b, and both singular backgrounds are directed tests that
-expect an invalid score.
+b' * inverse(A) * b, and the singular case of the testbench holds both
+singular backgrounds, the near-singular and material-boundary windows, and a
+window just inside and one just outside the bound for each of t[1] to t[5].
 
 Units
 =====

@@ -245,7 +245,7 @@ module rxd_lane
     end else begin
       write_q <= {write_q[LATENCY-2:0], issue_q.valid && issue_q.write};
       emit_q <= {emit_q[LATENCY-2:0], issue_q.valid && issue_q.emit};
-      check_q <= {check_q[LATENCY-2:0], issue_q.valid && issue_q.check_q};
+      check_q <= {check_q[LATENCY-2:0], issue_q.valid && issue_q.check};
     end
   end
 
@@ -316,16 +316,16 @@ module rxd_lane
   // marks
 
   logic pivot_bad;
-  logic quality_bad;
+  logic ratio_bad;
   logic score_infinite;
 
   // A pivot must be above zero; a zero exponent field reads as zero
   assign pivot_bad = operand_a[31] || operand_a[30:23] == 8'd0
                      || (operand_a[30:23] == 8'hFF && operand_a[22:0] != 23'd0);
 
-  // q must be below 2**20 (biased exponent 147), NaN included
-  assign quality_bad = (!fma_result[31] && fma_result[30:23] >= 8'd147)
-                       || (fma_result[30:23] == 8'hFF && fma_result[22:0] != 23'd0);
+  // Each ratio A[j][j] / d[j] must be below 2**13 (biased exponent 140), NaN included
+  assign ratio_bad = (!fma_result[31] && fma_result[30:23] >= 8'd140)
+                     || (fma_result[30:23] == 8'hFF && fma_result[22:0] != 23'd0);
 
   assign score_infinite = fma_result[30:23] == 8'hFF;
 
@@ -353,7 +353,7 @@ module rxd_lane
           if (issue_q.valid && issue_q.seed && issue_context_q == 1'(c) && pivot_bad) begin
             invalid_q[c] <= 1'b1;
           end
-          if (writeback_check && writeback_context == 1'(c) && quality_bad) begin
+          if (writeback_check && writeback_context == 1'(c) && ratio_bad) begin
             invalid_q[c] <= 1'b1;
           end
           if (writeback_emit && writeback_context == 1'(c)) begin

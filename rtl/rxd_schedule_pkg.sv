@@ -17,14 +17,14 @@ package rxd_schedule_pkg;
   localparam int SOURCE_MINUS_ZERO = 66;
 
   // port a sources
-  localparam int A_SOURCES = 22;
+  localparam int A_SOURCES = 23;
   localparam int A_BITS = 5;
-  localparam int A_SOURCE [A_SOURCES] = '{0, 1, 2, 3, 4, 5, 6, 9, 10, 13, 14, 15, 18, 19, 20, 21, 23, 27, 28, 29, 30, SOURCE_BYPASS};
+  localparam int A_SOURCE [A_SOURCES] = '{0, 1, 2, 3, 4, 5, 6, 7, 9, 10, 12, 13, 14, 15, 17, 19, 20, 21, 26, 27, 29, 30, SOURCE_BYPASS};
 
   // port b sources
   localparam int B_SOURCES = 12;
   localparam int B_BITS = 4;
-  localparam int B_SOURCE [B_SOURCES] = '{0, 1, 3, 4, 7, 10, 12, 18, 21, 27, 29, SOURCE_BYPASS};
+  localparam int B_SOURCE [B_SOURCES] = '{1, 3, 4, 10, 15, 21, 22, 25, 27, 28, 29, SOURCE_BYPASS};
 
   // port c sources
   localparam int C_SOURCES = 26;
@@ -38,7 +38,7 @@ package rxd_schedule_pkg;
     logic negate;
     logic write;
     logic emit;
-    logic check_q;
+    logic check;
     logic [A_BITS-1:0] source_a;
     logic [B_BITS-1:0] source_b;
     logic [C_BITS-1:0] source_c;
@@ -49,124 +49,119 @@ package rxd_schedule_pkg;
     slot_t entry;
     entry = '0;
     case (slot)
-      0: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(0), B_BITS'(0), C_BITS'(0), REGISTER_BITS'(27)};  // 0: x = SEED(d0)
-      1: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(9), B_BITS'(2), C_BITS'(7), REGISTER_BITS'(7)};  // 121: s = FMA(y1, z1, s)
-      2: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(13), B_BITS'(1), C_BITS'(4), REGISTER_BITS'(13)};  // 122: W53 += -W52*L32
-      3: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(13), B_BITS'(9), C_BITS'(5), REGISTER_BITS'(4)};  // 123: W54 += -W52*L42
-      4: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(16), B_BITS'(0), C_BITS'(0), REGISTER_BITS'(18)};  // 124: x = SEED(d3)
-      5: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, A_BITS'(0), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(0)};  // 5: e = NFMA(d0, x, 1.0)
-      6: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(0), B_BITS'(6), C_BITS'(25), REGISTER_BITS'(6)};  // 126: y2 = MUL(z2, r2)
-      7: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(11), B_BITS'(7), C_BITS'(25), REGISTER_BITS'(6)};  // 127: q = MUL(q, t1)
-      8: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(17), B_BITS'(6), C_BITS'(1), REGISTER_BITS'(7)};  // 128: z4 += -L42*z2
-      9: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, A_BITS'(16), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(0)};  // 129: e = NFMA(d3, x, 1.0)
-      10: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(17), B_BITS'(11), C_BITS'(21), REGISTER_BITS'(27)};  // 10: x = FMA(x, e, x)
-      11: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(19), B_BITS'(6), C_BITS'(3), REGISTER_BITS'(5)};  // 131: z5 += -L52*z2
-      12: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(6), B_BITS'(6), C_BITS'(4), REGISTER_BITS'(8)};  // 132: s = FMA(y2, z2, s)
-      13: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(8), B_BITS'(1), C_BITS'(12), REGISTER_BITS'(0)};  // 133: W43 += -W42*L32
-      14: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(12), B_BITS'(11), C_BITS'(13), REGISTER_BITS'(2)};  // 134: x = FMA(x, e, x)
-      15: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, A_BITS'(0), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(0)};  // 15: e = NFMA(d0, x, 1.0)
-      16: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, A_BITS'(5), B_BITS'(0), C_BITS'(25), REGISTER_BITS'(0)};  // 136: t2 = MUL(A22, r2)
-      17: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(8), B_BITS'(9), C_BITS'(11), REGISTER_BITS'(6)};  // 137: d4 += -W42*L42
-      18: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(13), B_BITS'(10), C_BITS'(0), REGISTER_BITS'(11)};  // 138: d5 += -W52*L52
-      19: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, A_BITS'(16), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(0)};  // 139: e = NFMA(d3, x, 1.0)
-      20: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(17), B_BITS'(11), C_BITS'(21), REGISTER_BITS'(27)};  // 20: r0 = FMA(x, e, x)
-      21: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(6), B_BITS'(11), C_BITS'(25), REGISTER_BITS'(2)};  // 141: q = MUL(q, t2)
-      24: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(2), B_BITS'(11), C_BITS'(0), REGISTER_BITS'(10)};  // 144: r3 = FMA(x, e, x)
-      25: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(1), B_BITS'(11), C_BITS'(25), REGISTER_BITS'(1)};  // 25: L10 = MUL(W10, r0)
-      26: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(3), B_BITS'(9), C_BITS'(25), REGISTER_BITS'(4)};  // 26: L20 = MUL(W20, r0)
-      27: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(6), B_BITS'(9), C_BITS'(25), REGISTER_BITS'(3)};  // 27: L30 = MUL(W30, r0)
-      28: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(8), B_BITS'(9), C_BITS'(25), REGISTER_BITS'(7)};  // 28: L40 = MUL(W40, r0)
-      29: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(0), B_BITS'(11), C_BITS'(25), REGISTER_BITS'(0)};  // 149: L43 = MUL(W43, r3)
-      30: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(1), B_BITS'(11), C_BITS'(0), REGISTER_BITS'(28)};  // 30: d1 += -W10*L10
-      31: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(3), B_BITS'(1), C_BITS'(1), REGISTER_BITS'(29)};  // 31: W21 += -W20*L10
-      32: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(3), B_BITS'(3), C_BITS'(2), REGISTER_BITS'(12)};  // 32: d2 += -W20*L20
-      33: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(6), B_BITS'(1), C_BITS'(4), REGISTER_BITS'(13)};  // 33: W31 += -W30*L10
-      34: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(0), B_BITS'(11), C_BITS'(3), REGISTER_BITS'(6)};  // 154: d4 += -W43*L43
-      35: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(21), B_BITS'(0), C_BITS'(0), REGISTER_BITS'(30)};  // 35: x = SEED(d1)
-      36: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(6), B_BITS'(2), C_BITS'(6), REGISTER_BITS'(8)};  // 36: d3 += -W30*L30
-      37: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(8), B_BITS'(3), C_BITS'(8), REGISTER_BITS'(6)};  // 37: W42 += -W40*L20
-      38: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(8), B_BITS'(2), C_BITS'(9), REGISTER_BITS'(16)};  // 38: W43 += -W40*L30
-      39: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(21), B_BITS'(0), C_BITS'(0), REGISTER_BITS'(18)};  // 159: x = SEED(d4)
-      40: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, A_BITS'(18), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(0)};  // 40: e = NFMA(d1, x, 1.0)
-      41: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(6), B_BITS'(3), C_BITS'(5), REGISTER_BITS'(19)};  // 41: W32 += -W30*L20
-      42: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(8), B_BITS'(4), C_BITS'(10), REGISTER_BITS'(17)};  // 42: d4 += -W40*L40
-      43: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(11), B_BITS'(1), C_BITS'(11), REGISTER_BITS'(30)};  // 43: W51 += -W50*L10
-      44: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, A_BITS'(6), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(0)};  // 164: e = NFMA(d4, x, 1.0)
-      45: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(20), B_BITS'(11), C_BITS'(22), REGISTER_BITS'(18)};  // 45: x = FMA(x, e, x)
-      46: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(11), B_BITS'(4), C_BITS'(14), REGISTER_BITS'(22)};  // 46: W54 += -W50*L40
-      47: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(11), B_BITS'(3), C_BITS'(12), REGISTER_BITS'(4)};  // 47: W52 += -W50*L20
-      48: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(9), B_BITS'(0), C_BITS'(1), REGISTER_BITS'(4)};  // 168: W54 += -W53*L43
-      49: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(12), B_BITS'(11), C_BITS'(13), REGISTER_BITS'(6)};  // 169: x = FMA(x, e, x)
-      50: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(11), B_BITS'(2), C_BITS'(13), REGISTER_BITS'(7)};  // 50: W53 += -W50*L30
-      51: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(1), B_BITS'(8), C_BITS'(16), REGISTER_BITS'(3)};  // 51: z1 += -L10*z0
-      52: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(4), B_BITS'(8), C_BITS'(17), REGISTER_BITS'(23)};  // 52: z2 += -L20*z0
-      53: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(3), B_BITS'(8), C_BITS'(18), REGISTER_BITS'(24)};  // 53: z3 += -L30*z0
-      54: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, A_BITS'(6), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(0)};  // 174: e = NFMA(d4, x, 1.0)
-      55: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(15), B_BITS'(4), C_BITS'(19), REGISTER_BITS'(25)};  // 55: z4 += -L40*z0
-      56: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(9), B_BITS'(5), C_BITS'(25), REGISTER_BITS'(6)};  // 176: L53 = MUL(W53, r3)
-      57: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, A_BITS'(15), B_BITS'(9), C_BITS'(25), REGISTER_BITS'(0)};  // 57: y0 = MUL(z0, r0)
-      58: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(11), B_BITS'(9), C_BITS'(25), REGISTER_BITS'(0)};  // 58: L50 = MUL(W50, r0)
-      59: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(6), B_BITS'(11), C_BITS'(3), REGISTER_BITS'(18)};  // 179: r4 = FMA(x, e, x)
-      60: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(0), B_BITS'(9), C_BITS'(25), REGISTER_BITS'(15)};  // 60: t0 = MUL(A00, r0)
-      61: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(9), B_BITS'(11), C_BITS'(7), REGISTER_BITS'(9)};  // 181: d5 += -W53*L53
-      62: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(21), B_BITS'(8), C_BITS'(25), REGISTER_BITS'(11)};  // 62: s = MUL(y0, z0)
-      63: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(11), B_BITS'(11), C_BITS'(15), REGISTER_BITS'(27)};  // 63: d5 += -W50*L50
-      64: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(4), B_BITS'(11), C_BITS'(25), REGISTER_BITS'(4)};  // 184: L54 = MUL(W54, r4)
-      65: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, A_BITS'(7), B_BITS'(5), C_BITS'(25), REGISTER_BITS'(0)};  // 185: t3 = MUL(A33, r3)
-      66: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(8), B_BITS'(1), C_BITS'(7), REGISTER_BITS'(1)};  // 66: W41 += -W40*L10
-      67: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, A_BITS'(18), B_BITS'(7), C_BITS'(24), REGISTER_BITS'(0)};  // 67: e = NFMA(d1, x, 1.0)
-      68: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(10), B_BITS'(7), C_BITS'(25), REGISTER_BITS'(3)};  // 188: t4 = MUL(A44, r4)
-      69: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(4), B_BITS'(11), C_BITS'(6), REGISTER_BITS'(2)};  // 189: d5 += -W54*L54
-      70: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, A_BITS'(2), B_BITS'(11), C_BITS'(25), REGISTER_BITS'(0)};  // 190: q = MUL(q, t3)
-      71: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, A_BITS'(15), B_BITS'(2), C_BITS'(18), REGISTER_BITS'(0)};  // 191: z3 += -L31*z1
-      72: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(12), B_BITS'(11), C_BITS'(13), REGISTER_BITS'(18)};  // 72: r1 = FMA(x, e, x)
-      73: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(0), B_BITS'(8), C_BITS'(20), REGISTER_BITS'(26)};  // 73: z5 += -L50*z0
-      74: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(21), B_BITS'(0), C_BITS'(0), REGISTER_BITS'(9)};  // 194: x = SEED(d5)
-      75: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(21), B_BITS'(2), C_BITS'(25), REGISTER_BITS'(1)};  // 195: q = MUL(q, t4)
-      76: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(1), B_BITS'(6), C_BITS'(23), REGISTER_BITS'(0)};  // 196: z3 += -L32*z2
-      77: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(9), B_BITS'(11), C_BITS'(25), REGISTER_BITS'(21)};  // 77: L31 = MUL(W31, r1)
-      78: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(19), B_BITS'(7), C_BITS'(25), REGISTER_BITS'(0)};  // 78: L21 = MUL(W21, r1)
+      1: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(0), B_BITS'(0), C_BITS'(0), REGISTER_BITS'(27)};  // 1: x = SEED(d0)
+      3: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(7), B_BITS'(4), C_BITS'(4), REGISTER_BITS'(6)};  // 123: x = FMA(x, e, x)
+      4: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(14), B_BITS'(0), C_BITS'(7), REGISTER_BITS'(7)};  // 124: d5 += -W52*L52
+      5: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(19), B_BITS'(5), C_BITS'(25), REGISTER_BITS'(11)};  // 125: s = MUL(y0, z0)
+      6: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(0), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(28)};  // 6: e = NFMA(d0, x, 1.0)
+      8: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, A_BITS'(6), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(0)};  // 128: e = NFMA(d3, x, 1.0)
+      10: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(10), B_BITS'(7), C_BITS'(25), REGISTER_BITS'(1)};  // 130: L42 = MUL(W42, r2)
+      11: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(18), B_BITS'(10), C_BITS'(7), REGISTER_BITS'(6)};  // 131: s = FMA(y1, z1, s)
+      13: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(6), B_BITS'(11), C_BITS'(3), REGISTER_BITS'(15)};  // 133: r3 = FMA(x, e, x)
+      15: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(19), B_BITS'(9), C_BITS'(21), REGISTER_BITS'(27)};  // 15: x = FMA(x, e, x)
+      16: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(14), B_BITS'(0), C_BITS'(17), REGISTER_BITS'(8)};  // 136: W54 += -W52*L42
+      17: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(1), B_BITS'(3), C_BITS'(5), REGISTER_BITS'(6)};  // 137: z4 += -L42*z2
+      18: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(2), B_BITS'(11), C_BITS'(25), REGISTER_BITS'(10)};  // 138: L43 = MUL(W43, r3)
+      19: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(4), B_BITS'(4), C_BITS'(25), REGISTER_BITS'(0)};  // 139: L53 = MUL(W53, r3)
+      20: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, A_BITS'(0), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(0)};  // 20: e = NFMA(d0, x, 1.0)
+      21: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(3), B_BITS'(4), C_BITS'(25), REGISTER_BITS'(4)};  // 141: y3 = MUL(z3, r3)
+      22: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(0), B_BITS'(3), C_BITS'(3), REGISTER_BITS'(6)};  // 142: s = FMA(y2, z2, s)
+      23: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(4), B_BITS'(11), C_BITS'(5), REGISTER_BITS'(1)};  // 143: W54 += -W53*L43
+      24: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(4), B_BITS'(11), C_BITS'(4), REGISTER_BITS'(4)};  // 144: d5 += -W53*L53
+      25: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(19), B_BITS'(11), C_BITS'(21), REGISTER_BITS'(28)};  // 25: r0 = FMA(x, e, x)
+      26: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(9), B_BITS'(1), C_BITS'(3), REGISTER_BITS'(15)};  // 146: z4 += -L43*z3
+      27: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(10), B_BITS'(0), C_BITS'(11), REGISTER_BITS'(6)};  // 147: d4 += -W42*L42
+      28: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(4), B_BITS'(1), C_BITS'(3), REGISTER_BITS'(7)};  // 148: s = FMA(y3, z3, s)
+      29: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, A_BITS'(8), B_BITS'(4), C_BITS'(25), REGISTER_BITS'(0)};  // 149: t3 = MUL(A33, r3)
+      30: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(1), B_BITS'(11), C_BITS'(25), REGISTER_BITS'(1)};  // 30: L10 = MUL(W10, r0)
+      31: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(3), B_BITS'(9), C_BITS'(25), REGISTER_BITS'(27)};  // 31: L20 = MUL(W20, r0)
+      32: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(6), B_BITS'(9), C_BITS'(25), REGISTER_BITS'(3)};  // 32: L30 = MUL(W30, r0)
+      33: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(9), B_BITS'(9), C_BITS'(25), REGISTER_BITS'(4)};  // 33: L40 = MUL(W40, r0)
+      34: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(2), B_BITS'(3), C_BITS'(3), REGISTER_BITS'(2)};  // 154: d4 += -W43*L43
+      35: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(1), B_BITS'(11), C_BITS'(0), REGISTER_BITS'(7)};  // 35: d1 += -W10*L10
+      36: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(3), B_BITS'(0), C_BITS'(1), REGISTER_BITS'(29)};  // 36: W21 += -W20*L10
+      37: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(3), B_BITS'(8), C_BITS'(2), REGISTER_BITS'(12)};  // 37: d2 += -W20*L20
+      38: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(6), B_BITS'(0), C_BITS'(4), REGISTER_BITS'(13)};  // 38: W31 += -W30*L10
+      39: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(22), B_BITS'(0), C_BITS'(0), REGISTER_BITS'(6)};  // 159: x = SEED(d4)
+      40: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(22), B_BITS'(0), C_BITS'(0), REGISTER_BITS'(30)};  // 40: x = SEED(d1)
+      41: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(6), B_BITS'(1), C_BITS'(6), REGISTER_BITS'(11)};  // 41: d3 += -W30*L30
+      42: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(9), B_BITS'(8), C_BITS'(8), REGISTER_BITS'(8)};  // 42: W42 += -W40*L20
+      43: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(9), B_BITS'(1), C_BITS'(9), REGISTER_BITS'(6)};  // 43: W43 += -W40*L30
+      44: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, A_BITS'(2), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(0)};  // 164: e = NFMA(d4, x, 1.0)
+      45: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, A_BITS'(7), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(0)};  // 45: e = NFMA(d1, x, 1.0)
+      46: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(9), B_BITS'(0), C_BITS'(7), REGISTER_BITS'(30)};  // 46: W41 += -W40*L10
+      47: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(6), B_BITS'(8), C_BITS'(5), REGISTER_BITS'(17)};  // 47: W32 += -W30*L20
+      48: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(13), B_BITS'(9), C_BITS'(25), REGISTER_BITS'(10)};  // 48: L50 = MUL(W50, r0)
+      49: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(6), B_BITS'(11), C_BITS'(3), REGISTER_BITS'(2)};  // 169: x = FMA(x, e, x)
+      50: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(21), B_BITS'(11), C_BITS'(22), REGISTER_BITS'(7)};  // 50: x = FMA(x, e, x)
+      51: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(13), B_BITS'(8), C_BITS'(12), REGISTER_BITS'(19)};  // 51: W52 += -W50*L20
+      52: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(9), B_BITS'(2), C_BITS'(10), REGISTER_BITS'(16)};  // 52: d4 += -W40*L40
+      53: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(13), B_BITS'(2), C_BITS'(14), REGISTER_BITS'(23)};  // 53: W54 += -W50*L40
+      54: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, A_BITS'(2), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(0)};  // 174: e = NFMA(d4, x, 1.0)
+      55: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, A_BITS'(7), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(0)};  // 55: e = NFMA(d1, x, 1.0)
+      56: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(13), B_BITS'(3), C_BITS'(15), REGISTER_BITS'(7)};  // 56: d5 += -W50*L50
+      57: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(13), B_BITS'(0), C_BITS'(11), REGISTER_BITS'(4)};  // 57: W51 += -W50*L10
+      58: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(19), B_BITS'(5), C_BITS'(17), REGISTER_BITS'(18)};  // 58: z2 += -L20*z0
+      59: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(2), B_BITS'(11), C_BITS'(0), REGISTER_BITS'(10)};  // 179: r4 = FMA(x, e, x)
+      60: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(7), B_BITS'(11), C_BITS'(4), REGISTER_BITS'(3)};  // 60: r1 = FMA(x, e, x)
+      61: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(3), B_BITS'(5), C_BITS'(18), REGISTER_BITS'(24)};  // 61: z3 += -L30*z0
+      62: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(4), B_BITS'(5), C_BITS'(19), REGISTER_BITS'(25)};  // 62: z4 += -L40*z0
+      63: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(13), B_BITS'(1), C_BITS'(13), REGISTER_BITS'(22)};  // 63: W53 += -W50*L30
+      64: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(1), B_BITS'(11), C_BITS'(25), REGISTER_BITS'(1)};  // 184: L54 = MUL(W54, r4)
+      65: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(20), B_BITS'(11), C_BITS'(25), REGISTER_BITS'(1)};  // 65: L21 = MUL(W21, r1)
+      66: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(21), B_BITS'(1), C_BITS'(25), REGISTER_BITS'(27)};  // 66: L41 = MUL(W41, r1)
+      67: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(4), B_BITS'(1), C_BITS'(25), REGISTER_BITS'(15)};  // 67: L51 = MUL(W51, r1)
+      68: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(1), B_BITS'(5), C_BITS'(16), REGISTER_BITS'(29)};  // 68: z1 += -L10*z0
+      69: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(1), B_BITS'(11), C_BITS'(1), REGISTER_BITS'(2)};  // 189: d5 += -W54*L54
+      70: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(20), B_BITS'(11), C_BITS'(8), REGISTER_BITS'(12)};  // 70: d2 += -W21*L21
+      71: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(11), B_BITS'(0), C_BITS'(12), REGISTER_BITS'(10)};  // 71: W32 += -W31*L21
+      72: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(21), B_BITS'(8), C_BITS'(11), REGISTER_BITS'(16)};  // 72: d4 += -W41*L41
+      73: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(4), B_BITS'(0), C_BITS'(14), REGISTER_BITS'(17)};  // 73: W52 += -W51*L21
+      74: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(22), B_BITS'(0), C_BITS'(0), REGISTER_BITS'(4)};  // 194: x = SEED(d5)
+      75: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(22), B_BITS'(0), C_BITS'(0), REGISTER_BITS'(19)};  // 75: x = SEED(d2)
+      76: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, A_BITS'(9), B_BITS'(5), C_BITS'(20), REGISTER_BITS'(0)};  // 76: z5 += -L50*z0
+      77: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(4), B_BITS'(8), C_BITS'(17), REGISTER_BITS'(23)};  // 77: W54 += -W51*L41
+      78: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(17), B_BITS'(9), C_BITS'(25), REGISTER_BITS'(27)};  // 78: y0 = MUL(z0, r0)
       79: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, A_BITS'(2), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(0)};  // 199: e = NFMA(d5, x, 1.0)
-      80: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(20), B_BITS'(7), C_BITS'(25), REGISTER_BITS'(10)};  // 80: L51 = MUL(W51, r1)
-      81: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(0), B_BITS'(11), C_BITS'(4), REGISTER_BITS'(3)};  // 201: z4 += -L43*z3
-      82: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(0), B_BITS'(5), C_BITS'(25), REGISTER_BITS'(5)};  // 202: y3 = MUL(z3, r3)
-      83: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(19), B_BITS'(11), C_BITS'(8), REGISTER_BITS'(28)};  // 83: d2 += -W21*L21
-      84: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(7), B_BITS'(11), C_BITS'(6), REGISTER_BITS'(2)};  // 204: x = FMA(x, e, x)
-      85: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(1), B_BITS'(7), C_BITS'(25), REGISTER_BITS'(29)};  // 85: L41 = MUL(W41, r1)
-      86: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(0), B_BITS'(2), C_BITS'(17), REGISTER_BITS'(12)};  // 86: z2 += -L21*z1
-      87: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, A_BITS'(6), B_BITS'(0), C_BITS'(2), REGISTER_BITS'(0)};  // 207: z5 += -L53*z3
-      88: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(21), B_BITS'(0), C_BITS'(0), REGISTER_BITS'(23)};  // 88: x = SEED(d2)
-      89: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, A_BITS'(2), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(0)};  // 209: e = NFMA(d5, x, 1.0)
-      90: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(3), B_BITS'(7), C_BITS'(25), REGISTER_BITS'(0)};  // 210: y4 = MUL(z4, r4)
-      91: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, A_BITS'(5), B_BITS'(0), C_BITS'(5), REGISTER_BITS'(0)};  // 211: s = FMA(y3, z3, s)
-      92: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(4), B_BITS'(2), C_BITS'(23), REGISTER_BITS'(0)};  // 212: z5 += -L54*z4
-      93: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, A_BITS'(18), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(0)};  // 93: e = NFMA(d2, x, 1.0)
-      94: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(2), B_BITS'(11), C_BITS'(0), REGISTER_BITS'(3)};  // 214: r5 = FMA(x, e, x)
-      95: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(20), B_BITS'(8), C_BITS'(4), REGISTER_BITS'(7)};  // 95: W53 += -W51*L31
-      96: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(0), B_BITS'(2), C_BITS'(23), REGISTER_BITS'(2)};  // 216: s = FMA(y4, z4, s)
-      97: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(19), B_BITS'(2), C_BITS'(19), REGISTER_BITS'(4)};  // 97: z4 += -L41*z1
-      98: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(16), B_BITS'(11), C_BITS'(17), REGISTER_BITS'(23)};  // 98: x = FMA(x, e, x)
-      99: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, A_BITS'(14), B_BITS'(11), C_BITS'(25), REGISTER_BITS'(0)};  // 219: t5 = MUL(A55, r5)
-      100: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, A_BITS'(0), B_BITS'(2), C_BITS'(25), REGISTER_BITS'(0)};  // 220: y5 = MUL(z5, r5)
-      101: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(9), B_BITS'(0), C_BITS'(14), REGISTER_BITS'(28)};  // 101: W32 += -W31*L21
-      102: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(20), B_BITS'(0), C_BITS'(1), REGISTER_BITS'(19)};  // 102: W52 += -W51*L21
-      103: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, A_BITS'(18), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(0)};  // 103: e = NFMA(d2, x, 1.0)
-      104: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, A_BITS'(1), B_BITS'(11), C_BITS'(25), REGISTER_BITS'(0)};  // 224: q = MUL(q, t5)
-      105: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, A_BITS'(21), B_BITS'(0), C_BITS'(0), REGISTER_BITS'(0)};  // 225: s = FMA(y5, z5, s)
-      106: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(8), B_BITS'(2), C_BITS'(20), REGISTER_BITS'(6)};  // 106: z5 += -L51*z1
-      107: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(20), B_BITS'(10), C_BITS'(16), REGISTER_BITS'(8)};  // 107: W54 += -W51*L41
-      108: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(16), B_BITS'(11), C_BITS'(17), REGISTER_BITS'(0)};  // 108: r2 = FMA(x, e, x)
-      109: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(20), B_BITS'(5), C_BITS'(21), REGISTER_BITS'(2)};  // 109: d5 += -W51*L51
-      110: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(1), B_BITS'(0), C_BITS'(3), REGISTER_BITS'(10)};  // 110: W42 += -W41*L21
-      111: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(3), B_BITS'(7), C_BITS'(25), REGISTER_BITS'(13)};  // 111: y1 = MUL(z1, r1)
-      112: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(9), B_BITS'(8), C_BITS'(5), REGISTER_BITS'(16)};  // 112: d3 += -W31*L31
-      113: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(18), B_BITS'(11), C_BITS'(25), REGISTER_BITS'(1)};  // 113: L32 = MUL(W32, r2)
-      114: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(2), B_BITS'(7), C_BITS'(25), REGISTER_BITS'(18)};  // 114: t1 = MUL(A11, r1)
-      115: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(1), B_BITS'(10), C_BITS'(12), REGISTER_BITS'(16)};  // 115: d4 += -W41*L41
-      116: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(8), B_BITS'(0), C_BITS'(25), REGISTER_BITS'(27)};  // 116: L42 = MUL(W42, r2)
-      117: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(1), B_BITS'(8), C_BITS'(11), REGISTER_BITS'(17)};  // 117: W43 += -W41*L31
-      118: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(18), B_BITS'(11), C_BITS'(11), REGISTER_BITS'(23)};  // 118: d3 += -W32*L32
-      119: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(13), B_BITS'(0), C_BITS'(25), REGISTER_BITS'(29)};  // 119: L52 = MUL(W52, r2)
+      80: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, A_BITS'(10), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(0)};  // 80: e = NFMA(d2, x, 1.0)
+      81: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(13), B_BITS'(10), C_BITS'(23), REGISTER_BITS'(19)};  // 81: z5 += -L51*z1
+      82: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(19), B_BITS'(10), C_BITS'(19), REGISTER_BITS'(8)};  // 82: z4 += -L41*z1
+      83: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, A_BITS'(12), B_BITS'(3), C_BITS'(25), REGISTER_BITS'(0)};  // 203: t4 = MUL(A44, r4)
+      84: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(4), B_BITS'(11), C_BITS'(1), REGISTER_BITS'(4)};  // 204: x = FMA(x, e, x)
+      85: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(15), B_BITS'(11), C_BITS'(14), REGISTER_BITS'(25)};  // 85: x = FMA(x, e, x)
+      86: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(20), B_BITS'(1), C_BITS'(25), REGISTER_BITS'(26)};  // 86: y1 = MUL(z1, r1)
+      87: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(21), B_BITS'(0), C_BITS'(5), REGISTER_BITS'(12)};  // 87: W42 += -W41*L21
+      88: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, A_BITS'(0), B_BITS'(1), C_BITS'(2), REGISTER_BITS'(0)};  // 208: z5 += -L53*z3
+      89: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(11), B_BITS'(1), C_BITS'(25), REGISTER_BITS'(22)};  // 89: L31 = MUL(W31, r1)
+      90: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, A_BITS'(2), B_BITS'(2), C_BITS'(24), REGISTER_BITS'(0)};  // 210: e = NFMA(d5, x, 1.0)
+      91: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(13), B_BITS'(3), C_BITS'(25), REGISTER_BITS'(0)};  // 211: y4 = MUL(z4, r4)
+      92: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, A_BITS'(10), B_BITS'(7), C_BITS'(24), REGISTER_BITS'(0)};  // 92: e = NFMA(d2, x, 1.0)
+      93: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(1), B_BITS'(4), C_BITS'(23), REGISTER_BITS'(1)};  // 213: z5 += -L54*z4
+      94: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(4), B_BITS'(11), C_BITS'(16), REGISTER_BITS'(6)};  // 94: W53 += -W51*L31
+      95: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(4), B_BITS'(11), C_BITS'(1), REGISTER_BITS'(3)};  // 215: r5 = FMA(x, e, x)
+      96: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(11), B_BITS'(6), C_BITS'(7), REGISTER_BITS'(11)};  // 96: d3 += -W31*L31
+      97: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(22), B_BITS'(7), C_BITS'(19), REGISTER_BITS'(25)};  // 97: r2 = FMA(x, e, x)
+      98: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(21), B_BITS'(6), C_BITS'(3), REGISTER_BITS'(13)};  // 98: W43 += -W41*L31
+      99: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(0), B_BITS'(4), C_BITS'(4), REGISTER_BITS'(2)};  // 219: s = FMA(y4, z4, s)
+      100: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, A_BITS'(1), B_BITS'(11), C_BITS'(25), REGISTER_BITS'(0)};  // 220: y5 = MUL(z5, r5)
+      101: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, A_BITS'(16), B_BITS'(1), C_BITS'(25), REGISTER_BITS'(0)};  // 221: t5 = MUL(A55, r5)
+      102: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(9), B_BITS'(11), C_BITS'(25), REGISTER_BITS'(1)};  // 102: L32 = MUL(W32, r2)
+      103: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(20), B_BITS'(6), C_BITS'(18), REGISTER_BITS'(11)};  // 103: z3 += -L31*z1
+      104: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(1), B_BITS'(10), C_BITS'(13), REGISTER_BITS'(10)};  // 104: z2 += -L21*z1
+      105: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, A_BITS'(22), B_BITS'(0), C_BITS'(0), REGISTER_BITS'(0)};  // 225: s = FMA(y5, z5, s)
+      106: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(14), B_BITS'(7), C_BITS'(25), REGISTER_BITS'(1)};  // 106: L52 = MUL(W52, r2)
+      107: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(9), B_BITS'(11), C_BITS'(7), REGISTER_BITS'(6)};  // 107: d3 += -W32*L32
+      108: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(10), B_BITS'(0), C_BITS'(9), REGISTER_BITS'(2)};  // 108: W43 += -W42*L32
+      109: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(1), B_BITS'(11), C_BITS'(7), REGISTER_BITS'(3)};  // 109: z3 += -L32*z2
+      110: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(14), B_BITS'(0), C_BITS'(3), REGISTER_BITS'(4)};  // 110: W53 += -W52*L32
+      111: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(22), B_BITS'(3), C_BITS'(14), REGISTER_BITS'(5)};  // 111: z5 += -L52*z2
+      112: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(22), B_BITS'(0), C_BITS'(0), REGISTER_BITS'(7)};  // 112: x = SEED(d3)
+      113: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, A_BITS'(2), B_BITS'(1), C_BITS'(25), REGISTER_BITS'(0)};  // 113: t1 = MUL(A11, r1)
+      114: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, A_BITS'(5), B_BITS'(7), C_BITS'(25), REGISTER_BITS'(0)};  // 114: t2 = MUL(A22, r2)
+      115: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(4), B_BITS'(4), C_BITS'(4), REGISTER_BITS'(11)};  // 115: d5 += -W51*L51
+      116: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, A_BITS'(0), B_BITS'(9), C_BITS'(25), REGISTER_BITS'(0)};  // 116: t0 = MUL(A00, r0)
+      117: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, A_BITS'(6), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(15)};  // 117: e = NFMA(d3, x, 1.0)
+      118: entry = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, A_BITS'(9), B_BITS'(7), C_BITS'(25), REGISTER_BITS'(0)};  // 118: y2 = MUL(z2, r2)
       default: entry = '0;
     endcase
     return entry;

@@ -19,8 +19,8 @@ Timing model of the lane (cycles counted from slot 0 of the pixel's frame 0):
 * the load of a pixel writes its context in the LOAD_CYCLES cycles just before
   the pixel's frame 0, which is also the end of frame 1 of the pixel that held
   the context before. Every write of that pixel and its result come earlier;
-* the final q leaves its mark one cycle before the final s is written back,
-  where the lane hands the score to the output.
+* every ratio t leaves its mark before the final s is written back, where
+  the lane hands the score to the output.
 
 The schedule is found by a seeded min-conflicts repair search (operations are
 placed by deadline and evict the operations that they collide with). Seeds
@@ -126,14 +126,13 @@ def build_operations():
     for j in range(1, SIZE):
         s = issue("s%d" % j, "s = FMA(y%d, z%d, s)" % (j, j), "y%d" % j, "z%d" % j, s)
 
-    # Conditioning measure
+    # Diagonal-to-pivot ratios, each checked as it is written back
+    ratios = []
     for j in range(SIZE):
-        issue("t%d" % j, "t%d = MUL(A%d%d, r%d)" % (j, j, j, j), "A%d%d" % (j, j), "r%d" % j, MINUS_ZERO)
-    q = "t0"
-    for j in range(1, SIZE):
-        q = issue("q%d" % j, "q = MUL(q, t%d)" % j, q, "t%d" % j, MINUS_ZERO)
+        ratios.append(issue("t%d" % j, "t%d = MUL(A%d%d, r%d)" % (j, j, j, j),
+                            "A%d%d" % (j, j), "r%d" % j, MINUS_ZERO))
 
-    return operations, s, q
+    return operations, s, ratios
 
 
 def read_package(path):
@@ -148,21 +147,22 @@ def read_package(path):
 
 
 class Graph:
-    def __init__(self, operations, final_s, final_q, latency):
+    def __init__(self, operations, final_s, checks, latency):
         self.operations = operations
         self.by_name = {operation.name: operation for operation in operations}
         self.order = {operation.name: index for index, operation in enumerate(operations)}
         self.final_s = final_s
-        self.final_q = final_q
+        self.checks = checks
         self.latency = latency
-        self.ordering = {(final_q, final_s): 1}
+        self.ordering = {(check, final_s): 1 for check in checks}
         for operation in operations:
             for source in (operation.a, operation.b, operation.c):
                 if source in self.by_name and source not in operation.predecessors:
                     operation.predecessors.append(source)
                     self.by_name[source].successors.append(operation.name)
-        self.by_name[final_s].predecessors.append(final_q)
-        self.by_name[final_q].successors.append(final_s)
+        for check in checks:
+            self.by_name[final_s].predecessors.append(check)
+            self.by_name[check].successors.append(final_s)
         self.height = {}
         for operation in operations:
             self._height(operation.name)
@@ -410,7 +410,7 @@ def replay(graph, schedule, allocation, frame, load_cycles, pixels=5):
     files = [dict(), dict()]
     pending = {}
     result = None
-    q_checked = {}
+    checked = {}
     errors = []
     emitted = []
     side_written = {}
@@ -466,11 +466,13 @@ def replay(graph, schedule, allocation, frame, load_cycles, pixels=5):
             operation, value, context, pixel = result
             if operation.name in allocation.register:
                 writes.append((context, allocation.register[operation.name], value, "result"))
-            if operation.name == graph.final_q:
-                q_checked[pixel] = cycle
+            if operation.name in graph.checks:
+                checked.setdefault(pixel, set()).add(operation.name)
             if operation.name == graph.final_s:
-                if q_checked.get(pixel, cycle) >= cycle:
-                    errors.append("frame %d: q of pixel %d is not checked before its score" % (frame, pixel))
+                missing = set(graph.checks) - checked.get(pixel, set())
+                if missing:
+                    errors.append("frame %d: %s of pixel %d not checked before its score"
+                                  % (frame, ", ".join(sorted(missing)), pixel))
                 written = side_written.get(context)
                 if written is None or written[1] != pixel:
                     errors.append("frame %d: side bits of pixel %d overwritten before its score" % (frame, pixel))
@@ -581,7 +583,7 @@ def emit_package(graph, schedule, allocation, frames, command):
     lines.append("    logic negate;")
     lines.append("    logic write;")
     lines.append("    logic emit;")
-    lines.append("    logic check_q;")
+    lines.append("    logic check;")
     for name in port_names:
         lines.append("    logic [%s_BITS-1:0] source_%s;" % (name, name.lower()))
     lines.append("    logic [REGISTER_BITS-1:0] destination;")
@@ -611,7 +613,7 @@ def emit_package(graph, schedule, allocation, frames, command):
             "1'b%d" % operation.negate,
             "1'b%d" % writes,
             "1'b%d" % (operation.name == graph.final_s),
-            "1'b%d" % (operation.name == graph.final_q),
+            "1'b%d" % (operation.name in graph.checks),
         ]
         for name, index in zip(port_names, indices):
             fields.append("%s_BITS'(%d)" % (name, index))
@@ -650,10 +652,10 @@ def main():
     arguments = parser.parse_args()
 
     constants = read_package(arguments.package)
-    operations, final_s, final_q = build_operations()
+    operations, final_s, checks = build_operations()
     if len(operations) > arguments.frame:
         sys.exit("gen_schedule: %d operations do not fit %d slots" % (len(operations), arguments.frame))
-    graph = Graph(operations, final_s, final_q, constants["FMA_LATENCY"])
+    graph = Graph(operations, final_s, checks, constants["FMA_LATENCY"])
     frames = frames_for(arguments.frame)
     schedule, best = find_schedule(graph, arguments.frame, constants["LOAD_CYCLES"], frames,
                                    arguments.seeds, arguments.budget)

@@ -5,13 +5,13 @@ from dataclasses import dataclass
 from .fp32 import ONE, POSITIVE_ZERO, fma, fp32_gt, fp32_lt, is_finite, mul, nfma, seed
 
 SIZE = 6
-QUALITY_LIMIT = 0x49800000
+RATIO_LIMIT = 0x46000000
 
 
 @dataclass
 class SolverResult:
     score: int
-    quality: int
+    ratios: list
     pivots: list
     reciprocals: list
     operations: int
@@ -83,14 +83,10 @@ def solve(a_words, b_words):
         s = fma(y[j], z[j], s)
         operations += 1
 
-    # Conditioning measure q, the product of A[j][j] / d[j]
+    # Diagonal-to-pivot ratios A[j][j] / d[j]
     t = [None] * SIZE
     for j in range(SIZE):
         t[j] = mul(A[j][j], r[j])
-        operations += 1
-    q = t[0]
-    for j in range(1, SIZE):
-        q = mul(q, t[j])
         operations += 1
 
     invalid = False
@@ -98,10 +94,11 @@ def solve(a_words, b_words):
     for pivot in d:
         if (pivot >> 23) & 0xFF == 0 or not fp32_gt(pivot, POSITIVE_ZERO):
             invalid = True
-    if not fp32_lt(q, QUALITY_LIMIT):
-        invalid = True
+    for ratio in t:
+        if not fp32_lt(ratio, RATIO_LIMIT):
+            invalid = True
     if not is_finite(s):
         invalid = True
 
-    return SolverResult(score=s, quality=q, pivots=d, reciprocals=r,
+    return SolverResult(score=s, ratios=t, pivots=d, reciprocals=r,
                         operations=operations, invalid=invalid)

@@ -44,7 +44,7 @@ class Score:
     mark: bool
     last_of_row: bool
     first_of_strip: bool
-    quality: int
+    ratios: list
     pivots: list
 
 
@@ -164,7 +164,7 @@ class Detector:
         return Score(word=word, row=row - half, column=column - half, value=value,
                      anomaly=anomaly, invalid=invalid, arithmetic_invalid=result.invalid,
                      mark=mark, last_of_row=last_of_row, first_of_strip=first_of_strip,
-                     quality=result.quality, pivots=result.pivots)
+                     ratios=result.ratios, pivots=result.pivots)
 
 
 def run(words, revision="base"):
