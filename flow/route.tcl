@@ -22,8 +22,17 @@ assign_clock_rule $block $report_dir/clock_ndr.rpt
 
 # Global route. Every gcell edge over its adjusted capacity is listed in the
 # congestion report, and detailed routing starts only when there is none.
-# The router writes the report only when some edge is over, so it is deleted
-# before each route, and a route that ends without one left no edge over.
+# The router writes the report only when some edge is over, but it keeps a
+# route's markers in the database and writes them again after a later route
+# that left no edge over. So before each route the report is deleted and the
+# markers cleared, and a route that ends without a report left no edge over.
+proc clear_congestion_markers {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+}
+
 proc require_no_overflow {title} {
   global report_dir
   set edges 0
@@ -53,6 +62,7 @@ proc require_no_overflow {title} {
 # column-sum nets took the straight way through the band of slices above S3
 # and left two edges one track over; timing is repaired on these wires next.
 file delete $report_dir/overflow.rpt $report_dir/congestion.rpt
+clear_congestion_markers
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose \
   -critical_nets_percentage 0
 require_no_overflow "global route"
@@ -75,9 +85,13 @@ scene_timing "after repair on global-route wires" $report_dir/timing.rpt
 set antenna_diode sg13g2_antennanp
 repair_antennas $antenna_diode -ratio_margin 10
 detailed_placement
+
+# Every net routed again on the repaired placement, so that the report
+# covers every net and not only the ones that the diodes changed
 file delete $report_dir/congestion.rpt
-global_route -start_incremental
-global_route -end_incremental
+clear_congestion_markers
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose \
+  -critical_nets_percentage 0
 require_no_overflow "global route after repairs"
 check_antennas -report_file $report_dir/antenna_global.rpt
 global_connect
