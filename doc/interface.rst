@@ -172,8 +172,8 @@ scores, and a strip with L < W gives none.
   of them is marked last of its row.
 * The score stream has no end-of-strip word. A strip ends where the next
   first-of-strip score begins, and a strip without scores leaves no trace.
-* After rst_core_n, and at power-up, pixel words are accepted and discarded
-  until the first configuration word arrives.
+* After rst_core_n, and at power-up, pixel words are accepted, at least one
+  word a step, and discarded until the first configuration word arrives.
 
 For example, with L = 20 and a 7x7 window, rows 0 to 5 give no score. From
 row 6 on, the pixels in columns 6 to 19 give 14 scores a row, for centres in
@@ -187,10 +187,10 @@ The block works in column steps of P = ceil(120 / LANES) clk_core cycles,
 where LANES is a build parameter of 3 to 10. The step is 30 cycles at the
 built 4 lanes (15 at the planned 8). The block admits at most one pixel word
 at the start of each step. With pix_valid always high and score_ready always
-high, it takes one pixel every 30 cycles, which is 5 Mpixel/s at 150 MHz. The exact cycles in
-which pix_ready is high are not specified. The block keeps a two-entry skid
-buffer behind the port, so it can take two words in a row and then hold
-pix_ready low.
+high, it takes one pixel every 30 cycles, which is 5 Mpixel/s at 150 MHz. The
+exact cycles in which pix_ready is high are not specified. The block keeps a
+two-entry skid buffer behind the port, so with the skid buffer empty it takes
+two words on consecutive edges and then holds pix_ready low.
 
 The block admits a pixel only when the output FIFO, as clk_core sees it, has
 a free entry for every score in flight plus one. The FIFO holds 32 scores,
@@ -200,8 +200,10 @@ the block stops admitting pixels once the scores in flight fill the FIFO,
 pix_ready falls after the skid buffer fills, and no score is lost.
 
 A configuration word waits until every score of the old strip has been
-written into the FIFO or dropped by a flush. That is about 300 clk_core
-cycles after the old strip's last pixel, two lane frames and the front end.
+written into the FIFO or dropped by a flush. A waiting word is applied at a
+step start at most LANES * P + 180 clk_core cycles after the admission of the
+old strip's last pixel, rounded up to a multiple of P, which is 300 cycles at
+the built 4 lanes.
 
 Where requests meet
 ===================
@@ -277,8 +279,10 @@ rst_mem_n alone
 score_valid falls as soon as rst_mem_n is asserted, and the read side of the
 FIFO is cleared. The core pipeline keeps running, and no pixel word is lost.
 The block admits no pixel until the flush ends. The write side empties the
-FIFO and then drops scores until the first score of the next strip, so the
-rest of the current strip gives no score.
+FIFO and then drops scores until the next first-of-strip score after the
+flush ends, so the rest of the current strip gives no score, unless its first
+score reaches the FIFO after that, in which case the strip is delivered
+whole.
 
 Both together
 -------------
@@ -332,20 +336,24 @@ at which a transfer can complete.
      - pix_ready rises 2 clk_core cycles after the core side closes, so the
        first pixel word can be accepted within 18 clk_core cycles of the
        release (13 to 14 measured). If a score waits on the score port, the
-       handshake waits for score_ready to take it and then closes within
-       about 14 clk_core cycles of that transfer.
+       handshake waits for score_ready to take it and then closes within 15
+       clk_core cycles of that transfer or of the release, whichever is
+       later.
      - A score offered when the reset is asserted stays offered and is
-       delivered. New offers stop within 3 clk_mem edges of the assertion.
-       The next score offered is the first score of the new strip.
+       delivered. A new score can still be offered at the first two clk_mem
+       edges after the assertion, or at the third when the request's
+       synchronizer resolves late, and at none after. The next score offered
+       is the first score of the new strip.
    * - rst_mem_n alone
      - pix_ready does not fall for the reset. Admission stops within 4
        clk_core cycles of the assertion and resumes when the core side
-       closes. Pixel words of the open strip are then accepted as flow
-       control allows. A configuration word that arrives waits until every
-       score of the old strip has been written or dropped (section
-       Throughput), and once the skid buffer is full pix_ready stays low for
-       that time. That wait bounds the first accepted word when a
-       configuration word is pending.
+       closes. With the skid buffer full of pixel words, the first waiting
+       word is accepted within P + 16 clk_core cycles of the release. Pixel
+       words of the open strip are then accepted as flow control allows. A
+       configuration word that arrives waits until every score of the old
+       strip has been written or dropped (section Throughput), and once the
+       skid buffer is full pix_ready stays low for that time. That wait
+       bounds the first accepted word when a configuration word is pending.
      - score_valid falls at once. Nothing is offered before the memory side
        closes. The first score offered is always the first of a strip, at
        most 5 clk_mem cycles after it is written into the FIFO.
@@ -368,9 +376,14 @@ shift      1        1          both 25 MHz from one source
 capture    0        1          both 25 MHz from one source
 =========  =======  =========  ==========================================
 
-Other combinations are not used. In test_mode the reset synchronizers are
-bypassed, so rst_core_n and rst_mem_n reach the registers straight from the
-pins. In shift, scan_en also holds every clock gate open.
+Other combinations are not used. Either clock may run slower than its rated
+frequency, at any ratio to the other. The rate and the restart times are
+given for the rated frequencies.
+
+In test_mode the reset synchronizers are bypassed, so rst_core_n and
+rst_mem_n reach the registers straight from the pins. In capture the logic
+otherwise works as in function. In shift, scan_en also holds every clock gate
+open.
 
 Scan has eight chains, from scan_in[k] to scan_out[k], balanced in length
 within 10%. Chains 0 to 6 hold clk_core flops only. Chain 7 starts with the
