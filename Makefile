@@ -43,7 +43,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/tools.mk $(PNR_HOOKS) \
 
 .PHONY: all synth floorplan place clean FORCE equiv ci model-tests ci-signoff ci-early ci-floorplan ci-spares ci-scan \
   ci-xprop signoff signoff-parts signoff-run eco-signoff-run eco-clock-report eco-views-check ci-eco bench ci-steps ci-layout ci-clock \
-  ci-equiv lanes-bench gating-bench gating-bench-eco gating-mutants clock-report interface-paths picture doc-pictures cts \
+  ci-equiv lanes-bench fifo-bench gating-bench gating-bench-eco gating-mutants clock-report interface-paths picture doc-pictures cts \
   route eco finish
 all: place
 
@@ -178,7 +178,7 @@ CI_DEPTH := finish
 ci:
 	$(MAKE) --no-print-directory ci-steps LAST_STAGE=$(CI_DEPTH)
 
-ci-steps: model-tests ci-signoff mutant-proofs mutant-lanes-background gating-bench $$(LAST_STAGE) ci-layout ci-early \
+ci-steps: model-tests fifo-bench ci-signoff mutant-proofs mutant-lanes-background gating-bench $$(LAST_STAGE) ci-layout ci-early \
   ci-equiv ci-floorplan ci-clock ci-spares ci-scan ci-xprop lanes-bench ci-eco
 
 # The ECO revision: its bench on the patched copy, its stage on the routed
@@ -252,6 +252,12 @@ bench:
 # A second build at 7 lanes, whose lane frame of 126 cycles has an idle tail
 lanes-bench:
 	scripts/lanes_bench.sh 7
+
+# Unit bench of the output unit and the score FIFO under resets of either
+# clock, with the design's synchronizer and with the bench model that
+# resolves near-edge changes at random
+fifo-bench:
+	$(MAKE) --no-print-directory -C tests/unit/fifo run BUILD=$(abspath build/fifo)
 
 # Clock-gate bench: each gate's window against the column step, every gate
 # open under scan_en, and macro accesses cut by a reset in mid-operation, on

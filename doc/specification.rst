@@ -550,6 +550,29 @@ word and writes it into a 32-entry asynchronous FIFO. Its read side in
 clk_mem drives the score port from flops. Lane frames are staggered by one
 step, so at most one result reaches the output unit in a step.
 
+The write side accepts a word at the edge that ends its ``fifo_write`` cycle,
+unless it drops it. At that edge the word is staged in ``staged_word_q``,
+whose clock gate opens on the accept, and the flop of ``entry_enable_q`` that
+belongs to the entry under the write pointer is set. At the next edge the
+entry takes the staged word through its own clock gate, which that flop
+enables directly, and the Gray write pointer passes the entry. Counted from
+admission as in section *Front-end schedule*, ``result_valid`` is at cycle
+287 with a 120-cycle frame, ``fifo_write`` at 288, the staged word and the
+entry's enable at 289, and the entry and the Gray write pointer at 290.
+
+The entry enables reset to zero, so a reset can only lower them. An enable
+decoded from the write pointer and the handshake flops, which sit on
+different branches of the reset tree, could select another entry with the
+write still enabled when rst_core_n is asserted just before an edge, and that
+entry may be one that clk_mem is about to read. The accept is still decoded
+from such flops, so the staged word's gate may open on a reset. That changes
+only the staged word, because no entry enable can then be high but the one
+set together with the word staged before. An enable flop that the reset
+reaches after an edge may take a wrong value at that edge, and its own reset
+clears it before the gate samples it at the next edge. rst_core_n must
+therefore reach the write side's flops within one clk_core period of each
+other, less the enable flop's reset-to-output delay and the gate's setup.
+
 The read side advances its read pointer when it moves a score into its output
 flop, so behind a stalled score port the output flop holds a 33rd score.
 
@@ -558,20 +581,22 @@ Credit and FIFO depth
 
 The input unit admits a pixel only when the FIFO, as the write side sees it,
 has a free entry for every score in flight plus one. The scores in flight are
-counted from admission to the FIFO write (or drop), so the count stays right
-across either reset.
+counted from admission to the FIFO's accept (or drop), so the count stays
+right across either reset.
 
 A credit comes back only when clk_mem pops a score and the read pointer has
-crossed back into clk_core. At 8 lanes the loop from admission through the
-front end (about 30 cycles), the lane load, two lane frames (240 cycles), the
-FIFO write, the write pointer's crossing, the pop and the read pointer's
-crossing is about 280 cycles, or 19 steps. With D entries the block can
-admit one pixel every max(P, 280 / D) cycles. A 16-entry FIFO would allow one
-pixel every 17.5 cycles against a step of 15, while 32 entries give 8.75, so
-the step sets the rate. In general the loop is two frames (2 * LANES steps)
-plus a few steps of front end and pointer round trip, about 2 * LANES + 8
-entries with margin. That is 28 at 10 lanes, so 32 entries cover the whole
-range of LANES.
+crossed back into clk_core. The loop runs from admission through the front
+end to the last load cycle (53 cycles), through the lane to the result
+(FRAME + 114 cycles), the output register and the FIFO's staged write (3
+cycles), the write pointer's crossing and the pop (about 4 clk_mem cycles, 5
+clk_core cycles) and the read pointer's crossing into ``fifo_free`` (4
+cycles). With a 120-cycle frame that is about 300 cycles, or 20 steps at 8
+lanes. With D entries the block can admit one pixel every max(P, 300 / D)
+cycles. A 16-entry FIFO would allow one pixel every 18.75 cycles against a
+step of 15, while 32 entries give 9.4, so the step sets the rate. In general
+the loop is two frames (2 * LANES steps) plus a few steps of front end and
+pointer round trip, about 2 * LANES + 8 entries with margin. That is 28 at
+10 lanes, so 32 entries cover the whole range of LANES.
 
 Unit interfaces
 ===============
@@ -592,10 +617,11 @@ a scoring pixel to a ``score_retired`` pulse from ``rxd_output``, and takes
 from ``rxd_async_fifo``. It admits a pixel only when ``flush_busy`` is low and
 ``fifo_free`` exceeds the scores in flight.
 
-``fifo_free`` is registered in the FIFO and already counts a write made at the
-same edge as that write's ``score_retired`` pulse. The pulse comes from across
-the die and is registered in the input unit before the count, so for one
-cycle the score is counted both in flight and in the FIFO. That can only
+``fifo_free`` is registered in the FIFO and already counts a word from the
+edge that accepts it, which ends the word's ``score_retired`` pulse. The
+pulse comes from across the die and is registered in the input unit before
+the count, so for one cycle the score is counted both in flight and in the
+FIFO. That can only
 delay an admission by a cycle.
 
 A configuration word is applied at a step start once the scores in flight
@@ -807,6 +833,11 @@ when the request is seen low. While it is high, the pointer stays at zero and
 the side stays blocked. The read side's port is idle when it offers no score
 or score_ready is high, so a score already offered is taken first. The write
 side has no port to wait for.
+
+The write side's flush clears the binary and the Gray write pointer at the
+same edge. A word accepted at the edge before is still written into its entry
+at the flush edge, and no pointer passes that entry again before a new word
+is written into it.
 
 A side is blocked while ``request_q``, ``release_q`` or ``acknowledge_q`` is
 high, or while the synchronized peer request is high. While the core side is

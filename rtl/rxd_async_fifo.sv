@@ -1,8 +1,10 @@
-// Score FIFO from clk_core into clk_mem, 32 entries in flops. Gray pointers
-// cross through three-stage synchronizers and each side's reset reaches the
-// other only as a flush request through a two-stage synchronizer. After any
-// flush the write side drops scores until the first score of a strip, so the
-// score stream restarts at a strip.
+// Score FIFO from clk_core into clk_mem, 32 entries in flops. An accepted
+// word is staged for one cycle and then written into its entry, at the same
+// edge at which the Gray write pointer passes it. Gray pointers cross through
+// three-stage synchronizers and each side's reset reaches the other only as a
+// flush request through a two-stage synchronizer. After any flush the write
+// side drops scores until the first score of a strip, so the score stream
+// restarts at a strip.
 module rxd_async_fifo
   import rxd_pkg::*;
 (
@@ -61,6 +63,9 @@ module rxd_async_fifo
   logic                    write_open;
   logic                    write_accept;
   logic                    await_first_q;
+  logic                    staged_clk;
+  logic [SCORE_WIDTH-1:0]  staged_word_q;
+  logic [DEPTH-1:0]        entry_enable_q;
 
   logic [POINTER_BITS-1:0] read_pointer_q;
   logic [POINTER_BITS-1:0] read_pointer_next;
@@ -158,14 +163,44 @@ module rxd_async_fifo
     end
   end
 
+  // The Gray pointer follows the binary one a cycle later, when the entry
+  // that the binary one passed is written. A flush clears both at once.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       write_pointer_q <= '0;
       write_gray_q <= '0;
     end else begin
       write_pointer_q <= write_pointer_next;
-      write_gray_q <= to_gray(write_pointer_next);
+      write_gray_q <= write_flush ? '0 : to_gray(write_pointer_q);
     end
+  end
+
+  // The entry enables come from flops that a reset clears, so a reset can
+  // only lower them. An enable decoded from the pointer and the handshake
+  // could rise while their flops clear at different times, and open the gate
+  // of an entry that clk_mem is about to read.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      entry_enable_q <= '0;
+    end else if (write_accept) begin
+      entry_enable_q <= DEPTH'(1) << write_pointer_q[ADDRESS_BITS-1:0];
+    end else begin
+      entry_enable_q <= '0;
+    end
+  end
+
+  // The staged word's gate may open on a reset, since write_accept is decoded
+  // from flops that clear at different times. That is harmless: no entry
+  // enable can then be high but the one set for the word staged before.
+  rxd_clock_gate u_staged_gate (
+    .clk         (clk_core),
+    .enable      (write_accept),
+    .test_enable (scan_en),
+    .gated_clk   (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    staged_word_q <= fifo_data;
   end
 
   // storage, one clock gate an entry
@@ -174,17 +209,17 @@ module rxd_async_fifo
 
     rxd_clock_gate u_gate (
       .clk         (clk_core),
-      .enable      (write_accept && write_pointer_q[ADDRESS_BITS-1:0] == ADDRESS_BITS'(entry)),
+      .enable      (entry_enable_q[entry]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      storage_q[entry] <= fifo_data;
+      storage_q[entry] <= staged_word_q;
     end
   end
 
-  // free entries after this cycle's write, read pointer as last seen
+  // free entries after this cycle's accept, read pointer as last seen
   assign write_used = write_pointer_next - from_gray(read_gray_sync);
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -248,7 +283,8 @@ module rxd_async_fifo
   end
 
   // The storage read crosses from clk_core, and the entry is stable because
-  // its write pointer had to pass the synchronizer first.
+  // its write pointer, published at the edge that wrote it, had to pass the
+  // synchronizer first.
   always_ff @(posedge clk_mem or negedge mem_rst_n) begin
     if (!mem_rst_n) begin
       score_data_q <= '0;

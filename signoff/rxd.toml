@@ -67,7 +67,7 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 scheme = "reset"
 from = ["rst_core_n", "rst_mem_n"]
 modes = ["func"]
-reason = "each reset is asserted at once and released through the two-stage synchronizer of its own domain, and reaches no other domain"
+reason = "each reset is asserted at once and released through the two-stage synchronizer of its own domain, and reaches no other domain. The FIFO entries, the only registers without reset that the other domain reads, load through clock gates enabled straight from one-hot flops that rst_core_n clears, so an assertion can only lower an enable and never writes an entry that clk_mem may read"
 
 [[crossing]]
 scheme = "other"

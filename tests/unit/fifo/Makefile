@@ -23,9 +23,11 @@ RUN = +verilator+rand+reset+2 +verilator+seed+$(1)
 all: run
 
 $(BUILD)/design_sync/Vtb_fifo: $(DESIGN) $(RTL)/rxd_sync.sv $(BENCH)
+	@mkdir -p $(BUILD)
 	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(BUILD)/design_sync $(DESIGN) $(RTL)/rxd_sync.sv $(BENCH)
 
 $(BUILD)/model_sync/Vtb_fifo: $(DESIGN) model/rxd_sync.sv $(BENCH)
+	@mkdir -p $(BUILD)
 	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(BUILD)/model_sync $(DESIGN) model/rxd_sync.sv $(BENCH)
 
 # clocks at 6.667 and 8.0 ns, then a faster clk_mem and a slow beat

@@ -159,6 +159,22 @@ module tb_fifo;
     end
   end
 
+  // latest edge of each clock and its period
+  realtime core_edge_time = 0.0;
+  realtime core_edge_period = 0.0;
+  realtime mem_edge_time = 0.0;
+  realtime mem_edge_period = 0.0;
+
+  always @(posedge clk_core) begin
+    core_edge_period = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+  end
+
+  always @(posedge clk_mem) begin
+    mem_edge_period = $realtime - mem_edge_time;
+    mem_edge_time = $realtime;
+  end
+
   // reset bookkeeping
   realtime last_reset_time = 0.0;
   int      core_epoch = 0;
@@ -345,11 +361,13 @@ module tb_fifo;
     if (u_mem_reset_sync.first_q && !u_mem_reset_sync.second_q && access_after_reset) begin
       score_ready <= 1'b1;
     end else begin
+      // mode 4 leaves score_ready to a directed case
       case (ready_mode)
         0: score_ready <= 1'b1;
         1: score_ready <= ($urandom_range(1) == 1);
         2: score_ready <= ($urandom_range(9) == 0);
-        default: score_ready <= 1'b0;
+        3: score_ready <= 1'b0;
+        default: ;
       endcase
     end
   end
@@ -412,11 +430,14 @@ module tb_fifo;
     write_epoch = core_epoch;
   end
 
-  // FIFO never overfilled while the read side is in step
+  // FIFO never overfilled while the read side is in step, except while a
+  // directed case forces the write pointer
+  bit pointer_forced = 1'b0;
+
   always @(posedge clk_core) begin
     logic [5:0] used;
     used = u_fifo.write_pointer_q - u_fifo.read_pointer_q;
-    if (checks_on && u_fifo.write_accept && mem_rst_n && !u_fifo.read_open && used >= 6'd32) begin
+    if (checks_on && !pointer_forced && u_fifo.write_accept && mem_rst_n && !u_fifo.read_open && used >= 6'd32) begin
       fail($sformatf("write into a full FIFO, %0d entries used", used));
     end
   end
@@ -619,6 +640,177 @@ module tb_fifo;
     wait_settled("reset under a held offer");
   endtask
 
+  // Words taken at the score port while a directed case collects them
+  bit                     collect = 1'b0;
+  logic [SCORE_WIDTH-1:0] collected [$];
+
+  always @(posedge clk_mem) begin
+    if (collect && score_valid && score_ready) begin
+      collected.push_back(score_data);
+    end
+  end
+
+  // A directed score, not first of its strip unless asked, given to the
+  // producer at once
+  function automatic result_t directed_result(input bit first_strip);
+    result_t r;
+    r.first_strip = first_strip;
+    r.invalid = 1'b0;
+    r.last_row = 1'b0;
+    r.score = {1'b0, 8'd126, 3'd5, 20'(next_id)};
+    r.limit = 32'h3F80_0000;
+    r.due = 0;
+    next_id++;
+    return r;
+  endfunction
+
+  function automatic logic [SCORE_WIDTH-1:0] word_of(input result_t r);
+    return expected_word(r.score, r.invalid, r.last_row, r.first_strip, r.limit);
+  endfunction
+
+  // rst_core_n clears the write pointer a fraction of a cycle before the other
+  // write-side flops. Entries 0 to 2 are written, entry 1 is offered with
+  // score_ready low, and the read pointer is at 2. score_ready rises so that
+  // entry 2 is read at the first clk_mem edge after the clk_core edge that
+  // accepts the word for entry 3. The pointer bits (bit 0 alone, or all of
+  // them) are forced low 0.3 ns before that edge and the real reset follows
+  // late ns after it, which is how a reset tree with the pointer on an early
+  // branch acts. Entry 2 must keep its own word, and offer it or nothing, and
+  // no entry but 3 may change.
+  task automatic pointer_reset_early(input bit all_bits, input realtime late);
+    result_t                           sent [4];
+    logic [SCORE_WIDTH-1:0]            word [4];
+    logic [31:0][SCORE_WIDTH-1:0]      stored;
+    logic [5:0]                        gray_three;
+    realtime                           accept_time;
+    realtime                           start;
+    string                             name;
+
+    name = $sformatf("pointer reset early (%0s, reset %.2f ns after the edge)", all_bits ? "all bits" : "bit 0", late);
+    gray_three = 6'b000010;
+
+    // both pointers at zero, score_ready low
+    admit_enable = 1'b0;
+    access_after_reset = 1'b0;
+    ready_mode = 0;
+    wait_drained();
+    ready_mode = 3;
+    pulse_reset(1'b1, 1'b1, core_reset_length, mem_reset_length);
+    wait_settled("both resets");
+    @(posedge clk_mem);
+    #0.1;
+    ready_mode = 4;
+    score_ready = 1'b0;
+
+    // entries 0 to 2, the first of a strip first
+    for (int i = 0; i < 3; i++) begin
+      sent[i] = directed_result(i == 0);
+      word[i] = word_of(sent[i]);
+      pipeline.push_back(sent[i]);
+      in_flight++;
+    end
+    start = $realtime;
+    while (!(score_valid && score_data == word[0] && u_fifo.write_gray_sync == gray_three) && $realtime - start < 500.0) begin
+      @(posedge clk_mem);
+      #0.1;
+    end
+
+    // entry 0 taken, entry 1 offered and held, read pointer at 2
+    score_ready = 1'b1;
+    @(posedge clk_mem);
+    #0.1;
+    score_ready = 1'b0;
+    if (!(score_valid && score_data == word[1] && u_fifo.read_pointer_q == 6'd2 && u_fifo.write_pointer_q == 6'd3
+          && u_fifo.write_gray_sync == gray_three)) begin
+      fail($sformatf("%s: setup not reached (offer %h valid %b, read pointer %0d, write pointer %0d)", name,
+                     score_data, score_valid, u_fifo.read_pointer_q, u_fifo.write_pointer_q));
+      ready_mode = 1;
+      return;
+    end
+    stored = u_fifo.storage_q;
+
+    // the word for entry 3: the output unit writes it one cycle after result_valid
+    sent[3] = directed_result(1'b0);
+    word[3] = word_of(sent[3]);
+    pipeline.push_back(sent[3]);
+    in_flight++;
+    start = $realtime;
+    @(posedge clk_core);
+    #0.01;
+    while (!(result_valid && result_score == sent[3].score) && $realtime - start < 200.0) begin
+      @(posedge clk_core);
+      #0.01;
+    end
+    accept_time = core_edge_time + 2.0 * core_edge_period;
+
+    collected.delete();
+    collect = 1'b1;
+    fork
+      // pointer first, the other flops at the edge, then the real reset
+      begin
+        #(accept_time - 0.3 - $realtime);
+        if (!(fifo_write && fifo_data == word[3] && u_fifo.write_accept && u_fifo.read_pointer_q == 6'd2
+              && u_fifo.write_gray_sync == gray_three && score_valid && score_data == word[1])) begin
+          fail($sformatf("%s: the word for entry 3 is not being accepted with entry 2 unread", name));
+        end
+        pointer_forced = 1'b1;
+        if (all_bits) begin
+          force u_fifo.write_pointer_q = '0;
+        end else begin
+          force u_fifo.write_pointer_q[0] = 1'b0;
+        end
+        #(0.3 + late);
+        fork
+          pulse_reset(1'b1, 1'b0, core_reset_length, 0.0);
+          begin
+            #0.001;
+            if (all_bits) begin
+              release u_fifo.write_pointer_q;
+            end else begin
+              release u_fifo.write_pointer_q[0];
+            end
+            pointer_forced = 1'b0;
+          end
+        join
+      end
+
+      // score_ready rises so that entry 2 is read at the first clk_mem edge
+      // at least 0.1 ns after the accepting edge
+      begin
+        while (mem_edge_time + mem_edge_period < accept_time + 0.1) begin
+          @(posedge clk_mem);
+          #0.1;
+        end
+        score_ready = 1'b1;
+      end
+    join
+    wait_settled(name);
+    repeat (4) @(posedge clk_mem);
+    collect = 1'b0;
+
+    // entries after the flush
+    for (int entry = 0; entry < 32; entry++) begin
+      if (u_fifo.storage_q[entry] != stored[entry] && !(entry == 3 && u_fifo.storage_q[entry] == word[3])) begin
+        fail($sformatf("%s: entry %0d changed from %h to %h", name, entry, stored[entry], u_fifo.storage_q[entry]));
+      end
+    end
+
+    // words taken: entry 1's, then entry 2's own or none
+    if (collected.size() == 0 || collected[0] != word[1]) begin
+      fail($sformatf("%s: entry 1's word %h was not taken first", name, word[1]));
+    end else if (collected.size() > 1 && collected[1] != word[2]) begin
+      fail($sformatf("%s: the word offered for entry 2 is %h, not entry 2's own word %h", name, collected[1], word[2]));
+    end else if (collected.size() > 2) begin
+      fail($sformatf("%s: %0d words taken after entry 2's before the flush ended", name, collected.size() - 2));
+    end else begin
+      $display("%s: %s", name, (collected.size() == 2) ? "entry 2 offered its own word" : "nothing offered for entry 2");
+    end
+
+    ready_mode = 1;
+    admit_percent = 50;
+    admit_enable = 1'b1;
+  endtask
+
   initial begin
     int      kind;
     realtime length_core;
@@ -649,6 +841,10 @@ module tb_fifo;
     reset_under_held_offer(1'b1, 1'b0);
     reset_under_held_offer(1'b0, 1'b1);
     reset_under_held_offer(1'b1, 1'b1);
+    pointer_reset_early(1'b0, 0.05);
+    pointer_reset_early(1'b0, 0.3);
+    pointer_reset_early(1'b1, 0.05);
+    pointer_reset_early(1'b1, 0.3);
 
     // each reset at minimum length in each cycle of a pointer transfer
     for (kind = 1; kind <= 3; kind++) begin

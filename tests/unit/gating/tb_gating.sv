@@ -115,6 +115,7 @@ module tb_gating;
   logic                       descriptor_clk;
   logic                       port_clk;
   logic                       word_clk;
+  logic                       staged_clk;
   logic                       solver_load_clk;
   logic                       result_clk;
 
@@ -155,6 +156,7 @@ module tb_gating;
   assign descriptor_clk = u_dut.u_column_sum.u_descriptor_gate.gated_clk;
   assign port_clk = u_dut.u_input.u_port_gate.gated_clk;
   assign word_clk = u_dut.u_output.u_word_gate.gated_clk;
+  assign staged_clk = u_dut.u_fifo.u_staged_gate.gated_clk;
   assign solver_load_clk = u_dut.u_solver.u_load_gate.gated_clk;
   assign result_clk = u_dut.u_solver.u_result_gate.gated_clk;
 
@@ -360,6 +362,7 @@ module tb_gating;
   // rising edge: the gates that passed it, checked for the cycle it ends
   int previous_result = 0;
   bit previous_result_pass = 1'b0;
+  bit previous_staged_pass = 1'b0;
   bit scan_window = 1'b0;
   int scan_quiet = 0;
 
@@ -564,12 +567,16 @@ module tb_gating;
         check_gate("solver result_score gate", previous_result_pass,
                    result_valid_at[last_slot] || result_valid_at[slot], 1'b0, c - 1);
       end
+      // FIFO: a word is staged in a fifo_write cycle and written into its
+      // entry in the cycle after
+      check_gate("FIFO staged word gate", staged_clk, fifo_write_at[slot], 1'b0, c);
       entries = 0;
       for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
         if (entry_clk[entry]) begin
           entries++;
         end
-        check_gate($sformatf("FIFO entry %0d gate", entry), entry_clk[entry], fifo_write_at[slot], 1'b0, c);
+        check_gate($sformatf("FIFO entry %0d gate", entry), entry_clk[entry],
+                   previous_result == c - 1 && previous_staged_pass && fifo_write_at[last_slot], 1'b0, c);
       end
       if (entries > 1) begin
         fail($sformatf("%0d FIFO entry gates opened in %s", entries, place(c)));
@@ -578,6 +585,7 @@ module tb_gating;
 
     previous_result = c;
     previous_result_pass = result_clk;
+    previous_staged_pass = staged_clk;
   end
 
   // The load flags are valid with index 0 and held until the next load
@@ -814,10 +822,10 @@ module tb_gating;
     // Every gate with a window must have opened in function mode: two in
     // each line slice, six more in the line buffer and outer products, the
     // column slices' captures and addresses, the descriptor, the word
-    // stages, the port, solver load, output and result gates, the lanes and
-    // the FIFO entries
+    // stages, the port, solver load, output and result gates, the lanes, the
+    // FIFO's staged word and its entries
     if (opened.size() != 2 * LINE_MACROS + 6 + (COLUMN_MACROS - 1) + COLUMN_MACROS + 1 + WORD_STAGES + 4 + LANES
-        + FIFO_DEPTH) begin
+        + 1 + FIFO_DEPTH) begin
       fail($sformatf("only %0d of the checked gates ever opened", opened.size()));
     end
     if (descriptor_offset < 0) begin
