@@ -30,8 +30,9 @@ is part of *Tanana-RXD detector: specification*.
      - bubbles (every run of 1 to LANES empty steps from every lane),
        solver unit bench at 7 and 9 lanes
    * - R2
-     - The credit loop is about 280 cycles (19 steps) at 8 lanes, so a
-       16-entry FIFO admits one pixel every 17.5 cycles against a step of 15.
+     - The credit loop is about 300 cycles (20 steps) at 8 lanes, so a
+       16-entry FIFO admits one pixel every 18.75 cycles against a step of
+       15.
      - Serious
      - The FIFO has 32 entries, from about 2 * LANES + 8.
      - workload (one pixel a step with score_ready high), stalls

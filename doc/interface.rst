@@ -356,13 +356,14 @@ at which a transfer can complete.
        bounds the first accepted word when a configuration word is pending.
      - score_valid falls at once. Nothing is offered before the memory side
        closes. The first score offered is always the first of a strip, at
-       most 5 clk_mem cycles after it is written into the FIFO.
+       most 5 clk_mem cycles and one clk_core cycle after it is written into
+       the FIFO.
    * - both together
      - pix_ready rises 2 clk_core cycles after the core side closes, within
        24 clk_core cycles of the later release.
      - score_valid falls at once. The first score offered is the first score
-       of the new strip, at most 5 clk_mem cycles after it is written into
-       the FIFO.
+       of the new strip, at most 5 clk_mem cycles and one clk_core cycle after
+       it is written into the FIFO.
 
 Modes
 =====
