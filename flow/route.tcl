@@ -75,7 +75,7 @@ report_wire_length -summary -global_route > $report_dir/wire_length_global.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold
+repair_timing -hold -setup_margin $route_hold_setup_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

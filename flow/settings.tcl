@@ -234,6 +234,12 @@ set spare_mark_mix {
 set spare_large_fill 0.6
 set spare_large_reach 40.0
 
+# Hold repair on global-route wires leaves this much setup slack on the paths
+# that it delays. Without it a 0.68 ns delay cell on a column-sum capture
+# flop, put there for its scan path, also delayed the flop's adder path,
+# which then met by 0.038 ns in sign-off.
+set route_hold_setup_margin 0.3
+
 # ECO stage on the routed database: margins that the repair aims to keep
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
