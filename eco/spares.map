@@ -126,9 +126,9 @@ u_covariance.u_flag_window _087_ spare_mark_o21ai_1_2
 u_covariance.u_flag_window _101_ spare_mark_o21ai_1_3
 u_covariance.u_flag_window _113_ spare_mark_o21ai_1_4
 u_covariance.u_flag_window _114_ spare_mark_o21ai_1_5
-u_covariance.u_flag_window _092_ spare_mark_mux2_1_0
-u_covariance.u_flag_window _095_ spare_mark_mux2_1_1
-u_covariance.u_flag_window _098_ spare_mark_mux2_1_2
-u_covariance.u_flag_window _099_ spare_mark_mux2_1_3
-u_covariance.u_flag_window _104_ spare_mark_mux2_1_4
-u_covariance.u_flag_window _109_ spare_mark_mux2_1_6
+u_covariance.u_flag_window _092_ spare_mark_mux2_1_1
+u_covariance.u_flag_window _095_ spare_mark_mux2_1_2
+u_covariance.u_flag_window _098_ spare_mark_mux2_1_3
+u_covariance.u_flag_window _099_ spare_mark_mux2_1_4
+u_covariance.u_flag_window _104_ spare_mark_mux2_1_6
+u_covariance.u_flag_window _109_ spare_mark_mux2_1_7

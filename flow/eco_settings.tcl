@@ -26,10 +26,13 @@ set eco_buffer_cells {sg13g2_buf_8 sg13g2_buf_2}
 # the assignment passes them by. The first two are of the release 1.1 base,
 # the column island's two mux2 of the base with the power recovery's gates,
 # and its three inverters of that base once the clock rule's wider copies
-# (flow/eco_route.tcl) stand beside their outputs, and a fourth inverter on
-# the base with the pins of release 1.1 restored.
+# (flow/eco_route.tcl) stand beside their outputs, a fourth inverter on
+# the base with the pins of release 1.1 restored, and on the base with the
+# FIFO's entry enables the mark island's first mux2 (its output) and a buf_8
+# of the column island (its input, on the route of the upper layers).
 set eco_spares_blocked {spare_x03y02_buf_2_0 spare_mark_mux2_1_5 spare_column_mux2_1_2 spare_column_mux2_1_3
-  spare_column_inv_1_0 spare_column_inv_1_1 spare_column_inv_1_2 spare_column_inv_1_3}
+  spare_column_inv_1_0 spare_column_inv_1_1 spare_column_inv_1_2 spare_column_inv_1_3 spare_mark_mux2_1_0
+  spare_column_buf_8_4}
 
 # Sign-off's fanout limit, which the changed nets and the ties keep
 set eco_max_fanout 8
