@@ -1,5 +1,5 @@
 # files: rxd_lane.sv rxd_solver.sv
-# Base 99: current_q of lane 3 is never reset; it loads on every edge, reset or not
+# Base 98: current_q of lane 3 is never reset; it loads on every edge, reset or not
 s/^  parameter int FRAME = rxd_pkg::FRAME$/  parameter int FRAME = rxd_pkg::FRAME,\
   parameter bit CURRENT_FREE = 1'b0/
 s/^      current_q <= 1'b0;$/      current_reset_q <= 1'b0;/
