@@ -487,3 +487,63 @@ run's record in this folder. The mutant draws and coverage are recorded in
      - DRC 0, LVS pass; 2 h 30 min, 14.7 GB
      - 136,406 placed; 82.09 and 82.11 mW
      - Release 1.2
+   * - Repair r1: conditioning ratios at 2^13, schedule of 600 seeds
+     - a5908bf
+     - route (stopped by a stale congestion marker)
+     - not timed
+     - not timed
+     - not timed
+     - 1 edge, 1 track (the report of an earlier route)
+     - not routed
+     - not counted
+     - Release 1.2 repair: conditioning mark and FIFO entries
+   * - Repair r2: congestion markers cleared before each global route
+     - 9822cd4
+     - GDS; sign-off slack and electrical only
+     - +0.026 (sign-off +0.038)
+     - 0
+     - +0.099 (sign-off +0.063, fast)
+     - 0
+     - 0
+     - not counted
+     - Release 1.2 repair: conditioning mark and FIFO entries
+   * - Repair r3: hold repair at global route keeps 0.3 ns of setup
+     - 1815df0 without the FIFO's change
+     - GDS; sign-off slack and electrical only
+     - +0.349 (sign-off +0.236)
+     - 0
+     - +0.100 (sign-off +0.065, fast)
+     - 0
+     - 0
+     - hold buffers 2,746 at global route
+     - Release 1.2 repair: conditioning mark and FIFO entries
+   * - Repair r4 to r6: FIFO entry enables; Metal4 reserve 0.05; routability-driven placement
+     - 792bd76 and two trials not kept
+     - route (stopped at the first global route)
+     - not timed
+     - not timed
+     - not timed
+     - 4, 3 and 869 tracks over
+     - not routed
+     - lanes at 0.73 of their regions
+     - Release 1.2 repair: conditioning mark and FIFO entries
+   * - Repair r7: schedule of 3,000 seeds, 57 operand sources
+     - 8477645
+     - GDS
+     - +0.443
+     - 0
+     - +0.098 (fast)
+     - 0
+     - 0
+     - 134,240 placed; lanes 258,146 um2 each
+     - Release 1.2 repair: conditioning mark and FIFO entries
+   * - Whole sign-off of both repaired revisions, --record
+     - 43b8b3f's layouts
+     - SIGNOFF PASS both, 29 checks each; 82.71 and 82.73 mW
+     - sign-off +0.153 (base), +0.086 (ECO)
+     - 0
+     - sign-off +0.035 (base), +0.038 (ECO), fast
+     - 0
+     - DRC 0, LVS pass, frozen 12 of 12; mutants 29/30, 17/20 and 26/30, 16/20
+     - cell area 2.5202 mm2
+     - Release 1.2 repair: conditioning mark and FIFO entries
