@@ -64,6 +64,10 @@ Run    Change                                       Global route                
 7      schedule of 3,000 seeds, 57 sources          0 and 0                             setup +0.443, hold +0.098
 =====  ===========================================  ==================================  ============================
 
+Builds of the repaired RTL at every lane count from 3 to 10 take one pixel
+every 40, 30, 24, 20, 18, 15, 14 and 12 cycles on the workload
+(``scripts/lanes_bench.sh``), which is ceil(120 / LANES) at each.
+
 Run 1 stopped after the repair's route with one horizontal edge one track
 over beside the line buffer's slots 6 and 7. The route after the antenna diodes
 had found no edge over, but the router keeps a route's congestion markers in
