@@ -59,6 +59,10 @@ aecf03c     pass          1,941 s   release 1.2's first layouts, with the power
 27688e4     pass          1,655 s   the tracer fixed; the clock-gate benches,
                                     the pin check and its fault included, beside
                                     the fresh-clone release run of the same commit
+2200835     pass          2,888 s   release 1.2.1's repair with the FIFO unit
+                                    bench, beside the fresh-clone release run,
+                                    the extra DRC rules on the base and the
+                                    views of both revisions on the same machine
 ==========  ============  ========  ==============================================
 
 CI thus stays near the 30 minutes that it aims at, with the flow to GDS,
