@@ -9,13 +9,15 @@ integration needs to place, power, clock, time and test it. What is seen at
 the ports is specified in *Tanana-RXD detector: interface*.
 
 Two revisions ship from one frozen base (section Revisions). The figures in
-these notes are those of the release 1.2 layouts, which carry the power
-recovery: clock gates in front of more registers, SRAM enables, and a
-spacing rule on the clock nets above the leaves. The ports, the outline, the
-macros and every signal pin are release 1.1's (section Pins), and the clock
-reaches the registers about 0.12 ns later at the mean (section Clocks). The
-base revision's layout is the one in ``build/rxd``, and the ECO revision's
-is the one that the ECO stage built on it in ``build/eco/layout``. The views
+these notes are those of the release 1.2.1 layouts. They carry the power
+recovery of release 1.2 (clock gates in front of more registers, SRAM
+enables, and a spacing rule on the clock nets above the leaves) and the
+repairs of release 1.2.1 to the solver's conditioning mark and to the FIFO's
+entry writes. The ports, the outline, the macros and every signal pin are
+release 1.1's (section Pins), and the clock reaches the registers about
+0.15 ns later at the mean (section Clocks). The base revision's layout is
+the one in ``build/rxd``, and the ECO revision's is the one that the ECO
+stage built on it in ``build/eco/layout``. The views
 of both revisions, their checks and the correlation of their parasitics
 with sign-off's were written by ``make views-check`` and ``make
 views-rc-check`` in ``build/rxd`` and, with ``BUILD_DIR=build/eco/layout``,
@@ -28,12 +30,10 @@ the working build (``build/signoff/rxd`` and
 ``build/eco/tree/build/signoff/rxd_eco``), with sign-off's ``--record``.
 Each gave SIGNOFF PASS with 29 checks, the lock check in the base's run and
 the frozen check in the ECO revision's, each run finding the other not
-applicable, and each recorded its figures without comparing them. Then
-``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of release
-1.2's commit, 27688e4, gave SIGNOFF PASS with 30 checks for each revision,
-the lock and the record compared, on the same layouts byte for byte. The setup slack is +0.207 ns in the base and
-+0.208 ns in the ECO revision (func mode, slow corner), and the hold slack
-+0.060 ns in both (fast corner). Sign-off, synthesis, the layout and these
+applicable, and each recorded its figures without comparing them. The setup
+slack is +0.153 ns in the base and +0.086 ns in the ECO revision (func mode,
+slow corner), and the hold slack +0.035 ns in the base and +0.038 ns in the
+ECO revision (fast corner). Sign-off, synthesis, the layout and these
 views all take the kit's own cell Liberty.
 
 Views
@@ -115,22 +115,24 @@ same timing on the nominal resistance:
 ==========================  ==================  ====================  ====================
 Slack                       Nominal resistance  0.83 times            1.17 times
 ==========================  ==================  ====================  ====================
-setup, slow (func)          +0.207 ns           +0.227 ns (+20.0 ps)  +0.185 ns (-22.4 ps)
-hold, slow (every mode)     +0.297 ns           +0.260 ns (-37.4 ps)  +0.306 ns (+9.0 ps)
-hold, fast (every mode)     +0.060 ns           +0.074 ns (+13.6 ps)  +0.048 ns (-12.4 ps)
+setup, slow (func)          +0.150 ns           +0.155 ns (+5.0 ps)   +0.146 ns (-4.2 ps)
+hold, slow (every mode)     +0.295 ns           +0.304 ns (+9.5 ps)   +0.273 ns (-21.8 ps)
+hold, fast (every mode)     +0.036 ns           +0.067 ns (+31.3 ps)  +0.004 ns (-31.4 ps)
 ==========================  ==================  ====================  ====================
 
-The nominal column equals sign-off's slacks to 1 ps. These are the base's
-(``reports/rc_spread/rc_spread.rpt``).
-The ECO revision's setup at slow is +0.208 ns on the nominal resistance and
-moves by the same +20.0 and -22.4 ps, and its hold figures are the base's
-within 0.2 ps (-37.6 ps at slow at 0.83 times, -12.5 ps at fast at 1.17
-times). No slack turns negative. The largest loss is 37.6 ps of hold at
-slow when the resistance falls, on a slack of +0.297 ns, and at fast it is
-12.5 ps (release 1.1: 16.3 ps of hold at either corner). Capture mode's
-setup at slow, with 17.0 ns to spare, loses 23.5 ps in the base and 25.0 ps
-in the ECO revision at 1.17 times. This is a report, not sign-off:
-sign-off times the nominal resistance only.
+The nominal column equals sign-off's slacks to 1 ps, but for the setup at
+slow, which the layout tool's timer puts 3.2 ps below sign-off's +0.153 ns.
+These are the base's (``reports/rc_spread/rc_spread.rpt``).
+The ECO revision's setup at slow is +0.085 ns on the nominal resistance and
+moves by +44.8 and -47.8 ps, and its hold figures move as the base's
+within 0.1 ps (-31.3 ps at fast at 1.17 times, on +0.038 ns). No slack
+turns negative. The largest loss is the ECO revision's 47.8 ps of setup at
+slow when the resistance rises, which leaves +0.038 ns. The largest loss of
+hold is 31.4 ps at fast, also when the resistance rises, on a slack of
++0.036 ns, and at slow it is 21.8 ps (release 1.1: 16.3 ps of hold at
+either corner). Capture mode's setup at slow, with 17.4 ns to spare, loses
+27.1 ps in the base and 27.6 ps in the ECO revision at 1.17 times. This is
+a report, not sign-off: sign-off times the nominal resistance only.
 
 ``make views-rc-check`` compares each file with the parasitics that the
 whole sign-off run of the same layout wrote for its corner
@@ -148,12 +150,12 @@ the same layouts (see the introduction).
 Revision  Corner             Nets     Capacitance per net,  Resistance per  Port timing,
                                       largest and mean      net, largest    largest
 ========  =================  =======  ====================  ==============  ============
-base      slow, max RC       135,929  0.001%, under 0.001%  under 0.001%    0.1 ps
-base      typical, nom RC    135,929  0.001%, under 0.001%  under 0.001%    0.0 ps
-base      fast, min RC       135,929  0.001%, under 0.001%  under 0.001%    0.1 ps
-ECO       slow, max RC       136,040  0.001%, under 0.001%  under 0.001%    0.1 ps
-ECO       typical, nom RC    136,040  0.001%, under 0.001%  under 0.001%    0.0 ps
-ECO       fast, min RC       136,040  0.001%, under 0.001%  under 0.001%    0.1 ps
+base      slow, max RC       133,760  0.001%, under 0.001%  under 0.001%    0.1 ps
+base      typical, nom RC    133,760  0.001%, under 0.001%  under 0.001%    0.1 ps
+base      fast, min RC       133,760  0.001%, under 0.001%  under 0.001%    0.1 ps
+ECO       slow, max RC       133,871  0.001%, under 0.001%  under 0.001%    0.1 ps
+ECO       typical, nom RC    133,871  0.001%, under 0.001%  under 0.001%    0.1 ps
+ECO       fast, min RC       133,871  0.001%, under 0.001%  under 0.001%    0.1 ps
 ========  =================  =======  ====================  ==============  ============
 
 The files match to the rounding of their figures, as they should, since both
@@ -217,51 +219,51 @@ join every strap from its TopMetal2 grid.
 Below the straps the block has Metal1 rails along the cell rows and Metal5
 straps over the macros only, 2.0 um wide at a 28 um pitch, which cross the
 macros' Metal4 supply pins. The block's own static drop from its TopMetal1
-pins is 0.067% on VDD and 0.091% on VSS in both revisions (release 1.1:
+pins is 0.092% on VDD and 0.097% on VSS in both revisions (release 1.1:
 0.07% on each), and its power at the typical corner on the testbench's
-sustained workload is 82.09 mW in the base and 82.11 mW in the ECO revision
+sustained workload is 82.71 mW in the base and 82.73 mW in the ECO revision
 (release 1.1.1: 128.85 and 129.04 mW), both from the whole sign-off runs.
 The limit of 3% per rail in the specification is the block's alone, and the
 chip's drop above the pins comes on top.
 
 Where the base draws its power, from ``make power-breakdown`` on its whole
 sign-off run (the same activity and parasitics as sign-off's figure, whose
-total it equals; ``runs/power/base-1.2.rpt``, and the ECO revision's in
-``runs/power/eco-1.2.rpt``, 82.106 mW)::
+total it equals; ``runs/power/base-1.2.1.rpt``, and the ECO revision's in
+``runs/power/eco-1.2.1.rpt``, 82.729 mW)::
 
     group                                                     mW       %
-    clock network                                         39.457   48.07
-      clock buffers and inverters, internal                9.567   11.66
-      clock gates (390 sg13g2_slgcp_1), internal           0.987    1.20
-      clock wires, switching of the clock nets             9.651   11.76
-      register clock pins, internal with the clock alone  19.253   23.45
-    register internal power otherwise                     17.937   21.85
-    register outputs, switching                            2.192    2.67
-    combinational logic, internal and switching           19.917   24.26
-      hold and repair cells among it                       7.247    8.83
-    SRAM macros (19)                                       1.157    1.41
-    spare cells                                            1.389    1.69
+    clock network                                         39.852   48.18
+      clock buffers and inverters, internal                9.768   11.81
+      clock gates (391 sg13g2_slgcp_1), internal           0.988    1.19
+      clock wires, switching of the clock nets             9.697   11.72
+      register clock pins, internal with the clock alone  19.399   23.45
+    register internal power otherwise                     18.247   22.06
+    register outputs, switching                            2.240    2.71
+    combinational logic, internal and switching           19.788   23.92
+      hold and repair cells among it                       7.431    8.98
+    SRAM macros (19)                                       1.156    1.40
+    spare cells                                            1.391    1.68
     leakage, all cells                                     0.036    0.04
-    total                                                 82.085  100.00
+    total                                                 82.710  100.00
 
     unit, with the clock network shared out by sinks          mW
-    input unit                                             0.733
-    line buffer, with its nine macros                      2.677
-    column sums, with their ten macros                    11.703
-      outer products                                       2.525
-    covariance former                                      8.328
-    solver                                                46.923
-      each of the four lanes                      11.33 to 11.90
-    output unit                                            0.045
-    FIFO                                                   1.477
-    hold and repair cells at the top                       7.250
-    spare cells                                            2.875
+    input unit                                             0.681
+    line buffer, with its nine macros                      2.818
+    column sums, with their ten macros                    11.746
+      outer products                                       2.553
+    covariance former                                      8.391
+    solver                                                46.915
+      each of the four lanes                      11.40 to 12.02
+    output unit                                            0.033
+    FIFO                                                   1.852
+    hold and repair cells at the top                       7.434
+    spare cells                                            2.759
 
-87.2% of the flops sit behind a clock gate (19,426
-of the 22,272 in the views' netlist, behind 390 gates). The power scales
+87.1% of the flops sit behind a clock gate (19,462
+of the 22,340 in the views' netlist, behind 391 gates). The power scales
 with the pixel rate: on the workload a pixel enters every 30 cycles. A chip
 that keeps the block idle gates clk_core outside it. The flops that stay
-ungated inside are mainly the lanes' (2,096 of the 2,846), whose
+ungated inside are mainly the lanes' (2,096 of the 2,878), whose
 multiply-add stages the schedule keeps busy in 113 of 120 slots.
 
 Clocks
@@ -278,7 +280,7 @@ sign-off (late at the latest, early at the earliest), from
 ``reports/views_check/clocks_func_*.txt`` of each build folder. The mean
 over the registers is the point from which the port budgets count. The
 macros' clock pins hang on an early branch, and their lead is the
-registers' mean less the macros' arrival. Both revisions have 22,196
+registers' mean less the macros' arrival. Both revisions have 22,264
 clk_core registers, the 213 spare flops among them, because the ECO
 revision's 19 new flops are spare flops that hang on clk_core leaves in
 the base already.
@@ -295,121 +297,121 @@ the base already.
      - fast, min RC, base
      - fast, min RC, ECO
    * - clk_core registers, latest
-     - 2.741
-     - 2.742
-     - 1.788
-     - 1.789
-     - 1.256
-     - 1.256
+     - 2.743
+     - 2.745
+     - 1.828
+     - 1.829
+     - 1.311
+     - 1.312
    * - clk_core registers, earliest
-     - 2.159
-     - 2.160
-     - 1.400
-     - 1.401
-     - 0.977
-     - 0.977
+     - 2.213
+     - 2.215
+     - 1.419
+     - 1.420
+     - 0.969
+     - 0.970
    * - clk_core registers, mean
-     - 2.438
-     - 2.439
-     - 1.586
-     - 1.587
-     - 1.105
-     - 1.105
+     - 2.469
+     - 2.472
+     - 1.606
+     - 1.608
+     - 1.119
+     - 1.120
    * - clk_core macros
-     - 1.147 to 1.440
-     - 1.148 to 1.441
-     - 0.761 to 0.938
-     - 0.761 to 0.939
-     - 0.541 to 0.676
-     - 0.541 to 0.677
+     - 1.131 to 1.358
+     - 1.135 to 1.359
+     - 0.752 to 0.895
+     - 0.754 to 0.896
+     - 0.537 to 0.649
+     - 0.539 to 0.650
    * - macro lead
-     - 1.00 to 1.29
-     - 1.00 to 1.29
-     - 0.65 to 0.83
-     - 0.65 to 0.83
-     - 0.43 to 0.56
-     - 0.43 to 0.56
+     - 1.11 to 1.34
+     - 1.11 to 1.34
+     - 0.71 to 0.85
+     - 0.71 to 0.85
+     - 0.47 to 0.58
+     - 0.47 to 0.58
    * - clk_mem registers, latest
-     - 0.390
-     - 0.390
-     - 0.254
-     - 0.254
-     - 0.182
-     - 0.182
+     - 0.401
+     - 0.401
+     - 0.262
+     - 0.262
+     - 0.187
+     - 0.187
    * - clk_mem registers, mean
-     - 0.364
-     - 0.364
-     - 0.237
-     - 0.237
-     - 0.168
-     - 0.168
+     - 0.370
+     - 0.370
+     - 0.241
+     - 0.241
+     - 0.170
+     - 0.170
 
-The earliest clk_core register arrives 0.28 ns ahead of the mean at slow and
-0.72 ns after the latest macro. The port budgets count from the mean, not
+The earliest clk_core register arrives 0.26 ns ahead of the mean at slow and
+0.86 ns after the latest macro. The port budgets count from the mean, not
 from these extremes. The figures are on the views' parasitics, which are
 sign-off's. Against release 1.1 the clk_core registers see the clock
-0.12 ns later at the mean at slow (release 1.1: 2.318 ns) and the macros
-0.03 to 0.10 ns later (1.117 to 1.345 ns), and the clk_mem registers
-0.04 ns earlier (0.400 ns). The clk_mem reset synchronizer's two stages sit
+0.15 ns later at the mean at slow (release 1.1: 2.318 ns) and the macros
+0.01 ns later (1.117 to 1.345 ns), and the clk_mem registers
+0.03 ns earlier (0.400 ns). The clk_mem reset synchronizer's two stages sit
 side by side in the output region, 9 um apart and about 460 um from the
 east edge, beside the read side that they reset, so the clk_mem tree stays
 short.
 
 The specification limits the clk_core insertion delay to 3.0 ns at the slow
 corner. The project's clock report, on the flow's nominal extraction, gives
-2.574 ns there for the base (release 1.1: 2.519 ns). On the views' max
+2.582 ns there for the base (release 1.1: 2.519 ns). On the views' max
 extraction, which sign-off's slow corner times, the latest register sits
-at 2.610 ns before the derate (the models' clock tree path below) and at
-2.741 ns with it, so the limit holds there too, by 0.39 and 0.26 ns. The
+at 2.612 ns before the derate (the models' clock tree path below) and at
+2.743 ns with it, so the limit holds there too, by 0.39 and 0.26 ns. The
 clock balance aims the macros' branch 1.2 ns ahead of the register leaves
 at slow before routing. After routing, the macro lead over the registers
-that launch into each macro is 0.978 to 1.252 ns at slow (floor 0.90 ns,
-ceiling 1.50 ns) and 0.380 to 0.466 ns at fast (floor 0.35 ns). The skew
-of the clk_core port registers about the mean is 0.076 ns at slow and
-0.037 ns at fast, and that of the clk_mem port registers 0.004 and
-0.001 ns. On the ECO revision's layout (``make eco-clock-report``) the same
-report gives 2.575 ns, a macro lead of 0.978 to 1.251 ns at slow and 0.380
-to 0.466 ns at fast, and port register skews of 0.076 and 0.036 ns
-(clk_core) and 0.004 and 0.001 ns (clk_mem). Every figure passes in both
-revisions, the insertion delay with 425 ps and the macro lead with 78 ps at
-slow and 30 ps at fast to spare. The ECO revision's clock cells and the
-clock nets of all 22,273 registers are the base's (the ECO stage's check).
+that launch into each macro is 1.032 to 1.295 ns at slow (floor 0.90 ns,
+ceiling 1.50 ns) and 0.417 to 0.503 ns at fast (floor 0.35 ns). The skew
+of the clk_core port registers about the mean is 0.099 ns at slow and
+0.027 ns at fast, and that of the clk_mem port registers 0.004 and
+0.002 ns. On the ECO revision's layout (``make eco-clock-report``) the same
+report gives 2.583 ns, a macro lead of 1.047 to 1.293 ns at slow and 0.417
+to 0.502 ns at fast, and port register skews of 0.098 and 0.028 ns
+(clk_core) and 0.004 and 0.002 ns (clk_mem). Every figure passes in both
+revisions, the insertion delay with 417 ps and the macro lead with 132 ps at
+slow and 67 ps at fast to spare. The ECO revision's clock cells and the
+clock nets of all 22,341 registers are the base's (the ECO stage's check).
 
-The ECO revision's clk_core registers see their clock 1.4 ps later at the
-mean and 0.9 ps later at the latest at slow than the base's, although its
-clock cells and clock wires are the base's: all 4,602 nets that the two
+The ECO revision's clk_core registers see their clock 2.5 ps later at the
+mean and 2.0 ps later at the latest at slow than the base's, although its
+clock cells and clock wires are the base's: all 4,615 nets that the two
 final DEFs mark as clock nets have the same pins and the same wiring. The
-difference is coupling to the ECO's new wires. The 375 clock nets above
+difference is coupling to the ECO's new wires. The 365 clock nets above
 the leaves (the trunk, the taps and the trees down to the clock gates and
 the leaf buffers, not the trees behind the gates) are routed on a rule of
 twice the spacing on Metal2 to Metal5, and the ECO routing keeps that
 spacing from them. ``make eco-clock-coupling`` compares the clock nets of
-the two revisions' sign-off extractions (slow corner) and lists 28 whose
+the two revisions' sign-off extractions (slow corner) and lists 29 whose
 capacitance changed by over 1 fF
 (``reports/eco/clock_coupling_slow_1p08V_125C.rpt`` of the ECO revision's
-folder). Three are nets of the rule, by +4.4 fF in all and at most
-+1.56 fF (``clock_root_net``), and they gain ground capacitance only, no
-coupling. The other 25 have no rule, leaf nets and nets of the trees behind
-the clock gates, and gain +79.5 fF in all, the largest
-``clknet_leaf_58_clock_bar_south_west_1_net`` (+13.08 fF),
-``clknet_0_u_covariance__00012_`` (+9.51 fF) and
-``clknet_leaf_67_clock_bar_south_west_1_net`` (+6.09 fF). All of the
-coupling that the report lists for them, 99.1 fF, is to nets that the ECO
-stage routed: 54.4 fF to the five nets that the ECO buffers from the column
-island's flops to their loads up to 1.31 mm away
-(``scan_net_82_eco_buffered`` and ``scan_net_89_eco_buffered`` to
-``scan_net_92_eco_buffered``), and 18.9 fF to the buffered copy of
-``u_column_sum.at_q[5]``, 18.2 fF of it on the first of those leaf nets. In
+folder). Four are nets of the rule, by +7.6 fF in all and at most
++2.29 fF (``clock_macro_line_3_1_net``), and they gain ground capacitance
+only, no coupling. The other 25 have no rule, leaf nets and nets of the
+trees behind the clock gates, and gain +98.3 fF in all, the largest
+``clknet_2_0__f_u_covariance__00021_`` (+16.94 fF),
+``clock_gate_group_3_net`` (+10.36 fF) and
+``clknet_2_0_0_u_covariance__00009_`` (+9.49 fF). All of the coupling that
+the report lists for them, 125.9 fF, is to nets that the ECO stage routed:
+53.6 fF to the buffered copy of the arriving flag's tap
+(``_0250__eco_buffered``), 21.8 fF of it on the first of those nets, and
+45.4 fF to four of the five nets that the ECO buffers from the column
+island's flops to their loads up to 1.19 mm away
+(``scan_net_85_eco_buffered`` to ``scan_net_88_eco_buffered``). In
 release 1.1, without the rule, 41 nets changed, three trunk nets gained 10
 to 13 fF each, and the registers' mean moved by 13 ps. The clk_mem arrivals
 do not change.
 
 The timing models carry the tree as clock tree path arcs, from the earliest
 sink (a macro) to the latest register, without the derate. For clk_core in
-the base these are 1.208 and 2.610 ns at slow, 0.801 and 1.703 ns at
-typical and 0.570 and 1.196 ns at fast, which with the derate are the
-table's macro and register extremes. The ECO revision's models give 1.209
-and 2.611 ns, 0.801 and 1.704 ns, and 0.570 and 1.197 ns.
+the base these are 1.191 and 2.612 ns at slow, 0.791 and 1.741 ns at
+typical and 0.565 and 1.249 ns at fast, which with the derate are the
+table's macro and register extremes. The ECO revision's models give 1.195
+and 2.614 ns, 0.794 and 1.742 ns, and 0.568 and 1.249 ns.
 
 Port budgets
 ============
@@ -421,15 +423,15 @@ edge at the block's own clock pin instead, with the tree inside counted in.
 That is why the input setup figures below are negative and the hold figures
 large. A neighbour whose flops are clocked at the block's mean arrival M
 has T - M - setup for its outside path. That is the budget plus the block's
-slack in the last columns, plus about 0.15 ns at slow and 0.08 ns at fast,
+slack in the last columns, plus about 0.16 ns at slow and 0.08 ns at fast,
 mostly the late derate on M that the block's own timing applies and the
-model leaves out. For pix_valid at slow it is 6.667 - 2.438 + 0.990 =
-5.22 ns against the budget of 4.33 ns.
+model leaves out. For pix_valid at slow it is 6.667 - 2.469 + 0.991 =
+5.19 ns against the budget of 4.33 ns.
 
 The figures are the worst of each group at no input slew and 20 fF on each
 output, as the timer reads the models in a small top with the func mode's
 0.2 ns setup and 50 ps hold uncertainty and 5% derate. Over the slew and
-load grid of section Checks they equal the block's own within 3.9 ps in
+load grid of section Checks they equal the block's own within 4.8 ps in
 either revision. The models' setup and hold arcs already hold the
 block's derate, and their delay arcs do not, so the chip must apply its usual
 5% cell derate to the models as well and add its own uncertainty.
@@ -451,95 +453,96 @@ Revisions.
    * - pix_data, pix_valid
      - clk_core
      - input 4.33 ns
-     - setup -0.912, hold 1.814
-     - setup -0.375, hold 0.912
-     - 0.659 and 0.471
-     - 1.530 and 0.116
+     - setup -0.938, hold 1.885
+     - setup -0.376, hold 0.909
+     - 0.650 and 0.427
+     - 1.517 and 0.133
    * - pix_ready
      - clk_core
      - output 4.33 ns
-     - out 3.002 to 3.447
-     - out 1.332 to 1.547
-     - 1.075 and 0.461
-     - 1.675 and 0.157
+     - out 3.044 to 3.490
+     - out 1.354 to 1.566
+     - 1.062 and 0.471
+     - 1.669 and 0.164
    * - score_data, score_valid
      - clk_mem
      - output 3.6 ns
-     - out 0.948 to 1.527
-     - out 0.399 to 0.601
-     - 3.045 and 0.541
-     - 3.761 and 0.176
+     - out 0.964 to 1.534
+     - out 0.401 to 0.601
+     - 3.026 and 0.534
+     - 3.762 and 0.177
    * - score_ready
      - clk_mem
      - input 3.6 ns
-     - setup 2.134, hold -0.353
-     - setup 0.954, hold -0.079
-     - 1.879 and 0.694
-     - 3.266 and 0.235
+     - setup 1.691, hold -0.412
+     - setup 0.783, hold -0.118
+     - 2.315 and 0.758
+     - 3.436 and 0.275
    * - scan_in[6:0]
      - clk_core
      - input 2.667 ns
-     - setup -0.402, hold 1.696
-     - setup -0.227, hold 0.853
-     - 1.812 and 0.589
-     - 3.045 and 0.175
+     - setup -0.377, hold 1.745
+     - setup -0.206, hold 0.905
+     - 1.752 and 0.568
+     - 3.010 and 0.136
    * - scan_in[7]
      - clk_mem
      - input 3.2 ns
-     - setup 1.494, hold -0.827
-     - setup 0.665, hold -0.256
-     - 2.919 and 1.168
-     - 3.956 and 0.412
+     - setup 1.522, hold -0.912
+     - setup 0.644, hold -0.253
+     - 2.884 and 1.258
+     - 3.975 and 0.409
    * - scan_out[7:0]
      - clk_core
      - output 2.667 ns
-     - out 2.955 to 4.871
-     - out 1.293 to 2.023
-     - 1.290 and 0.416
-     - 2.850 and 0.118
+     - out 2.955 to 4.672
+     - out 1.336 to 1.871
+     - 1.523 and 0.382
+     - 3.017 and 0.147
    * - rst_core_n
      - clk_core
      - one period to the synchronizer
-     - setup -0.173
-     - setup -0.101
+     - setup -0.743
+     - setup -0.303
      - see Resets
      - see Resets
    * - rst_mem_n
      - clk_mem
      - one period to the synchronizer
-     - setup 1.225
-     - setup 0.603
+     - setup 1.830
+     - setup 0.822
      - see Resets
      - see Resets
 
 The slack is the block's own, against the budget in its func constraints
 without the driving cells, for setup and then hold. The typical model lies
-between the two (pix_* setup -0.569 ns and hold 1.232 ns, pix_ready 1.929 to
-2.230 ns).
+between the two (pix_* setup -0.583 ns and hold 1.266 ns, pix_ready 1.958 to
+2.257 ns).
 
 Against release 1.1 the clk_core figures of the models moved with the later
 clock of section Clocks (pix_* setup -0.800 and hold 1.743 ns at slow in
 release 1.1), and the block's own slack at the pixel ports moved by at most
-0.04 ns (pix_data hold at slow, from 0.432 to 0.471 ns). The clk_mem inputs
-changed more. scan_in[7] now reaches the first stage of the rst_mem_n
-synchronizer, which is the first flop of chain 7 (release 1.1: the FIFO
-flop ``u_fifo.read_pointer_q[3]``), so its setup at slow went from 2.346 to
-1.494 ns and its hold from -1.533 to -0.827 ns. rst_mem_n, which reaches
-the same synchronizer, went from setup 2.151 to 1.225 ns, and rst_core_n
-from -0.987 to -0.173 ns (section Resets). score_ready's setup went from
-2.074 to 2.134 ns and its hold from -0.400 to -0.353 ns.
+0.03 ns (pix_data setup at slow, from 0.677 to 0.650 ns). The clk_mem inputs
+changed more. scan_in[7] now reaches the last stage of the write pointer's
+synchronizer, ``u_fifo.u_write_pointer_sync.stage_q[2][1]``, which is the
+first flop of chain 7 (release 1.1: the FIFO flop
+``u_fifo.read_pointer_q[3]``), so its setup at slow went from 2.346 to
+1.522 ns and its hold from -1.533 to -0.912 ns. rst_mem_n went from setup
+2.151 to 1.830 ns, and rst_core_n from -0.987 to -0.743 ns (section
+Resets). score_ready's setup went from 2.074 to 1.691 ns and its hold from
+-0.400 to -0.412 ns.
 
 In shift and capture both clocks run at 25 MHz and every port has 16 ns
 outside. The shift and capture models give the same figures as the func
 model at every port but the resets, within 0.5 ps, because the scan flops'
 data and scan inputs have their setup and hold arcs whatever the scan
 enable, and the tree is the same. The resets reach their registers directly
-in those modes. At slow, rst_core_n has setup 4.318 ns and hold 0.920 ns
-against clk_core, and rst_mem_n setup 4.676 ns and hold -0.775 ns against
-clk_mem (ECO revision 4.328 and 0.921 ns, 4.679 and -0.777 ns). The block's
-worst slack against the test modes' budgets at slow is 17.09 ns for setup
-(rst_core_n) and 0.416 ns for hold (scan_out[2]) in the base, and 17.08 and
-0.396 ns in the ECO revision.
+in those modes. At slow, rst_core_n has setup 3.815 ns and hold 1.439 ns
+against clk_core, and rst_mem_n setup 3.339 ns and hold -1.160 ns against
+clk_mem (ECO revision 3.818 and 1.436 ns, 3.344 and -1.165 ns). The block's
+worst slack against the test modes' budgets at slow is 17.56 ns for setup
+(rst_core_n) and 0.382 ns for hold (scan_out[2]) in the base, and 17.56 and
+0.386 ns in the ECO revision.
 
 Resets
 ======
@@ -554,8 +557,8 @@ release (*Tanana-RXD detector: interface*, section Resets).
 Reset       Minimum length               Pin to synchronizer,  Pin to synchronizer,
                                          slow, base            slow, ECO
 ==========  ===========================  ====================  ====================
-rst_core_n  2 clk_core cycles (13.4 ns)  1.605 of 6.667 ns     1.605 of 6.667 ns
-rst_mem_n   2 clk_mem cycles (16 ns)     1.158 of 8.0 ns       1.161 of 8.0 ns
+rst_core_n  2 clk_core cycles (13.4 ns)  1.117 of 6.667 ns     1.122 of 6.667 ns
+rst_mem_n   2 clk_mem cycles (16 ns)     1.751 of 8.0 ns       1.755 of 8.0 ns
 ==========  ===========================  ====================  ====================
 
 Both synchronizers sit side by side about 460 um from the east edge, some
@@ -579,30 +582,30 @@ Test
 scan_en and test_mode are tied to 0 in function. In shift both are 1, in
 capture scan_en is 0 and test_mode 1, and both clock pins then run at
 25 MHz from one tester source. scan_en also holds every clock gate open in
-shift. Its buffer tree in the views' netlist has 3,809 cells (2,970 buffers
-and 839 inverters), none driving more than eight loads.
+shift. Its buffer tree in the views' netlist has 4,030 cells (2,749 buffers
+and 1,281 inverters), none driving more than eight loads.
 
-There are eight chains from scan_in[k] to scan_out[k], with 22,272 scan
+There are eight chains from scan_in[k] to scan_out[k], with 22,340 scan
 flops, the 213 spare flops among them (place stage's chain report). The ECO
 revision has the same chains, flop for flop, because its new flops are spare
 flops that sit in them already (the ECO stage's check). Every chain ends on a
 clk_core flop. Chain 7 starts with the 76 clk_mem flops, the first of them
-the first stage of the rst_mem_n synchronizer, and continues into clk_core
-flops behind the lockup latch ``scan_lockup_latch`` (sg13g2_dllrq_1), which
-adds no shift cycle, so each chain shifts in exactly as many cycles as it
-has flops.
+the last stage of the write pointer's synchronizer, and continues into
+clk_core flops behind the lockup latch ``scan_lockup_latch``
+(sg13g2_dllrq_1), which adds no shift cycle, so each chain shifts in exactly
+as many cycles as it has flops.
 
 =======  ===========  ===========  =======================================
 Chain    Flops, base  Flops, ECO   Clocks
 =======  ===========  ===========  =======================================
-0        2,790        2,790        clk_core
-1        2,772        2,772        clk_core
-2        2,792        2,792        clk_core
-3        2,798        2,798        clk_core
-4        2,771        2,771        clk_core
-5        2,775        2,775        clk_core
-6        2,777        2,777        clk_core
-7        2,797        2,797        clk_mem (76), lockup latch, clk_core
+0        2,798        2,798        clk_core
+1        2,780        2,780        clk_core
+2        2,801        2,801        clk_core
+3        2,806        2,806        clk_core
+4        2,780        2,780        clk_core
+5        2,784        2,784        clk_core
+6        2,784        2,784        clk_core
+7        2,807        2,807        clk_mem (76), lockup latch, clk_core
 =======  ===========  ===========  =======================================
 
 The chains differ in length by at most 27 flops.
@@ -624,43 +627,46 @@ The ECO revision is a change of wires and vias on the base's spare cells
 (*Tanana-RXD detector: specification*, section Metal-only change). Its
 layout has every cell of the base, fill included, of the same master at the
 same place, and no cell was added, removed, moved or resized (the ECO
-stage's check, over 319,040 cells). The ECO stage connects 145 of the 2,412
+stage's check, over 316,297 cells). The ECO stage connects 144 of the 2,412
 spares (release 1.1: 141). 130 take the cells of the two new modules, 19 of
 them flops: the column count's 65 in the ``column`` island beside the cs9
 slice near the south edge, and the window count's 65 in the ``mark`` island
-in the covariance former. The other 15 are spare buffers that drive new
-loads of long or heavily loaded nets, six in the ``column`` island, two in
-the ``mark`` island and seven in six regular islands, each within 250 um of
-its net's driver (at most 185 um). Among these nets are the column count's
-five outputs to cs9's spare data pins and the ``mark`` island, whose
-farthest loads are 1.27 to 1.31 mm away, and the arriving flag's tap from
-the row select, whose two new loads are about 2 mm away
-(``reports/eco/eco_change.rpt``). Two of the buffers, 83 and 66 um from
-cs9's macro, drive the column count's reads of its data outputs A_DOUT[12]
-and A_DOUT[13], so that the macro pins stay within their load limit of
-64 fF. A_DOUT[14] and A_DOUT[15] found no free buffer within reach and drive
-their new loads directly, and A_DOUT[14] then carries 58.34 fF at slow in
-sign-off's electrical check (the base's largest macro output load is
-55.38 fF, on A_DOUT[14] of cs8). Six spares of the ``column`` island, two
-mux2 and four inverters, have no access left for their outputs on this
-base, and the assignment passes them by. The four tie cells of cs9's spare
-data bits stay placed and lose their loads, because the column count now
-drives those pins. The new flops are spare flops that already hang on
-clk_core leaves and sit in the chains, eight of them in chain 2 and eleven
-in chain 3, so the clock tree and the chains are those of the base.
+in the covariance former. The other 14 are spare buffers that drive new
+loads of long or heavily loaded nets, five in the ``column`` island and nine
+in eight regular islands, each within 250 um of its net's driver (at most
+240 um). Among these nets are the column count's five outputs to cs9's spare
+data pins and the ``mark`` island, whose farthest loads are 1.15 to 1.19 mm
+away, and the arriving flag's tap from the row select, whose two new loads
+are up to 1.93 mm away (``reports/eco/eco_change.rpt``). Two of the buffers,
+83 and 66 um from cs9's macro, drive the column count's reads of its data
+outputs A_DOUT[12] and A_DOUT[13], so that the macro pins stay within their
+load limit of 64 fF. A_DOUT[14] and A_DOUT[15] found no free buffer within
+reach and drive their new loads directly, and A_DOUT[14] then carries
+63.09 fF at slow in sign-off's electrical check (the base's largest macro
+output load is 50.74 fF, on A_DOUT[52] of cs6). Eight spares have no access
+left on this base, and the assignment passes them by: two mux2 and four
+inverters of the ``column`` island and the first mux2 of the ``mark`` island
+for their outputs, and a buf_8 of the ``column`` island for its input. The
+four tie cells of cs9's spare data bits stay placed and lose their loads,
+because the column count now drives those pins. The new flops are spare
+flops that already hang on clk_core leaves and sit in the chains, eight of
+them in chain 2 and eleven in chain 3, so the clock tree and the chains are
+those of the base.
 
-The stage routes the 221 nets that change, 30 of them base nets that only
+The stage routes the 221 nets that change, 31 of them base nets that only
 gain pins and keep their wires, on Metal2 to Metal4 with every other wire
-held, and it keeps the clock rule's spacing from the 375 clock nets above
-the leaves (section Clocks). None of the 30 base nets that gain a load has
-wires on Metal5 in this layout, so the second routing pass that release 1.1
-needed for three such nets is left out. The ECO revision so changes only
+held, and it keeps the clock rule's spacing from the 365 clock nets above
+the leaves (section Clocks). Two of the 31 base nets that gain a load,
+``u_column_sum.u_cs[9].u_slice.add_load_q`` and ``delta_load_q``, have wires
+on Metal5 in this layout, so they get their new branches in a second
+routing pass, which keeps their wires and blocks Metal5 and Via4 around
+them (release 1.1: three such nets). The ECO revision so changes only
 the masks of Via1 to Metal4 (section Spare cells).
 
 The ECO revision's views and checks are those of its own build folder. Its
 port figures follow, in the form of the table in section Port budgets.
-score_data, score_valid, score_ready and scan_in[7] have the base's figures
-to 0.1 ps, and rst_mem_n is within 2.6 ps of them.
+score_data, score_valid and score_ready have the base's figures to 0.1 ps,
+scan_in[7] to 0.3 ps, and rst_mem_n is within 4.7 ps of them.
 
 .. list-table::
    :header-rows: 1
@@ -676,79 +682,78 @@ to 0.1 ps, and rst_mem_n is within 2.6 ps of them.
    * - pix_data, pix_valid
      - clk_core
      - input 4.33 ns
-     - setup -0.913, hold 1.815
-     - setup -0.375, hold 0.913
-     - 0.661 and 0.474
-     - 1.530 and 0.115
+     - setup -0.941, hold 1.888
+     - setup -0.377, hold 0.910
+     - 0.652 and 0.429
+     - 1.517 and 0.133
    * - pix_ready
      - clk_core
      - output 4.33 ns
-     - out 3.003 to 3.448
-     - out 1.332 to 1.547
-     - 1.056 and 0.441
-     - 1.662 and 0.144
+     - out 3.047 to 3.493
+     - out 1.355 to 1.567
+     - 1.063 and 0.473
+     - 1.658 and 0.154
    * - score_data, score_valid
      - clk_mem
      - output 3.6 ns
-     - out 0.948 to 1.527
-     - out 0.399 to 0.601
-     - 3.045 and 0.541
-     - 3.761 and 0.176
+     - out 0.964 to 1.534
+     - out 0.401 to 0.601
+     - 3.026 and 0.534
+     - 3.762 and 0.177
    * - score_ready
      - clk_mem
      - input 3.6 ns
-     - setup 2.134, hold -0.353
-     - setup 0.954, hold -0.079
-     - 1.879 and 0.694
-     - 3.266 and 0.235
+     - setup 1.691, hold -0.412
+     - setup 0.783, hold -0.118
+     - 2.315 and 0.758
+     - 3.436 and 0.275
    * - scan_in[6:0]
      - clk_core
      - input 2.667 ns
-     - setup -0.375, hold 1.697
-     - setup -0.227, hold 0.853
-     - 1.786 and 0.592
-     - 3.044 and 0.175
+     - setup -0.377, hold 1.750
+     - setup -0.206, hold 0.908
+     - 1.751 and 0.568
+     - 3.009 and 0.135
    * - scan_in[7]
      - clk_mem
      - input 3.2 ns
-     - setup 1.494, hold -0.827
-     - setup 0.665, hold -0.256
-     - 2.919 and 1.168
-     - 3.956 and 0.412
+     - setup 1.523, hold -0.912
+     - setup 0.644, hold -0.253
+     - 2.883 and 1.258
+     - 3.975 and 0.409
    * - scan_out[7:0]
      - clk_core
      - output 2.667 ns
-     - out 2.956 to 4.872
-     - out 1.293 to 2.023
-     - 1.372 and 0.396
-     - 2.889 and 0.105
+     - out 2.959 to 4.674
+     - out 1.338 to 1.872
+     - 1.526 and 0.386
+     - 3.028 and 0.138
    * - rst_core_n
      - clk_core
      - one period to the synchronizer
-     - setup -0.174
-     - setup -0.101
+     - setup -0.739
+     - setup -0.302
      - see Resets
      - see Resets
    * - rst_mem_n
      - clk_mem
      - one period to the synchronizer
-     - setup 1.227
-     - setup 0.604
+     - setup 1.835
+     - setup 0.824
      - see Resets
      - see Resets
 
-The typical model gives pix_* setup -0.570 ns and hold 1.233 ns, and
-pix_ready 1.930 to 2.231 ns. Per port, the largest changes of the models
-against the base are at slow and on two chains. scan_out[3] leaves up to
-66.6 ps later (53.2 ps at its earliest), because the ECO's new wires pass
-beside the last flop of chain 3 and its output buffer: on the views' max
-extraction the flop's output net (``u_column_sum._00416_``) gains 7.8 fF
-and the buffer's input net 4.4 fF. scan_in[6]'s setup grows by 31.4 ps and
-its hold falls by 24.6 ps, on an input net of 183 fF that gains 5.6 fF. The
-pixel stream and pix_ready move by up to 1.1 ps, rst_core_n by 0.4 ps and
-rst_mem_n by 2.6 ps. The block's own slack at a port changes by up to
-133 ps (scan_out[3], hold at slow, which gains) and loses at most 30 ps
-(scan_in[6], setup at slow). Each revision's constraints refer the port
+The typical model gives pix_* setup -0.585 ns and hold 1.268 ns, and
+pix_ready 1.960 to 2.259 ns. Per port, the largest changes of the models
+against the base are at slow and at most 5.4 ps. scan_in[2]'s hold grows by
+5.4 ps and its setup falls by 5.2 ps, scan_out[3] leaves up to 5.1 ps later
+(4.6 ps at its earliest), and the other clk_core scan pins move by up to
+4.8 ps. The pixel stream and pix_ready move by up to 3.1 ps, rst_core_n by
+3.8 ps and rst_mem_n by 4.7 ps. At slow and fast the block's own slack at
+a port changes by up to 11.8 ps (scan_out[4] and scan_out[7], setup at
+fast, which gain) and loses at most 11.3 ps (scan_out[3], setup at fast).
+At typical, pix_ready's setup and hold slack both fall by 150 ps (setup
+1.588 against 1.438 ns). Each revision's constraints refer the port
 delays to a register of their own (below), and the block's own timing of a
 port depends on where that register sits in the tree. Every port keeps its
 budget with room in both revisions.
@@ -764,43 +769,44 @@ The other figures that differ are these.
      - ECO revision
    * - Spare cells connected
      - none
-     - 145 (130 of the modules, 15 buffers)
+     - 144 (130 of the modules, 14 buffers)
    * - Nets routed by the ECO stage
      - none
-     - 221 (30 of them base nets that gain pins)
+     - 221 (31 of them base nets that gain pins)
    * - clk_core registers' mean arrival, slow (views)
-     - 2.438 ns
-     - 2.439 ns
+     - 2.469 ns
+     - 2.472 ns
    * - Flow timing after routing, setup at slow, hold at slow and fast
-     - +0.449, +0.170 and +0.101 ns
-     - +0.371, +0.170 and +0.101 ns
+     - +0.443, +0.230 and +0.098 ns
+     - +0.299, +0.232 and +0.098 ns
    * - Register clock pin that stands for the mean arrival in the views'
        constraints (clk_core)
-     - ``u_covariance.delay_product_q[2][6][18]$_DFF_P_/CLK``
-     - ``u_fifo.storage_q[278]$_DFF_P_/CLK``
+     - ``u_column_sum.difference_q[69]$_DFF_P_/CLK``
+     - ``u_solver.g_lane[2].u_lane.g_context[0].g_word[24].word_q[12]$_DFF_P_/CLK``
    * - Whole sign-off run
      - SIGNOFF PASS, 29 checks (lock, no frozen)
      - SIGNOFF PASS, 29 checks (frozen, no lock)
    * - Sign-off setup slack (slow, func) and hold slack (fast)
-     - +0.207 and +0.060 ns
-     - +0.208 and +0.060 ns
+     - +0.153 and +0.035 ns
+     - +0.086 and +0.038 ns
    * - Power at the typical corner on the workload
-     - 82.09 mW
-     - 82.11 mW
+     - 82.71 mW
+     - 82.73 mW
 
 The flow timing is that of ``reports/eco/timing.rpt`` in each build folder,
-on the flow's nominal extraction. There the ECO revision loses 0.078 ns of
+on the flow's nominal extraction. There the ECO revision loses 0.144 ns of
 setup slack at slow (release 1.1: none). Its worst path starts at
-``u_covariance.second_q[6]``, whose net gains a load 733 um away through a
-spare buffer 142 um from the flop, and ends at
-``u_covariance.g_sum[6].g_product.sum_q[25]`` with +0.371 ns. The flop then
-drives 64 fF, and on the views' max extraction its net's own capacitance
-rises from 0.7 to 35.5 fF. No path from that flop is among the base's ten
-worst at slow, the tenth of which has +0.507 ns. Sign-off, on the max
-extraction and with its derate, finds another worst path in both
-revisions, from ``u_column_sum.u_cs[8].u_slice.select_q`` to
-``u_covariance.chunk_q[16]``, and the ECO revision keeps the base's setup
-slack there (+0.208 against +0.207 ns).
+``u_covariance.second_q[6]``, whose net gains a load 591 um away through a
+spare buffer 120 um from the flop, and ends at
+``u_covariance.g_sum[24].g_product.sum_q[25]`` with +0.299 ns. The flop then
+drives 45 fF, and on the views' max extraction its net's own capacitance
+rises from 0.5 to 29.0 fF. No path from that flop is among the base's ten
+worst at slow, the tenth of which has +0.476 ns. Sign-off, on the max
+extraction and with its derate, finds the same start in the ECO revision,
+from ``u_covariance.second_q[6]`` to
+``u_covariance.g_sum[13].g_product.sum_q[25]`` (+0.086 ns), and the base's
+worst path elsewhere, from ``u_column_sum.u_cs[0].u_slice.select_q`` to
+``u_covariance.chunk_q[29]`` (+0.153 ns).
 
 The two abstracts are the same, pin for pin and shape for shape. Each
 revision's constraints refer the port delays to a register whose clock
@@ -823,9 +829,9 @@ hang on free-running clk_core leaves and sit in the scan chains. The spares
 take 0.0345 mm2, which is 1.4% of the cell area and 0.5 points of
 utilization.
 
-The ECO revision uses 145 of them (section Revisions). The ``column``
-island gives 71 and keeps 79, the ``mark`` island gives 67 and keeps 79,
-and six regular islands give seven buffers, two of them from ``x05y00``.
+The ECO revision uses 144 of them (section Revisions). The ``column``
+island gives 70 and keeps 80, the ``mark`` island gives 65 and keeps 81,
+and eight regular islands give nine buffers, two of them from ``x05y00``.
 By unit, taking each island to the unit with the most cells around it
 (``scripts/spare_report.py`` on the two final DEFs):
 
@@ -833,13 +839,12 @@ By unit, taking each island to the unit with the most cells around it
 Unit                 Islands  Spares  Used by the ECO  Left
 ===================  =======  ======  ===============  =====
 column sums          21       610     75               535
-covariance former    20       583     70               513
+covariance former    22       629     69               560
+input unit           1        23      0                23
 line buffer          15       345     0                345
-output and FIFO      3        69      0                69
-solver lanes 0 to 3  35       805     0                805
+output and FIFO      4        92      0                92
+solver lanes 0 to 3  31       713     0                713
 ===================  =======  ======  ===============  =====
-
-No island falls to the input unit on this layout (release 1.1: one).
 
 A comparison of the two revisions' GDS, layer by layer (``make
 eco-masks``), finds 6 of the 34 layers changed: Via1, Metal2, Via2,
@@ -878,9 +883,10 @@ to output. Every figure of the block must be matched within 3% or 10 ps.
 The ports are driven and loaded as a chip may do it, on a grid that spans
 the models' tables within the design rules. The input slews are 0, 1.0 and
 2.49 ns, on the clock pins and the other inputs alike, and the loads on the
-outputs are 0, 0.1 and 0.26 pF. The tables run from 0 to between 2.494 and 2.500 ns
-(2.494 ns in the arcs of clk_mem) and from each output's own capacitance
-(at most 0.045 pF, score_data[0] at slow) to 0.3 pF, and the design rules
+outputs are 0, 0.1 and 0.26 pF. The tables run from 0 to between 2.492 and
+2.500 ns (2.492 ns in the data slew of rst_core_n's setup arcs, 2.495 ns in
+the arcs of clk_mem) and from each output's own capacitance (at most
+0.050 pF, score_data[11] at slow) to 0.3 pF, and the design rules
 allow a transition of 2.5 ns and 0.3 pF on an output. Each clock slew meets
 each data slew at the inputs and each load at the outputs, and the
 constraints' own point (no slew, 20 fF) follows. Seven points lie off that
@@ -892,27 +898,29 @@ between the grid's slews and loads, where the models interpolate: 0.5 ns
 with 0.05 pF, 1.75 ns with 0.18 pF, and clock pins at 0.25 and 1.75 ns with
 0.25 ns and 0.18 pF. That gives 16 points for the inputs and 17 for the
 outputs. The largest differences, over all points and ports, were these
-(``make views-check`` and ``make eco-views-check`` on the release 1.2
+(``make views-check`` and ``make eco-views-check`` on the release 1.2.1
 layouts).
 
 ========  =================  =======================  =======================  =======================
 Revision  Corner             func                     shift                    capture
 ========  =================  =======================  =======================  =======================
-base      slow, max RC       3.9 ps (scan_out)        3.9 ps (scan_out)        3.9 ps (scan_out)
-base      typical, nom RC    2.8 ps (scan_out)        2.8 ps (scan_out)        2.8 ps (scan_out)
-base      fast, min RC       2.0 ps (scan_out)        2.0 ps (scan_out)        2.0 ps (scan_out)
-ECO       slow, max RC       3.9 ps (scan_out)        3.9 ps (scan_out)        3.9 ps (scan_out)
-ECO       typical, nom RC    2.8 ps (scan_out)        2.8 ps (scan_out)        2.8 ps (scan_out)
-ECO       fast, min RC       2.0 ps (scan_out)        2.0 ps (scan_out)        2.0 ps (scan_out)
+base      slow, max RC       4.8 ps (scan_out)        4.8 ps (scan_out)        4.8 ps (scan_out)
+base      typical, nom RC    2.9 ps (scan_out)        2.9 ps (scan_out)        2.9 ps (scan_out)
+base      fast, min RC       1.9 ps (rst_core_n)      1.9 ps (rst_core_n)      1.9 ps (rst_core_n)
+ECO       slow, max RC       4.8 ps (scan_out)        4.8 ps (scan_out)        4.8 ps (scan_out)
+ECO       typical, nom RC    3.0 ps (scan_out)        3.0 ps (scan_out)        3.0 ps (scan_out)
+ECO       fast, min RC       1.9 ps (rst_core_n)      1.9 ps (rst_core_n)      1.9 ps (rst_core_n)
 ========  =================  =======================  =======================  =======================
 
 Every check passed, with 3,900 figures in func and 3,932 in shift and
-capture. The largest difference, 3.9 ps, is 0.09% of its figure, a latest
-clock to output of scan_out[6] at no load. It is the same at clock slews of
-0, 1.0 and 2.49 ns and with the clock pins apart, so the differences do not
-grow towards the edges of the grid. In proportion, over the figures of at
-least 0.1 ns, the largest is 0.85%, 1.0 ps on a setup of pix_data[39] of
--0.117 ns at fast, which the bound of 10 ps admits.
+capture. The largest difference, 4.8 ps, is 0.10% of its figure, a latest
+clock to output of scan_out[6] at a clock slew of 0.5 ns and 0.05 pF, one of
+the points between the grid's. The largest at each clock slew of the grid
+(0, 1.0 and 2.49 ns) is 4.6 or 4.7 ps, and with the clock pins apart 4.2 to
+4.7 ps, so the differences do not grow towards the edges of the grid. In
+proportion, over the figures of at least 0.1 ns, the largest is 1.3%, 1.8 ps
+on a setup of rst_core_n of -0.139 ns at fast with the clock pins apart
+(-0.138 ns in the ECO revision), which the bound of 10 ps admits.
 
 Each model fault below was seen to fail, the first two at the constraints'
 point and the next two only at the far end of a table:
@@ -948,12 +956,12 @@ What was not checked
   rather than wire centres.
 * The GDS and the netlist of the views beyond the blocks' own sign-off.
   The sign-off runs' DRC (590 rules of the kit's deck, the macros as black
-  boxes) and LVS passed on the same layouts. The kit's extra DRC rules, which those runs leave out, were not
-  run on the release 1.2 GDS (they passed with no marker on release 1.1's,
-  run record "Extra DRC rules").
+  boxes) and LVS passed on the same layouts. The kit's extra DRC rules,
+  which those runs leave out, were not run on the release 1.2.1 GDS (they
+  passed with no marker on release 1.1's, run record "Extra DRC rules").
 * The clock rule's double spacing. Sign-off's routing check holds the nets
   of a non-default rule to the LEF's spacing, not to the rule's, so the
-  spacing that the route and the ECO routing keep from the 375 rule nets
+  spacing that the route and the ECO routing keep from the 365 rule nets
   is the router's alone.
 * The reset bound of one period, which the models cannot hold (section
   Resets).
