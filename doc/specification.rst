@@ -1067,7 +1067,7 @@ down to the south edge. Both stages now join the output region by name
 (``top_level_regions`` in the flow's settings), beside the read side that
 they reset. The clk_core reset synchronizer, which no setting places, now
 sits beside it too, 1.8 mm from the rst_core_n pin in a straight line (2.5 mm along the axes); its two stages
-stand 4 um apart, and the pin reaches the first in 1.605 ns at slow, within
+stand 42 um apart, and the pin reaches the first in 1.117 ns at slow, within
 the constraints' bound of one clk_core period.
 
 Clock tree

@@ -106,7 +106,7 @@ route and 0 router violations.
 The ECO revision on the new base needed two more spares passed by: the
 router found no access point for the output of ``spare_mark_mux2_1_0`` and
 the input of ``spare_column_buf_8_4`` (DRT-0073). It then routed to GDS
-with 145 spares, none added, moved, resized or removed, and 6 of 34 GDS
+with 144 spares, none added, moved, resized or removed, and 6 of 34 GDS
 layers (Via1 to Metal4) different from the base.
 
 Sign-off
