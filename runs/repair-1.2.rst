@@ -157,3 +157,14 @@ of 4,750.
 Not run on these layouts: the kit's extra DRC rules (started on the base's
 GDS at the end of this work, see below), and the view checks' comparison of
 the Liberty models at more than one input slew and load.
+
+Release run
+===========
+
+``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of 2200835, with
+an empty home and build folder and the lock beside it, rebuilt the base to
+GDS and gave SIGNOFF PASS for it with 30 checks: the lock 3 of 3 (limits,
+testbench and cases) and the record 17 of 17, every figure as recorded. Its
+``final.def`` is byte for byte the working build's. The run went on with the
+project's checks and the ECO revision; their results are not part of this
+record.
