@@ -547,13 +547,13 @@ run's record in this folder. The mutant draws and coverage are recorded in
      - DRC 0, LVS pass, frozen 12 of 12; mutants 29/30, 17/20 and 26/30, 16/20
      - cell area 2.5202 mm2
      - Release 1.2 repair: conditioning mark and FIFO entries
-   * - Release 1.2.1: make signoff --release from a fresh clone, the base
+   * - Release 1.2.1: make signoff --release from a fresh clone
      - 2200835
-     - base SIGNOFF PASS, 30 checks (lock 3/3, record 17/17); the ECO revision's part not recorded
-     - sign-off +0.153
+     - SIGNOFF PASS both, 30 checks each (lock 3/3, frozen 12/12, records 17/17); every project check
+     - sign-off +0.153 (base), +0.086 (ECO)
      - 0
-     - sign-off +0.035 (fast)
+     - sign-off +0.035 (base), +0.038 (ECO), fast
      - 0
-     - DRC 0, LVS pass; final.def byte for byte the working build's
+     - DRC 0, LVS pass; 3 h 14 min, 13.4 GB; both final.def byte for byte the working build's
      - 134,240 placed; 82.71 mW
      - Release 1.2 repair: conditioning mark and FIFO entries

@@ -162,9 +162,10 @@ Release run
 ===========
 
 ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of 2200835, with
-an empty home and build folder and the lock beside it, rebuilt the base to
-GDS and gave SIGNOFF PASS for it with 30 checks: the lock 3 of 3 (limits,
-testbench and cases) and the record 17 of 17, every figure as recorded. Its
-``final.def`` is byte for byte the working build's. The run went on with the
-project's checks and the ECO revision; their results are not part of this
-record.
+an empty home and build folder and the lock beside it, rebuilt both
+revisions to GDS and ran in 3 h 14 min 37 s (peak 13.4 GB, beside the
+kit's extra DRC rules on the working build's base). It gave SIGNOFF PASS
+with 30 checks for the base (the lock 3 of 3, the record 17 of 17) and for
+the ECO revision (frozen 12 of 12, the record 17 of 17), and every project
+check and both revisions' view checks passed (make's exit status 0). Both
+``final.def`` files are byte for byte the working build's.
