@@ -163,7 +163,7 @@ Release run
 
 ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of 2200835, with
 an empty home and build folder and the lock beside it, rebuilt both
-revisions to GDS and ran in 3 h 14 min 37 s (peak 13.4 GB, beside the
+revisions to GDS and ran in 3 h 14 min 36 s (peak 13.4 GB, beside the
 kit's extra DRC rules on the working build's base). It gave SIGNOFF PASS
 with 30 checks for the base (the lock 3 of 3, the record 17 of 17) and for
 the ECO revision (frozen 12 of 12, the record 17 of 17), and every project
