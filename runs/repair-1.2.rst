@@ -169,3 +169,9 @@ with 30 checks for the base (the lock 3 of 3, the record 17 of 17) and for
 the ECO revision (frozen 12 of 12, the record 17 of 17), and every project
 check and both revisions' view checks passed (make's exit status 0). Both
 ``final.def`` files are byte for byte the working build's.
+
+The kit's extra DRC rules ran once on the base's GDS of the working build,
+whose layout the release run rebuilt byte for byte (``signoff run
+signoff/rxd_drc_extra.toml --only drc -j 2 -D layout=build/rxd``): drc
+PASS, the deck's 862 rules with no marker, 0 shapes missing from the GDS,
+in 3 h 42 min (16.1 GB). They were not run on the ECO revision's GDS.
