@@ -19,8 +19,12 @@ Timing model of the lane (cycles counted from slot 0 of the pixel's frame 0):
 * the load of a pixel writes its context in the LOAD_CYCLES cycles just before
   the pixel's frame 0, which is also the end of frame 1 of the pixel that held
   the context before. Every write of that pixel and its result come earlier;
-* every ratio t leaves its mark before the final s is written back, where
-  the lane hands the score to the output.
+* the seed of each pivot is formed by the lane as the pivot is loaded (d0) or
+  written back (the capture flag), into a seed register of the context that
+  the Newton operations read one cycle later at the earliest;
+* every term of the error-bound test (y5 and the x written back with the norm
+  flag) reaches the lane's accumulator before the score operation is written
+  back, where the lane hands the score to the output.
 
 The schedule is found by a seeded min-conflicts repair search (operations are
 placed by deadline and evict the operations that they collide with). Seeds
@@ -47,6 +51,7 @@ WORDS_PER_LOAD_CYCLE = 3
 ONE = "ONE"
 MINUS_ZERO = "MINUS_ZERO"
 BYPASS = "BYPASS"
+SEED = "SEED"
 CONSTANTS = (ONE, MINUS_ZERO)
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -55,12 +60,13 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 @dataclass
 class Operation:
     name: str
-    seed: bool
     negate: bool
     a: str
     b: str
     c: str
     text: str
+    capture: bool = False
+    norm: int = -1
     predecessors: list = field(default_factory=list)
     successors: list = field(default_factory=list)
 
@@ -72,6 +78,10 @@ def loaded_words():
     return names
 
 
+def seed_name(j):
+    return "seed%d" % j
+
+
 def build_operations():
     """The operation list of the specification, one entry per issue slot."""
     operations = []
@@ -80,32 +90,36 @@ def build_operations():
     def value(name):
         return alias.get(name, name)
 
-    def issue(name, text, a, b=None, c=None, negate=False, seed=False):
-        operation = Operation(name=name, seed=seed, negate=negate,
+    def issue(name, text, a, b=None, c=None, negate=False):
+        operation = Operation(name=name, negate=negate,
                               a=value(a), b=value(b) if b else None,
                               c=value(c) if c else None, text=text)
         operations.append(operation)
-        return name
+        return operation
 
     # LDL' with Newton reciprocals of the pivots
     for j in range(SIZE):
         acc = "A%d%d" % (j, j)
+        last = None
         for k in range(j):
-            acc = issue("d%d_%d" % (j, k), "d%d += -W%d%d*L%d%d" % (j, j, k, j, k),
-                        "W%d%d" % (j, k), "L%d%d" % (j, k), acc, negate=True)
+            last = issue("d%d_%d" % (j, k), "d%d += -W%d%d*L%d%d" % (j, j, k, j, k),
+                         "W%d%d" % (j, k), "L%d%d" % (j, k), acc, negate=True)
+            acc = last.name
+        if last is not None:
+            last.capture = True
         alias["d%d" % j] = value(acc)
-        x = issue("x%d_0" % j, "x = SEED(d%d)" % j, "d%d" % j, seed=True)
+        x = seed_name(j)
         for n in range(2):
             e = issue("e%d_%d" % (j, n), "e = NFMA(d%d, x, 1.0)" % j,
-                      "d%d" % j, x, ONE, negate=True)
+                      "d%d" % j, x, ONE, negate=True).name
             x = issue("x%d_%d" % (j, n + 1), "x = FMA(x, e, x)" if n == 0 else "r%d = FMA(x, e, x)" % j,
-                      x, e, x)
+                      x, e, x).name
         alias["r%d" % j] = x
         for i in range(j + 1, SIZE):
             acc = "A%d%d" % (i, j)
             for k in range(j):
                 acc = issue("W%d%d_%d" % (i, j, k), "W%d%d += -W%d%d*L%d%d" % (i, j, i, k, j, k),
-                            "W%d%d" % (i, k), "L%d%d" % (j, k), acc, negate=True)
+                            "W%d%d" % (i, k), "L%d%d" % (j, k), acc, negate=True).name
             alias["W%d%d" % (i, j)] = value(acc)
             issue("L%d%d" % (i, j), "L%d%d = MUL(W%d%d, r%d)" % (i, j, i, j, j),
                   "W%d%d" % (i, j), "r%d" % j, MINUS_ZERO)
@@ -116,23 +130,36 @@ def build_operations():
         acc = "b%d" % i
         for k in range(i):
             acc = issue("z%d_%d" % (i, k), "z%d += -L%d%d*z%d" % (i, i, k, k),
-                        "L%d%d" % (i, k), "z%d" % k, acc, negate=True)
+                        "L%d%d" % (i, k), "z%d" % k, acc, negate=True).name
         alias["z%d" % i] = acc
 
     # Weighted norm
+    norms = []
     for j in range(SIZE):
-        issue("y%d" % j, "y%d = MUL(z%d, r%d)" % (j, j, j), "z%d" % j, "r%d" % j, MINUS_ZERO)
-    s = issue("s0", "s = MUL(y0, z0)", "y0", "z0", MINUS_ZERO)
+        y = issue("y%d" % j, "y%d = MUL(z%d, r%d)" % (j, j, j), "z%d" % j, "r%d" % j, MINUS_ZERO)
+    y.norm = SIZE - 1
+    norms.append(y.name)
+    s = issue("s0", "s = MUL(y0, z0)", "y0", "z0", MINUS_ZERO).name
     for j in range(1, SIZE):
-        s = issue("s%d" % j, "s = FMA(y%d, z%d, s)" % (j, j), "y%d" % j, "z%d" % j, s)
+        s = issue("s%d" % j, "s = FMA(y%d, z%d, s)" % (j, j), "y%d" % j, "z%d" % j, s).name
 
-    # Diagonal-to-pivot ratios, each checked as it is written back
-    ratios = []
-    for j in range(SIZE):
-        ratios.append(issue("t%d" % j, "t%d = MUL(A%d%d, r%d)" % (j, j, j, j),
-                            "A%d%d" % (j, j), "r%d" % j, MINUS_ZERO))
+    # Back substitution, each x written back into the error-bound test
+    alias["x%d" % (SIZE - 1)] = "y%d" % (SIZE - 1)
+    for i in range(SIZE - 2, -1, -1):
+        acc = "y%d" % i
+        last = None
+        for k in range(SIZE - 1, i, -1):
+            last = issue("back%d_%d" % (i, k), "x%d += -L%d%d*x%d" % (i, k, i, k),
+                         "L%d%d" % (k, i), "x%d" % k, acc, negate=True)
+            acc = last.name
+        last.norm = i
+        norms.append(last.name)
+        alias["x%d" % i] = acc
 
-    return operations, s, ratios
+    # The score leaves after the last term of the test
+    score = issue("score", "score = MUL(s, 1.0)", s, ONE, MINUS_ZERO).name
+
+    return operations, score, norms
 
 
 def read_package(path):
@@ -155,14 +182,29 @@ class Graph:
         self.checks = checks
         self.latency = latency
         self.ordering = {(check, final_s): 1 for check in checks}
+        capture = {}
+        for operation in operations:
+            if operation.capture:
+                capture[seed_name(int(operation.name[1]))] = operation.name
         for operation in operations:
             for source in (operation.a, operation.b, operation.c):
+                if source in capture:
+                    # the seed register is written at the end of the capture's write-back cycle
+                    self.ordering[(capture[source], operation.name)] = latency + 1
+                    source = capture[source]
                 if source in self.by_name and source not in operation.predecessors:
                     operation.predecessors.append(source)
                     self.by_name[source].successors.append(operation.name)
         for check in checks:
             self.by_name[final_s].predecessors.append(check)
             self.by_name[check].successors.append(final_s)
+
+        # The readers of x5 cannot all issue in the cycle it is ready; stagger
+        # them in the order their rows are needed, so that the deadlines hold
+        last = checks[0]
+        readers = [operation.name for operation in operations if operation.b == last and operation.name.startswith("back")]
+        for rank, name in enumerate(sorted(readers, key=lambda n: -int(n[4]))):
+            self.ordering[(last, name)] = latency + rank
         self.height = {}
         for operation in operations:
             self._height(operation.name)
@@ -236,10 +278,15 @@ class Schedule:
                 high = low
             free = [u for u in range(low, high + 1) if u % self.slots not in holder]
             if free:
-                cycle = free[0] if generator.random() < 0.8 else generator.choice(free)
+                cycle = free[0] if generator.random() < 0.8 else generator.choice(free[:4])
             else:
                 cycle = generator.randint(low, high)
                 evict(holder[cycle % self.slots])
+                # a late predecessor that could issue earlier pins the window; place it again
+                binding = [p for p in operation.predecessors if p in cycle_of
+                           and self.earliest_after(p, cycle_of[p], name) == low]
+                if binding and generator.random() < 0.3:
+                    evict(generator.choice(binding))
             cycle_of[name] = cycle
             holder[cycle % self.slots] = name
             for successor in operation.successors:
@@ -277,6 +324,8 @@ class Allocation:
     def lifetimes(self, value):
         """Per frame length, the cycle after whose end the value is written and its last read."""
         spans = {}
+        if value.startswith("seed"):
+            return None
         reads = [reader.name for reader in self.graph.readers(value) if not self.bypassed(value, reader.name)]
         if not reads:
             return None
@@ -344,6 +393,8 @@ class Allocation:
             return None
         if value in CONSTANTS:
             return value
+        if value.startswith("seed"):
+            return SEED
         if self.bypassed(value, operation.name):
             return BYPASS
         return self.register[value]
@@ -374,8 +425,6 @@ class Allocation:
                     counts[index][source] += 1
         for _ in range(4):
             for operation in self.graph.operations:
-                if operation.seed:
-                    continue
                 a, b = plain[operation.name]
                 current = (b, a) if self.swapped[operation.name] else (a, b)
                 for index in (0, 1):
@@ -391,7 +440,7 @@ class Allocation:
         self.sources = []
         for port_set in self.port_sets():
             registers = sorted(s for s in port_set if isinstance(s, int))
-            specials = [s for s in (BYPASS, ONE, MINUS_ZERO) if s in port_set]
+            specials = [s for s in (BYPASS, ONE, MINUS_ZERO, SEED) if s in port_set]
             self.sources.append(registers + specials)
 
     def source_total(self):
@@ -431,6 +480,8 @@ def replay(graph, schedule, allocation, frame, load_cycles, pixels=5):
                 side_written[context] = (cycle, next_pixel)
             for word in range(WORDS_PER_LOAD_CYCLE * offset, WORDS_PER_LOAD_CYCLE * (offset + 1)):
                 writes.append((context, word, (words[word], next_pixel), "load"))
+                if words[word] == "A00":
+                    writes.append((context, SEED, (seed_name(0), next_pixel), "load"))
 
         # issue
         result = pending.pop(cycle, None)
@@ -447,6 +498,8 @@ def replay(graph, schedule, allocation, frame, load_cycles, pixels=5):
                         values.append(source)
                     elif source == BYPASS:
                         values.append(result[1] if result else None)
+                    elif source == SEED:
+                        values.append(files[context].get(SEED))
                     else:
                         values.append(files[context].get(source))
                 want = [operation.a, operation.b, operation.c]
@@ -466,6 +519,8 @@ def replay(graph, schedule, allocation, frame, load_cycles, pixels=5):
             operation, value, context, pixel = result
             if operation.name in allocation.register:
                 writes.append((context, allocation.register[operation.name], value, "result"))
+            if operation.capture:
+                writes.append((context, SEED, (seed_name(int(operation.name[1])), pixel), "result"))
             if operation.name in graph.checks:
                 checked.setdefault(pixel, set()).add(operation.name)
             if operation.name == graph.final_s:
@@ -542,6 +597,8 @@ def source_code(source):
         return "SOURCE_ONE"
     if source == MINUS_ZERO:
         return "SOURCE_MINUS_ZERO"
+    if source == SEED:
+        return "SOURCE_SEED"
     return str(source)
 
 
@@ -568,6 +625,11 @@ def emit_package(graph, schedule, allocation, frames, command):
     lines.append("  localparam int SOURCE_BYPASS = 64;")
     lines.append("  localparam int SOURCE_ONE = 65;")
     lines.append("  localparam int SOURCE_MINUS_ZERO = 66;")
+    lines.append("  localparam int SOURCE_SEED = 67;")
+    lines.append("")
+    lines.append("  // load words of the diagonal of A")
+    diagonal = ", ".join(str(loaded_words().index("A%d%d" % (i, i))) for i in range(SIZE))
+    lines.append("  localparam int DIAGONAL_WORD [%d] = '{%s};" % (SIZE, diagonal))
     for name, sources in zip(port_names, allocation.sources):
         lines.append("")
         lines.append("  // port %s sources" % name.lower())
@@ -579,11 +641,12 @@ def emit_package(graph, schedule, allocation, frames, command):
     lines.append("  typedef struct packed {")
     lines.append("    logic valid;")
     lines.append("    logic previous;")
-    lines.append("    logic seed;")
     lines.append("    logic negate;")
     lines.append("    logic write;")
+    lines.append("    logic capture;")
+    lines.append("    logic norm;")
     lines.append("    logic emit;")
-    lines.append("    logic check;")
+    lines.append("    logic [2:0] norm_index;")
     for name in port_names:
         lines.append("    logic [%s_BITS-1:0] source_%s;" % (name, name.lower()))
     lines.append("    logic [REGISTER_BITS-1:0] destination;")
@@ -609,11 +672,12 @@ def emit_package(graph, schedule, allocation, frames, command):
         fields = [
             "1'b1",
             "1'b%d" % (u >= slots),
-            "1'b%d" % operation.seed,
             "1'b%d" % operation.negate,
             "1'b%d" % writes,
+            "1'b%d" % operation.capture,
+            "1'b%d" % (operation.norm >= 0),
             "1'b%d" % (operation.name == graph.final_s),
-            "1'b%d" % (operation.name in graph.checks),
+            "3'd%d" % max(operation.norm, 0),
         ]
         for name, index in zip(port_names, indices):
             fields.append("%s_BITS'(%d)" % (name, index))

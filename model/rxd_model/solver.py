@@ -1,26 +1,86 @@
-"""Solver operation list: LDL' of A, forward substitution and weighted norm."""
+"""Solver operation list: LDL' of A, forward substitution, weighted norm, back substitution and error-bound test."""
 
 from dataclasses import dataclass
+from decimal import Decimal, localcontext
 
-from .fp32 import ONE, POSITIVE_ZERO, fma, fp32_gt, fp32_lt, is_finite, mul, nfma, seed
+from .fp32 import ONE, POSITIVE_ZERO, exponent_of, fma, fp32_gt, is_finite, mul, nfma, seed
 
 SIZE = 6
-RATIO_LIMIT = 0x46000000
+
+# The error-bound test works in 1/32 of a binary order of magnitude
+LOG_UNITS = 32
+NORM_LIMIT = 8480
+
+
+def _ceil_log_units(numerator, denominator):
+    """Smallest n with 2**(n / 32) >= numerator / denominator (both positive integers)."""
+    n = 0
+    while (1 << n) * denominator ** LOG_UNITS < numerator ** LOG_UNITS:
+        n += 1
+    return n
+
+
+def _floor_log_units(numerator, denominator):
+    """Largest n with 2**(n / 32) <= numerator / denominator (ratio at least 1)."""
+    n = 0
+    while (1 << (n + 1)) * denominator ** LOG_UNITS <= numerator ** LOG_UNITS:
+        n += 1
+    return n
+
+
+def _add_entry(k):
+    """ceil(32 * log2(1 + 2**(-k / 8))), the most that a term 4k units below adds."""
+    if k == 0:
+        return LOG_UNITS
+    with localcontext() as context:
+        context.prec = 60
+        value = (1 + Decimal(2) ** (Decimal(-k) / 8)).ln() / Decimal(2).ln() * LOG_UNITS
+        ceiling = int(value.to_integral_value(rounding="ROUND_CEILING"))
+        assert abs(value - round(value)) > Decimal("1e-12"), "table entry %d is too close to an integer" % k
+    return ceiling
+
+
+LOG_UP = tuple(_ceil_log_units(33 + k, 32) for k in range(32))
+LOG_DOWN = tuple(_floor_log_units(32 + k, 32) for k in range(32))
+LOG_ADD = tuple(_add_entry(k) for k in range(64))
+
+
+def log_up(word):
+    """32 * log2 of the word's magnitude, biased by 32 * 127, rounded up to the top five mantissa bits."""
+    return LOG_UNITS * exponent_of(word) + LOG_UP[(word >> 18) & 0x1F]
+
+
+def log_down(word):
+    return LOG_UNITS * exponent_of(word) + LOG_DOWN[(word >> 18) & 0x1F]
+
+
+def log_add(total, term):
+    """Upper bound of the log of a sum of two magnitudes given by their logs."""
+    gap = abs(total - term)
+    return max(total, term) + LOG_ADD[min(gap >> 2, 63)]
 
 
 @dataclass
 class SolverResult:
     score: int
-    ratios: list
     pivots: list
     reciprocals: list
+    solution: list
+    norm_log: object
     operations: int
+    pivot_bad: bool
+    bound_bad: bool
     invalid: bool
 
 
 def lower_index(i, j):
     """Position of A[i][j] (i >= j) in lower-triangle row order."""
     return i * (i + 1) // 2 + j
+
+
+def pivot_fails(word):
+    # a pivot with a zero exponent field counts as flushed to zero
+    return exponent_of(word) == 0 or not fp32_gt(word, POSITIVE_ZERO)
 
 
 def solve(a_words, b_words):
@@ -37,7 +97,8 @@ def solve(a_words, b_words):
     r = [None] * SIZE
     operations = 0
 
-    # LDL' with Newton reciprocals of the pivots
+    # LDL' with Newton reciprocals of the pivots; each seed is formed as its
+    # pivot is loaded or written back, in no slot of its own
     for j in range(SIZE):
         acc = A[j][j]
         for k in range(j):
@@ -46,7 +107,6 @@ def solve(a_words, b_words):
         d[j] = acc
 
         x = seed(d[j])
-        operations += 1
         for _ in range(2):
             e = nfma(d[j], x, ONE)
             x = fma(x, e, x)
@@ -83,22 +143,37 @@ def solve(a_words, b_words):
         s = fma(y[j], z[j], s)
         operations += 1
 
-    # Diagonal-to-pivot ratios A[j][j] / d[j]
-    t = [None] * SIZE
-    for j in range(SIZE):
-        t[j] = mul(A[j][j], r[j])
-        operations += 1
+    # Back substitution, x = inverse(A) * b
+    x = [None] * SIZE
+    x[SIZE - 1] = y[SIZE - 1]
+    for i in range(SIZE - 2, -1, -1):
+        acc = y[i]
+        for k in range(SIZE - 1, i, -1):
+            acc = nfma(L[k][i], x[k], acc)
+            operations += 1
+        x[i] = acc
 
-    invalid = False
-    # a pivot with a zero exponent field counts as flushed to zero
-    for pivot in d:
-        if (pivot >> 23) & 0xFF == 0 or not fp32_gt(pivot, POSITIVE_ZERO):
-            invalid = True
-    for ratio in t:
-        if not fp32_lt(ratio, RATIO_LIMIT):
-            invalid = True
-    if not is_finite(s):
-        invalid = True
+    # The score leaves through one more operation, after the test below
+    score = mul(s, ONE)
+    operations += 1
 
-    return SolverResult(score=s, ratios=t, pivots=d, reciprocals=r,
-                        operations=operations, invalid=invalid)
+    # Error-bound test: m = sum of sqrt(A[i][i]) * |x[i]| against s, in order x5 to x0
+    norm_log = None
+    bound_bad = False
+    for i in range(SIZE - 1, -1, -1):
+        exponent = exponent_of(x[i])
+        if exponent == 0xFF:
+            bound_bad = True
+        if exponent == 0:
+            continue
+        term = log_up(x[i]) + (log_up(A[i][i]) + 1) // 2
+        norm_log = term if norm_log is None else log_add(norm_log, term)
+    if norm_log is not None and 2 * norm_log > log_down(score) + NORM_LIMIT:
+        bound_bad = True
+
+    pivot_bad = any(pivot_fails(pivot) for pivot in d)
+    invalid = pivot_bad or bound_bad or not is_finite(score)
+
+    return SolverResult(score=score, pivots=d, reciprocals=r, solution=x, norm_log=norm_log,
+                        operations=operations, pivot_bad=pivot_bad, bound_bad=bound_bad,
+                        invalid=invalid)

@@ -44,7 +44,6 @@ class Score:
     mark: bool
     last_of_row: bool
     first_of_strip: bool
-    ratios: list
     pivots: list
 
 
@@ -164,7 +163,7 @@ class Detector:
         return Score(word=word, row=row - half, column=column - half, value=value,
                      anomaly=anomaly, invalid=invalid, arithmetic_invalid=result.invalid,
                      mark=mark, last_of_row=last_of_row, first_of_strip=first_of_strip,
-                     ratios=result.ratios, pivots=result.pivots)
+                     pivots=result.pivots)
 
 
 def run(words, revision="base"):
