@@ -10,6 +10,7 @@ SIZE = 6
 # The error-bound test works in 1/32 of a binary order of magnitude
 LOG_UNITS = 32
 NORM_LIMIT = 8480
+RATIO_LIMIT = 13 * LOG_UNITS
 
 
 def _ceil_log_units(numerator, denominator):
@@ -69,6 +70,7 @@ class SolverResult:
     norm_log: object
     operations: int
     pivot_bad: bool
+    ratio_bad: bool
     bound_bad: bool
     invalid: bool
 
@@ -172,8 +174,13 @@ def solve(a_words, b_words):
         bound_bad = True
 
     pivot_bad = any(pivot_fails(pivot) for pivot in d)
-    invalid = pivot_bad or bound_bad or not is_finite(score)
+
+    # A pivot whose diagonal entry may be 2^13 times larger marks a background
+    # that is singular within FP32 rounding, whatever the centre
+    ratio_bad = any(log_up(A[j][j]) - log_down(d[j]) > RATIO_LIMIT for j in range(SIZE))
+
+    invalid = pivot_bad or ratio_bad or bound_bad or not is_finite(score)
 
     return SolverResult(score=score, pivots=d, reciprocals=r, solution=x, norm_log=norm_log,
-                        operations=operations, pivot_bad=pivot_bad, bound_bad=bound_bad,
+                        operations=operations, pivot_bad=pivot_bad, ratio_bad=ratio_bad, bound_bad=bound_bad,
                         invalid=invalid)
