@@ -78,9 +78,9 @@ is part of *Tanana-RXD detector: specification*.
        valid anomaly. The bit-exact model agrees, so the testbench alone
        cannot catch it.
      - Serious
-     - A floor on each pivot was adopted first. A bound on the
-       diagonal-to-pivot ratios (C1) replaced it. Here t[1] is about 1.7e7,
-       far above its bound of 2^13, so the score is invalid.
+     - A floor on each pivot was adopted first. The ratio guard of C1
+       replaced it. Here t[1] is about 1.7e7, far above its bound of 2^13,
+       so the score is invalid.
      - singular, the model's own tests (exact rational arithmetic)
    * - R7
      - With a 0.4 ns lead of the SRAM clock, the data-in hold of 1.05 ns
@@ -176,19 +176,21 @@ is part of *Tanana-RXD detector: specification*.
        the third pivot at 15.8 million against a floor of 1,236. The centre
        (0, 0, 500, 0, 0, 0) scores a valid 82.
      - Serious
-     - Each ratio t[j] = A[j][j] / d[j] must stay below 2^13, which keeps a
-       valid score within 2^-8 of the exact value where one weak direction
-       dominates. Here t[1] is about 2.5e5. A bound on the product of the
-       ratios, tried first, let near-singular windows through with scores
-       20% low and withheld windows across two materials that FP32 solves
-       to 2e-6. Backgrounds whose components form a chain of partly
-       cancelling combinations keep every ratio small and are not seen
-       (specification, section Marks). The model is checked against exact
-       rational arithmetic.
-     - singular (this case, the near-singular and material-boundary windows,
-       and each ratio just inside and just outside the bound, all
-       expecting the new rule's result), the model's own tests (exact
-       rational arithmetic)
+     - The solver also solves for x = inverse(A) * b, and the lane marks a
+       score whose first-order error bound may reach 2^-8 of it (m^2 above
+       2^11 * s, with m the sum of sqrt(A[j][j]) * abs(x[j])). A ratio guard
+       (t[j] = A[j][j] / d[j] below 2^13) stays for backgrounds that are
+       singular within FP32 rounding, whatever the centre. Here t[1] is
+       about 2.5e5 and the bound is 15 bits over. A bound on the product of
+       the ratios withheld windows across two materials that FP32 solves to
+       2e-6, and a bound on each ratio alone passed chains of partly
+       cancelling components with scores up to 35% wrong (specification,
+       section Marks).
+     - singular (this case, the near-singular, material-boundary and chain
+       windows, and windows just inside and just outside the error bound,
+       all expecting the new rule's result), the model's own tests against
+       exact rational arithmetic (random, one weak direction, chain and
+       singular searches)
    * - C2
      - A clk_core reset alone clears the write pointer while the read side
        still holds its own (at 20, say), so the read side offers stale words

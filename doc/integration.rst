@@ -264,7 +264,7 @@ of the 22,340 in the views' netlist, behind 391 gates). The power scales
 with the pixel rate: on the workload a pixel enters every 30 cycles. A chip
 that keeps the block idle gates clk_core outside it. The flops that stay
 ungated inside are mainly the lanes' (2,096 of the 2,878), whose
-multiply-add stages the schedule keeps busy in 113 of 120 slots.
+multiply-add stages the schedule keeps busy in 117 of 120 slots.
 
 Clocks
 ======

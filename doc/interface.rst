@@ -107,18 +107,17 @@ Bits       Field
 [31:0]     squared Mahalanobis distance, FP32
 =========  =================================================================
 
-A score is invalid when its background is too close to singular for FP32, when
-the result is not finite, or when its centre pixel is flagged. A valid score
-is within 2^-8 of the exact b' * inverse(A) * b, as a fraction of that value,
-unless its background is a chain of partly cancelling components, which the
-test for near-singular backgrounds does not see. The exact rule and that
-exception are given in *Tanana-RXD detector: specification*, section Marks.
-An invalid
-score is sent as +0.0 with anomaly clear. A valid score is anomalous when it
-is above the threshold by the IEEE comparison, so +0.0 and -0.0 compare
-equal, a subnormal threshold is ordered by its value, and a NaN threshold
-marks nothing. With a negative threshold every valid score is anomalous and
-no invalid one is.
+A score is invalid when the solver's bound on its rounding error may reach
+2^-8 of the score, when its background is singular within FP32 rounding (a
+pivot 2^13 times below its diagonal entry), when the result is not finite, or
+when its centre pixel is flagged. A valid score is within 2^-8 of the exact
+b' * inverse(A) * b, as a fraction of that value. The exact rule, its
+derivation and the searches that check it are given in *Tanana-RXD detector:
+specification*, section Marks. An invalid score is sent as +0.0 with anomaly
+clear. A valid score is anomalous when it is above the threshold by the IEEE
+comparison, so +0.0 and -0.0 compare equal, a subnormal threshold is ordered
+by its value, and a NaN threshold marks nothing. With a negative threshold
+every valid score is anomalous and no invalid one is.
 
 The block's ECO revision widens the last condition. There a score is also
 invalid when any pixel of its outer window is flagged, guard window and

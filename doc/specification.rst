@@ -59,7 +59,7 @@ their exact load conditions (``threshold_q`` 0.21 mW, ``line_last_q`` 0.05 mW,
 ``token_pixel_q`` 61 flops, 0.33 mW). The threshold copy opens at each token
 start and from a reset until the port is enabled (32 flops, 0.21 mW). The
 lanes' multiply-add stages stay ungated, because the schedule issues an
-operation in 113 of its 120 slots.
+operation in 117 of its 120 slots.
 
 2026-12-25, clock gates in the line buffer and the column sums. The power
 run of release 1.1 (typical corner, bench workload) found the registers below
@@ -269,15 +269,15 @@ Solver operation list
 ---------------------
 
 Indices run from 0 to 5, and A[i][j] with i >= j is the lower triangle. Each
-line below is one issue slot. Accumulations run in increasing k. The result
-depends only on this list, not on when each operation issues.
+line below is one issue slot. Accumulations run in the order written. The
+result depends only on this list, not on when each operation issues.
 
 ::
 
     for j in 0..5:
         acc = A[j][j]
         for k in 0..j-1:  acc = NFMA(W[j][k], L[j][k], acc)
-        d[j] = acc
+        d[j] = acc                    (the lane forms SEED(d[j]), no slot)
         x = SEED(d[j])
         repeat 2 times:
             e = NFMA(d[j], x, 1.0)
@@ -296,12 +296,21 @@ depends only on this list, not on when each operation issues.
     for j in 0..5:  y[j] = MUL(z[j], r[j])
     s = MUL(y[0], z[0])
     for j in 1..5:  s = FMA(y[j], z[j], s)
-    for j in 0..5:  t[j] = MUL(A[j][j], r[j])
+    x[5] = y[5]
+    for i in 4 down to 0:
+        acc = y[i]
+        for k in 5 down to i+1:  acc = NFMA(L[k][i], x[k], acc)
+        x[i] = acc
+    score = MUL(s, 1.0)
 
-The list has 113 operations in 120 slots, with SEED counted as one. They are
-35 for the off-diagonal entries W and L, 30 for the six reciprocals, 15 for
-the diagonal accumulations, 15 for the forward substitution, 12 for the
-weighted norm s and 6 for the ratios t.
+The list has 117 operations in 120 slots. They are 35 for the off-diagonal
+entries W and L, 24 Newton operations for the six reciprocals, 15 for the
+diagonal accumulations, 15 for the forward substitution, 12 for the weighted
+norm s, 15 for the back substitution x = inverse(A) * b and the last one,
+which hands s to the output once the tests below have seen every x[i]. The
+seeds take no slot. The lane forms SEED(d[0]) as A[0][0] is loaded and
+SEED(d[j]) as the last accumulation of d[j] is written back, into a seed
+register of the pixel's context that the Newton operations read.
 
 Marks
 -----
@@ -309,7 +318,9 @@ Marks
 A score is invalid when any of these holds:
 
 * some pivot d[j] is not above zero (negative, zero, flushed or NaN)
-* some ratio t[j] is not below 2^13, which includes infinity and NaN
+* some ratio t[j] = A[j][j] / d[j] may reach 2^13 (the ratio guard)
+* the bound on the score's rounding error may reach 2^-8 of the score (the
+  error-bound test)
 * s is not finite
 * the bad-pixel mark is set
 
@@ -317,61 +328,120 @@ In the base revision the bad-pixel mark is the flag of the centre pixel. In
 the ECO revision it is set when any pixel of the outer window is flagged
 (section ECO provisions).
 
-Each pivot is tested on the operand of its SEED operation, as that operation
-issues. A pivot with a zero exponent field counts as zero, as every FMA input
-does. Each t[j] is tested when it is written back, and all six are written
-back before the final s, where the score leaves.
+The pivot test and the ratio guard look at A[0][0] as it is loaded and at
+each d[j] as it is written back, where the seed is formed. The error-bound
+test takes x[5] (that is y[5]) and each x[i] as they are written back, and
+decides as the score operation is written back, where the score leaves. A
+pivot with a zero exponent field counts as zero, as every FMA input does.
 
 An invalid score is sent as +0.0 with the anomaly bit clear. A valid score is
 anomalous when it is above the threshold by the IEEE comparison, and never
 when the threshold is NaN. A subnormal threshold is ordered by its value,
 because only the solver flushes subnormals.
 
-The ratio t[j] is about A[j][j] / d[j], and it tells how much of component j
-the components before it explain. It is 1 for a component that is
-uncorrelated with them and grows as 1 / (1 - R^2), where R^2 is the share of
-its variance that they explain. The pivot d[j] is A[j][j] less that share, so
-the roundings of A to FP32 and of the accumulation, each up to 2^-24 of
-A[j][j], reach d[j] multiplied by t[j]. Where one weak direction dominates,
-the model's tests against exact arithmetic saw score errors of up to
-4.75 * t[j] * 2^-24 (600 windows with ratios from 1 to 2^24). We allow a
-factor of 8, so a bound of 2^13 keeps such a score within 8 * 2^13 * 2^-24 =
-2^-8 of the exact value, and a ratio at the bound is where that error can
-first reach 2^-8. The near-singular windows of the testbench's singular case
-have t[1] of 8.3e5 and 8.8e5 and scores about 20% low, and they are marked.
+Error bound
+~~~~~~~~~~~
 
-The bound is on each ratio, not on their product. A window across the edge
-of two materials has several moderately weak directions, with ratios of 20 to
-120. Their product, the reciprocal determinant of the background's
-correlation matrix, reaches 2^27 to 2^29 there, although FP32 solves such a
-window to about 2e-6.
+We follow the usual backward analysis of LDL', with u = 2^-24 and products of
+two roundings left out. The s that the list computes is b' * inverse(A + E) *
+b times (1 + h), where h is at most 7u in magnitude (the products y[j] and the
+sum of six positive terms) and every entry of E is at most 19u * sqrt(A[i][i]
+* A[j][j]). The 19 is u for rounding A to FP32, 6u for the longest
+accumulation of the factorization with its multiplier L, 2u for the Newton
+reciprocal, which acts as a change of the pivot, and 10u for the two
+triangular factors of the forward substitution. The entries of abs(L) * D *
+abs(L') are at most sqrt(A[i][i] * A[j][j]), which is why the bound takes that
+form.
+
+The score then moves by x' * E * x, with x = inverse(A) * b, and so by at most
+19u * m^2, where m is the sum of sqrt(A[i][i]) * abs(x[i]). The test passes
+only when m^2 <= 2^11 * s, so a valid score is within 19 * 2^-13 + 7u, about
+0.6 * 2^-8, of the exact value. m^2 / s is 1 for a background of uncorrelated
+components and grows as the centre points along a weak direction of the
+background, by the reciprocal of that direction's share of the variance. A
+chain of partly cancelling components weakens a direction without any small
+pivot, and the test sees it through x all the same.
+
+The lane evaluates the test in logarithms, in 1/32 of a binary order of
+magnitude. For an FP32 word v with exponent field E and top five mantissa
+bits k (v[22:18])::
+
+    log_up(v)   = 32 * E + LOG_UP[k]
+    log_down(v) = 32 * E + LOG_DOWN[k]
+    LOG_UP[k]   = ceil(32 * log2(1 + (k + 1) / 32)),  k = 0..31
+    LOG_DOWN[k] = floor(32 * log2(1 + k / 32)),      k = 0..31
+    LOG_ADD[g]  = ceil(32 * log2(1 + 2^(-g / 8))),   g = 0..63
+
+    LOG_UP    2  3  5  6  7  8 10 11 12 13 14 15 16 17 18 19
+             20 21 22 23 24 25 26 26 27 28 29 30 30 31 32 32
+    LOG_DOWN  0  1  2  4  5  6  7  9 10 11 12 13 14 15 16 17
+             18 19 20 21 22 23 24 25 25 26 27 28 29 29 30 31
+    LOG_ADD  32 31 29 27 25 24 22 21 19 18 17 16 14 13 13 12
+             11 10  9  9  8  7  7  6  6  6  5  5  4  4  4  4
+              3  3  3  3  2  2  2  2  2  2  2  2  2  1  1  1
+              1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1
+
+For x[5], x[4] and on to x[0], in that order, an exponent field of 255 makes
+the score invalid and one of 0 adds no term. Any other x[i] adds the term
+log_up(x[i]) + ceil(log_up(A[i][i]) / 2), which is 32 * log2(sqrt(A[i][i]) *
+abs(x[i])) + 6096 rounded up. The first term sets N, and each later term gives
+N = max(N, term) + LOG_ADD[min(abs(N - term) >> 2, 63)], an upper bound of the
+log of the sum. The score fails the test when a term was taken and 2 * N >
+log_down(s) + 8480, because 8480 = 2 * 6096 - 4064 + 11 * 32. Rounding m up
+and s down puts 2 * N - log_down(s) at most 1.04 bits (33.4 units) above the
+exact value, so the test withholds no score whose m^2 / s is below 2^9.96.
 
 A bound on each pivot alone is not enough. Take a 9x9 background in which s
 and e are +1 or -1, balanced and uncorrelated, with x1 = 501s, x2 = x1 + e and
 x3 = 500e, and x4 to x6 independent. The background is exactly singular, but
 FP32 rounding leaves the third pivot d[2] at about 15.8 million, far above
 2^-20 * A[2][2] = 1,236. A centre of (0, 0, 500, 0, 0, 0) then scores a
-plausible 82. Its ratio t[1] is about 2.5e5, because x2 differs from x1 only
-by e, so the score is marked invalid. A background in which components 1 and
-2 are equal (four pixels at +1, two at -1, the rest 0) leaves d[1] at about
-2.5e-5 and t[1] at about 1.7e7.
+plausible 82, which both the guard (t[1] about 2.5e5) and the error-bound test
+mark. A background in which components 1 and 2 are equal (four pixels at +1,
+two at -1, the rest 0) leaves d[1] at about 2.5e-5 and t[1] at about 1.7e7.
 
-The ratios cannot see every weak direction. Where each component partly
-cancels the ones before it and keeps a fresh part of its own (the pattern of
-a Kahan matrix), every ratio stays small while the smallest eigenvalue of
-the correlation matrix is far smaller. The model's tests hold one such 9x9
-background, with ratios up to 1,363 and a smallest eigenvalue of 1 / 393,000,
-whose valid score is 3.1% from the exact value. A test that sees these
-backgrounds needs the diagonal of the inverse of A, about 50 operations more,
-and the operation list leaves 7 slots free.
+The ratio guard fails pivot j when log_up(A[j][j]) - log_down(d[j]) > 416,
+that is, when A[j][j] / d[j] may reach 2^13. The error-bound test alone does
+not catch a background that is singular within the rounding of A when the
+centre has only a tiny component along the singular direction. Take the
+background above, in which x3 = 500 * (x2 - x1), and the centre (0, 1, 499,
+500, -500, 500), one unit off that plane. Its exact distance is infinite, but
+FP32 rounding lifts the zero eigenvalue to the rounding level, and the test
+reads a plausible 28.7 and passes it by 0.7 bits. Its t[1] is about 2.5e5, so
+the guard marks it.
 
-The reference model implements these operations in the same order, so the
-testbench compares every score bit for bit. Because the model shares the
-block's rounding, it cannot find a case like the ones above by itself. The
-model is therefore also checked against an exact rational evaluation of
-b' * inverse(A) * b, and the singular case of the testbench holds both
-singular backgrounds, the near-singular and material-boundary windows, and a
-window just inside and one just outside the bound for each of t[1] to t[5].
+Where A is singular but b lies in its range, b' * x is the same for every x
+with A * x = b, and that value takes the place of b' * inverse(A) * b.
+
+The derivation is first order and uses the solver's own x, so it is not a
+proof for every background. The model's tests check the rule against exact
+rational arithmetic on random backgrounds, on backgrounds with one weak
+direction, on chains of partly cancelling components with the centre along
+the weakest direction or mostly along another, and on exactly singular
+backgrounds with centres on and off their degenerate planes. No valid score
+in those searches is more than 2^-8 from the exact value.
+
+These windows show the test at work. The near-singular ones fail the ratio
+guard too (t[1] of 8.8e5 and 8.3e5).
+
+===================================  =========  ==========  ==================
+Window                               Exact      FP32 error  Error-bound test
+===================================  =========  ==========  ==================
+material boundary, 9x9               83.81346   1.8e-6      2.1 bits inside
+material boundary, 7x7               40.64888   9.6e-7      2.0 bits inside
+near-singular, 9x9                   5,488.26   18.9% low   11.0 bits over
+near-singular, 7x7                   30,886.44  21.1% low   11.0 bits over
+chain of cancelling components, 9x9  5,924,561  27.2% low   12.4 bits over
+chain of cancelling components, 7x7  1,482,061  34.5% low   12.8 bits over
+===================================  =========  ==========  ==================
+
+The reference model implements these operations and tests in the same order,
+so the testbench compares every score bit for bit. Because the model shares
+the block's rounding, it cannot find a case like the ones above by itself.
+The model is therefore also checked against an exact rational evaluation of
+b' * inverse(A) * b, and the singular case of the testbench holds the
+singular backgrounds, the near-singular, material-boundary and chain windows,
+and windows just inside and just outside the error bound.
 
 Units
 =====
@@ -518,7 +588,10 @@ Solver
 ------
 
 Each lane is a pipelined FP32 FMA with a latency of 5 cycles and a register
-file of 31 words for each of two pixel contexts. A fixed 120-slot schedule,
+file of 28 words for each of two pixel contexts. Each context also has a seed
+register, the top bits of its six diagonal entries A[j][j] (exponent and five
+mantissa bits, taken as the load writes them) and the error-bound test's sum
+N. A fixed 120-slot schedule,
 generated from the operation list, gives for every slot at most one operation
 and the context (current frame or previous frame) it belongs to. A pixel's
 operations span its lane's two frames. The lane is chosen by step number, so
@@ -534,9 +607,11 @@ from the first frame into the second waits one cycle more and reads the
 register file, which lets the same 120-slot table run in a 126-cycle frame.
 
 The latency and the seed width are fixed together, because the longest chain
-must fit in two frames. One pivot takes 35 cycles on that chain: the final
-accumulation, the seed, four Newton operations and the multiplier L, each 5
-cycles. The longest chain of the whole list is 211 cycles. Counted from the
+must fit in two frames. One pivot takes 31 cycles on that chain: the final
+accumulation, one cycle for the seed register, four Newton operations and the
+multiplier L, each operation 5 cycles. The readers of x[5] cannot all issue in
+the cycle that it is ready, so the generator staggers them by a cycle each,
+and the longest chain of the whole list is then 210 cycles. Counted from the
 start of a pixel's first frame, the generated table issues its last operation
 at cycle 225 and writes back its last result at cycle 230. That is the limit,
 2 * 120 - 9 - 1, because the next pixel's load writes the context in the last
