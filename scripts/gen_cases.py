@@ -134,11 +134,18 @@ def singular_case():
     words += window_strip(fp32.from_float(30.0), directed.guarded_window(*directed.BOUNDARY_9))
     words += window_strip(fp32.from_float(30.0), directed.guarded_window(*directed.BOUNDARY_7))
 
-    # Each ratio just inside and just outside the bound of 2^13
+    # Chain backgrounds that FP32 scores 3% to 35% off, marked by the error-bound test
+    for case in (directed.CHAIN_9, directed.CHAIN_7, directed.CHAIN_9_SPREAD):
+        words += window_strip(fp32.POSITIVE_INFINITY, directed.guarded_window(*case))
+    words += window_strip(fp32.POSITIVE_INFINITY, directed.chain_window())
+
+    # Just inside and just outside the error-bound test, with the weak
+    # direction between each pair of neighbouring components
     for pair in range(1, 6):
         size = 9 if pair % 2 else 7
-        words += window_strip(MINUS_ONE, directed.ratio_band_window(generator, size, pair, 2 ** 12))
-        words += window_strip(MINUS_ONE, directed.ratio_band_window(generator, size, pair, 2 ** 13))
+        background = directed.weak_pair_window(generator, size, pair, 8)
+        for window in directed.bound_windows(background):
+            words += window_strip(MINUS_ONE, window)
 
     # Centre at the background mean gives +0.0, not above -0.0
     words += window_strip(MINUS_ZERO, directed.mean_centre_window(generator))

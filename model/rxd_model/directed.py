@@ -1,15 +1,21 @@
 """Directed windows: exactly singular backgrounds and windows across the conditioning bound."""
 
-from .covariance import background_positions, form
-from .fp32 import to_float
-from .solver import solve
+import math
+import random
+
+from .covariance import background_positions, form, product_pairs
+from .solver import NORM_LIMIT, log_down, solve
 
 SIZE = 9
 HALF = 4
 
 
+def _random_window_of(generator, size, spread):
+    return [[[generator.randint(-spread, spread) for _ in range(6)] for _ in range(size)] for _ in range(size)]
+
+
 def _random_window(generator, spread):
-    return [[[generator.randint(-spread, spread) for _ in range(6)] for _ in range(SIZE)] for _ in range(SIZE)]
+    return _random_window_of(generator, SIZE, spread)
 
 
 def _frozen(window):
@@ -94,31 +100,140 @@ def guarded_window(size, centre, pixels):
     return window
 
 
-def ratio_band_window(generator, size, pair, low):
-    """Components pair - 1 and pair nearly equal, so that the ratio t[pair] lies in [low, 2 * low).
+def chain_window():
+    """Each component partly cancels the ones before it (a Kahan matrix) and keeps a fresh half of its own."""
+    generator = random.Random(38)
+    positions = background_positions(SIZE)
+    latent = [[generator.choice((-1, 1)) for _ in positions] for _ in range(6)]
+    components = []
+    for j in range(6):
+        values = [0.5 ** j * latent[j][p] - sum(0.95 * 0.5 ** i * latent[i][p] for i in range(j))
+                  for p in range(len(positions))]
+        top = max(abs(value) for value in values)
+        components.append([round(value * 500 / top) for value in values])
+    window = [[tuple(generator.randint(-50, 50) for _ in range(6)) for _ in range(SIZE)] for _ in range(SIZE)]
+    for p, (row, column) in enumerate(positions):
+        window[row][column] = tuple(components[j][p] for j in range(6))
+    window[HALF][HALF] = (-285, -328, -140, -247, -273, -17)
+    return window
 
-    The two components differ by a small random step on some pixels, and the
-    other ratios stay below low.
+
+def weak_pair_window(generator, size, pair, step):
+    """Components pair - 1 and pair equal in the background but for a random step of at most step."""
+    window = _random_window_of(generator, size, 300)
+    for row, column in background_positions(size):
+        pixel = window[row][column]
+        pixel[pair] = pixel[pair - 1] + generator.randint(-step, step)
+    return _frozen(window)
+
+
+def eigen(matrix):
+    """Eigenvalues of a small symmetric matrix in increasing order, and their unit eigenvectors.
+
+    Jacobi rotations in floats, repeated until no off-diagonal entry is left.
     """
+    size = len(matrix)
+    work = [[float(value) for value in row] for row in matrix]
+    vectors = [[float(i == j) for j in range(size)] for i in range(size)]
+    for _ in range(60):
+        if all(work[i][j] == 0.0 for i in range(size) for j in range(size) if i != j):
+            break
+        for p in range(size - 1):
+            for q in range(p + 1, size):
+                if work[p][q] == 0.0:
+                    continue
+                theta = (work[q][q] - work[p][p]) / (2.0 * work[p][q])
+                tangent = math.copysign(1.0, theta) / (abs(theta) + math.sqrt(theta * theta + 1.0))
+                cosine = 1.0 / math.sqrt(tangent * tangent + 1.0)
+                sine = tangent * cosine
+                for k in range(size):
+                    left, right = work[k][p], work[k][q]
+                    work[k][p] = cosine * left - sine * right
+                    work[k][q] = sine * left + cosine * right
+                for k in range(size):
+                    left, right = work[p][k], work[q][k]
+                    work[p][k] = cosine * left - sine * right
+                    work[q][k] = sine * left + cosine * right
+                for k in range(size):
+                    left, right = vectors[k][p], vectors[k][q]
+                    vectors[k][p] = cosine * left - sine * right
+                    vectors[k][q] = sine * left + cosine * right
+    order = sorted(range(size), key=lambda i: work[i][i])
+    return [work[i][i] for i in order], [[vectors[k][i] for k in range(size)] for i in order]
+
+
+def full_matrix(a_integers):
+    """Symmetric 6x6 A from its lower triangle in row order."""
+    matrix = [[0] * 6 for _ in range(6)]
+    for (i, j), value in zip(product_pairs(), a_integers):
+        matrix[i][j] = value
+        matrix[j][i] = value
+    return matrix
+
+
+def covariance_directions(window):
+    """Eigenvalues and unit eigenvectors of the background covariance (as A), weakest first."""
+    return eigen(full_matrix(form(window).a_integers))
+
+
+def correlation_eigenvalues(a_integers):
+    """Eigenvalues of the background correlation matrix, smallest first."""
+    matrix = full_matrix(a_integers)
+    scale = [math.sqrt(matrix[i][i]) for i in range(6)]
+    return eigen([[matrix[i][j] / scale[i] / scale[j] for j in range(6)] for i in range(6)])[0]
+
+
+def centre_along(window, direction, amplitude):
+    """The window with its centre at the background mean plus amplitude times a direction, rounded."""
+    size = len(window)
     half = (size - 1) // 2
-    while True:
-        spread = generator.randint(120, 300)
-        step = generator.randint(1, 3)
-        share = generator.choice((0.25, 0.5, 1.0))
-        window = [[[generator.randint(-spread, spread) for _ in range(6)] for _ in range(size)] for _ in range(size)]
-        for row, column in background_positions(size):
-            pixel = window[row][column]
-            if generator.random() < share:
-                pixel[pair] = pixel[pair - 1] + generator.randint(-step, step)
-            else:
-                pixel[pair] = pixel[pair - 1]
-        window[half][half][pair] = window[half][half][pair - 1] + generator.choice((-2, -1, 1, 2))
-        window = _frozen(window)
-        formed = form(window)
-        ratios = [to_float(value) for value in solve(formed.a_words, formed.b_words).ratios]
-        others = ratios[:pair] + ratios[pair + 1:]
-        if low <= ratios[pair] < 2 * low and max(others) < low:
-            return window
+    formed = form(window)
+    mean = [total / formed.count for total in formed.background_sum]
+    centre = tuple(max(-512, min(511, round(m + amplitude * d))) for m, d in zip(mean, direction))
+    result = [list(line) for line in window]
+    result[half][half] = centre
+    return [tuple(line) for line in result]
+
+
+def bound_margin(window):
+    """2N - log_down(s) - NORM_LIMIT of the window's score, above zero where the error-bound test fails."""
+    formed = form(window)
+    result = solve(formed.a_words, formed.b_words)
+    return 2 * result.norm_log - log_down(result.score) - NORM_LIMIT
+
+
+def bound_windows(window, amplitude=400):
+    """Two centres on the background of the window, the first just inside the error-bound test, the second just outside.
+
+    Each centre mixes the strongest and the weakest direction of the
+    background covariance, and the mix is bisected until the two rounded
+    centres are as close as the bisection can bring them.
+    """
+    _, vectors = covariance_directions(window)
+    weak = vectors[0]
+    strong = vectors[-1]
+
+    def mixed(share):
+        angle = share * math.pi / 2
+        direction = [math.cos(angle) * s + math.sin(angle) * w for s, w in zip(strong, weak)]
+        return centre_along(window, direction, amplitude)
+
+    low = 0.0
+    high = 1.0
+    inside = mixed(low)
+    outside = mixed(high)
+    if bound_margin(inside) > 0 or bound_margin(outside) <= 0:
+        raise ValueError("the error-bound test gives the same result in both directions")
+    for _ in range(60):
+        middle = (low + high) / 2
+        candidate = mixed(middle)
+        if bound_margin(candidate) > 0:
+            high = middle
+            outside = candidate
+        else:
+            low = middle
+            inside = candidate
+    return inside, outside
 
 
 # Windows across the conditioning bound. In the near-singular ones components
@@ -256,5 +371,112 @@ BOUNDARY_7 = (
         (-78, 23, -73, 113, -27, -95), (-65, 9, -67, 152, -15, -92), (-68, 23, -69, 132, -1, -97),
         (-78, 29, -58, 133, -6, -90), (-63, 11, -62, 135, -5, -99), (-59, 23, -60, 120, 0, -111),
         (-81, 13, -73, 126, -8, -108), (-75, 9, -60, 145, -11, -116), (-65, 12, -74, 118, -8, -118),
+    ),
+)
+
+# Chain backgrounds: each component partly cancels the ones before it, so
+# the correlation matrix has one very small eigenvalue
+
+# Components on a few levels each
+CHAIN_9 = (
+    9,
+    (502, 310, 16, -66, -60, -36),
+    (
+        (500, -213, -500, -401, -364, -348), (-500, 213, 500, 401, 349, 363),
+        (-500, 213, 500, 401, 349, 370), (500, -213, -397, -460, -500, -484),
+        (-500, 500, 244, 152, 122, 110), (500, -213, -395, -460, -500, -491),
+        (-500, 213, 500, 362, 387, 409), (500, -213, -397, -460, -500, -484),
+        (-500, 500, 141, 214, 242, 262), (500, -213, -500, -401, -349, -363),
+        (500, -213, -500, -362, -387, -409), (500, -500, -141, -214, -258, -240),
+        (500, -500, -141, -255, -219, -208), (-500, 213, 397, 500, 446, 467),
+        (500, -500, -244, -118, -145, -165), (500, -213, -397, -500, -446, -467),
+        (500, -213, -397, -460, -500, -484), (-500, 213, 500, 362, 387, 402),
+        (500, -500, -244, -116, -145, -165), (500, -500, -141, -214, -242, -256),
+        (-500, 213, 397, 500, 446, 467), (500, -213, -500, -362, -387, -404),
+        (500, -213, -500, -362, -404, -388), (-500, 500, 141, 254, 203, 223),
+        (-500, 500, 244, 116, 145, 158), (500, -500, -141, -254, -219, -204),
+        (-500, 500, 141, 214, 258, 240), (-500, 500, 244, 116, 145, 165), (-500, 213, 397, 460, 500, 484),
+        (500, -213, -500, -401, -364, -348), (500, -500, -141, -254, -219, -201),
+        (500, -500, -244, -118, -145, -158), (500, -213, -500, -362, -389, -402),
+        (500, -213, -500, -362, -387, -409), (500, -213, -500, -401, -349, -363),
+        (-500, 500, 141, 214, 242, 256), (-500, 213, 397, 500, 446, 467),
+        (500, -500, -141, -216, -256, -240), (-500, 213, 397, 460, 500, 486),
+        (500, -500, -244, -116, -160, -143), (500, -500, -141, -214, -242, -262),
+        (-500, 500, 244, 155, 106, 126), (-500, 213, 500, 401, 364, 354), (-500, 500, 244, 155, 106, 119),
+        (500, -500, -244, -155, -106, -126), (500, -213, -500, -401, -347, -370),
+        (500, -213, -397, -460, -484, -500), (-500, 213, 500, 402, 349, 370),
+        (-500, 500, 244, 155, 122, 110), (500, -500, -244, -116, -145, -158),
+        (500, -213, -500, -362, -403, -387), (-500, 500, 141, 254, 219, 206),
+        (-500, 500, 141, 214, 258, 247), (-500, 213, 397, 500, 446, 466),
+        (500, -213, -500, -401, -350, -363), (500, -500, -244, -155, -106, -119),
+        (-500, 500, 244, 157, 106, 119), (500, -500, -142, -214, -242, -256),
+        (-500, 500, 244, 116, 161, 143), (500, -213, -500, -361, -387, -409),
+        (500, -500, -141, -254, -219, -202), (-500, 500, 244, 116, 161, 143),
+        (500, -213, -500, -401, -364, -348), (500, -213, -397, -500, -446, -467),
+        (-500, 500, 141, 257, 203, 217), (500, -500, -244, -155, -122, -110),
+        (500, -500, -244, -116, -161, -140), (500, -213, -500, -362, -403, -387),
+        (500, -500, -245, -155, -106, -119), (-500, 500, 141, 254, 201, 223),
+        (500, -213, -500, -401, -349, -363), (500, -213, -500, -401, -349, -370),
+    ),
+)
+
+# Components on a few levels each, 7x7
+CHAIN_7 = (
+    7,
+    (57, 227, 110, 79, 80, 68),
+    (
+        (500, -500, -244, -116, -145, -156), (-500, 214, 500, 362, 390, 397),
+        (-500, 214, 500, 362, 403, 388), (-500, 214, 396, 463, 500, 485),
+        (500, -214, -500, -362, -403, -388), (500, -500, -244, -116, -161, -141),
+        (500, -214, -500, -401, -349, -359), (-500, 500, 242, 155, 105, 124),
+        (500, -500, -244, -116, -145, -163), (-500, 500, 244, 116, 161, 138),
+        (-500, 500, 244, 159, 101, 115), (-500, 500, 244, 152, 122, 109),
+        (500, -500, -141, -254, -209, -215), (-500, 500, 244, 155, 106, 118),
+        (-500, 214, 500, 401, 364, 343), (-500, 214, 500, 397, 364, 349), (-500, 214, 397, 461, 483, 500),
+        (500, -500, -244, -155, -106, -118), (500, -500, -244, -116, -161, -141),
+        (-500, 214, 500, 362, 387, 404), (500, -500, -244, -155, -106, -118),
+        (500, -500, -141, -254, -215, -205), (-500, 500, 244, 155, 122, 103),
+        (-500, 214, 500, 362, 403, 388), (500, -214, -500, -401, -364, -343),
+        (500, -214, -500, -401, -364, -341), (-500, 500, 141, 214, 242, 259),
+        (-500, 214, 500, 403, 364, 343), (-500, 214, 500, 362, 403, 382), (-500, 500, 244, 116, 161, 149),
+        (-500, 500, 244, 116, 160, 141), (-500, 214, 397, 500, 461, 440), (-500, 214, 500, 362, 387, 404),
+        (-500, 500, 141, 254, 219, 199), (500, -500, -142, -254, -213, -205),
+        (-500, 500, 244, 155, 122, 102), (500, -214, -500, -401, -364, -343),
+        (-500, 500, 244, 116, 150, 156), (500, -500, -141, -218, -242, -253),
+        (-500, 500, 242, 155, 106, 128),
+    ),
+)
+
+# Values spread over the whole range
+CHAIN_9_SPREAD = (
+    9,
+    (-464, -192, -214, -3, -134, -54),
+    (
+        (294, -269, -269, -235, -273, -271), (183, -189, -207, -83, -116, -93), (-5, 35, -76, 3, 60, 26),
+        (26, -73, 24, -22, 38, 45), (145, -304, -24, 23, 68, 55), (442, -469, -386, -299, -285, -312),
+        (-139, 3, 297, 168, 169, 154), (-106, 347, -140, -83, -103, -78), (102, -19, -235, -49, -130, -106),
+        (186, -374, 78, -69, -64, -31), (33, -47, -23, -14, -22, 16), (-28, -28, 65, 70, 64, 88),
+        (246, -322, -223, -56, -81, -84), (24, -7, 4, -94, -31, -38), (-247, 342, 71, 169, 169, 163),
+        (-179, 219, 156, 94, 43, 87), (19, 4, -22, -44, -46, -33), (-179, 34, 240, 280, 288, 304),
+        (22, -16, 8, -47, -65, -34), (-29, 49, 57, -61, -5, -11), (247, -238, -290, -140, -146, -148),
+        (-107, 117, 91, 61, 81, 83), (-191, 119, 203, 239, 211, 207), (-104, 177, 37, 36, -3, -4),
+        (20, -131, 64, 84, 78, 85), (66, -74, -71, -36, -35, -5), (204, -149, -144, -294, -220, -270),
+        (29, -76, -14, 36, 30, 50), (-32, 76, -19, -10, -17, 25), (-159, 132, 236, 67, 111, 93),
+        (-347, 461, 161, 185, 249, 234), (51, 108, -143, -205, -182, -177), (-70, 7, 67, 117, 169, 168),
+        (-107, 107, 157, 40, 30, 9), (-45, -69, 160, 130, 94, 62), (131, -28, -159, -237, -190, -209),
+        (149, -8, -268, -158, -267, -263), (-12, 127, -95, -92, -50, -59), (-84, 164, 57, -52, -30, -37),
+        (-154, 120, 162, 134, 160, 154), (-99, 117, 71, 48, 74, 70), (-45, -64, 129, 91, 153, 156),
+        (-71, 34, 30, 126, 153, 139), (-180, 202, 108, 127, 194, 132), (11, 123, -102, -138, -129, -127),
+        (-233, 287, 133, 156, 159, 150), (15, -16, 18, -58, -4, -24), (-172, 92, 146, 206, 311, 301),
+        (-12, 130, -104, -49, -102, -96), (113, -172, 24, -99, -105, -100), (-76, 64, 122, 8, 55, 51),
+        (-53, 38, 3, 115, 75, 79), (150, -103, -120, -182, -197, -220), (184, -146, -187, -157, -194, -194),
+        (-290, 425, 117, 159, 101, 120), (215, -348, -42, -107, -83, -47), (35, -72, -30, 17, 25, 50),
+        (211, -205, -110, -211, -245, -268), (-500, 500, 378, 416, 457, 455),
+        (167, -56, -213, -205, -259, -284), (-446, 283, 500, 500, 500, 500), (-260, 337, 201, 114, 102, 95),
+        (304, -458, -124, -116, -130, -118), (-38, -18, 36, 105, 112, 130),
+        (134, -162, -95, -58, -98, -103), (116, -106, -125, -71, -108, -82),
+        (-108, -37, 256, 194, 133, 147), (-139, 119, 96, 166, 157, 142),
+        (181, -157, -174, -129, -191, -201), (-231, 232, 292, 85, 112, 134),
+        (-286, 296, 244, 213, 208, 205), (379, -210, -491, -418, -403, -418),
     ),
 )
