@@ -1,5 +1,6 @@
-"""Solver scores against exact rational arithmetic, and the conditioning mark."""
+"""Solver scores against exact rational arithmetic, and the solver's marks."""
 
+import math
 import random
 import unittest
 from fractions import Fraction
@@ -8,7 +9,17 @@ from rxd_model import covariance, directed, fp32, solver
 
 # Accuracy of a valid score, relative to the exact b' inverse(A) b
 ACCURACY = Fraction(1, 2 ** 8)
-RATIO_LIMIT = 2 ** 13
+
+# A valid score has m^2 <= 2^11 * s, m = sum of sqrt(A[i][i]) * |x[i]|
+BOUND = 2 ** 11
+
+# Log tables of the error-bound test, in 1/32 of a binary order
+LOG_UP = (2, 3, 5, 6, 7, 8, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 25, 26, 26, 27, 28, 29, 30,
+          30, 31, 32, 32)
+LOG_DOWN = (0, 1, 2, 4, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 25, 25, 26, 27, 28,
+            29, 29, 30, 31)
+LOG_ADD = (32, 31, 29, 27, 25, 24, 22, 21, 19, 18, 17, 16, 14, 13, 13, 12, 11, 10, 9, 9, 8, 7, 7, 6, 6, 6, 5, 5, 4, 4,
+           4, 4, 3, 3, 3, 3, 2, 2, 2, 2, 2, 2, 2, 2, 2, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1)
 
 
 def symmetric(a_integers):
@@ -84,7 +95,7 @@ def random_window(generator):
 
 
 def pair_window(generator):
-    """One weak direction: two components that differ by a small step, the ratio anywhere from 1 to 2^24."""
+    """One weak direction: two components that differ by a small step on some pixels."""
     size = generator.choice((7, 9))
     half = (size - 1) // 2
     spread = generator.choice((100, 300, 511))
@@ -101,47 +112,115 @@ def pair_window(generator):
     return [[tuple(pixel) for pixel in line] for line in window]
 
 
-def chain_window():
-    """Each component partly cancels the ones before it (a Kahan matrix) and keeps a fresh half of its own."""
-    generator = random.Random(38)
-    positions = covariance.background_positions(9)
-    latent = [[generator.choice((-1, 1)) for _ in positions] for _ in range(6)]
+def chain_background(generator, size):
+    """Component j is a fresh part s^j * l[j] less c times the fresh parts of the components before it.
+
+    s is 0.25 to 0.85 and c is 0.9 to 0.999. The latent values l are signs,
+    normal or uniform, and each component is scaled to about +-500 and rounded.
+    """
+    positions = covariance.background_positions(size)
+    kind = generator.choice(("sign", "normal", "uniform"))
+    if kind == "sign":
+        latent = [[generator.choice((-1, 1)) for _ in positions] for _ in range(6)]
+    elif kind == "normal":
+        latent = [[generator.gauss(0, 1) for _ in positions] for _ in range(6)]
+    else:
+        latent = [[generator.uniform(-1, 1) for _ in positions] for _ in range(6)]
+    shrink = generator.uniform(0.25, 0.85)
+    cancel = generator.uniform(0.9, 0.999)
+    scale = generator.choice((500, 400, 250))
     components = []
     for j in range(6):
-        values = [0.5 ** j * latent[j][p] - sum(0.95 * 0.5 ** i * latent[i][p] for i in range(j))
+        values = [shrink ** j * latent[j][p] - sum(cancel * shrink ** i * latent[i][p] for i in range(j))
                   for p in range(len(positions))]
         top = max(abs(value) for value in values)
-        components.append([round(value * 500 / top) for value in values])
-    window = [[tuple(generator.randint(-50, 50) for _ in range(6)) for _ in range(9)] for _ in range(9)]
+        components.append([round(value * scale / top) for value in values])
+    window = [[tuple(generator.randint(-50, 50) for _ in range(6)) for _ in range(size)] for _ in range(size)]
     for p, (row, column) in enumerate(positions):
         window[row][column] = tuple(components[j][p] for j in range(6))
-    window[4][4] = (-285, -328, -140, -247, -273, -17)
     return window
 
 
-def computed_ratios(result):
-    return [fp32.to_float(value) for value in result.ratios]
+def weak_centre(generator, window, weak_share):
+    """Centre along the weakest covariance direction, or along another one with weak_share of the weakest."""
+    _, vectors = directed.covariance_directions(window)
+    weak = vectors[0]
+    if weak_share is None:
+        direction = weak
+    else:
+        other = vectors[generator.randint(1, 5)]
+        keep = math.sqrt(1 - weak_share ** 2)
+        direction = [keep * o + weak_share * w for o, w in zip(other, weak)]
+    return directed.centre_along(window, direction, generator.uniform(30, 500))
+
+
+def weighted_sum(form, result):
+    """m = sum of sqrt(A[i][i]) * |x[i]| of the solver's words, in floats."""
+    total = 0.0
+    for i in range(6):
+        diagonal = form.a_words[solver.lower_index(i, i)]
+        total += math.sqrt(fp32.to_float(diagonal)) * abs(fp32.to_float(result.solution[i]))
+    return total
+
+
+def relative_error(result, exact):
+    """|score - exact| / exact of a finite score, else None."""
+    if not fp32.is_finite(result.score) or exact == 0:
+        return None
+    return abs(fp32.to_fraction(result.score) - exact) / exact
+
+
+def smallest_correlation_eigenvalue(form):
+    return directed.correlation_eigenvalues(form.a_integers)[0]
 
 
 class ScoreAccuracyTest(unittest.TestCase):
 
+    def check_marks(self, result):
+        """The invalid mark is exactly the pivot test, the error-bound test or a score that is not finite."""
+        pivot_bad = any((pivot >> 23) & 0xFF == 0 or not fp32.fp32_gt(pivot, fp32.POSITIVE_ZERO)
+                        for pivot in result.pivots)
+        self.assertEqual(result.pivot_bad, pivot_bad)
+        self.assertEqual(result.invalid, pivot_bad or result.bound_bad or not fp32.is_finite(result.score),
+                         "invalid without a failed test, or a failed test without the mark")
+
+    def check_bound(self, form, result):
+        """The log form of the error-bound test against m^2 and s in floats."""
+        finite = all(fp32.is_finite(word) for word in result.solution) and fp32.is_finite(result.score)
+        if not finite or fp32.to_float(result.score) <= 0:
+            return
+        ratio = weighted_sum(form, result) ** 2 / fp32.to_float(result.score)
+        if result.bound_bad:
+            # The logs overstate m^2 / s by less than a factor of two
+            self.assertGreater(ratio, BOUND / 2, "error-bound test failed at m^2 / s = %g" % ratio)
+        else:
+            self.assertLessEqual(ratio, BOUND * (1 + 1e-9), "error-bound test passed at m^2 / s = %g" % ratio)
+
     def check_window(self, window):
-        """Score a window; a valid score must meet the accuracy, an invalid one a broken test."""
+        """Score a window; a valid score must be within ACCURACY of exact, an invalid one must fail a test."""
         form = covariance.form(window)
         result = solver.solve(form.a_words, form.b_words)
-        ratios = computed_ratios(result)
-        if result.invalid:
-            pivot_bad = any((pivot >> 23) & 0xFF == 0 or not fp32.fp32_gt(pivot, fp32.POSITIVE_ZERO)
-                            for pivot in result.pivots)
-            self.assertTrue(pivot_bad or max(ratios) >= RATIO_LIMIT or not fp32.is_finite(result.score),
-                            "invalid with every ratio below the limit: %r" % ratios)
+        self.check_marks(result)
+        if determinant(symmetric(form.a_integers)) == 0:
+            self.assertTrue(result.invalid, "exactly singular background, valid score %r, b %r"
+                            % (fp32.to_float(result.score), form.b_integers))
+            self.check_bound(form, result)
             return form, result, None
-        self.assertLess(max(ratios), RATIO_LIMIT)
         exact = exact_score(form.a_integers, form.b_integers)
-        error = abs(fp32.to_fraction(result.score) - exact)
-        self.assertLessEqual(error, ACCURACY * exact,
-                             "score %r exact %r ratios %r" % (fp32.to_float(result.score), float(exact), ratios))
-        return form, result, error / exact if exact else Fraction(0)
+        if not result.invalid:
+            error = abs(fp32.to_fraction(result.score) - exact)
+            self.assertTrue(error <= ACCURACY * exact, "valid score %r, exact %r, relative error %g" % (
+                fp32.to_float(result.score), float(exact), float(error / exact) if exact else float(error)))
+        self.check_bound(form, result)
+        return form, result, relative_error(result, exact)
+
+    def test_log_tables(self):
+        self.assertEqual(solver.LOG_UP, LOG_UP)
+        self.assertEqual(solver.LOG_DOWN, LOG_DOWN)
+        self.assertEqual(solver.LOG_ADD, LOG_ADD)
+
+        # Exponent biases of 2N and of log_down(s), then the 11 binary orders of the bound
+        self.assertEqual(solver.NORM_LIMIT, 2 * (32 + 16) * 127 - 32 * 127 + 32 * 11)
 
     def test_random_backgrounds(self):
         generator = random.Random(21)
@@ -156,19 +235,48 @@ class ScoreAccuracyTest(unittest.TestCase):
         self.assertGreater(valid, 450)
 
     def test_one_weak_direction(self):
-        # Scores across the whole range of the ratio, on both sides of the limit
+        # Scores on both sides of the bound; about 180 of the invalid ones
+        # miss the exact value by more than the accuracy
         generator = random.Random(24)
-        valid = invalid = 0
+        valid = invalid = missed = 0
         for _ in range(600):
-            _, result, _ = self.check_window(pair_window(generator))
+            _, result, error = self.check_window(pair_window(generator))
             valid += not result.invalid
             invalid += result.invalid
-        self.assertGreater(valid, 150)
-        self.assertGreater(invalid, 300)
+            missed += result.invalid and error is not None and error > ACCURACY
+        self.assertGreater(valid, 60)
+        self.assertGreater(invalid, 450)
+        self.assertGreater(missed, 120)
+
+    def test_chain_search(self):
+        # Half the centres lie along the weakest covariance direction, half
+        # along another one with a share of 1e-5 to 0.1 of the weakest
+        generator = random.Random(26)
+        valid = {7: 0, 9: 0}
+        invalid = {7: 0, 9: 0}
+        weak = missed = 0
+        for index in range(1600):
+            size = (9, 7)[index % 2]
+            weak_share = None if index % 4 < 2 else 10 ** generator.uniform(-5, -1)
+            window = weak_centre(generator, chain_background(generator, size), weak_share)
+            form, result, error = self.check_window(window)
+            valid[size] += not result.invalid
+            invalid[size] += result.invalid
+            weak += smallest_correlation_eigenvalue(form) < 1e-6
+            missed += result.invalid and error is not None and error > ACCURACY
+
+        # The hard regime: about 190 backgrounds with a smallest correlation
+        # eigenvalue below 1e-6, and about 420 scores that would miss the
+        # accuracy had they been valid
+        for size in (7, 9):
+            self.assertGreater(valid[size], 90)
+            self.assertGreater(invalid[size], 550)
+        self.assertGreater(weak, 150)
+        self.assertGreater(missed, 350)
 
     def test_operation_count(self):
         form = covariance.form(random_window(random.Random(22)))
-        self.assertEqual(solver.solve(form.a_words, form.b_words).operations, 113)
+        self.assertEqual(solver.solve(form.a_words, form.b_words).operations, 117)
 
     def test_zero_deviation(self):
         form = covariance.form(directed.mean_centre_window(random.Random(23)))
@@ -180,56 +288,79 @@ class ScoreAccuracyTest(unittest.TestCase):
 
 class ConditioningMarkTest(unittest.TestCase):
 
-    def solve_window(self, case):
-        form = covariance.form(directed.guarded_window(*case))
+    def solve_window(self, window):
+        form = covariance.form(window)
         return form, solver.solve(form.a_words, form.b_words)
 
     def test_near_singular(self):
-        # FP32 gives a score about 20% low; the ratio of the second pivot marks it
+        # FP32 gives a score about 20% low, and the error-bound test marks it
         for case, score in ((directed.NEAR_SINGULAR_9, 0x458B0A7F), (directed.NEAR_SINGULAR_7, 0x46BE6E91)):
-            form, result = self.solve_window(case)
+            form, result = self.solve_window(directed.guarded_window(*case))
             self.assertEqual(result.score, score)
             exact = exact_score(form.a_integers, form.b_integers)
             self.assertGreater(abs(fp32.to_fraction(result.score) - exact), exact / 8)
             self.assertGreater(exact_ratios(form.a_integers)[1], 10 ** 6)
-            self.assertGreaterEqual(computed_ratios(result)[1], RATIO_LIMIT)
+            self.assertFalse(result.pivot_bad)
+            self.assertTrue(result.bound_bad)
             self.assertTrue(result.invalid)
 
     def test_material_boundary(self):
-        # Several moderately weak directions, each ratio below 200, solved to about 2e-6
+        # Several moderately weak directions, solved to about 2e-6
         for case in (directed.BOUNDARY_9, directed.BOUNDARY_7):
-            form, result = self.solve_window(case)
+            form, result = self.solve_window(directed.guarded_window(*case))
             self.assertFalse(result.invalid)
             exact = exact_score(form.a_integers, form.b_integers)
             self.assertLess(abs(fp32.to_fraction(result.score) - exact), exact * Fraction(1, 2 ** 18))
-            self.assertLess(max(computed_ratios(result)), 200)
+
+    def test_chain_windows(self):
+        # Every ratio of the pivots stays small, yet the smallest correlation
+        # eigenvalue is far smaller and FP32 misses the exact score by more
+        # than the accuracy; the error-bound test marks each one
+        cases = [directed.guarded_window(*case)
+                 for case in (directed.CHAIN_9, directed.CHAIN_7, directed.CHAIN_9_SPREAD)]
+        for window in cases + [directed.chain_window()]:
+            form, result = self.solve_window(window)
+            self.assertLess(smallest_correlation_eigenvalue(form), 1e-5)
+            exact = exact_score(form.a_integers, form.b_integers)
+            self.assertGreater(relative_error(result, exact), ACCURACY)
+            self.assertTrue(result.invalid, "chain window scored valid, %g from exact"
+                            % float(relative_error(result, exact)))
+            self.assertFalse(result.pivot_bad)
+            self.assertTrue(result.bound_bad)
+            self.assertTrue(fp32.is_finite(result.score))
+
+    def test_chain_background(self):
+        # The chain window that the ratio test passed 3.1% from the exact score
+        form, result = self.solve_window(directed.chain_window())
+        exact = exact_score(form.a_integers, form.b_integers)
+        self.assertGreater(relative_error(result, exact), 4 * ACCURACY)
+        self.assertTrue(result.invalid)
+        self.assertTrue(result.bound_bad)
 
     def test_bound_windows(self):
+        # The centre mixes the strongest and the weakest direction of a
+        # background with one weak direction, bisected to the edge of the test
         generator = random.Random(25)
         for pair in range(1, 6):
             for size in (9, 7):
-                window = directed.ratio_band_window(generator, size, pair, RATIO_LIMIT // 2)
-                form = covariance.form(window)
-                result = solver.solve(form.a_words, form.b_words)
+                inside, outside = directed.bound_windows(directed.weak_pair_window(generator, size, pair, 8))
+                half = (size - 1) // 2
+                step = [abs(p - q) for p, q in zip(inside[half][half], outside[half][half])]
+                self.assertEqual(sum(step), 1, "centres %r and %r" % (inside[half][half], outside[half][half]))
+
+                form, result = self.solve_window(inside)
+                margin = directed.bound_margin(inside)
+                self.assertTrue(-32 <= margin <= 0, margin)
                 self.assertFalse(result.invalid)
                 exact = exact_score(form.a_integers, form.b_integers)
-                self.assertLessEqual(abs(fp32.to_fraction(result.score) - exact), ACCURACY * exact)
+                self.assertLessEqual(relative_error(result, exact), ACCURACY)
 
-                window = directed.ratio_band_window(generator, size, pair, RATIO_LIMIT)
-                form = covariance.form(window)
-                result = solver.solve(form.a_words, form.b_words)
+                form, result = self.solve_window(outside)
+                margin = directed.bound_margin(outside)
+                self.assertTrue(0 < margin <= 32, margin)
                 self.assertTrue(result.invalid)
-                self.assertLess(computed_ratios(result)[pair], 2 * RATIO_LIMIT)
-
-    def test_chain_background(self):
-        # The limit of the test: every ratio stays small, but the smallest
-        # eigenvalue does not, and the valid score misses the accuracy
-        form = covariance.form(chain_window())
-        result = solver.solve(form.a_words, form.b_words)
-        self.assertFalse(result.invalid)
-        self.assertLess(max(computed_ratios(result)), 2 ** 11)
-        exact = exact_score(form.a_integers, form.b_integers)
-        self.assertGreater(abs(fp32.to_fraction(result.score) - exact), 4 * ACCURACY * exact)
+                self.assertTrue(result.bound_bad)
+                self.assertFalse(result.pivot_bad)
 
 
 class SingularBackgroundTest(unittest.TestCase):
@@ -240,8 +371,8 @@ class SingularBackgroundTest(unittest.TestCase):
         result = solver.solve(form.a_words, form.b_words)
         for pivot in result.pivots:
             self.assertTrue(fp32.fp32_gt(pivot, fp32.POSITIVE_ZERO), "rounding left a pivot at or below zero")
-        self.assertGreaterEqual(max(computed_ratios(result)), RATIO_LIMIT)
-        self.assertTrue(result.invalid)
+        self.assertTrue(result.invalid, "valid score %r" % fp32.to_float(result.score))
+        self.assertTrue(result.bound_bad)
         return form, result
 
     def test_equal_components(self):
