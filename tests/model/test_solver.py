@@ -393,6 +393,18 @@ class SingularBackgroundTest(unittest.TestCase):
                 diagonal = fp32.to_fraction(form.a_words[covariance.product_pairs().index((j, j))])
                 self.assertGreater(fp32.to_fraction(result.pivots[j]), diagonal / 2 ** 20)
 
+    def test_centre_keeps_the_dependence(self):
+        # The centre obeys the background's own linear dependence, so b has
+        # no part along the null direction of A and the solution shows none
+        for seed in range(5):
+            window = [list(line) for line in directed.equal_components_window(random.Random(seed))]
+            window[4][4] = (3, 3, 10, -20, 5, 7)
+            self.check_singular(window)
+
+            window = [list(line) for line in directed.scaled_difference_window(random.Random(seed))]
+            window[4][4] = (0, 0, 0, 30, 40, 50)
+            self.check_singular(window)
+
 
 if __name__ == "__main__":
     unittest.main()
