@@ -127,6 +127,14 @@ def singular_case():
     words += window_strip(MINUS_ONE, directed.equal_components_window(generator))
     words += window_strip(MINUS_ONE, directed.scaled_difference_window(generator))
 
+    # Singular backgrounds that only the ratio guard marks: a centre one unit
+    # off the degenerate plane, and one that keeps the dependence
+    guard_generator = random.Random(1005)
+    words += window_strip(MINUS_ONE, directed.off_plane_window(guard_generator))
+    kept = [list(line) for line in directed.equal_components_window(guard_generator)]
+    kept[4][4] = (3, 3, 10, -20, 5, 7)
+    words += window_strip(MINUS_ONE, [tuple(line) for line in kept])
+
     # Windows across the conditioning bound: near-singular ones that FP32
     # scores about 20% low, and boundaries of two materials that it solves well
     words += window_strip(fp32.POSITIVE_INFINITY, directed.guarded_window(*directed.NEAR_SINGULAR_9))

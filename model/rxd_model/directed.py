@@ -57,6 +57,17 @@ def scaled_difference_window(generator):
     return _frozen(window)
 
 
+def off_plane_window(generator):
+    """The background of scaled_difference_window with the centre one unit off its plane.
+
+    x2 - 500*(x1 - x0) is -1 at the centre (0, 1, 499, 500, -500, 500), so the
+    exact distance is infinite.
+    """
+    window = [list(line) for line in scaled_difference_window(generator)]
+    window[HALF][HALF] = (0, 1, 499, 500, -500, 500)
+    return _frozen(window)
+
+
 def mean_centre_window(generator):
     """Background in mirrored pairs about an integer mean, centre at the mean, so b = 0."""
     window = _random_window(generator, 300)

@@ -12,6 +12,7 @@ ACCURACY = Fraction(1, 2 ** 8)
 
 # A valid score has m^2 <= 2^11 * s, m = sum of sqrt(A[i][i]) * |x[i]|
 BOUND = 2 ** 11
+RATIO_GUARD = 2 ** 13
 
 # Log tables of the error-bound test, in 1/32 of a binary order
 LOG_UP = (2, 3, 5, 6, 7, 8, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 25, 26, 26, 27, 28, 29, 30,
@@ -176,13 +177,22 @@ def smallest_correlation_eigenvalue(form):
 
 class ScoreAccuracyTest(unittest.TestCase):
 
-    def check_marks(self, result):
-        """The invalid mark is exactly the pivot test, the error-bound test or a score that is not finite."""
+    def check_marks(self, form, result):
+        """The invalid mark is exactly the pivot test, the ratio guard, the error-bound test or a score that is not finite."""
         pivot_bad = any((pivot >> 23) & 0xFF == 0 or not fp32.fp32_gt(pivot, fp32.POSITIVE_ZERO)
                         for pivot in result.pivots)
         self.assertEqual(result.pivot_bad, pivot_bad)
-        self.assertEqual(result.invalid, pivot_bad or result.bound_bad or not fp32.is_finite(result.score),
+        self.assertEqual(result.invalid, pivot_bad or result.ratio_bad or result.bound_bad
+                         or not fp32.is_finite(result.score),
                          "invalid without a failed test, or a failed test without the mark")
+        if not pivot_bad:
+            # The guard's logs read A[j][j] / d[j] within a tenth of a binary order
+            ratio = max(fp32.to_float(form.a_words[covariance.product_pairs().index((j, j))])
+                        / fp32.to_float(result.pivots[j]) for j in range(6))
+            if result.ratio_bad:
+                self.assertGreater(ratio, RATIO_GUARD / 2 ** 0.2, "ratio guard failed at %g" % ratio)
+            else:
+                self.assertLess(ratio, RATIO_GUARD, "ratio guard passed at %g" % ratio)
 
     def check_bound(self, form, result):
         """The log form of the error-bound test against m^2 and s in floats."""
@@ -200,7 +210,7 @@ class ScoreAccuracyTest(unittest.TestCase):
         """Score a window; a valid score must be within ACCURACY of exact, an invalid one must fail a test."""
         form = covariance.form(window)
         result = solver.solve(form.a_words, form.b_words)
-        self.check_marks(result)
+        self.check_marks(form, result)
         if determinant(symmetric(form.a_integers)) == 0:
             self.assertTrue(result.invalid, "exactly singular background, valid score %r, b %r"
                             % (fp32.to_float(result.score), form.b_integers))
@@ -326,6 +336,9 @@ class ConditioningMarkTest(unittest.TestCase):
             self.assertTrue(result.invalid, "chain window scored valid, %g from exact"
                             % float(relative_error(result, exact)))
             self.assertFalse(result.pivot_bad)
+            if max(exact_ratios(form.a_integers)) < RATIO_GUARD / 2:
+                # well inside the guard, so only the error-bound test sees it
+                self.assertFalse(result.ratio_bad)
             self.assertTrue(result.bound_bad)
             self.assertTrue(fp32.is_finite(result.score))
 
@@ -372,7 +385,7 @@ class SingularBackgroundTest(unittest.TestCase):
         for pivot in result.pivots:
             self.assertTrue(fp32.fp32_gt(pivot, fp32.POSITIVE_ZERO), "rounding left a pivot at or below zero")
         self.assertTrue(result.invalid, "valid score %r" % fp32.to_float(result.score))
-        self.assertTrue(result.bound_bad)
+        self.assertTrue(result.ratio_bad or result.bound_bad)
         return form, result
 
     def test_equal_components(self):
@@ -395,15 +408,28 @@ class SingularBackgroundTest(unittest.TestCase):
 
     def test_centre_keeps_the_dependence(self):
         # The centre obeys the background's own linear dependence, so b has
-        # no part along the null direction of A and the solution shows none
+        # no part along the null direction of A and the solution shows none;
+        # only the ratio guard marks these
         for seed in range(5):
             window = [list(line) for line in directed.equal_components_window(random.Random(seed))]
             window[4][4] = (3, 3, 10, -20, 5, 7)
-            self.check_singular(window)
+            form, result = self.check_singular(window)
+            self.assertTrue(result.ratio_bad)
 
             window = [list(line) for line in directed.scaled_difference_window(random.Random(seed))]
             window[4][4] = (0, 0, 0, 30, 40, 50)
-            self.check_singular(window)
+            form, result = self.check_singular(window)
+            self.assertTrue(result.ratio_bad)
+
+    def test_centre_one_unit_off(self):
+        # A centre one unit off the degenerate plane has no finite distance,
+        # but rounding lifts the zero eigenvalue and the error-bound test
+        # passes it; the ratio guard marks it
+        for seed in range(5):
+            window = directed.off_plane_window(random.Random(seed))
+            form, result = self.check_singular(window)
+            self.assertFalse(result.bound_bad, "the error-bound test alone marks this background")
+            self.assertTrue(result.ratio_bad)
 
 
 if __name__ == "__main__":
