@@ -3,11 +3,9 @@
 // results flushed to zero. Stage 1 unpacks the operands and finds the
 // alignment, stage 2 forms the product in two halves while it shifts the
 // addend, stage 3 adds the three, stage 4 normalizes and stage 5 rounds and
-// packs. SEED takes the same path: its value enters as the addend of a zero
-// product, so every operation leaves the pipeline five cycles after issue.
+// packs, so every operation leaves the pipeline five cycles after issue.
 module rxd_fma (
   input  logic        clk,
-  input  logic        seed,
   input  logic        negate,
   input  logic [31:0] operand_a,
   input  logic [31:0] operand_b,
@@ -57,19 +55,6 @@ module rxd_fma (
   assign nan_b = exponent_b == 8'hFF && operand_b[22:0] != 23'd0;
   assign nan_c = exponent_c == 8'hFF && operand_c[22:0] != 23'd0;
 
-  // seed of operand a
-  logic seed_valid;
-  logic [6:0] seed_mantissa;
-  logic [7:0] seed_exponent;
-
-  rxd_seed_table u_seed_table (
-    .index    (operand_a[22:16]),
-    .mantissa (seed_mantissa)
-  );
-
-  assign seed_valid = !sign_a && !zero_a && exponent_a <= 8'd252;
-  assign seed_exponent = 8'd253 - exponent_a;
-
   // product and addend signs
   logic product_sign;
   logic product_zero;
@@ -77,11 +62,11 @@ module rxd_fma (
   logic addend_sign;
   logic addend_zero;
 
-  assign product_sign = !seed && (sign_a ^ sign_b ^ negate);
-  assign product_zero = seed || zero_a || zero_b;
+  assign product_sign = sign_a ^ sign_b ^ negate;
+  assign product_zero = zero_a || zero_b;
   assign product_infinite = infinite_a || infinite_b;
-  assign addend_sign = !seed && sign_c;
-  assign addend_zero = seed ? !seed_valid : zero_c;
+  assign addend_sign = sign_c;
+  assign addend_zero = zero_c;
 
   // alignment of the addend against the product
   logic signed [10:0] shift_raw;
@@ -98,7 +83,7 @@ module rxd_fma (
   assign squash = !addend_zero && (product_zero || product_below);
 
   always_comb begin
-    if (squash || seed || product_below) begin
+    if (squash || product_below) begin
       shift = 7'd0;
     end else if (shift_raw > $signed(11'(WINDOW))) begin
       shift = 7'(WINDOW);
@@ -113,10 +98,10 @@ module rxd_fma (
   logic special_sign;
   logic zero_sign;
 
-  assign special_nan = !seed && (nan_a || nan_b || nan_c
-                                 || (infinite_a && zero_b) || (infinite_b && zero_a)
-                                 || (product_infinite && infinite_c && product_sign != sign_c));
-  assign special_infinite = !seed && (product_infinite || infinite_c);
+  assign special_nan = nan_a || nan_b || nan_c
+                       || (infinite_a && zero_b) || (infinite_b && zero_a)
+                       || (product_infinite && infinite_c && product_sign != sign_c);
+  assign special_infinite = product_infinite || infinite_c;
   assign special_sign = product_infinite ? product_sign : sign_c;
   assign zero_sign = product_zero && addend_zero && product_sign && addend_sign;
 
@@ -141,13 +126,8 @@ module rxd_fma (
       s1_mantissa_a <= {1'b1, operand_a[22:0]};
     end
     s1_fraction_b <= operand_b[22:0];
-    if (seed) begin
-      s1_mantissa_c <= seed_valid ? {1'b1, seed_mantissa, 16'd0} : 24'd0;
-      s1_exponent <= 10'(seed_exponent);
-    end else begin
-      s1_mantissa_c <= zero_c ? 24'd0 : {1'b1, operand_c[22:0]};
-      s1_exponent <= squash ? 10'(exponent_c) : product_exponent[9:0];
-    end
+    s1_mantissa_c <= zero_c ? 24'd0 : {1'b1, operand_c[22:0]};
+    s1_exponent <= squash ? 10'(exponent_c) : product_exponent[9:0];
     s1_shift <= shift;
     s1_product_sticky <= squash && !product_zero;
     s1_subtract <= product_sign ^ addend_sign;

@@ -3,7 +3,8 @@
 // pixel loaded last and frame 1 of the pixel before it, one slot a cycle. The
 // load is registered at the lane's inputs. It writes the context that the
 // previous frame's pixel has just left, and its frame starts in the cycle
-// after the registered load's last word.
+// after the registered load's last word. Beside its words each context keeps
+// a reciprocal seed, the diagonal of A and the error-bound sum of its pixel.
 module rxd_lane
   import rxd_schedule_pkg::*;
 #(
@@ -162,9 +163,17 @@ module rxd_lane
   logic [31:0] operand_b;
   logic [31:0] operand_c;
 
+  // seed registers, one a context
+  logic [1:0][14:0] seed_q;
+  logic [31:0] seed_words [2];
+
+  assign seed_words[0] = {1'b0, seed_q[0], 16'd0};
+  assign seed_words[1] = {1'b0, seed_q[1], 16'd0};
+
   function automatic logic [31:0] source_word(input int source, input logic context_select,
                                              input logic [31:0] bypass,
-                                             input logic [31:0] word_0, input logic [31:0] word_1);
+                                             input logic [31:0] word_0, input logic [31:0] word_1,
+                                             input logic [31:0] seed_0, input logic [31:0] seed_1);
     if (source == SOURCE_BYPASS) begin
       return bypass;
     end
@@ -174,6 +183,9 @@ module rxd_lane
     if (source == SOURCE_MINUS_ZERO) begin
       return MINUS_ZERO;
     end
+    if (source == SOURCE_SEED) begin
+      return context_select ? seed_1 : seed_0;
+    end
     return context_select ? word_1 : word_0;
   endfunction
 
@@ -181,8 +193,10 @@ module rxd_lane
     if (k < A_SOURCES) begin : g_used
       localparam int SOURCE = A_SOURCE[k];
       localparam int WORD = SOURCE < REGISTERS ? SOURCE : 0;
-      assign a_inputs[0][k] = source_word(SOURCE, 1'b0, fma_result, file_words[0][WORD], file_words[1][WORD]);
-      assign a_inputs[1][k] = source_word(SOURCE, 1'b1, fma_result, file_words[0][WORD], file_words[1][WORD]);
+      assign a_inputs[0][k] = source_word(SOURCE, 1'b0, fma_result, file_words[0][WORD], file_words[1][WORD],
+                                          seed_words[0], seed_words[1]);
+      assign a_inputs[1][k] = source_word(SOURCE, 1'b1, fma_result, file_words[0][WORD], file_words[1][WORD],
+                                          seed_words[0], seed_words[1]);
     end else begin : g_unused
       assign a_inputs[0][k] = '0;
       assign a_inputs[1][k] = '0;
@@ -193,8 +207,10 @@ module rxd_lane
     if (k < B_SOURCES) begin : g_used
       localparam int SOURCE = B_SOURCE[k];
       localparam int WORD = SOURCE < REGISTERS ? SOURCE : 0;
-      assign b_inputs[0][k] = source_word(SOURCE, 1'b0, fma_result, file_words[0][WORD], file_words[1][WORD]);
-      assign b_inputs[1][k] = source_word(SOURCE, 1'b1, fma_result, file_words[0][WORD], file_words[1][WORD]);
+      assign b_inputs[0][k] = source_word(SOURCE, 1'b0, fma_result, file_words[0][WORD], file_words[1][WORD],
+                                          seed_words[0], seed_words[1]);
+      assign b_inputs[1][k] = source_word(SOURCE, 1'b1, fma_result, file_words[0][WORD], file_words[1][WORD],
+                                          seed_words[0], seed_words[1]);
     end else begin : g_unused
       assign b_inputs[0][k] = '0;
       assign b_inputs[1][k] = '0;
@@ -205,8 +221,10 @@ module rxd_lane
     if (k < C_SOURCES) begin : g_used
       localparam int SOURCE = C_SOURCE[k];
       localparam int WORD = SOURCE < REGISTERS ? SOURCE : 0;
-      assign c_inputs[0][k] = source_word(SOURCE, 1'b0, fma_result, file_words[0][WORD], file_words[1][WORD]);
-      assign c_inputs[1][k] = source_word(SOURCE, 1'b1, fma_result, file_words[0][WORD], file_words[1][WORD]);
+      assign c_inputs[0][k] = source_word(SOURCE, 1'b0, fma_result, file_words[0][WORD], file_words[1][WORD],
+                                          seed_words[0], seed_words[1]);
+      assign c_inputs[1][k] = source_word(SOURCE, 1'b1, fma_result, file_words[0][WORD], file_words[1][WORD],
+                                          seed_words[0], seed_words[1]);
     end else begin : g_unused
       assign c_inputs[0][k] = '0;
       assign c_inputs[1][k] = '0;
@@ -221,7 +239,6 @@ module rxd_lane
 
   rxd_fma u_fma (
     .clk       (clk),
-    .seed      (issue_q.seed),
     .negate    (issue_q.negate),
     .operand_a (operand_a),
     .operand_b (operand_b),
@@ -233,36 +250,43 @@ module rxd_lane
 
   logic [LATENCY-1:0] write_q;
   logic [LATENCY-1:0] emit_q;
-  logic [LATENCY-1:0] check_q;
+  logic [LATENCY-1:0] capture_q;
+  logic [LATENCY-1:0] norm_q;
   logic [LATENCY-1:0] context_q;
   logic [LATENCY-1:0][REGISTER_BITS-1:0] destination_q;
+  logic [LATENCY-2:0][2:0] norm_index_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_q <= '0;
       emit_q <= '0;
-      check_q <= '0;
+      capture_q <= '0;
+      norm_q <= '0;
     end else begin
       write_q <= {write_q[LATENCY-2:0], issue_q.valid && issue_q.write};
       emit_q <= {emit_q[LATENCY-2:0], issue_q.valid && issue_q.emit};
-      check_q <= {check_q[LATENCY-2:0], issue_q.valid && issue_q.check};
+      capture_q <= {capture_q[LATENCY-2:0], issue_q.valid && issue_q.capture};
+      norm_q <= {norm_q[LATENCY-2:0], issue_q.valid && issue_q.norm};
     end
   end
 
   always_ff @(posedge clk) begin
     context_q <= {context_q[LATENCY-2:0], issue_context_q};
     destination_q <= {destination_q[LATENCY-2:0], issue_q.destination};
+    norm_index_q <= {norm_index_q[LATENCY-3:0], issue_q.norm_index};
   end
 
   logic writeback_write;
   logic writeback_emit;
-  logic writeback_check;
+  logic writeback_capture;
+  logic writeback_norm;
   logic writeback_context;
   logic [REGISTER_BITS-1:0] writeback_destination;
 
   assign writeback_write = write_q[LATENCY-1];
   assign writeback_emit = emit_q[LATENCY-1];
-  assign writeback_check = check_q[LATENCY-1];
+  assign writeback_capture = capture_q[LATENCY-1];
+  assign writeback_norm = norm_q[LATENCY-1];
   assign writeback_context = context_q[LATENCY-1];
   assign writeback_destination = destination_q[LATENCY-1];
 
@@ -313,21 +337,180 @@ module rxd_lane
     end
   end
 
-  // marks
-
-  logic pivot_bad;
-  logic ratio_bad;
-  logic score_infinite;
+  // pivot test and seed of a word
 
   // A pivot must be above zero; a zero exponent field reads as zero
-  assign pivot_bad = operand_a[31] || operand_a[30:23] == 8'd0
-                     || (operand_a[30:23] == 8'hFF && operand_a[22:0] != 23'd0);
+  function automatic logic pivot_fails(input logic [31:0] pivot);
+    return pivot[31] || pivot[30:23] == 8'd0 || (pivot[30:23] == 8'hFF && pivot[22:0] != 23'd0);
+  endfunction
 
-  // Each ratio A[j][j] / d[j] must be below 2**13 (biased exponent 140), NaN included
-  assign ratio_bad = (!fma_result[31] && fma_result[30:23] >= 8'd140)
-                     || (fma_result[30:23] == 8'hFF && fma_result[22:0] != 23'd0);
+  function automatic logic [14:0] seed_of(input logic [31:23] pivot, input logic [6:0] mantissa);
+    if (pivot[31] || pivot[30:23] == 8'd0 || pivot[30:23] > 8'd252) begin
+      return '0;
+    end
+    return {8'd253 - pivot[30:23], mantissa};
+  endfunction
 
+  // The seed of d0 comes from A[0][0] as it is loaded, the others from the
+  // write-back of each pivot's last accumulation
+  localparam int PIVOT_WORD = DIAGONAL_WORD[0];
+
+  logic [31:0] load_pivot;
+  logic load_pivot_valid;
+  logic [6:0] load_seed_mantissa;
+  logic [6:0] result_seed_mantissa;
+
+  assign load_pivot = load_data_q[32 * (PIVOT_WORD % 3) +: 32];
+  assign load_pivot_valid = load_valid_q && load_index_q == 4'(PIVOT_WORD / 3);
+
+  rxd_seed_table u_load_seed_table (
+    .index    (load_pivot[22:16]),
+    .mantissa (load_seed_mantissa)
+  );
+
+  rxd_seed_table u_result_seed_table (
+    .index    (fma_result[22:16]),
+    .mantissa (result_seed_mantissa)
+  );
+
+  for (genvar c = 0; c < 2; c++) begin : g_seed
+    always_ff @(posedge clk) begin
+      if (load_pivot_valid && load_target == 1'(c)) begin
+        seed_q[c] <= seed_of(load_pivot[31:23], load_seed_mantissa);
+      end else if (writeback_capture && writeback_context == 1'(c)) begin
+        seed_q[c] <= seed_of(fma_result[31:23], result_seed_mantissa);
+      end
+    end
+  end
+
+  // diagonal of A, exponent and top five mantissa bits
+
+  logic [1:0][5:0][12:0] diagonal_q;
+
+  for (genvar c = 0; c < 2; c++) begin : g_diagonal_context
+    for (genvar i = 0; i < 6; i++) begin : g_diagonal
+      localparam int WORD = DIAGONAL_WORD[i];
+      always_ff @(posedge clk) begin
+        if (load_valid_q && load_target == 1'(c) && load_index_q == 4'(WORD / 3)) begin
+          diagonal_q[c][i] <= load_data_q[32 * (WORD % 3) + 18 +: 13];
+        end
+      end
+    end
+  end
+
+  // error-bound tables, in 1/32 of a binary order
+
+  localparam logic [5:0] LOG_UP [32] = '{
+    2, 3, 5, 6, 7, 8, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19,
+    20, 21, 22, 23, 24, 25, 26, 26, 27, 28, 29, 30, 30, 31, 32, 32
+  };
+  localparam logic [4:0] LOG_DOWN [32] = '{
+    0, 1, 2, 4, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15, 16, 17,
+    18, 19, 20, 21, 22, 23, 24, 25, 25, 26, 27, 28, 29, 29, 30, 31
+  };
+  localparam logic [5:0] LOG_ADD [64] = '{
+    32, 31, 29, 27, 25, 24, 22, 21, 19, 18, 17, 16, 14, 13, 13, 12,
+    11, 10, 9, 9, 8, 7, 7, 6, 6, 6, 5, 5, 4, 4, 4, 4,
+    3, 3, 3, 3, 2, 2, 2, 2, 2, 2, 2, 2, 2, 1, 1, 1,
+    1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1
+  };
+  localparam logic [14:0] NORM_LIMIT = 15'd8480;
+
+  // error-bound term of a norm write-back
+
+  // The half log of A[i][i] is formed in the cycle before the write-back,
+  // to keep the diagonal select off the log-add path
+  logic [12:0] diagonal;
+  logic [13:0] diagonal_log;
+  logic [12:0] diagonal_half_q;
+  logic [13:0] solution_log;
+  logic [13:0] term;
+
+  always_comb begin
+    diagonal = '0;
+    for (int i = 0; i < 6; i++) begin
+      if (norm_index_q[LATENCY-2] == 3'(i)) begin
+        diagonal = diagonal_q[context_q[LATENCY-2]][i];
+      end
+    end
+  end
+
+  assign diagonal_log = {1'b0, diagonal[12:5], 5'd0} + 14'(LOG_UP[diagonal[4:0]]);
+
+  always_ff @(posedge clk) begin
+    if (norm_q[LATENCY-2]) begin
+      diagonal_half_q <= 13'((diagonal_log + 14'd1) >> 1);
+    end
+  end
+
+  assign solution_log = {1'b0, fma_result[30:23], 5'd0} + 14'(LOG_UP[fma_result[22:18]]);
+  assign term = solution_log + 14'(diagonal_half_q);
+
+  // log-add of the term into the context's sum
+
+  logic [1:0][13:0] norm_log_q;
+  logic [1:0] norm_present_q;
+  logic [13:0] norm_log;
+  logic norm_above;
+  logic [13:0] norm_larger;
+  logic [11:0] norm_gap;
+  logic [5:0] norm_step;
+  logic [13:0] norm_sum;
+  logic [13:0] next_norm_log;
+  logic norm_term;
+
+  assign norm_log = norm_log_q[writeback_context];
+  assign norm_above = norm_log >= term;
+  assign norm_larger = norm_above ? norm_log : term;
+  assign norm_gap = 12'((norm_above ? norm_log - term : term - norm_log) >> 2);
+  assign norm_step = norm_gap[11:6] != 6'd0 ? 6'd63 : norm_gap[5:0];
+  assign norm_sum = norm_larger + 14'(LOG_ADD[norm_step]);
+  assign next_norm_log = norm_present_q[writeback_context] ? norm_sum : term;
+
+  // A zero exponent field gives no term
+  assign norm_term = writeback_norm && fma_result[30:23] != 8'd0;
+
+  for (genvar c = 0; c < 2; c++) begin : g_norm
+    always_ff @(posedge clk) begin
+      if (norm_term && writeback_context == 1'(c)) begin
+        norm_log_q[c] <= next_norm_log;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      norm_present_q <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (load_first && load_target == 1'(c)) begin
+          norm_present_q[c] <= 1'b0;
+        end else if (norm_term && writeback_context == 1'(c)) begin
+          norm_present_q[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // marks
+
+  logic load_pivot_bad;
+  logic result_pivot_bad;
+  logic solution_infinite;
+  logic score_infinite;
+  logic [12:0] score_log;
+  logic bound_bad;
+
+  assign load_pivot_bad = load_pivot_valid && pivot_fails(load_pivot);
+  assign result_pivot_bad = writeback_capture && pivot_fails(fma_result);
+  assign solution_infinite = writeback_norm && fma_result[30:23] == 8'hFF;
   assign score_infinite = fma_result[30:23] == 8'hFF;
+
+  // Both logs keep their exponent bias, 2 * 190.5 * 32 in twice the sum and
+  // 127 * 32 in the score's, so the bound of 2^11 becomes NORM_LIMIT = 8480
+  assign score_log = {fma_result[30:23], LOG_DOWN[fma_result[22:18]]};
+  assign bound_bad = norm_present_q[writeback_context]
+                     && {norm_log, 1'b0} > 15'(score_log) + NORM_LIMIT;
 
   // side bits of each context
 
@@ -350,15 +533,15 @@ module rxd_lane
           first_strip_q[c] <= load_first_strip_q;
           invalid_q[c] <= load_mark_q;
         end else begin
-          if (issue_q.valid && issue_q.seed && issue_context_q == 1'(c) && pivot_bad) begin
-            invalid_q[c] <= 1'b1;
-          end
-          if (writeback_check && writeback_context == 1'(c) && ratio_bad) begin
+          if ((result_pivot_bad || solution_infinite) && writeback_context == 1'(c)) begin
             invalid_q[c] <= 1'b1;
           end
           if (writeback_emit && writeback_context == 1'(c)) begin
             score_q[c] <= 1'b0;
           end
+        end
+        if (load_pivot_bad && load_target == 1'(c)) begin
+          invalid_q[c] <= 1'b1;
         end
       end
     end
@@ -368,7 +551,7 @@ module rxd_lane
 
   assign result_valid = writeback_emit && score_q[writeback_context];
   assign result_score = fma_result;
-  assign result_invalid = invalid_q[writeback_context] || score_infinite;
+  assign result_invalid = invalid_q[writeback_context] || score_infinite || bound_bad;
   assign result_last_row = last_row_q[writeback_context];
   assign result_first_strip = first_strip_q[writeback_context];
 

@@ -8,7 +8,6 @@ module fma_tb;
 
   always #5 clk = !clk;
 
-  logic seed;
   logic negate;
   logic [31:0] operand_a;
   logic [31:0] operand_b;
@@ -17,7 +16,6 @@ module fma_tb;
 
   rxd_fma u_fma (
     .clk       (clk),
-    .seed      (seed),
     .negate    (negate),
     .operand_a (operand_a),
     .operand_b (operand_b),
@@ -26,7 +24,6 @@ module fma_tb;
   );
 
   // vectors
-  logic vector_seed [$];
   logic vector_negate [$];
   logic [31:0] vector_a [$];
   logic [31:0] vector_b [$];
@@ -37,7 +34,6 @@ module fma_tb;
     string path;
     int file;
     int fields;
-    logic [31:0] s;
     logic [31:0] n;
     logic [31:0] a;
     logic [31:0] b;
@@ -51,9 +47,8 @@ module fma_tb;
       $fatal(1, "fma_tb: cannot open %s", path);
     end
     while (!$feof(file)) begin
-      fields = $fscanf(file, "%h %h %h %h %h %h\n", s, n, a, b, c, r);
-      if (fields == 6) begin
-        vector_seed.push_back(s[0]);
+      fields = $fscanf(file, "%h %h %h %h %h\n", n, a, b, c, r);
+      if (fields == 5) begin
         vector_negate.push_back(n[0]);
         vector_a.push_back(a);
         vector_b.push_back(b);
@@ -84,20 +79,18 @@ module fma_tb;
         if (result !== vector_result[k]) begin
           errors++;
           if (errors <= 20) begin
-            $display("fma_tb: vector %0d seed %0d negate %0d %08h * %08h + %08h gave %08h, expected %08h",
-                     k, vector_seed[k], vector_negate[k], vector_a[k], vector_b[k], vector_c[k],
+            $display("fma_tb: vector %0d negate %0d %08h * %08h + %08h gave %08h, expected %08h",
+                     k, vector_negate[k], vector_a[k], vector_b[k], vector_c[k],
                      result, vector_result[k]);
           end
         end
       end
       if (cycle < count) begin
-        seed = vector_seed[cycle];
         negate = vector_negate[cycle];
         operand_a = vector_a[cycle];
         operand_b = vector_b[cycle];
         operand_c = vector_c[cycle];
       end else begin
-        seed = 1'b0;
         negate = 1'b0;
         operand_a = '0;
         operand_b = '0;

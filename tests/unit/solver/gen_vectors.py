@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Vectors for the solver unit benches, with results from the reference model.
 
-fma: one operation a line, "seed negate a b c result" in hex.
+fma: one operation a line, "negate a b c result" in hex.
 solver: one load a line, "score last_row first_strip mark w0 .. w26 score invalid"
 in hex, where the last two come from the model's solver and the mark.
 """
@@ -55,7 +55,7 @@ def directed_fma(rng):
     cases = []
 
     def add(a, b, c, negate=0):
-        cases.append((0, negate, a, b, c))
+        cases.append((negate, a, b, c))
 
     # signed zeros, subnormal inputs read as zeros of their sign
     zeros = [PLUS_ZERO, MINUS_ZERO, 0x00000001, 0x807FFFFF, 0x00400000]
@@ -184,15 +184,6 @@ def directed_fma(rng):
             b = word(0, 127, rng.choice([0, 0x7FFFFF, rng.getrandbits(23)]))
             c = word(1, 154 - distance, rng.choice([0, 0x7FFFFF, rng.getrandbits(23)]))
             add(a, b, c)
-
-    # SEED over the exponent range and every table entry
-    for exponent in (0, 1, 2, 126, 127, 128, 251, 252, 253, 254, 255):
-        for fraction in (0, 0x7FFFFF, 0x400000):
-            for sign in (0, 1):
-                cases.append((1, 0, word(sign, exponent, fraction), rng.getrandbits(32), rng.getrandbits(32)))
-    for index in range(128):
-        cases.append((1, rng.getrandbits(1), word(0, rng.randint(1, 252), (index << 16) | rng.getrandbits(16)),
-                      rng.getrandbits(32), rng.getrandbits(32)))
     return cases
 
 
@@ -220,14 +211,12 @@ def random_fma(rng, count):
             a = rng.getrandbits(32)
             b = rng.getrandbits(32)
             c = rng.getrandbits(32)
-        cases.append((0, negate, a, b, c))
+        cases.append((negate, a, b, c))
     return cases
 
 
 def fma_result(case):
-    seed, negate, a, b, c = case
-    if seed:
-        return fp32.seed(a)
+    negate, a, b, c = case
     return fp32.fma(a, b, c, negate=bool(negate))
 
 
@@ -235,8 +224,8 @@ def write_fma(path, rng, count):
     cases = directed_fma(rng) + random_fma(rng, count)
     with open(path, "w") as stream:
         for case in cases:
-            seed, negate, a, b, c = case
-            stream.write("%x %x %08x %08x %08x %08x\n" % (seed, negate, a, b, c, fma_result(case)))
+            negate, a, b, c = case
+            stream.write("%x %08x %08x %08x %08x\n" % (negate, a, b, c, fma_result(case)))
     return len(cases)
 
 

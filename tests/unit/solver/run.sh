@@ -13,7 +13,7 @@ mkdir -p "$build"
 rtl="$root/rtl"
 solver_files="$rtl/rxd_pkg.sv $rtl/rxd_schedule_pkg.sv $rtl/rxd_clock_gate.sv $rtl/rxd_seed_table.sv
   $rtl/rxd_fma.sv $rtl/rxd_lane.sv $rtl/rxd_solver.sv $bench/../common/sg13g2_slgcp_1.sv"
-fma_files="$rtl/rxd_pkg.sv $rtl/rxd_seed_table.sv $rtl/rxd_fma.sv"
+fma_files="$rtl/rxd_pkg.sv $rtl/rxd_fma.sv"
 options="--binary --timing -Wno-fatal -Wno-lint -Wno-style -j $threads"
 
 python3 "$bench/gen_vectors.py" fma "$build/fma_vectors.txt" --count 20000 --seed 1
