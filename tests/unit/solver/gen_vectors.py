@@ -15,7 +15,7 @@ from fractions import Fraction
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
 
-from rxd_model import covariance, fp32, solver  # noqa: E402
+from rxd_model import covariance, directed, fp32, solver  # noqa: E402
 
 ONE = 0x3F800000
 MINUS_ZERO = 0x80000000
@@ -305,6 +305,112 @@ def dependent_triple(rng, size):
     return pixels, centre
 
 
+# Backgrounds in which each component partly cancels the ones before it, with
+# guard pixels equal to the centre: (size, centre, other pixels in row order)
+CHAIN_WINDOWS = (
+    (
+        9,
+        (502, 310, 16, -66, -60, -36),
+        (
+            (500, -213, -500, -401, -364, -348), (-500, 213, 500, 401, 349, 363),
+            (-500, 213, 500, 401, 349, 370), (500, -213, -397, -460, -500, -484),
+            (-500, 500, 244, 152, 122, 110), (500, -213, -395, -460, -500, -491),
+            (-500, 213, 500, 362, 387, 409), (500, -213, -397, -460, -500, -484),
+            (-500, 500, 141, 214, 242, 262), (500, -213, -500, -401, -349, -363),
+            (500, -213, -500, -362, -387, -409), (500, -500, -141, -214, -258, -240),
+            (500, -500, -141, -255, -219, -208), (-500, 213, 397, 500, 446, 467),
+            (500, -500, -244, -118, -145, -165), (500, -213, -397, -500, -446, -467),
+            (500, -213, -397, -460, -500, -484), (-500, 213, 500, 362, 387, 402),
+            (500, -500, -244, -116, -145, -165), (500, -500, -141, -214, -242, -256),
+            (-500, 213, 397, 500, 446, 467), (500, -213, -500, -362, -387, -404),
+            (500, -213, -500, -362, -404, -388), (-500, 500, 141, 254, 203, 223),
+            (-500, 500, 244, 116, 145, 158), (500, -500, -141, -254, -219, -204),
+            (-500, 500, 141, 214, 258, 240), (-500, 500, 244, 116, 145, 165), (-500, 213, 397, 460, 500, 484),
+            (500, -213, -500, -401, -364, -348), (500, -500, -141, -254, -219, -201),
+            (500, -500, -244, -118, -145, -158), (500, -213, -500, -362, -389, -402),
+            (500, -213, -500, -362, -387, -409), (500, -213, -500, -401, -349, -363),
+            (-500, 500, 141, 214, 242, 256), (-500, 213, 397, 500, 446, 467),
+            (500, -500, -141, -216, -256, -240), (-500, 213, 397, 460, 500, 486),
+            (500, -500, -244, -116, -160, -143), (500, -500, -141, -214, -242, -262),
+            (-500, 500, 244, 155, 106, 126), (-500, 213, 500, 401, 364, 354), (-500, 500, 244, 155, 106, 119),
+            (500, -500, -244, -155, -106, -126), (500, -213, -500, -401, -347, -370),
+            (500, -213, -397, -460, -484, -500), (-500, 213, 500, 402, 349, 370),
+            (-500, 500, 244, 155, 122, 110), (500, -500, -244, -116, -145, -158),
+            (500, -213, -500, -362, -403, -387), (-500, 500, 141, 254, 219, 206),
+            (-500, 500, 141, 214, 258, 247), (-500, 213, 397, 500, 446, 466),
+            (500, -213, -500, -401, -350, -363), (500, -500, -244, -155, -106, -119),
+            (-500, 500, 244, 157, 106, 119), (500, -500, -142, -214, -242, -256),
+            (-500, 500, 244, 116, 161, 143), (500, -213, -500, -361, -387, -409),
+            (500, -500, -141, -254, -219, -202), (-500, 500, 244, 116, 161, 143),
+            (500, -213, -500, -401, -364, -348), (500, -213, -397, -500, -446, -467),
+            (-500, 500, 141, 257, 203, 217), (500, -500, -244, -155, -122, -110),
+            (500, -500, -244, -116, -161, -140), (500, -213, -500, -362, -403, -387),
+            (500, -500, -245, -155, -106, -119), (-500, 500, 141, 254, 201, 223),
+            (500, -213, -500, -401, -349, -363), (500, -213, -500, -401, -349, -370),
+        ),
+    ),
+    (
+        7,
+        (57, 227, 110, 79, 80, 68),
+        (
+            (500, -500, -244, -116, -145, -156), (-500, 214, 500, 362, 390, 397),
+            (-500, 214, 500, 362, 403, 388), (-500, 214, 396, 463, 500, 485),
+            (500, -214, -500, -362, -403, -388), (500, -500, -244, -116, -161, -141),
+            (500, -214, -500, -401, -349, -359), (-500, 500, 242, 155, 105, 124),
+            (500, -500, -244, -116, -145, -163), (-500, 500, 244, 116, 161, 138),
+            (-500, 500, 244, 159, 101, 115), (-500, 500, 244, 152, 122, 109),
+            (500, -500, -141, -254, -209, -215), (-500, 500, 244, 155, 106, 118),
+            (-500, 214, 500, 401, 364, 343), (-500, 214, 500, 397, 364, 349), (-500, 214, 397, 461, 483, 500),
+            (500, -500, -244, -155, -106, -118), (500, -500, -244, -116, -161, -141),
+            (-500, 214, 500, 362, 387, 404), (500, -500, -244, -155, -106, -118),
+            (500, -500, -141, -254, -215, -205), (-500, 500, 244, 155, 122, 103),
+            (-500, 214, 500, 362, 403, 388), (500, -214, -500, -401, -364, -343),
+            (500, -214, -500, -401, -364, -341), (-500, 500, 141, 214, 242, 259),
+            (-500, 214, 500, 403, 364, 343), (-500, 214, 500, 362, 403, 382), (-500, 500, 244, 116, 161, 149),
+            (-500, 500, 244, 116, 160, 141), (-500, 214, 397, 500, 461, 440), (-500, 214, 500, 362, 387, 404),
+            (-500, 500, 141, 254, 219, 199), (500, -500, -142, -254, -213, -205),
+            (-500, 500, 244, 155, 122, 102), (500, -214, -500, -401, -364, -343),
+            (-500, 500, 244, 116, 150, 156), (500, -500, -141, -218, -242, -253),
+            (-500, 500, 242, 155, 106, 128),
+        ),
+    ),
+    (
+        9,
+        (-464, -192, -214, -3, -134, -54),
+        (
+            (294, -269, -269, -235, -273, -271), (183, -189, -207, -83, -116, -93), (-5, 35, -76, 3, 60, 26),
+            (26, -73, 24, -22, 38, 45), (145, -304, -24, 23, 68, 55), (442, -469, -386, -299, -285, -312),
+            (-139, 3, 297, 168, 169, 154), (-106, 347, -140, -83, -103, -78),
+            (102, -19, -235, -49, -130, -106), (186, -374, 78, -69, -64, -31), (33, -47, -23, -14, -22, 16),
+            (-28, -28, 65, 70, 64, 88), (246, -322, -223, -56, -81, -84), (24, -7, 4, -94, -31, -38),
+            (-247, 342, 71, 169, 169, 163), (-179, 219, 156, 94, 43, 87), (19, 4, -22, -44, -46, -33),
+            (-179, 34, 240, 280, 288, 304), (22, -16, 8, -47, -65, -34), (-29, 49, 57, -61, -5, -11),
+            (247, -238, -290, -140, -146, -148), (-107, 117, 91, 61, 81, 83), (-191, 119, 203, 239, 211, 207),
+            (-104, 177, 37, 36, -3, -4), (20, -131, 64, 84, 78, 85), (66, -74, -71, -36, -35, -5),
+            (204, -149, -144, -294, -220, -270), (29, -76, -14, 36, 30, 50), (-32, 76, -19, -10, -17, 25),
+            (-159, 132, 236, 67, 111, 93), (-347, 461, 161, 185, 249, 234), (51, 108, -143, -205, -182, -177),
+            (-70, 7, 67, 117, 169, 168), (-107, 107, 157, 40, 30, 9), (-45, -69, 160, 130, 94, 62),
+            (131, -28, -159, -237, -190, -209), (149, -8, -268, -158, -267, -263),
+            (-12, 127, -95, -92, -50, -59), (-84, 164, 57, -52, -30, -37), (-154, 120, 162, 134, 160, 154),
+            (-99, 117, 71, 48, 74, 70), (-45, -64, 129, 91, 153, 156), (-71, 34, 30, 126, 153, 139),
+            (-180, 202, 108, 127, 194, 132), (11, 123, -102, -138, -129, -127),
+            (-233, 287, 133, 156, 159, 150), (15, -16, 18, -58, -4, -24), (-172, 92, 146, 206, 311, 301),
+            (-12, 130, -104, -49, -102, -96), (113, -172, 24, -99, -105, -100), (-76, 64, 122, 8, 55, 51),
+            (-53, 38, 3, 115, 75, 79), (150, -103, -120, -182, -197, -220),
+            (184, -146, -187, -157, -194, -194), (-290, 425, 117, 159, 101, 120),
+            (215, -348, -42, -107, -83, -47), (35, -72, -30, 17, 25, 50), (211, -205, -110, -211, -245, -268),
+            (-500, 500, 378, 416, 457, 455), (167, -56, -213, -205, -259, -284),
+            (-446, 283, 500, 500, 500, 500), (-260, 337, 201, 114, 102, 95),
+            (304, -458, -124, -116, -130, -118), (-38, -18, 36, 105, 112, 130),
+            (134, -162, -95, -58, -98, -103), (116, -106, -125, -71, -108, -82),
+            (-108, -37, 256, 194, 133, 147), (-139, 119, 96, 166, 157, 142),
+            (181, -157, -174, -129, -191, -201), (-231, 232, 292, 85, 112, 134),
+            (-286, 296, 244, 213, 208, 205), (379, -210, -491, -418, -403, -418),
+        ),
+    ),
+)
+
+
 def load_from_window(window):
     formed = covariance.form(window)
     return formed.a_words + formed.b_words
@@ -313,6 +419,33 @@ def load_from_window(window):
 def solver_expectation(words, mark):
     answer = solver.solve(words[:21], words[21:])
     return answer.score, int(answer.invalid or mark), answer
+
+
+def bound_margin(answer):
+    """Units by which twice the error-bound sum exceeds the score's limit."""
+    return 2 * answer.norm_log - (solver.log_down(answer.score) + solver.NORM_LIMIT)
+
+
+def bound_edge_loads(rng):
+    """Loads within two units of the error bound, from a material edge mixed with a chain background."""
+    size, _, edge = directed.BOUNDARY_9
+    _, _, chain = CHAIN_WINDOWS[2]
+    found = {}
+    for _ in range(20000):
+        weight = rng.uniform(0.85, 0.95)
+        pixels = [tuple(round((1 - weight) * p + weight * q) for p, q in zip(first, second))
+                  for first, second in zip(edge, chain)]
+        centre = tuple(rng.randint(-300, 300) for _ in range(6))
+        words = load_from_window(directed.guarded_window(size, centre, pixels))
+        answer = solver_expectation(words, 0)[2]
+        if answer.pivot_bad or answer.norm_log is None or not fp32.is_finite(answer.score):
+            continue
+        margin = bound_margin(answer)
+        if -2 <= margin <= 2:
+            found.setdefault(margin, words)
+        if len(found) == 5:
+            return [found[margin] for margin in sorted(found)]
+    sys.exit("gen_vectors: no mixed window within two units of the error bound")
 
 
 def write_solver(path, rng, count):
@@ -340,6 +473,37 @@ def write_solver(path, rng, count):
                 sys.exit("gen_vectors: dependent triple scores valid in the model")
             add(words)
 
+    # directed: chain backgrounds that fail the error bound, material edges that pass it
+    for size, centre, pixels in CHAIN_WINDOWS:
+        words = load_from_window(directed.guarded_window(size, centre, pixels))
+        answer = solver_expectation(words, 0)[2]
+        if not answer.bound_bad or answer.pivot_bad:
+            sys.exit("gen_vectors: a chain background passes the error bound in the model")
+        add(words)
+    for size, centre, pixels in (directed.BOUNDARY_9, directed.BOUNDARY_7):
+        words = load_from_window(directed.guarded_window(size, centre, pixels))
+        if solver_expectation(words, 0)[1]:
+            sys.exit("gen_vectors: a boundary window scores invalid in the model")
+        add(words)
+
+    for words in bound_edge_loads(rng):
+        add(words)
+
+    # directed: x0 overflows while s stays finite and the sum stays below the bound
+    words = [ONE if i == j else PLUS_ZERO for i in range(6) for j in range(i + 1)]
+    words[0] = SMALLEST_NORMAL
+    words[1] = word(0, 127 - 26, 0)
+    words[2] = word(0, 127 + 74, 1 << 16)
+    words += [PLUS_ZERO, word(0, 127 + 95, 0)] + [PLUS_ZERO] * 4
+    answer = solver_expectation(words, 0)[2]
+    if not answer.invalid or bound_margin(answer) > 0 or answer.pivot_bad or not fp32.is_finite(answer.score):
+        sys.exit("gen_vectors: the overflow load does not reach the exponent test alone")
+    add(words)
+
+    # directed: b = 0 leaves no term, after pixels that left sums in the contexts
+    for _ in range(4):
+        add([ONE if i == j else PLUS_ZERO for i in range(6) for j in range(i + 1)] + [PLUS_ZERO] * 6)
+
     # directed: flat background, a marked pixel, words that break each mark
     add(load_from_window(window_of([[5] * 6] * 72, random_pixel(rng), 9)))
     add(load_from_window(window_of(background_uniform(rng, 72), random_pixel(rng), 9)), mark=1)
@@ -352,6 +516,9 @@ def write_solver(path, rng, count):
         add(words)
         words = list(identity) + [ONE] * 6
         words[position * (position + 1) // 2 + position] = QUIET_NAN
+        add(words)
+        words = list(identity) + [ONE] * 6
+        words[position * (position + 1) // 2 + position] = 0x00000001 if position % 2 else PLUS_ZERO
         add(words)
 
     # random backgrounds through the covariance former's arithmetic
