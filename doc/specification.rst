@@ -328,8 +328,9 @@ In the base revision the bad-pixel mark is the flag of the centre pixel. In
 the ECO revision it is set when any pixel of the outer window is flagged
 (section ECO provisions).
 
-The pivot test and the ratio guard look at A[0][0] as it is loaded and at
-each d[j] as it is written back, where the seed is formed. The error-bound
+The pivot test looks at A[0][0] as it is loaded and at each d[j] as it is
+written back, where the seed is formed. The ratio guard looks at the same
+written-back d[j] (d[0] is A[0][0] itself). The error-bound
 test takes x[5] (that is y[5]) and each x[i] as they are written back, and
 decides as the score operation is written back, where the score leaves. A
 pivot with a zero exponent field counts as zero, as every FMA input does.

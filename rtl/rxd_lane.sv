@@ -254,7 +254,7 @@ module rxd_lane
   logic [LATENCY-1:0] norm_q;
   logic [LATENCY-1:0] context_q;
   logic [LATENCY-1:0][REGISTER_BITS-1:0] destination_q;
-  logic [LATENCY-2:0][2:0] norm_index_q;
+  logic [LATENCY-2:0][2:0] diagonal_index_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -273,7 +273,7 @@ module rxd_lane
   always_ff @(posedge clk) begin
     context_q <= {context_q[LATENCY-2:0], issue_context_q};
     destination_q <= {destination_q[LATENCY-2:0], issue_q.destination};
-    norm_index_q <= {norm_index_q[LATENCY-3:0], issue_q.norm_index};
+    diagonal_index_q <= {diagonal_index_q[LATENCY-3:0], issue_q.diagonal_index};
   end
 
   logic writeback_write;
@@ -415,13 +415,15 @@ module rxd_lane
     1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1
   };
   localparam logic [14:0] NORM_LIMIT = 15'd8480;
+  localparam logic [13:0] RATIO_LIMIT = 14'd416;
 
-  // error-bound term of a norm write-back
+  // diagonal entry of the write-back's term or pivot
 
-  // The half log of A[i][i] is formed in the cycle before the write-back,
-  // to keep the diagonal select off the log-add path
+  // The log of A[i][i] and its half are formed in the cycle before the
+  // write-back, to keep the diagonal select off the log-add path
   logic [12:0] diagonal;
   logic [13:0] diagonal_log;
+  logic [13:0] diagonal_log_q;
   logic [12:0] diagonal_half_q;
   logic [13:0] solution_log;
   logic [13:0] term;
@@ -429,7 +431,7 @@ module rxd_lane
   always_comb begin
     diagonal = '0;
     for (int i = 0; i < 6; i++) begin
-      if (norm_index_q[LATENCY-2] == 3'(i)) begin
+      if (diagonal_index_q[LATENCY-2] == 3'(i)) begin
         diagonal = diagonal_q[context_q[LATENCY-2]][i];
       end
     end
@@ -438,7 +440,8 @@ module rxd_lane
   assign diagonal_log = {1'b0, diagonal[12:5], 5'd0} + 14'(LOG_UP[diagonal[4:0]]);
 
   always_ff @(posedge clk) begin
-    if (norm_q[LATENCY-2]) begin
+    if (norm_q[LATENCY-2] || capture_q[LATENCY-2]) begin
+      diagonal_log_q <= diagonal_log;
       diagonal_half_q <= 13'((diagonal_log + 14'd1) >> 1);
     end
   end
@@ -499,6 +502,7 @@ module rxd_lane
   logic solution_infinite;
   logic score_infinite;
   logic [12:0] score_log;
+  logic ratio_bad;
   logic bound_bad;
 
   assign load_pivot_bad = load_pivot_valid && pivot_fails(load_pivot);
@@ -509,6 +513,10 @@ module rxd_lane
   // Both logs keep their exponent bias, 2 * 190.5 * 32 in twice the sum and
   // 127 * 32 in the score's, so the bound of 2^11 becomes NORM_LIMIT = 8480
   assign score_log = {fma_result[30:23], LOG_DOWN[fma_result[22:18]]};
+
+  // Ratio guard: A[j][j] may be 2^13 times d[j] or more. A[0][0] is d[0]
+  // itself, so the loaded pivot never fails it.
+  assign ratio_bad = writeback_capture && diagonal_log_q > 14'(score_log) + RATIO_LIMIT;
   assign bound_bad = norm_present_q[writeback_context]
                      && {norm_log, 1'b0} > 15'(score_log) + NORM_LIMIT;
 
@@ -533,7 +541,7 @@ module rxd_lane
           first_strip_q[c] <= load_first_strip_q;
           invalid_q[c] <= load_mark_q;
         end else begin
-          if ((result_pivot_bad || solution_infinite) && writeback_context == 1'(c)) begin
+          if ((result_pivot_bad || ratio_bad || solution_infinite) && writeback_context == 1'(c)) begin
             invalid_q[c] <= 1'b1;
           end
           if (writeback_emit && writeback_context == 1'(c)) begin

@@ -43,7 +43,7 @@ package rxd_schedule_pkg;
     logic capture;
     logic norm;
     logic emit;
-    logic [2:0] norm_index;
+    logic [2:0] diagonal_index;
     logic [A_BITS-1:0] source_a;
     logic [B_BITS-1:0] source_b;
     logic [C_BITS-1:0] source_c;
@@ -59,7 +59,7 @@ package rxd_schedule_pkg;
       2: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(19), B_BITS'(7), C_BITS'(24), REGISTER_BITS'(26)};  // 122: y3 = MUL(z3, r3)
       3: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(18), B_BITS'(0), C_BITS'(24), REGISTER_BITS'(9)};  // 123: y0 = MUL(z0, r0)
       5: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(25), B_BITS'(18), C_BITS'(25), REGISTER_BITS'(0)};  // 5: x = FMA(x, e, x)
-      6: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd0, A_BITS'(22), B_BITS'(17), C_BITS'(8), REGISTER_BITS'(5)};  // 126: d4 += -W43*L43
+      6: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd4, A_BITS'(22), B_BITS'(17), C_BITS'(8), REGISTER_BITS'(5)};  // 126: d4 += -W43*L43
       7: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(15), B_BITS'(17), C_BITS'(18), REGISTER_BITS'(18)};  // 127: W54 += -W53*L43
       8: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(24), B_BITS'(14), C_BITS'(24), REGISTER_BITS'(0)};  // 128: s = MUL(y0, z0)
       10: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(0), B_BITS'(18), C_BITS'(23), REGISTER_BITS'(0)};  // 10: e = NFMA(d0, x, 1.0)
@@ -76,7 +76,7 @@ package rxd_schedule_pkg;
       22: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(5), B_BITS'(18), C_BITS'(23), REGISTER_BITS'(21)};  // 142: e = NFMA(d4, x, 1.0)
       23: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(6), B_BITS'(0), C_BITS'(24), REGISTER_BITS'(3)};  // 23: L30 = MUL(W30, r0)
       24: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(9), B_BITS'(0), C_BITS'(24), REGISTER_BITS'(4)};  // 24: L40 = MUL(W40, r0)
-      25: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd0, A_BITS'(1), B_BITS'(18), C_BITS'(1), REGISTER_BITS'(5)};  // 25: d1 += -W10*L10
+      25: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd1, A_BITS'(1), B_BITS'(18), C_BITS'(1), REGISTER_BITS'(5)};  // 25: d1 += -W10*L10
       26: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(13), B_BITS'(0), C_BITS'(24), REGISTER_BITS'(12)};  // 26: L50 = MUL(W50, r0)
       27: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(1), C_BITS'(2), REGISTER_BITS'(27)};  // 27: W21 += -W20*L10
       28: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(2), C_BITS'(3), REGISTER_BITS'(25)};  // 28: d2 += -W20*L20
@@ -95,7 +95,7 @@ package rxd_schedule_pkg;
       41: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(5), B_BITS'(18), C_BITS'(23), REGISTER_BITS'(24)};  // 41: e = NFMA(d1, x, 1.0)
       42: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(6), B_BITS'(3), C_BITS'(6), REGISTER_BITS'(5)};  // 42: d3 += -W30*L30
       43: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(9), B_BITS'(1), C_BITS'(8), REGISTER_BITS'(16)};  // 43: W41 += -W40*L10
-      44: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd0, A_BITS'(15), B_BITS'(14), C_BITS'(5), REGISTER_BITS'(8)};  // 164: d5 += -W54*L54
+      44: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd5, A_BITS'(15), B_BITS'(14), C_BITS'(5), REGISTER_BITS'(8)};  // 164: d5 += -W54*L54
       45: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(14), C_BITS'(19), REGISTER_BITS'(13)};  // 45: z3 += -L30*z0
       46: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(9), B_BITS'(9), C_BITS'(24), REGISTER_BITS'(13)};  // 166: y4 = MUL(z4, r4)
       47: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(5), B_BITS'(16), C_BITS'(3), REGISTER_BITS'(24)};  // 47: r1 = FMA(x, e, x)
@@ -110,7 +110,7 @@ package rxd_schedule_pkg;
       56: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(25), B_BITS'(18), C_BITS'(25), REGISTER_BITS'(22)};  // 176: x = FMA(x, e, x)
       57: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(13), B_BITS'(4), C_BITS'(15), REGISTER_BITS'(20)};  // 57: W54 += -W50*L40
       58: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(6), B_BITS'(16), C_BITS'(24), REGISTER_BITS'(15)};  // 58: L51 = MUL(W51, r1)
-      59: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd0, A_BITS'(23), B_BITS'(13), C_BITS'(20), REGISTER_BITS'(27)};  // 59: d2 += -W21*L21
+      59: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd2, A_BITS'(23), B_BITS'(13), C_BITS'(20), REGISTER_BITS'(27)};  // 59: d2 += -W21*L21
       60: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(9), B_BITS'(16), C_BITS'(24), REGISTER_BITS'(24)};  // 60: L31 = MUL(W31, r1)
       61: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(14), B_BITS'(16), C_BITS'(24), REGISTER_BITS'(14)};  // 61: L41 = MUL(W41, r1)
       62: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(10), B_BITS'(11), C_BITS'(16), REGISTER_BITS'(7)};  // 62: d5 += -W50*L50
@@ -141,7 +141,7 @@ package rxd_schedule_pkg;
       87: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 3'd3, A_BITS'(23), B_BITS'(7), C_BITS'(3), REGISTER_BITS'(4)};  // 207: x3 += -L43*x4
       88: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(4), B_BITS'(7), C_BITS'(22), REGISTER_BITS'(0)};  // 208: x0 += -L40*x4
       89: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(12), B_BITS'(7), C_BITS'(22), REGISTER_BITS'(0)};  // 209: x1 += -L41*x4
-      90: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd0, A_BITS'(14), B_BITS'(18), C_BITS'(14), REGISTER_BITS'(18)};  // 90: d3 += -W32*L32
+      90: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd3, A_BITS'(14), B_BITS'(18), C_BITS'(14), REGISTER_BITS'(18)};  // 90: d3 += -W32*L32
       91: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(6), B_BITS'(16), C_BITS'(8), REGISTER_BITS'(11)};  // 91: W53 += -W51*L31
       92: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 3'd2, A_BITS'(14), B_BITS'(18), C_BITS'(2), REGISTER_BITS'(3)};  // 212: x2 += -L32*x3
       93: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(4), C_BITS'(22), REGISTER_BITS'(0)};  // 213: x0 += -L30*x3

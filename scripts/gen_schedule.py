@@ -586,6 +586,15 @@ def find_schedule(graph, slots, load_cycles, frames, seeds, budget):
     return schedule, best
 
 
+def diagonal_index(operation):
+    """Index of the diagonal entry A[i][i] that the write-back's test reads."""
+    if operation.norm >= 0:
+        return operation.norm
+    if operation.capture:
+        return int(operation.name[1])
+    return 0
+
+
 def width(count):
     return max(1, math.ceil(math.log2(count))) if count > 1 else 1
 
@@ -646,7 +655,7 @@ def emit_package(graph, schedule, allocation, frames, command):
     lines.append("    logic capture;")
     lines.append("    logic norm;")
     lines.append("    logic emit;")
-    lines.append("    logic [2:0] norm_index;")
+    lines.append("    logic [2:0] diagonal_index;")
     for name in port_names:
         lines.append("    logic [%s_BITS-1:0] source_%s;" % (name, name.lower()))
     lines.append("    logic [REGISTER_BITS-1:0] destination;")
@@ -677,7 +686,7 @@ def emit_package(graph, schedule, allocation, frames, command):
             "1'b%d" % operation.capture,
             "1'b%d" % (operation.norm >= 0),
             "1'b%d" % (operation.name == graph.final_s),
-            "3'd%d" % max(operation.norm, 0),
+            "3'd%d" % diagonal_index(operation),
         ]
         for name, index in zip(port_names, indices):
             fields.append("%s_BITS'(%d)" % (name, index))

@@ -473,6 +473,19 @@ def write_solver(path, rng, count):
                 sys.exit("gen_vectors: dependent triple scores valid in the model")
             add(words)
 
+    # directed: singular backgrounds that only the ratio guard marks
+    guard_rng = random.Random(1005)
+    guard_windows = [directed.off_plane_window(guard_rng)]
+    kept = [list(line) for line in directed.equal_components_window(guard_rng)]
+    kept[4][4] = (3, 3, 10, -20, 5, 7)
+    guard_windows.append([tuple(line) for line in kept])
+    for window in guard_windows:
+        words = load_from_window(window)
+        answer = solver_expectation(words, 0)[2]
+        if not answer.ratio_bad or answer.bound_bad or answer.pivot_bad:
+            sys.exit("gen_vectors: a guard window is not marked by the ratio guard alone in the model")
+        add(words)
+
     # directed: chain backgrounds that fail the error bound, material edges that pass it
     for size, centre, pixels in CHAIN_WINDOWS:
         words = load_from_window(directed.guarded_window(size, centre, pixels))
