@@ -2,8 +2,10 @@
 """Vectors for the solver unit benches, with results from the reference model.
 
 fma: one operation a line, "negate a b c result" in hex.
-solver: one load a line, "score last_row first_strip mark w0 .. w26 score invalid"
-in hex, where the last two come from the model's solver and the mark.
+solver: one load a line, "score last_row first_strip mark w0 .. w26 score invalid
+present sum score_log" in hex. score and invalid come from the model's solver
+and the mark, present and sum are the model's error-bound sum (whether it took
+a term, and its value or 0), and score_log is log_down of the score.
 """
 
 import argparse
@@ -500,6 +502,11 @@ def write_solver(path, rng, count):
         sys.exit("gen_vectors: the overflow load does not reach the exponent test alone")
     add(words)
 
+    # directed: x4 below x5 by 226 to 256 units, the far end of the log-add table
+    for index in range(32):
+        words = [ONE if i == j else PLUS_ZERO for i in range(6) for j in range(i + 1)]
+        add(words + [PLUS_ZERO] * 4 + [word(0, 119, index << 18), ONE])
+
     # directed: b = 0 leaves no term, after pixels that left sums in the contexts
     for _ in range(4):
         add([ONE if i == j else PLUS_ZERO for i in range(6) for j in range(i + 1)] + [PLUS_ZERO] * 6)
@@ -543,11 +550,14 @@ def write_solver(path, rng, count):
     invalid_count = 0
     with open(path, "w") as stream:
         for score, last_row, first_strip, mark, words in loads:
-            result, invalid, _ = solver_expectation(words, mark)
+            result, invalid, answer = solver_expectation(words, mark)
             invalid_count += invalid and score
+            present = answer.norm_log is not None
             fields = ["%x" % score, "%x" % last_row, "%x" % first_strip, "%x" % mark]
             fields += ["%08x" % w for w in words]
             fields += ["%08x" % result, "%x" % invalid]
+            fields += ["%x" % present, "%04x" % (answer.norm_log if present else 0)]
+            fields += ["%04x" % solver.log_down(result)]
             stream.write(" ".join(fields) + "\n")
     return len(loads), invalid_count
 

@@ -63,6 +63,9 @@ module solver_tb;
     logic [31:0] words [27];
     logic [31:0] expected_score;
     logic expected_invalid;
+    logic expected_present;
+    logic [13:0] expected_sum;
+    logic [12:0] expected_score_log;
   } load_t;
 
   load_t loads [$];
@@ -90,8 +93,9 @@ module solver_tb;
       for (int w = 0; w < 27; w++) begin
         fields += $fscanf(file, "%h", load.words[w]);
       end
-      fields += $fscanf(file, "%h %h\n", load.expected_score, load.expected_invalid);
-      if (fields != 32) begin
+      fields += $fscanf(file, "%h %h %h %h %h\n", load.expected_score, load.expected_invalid,
+                        load.expected_present, load.expected_sum, load.expected_score_log);
+      if (fields != 35) begin
         $fatal(1, "solver_tb: bad line %0d in %s", loads.size() + 1, path);
       end
       loads.push_back(load);
@@ -107,9 +111,36 @@ module solver_tb;
     logic invalid;
     logic last_row;
     logic first_strip;
+    logic present;
+    logic [13:0] sum;
+    logic [12:0] score_log;
   } expected_t;
 
   expected_t expected [$];
+
+  // The error-bound sum and the score's log of each finished pixel, read
+  // inside its lane at the score's write-back, one cycle ahead of the result
+  typedef struct {
+    logic present;
+    logic [13:0] sum;
+    logic [12:0] score_log;
+  } bound_t;
+
+  bound_t observed [$];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_observe
+    always @(negedge clk) begin
+      if (rst_n && u_solver.g_lane[lane].u_lane.result_valid === 1'b1) begin
+        bound_t bound;
+        logic context_select;
+        context_select = u_solver.g_lane[lane].u_lane.writeback_context;
+        bound.present = u_solver.g_lane[lane].u_lane.norm_present_q[context_select];
+        bound.sum = u_solver.g_lane[lane].u_lane.norm_log;
+        bound.score_log = u_solver.g_lane[lane].u_lane.score_log;
+        observed.push_back(bound);
+      end
+    end
+  end
   longint cycle = 0;
   int errors = 0;
   int checked = 0;
@@ -178,6 +209,7 @@ module solver_tb;
         load_valid = 1'b0;
         expected.delete();
         repeat (3) @(negedge clk);
+        observed.delete();
         rst_n = 1'b1;
         repeat (2) @(negedge clk);
         reset_load = -1;
@@ -210,6 +242,9 @@ module solver_tb;
             entry.invalid = load.expected_invalid;
             entry.last_row = load.last_row;
             entry.first_strip = load.first_strip;
+            entry.present = load.expected_present;
+            entry.sum = load.expected_sum;
+            entry.score_log = load.expected_score_log;
             expected.push_back(entry);
           end
         end else begin
@@ -248,9 +283,24 @@ module solver_tb;
         $display("solver_tb: cycle %0d: score %08h without a load", cycle, result_score);
       end else begin
         expected_t entry;
+        bound_t bound;
         entry = expected.pop_front();
         checked++;
-        if (result_score !== entry.score || result_invalid !== entry.invalid
+        bound.present = 1'bx;
+        bound.sum = 'x;
+        bound.score_log = 'x;
+        if (observed.size() != 0) begin
+          bound = observed.pop_front();
+        end
+        if (bound.present !== entry.present || (entry.present && bound.sum !== entry.sum)
+            || bound.score_log !== entry.score_log) begin
+          errors++;
+          if (errors <= 20) begin
+            $display("solver_tb: load %0d at cycle %0d: sum %0d present %0d score log %0d, expected %0d %0d %0d",
+                     entry.number, cycle, bound.sum, bound.present, bound.score_log,
+                     entry.sum, entry.present, entry.score_log);
+          end
+        end else if (result_score !== entry.score || result_invalid !== entry.invalid
             || result_last_row !== entry.last_row || result_first_strip !== entry.first_strip
             || cycle != entry.due) begin
           errors++;
