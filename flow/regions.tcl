@@ -340,14 +340,42 @@ for {set column 0} {$column < $east_columns} {incr column} {
   lappend column_width $width
 }
 
+# The lanes of the outer columns also take the corners of the centre beside
+# the input and output regions, up to the core's edge, so that the lanes'
+# operand selects, the most wire-heavy logic of the centre, get more room.
+proc side_box {x0 x1 y0 y1 unit_box} {
+  global region_gap side_box_least
+  lassign $unit_box ux0 uy0 ux1 uy1
+  if {$y1 <= $uy0 - $region_gap || $y0 >= $uy1 + $region_gap} {
+    set box [list $x0 $y0 $x1 $y1]
+  } elseif {$uy0 - $region_gap - $y0 >= $y1 - $uy1 - $region_gap} {
+    set box [list $x0 $y0 $x1 [expr {$uy0 - $region_gap}]]
+  } else {
+    set box [list $x0 [expr {$uy1 + $region_gap}] $x1 $y1]
+  }
+  lassign $box bx0 by0 bx1 by1
+  if {$by1 - $by0 < $side_box_least || $bx1 - $bx0 < $side_box_least} {
+    return {}
+  }
+  return [list $box]
+}
+
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   set column [expr {$lane % $lane_columns}]
   set row [expr {$lane / $lane_columns}]
   set x0 [lindex $column_x0 $column]
+  set x1 [expr {$x0 + [lindex $column_width $column]}]
   set y0 [expr {$centre_bottom + $row * ($lane_height + $region_gap)}]
-  set box [list $x0 $y0 [expr {$x0 + [lindex $column_width $column]}] [expr {$y0 + $lane_height}]]
-  make_region lane$lane [list $box]
-  report_region lane$lane [list $box] [unit_area lane$lane]
+  set y1 [expr {$y0 + $lane_height}]
+  set boxes [list [list $x0 $y0 $x1 $y1]]
+  if {$column == 0 && $west_columns > 0} {
+    lappend boxes {*}[side_box 0.0 $x0 $y0 $y1 $input_box]
+  }
+  if {$column == $lane_columns - 1} {
+    lappend boxes {*}[side_box $x1 $core_width $y0 $y1 $output_box]
+  }
+  make_region lane$lane $boxes
+  report_region lane$lane $boxes [unit_area lane$lane]
 }
 puts $region_report [format "centre density %.2f (target %.2f)" $centre_density $region_density]
 foreach {region patterns} $region_patterns {

@@ -102,6 +102,9 @@ set region_density 0.65
 set output_density 0.5
 set region_density_most 0.9
 
+# Least width and height of a lane's box beside the input or output region
+set side_box_least 50.0
+
 # The row select takes the nine slices' 576 capture bits; at the centre
 # density, in a square, its edges were the worst congestion. Height over
 # width: it lies flat under the band that brings the buses.
@@ -155,7 +158,14 @@ set synchronizer_first_stages [list {*.stage_q\[0\]*} {*.first_q*}]
 
 # Placement
 set place_dont_use {sg13g2_lgcp_1 sg13g2_sighold}
-set place_density 0.70
+# The lanes' operand selects are the most wire-heavy logic of the centre.
+# With the error-bound test each lane grew by 13% and the centre's density
+# rose from 0.72 to 0.77; at a target of 0.70 global routing then left one
+# vertical edge in a lane one track over, wherever the lanes had room. At
+# 0.66 the placer spreads the lanes into the corners beside the input and
+# output regions (flow/regions.tcl); 0.62 packed the covariance former past
+# its room and overflowed on 39 edges.
+set place_density 0.66
 set place_seed 1
 set timing_derate 0.05
 
