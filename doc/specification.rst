@@ -1105,7 +1105,11 @@ logic (outer products, difference, addend bus and commands),
 while the add slices stay at their macros. The four lanes stand as one column
 of two lanes on each side of the middle column, each lane kept together by a
 placement region. East of the former alone they would need a density of
-about 1.6, against about 0.7 for the whole centre. The middle column stays
+about 1.6, against about 0.77 for the whole centre. The lanes' operand
+selects are the most wire-heavy logic of the centre, so the lanes of both
+outer columns also take the corners of the centre beside the input and
+output regions, out to the core's edge, and placement aims at a density of
+0.66, which spreads them into those corners. The middle column stays
 centred, because the row bus comes from slices along the whole north band and
 the addend and column buses from slices along the whole south band.
 
