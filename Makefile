@@ -41,7 +41,7 @@ export FLOW_NETLIST := $(FLOW_BUILD)/synth.v
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/tools.mk $(PNR_HOOKS) \
   $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(RC_SETTINGS) $(SDC) constraints/rxd_common.sdc
 
-.PHONY: all synth floorplan place clean FORCE equiv ci model-tests ci-signoff ci-early ci-floorplan ci-spares ci-scan \
+.PHONY: all synth floorplan place clean FORCE equiv ci model-tests solver-bench solver-mutants ci-signoff ci-early ci-floorplan ci-spares ci-scan \
   ci-xprop signoff signoff-parts signoff-run eco-signoff-run eco-clock-report eco-views-check ci-eco bench ci-steps ci-layout ci-clock \
   ci-equiv lanes-bench fifo-bench gating-bench gating-bench-eco gating-mutants clock-report interface-paths picture doc-pictures cts \
   route eco finish
@@ -178,7 +178,8 @@ CI_DEPTH := finish
 ci:
 	$(MAKE) --no-print-directory ci-steps LAST_STAGE=$(CI_DEPTH)
 
-ci-steps: model-tests fifo-bench ci-signoff mutant-proofs mutant-lanes-background gating-bench $$(LAST_STAGE) ci-layout ci-early \
+ci-steps: model-tests fifo-bench solver-bench solver-mutants ci-signoff mutant-proofs mutant-lanes-background gating-bench \
+  $$(LAST_STAGE) ci-layout ci-early \
   ci-equiv ci-floorplan ci-clock ci-spares ci-scan ci-xprop lanes-bench ci-eco
 
 # The ECO revision: its bench on the patched copy, its stage on the routed
@@ -252,6 +253,14 @@ bench:
 # A second build at 7 lanes, whose lane frame of 126 cycles has an idle tail
 lanes-bench:
 	scripts/lanes_bench.sh 7
+
+# Unit benches of the multiply-add and the solver against the model, at 4, 7
+# and 9 lanes, and the solver bench on each sign-off survivor that it kills
+solver-bench:
+	BUILD=$(abspath build/solver) THREADS=4 tests/unit/solver/run.sh 4 7 9
+
+solver-mutants:
+	tests/unit/solver/run_mutants.sh $(CURDIR) $(abspath build/solver-mutants)
 
 # Unit bench of the output unit and the score FIFO under resets of either
 # clock, with the design's synchronizer and with the bench model that

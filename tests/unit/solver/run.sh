@@ -10,7 +10,7 @@ threads=${THREADS:-3}
 lanes=${*:-4 7 9}
 mkdir -p "$build"
 
-rtl="$root/rtl"
+rtl="${RTL:-$root/rtl}"
 solver_files="$rtl/rxd_pkg.sv $rtl/rxd_schedule_pkg.sv $rtl/rxd_clock_gate.sv $rtl/rxd_seed_table.sv
   $rtl/rxd_fma.sv $rtl/rxd_lane.sv $rtl/rxd_solver.sv $bench/../common/sg13g2_slgcp_1.sv"
 fma_files="$rtl/rxd_pkg.sv $rtl/rxd_fma.sv"
