@@ -2,17 +2,17 @@
 # (flow/eco_spares.tcl with ECO_SPARE_ASSIGN, make eco-spare-assign) from the
 # modules mapped onto the spare types and the base's free spares.
 # Module path, the module netlist's cell, the spare instance.
+u_column_sum.u_cs[9].g_narrow.u_flag_column capture_q[3]$_DFF_P_ spare_x05y00_sdfrbpq_1_1
+u_column_sum.u_cs[9].g_narrow.u_flag_column capture_q[2]$_DFF_P_ spare_x05y00_sdfrbpq_1_0
+u_column_sum.u_cs[9].g_narrow.u_flag_column capture_q[0]$_DFF_P_ spare_column_sdfrbpq_1_1
+u_column_sum.u_cs[9].g_narrow.u_flag_column capture_q[1]$_DFF_P_ spare_column_sdfrbpq_1_2
 u_column_sum.u_cs[9].g_narrow.u_flag_column count_q[0]$_DFFE_PP_ spare_column_sdfrbpq_1_0
-u_column_sum.u_cs[9].g_narrow.u_flag_column count_q[1]$_DFFE_PP_ spare_column_sdfrbpq_1_1
-u_column_sum.u_cs[9].g_narrow.u_flag_column count_q[2]$_DFFE_PP_ spare_column_sdfrbpq_1_2
-u_column_sum.u_cs[9].g_narrow.u_flag_column count_q[3]$_DFFE_PP_ spare_column_sdfrbpq_1_3
-u_column_sum.u_cs[9].g_narrow.u_flag_column count_q[4]$_DFFE_PP_ spare_column_sdfrbpq_1_4
-u_column_sum.u_cs[9].g_narrow.u_flag_column capture_q[0]$_DFF_P_ spare_column_sdfrbpq_1_5
-u_column_sum.u_cs[9].g_narrow.u_flag_column capture_q[1]$_DFF_P_ spare_column_sdfrbpq_1_6
-u_column_sum.u_cs[9].g_narrow.u_flag_column capture_q[2]$_DFF_P_ spare_column_sdfrbpq_1_7
-u_column_sum.u_cs[9].g_narrow.u_flag_column capture_q[3]$_DFF_P_ spare_column_sdfrbpq_1_8
-u_column_sum.u_cs[9].g_narrow.u_flag_column arriving_q$_DFFE_PP_ spare_column_sdfrbpq_1_9
-u_column_sum.u_cs[9].g_narrow.u_flag_column leaving_q$_DFFE_PP_ spare_column_sdfrbpq_1_10
+u_column_sum.u_cs[9].g_narrow.u_flag_column count_q[1]$_DFFE_PP_ spare_column_sdfrbpq_1_3
+u_column_sum.u_cs[9].g_narrow.u_flag_column count_q[2]$_DFFE_PP_ spare_column_sdfrbpq_1_4
+u_column_sum.u_cs[9].g_narrow.u_flag_column count_q[3]$_DFFE_PP_ spare_column_sdfrbpq_1_5
+u_column_sum.u_cs[9].g_narrow.u_flag_column count_q[4]$_DFFE_PP_ spare_column_sdfrbpq_1_6
+u_column_sum.u_cs[9].g_narrow.u_flag_column arriving_q$_DFFE_PP_ spare_column_sdfrbpq_1_7
+u_column_sum.u_cs[9].g_narrow.u_flag_column leaving_q$_DFFE_PP_ spare_column_sdfrbpq_1_8
 u_column_sum.u_cs[9].g_narrow.u_flag_column _056_ spare_column_inv_1_4
 u_column_sum.u_cs[9].g_narrow.u_flag_column _059_ spare_column_inv_1_5
 u_column_sum.u_cs[9].g_narrow.u_flag_column _062_ spare_column_inv_1_6

@@ -140,10 +140,72 @@ proc module_anchor {module_path} {
 if {[info exists ::env(ECO_SPARE_ASSIGN)]} {
   set used {}
   set lines {}
+
+  # A flop that captures a macro's output takes the free spare flop nearest
+  # that output pin, in any island, the closest pair first. The pin allows
+  # 64 fF at the slow corner, and from its module's island the wire to cs9's
+  # far pins came to 72 fF; the flop's own output then makes the long way.
+  set captures {}
+  foreach entry $map_lines {
+    lassign $entry module_path port kind object
+    if {$kind ne "netof" || [new_module_pin $object] ne ""} {
+      continue
+    }
+    set pin [find_pin $object]
+    if {![[[$pin getInst] getMaster] isBlock] || ![$pin isOutputSignal]} {
+      continue
+    }
+    lassign [pin_point $pin] px py
+    foreach cell [dict get $netlist_of $module_path cells] {
+      lassign $cell name master pins
+      if {[dict exists $pins D] && [dict get $pins D] eq $port} {
+        lappend captures [list $module_path $name $master $px $py $object]
+      }
+    }
+  }
+  set pinned {}
+  while {[llength $captures] > 0} {
+    set best ""
+    foreach capture $captures {
+      lassign $capture module_path name master px py
+      dict for {island insts} $spares {
+        foreach inst $insts {
+          set spare_master [[$inst getMaster] getName]
+          if {[info exists plain_twin($spare_master)]} {
+            set spare_master $plain_twin($spare_master)
+          }
+          if {$spare_master ne $master || [dict exists $used [$inst getName]]
+              || [$inst getName] in $eco_spares_blocked || ![spare_is_free $inst]} {
+            continue
+          }
+          lassign [centre_of $inst] x y
+          set distance [expr {abs($x - $px) + abs($y - $py)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $capture $inst]
+          }
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "ECO: no free spare flop for the captures of macro outputs [lmap capture $captures {lindex $capture 1}]"
+    }
+    lassign $best distance capture inst
+    lassign $capture module_path name master px py object
+    dict set used [$inst getName] 1
+    dict set pinned "$module_path $name" 1
+    lappend lines [list $module_path $name [$inst getName]]
+    puts $change_report [format "flop %s %s: %s, %.1f um from %s" \
+      $module_path $name [$inst getName] [expr {$distance / double($dbu)}] $object]
+    set captures [lsearch -all -inline -not -exact $captures $capture]
+  }
+
   foreach module_path $module_paths {
     set needed {}
     foreach cell [dict get $netlist_of $module_path cells] {
       lassign $cell name master
+      if {[dict exists $pinned "$module_path $name"]} {
+        continue
+      }
       dict lappend needed $master $name
     }
     lassign [module_anchor $module_path] ax ay
