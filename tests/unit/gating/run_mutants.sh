@@ -11,7 +11,7 @@ base_tree=$1
 eco_tree=$2
 out=$3
 
-KILLED="base_10_capture_gate eco_1_address_load eco_13_enable_reset eco_15_background_scan eco_29_address_scan
+KILLED="base_11_capture_gate eco_1_address_load eco_13_enable_reset eco_15_background_scan eco_29_address_scan
   eco_95_capture_load eco_98_enable_reset eco_101_address_load eco_105_mark_hold control_row_window
   control_stage_score control_descriptor_twice control_first_row_read control_lane_load control_reset_window"
 
