@@ -1,31 +1,31 @@
 name,figure,value
 rxd,bench_cycles_per_pixel,30
-rxd,cell_area_um2,2.52018e+06
+rxd,cell_area_um2,2.64991e+06
 rxd,core_area_um2,6.38727e+06
 rxd,die_area_um2,6.49804e+06
 rxd,die_aspect,1.32888
 rxd,excepted_endpoints,150
 rxd,exceptions,16
-rxd,hold_slack_ns,0.035457
+rxd,hold_slack_ns,0.031883
 rxd,max_delays_ns,20.667
 rxd,period_ns,6.667
-rxd,power_mw,82.7103
-rxd,setup_slack_ns,0.152868
-rxd,synth_cells,106829
-rxd,timed_endpoints,141098
-rxd,wire_length_um,9.17462e+06
+rxd,power_mw,92.5316
+rxd,setup_slack_ns,0.201243
+rxd,synth_cells,118697
+rxd,timed_endpoints,142886
+rxd,wire_length_um,9.75904e+06
 rxd_eco,bench_cycles_per_pixel,30
-rxd_eco,cell_area_um2,2.52018e+06
+rxd_eco,cell_area_um2,2.64991e+06
 rxd_eco,core_area_um2,6.38727e+06
 rxd_eco,die_area_um2,6.49804e+06
 rxd_eco,die_aspect,1.32888
 rxd_eco,excepted_endpoints,150
 rxd_eco,exceptions,16
-rxd_eco,hold_slack_ns,0.037773
+rxd_eco,hold_slack_ns,0.028027
 rxd_eco,max_delays_ns,20.667
 rxd_eco,period_ns,6.667
-rxd_eco,power_mw,82.7288
-rxd_eco,setup_slack_ns,0.086421
-rxd_eco,synth_cells,106792
-rxd_eco,timed_endpoints,141167
-rxd_eco,wire_length_um,9.19376e+06
+rxd_eco,power_mw,92.5522
+rxd_eco,setup_slack_ns,0.132881
+rxd_eco,synth_cells,118757
+rxd_eco,timed_endpoints,142955
+rxd_eco,wire_length_um,9.77902e+06
