@@ -557,3 +557,33 @@ run's record in this folder. The mutant draws and coverage are recorded in
      - DRC 0, LVS pass; 3 h 14 min, 13.4 GB; both final.def byte for byte the working build's
      - 134,240 placed; 82.71 mW
      - Release 1.2 repair: conditioning mark and FIFO entries
+   * - Repair of 1.2.1, r1 to r11: error-bound test; covariance density, layer reserves, lane corners
+     - 521ae0e and trials not kept
+     - route (stopped at global route)
+     - after the tree +0.257 (r1)
+     - 0
+     - after the tree +0.034 (r1)
+     - 12, 3, 2, 1 and 39 edges over
+     - not routed
+     - 118,716 cells from synthesis; lanes 249,251 um2 each
+     - Release 1.2.1 repair: the error-bound test
+   * - Repair r12: lanes take the centre's corners, placement target 0.66
+     - 42da772
+     - GDS
+     - +0.292
+     - 0
+     - +0.098 (fast)
+     - 0
+     - 0
+     - 146,628 placed; 65.9% of the core after placement
+     - Release 1.2.1 repair: the error-bound test
+   * - Whole sign-off of both repaired revisions, --record
+     - 42da772's base, 970657c's ECO revision
+     - SIGNOFF PASS both, 29 checks each; 92.53 and 92.55 mW
+     - sign-off +0.201 (base), +0.133 (ECO)
+     - 0
+     - sign-off +0.032 (base), +0.028 (ECO), fast
+     - 0
+     - DRC 0, LVS pass, frozen 12 of 12; mutants 28/30, 18/20 and 26/30, 16/20
+     - cell area 2.6499 mm2
+     - Release 1.2.1 repair: the error-bound test

@@ -167,3 +167,28 @@ copy with ECO 10, which fails (100 s). Not checked: that the solver and the
 lanes read the load flags only at a load's first word is taken from their RTL
 and not proved, and base 98 and ECO 9, 13, 99 and 109 have neither a proof
 nor a test.
+
+=======================================
+Draw on the RTL of the error-bound test
+=======================================
+
+The whole sign-off runs of the repaired revisions drew the mutants again
+(run record "Release 1.2.1 repair: the error-bound test"). The base caught 28
+of 30 over all modules (2 set aside by rule, 1 proved equivalent) and 18 of
+20 in control logic; the ECO revision 26 of 30 and 16 of 20.
+
+==========  =====================================  ==========================================
+Revision    Survivor                               Outcome
+==========  =====================================  ==========================================
+Base        11, cs1's capture gate stuck open      killed by the clock-gate bench (the same
+                                                   change text as 10 of the draw before)
+Base        23, lane 0, bit 4 of the selected      killed by the solver unit bench at its
+            diagonal word stuck at 1 when A[4][4]  first load, which reads lane 0's
+            is selected                            error-bound sum (``make solver-mutants``:
+                                                   "sum 6184 present 1 score log 4149,
+                                                   expected 6182 1 4149"); no case at the
+                                                   ports turns that bit on in lane 0
+Base        90 and 98 (control)                    as before: 90 proved, 98 listed
+ECO         1, 13, 15, 29, 95, 98, 101, 105        the eight of release 1.2.1 under the same
+                                                   numbers, handled as there
+==========  =====================================  ==========================================
