@@ -63,6 +63,9 @@ aecf03c     pass          1,941 s   release 1.2's first layouts, with the power
                                     bench, beside the fresh-clone release run,
                                     the extra DRC rules on the base and the
                                     views of both revisions on the same machine
+a1bca13     pass          2,666 s   release 1.2.2's error-bound test with the
+                                    solver unit bench and its mutant run, beside
+                                    the whole sign-off runs of both revisions
 ==========  ============  ========  ==============================================
 
 CI thus stays near the 30 minutes that it aims at, with the flow to GDS,
