@@ -9,13 +9,16 @@ integration needs to place, power, clock, time and test it. What is seen at
 the ports is specified in *Tanana-RXD detector: interface*.
 
 Two revisions ship from one frozen base (section Revisions). The figures in
-these notes are those of the release 1.2.1 layouts. They carry the power
+these notes are those of the release 1.2.2 layouts. They carry the power
 recovery of release 1.2 (clock gates in front of more registers, SRAM
 enables, and a spacing rule on the clock nets above the leaves) and the
-repairs of release 1.2.1 to the solver's conditioning mark and to the FIFO's
-entry writes. The ports, the outline, the macros and every signal pin are
+repair of release 1.2.1 to the FIFO's entry writes. In release 1.2.2 an
+error-bound test replaced the solver's conditioning mark, which made each
+lane about a quarter larger (15,147 cells against 12,195), and the floorplan
+gives the outer lane columns the centre's corners beside the input and
+output regions. The ports, the outline, the macros and every signal pin are
 release 1.1's (section Pins), and the clock reaches the registers about
-0.15 ns later at the mean (section Clocks). The base revision's layout is
+0.09 ns later at the mean (section Clocks). The base revision's layout is
 the one in ``build/rxd``, and the ECO revision's is the one that the ECO
 stage built on it in ``build/eco/layout``. The views
 of both revisions, their checks and the correlation of their parasitics
@@ -31,8 +34,8 @@ the working build (``build/signoff/rxd`` and
 Each gave SIGNOFF PASS with 29 checks, the lock check in the base's run and
 the frozen check in the ECO revision's, each run finding the other not
 applicable, and each recorded its figures without comparing them. The setup
-slack is +0.153 ns in the base and +0.086 ns in the ECO revision (func mode,
-slow corner), and the hold slack +0.035 ns in the base and +0.038 ns in the
+slack is +0.201 ns in the base and +0.133 ns in the ECO revision (func mode,
+slow corner), and the hold slack +0.032 ns in the base and +0.028 ns in the
 ECO revision (fast corner). Sign-off, synthesis, the layout and these
 views all take the kit's own cell Liberty.
 
@@ -115,24 +118,24 @@ same timing on the nominal resistance:
 ==========================  ==================  ====================  ====================
 Slack                       Nominal resistance  0.83 times            1.17 times
 ==========================  ==================  ====================  ====================
-setup, slow (func)          +0.150 ns           +0.155 ns (+5.0 ps)   +0.146 ns (-4.2 ps)
-hold, slow (every mode)     +0.295 ns           +0.304 ns (+9.5 ps)   +0.273 ns (-21.8 ps)
-hold, fast (every mode)     +0.036 ns           +0.067 ns (+31.3 ps)  +0.004 ns (-31.4 ps)
+setup, slow (func)          +0.201 ns           +0.208 ns (+7.5 ps)   +0.193 ns (-7.4 ps)
+hold, slow (every mode)     +0.254 ns           +0.240 ns (-13.8 ps)  +0.254 ns (-0.2 ps)
+hold, fast (every mode)     +0.031 ns           +0.029 ns (-2.0 ps)   +0.031 ns (-0.1 ps)
 ==========================  ==================  ====================  ====================
 
-The nominal column equals sign-off's slacks to 1 ps, but for the setup at
-slow, which the layout tool's timer puts 3.2 ps below sign-off's +0.153 ns.
-These are the base's (``reports/rc_spread/rc_spread.rpt``).
-The ECO revision's setup at slow is +0.085 ns on the nominal resistance and
-moves by +44.8 and -47.8 ps, and its hold figures move as the base's
-within 0.1 ps (-31.3 ps at fast at 1.17 times, on +0.038 ns). No slack
-turns negative. The largest loss is the ECO revision's 47.8 ps of setup at
-slow when the resistance rises, which leaves +0.038 ns. The largest loss of
-hold is 31.4 ps at fast, also when the resistance rises, on a slack of
-+0.036 ns, and at slow it is 21.8 ps (release 1.1: 16.3 ps of hold at
-either corner). Capture mode's setup at slow, with 17.4 ns to spare, loses
-27.1 ps in the base and 27.6 ps in the ECO revision at 1.17 times. This is
-a report, not sign-off: sign-off times the nominal resistance only.
+The nominal column equals sign-off's slacks to 1 ps. These are the base's
+(``reports/rc_spread/rc_spread.rpt``). The ECO revision's setup at slow is
++0.132 ns on the nominal resistance and moves by +5.7 and -6.3 ps. Its hold
+at slow, +0.255 ns on the layout tool's timer (sign-off +0.250 ns), falls by
+5.7 and 4.1 ps, and its hold at fast, +0.028 ns, rises by 5.3 and 4.3 ps. No
+slack turns negative. The largest loss of func setup is the base's 7.4 ps at
+slow when the resistance rises, which leaves +0.193 ns. The largest loss of
+hold is the base's 13.8 ps at slow when the resistance falls, on +0.254 ns,
+and at fast it is the base's 2.0 ps, also when the resistance falls, on
++0.031 ns (release 1.1: 16.3 ps of hold at either corner). Capture mode's
+setup at slow, with 16.6 to 16.7 ns to spare, loses 41.3 ps in the base and
+45.0 ps in the ECO revision at 1.17 times. This is a report, not sign-off:
+sign-off times the nominal resistance only.
 
 ``make views-rc-check`` compares each file with the parasitics that the
 whole sign-off run of the same layout wrote for its corner
@@ -150,12 +153,12 @@ the same layouts (see the introduction).
 Revision  Corner             Nets     Capacitance per net,  Resistance per  Port timing,
                                       largest and mean      net, largest    largest
 ========  =================  =======  ====================  ==============  ============
-base      slow, max RC       133,760  0.001%, under 0.001%  under 0.001%    0.1 ps
-base      typical, nom RC    133,760  0.001%, under 0.001%  under 0.001%    0.1 ps
-base      fast, min RC       133,760  0.001%, under 0.001%  under 0.001%    0.1 ps
-ECO       slow, max RC       133,871  0.001%, under 0.001%  under 0.001%    0.1 ps
-ECO       typical, nom RC    133,871  0.001%, under 0.001%  under 0.001%    0.1 ps
-ECO       fast, min RC       133,871  0.001%, under 0.001%  under 0.001%    0.1 ps
+base      slow, max RC       146,146  0.001%, under 0.001%  under 0.001%    0.1 ps
+base      typical, nom RC    146,146  0.001%, under 0.001%  under 0.001%    0.0 ps
+base      fast, min RC       146,146  0.001%, under 0.001%  under 0.001%    0.1 ps
+ECO       slow, max RC       146,256  0.001%, under 0.001%  under 0.001%    0.1 ps
+ECO       typical, nom RC    146,256  0.001%, under 0.001%  under 0.001%    0.0 ps
+ECO       fast, min RC       146,256  0.001%, under 0.001%  under 0.001%    0.1 ps
 ========  =================  =======  ====================  ==============  ============
 
 The files match to the rounding of their figures, as they should, since both
@@ -219,52 +222,52 @@ join every strap from its TopMetal2 grid.
 Below the straps the block has Metal1 rails along the cell rows and Metal5
 straps over the macros only, 2.0 um wide at a 28 um pitch, which cross the
 macros' Metal4 supply pins. The block's own static drop from its TopMetal1
-pins is 0.092% on VDD and 0.097% on VSS in both revisions (release 1.1:
+pins is 0.188% on VDD and 0.093% on VSS in both revisions (release 1.1:
 0.07% on each), and its power at the typical corner on the testbench's
-sustained workload is 82.71 mW in the base and 82.73 mW in the ECO revision
+sustained workload is 92.53 mW in the base and 92.55 mW in the ECO revision
 (release 1.1.1: 128.85 and 129.04 mW), both from the whole sign-off runs.
 The limit of 3% per rail in the specification is the block's alone, and the
 chip's drop above the pins comes on top.
 
 Where the base draws its power, from ``make power-breakdown`` on its whole
 sign-off run (the same activity and parasitics as sign-off's figure, whose
-total it equals; ``runs/power/base-1.2.1.rpt``, and the ECO revision's in
-``runs/power/eco-1.2.1.rpt``, 82.729 mW)::
+total it equals; ``reports/power/power_breakdown.rpt`` of ``build/rxd``, and
+the ECO revision's in that of ``build/eco/tree/build/rxd``, 92.552 mW)::
 
     group                                                     mW       %
-    clock network                                         39.852   48.18
-      clock buffers and inverters, internal                9.768   11.81
-      clock gates (391 sg13g2_slgcp_1), internal           0.988    1.19
-      clock wires, switching of the clock nets             9.697   11.72
-      register clock pins, internal with the clock alone  19.399   23.45
-    register internal power otherwise                     18.247   22.06
-    register outputs, switching                            2.240    2.71
-    combinational logic, internal and switching           19.788   23.92
-      hold and repair cells among it                       7.431    8.98
-    SRAM macros (19)                                       1.156    1.40
-    spare cells                                            1.391    1.68
-    leakage, all cells                                     0.036    0.04
-    total                                                 82.710  100.00
+    clock network                                         49.985   54.02
+      clock buffers and inverters, internal               12.309   13.30
+      clock gates (367 sg13g2_slgcp_1), internal           0.934    1.01
+      clock wires, switching of the clock nets            11.202   12.11
+      register clock pins, internal with the clock alone  25.539   27.60
+    register internal power otherwise                     17.258   18.65
+    register outputs, switching                            2.165    2.34
+    combinational logic, internal and switching           20.534   22.19
+      hold and repair cells among it                       7.278    7.87
+    SRAM macros (19)                                       1.155    1.25
+    spare cells                                            1.397    1.51
+    leakage, all cells                                     0.038    0.04
+    total                                                 92.532  100.00
 
     unit, with the clock network shared out by sinks          mW
-    input unit                                             0.681
-    line buffer, with its nine macros                      2.818
-    column sums, with their ten macros                    11.746
-      outer products                                       2.553
-    covariance former                                      8.391
-    solver                                                46.915
-      each of the four lanes                      11.40 to 12.02
-    output unit                                            0.033
-    FIFO                                                   1.852
-    hold and repair cells at the top                       7.434
-    spare cells                                            2.759
+    input unit                                             0.717
+    line buffer, with its nine macros                      2.712
+    column sums, with their ten macros                    11.683
+      outer products                                       2.540
+    covariance former                                      8.411
+    solver                                                57.157
+      each of the four lanes                      13.97 to 14.48
+    output unit                                            0.039
+    FIFO                                                   1.736
+    hold and repair cells at the top                       7.281
+    spare cells                                            2.724
 
-87.1% of the flops sit behind a clock gate (19,462
-of the 22,340 in the views' netlist, behind 391 gates). The power scales
-with the pixel rate: on the workload a pixel enters every 30 cycles. A chip
-that keeps the block idle gates clk_core outside it. The flops that stay
-ungated inside are mainly the lanes' (2,096 of the 2,878), whose
-multiply-add stages the schedule keeps busy in 117 of 120 slots.
+82.6% of the registers sit behind a clock gate (18,694 of the 22,629 in
+sign-off's netlist, behind 367 gates). The power scales with the pixel
+rate: on the workload a pixel enters every 30 cycles. A chip that keeps the
+block idle gates clk_core outside it. The registers that stay ungated
+inside are mainly the lanes' (3,152 of the 3,935), whose multiply-add
+stages the schedule keeps busy in 117 of 120 slots.
 
 Clocks
 ======
@@ -280,7 +283,7 @@ sign-off (late at the latest, early at the earliest), from
 ``reports/views_check/clocks_func_*.txt`` of each build folder. The mean
 over the registers is the point from which the port budgets count. The
 macros' clock pins hang on an early branch, and their lead is the
-registers' mean less the macros' arrival. Both revisions have 22,264
+registers' mean less the macros' arrival. Both revisions have 22,552
 clk_core registers, the 213 spare flops among them, because the ECO
 revision's 19 new flops are spare flops that hang on clk_core leaves in
 the base already.
@@ -297,121 +300,121 @@ the base already.
      - fast, min RC, base
      - fast, min RC, ECO
    * - clk_core registers, latest
-     - 2.743
-     - 2.745
-     - 1.828
-     - 1.829
-     - 1.311
-     - 1.312
+     - 2.812
+     - 2.812
+     - 1.881
+     - 1.881
+     - 1.352
+     - 1.352
    * - clk_core registers, earliest
-     - 2.213
-     - 2.215
-     - 1.419
-     - 1.420
-     - 0.969
-     - 0.970
+     - 2.154
+     - 2.157
+     - 1.383
+     - 1.391
+     - 0.948
+     - 0.953
    * - clk_core registers, mean
-     - 2.469
-     - 2.472
-     - 1.606
-     - 1.608
-     - 1.119
-     - 1.120
+     - 2.413
+     - 2.414
+     - 1.565
+     - 1.566
+     - 1.087
+     - 1.088
    * - clk_core macros
-     - 1.131 to 1.358
-     - 1.135 to 1.359
-     - 0.752 to 0.895
-     - 0.754 to 0.896
-     - 0.537 to 0.649
-     - 0.539 to 0.650
+     - 1.134 to 1.337
+     - 1.135 to 1.337
+     - 0.745 to 0.874
+     - 0.745 to 0.874
+     - 0.527 to 0.629
+     - 0.527 to 0.629
    * - macro lead
-     - 1.11 to 1.34
-     - 1.11 to 1.34
-     - 0.71 to 0.85
-     - 0.71 to 0.85
-     - 0.47 to 0.58
-     - 0.47 to 0.58
+     - 1.08 to 1.28
+     - 1.08 to 1.28
+     - 0.69 to 0.82
+     - 0.69 to 0.82
+     - 0.46 to 0.56
+     - 0.46 to 0.56
    * - clk_mem registers, latest
-     - 0.401
-     - 0.401
+     - 0.405
+     - 0.405
      - 0.262
      - 0.262
-     - 0.187
-     - 0.187
+     - 0.185
+     - 0.185
    * - clk_mem registers, mean
-     - 0.370
-     - 0.370
-     - 0.241
-     - 0.241
-     - 0.170
-     - 0.170
+     - 0.366
+     - 0.366
+     - 0.238
+     - 0.238
+     - 0.169
+     - 0.169
 
 The earliest clk_core register arrives 0.26 ns ahead of the mean at slow and
-0.86 ns after the latest macro. The port budgets count from the mean, not
+0.82 ns after the latest macro. The port budgets count from the mean, not
 from these extremes. The figures are on the views' parasitics, which are
 sign-off's. Against release 1.1 the clk_core registers see the clock
-0.15 ns later at the mean at slow (release 1.1: 2.318 ns) and the macros
-0.01 ns later (1.117 to 1.345 ns), and the clk_mem registers
-0.03 ns earlier (0.400 ns). The clk_mem reset synchronizer's two stages sit
-side by side in the output region, 9 um apart and about 460 um from the
-east edge, beside the read side that they reset, so the clk_mem tree stays
-short.
+0.09 ns later at the mean at slow (release 1.1: 2.318 ns), the macros
+within 0.02 ns of release 1.1's (1.117 to 1.345 ns), and the clk_mem
+registers 0.03 ns earlier (0.400 ns). The clk_mem reset synchronizer's two
+stages are placed in the output region, which lies within 470 um of the
+east edge (``reports/floorplan/regions.rpt``), beside the read side that
+they reset, so the clk_mem tree stays short.
 
 The specification limits the clk_core insertion delay to 3.0 ns at the slow
 corner. The project's clock report, on the flow's nominal extraction, gives
-2.582 ns there for the base (release 1.1: 2.519 ns). On the views' max
-extraction, which sign-off's slow corner times, the latest register sits
-at 2.612 ns before the derate (the models' clock tree path below) and at
-2.743 ns with it, so the limit holds there too, by 0.39 and 0.26 ns. The
-clock balance aims the macros' branch 1.2 ns ahead of the register leaves
-at slow before routing. After routing, the macro lead over the registers
-that launch into each macro is 1.032 to 1.295 ns at slow (floor 0.90 ns,
-ceiling 1.50 ns) and 0.417 to 0.503 ns at fast (floor 0.35 ns). The skew
-of the clk_core port registers about the mean is 0.099 ns at slow and
-0.027 ns at fast, and that of the clk_mem port registers 0.004 and
-0.002 ns. On the ECO revision's layout (``make eco-clock-report``) the same
-report gives 2.583 ns, a macro lead of 1.047 to 1.293 ns at slow and 0.417
-to 0.502 ns at fast, and port register skews of 0.098 and 0.028 ns
-(clk_core) and 0.004 and 0.002 ns (clk_mem). Every figure passes in both
-revisions, the insertion delay with 417 ps and the macro lead with 132 ps at
-slow and 67 ps at fast to spare. The ECO revision's clock cells and the
-clock nets of all 22,341 registers are the base's (the ECO stage's check).
+2.605 ns there for the base (release 1.1: 2.519 ns). On the views' max
+extraction, which sign-off's slow corner times, the latest register sits at
+2.678 ns before the derate (the table's figure without its 5%, as in the
+models' clock tree path below) and at 2.812 ns with it, so the limit holds there too, by
+0.32 and 0.19 ns. The clock balance aims the macros' branch 1.2 ns ahead of
+the register leaves at slow before routing. After routing, the macro lead over
+the registers that launch into each macro is 1.037 to 1.295 ns at slow (floor
+0.90 ns, ceiling 1.50 ns) and 0.400 to 0.540 ns at fast (floor 0.35 ns). The
+skew of the clk_core port registers about the mean is 0.110 ns at slow and
+0.052 ns at fast, and that of the clk_mem port registers 0.004 and 0.002 ns.
+On the ECO revision's layout (``make eco-clock-report``) the same report gives
+2.605 ns, a macro lead of 1.050 to 1.295 ns at slow and 0.402 to 0.540 ns at
+fast, and port register skews of 0.102 and 0.049 ns (clk_core) and 0.004 and
+0.002 ns (clk_mem). Every figure passes in both revisions, the insertion delay
+with 395 ps and the macro lead with 137 ps at slow and 50 ps at fast to spare.
+The ECO revision's clock cells and the clock nets of all 22,629 registers are
+the base's (the frozen check of its whole sign-off run).
 
-The ECO revision's clk_core registers see their clock 2.5 ps later at the
-mean and 2.0 ps later at the latest at slow than the base's, although its
-clock cells and clock wires are the base's: all 4,615 nets that the two
-final DEFs mark as clock nets have the same pins and the same wiring. The
-difference is coupling to the ECO's new wires. The 365 clock nets above
-the leaves (the trunk, the taps and the trees down to the clock gates and
-the leaf buffers, not the trees behind the gates) are routed on a rule of
-twice the spacing on Metal2 to Metal5, and the ECO routing keeps that
-spacing from them. ``make eco-clock-coupling`` compares the clock nets of
-the two revisions' sign-off extractions (slow corner) and lists 29 whose
+The ECO revision's clk_core registers see their clock 1.6 ps later at the mean
+and 0.2 ps later at the latest at slow than the base's, although its clock
+tree is the base's. The difference comes from coupling to the ECO's new wires. The
+clock nets above the leaves (the trunk, the taps and the trees down to the
+clock gates and the leaf buffers, not the trees behind the gates) are routed
+on a rule of twice the spacing on Metal2 to Metal5, and the ECO routing keeps
+that spacing from them. ``make eco-clock-coupling`` compares the clock nets of
+the two revisions' sign-off extractions (slow corner) and lists those whose
 capacitance changed by over 1 fF
 (``reports/eco/clock_coupling_slow_1p08V_125C.rpt`` of the ECO revision's
-folder). Four are nets of the rule, by +7.6 fF in all and at most
-+2.29 fF (``clock_macro_line_3_1_net``), and they gain ground capacitance
-only, no coupling. The other 25 have no rule, leaf nets and nets of the
-trees behind the clock gates, and gain +98.3 fF in all, the largest
-``clknet_2_0__f_u_covariance__00021_`` (+16.94 fF),
-``clock_gate_group_3_net`` (+10.36 fF) and
-``clknet_2_0_0_u_covariance__00009_`` (+9.49 fF). All of the coupling that
-the report lists for them, 125.9 fF, is to nets that the ECO stage routed:
-53.6 fF to the buffered copy of the arriving flag's tap
+folder). It was not run again on the release 1.2.2 layouts, so the rest of
+this paragraph gives the figures of the release 1.2.1 layouts, not
+re-measured. There all 4,615 nets that the two final DEFs marked as clock nets
+had the same pins and the same wiring, 365 of them on the rule, and the report
+listed 29 nets. Four were nets of the rule, by +7.6 fF in all and at most
++2.29 fF (``clock_macro_line_3_1_net``), and they gained ground capacitance
+only, no coupling. The other 25 had no rule, leaf nets and nets of the trees
+behind the clock gates, and gained +98.3 fF in all, the largest
+``clknet_2_0__f_u_covariance__00021_`` (+16.94 fF), ``clock_gate_group_3_net``
+(+10.36 fF) and ``clknet_2_0_0_u_covariance__00009_`` (+9.49 fF). All of the
+coupling that the report listed for them, 125.9 fF, was to nets that the ECO
+stage routed: 53.6 fF to the buffered copy of the arriving flag's tap
 (``_0250__eco_buffered``), 21.8 fF of it on the first of those nets, and
-45.4 fF to four of the five nets that the ECO buffers from the column
-island's flops to their loads up to 1.19 mm away
-(``scan_net_85_eco_buffered`` to ``scan_net_88_eco_buffered``). In
-release 1.1, without the rule, 41 nets changed, three trunk nets gained 10
-to 13 fF each, and the registers' mean moved by 13 ps. The clk_mem arrivals
-do not change.
+45.4 fF to four of the five nets that the ECO buffered from the column island's
+flops to their loads up to 1.19 mm away (``scan_net_85_eco_buffered`` to
+``scan_net_88_eco_buffered``). In release 1.1, without the rule, 41 nets
+changed, three trunk nets gained 10 to 13 fF each, and the registers' mean
+moved by 13 ps. The clk_mem arrivals do not change.
 
 The timing models carry the tree as clock tree path arcs, from the earliest
-sink (a macro) to the latest register, without the derate. For clk_core in
-the base these are 1.191 and 2.612 ns at slow, 0.791 and 1.741 ns at
-typical and 0.565 and 1.249 ns at fast, which with the derate are the
-table's macro and register extremes. The ECO revision's models give 1.195
-and 2.614 ns, 0.794 and 1.742 ns, and 0.568 and 1.249 ns.
+sink (a macro) to the latest register, without the derate, so that with the
+derate they are the table's macro and register extremes. For clk_core in
+the base that makes 1.194 and 2.678 ns at slow, 0.784 and 1.792 ns at
+typical and 0.555 and 1.288 ns at fast, and the ECO revision's arrivals
+give the same figures to 1 ps.
 
 Port budgets
 ============
@@ -423,15 +426,15 @@ edge at the block's own clock pin instead, with the tree inside counted in.
 That is why the input setup figures below are negative and the hold figures
 large. A neighbour whose flops are clocked at the block's mean arrival M
 has T - M - setup for its outside path. That is the budget plus the block's
-slack in the last columns, plus about 0.16 ns at slow and 0.08 ns at fast,
+slack in the last columns, plus about 0.15 ns at slow and 0.08 ns at fast,
 mostly the late derate on M that the block's own timing applies and the
-model leaves out. For pix_valid at slow it is 6.667 - 2.469 + 0.991 =
-5.19 ns against the budget of 4.33 ns.
+model leaves out. For pix_valid at slow it is 6.667 - 2.413 + 1.066 =
+5.32 ns against the budget of 4.33 ns.
 
 The figures are the worst of each group at no input slew and 20 fF on each
 output, as the timer reads the models in a small top with the func mode's
 0.2 ns setup and 50 ps hold uncertainty and 5% derate. Over the slew and
-load grid of section Checks they equal the block's own within 4.8 ps in
+load grid of section Checks they equal the block's own within 4.1 ps in
 either revision. The models' setup and hold arcs already hold the
 block's derate, and their delay arcs do not, so the chip must apply its usual
 5% cell derate to the models as well and add its own uncertainty.
@@ -453,96 +456,97 @@ Revisions.
    * - pix_data, pix_valid
      - clk_core
      - input 4.33 ns
-     - setup -0.938, hold 1.885
-     - setup -0.376, hold 0.909
-     - 0.650 and 0.427
-     - 1.517 and 0.133
+     - setup -1.066, hold 2.057
+     - setup -0.419, hold 0.994
+     - 0.841 and 0.206
+     - 1.593 and 0.019
    * - pix_ready
      - clk_core
      - output 4.33 ns
-     - out 3.044 to 3.490
-     - out 1.354 to 1.566
-     - 1.062 and 0.471
-     - 1.669 and 0.164
+     - out 3.428 to 3.904
+     - out 1.501 to 1.725
+     - 0.572 and 0.894
+     - 1.478 and 0.344
    * - score_data, score_valid
      - clk_mem
      - output 3.6 ns
-     - out 0.964 to 1.534
-     - out 0.401 to 0.601
-     - 3.026 and 0.534
-     - 3.762 and 0.177
+     - out 1.026 to 1.576
+     - out 0.423 to 0.614
+     - 2.980 and 0.600
+     - 3.750 and 0.198
    * - score_ready
      - clk_mem
      - input 3.6 ns
-     - setup 1.691, hold -0.412
-     - setup 0.783, hold -0.118
-     - 2.315 and 0.758
-     - 3.436 and 0.275
+     - setup 1.780, hold -0.547
+     - setup 0.810, hold -0.180
+     - 2.232 and 0.890
+     - 3.410 and 0.337
    * - scan_in[6:0]
      - clk_core
      - input 2.667 ns
-     - setup -0.377, hold 1.745
-     - setup -0.206, hold 0.905
-     - 1.752 and 0.568
-     - 3.010 and 0.136
+     - setup -0.768, hold 2.002
+     - setup -0.357, hold 0.942
+     - 2.206 and 0.262
+     - 3.195 and 0.070
    * - scan_in[7]
      - clk_mem
      - input 3.2 ns
-     - setup 1.522, hold -0.912
-     - setup 0.644, hold -0.253
-     - 2.884 and 1.258
-     - 3.975 and 0.409
+     - setup 1.410, hold -0.882
+     - setup 0.615, hold -0.254
+     - 3.001 and 1.225
+     - 4.005 and 0.411
    * - scan_out[7:0]
      - clk_core
      - output 2.667 ns
-     - out 2.955 to 4.672
-     - out 1.336 to 1.871
-     - 1.523 and 0.382
-     - 3.017 and 0.147
+     - out 3.471 to 4.383
+     - out 1.482 to 1.845
+     - 1.756 and 0.957
+     - 3.022 and 0.313
    * - rst_core_n
      - clk_core
      - one period to the synchronizer
-     - setup -0.743
-     - setup -0.303
+     - setup -0.221
+     - setup -0.077
      - see Resets
      - see Resets
    * - rst_mem_n
      - clk_mem
      - one period to the synchronizer
-     - setup 1.830
-     - setup 0.822
+     - setup 1.238
+     - setup 0.604
      - see Resets
      - see Resets
 
 The slack is the block's own, against the budget in its func constraints
 without the driving cells, for setup and then hold. The typical model lies
-between the two (pix_* setup -0.583 ns and hold 1.266 ns, pix_ready 1.958 to
-2.257 ns).
+between the two (pix_* setup -0.650 ns and hold 1.369 ns, pix_ready 2.189 to
+2.504 ns).
 
 Against release 1.1 the clk_core figures of the models moved with the later
 clock of section Clocks (pix_* setup -0.800 and hold 1.743 ns at slow in
-release 1.1), and the block's own slack at the pixel ports moved by at most
-0.03 ns (pix_data setup at slow, from 0.677 to 0.650 ns). The clk_mem inputs
-changed more. scan_in[7] now reaches the last stage of the write pointer's
-synchronizer, ``u_fifo.u_write_pointer_sync.stage_q[2][1]``, which is the
-first flop of chain 7 (release 1.1: the FIFO flop
+release 1.1, now -1.066 and 2.057 ns), and the block's own worst setup slack
+at the pixel ports at slow is now 0.841 ns (pix_valid), against 0.677 ns for
+pix_data in release 1.1. The clk_mem inputs changed more. scan_in[7] now
+reaches a first stage of the write pointer's synchronizer,
+``u_fifo.u_write_pointer_sync.stage_q[0][4]``, which is the first flop of
+chain 7 (release 1.1: the FIFO flop
 ``u_fifo.read_pointer_q[3]``), so its setup at slow went from 2.346 to
-1.522 ns and its hold from -1.533 to -0.912 ns. rst_mem_n went from setup
-2.151 to 1.830 ns, and rst_core_n from -0.987 to -0.743 ns (section
-Resets). score_ready's setup went from 2.074 to 1.691 ns and its hold from
--0.400 to -0.412 ns.
+1.410 ns and its hold from -1.533 to -0.882 ns. rst_mem_n went from setup
+2.151 to 1.238 ns, and rst_core_n from -0.987 to -0.221 ns (section
+Resets). score_ready's setup went from 2.074 to 1.780 ns and its hold from
+-0.400 to -0.547 ns.
 
 In shift and capture both clocks run at 25 MHz and every port has 16 ns
-outside. The shift and capture models give the same figures as the func
-model at every port but the resets, within 0.5 ps, because the scan flops'
-data and scan inputs have their setup and hold arcs whatever the scan
-enable, and the tree is the same. The resets reach their registers directly
-in those modes. At slow, rst_core_n has setup 3.815 ns and hold 1.439 ns
-against clk_core, and rst_mem_n setup 3.339 ns and hold -1.160 ns against
-clk_mem (ECO revision 3.818 and 1.436 ns, 3.344 and -1.165 ns). The block's
-worst slack against the test modes' budgets at slow is 17.56 ns for setup
-(rst_core_n) and 0.382 ns for hold (scan_out[2]) in the base, and 17.56 and
-0.386 ns in the ECO revision.
+outside. The shift and capture models give the same figures as the func model
+at every port but the resets, within 0.5 ps, because the scan flops' data and
+scan inputs have their setup and hold arcs whatever the scan enable, and the
+tree is the same. The resets reach their registers directly in those modes. At
+slow, rst_core_n has setup 4.704 ns and hold 1.255 ns against clk_core, and
+rst_mem_n setup 2.926 ns and hold -0.787 ns against clk_mem (ECO revision
+4.759 and 1.231 ns, 2.928 and -0.789 ns). The block's worst slack against the
+test modes' budgets at slow is 16.73 ns for setup (rst_core_n) and 0.206 ns
+for hold (pix_data[36]) in the base, and 16.68 and 0.208 ns in the ECO
+revision.
 
 Resets
 ======
@@ -557,12 +561,12 @@ release (*Tanana-RXD detector: interface*, section Resets).
 Reset       Minimum length               Pin to synchronizer,  Pin to synchronizer,
                                          slow, base            slow, ECO
 ==========  ===========================  ====================  ====================
-rst_core_n  2 clk_core cycles (13.4 ns)  1.117 of 6.667 ns     1.122 of 6.667 ns
-rst_mem_n   2 clk_mem cycles (16 ns)     1.751 of 8.0 ns       1.755 of 8.0 ns
+rst_core_n  2 clk_core cycles (13.4 ns)  1.574 of 6.667 ns     1.600 of 6.667 ns
+rst_mem_n   2 clk_mem cycles (16 ns)     1.171 of 8.0 ns       1.173 of 8.0 ns
 ==========  ===========================  ====================  ====================
 
-Both synchronizers sit side by side about 460 um from the east edge, some
-1.4 mm east and 1 mm north of the reset pins on the south edge, so
+The clk_mem synchronizer sits in the output region (section Clocks), 1.4
+to 2.0 mm east and 0.9 to 1.3 mm north of the reset pins on the south edge.
 rst_core_n takes longer to reach its synchronizer than in release 1.1
 (0.786 ns) and rst_mem_n less (2.079 ns). Both keep most of their period.
 
@@ -582,30 +586,34 @@ Test
 scan_en and test_mode are tied to 0 in function. In shift both are 1, in
 capture scan_en is 0 and test_mode 1, and both clock pins then run at
 25 MHz from one tester source. scan_en also holds every clock gate open in
-shift. Its buffer tree in the views' netlist has 4,030 cells (2,749 buffers
-and 1,281 inverters), none driving more than eight loads.
+shift. Its buffer tree had 4,030 cells (2,749 buffers and 1,281 inverters)
+in the views' netlist of release 1.2.1, which was not counted again for
+release 1.2.2. No cell of the block drives more than eight loads (sign-off's
+electrical check).
 
-There are eight chains from scan_in[k] to scan_out[k], with 22,340 scan
-flops, the 213 spare flops among them (place stage's chain report). The ECO
-revision has the same chains, flop for flop, because its new flops are spare
-flops that sit in them already (the ECO stage's check). Every chain ends on a
-clk_core flop. Chain 7 starts with the 76 clk_mem flops, the first of them
-the last stage of the write pointer's synchronizer, and continues into
-clk_core flops behind the lockup latch ``scan_lockup_latch``
+There are eight chains from scan_in[k] to scan_out[k], with 22,628 scan flops,
+the 213 spare flops among them (the floorplan and spare cell checks on the
+placed and finished layouts, and the scan shift simulation). The ECO revision
+has the same chains, flop for flop, because its new flops are spare flops that
+sit in them already and the ECO stage adds, removes and moves no cell
+(``reports/eco/eco_change.rpt``). Its chains were not traced again. Every
+chain ends on a clk_core flop. Chain 7 starts with the 76 clk_mem flops, the
+first of them a first stage of the write pointer's synchronizer, and continues
+into clk_core flops behind the lockup latch ``scan_lockup_latch``
 (sg13g2_dllrq_1), which adds no shift cycle, so each chain shifts in exactly
 as many cycles as it has flops.
 
 =======  ===========  ===========  =======================================
 Chain    Flops, base  Flops, ECO   Clocks
 =======  ===========  ===========  =======================================
-0        2,798        2,798        clk_core
-1        2,780        2,780        clk_core
-2        2,801        2,801        clk_core
-3        2,806        2,806        clk_core
-4        2,780        2,780        clk_core
-5        2,784        2,784        clk_core
-6        2,784        2,784        clk_core
-7        2,807        2,807        clk_mem (76), lockup latch, clk_core
+0        2,834        2,834        clk_core
+1        2,816        2,816        clk_core
+2        2,836        2,836        clk_core
+3        2,843        2,843        clk_core
+4        2,816        2,816        clk_core
+5        2,834        2,834        clk_core
+6        2,816        2,816        clk_core
+7        2,833        2,833        clk_mem (76), lockup latch, clk_core
 =======  ===========  ===========  =======================================
 
 The chains differ in length by at most 27 flops.
@@ -624,49 +632,53 @@ with the invalid bit (score_data[33]) set, and so as +0.0 with anomaly
 clear. Every other behaviour at the ports is the same.
 
 The ECO revision is a change of wires and vias on the base's spare cells
-(*Tanana-RXD detector: specification*, section Metal-only change). Its
-layout has every cell of the base, fill included, of the same master at the
-same place, and no cell was added, removed, moved or resized (the ECO
-stage's check, over 316,297 cells). The ECO stage connects 144 of the 2,412
-spares (release 1.1: 141). 130 take the cells of the two new modules, 19 of
-them flops: the column count's 65 in the ``column`` island beside the cs9
-slice near the south edge, and the window count's 65 in the ``mark`` island
-in the covariance former. The other 14 are spare buffers that drive new
-loads of long or heavily loaded nets, five in the ``column`` island and nine
-in eight regular islands, each within 250 um of its net's driver (at most
-240 um). Among these nets are the column count's five outputs to cs9's spare
-data pins and the ``mark`` island, whose farthest loads are 1.15 to 1.19 mm
-away, and the arriving flag's tap from the row select, whose two new loads
-are up to 1.93 mm away (``reports/eco/eco_change.rpt``). Two of the buffers,
-83 and 66 um from cs9's macro, drive the column count's reads of its data
-outputs A_DOUT[12] and A_DOUT[13], so that the macro pins stay within their
-load limit of 64 fF. A_DOUT[14] and A_DOUT[15] found no free buffer within
-reach and drive their new loads directly, and A_DOUT[14] then carries
-63.09 fF at slow in sign-off's electrical check (the base's largest macro
-output load is 50.74 fF, on A_DOUT[52] of cs6). Eight spares have no access
-left on this base, and the assignment passes them by: two mux2 and four
-inverters of the ``column`` island and the first mux2 of the ``mark`` island
-for their outputs, and a buf_8 of the ``column`` island for its input. The
-four tie cells of cs9's spare data bits stay placed and lose their loads,
-because the column count now drives those pins. The new flops are spare
-flops that already hang on clk_core leaves and sit in the chains, eight of
-them in chain 2 and eleven in chain 3, so the clock tree and the chains are
-those of the base.
+(*Tanana-RXD detector: specification*, section Metal-only change). Its layout
+has every cell of the base, fill included, of the same master at the same
+place, and no cell was added, removed, moved or resized (the ECO stage's
+check, over 326,672 cells). The ECO stage connects 143 of the 2,412 spares
+(release 1.1: 141). 130 take the cells of the two new modules, 19 of them
+flops: the column count's 65, all but two capture flops in the ``column``
+island beside the cs9 slice near the south edge, and the window count's 65 in
+the ``mark`` island in the covariance former. The other 13 are spare buffers
+that drive new loads of long or heavily loaded nets, five in the ``column``
+island and eight in seven regular islands, each within 250 um of its net's
+driver (at most 178 um). Among these nets are the column count's five outputs
+to cs9's spare data pins and the ``mark`` island, whose farthest loads are
+1.44 to 1.48 mm away, and the arriving flag's tap from the row select, whose
+two new loads are up to 1.94 mm away (``reports/eco/eco_change.rpt``). Two of
+the buffers, 83 and 66 um from cs9's macro, drive the column count's reads of
+its data outputs A_DOUT[12] and A_DOUT[13], so that the macro pins stay within
+their load limit of 64 fF. A_DOUT[14] and A_DOUT[15] found no free buffer
+within reach and drive their new loads directly. Each flop that captures one
+of cs9's data outputs takes the free spare flop nearest that pin, so the two
+that capture A_DOUT[14] and A_DOUT[15] sit in the regular island ``x05y00``
+beside the pins, and their own outputs make the long way. In sign-off's
+electrical check at slow the largest load on any pin of the ECO revision is
+then the same as the base's, 47.69 fF on A_DOUT[46] of the line buffer's
+slot 3. Eight spares had no access left on the release 1.2.1 base, and the
+assignment still passes them by: two mux2 and four inverters of the ``column``
+island and the first mux2 of the ``mark`` island for their outputs, and a
+buf_8 of the ``column`` island for its input. The four tie cells of cs9's
+spare data bits stay placed and lose their loads, because the column count now
+drives those pins. The new flops are spare flops that already hang on clk_core
+leaves and sit in the chains, so the clock tree and the chains are those of
+the base. In release 1.2.1 eight of them were in chain 2 and eleven in chain
+3, and this was not counted again for release 1.2.2.
 
-The stage routes the 221 nets that change, 31 of them base nets that only
+The stage routes the 219 nets that change, 32 of them base nets that only
 gain pins and keep their wires, on Metal2 to Metal4 with every other wire
-held, and it keeps the clock rule's spacing from the 365 clock nets above
-the leaves (section Clocks). Two of the 31 base nets that gain a load,
-``u_column_sum.u_cs[9].u_slice.add_load_q`` and ``delta_load_q``, have wires
-on Metal5 in this layout, so they get their new branches in a second
-routing pass, which keeps their wires and blocks Metal5 and Via4 around
-them (release 1.1: three such nets). The ECO revision so changes only
-the masks of Via1 to Metal4 (section Spare cells).
+held, and it keeps the clock rule's spacing from the clock nets above the
+leaves (section Clocks). One of the 32 base nets that gain a load has wires
+on Metal5 in this layout, so it gets its new branches in a second routing
+pass, which keeps its wires and blocks Metal5 and Via4 around them
+(``reports/eco/route_summary_upper.rpt``, release 1.2.1: two such nets,
+release 1.1: three). The ECO revision so changes only the masks of Via1 to
+Metal4 (section Spare cells).
 
 The ECO revision's views and checks are those of its own build folder. Its
 port figures follow, in the form of the table in section Port budgets.
 score_data, score_valid and score_ready have the base's figures to 0.1 ps,
-scan_in[7] to 0.3 ps, and rst_mem_n is within 4.7 ps of them.
+scan_in[7] to 0.2 ps, and rst_mem_n is within 2.1 ps of them.
 
 .. list-table::
    :header-rows: 1
@@ -682,80 +694,81 @@ scan_in[7] to 0.3 ps, and rst_mem_n is within 4.7 ps of them.
    * - pix_data, pix_valid
      - clk_core
      - input 4.33 ns
-     - setup -0.941, hold 1.888
-     - setup -0.377, hold 0.910
-     - 0.652 and 0.429
-     - 1.517 and 0.133
+     - setup -1.070, hold 2.061
+     - setup -0.420, hold 0.995
+     - 0.847 and 0.208
+     - 1.591 and 0.015
    * - pix_ready
      - clk_core
      - output 4.33 ns
-     - out 3.047 to 3.493
-     - out 1.355 to 1.567
-     - 1.063 and 0.473
-     - 1.658 and 0.154
+     - out 3.431 to 3.907
+     - out 1.502 to 1.726
+     - 0.595 and 0.921
+     - 1.463 and 0.330
    * - score_data, score_valid
      - clk_mem
      - output 3.6 ns
-     - out 0.964 to 1.534
-     - out 0.401 to 0.601
-     - 3.026 and 0.534
-     - 3.762 and 0.177
+     - out 1.026 to 1.576
+     - out 0.423 to 0.614
+     - 2.980 and 0.600
+     - 3.750 and 0.198
    * - score_ready
      - clk_mem
      - input 3.6 ns
-     - setup 1.691, hold -0.412
-     - setup 0.783, hold -0.118
-     - 2.315 and 0.758
-     - 3.436 and 0.275
+     - setup 1.780, hold -0.547
+     - setup 0.810, hold -0.180
+     - 2.232 and 0.890
+     - 3.410 and 0.337
    * - scan_in[6:0]
      - clk_core
      - input 2.667 ns
-     - setup -0.377, hold 1.750
-     - setup -0.206, hold 0.908
-     - 1.751 and 0.568
-     - 3.009 and 0.135
+     - setup -0.774, hold 2.013
+     - setup -0.361, hold 0.947
+     - 2.214 and 0.255
+     - 3.195 and 0.063
    * - scan_in[7]
      - clk_mem
      - input 3.2 ns
-     - setup 1.523, hold -0.912
-     - setup 0.644, hold -0.253
-     - 2.883 and 1.258
-     - 3.975 and 0.409
+     - setup 1.410, hold -0.882
+     - setup 0.615, hold -0.254
+     - 3.001 and 1.225
+     - 4.005 and 0.412
    * - scan_out[7:0]
      - clk_core
      - output 2.667 ns
-     - out 2.959 to 4.674
-     - out 1.338 to 1.872
-     - 1.526 and 0.386
-     - 3.028 and 0.138
+     - out 3.472 to 4.391
+     - out 1.482 to 1.849
+     - 1.775 and 0.938
+     - 3.004 and 0.345
    * - rst_core_n
      - clk_core
      - one period to the synchronizer
-     - setup -0.739
-     - setup -0.302
+     - setup -0.195
+     - setup -0.068
      - see Resets
      - see Resets
    * - rst_mem_n
      - clk_mem
      - one period to the synchronizer
-     - setup 1.835
-     - setup 0.824
+     - setup 1.240
+     - setup 0.605
      - see Resets
      - see Resets
 
-The typical model gives pix_* setup -0.585 ns and hold 1.268 ns, and
-pix_ready 1.960 to 2.259 ns. Per port, the largest changes of the models
-against the base are at slow and at most 5.4 ps. scan_in[2]'s hold grows by
-5.4 ps and its setup falls by 5.2 ps, scan_out[3] leaves up to 5.1 ps later
-(4.6 ps at its earliest), and the other clk_core scan pins move by up to
-4.8 ps. The pixel stream and pix_ready move by up to 3.1 ps, rst_core_n by
-3.8 ps and rst_mem_n by 4.7 ps. At slow and fast the block's own slack at
-a port changes by up to 11.8 ps (scan_out[4] and scan_out[7], setup at
-fast, which gain) and loses at most 11.3 ps (scan_out[3], setup at fast).
-At typical, pix_ready's setup and hold slack both fall by 150 ps (setup
-1.588 against 1.438 ns). Each revision's constraints refer the port
-delays to a register of their own (below), and the block's own timing of a
-port depends on where that register sits in the tree. Every port keeps its
+The typical model gives pix_* setup -0.652 ns and hold 1.371 ns, and
+pix_ready 2.191 to 2.506 ns. Per port, the largest changes of the models
+against the base are at slow and at most 26.3 ps. rst_core_n's setup grows
+by 26.3 ps, scan_out[3] leaves up to 25.6 ps later (22.3 ps at its
+earliest), scan_in[3]'s hold grows by 11.8 ps and its setup falls by
+10.6 ps, and the other clk_core scan pins move by up to 14.9 ps
+(scan_out[2]). The pixel stream and pix_ready move by up to 3.8 ps and
+rst_mem_n by 2.1 ps. At slow and fast the block's own slack at a port gains
+up to 45.8 ps (scan_out[3], hold at slow) and loses at most 26.6 ps
+(rst_core_n's recovery at slow), among the data ports at most 23.7 ps
+(scan_out[3], setup at fast). At typical the changes are smaller, at most
+15.8 ps. Each revision's constraints refer the port delays to a register of
+their own (below), and the block's own timing of a port depends on where that
+register sits in the tree. Every port keeps its
 budget with room in both revisions.
 
 The other figures that differ are these.
@@ -769,44 +782,46 @@ The other figures that differ are these.
      - ECO revision
    * - Spare cells connected
      - none
-     - 144 (130 of the modules, 14 buffers)
+     - 143 (130 of the modules, 13 buffers)
    * - Nets routed by the ECO stage
      - none
-     - 221 (31 of them base nets that gain pins)
+     - 219 (32 of them base nets that gain pins)
    * - clk_core registers' mean arrival, slow (views)
-     - 2.469 ns
-     - 2.472 ns
+     - 2.413 ns
+     - 2.414 ns
    * - Flow timing after routing, setup at slow, hold at slow and fast
-     - +0.443, +0.230 and +0.098 ns
-     - +0.299, +0.232 and +0.098 ns
+     - +0.292, +0.183 and +0.098 ns
+     - +0.234, +0.191 and +0.098 ns
    * - Register clock pin that stands for the mean arrival in the views'
        constraints (clk_core)
-     - ``u_column_sum.difference_q[69]$_DFF_P_/CLK``
-     - ``u_solver.g_lane[2].u_lane.g_context[0].g_word[24].word_q[12]$_DFF_P_/CLK``
+     - ``u_solver.g_lane[3].u_lane.g_context[0].g_word[9].word_q[26]$_DFF_P_/CLK``
+     - ``spare_x00y06_sdfrbpq_1_0/CLK``
    * - Whole sign-off run
      - SIGNOFF PASS, 29 checks (lock, no frozen)
      - SIGNOFF PASS, 29 checks (frozen, no lock)
    * - Sign-off setup slack (slow, func) and hold slack (fast)
-     - +0.153 and +0.035 ns
-     - +0.086 and +0.038 ns
+     - +0.201 and +0.032 ns
+     - +0.133 and +0.028 ns
    * - Power at the typical corner on the workload
-     - 82.71 mW
-     - 82.73 mW
+     - 92.53 mW
+     - 92.55 mW
 
 The flow timing is that of ``reports/eco/timing.rpt`` in each build folder,
-on the flow's nominal extraction. There the ECO revision loses 0.144 ns of
+on the flow's nominal extraction. There the ECO revision loses 0.058 ns of
 setup slack at slow (release 1.1: none). Its worst path starts at
-``u_covariance.second_q[6]``, whose net gains a load 591 um away through a
-spare buffer 120 um from the flop, and ends at
-``u_covariance.g_sum[24].g_product.sum_q[25]`` with +0.299 ns. The flop then
-drives 45 fF, and on the views' max extraction its net's own capacitance
-rises from 0.5 to 29.0 fF. No path from that flop is among the base's ten
-worst at slow, the tenth of which has +0.476 ns. Sign-off, on the max
-extraction and with its derate, finds the same start in the ECO revision,
-from ``u_covariance.second_q[6]`` to
-``u_covariance.g_sum[13].g_product.sum_q[25]`` (+0.086 ns), and the base's
-worst path elsewhere, from ``u_column_sum.u_cs[0].u_slice.select_q`` to
-``u_covariance.chunk_q[29]`` (+0.153 ns).
+``u_covariance.second_q[6]``, whose net gains a load 574 um away through a
+spare buffer 109 um from the flop, and ends at
+``u_covariance.g_sum[21].g_product.sum_q[25]`` with +0.234 ns. The flop then
+drives 44 fF. The base's worst path at slow lies elsewhere, from
+``u_solver.g_lane[2].u_lane.u_fma.result[21]`` to
+``u_solver.g_lane[2].u_lane.norm_log_q[12]`` (+0.292 ns,
+``reports/interface_paths/interface_paths_worst.rpt``), and it keeps that
+slack in the ECO revision. Sign-off, on the max extraction and with its
+derate, finds the same path as the worst in the ECO revision (+0.133 ns). In
+the base its worst path lies elsewhere, from
+``u_solver.g_lane[1].u_lane.issue_q[7]`` to
+``u_solver.g_lane[1].u_lane.u_fma.s1_nan`` (+0.201 ns), which keeps its
+slack in the ECO revision.
 
 The two abstracts are the same, pin for pin and shape for shape. Each
 revision's constraints refer the port delays to a register whose clock
@@ -826,14 +841,17 @@ beside the cs9 slice, near (1050, 168) um, and ``mark`` east of ``mark_q``
 in the covariance former. Every spare is named ``spare_ISLAND_TYPE_N`` and
 is fixed in place. Gate inputs are tied low and outputs open. Spare flops
 hang on free-running clk_core leaves and sit in the scan chains. The spares
-take 0.0345 mm2, which is 1.4% of the cell area and 0.5 points of
+take 0.0345 mm2, which is 1.3% of the cell area and 0.5 points of
 utilization.
 
-The ECO revision uses 144 of them (section Revisions). The ``column``
-island gives 70 and keeps 80, the ``mark`` island gives 65 and keeps 81,
-and eight regular islands give nine buffers, two of them from ``x05y00``.
-By unit, taking each island to the unit with the most cells around it
-(``scripts/spare_report.py`` on the two final DEFs):
+The ECO revision uses 143 of them (section Revisions). The ``column``
+island gives 68 and keeps 82, the ``mark`` island gives 65 and keeps 81,
+and seven regular islands give eight buffers and two flops, two buffers and
+both flops from ``x05y00``. The table gives them by unit for the release 1.2.1
+layouts, taking each island to the unit with the most cells around it
+(``scripts/spare_report.py`` on the two final DEFs). It was not made again
+for release 1.2.2, whose floorplan moved the lanes, so its shares may have
+changed, and release 1.2.2 uses one spare fewer.
 
 ===================  =======  ======  ===============  =====
 Unit                 Islands  Spares  Used by the ECO  Left
@@ -846,12 +864,16 @@ output and FIFO      4        92      0                92
 solver lanes 0 to 3  31       713     0                713
 ===================  =======  ======  ===============  =====
 
-A comparison of the two revisions' GDS, layer by layer (``make
-eco-masks``), finds 6 of the 34 layers changed: Via1, Metal2, Via2,
-Metal3, Via3 and Metal4. Every front-end layer, Metal1, Via4, Metal5,
-TopVia1 and TopMetal1 are those of the base, and the layout has no TopVia2
-or TopMetal2 shape. The base's front-end masks, its Metal1 mask and its
-masks from Via4 up therefore serve both revisions.
+The frozen check of the ECO revision's whole sign-off run compares its final
+DEF with the base's and finds no change in the base layers, the clock tree or
+the wiring on Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2, and no
+cell added, removed, moved or resized. The comparison of the two revisions'
+GDS, layer by layer (``make eco-masks``), was not repeated on release 1.2.2.
+On release 1.2.1 it found 6 of the 34 layers changed: Via1, Metal2, Via2,
+Metal3, Via3 and Metal4. Every front-end layer, Metal1, Via4, Metal5, TopVia1
+and TopMetal1 were those of the base, and the layout had no TopVia2 or
+TopMetal2 shape. The base's front-end masks, its Metal1 mask and its masks
+from Via4 up should therefore serve both revisions again.
 
 Checks
 ======
@@ -883,11 +905,13 @@ to output. Every figure of the block must be matched within 3% or 10 ps.
 The ports are driven and loaded as a chip may do it, on a grid that spans
 the models' tables within the design rules. The input slews are 0, 1.0 and
 2.49 ns, on the clock pins and the other inputs alike, and the loads on the
-outputs are 0, 0.1 and 0.26 pF. The tables run from 0 to between 2.492 and
+outputs are 0, 0.1 and 0.26 pF. The tables run from 0 to about 2.5 ns and
+from each output's own capacitance to 0.3 pF, and the design rules allow a
+transition of 2.5 ns and 0.3 pF on an output. In the release 1.2.1 models,
+the last whose tables were read, the slew axes ended between 2.492 and
 2.500 ns (2.492 ns in the data slew of rst_core_n's setup arcs, 2.495 ns in
-the arcs of clk_mem) and from each output's own capacitance (at most
-0.050 pF, score_data[11] at slow) to 0.3 pF, and the design rules
-allow a transition of 2.5 ns and 0.3 pF on an output. Each clock slew meets
+the arcs of clk_mem) and the largest output capacitance was 0.050 pF
+(score_data[11] at slow). Each clock slew meets
 each data slew at the inputs and each load at the outputs, and the
 constraints' own point (no slew, 20 fF) follows. Seven points lie off that
 grid. In four the two clock pins are driven apart
@@ -898,29 +922,29 @@ between the grid's slews and loads, where the models interpolate: 0.5 ns
 with 0.05 pF, 1.75 ns with 0.18 pF, and clock pins at 0.25 and 1.75 ns with
 0.25 ns and 0.18 pF. That gives 16 points for the inputs and 17 for the
 outputs. The largest differences, over all points and ports, were these
-(``make views-check`` and ``make eco-views-check`` on the release 1.2.1
+(``make views-check`` and ``make eco-views-check`` on the release 1.2.2
 layouts).
 
 ========  =================  =======================  =======================  =======================
 Revision  Corner             func                     shift                    capture
 ========  =================  =======================  =======================  =======================
-base      slow, max RC       4.8 ps (scan_out)        4.8 ps (scan_out)        4.8 ps (scan_out)
-base      typical, nom RC    2.9 ps (scan_out)        2.9 ps (scan_out)        2.9 ps (scan_out)
-base      fast, min RC       1.9 ps (rst_core_n)      1.9 ps (rst_core_n)      1.9 ps (rst_core_n)
-ECO       slow, max RC       4.8 ps (scan_out)        4.8 ps (scan_out)        4.8 ps (scan_out)
-ECO       typical, nom RC    3.0 ps (scan_out)        3.0 ps (scan_out)        3.0 ps (scan_out)
-ECO       fast, min RC       1.9 ps (rst_core_n)      1.9 ps (rst_core_n)      1.9 ps (rst_core_n)
+base      slow, max RC       4.1 ps (scan_out)        4.1 ps (scan_out)        4.1 ps (scan_out)
+base      typical, nom RC    2.6 ps (scan_out)        2.6 ps (scan_out)        2.6 ps (scan_out)
+base      fast, min RC       2.0 ps (scan_out)        2.0 ps (scan_out)        2.0 ps (scan_out)
+ECO       slow, max RC       4.1 ps (scan_out)        4.1 ps (scan_out)        4.1 ps (scan_out)
+ECO       typical, nom RC    2.6 ps (scan_out)        2.6 ps (scan_out)        2.6 ps (scan_out)
+ECO       fast, min RC       2.0 ps (scan_out)        2.0 ps (scan_out)        2.0 ps (scan_out)
 ========  =================  =======================  =======================  =======================
 
 Every check passed, with 3,900 figures in func and 3,932 in shift and
-capture. The largest difference, 4.8 ps, is 0.10% of its figure, a latest
-clock to output of scan_out[6] at a clock slew of 0.5 ns and 0.05 pF, one of
-the points between the grid's. The largest at each clock slew of the grid
-(0, 1.0 and 2.49 ns) is 4.6 or 4.7 ps, and with the clock pins apart 4.2 to
-4.7 ps, so the differences do not grow towards the edges of the grid. In
-proportion, over the figures of at least 0.1 ns, the largest is 1.3%, 1.8 ps
-on a setup of rst_core_n of -0.139 ns at fast with the clock pins apart
-(-0.138 ns in the ECO revision), which the bound of 10 ps admits.
+capture. The largest difference, 4.1 ps, is at most 0.10% of its figure, a
+latest clock to output of scan_out at slow. It is the same at each clock
+slew of the grid (0, 1.0 and 2.49 ns), and with the clock pins apart it is
+3.8 to 4.1 ps, so the differences do not grow towards the edges of the
+grid. In proportion, over the figures of at least 0.1 ns, the largest is
+0.7%, 1.1 ps on a setup of rst_core_n of +0.155 ns at typical in the base,
+and 0.8%, 1.4 ps on one of -0.169 ns in the ECO revision, which the bound of
+10 ps admits.
 
 Each model fault below was seen to fail, the first two at the constraints'
 point and the next two only at the far end of a table:
@@ -941,7 +965,8 @@ What was not checked
 
 * Slews and loads other than the 33 points, in particular beyond the
   tables (about 2.49 ns, 0.3 pF), where the models extrapolate. The grid's
-  2.49 ns lies just inside every table, clk_mem's included.
+  2.49 ns lay just inside every table of the release 1.2.1 models, clk_mem's
+  included (section Checks).
 * No fault input was made that only the points with the clock pins apart
   would catch; a model arc on the wrong clock pin already fails on the
   clock name at every point.
@@ -957,11 +982,11 @@ What was not checked
 * The GDS and the netlist of the views beyond the blocks' own sign-off.
   The sign-off runs' DRC (590 rules of the kit's deck, the macros as black
   boxes) and LVS passed on the same layouts. The kit's extra DRC rules,
-  which those runs leave out, were not run on the release 1.2.1 GDS (they
+  which those runs leave out, were not run on the release 1.2.2 GDS (they
   passed with no marker on release 1.1's, run record "Extra DRC rules").
 * The clock rule's double spacing. Sign-off's routing check holds the nets
   of a non-default rule to the LEF's spacing, not to the rule's, so the
-  spacing that the route and the ECO routing keep from the 365 rule nets
-  is the router's alone.
+  spacing that the route and the ECO routing keep from the rule nets is
+  the router's alone.
 * The reset bound of one period, which the models cannot hold (section
   Resets).
