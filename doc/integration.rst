@@ -231,8 +231,8 @@ chip's drop above the pins comes on top.
 
 Where the base draws its power, from ``make power-breakdown`` on its whole
 sign-off run (the same activity and parasitics as sign-off's figure, whose
-total it equals; ``reports/power/power_breakdown.rpt`` of ``build/rxd``, and
-the ECO revision's in that of ``build/eco/tree/build/rxd``, 92.552 mW)::
+total it equals; ``runs/power/base-1.2.2.rpt``, and the ECO revision's in
+``runs/power/eco-1.2.2.rpt``, 92.552 mW)::
 
     group                                                     mW       %
     clock network                                         49.985   54.02
