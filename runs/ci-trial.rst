@@ -66,6 +66,8 @@ aecf03c     pass          1,941 s   release 1.2's first layouts, with the power
 a1bca13     pass          2,666 s   release 1.2.2's error-bound test with the
                                     solver unit bench and its mutant run, beside
                                     the whole sign-off runs of both revisions
+e382183     pass          2,686 s   the ECO's capture flops beside cs9's pins,
+                                    beside the revisions' project checks
 ==========  ============  ========  ==============================================
 
 CI thus stays near the 30 minutes that it aims at, with the flow to GDS,
