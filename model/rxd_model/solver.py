@@ -1,4 +1,5 @@
-"""Solver operation list: LDL' of A, forward substitution, weighted norm, back substitution and error-bound test."""
+"""Solver operation list: LDL' of A, forward substitution, weighted norm, back substitution, and the
+conditioning and error-bound tests."""
 
 from dataclasses import dataclass
 from decimal import Decimal, localcontext
@@ -10,7 +11,14 @@ SIZE = 6
 # The error-bound test works in 1/32 of a binary order of magnitude
 LOG_UNITS = 32
 NORM_LIMIT = 8480
-RATIO_LIMIT = 13 * LOG_UNITS
+
+# The conditioning test: the lower bound of the smallest eigenvalue of the
+# factors' correlation matrix must be at least 2^-14
+CONDITION_LIMIT = 14 * LOG_UNITS
+
+# Column sums of the conditioning test, in units of 2^-10, saturating
+COLUMN_FRACTION_BITS = 10
+COLUMN_SUM_LIMIT = (1 << 24) - 1
 
 
 def _ceil_log_units(numerator, denominator):
@@ -46,6 +54,17 @@ LOG_DOWN = tuple(_floor_log_units(32 + k, 32) for k in range(32))
 LOG_ADD = tuple(_add_entry(k) for k in range(64))
 
 
+def _power_entry(f):
+    """ceil(128 * 2**(f / 32)), the mantissa of a term 32 * q + f units, rounded up."""
+    n = 128
+    while (n ** LOG_UNITS) < (128 ** LOG_UNITS) * (1 << f):
+        n += 1
+    return n
+
+
+POWER_UP = tuple(_power_entry(f) for f in range(32))
+
+
 def log_up(word):
     """32 * log2 of the word's magnitude, biased by 32 * 127, rounded up to the top five mantissa bits."""
     return LOG_UNITS * exponent_of(word) + LOG_UP[(word >> 18) & 0x1F]
@@ -61,6 +80,22 @@ def log_add(total, term):
     return max(total, term) + LOG_ADD[min(gap >> 2, 63)]
 
 
+def column_term(units):
+    """Upper bound of 2**(units / 32) in units of 2^-10, at least 1 and saturating."""
+    q, f = divmod(units, LOG_UNITS)
+    shift = q + COLUMN_FRACTION_BITS - 7
+    if shift >= 0:
+        return min(POWER_UP[f] << min(shift, 24), COLUMN_SUM_LIMIT)
+    return -((-POWER_UP[f]) >> -shift)
+
+
+def column_log(total):
+    """Upper bound of 32 * log2(1 + total * 2^-10) for a column sum."""
+    word = (1 << COLUMN_FRACTION_BITS) + total
+    top = word.bit_length() - 1
+    return LOG_UNITS * (top - COLUMN_FRACTION_BITS) + LOG_UP[(word >> (top - 5)) & 0x1F]
+
+
 @dataclass
 class SolverResult:
     score: int
@@ -68,9 +103,12 @@ class SolverResult:
     reciprocals: list
     solution: list
     norm_log: object
+    ratio_log: int
+    column_sums: list
+    column_log: int
     operations: int
     pivot_bad: bool
-    ratio_bad: bool
+    condition_bad: bool
     bound_bad: bool
     invalid: bool
 
@@ -175,12 +213,31 @@ def solve(a_words, b_words):
 
     pivot_bad = any(pivot_fails(pivot) for pivot in d)
 
-    # A pivot whose diagonal entry may be 2^13 times larger marks a background
-    # that is singular within FP32 rounding, whatever the centre
-    ratio_bad = any(log_up(A[j][j]) - log_down(d[j]) > RATIO_LIMIT for j in range(SIZE))
+    # Conditioning test: the pivots' ratios A[j][j] / d[j] summed in order
+    # d1 to d5 (d0 is A[0][0]), and for each column j the sum of
+    # L[i][j]^2 * A[j][j] / A[i][i] below the diagonal
+    ratio_log = 0
+    for j in range(1, SIZE):
+        ratio_log = log_add(ratio_log, log_up(A[j][j]) - log_down(d[j]))
+    column_sums = []
+    lower_infinite = False
+    for j in range(SIZE - 1):
+        total = 0
+        for i in range(j + 1, SIZE):
+            exponent = exponent_of(L[i][j])
+            if exponent == 0xFF:
+                lower_infinite = True
+            if exponent in (0, 0xFF):
+                continue
+            units = 2 * log_up(L[i][j]) + log_up(A[j][j]) - log_down(A[i][i]) - 2 * LOG_UNITS * 127
+            total = min(total + column_term(units), COLUMN_SUM_LIMIT)
+        column_sums.append(total)
+    columns = sum(column_log(total) for total in column_sums)
+    condition_bad = lower_infinite or ratio_log + columns > CONDITION_LIMIT
 
-    invalid = pivot_bad or ratio_bad or bound_bad or not is_finite(score)
+    invalid = pivot_bad or condition_bad or bound_bad or not is_finite(score)
 
     return SolverResult(score=score, pivots=d, reciprocals=r, solution=x, norm_log=norm_log,
-                        operations=operations, pivot_bad=pivot_bad, ratio_bad=ratio_bad, bound_bad=bound_bad,
-                        invalid=invalid)
+                        ratio_log=ratio_log, column_sums=column_sums, column_log=columns,
+                        operations=operations, pivot_bad=pivot_bad, condition_bad=condition_bad,
+                        bound_bad=bound_bad, invalid=invalid)
