@@ -4,7 +4,8 @@
 // load is registered at the lane's inputs. It writes the context that the
 // previous frame's pixel has just left, and its frame starts in the cycle
 // after the registered load's last word. Beside its words each context keeps
-// a reciprocal seed, the diagonal of A and the error-bound sum of its pixel.
+// a reciprocal seed, the diagonal of A, the error-bound sum and the sums of
+// the conditioning test of its pixel.
 module rxd_lane
   import rxd_schedule_pkg::*;
 #(
@@ -252,9 +253,12 @@ module rxd_lane
   logic [LATENCY-1:0] emit_q;
   logic [LATENCY-1:0] capture_q;
   logic [LATENCY-1:0] norm_q;
+  logic [LATENCY-1:0] lower_q;
+  logic [LATENCY-1:0] column_last_q;
   logic [LATENCY-1:0] context_q;
   logic [LATENCY-1:0][REGISTER_BITS-1:0] destination_q;
   logic [LATENCY-2:0][2:0] diagonal_index_q;
+  logic [LATENCY-2:0][2:0] row_index_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -262,11 +266,13 @@ module rxd_lane
       emit_q <= '0;
       capture_q <= '0;
       norm_q <= '0;
+      lower_q <= '0;
     end else begin
       write_q <= {write_q[LATENCY-2:0], issue_q.valid && issue_q.write};
       emit_q <= {emit_q[LATENCY-2:0], issue_q.valid && issue_q.emit};
       capture_q <= {capture_q[LATENCY-2:0], issue_q.valid && issue_q.capture};
       norm_q <= {norm_q[LATENCY-2:0], issue_q.valid && issue_q.norm};
+      lower_q <= {lower_q[LATENCY-2:0], issue_q.valid && issue_q.lower};
     end
   end
 
@@ -274,12 +280,16 @@ module rxd_lane
     context_q <= {context_q[LATENCY-2:0], issue_context_q};
     destination_q <= {destination_q[LATENCY-2:0], issue_q.destination};
     diagonal_index_q <= {diagonal_index_q[LATENCY-3:0], issue_q.diagonal_index};
+    row_index_q <= {row_index_q[LATENCY-3:0], issue_q.row_index};
+    column_last_q <= {column_last_q[LATENCY-2:0], issue_q.column_last};
   end
 
   logic writeback_write;
   logic writeback_emit;
   logic writeback_capture;
   logic writeback_norm;
+  logic writeback_lower;
+  logic writeback_column_last;
   logic writeback_context;
   logic [REGISTER_BITS-1:0] writeback_destination;
 
@@ -287,6 +297,8 @@ module rxd_lane
   assign writeback_emit = emit_q[LATENCY-1];
   assign writeback_capture = capture_q[LATENCY-1];
   assign writeback_norm = norm_q[LATENCY-1];
+  assign writeback_lower = lower_q[LATENCY-1];
+  assign writeback_column_last = column_last_q[LATENCY-1];
   assign writeback_context = context_q[LATENCY-1];
   assign writeback_destination = destination_q[LATENCY-1];
 
@@ -414,25 +426,37 @@ module rxd_lane
     3, 3, 3, 3, 2, 2, 2, 2, 2, 2, 2, 2, 2, 1, 1, 1,
     1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1
   };
+  localparam logic [7:0] POWER_UP [32] = '{
+    128, 131, 134, 137, 140, 143, 146, 149, 153, 156, 159, 163, 166, 170, 174, 178,
+    182, 185, 190, 194, 198, 202, 207, 211, 216, 220, 225, 230, 235, 240, 246, 251
+  };
   localparam logic [14:0] NORM_LIMIT = 15'd8480;
-  localparam logic [13:0] RATIO_LIMIT = 14'd416;
+  localparam logic signed [15:0] CONDITION_LIMIT = 16'sd448;
+  localparam logic [23:0] COLUMN_SUM_LIMIT = 24'hFF_FFFF;
 
   // diagonal entry of the write-back's term or pivot
 
-  // The log of A[i][i] and its half are formed in the cycle before the
-  // write-back, to keep the diagonal select off the log-add path
+  // The logs of A[i][i] (and of A[j][j] for an L[i][j]) and the half of the
+  // first are formed in the cycle before the write-back, to keep the diagonal
+  // selects off the log-add paths
   logic [12:0] diagonal;
+  logic [12:0] row_diagonal;
   logic [13:0] diagonal_log;
   logic [13:0] diagonal_log_q;
   logic [12:0] diagonal_half_q;
+  logic [13:0] row_log_q;
   logic [13:0] solution_log;
   logic [13:0] term;
 
   always_comb begin
     diagonal = '0;
+    row_diagonal = '0;
     for (int i = 0; i < 6; i++) begin
       if (diagonal_index_q[LATENCY-2] == 3'(i)) begin
         diagonal = diagonal_q[context_q[LATENCY-2]][i];
+      end
+      if (row_index_q[LATENCY-2] == 3'(i)) begin
+        row_diagonal = diagonal_q[context_q[LATENCY-2]][i];
       end
     end
   end
@@ -440,9 +464,12 @@ module rxd_lane
   assign diagonal_log = {1'b0, diagonal[12:5], 5'd0} + 14'(LOG_UP[diagonal[4:0]]);
 
   always_ff @(posedge clk) begin
-    if (norm_q[LATENCY-2] || capture_q[LATENCY-2]) begin
+    if (norm_q[LATENCY-2] || capture_q[LATENCY-2] || lower_q[LATENCY-2]) begin
       diagonal_log_q <= diagonal_log;
       diagonal_half_q <= 13'((diagonal_log + 14'd1) >> 1);
+    end
+    if (lower_q[LATENCY-2]) begin
+      row_log_q <= {1'b0, row_diagonal[12:5], 5'd0} + 14'(LOG_DOWN[row_diagonal[4:0]]);
     end
   end
 
@@ -495,6 +522,138 @@ module rxd_lane
     end
   end
 
+
+  // conditioning test: the pivots' ratios and the factors' column sums
+
+  function automatic logic signed [15:0] log_add(input logic signed [15:0] total,
+                                                 input logic signed [15:0] addend);
+    logic above;
+    logic [15:0] gap;
+    logic [5:0] step;
+    above = total >= addend;
+    gap = (above ? total - addend : addend - total) >> 2;
+    step = gap[15:6] != '0 ? 6'd63 : gap[5:0];
+    return (above ? total : addend) + 16'(LOG_ADD[step]);
+  endfunction
+
+  // Upper bound of 32 * log2(1 + total * 2^-10) of a column sum
+  function automatic logic [8:0] column_log_of(input logic [23:0] total);
+    logic [24:0] word;
+    logic [4:0] top;
+    logic [4:0] mantissa;
+    word = 25'd1024 + 25'(total);
+    top = 5'd10;
+    for (int b = 11; b < 25; b++) begin
+      if (word[b]) begin
+        top = 5'(b);
+      end
+    end
+    mantissa = 5'(word >> (top - 5'd5));
+    return {top - 5'd10, 5'd0} + 9'(LOG_UP[mantissa]);
+  endfunction
+
+  // The ratio A[j][j] / d[j] of each captured pivot, log-added into the
+  // context's sum; d[0] is A[0][0], whose ratio 1 is the sum's start
+  logic signed [15:0] pivot_ratio;
+  logic [1:0][15:0] ratio_log_q;
+
+  assign pivot_ratio = 16'(diagonal_log_q) - 16'({fma_result[30:23], LOG_DOWN[fma_result[22:18]]});
+
+  // L[i][j]^2 * A[j][j] / A[i][i] of each written-back L, in 1/32 of a
+  // binary order, then as a multiple of 2^-10 rounded up (at least 1)
+  logic signed [15:0] lower_units;
+  logic signed [10:0] lower_order;
+  logic signed [10:0] lower_shift;
+  logic [7:0] lower_mantissa;
+  logic [23:0] lower_value;
+  logic lower_present;
+  logic lower_infinite;
+
+  assign lower_units = 16'({solution_log, 1'b0}) + 16'(diagonal_log_q) - 16'(row_log_q) - 16'sd8128;
+  assign lower_order = 11'(lower_units >>> 5);
+  assign lower_shift = lower_order + 11'sd3;
+  assign lower_mantissa = POWER_UP[lower_units[4:0]];
+
+  always_comb begin
+    if (lower_shift > 11'sd16) begin
+      lower_value = COLUMN_SUM_LIMIT;
+    end else if (lower_shift >= 11'sd0) begin
+      lower_value = 24'(lower_mantissa) << lower_shift[4:0];
+    end else if (lower_shift >= -11'sd8) begin
+      lower_value = 24'((9'(lower_mantissa) + (9'd1 << (-lower_shift)) - 9'd1) >> (-lower_shift));
+    end else begin
+      lower_value = 24'd1;
+    end
+  end
+
+  // A zero exponent field gives no term; an infinite or NaN L marks the score
+  assign lower_present = writeback_lower && fma_result[30:23] != 8'd0 && fma_result[30:23] != 8'hFF;
+  assign lower_infinite = writeback_lower && fma_result[30:23] == 8'hFF;
+
+  // The term is added one cycle after the write-back, and the finished
+  // column's log one cycle after that
+  logic lower_step_q;
+  logic lower_add_q;
+  logic lower_last_q;
+  logic lower_context_q;
+  logic [23:0] lower_value_q;
+  logic [1:0][23:0] column_sum_q;
+  logic [24:0] column_total;
+  logic [23:0] column_next;
+  logic column_done_q;
+  logic column_done_context_q;
+  logic [23:0] column_done_sum_q;
+  logic [1:0][11:0] column_log_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lower_step_q <= 1'b0;
+      column_done_q <= 1'b0;
+    end else begin
+      lower_step_q <= writeback_lower;
+      column_done_q <= lower_step_q && lower_last_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (writeback_lower) begin
+      lower_add_q <= lower_present;
+      lower_last_q <= writeback_column_last;
+      lower_context_q <= writeback_context;
+      lower_value_q <= lower_value;
+    end
+  end
+
+  assign column_total = 25'(column_sum_q[lower_context_q]) + 25'(lower_add_q ? lower_value_q : 24'd0);
+  assign column_next = column_total > 25'(COLUMN_SUM_LIMIT) ? COLUMN_SUM_LIMIT : column_total[23:0];
+
+  always_ff @(posedge clk) begin
+    if (lower_step_q && lower_last_q) begin
+      column_done_context_q <= lower_context_q;
+      column_done_sum_q <= column_next;
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_condition
+    always_ff @(posedge clk) begin
+      if (load_first && load_target == 1'(c)) begin
+        ratio_log_q[c] <= '0;
+      end else if (writeback_capture && writeback_context == 1'(c)) begin
+        ratio_log_q[c] <= log_add(ratio_log_q[c], pivot_ratio);
+      end
+      if (load_first && load_target == 1'(c)) begin
+        column_sum_q[c] <= '0;
+      end else if (lower_step_q && lower_context_q == 1'(c)) begin
+        column_sum_q[c] <= lower_last_q ? 24'd0 : column_next;
+      end
+      if (load_first && load_target == 1'(c)) begin
+        column_log_q[c] <= '0;
+      end else if (column_done_q && column_done_context_q == 1'(c)) begin
+        column_log_q[c] <= column_log_q[c] + 12'(column_log_of(column_done_sum_q));
+      end
+    end
+  end
+
   // marks
 
   logic load_pivot_bad;
@@ -502,8 +661,8 @@ module rxd_lane
   logic solution_infinite;
   logic score_infinite;
   logic [12:0] score_log;
-  logic ratio_bad;
   logic bound_bad;
+  logic condition_bad;
 
   assign load_pivot_bad = load_pivot_valid && pivot_fails(load_pivot);
   assign result_pivot_bad = writeback_capture && pivot_fails(fma_result);
@@ -514,11 +673,13 @@ module rxd_lane
   // 127 * 32 in the score's, so the bound of 2^11 becomes NORM_LIMIT = 8480
   assign score_log = {fma_result[30:23], LOG_DOWN[fma_result[22:18]]};
 
-  // Ratio guard: A[j][j] may be 2^13 times d[j] or more. A[0][0] is d[0]
-  // itself, so the loaded pivot never fails it.
-  assign ratio_bad = writeback_capture && diagonal_log_q > 14'(score_log) + RATIO_LIMIT;
   assign bound_bad = norm_present_q[writeback_context]
                      && {norm_log, 1'b0} > 15'(score_log) + NORM_LIMIT;
+
+  // Conditioning test: the lower bound of the smallest eigenvalue of the
+  // factors' correlation matrix may be below 2^-14
+  assign condition_bad = $signed(ratio_log_q[writeback_context])
+                         + $signed({4'd0, column_log_q[writeback_context]}) > CONDITION_LIMIT;
 
   // side bits of each context
 
@@ -541,7 +702,7 @@ module rxd_lane
           first_strip_q[c] <= load_first_strip_q;
           invalid_q[c] <= load_mark_q;
         end else begin
-          if ((result_pivot_bad || ratio_bad || solution_infinite) && writeback_context == 1'(c)) begin
+          if ((result_pivot_bad || solution_infinite || lower_infinite) && writeback_context == 1'(c)) begin
             invalid_q[c] <= 1'b1;
           end
           if (writeback_emit && writeback_context == 1'(c)) begin
@@ -559,7 +720,7 @@ module rxd_lane
 
   assign result_valid = writeback_emit && score_q[writeback_context];
   assign result_score = fma_result;
-  assign result_invalid = invalid_q[writeback_context] || score_infinite || bound_bad;
+  assign result_invalid = invalid_q[writeback_context] || score_infinite || bound_bad || condition_bad;
   assign result_last_row = last_row_q[writeback_context];
   assign result_first_strip = first_strip_q[writeback_context];
 

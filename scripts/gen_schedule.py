@@ -24,7 +24,10 @@ Timing model of the lane (cycles counted from slot 0 of the pixel's frame 0):
   the Newton operations read one cycle later at the earliest;
 * every term of the error-bound test (y5 and the x written back with the norm
   flag) reaches the lane's accumulator before the score operation is written
-  back, where the lane hands the score to the output.
+  back, where the lane hands the score to the output;
+* the conditioning test adds each L[i][j] as it is written back into one
+  column sum of the context, so the L of a column are all written back before
+  any L of the next column, and the last of each column carries a flag.
 
 The schedule is found by a seeded min-conflicts repair search (operations are
 placed by deadline and evict the operations that they collide with). Seeds
@@ -67,6 +70,7 @@ class Operation:
     text: str
     capture: bool = False
     norm: int = -1
+    lower: tuple = None
     predecessors: list = field(default_factory=list)
     successors: list = field(default_factory=list)
 
@@ -122,7 +126,7 @@ def build_operations():
                             "W%d%d" % (i, k), "L%d%d" % (j, k), acc, negate=True).name
             alias["W%d%d" % (i, j)] = value(acc)
             issue("L%d%d" % (i, j), "L%d%d = MUL(W%d%d, r%d)" % (i, j, i, j, j),
-                  "W%d%d" % (i, j), "r%d" % j, MINUS_ZERO)
+                  "W%d%d" % (i, j), "r%d" % j, MINUS_ZERO).lower = (i, j)
 
     # Forward substitution
     alias["z0"] = "b0"
@@ -587,12 +591,35 @@ def find_schedule(graph, slots, load_cycles, frames, seeds, budget):
 
 
 def diagonal_index(operation):
-    """Index of the diagonal entry A[i][i] that the write-back's test reads."""
+    """Index of the diagonal entry A[i][i] that the write-back's test reads (A[j][j] for L[i][j])."""
     if operation.norm >= 0:
         return operation.norm
     if operation.capture:
         return int(operation.name[1])
+    if operation.lower is not None:
+        return operation.lower[1]
     return 0
+
+
+def row_index(operation):
+    """Row i of an L[i][j], whose A[i][i] the conditioning test reads."""
+    return operation.lower[0] if operation.lower is not None else 0
+
+
+def column_lasts(graph, cycle_of):
+    """Names of the last L written back in each column; exits if two columns interleave."""
+    columns = {}
+    for operation in graph.operations:
+        if operation.lower is not None:
+            columns.setdefault(operation.lower[1], []).append(cycle_of[operation.name])
+    lasts = set()
+    for j in sorted(columns):
+        if j + 1 in columns and max(columns[j]) >= min(columns[j + 1]):
+            sys.exit("gen_schedule: the L of column %d are not all written back before column %d" % (j, j + 1))
+    for operation in graph.operations:
+        if operation.lower is not None and cycle_of[operation.name] == max(columns[operation.lower[1]]):
+            lasts.add(operation.name)
+    return lasts
 
 
 def width(count):
@@ -656,6 +683,9 @@ def emit_package(graph, schedule, allocation, frames, command):
     lines.append("    logic norm;")
     lines.append("    logic emit;")
     lines.append("    logic [2:0] diagonal_index;")
+    lines.append("    logic lower;")
+    lines.append("    logic column_last;")
+    lines.append("    logic [2:0] row_index;")
     for name in port_names:
         lines.append("    logic [%s_BITS-1:0] source_%s;" % (name, name.lower()))
     lines.append("    logic [REGISTER_BITS-1:0] destination;")
@@ -665,6 +695,7 @@ def emit_package(graph, schedule, allocation, frames, command):
     lines.append("    slot_t entry;")
     lines.append("    entry = '0;")
     lines.append("    case (slot)")
+    lasts = column_lasts(graph, allocation.cycle_of)
     by_slot = {}
     for operation in graph.operations:
         by_slot[allocation.cycle_of[operation.name] % slots] = operation
@@ -687,6 +718,9 @@ def emit_package(graph, schedule, allocation, frames, command):
             "1'b%d" % (operation.norm >= 0),
             "1'b%d" % (operation.name == graph.final_s),
             "3'd%d" % diagonal_index(operation),
+            "1'b%d" % (operation.lower is not None),
+            "1'b%d" % (operation.name in lasts),
+            "3'd%d" % row_index(operation),
         ]
         for name, index in zip(port_names, indices):
             fields.append("%s_BITS'(%d)" % (name, index))
