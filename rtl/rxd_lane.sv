@@ -426,13 +426,9 @@ module rxd_lane
     3, 3, 3, 3, 2, 2, 2, 2, 2, 2, 2, 2, 2, 1, 1, 1,
     1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1
   };
-  localparam logic [7:0] POWER_UP [32] = '{
-    128, 131, 134, 137, 140, 143, 146, 149, 153, 156, 159, 163, 166, 170, 174, 178,
-    182, 185, 190, 194, 198, 202, 207, 211, 216, 220, 225, 230, 235, 240, 246, 251
-  };
   localparam logic [14:0] NORM_LIMIT = 15'd8480;
-  localparam logic signed [15:0] CONDITION_LIMIT = 16'sd448;
-  localparam logic [23:0] COLUMN_SUM_LIMIT = 24'hFF_FFFF;
+  localparam logic signed [14:0] CONDITION_LIMIT = 15'sd448;
+  localparam logic [9:0] COLUMN_LOG_LIMIT = 10'd1023;
 
   // diagonal entry of the write-back's term or pivot
 
@@ -525,112 +521,95 @@ module rxd_lane
 
   // conditioning test: the pivots' ratios and the factors' column sums
 
-  function automatic logic signed [15:0] log_add(input logic signed [15:0] total,
-                                                 input logic signed [15:0] addend);
+  // Upper bound of the log of the sum of two magnitudes given by their logs
+  function automatic logic signed [14:0] log_add(input logic signed [14:0] total,
+                                                 input logic signed [14:0] addend);
     logic above;
-    logic [15:0] gap;
+    logic [14:0] gap;
     logic [5:0] step;
     above = total >= addend;
     gap = (above ? total - addend : addend - total) >> 2;
-    step = gap[15:6] != '0 ? 6'd63 : gap[5:0];
-    return (above ? total : addend) + 16'(LOG_ADD[step]);
+    step = gap[14:6] != '0 ? 6'd63 : gap[5:0];
+    return (above ? total : addend) + 15'(LOG_ADD[step]);
   endfunction
 
-  // Upper bound of 32 * log2(1 + total * 2^-10) of a column sum
-  function automatic logic [8:0] column_log_of(input logic [23:0] total);
-    logic [24:0] word;
-    logic [4:0] top;
-    logic [4:0] mantissa;
-    word = 25'd1024 + 25'(total);
-    top = 5'd10;
-    for (int b = 11; b < 25; b++) begin
-      if (word[b]) begin
-        top = 5'(b);
-      end
-    end
-    mantissa = 5'(word >> (top - 5'd5));
-    return {top - 5'd10, 5'd0} + 9'(LOG_UP[mantissa]);
-  endfunction
+  // Each write-back's term is registered first and log-added into its sum
+  // in the next cycle: the ratio A[j][j] / d[j] of a captured pivot into the
+  // context's ratio sum (d[0] is A[0][0], whose ratio 1 is the sum's start),
+  // and L[i][j]^2 * A[j][j] / A[i][i] of a written-back L into the column sum
+  logic ratio_step_q;
+  logic ratio_context_q;
+  logic [14:0] pivot_ratio_q;
+  logic [1:0][14:0] ratio_log_q;
+  logic [14:0] next_ratio_log;
 
-  // The ratio A[j][j] / d[j] of each captured pivot, log-added into the
-  // context's sum; d[0] is A[0][0], whose ratio 1 is the sum's start
-  logic signed [15:0] pivot_ratio;
-  logic [1:0][15:0] ratio_log_q;
-
-  assign pivot_ratio = 16'(diagonal_log_q) - 16'({fma_result[30:23], LOG_DOWN[fma_result[22:18]]});
-
-  // L[i][j]^2 * A[j][j] / A[i][i] of each written-back L, in 1/32 of a
-  // binary order, then as a multiple of 2^-10 rounded up (at least 1)
-  logic signed [15:0] lower_units;
-  logic signed [10:0] lower_order;
-  logic signed [10:0] lower_shift;
-  logic [7:0] lower_mantissa;
-  logic [23:0] lower_value;
-  logic lower_present;
-  logic lower_infinite;
-
-  assign lower_units = 16'({solution_log, 1'b0}) + 16'(diagonal_log_q) - 16'(row_log_q) - 16'sd8128;
-  assign lower_order = 11'(lower_units >>> 5);
-  assign lower_shift = lower_order + 11'sd3;
-  assign lower_mantissa = POWER_UP[lower_units[4:0]];
-
-  always_comb begin
-    if (lower_shift > 11'sd16) begin
-      lower_value = COLUMN_SUM_LIMIT;
-    end else if (lower_shift >= 11'sd0) begin
-      lower_value = 24'(lower_mantissa) << lower_shift[4:0];
-    end else if (lower_shift >= -11'sd8) begin
-      lower_value = 24'((9'(lower_mantissa) + (9'd1 << (-lower_shift)) - 9'd1) >> (-lower_shift));
-    end else begin
-      lower_value = 24'd1;
-    end
-  end
-
-  // A zero exponent field gives no term; an infinite or NaN L marks the score
-  assign lower_present = writeback_lower && fma_result[30:23] != 8'd0 && fma_result[30:23] != 8'hFF;
-  assign lower_infinite = writeback_lower && fma_result[30:23] == 8'hFF;
-
-  // The term is added one cycle after the write-back, and the finished
-  // column's log one cycle after that
   logic lower_step_q;
   logic lower_add_q;
   logic lower_last_q;
   logic lower_context_q;
-  logic [23:0] lower_value_q;
-  logic [1:0][23:0] column_sum_q;
-  logic [24:0] column_total;
-  logic [23:0] column_next;
-  logic column_done_q;
-  logic column_done_context_q;
-  logic [23:0] column_done_sum_q;
-  logic [1:0][11:0] column_log_q;
+  logic [14:0] lower_units_q;
+  logic lower_infinite;
+
+  // A zero exponent field gives no term; an infinite or NaN L marks the score
+  assign lower_infinite = writeback_lower && fma_result[30:23] == 8'hFF;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      ratio_step_q <= 1'b0;
       lower_step_q <= 1'b0;
+    end else begin
+      ratio_step_q <= writeback_capture;
+      lower_step_q <= writeback_lower;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (writeback_capture) begin
+      ratio_context_q <= writeback_context;
+      pivot_ratio_q <= 15'(diagonal_log_q) - 15'({fma_result[30:23], LOG_DOWN[fma_result[22:18]]});
+    end
+    if (writeback_lower) begin
+      lower_add_q <= fma_result[30:23] != 8'd0 && fma_result[30:23] != 8'hFF;
+      lower_last_q <= writeback_column_last;
+      lower_context_q <= writeback_context;
+      lower_units_q <= 15'({solution_log, 1'b0}) + 15'(diagonal_log_q) - 15'(row_log_q) - 15'd8128;
+    end
+  end
+
+  assign next_ratio_log = log_add(ratio_log_q[ratio_context_q], pivot_ratio_q);
+
+  // The column sum of the context: the first term of a column sets it and
+  // each later one is log-added. A finished column with a term adds the log
+  // of one plus its sum to the column log one cycle after its last term.
+  logic [1:0][14:0] column_sum_q;
+  logic [1:0] column_present_q;
+  logic [14:0] column_next;
+  logic column_done_q;
+  logic column_done_context_q;
+  logic column_done_present_q;
+  logic [14:0] column_done_sum_q;
+  logic [14:0] column_done_log;
+  logic [10:0] column_log_total;
+  logic [1:0][9:0] column_log_q;
+
+  assign column_next = column_present_q[lower_context_q]
+                       ? log_add(column_sum_q[lower_context_q], lower_units_q) : lower_units_q;
+  assign column_done_log = log_add(15'sd0, column_done_sum_q);
+  assign column_log_total = 11'(column_log_q[column_done_context_q]) + 11'(column_done_log[10:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       column_done_q <= 1'b0;
     end else begin
-      lower_step_q <= writeback_lower;
       column_done_q <= lower_step_q && lower_last_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (writeback_lower) begin
-      lower_add_q <= lower_present;
-      lower_last_q <= writeback_column_last;
-      lower_context_q <= writeback_context;
-      lower_value_q <= lower_value;
-    end
-  end
-
-  assign column_total = 25'(column_sum_q[lower_context_q]) + 25'(lower_add_q ? lower_value_q : 24'd0);
-  assign column_next = column_total > 25'(COLUMN_SUM_LIMIT) ? COLUMN_SUM_LIMIT : column_total[23:0];
-
-  always_ff @(posedge clk) begin
     if (lower_step_q && lower_last_q) begin
       column_done_context_q <= lower_context_q;
-      column_done_sum_q <= column_next;
+      column_done_present_q <= column_present_q[lower_context_q] || lower_add_q;
+      column_done_sum_q <= lower_add_q ? column_next : column_sum_q[lower_context_q];
     end
   end
 
@@ -638,18 +617,32 @@ module rxd_lane
     always_ff @(posedge clk) begin
       if (load_first && load_target == 1'(c)) begin
         ratio_log_q[c] <= '0;
-      end else if (writeback_capture && writeback_context == 1'(c)) begin
-        ratio_log_q[c] <= log_add(ratio_log_q[c], pivot_ratio);
+      end else if (ratio_step_q && ratio_context_q == 1'(c)) begin
+        ratio_log_q[c] <= next_ratio_log;
       end
-      if (load_first && load_target == 1'(c)) begin
-        column_sum_q[c] <= '0;
-      end else if (lower_step_q && lower_context_q == 1'(c)) begin
-        column_sum_q[c] <= lower_last_q ? 24'd0 : column_next;
+      if (lower_step_q && lower_add_q && lower_context_q == 1'(c)) begin
+        column_sum_q[c] <= column_next;
       end
       if (load_first && load_target == 1'(c)) begin
         column_log_q[c] <= '0;
-      end else if (column_done_q && column_done_context_q == 1'(c)) begin
-        column_log_q[c] <= column_log_q[c] + 12'(column_log_of(column_done_sum_q));
+      end else if (column_done_q && column_done_present_q && column_done_context_q == 1'(c)) begin
+        // The sum above the limit of 1023 fails the test in any case
+        column_log_q[c] <= $signed(column_done_log) > $signed({5'd0, COLUMN_LOG_LIMIT})
+                           || column_log_total > 11'(COLUMN_LOG_LIMIT) ? COLUMN_LOG_LIMIT : column_log_total[9:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_present_q <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (load_first && load_target == 1'(c)) begin
+          column_present_q[c] <= 1'b0;
+        end else if (lower_step_q && lower_context_q == 1'(c)) begin
+          column_present_q[c] <= lower_last_q ? 1'b0 : column_present_q[c] || lower_add_q;
+        end
       end
     end
   end
@@ -679,7 +672,7 @@ module rxd_lane
   // Conditioning test: the lower bound of the smallest eigenvalue of the
   // factors' correlation matrix may be below 2^-14
   assign condition_bad = $signed(ratio_log_q[writeback_context])
-                         + $signed({4'd0, column_log_q[writeback_context]}) > CONDITION_LIMIT;
+                         + $signed({5'd0, column_log_q[writeback_context]}) > CONDITION_LIMIT;
 
   // side bits of each context
 

@@ -21,19 +21,19 @@ package rxd_schedule_pkg;
   localparam int DIAGONAL_WORD [6] = '{0, 2, 5, 9, 14, 20};
 
   // port a sources
-  localparam int A_SOURCES = 26;
+  localparam int A_SOURCES = 24;
   localparam int A_BITS = 5;
-  localparam int A_SOURCE [A_SOURCES] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 10, 12, 13, 14, 15, 16, 18, 19, 20, 21, 22, 24, 25, 26, 27, SOURCE_BYPASS, SOURCE_SEED};
+  localparam int A_SOURCE [A_SOURCES] = '{0, 1, 3, 4, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 17, 19, 21, 22, 23, 24, 25, 26, SOURCE_BYPASS, SOURCE_SEED};
 
   // port b sources
-  localparam int B_SOURCES = 21;
+  localparam int B_SOURCES = 25;
   localparam int B_BITS = 5;
-  localparam int B_SOURCE [B_SOURCES] = '{0, 1, 2, 3, 4, 7, 8, 9, 10, 13, 14, 15, 16, 19, 21, 22, 24, 27, SOURCE_BYPASS, SOURCE_ONE, SOURCE_SEED};
+  localparam int B_SOURCE [B_SOURCES] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 13, 14, 16, 17, 21, 22, 23, 24, 25, 26, SOURCE_BYPASS, SOURCE_ONE, SOURCE_SEED};
 
   // port c sources
-  localparam int C_SOURCES = 26;
+  localparam int C_SOURCES = 27;
   localparam int C_BITS = 5;
-  localparam int C_SOURCE [C_SOURCES] = '{0, 2, 4, 5, 7, 8, 9, 10, 11, 12, 13, 14, 16, 17, 18, 19, 20, 22, 23, 24, 25, 26, SOURCE_BYPASS, SOURCE_ONE, SOURCE_MINUS_ZERO, SOURCE_SEED};
+  localparam int C_SOURCE [C_SOURCES] = '{0, 2, 4, 5, 7, 8, 9, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 22, 23, 24, 25, 26, 27, SOURCE_BYPASS, SOURCE_ONE, SOURCE_MINUS_ZERO, SOURCE_SEED};
 
   typedef struct packed {
     logic valid;
@@ -57,123 +57,123 @@ package rxd_schedule_pkg;
     slot_t entry;
     entry = '0;
     case (slot)
-      0: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(0), B_BITS'(20), C_BITS'(23), REGISTER_BITS'(0)};  // 0: e = NFMA(d0, x, 1.0)
-      1: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd3, 1'b1, 1'b1, 3'd5, A_BITS'(15), B_BITS'(7), C_BITS'(24), REGISTER_BITS'(0)};  // 121: L53 = MUL(W53, r3)
-      2: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(19), B_BITS'(7), C_BITS'(24), REGISTER_BITS'(26)};  // 122: y3 = MUL(z3, r3)
-      3: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(18), B_BITS'(0), C_BITS'(24), REGISTER_BITS'(9)};  // 123: y0 = MUL(z0, r0)
-      5: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(25), B_BITS'(18), C_BITS'(25), REGISTER_BITS'(0)};  // 5: x = FMA(x, e, x)
-      6: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd4, 1'b0, 1'b0, 3'd0, A_BITS'(22), B_BITS'(17), C_BITS'(8), REGISTER_BITS'(5)};  // 126: d4 += -W43*L43
-      7: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(15), B_BITS'(17), C_BITS'(18), REGISTER_BITS'(18)};  // 127: W54 += -W53*L43
-      8: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(24), B_BITS'(14), C_BITS'(24), REGISTER_BITS'(0)};  // 128: s = MUL(y0, z0)
-      10: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(0), B_BITS'(18), C_BITS'(23), REGISTER_BITS'(0)};  // 10: e = NFMA(d0, x, 1.0)
-      11: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(15), B_BITS'(0), C_BITS'(3), REGISTER_BITS'(8)};  // 131: d5 += -W53*L53
-      12: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(5), B_BITS'(20), C_BITS'(23), REGISTER_BITS'(0)};  // 132: e = NFMA(d4, x, 1.0)
-      13: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(21), B_BITS'(6), C_BITS'(22), REGISTER_BITS'(0)};  // 133: s = FMA(y1, z1, s)
-      14: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(23), B_BITS'(15), C_BITS'(7), REGISTER_BITS'(10)};  // 134: z4 += -L43*z3
-      15: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(0), B_BITS'(18), C_BITS'(0), REGISTER_BITS'(0)};  // 15: r0 = FMA(x, e, x)
-      16: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(0), B_BITS'(15), C_BITS'(13), REGISTER_BITS'(11)};  // 136: z5 += -L53*z3
-      17: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(25), B_BITS'(18), C_BITS'(25), REGISTER_BITS'(5)};  // 137: x = FMA(x, e, x)
-      18: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(17), B_BITS'(9), C_BITS'(22), REGISTER_BITS'(13)};  // 138: s = FMA(y2, z2, s)
-      20: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b1, 1'b0, 3'd1, A_BITS'(1), B_BITS'(18), C_BITS'(24), REGISTER_BITS'(1)};  // 20: L10 = MUL(W10, r0)
-      21: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b1, 1'b0, 3'd2, A_BITS'(3), B_BITS'(0), C_BITS'(24), REGISTER_BITS'(2)};  // 21: L20 = MUL(W20, r0)
-      22: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(5), B_BITS'(18), C_BITS'(23), REGISTER_BITS'(21)};  // 142: e = NFMA(d4, x, 1.0)
-      23: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b1, 1'b0, 3'd3, A_BITS'(6), B_BITS'(0), C_BITS'(24), REGISTER_BITS'(3)};  // 23: L30 = MUL(W30, r0)
-      24: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b1, 1'b0, 3'd4, A_BITS'(9), B_BITS'(0), C_BITS'(24), REGISTER_BITS'(4)};  // 24: L40 = MUL(W40, r0)
-      25: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd1, 1'b0, 1'b0, 3'd0, A_BITS'(1), B_BITS'(18), C_BITS'(1), REGISTER_BITS'(5)};  // 25: d1 += -W10*L10
-      26: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b1, 1'b1, 3'd5, A_BITS'(13), B_BITS'(0), C_BITS'(24), REGISTER_BITS'(12)};  // 26: L50 = MUL(W50, r0)
-      27: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(1), C_BITS'(2), REGISTER_BITS'(27)};  // 27: W21 += -W20*L10
-      28: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(2), C_BITS'(3), REGISTER_BITS'(25)};  // 28: d2 += -W20*L20
-      29: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(9), B_BITS'(2), C_BITS'(9), REGISTER_BITS'(14)};  // 29: W42 += -W40*L20
-      30: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(22), B_BITS'(15), C_BITS'(10), REGISTER_BITS'(5)};  // 150: s = FMA(y3, z3, s)
-      31: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(5), B_BITS'(20), C_BITS'(23), REGISTER_BITS'(0)};  // 31: e = NFMA(d1, x, 1.0)
-      32: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(5), B_BITS'(14), C_BITS'(3), REGISTER_BITS'(13)};  // 152: r4 = FMA(x, e, x)
-      33: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(4), B_BITS'(14), C_BITS'(20), REGISTER_BITS'(17)};  // 33: z4 += -L40*z0
-      34: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(9), B_BITS'(4), C_BITS'(11), REGISTER_BITS'(18)};  // 34: d4 += -W40*L40
-      35: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(1), B_BITS'(14), C_BITS'(17), REGISTER_BITS'(8)};  // 35: z1 += -L10*z0
-      36: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(25), B_BITS'(18), C_BITS'(25), REGISTER_BITS'(5)};  // 36: x = FMA(x, e, x)
-      37: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(13), B_BITS'(2), C_BITS'(13), REGISTER_BITS'(9)};  // 37: W52 += -W50*L20
-      38: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd4, 1'b1, 1'b1, 3'd5, A_BITS'(15), B_BITS'(9), C_BITS'(24), REGISTER_BITS'(21)};  // 158: L54 = MUL(W54, r4)
-      39: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(13), B_BITS'(3), C_BITS'(14), REGISTER_BITS'(11)};  // 39: W53 += -W50*L30
-      40: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(6), B_BITS'(2), C_BITS'(5), REGISTER_BITS'(22)};  // 40: W32 += -W30*L20
-      41: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(5), B_BITS'(18), C_BITS'(23), REGISTER_BITS'(24)};  // 41: e = NFMA(d1, x, 1.0)
-      42: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(6), B_BITS'(3), C_BITS'(6), REGISTER_BITS'(5)};  // 42: d3 += -W30*L30
-      43: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(9), B_BITS'(1), C_BITS'(8), REGISTER_BITS'(16)};  // 43: W41 += -W40*L10
-      44: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd5, 1'b0, 1'b0, 3'd0, A_BITS'(15), B_BITS'(14), C_BITS'(5), REGISTER_BITS'(8)};  // 164: d5 += -W54*L54
-      45: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(14), C_BITS'(19), REGISTER_BITS'(13)};  // 45: z3 += -L30*z0
-      46: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(9), B_BITS'(9), C_BITS'(24), REGISTER_BITS'(13)};  // 166: y4 = MUL(z4, r4)
-      47: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(5), B_BITS'(16), C_BITS'(3), REGISTER_BITS'(24)};  // 47: r1 = FMA(x, e, x)
-      48: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(13), B_BITS'(1), C_BITS'(12), REGISTER_BITS'(6)};  // 48: W51 += -W50*L10
-      49: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(2), B_BITS'(14), C_BITS'(18), REGISTER_BITS'(7)};  // 49: z2 += -L20*z0
-      50: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(9), B_BITS'(3), C_BITS'(10), REGISTER_BITS'(23)};  // 50: W43 += -W40*L30
-      51: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(8), B_BITS'(20), C_BITS'(23), REGISTER_BITS'(0)};  // 171: e = NFMA(d5, x, 1.0)
-      52: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(6), B_BITS'(1), C_BITS'(4), REGISTER_BITS'(10)};  // 52: W31 += -W30*L10
-      53: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd1, 1'b1, 1'b0, 3'd2, A_BITS'(23), B_BITS'(16), C_BITS'(24), REGISTER_BITS'(19)};  // 53: L21 = MUL(W21, r1)
-      54: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(8), B_BITS'(16), C_BITS'(24), REGISTER_BITS'(25)};  // 54: y1 = MUL(z1, r1)
-      55: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(10), B_BITS'(14), C_BITS'(21), REGISTER_BITS'(26)};  // 55: z5 += -L50*z0
-      56: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(25), B_BITS'(18), C_BITS'(25), REGISTER_BITS'(22)};  // 176: x = FMA(x, e, x)
-      57: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(13), B_BITS'(4), C_BITS'(15), REGISTER_BITS'(20)};  // 57: W54 += -W50*L40
-      58: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd1, 1'b1, 1'b0, 3'd5, A_BITS'(6), B_BITS'(16), C_BITS'(24), REGISTER_BITS'(15)};  // 58: L51 = MUL(W51, r1)
-      59: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd2, 1'b0, 1'b0, 3'd0, A_BITS'(23), B_BITS'(13), C_BITS'(20), REGISTER_BITS'(27)};  // 59: d2 += -W21*L21
-      60: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd1, 1'b1, 1'b0, 3'd3, A_BITS'(9), B_BITS'(16), C_BITS'(24), REGISTER_BITS'(24)};  // 60: L31 = MUL(W31, r1)
-      61: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd1, 1'b1, 1'b1, 3'd4, A_BITS'(14), B_BITS'(16), C_BITS'(24), REGISTER_BITS'(14)};  // 61: L41 = MUL(W41, r1)
-      62: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(10), B_BITS'(11), C_BITS'(16), REGISTER_BITS'(7)};  // 62: d5 += -W50*L50
-      63: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(8), B_BITS'(15), C_BITS'(23), REGISTER_BITS'(0)};  // 183: e = NFMA(d5, x, 1.0)
-      64: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(14), B_BITS'(13), C_BITS'(11), REGISTER_BITS'(22)};  // 64: W42 += -W41*L21
-      65: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(23), B_BITS'(20), C_BITS'(23), REGISTER_BITS'(0)};  // 65: e = NFMA(d2, x, 1.0)
-      66: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(18), B_BITS'(8), C_BITS'(8), REGISTER_BITS'(8)};  // 186: z5 += -L54*z4
-      67: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(16), B_BITS'(6), C_BITS'(4), REGISTER_BITS'(13)};  // 67: z2 += -L21*z1
-      68: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(19), B_BITS'(18), C_BITS'(17), REGISTER_BITS'(0)};  // 188: r5 = FMA(x, e, x)
-      69: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(9), B_BITS'(13), C_BITS'(17), REGISTER_BITS'(16)};  // 69: W32 += -W31*L21
-      70: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(25), B_BITS'(18), C_BITS'(25), REGISTER_BITS'(18)};  // 70: x = FMA(x, e, x)
-      71: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(20), B_BITS'(6), C_BITS'(10), REGISTER_BITS'(5)};  // 71: z3 += -L31*z1
-      72: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(14), B_BITS'(16), C_BITS'(18), REGISTER_BITS'(23)};  // 72: W43 += -W41*L31
-      73: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 3'd5, 1'b0, 1'b0, 3'd0, A_BITS'(8), B_BITS'(18), C_BITS'(24), REGISTER_BITS'(10)};  // 193: y5 = MUL(z5, r5)
-      74: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(14), B_BITS'(10), C_BITS'(14), REGISTER_BITS'(10)};  // 74: d4 += -W41*L41
-      75: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(23), B_BITS'(18), C_BITS'(23), REGISTER_BITS'(0)};  // 75: e = NFMA(d2, x, 1.0)
-      76: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(9), B_BITS'(16), C_BITS'(3), REGISTER_BITS'(18)};  // 76: d3 += -W31*L31
-      77: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(11), B_BITS'(8), C_BITS'(3), REGISTER_BITS'(0)};  // 197: s = FMA(y4, z4, s)
-      78: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 3'd4, 1'b0, 1'b0, 3'd0, A_BITS'(18), B_BITS'(18), C_BITS'(10), REGISTER_BITS'(9)};  // 198: x4 += -L54*x5
-      79: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(0), B_BITS'(8), C_BITS'(21), REGISTER_BITS'(5)};  // 199: x3 += -L53*x5
-      80: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(15), B_BITS'(18), C_BITS'(14), REGISTER_BITS'(9)};  // 80: r2 = FMA(x, e, x)
-      81: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(6), B_BITS'(8), C_BITS'(16), REGISTER_BITS'(0)};  // 201: x2 += -L52*x5
-      82: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(6), B_BITS'(13), C_BITS'(6), REGISTER_BITS'(27)};  // 82: W52 += -W51*L21
-      83: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(10), B_BITS'(8), C_BITS'(6), REGISTER_BITS'(0)};  // 203: x0 += -L50*x5
-      84: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(13), B_BITS'(8), C_BITS'(20), REGISTER_BITS'(0)};  // 204: x1 += -L51*x5
-      85: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd2, 1'b1, 1'b0, 3'd3, A_BITS'(14), B_BITS'(18), C_BITS'(24), REGISTER_BITS'(16)};  // 85: L32 = MUL(W32, r2)
-      86: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(7), B_BITS'(7), C_BITS'(22), REGISTER_BITS'(4)};  // 206: x2 += -L42*x4
-      87: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 3'd3, 1'b0, 1'b0, 3'd0, A_BITS'(23), B_BITS'(7), C_BITS'(3), REGISTER_BITS'(4)};  // 207: x3 += -L43*x4
-      88: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(4), B_BITS'(7), C_BITS'(22), REGISTER_BITS'(0)};  // 208: x0 += -L40*x4
-      89: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(12), B_BITS'(7), C_BITS'(22), REGISTER_BITS'(0)};  // 209: x1 += -L41*x4
-      90: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd3, 1'b0, 1'b0, 3'd0, A_BITS'(14), B_BITS'(18), C_BITS'(14), REGISTER_BITS'(18)};  // 90: d3 += -W32*L32
-      91: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(6), B_BITS'(16), C_BITS'(8), REGISTER_BITS'(11)};  // 91: W53 += -W51*L31
-      92: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 3'd2, 1'b0, 1'b0, 3'd0, A_BITS'(14), B_BITS'(18), C_BITS'(2), REGISTER_BITS'(3)};  // 212: x2 += -L32*x3
-      93: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(4), C_BITS'(22), REGISTER_BITS'(0)};  // 213: x0 += -L30*x3
-      94: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(20), B_BITS'(4), C_BITS'(22), REGISTER_BITS'(0)};  // 214: x1 += -L31*x3
-      95: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(13), B_BITS'(6), C_BITS'(21), REGISTER_BITS'(23)};  // 95: z5 += -L51*z1
-      96: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(15), B_BITS'(20), C_BITS'(23), REGISTER_BITS'(26)};  // 96: e = NFMA(d3, x, 1.0)
-      97: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(19), B_BITS'(12), C_BITS'(18), REGISTER_BITS'(26)};  // 97: W43 += -W42*L32
-      98: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(2), B_BITS'(3), C_BITS'(22), REGISTER_BITS'(0)};  // 218: x0 += -L20*x2
-      99: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 3'd1, 1'b0, 1'b0, 3'd0, A_BITS'(16), B_BITS'(3), C_BITS'(22), REGISTER_BITS'(0)};  // 219: x1 += -L21*x2
-      100: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(9), B_BITS'(6), C_BITS'(0), REGISTER_BITS'(0)};  // 220: s = FMA(y5, z5, s)
-      101: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd2, 1'b1, 1'b0, 3'd4, A_BITS'(19), B_BITS'(7), C_BITS'(24), REGISTER_BITS'(7)};  // 101: L42 = MUL(W42, r2)
-      102: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(22), B_BITS'(20), C_BITS'(25), REGISTER_BITS'(10)};  // 102: x = FMA(x, e, x)
-      103: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(12), B_BITS'(6), C_BITS'(13), REGISTER_BITS'(17)};  // 103: z4 += -L41*z1
-      104: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(1), B_BITS'(18), C_BITS'(0), REGISTER_BITS'(0)};  // 224: x0 += -L10*x1
-      105: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(24), B_BITS'(19), C_BITS'(24), REGISTER_BITS'(0)};  // 225: score = MUL(s, 1.0)
-      106: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(6), B_BITS'(11), C_BITS'(4), REGISTER_BITS'(17)};  // 106: d5 += -W51*L51
-      107: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(19), B_BITS'(5), C_BITS'(7), REGISTER_BITS'(11)};  // 107: d4 += -W42*L42
-      108: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd2, 1'b1, 1'b1, 3'd5, A_BITS'(23), B_BITS'(7), C_BITS'(24), REGISTER_BITS'(6)};  // 108: L52 = MUL(W52, r2)
-      109: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(15), B_BITS'(8), C_BITS'(23), REGISTER_BITS'(0)};  // 109: e = NFMA(d3, x, 1.0)
-      110: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(6), B_BITS'(10), C_BITS'(16), REGISTER_BITS'(5)};  // 110: W54 += -W51*L41
-      111: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(7), B_BITS'(9), C_BITS'(13), REGISTER_BITS'(10)};  // 111: z4 += -L42*z2
-      112: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(23), B_BITS'(12), C_BITS'(8), REGISTER_BITS'(18)};  // 112: W53 += -W52*L32
-      113: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(23), B_BITS'(18), C_BITS'(13), REGISTER_BITS'(5)};  // 113: d5 += -W52*L52
-      114: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(9), B_BITS'(18), C_BITS'(7), REGISTER_BITS'(9)};  // 114: r3 = FMA(x, e, x)
-      115: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(14), B_BITS'(9), C_BITS'(3), REGISTER_BITS'(22)};  // 115: z3 += -L32*z2
-      116: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(6), B_BITS'(9), C_BITS'(18), REGISTER_BITS'(17)};  // 116: z5 += -L52*z2
-      117: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(11), B_BITS'(7), C_BITS'(24), REGISTER_BITS'(20)};  // 117: y2 = MUL(z2, r2)
-      118: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(23), B_BITS'(5), C_BITS'(3), REGISTER_BITS'(23)};  // 118: W54 += -W52*L42
-      119: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd3, 1'b1, 1'b0, 3'd4, A_BITS'(22), B_BITS'(18), C_BITS'(24), REGISTER_BITS'(27)};  // 119: L43 = MUL(W43, r3)
+      0: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(6), B_BITS'(14), C_BITS'(25), REGISTER_BITS'(19)};  // 120: y1 = MUL(z1, r1)
+      1: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(0), B_BITS'(24), C_BITS'(24), REGISTER_BITS'(0)};  // 1: e = NFMA(d0, x, 1.0)
+      2: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(13), B_BITS'(16), C_BITS'(25), REGISTER_BITS'(0)};  // 122: s = MUL(y0, z0)
+      3: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd3, 1'b1, 1'b1, 3'd5, A_BITS'(17), B_BITS'(5), C_BITS'(25), REGISTER_BITS'(3)};  // 123: L53 = MUL(W53, r3)
+      4: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd4, 1'b0, 1'b0, 3'd0, A_BITS'(2), B_BITS'(18), C_BITS'(14), REGISTER_BITS'(8)};  // 124: d4 += -W43*L43
+      5: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(17), B_BITS'(18), C_BITS'(15), REGISTER_BITS'(21)};  // 125: W54 += -W53*L43
+      6: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(23), B_BITS'(22), C_BITS'(26), REGISTER_BITS'(0)};  // 6: x = FMA(x, e, x)
+      7: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(15), B_BITS'(8), C_BITS'(23), REGISTER_BITS'(0)};  // 127: s = FMA(y1, z1, s)
+      8: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(18), B_BITS'(13), C_BITS'(22), REGISTER_BITS'(0)};  // 128: z4 += -L43*z3
+      9: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(2), B_BITS'(13), C_BITS'(16), REGISTER_BITS'(5)};  // 129: z5 += -L53*z3
+      10: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(12), B_BITS'(5), C_BITS'(25), REGISTER_BITS'(22)};  // 130: y3 = MUL(z3, r3)
+      11: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(0), B_BITS'(22), C_BITS'(24), REGISTER_BITS'(0)};  // 11: e = NFMA(d0, x, 1.0)
+      12: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(10), B_BITS'(21), C_BITS'(23), REGISTER_BITS'(0)};  // 132: s = FMA(y2, z2, s)
+      13: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(17), B_BITS'(3), C_BITS'(0), REGISTER_BITS'(14)};  // 133: d5 += -W53*L53
+      14: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(6), B_BITS'(24), C_BITS'(24), REGISTER_BITS'(0)};  // 134: e = NFMA(d4, x, 1.0)
+      16: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(0), B_BITS'(22), C_BITS'(0), REGISTER_BITS'(0)};  // 16: r0 = FMA(x, e, x)
+      17: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(17), B_BITS'(13), C_BITS'(23), REGISTER_BITS'(16)};  // 137: s = FMA(y3, z3, s)
+      19: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(23), B_BITS'(22), C_BITS'(26), REGISTER_BITS'(8)};  // 139: x = FMA(x, e, x)
+      21: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b1, 1'b0, 3'd1, A_BITS'(1), B_BITS'(22), C_BITS'(25), REGISTER_BITS'(1)};  // 21: L10 = MUL(W10, r0)
+      22: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b1, 1'b0, 3'd2, A_BITS'(2), B_BITS'(0), C_BITS'(25), REGISTER_BITS'(2)};  // 22: L20 = MUL(W20, r0)
+      23: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b1, 1'b0, 3'd3, A_BITS'(4), B_BITS'(0), C_BITS'(25), REGISTER_BITS'(11)};  // 23: L30 = MUL(W30, r0)
+      24: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(6), B_BITS'(22), C_BITS'(24), REGISTER_BITS'(0)};  // 144: e = NFMA(d4, x, 1.0)
+      25: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b1, 1'b0, 3'd4, A_BITS'(8), B_BITS'(0), C_BITS'(25), REGISTER_BITS'(13)};  // 25: L40 = MUL(W40, r0)
+      26: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd1, 1'b0, 1'b0, 3'd0, A_BITS'(1), B_BITS'(22), C_BITS'(1), REGISTER_BITS'(12)};  // 26: d1 += -W10*L10
+      27: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(22), B_BITS'(16), C_BITS'(18), REGISTER_BITS'(23)};  // 27: z2 += -L20*z0
+      28: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(8), B_BITS'(1), C_BITS'(7), REGISTER_BITS'(24)};  // 28: W41 += -W40*L10
+      29: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(6), B_BITS'(22), C_BITS'(5), REGISTER_BITS'(8)};  // 149: r4 = FMA(x, e, x)
+      30: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(8), B_BITS'(11), C_BITS'(9), REGISTER_BITS'(22)};  // 30: W43 += -W40*L30
+      31: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(8), B_BITS'(2), C_BITS'(8), REGISTER_BITS'(19)};  // 31: W42 += -W40*L20
+      32: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(10), B_BITS'(24), C_BITS'(24), REGISTER_BITS'(0)};  // 32: e = NFMA(d1, x, 1.0)
+      33: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(9), B_BITS'(16), C_BITS'(19), REGISTER_BITS'(5)};  // 33: z3 += -L30*z0
+      34: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd4, 1'b1, 1'b1, 3'd5, A_BITS'(16), B_BITS'(22), C_BITS'(25), REGISTER_BITS'(26)};  // 154: L54 = MUL(W54, r4)
+      35: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(1), B_BITS'(16), C_BITS'(17), REGISTER_BITS'(8)};  // 35: z1 += -L10*z0
+      36: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(13), B_BITS'(12), C_BITS'(15), REGISTER_BITS'(7)};  // 36: W54 += -W50*L40
+      37: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(23), B_BITS'(22), C_BITS'(26), REGISTER_BITS'(12)};  // 37: x = FMA(x, e, x)
+      38: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(2), B_BITS'(2), C_BITS'(3), REGISTER_BITS'(17)};  // 38: d2 += -W20*L20
+      39: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(4), B_BITS'(2), C_BITS'(5), REGISTER_BITS'(4)};  // 39: W32 += -W30*L20
+      40: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd5, 1'b0, 1'b0, 3'd0, A_BITS'(16), B_BITS'(21), C_BITS'(10), REGISTER_BITS'(14)};  // 160: d5 += -W54*L54
+      41: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(4), B_BITS'(1), C_BITS'(4), REGISTER_BITS'(3)};  // 41: W31 += -W30*L10
+      42: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(10), B_BITS'(22), C_BITS'(24), REGISTER_BITS'(0)};  // 42: e = NFMA(d1, x, 1.0)
+      43: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(13), B_BITS'(2), C_BITS'(13), REGISTER_BITS'(12)};  // 43: W52 += -W50*L20
+      44: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(2), B_BITS'(1), C_BITS'(2), REGISTER_BITS'(25)};  // 44: W21 += -W20*L10
+      45: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(11), B_BITS'(16), C_BITS'(20), REGISTER_BITS'(27)};  // 45: z4 += -L40*z0
+      46: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(21), B_BITS'(0), C_BITS'(3), REGISTER_BITS'(8)};  // 166: z5 += -L54*z4
+      47: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(10), B_BITS'(22), C_BITS'(8), REGISTER_BITS'(16)};  // 47: r1 = FMA(x, e, x)
+      48: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(12), B_BITS'(24), C_BITS'(24), REGISTER_BITS'(5)};  // 168: e = NFMA(d5, x, 1.0)
+      49: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(0), B_BITS'(8), C_BITS'(25), REGISTER_BITS'(5)};  // 169: y4 = MUL(z4, r4)
+      50: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b1, 1'b1, 3'd5, A_BITS'(13), B_BITS'(0), C_BITS'(25), REGISTER_BITS'(10)};  // 50: L50 = MUL(W50, r0)
+      51: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(13), B_BITS'(1), C_BITS'(12), REGISTER_BITS'(14)};  // 51: W51 += -W50*L10
+      52: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd1, 1'b1, 1'b0, 3'd2, A_BITS'(20), B_BITS'(22), C_BITS'(25), REGISTER_BITS'(25)};  // 52: L21 = MUL(W21, r1)
+      53: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd1, 1'b1, 1'b0, 3'd3, A_BITS'(2), B_BITS'(14), C_BITS'(25), REGISTER_BITS'(17)};  // 53: L31 = MUL(W31, r1)
+      54: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(23), B_BITS'(5), C_BITS'(26), REGISTER_BITS'(14)};  // 174: x = FMA(x, e, x)
+      55: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(8), B_BITS'(12), C_BITS'(10), REGISTER_BITS'(9)};  // 55: d4 += -W40*L40
+      56: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(13), B_BITS'(11), C_BITS'(14), REGISTER_BITS'(18)};  // 56: W53 += -W50*L30
+      57: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd2, 1'b0, 1'b0, 3'd0, A_BITS'(20), B_BITS'(22), C_BITS'(13), REGISTER_BITS'(6)};  // 57: d2 += -W21*L21
+      58: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(19), B_BITS'(20), C_BITS'(15), REGISTER_BITS'(19)};  // 58: W42 += -W41*L21
+      59: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(12), B_BITS'(22), C_BITS'(24), REGISTER_BITS'(0)};  // 179: e = NFMA(d5, x, 1.0)
+      60: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(4), B_BITS'(11), C_BITS'(6), REGISTER_BITS'(23)};  // 60: d3 += -W30*L30
+      61: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd1, 1'b1, 1'b0, 3'd4, A_BITS'(19), B_BITS'(14), C_BITS'(25), REGISTER_BITS'(4)};  // 61: L41 = MUL(W41, r1)
+      62: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(0), B_BITS'(5), C_BITS'(12), REGISTER_BITS'(0)};  // 182: s = FMA(y4, z4, s)
+      63: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(4), B_BITS'(24), C_BITS'(24), REGISTER_BITS'(0)};  // 63: e = NFMA(d2, x, 1.0)
+      64: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(20), B_BITS'(8), C_BITS'(18), REGISTER_BITS'(26)};  // 64: z2 += -L21*z1
+      65: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(12), B_BITS'(0), C_BITS'(10), REGISTER_BITS'(14)};  // 185: r5 = FMA(x, e, x)
+      66: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(2), B_BITS'(20), C_BITS'(2), REGISTER_BITS'(24)};  // 66: W32 += -W31*L21
+      67: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(8), B_BITS'(16), C_BITS'(21), REGISTER_BITS'(9)};  // 67: z5 += -L50*z0
+      68: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(23), B_BITS'(22), C_BITS'(26), REGISTER_BITS'(12)};  // 68: x = FMA(x, e, x)
+      69: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd1, 1'b1, 1'b1, 3'd5, A_BITS'(12), B_BITS'(14), C_BITS'(25), REGISTER_BITS'(6)};  // 69: L51 = MUL(W51, r1)
+      70: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(19), B_BITS'(4), C_BITS'(6), REGISTER_BITS'(20)};  // 70: d4 += -W41*L41
+      71: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(19), B_BITS'(15), C_BITS'(17), REGISTER_BITS'(5)};  // 71: W43 += -W41*L31
+      72: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 3'd5, 1'b0, 1'b0, 3'd0, A_BITS'(6), B_BITS'(13), C_BITS'(25), REGISTER_BITS'(0)};  // 192: y5 = MUL(z5, r5)
+      73: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(12), B_BITS'(20), C_BITS'(8), REGISTER_BITS'(15)};  // 73: W52 += -W51*L21
+      74: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(10), B_BITS'(6), C_BITS'(24), REGISTER_BITS'(22)};  // 74: e = NFMA(d2, x, 1.0)
+      75: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(13), B_BITS'(10), C_BITS'(16), REGISTER_BITS'(12)};  // 75: d5 += -W50*L50
+      76: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(14), B_BITS'(8), C_BITS'(3), REGISTER_BITS'(22)};  // 76: z3 += -L31*z1
+      77: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(22), B_BITS'(8), C_BITS'(0), REGISTER_BITS'(3)};  // 197: s = FMA(y5, z5, s)
+      78: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 3'd4, 1'b0, 1'b0, 3'd0, A_BITS'(21), B_BITS'(0), C_BITS'(3), REGISTER_BITS'(0)};  // 198: x4 += -L54*x5
+      79: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(7), B_BITS'(0), C_BITS'(8), REGISTER_BITS'(5)};  // 199: x2 += -L52*x5
+      80: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(10), B_BITS'(17), C_BITS'(8), REGISTER_BITS'(3)};  // 80: r2 = FMA(x, e, x)
+      81: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(2), B_BITS'(0), C_BITS'(17), REGISTER_BITS'(0)};  // 201: x3 += -L53*x5
+      82: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(4), B_BITS'(0), C_BITS'(15), REGISTER_BITS'(0)};  // 202: x1 += -L51*x5
+      83: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(8), B_BITS'(0), C_BITS'(11), REGISTER_BITS'(4)};  // 203: x0 += -L50*x5
+      84: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(2), B_BITS'(15), C_BITS'(18), REGISTER_BITS'(23)};  // 84: d3 += -W31*L31
+      85: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd2, 1'b1, 1'b0, 3'd3, A_BITS'(19), B_BITS'(22), C_BITS'(25), REGISTER_BITS'(24)};  // 85: L32 = MUL(W32, r2)
+      86: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 3'd3, 1'b0, 1'b0, 3'd0, A_BITS'(18), B_BITS'(0), C_BITS'(23), REGISTER_BITS'(0)};  // 206: x3 += -L43*x4
+      87: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(0), C_BITS'(23), REGISTER_BITS'(0)};  // 207: x1 += -L41*x4
+      88: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(5), B_BITS'(0), C_BITS'(3), REGISTER_BITS'(0)};  // 208: x2 += -L42*x4
+      89: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(11), B_BITS'(0), C_BITS'(2), REGISTER_BITS'(0)};  // 209: x0 += -L40*x4
+      90: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd3, 1'b0, 1'b0, 3'd0, A_BITS'(19), B_BITS'(22), C_BITS'(18), REGISTER_BITS'(12)};  // 90: d3 += -W32*L32
+      91: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(12), B_BITS'(6), C_BITS'(8), REGISTER_BITS'(23)};  // 91: d5 += -W51*L51
+      92: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(14), B_BITS'(0), C_BITS'(23), REGISTER_BITS'(0)};  // 212: x1 += -L31*x3
+      93: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 3'd2, 1'b0, 1'b0, 3'd0, A_BITS'(19), B_BITS'(0), C_BITS'(23), REGISTER_BITS'(0)};  // 213: x2 += -L32*x3
+      94: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(9), B_BITS'(0), C_BITS'(23), REGISTER_BITS'(0)};  // 214: x0 += -L30*x3
+      95: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd2, 1'b1, 1'b0, 3'd4, A_BITS'(15), B_BITS'(3), C_BITS'(25), REGISTER_BITS'(7)};  // 95: L42 = MUL(W42, r2)
+      96: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(8), C_BITS'(22), REGISTER_BITS'(22)};  // 96: z4 += -L41*z1
+      97: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(10), B_BITS'(24), C_BITS'(24), REGISTER_BITS'(0)};  // 97: e = NFMA(d3, x, 1.0)
+      98: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 3'd1, 1'b0, 1'b0, 3'd0, A_BITS'(20), B_BITS'(22), C_BITS'(0), REGISTER_BITS'(0)};  // 218: x1 += -L21*x2
+      99: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(0), B_BITS'(2), C_BITS'(23), REGISTER_BITS'(0)};  // 219: x0 += -L20*x2
+      100: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(12), B_BITS'(4), C_BITS'(4), REGISTER_BITS'(27)};  // 100: W54 += -W51*L41
+      101: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(19), B_BITS'(21), C_BITS'(17), REGISTER_BITS'(14)};  // 101: z3 += -L32*z2
+      102: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(23), B_BITS'(22), C_BITS'(26), REGISTER_BITS'(12)};  // 102: x = FMA(x, e, x)
+      103: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd2, 1'b1, 1'b1, 3'd5, A_BITS'(13), B_BITS'(3), C_BITS'(25), REGISTER_BITS'(9)};  // 103: L52 = MUL(W52, r2)
+      104: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(1), B_BITS'(0), C_BITS'(23), REGISTER_BITS'(0)};  // 224: x0 += -L10*x1
+      105: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(2), B_BITS'(23), C_BITS'(25), REGISTER_BITS'(0)};  // 225: score = MUL(s, 1.0)
+      106: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(12), B_BITS'(15), C_BITS'(14), REGISTER_BITS'(5)};  // 106: W53 += -W51*L31
+      107: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(10), B_BITS'(22), C_BITS'(24), REGISTER_BITS'(3)};  // 107: e = NFMA(d3, x, 1.0)
+      108: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(4), B_BITS'(8), C_BITS'(6), REGISTER_BITS'(12)};  // 108: z5 += -L51*z1
+      109: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(15), B_BITS'(7), C_BITS'(16), REGISTER_BITS'(18)};  // 109: d4 += -W42*L42
+      110: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(15), B_BITS'(19), C_BITS'(3), REGISTER_BITS'(3)};  // 110: W43 += -W42*L32
+      111: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(13), B_BITS'(9), C_BITS'(18), REGISTER_BITS'(0)};  // 111: d5 += -W52*L52
+      112: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(21), B_BITS'(3), C_BITS'(25), REGISTER_BITS'(12)};  // 112: y2 = MUL(z2, r2)
+      113: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(10), B_BITS'(3), C_BITS'(8), REGISTER_BITS'(5)};  // 113: r3 = FMA(x, e, x)
+      114: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(13), B_BITS'(7), C_BITS'(22), REGISTER_BITS'(19)};  // 114: W54 += -W52*L42
+      115: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(7), B_BITS'(21), C_BITS'(8), REGISTER_BITS'(20)};  // 115: z5 += -L52*z2
+      116: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(16), B_BITS'(0), C_BITS'(25), REGISTER_BITS'(15)};  // 116: y0 = MUL(z0, r0)
+      117: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(13), B_BITS'(19), C_BITS'(3), REGISTER_BITS'(22)};  // 117: W53 += -W52*L32
+      118: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd3, 1'b1, 1'b0, 3'd4, A_BITS'(2), B_BITS'(22), C_BITS'(25), REGISTER_BITS'(23)};  // 118: L43 = MUL(W43, r3)
+      119: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(5), B_BITS'(21), C_BITS'(17), REGISTER_BITS'(27)};  // 119: z4 += -L42*z2
       default: entry = '0;
     endcase
     return entry;

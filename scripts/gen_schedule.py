@@ -25,9 +25,10 @@ Timing model of the lane (cycles counted from slot 0 of the pixel's frame 0):
 * every term of the error-bound test (y5 and the x written back with the norm
   flag) reaches the lane's accumulator before the score operation is written
   back, where the lane hands the score to the output;
-* the conditioning test adds each L[i][j] as it is written back into one
-  column sum of the context, so the L of a column are all written back before
-  any L of the next column, and the last of each column carries a flag.
+* the conditioning test log-adds each L[i][j] as it is written back into one
+  column sum of the context, in row order, so the L of a column are written
+  back in row order and all before any L of the next column, and the last of
+  each column carries a flag.
 
 The schedule is found by a seeded min-conflicts repair search (operations are
 placed by deadline and evict the operations that they collide with). Seeds
@@ -202,6 +203,18 @@ class Graph:
         for check in checks:
             self.by_name[final_s].predecessors.append(check)
             self.by_name[check].successors.append(final_s)
+
+        # The conditioning test log-adds the L of each column in row order, so
+        # each L issues after the one above it in its column, the first of a
+        # column after the last of the column before
+        # and after the last L of the column before
+        lower = {operation.lower: operation.name for operation in operations if operation.lower is not None}
+        for (i, j), name in lower.items():
+            above = lower.get((i - 1, j)) if i - 1 > j else lower.get((SIZE - 1, j - 1))
+            if above is not None:
+                self.ordering[(above, name)] = 1
+                self.by_name[name].predecessors.append(above)
+                self.by_name[above].successors.append(name)
 
         # The readers of x5 cannot all issue in the cycle it is ready; stagger
         # them in the order their rows are needed, so that the deadlines hold

@@ -16,9 +16,8 @@ NORM_LIMIT = 8480
 # factors' correlation matrix must be at least 2^-14
 CONDITION_LIMIT = 14 * LOG_UNITS
 
-# Column sums of the conditioning test, in units of 2^-10, saturating
-COLUMN_FRACTION_BITS = 10
-COLUMN_SUM_LIMIT = (1 << 24) - 1
+# The conditioning test's column log stops here, above the limit
+COLUMN_LOG_LIMIT = 1023
 
 
 def _ceil_log_units(numerator, denominator):
@@ -54,16 +53,6 @@ LOG_DOWN = tuple(_floor_log_units(32 + k, 32) for k in range(32))
 LOG_ADD = tuple(_add_entry(k) for k in range(64))
 
 
-def _power_entry(f):
-    """ceil(128 * 2**(f / 32)), the mantissa of a term 32 * q + f units, rounded up."""
-    n = 128
-    while (n ** LOG_UNITS) < (128 ** LOG_UNITS) * (1 << f):
-        n += 1
-    return n
-
-
-POWER_UP = tuple(_power_entry(f) for f in range(32))
-
 
 def log_up(word):
     """32 * log2 of the word's magnitude, biased by 32 * 127, rounded up to the top five mantissa bits."""
@@ -80,22 +69,6 @@ def log_add(total, term):
     return max(total, term) + LOG_ADD[min(gap >> 2, 63)]
 
 
-def column_term(units):
-    """Upper bound of 2**(units / 32) in units of 2^-10, at least 1 and saturating."""
-    q, f = divmod(units, LOG_UNITS)
-    shift = q + COLUMN_FRACTION_BITS - 7
-    if shift >= 0:
-        return min(POWER_UP[f] << min(shift, 24), COLUMN_SUM_LIMIT)
-    return -((-POWER_UP[f]) >> -shift)
-
-
-def column_log(total):
-    """Upper bound of 32 * log2(1 + total * 2^-10) for a column sum."""
-    word = (1 << COLUMN_FRACTION_BITS) + total
-    top = word.bit_length() - 1
-    return LOG_UNITS * (top - COLUMN_FRACTION_BITS) + LOG_UP[(word >> (top - 5)) & 0x1F]
-
-
 @dataclass
 class SolverResult:
     score: int
@@ -106,6 +79,7 @@ class SolverResult:
     ratio_log: int
     column_sums: list
     column_log: int
+    lower: list
     operations: int
     pivot_bad: bool
     condition_bad: bool
@@ -213,16 +187,18 @@ def solve(a_words, b_words):
 
     pivot_bad = any(pivot_fails(pivot) for pivot in d)
 
-    # Conditioning test: the pivots' ratios A[j][j] / d[j] summed in order
-    # d1 to d5 (d0 is A[0][0]), and for each column j the sum of
-    # L[i][j]^2 * A[j][j] / A[i][i] below the diagonal
+    # Conditioning test: the pivots' ratios A[j][j] / d[j] log-added in order
+    # d1 to d5 (d0 is A[0][0], ratio 1), and for each column j the terms
+    # L[i][j]^2 * A[j][j] / A[i][i] below the diagonal log-added in row order;
+    # each column with a term adds the log of 1 + its sum to the column log
     ratio_log = 0
     for j in range(1, SIZE):
         ratio_log = log_add(ratio_log, log_up(A[j][j]) - log_down(d[j]))
     column_sums = []
+    columns = 0
     lower_infinite = False
     for j in range(SIZE - 1):
-        total = 0
+        total = None
         for i in range(j + 1, SIZE):
             exponent = exponent_of(L[i][j])
             if exponent == 0xFF:
@@ -230,14 +206,16 @@ def solve(a_words, b_words):
             if exponent in (0, 0xFF):
                 continue
             units = 2 * log_up(L[i][j]) + log_up(A[j][j]) - log_down(A[i][i]) - 2 * LOG_UNITS * 127
-            total = min(total + column_term(units), COLUMN_SUM_LIMIT)
+            total = units if total is None else log_add(total, units)
         column_sums.append(total)
-    columns = sum(column_log(total) for total in column_sums)
+        if total is not None:
+            columns = min(columns + log_add(0, total), COLUMN_LOG_LIMIT)
     condition_bad = lower_infinite or ratio_log + columns > CONDITION_LIMIT
 
     invalid = pivot_bad or condition_bad or bound_bad or not is_finite(score)
 
     return SolverResult(score=score, pivots=d, reciprocals=r, solution=x, norm_log=norm_log,
                         ratio_log=ratio_log, column_sums=column_sums, column_log=columns,
+                        lower=[[L[i][j] for j in range(i)] for i in range(SIZE)],
                         operations=operations, pivot_bad=pivot_bad, condition_bad=condition_bad,
                         bound_bad=bound_bad, invalid=invalid)
