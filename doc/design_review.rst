@@ -78,9 +78,9 @@ is part of *Tanana-RXD detector: specification*.
        valid anomaly. The bit-exact model agrees, so the testbench alone
        cannot catch it.
      - Serious
-     - A floor on each pivot was adopted first. The ratio guard of C1
-       replaced it. Here t[1] is about 1.7e7, far above its bound of 2^13,
-       so the score is invalid.
+     - A floor on each pivot was adopted first. The conditioning test of C1
+       replaced it. Here t[1] is about 1.7e7 and the test is 11.7 binary
+       orders over, so the score is invalid.
      - singular, the model's own tests (exact rational arithmetic)
    * - R7
      - With a 0.4 ns lead of the SRAM clock, the data-in hold of 1.05 ns
@@ -176,21 +176,27 @@ is part of *Tanana-RXD detector: specification*.
        the third pivot at 15.8 million against a floor of 1,236. The centre
        (0, 0, 500, 0, 0, 0) scores a valid 82.
      - Serious
-     - The solver also solves for x = inverse(A) * b, and the lane marks a
-       score whose first-order error bound may reach 2^-8 of it (m^2 above
-       2^11 * s, with m the sum of sqrt(A[j][j]) * abs(x[j])). A ratio guard
-       (t[j] = A[j][j] / d[j] below 2^13) stays for backgrounds that are
-       singular within FP32 rounding, whatever the centre. Here t[1] is
-       about 2.5e5 and the bound is 15 bits over. A bound on the product of
-       the ratios withheld windows across two materials that FP32 solves to
-       2e-6, and a bound on each ratio alone passed chains of partly
-       cancelling components with scores up to 35% wrong (specification,
-       section Marks).
-     - singular (this case, the near-singular, material-boundary and chain
-       windows, and windows just inside and just outside the error bound,
-       all expecting the new rule's result), the model's own tests against
-       exact rational arithmetic (random, one weak direction, chain and
-       singular searches)
+     - The lane bounds the smallest eigenvalue of the correlation matrix
+       that the computed factors L * D * L' represent, from their own words:
+       the sum of the ratios t[j] = A[j][j] / d[j] times the product over the
+       columns of 1 + a[j]^2, with a[j]^2 the sum of L[i][j]^2 * A[j][j] /
+       A[i][i], must stay at or below 2^14 (the conditioning test). A bound
+       of 2^-14 leaves the background's own correlation matrix positive
+       definite after the factorization's rounding, and with the error-bound
+       test (m^2 at most 2^11 * s, m the sum of sqrt(A[j][j]) * abs(x[j]))
+       it keeps a valid score within 0.79 * 2^-8 of the exact value, with no
+       term left out as second order. Here the test is 23.8 binary orders
+       over and the error bound 15 bits over. Tests that read the pivots and
+       the solution as if they were A's missed chains whose weak direction
+       the rounding had lost: a ratio guard at 2^13 and the error-bound test
+       passed scores up to 97% wrong, and a bound on each ratio alone up to
+       35% (specification, section Marks).
+     - singular (this case, the near-singular, material-boundary, chain and
+       amplified-chain windows, and windows just inside and just outside each
+       test, all expecting the new rule's result), the model's own tests
+       against exact rational arithmetic (random, one weak direction, chain,
+       amplified-chain family and singular searches, and the test's bound
+       against the eigenvalues of the factors' own matrix)
    * - C2
      - A clk_core reset alone clears the write pointer while the read side
        still holds its own (at 20, say), so the read side offers stale words

@@ -108,9 +108,11 @@ Bits       Field
 =========  =================================================================
 
 A score is invalid when the solver's bound on its rounding error may reach
-2^-8 of the score, when its background is singular within FP32 rounding (a
-pivot 2^13 times below its diagonal entry), when the result is not finite, or
-when its centre pixel is flagged. A valid score is within 2^-8 of the exact
+2^-8 of the score, when the solver cannot show its background well
+enough conditioned (its lower bound, taken from the computed factors, of the
+smallest eigenvalue of the background's correlation matrix is below 2^-14),
+when the result is not finite, or when
+its centre pixel is flagged. A valid score is within 2^-8 of the exact
 b' * inverse(A) * b, as a fraction of that value. The exact rule, its
 derivation and the searches that check it are given in *Tanana-RXD detector:
 specification*, section Marks. An invalid score is sent as +0.0 with anomaly

@@ -318,7 +318,9 @@ Marks
 A score is invalid when any of these holds:
 
 * some pivot d[j] is not above zero (negative, zero, flushed or NaN)
-* some ratio t[j] = A[j][j] / d[j] may reach 2^13 (the ratio guard)
+* the lower bound of the smallest eigenvalue of the factors' correlation
+  matrix may be below 2^-14, or some L[i][j] is infinite or NaN (the
+  conditioning test)
 * the bound on the score's rounding error may reach 2^-8 of the score (the
   error-bound test)
 * s is not finite
@@ -329,11 +331,12 @@ the ECO revision it is set when any pixel of the outer window is flagged
 (section ECO provisions).
 
 The pivot test looks at A[0][0] as it is loaded and at each d[j] as it is
-written back, where the seed is formed. The ratio guard looks at the same
-written-back d[j] (d[0] is A[0][0] itself). The error-bound
-test takes x[5] (that is y[5]) and each x[i] as they are written back, and
-decides as the score operation is written back, where the score leaves. A
-pivot with a zero exponent field counts as zero, as every FMA input does.
+written back, where the seed is formed. The conditioning test takes the same
+written-back d[j] (d[0] is A[0][0] itself) and each L[i][j] as it is written
+back. The error-bound test takes x[5] (that is y[5]) and each x[i] as they
+are written back. Both decide as the score operation is written back, where
+the score leaves. A pivot with a zero exponent field counts as zero, as every
+FMA input does.
 
 An invalid score is sent as +0.0 with the anomaly bit clear. A valid score is
 anomalous when it is above the threshold by the IEEE comparison, and never
@@ -343,27 +346,92 @@ because only the solver flushes subnormals.
 Error bound
 ~~~~~~~~~~~
 
-We follow the usual backward analysis of LDL', with u = 2^-24 and products of
-two roundings left out. The s that the list computes is b' * inverse(A + E) *
-b times (1 + h), where h is at most 7u in magnitude (the products y[j] and the
-sum of six positive terms) and every entry of E is at most 19u * sqrt(A[i][i]
-* A[j][j]). The 19 is u for rounding A to FP32, 6u for the longest
-accumulation of the factorization with its multiplier L, 2u for the Newton
-reciprocal, which acts as a change of the pivot, and 10u for the two
-triangular factors of the forward substitution. The entries of abs(L) * D *
-abs(L') are at most sqrt(A[i][i] * A[j][j]), which is why the bound takes that
-form.
+Let u = 2^-24, and let Ds be the diagonal matrix of the square roots of the
+FP32 words A[i][i]. A matrix M is measured in its scaled form Ds^-1 * M *
+Ds^-1, in which A becomes the background's correlation matrix. We follow the
+usual backward analysis of LDL', with products of two roundings left out.
+Three matrices stand for the arithmetic of the list:
 
-The score then moves by x' * E * x, with x = inverse(A) * b, and so by at most
-19u * m^2, where m is the sum of sqrt(A[i][i]) * abs(x[i]). The test passes
-only when m^2 <= 2^11 * s, so a valid score is within 19 * 2^-13 + 7u, about
-0.6 * 2^-8, of the exact value. m^2 / s is 1 for a background of uncorrelated
+* G = L * D * L', formed exactly from the written-back words L[i][j] and d[j];
+* H, for which the list's s is b' * inverse(H) * b times (1 + h), where h is at
+  most 7u in magnitude (the products y[j] and the sum of six positive terms);
+* K, which the back substitution's words x[i] solve exactly, K * x = b.
+
+Every entry of G - A and of H - A is at most 19u * sqrt(A[i][i] * A[j][j]),
+and every entry of K - H at most 11u * sqrt(A[i][i] * A[j][j]). The 19 is u
+for rounding A to FP32, 6u for the longest accumulation of the factorization
+with its multiplier L, 2u for the Newton reciprocal, which acts as a change of
+the pivot, and 10u for the two triangular factors of the forward
+substitution; the 11 is u for the products y[j] and 10u for the triangular
+factors of the two substitutions. The entries of abs(L) * D * abs(L') are at
+most sqrt(A[i][i] * A[j][j]), which is why the bounds take that form. A scaled
+6 x 6 matrix with entries of at most c * u has a norm of at most 6c * u, so
+the scaled G - A and H - A have norms of at most phi = 114u.
+
+**Conditioning test.** The test bounds the smallest eigenvalue mu of the
+scaled G from below. It reads only the words that G is made of, and G is
+exactly L * D * L', so its pivots are exactly the d[j] and its multipliers
+exactly the L[i][j], whatever the rounding did to them on the way. Let t[j] =
+A[j][j] / d[j] and a[j]^2 = the sum over i > j of L[i][j]^2 * A[j][j] /
+A[i][i]. In the scaled G, the j-th Schur complement has the leading entry
+1 / t[j] and, below it, a column of length a[j] / t[j]. A symmetric matrix
+[delta, c'; c, S + c * c' / delta] with S positive definite has its smallest
+eigenvalue at least delta * sigma / (delta + sigma + c' * c / delta), where
+sigma is the smallest eigenvalue of S. Taken from the last pivot back to the
+first, this gives
+
+::
+
+    1 / mu <= t[0] + (1 + a[0]^2) * (t[1] + (1 + a[1]^2) * ( ... (t[4] + (1 + a[4]^2) * t[5])))
+           <= (t[0] + t[1] + ... + t[5]) * (1 + a[0]^2) * (1 + a[1]^2) * ... * (1 + a[4]^2)
+
+The test passes when the last product, evaluated with each rounding upward,
+is at most 2^14, so that mu >= 2^-14. By Weyl's inequality the scaled A then
+has a smallest eigenvalue lambda >= mu - phi >= 0.888 * 2^-14, and the scaled
+H one of at least mu - 2 * phi >= 0.777 * 2^-14. A background that passes is
+therefore positive definite and has a finite distance.
+
+Where rounding has destroyed a weak direction of the background, the pivot
+that should have been small is not, and the ratios t[j] look harmless; but the
+factors must still reproduce the large entries of A that the weak direction
+ties together, and they do so through large multipliers, which enter through
+the a[j]^2. A chain of partly cancelling components is the typical case: its
+first pivots shrink by ratios of about a thousand each, the next component
+amplifies what is left, and the FP32 pivot of that component is the rounding
+of the earlier steps, with a ratio of 1 to 3 where the exact one is 3e4 to
+5e6. In the amplified chains of the table below, a[1]^2 is 5,000 to 7,200 and
+a[2]^2 is 136 to 642, and mu falls 20 binary orders or more below 2^-14.
+
+**Score error.** Let x be the solver's own words x[i], xh = inverse(H) * b and
+xa = inverse(A) * b, and let m and mh be the sums of sqrt(A[i][i]) * abs(x[i])
+and of sqrt(A[i][i]) * abs(xh[i]). With E = H - A, A * xh = b - E * xh, so xa =
+xh + inverse(A) * E * xh and, exactly,
+
+::
+
+    b' * inverse(A) * b - b' * inverse(H) * b = xh' * E * xh + (E * xh)' * inverse(A) * (E * xh)
+
+The first term is at most 19u * mh^2 in magnitude. The second is at least zero
+and at most the squared norm of the scaled E * xh, which is at most 6 * (19u *
+mh)^2, divided by lambda. From K * x = b and H * xh = b, xh - x = inverse(H) *
+(K - H) * x, whose scaled form has a norm of at most sqrt(6) * 11u * m / (mu -
+2 * phi), so mh <= m * (1 + 66u / (mu - 2 * phi)) <= 1.083 * m. Together,
+
+::
+
+    abs(b' * inverse(A) * b - b' * inverse(H) * b) <= 19u * mh^2 * (1 + 114u / lambda)
+                                                   <= 19u * 1.083^2 * 1.126 * m^2 <= 25.1u * m^2
+
+The error-bound test passes only when m^2 <= 2^11 * s, so a valid score is
+within 25.1u * 2^11 + 7u = 0.00307 of s, and within 0.00308, that is 0.79 *
+2^-8, of the exact value b' * inverse(A) * b. The derivation leaves out no
+term as second order in the error of the factorization, and it does not
+assume that the factorization kept the background's weak directions, so it
+holds for every background. m^2 / s is 1 for a background of uncorrelated
 components and grows as the centre points along a weak direction of the
-background, by the reciprocal of that direction's share of the variance. A
-chain of partly cancelling components weakens a direction without any small
-pivot, and the test sees it through x all the same.
+background, by the reciprocal of that direction's share of the variance.
 
-The lane evaluates the test in logarithms, in 1/32 of a binary order of
+The lane evaluates both tests in logarithms, in 1/32 of a binary order of
 magnitude. For an FP32 word v with exponent field E and top five mantissa
 bits k (v[22:18])::
 
@@ -382,67 +450,77 @@ bits k (v[22:18])::
               3  3  3  3  2  2  2  2  2  2  2  2  2  1  1  1
               1  1  1  1  1  1  1  1  1  1  1  1  1  1  1  1
 
-For x[5], x[4] and on to x[0], in that order, an exponent field of 255 makes
-the score invalid and one of 0 adds no term. Any other x[i] adds the term
-log_up(x[i]) + ceil(log_up(A[i][i]) / 2), which is 32 * log2(sqrt(A[i][i]) *
-abs(x[i])) + 6096 rounded up. The first term sets N, and each later term gives
-N = max(N, term) + LOG_ADD[min(abs(N - term) >> 2, 63)], an upper bound of the
-log of the sum. The score fails the test when a term was taken and 2 * N >
-log_down(s) + 8480, because 8480 = 2 * 6096 - 4064 + 11 * 32. Rounding m up
-and s down puts 2 * N - log_down(s) at most 1.04 bits (33.4 units) above the
-exact value, so the test withholds no score whose m^2 / s is below 2^9.96.
+A log-add of N and a term gives max(N, term) + LOG_ADD[min(abs(N - term) >>
+2, 63)], an upper bound of the log of the sum of the two magnitudes.
 
-A bound on each pivot alone is not enough. Take a 9x9 background in which s
-and e are +1 or -1, balanced and uncorrelated, with x1 = 501s, x2 = x1 + e and
-x3 = 500e, and x4 to x6 independent. The background is exactly singular, but
-FP32 rounding leaves the third pivot d[2] at about 15.8 million, far above
-2^-20 * A[2][2] = 1,236. A centre of (0, 0, 500, 0, 0, 0) then scores a
-plausible 82, which both the guard (t[1] about 2.5e5) and the error-bound test
-mark. A background in which components 1 and 2 are equal (four pixels at +1,
-two at -1, the rest 0) leaves d[1] at about 2.5e-5 and t[1] at about 1.7e7.
+The conditioning test keeps three sums for the pixel. The ratio sum Q starts
+at 0 (t[0] is 1), and each pivot d[1] to d[5], in that order, log-adds the
+term log_up(A[j][j]) - log_down(d[j]). Each L[i][j] written back with an
+exponent field of 255 makes the score invalid, one of 0 adds nothing, and any
+other gives the term U = 2 * log_up(L[i][j]) + log_up(A[j][j]) -
+log_down(A[i][i]) - 8128, which is 32 * log2(L[i][j]^2 * A[j][j] / A[i][i])
+rounded up. The terms of column j are log-added in row order into the column
+sum T[j] (the first sets it), and each column that had a term adds
+log_add(0, T[j]), an upper bound of 32 * log2(1 + a[j]^2), to the column log
+P, which starts at 0 and stops at 1023. The score fails the test when Q + P
+> 448 = 32 * 14. The schedule writes back the L of each column in row order
+and every column before the next, so the lane keeps one column sum a
+context.
 
-The ratio guard fails pivot j when log_up(A[j][j]) - log_down(d[j]) > 416,
-that is, when A[j][j] / d[j] may reach 2^13. The error-bound test alone does
-not catch a background that is singular within the rounding of A when the
-centre has only a tiny component along the singular direction. Take the
-background above, in which x3 = 500 * (x2 - x1), and the centre (0, 1, 499,
-500, -500, 500), one unit off that plane. Its exact distance is infinite, but
-FP32 rounding lifts the zero eigenvalue to the rounding level, and the test
-reads a plausible 28.7 and passes it by 0.7 bits. Its t[1] is about 2.5e5, so
-the guard marks it.
+For the error-bound test, x[5], x[4] and on to x[0], in that order, an
+exponent field of 255 makes the score invalid and one of 0 adds no term. Any
+other x[i] adds the term log_up(x[i]) + ceil(log_up(A[i][i]) / 2), which is 32
+* log2(sqrt(A[i][i]) * abs(x[i])) + 6096 rounded up. The first term sets N,
+and each later one is log-added into it. The score fails the test when a term
+was taken and 2 * N > log_down(s) + 8480, because 8480 = 2 * 6096 - 4064 + 11
+* 32. Rounding m up and s down puts 2 * N - log_down(s) at most 1.04 bits
+(33.4 units) above the exact value, so the test withholds no score whose m^2 /
+s is below 2^9.96.
 
-Where A is singular but b lies in its range, b' * x is the same for every x
-with A * x = b, and that value takes the place of b' * inverse(A) * b.
+Where A is singular, b' * x is the same for every x with A * x = b when b
+lies in the range of A, and that value takes the place of b' * inverse(A) *
+b; where b lies outside that range the distance is infinite. A singular
+background never passes the conditioning test, so neither case gives a valid
+score.
 
-The derivation is first order and uses the solver's own x, so it is not a
-proof for every background. The model's tests check the rule against exact
-rational arithmetic on random backgrounds, on backgrounds with one weak
-direction, on chains of partly cancelling components with the centre along
-the weakest direction or mostly along another, and on exactly singular
-backgrounds with centres on and off their degenerate planes. No valid score
-in those searches is more than 2^-8 from the exact value.
+The model's tests check the rule against exact rational arithmetic on random
+backgrounds, on backgrounds with one weak direction, on chains of partly
+cancelling components with the centre along the weakest direction or mostly
+along another, on the amplified chains below and a search of their family,
+and on exactly singular backgrounds with centres on and off their degenerate
+planes. They also check, on the scaled G of such backgrounds, that the test's
+bound 2^(-(Q + P) / 32) is below its smallest eigenvalue.
 
-These windows show the test at work. The near-singular ones fail the ratio
-guard too (t[1] of 8.8e5 and 8.3e5).
+These windows show the tests at work. In the amplified chains, component 1 is
+component 0 plus a fresh part of a few units, component 2 is about 500 / k
+times that fresh part plus one of its own (of up to k units), and component 3
+the same again on component 2's fresh part; in the last one, component 3 has
+no fresh part, so the background is singular, and its centre lies one unit
+off the plane. The margin is Q + P - 448 in binary orders, below zero where
+the conditioning test passes.
 
-===================================  =========  ==========  ==================
-Window                               Exact      FP32 error  Error-bound test
-===================================  =========  ==========  ==================
-material boundary, 9x9               83.81346   1.8e-6      2.1 bits inside
-material boundary, 7x7               40.64888   9.6e-7      2.0 bits inside
-near-singular, 9x9                   5,488.26   18.9% low   11.0 bits over
-near-singular, 7x7                   30,886.44  21.1% low   11.0 bits over
-chain of cancelling components, 9x9  5,924,561  27.2% low   12.4 bits over
-chain of cancelling components, 7x7  1,482,061  34.5% low   12.8 bits over
-===================================  =========  ==========  ==================
+===================================  =========  ==========  =========  ==============
+Window                               Exact      FP32 error  Condition  Error bound
+===================================  =========  ==========  =========  ==============
+material boundary, 9x9               83.81346   1.8e-6      -2.1       2.1 bits inside
+material boundary, 7x7               40.64888   9.6e-7      -0.75       2.0 bits inside
+near-singular, 9x9                   5,488.26   18.9% low   20.9       11.0 bits over
+near-singular, 7x7                   30,886.44  21.1% low   23.3       11.0 bits over
+chain of cancelling components, 9x9  5,924,561  27.2% low   9.7        12.4 bits over
+chain of cancelling components, 7x7  1,482,061  34.5% low   10.2       12.8 bits over
+amplified chain 1, 9x9               101.563    87% low     21.9       3.3 bits inside
+amplified chain 2, 7x7               126.831    68% low     20.8       6.3 bits inside
+amplified chain 3, 9x9               8.979      30% low     20.4       4.3 bits inside
+amplified chain 4, 9x9 (singular)    infinite   -           22.4       5.2 bits inside
+===================================  =========  ==========  =========  ==============
 
 The reference model implements these operations and tests in the same order,
 so the testbench compares every score bit for bit. Because the model shares
 the block's rounding, it cannot find a case like the ones above by itself.
 The model is therefore also checked against an exact rational evaluation of
 b' * inverse(A) * b, and the singular case of the testbench holds the
-singular backgrounds, the near-singular, material-boundary and chain windows,
-and windows just inside and just outside the error bound.
+singular backgrounds, the near-singular, material-boundary, chain and
+amplified-chain windows, and windows just inside and just outside each test.
 
 Units
 =====
@@ -591,10 +669,16 @@ Solver
 Each lane is a pipelined FP32 FMA with a latency of 5 cycles and a register
 file of 28 words for each of two pixel contexts. Each context also has a seed
 register, the top bits of its six diagonal entries A[j][j] (exponent and five
-mantissa bits, taken as the load writes them) and the error-bound test's sum
-N. A fixed 120-slot schedule,
-generated from the operation list, gives for every slot at most one operation
-and the context (current frame or previous frame) it belongs to. A pixel's
+mantissa bits, taken as the load writes them), the error-bound test's sum
+N and the conditioning test's ratio sum Q, column sum T and column log P. A
+fixed 120-slot schedule, generated from the operation list, gives for every
+slot at most one operation and the context (current frame or previous frame)
+it belongs to. It also marks each L[i][j] with its row and column and the
+last L of each column; the schedule writes back the L of a column in row
+order and every L of a column before any of the next, so one column sum a
+context serves every column. The lane log-adds a pivot's ratio into Q and an
+L's term into T one cycle after their write-back, and a finished column's
+log into P one cycle after that. A pixel's
 operations span its lane's two frames. The lane is chosen by step number, so
 every lane has a frame of exactly LANES * P cycles, and the lane itself does
 not change with LANES. At 7 and 9 lanes the frame is 126 cycles and the

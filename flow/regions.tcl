@@ -248,6 +248,26 @@ set output_box [list [expr {$core_width - $width}] [expr {$centre_middle - $heig
 make_region output [list $output_box]
 report_region output [list $output_box] $area
 
+# The lanes of the outer columns also take the corners of the centre beside
+# the input and output regions, up to the core's edge, so that the lanes'
+# operand selects, the most wire-heavy logic of the centre, get more room.
+proc side_box {x0 x1 y0 y1 unit_box} {
+  global region_gap side_box_least
+  lassign $unit_box ux0 uy0 ux1 uy1
+  if {$y1 <= $uy0 - $region_gap || $y0 >= $uy1 + $region_gap} {
+    set box [list $x0 $y0 $x1 $y1]
+  } elseif {$uy0 - $region_gap - $y0 >= $y1 - $uy1 - $region_gap} {
+    set box [list $x0 $y0 $x1 [expr {$uy0 - $region_gap}]]
+  } else {
+    set box [list $x0 [expr {$uy1 + $region_gap}] $x1 $y1]
+  }
+  lassign $box bx0 by0 bx1 by1
+  if {$by1 - $by0 < $side_box_least || $bx1 - $bx0 < $side_box_least} {
+    return {}
+  }
+  return [list $box]
+}
+
 # The centre holds the lanes, the row select and the covariance former. Where
 # they do not fit at the target density, every centre region takes the
 # density that makes them fit.
@@ -281,6 +301,40 @@ set select_width [expr {$row_select_room / $select_height}]
 # the middle column stays narrow and the lanes keep their room
 set select_room [expr {($select_width + 2 * $region_gap) * ($select_height + $region_gap)}]
 set width [expr {($covariance_area / $centre_density + $select_room) / $centre_height}]
+
+# Where lanes go on both sides, the middle column moves so that every lane
+# column has the same room, counting the corners beside the input and output
+# regions that the outer columns take (side_box): halfway between those regions
+# the west lanes, beside the small input region, had 0.70 of their room
+# filled against the east lanes' 0.59, and two edges in lane 2 went one
+# track over at global route.
+set lane_height [expr {($centre_height - $region_gap) / 2.0}]
+set half_middle [expr {$width / 2 + $region_gap}]
+set east_room [expr {($east_x1 - $middle - $half_middle - ($lane_columns - 1) * $region_gap) * 2 * $lane_height}]
+if {$lane_area / $east_room > $centre_density} {
+  set west_columns [expr {$lane_columns / 2}]
+  set east_columns [expr {$lane_columns - $west_columns}]
+  set west_side 0.0
+  set east_side 0.0
+  for {set row 0} {$row < 2} {incr row} {
+    set y0 [expr {$centre_bottom + $row * ($lane_height + $region_gap)}]
+    set y1 [expr {$y0 + $lane_height}]
+    foreach box [side_box 0.0 $west_x0 $y0 $y1 $input_box] {
+      lassign $box bx0 by0 bx1 by1
+      set west_side [expr {$west_side + ($bx1 - $bx0) * ($by1 - $by0)}]
+    }
+    foreach box [side_box $east_x1 $core_width $y0 $y1 $output_box] {
+      lassign $box bx0 by0 bx1 by1
+      set east_side [expr {$east_side + ($bx1 - $bx0) * ($by1 - $by0)}]
+    }
+  }
+  set height2 [expr {2 * $lane_height}]
+  set middle [expr {($west_columns * ($height2 * ($east_x1 - $half_middle - ($east_columns - 1) * $region_gap) + $east_side)
+                     + $east_columns * ($height2 * ($half_middle + $west_x0 + ($west_columns - 1) * $region_gap) - $west_side))
+                    / ($height2 * ($west_columns + $east_columns))}]
+  puts $region_report [format "middle column centred at %.1f for equal lane room (%.1f halfway)" \
+    $middle [expr {($west_x0 + $east_x1) / 2.0}]]
+}
 set covariance_x0 [expr {$middle - $width / 2}]
 set covariance_x1 [expr {$middle + $width / 2}]
 
@@ -338,26 +392,6 @@ set width [expr {($east_x1 - $middle_x1 - ($east_columns - 1) * $region_gap) / d
 for {set column 0} {$column < $east_columns} {incr column} {
   lappend column_x0 [expr {$middle_x1 + $column * ($width + $region_gap)}]
   lappend column_width $width
-}
-
-# The lanes of the outer columns also take the corners of the centre beside
-# the input and output regions, up to the core's edge, so that the lanes'
-# operand selects, the most wire-heavy logic of the centre, get more room.
-proc side_box {x0 x1 y0 y1 unit_box} {
-  global region_gap side_box_least
-  lassign $unit_box ux0 uy0 ux1 uy1
-  if {$y1 <= $uy0 - $region_gap || $y0 >= $uy1 + $region_gap} {
-    set box [list $x0 $y0 $x1 $y1]
-  } elseif {$uy0 - $region_gap - $y0 >= $y1 - $uy1 - $region_gap} {
-    set box [list $x0 $y0 $x1 [expr {$uy0 - $region_gap}]]
-  } else {
-    set box [list $x0 [expr {$uy1 + $region_gap}] $x1 $y1]
-  }
-  lassign $box bx0 by0 bx1 by1
-  if {$by1 - $by0 < $side_box_least || $bx1 - $bx0 < $side_box_least} {
-    return {}
-  }
-  return [list $box]
 }
 
 for {set lane 0} {$lane < $lane_count} {incr lane} {

@@ -27,7 +27,7 @@ set route_layer_adjustment {
   Metal2 0.25
   Metal3 0.25
   Metal4 0.1
-  Metal5 0.1
+  Metal5 0.05
 }
 
 # Clock nets above the leaves (flow/clock_ndr.tcl): twice the spacing on the
