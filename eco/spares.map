@@ -80,9 +80,9 @@ u_covariance.u_flag_window _062_ spare_mark_inv_1_1
 u_covariance.u_flag_window _064_ spare_mark_inv_1_2
 u_covariance.u_flag_window _066_ spare_mark_inv_1_3
 u_covariance.u_flag_window _079_ spare_mark_inv_1_4
-u_covariance.u_flag_window _080_ spare_mark_inv_1_5
-u_covariance.u_flag_window _083_ spare_mark_inv_1_6
-u_covariance.u_flag_window _111_ spare_mark_inv_1_7
+u_covariance.u_flag_window _080_ spare_mark_inv_1_7
+u_covariance.u_flag_window _083_ spare_mark_inv_1_8
+u_covariance.u_flag_window _111_ spare_mark_inv_1_9
 u_covariance.u_flag_window _059_ spare_mark_nand2_1_0
 u_covariance.u_flag_window _061_ spare_mark_nand2_1_1
 u_covariance.u_flag_window _063_ spare_mark_nand2_1_2
@@ -125,10 +125,10 @@ u_covariance.u_flag_window _085_ spare_mark_o21ai_1_1
 u_covariance.u_flag_window _087_ spare_mark_o21ai_1_2
 u_covariance.u_flag_window _101_ spare_mark_o21ai_1_3
 u_covariance.u_flag_window _113_ spare_mark_o21ai_1_4
-u_covariance.u_flag_window _114_ spare_mark_o21ai_1_5
+u_covariance.u_flag_window _114_ spare_mark_o21ai_1_7
 u_covariance.u_flag_window _092_ spare_mark_mux2_1_1
 u_covariance.u_flag_window _095_ spare_mark_mux2_1_2
 u_covariance.u_flag_window _098_ spare_mark_mux2_1_3
 u_covariance.u_flag_window _099_ spare_mark_mux2_1_4
 u_covariance.u_flag_window _104_ spare_mark_mux2_1_6
-u_covariance.u_flag_window _109_ spare_mark_mux2_1_7
+u_covariance.u_flag_window _109_ spare_mark_mux2_1_8

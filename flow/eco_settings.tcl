@@ -29,10 +29,16 @@ set eco_buffer_cells {sg13g2_buf_8 sg13g2_buf_2}
 # (flow/eco_route.tcl) stand beside their outputs, a fourth inverter on
 # the base with the pins of release 1.1 restored, and on the base with the
 # FIFO's entry enables the mark island's first mux2 (its output) and a buf_8
-# of the column island (its input, on the route of the upper layers).
+# of the column island (its input, on the route of the upper layers), and on
+# the base with the conditioning test the mark island's mux2 number 7 (its
+# output), inverters number 5 and 6 (their inputs, on the route of the
+# upper layers) and o21ai numbers 5 and 6, whose inputs A2 the base's wires
+# wall in (number 5 still had an access point, and the upper pass rerouted
+# its net at_q[36] off its Metal5 wire).
 set eco_spares_blocked {spare_x03y02_buf_2_0 spare_mark_mux2_1_5 spare_column_mux2_1_2 spare_column_mux2_1_3
   spare_column_inv_1_0 spare_column_inv_1_1 spare_column_inv_1_2 spare_column_inv_1_3 spare_mark_mux2_1_0
-  spare_column_buf_8_4}
+  spare_column_buf_8_4 spare_mark_mux2_1_7 spare_mark_inv_1_5
+  spare_mark_inv_1_6 spare_mark_o21ai_1_5 spare_mark_o21ai_1_6}
 
 # Sign-off's fanout limit, which the changed nets and the ties keep
 set eco_max_fanout 8
