@@ -101,6 +101,7 @@ class SolverResult:
     score: int
     pivots: list
     reciprocals: list
+    lower: list
     solution: list
     norm_log: object
     ratio_log: int
@@ -237,7 +238,7 @@ def solve(a_words, b_words):
 
     invalid = pivot_bad or condition_bad or bound_bad or not is_finite(score)
 
-    return SolverResult(score=score, pivots=d, reciprocals=r, solution=x, norm_log=norm_log,
+    return SolverResult(score=score, pivots=d, reciprocals=r, lower=L, solution=x, norm_log=norm_log,
                         ratio_log=ratio_log, column_sums=column_sums, column_log=columns,
                         operations=operations, pivot_bad=pivot_bad, condition_bad=condition_bad,
                         bound_bad=bound_bad, invalid=invalid)
