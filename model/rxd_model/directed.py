@@ -4,7 +4,7 @@ import math
 import random
 
 from .covariance import background_positions, form, product_pairs
-from .solver import NORM_LIMIT, log_down, solve
+from .solver import CONDITION_LIMIT, NORM_LIMIT, log_down, solve
 
 SIZE = 9
 HALF = 4
@@ -138,6 +138,56 @@ def weak_pair_window(generator, size, pair, step):
     return _frozen(window)
 
 
+def _clip(value):
+    return max(-512, min(511, value))
+
+
+def chain_family_window(generator):
+    """A chain in which each component amplifies the fresh part of the one before, and independent components.
+
+    The chain has 3 to 6 components. Component 0 is uniform in +-R, with R
+    from 200 to 511, component 1 is component 0 plus a fresh part e[1], and
+    each later component j of the chain is K[j] * e[j - 1] + e[j], with e[j]
+    uniform in +-k[j], k[j] from 2 to 12, and K[j] near 500 / k[j - 1]. The
+    last fresh part is full, +-1 on about one pixel in 16, or zero, in which
+    case the background is exactly singular. The centre is built the same way
+    with fresh parts three times wider, but its last fresh part is -1, 0 or
+    +1. Half the windows have their components in a random order.
+    """
+    size = generator.choice((7, 9))
+    length = generator.randint(3, 6)
+    spread = generator.randint(200, 511)
+    widths = {j: generator.randint(2, 12) for j in range(1, length)}
+    gains = {j: max(1, round(500 / widths[j - 1] * generator.uniform(0.9, 1.0))) for j in range(2, length)}
+    last_part = generator.choice(("full", "sparse", "zero"))
+
+    def pixel(scale, centre):
+        values = [generator.randint(-spread, spread)]
+        fresh = 0
+        for j in range(1, length):
+            if j < length - 1:
+                part = generator.randint(-scale * widths[j], scale * widths[j])
+            elif centre:
+                part = generator.choice((-1, 0, 1))
+            elif last_part == "full":
+                part = generator.randint(-widths[j], widths[j])
+            elif last_part == "sparse":
+                part = generator.choice((-1, 1)) if generator.random() < 1 / 16 else 0
+            else:
+                part = 0
+            values.append((values[0] if j == 1 else gains[j] * fresh) + part)
+            fresh = part
+        values += [generator.randint(-511, 511) for _ in range(6 - length)]
+        return [_clip(value) for value in values]
+
+    order = list(range(6))
+    if generator.random() < 0.5:
+        generator.shuffle(order)
+    pixels = [pixel(1, False) for _ in background_positions(size)]
+    centre = pixel(3, True)
+    return guarded_window(size, [centre[k] for k in order], [[values[k] for k in order] for values in pixels])
+
+
 def eigen(matrix):
     """Eigenvalues of a small symmetric matrix in increasing order, and their unit eigenvectors.
 
@@ -243,6 +293,71 @@ def bound_windows(window, amplitude=400):
             outside = candidate
         else:
             low = middle
+            inside = candidate
+    return inside, outside
+
+
+def condition_margin(window):
+    """ratio_log + column_log - CONDITION_LIMIT of the window, above zero where the conditioning test fails."""
+    formed = form(window)
+    result = solve(formed.a_words, formed.b_words)
+    return result.ratio_log + result.column_log - CONDITION_LIMIT
+
+
+def bound_background(generator, size, pair):
+    """A weak-pair background that passes the conditioning test but not, along its weakest direction, the error bound.
+
+    The conditioning test passes a weak pair only where the step is wide
+    enough, and the error-bound test then fails along the weakest direction
+    only where the step is narrow enough, so steps of 10 to 14 are drawn
+    until one background does both.
+    """
+    for attempt in range(2000):
+        window = weak_pair_window(generator, size, pair, 10 + attempt % 5)
+        if condition_margin(window) > 0:
+            continue
+        _, vectors = covariance_directions(window)
+        if bound_margin(centre_along(window, vectors[0], 400)) > 0:
+            return window
+    raise ValueError("no weak-pair background of components %d and %d fits both tests" % (pair - 1, pair))
+
+
+def condition_windows(generator, size, pair, amplitude=400):
+    """Two windows, the first just inside the conditioning test, the second just outside.
+
+    Components pair - 1 and pair of the background differ by a width times
+    a fixed random value in +-1 at each pixel, rounded, and the width is
+    bisected until the two backgrounds are as close as the bisection can
+    bring them. The centre lies along the strongest direction of the
+    background, where the error-bound test passes.
+    """
+    window = _random_window_of(generator, size, 300)
+    positions = background_positions(size)
+    noise = [generator.uniform(-1, 1) for _ in positions]
+
+    def widened(width):
+        result = [[list(pixel) for pixel in line] for line in window]
+        for (row, column), value in zip(positions, noise):
+            pixel = result[row][column]
+            pixel[pair] = _clip(pixel[pair - 1] + round(width * value))
+        background = _frozen(result)
+        _, vectors = covariance_directions(background)
+        return centre_along(background, vectors[-1], amplitude)
+
+    low = 0.5
+    high = 64.0
+    outside = widened(low)
+    inside = widened(high)
+    if condition_margin(outside) <= 0 or condition_margin(inside) > 0:
+        raise ValueError("the conditioning test gives the same result at both widths")
+    for _ in range(40):
+        middle = (low + high) / 2
+        candidate = widened(middle)
+        if condition_margin(candidate) > 0:
+            low = middle
+            outside = candidate
+        else:
+            high = middle
             inside = candidate
     return inside, outside
 
@@ -489,5 +604,130 @@ CHAIN_9_SPREAD = (
         (-108, -37, 256, 194, 133, 147), (-139, 119, 96, 166, 157, 142),
         (181, -157, -174, -129, -191, -201), (-231, 232, 292, 85, 112, 134),
         (-286, 296, 244, 213, 208, 205), (379, -210, -491, -418, -403, -418),
+    ),
+)
+
+
+# Chains that amplify the weak direction. Component 0 is wide, component 1 is
+# component 0 plus a fresh part e1 of a few units, component 2 is K2 * e1 plus
+# a fresh part e2, and component 3 is K3 * e2 plus a fresh part e3, with each
+# K near 500 / max|e| of the part that it amplifies. Components 4 and 5 are
+# independent. In the first two e3 is +-1 on a few pixels and 0 elsewhere, in
+# the third every fresh part is a few units, and in the fourth e3 is 0, so the
+# background is exactly singular, and the centre is one unit off its plane.
+# FP32 rounding hides the weak direction from the pivots and from the
+# error-bound test alike.
+
+AMPLIFIED_CHAIN_1 = (
+    9,
+    (-271, -269, 120, 409, -465, -287),
+    (
+        (-321, -324, -166, 102, -309, 39), (-30, -35, -275, 255, 224, 279), (-341, -343, -119, -357, -272, 88),
+        (-236, -234, 116, 204, 198, 37), (127, 125, -106, 306, 108, -353), (-311, -315, -224, 0, -293, -213),
+        (10, 7, -166, 102, 161, 362), (-125, -127, -108, 204, 175, 334), (-75, -75, 5, 255, 94, 104),
+        (-278, -279, -53, 153, -87, -186), (-200, -196, 224, 0, 126, 143), (-172, -169, 173, 255, 113, 50),
+        (-354, -352, 117, 255, -316, 47), (-215, -214, 54, -102, -17, 328), (218, 214, -226, -102, 214, 71),
+        (94, 92, -118, -306, -225, -155), (-241, -242, -61, -255, 294, 336), (84, 84, 4, 204, -168, 245),
+        (94, 90, -220, 204, 54, -3), (-140, -138, 114, 102, 206, -59), (-54, -58, -220, 204, 119, 229),
+        (293, 294, 60, 204, 84, -114), (155, 155, -7, -357, 2, -353), (-9, -10, -48, 408, 234, -24),
+        (138, 135, -176, -408, 91, -146), (-155, -151, 225, 51, 313, -26), (27, 26, -50, 306, 156, 179),
+        (186, 188, 111, -51, -41, 182), (87, 82, -273, 357, 279, 62), (256, 253, -176, -408, 251, -24),
+        (-169, -167, 113, 51, -151, 230), (122, 126, 218, -306, -199, 126), (253, 255, 117, 255, -27, -36),
+        (-256, -254, 111, -51, -336, -92), (239, 240, 59, 153, -342, -337), (291, 295, 221, -153, -82, 310),
+        (177, 173, -221, 153, 138, -133), (147, 150, 171, 153, 350, 163), (-237, -242, -277, 153, -298, -305),
+        (-141, -139, 104, -408, 240, 230), (285, 289, 230, 306, -112, -302), (-279, -276, 161, -357, 185, 37),
+        (-87, -85, 116, 204, 188, -40), (-276, -277, -55, 51, 73, 134), (-193, -189, 222, -102, 220, 155),
+        (-334, -337, -176, -408, 318, 173), (302, 302, 0, 0, -326, 236), (162, 166, 229, 255, 255, -235),
+        (-87, -88, -63, -357, 128, 121), (45, 46, 49, -357, 214, -217), (77, 73, -232, -408, 45, -114),
+        (196, 196, 5, 255, -262, 173), (313, 313, 2, 103, 290, 49), (-25, -30, -288, -408, 93, -297),
+        (153, 158, 282, 102, 271, -345), (-123, -126, -171, -153, 314, 279), (-336, -340, -218, 306, 313, 16),
+        (-172, -174, -110, 102, -314, -69), (-228, -231, -161, 357, -38, 67), (-255, -259, -219, 255, -45, 207),
+        (-241, -241, -8, -408, 18, -166), (340, 345, 279, -51, -145, 53), (261, 265, 225, 51, -11, -285),
+        (-315, -320, -285, -255, -19, 356), (-329, -331, -107, 255, 192, 177), (-15, -20, -272, 408, -76, 78),
+        (103, 104, 64, 408, 76, -59), (-303, -307, -221, 153, 94, 346), (212, 217, 275, -255, -355, -349),
+        (-26, -25, 62, 306, -196, 192), (175, 178, 172, 204, -298, 116), (-96, -101, -285, -255, -341, -328),
+    ),
+)
+
+AMPLIFIED_CHAIN_2 = (
+    7,
+    (157, 159, 475, -496, -444, -417),
+    (
+        (85, 85, 2, 198, -28, 22), (-183, -182, 240, 0, 57, 115), (88, 88, 1, 99, -91, 196),
+        (19, 21, 480, 0, -166, -2), (126, 128, 478, -198, 39, -25), (-204, -206, -482, -198, -64, -66),
+        (156, 157, 239, -99, 213, 206), (16, 18, 479, -99, -18, -70), (27, 28, 239, -99, -124, 101),
+        (50, 51, 241, 99, -87, 191), (74, 72, -479, 99, -24, -100), (3, 1, -481, -99, -183, 50),
+        (68, 66, -478, 198, 66, -118), (-219, -217, 481, 99, -137, 4), (-121, -120, 240, 0, -209, -214),
+        (38, 40, 482, 198, 105, 207), (-3, -3, 2, 198, -39, 73), (-93, -93, -2, -198, 58, 104),
+        (34, 36, 479, -99, 126, -159), (116, 115, -238, 198, 202, -185), (217, 219, 481, 99, -3, -188),
+        (137, 138, 242, 198, 128, 96), (109, 111, 478, -198, -173, 139), (-206, -206, 0, 0, 185, -4),
+        (-29, -31, -482, -198, 80, 6), (109, 109, 2, 198, -219, 117), (-55, -54, 242, 198, 112, 177),
+        (108, 106, -478, 198, 88, 196), (-68, -66, 482, 198, 29, 10), (-22, -23, -238, 198, -169, -55),
+        (-102, -102, -2, -198, -102, 106), (94, 96, 478, -198, 159, 7), (-107, -105, 482, 198, -123, 92),
+        (-62, -62, -1, -99, 116, -154), (-104, -103, 240, 0, -171, -90), (-64, -66, -481, -99, -78, -198),
+        (-174, -174, 2, 198, -174, 25), (-88, -87, 241, 99, 23, 159), (-159, -157, 482, 198, -122, 53),
+        (-101, -101, 2, 197, 139, 207),
+    ),
+)
+
+AMPLIFIED_CHAIN_3 = (
+    9,
+    (331, 330, -83, -493, -48, 102),
+    (
+        (107, 110, 239, -164, -274, 227), (197, 196, -82, -330, -137, 176), (150, 149, -82, -325, -124, 147),
+        (31, 32, 82, 329, -251, 99), (-150, -151, -83, -491, 126, 286), (147, 148, 78, -325, -222, -95),
+        (98, 101, 240, 0, 90, -282), (67, 64, -238, 325, -263, 242), (67, 68, 82, 329, 106, 232),
+        (-46, -47, -83, -492, 159, -71), (-264, -265, -82, -326, -85, 109), (77, 79, 160, 0, 157, 38),
+        (14, 15, 82, 328, 220, 236), (244, 241, -238, 328, -227, 99), (-73, -76, -237, 495, 47, 5),
+        (75, 74, -79, 166, 248, 180), (188, 189, 80, 3, 55, 74), (244, 244, 0, 3, -301, -5),
+        (69, 72, 239, -163, 91, -135), (155, 153, -159, 164, -100, -60), (217, 217, 1, 167, 293, 111),
+        (-87, -84, 237, -491, -194, 279), (-85, -82, 241, 162, -100, -71), (106, 109, 241, 165, 245, 132),
+        (111, 113, 163, 495, 154, -285), (217, 219, 157, -495, -183, -134), (89, 87, -162, -327, -45, -275),
+        (-2, -5, -243, -492, 294, 236), (247, 250, 238, -325, 117, -57), (-141, -144, -239, 164, -87, -176),
+        (95, 95, 3, 490, 223, -11), (-113, -115, -161, -163, 139, -243), (-109, -106, 243, 491, -198, -244),
+        (-100, -100, 1, 163, 129, 291), (1, 2, 80, -2, 108, -140), (-185, -183, 160, -1, -285, 86),
+        (209, 207, -160, 0, 126, -47), (115, 117, 161, 165, -283, 66), (-157, -158, -83, -491, -58, -182),
+        (-79, -76, 239, -167, 72, -198), (287, 284, -243, -490, 162, 295), (-27, -26, 78, -330, 294, -222),
+        (-44, -41, 241, 161, -97, -236), (-24, -25, -79, 166, 167, 259), (71, 72, 82, 325, -244, 257),
+        (-14, -12, 163, 492, -134, 265), (285, 285, -2, -328, -108, 275), (77, 78, 77, -489, -140, -4),
+        (70, 71, 77, -490, -213, 148), (80, 81, 80, -3, 117, -299), (80, 77, -242, -326, 17, 157),
+        (-273, -276, -240, 0, -172, 4), (7, 9, 161, 165, -295, -254), (61, 61, 1, 167, 176, -235),
+        (9, 10, 80, -1, 290, -255), (-133, -133, 0, -2, -275, -153), (80, 81, 83, 495, 165, 245),
+        (-247, -250, -237, 493, -36, -187), (-142, -140, 160, 0, 41, -163), (-293, -292, 83, 491, -196, -214),
+        (50, 51, 78, -330, -189, 173), (-7, -5, 157, -491, -277, -36), (108, 105, -241, -161, 15, -12),
+        (-169, -166, 241, 162, -67, -294), (145, 146, 77, -493, 106, -184), (86, 87, 80, 2, -261, 5),
+        (-5, -6, -83, -489, 116, -79), (-22, -21, 80, -3, 122, 283), (157, 157, -1, -162, 165, -74),
+        (209, 212, 240, 1, 263, -70), (235, 235, -3, -489, 2, -262), (-220, -218, 163, 490, -249, 71),
+    ),
+)
+
+AMPLIFIED_CHAIN_4 = (
+    9,
+    (-488, -491, -486, -203, 12, 473),
+    (
+        (135, 136, 162, 68, -193, -278), (-178, -180, -319, 204, 32, 188), (45, 44, -163, -136, 221, 179),
+        (-274, -274, -1, -68, 19, 261), (240, 237, -486, -204, 278, -248), (178, 181, 482, -68, 120, 221),
+        (-127, -129, -320, 136, 172, -155), (-29, -30, -164, -204, -252, -39), (102, 103, 160, -68, -184, -175),
+        (-214, -212, 321, -68, -99, 205), (-26, -28, -321, 68, -236, -10), (127, 125, -321, 68, -276, 194),
+        (-56, -57, -164, -204, 13, -37), (72, 73, 164, 204, -234, -35), (88, 90, 321, -68, 14, -21),
+        (-149, -147, 320, -136, -31, 18), (259, 256, -485, -136, -289, -269), (-287, -284, 486, 204, 39, -116),
+        (-129, -130, -160, 68, 257, -115), (-209, -210, -164, -204, -154, -92), (-194, -193, 163, 136, -70, -165),
+        (-278, -278, -2, -136, 45, -215), (-209, -206, 486, 204, -1, -190), (-272, -273, -158, 204, -292, 115),
+        (-234, -235, -162, -68, 161, -45), (-149, -151, -319, 204, 75, 294), (157, 154, -483, 0, -191, 145),
+        (-36, -36, 2, 136, 47, 227), (-217, -220, -484, -68, -12, 168), (-268, -268, -1, -68, 43, -167),
+        (29, 31, 321, -68, 280, 14), (-20, -21, -164, -204, 296, -26), (-249, -252, -485, -136, -138, 92),
+        (-236, -239, -482, 68, 161, 195), (-254, -257, -481, 136, -98, -271), (-26, -29, -483, 0, -245, 203),
+        (-264, -267, -480, 204, -192, -127), (194, 196, 321, -68, -44, -1), (-84, -82, 322, 0, -146, 26),
+        (6, 9, 480, -204, 28, -219), (-80, -81, -163, -136, 285, -21), (189, 187, -322, 0, 134, -65),
+        (188, 191, 484, 68, 18, 110), (-235, -232, 485, 136, -65, 177), (-137, -138, -161, 0, 12, -21),
+        (234, 237, 484, 68, 28, -60), (-42, -39, 482, -68, -2, -244), (1, 2, 164, 204, -154, 86),
+        (255, 252, -484, -68, 247, -284), (-119, -117, 320, -136, 56, 198), (-214, -212, 322, 0, 267, 272),
+        (67, 67, -3, -204, -260, -294), (-101, -98, 480, -204, 58, -208), (-11, -12, -164, -204, -70, 209),
+        (71, 73, 323, 68, 237, -274), (-251, -253, -324, -136, 97, -258), (-119, -116, 486, 204, 249, 153),
+        (-63, -60, 483, 0, 13, 148), (259, 259, 3, 204, 178, 100), (-176, -176, 0, 0, -200, -71),
+        (85, 83, -325, -204, -68, -25), (-173, -174, -164, -204, 79, -284), (1, 1, -2, -136, -239, -108),
+        (219, 217, -321, 68, 260, -55), (34, 34, 3, 204, 279, 240), (-192, -194, -319, 204, -204, 282),
+        (-118, -117, 159, -136, -167, -75), (-23, -23, -3, -204, 160, -236), (-125, -122, 482, -68, 6, 125),
+        (89, 91, 319, -204, 184, -1), (-227, -228, -160, 68, -35, -166), (91, 91, 1, 68, 6, 61),
     ),
 )
