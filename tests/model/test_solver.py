@@ -4,7 +4,6 @@ import math
 import random
 import unittest
 from collections import Counter, namedtuple
-from decimal import Decimal, localcontext
 from fractions import Fraction
 
 from rxd_model import covariance, directed, fp32, solver
@@ -21,7 +20,14 @@ CONDITION_FLOOR = Fraction(1, 2 ** 14)
 UNIT_ROUNDOFF = Fraction(1, 2 ** 24)
 CERTIFIED_FLOOR = CONDITION_FLOOR - 114 * UNIT_ROUNDOFF
 
-# The logs may overstate the conditioning test's value by this many units
+# A column sum of the conditioning test may overstate 32 * log2 of the exact
+# sum of its terms by the rounding of each term's four logs, three up and one
+# down, and by the rounding of each log-add after the first term
+TERM_SLACK = 9
+ADD_SLACK = Fraction(5, 2)
+
+# The logs may overstate the conditioning test's value by this many units:
+# 16.2 for the pivots' ratios and 79.2 for the five columns' logs
 CONDITION_SLACK = 96
 
 # A guard on each pivot ratio A[j][j] / d[j] at 2^13 alone, in place of the
@@ -35,10 +41,6 @@ LOG_DOWN = (0, 1, 2, 4, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 
             29, 29, 30, 31)
 LOG_ADD = (32, 31, 29, 27, 25, 24, 22, 21, 19, 18, 17, 16, 14, 13, 13, 12, 11, 10, 9, 9, 8, 7, 7, 6, 6, 6, 5, 5, 4, 4,
            4, 4, 3, 3, 3, 3, 2, 2, 2, 2, 2, 2, 2, 2, 2, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1)
-
-# Mantissas of the conditioning test's column terms, ceil(128 * 2^(f / 32))
-POWER_UP = (128, 131, 134, 137, 140, 143, 146, 149, 153, 156, 159, 163, 166, 170, 174, 178, 182, 185, 190, 194, 198,
-            202, 207, 211, 216, 220, 225, 230, 235, 240, 246, 251)
 
 Checked = namedtuple("Checked", "form result kind exact error")
 
@@ -245,6 +247,35 @@ def lower_infinite(result):
     return any(fp32.exponent_of(result.lower[i][j]) == 0xFF for i in range(6) for j in range(i))
 
 
+def power_at_least(units, value):
+    """Whether 2^(units / 32) >= value exactly, for a whole or half number of units and a positive value."""
+    return Fraction(2) ** int(2 * units) >= Fraction(value) ** 64
+
+
+def column_terms(form, result, j):
+    """L[i][j]^2 * A[j][j] / A[i][i] of the words of column j that the conditioning test takes, exactly."""
+    terms = []
+    for i in range(j + 1, 6):
+        word = result.lower[i][j]
+        if fp32.exponent_of(word) != 0:
+            terms.append(fp32.to_fraction(word) ** 2 * fp32.to_fraction(diagonal_word(form, j))
+                         / fp32.to_fraction(diagonal_word(form, i)))
+    return terms
+
+
+def row_order_sum(form, result, j):
+    """Column j's sum as the specification forms it: each term's logs, log-added in row order from the first."""
+    total = None
+    for i in range(j + 1, 6):
+        word = result.lower[i][j]
+        if fp32.exponent_of(word) in (0, 0xFF):
+            continue
+        units = (2 * solver.log_up(word) + solver.log_up(diagonal_word(form, j))
+                 - solver.log_down(diagonal_word(form, i)) - 2 * 32 * 127)
+        total = units if total is None else solver.log_add(total, units)
+    return total
+
+
 def condition_value(form, result):
     """32 * log2 of the reciprocal of the conditioning test's bound, from the solver's words in floats.
 
@@ -288,23 +319,40 @@ class ScoreAccuracyTest(unittest.TestCase):
             return
         if pivot_bad:
             return
-        if max(result.column_sums) == solver.COLUMN_SUM_LIMIT:
-            self.assertTrue(result.condition_bad, "a saturated column sum passed the conditioning test")
+        if result.column_log == solver.COLUMN_LOG_LIMIT:
+            self.assertTrue(result.condition_bad, "the column log stopped at its limit and passed")
             return
 
-        # Each part is an upper bound, in 1/32 of a binary order for the
-        # ratios and in 2^-10 for the column sums, a few percent above the exact
-        # value of the words
+        # Each part is an upper bound of the exact value of the words, in 1/32
+        # of a binary order, and not far above it
         diagonal = [fp32.to_fraction(diagonal_word(form, j)) for j in range(6)]
         ratios = sum(diagonal[j] / fp32.to_fraction(result.pivots[j]) for j in range(6))
         self.assertGreaterEqual(2 ** result.ratio_log, ratios ** 32, "ratio_log %d" % result.ratio_log)
         self.assertLess(2 ** (result.ratio_log - 20), ratios ** 32, "ratio_log %d" % result.ratio_log)
+        product = Fraction(1)
+        slack = 0
         for j in range(5):
-            terms = [fp32.to_fraction(result.lower[i][j]) ** 2 * diagonal[j] / diagonal[i] * 1024
-                     for i in range(j + 1, 6) if fp32.exponent_of(result.lower[i][j]) != 0]
-            self.assertGreaterEqual(result.column_sums[j], sum(terms), "column %d" % j)
-            self.assertLessEqual(result.column_sums[j], sum(terms) * Fraction(5, 4) + len(terms), "column %d" % j)
-        self.assertEqual(result.column_log, sum(solver.column_log(total) for total in result.column_sums))
+            terms = column_terms(form, result, j)
+            units = result.column_sums[j]
+            if not terms:
+                self.assertIsNone(units, "column %d has no term" % j)
+                continue
+            total = sum(terms)
+            self.assertTrue(power_at_least(units, total), "column %d sum %d below its terms" % (j, units))
+            excess = TERM_SLACK + ADD_SLACK * (len(terms) - 1)
+            self.assertFalse(power_at_least(units - excess, total), "column %d sum %d too far above its %d terms"
+                             % (j, units, len(terms)))
+            product *= 1 + total
+            slack += excess + ADD_SLACK
+        self.assertTrue(power_at_least(result.column_log, product), "column_log %d" % result.column_log)
+        self.assertFalse(power_at_least(result.column_log - slack, product), "column_log %d" % result.column_log)
+
+        # The lane log-adds each column's terms in row order, the first term
+        # setting the sum, and stops the column log at its limit
+        for j in range(5):
+            self.assertEqual(result.column_sums[j], row_order_sum(form, result, j), "column %d" % j)
+        self.assertEqual(result.column_log, min(sum(solver.log_add(0, units) for units in result.column_sums
+                                                    if units is not None), solver.COLUMN_LOG_LIMIT))
 
         # The logs only ever overstate the value, by less than the slack
         value = condition_value(form, result)
@@ -359,44 +407,46 @@ class ScoreAccuracyTest(unittest.TestCase):
         # Exponent biases of 2N and of log_down(s), then the 11 binary orders of the bound
         self.assertEqual(solver.NORM_LIMIT, 2 * (32 + 16) * 127 - 32 * 127 + 32 * 11)
 
-        self.assertEqual(solver.POWER_UP, POWER_UP)
-        with localcontext() as context:
-            context.prec = 40
-            for f, entry in enumerate(POWER_UP):
-                value = 128 * Decimal(2) ** (Decimal(f) / 32)
-                self.assertEqual(entry, int(value.to_integral_value(rounding="ROUND_CEILING")), f)
         self.assertEqual(solver.CONDITION_LIMIT, 14 * 32)
+        self.assertGreater(solver.COLUMN_LOG_LIMIT, solver.CONDITION_LIMIT)
 
-    def test_condition_tables(self):
-        # A column term t is an upper bound of v = 2^(units / 32) in units of
-        # 2^-10, at least 1, and t - 1 < v * 129 / 128; in integers, with
-        # v^32 = 2^(units + 320)
-        limit = solver.COLUMN_SUM_LIMIT
-        for units in range(-32 * 16, 32 * 16):
-            term = solver.column_term(units)
-            self.assertGreaterEqual(term, 1, units)
-            power = units + 32 * solver.COLUMN_FRACTION_BITS
-            if power >= 32 * 24:
-                self.assertEqual(term, limit, units)
-                continue
-            if power >= 0:
-                self.assertGreaterEqual(term ** 32, 2 ** power, units)
-                self.assertLess(((term - 1) * 128) ** 32, 129 ** 32 * 2 ** power, units)
-            else:
-                self.assertLess(((term - 1) * 128) ** 32 * 2 ** -power, 129 ** 32, units)
+    def test_condition_slack(self):
+        # The slacks of the column sums and of the whole test follow from the
+        # tables: a rounded-up log overstates its word by at most up, a
+        # rounded-down one understates it by at most down, and a log-add
+        # overstates the log of the sum by at most add
+        up = max(LOG_UP[k] - 32 * math.log2(1 + k / 32) for k in range(32))
+        down = max(32 * math.log2(1 + (k + 1) / 32) - LOG_DOWN[k] for k in range(32))
+        add = max(LOG_ADD[min(gap >> 2, 63)] - 32 * math.log2(1 + 2 ** (-gap / 32)) for gap in range(4 * 64 + 64))
+        term = 3 * up + down
+        self.assertLess(term, TERM_SLACK)
+        self.assertLess(add, ADD_SLACK)
 
-        # column_log(total) is an upper bound of 32 * log2(1 + total * 2^-10),
-        # at most 2.5 units above it
-        totals = sorted(set(list(range(4096)) + [int(1.01 ** k) for k in range(1700)] + [limit - 1, limit]))
-        for total in totals:
-            if total > limit:
-                continue
-            units = solver.column_log(total)
-            self.assertGreaterEqual(2 ** units * 1024 ** 32, (1024 + total) ** 32, total)
-            self.assertLess(2 ** (2 * units - 5) * 1024 ** 64, (1024 + total) ** 64, total)
+        # Five ratios after the first, then columns of five to one terms,
+        # each closed by log_add(0, sum)
+        ratios = up + down + 5 * add
+        columns = sum(term + terms * add for terms in range(1, 6))
+        self.assertLess(ratios, 20)
+        self.assertLess(ratios + columns, CONDITION_SLACK)
 
-        # A saturated column sum fails the conditioning test by itself
-        self.assertGreater(solver.column_log(limit), solver.CONDITION_LIMIT)
+    def test_column_log_limit(self):
+        # L[1][0] = 2^20 on unit diagonal words gives a column sum of 2^40,
+        # six units of rounding above it, whose log stops at the limit and
+        # fails the test
+        a_words = [fp32.ONE if i == j else fp32.POSITIVE_ZERO for i, j in covariance.product_pairs()]
+        a_words[solver.lower_index(1, 0)] = fp32.from_float(2.0 ** 20)
+        result = solver.solve(a_words, [fp32.ONE] * 6)
+        self.assertEqual(result.column_sums[0], 40 * 32 + 6)
+        self.assertEqual(result.column_sums[1:], [None] * 4)
+        self.assertEqual(result.column_log, solver.COLUMN_LOG_LIMIT)
+        self.assertTrue(result.condition_bad)
+
+        # Unit words have no term at all and pass
+        a_words[solver.lower_index(1, 0)] = fp32.POSITIVE_ZERO
+        result = solver.solve(a_words, [fp32.ONE] * 6)
+        self.assertEqual(result.column_sums, [None] * 5)
+        self.assertEqual(result.column_log, 0)
+        self.assertFalse(result.condition_bad)
 
     def test_random_backgrounds(self):
         generator = random.Random(21)
@@ -441,8 +491,9 @@ class ScoreAccuracyTest(unittest.TestCase):
 
         # The hard regime: about 190 backgrounds with a smallest correlation
         # eigenvalue below 1e-6, and about 420 scores that would miss the
-        # accuracy had they been valid
-        self.assertGreater(valid[9], 25)
+        # accuracy had they been valid. About 25 of the 9x9 scores and 11 of
+        # the 7x7 ones are valid
+        self.assertGreater(valid[9], 18)
         self.assertGreater(valid[7], 8)
         for size in (7, 9):
             self.assertGreater(invalid[size], 700)
@@ -506,9 +557,11 @@ class ConditioningMarkTest(unittest.TestCase):
             self.assertTrue(result.invalid)
 
     def test_material_boundary(self):
-        # Several moderately weak directions, solved to about 2e-6
+        # Several moderately weak directions, solved to about 2e-6; they pass
+        # the conditioning test by about 2.1 and 0.75 binary orders
         for case in (directed.BOUNDARY_9, directed.BOUNDARY_7):
             form, result = self.solve_window(directed.guarded_window(*case))
+            self.assertFalse(result.condition_bad)
             self.assertFalse(result.invalid)
             exact = exact_score(form.a_integers, form.b_integers)
             self.assertLess(abs(fp32.to_fraction(result.score) - exact), exact * Fraction(1, 2 ** 18))
@@ -659,7 +712,7 @@ class ConditioningBoundTest(unittest.TestCase):
         for index in range(600):
             form = covariance.form(sources[index % 4](generator))
             result = solver.solve(form.a_words, form.b_words)
-            if result.pivot_bad or lower_infinite(result) or max(result.column_sums) == solver.COLUMN_SUM_LIMIT:
+            if result.pivot_bad or lower_infinite(result) or result.column_log == solver.COLUMN_LOG_LIMIT:
                 self.assertTrue(result.invalid)
                 continue
 
