@@ -256,11 +256,12 @@ lanes-bench:
 
 # Unit benches of the multiply-add and the solver against the model, at 4, 7
 # and 9 lanes, and the solver bench on each sign-off survivor that it kills
+# and on hand mutants of the conditioning and error-bound tests
 solver-bench:
 	BUILD=$(abspath build/solver) THREADS=4 tests/unit/solver/run.sh 4 7 9
 
 solver-mutants:
-	tests/unit/solver/run_mutants.sh $(CURDIR) $(abspath build/solver-mutants)
+	JOBS=4 tests/unit/solver/run_mutants.sh $(CURDIR) $(abspath build/solver-mutants)
 
 # Unit bench of the output unit and the score FIFO under resets of either
 # clock, with the design's synchronizer and with the bench model that

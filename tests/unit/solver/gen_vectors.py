@@ -3,12 +3,18 @@
 
 fma: one operation a line, "negate a b c result" in hex.
 solver: one load a line, "score last_row first_strip mark w0 .. w26 score invalid
-present sum score_log" in hex. score and invalid come from the model's solver
-and the mark, present and sum are the model's error-bound sum (whether it took
-a term, and its value or 0), and score_log is log_down of the score.
-"""
+present sum score_log causes ratio_log column_log columns column_sum0 ..
+column_sum4 lower_infinite" in hex. score and invalid come from the model's
+solver and the mark, present and sum are the model's error-bound sum (whether
+it took a term, and its value or 0), and score_log is log_down of the score.
+causes has a bit for each of the model's marks (0 pivot, 1 conditioning test,
+2 error bound, 3 score not finite). ratio_log and column_log are the
+conditioning test's sums, columns has a bit for each column with a term, and
+the column sums are their logs (15 bits, or 0 for a column without a term).
+lower_infinite is 1 where an L has an exponent field of 255."""
 
 import argparse
+import math
 import pathlib
 import random
 import sys
@@ -428,26 +434,270 @@ def bound_margin(answer):
     return 2 * answer.norm_log - (solver.log_down(answer.score) + solver.NORM_LIMIT)
 
 
-def bound_edge_loads(rng):
-    """Loads within two units of the error bound, from a material edge mixed with a chain background."""
-    size, _, edge = directed.BOUNDARY_9
-    _, _, chain = CHAIN_WINDOWS[2]
-    found = {}
-    for _ in range(20000):
-        weight = rng.uniform(0.85, 0.95)
-        pixels = [tuple(round((1 - weight) * p + weight * q) for p, q in zip(first, second))
-                  for first, second in zip(edge, chain)]
-        centre = tuple(rng.randint(-300, 300) for _ in range(6))
-        words = load_from_window(directed.guarded_window(size, centre, pixels))
-        answer = solver_expectation(words, 0)[2]
-        if answer.pivot_bad or answer.norm_log is None or not fp32.is_finite(answer.score):
+def condition_margin(answer):
+    """Units by which the conditioning test's sums exceed its limit."""
+    return answer.ratio_log + answer.column_log - solver.CONDITION_LIMIT
+
+
+def causes_of(answer):
+    """The model's marks as bits: pivot, conditioning test, error bound, score not finite."""
+    return (int(answer.pivot_bad) | int(answer.condition_bad) << 1 | int(answer.bound_bad) << 2
+            | int(not fp32.is_finite(answer.score)) << 3)
+
+
+def lower_infinite_of(answer):
+    """Whether an L has an exponent field of 255."""
+    return int(any(fp32.exponent_of(lower) == 0xFF for row in answer.lower for lower in row))
+
+
+def matrix_words(entries, diagonal=ONE):
+    """21 A words, the diagonal and entries {(i, j): word} over zeros."""
+    words = [diagonal if i == j else PLUS_ZERO for i in range(6) for j in range(i + 1)]
+    for (i, j), value in entries.items():
+        words[solver.lower_index(i, j)] = value
+    return words
+
+
+def dependent_background(rng, size):
+    """One component the sum of one to three earlier ones plus noise, as a function of the noise's scale."""
+    count = size * size - 9
+    target = rng.randint(2, 5)
+    parts = rng.sample(range(target), rng.randint(1, min(3, target)))
+    pixels = [[rng.randint(-150, 150) for _ in range(6)] for _ in range(count)]
+    noise = [rng.randint(-64, 64) for _ in range(count)]
+
+    def background(scale):
+        result = []
+        for pixel, step in zip(pixels, noise):
+            changed = list(pixel)
+            changed[target] = max(-512, min(511, sum(pixel[k] for k in parts) + round(scale * step)))
+            result.append(changed)
+        return result
+
+    return background
+
+
+def centred(background, size, direction, amplitude):
+    """Load of the background with the centre at its mean plus amplitude times direction."""
+    window = window_of(background, [0] * 6, size)
+    return load_from_window(directed.centre_along(window, direction, amplitude))
+
+
+def clean(answer, margin):
+    """No mark but the one under test, and its margin within two units."""
+    return not answer.pivot_bad and fp32.is_finite(answer.score) and -2 <= margin <= 2
+
+
+def condition_edge_loads(rng, size):
+    """Loads within two units of the conditioning limit that pass the error bound.
+
+    The noise of a dependent component is scaled down until the conditioning
+    sums cross the limit, the scale is bisected, and scales around the crossing
+    are tried with the centre along the background's strongest direction.
+    """
+    for _ in range(40):
+        family = dependent_background(rng, size)
+
+        def margin(scale):
+            words = load_from_window(window_of(family(scale), [0] * 6, size))
+            return condition_margin(solver.solve(words[:21], words[21:]))
+
+        low, high = 0.0, 1.0
+        if margin(low) <= 2 or margin(high) >= -2:
             continue
-        margin = bound_margin(answer)
-        if -2 <= margin <= 2:
-            found.setdefault(margin, words)
-        if len(found) == 5:
-            return [found[margin] for margin in sorted(found)]
-    sys.exit("gen_vectors: no mixed window within two units of the error bound")
+        for _ in range(24):
+            middle = (low + high) / 2
+            if margin(middle) > 0:
+                low = middle
+            else:
+                high = middle
+        strong = directed.covariance_directions(window_of(family(high), [0] * 6, size))[1][-1]
+        found = {}
+        for _ in range(300):
+            scale = high + rng.uniform(-0.02, 0.02)
+            words = centred(family(scale), size, strong, rng.uniform(200, 400))
+            answer = solver.solve(words[:21], words[21:])
+            edge = condition_margin(answer)
+            if clean(answer, edge) and not answer.bound_bad:
+                found.setdefault(edge, words)
+            if len(found) == 5:
+                break
+        if 0 in found and 1 in found:
+            return [found[edge] for edge in sorted(found)]
+    sys.exit("gen_vectors: no %dx%d background on both sides of the conditioning limit" % (size, size))
+
+
+def bound_edge_loads(rng, size):
+    """Loads within two units of the error bound that pass the conditioning test.
+
+    On a background with a weak dependent component the centre turns from the
+    strongest towards the weakest direction; the angle where the error-bound
+    test starts to fail is bisected, and angles around it are tried.
+    """
+    for _ in range(40):
+        family = dependent_background(rng, size)
+        background = family(rng.uniform(0.06, 0.3))
+        window = window_of(background, [0] * 6, size)
+        words = load_from_window(window)
+        if condition_margin(solver.solve(words[:21], words[21:])) > -3:
+            continue
+        _, vectors = directed.covariance_directions(window)
+        weak = vectors[0]
+        strong = vectors[-1]
+
+        def mixed(share, amplitude=400):
+            angle = share * math.pi / 2
+            direction = [math.cos(angle) * s + math.sin(angle) * w for s, w in zip(strong, weak)]
+            return centred(background, size, direction, amplitude)
+
+        def margin(share):
+            words = mixed(share)
+            return bound_margin(solver.solve(words[:21], words[21:]))
+
+        low, high = 0.0, 1.0
+        if margin(low) > 0 or margin(high) <= 0:
+            continue
+        for _ in range(24):
+            middle = (low + high) / 2
+            if margin(middle) > 0:
+                high = middle
+            else:
+                low = middle
+        found = {}
+        for _ in range(300):
+            words = mixed(high + rng.uniform(-0.01, 0.01), rng.uniform(300, 450))
+            answer = solver.solve(words[:21], words[21:])
+            if answer.norm_log is None:
+                continue
+            edge = bound_margin(answer)
+            if clean(answer, edge) and not answer.condition_bad:
+                found.setdefault(edge, words)
+            if len(found) == 5:
+                break
+        if 0 in found and 1 in found:
+            return [found[edge] for edge in sorted(found)]
+    sys.exit("gen_vectors: no %dx%d window on both sides of the error bound" % (size, size))
+
+
+def ill_conditioned_block(entries, top, scale):
+    """Rows top to top + 2 of A: d[top + 1] is 2^-20 and L[top + 2][top + 1] is 2^20.
+
+    The term of column top + 1 is then 2^40 / A[top + 2][top + 2], with that
+    entry 2^scale.
+    """
+    entries[(top, top)] = ONE
+    entries[(top + 1, top)] = ONE
+    entries[(top + 1, top + 1)] = word(0, 127, 8)
+    entries[(top + 2, top + 1)] = ONE
+    entries[(top + 2, top + 2)] = word(0, 127 + scale, 0)
+
+
+def column_log_loads(rng):
+    """Column logs whose total crosses the limit of 1023 while each stays below it.
+
+    Columns 1 and 4 take one term each, 2^19, 2^15 or 2^11 (about 614, 486
+    and 358 units of column log), beside columns 0 and 3 at about 37 each.
+    """
+    loads = []
+    for first in range(21, 26):
+        for second in (21, 25, 29):
+            entries = {}
+            ill_conditioned_block(entries, 0, first)
+            ill_conditioned_block(entries, 3, second)
+            loads.append(matrix_words(entries) + [random_normal(rng, 120, 134) for _ in range(6)])
+    logs = [solver.solve(words[:21], words[21:]).column_log for words in loads]
+    if solver.COLUMN_LOG_LIMIT not in logs or not any(900 < total < solver.COLUMN_LOG_LIMIT for total in logs):
+        sys.exit("gen_vectors: the column log loads do not cross the limit")
+    return loads
+
+
+def square_root_modulo(target, bits):
+    """x with x * x = target modulo 2^bits, for target = 1 modulo 8."""
+    root = 1
+    for power in range(3, bits):
+        if (root * root - target) % (1 << (power + 1)):
+            root += 1 << (power - 1)
+    return root % (1 << bits)
+
+
+def deep_cancellation_load(rng):
+    """A column sum above 2047 units, whose log no longer fits 11 bits, with every pivot positive.
+
+    d[2] = (A[2][2] - A[2][0]^2) - A[2][1]^2 cancels twice. A[2][0] = c * 2^-23
+    with c^2 + t a multiple of 2^24, so that A[2][2] = (c^2 + t) * 2^-46 is
+    exact and the first step leaves t * 2^-46. A[2][1] = e * 2^-v with e^2 just
+    below t * 2^(2v - 46) leaves d[2] = r * 2^-2v, about 2^-70. Row 3 then
+    gives column 2 a term between A[2][2] / (16 d[2]) and A[2][2] / (4 d[2]),
+    about 2^69.
+    """
+    for t in range(7, 1 << 16, 8):
+        c = square_root_modulo(-t % (1 << 24), 24)
+        roots = [root for root in (c, (1 << 24) - c, (c + (1 << 23)) % (1 << 24), ((1 << 23) - c) % (1 << 24))
+                 if 1 << 23 <= root < 1 << 24]
+        shift = 0
+        while t << shift < 1 << 46:
+            shift += 2
+        e = math.isqrt(t << shift)
+        r = (t << shift) - e * e
+        if not roots or r == 0 or t * r >= 1 << 24:
+            continue
+        v = 23 + shift // 2
+        pivot = Fraction(r) / Fraction(2) ** (2 * v)
+        entries = {
+            (2, 0): exact_word(Fraction(roots[0]) / 2 ** 23),
+            (2, 1): exact_word(Fraction(e) / Fraction(2) ** v),
+            (2, 2): exact_word(Fraction(roots[0] ** 2 + t) / 2 ** 46),
+            (3, 2): word(0, 127 - 40, 0),
+        }
+
+        # A[3][3] is the power of two above four times A[3][2]^2 / d[2], so d[3] stays positive
+        least = 4 * Fraction(2) ** -80 / pivot
+        entries[(3, 3)] = word(0, 127 + least.numerator.bit_length() - least.denominator.bit_length() + 1, 0)
+        words = matrix_words(entries) + [random_normal(rng, 120, 134) for _ in range(6)]
+        answer = solver.solve(words[:21], words[21:])
+        if answer.pivot_bad or answer.column_sums[2] is None or answer.column_sums[2] < 2048:
+            sys.exit("gen_vectors: the cancelling load gives no column log above 2047")
+        return words
+    sys.exit("gen_vectors: no cancelling load")
+
+
+def zero_lower_loads(rng):
+    """L words with a zero exponent field beside ordinary ones in the same columns.
+
+    An entry of A that is -0, subnormal or +0 gives an L of zero, and one of
+    2^-126 over a pivot of 2 gives an L that is flushed to zero.
+    """
+    zeros = [PLUS_ZERO, MINUS_ZERO, 0x00000001, 0x807FFFFF]
+    loads = []
+    for _ in range(16):
+        diagonal = [rng.uniform(0.5, 4.0) for _ in range(6)]
+        entries = {}
+        for i in range(6):
+            entries[(i, i)] = fp32.from_float(diagonal[i])
+            for j in range(i):
+                if rng.random() < 0.5:
+                    entries[(i, j)] = rng.choice(zeros)
+                else:
+                    share = rng.uniform(-0.25, 0.25)
+                    entries[(i, j)] = fp32.from_float(share * math.sqrt(diagonal[i] * diagonal[j]))
+        entries[(0, 0)] = word(0, 128, 0)
+        entries[(2, 0)] = SMALLEST_NORMAL
+        loads.append(matrix_words(entries) + [random_normal(rng, 110, 140) for _ in range(6)])
+    return loads
+
+
+def infinite_lower_loads():
+    """An infinite or NaN L in each column: A[j][j] of 2^-100 over A[j+1][j] of 2^100, -2^100 or NaN."""
+    loads = []
+    for j in range(5):
+        for value in (word(0, 227, 0), QUIET_NAN if j % 2 else word(1, 227, 1)):
+            words = matrix_words({(j, j): word(0, 27, 0), (j + 1, j): value})
+            loads.append(words + [ONE] * 6)
+    for words in loads:
+        answer = solver.solve(words[:21], words[21:])
+        if lower_infinite_of(answer) != 1:
+            sys.exit("gen_vectors: an infinite L load has no infinite L in the model")
+    return loads
 
 
 def write_solver(path, rng, count):
@@ -475,17 +725,17 @@ def write_solver(path, rng, count):
                 sys.exit("gen_vectors: dependent triple scores valid in the model")
             add(words)
 
-    # directed: singular backgrounds that only the ratio guard marks
-    guard_rng = random.Random(1005)
-    guard_windows = [directed.off_plane_window(guard_rng)]
-    kept = [list(line) for line in directed.equal_components_window(guard_rng)]
+    # directed: singular backgrounds that only the conditioning test marks
+    condition_rng = random.Random(1005)
+    condition_windows = [directed.off_plane_window(condition_rng)]
+    kept = [list(line) for line in directed.equal_components_window(condition_rng)]
     kept[4][4] = (3, 3, 10, -20, 5, 7)
-    guard_windows.append([tuple(line) for line in kept])
-    for window in guard_windows:
+    condition_windows.append([tuple(line) for line in kept])
+    for window in condition_windows:
         words = load_from_window(window)
         answer = solver_expectation(words, 0)[2]
-        if not answer.ratio_bad or answer.bound_bad or answer.pivot_bad:
-            sys.exit("gen_vectors: a guard window is not marked by the ratio guard alone in the model")
+        if not answer.condition_bad or answer.bound_bad or answer.pivot_bad:
+            sys.exit("gen_vectors: a singular window is not marked by the conditioning test alone in the model")
         add(words)
 
     # directed: chain backgrounds that fail the error bound, material edges that pass it
@@ -501,8 +751,13 @@ def write_solver(path, rng, count):
             sys.exit("gen_vectors: a boundary window scores invalid in the model")
         add(words)
 
-    for words in bound_edge_loads(rng):
-        add(words)
+    # directed: each side of the conditioning limit and of the error bound,
+    # each with the other test passing
+    for size in (9, 7):
+        for words in condition_edge_loads(rng, size):
+            add(words)
+        for words in bound_edge_loads(rng, size):
+            add(words)
 
     # directed: x0 overflows while s stays finite and the sum stays below the bound
     words = [ONE if i == j else PLUS_ZERO for i in range(6) for j in range(i + 1)]
@@ -514,6 +769,19 @@ def write_solver(path, rng, count):
     if not answer.invalid or bound_margin(answer) > 0 or answer.pivot_bad or not fp32.is_finite(answer.score):
         sys.exit("gen_vectors: the overflow load does not reach the exponent test alone")
     add(words)
+
+    # directed: s overflows with every test passing
+    identity = [ONE if i == j else PLUS_ZERO for i in range(6) for j in range(i + 1)]
+    for position in range(3):
+        words = identity + [word(0, 127 + 64 + position, 0)] + [random_normal(rng, 100, 130) for _ in range(5)]
+        if causes_of(solver_expectation(words, 0)[2]) != 8:
+            sys.exit("gen_vectors: an overflowing score is not marked by the score alone")
+        add(words)
+
+    # directed: the conditioning test's column terms
+    for words in column_log_loads(rng) + zero_lower_loads(rng) + infinite_lower_loads():
+        add(words)
+    add(deep_cancellation_load(rng))
 
     # directed: x4 below x5 by 226 to 256 units, the far end of the log-add table
     for index in range(32):
@@ -527,7 +795,6 @@ def write_solver(path, rng, count):
     # directed: flat background, a marked pixel, words that break each mark
     add(load_from_window(window_of([[5] * 6] * 72, random_pixel(rng), 9)))
     add(load_from_window(window_of(background_uniform(rng, 72), random_pixel(rng), 9)), mark=1)
-    identity = [ONE if i == j else PLUS_ZERO for i in range(6) for j in range(i + 1)]
     add(identity + [ONE] * 6)
     add(identity + [MAX_FINITE] * 6)
     for position in range(6):
@@ -560,18 +827,30 @@ def write_solver(path, rng, count):
         score = 0 if rng.random() < 0.15 else 1
         add(words, score=score, mark=int(rng.random() < 0.1))
 
+    # Each mark must occur alone on a scored load
+    alone = [0] * 4
     invalid_count = 0
     with open(path, "w") as stream:
         for score, last_row, first_strip, mark, words in loads:
             result, invalid, answer = solver_expectation(words, mark)
             invalid_count += invalid and score
+            causes = causes_of(answer)
+            for bit in range(4):
+                alone[bit] += score and causes == 1 << bit
             present = answer.norm_log is not None
             fields = ["%x" % score, "%x" % last_row, "%x" % first_strip, "%x" % mark]
             fields += ["%08x" % w for w in words]
             fields += ["%08x" % result, "%x" % invalid]
             fields += ["%x" % present, "%04x" % (answer.norm_log if present else 0)]
             fields += ["%04x" % solver.log_down(result)]
+            columns = sum(1 << j for j, total in enumerate(answer.column_sums) if total is not None)
+            fields += ["%x" % causes, "%04x" % (answer.ratio_log & 0x7FFF), "%03x" % answer.column_log]
+            fields += ["%02x" % columns]
+            fields += ["%04x" % ((total or 0) & 0x7FFF) for total in answer.column_sums]
+            fields += ["%x" % lower_infinite_of(answer)]
             stream.write(" ".join(fields) + "\n")
+    if 0 in alone:
+        sys.exit("gen_vectors: a mark never occurs alone (pivot, conditioning, bound, score): %s" % alone)
     return len(loads), invalid_count
 
 
