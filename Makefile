@@ -41,7 +41,7 @@ export FLOW_NETLIST := $(FLOW_BUILD)/synth.v
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/tools.mk $(PNR_HOOKS) \
   $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(RC_SETTINGS) $(SDC) constraints/rxd_common.sdc
 
-.PHONY: all synth floorplan place clean FORCE equiv ci model-tests solver-bench solver-mutants ci-signoff ci-early ci-floorplan ci-spares ci-scan \
+.PHONY: all synth floorplan place clean FORCE equiv ci model-tests solver-bench solver-mutants ci-signoff ci-readback readback-check eco-readback-check ci-early ci-floorplan ci-spares ci-scan \
   ci-xprop signoff signoff-parts signoff-run eco-signoff-run eco-clock-report eco-views-check ci-eco bench ci-steps ci-layout ci-clock \
   ci-equiv lanes-bench fifo-bench gating-bench gating-bench-eco gating-mutants clock-report interface-paths picture doc-pictures cts \
   route eco finish
@@ -109,7 +109,8 @@ CLOCK_FILES := flow/clock_gates.tcl flow/clock_trunk.tcl flow/clock_balance.tcl 
 $(eval $(call layout_stage,cts,$(BUILD_DIR)/place.odb,flow/cts.tcl $(CLOCK_FILES) $(LATE_INPUTS)))
 $(eval $(call layout_stage,route,$(BUILD_DIR)/cts.odb,flow/route.tcl flow/clock_ndr.tcl $(LATE_INPUTS)))
 $(eval $(call layout_stage,eco,$(BUILD_DIR)/route.odb,flow/eco.tcl $(LATE_INPUTS)))
-$(eval $(call layout_stage,finish,$(BUILD_DIR)/eco.odb,flow/finish.tcl flow/layout_checks.tcl flow/merge_gds.py $(LATE_INPUTS)))
+$(eval $(call layout_stage,finish,$(BUILD_DIR)/eco.odb,flow/finish.tcl flow/layout_checks.tcl flow/merge_gds.py \
+  flow/def_wire_order.py $(LATE_INPUTS)))
 
 # Clock report of the tree: insertion delay, macro lead and port skew. It
 # follows the content of the routed database, since the ECO revision's run
@@ -179,12 +180,12 @@ ci:
 	$(MAKE) --no-print-directory ci-steps LAST_STAGE=$(CI_DEPTH)
 
 ci-steps: model-tests fifo-bench solver-bench solver-mutants ci-signoff mutant-proofs mutant-lanes-background gating-bench \
-  $$(LAST_STAGE) ci-layout ci-early \
+  $$(LAST_STAGE) ci-layout ci-readback ci-early \
   ci-equiv ci-floorplan ci-clock ci-spares ci-scan ci-xprop lanes-bench ci-eco
 
 # The ECO revision: its bench on the patched copy, its stage on the routed
 # base with the layout and ECO checks, and the equivalence of its netlist
-ci-eco: eco-bench gating-bench-eco eco-check eco-masks eco-equiv
+ci-eco: eco-bench gating-bench-eco eco-check eco-masks eco-equiv eco-readback-check
 
 # The equivalence of the last netlist with the RTL; a failure or a missing
 # answer passes CI only while signoff/pending holds a layout_equiv row
@@ -212,6 +213,31 @@ ci-layout: $(BUILD_DIR)/finish.odb
 	LAYOUT_FAULTS_DIR=build/layout-faults tests/faults/layout/run.sh
 
 ci-clock: $(BUILD_DIR)/reports/clock_report/clock.rpt
+
+# The finished DEF read back and extracted in a session of its own, as
+# sign-off extracts it: every net's pins must join through its resistors
+# (a DEF in the router's own order of wiring statements once left a net in
+# two pieces there). The same check is seen to fail on a copy with one
+# net's wires taken out. READBACK_BUILD names the layout folder (the ECO's
+# too).
+READBACK_BUILD ?= $(BUILD_DIR)
+READBACK_DIR = $(READBACK_BUILD)/reports/readback
+readback-check: $(READBACK_BUILD)/finish.odb scripts/readback_extract.tcl scripts/check_readback.py
+	@mkdir -p $(READBACK_DIR)
+	READBACK_DEF=$(abspath $(READBACK_BUILD))/final.def READBACK_SPEF=$(abspath $(READBACK_DIR))/final.spef \
+	  $(EXTRACT_RUN) scripts/readback_extract.tcl > $(READBACK_DIR)/extract.log 2>&1 || { tail -20 $(READBACK_DIR)/extract.log; exit 1; }
+	python3 scripts/check_readback.py $(READBACK_DIR)/final.spef
+
+ci-readback: readback-check
+	python3 scripts/cut_net_wires.py $(BUILD_DIR)/final.def $(BUILD_DIR)/reports/readback/cut.def
+	READBACK_DEF=$(abspath $(BUILD_DIR))/reports/readback/cut.def READBACK_SPEF=$(abspath $(BUILD_DIR))/reports/readback/cut.spef \
+	  $(EXTRACT_RUN) scripts/readback_extract.tcl > $(BUILD_DIR)/reports/readback/cut.log 2>&1 || { tail -20 $(BUILD_DIR)/reports/readback/cut.log; exit 1; }
+	@if python3 scripts/check_readback.py $(BUILD_DIR)/reports/readback/cut.spef > $(BUILD_DIR)/reports/readback/cut.out; then \
+	  echo "FAIL readback fault cut_net_wires: the check passed a net with a pin apart"; exit 1; \
+	else echo "readback fault cut_net_wires: seen to fail: $$(grep -m 1 'pieces' $(BUILD_DIR)/reports/readback/cut.out)"; fi
+
+eco-readback-check: eco-layout
+	$(MAKE) --no-print-directory readback-check READBACK_BUILD=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/finish.odb
 
 # Spare islands of the finished layout against the flow's settings, with the
 # ECO's modules mapped onto the spare types, and the same check seen to fail

@@ -149,6 +149,7 @@ $(ECO_LAYOUT)/spliced.def: $(ECO_LAYOUT)/routed_upper.def
 
 # Timing on extracted wires, the layout's checks, netlist and GDS
 $(ECO_LAYOUT)/finish.odb: $(ECO_LAYOUT)/spliced.def flow/eco_final.tcl flow/layout_checks.tcl flow/merge_gds.py \
+  flow/def_wire_order.py \
   $(LATE_INPUTS) $(FLOW_COMMON)
 	$(call eco_logged,finish,env FLOW_BUILD=$(abspath $(ECO_LAYOUT)) FLOW_REPORTS=$(abspath $(ECO_LAYOUT))/reports/finish \
 	  ECO_FINAL_DEF=$(abspath $<) $(PNR_RUN) flow/eco_final.tcl)

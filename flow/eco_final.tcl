@@ -21,5 +21,6 @@ write_layout_checks $report_dir
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 write_db $build_dir/finish.odb
 write_def $build_dir/final.def
+order_def_wires $build_dir/final.def $report_dir/def_wire_order.rpt
 write_verilog -remove_cells $filler_cells $build_dir/final.v
 write_layout_gds $build_dir/final.def $build_dir/final.gds $design_top

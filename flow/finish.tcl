@@ -15,6 +15,7 @@ write_layout_checks $report_dir
 
 write_db $build_dir/finish.odb
 write_def $build_dir/final.def
+order_def_wires $build_dir/final.def $report_dir/def_wire_order.rpt
 write_verilog -remove_cells $filler_cells $build_dir/final.v
 
 write_layout_gds $build_dir/final.def $build_dir/final.gds $design_top

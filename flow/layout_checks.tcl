@@ -55,6 +55,12 @@ proc write_layout_checks {report_dir} {
 }
 
 # GDS: the kit's layouts of every cell and macro in place of their LEF views
+# The finished DEF's wiring statements, net by net, in an order in which a
+# reader joins them (flow/def_wire_order.py); the wires stay the same
+proc order_def_wires {def report} {
+  exec $::env(PYTHON_EXE) $::env(FLOW_DIR)/def_wire_order.py $def --report $report >@ stdout 2>@ stderr
+}
+
 proc write_layout_gds {def gds top} {
   set kit $::env(PDK_ROOT)/ihp-sg13g2
   set cell_layouts [list $kit/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
