@@ -8,36 +8,34 @@ straps and TopMetal2 left free for the chip. These notes give what chip
 integration needs to place, power, clock, time and test it. What is seen at
 the ports is specified in *Tanana-RXD detector: interface*.
 
-Two revisions ship from one frozen base (section Revisions). The figures in
-these notes are those of the release 1.2.2 layouts. They carry the power
-recovery of release 1.2 (clock gates in front of more registers, SRAM
-enables, and a spacing rule on the clock nets above the leaves) and the
-repair of release 1.2.1 to the FIFO's entry writes. In release 1.2.2 an
-error-bound test replaced the solver's conditioning mark, which made each
-lane about a quarter larger (15,147 cells against 12,195), and the floorplan
-gives the outer lane columns the centre's corners beside the input and
-output regions. The ports, the outline, the macros and every signal pin are
-release 1.1's (section Pins), and the clock reaches the registers about
-0.09 ns later at the mean (section Clocks). The base revision's layout is
-the one in ``build/rxd``, and the ECO revision's is the one that the ECO
-stage built on it in ``build/eco/layout``. The views
-of both revisions, their checks and the correlation of their parasitics
-with sign-off's were written by ``make views-check`` and ``make
-views-rc-check`` in ``build/rxd`` and, with ``BUILD_DIR=build/eco/layout``,
-in ``build/eco/layout``. The clock report's figures come from ``make
-clock-report`` on the base layout and ``make eco-clock-report`` on the ECO
-revision's. Where a figure is given once, it holds for both revisions.
+Two revisions ship from one frozen base (section Revisions). Release 1.2.3
+laid both out again: the conditioning test made each lane 1,904 cells
+larger (17,051 cells against 15,147), the floorplan moves the middle column
+so that the four lane regions are filled alike, and the finished DEFs carry
+each net's wiring statements in an order in which a DEF reader joins them.
+The ports, the outline, the macros and every signal pin are release 1.1's
+(section Pins). Of the figures in these notes, only the following were
+measured again on the release 1.2.3 layouts: the sign-off figures named in
+this introduction, the clock report of the base (``make clock-report``:
+clk_core insertion 2.564 ns at the slow corner, macro lead 1.017 to 1.306
+ns slow and 0.399 to 0.499 ns fast, port register skew 0.062 ns slow), and
+the base's interface paths (``make interface-paths``: setup +0.379 ns in
+func on the flow's extraction, hold +0.097 ns fast, the pixel port +0.609
+ns setup and +0.190 ns hold fast). Every other figure below is that of the
+release 1.2.2 layouts, written by ``make views-check``, ``make
+views-rc-check``, ``make rc-spread``, ``make eco-clock-report`` and ``make
+power-breakdown`` on those layouts, and was not measured again for release
+1.2.3; the views of release 1.2.3 were not written or checked. The base
+revision's layout is the one in ``build/rxd``, and the ECO revision's is the
+one that the ECO stage built on it in ``build/eco/layout``. Where a figure is
+given once, it holds for both revisions.
 
-Both revisions were signed off in whole sign-off runs of these layouts in
-the working build (``build/signoff/rxd`` and
-``build/eco/tree/build/signoff/rxd_eco``), with sign-off's ``--record``.
-Each gave SIGNOFF PASS with 29 checks, the lock check in the base's run and
-the frozen check in the ECO revision's, each run finding the other not
-applicable, and each recorded its figures without comparing them. The setup
-slack is +0.201 ns in the base and +0.133 ns in the ECO revision (func mode,
-slow corner), and the hold slack +0.032 ns in the base and +0.028 ns in the
-ECO revision (fast corner). Sign-off, synthesis, the layout and these
-views all take the kit's own cell Liberty.
+The base revision of release 1.2.3 was signed off in a whole sign-off run of
+its layout in the working build (``build/signoff/rxd``), with sign-off's
+``--record``: SIGNOFF PASS with 29 checks, setup slack +0.325 ns (func mode,
+slow corner) and hold slack +0.074 ns (fast corner). The ECO revision's whole
+run on the new base had not finished when these notes were written. Sign-off,
+synthesis, the layout and the views all take the kit's own cell Liberty.
 
 Views
 =====

@@ -587,3 +587,53 @@ run's record in this folder. The mutant draws and coverage are recorded in
      - DRC 0, LVS pass, frozen 12 of 12; mutants 28/30, 18/20 and 26/30, 16/20
      - cell area 2.6499 mm2
      - Release 1.2.1 repair: the error-bound test
+   * - Repair of 1.2.2, r1 to r5: conditioning test; exact or log-added column sums, lane room, layer reserves
+     - db25138, 9bba62e, 3e0c4df's parents and trials not kept
+     - route (stopped at global route)
+     - not reached
+     - 0
+     - not reached
+     - 3, 2, 2 edges over; then 0 and, after the repairs, 2 and 4
+     - not routed
+     - 132,006 (exact sums) and 126,978 cells from synthesis
+     - Release 1.2.2 repair: the conditioning test
+   * - Repair r6: schedule of 12,000 seeds, 71 operand sources; Metal5 reserve 0.05; lane regions alike
+     - 3e0c4df
+     - GDS
+     - +0.366
+     - 0
+     - +0.061 (fast)
+     - 0
+     - 0
+     - 126,409 cells from synthesis; 67.6% of the core after placement
+     - Release 1.2.2 repair: the conditioning test
+   * - Readback of the finished DEF: wiring statements in joining order
+     - 6b81feb
+     - GDS
+     - +0.379
+     - 0
+     - +0.097 (fast)
+     - 0
+     - 0; sign-off parasitics 3 of 3 (net1116 apart before)
+     - 132,482 nets reordered, none changed
+     - Release 1.2.2 repair: the conditioning test
+   * - Whole sign-off of the base, --record
+     - 6b81feb's layout
+     - SIGNOFF PASS, 29 checks; 97.78 mW
+     - sign-off +0.325
+     - 0
+     - sign-off +0.074 (fast)
+     - 0
+     - DRC 0, LVS pass; mutants 26/30, 17/20
+     - cell area 2.7450 mm2
+     - Release 1.2.2 repair: the conditioning test
+   * - Kit's extra DRC rules on the base, --only drc
+     - 3e0c4df's layout (same cells and wires as 6b81feb's)
+     - drc 3 of 3
+     - -
+     - -
+     - -
+     - -
+     - 0 markers; 4 h 34 min, 17.2 GB; not run on the ECO revision
+     - -
+     - Release 1.2.2 repair: the conditioning test

@@ -192,3 +192,38 @@ Base        90 and 98 (control)                    as before: 90 proved, 98 list
 ECO         1, 13, 15, 29, 95, 98, 101, 105        the eight of release 1.2.1 under the same
                                                    numbers, handled as there
 ==========  =====================================  ==========================================
+
+Release 1.2.3
+=============
+
+The whole sign-off run of the base with the conditioning test drew the
+mutants again (run record "Release 1.2.2 repair: the conditioning test"); the
+CI trial's ``--only mutants`` run of the same tree drew the same survivors.
+The base caught 26 of 30 over all modules (2 set aside by rule, 2 proved
+equivalent) and 17 of 20 in control logic.
+
+==========  =====================================  ==========================================
+Revision    Survivor                               Outcome
+==========  =====================================  ==========================================
+Base        11, cs1's capture gate stuck open      killed by the clock-gate bench, as before
+Base        22, lane 2's diagonal half not loaded  killed by the solver unit bench
+            at x and pivot write-backs             (``base_22_diagonal_half_enable.sed``:
+                                                   "sum 6035 present 1 score log 4119,
+                                                   expected 6166 1 4119")
+Base        23, bit 3 of lane 1's column log       killed by the solver unit bench
+            stuck at 1 where the next is formed    (``base_23_column_log_bit.sed``: column
+                                                   log 655, expected 631)
+Base        28, lane 3's column-presence context   killed by the solver unit bench
+            stuck at 1                             (``base_28_present_context.sed``: column
+                                                   log 428, expected 635)
+Base        96 (control), a finished column taken  killed by the solver unit bench
+            as having a term in lane 0             (``control_96_done_present.sed``: column
+                                                   log 270, expected 0), through its
+                                                   whitebox read of the column log
+Base        90 and 101 (control)                   90 proved as before; 101 is lane 3's
+                                                   ``current_q`` never reset, the listed
+                                                   miss of the earlier draws (98 there)
+==========  =====================================  ==========================================
+
+The ECO revision's draw on the new base is not in this record: its whole
+sign-off run had not finished when this was written.

@@ -1,19 +1,19 @@
 name,figure,value
 rxd,bench_cycles_per_pixel,30
-rxd,cell_area_um2,2.64991e+06
+rxd,cell_area_um2,2.74502e+06
 rxd,core_area_um2,6.38727e+06
 rxd,die_area_um2,6.49804e+06
 rxd,die_aspect,1.32888
 rxd,excepted_endpoints,150
 rxd,exceptions,16
-rxd,hold_slack_ns,0.031883
+rxd,hold_slack_ns,0.07443
 rxd,max_delays_ns,20.667
 rxd,period_ns,6.667
-rxd,power_mw,92.5316
-rxd,setup_slack_ns,0.201243
-rxd,synth_cells,118697
-rxd,timed_endpoints,142886
-rxd,wire_length_um,9.75904e+06
+rxd,power_mw,97.7756
+rxd,setup_slack_ns,0.325077
+rxd,synth_cells,126390
+rxd,timed_endpoints,147314
+rxd,wire_length_um,9.68203e+06
 rxd_eco,bench_cycles_per_pixel,30
 rxd_eco,cell_area_um2,2.64991e+06
 rxd_eco,core_area_um2,6.38727e+06

@@ -1,0 +1,42 @@
+.. Written by scripts/release_figures.py from the files named in its command; do not edit.
+.. Command: scripts/release_figures.py --column '1.2.3 base' --report build/signoff/rxd/report.json --clock build/rxd/reports/clock_report/clock.rpt --def build/rxd/final.def --breakdown -
+
+=============================================  ======================
+figure                                         1.2.3 base            
+=============================================  ======================
+sign-off verdict                               PASS, 29 checks passed
+power, typical, workload (mW)                  97.78
+power by group: clock network                  not made
+power by group:   clock buffers and inverters  not made
+power by group:   clock gates                  not made
+power by group:   clock wires                  not made
+power by group:   register clock pins          not made
+power by group: register internal, otherwise   not made
+power by group: register outputs, switching    not made
+power by group: combinational logic            not made
+power by group:   hold and repair cells        not made
+power by group: SRAM macros                    not made
+power by group: spare cells                    not made
+power by group: leakage                        not made
+power by group: total                          not made
+setup slack, slow, func (ns)                   +0.325
+hold slack, slow, func (ns)                    +0.290
+hold slack, fast, func (ns)                    +0.074
+worst setup / hold, every mode (ns)            +0.325 / +0.074
+cells from synthesis                           126,390
+registers                                      23,123
+placed cells (no fill)                         154,135
+cells in the DEF (fill included)               327,836
+hold cells (hold*)                             3,285
+cell area (mm2)                                2.7450
+utilization (%)                                69.68
+wire length (m)                                9.682
+vias                                           1,229,557
+clk_core insertion, slow (ns)                  2.564
+macro lead, slow (ns)                          1.017 to 1.306
+macro lead, fast (ns)                          0.399 to 0.499
+static IR drop, worst rail (%)                 0.098
+lines / branches covered (%)                   99.3 / 97.5
+mutants caught, all / control (%)              87 / 85
+cycles a pixel (bench)                         30.000
+=============================================  ======================
