@@ -183,8 +183,8 @@ main deck beside the extra deck), 17.2 GB::
       gds/wires 0 shapes of the database are missing from the GDS
       gds/cells 0 cells differ between the GDS and the database
       deck ran 862 KLayout rules; markers in .../drc (0 violations)
- That GDS was streamed from the
-finished DEF before the wiring statements were reordered; the layout's cells
+
+That GDS was streamed from the finished DEF before the wiring statements were reordered; the layout's cells
 and every net's wiring are the same in both DEFs (compared net by net), so
 only the order of the GDS's elements differs. They were not run on the ECO
 revision's GDS: two runs side by side with a whole sign-off run do not fit
