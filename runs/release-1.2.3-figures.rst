@@ -1,24 +1,24 @@
 .. Written by scripts/release_figures.py from the files named in its command; do not edit.
-.. Command: scripts/release_figures.py --column '1.2.3 base' --report build/signoff/rxd/report.json --clock build/rxd/reports/clock_report/clock.rpt --def build/rxd/final.def --breakdown -
+.. Command: scripts/release_figures.py --column '1.2.3 base' --report build/signoff/rxd/report.json --clock build/rxd/reports/clock_report/clock.rpt --def build/rxd/final.def --breakdown runs/power/base-1.2.3.rpt
 
 =============================================  ======================
 figure                                         1.2.3 base            
 =============================================  ======================
 sign-off verdict                               PASS, 29 checks passed
 power, typical, workload (mW)                  97.78
-power by group: clock network                  not made
-power by group:   clock buffers and inverters  not made
-power by group:   clock gates                  not made
-power by group:   clock wires                  not made
-power by group:   register clock pins          not made
-power by group: register internal, otherwise   not made
-power by group: register outputs, switching    not made
-power by group: combinational logic            not made
-power by group:   hold and repair cells        not made
-power by group: SRAM macros                    not made
-power by group: spare cells                    not made
-power by group: leakage                        not made
-power by group: total                          not made
+power by group: clock network                  54.747
+power by group:   clock buffers and inverters  12.349
+power by group:   clock gates                  0.935
+power by group:   clock wires                  11.959
+power by group:   register clock pins          29.504
+power by group: register internal, otherwise   17.267
+power by group: register outputs, switching    2.323
+power by group: combinational logic            20.856
+power by group:   hold and repair cells        6.894
+power by group: SRAM macros                    1.156
+power by group: spare cells                    1.389
+power by group: leakage                        0.038
+power by group: total                          97.776
 setup slack, slow, func (ns)                   +0.325
 hold slack, slow, func (ns)                    +0.290
 hold slack, fast, func (ns)                    +0.074
