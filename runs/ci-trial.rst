@@ -68,6 +68,15 @@ a1bca13     pass          2,666 s   release 1.2.2's error-bound test with the
                                     the whole sign-off runs of both revisions
 e382183     pass          2,686 s   the ECO's capture flops beside cs9's pins,
                                     beside the revisions' project checks
+6b81feb     no verdict    2,881 s   release 1.2.3's conditioning test; ended in
+                                    the ECO's steps when the machine's disk
+                                    filled (scratch extractions beside it), no
+                                    step had failed on its own before that
+45a1a4b     pass          3,864 s   release 1.2.3's conditioning test with the
+                                    DEF readback check and its fault, beside
+                                    the whole sign-off runs of both revisions;
+                                    both revisions' final.def byte for byte
+                                    the working build's
 ==========  ============  ========  ==============================================
 
 CI thus stays near the 30 minutes that it aims at, with the flow to GDS,
