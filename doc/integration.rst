@@ -9,26 +9,28 @@ integration needs to place, power, clock, time and test it. What is seen at
 the ports is specified in *Tanana-RXD detector: interface*.
 
 Two revisions ship from one frozen base (section Revisions). Release 1.2.3
-laid both out again: the conditioning test made each lane 1,904 cells
-larger (17,051 cells against 15,147), the floorplan moves the middle column
-so that the four lane regions are filled alike, and the finished DEFs carry
-each net's wiring statements in an order in which a DEF reader joins them.
-The ports, the outline, the macros and every signal pin are release 1.1's
+laid both out again: the conditioning test made each lane 1,904 cells larger
+(17,051 cells against 15,147), the floorplan moves the middle column so that
+the four lane regions are filled alike, and the finished DEFs carry each
+net's wiring statements in an order in which a DEF reader joins them. The
+ports, the outline, the macros and every signal pin are release 1.1's
 (section Pins). Of the figures in these notes, only the following were
 measured again on the release 1.2.3 layouts: the sign-off figures named in
-this introduction, the clock report of the base (``make clock-report``:
-clk_core insertion 2.564 ns at the slow corner, macro lead 1.017 to 1.306
-ns slow and 0.399 to 0.499 ns fast, port register skew 0.062 ns slow), and
-the base's interface paths (``make interface-paths``: setup +0.379 ns in
-func on the flow's extraction, hold +0.097 ns fast, the pixel port +0.609
-ns setup and +0.190 ns hold fast). Every other figure below is that of the
-release 1.2.2 layouts, written by ``make views-check``, ``make
-views-rc-check``, ``make rc-spread``, ``make eco-clock-report`` and ``make
-power-breakdown`` on those layouts, and was not measured again for release
-1.2.3; the views of release 1.2.3 were not written or checked. The base
-revision's layout is the one in ``build/rxd``, and the ECO revision's is the
-one that the ECO stage built on it in ``build/eco/layout``. Where a figure is
-given once, it holds for both revisions.
+this introduction and the base's power, the clock report of the base (``make
+clock-report``), the base's interface paths (``make interface-paths``), the
+base's views and their checks (``make views-check``: the timing models and
+abstract, the clock arrivals, the port budgets and the reset paths), the
+correlation of the base's parasitics with its whole sign-off run (``make
+views-rc-check``), the effect of the kit's resistance spread on the base's
+slack (``make rc-spread``) and the base's scan chains. Every other figure
+below is that of the release 1.2.2 layouts, written by ``make
+eco-views-check``, ``make eco-views-rc-check``, ``make eco-rc-spread``,
+``make eco-clock-report`` and ``make power-breakdown`` on those layouts, and
+was not measured again for release 1.2.3. The ECO revision's views of
+release 1.2.3 were not written or checked. The base revision's layout is the
+one in ``build/rxd``, and the ECO revision's is the one that the ECO stage
+built on it in ``build/eco/layout``. Where a figure is given once, it holds
+for both revisions.
 
 The base revision of release 1.2.3 was signed off in a whole sign-off run of
 its layout in the working build (``build/signoff/rxd``), with sign-off's
@@ -47,7 +49,10 @@ layout must be finished first (``make finish`` for the base, ``make
 eco-layout`` for the ECO revision). The base's views land in
 ``build/rxd/views``, and the ECO revision's in ``build/eco/layout/views``
 with ``make views BUILD_DIR=build/eco/layout`` (``make eco-views-check``
-builds and checks them). None of them is committed.
+builds and checks them). None of them is committed. For release 1.2.3 the
+base's views were written and checked again on its new layout (``make
+views-check``), while the ECO revision's are still those of its release
+1.2.2 layout.
 
 .. list-table::
    :header-rows: 1
@@ -116,24 +121,28 @@ same timing on the nominal resistance:
 ==========================  ==================  ====================  ====================
 Slack                       Nominal resistance  0.83 times            1.17 times
 ==========================  ==================  ====================  ====================
-setup, slow (func)          +0.201 ns           +0.208 ns (+7.5 ps)   +0.193 ns (-7.4 ps)
-hold, slow (every mode)     +0.254 ns           +0.240 ns (-13.8 ps)  +0.254 ns (-0.2 ps)
-hold, fast (every mode)     +0.031 ns           +0.029 ns (-2.0 ps)   +0.031 ns (-0.1 ps)
+setup, slow (func)          +0.325 ns           +0.338 ns (+13.2 ps)  +0.310 ns (-14.2 ps)
+hold, slow (every mode)     +0.290 ns           +0.270 ns (-20.7 ps)  +0.298 ns (+7.8 ps)
+hold, fast (every mode)     +0.075 ns           +0.085 ns (+10.7 ps)  +0.056 ns (-18.7 ps)
 ==========================  ==================  ====================  ====================
 
 The nominal column equals sign-off's slacks to 1 ps. These are the base's
-(``reports/rc_spread/rc_spread.rpt``). The ECO revision's setup at slow is
-+0.132 ns on the nominal resistance and moves by +5.7 and -6.3 ps. Its hold
-at slow, +0.255 ns on the layout tool's timer (sign-off +0.250 ns), falls by
-5.7 and 4.1 ps, and its hold at fast, +0.028 ns, rises by 5.3 and 4.3 ps. No
-slack turns negative. The largest loss of func setup is the base's 7.4 ps at
-slow when the resistance rises, which leaves +0.193 ns. The largest loss of
-hold is the base's 13.8 ps at slow when the resistance falls, on +0.254 ns,
-and at fast it is the base's 2.0 ps, also when the resistance falls, on
-+0.031 ns (release 1.1: 16.3 ps of hold at either corner). Capture mode's
-setup at slow, with 16.6 to 16.7 ns to spare, loses 41.3 ps in the base and
-45.0 ps in the ECO revision at 1.17 times. This is a report, not sign-off:
-sign-off times the nominal resistance only.
+figures of release 1.2.3 (``make rc-spread``,
+``reports/rc_spread/rc_spread.rpt``).
+No slack turns negative. In the base the largest loss of func setup is
+14.2 ps at slow when the resistance rises, which leaves +0.310 ns. The
+largest loss of hold is 20.7 ps at slow when the resistance falls, on
++0.290 ns, and at fast it is 18.7 ps when the resistance rises, which
+leaves +0.056 ns (release 1.1: 16.3 ps of hold at either corner). Capture
+mode's setup at slow, with 16.76 ns to spare, loses 22.1 ps at 1.17 times.
+The ECO revision's figures are those of its release 1.2.2 layout (``make
+eco-rc-spread``), which was not timed again. There its setup at slow was
++0.132 ns on the nominal resistance and moved by +5.7 and -6.3 ps. Its hold
+at slow, +0.255 ns on the layout tool's timer (sign-off +0.250 ns), fell by
+5.7 and 4.1 ps, its hold at fast, +0.028 ns, rose by 5.3 and 4.3 ps, and
+capture mode's setup at slow lost 45.0 ps at 1.17 times, with no slack
+negative. This is a report, not sign-off: sign-off times the nominal
+resistance only.
 
 ``make views-rc-check`` compares each file with the parasitics that the
 whole sign-off run of the same layout wrote for its corner
@@ -144,16 +153,19 @@ files. The total capacitance of each net must agree within 1% or 0.1 fF,
 with a mean difference of at most 0.2%, and the sum of its resistors within
 1% or 1 ohm. The block's func port timing on either file must agree within
 0.5% or 2 ps at every point of the slew and load grid of section Checks.
-The check was run against the parasitics of the whole sign-off runs of
-the same layouts (see the introduction).
+The base's rows come from ``make views-rc-check`` on the release 1.2.3
+layout, against the parasitics of its whole sign-off run in
+``build/signoff/rxd``. The ECO revision's rows are those of the release
+1.2.2 layouts (``make eco-views-rc-check``), against that release's whole
+sign-off run of the ECO revision.
 
 ========  =================  =======  ====================  ==============  ============
 Revision  Corner             Nets     Capacitance per net,  Resistance per  Port timing,
                                       largest and mean      net, largest    largest
 ========  =================  =======  ====================  ==============  ============
-base      slow, max RC       146,146  0.001%, under 0.001%  under 0.001%    0.1 ps
-base      typical, nom RC    146,146  0.001%, under 0.001%  under 0.001%    0.0 ps
-base      fast, min RC       146,146  0.001%, under 0.001%  under 0.001%    0.1 ps
+base      slow, max RC       153,659  0.001%, under 0.001%  under 0.001%    0.1 ps
+base      typical, nom RC    153,659  0.001%, under 0.001%  under 0.001%    0.0 ps
+base      fast, min RC       153,659  0.001%, under 0.001%  under 0.001%    0.1 ps
 ECO       slow, max RC       146,256  0.001%, under 0.001%  under 0.001%    0.1 ps
 ECO       typical, nom RC    146,256  0.001%, under 0.001%  under 0.001%    0.0 ps
 ECO       fast, min RC       146,256  0.001%, under 0.001%  under 0.001%    0.1 ps
@@ -220,48 +232,44 @@ join every strap from its TopMetal2 grid.
 Below the straps the block has Metal1 rails along the cell rows and Metal5
 straps over the macros only, 2.0 um wide at a 28 um pitch, which cross the
 macros' Metal4 supply pins. The block's own static drop from its TopMetal1
-pins is 0.188% on VDD and 0.093% on VSS in both revisions (release 1.1:
-0.07% on each), and its power at the typical corner on the testbench's
-sustained workload is 92.53 mW in the base and 92.55 mW in the ECO revision
-(release 1.1.1: 128.85 and 129.04 mW), both from the whole sign-off runs.
+pins is 0.098% on the worst rail in the release 1.2.3 base (0.188% on VDD
+and 0.093% on VSS in release 1.2.2's ECO revision; release 1.1: 0.07% on
+each), and its power at the typical corner on the testbench's sustained
+workload is 97.78 mW in the release 1.2.3 base and was 92.55 mW in release
+1.2.2's ECO revision (release 1.1.1: 128.85 and 129.04 mW), each from a
+whole sign-off run.
 The limit of 3% per rail in the specification is the block's alone, and the
 chip's drop above the pins comes on top.
 
-Where the base draws its power, from ``make power-breakdown`` on its whole
-sign-off run (the same activity and parasitics as sign-off's figure, whose
-total it equals; ``runs/power/base-1.2.2.rpt``, and the ECO revision's in
-``runs/power/eco-1.2.2.rpt``, 92.552 mW)::
+Where the release 1.2.3 base draws its power, from ``make power-breakdown``
+on its whole sign-off run (the same activity and parasitics as sign-off's
+figure, whose total it equals; ``runs/power/base-1.2.3.rpt``; release 1.2.2's
+ECO revision's is ``runs/power/eco-1.2.2.rpt``, 92.552 mW)::
 
     group                                                     mW       %
-    clock network                                         49.985   54.02
-      clock buffers and inverters, internal               12.309   13.30
-      clock gates (367 sg13g2_slgcp_1), internal           0.934    1.01
-      clock wires, switching of the clock nets            11.202   12.11
-      register clock pins, internal with the clock alone  25.539   27.60
-    register internal power otherwise                     17.258   18.65
-    register outputs, switching                            2.165    2.34
-    combinational logic, internal and switching           20.534   22.19
-      hold and repair cells among it                       7.278    7.87
-    SRAM macros (19)                                       1.155    1.25
-    spare cells                                            1.397    1.51
+    clock network                                         54.747   55.99
+      clock buffers and inverters, internal               12.349   12.63
+      clock gates (367 sg13g2_slgcp_1), internal           0.935    0.96
+      clock wires, switching of the clock nets            11.959   12.23
+      register clock pins, internal with the clock alone  29.504   30.18
+    register internal power otherwise                     17.267   17.66
+    register outputs, switching                            2.323    2.38
+    combinational logic, internal and switching           20.856   21.33
+      hold and repair cells among it                       6.894    7.05
+    SRAM macros (19)                                       1.156    1.18
+    spare cells                                            1.389    1.42
     leakage, all cells                                     0.038    0.04
-    total                                                 92.532  100.00
+    total                                                 97.776  100.00
 
-    unit, with the clock network shared out by sinks          mW
-    input unit                                             0.717
-    line buffer, with its nine macros                      2.712
-    column sums, with their ten macros                    11.683
-      outer products                                       2.540
-    covariance former                                      8.411
-    solver                                                57.157
-      each of the four lanes                      13.97 to 14.48
-    output unit                                            0.039
-    FIFO                                                   1.736
-    hold and repair cells at the top                       7.281
-    spare cells                                            2.724
+The split by unit of release 1.2.2's base is in ``runs/power/base-1.2.2.rpt``
+and that of release 1.2.3's in ``runs/power/base-1.2.3.rpt``; the lanes'
+registers of the conditioning test load through enables on the free-running
+clock, which is most of the 4.76 mW that the clock network gained.
 
-82.6% of the registers sit behind a clock gate (18,694 of the 22,629 in
-sign-off's netlist, behind 367 gates). The power scales with the pixel
+In release 1.2.2's base 82.6% of the registers sat behind a clock gate
+(18,694 of the 22,629 in sign-off's netlist, behind 367 gates); the release
+1.2.3 base has 23,123 registers from synthesis, the conditioning test's 708
+more among the ungated ones. The power scales with the pixel
 rate: on the workload a pixel enters every 30 cycles. A chip that keeps the
 block idle gates clk_core outside it. The registers that stay ungated
 inside are mainly the lanes' (3,152 of the 3,935), whose multiply-add
@@ -278,13 +286,17 @@ source in the test modes.
 The table gives the arrival of the rising edge at the clock pins inside
 the block, counted from the edge at the block's pin, with the 5% derate of
 sign-off (late at the latest, early at the earliest), from
-``reports/views_check/clocks_func_*.txt`` of each build folder. The mean
-over the registers is the point from which the port budgets count. The
-macros' clock pins hang on an early branch, and their lead is the
-registers' mean less the macros' arrival. Both revisions have 22,552
-clk_core registers, the 213 spare flops among them, because the ECO
-revision's 19 new flops are spare flops that hang on clk_core leaves in
-the base already.
+``reports/views_check/clocks_func_*.txt`` of each build folder. The base
+columns are those of the release 1.2.3 layout (``make views-check``). The
+ECO columns are those of the release 1.2.2 layouts (``make
+eco-views-check``), because the ECO revision's views were not written again
+on its new layout. The mean over the registers is the point from which the
+port budgets count. The macros' clock pins hang on an early branch, and
+their lead is the registers' mean less the macros' arrival. The base of
+release 1.2.3 has 23,260 clk_core registers. In release 1.2.2 both
+revisions had 22,552, the 213 spare flops among them, because the ECO
+revision's 19 new flops are spare flops that hang on clk_core leaves in the
+base already.
 
 .. list-table::
    :header-rows: 1
@@ -298,121 +310,128 @@ the base already.
      - fast, min RC, base
      - fast, min RC, ECO
    * - clk_core registers, latest
+     - 2.712
      - 2.812
-     - 2.812
+     - 1.788
      - 1.881
-     - 1.881
-     - 1.352
+     - 1.265
      - 1.352
    * - clk_core registers, earliest
-     - 2.154
+     - 2.155
      - 2.157
-     - 1.383
+     - 1.403
      - 1.391
-     - 0.948
+     - 0.970
      - 0.953
    * - clk_core registers, mean
-     - 2.413
+     - 2.436
      - 2.414
-     - 1.565
+     - 1.576
      - 1.566
-     - 1.087
+     - 1.093
      - 1.088
    * - clk_core macros
-     - 1.134 to 1.337
+     - 1.140 to 1.412
      - 1.135 to 1.337
+     - 0.760 to 0.922
      - 0.745 to 0.874
-     - 0.745 to 0.874
-     - 0.527 to 0.629
+     - 0.543 to 0.661
      - 0.527 to 0.629
    * - macro lead
+     - 1.02 to 1.30
      - 1.08 to 1.28
-     - 1.08 to 1.28
+     - 0.65 to 0.82
      - 0.69 to 0.82
-     - 0.69 to 0.82
-     - 0.46 to 0.56
+     - 0.43 to 0.55
      - 0.46 to 0.56
    * - clk_mem registers, latest
+     - 0.395
      - 0.405
-     - 0.405
+     - 0.256
      - 0.262
-     - 0.262
-     - 0.185
+     - 0.182
      - 0.185
    * - clk_mem registers, mean
      - 0.366
      - 0.366
+     - 0.237
      - 0.238
-     - 0.238
-     - 0.169
+     - 0.167
      - 0.169
 
-The earliest clk_core register arrives 0.26 ns ahead of the mean at slow and
-0.82 ns after the latest macro. The port budgets count from the mean, not
-from these extremes. The figures are on the views' parasitics, which are
-sign-off's. Against release 1.1 the clk_core registers see the clock
-0.09 ns later at the mean at slow (release 1.1: 2.318 ns), the macros
-within 0.02 ns of release 1.1's (1.117 to 1.345 ns), and the clk_mem
-registers 0.03 ns earlier (0.400 ns). The clk_mem reset synchronizer's two
-stages are placed in the output region, which lies within 470 um of the
-east edge (``reports/floorplan/regions.rpt``), beside the read side that
-they reset, so the clk_mem tree stays short.
+The base's earliest clk_core register arrives 0.28 ns ahead of the mean at
+slow and 0.74 ns after the latest macro. The port budgets count from the
+mean, not from these extremes. The figures are on the views' parasitics,
+which are sign-off's. Against release 1.1 the base's clk_core registers see
+the clock 0.12 ns later at the mean at slow (release 1.1: 2.318 ns), the
+macros 0.02 to 0.07 ns later (release 1.1: 1.117 to 1.345 ns), and the
+clk_mem registers 0.03 ns earlier (0.400 ns). The clk_mem reset
+synchronizer's two stages are placed in the output region, which lies within
+470 um of the east edge (``reports/floorplan/regions.rpt``), beside the read
+side that they reset, so the clk_mem tree stays short.
 
 The specification limits the clk_core insertion delay to 3.0 ns at the slow
 corner. The project's clock report, on the flow's nominal extraction, gives
-2.605 ns there for the base (release 1.1: 2.519 ns). On the views' max
-extraction, which sign-off's slow corner times, the latest register sits at
-2.678 ns before the derate (the table's figure without its 5%, as in the
-models' clock tree path below) and at 2.812 ns with it, so the limit holds there too, by
-0.32 and 0.19 ns. The clock balance aims the macros' branch 1.2 ns ahead of
-the register leaves at slow before routing. After routing, the macro lead over
-the registers that launch into each macro is 1.037 to 1.295 ns at slow (floor
-0.90 ns, ceiling 1.50 ns) and 0.400 to 0.540 ns at fast (floor 0.35 ns). The
-skew of the clk_core port registers about the mean is 0.110 ns at slow and
-0.052 ns at fast, and that of the clk_mem port registers 0.004 and 0.002 ns.
-On the ECO revision's layout (``make eco-clock-report``) the same report gives
-2.605 ns, a macro lead of 1.050 to 1.295 ns at slow and 0.402 to 0.540 ns at
-fast, and port register skews of 0.102 and 0.049 ns (clk_core) and 0.004 and
-0.002 ns (clk_mem). Every figure passes in both revisions, the insertion delay
-with 395 ps and the macro lead with 137 ps at slow and 50 ps at fast to spare.
-The ECO revision's clock cells and the clock nets of all 22,629 registers are
-the base's (the frozen check of its whole sign-off run).
+2.564 ns there for the release 1.2.3 base (release 1.1: 2.519 ns). On the views' max
+extraction of the release 1.2.3 base, which sign-off's slow corner times,
+the latest register sits at 2.583 ns before the derate (the table's figure
+without its 5%, as in the models' clock tree path below) and at 2.712 ns
+with it, so the limit holds there too, by 0.42 and 0.29 ns. The clock
+balance aims the macros' branch 1.2 ns ahead of the register leaves at slow
+before routing. After routing, the macro lead over the registers that launch
+into each macro is 1.017 to 1.306 ns at slow (floor 0.90 ns, ceiling 1.50
+ns) and 0.399 to 0.499 ns at fast (floor 0.35 ns). The skew of the clk_core
+port registers about the mean is 0.062 ns at slow and 0.018 ns at fast, and
+that of the clk_mem port registers 0.004 and 0.002 ns. On release 1.2.2's
+ECO revision's layout (``make eco-clock-report``) the same report gave
+2.605 ns, a macro
+lead of 1.050 to 1.295 ns at slow and 0.402 to 0.540 ns at fast, and port
+register skews of 0.102 and 0.049 ns (clk_core) and 0.004 and 0.002 ns
+(clk_mem). Every figure passes, in the release 1.2.3 base the insertion delay
+with 436 ps and the macro lead with 117 ps at slow and 49 ps at fast to
+spare.
+The ECO revision's clock cells and the clock nets of all 22,629 registers
+are the base's (the frozen check of its whole sign-off run).
 
-The ECO revision's clk_core registers see their clock 1.6 ps later at the mean
-and 0.2 ps later at the latest at slow than the base's, although its clock
-tree is the base's. The difference comes from coupling to the ECO's new wires. The
-clock nets above the leaves (the trunk, the taps and the trees down to the
-clock gates and the leaf buffers, not the trees behind the gates) are routed
-on a rule of twice the spacing on Metal2 to Metal5, and the ECO routing keeps
-that spacing from them. ``make eco-clock-coupling`` compares the clock nets of
-the two revisions' sign-off extractions (slow corner) and lists those whose
+On the release 1.2.2 layouts the ECO revision's clk_core registers saw their
+clock 1.6 ps later at the mean and 0.2 ps later at the latest at slow than
+that release's base, although its clock tree is the base's. The difference
+comes from coupling to the ECO's new wires. The clock nets above the leaves
+(the trunk, the taps and the trees down to the clock gates and the leaf
+buffers, not the trees behind the gates) are routed on a rule of twice the
+spacing on Metal2 to Metal5, and the ECO routing keeps that spacing from
+them. ``make eco-clock-coupling`` compares the clock nets of the two
+revisions' sign-off extractions (slow corner) and lists those whose
 capacitance changed by over 1 fF
 (``reports/eco/clock_coupling_slow_1p08V_125C.rpt`` of the ECO revision's
 folder). It was not run again on the release 1.2.2 layouts, so the rest of
 this paragraph gives the figures of the release 1.2.1 layouts, not
-re-measured. There all 4,615 nets that the two final DEFs marked as clock nets
-had the same pins and the same wiring, 365 of them on the rule, and the report
-listed 29 nets. Four were nets of the rule, by +7.6 fF in all and at most
-+2.29 fF (``clock_macro_line_3_1_net``), and they gained ground capacitance
-only, no coupling. The other 25 had no rule, leaf nets and nets of the trees
-behind the clock gates, and gained +98.3 fF in all, the largest
-``clknet_2_0__f_u_covariance__00021_`` (+16.94 fF), ``clock_gate_group_3_net``
-(+10.36 fF) and ``clknet_2_0_0_u_covariance__00009_`` (+9.49 fF). All of the
-coupling that the report listed for them, 125.9 fF, was to nets that the ECO
-stage routed: 53.6 fF to the buffered copy of the arriving flag's tap
+re-measured. There all 4,615 nets that the two final DEFs marked as clock
+nets had the same pins and the same wiring, 365 of them on the rule, and the
+report listed 29 nets. Four were nets of the rule, by +7.6 fF in all and at
+most +2.29 fF (``clock_macro_line_3_1_net``), and they gained ground
+capacitance only, no coupling. The other 25 had no rule, leaf nets and nets
+of the trees behind the clock gates, and gained +98.3 fF in all, the largest
+``clknet_2_0__f_u_covariance__00021_`` (+16.94 fF),
+``clock_gate_group_3_net`` (+10.36 fF) and
+``clknet_2_0_0_u_covariance__00009_`` (+9.49 fF). All of the coupling that
+the report listed for them, 125.9 fF, was to nets that the ECO stage routed:
+53.6 fF to the buffered copy of the arriving flag's tap
 (``_0250__eco_buffered``), 21.8 fF of it on the first of those nets, and
-45.4 fF to four of the five nets that the ECO buffered from the column island's
-flops to their loads up to 1.19 mm away (``scan_net_85_eco_buffered`` to
-``scan_net_88_eco_buffered``). In release 1.1, without the rule, 41 nets
-changed, three trunk nets gained 10 to 13 fF each, and the registers' mean
-moved by 13 ps. The clk_mem arrivals do not change.
+45.4 fF to four of the five nets that the ECO buffered from the column
+island's flops to their loads up to 1.19 mm away
+(``scan_net_85_eco_buffered`` to ``scan_net_88_eco_buffered``). In release
+1.1, without the rule, 41 nets changed, three trunk nets gained 10 to 13 fF
+each, and the registers' mean moved by 13 ps. The clk_mem arrivals do not
+change.
 
 The timing models carry the tree as clock tree path arcs, from the earliest
 sink (a macro) to the latest register, without the derate, so that with the
 derate they are the table's macro and register extremes. For clk_core in
-the base that makes 1.194 and 2.678 ns at slow, 0.784 and 1.792 ns at
-typical and 0.555 and 1.288 ns at fast, and the ECO revision's arrivals
-give the same figures to 1 ps.
+the base of release 1.2.3 that makes 1.200 and 2.583 ns at slow, 0.800 and
+1.703 ns at typical and 0.572 and 1.205 ns at fast (``make views-check``).
+On the release 1.2.2 layouts the ECO revision's arrivals gave the same
+figures as that release's base to 1 ps.
 
 Port budgets
 ============
@@ -424,21 +443,24 @@ edge at the block's own clock pin instead, with the tree inside counted in.
 That is why the input setup figures below are negative and the hold figures
 large. A neighbour whose flops are clocked at the block's mean arrival M
 has T - M - setup for its outside path. That is the budget plus the block's
-slack in the last columns, plus about 0.15 ns at slow and 0.08 ns at fast,
-mostly the late derate on M that the block's own timing applies and the
-model leaves out. For pix_valid at slow it is 6.667 - 2.413 + 1.066 =
-5.32 ns against the budget of 4.33 ns.
+slack at that port, plus about 0.15 ns at slow and 0.08 ns at fast, mostly
+the late derate on M that the block's own timing applies and the model
+leaves out. For pix_valid at slow in the base it is 6.667 - 2.436 + 0.991 =
+5.22 ns against the budget of 4.33 ns, with a slack of 0.747 ns at that
+port (the table gives the worst of each group).
 
 The figures are the worst of each group at no input slew and 20 fF on each
 output, as the timer reads the models in a small top with the func mode's
 0.2 ns setup and 50 ps hold uncertainty and 5% derate. Over the slew and
-load grid of section Checks they equal the block's own within 4.1 ps in
-either revision. The models' setup and hold arcs already hold the
-block's derate, and their delay arcs do not, so the chip must apply its usual
-5% cell derate to the models as well and add its own uncertainty.
+load grid of section Checks the func models equal the block's own within 4.9
+ps in the base and 4.1 ps in the ECO revision. The models' setup and hold
+arcs already hold the block's derate, and their delay arcs do not, so the
+chip must apply its usual 5% cell derate to the models as well and add its
+own uncertainty.
 
-The table gives the base revision. The ECO revision's figures are in section
-Revisions.
+The table gives the base revision of release 1.2.3 (``make views-check``).
+The ECO revision's figures, those of its release 1.2.2 layout, are in
+section Revisions.
 
 .. list-table::
    :header-rows: 1
@@ -454,97 +476,98 @@ Revisions.
    * - pix_data, pix_valid
      - clk_core
      - input 4.33 ns
-     - setup -1.066, hold 2.057
-     - setup -0.419, hold 0.994
-     - 0.841 and 0.206
-     - 1.593 and 0.019
+     - setup -0.922, hold 1.761
+     - setup -0.358, hold 0.864
+     - 0.678 and 0.529
+     - 1.525 and 0.154
    * - pix_ready
      - clk_core
      - output 4.33 ns
-     - out 3.428 to 3.904
-     - out 1.501 to 1.725
-     - 0.572 and 0.894
-     - 1.478 and 0.344
+     - out 3.014 to 3.457
+     - out 1.301 to 1.506
+     - 1.070 and 0.483
+     - 1.703 and 0.136
    * - score_data, score_valid
      - clk_mem
      - output 3.6 ns
-     - out 1.026 to 1.576
-     - out 0.423 to 0.614
-     - 2.980 and 0.600
-     - 3.750 and 0.198
+     - out 0.963 to 1.503
+     - out 0.398 to 0.591
+     - 3.054 and 0.537
+     - 3.772 and 0.184
    * - score_ready
      - clk_mem
      - input 3.6 ns
-     - setup 1.780, hold -0.547
-     - setup 0.810, hold -0.180
-     - 2.232 and 0.890
-     - 3.410 and 0.337
+     - setup 1.612, hold -0.513
+     - setup 0.761, hold -0.156
+     - 2.399 and 0.857
+     - 3.461 and 0.312
    * - scan_in[6:0]
      - clk_core
      - input 2.667 ns
-     - setup -0.768, hold 2.002
-     - setup -0.357, hold 0.942
-     - 2.206 and 0.262
-     - 3.195 and 0.070
+     - setup -0.659, hold 1.733
+     - setup -0.310, hold 0.919
+     - 2.078 and 0.557
+     - 3.141 and 0.099
    * - scan_in[7]
      - clk_mem
      - input 3.2 ns
-     - setup 1.410, hold -0.882
-     - setup 0.615, hold -0.254
-     - 3.001 and 1.225
-     - 4.005 and 0.411
+     - setup 1.266, hold -0.733
+     - setup 0.571, hold -0.210
+     - 3.145 and 1.076
+     - 4.051 and 0.366
    * - scan_out[7:0]
      - clk_core
      - output 2.667 ns
-     - out 3.471 to 4.383
-     - out 1.482 to 1.845
-     - 1.756 and 0.957
-     - 3.022 and 0.313
+     - out 3.011 to 4.848
+     - out 1.291 to 2.006
+     - 1.320 and 0.481
+     - 2.855 and 0.126
    * - rst_core_n
      - clk_core
      - one period to the synchronizer
-     - setup -0.221
-     - setup -0.077
+     - setup 0.056
+     - setup 0.016
      - see Resets
      - see Resets
    * - rst_mem_n
      - clk_mem
      - one period to the synchronizer
-     - setup 1.238
-     - setup 0.604
+     - setup 1.026
+     - setup 0.531
      - see Resets
      - see Resets
 
 The slack is the block's own, against the budget in its func constraints
 without the driving cells, for setup and then hold. The typical model lies
-between the two (pix_* setup -0.650 ns and hold 1.369 ns, pix_ready 2.189 to
-2.504 ns).
+between the two (pix_* setup -0.557 ns and hold 1.188 ns, pix_ready 1.906 to
+2.199 ns).
 
 Against release 1.1 the clk_core figures of the models moved with the later
 clock of section Clocks (pix_* setup -0.800 and hold 1.743 ns at slow in
-release 1.1, now -1.066 and 2.057 ns), and the block's own worst setup slack
-at the pixel ports at slow is now 0.841 ns (pix_valid), against 0.677 ns for
-pix_data in release 1.1. The clk_mem inputs changed more. scan_in[7] now
+release 1.1, now -0.922 and 1.761 ns), and the block's own worst setup slack
+at the pixel ports at slow is now 0.678 ns (pix_data[20]), against 0.677 ns
+for pix_data in release 1.1. The clk_mem inputs changed more. scan_in[7] now
 reaches a first stage of the write pointer's synchronizer,
 ``u_fifo.u_write_pointer_sync.stage_q[0][4]``, which is the first flop of
 chain 7 (release 1.1: the FIFO flop
 ``u_fifo.read_pointer_q[3]``), so its setup at slow went from 2.346 to
-1.410 ns and its hold from -1.533 to -0.882 ns. rst_mem_n went from setup
-2.151 to 1.238 ns, and rst_core_n from -0.987 to -0.221 ns (section
-Resets). score_ready's setup went from 2.074 to 1.780 ns and its hold from
--0.400 to -0.547 ns.
+1.266 ns and its hold from -1.533 to -0.733 ns. rst_mem_n went from setup
+2.151 to 1.026 ns, and rst_core_n from -0.987 to +0.056 ns (section
+Resets). score_ready's setup went from 2.074 to 1.612 ns and its hold from
+-0.400 to -0.513 ns.
 
 In shift and capture both clocks run at 25 MHz and every port has 16 ns
-outside. The shift and capture models give the same figures as the func model
-at every port but the resets, within 0.5 ps, because the scan flops' data and
-scan inputs have their setup and hold arcs whatever the scan enable, and the
-tree is the same. The resets reach their registers directly in those modes. At
-slow, rst_core_n has setup 4.704 ns and hold 1.255 ns against clk_core, and
-rst_mem_n setup 2.926 ns and hold -0.787 ns against clk_mem (ECO revision
-4.759 and 1.231 ns, 2.928 and -0.789 ns). The block's worst slack against the
-test modes' budgets at slow is 16.73 ns for setup (rst_core_n) and 0.206 ns
-for hold (pix_data[36]) in the base, and 16.68 and 0.208 ns in the ECO
-revision.
+outside. The shift and capture models give the same figures as the func
+model at every port but the resets, within 0.3 ps in the base, because the
+scan flops' data and scan inputs have their setup and hold arcs whatever the
+scan enable, and the tree is the same. The resets reach their registers
+directly in those modes. At slow, rst_core_n has setup 4.622 ns and hold
+0.862 ns against clk_core, and rst_mem_n setup 2.780 ns and hold -0.595 ns
+against clk_mem in the base (ECO revision on its release 1.2.2 layout 4.759
+and 1.231 ns, 2.928 and -0.789 ns). The block's worst slack against the test
+modes' budgets at slow is 16.80 ns for setup (rst_core_n) and 0.481 ns for
+hold (scan_out[2]) in the base, and 16.68 and 0.208 ns in the ECO revision
+of release 1.2.2.
 
 Resets
 ======
@@ -553,14 +576,16 @@ Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. At power-up the chip asserts both together
 with both clocks running, holds each for at least its minimum length, and may
 release them in either order. The restart times count from the later
-release (*Tanana-RXD detector: interface*, section Resets).
+release (*Tanana-RXD detector: interface*, section Resets). The base
+column is that of the release 1.2.3 layout (``make views-check``), and the
+ECO column that of the release 1.2.2 layout.
 
 ==========  ===========================  ====================  ====================
 Reset       Minimum length               Pin to synchronizer,  Pin to synchronizer,
                                          slow, base            slow, ECO
 ==========  ===========================  ====================  ====================
-rst_core_n  2 clk_core cycles (13.4 ns)  1.574 of 6.667 ns     1.600 of 6.667 ns
-rst_mem_n   2 clk_mem cycles (16 ns)     1.171 of 8.0 ns       1.173 of 8.0 ns
+rst_core_n  2 clk_core cycles (13.4 ns)  1.893 of 6.667 ns     1.600 of 6.667 ns
+rst_mem_n   2 clk_mem cycles (16 ns)     0.960 of 8.0 ns       1.173 of 8.0 ns
 ==========  ===========================  ====================  ====================
 
 The clk_mem synchronizer sits in the output region (section Clocks), 1.4
@@ -589,11 +614,12 @@ in the views' netlist of release 1.2.1, which was not counted again for
 release 1.2.2. No cell of the block drives more than eight loads (sign-off's
 electrical check).
 
-There are eight chains from scan_in[k] to scan_out[k], with 22,628 scan flops,
-the 213 spare flops among them (the floorplan and spare cell checks on the
-placed and finished layouts, and the scan shift simulation). The ECO revision
-has the same chains, flop for flop, because its new flops are spare flops that
-sit in them already and the ECO stage adds, removes and moves no cell
+There are eight chains from scan_in[k] to scan_out[k], with 23,336 scan flops
+in the release 1.2.3 base, the 213 spare flops among them (the floorplan and
+spare cell checks on the placed and finished layouts, and the scan shift
+simulation, in the CI trial of 45a1a4b). The ECO revision has the same
+chains, flop for flop, because its new flops are spare flops that sit in
+them already and the ECO stage adds, removes and moves no cell
 (``reports/eco/eco_change.rpt``). Its chains were not traced again. Every
 chain ends on a clk_core flop. Chain 7 starts with the 76 clk_mem flops, the
 first of them a first stage of the write pointer's synchronizer, and continues
@@ -604,17 +630,18 @@ as many cycles as it has flops.
 =======  ===========  ===========  =======================================
 Chain    Flops, base  Flops, ECO   Clocks
 =======  ===========  ===========  =======================================
-0        2,834        2,834        clk_core
-1        2,816        2,816        clk_core
-2        2,836        2,836        clk_core
-3        2,843        2,843        clk_core
-4        2,816        2,816        clk_core
-5        2,834        2,834        clk_core
-6        2,816        2,816        clk_core
-7        2,833        2,833        clk_mem (76), lockup latch, clk_core
+0        2,923        2,923        clk_core
+1        2,905        2,905        clk_core
+2        2,950        2,950        clk_core
+3        2,906        2,906        clk_core
+4        2,906        2,906        clk_core
+5        2,920        2,920        clk_core
+6        2,904        2,904        clk_core
+7        2,922        2,922        clk_mem (76), lockup latch, clk_core
 =======  ===========  ===========  =======================================
 
-The chains differ in length by at most 27 flops.
+The chains differ in length by at most 46 flops (1.6%; the floorplan
+check's ``scan_chains`` item on the release 1.2.3 base).
 
 Revisions
 =========
@@ -674,9 +701,13 @@ release 1.1: three). The ECO revision so changes only the masks of Via1 to
 Metal4 (section Spare cells).
 
 The ECO revision's views and checks are those of its own build folder. Its
-port figures follow, in the form of the table in section Port budgets.
-score_data, score_valid and score_ready have the base's figures to 0.1 ps,
-scan_in[7] to 0.2 ps, and rst_mem_n is within 2.1 ps of them.
+port figures follow, in the form of the table in section Port budgets. They
+are those of its release 1.2.2 layout (``make eco-views-check``), because
+its views were not written again on the release 1.2.3 layout, and the
+comparisons of its port figures with the base's are with those of release
+1.2.2's base. score_data, score_valid and score_ready have the base's
+figures to 0.1 ps, scan_in[7] to 0.2 ps, and rst_mem_n is within 2.1 ps of
+them.
 
 .. list-table::
    :header-rows: 1
@@ -785,24 +816,28 @@ The other figures that differ are these.
      - none
      - 219 (32 of them base nets that gain pins)
    * - clk_core registers' mean arrival, slow (views)
-     - 2.413 ns
+     - 2.436 ns
      - 2.414 ns
    * - Flow timing after routing, setup at slow, hold at slow and fast
-     - +0.292, +0.183 and +0.098 ns
+     - +0.379, +0.197 and +0.097 ns
      - +0.234, +0.191 and +0.098 ns
    * - Register clock pin that stands for the mean arrival in the views'
        constraints (clk_core)
-     - ``u_solver.g_lane[3].u_lane.g_context[0].g_word[9].word_q[26]$_DFF_P_/CLK``
+     - ``u_line_buffer.u_slot[0].u_slice.data_q[56]$_DFF_P_/CLK``
      - ``spare_x00y06_sdfrbpq_1_0/CLK``
    * - Whole sign-off run
      - SIGNOFF PASS, 29 checks (lock, no frozen)
      - SIGNOFF PASS, 29 checks (frozen, no lock)
    * - Sign-off setup slack (slow, func) and hold slack (fast)
-     - +0.201 and +0.032 ns
+     - +0.325 and +0.074 ns
      - +0.133 and +0.028 ns
    * - Power at the typical corner on the workload
-     - 92.53 mW
+     - 97.78 mW
      - 92.55 mW
+
+The base column is that of the release 1.2.3 layout (``make views-check``,
+``make interface-paths``, its whole sign-off run); the spare and ECO-route
+rows and the whole ECO column are those of the release 1.2.2 layouts.
 
 The flow timing is that of ``reports/eco/timing.rpt`` in each build folder,
 on the flow's nominal extraction. There the ECO revision loses 0.058 ns of
@@ -810,16 +845,13 @@ setup slack at slow (release 1.1: none). Its worst path starts at
 ``u_covariance.second_q[6]``, whose net gains a load 574 um away through a
 spare buffer 109 um from the flop, and ends at
 ``u_covariance.g_sum[21].g_product.sum_q[25]`` with +0.234 ns. The flop then
-drives 44 fF. The base's worst path at slow lies elsewhere, from
-``u_solver.g_lane[2].u_lane.u_fma.result[21]`` to
-``u_solver.g_lane[2].u_lane.norm_log_q[12]`` (+0.292 ns,
-``reports/interface_paths/interface_paths_worst.rpt``), and it keeps that
-slack in the ECO revision. Sign-off, on the max extraction and with its
-derate, finds the same path as the worst in the ECO revision (+0.133 ns). In
-the base its worst path lies elsewhere, from
-``u_solver.g_lane[1].u_lane.issue_q[7]`` to
-``u_solver.g_lane[1].u_lane.u_fma.s1_nan`` (+0.201 ns), which keeps its
-slack in the ECO revision.
+drives 44 fF (release 1.2.2's layouts). The release 1.2.3 base's worst path
+at slow in the flow runs from ``u_solver.g_lane[0].u_lane.u_fma.result[22]``
+to ``u_solver.g_lane[0].u_lane.norm_log_q[13]`` (+0.379 ns,
+``reports/interface_paths/interface_paths.rpt``); sign-off, on the max
+extraction and with its derate, finds its worst from
+``u_solver.g_lane[0].u_lane.issue_q[11]`` to
+``u_solver.g_lane[0].u_lane.u_fma.s1_special_sign`` (+0.325 ns).
 
 The two abstracts are the same, pin for pin and shape for shape. Each
 revision's constraints refer the port delays to a register whose clock
@@ -880,14 +912,16 @@ Checks
 from, and ``make views-rc-check`` holds the parasitics to sign-off's
 (section Parasitics). Every check is seen to fail on the faulty inputs in
 ``tests/faults/views``, which the same targets run each time, and they did so
-in both build folders.
+in both build folders (the base's on its release 1.2.3 layout, the ECO
+revision's on its release 1.2.2 layout).
 
 The abstract check (``scripts/check_abstract.py``) reads the abstract and
 the layout's DEF. Every pin must have the same name, direction, use, layer
 and shapes in both, and no pin may be in one alone. Every point of the
 layout's wiring, every via and the corners of every cell and macro must lie
 under an obstruction on its layer, and no layer that the layout leaves free
-may be blocked. In both revisions all 128 pins with 421 shapes match, the
+may be blocked. In the base of release 1.2.3 (``make views-check``) and in
+the ECO revision of release 1.2.2 all 128 pins with 421 shapes match, the
 layout uses Metal1 to TopMetal1, and TopMetal2 is free.
 
 The port timing check (``scripts/port_timing.tcl`` and
@@ -919,29 +953,34 @@ there each port's figures follow the slew on its own clock's pin. Three lie
 between the grid's slews and loads, where the models interpolate: 0.5 ns
 with 0.05 pF, 1.75 ns with 0.18 pF, and clock pins at 0.25 and 1.75 ns with
 0.25 ns and 0.18 pF. That gives 16 points for the inputs and 17 for the
-outputs. The largest differences, over all points and ports, were these
-(``make views-check`` and ``make eco-views-check`` on the release 1.2.2
-layouts).
+outputs. The largest differences, over all points and ports, were these.
+The base's rows come from ``make views-check`` on the release 1.2.3 layout,
+and the ECO revision's from ``make eco-views-check`` on the release 1.2.2
+layout.
 
 ========  =================  =======================  =======================  =======================
 Revision  Corner             func                     shift                    capture
 ========  =================  =======================  =======================  =======================
-base      slow, max RC       4.1 ps (scan_out)        4.1 ps (scan_out)        4.1 ps (scan_out)
-base      typical, nom RC    2.6 ps (scan_out)        2.6 ps (scan_out)        2.6 ps (scan_out)
-base      fast, min RC       2.0 ps (scan_out)        2.0 ps (scan_out)        2.0 ps (scan_out)
+base      slow, max RC       4.9 ps (scan_out)        5.0 ps (scan_out)        4.9 ps (scan_out)
+base      typical, nom RC    2.4 ps (scan_out)        2.4 ps (scan_out)        2.4 ps (scan_out)
+base      fast, min RC       1.5 ps (rst_mem_n)       1.6 ps (rst_mem_n)       1.6 ps (rst_mem_n)
 ECO       slow, max RC       4.1 ps (scan_out)        4.1 ps (scan_out)        4.1 ps (scan_out)
 ECO       typical, nom RC    2.6 ps (scan_out)        2.6 ps (scan_out)        2.6 ps (scan_out)
 ECO       fast, min RC       2.0 ps (scan_out)        2.0 ps (scan_out)        2.0 ps (scan_out)
 ========  =================  =======================  =======================  =======================
 
 Every check passed, with 3,900 figures in func and 3,932 in shift and
-capture. The largest difference, 4.1 ps, is at most 0.10% of its figure, a
-latest clock to output of scan_out at slow. It is the same at each clock
-slew of the grid (0, 1.0 and 2.49 ns), and with the clock pins apart it is
-3.8 to 4.1 ps, so the differences do not grow towards the edges of the
-grid. In proportion, over the figures of at least 0.1 ns, the largest is
-0.7%, 1.1 ps on a setup of rst_core_n of +0.155 ns at typical in the base,
-and 0.8%, 1.4 ps on one of -0.169 ns in the ECO revision, which the bound of
+capture. In the base the largest difference, 5.0 ps in shift and 4.9 ps in
+func and capture, is 0.10% of its figure, a latest clock to output of
+scan_out[7] at slow (4.797 ns), at the point between the grid's slews and
+loads of 0.5 ns and 0.05 pF. At each clock slew of the grid (0, 1.0 and
+2.49 ns) it is 4.4 to 4.5 ps, and with the clock pins apart 4.3 to 4.5 ps,
+so the differences do not grow towards the edges of the grid. In the ECO
+revision of release 1.2.2 the largest was 4.1 ps, the same at each clock
+slew of the grid and 3.8 to 4.1 ps with the clock pins apart. In
+proportion, over the figures of at least 0.1 ns, the largest is 1.1%,
+1.1 ps on a setup of pix_data[29] of -0.104 ns at fast in the base, and
+0.8%, 1.4 ps on one of -0.169 ns in the ECO revision, which the bound of
 10 ps admits.
 
 Each model fault below was seen to fail, the first two at the constraints'
@@ -956,7 +995,7 @@ point and the next two only at the far end of a table:
 The parasitics check failed on the max file with its capacitance back at
 nominal, with the net score_valid 50% heavier, and without that net, and the
 port timing on it failed with every resistance 50% higher, in both build
-folders.
+folders (``make views-rc-check``, the base's on release 1.2.3).
 
 What was not checked
 ====================
