@@ -36,7 +36,8 @@ The base revision of release 1.2.3 was signed off in a whole sign-off run of
 its layout in the working build (``build/signoff/rxd``), with sign-off's
 ``--record``: SIGNOFF PASS with 29 checks, setup slack +0.325 ns (func mode,
 slow corner) and hold slack +0.074 ns (fast corner). The ECO revision's whole
-run on the new base had not finished when these notes were written. Sign-off,
+run on the new base, in its patched copy with ``--record``, gave SIGNOFF PASS
+with 29 checks, frozen 12 of 12, setup +0.206 ns and hold +0.074 ns. Sign-off,
 synthesis, the layout and the views all take the kit's own cell Liberty.
 
 Views

@@ -637,3 +637,13 @@ run's record in this folder. The mutant draws and coverage are recorded in
      - 0 markers; 4 h 34 min, 17.2 GB; not run on the ECO revision
      - -
      - Release 1.2.2 repair: the conditioning test
+   * - Whole sign-off of the ECO revision on the new base, --record
+     - 5ceb98e's tree, 6b81feb's layouts
+     - SIGNOFF PASS, 29 checks, frozen 12 of 12; 97.79 mW
+     - sign-off +0.206
+     - 0
+     - sign-off +0.074 (fast)
+     - 0
+     - DRC 0, LVS pass; mutants 26/30, 16/20; extra DRC rules not run
+     - cell area 2.7450 mm2
+     - Release 1.2.2 repair: the conditioning test

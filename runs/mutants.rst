@@ -225,5 +225,6 @@ Base        90 and 101 (control)                   90 proved as before; 101 is l
                                                    miss of the earlier draws (98 there)
 ==========  =====================================  ==========================================
 
-The ECO revision's draw on the new base is not in this record: its whole
-sign-off run had not finished when this was written.
+The ECO revision's whole run on the new base caught 26 of 30 and 16 of 20
+in control logic; its survivors are 1, 13, 15, 29, 95, 98, 101 and 105, the
+eight of release 1.2.1 under the same numbers, handled as there.

@@ -197,5 +197,14 @@ the capture-gate mutant that the clock-gate bench kills, 90 is the proved
 ``port_valid_q``, and 101 is lane 3's ``current_q`` never reset, the listed
 miss of the earlier draws (98 there).
 
-The ECO revision's whole run with ``--record`` (in its patched copy, reading
-the working build's layouts) had not finished when this record was written.
+The ECO revision's second whole run with ``--record`` (``signoff run
+signoff/rxd_eco.toml -j 4 --record -D eco=... -D base=...`` in a copy of its
+patched tree, reading the working build's layouts; 1 h 32 min) gave SIGNOFF
+PASS with 29 checks (not applicable: lock, rebuilt, levels, faults, record):
+frozen 12 of 12, setup +0.206 ns (``u_covariance.second_q[6]``, whose net the
+ECO extends, to ``g_sum[7].g_product.sum_q[25]``), hold +0.074 ns (fast),
+97.79 mW, cell area 2.7450 mm2, mutants 26 of 30 and 16 of 20 control with
+survivors 1, 13, 15, 29, 95, 98, 101 and 105, the eight of release 1.2.1
+under the same numbers. Its ECO rows replace release 1.2.2's in
+``runs/signoff.csv``. Its clock report (``make eco-clock-report``) gives the
+base's figures but a clk_core port register skew of 0.063 ns at slow.
