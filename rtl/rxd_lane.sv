@@ -4,8 +4,9 @@
 // load is registered at the lane's inputs. It writes the context that the
 // previous frame's pixel has just left, and its frame starts in the cycle
 // after the registered load's last word. Beside its words each context keeps
-// a reciprocal seed, the diagonal of A, the error-bound sum and the sums of
-// the conditioning test of its pixel.
+// a reciprocal seed, the diagonal of A, the error-bound sum, and the
+// fixed-point inverse of the scaled factor and the trace sums of the
+// conditioning test of its pixel.
 module rxd_lane
   import rxd_schedule_pkg::*;
 #(
@@ -254,7 +255,6 @@ module rxd_lane
   logic [LATENCY-1:0] capture_q;
   logic [LATENCY-1:0] norm_q;
   logic [LATENCY-1:0] lower_q;
-  logic [LATENCY-1:0] column_last_q;
   logic [LATENCY-1:0] context_q;
   logic [LATENCY-1:0][REGISTER_BITS-1:0] destination_q;
   logic [LATENCY-2:0][2:0] diagonal_index_q;
@@ -281,7 +281,6 @@ module rxd_lane
     destination_q <= {destination_q[LATENCY-2:0], issue_q.destination};
     diagonal_index_q <= {diagonal_index_q[LATENCY-3:0], issue_q.diagonal_index};
     row_index_q <= {row_index_q[LATENCY-3:0], issue_q.row_index};
-    column_last_q <= {column_last_q[LATENCY-2:0], issue_q.column_last};
   end
 
   logic writeback_write;
@@ -289,7 +288,6 @@ module rxd_lane
   logic writeback_capture;
   logic writeback_norm;
   logic writeback_lower;
-  logic writeback_column_last;
   logic writeback_context;
   logic [REGISTER_BITS-1:0] writeback_destination;
 
@@ -298,7 +296,6 @@ module rxd_lane
   assign writeback_capture = capture_q[LATENCY-1];
   assign writeback_norm = norm_q[LATENCY-1];
   assign writeback_lower = lower_q[LATENCY-1];
-  assign writeback_column_last = column_last_q[LATENCY-1];
   assign writeback_context = context_q[LATENCY-1];
   assign writeback_destination = destination_q[LATENCY-1];
 
@@ -427,22 +424,30 @@ module rxd_lane
     1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1
   };
   localparam logic [14:0] NORM_LIMIT = 15'd8480;
-  localparam logic signed [14:0] CONDITION_LIMIT = 15'sd448;
-  localparam logic [9:0] COLUMN_LOG_LIMIT = 10'd1023;
+  localparam logic signed [15:0] CONDITION_LIMIT = 16'sd445;
 
-  // diagonal entry of the write-back's term or pivot
+  // diagonal entries of the write-back's term, pivot or L
 
-  // The logs of A[i][i] (and of A[j][j] for an L[i][j]) and the half of the
-  // first are formed in the cycle before the write-back, to keep the diagonal
-  // selects off the log-add paths
+  // The log of A[i][i] and its half for the error-bound term, and the half
+  // exponents that scale a pivot d[k] (of A[k][k]) or an L[k][j] (of A[j][j]
+  // and A[k][k]), are formed in the cycle before the write-back, to keep the
+  // diagonal selects off the write-back's paths
   logic [12:0] diagonal;
   logic [12:0] row_diagonal;
   logic [13:0] diagonal_log;
   logic [13:0] diagonal_log_q;
   logic [12:0] diagonal_half_q;
-  logic [13:0] row_log_q;
+  logic signed [7:0] pivot_half_q;
+  logic signed [8:0] lower_shift_q;
   logic [13:0] solution_log;
   logic [13:0] term;
+
+  // e = floor((E - 127) / 2) of a diagonal word with exponent field E
+  function automatic logic signed [7:0] half_exponent(input logic [7:0] exponent);
+    logic signed [8:0] unbiased;
+    unbiased = $signed({1'b0, exponent}) - 9'sd127;
+    return 8'(unbiased >>> 1);
+  endfunction
 
   always_comb begin
     diagonal = '0;
@@ -460,12 +465,15 @@ module rxd_lane
   assign diagonal_log = {1'b0, diagonal[12:5], 5'd0} + 14'(LOG_UP[diagonal[4:0]]);
 
   always_ff @(posedge clk) begin
-    if (norm_q[LATENCY-2] || capture_q[LATENCY-2] || lower_q[LATENCY-2]) begin
+    if (norm_q[LATENCY-2]) begin
       diagonal_log_q <= diagonal_log;
       diagonal_half_q <= 13'((diagonal_log + 14'd1) >> 1);
     end
+    if (capture_q[LATENCY-2]) begin
+      pivot_half_q <= half_exponent(diagonal[12:5]);
+    end
     if (lower_q[LATENCY-2]) begin
-      row_log_q <= {1'b0, row_diagonal[12:5], 5'd0} + 14'(LOG_DOWN[row_diagonal[4:0]]);
+      lower_shift_q <= 9'(half_exponent(diagonal[12:5])) - 9'(half_exponent(row_diagonal[12:5]));
     end
   end
 
@@ -519,129 +527,342 @@ module rxd_lane
   end
 
 
-  // conditioning test: the pivots' ratios and the factors' column sums
+  // conditioning test: the trace of the inverse of the factors' scaled
+  // correlation matrix, from a fixed-point inverse of the scaled unit lower
+  // factor
 
   // Upper bound of the log of the sum of two magnitudes given by their logs
-  function automatic logic signed [14:0] log_add(input logic signed [14:0] total,
-                                                 input logic signed [14:0] addend);
+  function automatic logic signed [15:0] log_add(input logic signed [15:0] total,
+                                                 input logic signed [15:0] addend);
     logic above;
-    logic [14:0] gap;
+    logic [15:0] gap;
     logic [5:0] step;
     above = total >= addend;
     gap = (above ? total - addend : addend - total) >> 2;
-    step = gap[14:6] != '0 ? 6'd63 : gap[5:0];
-    return (above ? total : addend) + 15'(LOG_ADD[step]);
+    step = gap[15:6] != '0 ? 6'd63 : gap[5:0];
+    return (above ? total : addend) + 16'(LOG_ADD[step]);
   endfunction
 
-  // Each write-back's term is registered first and log-added into its sum
-  // in the next cycle: the ratio A[j][j] / d[j] of a captured pivot into the
-  // context's ratio sum (d[0] is A[0][0], whose ratio 1 is the sum's start),
-  // and L[i][j]^2 * A[j][j] / A[i][i] of a written-back L into the column sum
-  logic ratio_step_q;
-  logic ratio_context_q;
-  logic [14:0] pivot_ratio_q;
-  logic [1:0][14:0] ratio_log_q;
-  logic [14:0] next_ratio_log;
+  // 32 * log2 of w = A[i][i] * 2^(-2 e[i]), which lies in [1, 4), rounded up
+  // from the diagonal entry's exponent field and top five mantissa bits
+  function automatic logic signed [15:0] weight_log(input logic [12:0] entry);
+    return 16'({~entry[5], 5'd0}) + 16'(LOG_UP[entry[4:0]]);
+  endfunction
 
-  logic lower_step_q;
-  logic lower_add_q;
-  logic lower_last_q;
-  logic lower_context_q;
-  logic [14:0] lower_units_q;
+  // Position of inverse entry (k, i), k = 1 to 5 and i < k, in row order
+  function automatic logic [3:0] inverse_entry(input logic [2:0] row, input logic [2:0] column);
+    return 4'((6'(row) * (6'(row) - 6'd1)) >> 1) + 4'(column);
+  endfunction
+
+  // An infinite or NaN L marks the score
   logic lower_infinite;
-
-  // A zero exponent field gives no term; an infinite or NaN L marks the score
   assign lower_infinite = writeback_lower && fma_result[30:23] == 8'hFF;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ratio_step_q <= 1'b0;
-      lower_step_q <= 1'b0;
-    end else begin
-      ratio_step_q <= writeback_capture;
-      lower_step_q <= writeback_lower;
+  // Each written-back L[k][j] is scaled by 2^(e[j] - e[k]) into L' with 17
+  // fraction bits, its magnitude truncated. A zero exponent field reads as
+  // zero; at 2^5 or more the value is zero and the context's overflow is set.
+  logic [2:0] lower_row_q;
+  logic [2:0] lower_column_q;
+  logic signed [10:0] lower_power;
+  logic [10:0] lower_right;
+  logic lower_wide;
+  logic [21:0] lower_magnitude;
+  logic signed [22:0] lower_value;
+
+  always_ff @(posedge clk) begin
+    if (lower_q[LATENCY-2]) begin
+      lower_row_q <= row_index_q[LATENCY-2];
+      lower_column_q <= diagonal_index_q[LATENCY-2];
     end
   end
 
+  assign lower_power = $signed({3'd0, fma_result[30:23]}) - 11'sd127 + 11'(lower_shift_q);
+  assign lower_wide = fma_result[30:23] != 8'd0 && lower_power >= 11'sd5;
+  assign lower_right = 11'(11'sd6 - lower_power);
+  assign lower_magnitude = fma_result[30:23] == 8'd0 || lower_wide || lower_right >= 11'd24 ? '0
+                           : 22'({1'b1, fma_result[22:0]} >> lower_right[4:0]);
+  assign lower_value = fma_result[31] ? -$signed({1'b0, lower_magnitude}) : $signed({1'b0, lower_magnitude});
+
+  // Jobs, one an L, in write-back order. For L[k][j], steps i = 0 to j - 1
+  // take floor(L'[k][j] * acc[j][i]) from acc[k][i], and step j sets
+  // acc[k][j] to L'[k][j] with 10 fraction bits (magnitude truncated). acc
+  // is minus the inverse of the scaled unit lower factor, with 10 fraction
+  // bits, and any value of 2^6 or more in magnitude sets the overflow. The
+  // schedule writes back every L of a column before the next column, so the
+  // rows that a job reads are complete. Two jobs can wait: the head and one.
+  typedef struct packed {
+    logic context_index;
+    logic [2:0] row;
+    logic [2:0] column;
+    logic signed [22:0] value;
+  } job_t;
+
+  job_t [1:0] job_q;
+  logic [1:0] job_count_q;
+  logic [2:0] job_step_q;
+  logic job_valid;
+  logic job_pop;
+
+  assign job_valid = job_count_q != 2'd0;
+  assign job_pop = job_valid && job_step_q == job_q[0].column;
+
   always_ff @(posedge clk) begin
-    if (writeback_capture) begin
-      ratio_context_q <= writeback_context;
-      pivot_ratio_q <= 15'(diagonal_log_q) - 15'({fma_result[30:23], LOG_DOWN[fma_result[22:18]]});
+    if (job_pop) begin
+      job_q[0] <= job_q[1];
     end
     if (writeback_lower) begin
-      lower_add_q <= fma_result[30:23] != 8'd0 && fma_result[30:23] != 8'hFF;
-      lower_last_q <= writeback_column_last;
-      lower_context_q <= writeback_context;
-      lower_units_q <= 15'({solution_log, 1'b0}) + 15'(diagonal_log_q) - 15'(row_log_q) - 15'd8128;
+      job_q[job_count_q - 2'(job_pop)] <= '{writeback_context, lower_row_q, lower_column_q, lower_value};
     end
   end
 
-  assign next_ratio_log = log_add(ratio_log_q[ratio_context_q], pivot_ratio_q);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_count_q <= '0;
+      job_step_q <= '0;
+    end else begin
+      job_count_q <= job_count_q + 2'(writeback_lower) - 2'(job_pop);
+      job_step_q <= job_pop ? 3'd0 : job_step_q + 3'(job_valid);
+    end
+  end
 
-  // The column sum of the context: the first term of a column sets it and
-  // each later one is log-added. A finished column with a term adds the log
-  // of one plus its sum to the column log one cycle after its last term.
-  logic [1:0][14:0] column_sum_q;
-  logic [1:0] column_present_q;
-  logic [14:0] column_next;
-  logic column_done_q;
-  logic column_done_context_q;
-  logic column_done_present_q;
-  logic [14:0] column_done_sum_q;
-  logic [14:0] column_done_log;
-  logic [10:0] column_log_total;
-  logic [1:0][9:0] column_log_q;
+  // inverse entries, each behind its own clock gate
+  logic signed [16:0] inverse_q [2][15];
 
-  assign column_next = column_present_q[lower_context_q]
-                       ? log_add(column_sum_q[lower_context_q], lower_units_q) : lower_units_q;
-  assign column_done_log = log_add(15'sd0, column_done_sum_q);
-  assign column_log_total = 11'(column_log_q[column_done_context_q]) + 11'(column_done_log[10:0]);
+  // step stage: the step's acc[j][i] and the job's L'
+  logic step_valid_q;
+  logic step_context_q;
+  logic [2:0] step_row_q;
+  logic [2:0] step_index_q;
+  logic step_set_q;
+  logic step_last_q;
+  logic signed [22:0] step_lower_q;
+  logic signed [16:0] step_inverse_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      column_done_q <= 1'b0;
+      step_valid_q <= 1'b0;
     end else begin
-      column_done_q <= lower_step_q && lower_last_q;
+      step_valid_q <= job_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (lower_step_q && lower_last_q) begin
-      column_done_context_q <= lower_context_q;
-      column_done_present_q <= column_present_q[lower_context_q] || lower_add_q;
-      column_done_sum_q <= lower_add_q ? column_next : column_sum_q[lower_context_q];
+    if (job_valid) begin
+      step_context_q <= job_q[0].context_index;
+      step_row_q <= job_q[0].row;
+      step_index_q <= job_step_q;
+      step_set_q <= job_pop;
+      step_last_q <= job_q[0].row == job_q[0].column + 3'd1;
+      step_lower_q <= job_q[0].value;
+      step_inverse_q <= inverse_q[job_q[0].context_index][inverse_entry(job_q[0].column, job_step_q)];
     end
   end
 
-  for (genvar c = 0; c < 2; c++) begin : g_condition
-    always_ff @(posedge clk) begin
-      if (load_first && load_target == 1'(c)) begin
-        ratio_log_q[c] <= '0;
-      end else if (ratio_step_q && ratio_context_q == 1'(c)) begin
-        ratio_log_q[c] <= next_ratio_log;
-      end
-      if (lower_step_q && lower_add_q && lower_context_q == 1'(c)) begin
-        column_sum_q[c] <= column_next;
-      end
-      if (load_first && load_target == 1'(c)) begin
-        column_log_q[c] <= '0;
-      end else if (column_done_q && column_done_present_q && column_done_context_q == 1'(c)) begin
-        // The sum above the limit of 1023 fails the test in any case
-        column_log_q[c] <= $signed(column_done_log) > $signed({5'd0, COLUMN_LOG_LIMIT})
-                           || column_log_total > 11'(COLUMN_LOG_LIMIT) ? COLUMN_LOG_LIMIT : column_log_total[9:0];
-      end
-    end
-  end
+  // product stage: the product floored to 10 fraction bits, or the value set
+  logic signed [39:0] product;
+  logic [21:0] set_magnitude;
+  logic signed [22:0] set_value;
+  logic product_valid_q;
+  logic product_context_q;
+  logic [2:0] product_row_q;
+  logic [2:0] product_index_q;
+  logic product_set_q;
+  logic product_last_q;
+  logic signed [22:0] product_q;
+
+  assign product = step_lower_q * step_inverse_q;
+  assign set_magnitude = 22'((step_lower_q[22] ? -step_lower_q : step_lower_q) >> 7);
+  assign set_value = step_lower_q[22] ? -$signed({1'b0, set_magnitude}) : $signed({1'b0, set_magnitude});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      column_present_q <= '0;
+      product_valid_q <= 1'b0;
     end else begin
-      for (int c = 0; c < 2; c++) begin
-        if (load_first && load_target == 1'(c)) begin
-          column_present_q[c] <= 1'b0;
-        end else if (lower_step_q && lower_context_q == 1'(c)) begin
-          column_present_q[c] <= lower_last_q ? 1'b0 : column_present_q[c] || lower_add_q;
+      product_valid_q <= step_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_valid_q) begin
+      product_context_q <= step_context_q;
+      product_row_q <= step_row_q;
+      product_index_q <= step_index_q;
+      product_set_q <= step_set_q;
+      product_last_q <= step_last_q;
+      product_q <= step_set_q ? set_value : 23'(product >>> 17);
+    end
+  end
+
+  // update stage: acc[k][i] less the product, or the value set
+  logic signed [16:0] update_target;
+  logic signed [23:0] update;
+  logic update_wide;
+  logic [3:0] update_entry;
+
+  assign update_entry = inverse_entry(product_row_q, product_index_q);
+  assign update_target = inverse_q[product_context_q][update_entry];
+  assign update = product_set_q ? 24'(product_q) : 24'(update_target) - 24'(product_q);
+  assign update_wide = update >= 24'sh010000 || update <= -24'sh010000;
+
+  for (genvar c = 0; c < 2; c++) begin : g_inverse_context
+    for (genvar e = 0; e < 15; e++) begin : g_inverse
+      logic inverse_clock;
+      logic signed [16:0] entry_q;
+
+      rxd_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (product_valid_q && product_context_q == 1'(c) && update_entry == 4'(e)),
+        .test_enable (scan_en),
+        .gated_clk   (inverse_clock)
+      );
+
+      always_ff @(posedge inverse_clock) begin
+        entry_q <= update[16:0];
+      end
+
+      assign inverse_q[c][e] = entry_q;
+    end
+  end
+
+  // The entries of row k are final as the job of L[k][k-1] takes them; each
+  // then gives a term X[k][i]^2 * w[i] of the row sum
+  logic term_valid_q;
+  logic term_context_q;
+  logic [2:0] term_row_q;
+  logic [2:0] term_index_q;
+  logic term_last_q;
+  logic signed [16:0] term_inverse_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_valid_q <= 1'b0;
+    end else begin
+      term_valid_q <= product_valid_q && product_last_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_valid_q && product_last_q) begin
+      term_context_q <= product_context_q;
+      term_row_q <= product_row_q;
+      term_index_q <= product_index_q;
+      term_last_q <= product_set_q;
+      term_inverse_q <= update[16:0];
+    end
+  end
+
+  // 32 * log2 of the entry's magnitude (2^-10 units), rounded up from the
+  // five bits below its leading one
+  logic [16:0] term_magnitude;
+  logic [4:0] term_top;
+  logic [21:0] term_shifted;
+  logic signed [15:0] term_log;
+  logic signed [15:0] term_units;
+
+  assign term_magnitude = 17'(term_inverse_q[16] ? -term_inverse_q : term_inverse_q);
+
+  always_comb begin
+    term_top = '0;
+    for (int b = 0; b < 17; b++) begin
+      if (term_magnitude[b]) begin
+        term_top = 5'(b);
+      end
+    end
+  end
+
+  assign term_shifted = {term_magnitude, 5'd0} >> term_top;
+  assign term_log = (($signed({11'd0, term_top}) - 16'sd10) <<< 5) + 16'(LOG_UP[term_shifted[4:0]]);
+  assign term_units = 16'(term_log <<< 1) + weight_log(diagonal_q[term_context_q][term_index_q]);
+
+  logic sum_valid_q;
+  logic sum_context_q;
+  logic [2:0] sum_row_q;
+  logic sum_first_q;
+  logic sum_last_q;
+  logic sum_present_q;
+  logic signed [15:0] sum_units_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid_q <= 1'b0;
+    end else begin
+      sum_valid_q <= term_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (term_valid_q) begin
+      sum_context_q <= term_context_q;
+      sum_row_q <= term_row_q;
+      sum_first_q <= term_index_q == 3'd0;
+      sum_last_q <= term_last_q;
+      sum_present_q <= term_magnitude != '0;
+      sum_units_q <= term_units;
+    end
+  end
+
+  // Row sum of the context: it starts at w[k] with the row's first entry and
+  // log-adds each nonzero entry's term in order of i. The trace sum starts
+  // at 0 (t[0] = 1) and log-adds each row sum over the row's scaled pivot
+  // d[k] * 2^(-2 e[k]) once both the row and the pivot are in.
+  logic signed [15:0] row_base;
+  logic signed [15:0] row_next;
+  logic signed [15:0] captured_log;
+  logic [1:0] row_ready_q;
+  logic [1:0] pivot_ready_q;
+  logic [1:0] inverse_wide_q;
+  logic [1:0][15:0] row_log_q;
+  logic [1:0][15:0] pivot_log_q;
+  logic [1:0][15:0] trace_log_q;
+
+  assign row_base = sum_first_q ? weight_log(diagonal_q[sum_context_q][sum_row_q]) : row_log_q[sum_context_q];
+  assign row_next = sum_present_q ? log_add(row_base, sum_units_q) : row_base;
+  assign captured_log = 16'($signed({8'd0, fma_result[30:23], LOG_DOWN[fma_result[22:18]]})) - 16'sd4064
+                        - 16'(64 * 16'(pivot_half_q));
+
+  for (genvar c = 0; c < 2; c++) begin : g_trace
+    logic starting;
+    logic joining;
+
+    assign starting = load_first && load_target == 1'(c);
+    assign joining = row_ready_q[c] && pivot_ready_q[c];
+
+    always_ff @(posedge clk) begin
+      if (sum_valid_q && sum_context_q == 1'(c)) begin
+        row_log_q[c] <= row_next;
+      end
+      if (writeback_capture && writeback_context == 1'(c)) begin
+        pivot_log_q[c] <= captured_log;
+      end
+      if (starting) begin
+        trace_log_q[c] <= '0;
+      end else if (joining) begin
+        trace_log_q[c] <= log_add(trace_log_q[c], row_log_q[c] - pivot_log_q[c]);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        row_ready_q[c] <= 1'b0;
+        pivot_ready_q[c] <= 1'b0;
+        inverse_wide_q[c] <= 1'b0;
+      end else begin
+        if (starting || joining) begin
+          row_ready_q[c] <= 1'b0;
+          pivot_ready_q[c] <= 1'b0;
+        end else begin
+          if (sum_valid_q && sum_last_q && sum_context_q == 1'(c)) begin
+            row_ready_q[c] <= 1'b1;
+          end
+          if (writeback_capture && writeback_context == 1'(c)) begin
+            pivot_ready_q[c] <= 1'b1;
+          end
+        end
+        if (starting) begin
+          inverse_wide_q[c] <= 1'b0;
+        end else if ((writeback_lower && lower_wide && writeback_context == 1'(c))
+                     || (product_valid_q && update_wide && product_context_q == 1'(c))) begin
+          inverse_wide_q[c] <= 1'b1;
         end
       end
     end
@@ -671,8 +892,8 @@ module rxd_lane
 
   // Conditioning test: the lower bound of the smallest eigenvalue of the
   // factors' correlation matrix may be below 2^-14
-  assign condition_bad = $signed(ratio_log_q[writeback_context])
-                         + $signed({5'd0, column_log_q[writeback_context]}) > CONDITION_LIMIT;
+  assign condition_bad = inverse_wide_q[writeback_context]
+                         || $signed(trace_log_q[writeback_context]) > CONDITION_LIMIT;
 
   // side bits of each context
 

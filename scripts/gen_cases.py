@@ -150,6 +150,12 @@ def singular_case():
     words += window_strip(fp32.from_float(30.0), directed.guarded_window(*directed.BOUNDARY_9))
     words += window_strip(fp32.from_float(30.0), directed.guarded_window(*directed.BOUNDARY_7))
 
+    # Two more windows across the edge of two materials, with smallest
+    # correlation eigenvalues of 2^-5.98 and 2^-5.38: valid, and anomalous at
+    # this threshold
+    words += window_strip(fp32.from_float(30.0), directed.guarded_window(*directed.MATERIAL_EDGE_9))
+    words += window_strip(fp32.from_float(30.0), directed.guarded_window(*directed.MATERIAL_EDGE_7))
+
     # Chain backgrounds that FP32 scores 3% to 35% off, marked by both tests
     for case in (directed.CHAIN_9, directed.CHAIN_7, directed.CHAIN_9_SPREAD):
         words += window_strip(fp32.POSITIVE_INFINITY, directed.guarded_window(*case))

@@ -142,6 +142,26 @@ def _clip(value):
     return max(-512, min(511, value))
 
 
+def material_edge_window(generator, size, sigma):
+    """A background across the edge of two materials, and a centre near the first.
+
+    Two points are drawn uniformly in +-150 in each component. The first half
+    of the background pixels, in row order, lie near the first point and the
+    rest near the second, each component with Gaussian noise of sigma,
+    rounded; the centre lies near the first point with noise of 3 sigma, and
+    the guard pixels carry the centre's values.
+    """
+    first = [generator.uniform(-150, 150) for _ in range(6)]
+    second = [generator.uniform(-150, 150) for _ in range(6)]
+    positions = background_positions(size)
+    pixels = []
+    for index in range(len(positions)):
+        point = first if index < len(positions) // 2 else second
+        pixels.append(tuple(_clip(round(value + generator.gauss(0, sigma))) for value in point))
+    centre = tuple(_clip(round(value + generator.gauss(0, 3 * sigma))) for value in first)
+    return guarded_window(size, centre, pixels)
+
+
 def chain_family_window(generator):
     """A chain in which each component amplifies the fresh part of the one before, and independent components.
 
@@ -298,10 +318,14 @@ def bound_windows(window, amplitude=400):
 
 
 def condition_margin(window):
-    """ratio_log + column_log - CONDITION_LIMIT of the window, above zero where the conditioning test fails."""
+    """trace_log - CONDITION_LIMIT of the window, above zero where the conditioning test fails.
+
+    A window whose scaled factor or inverse leaves its fixed-point range
+    fails the test whatever its trace sum, and counts as 1024 units over.
+    """
     formed = form(window)
     result = solve(formed.a_words, formed.b_words)
-    return result.ratio_log + result.column_log - CONDITION_LIMIT
+    return (1024 if result.overflow else result.trace_log) - CONDITION_LIMIT
 
 
 def bound_background(generator, size, pair):
@@ -497,6 +521,53 @@ BOUNDARY_7 = (
         (-78, 23, -73, 113, -27, -95), (-65, 9, -67, 152, -15, -92), (-68, 23, -69, 132, -1, -97),
         (-78, 29, -58, 133, -6, -90), (-63, 11, -62, 135, -5, -99), (-59, 23, -60, 120, 0, -111),
         (-81, 13, -73, 126, -8, -108), (-75, 9, -60, 145, -11, -116), (-65, 12, -74, 118, -8, -118),
+    ),
+)
+
+
+# Two materials, half of the background near each point with noise of sigma 8
+# and the centre near the first; 9x9, smallest correlation eigenvalue 2^-5.98
+MATERIAL_EDGE_9 = (
+    9,
+    (137, -29, -132, -44, 67, 23),
+    (
+        (113, -36, -86, -53, 57, -33), (119, -38, -103, -52, 58, -43), (126, -66, -102, -57, 77, -33), (116, -58, -92, -58, 74, -40),
+        (139, -56, -95, -51, 65, -25), (127, -57, -99, -48, 68, -41), (119, -43, -103, -50, 64, -44), (113, -41, -81, -53, 65, -36),
+        (109, -59, -97, -39, 76, -31), (129, -62, -104, -60, 76, -33), (112, -56, -99, -49, 55, -22), (112, -65, -102, -48, 57, -29),
+        (129, -44, -98, -55, 62, -28), (124, -55, -107, -34, 61, -24), (126, -53, -107, -38, 72, -33), (119, -41, -94, -52, 59, -19),
+        (137, -58, -105, -47, 72, -38), (125, -46, -87, -59, 73, -41), (123, -59, -94, -54, 59, -41), (136, -56, -84, -55, 71, -41),
+        (116, -32, -79, -65, 59, -35), (123, -51, -101, -51, 54, -34), (104, -62, -101, -53, 61, -30), (125, -49, -108, -64, 65, -21),
+        (118, -62, -93, -51, 62, -19), (123, -52, -97, -50, 59, -27), (115, -45, -102, -58, 59, -26), (111, -48, -102, -53, 58, -41),
+        (127, -47, -103, -59, 60, -26), (128, -49, -89, -56, 65, -29), (131, -50, -95, -58, 72, -26), (116, -49, -112, -55, 69, -35),
+        (116, -55, -96, -66, 63, -33), (117, -52, -101, -52, 60, -33), (123, -66, -90, -44, 62, -37), (123, -51, -101, -61, 62, -11),
+        (56, -127, 59, -117, 125, -30), (75, -129, 77, -98, 134, -63), (84, -134, 62, -108, 129, -45), (79, -146, 71, -114, 123, -41),
+        (67, -139, 73, -104, 138, -44), (61, -142, 91, -111, 139, -42), (68, -146, 68, -114, 122, -32), (68, -132, 75, -92, 122, -45),
+        (71, -158, 76, -119, 113, -29), (66, -133, 73, -107, 140, -78), (74, -160, 76, -100, 144, -31), (69, -151, 66, -106, 131, -44),
+        (79, -143, 77, -98, 118, -46), (54, -147, 77, -116, 139, -36), (63, -136, 79, -99, 137, -37), (68, -142, 85, -95, 125, -45),
+        (54, -152, 73, -114, 131, -47), (78, -142, 74, -113, 113, -48), (68, -132, 85, -95, 129, -39), (62, -141, 79, -104, 136, -42),
+        (53, -144, 87, -114, 137, -42), (81, -127, 75, -95, 136, -58), (48, -148, 72, -114, 123, -50), (57, -153, 82, -92, 129, -41),
+        (85, -129, 67, -107, 126, -50), (68, -136, 82, -95, 120, -43), (84, -155, 71, -110, 142, -44), (70, -138, 78, -104, 133, -55),
+        (54, -143, 86, -111, 124, -31), (59, -139, 84, -103, 133, -49), (66, -149, 79, -111, 136, -52), (58, -138, 83, -106, 116, -53),
+        (74, -137, 73, -112, 124, -46), (75, -128, 64, -105, 121, -42), (84, -140, 77, -108, 128, -57), (68, -139, 70, -102, 131, -45),
+    ),
+)
+
+
+# The same kind of window, 7x7, smallest correlation eigenvalue 2^-5.38
+MATERIAL_EDGE_7 = (
+    7,
+    (5, 45, 88, 8, 4, -29),
+    (
+        (5, 61, 99, -8, 27, -80), (-6, 54, 81, 16, 23, -70), (-6, 64, 89, -17, 14, -86), (-9, 72, 77, 2, 23, -80),
+        (5, 51, 89, -5, 20, -67), (17, 45, 80, -4, 7, -63), (0, 54, 94, -5, 12, -79), (-5, 61, 84, -10, 10, -84),
+        (-4, 64, 82, -1, 17, -77), (2, 47, 88, 2, 17, -80), (-15, 54, 92, -14, 7, -67), (0, 36, 77, -10, 4, -66),
+        (4, 54, 76, -11, 14, -66), (-10, 59, 82, -13, 7, -68), (-8, 50, 86, -13, 17, -74), (7, 67, 95, 2, 3, -74),
+        (-6, 65, 77, -10, 13, -83), (-6, 64, 82, -11, 8, -81), (7, 58, 87, 5, 24, -69), (-9, 60, 90, -5, 17, -80),
+        (-34, 146, 33, 63, -77, -71), (-39, 158, 17, 63, -75, -86), (-23, 156, 31, 68, -81, -83), (-32, 146, 36, 72, -69, -79),
+        (-31, 147, 14, 73, -82, -69), (-34, 146, 35, 68, -75, -55), (-36, 146, 34, 56, -67, -80), (-34, 143, 13, 61, -75, -71),
+        (-31, 141, 38, 58, -85, -59), (-36, 158, 49, 71, -68, -73), (-36, 149, 37, 77, -68, -68), (-28, 151, 37, 76, -90, -67),
+        (-22, 147, 31, 78, -76, -77), (-44, 136, 23, 54, -75, -76), (-32, 150, 32, 64, -79, -82), (-40, 154, 39, 81, -86, -69),
+        (-20, 135, 24, 73, -83, -75), (-26, 162, 30, 60, -73, -83), (-56, 136, 39, 69, -85, -80), (-25, 136, 21, 69, -87, -81),
     ),
 )
 

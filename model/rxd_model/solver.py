@@ -13,11 +13,17 @@ LOG_UNITS = 32
 NORM_LIMIT = 8480
 
 # The conditioning test: the lower bound of the smallest eigenvalue of the
-# factors' correlation matrix must be at least 2^-14
-CONDITION_LIMIT = 14 * LOG_UNITS
-
-# The conditioning test's column log stops here, above the limit
-COLUMN_LOG_LIMIT = 1023
+# factors' correlation matrix must be at least 2^-14. The inverse of the
+# scaled unit lower factor is formed in fixed point: the scaled L' with 17
+# fraction bits and below 2^5 in magnitude, the inverse with 10 fraction bits
+# and below 2^6. The limit on the log of the trace bound is 448 less 3 units
+# for the residual of the rounded inverse.
+LOWER_FRACTION = 17
+INVERSE_FRACTION = 10
+LOWER_RANGE = 5
+INVERSE_RANGE = 6
+INVERSE_BITS = 1 + INVERSE_RANGE + INVERSE_FRACTION
+CONDITION_LIMIT = 14 * LOG_UNITS - 3
 
 
 def _ceil_log_units(numerator, denominator):
@@ -69,6 +75,99 @@ def log_add(total, term):
     return max(total, term) + LOG_ADD[min(gap >> 2, 63)]
 
 
+def half_exponent(word):
+    """e = floor((E - 127) / 2) of a word with exponent field E; the scale of component i is 2^-e[i]."""
+    return (exponent_of(word) - 127) >> 1
+
+
+def weight_log(word):
+    """32 * log2 of w = A[i][i] * 2^(-2 e[i]), in [1, 4), rounded up."""
+    return LOG_UNITS * ((exponent_of(word) - 127) & 1) + LOG_UP[(word >> 18) & 0x1F]
+
+
+def pivot_log(pivot, diagonal):
+    """32 * log2 of the scaled pivot d[k] * 2^(-2 e[k]), rounded down."""
+    return LOG_UNITS * (exponent_of(pivot) - 127) + LOG_DOWN[(pivot >> 18) & 0x1F] - 2 * LOG_UNITS * half_exponent(diagonal)
+
+
+def scaled_lower(word, shift):
+    """L * 2^shift in units of 2^-17, its magnitude truncated, and whether it reaches 2^5.
+
+    A zero exponent field reads as zero. At 2^5 or above the value is zero and
+    the overflow is reported.
+    """
+    exponent = exponent_of(word)
+    if exponent == 0:
+        return 0, False
+    power = exponent - 127 + shift
+    if power >= LOWER_RANGE:
+        return 0, True
+    magnitude = (0x800000 | (word & 0x7FFFFF)) >> min(LOWER_RANGE + 1 - power, 63)
+    return (-magnitude if word >> 31 else magnitude), False
+
+
+def wrap_inverse(value):
+    """The low INVERSE_BITS bits of a value, as a two's complement number."""
+    value &= (1 << INVERSE_BITS) - 1
+    return value - (1 << INVERSE_BITS) if value >> (INVERSE_BITS - 1) else value
+
+
+def inverse_log(value):
+    """32 * log2 of a nonzero fixed-point magnitude (2^-10 units), rounded up from its top six bits."""
+    magnitude = abs(value)
+    top = magnitude.bit_length() - 1
+    below = (magnitude << 5 >> top) & 0x1F
+    return LOG_UNITS * (top - INVERSE_FRACTION) + LOG_UP[below]
+
+
+@dataclass
+class ConditionTrace:
+    inverse: list
+    row_logs: list
+    trace_log: int
+    overflow: bool
+
+
+def condition_trace(A, d, L):
+    """The conditioning test's trace bound from the diagonal words of A, the pivots and the L words.
+
+    With e[i] from A[i][i], L'[k][j] = L[k][j] * 2^(e[j] - e[k]). The inverse
+    X of the unit lower L' is formed as acc = -X: acc[k][i] starts at L'[k][i]
+    with 10 fraction bits and, for each later column j < k, takes off
+    L'[k][j] (17 fraction bits) times acc[j][i], floored to 10 fraction bits.
+    Every product of column j follows the L of that column as it is written
+    back, in row order and from i = 0. Row k's sum starts at w[k] and log-adds
+    X[k][i]^2 * w[i] for each nonzero X[k][i] in order of i; the trace sum
+    starts at 0 (t[0] = 1) and log-adds each row's sum over its scaled pivot,
+    rows 1 to 5 in order.
+    """
+    e = [half_exponent(A[i][i]) for i in range(SIZE)]
+    overflow = False
+    acc = [[None] * SIZE for _ in range(SIZE)]
+    limit = 1 << (INVERSE_RANGE + INVERSE_FRACTION)
+    for j in range(SIZE - 1):
+        for k in range(j + 1, SIZE):
+            lower, wide = scaled_lower(L[k][j], e[j] - e[k])
+            overflow = overflow or wide
+            for i in range(j):
+                value = acc[k][i] - ((lower * acc[j][i]) >> LOWER_FRACTION)
+                overflow = overflow or not -limit < value < limit
+                acc[k][i] = wrap_inverse(value)
+            magnitude = abs(lower) >> (LOWER_FRACTION - INVERSE_FRACTION)
+            acc[k][j] = -magnitude if lower < 0 else magnitude
+    row_logs = []
+    trace = 0
+    for k in range(1, SIZE):
+        row = weight_log(A[k][k])
+        for i in range(k):
+            if acc[k][i] != 0:
+                row = log_add(row, 2 * inverse_log(acc[k][i]) + weight_log(A[i][i]))
+        row_logs.append(row)
+        trace = log_add(trace, row - pivot_log(d[k], A[k][k]))
+    return ConditionTrace(inverse=[[-acc[k][i] for i in range(k)] for k in range(SIZE)],
+                          row_logs=row_logs, trace_log=trace, overflow=overflow)
+
+
 @dataclass
 class SolverResult:
     score: int
@@ -76,9 +175,10 @@ class SolverResult:
     reciprocals: list
     solution: list
     norm_log: object
-    ratio_log: int
-    column_sums: list
-    column_log: int
+    inverse: list
+    row_logs: list
+    trace_log: int
+    overflow: bool
     lower: list
     operations: int
     pivot_bad: bool
@@ -187,35 +287,16 @@ def solve(a_words, b_words):
 
     pivot_bad = any(pivot_fails(pivot) for pivot in d)
 
-    # Conditioning test: the pivots' ratios A[j][j] / d[j] log-added in order
-    # d1 to d5 (d0 is A[0][0], ratio 1), and for each column j the terms
-    # L[i][j]^2 * A[j][j] / A[i][i] below the diagonal log-added in row order;
-    # each column with a term adds the log of 1 + its sum to the column log
-    ratio_log = 0
-    for j in range(1, SIZE):
-        ratio_log = log_add(ratio_log, log_up(A[j][j]) - log_down(d[j]))
-    column_sums = []
-    columns = 0
-    lower_infinite = False
-    for j in range(SIZE - 1):
-        total = None
-        for i in range(j + 1, SIZE):
-            exponent = exponent_of(L[i][j])
-            if exponent == 0xFF:
-                lower_infinite = True
-            if exponent in (0, 0xFF):
-                continue
-            units = 2 * log_up(L[i][j]) + log_up(A[j][j]) - log_down(A[i][i]) - 2 * LOG_UNITS * 127
-            total = units if total is None else log_add(total, units)
-        column_sums.append(total)
-        if total is not None:
-            columns = min(columns + log_add(0, total), COLUMN_LOG_LIMIT)
-    condition_bad = lower_infinite or ratio_log + columns > CONDITION_LIMIT
+    # Conditioning test: the trace of the inverse of the factors' scaled
+    # correlation matrix, from a fixed-point inverse of the scaled factor
+    condition = condition_trace(A, d, L)
+    lower_infinite = any(exponent_of(L[i][j]) == 0xFF for i in range(SIZE) for j in range(i))
+    condition_bad = lower_infinite or condition.overflow or condition.trace_log > CONDITION_LIMIT
 
     invalid = pivot_bad or condition_bad or bound_bad or not is_finite(score)
 
     return SolverResult(score=score, pivots=d, reciprocals=r, solution=x, norm_log=norm_log,
-                        ratio_log=ratio_log, column_sums=column_sums, column_log=columns,
-                        lower=[[L[i][j] for j in range(i)] for i in range(SIZE)],
+                        inverse=condition.inverse, row_logs=condition.row_logs,
+                        trace_log=condition.trace_log, overflow=condition.overflow, lower=[[L[i][j] for j in range(i)] for i in range(SIZE)],
                         operations=operations, pivot_bad=pivot_bad, condition_bad=condition_bad,
                         bound_bad=bound_bad, invalid=invalid)
