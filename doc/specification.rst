@@ -319,8 +319,9 @@ A score is invalid when any of these holds:
 
 * some pivot d[j] is not above zero (negative, zero, flushed or NaN)
 * the lower bound of the smallest eigenvalue of the factors' correlation
-  matrix may be below 2^-14, or some L[i][j] is infinite or NaN (the
-  conditioning test)
+  matrix may be below 2^-14, some L[i][j] is infinite or NaN, or a scaled
+  L[i][j] or an entry of the inverse of the scaled factor leaves its
+  fixed-point range (the conditioning test)
 * the bound on the score's rounding error may reach 2^-8 of the score (the
   error-bound test)
 * s is not finite
@@ -371,36 +372,74 @@ the scaled G - A and H - A have norms of at most phi = 114u.
 **Conditioning test.** The test bounds the smallest eigenvalue mu of the
 scaled G from below. It reads only the words that G is made of, and G is
 exactly L * D * L', so its pivots are exactly the d[j] and its multipliers
-exactly the L[i][j], whatever the rounding did to them on the way. Let t[j] =
-A[j][j] / d[j] and a[j]^2 = the sum over i > j of L[i][j]^2 * A[j][j] /
-A[i][i]. In the scaled G, the j-th Schur complement has the leading entry
-1 / t[j] and, below it, a column of length a[j] / t[j]. A symmetric matrix
-[delta, c'; c, S + c * c' / delta] with S positive definite has its smallest
-eigenvalue at least delta * sigma / (delta + sigma + c' * c / delta), where
-sigma is the smallest eigenvalue of S. Taken from the last pivot back to the
-first, this gives
+exactly the L[i][j], whatever the rounding did to them on the way. For a
+symmetric positive definite 6 x 6 matrix, the trace of the inverse lies
+between 1 / mu and 6 / mu, so its reciprocal is a lower bound of mu that is
+never more than a factor of 6 below it. The lane forms that trace from an
+inverse of the factor in fixed point, and counts the error of that inverse.
+
+Let e[i] = floor((E[i] - 127) / 2), where E[i] is the exponent field of the
+word A[i][i], and w[i] = A[i][i] * 2^(-2 * e[i]), which lies in [1, 4). With P
+the diagonal matrix of the 2^(-e[i]), the matrix P * G * P = L' * D' * L''
+has the factor L'[k][j] = L[k][j] * 2^(e[j] - e[k]) and the pivots d'[k] =
+d[k] * 2^(-2 * e[k]), both exact. The lane forms X, an approximate inverse of
+the unit lower L', and R = L' * X - I is its residual. Then P * G * P = (I + R)
+* M * (I + R)', where M = inverse(X) * D' * inverse(X)', and with Gamma the
+diagonal matrix of the 1 / sqrt(w[i]) the scaled G is
 
 ::
 
-    1 / mu <= t[0] + (1 + a[0]^2) * (t[1] + (1 + a[1]^2) * ( ... (t[4] + (1 + a[4]^2) * t[5])))
-           <= (t[0] + t[1] + ... + t[5]) * (1 + a[0]^2) * (1 + a[1]^2) * ... * (1 + a[4]^2)
+    Gamma * P * G * P * Gamma = (I + Rg) * (Gamma * M * Gamma) * (I + Rg)',   Rg = Gamma * R * inverse(Gamma)
 
-The test passes when the last product, evaluated with each rounding upward,
-is at most 2^14, so that mu >= 2^-14. By Weyl's inequality the scaled A then
-has a smallest eigenvalue lambda >= mu - phi >= 0.888 * 2^-14, and the scaled
-H one of at least mu - 2 * phi >= 0.777 * 2^-14. A background that passes is
-therefore positive definite and has a finite distance.
+so that, since the smallest eigenvalue of Gamma * M * Gamma is at least the
+reciprocal of the trace of its inverse,
+
+::
+
+    mu >= (1 - norm(Rg))^2 / T,   T = sum over k of (1 / d'[k]) * sum over i <= k of w[i] * X[k][i]^2
+
+with X[k][k] = 1; the row k = 0 gives w[0] / d'[0] = A[0][0] / d[0] = 1.
+
+X is formed in fixed point, as acc = -X with 10 fraction bits. acc[k][i]
+starts at L'[k][i] with its magnitude truncated to 10 fraction bits, and
+each later column j (i < j < k) takes from it L'[k][j], truncated to 17
+fraction bits, times acc[j][i], floored to 10 fraction bits. Every L' must
+lie below 2^5 and every acc below 2^6 in magnitude, or the test fails. So
+R[k][i] is the sum of one truncation of L'[k][i] (below 2^-10), n = k - 1 - i
+floors (each below 2^-10) and n truncations of an L' times an acc (each below
+2^-17 * 2^6), and abs(R[k][i]) < 2^-10 * (1 + 1.5 n). Over the 15 entries
+below the diagonal, the Frobenius norm of R is below 13.7 * 2^-10, and that
+of Rg below 0.0268, because each entry of Rg is an entry of R times
+sqrt(w[i] / w[k]), which is below 2. The test passes when T, evaluated with
+each rounding upward, is at most 2^(445/32), and no L' or acc left its range,
+so that mu >= (1 - 0.0268)^2 * 2^(-445/32) >= 2^-14. By Weyl's inequality the
+scaled A then has a smallest eigenvalue lambda >= mu - phi >= 0.888 * 2^-14,
+and the scaled H one of at least mu - 2 * phi >= 0.777 * 2^-14. A background
+that passes is therefore positive definite and has a finite distance.
+
+A background whose scaled A has its smallest eigenvalue at 2^-7.75 or above
+always passes. Its scaled G has mu above 2^-7.75 - phi, and its trace of the
+inverse is at most 5 / mu + 1 / (6 - 5 * mu), below 2^10.08, since the six
+eigenvalues add up to 6. Each L'[k][j] is below 2 * sqrt(A[j][j] / d[j]) <=
+2 / sqrt(mu) < 2^4.88 in magnitude. Each acc, and each partial sum of one, is
+an entry of the fixed-point inverse of the factor of a principal submatrix,
+whose rows have a norm of at most 1 / sqrt(mu) in the scaled form; with the
+residual and the scaling, every such value stays below 2^5. The residual adds
+at most a factor of (1 + 0.0268)^2 to the trace, and the logarithms below
+overstate it by at most 35 units (1.1 binary orders). The lane's T then stays
+below 2^11.3, 2.6 binary orders inside the limit.
 
 Where rounding has destroyed a weak direction of the background, the pivot
-that should have been small is not, and the ratios t[j] look harmless; but the
-factors must still reproduce the large entries of A that the weak direction
-ties together, and they do so through large multipliers, which enter through
-the a[j]^2. A chain of partly cancelling components is the typical case: its
-first pivots shrink by ratios of about a thousand each, the next component
-amplifies what is left, and the FP32 pivot of that component is the rounding
-of the earlier steps, with a ratio of 1 to 3 where the exact one is 3e4 to
-5e6. In the amplified chains of the table below, a[1]^2 is 5,000 to 7,200 and
-a[2]^2 is 136 to 642, and mu falls 20 binary orders or more below 2^-14.
+that should have been small is not, and the ratios A[j][j] / d[j] look
+harmless; but the factors must still reproduce the large entries of A that
+the weak direction ties together, and they do so through large multipliers.
+Those leave the range of L', or give the inverse of the factor large entries,
+which T counts. A chain of partly cancelling components is the typical case:
+its first pivots shrink by ratios of about a thousand each, the next
+component amplifies what is left, and the FP32 pivot of that component is
+the rounding of the earlier steps, with a ratio of 1 to 3 where the exact one
+is 3e4 to 5e6. In the amplified chains of the table below, L'[2][1] is 2^5 or
+more, and the smallest correlation eigenvalue of A is 2^-41 or below.
 
 **Score error.** Let x be the solver's own words x[i], xh = inverse(H) * b and
 xa = inverse(A) * b, and let m and mh be the sums of sqrt(A[i][i]) * abs(x[i])
@@ -453,19 +492,38 @@ bits k (v[22:18])::
 A log-add of N and a term gives max(N, term) + LOG_ADD[min(abs(N - term) >>
 2, 63)], an upper bound of the log of the sum of the two magnitudes.
 
-The conditioning test keeps three sums for the pixel. The ratio sum Q starts
-at 0 (t[0] is 1), and each pivot d[1] to d[5], in that order, log-adds the
-term log_up(A[j][j]) - log_down(d[j]). Each L[i][j] written back with an
-exponent field of 255 makes the score invalid, one of 0 adds nothing, and any
-other gives the term U = 2 * log_up(L[i][j]) + log_up(A[j][j]) -
-log_down(A[i][i]) - 8128, which is 32 * log2(L[i][j]^2 * A[j][j] / A[i][i])
-rounded up. The terms of column j are log-added in row order into the column
-sum T[j] (the first sets it), and each column that had a term adds
-log_add(0, T[j]), an upper bound of 32 * log2(1 + a[j]^2), to the column log
-P, which starts at 0 and stops at 1023. The score fails the test when Q + P
-> 448 = 32 * 14. The schedule writes back the L of each column in row order
-and every column before the next, so the lane keeps one column sum a
-context.
+The conditioning test forms acc for the pixel as the L words are written
+back. Each L[k][j] written back with an exponent field of 255 makes the score
+invalid, and one of 0 reads as zero. Any other is scaled by the shift e[j] -
+e[k] of its column's and its row's diagonal words into L' with 17 fraction
+bits, its magnitude truncated; at 2^5 or more in magnitude the test fails.
+For each L[k][j], in write-back order, the lane takes floor(L'[k][j] *
+acc[j][i]) to 10 fraction bits from acc[k][i] for i = 0 to j - 1, and then
+sets acc[k][j] to L'[k][j] with 10 fraction bits, its magnitude truncated.
+Any acc of 2^6 or more in magnitude fails the test, and the lane keeps its
+low 17 bits. The schedule writes back every L of a column before the next
+column, so each acc[j][i] that an L of column j reads is final, and the L
+of column k - 1 finish row k of acc with L[k][k-1]. The lane does one
+product or setting a cycle, 35 a pixel, with room for the job of one more L
+behind the one in progress.
+
+Row k's sum S[k] starts at WLOG(A[k][k]) as the L[k][k-1] job sets its
+first entry, and log-adds 2 * XLOG(acc[k][i]) + WLOG(A[i][i]) for each
+nonzero acc[k][i] of that job, in order of i. Once both that row and the
+pivot d[k] are in, the trace sum, which starts at 0 (row 0 is exactly 1),
+log-adds S[k] - DLOG(d[k], A[k][k]), rows 1 to 5 in order. The score fails
+the test when the trace sum is above 445. With v[22:18] the top five
+mantissa bits of a word v, p the position of the leading one of abs(a) and
+b the five bits below it (zeros below bit 0)::
+
+    WLOG(v)    = 32 * ((E - 127) mod 2) + LOG_UP[v[22:18]]              (32 * log2 w, rounded up)
+    XLOG(a)    = 32 * (p - 10) + LOG_UP[b]                              (32 * log2 abs(a / 2^10), rounded up)
+    DLOG(d, v) = 32 * (E(d) - 127) + LOG_DOWN[d[22:18]] - 64 * e(v)    (32 * log2 d', rounded down)
+
+Each term of a row overstates its exact log by at most 7.3 units, a row's
+pivot by 2.4 and each log-add by 2.5, which gives the 35 units above. Row 5
+is in about a dozen cycles after L[5][4] is written back, long before the
+score operation.
 
 For the error-bound test, x[5], x[4] and on to x[0], in that order, an
 exponent field of 255 makes the score invalid and one of 0 adds no term. Any
@@ -487,31 +545,41 @@ The model's tests check the rule against exact rational arithmetic on random
 backgrounds, on backgrounds with one weak direction, on chains of partly
 cancelling components with the centre along the weakest direction or mostly
 along another, on the amplified chains below and a search of their family,
-and on exactly singular backgrounds with centres on and off their degenerate
-planes. They also check, on the scaled G of such backgrounds, that the test's
-bound 2^(-(Q + P) / 32) is below its smallest eigenvalue.
+on windows across the edge of two materials (a search of that family at four
+levels of noise and both sizes), and on exactly singular backgrounds with
+centres on and off their degenerate planes. They also check, on the scaled G
+of such backgrounds, that the test's bound (1 - 0.0268)^2 * 2^(-T / 32) is
+below its smallest eigenvalue and that the residual of the fixed-point
+inverse keeps within its bound, and, on matrices drawn with a given
+spectrum, that every background whose smallest correlation eigenvalue is
+2^-7.75 or more passes.
 
 These windows show the tests at work. In the amplified chains, component 1 is
 component 0 plus a fresh part of a few units, component 2 is about 500 / k
 times that fresh part plus one of its own (of up to k units), and component 3
 the same again on component 2's fresh part; in the last one, component 3 has
 no fresh part, so the background is singular, and its centre lies one unit
-off the plane. The margin is Q + P - 448 in binary orders, below zero where
-the conditioning test passes.
+off the plane. The two windows across the edge of two materials after the
+first two hold half of the background near each of two points, with noise of
+8 in each component, and the centre near the first. The margin is the trace
+sum less 445 in binary orders, below zero where the conditioning test passes;
+"range" marks a window where an L' reaches 2^5.
 
 ===================================  =========  ==========  =========  ==============
 Window                               Exact      FP32 error  Condition  Error bound
 ===================================  =========  ==========  =========  ==============
-material boundary, 9x9               83.81346   1.8e-6      -2.1       2.1 bits inside
-material boundary, 7x7               40.64888   9.6e-7      -0.75       2.0 bits inside
-near-singular, 9x9                   5,488.26   18.9% low   20.9       11.0 bits over
-near-singular, 7x7                   30,886.44  21.1% low   23.3       11.0 bits over
-chain of cancelling components, 9x9  5,924,561  27.2% low   9.7        12.4 bits over
-chain of cancelling components, 7x7  1,482,061  34.5% low   10.2       12.8 bits over
-amplified chain 1, 9x9               101.563    87% low     21.9       3.3 bits inside
-amplified chain 2, 7x7               126.831    68% low     20.8       6.3 bits inside
-amplified chain 3, 9x9               8.979      30% low     20.4       4.3 bits inside
-amplified chain 4, 9x9 (singular)    infinite   -           22.4       5.2 bits inside
+material boundary, 9x9               83.81346   1.8e-6      -5.0       2.1 bits inside
+material boundary, 7x7               40.64888   9.6e-7      -4.75      2.0 bits inside
+edge of two materials, 9x9           60.80033   1.4e-7      -6.7       4.8 bits inside
+edge of two materials, 7x7           38.40373   1.6e-8      -7.0       9.0 bits inside
+near-singular, 9x9                   5,488.26   18.9% low   range      11.0 bits over
+near-singular, 7x7                   30,886.44  21.1% low   range      11.0 bits over
+chain of cancelling components, 9x9  5,924,561  27.2% low   7.9        12.4 bits over
+chain of cancelling components, 7x7  1,482,061  34.5% low   8.2        12.8 bits over
+amplified chain 1, 9x9               101.563    87% low     range      3.3 bits inside
+amplified chain 2, 7x7               126.831    68% low     range      6.3 bits inside
+amplified chain 3, 9x9               8.979      30% low     range      4.3 bits inside
+amplified chain 4, 9x9 (singular)    infinite   -           range      5.2 bits inside
 ===================================  =========  ==========  =========  ==============
 
 The reference model implements these operations and tests in the same order,
@@ -519,7 +587,7 @@ so the testbench compares every score bit for bit. Because the model shares
 the block's rounding, it cannot find a case like the ones above by itself.
 The model is therefore also checked against an exact rational evaluation of
 b' * inverse(A) * b, and the singular case of the testbench holds the
-singular backgrounds, the near-singular, material-boundary, chain and
+singular backgrounds, the near-singular, material-boundary, edge, chain and
 amplified-chain windows, and windows just inside and just outside each test.
 
 Units
@@ -670,16 +738,16 @@ Each lane is a pipelined FP32 FMA with a latency of 5 cycles and a register
 file of 28 words for each of two pixel contexts. Each context also has a seed
 register, the top bits of its six diagonal entries A[j][j] (exponent and five
 mantissa bits, taken as the load writes them), the error-bound test's sum
-N and the conditioning test's ratio sum Q, column sum T and column log P. A
-fixed 120-slot schedule, generated from the operation list, gives for every
-slot at most one operation and the context (current frame or previous frame)
-it belongs to. It also marks each L[i][j] with its row and column and the
-last L of each column; the schedule writes back the L of a column in row
-order and every L of a column before any of the next, so one column sum a
-context serves every column. The lane log-adds a pivot's ratio into Q and an
-L's term into T one cycle after their write-back, and a finished column's
-log into P one cycle after that. A pixel's
-operations span its lane's two frames. The lane is chosen by step number, so
+N and the conditioning test's 15 entries of acc (17 bits each), row sum,
+pivot log and trace sum. A fixed 120-slot schedule, generated from the
+operation list, gives for every slot at most one operation and the context
+(current frame or previous frame) it belongs to. It also marks each L[i][j]
+with its row and column; the schedule writes back the L of a column in row
+order and every L of a column before any of the next, so the rows of acc
+that an L reads are complete. The conditioning test's job queue, its
+multiplier (a 23 x 17-bit product) and its log stages are shared by the two
+contexts; each job carries its context. A pixel's operations span its lane's
+two frames. The lane is chosen by step number, so
 every lane has a frame of exactly LANES * P cycles, and the lane itself does
 not change with LANES. At 7 and 9 lanes the frame is 126 cycles and the
 schedule has an idle tail. A frame that starts with a bubble leaves its
