@@ -554,6 +554,34 @@ module rxd_lane
     return 4'((6'(row) * (6'(row) - 6'd1)) >> 1) + 4'(column);
   endfunction
 
+  // Register of entry e of a context. The two contexts share every entry
+  // but acc[4][0] (entry 6) and acc[5][0] (entry 10), whose second copies
+  // are registers 15 and 16: the next pixel's L of column 0 set those while
+  // this pixel's L[5][4] still reads and updates them, and its first L of
+  // column 1 come after this pixel's last update.
+  function automatic logic [4:0] inverse_register(input logic context_index, input logic [3:0] entry);
+    if (context_index && entry == 4'd6) begin
+      return 5'd15;
+    end
+    if (context_index && entry == 4'd10) begin
+      return 5'd16;
+    end
+    return 5'(entry);
+  endfunction
+
+  // The diagonal entry i of a context, for i = 0 to 5
+  function automatic logic [12:0] diagonal_entry(input logic [1:0][5:0][12:0] entries,
+                                                input logic context_index, input logic [2:0] index);
+    logic [12:0] entry;
+    entry = '0;
+    for (int i = 0; i < 6; i++) begin
+      if (index == 3'(i)) begin
+        entry = entries[context_index][i];
+      end
+    end
+    return entry;
+  endfunction
+
   // An infinite or NaN L marks the score
   logic lower_infinite;
   assign lower_infinite = writeback_lower && fma_result[30:23] == 8'hFF;
@@ -625,8 +653,23 @@ module rxd_lane
     end
   end
 
-  // inverse entries, each behind its own clock gate
-  logic signed [16:0] inverse_q [2][15];
+  // inverse registers, each behind its own clock gate
+  localparam int INVERSE_REGISTERS = 17;
+  logic signed [16:0] inverse_q [INVERSE_REGISTERS];
+  logic [4:0] operand_register;
+  logic signed [16:0] operand_inverse;
+
+  // The operand acc[j][i] of step i < j; the setting step reads none
+  assign operand_register = inverse_register(job_q[0].context_index, inverse_entry(job_q[0].column, job_step_q));
+
+  always_comb begin
+    operand_inverse = '0;
+    for (int r = 0; r < INVERSE_REGISTERS; r++) begin
+      if (operand_register == 5'(r)) begin
+        operand_inverse = inverse_q[r];
+      end
+    end
+  end
 
   // step stage: the step's acc[j][i] and the job's L'
   logic step_valid_q;
@@ -654,7 +697,7 @@ module rxd_lane
       step_set_q <= job_pop;
       step_last_q <= job_q[0].row == job_q[0].column + 3'd1;
       step_lower_q <= job_q[0].value;
-      step_inverse_q <= inverse_q[job_q[0].context_index][inverse_entry(job_q[0].column, job_step_q)];
+      step_inverse_q <= operand_inverse;
     end
   end
 
@@ -697,31 +740,38 @@ module rxd_lane
   logic signed [16:0] update_target;
   logic signed [23:0] update;
   logic update_wide;
-  logic [3:0] update_entry;
+  logic [4:0] update_register;
 
-  assign update_entry = inverse_entry(product_row_q, product_index_q);
-  assign update_target = inverse_q[product_context_q][update_entry];
+  assign update_register = inverse_register(product_context_q, inverse_entry(product_row_q, product_index_q));
+
+  always_comb begin
+    update_target = '0;
+    for (int r = 0; r < INVERSE_REGISTERS; r++) begin
+      if (update_register == 5'(r)) begin
+        update_target = inverse_q[r];
+      end
+    end
+  end
+
   assign update = product_set_q ? 24'(product_q) : 24'(update_target) - 24'(product_q);
   assign update_wide = update >= 24'sh010000 || update <= -24'sh010000;
 
-  for (genvar c = 0; c < 2; c++) begin : g_inverse_context
-    for (genvar e = 0; e < 15; e++) begin : g_inverse
-      logic inverse_clock;
-      logic signed [16:0] entry_q;
+  for (genvar r = 0; r < INVERSE_REGISTERS; r++) begin : g_inverse
+    logic inverse_clock;
+    logic signed [16:0] entry_q;
 
-      rxd_clock_gate u_clock_gate (
-        .clk         (clk),
-        .enable      (product_valid_q && product_context_q == 1'(c) && update_entry == 4'(e)),
-        .test_enable (scan_en),
-        .gated_clk   (inverse_clock)
-      );
+    rxd_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (product_valid_q && update_register == 5'(r)),
+      .test_enable (scan_en),
+      .gated_clk   (inverse_clock)
+    );
 
-      always_ff @(posedge inverse_clock) begin
-        entry_q <= update[16:0];
-      end
-
-      assign inverse_q[c][e] = entry_q;
+    always_ff @(posedge inverse_clock) begin
+      entry_q <= update[16:0];
     end
+
+    assign inverse_q[r] = entry_q;
   end
 
   // The entries of row k are final as the job of L[k][k-1] takes them; each
@@ -752,12 +802,11 @@ module rxd_lane
   end
 
   // 32 * log2 of the entry's magnitude (2^-10 units), rounded up from the
-  // five bits below its leading one
+  // five bits below its leading one: the leading one and those bits in one
+  // stage, the term in the next
   logic [16:0] term_magnitude;
   logic [4:0] term_top;
   logic [21:0] term_shifted;
-  logic signed [15:0] term_log;
-  logic signed [15:0] term_units;
 
   assign term_magnitude = 17'(term_inverse_q[16] ? -term_inverse_q : term_inverse_q);
 
@@ -771,8 +820,43 @@ module rxd_lane
   end
 
   assign term_shifted = {term_magnitude, 5'd0} >> term_top;
-  assign term_log = (($signed({11'd0, term_top}) - 16'sd10) <<< 5) + 16'(LOG_UP[term_shifted[4:0]]);
-  assign term_units = 16'(term_log <<< 1) + weight_log(diagonal_q[term_context_q][term_index_q]);
+
+  logic log_valid_q;
+  logic log_context_q;
+  logic [2:0] log_row_q;
+  logic log_first_q;
+  logic log_last_q;
+  logic log_present_q;
+  logic [4:0] log_top_q;
+  logic [4:0] log_below_q;
+  logic signed [15:0] log_weight_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      log_valid_q <= 1'b0;
+    end else begin
+      log_valid_q <= term_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (term_valid_q) begin
+      log_context_q <= term_context_q;
+      log_row_q <= term_row_q;
+      log_first_q <= term_index_q == 3'd0;
+      log_last_q <= term_last_q;
+      log_present_q <= term_magnitude != '0;
+      log_top_q <= term_top;
+      log_below_q <= term_shifted[4:0];
+      log_weight_q <= weight_log(diagonal_entry(diagonal_q, term_context_q, term_index_q));
+    end
+  end
+
+  logic signed [15:0] term_log;
+  logic signed [15:0] term_units;
+
+  assign term_log = (($signed({11'd0, log_top_q}) - 16'sd10) <<< 5) + 16'(LOG_UP[log_below_q]);
+  assign term_units = 16'(term_log <<< 1) + log_weight_q;
 
   logic sum_valid_q;
   logic sum_context_q;
@@ -786,17 +870,17 @@ module rxd_lane
     if (!rst_n) begin
       sum_valid_q <= 1'b0;
     end else begin
-      sum_valid_q <= term_valid_q;
+      sum_valid_q <= log_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (term_valid_q) begin
-      sum_context_q <= term_context_q;
-      sum_row_q <= term_row_q;
-      sum_first_q <= term_index_q == 3'd0;
-      sum_last_q <= term_last_q;
-      sum_present_q <= term_magnitude != '0;
+    if (log_valid_q) begin
+      sum_context_q <= log_context_q;
+      sum_row_q <= log_row_q;
+      sum_first_q <= log_first_q;
+      sum_last_q <= log_last_q;
+      sum_present_q <= log_present_q;
       sum_units_q <= term_units;
     end
   end
@@ -815,7 +899,7 @@ module rxd_lane
   logic [1:0][15:0] pivot_log_q;
   logic [1:0][15:0] trace_log_q;
 
-  assign row_base = sum_first_q ? weight_log(diagonal_q[sum_context_q][sum_row_q]) : row_log_q[sum_context_q];
+  assign row_base = sum_first_q ? weight_log(diagonal_entry(diagonal_q, sum_context_q, sum_row_q)) : row_log_q[sum_context_q];
   assign row_next = sum_present_q ? log_add(row_base, sum_units_q) : row_base;
   assign captured_log = 16'($signed({8'd0, fma_result[30:23], LOG_DOWN[fma_result[22:18]]})) - 16'sd4064
                         - 16'(64 * 16'(pivot_half_q));

@@ -45,7 +45,6 @@ package rxd_schedule_pkg;
     logic emit;
     logic [2:0] diagonal_index;
     logic lower;
-    logic column_last;
     logic [2:0] row_index;
     logic [A_BITS-1:0] source_a;
     logic [B_BITS-1:0] source_b;
@@ -57,123 +56,123 @@ package rxd_schedule_pkg;
     slot_t entry;
     entry = '0;
     case (slot)
-      0: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(0), B_BITS'(19), C_BITS'(23), REGISTER_BITS'(27)};  // 0: e = NFMA(d0, x, 1.0)
-      1: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(9), B_BITS'(13), C_BITS'(24), REGISTER_BITS'(16)};  // 121: s = MUL(y0, z0)
-      2: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(21), B_BITS'(10), C_BITS'(12), REGISTER_BITS'(25)};  // 122: W54 += -W52*L42
-      4: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(20), B_BITS'(15), C_BITS'(24), REGISTER_BITS'(4)};  // 124: y3 = MUL(z3, r3)
-      5: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd3, 1'b1, 1'b0, 3'd4, A_BITS'(22), B_BITS'(15), C_BITS'(24), REGISTER_BITS'(21)};  // 125: L43 = MUL(W43, r3)
-      6: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(24), B_BITS'(16), C_BITS'(25), REGISTER_BITS'(0)};  // 6: x = FMA(x, e, x)
-      7: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd3, 1'b1, 1'b1, 3'd5, A_BITS'(3), B_BITS'(15), C_BITS'(24), REGISTER_BITS'(27)};  // 127: L53 = MUL(W53, r3)
-      8: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(14), B_BITS'(3), C_BITS'(12), REGISTER_BITS'(0)};  // 128: s = FMA(y1, z1, s)
-      10: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(17), C_BITS'(20), REGISTER_BITS'(3)};  // 130: W54 += -W53*L43
-      11: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(0), B_BITS'(17), C_BITS'(23), REGISTER_BITS'(0)};  // 11: e = NFMA(d0, x, 1.0)
-      12: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd4, 1'b0, 1'b0, 3'd0, A_BITS'(22), B_BITS'(13), C_BITS'(6), REGISTER_BITS'(7)};  // 132: d4 += -W43*L43
-      13: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(17), B_BITS'(6), C_BITS'(22), REGISTER_BITS'(8)};  // 133: s = FMA(y2, z2, s)
-      14: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(16), C_BITS'(14), REGISTER_BITS'(8)};  // 134: d5 += -W53*L53
-      15: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(18), B_BITS'(14), C_BITS'(18), REGISTER_BITS'(24)};  // 135: z4 += -L43*z3
-      16: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(0), B_BITS'(17), C_BITS'(0), REGISTER_BITS'(27)};  // 16: r0 = FMA(x, e, x)
-      17: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(22), B_BITS'(14), C_BITS'(7), REGISTER_BITS'(9)};  // 137: z5 += -L53*z3
-      18: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(7), B_BITS'(19), C_BITS'(23), REGISTER_BITS'(25)};  // 138: e = NFMA(d4, x, 1.0)
-      19: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(4), B_BITS'(14), C_BITS'(6), REGISTER_BITS'(16)};  // 139: s = FMA(y3, z3, s)
-      21: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b1, 1'b0, 3'd1, A_BITS'(1), B_BITS'(17), C_BITS'(24), REGISTER_BITS'(0)};  // 21: L10 = MUL(W10, r0)
-      22: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b1, 1'b0, 3'd2, A_BITS'(3), B_BITS'(16), C_BITS'(24), REGISTER_BITS'(1)};  // 22: L20 = MUL(W20, r0)
-      23: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b1, 1'b0, 3'd3, A_BITS'(6), B_BITS'(16), C_BITS'(24), REGISTER_BITS'(2)};  // 23: L30 = MUL(W30, r0)
-      24: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b1, 1'b0, 3'd4, A_BITS'(8), B_BITS'(16), C_BITS'(24), REGISTER_BITS'(5)};  // 24: L40 = MUL(W40, r0)
-      25: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b1, 1'b1, 3'd5, A_BITS'(13), B_BITS'(16), C_BITS'(24), REGISTER_BITS'(22)};  // 25: L50 = MUL(W50, r0)
-      26: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd1, 1'b0, 1'b0, 3'd0, A_BITS'(1), B_BITS'(17), C_BITS'(1), REGISTER_BITS'(3)};  // 26: d1 += -W10*L10
-      27: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(0), B_BITS'(13), C_BITS'(17), REGISTER_BITS'(4)};  // 27: z1 += -L10*z0
-      28: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(24), B_BITS'(15), C_BITS'(25), REGISTER_BITS'(18)};  // 148: x = FMA(x, e, x)
-      29: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(1), C_BITS'(4), REGISTER_BITS'(24)};  // 29: d2 += -W20*L20
-      30: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(2), B_BITS'(13), C_BITS'(19), REGISTER_BITS'(20)};  // 30: z3 += -L30*z0
-      31: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(0), C_BITS'(3), REGISTER_BITS'(11)};  // 31: W21 += -W20*L10
-      32: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(19), C_BITS'(23), REGISTER_BITS'(0)};  // 32: e = NFMA(d1, x, 1.0)
-      33: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(19), B_BITS'(13), C_BITS'(21), REGISTER_BITS'(23)};  // 33: z5 += -L50*z0
-      34: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(15), B_BITS'(6), C_BITS'(23), REGISTER_BITS'(0)};  // 154: e = NFMA(d4, x, 1.0)
-      35: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(19), B_BITS'(11), C_BITS'(16), REGISTER_BITS'(8)};  // 35: d5 += -W50*L50
-      36: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(8), B_BITS'(0), C_BITS'(8), REGISTER_BITS'(7)};  // 36: W41 += -W40*L10
-      37: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(24), B_BITS'(17), C_BITS'(25), REGISTER_BITS'(3)};  // 37: x = FMA(x, e, x)
-      38: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(1), B_BITS'(13), C_BITS'(18), REGISTER_BITS'(16)};  // 38: z2 += -L20*z0
-      39: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(15), B_BITS'(17), C_BITS'(14), REGISTER_BITS'(7)};  // 159: r4 = FMA(x, e, x)
-      40: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(6), B_BITS'(1), C_BITS'(6), REGISTER_BITS'(18)};  // 40: W32 += -W30*L20
-      41: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(6), B_BITS'(0), C_BITS'(5), REGISTER_BITS'(17)};  // 41: W31 += -W30*L10
-      42: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(17), C_BITS'(23), REGISTER_BITS'(0)};  // 42: e = NFMA(d1, x, 1.0)
-      43: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(13), B_BITS'(0), C_BITS'(12), REGISTER_BITS'(3)};  // 43: W51 += -W50*L10
-      44: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd4, 1'b1, 1'b1, 3'd5, A_BITS'(3), B_BITS'(17), C_BITS'(24), REGISTER_BITS'(3)};  // 164: L54 = MUL(W54, r4)
-      45: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(13), B_BITS'(2), C_BITS'(14), REGISTER_BITS'(9)};  // 45: W53 += -W50*L30
-      46: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(13), B_BITS'(1), C_BITS'(13), REGISTER_BITS'(14)};  // 46: W52 += -W50*L20
-      47: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(17), C_BITS'(2), REGISTER_BITS'(15)};  // 47: r1 = FMA(x, e, x)
-      48: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(6), B_BITS'(2), C_BITS'(7), REGISTER_BITS'(19)};  // 48: d3 += -W30*L30
-      49: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd5, 1'b0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(17), C_BITS'(6), REGISTER_BITS'(7)};  // 169: d5 += -W54*L54
-      50: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(20), B_BITS'(6), C_BITS'(24), REGISTER_BITS'(18)};  // 170: y4 = MUL(z4, r4)
-      51: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(8), B_BITS'(4), C_BITS'(11), REGISTER_BITS'(13)};  // 51: d4 += -W40*L40
-      52: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(13), B_BITS'(4), C_BITS'(15), REGISTER_BITS'(26)};  // 52: W54 += -W50*L40
-      53: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd1, 1'b1, 1'b0, 3'd2, A_BITS'(9), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(6)};  // 53: L21 = MUL(W21, r1)
-      54: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(8), B_BITS'(2), C_BITS'(10), REGISTER_BITS'(11)};  // 54: W43 += -W40*L30
-      55: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(7), B_BITS'(19), C_BITS'(23), REGISTER_BITS'(0)};  // 175: e = NFMA(d5, x, 1.0)
-      56: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd1, 1'b1, 1'b0, 3'd3, A_BITS'(14), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(10)};  // 56: L31 = MUL(W31, r1)
-      57: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(15), B_BITS'(14), C_BITS'(12), REGISTER_BITS'(8)};  // 177: s = FMA(y4, z4, s)
-      58: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd2, 1'b0, 1'b0, 3'd0, A_BITS'(9), B_BITS'(17), C_BITS'(19), REGISTER_BITS'(12)};  // 58: d2 += -W21*L21
-      59: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(8), B_BITS'(1), C_BITS'(9), REGISTER_BITS'(20)};  // 59: W42 += -W40*L20
-      60: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(24), B_BITS'(17), C_BITS'(25), REGISTER_BITS'(7)};  // 180: x = FMA(x, e, x)
-      61: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(14), C_BITS'(7), REGISTER_BITS'(24)};  // 181: z5 += -L54*z4
-      62: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd1, 1'b1, 1'b0, 3'd4, A_BITS'(7), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(13)};  // 62: L41 = MUL(W41, r1)
-      63: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(8), B_BITS'(3), C_BITS'(16), REGISTER_BITS'(17)};  // 63: z3 += -L31*z1
-      64: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(10), B_BITS'(19), C_BITS'(23), REGISTER_BITS'(0)};  // 64: e = NFMA(d2, x, 1.0)
-      65: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(7), B_BITS'(17), C_BITS'(23), REGISTER_BITS'(0)};  // 185: e = NFMA(d5, x, 1.0)
-      66: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(14), B_BITS'(5), C_BITS'(14), REGISTER_BITS'(18)};  // 66: W32 += -W31*L21
-      67: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(7), B_BITS'(17), C_BITS'(10), REGISTER_BITS'(11)};  // 67: d4 += -W41*L41
-      68: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(14), B_BITS'(7), C_BITS'(15), REGISTER_BITS'(16)};  // 68: d3 += -W31*L31
-      69: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(24), B_BITS'(17), C_BITS'(25), REGISTER_BITS'(12)};  // 69: x = FMA(x, e, x)
-      70: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(7), B_BITS'(17), C_BITS'(5), REGISTER_BITS'(0)};  // 190: r5 = FMA(x, e, x)
-      71: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd1, 1'b1, 1'b1, 3'd5, A_BITS'(3), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(19)};  // 71: L51 = MUL(W51, r1)
-      72: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(7), B_BITS'(7), C_BITS'(8), REGISTER_BITS'(9)};  // 72: W43 += -W41*L31
-      73: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(6), B_BITS'(3), C_BITS'(12), REGISTER_BITS'(7)};  // 73: z2 += -L21*z1
-      74: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(10), B_BITS'(17), C_BITS'(23), REGISTER_BITS'(0)};  // 74: e = NFMA(d2, x, 1.0)
-      75: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 3'd5, 1'b0, 1'b0, 3'd0, A_BITS'(20), B_BITS'(17), C_BITS'(24), REGISTER_BITS'(7)};  // 195: y5 = MUL(z5, r5)
-      76: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(5), B_BITS'(13), C_BITS'(20), REGISTER_BITS'(12)};  // 76: z4 += -L40*z0
-      77: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(7), C_BITS'(7), REGISTER_BITS'(20)};  // 77: W53 += -W51*L31
-      78: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(7), B_BITS'(5), C_BITS'(16), REGISTER_BITS'(24)};  // 78: W42 += -W41*L21
-      79: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(10), B_BITS'(17), C_BITS'(9), REGISTER_BITS'(25)};  // 79: r2 = FMA(x, e, x)
-      80: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 3'd4, 1'b0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(17), C_BITS'(14), REGISTER_BITS'(4)};  // 200: x4 += -L54*x5
-      81: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(22), B_BITS'(6), C_BITS'(3), REGISTER_BITS'(0)};  // 201: x3 += -L53*x5
-      82: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(13), B_BITS'(6), C_BITS'(16), REGISTER_BITS'(0)};  // 202: x2 += -L52*x5
-      83: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(16), B_BITS'(6), C_BITS'(13), REGISTER_BITS'(0)};  // 203: x1 += -L51*x5
-      84: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(19), B_BITS'(6), C_BITS'(8), REGISTER_BITS'(0)};  // 204: x0 += -L50*x5
-      85: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd2, 1'b1, 1'b0, 3'd3, A_BITS'(15), B_BITS'(15), C_BITS'(24), REGISTER_BITS'(12)};  // 85: L32 = MUL(W32, r2)
-      86: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 3'd3, 1'b0, 1'b0, 3'd0, A_BITS'(18), B_BITS'(3), C_BITS'(22), REGISTER_BITS'(4)};  // 206: x3 += -L43*x4
-      87: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(12), B_BITS'(3), C_BITS'(22), REGISTER_BITS'(0)};  // 207: x2 += -L42*x4
-      88: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(11), B_BITS'(3), C_BITS'(22), REGISTER_BITS'(0)};  // 208: x1 += -L41*x4
-      89: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(5), B_BITS'(3), C_BITS'(22), REGISTER_BITS'(0)};  // 209: x0 += -L40*x4
-      90: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(11), B_BITS'(3), C_BITS'(9), REGISTER_BITS'(16)};  // 90: z4 += -L41*z1
-      91: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd3, 1'b0, 1'b0, 3'd0, A_BITS'(15), B_BITS'(8), C_BITS'(12), REGISTER_BITS'(18)};  // 91: d3 += -W32*L32
-      92: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 3'd2, 1'b0, 1'b0, 3'd0, A_BITS'(10), B_BITS'(3), C_BITS'(22), REGISTER_BITS'(2)};  // 212: x2 += -L32*x3
-      93: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(8), B_BITS'(3), C_BITS'(22), REGISTER_BITS'(0)};  // 213: x1 += -L31*x3
-      94: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(2), B_BITS'(3), C_BITS'(22), REGISTER_BITS'(0)};  // 214: x0 += -L30*x3
-      95: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd2, 1'b1, 1'b0, 3'd4, A_BITS'(20), B_BITS'(15), C_BITS'(24), REGISTER_BITS'(14)};  // 95: L42 = MUL(W42, r2)
-      96: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(5), C_BITS'(11), REGISTER_BITS'(26)};  // 96: W52 += -W51*L21
-      97: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(9), C_BITS'(21), REGISTER_BITS'(16)};  // 97: W54 += -W51*L41
-      98: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 3'd1, 1'b0, 1'b0, 3'd0, A_BITS'(6), B_BITS'(2), C_BITS'(22), REGISTER_BITS'(1)};  // 218: x1 += -L21*x2
-      99: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(1), B_BITS'(2), C_BITS'(22), REGISTER_BITS'(0)};  // 219: x0 += -L20*x2
-      100: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(7), B_BITS'(14), C_BITS'(6), REGISTER_BITS'(0)};  // 220: s = FMA(y5, z5, s)
-      101: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(15), B_BITS'(19), C_BITS'(23), REGISTER_BITS'(20)};  // 101: e = NFMA(d3, x, 1.0)
-      102: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(12), B_BITS'(6), C_BITS'(12), REGISTER_BITS'(23)};  // 102: z4 += -L42*z2
-      103: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(7), B_BITS'(15), C_BITS'(24), REGISTER_BITS'(20)};  // 103: y2 = MUL(z2, r2)
-      104: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(0), B_BITS'(1), C_BITS'(22), REGISTER_BITS'(0)};  // 224: x0 += -L10*x1
-      105: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(23), B_BITS'(18), C_BITS'(24), REGISTER_BITS'(0)};  // 225: score = MUL(s, 1.0)
-      106: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(21), B_BITS'(8), C_BITS'(16), REGISTER_BITS'(3)};  // 106: W53 += -W52*L32
-      107: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(16), B_BITS'(3), C_BITS'(18), REGISTER_BITS'(8)};  // 107: z5 += -L51*z1
-      108: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(17), B_BITS'(19), C_BITS'(25), REGISTER_BITS'(11)};  // 108: x = FMA(x, e, x)
-      109: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd2, 1'b1, 1'b1, 3'd5, A_BITS'(21), B_BITS'(15), C_BITS'(24), REGISTER_BITS'(15)};  // 109: L52 = MUL(W52, r2)
-      110: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(20), B_BITS'(10), C_BITS'(8), REGISTER_BITS'(8)};  // 110: d4 += -W42*L42
-      111: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(12), C_BITS'(6), REGISTER_BITS'(0)};  // 111: d5 += -W51*L51
-      112: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(4), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(17)};  // 112: y1 = MUL(z1, r1)
-      113: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(15), B_BITS'(17), C_BITS'(23), REGISTER_BITS'(0)};  // 113: e = NFMA(d3, x, 1.0)
-      114: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(23), B_BITS'(6), C_BITS'(6), REGISTER_BITS'(9)};  // 114: z5 += -L52*z2
-      115: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(18), B_BITS'(16), C_BITS'(24), REGISTER_BITS'(11)};  // 115: y0 = MUL(z0, r0)
-      116: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(21), B_BITS'(11), C_BITS'(22), REGISTER_BITS'(18)};  // 116: d5 += -W52*L52
-      117: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(10), B_BITS'(6), C_BITS'(13), REGISTER_BITS'(24)};  // 117: z3 += -L32*z2
-      118: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(9), B_BITS'(17), C_BITS'(8), REGISTER_BITS'(25)};  // 118: r3 = FMA(x, e, x)
-      119: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 1'b0, 3'd0, A_BITS'(20), B_BITS'(8), C_BITS'(7), REGISTER_BITS'(27)};  // 119: W43 += -W42*L32
+      0: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(0), B_BITS'(19), C_BITS'(23), REGISTER_BITS'(27)};  // 0: e = NFMA(d0, x, 1.0)
+      1: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(9), B_BITS'(13), C_BITS'(24), REGISTER_BITS'(16)};  // 121: s = MUL(y0, z0)
+      2: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(21), B_BITS'(10), C_BITS'(12), REGISTER_BITS'(25)};  // 122: W54 += -W52*L42
+      4: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(20), B_BITS'(15), C_BITS'(24), REGISTER_BITS'(4)};  // 124: y3 = MUL(z3, r3)
+      5: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd3, 1'b1, 3'd4, A_BITS'(22), B_BITS'(15), C_BITS'(24), REGISTER_BITS'(21)};  // 125: L43 = MUL(W43, r3)
+      6: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(24), B_BITS'(16), C_BITS'(25), REGISTER_BITS'(0)};  // 6: x = FMA(x, e, x)
+      7: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd3, 1'b1, 3'd5, A_BITS'(3), B_BITS'(15), C_BITS'(24), REGISTER_BITS'(27)};  // 127: L53 = MUL(W53, r3)
+      8: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(14), B_BITS'(3), C_BITS'(12), REGISTER_BITS'(0)};  // 128: s = FMA(y1, z1, s)
+      10: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(17), C_BITS'(20), REGISTER_BITS'(3)};  // 130: W54 += -W53*L43
+      11: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(0), B_BITS'(17), C_BITS'(23), REGISTER_BITS'(0)};  // 11: e = NFMA(d0, x, 1.0)
+      12: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd4, 1'b0, 3'd0, A_BITS'(22), B_BITS'(13), C_BITS'(6), REGISTER_BITS'(7)};  // 132: d4 += -W43*L43
+      13: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(17), B_BITS'(6), C_BITS'(22), REGISTER_BITS'(8)};  // 133: s = FMA(y2, z2, s)
+      14: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(16), C_BITS'(14), REGISTER_BITS'(8)};  // 134: d5 += -W53*L53
+      15: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(18), B_BITS'(14), C_BITS'(18), REGISTER_BITS'(24)};  // 135: z4 += -L43*z3
+      16: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(0), B_BITS'(17), C_BITS'(0), REGISTER_BITS'(27)};  // 16: r0 = FMA(x, e, x)
+      17: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(22), B_BITS'(14), C_BITS'(7), REGISTER_BITS'(9)};  // 137: z5 += -L53*z3
+      18: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(7), B_BITS'(19), C_BITS'(23), REGISTER_BITS'(25)};  // 138: e = NFMA(d4, x, 1.0)
+      19: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(4), B_BITS'(14), C_BITS'(6), REGISTER_BITS'(16)};  // 139: s = FMA(y3, z3, s)
+      21: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b1, 3'd1, A_BITS'(1), B_BITS'(17), C_BITS'(24), REGISTER_BITS'(0)};  // 21: L10 = MUL(W10, r0)
+      22: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b1, 3'd2, A_BITS'(3), B_BITS'(16), C_BITS'(24), REGISTER_BITS'(1)};  // 22: L20 = MUL(W20, r0)
+      23: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b1, 3'd3, A_BITS'(6), B_BITS'(16), C_BITS'(24), REGISTER_BITS'(2)};  // 23: L30 = MUL(W30, r0)
+      24: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b1, 3'd4, A_BITS'(8), B_BITS'(16), C_BITS'(24), REGISTER_BITS'(5)};  // 24: L40 = MUL(W40, r0)
+      25: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b1, 3'd5, A_BITS'(13), B_BITS'(16), C_BITS'(24), REGISTER_BITS'(22)};  // 25: L50 = MUL(W50, r0)
+      26: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd1, 1'b0, 3'd0, A_BITS'(1), B_BITS'(17), C_BITS'(1), REGISTER_BITS'(3)};  // 26: d1 += -W10*L10
+      27: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(0), B_BITS'(13), C_BITS'(17), REGISTER_BITS'(4)};  // 27: z1 += -L10*z0
+      28: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(24), B_BITS'(15), C_BITS'(25), REGISTER_BITS'(18)};  // 148: x = FMA(x, e, x)
+      29: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(1), C_BITS'(4), REGISTER_BITS'(24)};  // 29: d2 += -W20*L20
+      30: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(2), B_BITS'(13), C_BITS'(19), REGISTER_BITS'(20)};  // 30: z3 += -L30*z0
+      31: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(0), C_BITS'(3), REGISTER_BITS'(11)};  // 31: W21 += -W20*L10
+      32: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(19), C_BITS'(23), REGISTER_BITS'(0)};  // 32: e = NFMA(d1, x, 1.0)
+      33: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(19), B_BITS'(13), C_BITS'(21), REGISTER_BITS'(23)};  // 33: z5 += -L50*z0
+      34: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(15), B_BITS'(6), C_BITS'(23), REGISTER_BITS'(0)};  // 154: e = NFMA(d4, x, 1.0)
+      35: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(19), B_BITS'(11), C_BITS'(16), REGISTER_BITS'(8)};  // 35: d5 += -W50*L50
+      36: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(8), B_BITS'(0), C_BITS'(8), REGISTER_BITS'(7)};  // 36: W41 += -W40*L10
+      37: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(24), B_BITS'(17), C_BITS'(25), REGISTER_BITS'(3)};  // 37: x = FMA(x, e, x)
+      38: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(1), B_BITS'(13), C_BITS'(18), REGISTER_BITS'(16)};  // 38: z2 += -L20*z0
+      39: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(15), B_BITS'(17), C_BITS'(14), REGISTER_BITS'(7)};  // 159: r4 = FMA(x, e, x)
+      40: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(6), B_BITS'(1), C_BITS'(6), REGISTER_BITS'(18)};  // 40: W32 += -W30*L20
+      41: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(6), B_BITS'(0), C_BITS'(5), REGISTER_BITS'(17)};  // 41: W31 += -W30*L10
+      42: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(17), C_BITS'(23), REGISTER_BITS'(0)};  // 42: e = NFMA(d1, x, 1.0)
+      43: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(13), B_BITS'(0), C_BITS'(12), REGISTER_BITS'(3)};  // 43: W51 += -W50*L10
+      44: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd4, 1'b1, 3'd5, A_BITS'(3), B_BITS'(17), C_BITS'(24), REGISTER_BITS'(3)};  // 164: L54 = MUL(W54, r4)
+      45: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(13), B_BITS'(2), C_BITS'(14), REGISTER_BITS'(9)};  // 45: W53 += -W50*L30
+      46: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(13), B_BITS'(1), C_BITS'(13), REGISTER_BITS'(14)};  // 46: W52 += -W50*L20
+      47: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(17), C_BITS'(2), REGISTER_BITS'(15)};  // 47: r1 = FMA(x, e, x)
+      48: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(6), B_BITS'(2), C_BITS'(7), REGISTER_BITS'(19)};  // 48: d3 += -W30*L30
+      49: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd5, 1'b0, 3'd0, A_BITS'(3), B_BITS'(17), C_BITS'(6), REGISTER_BITS'(7)};  // 169: d5 += -W54*L54
+      50: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(20), B_BITS'(6), C_BITS'(24), REGISTER_BITS'(18)};  // 170: y4 = MUL(z4, r4)
+      51: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(8), B_BITS'(4), C_BITS'(11), REGISTER_BITS'(13)};  // 51: d4 += -W40*L40
+      52: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(13), B_BITS'(4), C_BITS'(15), REGISTER_BITS'(26)};  // 52: W54 += -W50*L40
+      53: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd1, 1'b1, 3'd2, A_BITS'(9), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(6)};  // 53: L21 = MUL(W21, r1)
+      54: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(8), B_BITS'(2), C_BITS'(10), REGISTER_BITS'(11)};  // 54: W43 += -W40*L30
+      55: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(7), B_BITS'(19), C_BITS'(23), REGISTER_BITS'(0)};  // 175: e = NFMA(d5, x, 1.0)
+      56: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd1, 1'b1, 3'd3, A_BITS'(14), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(10)};  // 56: L31 = MUL(W31, r1)
+      57: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(15), B_BITS'(14), C_BITS'(12), REGISTER_BITS'(8)};  // 177: s = FMA(y4, z4, s)
+      58: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd2, 1'b0, 3'd0, A_BITS'(9), B_BITS'(17), C_BITS'(19), REGISTER_BITS'(12)};  // 58: d2 += -W21*L21
+      59: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(8), B_BITS'(1), C_BITS'(9), REGISTER_BITS'(20)};  // 59: W42 += -W40*L20
+      60: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(24), B_BITS'(17), C_BITS'(25), REGISTER_BITS'(7)};  // 180: x = FMA(x, e, x)
+      61: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(14), C_BITS'(7), REGISTER_BITS'(24)};  // 181: z5 += -L54*z4
+      62: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd1, 1'b1, 3'd4, A_BITS'(7), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(13)};  // 62: L41 = MUL(W41, r1)
+      63: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(8), B_BITS'(3), C_BITS'(16), REGISTER_BITS'(17)};  // 63: z3 += -L31*z1
+      64: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(10), B_BITS'(19), C_BITS'(23), REGISTER_BITS'(0)};  // 64: e = NFMA(d2, x, 1.0)
+      65: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(7), B_BITS'(17), C_BITS'(23), REGISTER_BITS'(0)};  // 185: e = NFMA(d5, x, 1.0)
+      66: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(14), B_BITS'(5), C_BITS'(14), REGISTER_BITS'(18)};  // 66: W32 += -W31*L21
+      67: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(7), B_BITS'(17), C_BITS'(10), REGISTER_BITS'(11)};  // 67: d4 += -W41*L41
+      68: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(14), B_BITS'(7), C_BITS'(15), REGISTER_BITS'(16)};  // 68: d3 += -W31*L31
+      69: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(24), B_BITS'(17), C_BITS'(25), REGISTER_BITS'(12)};  // 69: x = FMA(x, e, x)
+      70: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(7), B_BITS'(17), C_BITS'(5), REGISTER_BITS'(0)};  // 190: r5 = FMA(x, e, x)
+      71: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd1, 1'b1, 3'd5, A_BITS'(3), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(19)};  // 71: L51 = MUL(W51, r1)
+      72: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(7), B_BITS'(7), C_BITS'(8), REGISTER_BITS'(9)};  // 72: W43 += -W41*L31
+      73: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(6), B_BITS'(3), C_BITS'(12), REGISTER_BITS'(7)};  // 73: z2 += -L21*z1
+      74: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(10), B_BITS'(17), C_BITS'(23), REGISTER_BITS'(0)};  // 74: e = NFMA(d2, x, 1.0)
+      75: entry = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 3'd5, 1'b0, 3'd0, A_BITS'(20), B_BITS'(17), C_BITS'(24), REGISTER_BITS'(7)};  // 195: y5 = MUL(z5, r5)
+      76: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(5), B_BITS'(13), C_BITS'(20), REGISTER_BITS'(12)};  // 76: z4 += -L40*z0
+      77: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(7), C_BITS'(7), REGISTER_BITS'(20)};  // 77: W53 += -W51*L31
+      78: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(7), B_BITS'(5), C_BITS'(16), REGISTER_BITS'(24)};  // 78: W42 += -W41*L21
+      79: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(10), B_BITS'(17), C_BITS'(9), REGISTER_BITS'(25)};  // 79: r2 = FMA(x, e, x)
+      80: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 3'd4, 1'b0, 3'd0, A_BITS'(3), B_BITS'(17), C_BITS'(14), REGISTER_BITS'(4)};  // 200: x4 += -L54*x5
+      81: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(22), B_BITS'(6), C_BITS'(3), REGISTER_BITS'(0)};  // 201: x3 += -L53*x5
+      82: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(13), B_BITS'(6), C_BITS'(16), REGISTER_BITS'(0)};  // 202: x2 += -L52*x5
+      83: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(16), B_BITS'(6), C_BITS'(13), REGISTER_BITS'(0)};  // 203: x1 += -L51*x5
+      84: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(19), B_BITS'(6), C_BITS'(8), REGISTER_BITS'(0)};  // 204: x0 += -L50*x5
+      85: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd2, 1'b1, 3'd3, A_BITS'(15), B_BITS'(15), C_BITS'(24), REGISTER_BITS'(12)};  // 85: L32 = MUL(W32, r2)
+      86: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 3'd3, 1'b0, 3'd0, A_BITS'(18), B_BITS'(3), C_BITS'(22), REGISTER_BITS'(4)};  // 206: x3 += -L43*x4
+      87: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(12), B_BITS'(3), C_BITS'(22), REGISTER_BITS'(0)};  // 207: x2 += -L42*x4
+      88: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(11), B_BITS'(3), C_BITS'(22), REGISTER_BITS'(0)};  // 208: x1 += -L41*x4
+      89: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(5), B_BITS'(3), C_BITS'(22), REGISTER_BITS'(0)};  // 209: x0 += -L40*x4
+      90: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(11), B_BITS'(3), C_BITS'(9), REGISTER_BITS'(16)};  // 90: z4 += -L41*z1
+      91: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 3'd3, 1'b0, 3'd0, A_BITS'(15), B_BITS'(8), C_BITS'(12), REGISTER_BITS'(18)};  // 91: d3 += -W32*L32
+      92: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 3'd2, 1'b0, 3'd0, A_BITS'(10), B_BITS'(3), C_BITS'(22), REGISTER_BITS'(2)};  // 212: x2 += -L32*x3
+      93: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(8), B_BITS'(3), C_BITS'(22), REGISTER_BITS'(0)};  // 213: x1 += -L31*x3
+      94: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(2), B_BITS'(3), C_BITS'(22), REGISTER_BITS'(0)};  // 214: x0 += -L30*x3
+      95: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd2, 1'b1, 3'd4, A_BITS'(20), B_BITS'(15), C_BITS'(24), REGISTER_BITS'(14)};  // 95: L42 = MUL(W42, r2)
+      96: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(5), C_BITS'(11), REGISTER_BITS'(26)};  // 96: W52 += -W51*L21
+      97: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(9), C_BITS'(21), REGISTER_BITS'(16)};  // 97: W54 += -W51*L41
+      98: entry = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 3'd1, 1'b0, 3'd0, A_BITS'(6), B_BITS'(2), C_BITS'(22), REGISTER_BITS'(1)};  // 218: x1 += -L21*x2
+      99: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(1), B_BITS'(2), C_BITS'(22), REGISTER_BITS'(0)};  // 219: x0 += -L20*x2
+      100: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(7), B_BITS'(14), C_BITS'(6), REGISTER_BITS'(0)};  // 220: s = FMA(y5, z5, s)
+      101: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(15), B_BITS'(19), C_BITS'(23), REGISTER_BITS'(20)};  // 101: e = NFMA(d3, x, 1.0)
+      102: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(12), B_BITS'(6), C_BITS'(12), REGISTER_BITS'(23)};  // 102: z4 += -L42*z2
+      103: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(7), B_BITS'(15), C_BITS'(24), REGISTER_BITS'(20)};  // 103: y2 = MUL(z2, r2)
+      104: entry = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(0), B_BITS'(1), C_BITS'(22), REGISTER_BITS'(0)};  // 224: x0 += -L10*x1
+      105: entry = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 3'd0, 1'b0, 3'd0, A_BITS'(23), B_BITS'(18), C_BITS'(24), REGISTER_BITS'(0)};  // 225: score = MUL(s, 1.0)
+      106: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(21), B_BITS'(8), C_BITS'(16), REGISTER_BITS'(3)};  // 106: W53 += -W52*L32
+      107: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(16), B_BITS'(3), C_BITS'(18), REGISTER_BITS'(8)};  // 107: z5 += -L51*z1
+      108: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(17), B_BITS'(19), C_BITS'(25), REGISTER_BITS'(11)};  // 108: x = FMA(x, e, x)
+      109: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd2, 1'b1, 3'd5, A_BITS'(21), B_BITS'(15), C_BITS'(24), REGISTER_BITS'(15)};  // 109: L52 = MUL(W52, r2)
+      110: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(20), B_BITS'(10), C_BITS'(8), REGISTER_BITS'(8)};  // 110: d4 += -W42*L42
+      111: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(3), B_BITS'(12), C_BITS'(6), REGISTER_BITS'(0)};  // 111: d5 += -W51*L51
+      112: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(4), B_BITS'(11), C_BITS'(24), REGISTER_BITS'(17)};  // 112: y1 = MUL(z1, r1)
+      113: entry = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(15), B_BITS'(17), C_BITS'(23), REGISTER_BITS'(0)};  // 113: e = NFMA(d3, x, 1.0)
+      114: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(23), B_BITS'(6), C_BITS'(6), REGISTER_BITS'(9)};  // 114: z5 += -L52*z2
+      115: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(18), B_BITS'(16), C_BITS'(24), REGISTER_BITS'(11)};  // 115: y0 = MUL(z0, r0)
+      116: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(21), B_BITS'(11), C_BITS'(22), REGISTER_BITS'(18)};  // 116: d5 += -W52*L52
+      117: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(10), B_BITS'(6), C_BITS'(13), REGISTER_BITS'(24)};  // 117: z3 += -L32*z2
+      118: entry = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(9), B_BITS'(17), C_BITS'(8), REGISTER_BITS'(25)};  // 118: r3 = FMA(x, e, x)
+      119: entry = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 3'd0, 1'b0, 3'd0, A_BITS'(20), B_BITS'(8), C_BITS'(7), REGISTER_BITS'(27)};  // 119: W43 += -W42*L32
       default: entry = '0;
     endcase
     return entry;

@@ -25,10 +25,9 @@ Timing model of the lane (cycles counted from slot 0 of the pixel's frame 0):
 * every term of the error-bound test (y5 and the x written back with the norm
   flag) reaches the lane's accumulator before the score operation is written
   back, where the lane hands the score to the output;
-* the conditioning test log-adds each L[i][j] as it is written back into one
-  column sum of the context, in row order, so the L of a column are written
-  back in row order and all before any L of the next column, and the last of
-  each column carries a flag.
+* the conditioning test multiplies each L[i][j] as it is written back by the
+  inverse's row j, which the L of column j - 1 complete, so the L of a column
+  are written back in row order and all before any L of the next column.
 
 The schedule is found by a seeded min-conflicts repair search (operations are
 placed by deadline and evict the operations that they collide with). Seeds
@@ -204,10 +203,10 @@ class Graph:
             self.by_name[final_s].predecessors.append(check)
             self.by_name[check].successors.append(final_s)
 
-        # The conditioning test log-adds the L of each column in row order, so
-        # each L issues after the one above it in its column, the first of a
-        # column after the last of the column before
-        # and after the last L of the column before
+        # The conditioning test reads the inverse's row j, which the L of
+        # column j - 1 complete, with each L of column j, so each L issues
+        # after the one above it in its column, and the first of a column
+        # after the last of the column before
         lower = {operation.lower: operation.name for operation in operations if operation.lower is not None}
         for (i, j), name in lower.items():
             above = lower.get((i - 1, j)) if i - 1 > j else lower.get((SIZE - 1, j - 1))
@@ -619,20 +618,15 @@ def row_index(operation):
     return operation.lower[0] if operation.lower is not None else 0
 
 
-def column_lasts(graph, cycle_of):
-    """Names of the last L written back in each column; exits if two columns interleave."""
+def check_columns(graph, cycle_of):
+    """Exits if the L of two columns interleave in write-back order."""
     columns = {}
     for operation in graph.operations:
         if operation.lower is not None:
             columns.setdefault(operation.lower[1], []).append(cycle_of[operation.name])
-    lasts = set()
     for j in sorted(columns):
         if j + 1 in columns and max(columns[j]) >= min(columns[j + 1]):
             sys.exit("gen_schedule: the L of column %d are not all written back before column %d" % (j, j + 1))
-    for operation in graph.operations:
-        if operation.lower is not None and cycle_of[operation.name] == max(columns[operation.lower[1]]):
-            lasts.add(operation.name)
-    return lasts
 
 
 def width(count):
@@ -697,7 +691,6 @@ def emit_package(graph, schedule, allocation, frames, command):
     lines.append("    logic emit;")
     lines.append("    logic [2:0] diagonal_index;")
     lines.append("    logic lower;")
-    lines.append("    logic column_last;")
     lines.append("    logic [2:0] row_index;")
     for name in port_names:
         lines.append("    logic [%s_BITS-1:0] source_%s;" % (name, name.lower()))
@@ -708,7 +701,7 @@ def emit_package(graph, schedule, allocation, frames, command):
     lines.append("    slot_t entry;")
     lines.append("    entry = '0;")
     lines.append("    case (slot)")
-    lasts = column_lasts(graph, allocation.cycle_of)
+    check_columns(graph, allocation.cycle_of)
     by_slot = {}
     for operation in graph.operations:
         by_slot[allocation.cycle_of[operation.name] % slots] = operation
@@ -732,7 +725,6 @@ def emit_package(graph, schedule, allocation, frames, command):
             "1'b%d" % (operation.name == graph.final_s),
             "3'd%d" % diagonal_index(operation),
             "1'b%d" % (operation.lower is not None),
-            "1'b%d" % (operation.name in lasts),
             "3'd%d" % row_index(operation),
         ]
         for name, index in zip(port_names, indices):
