@@ -400,19 +400,19 @@ reciprocal of the trace of its inverse,
 
 with X[k][k] = 1; the row k = 0 gives w[0] / d'[0] = A[0][0] / d[0] = 1.
 
-X is formed in fixed point, as acc = -X with 10 fraction bits. acc[k][i]
-starts at L'[k][i] with its magnitude truncated to 10 fraction bits, and
-each later column j (i < j < k) takes from it L'[k][j], truncated to 17
-fraction bits, times acc[j][i], floored to 10 fraction bits. Every L' must
-lie below 2^5 and every acc below 2^6 in magnitude, or the test fails. So
-R[k][i] is the sum of one truncation of L'[k][i] (below 2^-10), n = k - 1 - i
-floors (each below 2^-10) and n truncations of an L' times an acc (each below
-2^-17 * 2^6), and abs(R[k][i]) < 2^-10 * (1 + 1.5 n). Over the 15 entries
-below the diagonal, the Frobenius norm of R is below 13.7 * 2^-10, and that
-of Rg below 0.0268, because each entry of Rg is an entry of R times
-sqrt(w[i] / w[k]), which is below 2. The test passes when T, evaluated with
-each rounding upward, is at most 2^(445/32), and no L' or acc left its range,
-so that mu >= (1 - 0.0268)^2 * 2^(-445/32) >= 2^-14. By Weyl's inequality the
+X is formed in fixed point, as acc = -X with 7 fraction bits. acc[k][i]
+starts at L'[k][i] with its magnitude truncated to 7 fraction bits, and each
+later column j (i < j < k) takes from it L'[k][j], truncated to 14 fraction
+bits, times acc[j][i], floored to 7 fraction bits. Every L' must lie below
+2^5 and every acc below 2^6 in magnitude, or the test fails. So R[k][i] is
+the sum of one truncation of L'[k][i] (below 2^-7), n = k - 1 - i floors
+(each below 2^-7) and n truncations of an L' times an acc (each below 2^-14
+* 2^6), and abs(R[k][i]) < 2^-7 * (1 + 1.5 n). Over the 15 entries below the
+diagonal, the Frobenius norm of R is below 13.7 * 2^-7 = 0.107, and that of
+Rg below 0.214, because each entry of Rg is an entry of R times sqrt(w[i] /
+w[k]), which is below 2. The test passes when T, evaluated with each
+rounding upward, is at most 2^(425/32), and no L' or acc left its range, so
+that mu >= (1 - 0.214)^2 * 2^(-425/32) >= 2^-14. By Weyl's inequality the
 scaled A then has a smallest eigenvalue lambda >= mu - phi >= 0.888 * 2^-14,
 and the scaled H one of at least mu - 2 * phi >= 0.777 * 2^-14. A background
 that passes is therefore positive definite and has a finite distance.
@@ -424,10 +424,11 @@ eigenvalues add up to 6. Each L'[k][j] is below 2 * sqrt(A[j][j] / d[j]) <=
 2 / sqrt(mu) < 2^4.88 in magnitude. Each acc, and each partial sum of one, is
 an entry of the fixed-point inverse of the factor of a principal submatrix,
 whose rows have a norm of at most 1 / sqrt(mu) in the scaled form; with the
-residual and the scaling, every such value stays below 2^5. The residual adds
-at most a factor of (1 + 0.0268)^2 to the trace, and the logarithms below
-overstate it by at most 35 units (1.1 binary orders). The lane's T then stays
-below 2^11.3, 2.6 binary orders inside the limit.
+residual (a factor of at most 1 + 0.107) and the scaling (2), every such
+value stays below 2^5.1. The residual adds at most a factor of (1 + 0.214)^2
+to the trace, and the logarithms below overstate it by at most 35 units (1.1
+binary orders). The lane's T then stays below 2^11.8, 1.5 binary orders
+inside the limit.
 
 Where rounding has destroyed a weak direction of the background, the pivot
 that should have been small is not, and the ratios A[j][j] / d[j] look
@@ -495,13 +496,13 @@ A log-add of N and a term gives max(N, term) + LOG_ADD[min(abs(N - term) >>
 The conditioning test forms acc for the pixel as the L words are written
 back. Each L[k][j] written back with an exponent field of 255 makes the score
 invalid, and one of 0 reads as zero. Any other is scaled by the shift e[j] -
-e[k] of its column's and its row's diagonal words into L' with 17 fraction
+e[k] of its column's and its row's diagonal words into L' with 14 fraction
 bits, its magnitude truncated; at 2^5 or more in magnitude the test fails.
 For each L[k][j], in write-back order, the lane takes floor(L'[k][j] *
-acc[j][i]) to 10 fraction bits from acc[k][i] for i = 0 to j - 1, and then
-sets acc[k][j] to L'[k][j] with 10 fraction bits, its magnitude truncated.
+acc[j][i]) to 7 fraction bits from acc[k][i] for i = 0 to j - 1, and then
+sets acc[k][j] to L'[k][j] with 7 fraction bits, its magnitude truncated.
 Any acc of 2^6 or more in magnitude fails the test, and the lane keeps its
-low 17 bits. The schedule writes back every L of a column before the next
+low 14 bits. The schedule writes back every L of a column before the next
 column, so each acc[j][i] that an L of column j reads is final, and the L
 of column k - 1 finish row k of acc with L[k][k-1]. The lane does one
 product or setting a cycle, 35 a pixel, with room for the job of one more L
@@ -512,12 +513,12 @@ first entry, and log-adds 2 * XLOG(acc[k][i]) + WLOG(A[i][i]) for each
 nonzero acc[k][i] of that job, in order of i. Once both that row and the
 pivot d[k] are in, the trace sum, which starts at 0 (row 0 is exactly 1),
 log-adds S[k] - DLOG(d[k], A[k][k]), rows 1 to 5 in order. The score fails
-the test when the trace sum is above 445. With v[22:18] the top five
+the test when the trace sum is above 425. With v[22:18] the top five
 mantissa bits of a word v, p the position of the leading one of abs(a) and
 b the five bits below it (zeros below bit 0)::
 
     WLOG(v)    = 32 * ((E - 127) mod 2) + LOG_UP[v[22:18]]              (32 * log2 w, rounded up)
-    XLOG(a)    = 32 * (p - 10) + LOG_UP[b]                              (32 * log2 abs(a / 2^10), rounded up)
+    XLOG(a)    = 32 * (p - 7) + LOG_UP[b]                               (32 * log2 abs(a / 2^7), rounded up)
     DLOG(d, v) = 32 * (E(d) - 127) + LOG_DOWN[d[22:18]] - 64 * e(v)    (32 * log2 d', rounded down)
 
 Each term of a row overstates its exact log by at most 7.3 units, a row's
@@ -548,7 +549,7 @@ along another, on the amplified chains below and a search of their family,
 on windows across the edge of two materials (a search of that family at four
 levels of noise and both sizes), and on exactly singular backgrounds with
 centres on and off their degenerate planes. They also check, on the scaled G
-of such backgrounds, that the test's bound (1 - 0.0268)^2 * 2^(-T / 32) is
+of such backgrounds, that the test's bound (1 - 0.214)^2 * 2^(-T / 32) is
 below its smallest eigenvalue and that the residual of the fixed-point
 inverse keeps within its bound, and, on matrices drawn with a given
 spectrum, that every background whose smallest correlation eigenvalue is
@@ -562,20 +563,20 @@ no fresh part, so the background is singular, and its centre lies one unit
 off the plane. The two windows across the edge of two materials after the
 first two hold half of the background near each of two points, with noise of
 8 in each component, and the centre near the first. The margin is the trace
-sum less 445 in binary orders, below zero where the conditioning test passes;
+sum less 425 in binary orders, below zero where the conditioning test passes;
 "range" marks a window where an L' reaches 2^5.
 
 ===================================  =========  ==========  =========  ==============
 Window                               Exact      FP32 error  Condition  Error bound
 ===================================  =========  ==========  =========  ==============
-material boundary, 9x9               83.81346   1.8e-6      -5.0       2.1 bits inside
-material boundary, 7x7               40.64888   9.6e-7      -4.75      2.0 bits inside
-edge of two materials, 9x9           60.80033   1.4e-7      -6.7       4.8 bits inside
-edge of two materials, 7x7           38.40373   1.6e-8      -7.0       9.0 bits inside
+material boundary, 9x9               83.81346   1.8e-6      -4.4       2.1 bits inside
+material boundary, 7x7               40.64888   9.6e-7      -4.1       2.0 bits inside
+edge of two materials, 9x9           60.80033   1.4e-7      -6.1       4.8 bits inside
+edge of two materials, 7x7           38.40373   1.6e-8      -6.4       9.0 bits inside
 near-singular, 9x9                   5,488.26   18.9% low   range      11.0 bits over
 near-singular, 7x7                   30,886.44  21.1% low   range      11.0 bits over
-chain of cancelling components, 9x9  5,924,561  27.2% low   7.9        12.4 bits over
-chain of cancelling components, 7x7  1,482,061  34.5% low   8.2        12.8 bits over
+chain of cancelling components, 9x9  5,924,561  27.2% low   8.5        12.4 bits over
+chain of cancelling components, 7x7  1,482,061  34.5% low   8.8        12.8 bits over
 amplified chain 1, 9x9               101.563    87% low     range      3.3 bits inside
 amplified chain 2, 7x7               126.831    68% low     range      6.3 bits inside
 amplified chain 3, 9x9               8.979      30% low     range      4.3 bits inside
@@ -738,14 +739,18 @@ Each lane is a pipelined FP32 FMA with a latency of 5 cycles and a register
 file of 28 words for each of two pixel contexts. Each context also has a seed
 register, the top bits of its six diagonal entries A[j][j] (exponent and five
 mantissa bits, taken as the load writes them), the error-bound test's sum
-N and the conditioning test's 15 entries of acc (17 bits each), row sum,
-pivot log and trace sum. A fixed 120-slot schedule, generated from the
+N and the conditioning test's row sum, pivot log and trace sum. The 15
+entries of acc are 17 registers of 14 bits that the two contexts share, but
+for acc[4][0] and acc[5][0], which each context has of its own: the next
+pixel's L of column 0 set those while this pixel's L[5][4] still reads and
+updates them, and its first L of column 1 come after this pixel's last
+update. A fixed 120-slot schedule, generated from the
 operation list, gives for every slot at most one operation and the context
 (current frame or previous frame) it belongs to. It also marks each L[i][j]
 with its row and column; the schedule writes back the L of a column in row
 order and every L of a column before any of the next, so the rows of acc
 that an L reads are complete. The conditioning test's job queue, its
-multiplier (a 23 x 17-bit product) and its log stages are shared by the two
+multiplier (a 20 x 14-bit product) and its log stages are shared by the two
 contexts; each job carries its context. A pixel's operations span its lane's
 two frames. The lane is chosen by step number, so
 every lane has a frame of exactly LANES * P cycles, and the lane itself does

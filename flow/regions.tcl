@@ -300,7 +300,10 @@ set select_width [expr {$row_select_room / $select_height}]
 # height of the centre and around the row select on three sides, so that
 # the middle column stays narrow and the lanes keep their room
 set select_room [expr {($select_width + 2 * $region_gap) * ($select_height + $region_gap)}]
-set width [expr {($covariance_area / $centre_density + $select_room) / $centre_height}]
+# The covariance former keeps its own density (covariance_density_most)
+# where the centre is fuller, and the lanes take the rest of the centre
+set covariance_density [expr {min($centre_density, $covariance_density_most)}]
+set width [expr {($covariance_area / $covariance_density + $select_room) / $centre_height}]
 
 # Where lanes go on both sides, the middle column moves so that every lane
 # column has the same room, counting the corners beside the input and output

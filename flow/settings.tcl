@@ -102,6 +102,10 @@ set region_density 0.65
 set output_density 0.5
 set region_density_most 0.9
 
+# The covariance former at 0.81 routed; where the lanes grow the centre past
+# that density, the former keeps it and the lanes fill their regions more
+set covariance_density_most 0.81
+
 # Least width and height of a lane's box beside the input or output region
 set side_box_least 50.0
 

@@ -424,7 +424,7 @@ module rxd_lane
     1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1
   };
   localparam logic [14:0] NORM_LIMIT = 15'd8480;
-  localparam logic signed [15:0] CONDITION_LIMIT = 16'sd445;
+  localparam logic signed [15:0] CONDITION_LIMIT = 16'sd425;
 
   // diagonal entries of the write-back's term, pivot or L
 
@@ -586,7 +586,7 @@ module rxd_lane
   logic lower_infinite;
   assign lower_infinite = writeback_lower && fma_result[30:23] == 8'hFF;
 
-  // Each written-back L[k][j] is scaled by 2^(e[j] - e[k]) into L' with 17
+  // Each written-back L[k][j] is scaled by 2^(e[j] - e[k]) into L' with 14
   // fraction bits, its magnitude truncated. A zero exponent field reads as
   // zero; at 2^5 or more the value is zero and the context's overflow is set.
   logic [2:0] lower_row_q;
@@ -594,8 +594,8 @@ module rxd_lane
   logic signed [10:0] lower_power;
   logic [10:0] lower_right;
   logic lower_wide;
-  logic [21:0] lower_magnitude;
-  logic signed [22:0] lower_value;
+  logic [18:0] lower_magnitude;
+  logic signed [19:0] lower_value;
 
   always_ff @(posedge clk) begin
     if (lower_q[LATENCY-2]) begin
@@ -606,15 +606,15 @@ module rxd_lane
 
   assign lower_power = $signed({3'd0, fma_result[30:23]}) - 11'sd127 + 11'(lower_shift_q);
   assign lower_wide = fma_result[30:23] != 8'd0 && lower_power >= 11'sd5;
-  assign lower_right = 11'(11'sd6 - lower_power);
+  assign lower_right = 11'(11'sd9 - lower_power);
   assign lower_magnitude = fma_result[30:23] == 8'd0 || lower_wide || lower_right >= 11'd24 ? '0
-                           : 22'({1'b1, fma_result[22:0]} >> lower_right[4:0]);
+                           : 19'({1'b1, fma_result[22:0]} >> lower_right[4:0]);
   assign lower_value = fma_result[31] ? -$signed({1'b0, lower_magnitude}) : $signed({1'b0, lower_magnitude});
 
   // Jobs, one an L, in write-back order. For L[k][j], steps i = 0 to j - 1
   // take floor(L'[k][j] * acc[j][i]) from acc[k][i], and step j sets
-  // acc[k][j] to L'[k][j] with 10 fraction bits (magnitude truncated). acc
-  // is minus the inverse of the scaled unit lower factor, with 10 fraction
+  // acc[k][j] to L'[k][j] with 7 fraction bits (magnitude truncated). acc
+  // is minus the inverse of the scaled unit lower factor, with 7 fraction
   // bits, and any value of 2^6 or more in magnitude sets the overflow. The
   // schedule writes back every L of a column before the next column, so the
   // rows that a job reads are complete. Two jobs can wait: the head and one.
@@ -622,7 +622,7 @@ module rxd_lane
     logic context_index;
     logic [2:0] row;
     logic [2:0] column;
-    logic signed [22:0] value;
+    logic signed [19:0] value;
   } job_t;
 
   job_t [1:0] job_q;
@@ -655,9 +655,9 @@ module rxd_lane
 
   // inverse registers, each behind its own clock gate
   localparam int INVERSE_REGISTERS = 17;
-  logic signed [16:0] inverse_q [INVERSE_REGISTERS];
+  logic signed [13:0] inverse_q [INVERSE_REGISTERS];
   logic [4:0] operand_register;
-  logic signed [16:0] operand_inverse;
+  logic signed [13:0] operand_inverse;
 
   // The operand acc[j][i] of step i < j; the setting step reads none
   assign operand_register = inverse_register(job_q[0].context_index, inverse_entry(job_q[0].column, job_step_q));
@@ -678,8 +678,8 @@ module rxd_lane
   logic [2:0] step_index_q;
   logic step_set_q;
   logic step_last_q;
-  logic signed [22:0] step_lower_q;
-  logic signed [16:0] step_inverse_q;
+  logic signed [19:0] step_lower_q;
+  logic signed [13:0] step_inverse_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -701,21 +701,21 @@ module rxd_lane
     end
   end
 
-  // product stage: the product floored to 10 fraction bits, or the value set
-  logic signed [39:0] product;
-  logic [21:0] set_magnitude;
-  logic signed [22:0] set_value;
+  // product stage: the product floored to 7 fraction bits, or the value set
+  logic signed [33:0] product;
+  logic [11:0] set_magnitude;
+  logic signed [19:0] set_value;
   logic product_valid_q;
   logic product_context_q;
   logic [2:0] product_row_q;
   logic [2:0] product_index_q;
   logic product_set_q;
   logic product_last_q;
-  logic signed [22:0] product_q;
+  logic signed [19:0] product_q;
 
   assign product = step_lower_q * step_inverse_q;
-  assign set_magnitude = 22'((step_lower_q[22] ? -step_lower_q : step_lower_q) >> 7);
-  assign set_value = step_lower_q[22] ? -$signed({1'b0, set_magnitude}) : $signed({1'b0, set_magnitude});
+  assign set_magnitude = 12'((step_lower_q[19] ? -step_lower_q : step_lower_q) >> 7);
+  assign set_value = step_lower_q[19] ? -20'($signed({1'b0, set_magnitude})) : 20'($signed({1'b0, set_magnitude}));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -732,13 +732,13 @@ module rxd_lane
       product_index_q <= step_index_q;
       product_set_q <= step_set_q;
       product_last_q <= step_last_q;
-      product_q <= step_set_q ? set_value : 23'(product >>> 17);
+      product_q <= step_set_q ? set_value : 20'(product >>> 14);
     end
   end
 
   // update stage: acc[k][i] less the product, or the value set
-  logic signed [16:0] update_target;
-  logic signed [23:0] update;
+  logic signed [13:0] update_target;
+  logic signed [21:0] update;
   logic update_wide;
   logic [4:0] update_register;
 
@@ -753,12 +753,12 @@ module rxd_lane
     end
   end
 
-  assign update = product_set_q ? 24'(product_q) : 24'(update_target) - 24'(product_q);
-  assign update_wide = update >= 24'sh010000 || update <= -24'sh010000;
+  assign update = product_set_q ? 22'(product_q) : 22'(update_target) - 22'(product_q);
+  assign update_wide = update >= 22'sh002000 || update <= -22'sh002000;
 
   for (genvar r = 0; r < INVERSE_REGISTERS; r++) begin : g_inverse
     logic inverse_clock;
-    logic signed [16:0] entry_q;
+    logic signed [13:0] entry_q;
 
     rxd_clock_gate u_clock_gate (
       .clk         (clk),
@@ -768,7 +768,7 @@ module rxd_lane
     );
 
     always_ff @(posedge inverse_clock) begin
-      entry_q <= update[16:0];
+      entry_q <= update[13:0];
     end
 
     assign inverse_q[r] = entry_q;
@@ -781,7 +781,7 @@ module rxd_lane
   logic [2:0] term_row_q;
   logic [2:0] term_index_q;
   logic term_last_q;
-  logic signed [16:0] term_inverse_q;
+  logic signed [13:0] term_inverse_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -797,24 +797,24 @@ module rxd_lane
       term_row_q <= product_row_q;
       term_index_q <= product_index_q;
       term_last_q <= product_set_q;
-      term_inverse_q <= update[16:0];
+      term_inverse_q <= update[13:0];
     end
   end
 
-  // 32 * log2 of the entry's magnitude (2^-10 units), rounded up from the
+  // 32 * log2 of the entry's magnitude (2^-7 units), rounded up from the
   // five bits below its leading one: the leading one and those bits in one
   // stage, the term in the next
-  logic [16:0] term_magnitude;
-  logic [4:0] term_top;
-  logic [21:0] term_shifted;
+  logic [13:0] term_magnitude;
+  logic [3:0] term_top;
+  logic [18:0] term_shifted;
 
-  assign term_magnitude = 17'(term_inverse_q[16] ? -term_inverse_q : term_inverse_q);
+  assign term_magnitude = 14'(term_inverse_q[13] ? -term_inverse_q : term_inverse_q);
 
   always_comb begin
     term_top = '0;
-    for (int b = 0; b < 17; b++) begin
+    for (int b = 0; b < 14; b++) begin
       if (term_magnitude[b]) begin
-        term_top = 5'(b);
+        term_top = 4'(b);
       end
     end
   end
@@ -824,12 +824,11 @@ module rxd_lane
   logic log_valid_q;
   logic log_context_q;
   logic [2:0] log_row_q;
-  logic log_first_q;
+  logic [2:0] log_index_q;
   logic log_last_q;
   logic log_present_q;
-  logic [4:0] log_top_q;
+  logic [3:0] log_top_q;
   logic [4:0] log_below_q;
-  logic signed [15:0] log_weight_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -843,47 +842,21 @@ module rxd_lane
     if (term_valid_q) begin
       log_context_q <= term_context_q;
       log_row_q <= term_row_q;
-      log_first_q <= term_index_q == 3'd0;
+      log_index_q <= term_index_q;
       log_last_q <= term_last_q;
       log_present_q <= term_magnitude != '0;
       log_top_q <= term_top;
       log_below_q <= term_shifted[4:0];
-      log_weight_q <= weight_log(diagonal_entry(diagonal_q, term_context_q, term_index_q));
     end
   end
 
+  // The term X[k][i]^2 * w[i] in logs, log-added into the row sum in the
+  // same cycle
   logic signed [15:0] term_log;
   logic signed [15:0] term_units;
 
-  assign term_log = (($signed({11'd0, log_top_q}) - 16'sd10) <<< 5) + 16'(LOG_UP[log_below_q]);
-  assign term_units = 16'(term_log <<< 1) + log_weight_q;
-
-  logic sum_valid_q;
-  logic sum_context_q;
-  logic [2:0] sum_row_q;
-  logic sum_first_q;
-  logic sum_last_q;
-  logic sum_present_q;
-  logic signed [15:0] sum_units_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum_valid_q <= 1'b0;
-    end else begin
-      sum_valid_q <= log_valid_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (log_valid_q) begin
-      sum_context_q <= log_context_q;
-      sum_row_q <= log_row_q;
-      sum_first_q <= log_first_q;
-      sum_last_q <= log_last_q;
-      sum_present_q <= log_present_q;
-      sum_units_q <= term_units;
-    end
-  end
+  assign term_log = (($signed({12'd0, log_top_q}) - 16'sd7) <<< 5) + 16'(LOG_UP[log_below_q]);
+  assign term_units = 16'(term_log <<< 1) + weight_log(diagonal_entry(diagonal_q, log_context_q, log_index_q));
 
   // Row sum of the context: it starts at w[k] with the row's first entry and
   // log-adds each nonzero entry's term in order of i. The trace sum starts
@@ -899,8 +872,9 @@ module rxd_lane
   logic [1:0][15:0] pivot_log_q;
   logic [1:0][15:0] trace_log_q;
 
-  assign row_base = sum_first_q ? weight_log(diagonal_entry(diagonal_q, sum_context_q, sum_row_q)) : row_log_q[sum_context_q];
-  assign row_next = sum_present_q ? log_add(row_base, sum_units_q) : row_base;
+  assign row_base = log_index_q == 3'd0 ? weight_log(diagonal_entry(diagonal_q, log_context_q, log_row_q))
+                    : row_log_q[log_context_q];
+  assign row_next = log_present_q ? log_add(row_base, term_units) : row_base;
   assign captured_log = 16'($signed({8'd0, fma_result[30:23], LOG_DOWN[fma_result[22:18]]})) - 16'sd4064
                         - 16'(64 * 16'(pivot_half_q));
 
@@ -912,7 +886,7 @@ module rxd_lane
     assign joining = row_ready_q[c] && pivot_ready_q[c];
 
     always_ff @(posedge clk) begin
-      if (sum_valid_q && sum_context_q == 1'(c)) begin
+      if (log_valid_q && log_context_q == 1'(c)) begin
         row_log_q[c] <= row_next;
       end
       if (writeback_capture && writeback_context == 1'(c)) begin
@@ -935,7 +909,7 @@ module rxd_lane
           row_ready_q[c] <= 1'b0;
           pivot_ready_q[c] <= 1'b0;
         end else begin
-          if (sum_valid_q && sum_last_q && sum_context_q == 1'(c)) begin
+          if (log_valid_q && log_last_q && log_context_q == 1'(c)) begin
             row_ready_q[c] <= 1'b1;
           end
           if (writeback_capture && writeback_context == 1'(c)) begin

@@ -14,16 +14,16 @@ NORM_LIMIT = 8480
 
 # The conditioning test: the lower bound of the smallest eigenvalue of the
 # factors' correlation matrix must be at least 2^-14. The inverse of the
-# scaled unit lower factor is formed in fixed point: the scaled L' with 17
-# fraction bits and below 2^5 in magnitude, the inverse with 10 fraction bits
-# and below 2^6. The limit on the log of the trace bound is 448 less 3 units
+# scaled unit lower factor is formed in fixed point: the scaled L' with 14
+# fraction bits and below 2^5 in magnitude, the inverse with 7 fraction bits
+# and below 2^6. The limit on the log of the trace bound is 448 less 23 units
 # for the residual of the rounded inverse.
-LOWER_FRACTION = 17
-INVERSE_FRACTION = 10
+LOWER_FRACTION = 14
+INVERSE_FRACTION = 7
 LOWER_RANGE = 5
 INVERSE_RANGE = 6
 INVERSE_BITS = 1 + INVERSE_RANGE + INVERSE_FRACTION
-CONDITION_LIMIT = 14 * LOG_UNITS - 3
+CONDITION_LIMIT = 14 * LOG_UNITS - 23
 
 
 def _ceil_log_units(numerator, denominator):
@@ -91,7 +91,7 @@ def pivot_log(pivot, diagonal):
 
 
 def scaled_lower(word, shift):
-    """L * 2^shift in units of 2^-17, its magnitude truncated, and whether it reaches 2^5.
+    """L * 2^shift in units of 2^-14, its magnitude truncated, and whether it reaches 2^5.
 
     A zero exponent field reads as zero. At 2^5 or above the value is zero and
     the overflow is reported.
@@ -102,7 +102,7 @@ def scaled_lower(word, shift):
     power = exponent - 127 + shift
     if power >= LOWER_RANGE:
         return 0, True
-    magnitude = (0x800000 | (word & 0x7FFFFF)) >> min(LOWER_RANGE + 1 - power, 63)
+    magnitude = (0x800000 | (word & 0x7FFFFF)) >> min(23 - LOWER_FRACTION - power, 63)
     return (-magnitude if word >> 31 else magnitude), False
 
 
@@ -113,7 +113,7 @@ def wrap_inverse(value):
 
 
 def inverse_log(value):
-    """32 * log2 of a nonzero fixed-point magnitude (2^-10 units), rounded up from its top six bits."""
+    """32 * log2 of a nonzero fixed-point magnitude (2^-7 units), rounded up from its top six bits."""
     magnitude = abs(value)
     top = magnitude.bit_length() - 1
     below = (magnitude << 5 >> top) & 0x1F
@@ -133,8 +133,8 @@ def condition_trace(A, d, L):
 
     With e[i] from A[i][i], L'[k][j] = L[k][j] * 2^(e[j] - e[k]). The inverse
     X of the unit lower L' is formed as acc = -X: acc[k][i] starts at L'[k][i]
-    with 10 fraction bits and, for each later column j < k, takes off
-    L'[k][j] (17 fraction bits) times acc[j][i], floored to 10 fraction bits.
+    with 7 fraction bits and, for each later column j < k, takes off
+    L'[k][j] (14 fraction bits) times acc[j][i], floored to 7 fraction bits.
     Every product of column j follows the L of that column as it is written
     back, in row order and from i = 0. Row k's sum starts at w[k] and log-adds
     X[k][i]^2 * w[i] for each nonzero X[k][i] in order of i; the trace sum
