@@ -1,5 +1,6 @@
 """Solver scores against exact rational arithmetic, and the solver's marks."""
 
+import functools
 import math
 import random
 import unittest
@@ -14,21 +15,41 @@ ACCURACY = Fraction(1, 2 ** 8)
 # A valid score has m^2 <= 2^11 * s, m = sum of sqrt(A[i][i]) * |x[i]|
 BOUND = 2 ** 11
 
-# A valid score has a lower bound of 2^-14 on the smallest eigenvalue of the
-# factors' correlation matrix, which puts that of A above 2^-14 - 114u
+# The conditioning test passes where (1 - 0.0268)^2 * 2^(-T / 32), a lower
+# bound of the smallest eigenvalue of the factors' correlation matrix, is at
+# least 2^-14. That puts the smallest eigenvalue of A's correlation matrix
+# above 2^-14 - 114u. The factor (1 - 0.0268)^2 covers the residual of the
+# fixed-point inverse: ||W^1/2 R W^-1/2||_F < 0.0268 with R = L' X - I and W
+# the scaled diagonal words.
+RESIDUAL_NORM = Fraction(268, 10000)
 CONDITION_FLOOR = Fraction(1, 2 ** 14)
 UNIT_ROUNDOFF = Fraction(1, 2 ** 24)
 CERTIFIED_FLOOR = CONDITION_FLOOR - 114 * UNIT_ROUNDOFF
 
-# A column sum of the conditioning test may overstate 32 * log2 of the exact
-# sum of its terms by the rounding of each term's four logs, three up and one
-# down, and by the rounding of each log-add after the first term
-TERM_SLACK = 9
-ADD_SLACK = Fraction(5, 2)
+# Fixed-point formats of the scaled factor L' and of the inverse X
+LOWER_UNIT = Fraction(1, 2 ** 17)
+INVERSE_UNIT = Fraction(1, 2 ** 10)
+LOWER_RANGE = 2 ** 5
+INVERSE_RANGE = 2 ** 6
 
-# The logs may overstate the conditioning test's value by this many units:
-# 16.2 for the pivots' ratios and 79.2 for the five columns' logs
-CONDITION_SLACK = 96
+# The logs of the conditioning test overstate 32 * log2 of the exact sums of
+# the computed inverse: each term by up to 7.3 units for its three logs
+# rounded up, each log-add by up to 2.5 and the pivot's log, rounded down, by
+# up to 2.42. A row of n terms after w[k] is then within 7.3 + 2.5n, and the
+# trace within 7.3 + 2.42 + 10 * 2.5 = 34.72.
+TERM_SLACK = 7.3
+ADD_SLACK = 2.5
+PIVOT_SLACK = 2.42
+TRACE_SLACK = 35
+
+# Every background whose correlation matrix has no eigenvalue below 2^-7.75
+# passes the conditioning test. The trace of the inverse correlation matrix
+# is at most 6 * 2^7.75 (330.7 units), the residual (a factor of at most
+# (1 + 0.0268)^2) and the rounding of the factors (114u against 2^-7.75) add
+# 2.6 units and the logs less than 35, so T stays at or below 368. L' and
+# every partial sum of X stay below 2 * 2^(7.75 / 2), so neither overflows.
+WELL_CONDITIONED = 2 ** -7.75
+WELL_CONDITIONED_LOG = 368
 
 # A guard on each pivot ratio A[j][j] / d[j] at 2^13 alone, in place of the
 # conditioning test, passes chains that amplify their weak direction
@@ -247,48 +268,150 @@ def lower_infinite(result):
     return any(fp32.exponent_of(result.lower[i][j]) == 0xFF for i in range(6) for j in range(i))
 
 
-def power_at_least(units, value):
-    """Whether 2^(units / 32) >= value exactly, for a whole or half number of units and a positive value."""
-    return Fraction(2) ** int(2 * units) >= Fraction(value) ** 64
+def power_above(units):
+    """A rational at or just above 2^(units / 32), checked exactly."""
+    whole, part = divmod(units, 32)
+    value = Fraction(2.0 ** (part / 32)) * (1 + Fraction(1, 2 ** 40))
+    assert value ** 32 >= 2 ** part
+    return value * Fraction(2) ** whole
 
 
-def column_terms(form, result, j):
-    """L[i][j]^2 * A[j][j] / A[i][i] of the words of column j that the conditioning test takes, exactly."""
-    terms = []
-    for i in range(j + 1, 6):
-        word = result.lower[i][j]
-        if fp32.exponent_of(word) != 0:
-            terms.append(fp32.to_fraction(word) ** 2 * fp32.to_fraction(diagonal_word(form, j))
-                         / fp32.to_fraction(diagonal_word(form, i)))
-    return terms
+def power_below(units):
+    """A rational at or just below 2^(units / 32), checked exactly."""
+    whole, part = divmod(units, 32)
+    value = Fraction(2.0 ** (part / 32)) * (1 - Fraction(1, 2 ** 40))
+    assert value ** 32 <= 2 ** part
+    return value * Fraction(2) ** whole
 
 
-def row_order_sum(form, result, j):
-    """Column j's sum as the specification forms it: each term's logs, log-added in row order from the first."""
-    total = None
-    for i in range(j + 1, 6):
-        word = result.lower[i][j]
-        if fp32.exponent_of(word) in (0, 0xFF):
-            continue
-        units = (2 * solver.log_up(word) + solver.log_up(diagonal_word(form, j))
-                 - solver.log_down(diagonal_word(form, i)) - 2 * 32 * 127)
-        total = units if total is None else solver.log_add(total, units)
-    return total
+def scale_exponents(a_words):
+    """e[i] = floor((E - 127) / 2) of the exponent field E of A[i][i]."""
+    return [(fp32.exponent_of(a_words[solver.lower_index(i, i)]) - 127) // 2 for i in range(6)]
 
 
-def condition_value(form, result):
-    """32 * log2 of the reciprocal of the conditioning test's bound, from the solver's words in floats.
+def scaled_weights(a_words):
+    """w[i] = A[i][i] * 2^(-2 e[i]), exactly."""
+    return [fp32.to_fraction(a_words[solver.lower_index(i, i)]) / Fraction(4) ** e
+            for i, e in enumerate(scale_exponents(a_words))]
 
-    The bound is 1 / (sum of A[j][j] / d[j] * product over columns j of
-    (1 + sum over i > j of L[i][j]^2 * A[j][j] / A[i][i])).
+
+def scaled_factor(a_words, result):
+    """L'[k][j] = L[k][j] * 2^(e[j] - e[k]) of the solver's finite L words, exactly.
+
+    A word with a zero exponent field reads as zero.
     """
-    diagonal = [fp32.to_float(diagonal_word(form, j)) for j in range(6)]
-    ratios = sum(diagonal[j] / fp32.to_float(result.pivots[j]) for j in range(6))
-    value = 32 * math.log2(ratios)
-    for j in range(5):
-        total = sum(fp32.to_float(result.lower[i][j]) ** 2 * diagonal[j] / diagonal[i] for i in range(j + 1, 6))
-        value += 32 * math.log2(1 + total)
-    return value
+    e = scale_exponents(a_words)
+    lower = [[Fraction(0)] * 6 for _ in range(6)]
+    for k in range(6):
+        for j in range(k):
+            word = result.lower[k][j]
+            if fp32.exponent_of(word) != 0:
+                lower[k][j] = fp32.to_fraction(word) * Fraction(2) ** (e[j] - e[k])
+    return lower
+
+
+def fixed_point_inverse(lower):
+    """X of the conditioning test from the exact L', and whether a value left its fixed-point range.
+
+    Row by row: minus X[k][i] starts at L'[k][i] truncated to 2^-10 and loses,
+    for j = i + 1 to k - 1 in turn, L'[k][j] truncated to 2^-17 times minus
+    X[j][i], floored to 2^-10. |L'| must stay below 2^5 and every partial
+    value below 2^6.
+    """
+    overflow = any(abs(lower[k][j]) >= LOWER_RANGE for k in range(6) for j in range(k))
+    negated = {}
+    for k in range(6):
+        for i in range(k):
+            value = math.trunc(lower[k][i] / INVERSE_UNIT) * INVERSE_UNIT
+            for j in range(i + 1, k):
+                coarse = math.trunc(lower[k][j] / LOWER_UNIT) * LOWER_UNIT
+                value -= math.floor(coarse * negated[j, i] / INVERSE_UNIT) * INVERSE_UNIT
+                overflow = overflow or abs(value) >= INVERSE_RANGE
+            negated[k, i] = value
+    return [[-negated[k, i] for i in range(k)] for k in range(6)], overflow
+
+
+def residual_limit(k, i):
+    """|R[k][i]| < 2^-10 (1 + 1.5 n), n = k - 1 - i products."""
+    return INVERSE_UNIT * (1 + Fraction(3, 2) * (k - 1 - i))
+
+
+def exact_trace(a_words, result):
+    """The row sums w[k] + sum of X[k][i]^2 w[i] of the solver's inverse, and 1 + sum of row[k] / d'[k], exactly."""
+    weights = scaled_weights(a_words)
+    e = scale_exponents(a_words)
+    rows = []
+    trace = Fraction(1)
+    for k in range(1, 6):
+        row = weights[k] + sum((value * INVERSE_UNIT) ** 2 * weights[i] for i, value in enumerate(result.inverse[k]))
+        rows.append(row)
+        trace += row * Fraction(4) ** e[k] / fp32.to_fraction(result.pivots[k])
+    return rows, trace
+
+
+def factor_product(result):
+    """L D L' of the solver's words, exactly; L words with a zero exponent field read as zero."""
+    pivots = [fp32.to_fraction(pivot) for pivot in result.pivots]
+    lower = [[Fraction(1) if i == j else Fraction(0) for j in range(6)] for i in range(6)]
+    for i in range(6):
+        for j in range(i):
+            if fp32.exponent_of(result.lower[i][j]) != 0:
+                lower[i][j] = fp32.to_fraction(result.lower[i][j])
+    return [[sum(lower[i][k] * pivots[k] * lower[j][k] for k in range(6)) for j in range(6)] for i in range(6)]
+
+
+def shifted(matrix, amount, diagonal):
+    """matrix - amount * diag(diagonal)."""
+    return [[matrix[i][j] - (amount * diagonal[i] if i == j else 0) for j in range(6)] for i in range(6)]
+
+
+def check_conditioning(test, a_words, result):
+    """The conditioning test of a result against exact arithmetic.
+
+    The solver's inverse must equal the fixed-point inverse formed here from
+    the exact L', its residual must keep within the bound of the rounding,
+    the row and trace logs must lie above the exact sums of that inverse and
+    within their slack, and the mark must follow the overflow and the trace.
+    """
+    infinite = lower_infinite(result)
+    test.assertEqual(result.condition_bad,
+                     infinite or result.overflow or result.trace_log > solver.CONDITION_LIMIT)
+    if infinite:
+        return
+    lower = scaled_factor(a_words, result)
+    reference, overflow = fixed_point_inverse(lower)
+    test.assertEqual(result.overflow, overflow)
+    if overflow:
+        return
+    inverse = [[value * INVERSE_UNIT for value in row] for row in result.inverse]
+    test.assertEqual(inverse, reference)
+
+    # Residual of the solver's inverse
+    weights = scaled_weights(a_words)
+    norm = Fraction(0)
+    for k in range(6):
+        for i in range(k):
+            residual = lower[k][i] + inverse[k][i] + sum(lower[k][j] * inverse[j][i] for j in range(i + 1, k))
+            test.assertLess(abs(residual), residual_limit(k, i), "R[%d][%d] = %g" % (k, i, residual))
+            if weights[i]:
+                norm += residual ** 2 * weights[k] / weights[i]
+    test.assertLess(norm, RESIDUAL_NORM ** 2)
+
+    if result.pivot_bad:
+        return
+
+    # Sums in logs against the exact sums
+    test.assertEqual(result.pivots[0], a_words[0], "t[0] is not 1")
+    rows, trace = exact_trace(a_words, result)
+    for k in range(1, 6):
+        units = result.row_logs[k - 1]
+        terms = sum(value != 0 for value in result.inverse[k])
+        test.assertTrue(Fraction(2) ** units >= rows[k - 1] ** 32, "row %d log %d below its sum" % (k, units))
+        test.assertLess(units - 32 * math.log2(rows[k - 1]), TERM_SLACK + ADD_SLACK * terms,
+                        "row %d log %d too far above its sum" % (k, units))
+    test.assertTrue(Fraction(2) ** result.trace_log >= trace ** 32, "trace log %d below the trace" % result.trace_log)
+    test.assertLess(result.trace_log - 32 * math.log2(trace), TRACE_SLACK,
+                    "trace log %d too far above the trace" % result.trace_log)
 
 
 def ratio_guard_invalid(form, result):
@@ -298,8 +421,51 @@ def ratio_guard_invalid(form, result):
     return result.pivot_bad or guard or result.bound_bad or not fp32.is_finite(result.score)
 
 
+@functools.lru_cache(maxsize=16)
+def smallest_eigenvalue_of(a_integers):
+    return directed.correlation_eigenvalues(list(a_integers))[0]
+
+
 def smallest_correlation_eigenvalue(form):
-    return directed.correlation_eigenvalues(form.a_integers)[0]
+    return smallest_eigenvalue_of(tuple(form.a_integers))
+
+
+def correlation_with_spectrum(generator, eigenvalues):
+    """A random correlation matrix with the given eigenvalues (summing to 6), in floats.
+
+    Gram-Schmidt on Gaussian vectors gives a random orthonormal basis Q, and
+    plane rotations then bring each diagonal entry of Q' diag Q to 1 in turn,
+    which keeps the eigenvalues (the method of Bendel and Mickey).
+    """
+    size = len(eigenvalues)
+    basis = []
+    while len(basis) < size:
+        vector = [generator.gauss(0, 1) for _ in range(size)]
+        for _ in range(2):
+            for other in basis:
+                dot = sum(a * b for a, b in zip(vector, other))
+                vector = [a - dot * b for a, b in zip(vector, other)]
+        norm = math.sqrt(sum(a * a for a in vector))
+        basis.append([a / norm for a in vector])
+    matrix = [[sum(basis[k][i] * eigenvalues[k] * basis[k][j] for k in range(size)) for j in range(size)]
+              for i in range(size)]
+
+    for _ in range(size - 1):
+        below = [i for i in range(size) if matrix[i][i] < 1 - 1e-14]
+        above = [i for i in range(size) if matrix[i][i] > 1 + 1e-14]
+        if not below or not above:
+            break
+        i, j = below[0], above[0]
+        off = matrix[i][j]
+        tangent = (off + math.sqrt(off * off - (matrix[i][i] - 1) * (matrix[j][j] - 1))) / (matrix[j][j] - 1)
+        cosine = 1 / math.sqrt(1 + tangent * tangent)
+        sine = cosine * tangent
+        for row in matrix:
+            row[i], row[j] = cosine * row[i] - sine * row[j], sine * row[i] + cosine * row[j]
+        matrix[i], matrix[j] = ([cosine * a - sine * b for a, b in zip(matrix[i], matrix[j])],
+                                [sine * a + cosine * b for a, b in zip(matrix[i], matrix[j])])
+    scale = [1 / math.sqrt(matrix[i][i]) for i in range(size)]
+    return [[matrix[i][j] * scale[i] * scale[j] for j in range(size)] for i in range(size)]
 
 
 class ScoreAccuracyTest(unittest.TestCase):
@@ -315,52 +481,15 @@ class ScoreAccuracyTest(unittest.TestCase):
         if lower_infinite(result):
             # A later pivot takes -inf from it, so the pivot test fails as well
             self.assertTrue(pivot_bad)
-            self.assertTrue(result.condition_bad, "an infinite L word passed the conditioning test")
-            return
-        if pivot_bad:
-            return
-        if result.column_log == solver.COLUMN_LOG_LIMIT:
-            self.assertTrue(result.condition_bad, "the column log stopped at its limit and passed")
-            return
+        check_conditioning(self, form.a_words, result)
 
-        # Each part is an upper bound of the exact value of the words, in 1/32
-        # of a binary order, and not far above it
-        diagonal = [fp32.to_fraction(diagonal_word(form, j)) for j in range(6)]
-        ratios = sum(diagonal[j] / fp32.to_fraction(result.pivots[j]) for j in range(6))
-        self.assertGreaterEqual(2 ** result.ratio_log, ratios ** 32, "ratio_log %d" % result.ratio_log)
-        self.assertLess(2 ** (result.ratio_log - 20), ratios ** 32, "ratio_log %d" % result.ratio_log)
-        product = Fraction(1)
-        slack = 0
-        for j in range(5):
-            terms = column_terms(form, result, j)
-            units = result.column_sums[j]
-            if not terms:
-                self.assertIsNone(units, "column %d has no term" % j)
-                continue
-            total = sum(terms)
-            self.assertTrue(power_at_least(units, total), "column %d sum %d below its terms" % (j, units))
-            excess = TERM_SLACK + ADD_SLACK * (len(terms) - 1)
-            self.assertFalse(power_at_least(units - excess, total), "column %d sum %d too far above its %d terms"
-                             % (j, units, len(terms)))
-            product *= 1 + total
-            slack += excess + ADD_SLACK
-        self.assertTrue(power_at_least(result.column_log, product), "column_log %d" % result.column_log)
-        self.assertFalse(power_at_least(result.column_log - slack, product), "column_log %d" % result.column_log)
-
-        # The lane log-adds each column's terms in row order, the first term
-        # setting the sum, and stops the column log at its limit
-        for j in range(5):
-            self.assertEqual(result.column_sums[j], row_order_sum(form, result, j), "column %d" % j)
-        self.assertEqual(result.column_log, min(sum(solver.log_add(0, units) for units in result.column_sums
-                                                    if units is not None), solver.COLUMN_LOG_LIMIT))
-
-        # The logs only ever overstate the value, by less than the slack
-        value = condition_value(form, result)
-        if result.condition_bad:
-            self.assertGreater(value, solver.CONDITION_LIMIT - CONDITION_SLACK,
-                               "conditioning test failed at %.1f units" % value)
-        else:
-            self.assertLessEqual(value, solver.CONDITION_LIMIT + 1e-6, "conditioning test passed at %.1f units" % value)
+        # A background marked or above the figure of the well-conditioned
+        # class must lie outside it, by the float64 eigenvalues of the exact
+        # A's correlation matrix
+        if not pivot_bad and (result.condition_bad or result.trace_log > WELL_CONDITIONED_LOG):
+            self.assertLess(smallest_correlation_eigenvalue(form), WELL_CONDITIONED,
+                            "well-conditioned background at T = %d, marked %s"
+                            % (result.trace_log, result.condition_bad))
 
     def check_bound(self, form, result):
         """The log form of the error-bound test against m^2 and s in floats."""
@@ -407,46 +536,118 @@ class ScoreAccuracyTest(unittest.TestCase):
         # Exponent biases of 2N and of log_down(s), then the 11 binary orders of the bound
         self.assertEqual(solver.NORM_LIMIT, 2 * (32 + 16) * 127 - 32 * 127 + 32 * 11)
 
-        self.assertEqual(solver.CONDITION_LIMIT, 14 * 32)
-        self.assertGreater(solver.COLUMN_LOG_LIMIT, solver.CONDITION_LIMIT)
+        # The residual factor (1 - 0.0268)^2 takes between 2 and 3 units off 14 binary orders
+        self.assertEqual(solver.CONDITION_LIMIT, 14 * 32 - 3)
+        self.assertGreaterEqual((1 - RESIDUAL_NORM) ** 64, Fraction(1, 8))
+        self.assertLess((1 - RESIDUAL_NORM) ** 64, Fraction(1, 4))
+
+        # Fixed-point formats of L' and X
+        self.assertEqual(Fraction(1, 2 ** solver.LOWER_FRACTION), LOWER_UNIT)
+        self.assertEqual(Fraction(1, 2 ** solver.INVERSE_FRACTION), INVERSE_UNIT)
+        self.assertEqual(2 ** solver.LOWER_RANGE, LOWER_RANGE)
+        self.assertEqual(2 ** solver.INVERSE_RANGE, INVERSE_RANGE)
+        self.assertEqual(solver.INVERSE_BITS, 17)
 
     def test_condition_slack(self):
-        # The slacks of the column sums and of the whole test follow from the
-        # tables: a rounded-up log overstates its word by at most up, a
-        # rounded-down one understates it by at most down, and a log-add
-        # overstates the log of the sum by at most add
+        # The slacks follow from the tables: a rounded-up log overstates its
+        # value by at most up, a rounded-down one understates it by at most
+        # down, and a log-add overstates the log of the sum by at most add.
+        # The fixed-point magnitudes take their logs from the same table.
         up = max(LOG_UP[k] - 32 * math.log2(1 + k / 32) for k in range(32))
         down = max(32 * math.log2(1 + (k + 1) / 32) - LOG_DOWN[k] for k in range(32))
         add = max(LOG_ADD[min(gap >> 2, 63)] - 32 * math.log2(1 + 2 ** (-gap / 32)) for gap in range(4 * 64 + 64))
-        term = 3 * up + down
-        self.assertLess(term, TERM_SLACK)
+        self.assertLess(3 * up, TERM_SLACK)
+        self.assertLess(down, PIVOT_SLACK)
         self.assertLess(add, ADD_SLACK)
+        self.assertLess(TERM_SLACK + PIVOT_SLACK + 10 * ADD_SLACK, TRACE_SLACK)
 
-        # Five ratios after the first, then columns of five to one terms,
-        # each closed by log_add(0, sum)
-        ratios = up + down + 5 * add
-        columns = sum(term + terms * add for terms in range(1, 6))
-        self.assertLess(ratios, 20)
-        self.assertLess(ratios + columns, CONDITION_SLACK)
+        # Each entry's residual bound, its weight ratio w[k] / w[i] below 4
+        squares = sum(4 * residual_limit(k, i) ** 2 for k in range(6) for i in range(k))
+        self.assertLess(squares, RESIDUAL_NORM ** 2)
 
-    def test_column_log_limit(self):
-        # L[1][0] = 2^20 on unit diagonal words gives a column sum of 2^40,
-        # six units of rounding above it, whose log stops at the limit and
-        # fails the test
+        # The limit of the well-conditioned class
+        figure = 32 * math.log2(6 / WELL_CONDITIONED * (1 + float(RESIDUAL_NORM)) ** 2 / (1 - 2e-3))
+        self.assertLessEqual(figure + TERM_SLACK + PIVOT_SLACK + 10 * ADD_SLACK, WELL_CONDITIONED_LOG)
+
+    def condition_of(self, diagonal, lower):
+        """The conditioning test of diagonal words, equal pivots and the given L words, zero elsewhere."""
+        matrix = [[fp32.POSITIVE_ZERO] * 6 for _ in range(6)]
+        factor = [[fp32.POSITIVE_ZERO] * 6 for _ in range(6)]
+        for i, word in enumerate(diagonal):
+            matrix[i][i] = word
+        for (k, j), word in lower.items():
+            factor[k][j] = word
+        return solver.condition_trace(matrix, list(diagonal), factor)
+
+    def test_fixed_point_ranges(self):
+        one = fp32.ONE
+
+        # L'[1][0] = L[1][0] * 2^(e[0] - e[1]) with A[0][0] = 64 (e[0] = 3):
+        # 32 - 2^-18 is kept and truncated to 32 - 2^-10, and 32 overflows
+        diagonal = [fp32.from_float(64.0)] + [one] * 5
+        trace = self.condition_of(diagonal, {(1, 0): fp32.from_float(4 - 2.0 ** -21)})
+        self.assertFalse(trace.overflow)
+        self.assertEqual(trace.inverse[1][0], -(2 ** 15 - 1))
+        trace = self.condition_of(diagonal, {(1, 0): fp32.from_float(4.0)})
+        self.assertTrue(trace.overflow)
+
+        # X[2][0] = -L'[2][0] + L'[2][1] L'[1][0] reaches 2^6 at 8 * 8, and a
+        # value of 2^6 or more wraps to 17 bits
+        diagonal = [one] * 6
+        eight = fp32.from_float(8.0)
+        trace = self.condition_of(diagonal, {(1, 0): eight, (2, 1): eight, (2, 0): fp32.from_float(2.0 ** -10)})
+        self.assertFalse(trace.overflow)
+        self.assertEqual(trace.inverse[2][0], 2 ** 16 - 1)
+        trace = self.condition_of(diagonal, {(1, 0): eight, (2, 1): eight})
+        self.assertTrue(trace.overflow)
+        self.assertEqual(trace.inverse[2][0], 2 ** 16)
+        trace = self.condition_of(diagonal, {(1, 0): eight, (2, 1): fp32.negate(eight)})
+        self.assertTrue(trace.overflow)
+        self.assertEqual(trace.inverse[2][0], 2 ** 16)
+
+        # Infinite and NaN words leave the range
+        for word in (fp32.POSITIVE_INFINITY, fp32.NEGATIVE_INFINITY, fp32.QUIET_NAN):
+            self.assertTrue(self.condition_of(diagonal, {(3, 2): word}).overflow)
+
+        # A zero exponent field reads as zero, and a word below 2^-17 truncates to it
+        for word in (fp32.POSITIVE_ZERO, fp32.NEGATIVE_ZERO, 0x00000001, 0x807FFFFF, fp32.from_float(2.0 ** -18)):
+            trace = self.condition_of(diagonal, {(1, 0): word})
+            self.assertFalse(trace.overflow)
+            self.assertEqual(trace.inverse[1], [0])
+            self.assertEqual(trace.row_logs[0], solver.weight_log(one))
+
+    def test_unit_and_overflowing_words(self):
+        # Unit words: each row is w[k] = 1, logged as 2 units, over a pivot
+        # logged as 0, and the trace of 6 (82.7 units) is logged as 87
         a_words = [fp32.ONE if i == j else fp32.POSITIVE_ZERO for i, j in covariance.product_pairs()]
-        a_words[solver.lower_index(1, 0)] = fp32.from_float(2.0 ** 20)
         result = solver.solve(a_words, [fp32.ONE] * 6)
-        self.assertEqual(result.column_sums[0], 40 * 32 + 6)
-        self.assertEqual(result.column_sums[1:], [None] * 4)
-        self.assertEqual(result.column_log, solver.COLUMN_LOG_LIMIT)
-        self.assertTrue(result.condition_bad)
-
-        # Unit words have no term at all and pass
-        a_words[solver.lower_index(1, 0)] = fp32.POSITIVE_ZERO
-        result = solver.solve(a_words, [fp32.ONE] * 6)
-        self.assertEqual(result.column_sums, [None] * 5)
-        self.assertEqual(result.column_log, 0)
+        self.assertEqual(result.row_logs, [2] * 5)
+        self.assertEqual(result.trace_log, 87)
         self.assertFalse(result.condition_bad)
+        check_conditioning(self, a_words, result)
+
+        # L[1][0] = 32 on unit words overflows the range of L'
+        a_words[solver.lower_index(1, 0)] = fp32.from_float(32.0)
+        result = solver.solve(a_words, [fp32.ONE] * 6)
+        self.assertEqual(result.lower[1][0], fp32.from_float(32.0))
+        self.assertTrue(result.overflow)
+        self.assertTrue(result.condition_bad)
+        check_conditioning(self, a_words, result)
+
+        # A = L D L' with L[1][0] = 1, L[2][1] = 16, L[3][2] = 4 and d = (1, 2^-8,
+        # 2^-8, 1, 1, 1): every diagonal word lies in [1, 4), so L' = L, and
+        # X[3][0] = -64 overflows the inverse
+        a_words = [fp32.ONE if i == j else fp32.POSITIVE_ZERO for i, j in covariance.product_pairs()]
+        for (i, j), value in (((1, 0), 1.0), ((1, 1), 1 + 2.0 ** -8), ((2, 1), 2.0 ** -4), ((2, 2), 1 + 2.0 ** -8),
+                              ((3, 2), 2.0 ** -6), ((3, 3), 1 + 2.0 ** -4)):
+            a_words[solver.lower_index(i, j)] = fp32.from_float(value)
+        result = solver.solve(a_words, [fp32.ONE] * 6)
+        self.assertEqual([result.lower[k][k - 1] for k in (1, 2, 3)],
+                         [fp32.from_float(value) for value in (1.0, 16.0, 4.0)])
+        self.assertFalse(result.pivot_bad)
+        self.assertTrue(result.overflow)
+        self.assertTrue(result.condition_bad)
+        check_conditioning(self, a_words, result)
 
     def test_random_backgrounds(self):
         generator = random.Random(21)
@@ -469,7 +670,7 @@ class ScoreAccuracyTest(unittest.TestCase):
             valid += not checked.result.invalid
             invalid += checked.result.invalid
             missed += checked.result.invalid and checked.error is not None and checked.error > ACCURACY
-        self.assertGreater(valid, 40)
+        self.assertGreater(valid, 55)
         self.assertGreater(invalid, 450)
         self.assertGreater(missed, 120)
 
@@ -491,10 +692,10 @@ class ScoreAccuracyTest(unittest.TestCase):
 
         # The hard regime: about 190 backgrounds with a smallest correlation
         # eigenvalue below 1e-6, and about 420 scores that would miss the
-        # accuracy had they been valid. About 25 of the 9x9 scores and 11 of
-        # the 7x7 ones are valid
-        self.assertGreater(valid[9], 18)
-        self.assertGreater(valid[7], 8)
+        # accuracy had they been valid. 84 of the 9x9 scores and 54 of the
+        # 7x7 ones are valid
+        self.assertGreater(valid[9], 70)
+        self.assertGreater(valid[7], 45)
         for size in (7, 9):
             self.assertGreater(invalid[size], 700)
         self.assertGreater(weak, 150)
@@ -523,6 +724,37 @@ class ScoreAccuracyTest(unittest.TestCase):
         self.assertGreater(counts["singular", True], 10)
         self.assertGreater(guarded_wrong, 20)
         self.assertGreater(unconditioned_wrong, 50)
+
+    def test_material_edge_family(self):
+        # Backgrounds across the edge of two materials. Where the pivot and
+        # error-bound tests pass and the smallest correlation eigenvalue
+        # (float64) is 2^-7.75 or more, the score must be valid, and every
+        # valid score must be within the accuracy. Of the 1,600 windows 1,454
+        # are valid, 804 lie in the well-conditioned class (T at most 300) and
+        # the conditioning test marks none; the 146 marked ones all fail the
+        # error-bound test, and the valid ones are within 4e-5 of exact
+        generator = random.Random(41)
+        windows = valid = well_conditioned = 0
+        for sigma in (3, 5, 8, 10):
+            for size in (9, 7):
+                for _ in range(200):
+                    form = covariance.form(directed.material_edge_window(generator, size, sigma))
+                    result = solver.solve(form.a_words, form.b_words)
+                    self.check_marks(form, result)
+                    windows += 1
+                    if (not result.pivot_bad and not result.bound_bad
+                            and smallest_correlation_eigenvalue(form) >= WELL_CONDITIONED):
+                        well_conditioned += 1
+                        self.assertFalse(result.invalid, "sigma %d, %dx%d: well-conditioned window marked, T = %d"
+                                         % (sigma, size, size, result.trace_log))
+                    if not result.invalid:
+                        valid += 1
+                        kind, exact = exact_distance(form.a_integers, form.b_integers)
+                        self.assertEqual(kind, "finite")
+                        self.assertLessEqual(abs(fp32.to_fraction(result.score) - exact), ACCURACY * exact)
+        self.assertEqual(windows, 1600)
+        self.assertGreater(valid, 1400)
+        self.assertGreater(well_conditioned, 750)
 
     def test_operation_count(self):
         form = covariance.form(random_window(random.Random(22)))
@@ -556,9 +788,23 @@ class ConditioningMarkTest(unittest.TestCase):
             self.assertTrue(result.bound_bad)
             self.assertTrue(result.invalid)
 
+    def test_material_edges(self):
+        # Two materials with a smallest correlation eigenvalue of 2^-5.98 and
+        # 2^-5.38: both pass every test and are solved to about 1e-7
+        for case, score in ((directed.MATERIAL_EDGE_9, 0x4273338B), (directed.MATERIAL_EDGE_7, 0x42199D6B)):
+            form, result = self.solve_window(directed.guarded_window(*case))
+            self.assertGreater(smallest_correlation_eigenvalue(form), WELL_CONDITIONED)
+            self.assertEqual(result.score, score)
+            exact = exact_score(form.a_integers, form.b_integers)
+            self.assertLessEqual(abs(fp32.to_fraction(result.score) - exact), ACCURACY * exact)
+            self.assertFalse(result.pivot_bad)
+            self.assertFalse(result.condition_bad)
+            self.assertFalse(result.bound_bad)
+            self.assertFalse(result.invalid)
+
     def test_material_boundary(self):
         # Several moderately weak directions, solved to about 2e-6; they pass
-        # the conditioning test by about 2.1 and 0.75 binary orders
+        # the conditioning test by 5 and 4.75 binary orders
         for case in (directed.BOUNDARY_9, directed.BOUNDARY_7):
             form, result = self.solve_window(directed.guarded_window(*case))
             self.assertFalse(result.condition_bad)
@@ -664,8 +910,12 @@ class ConditioningMarkTest(unittest.TestCase):
         # either side of the conditioning test. The centre lies along the
         # strongest direction, so the error-bound test passes both, and both
         # scores are far more accurate than needed: the test gives up some
-        # good scores to hold every valid one within the accuracy
+        # good scores to hold every valid one within the accuracy. Near the
+        # limit L' can pass 2^5 before the trace does, and in one pair of
+        # the ten (components 0 and 1, 7x7) L'[2][1] goes from -31.98 to
+        # -32.1 at T = 435
         generator = random.Random(27)
+        overflowed = 0
         for pair in range(1, 6):
             for size in (9, 7):
                 inside, outside = directed.condition_windows(generator, size, pair)
@@ -684,7 +934,12 @@ class ConditioningMarkTest(unittest.TestCase):
 
                 form, result = self.solve_window(outside)
                 margin = directed.condition_margin(outside)
-                self.assertTrue(0 < margin <= 32, margin)
+                if result.overflow:
+                    self.assertEqual(margin, 1024 - solver.CONDITION_LIMIT)
+                    self.assertLessEqual(abs(result.trace_log - solver.CONDITION_LIMIT), 32)
+                    overflowed += 1
+                else:
+                    self.assertTrue(0 < margin <= 32, margin)
                 self.assertTrue(result.invalid)
                 self.assertTrue(result.condition_bad)
                 self.assertFalse(result.bound_bad)
@@ -692,53 +947,89 @@ class ConditioningMarkTest(unittest.TestCase):
                 kind, exact = exact_distance(form.a_integers, form.b_integers)
                 self.assertEqual(kind, "finite")
                 self.assertLessEqual(relative_error(result, exact), ACCURACY)
+        self.assertLessEqual(overflowed, 2)
 
 
 class ConditioningBoundTest(unittest.TestCase):
 
     def test_lower_bound(self):
-        # 2^(-(ratio_log + column_log) / 32) is below the smallest eigenvalue
-        # of C = inverse(S) L D L' inverse(S), where S^2 holds the diagonal
-        # words of A and L and D are the solver's words. Exactly: L D L' less
-        # a bound rounded up times S^2 is positive definite. Where the test
-        # passes, A less (2^-14 - 114u) S^2 is positive definite as well, so
+        # mu, the smallest eigenvalue of C = S L D L' S with S^2 = diag(A[i][i])^-1
+        # and L and D the solver's words, is at least (1 - 0.0268)^2 * 2^(-T / 32)
+        # wherever the inverse kept its range: exactly, L D L' less that
+        # bound, rounded up, times diag(A[i][i]) is positive definite. The
+        # bound is within a factor of 6 (1 + 0.0268)^2 / (1 - 0.0268)^2 *
+        # 2^(35 / 32) of mu, so L D L' less 6 (1 + 0.0268)^2 * 2^(-(T - 35) / 32),
+        # rounded down, times diag(A[i][i]) is not. Where the test passes, A
+        # less (2^-14 - 114u) diag(A[i][i]) is positive definite as well, so
         # the exact A is not singular
         generator = random.Random(28)
+
         def chain(generator):
             return weak_centre(generator, chain_background(generator, generator.choice((7, 9))), None)
 
-        sources = (random_window, pair_window, chain, directed.chain_family_window)
+        def material_edge(generator):
+            return directed.material_edge_window(generator, generator.choice((7, 9)), generator.choice((2, 3, 5, 8)))
+
+        sources = (random_window, pair_window, chain, directed.chain_family_window, material_edge)
         checked = certified = 0
         for index in range(600):
-            form = covariance.form(sources[index % 4](generator))
+            form = covariance.form(sources[index % 5](generator))
             result = solver.solve(form.a_words, form.b_words)
-            if result.pivot_bad or lower_infinite(result) or result.column_log == solver.COLUMN_LOG_LIMIT:
+            if result.pivot_bad or lower_infinite(result) or result.overflow:
                 self.assertTrue(result.invalid)
                 continue
 
-            units = result.ratio_log + result.column_log
-            bound = Fraction(2.0 ** (-units / 32)) * (1 + Fraction(1, 2 ** 40))
+            units = result.trace_log
             diagonal = [fp32.to_fraction(diagonal_word(form, j)) for j in range(6)]
-            pivots = [fp32.to_fraction(pivot) for pivot in result.pivots]
-            lower = [[Fraction(1) if i == j else Fraction(0) for j in range(6)] for i in range(6)]
-            for i in range(6):
-                for j in range(i):
-                    if fp32.exponent_of(result.lower[i][j]) != 0:
-                        lower[i][j] = fp32.to_fraction(result.lower[i][j])
-            product = [[sum(lower[i][k] * pivots[k] * lower[j][k] for k in range(6)) for j in range(6)]
-                       for i in range(6)]
-            shifted = [[product[i][j] - (bound * diagonal[i] if i == j else 0) for j in range(6)] for i in range(6)]
-            self.assertTrue(positive_definite(shifted), "bound 2^(-%d / 32) above the smallest eigenvalue" % units)
+            product = factor_product(result)
+            bound = (1 - RESIDUAL_NORM) ** 2 * power_above(-units)
+            self.assertTrue(positive_definite(shifted(product, bound, diagonal)),
+                            "bound (1 - 0.0268)^2 * 2^(-%d / 32) above the smallest eigenvalue" % units)
+            ceiling = 6 * (1 + RESIDUAL_NORM) ** 2 * power_below(TRACE_SLACK - units)
+            self.assertFalse(positive_definite(shifted(product, ceiling, diagonal)),
+                             "smallest eigenvalue more than the slack above the bound of T = %d" % units)
             checked += 1
 
             if not result.condition_bad:
-                matrix = symmetric(form.a_integers)
-                shifted = [[matrix[i][j] - (CERTIFIED_FLOOR * diagonal[i] if i == j else 0) for j in range(6)]
-                           for i in range(6)]
-                self.assertTrue(positive_definite(shifted), "A not certified")
+                self.assertTrue(positive_definite(shifted(symmetric(form.a_integers), CERTIFIED_FLOOR, diagonal)),
+                                "A not certified")
                 certified += 1
-        self.assertGreater(checked, 400)
-        self.assertGreater(certified, 120)
+        self.assertGreater(checked, 420)
+        self.assertGreater(certified, 250)
+
+    def test_well_conditioned_matrices(self):
+        # Synthetic A (not from pixels): random correlation matrices with one,
+        # three or five eigenvalues at 2^-7.75 (1 + 2^-10) and the rest above,
+        # on diagonal scales 2^U(-10, 30), rounded to FP32 words. Every one
+        # whose words' correlation matrix has its smallest eigenvalue (float64)
+        # at 2^-7.75 or above must pass the conditioning test. All 300 do,
+        # with T at most 330
+        generator = random.Random(43)
+        floor = WELL_CONDITIONED * (1 + 2.0 ** -10)
+        checked = 0
+        for index in range(300):
+            weak = (1, 3, 5)[index % 3]
+            weights = [generator.random() ** 3 for _ in range(6 - weak)]
+            eigenvalues = [floor] * weak + [floor + (6 - 6 * floor) * weight / sum(weights) for weight in weights]
+            correlation = correlation_with_spectrum(generator, eigenvalues)
+            scale = [2.0 ** (generator.uniform(-10, 30) / 2) for _ in range(6)]
+            a_words = [fp32.from_float(correlation[i][j] * scale[i] * scale[j]) for i, j in covariance.product_pairs()]
+            b_words = [fp32.from_float(generator.gauss(0, 1) * value) for value in scale]
+            result = solver.solve(a_words, b_words)
+
+            rounded = [[fp32.to_float(a_words[solver.lower_index(max(i, j), min(i, j))]) for j in range(6)]
+                       for i in range(6)]
+            root = [math.sqrt(rounded[i][i]) for i in range(6)]
+            smallest = directed.eigen([[rounded[i][j] / root[i] / root[j] for j in range(6)] for i in range(6)])[0][0]
+            if smallest < WELL_CONDITIONED:
+                continue
+            checked += 1
+            self.assertFalse(result.pivot_bad)
+            self.assertFalse(result.overflow)
+            self.assertFalse(result.condition_bad, "T = %d" % result.trace_log)
+            self.assertLessEqual(result.trace_log, WELL_CONDITIONED_LOG)
+            check_conditioning(self, a_words, result)
+        self.assertGreater(checked, 290)
 
 
 class SingularBackgroundTest(unittest.TestCase):
