@@ -15,20 +15,20 @@ ACCURACY = Fraction(1, 2 ** 8)
 # A valid score has m^2 <= 2^11 * s, m = sum of sqrt(A[i][i]) * |x[i]|
 BOUND = 2 ** 11
 
-# The conditioning test passes where (1 - 0.0268)^2 * 2^(-T / 32), a lower
+# The conditioning test passes where (1 - 0.214)^2 * 2^(-T / 32), a lower
 # bound of the smallest eigenvalue of the factors' correlation matrix, is at
 # least 2^-14. That puts the smallest eigenvalue of A's correlation matrix
-# above 2^-14 - 114u. The factor (1 - 0.0268)^2 covers the residual of the
-# fixed-point inverse: ||W^1/2 R W^-1/2||_F < 0.0268 with R = L' X - I and W
+# above 2^-14 - 114u. The factor (1 - 0.214)^2 covers the residual of the
+# fixed-point inverse: ||W^1/2 R W^-1/2||_F < 0.214 with R = L' X - I and W
 # the scaled diagonal words.
-RESIDUAL_NORM = Fraction(268, 10000)
+RESIDUAL_NORM = Fraction(214, 1000)
 CONDITION_FLOOR = Fraction(1, 2 ** 14)
 UNIT_ROUNDOFF = Fraction(1, 2 ** 24)
 CERTIFIED_FLOOR = CONDITION_FLOOR - 114 * UNIT_ROUNDOFF
 
 # Fixed-point formats of the scaled factor L' and of the inverse X
-LOWER_UNIT = Fraction(1, 2 ** 17)
-INVERSE_UNIT = Fraction(1, 2 ** 10)
+LOWER_UNIT = Fraction(1, 2 ** 14)
+INVERSE_UNIT = Fraction(1, 2 ** 7)
 LOWER_RANGE = 2 ** 5
 INVERSE_RANGE = 2 ** 6
 
@@ -45,11 +45,11 @@ TRACE_SLACK = 35
 # Every background whose correlation matrix has no eigenvalue below 2^-7.75
 # passes the conditioning test. The trace of the inverse correlation matrix
 # is at most 6 * 2^7.75 (330.7 units), the residual (a factor of at most
-# (1 + 0.0268)^2) and the rounding of the factors (114u against 2^-7.75) add
-# 2.6 units and the logs less than 35, so T stays at or below 368. L' and
+# (1 + 0.214)^2) and the rounding of the factors (114u against 2^-7.75) add
+# 18 units and the logs less than 35, so T stays at or below 384. L' and
 # every partial sum of X stay below 2 * 2^(7.75 / 2), so neither overflows.
 WELL_CONDITIONED = 2 ** -7.75
-WELL_CONDITIONED_LOG = 368
+WELL_CONDITIONED_LOG = 384
 
 # A guard on each pivot ratio A[j][j] / d[j] at 2^13 alone, in place of the
 # conditioning test, passes chains that amplify their weak direction
@@ -313,9 +313,9 @@ def scaled_factor(a_words, result):
 def fixed_point_inverse(lower):
     """X of the conditioning test from the exact L', and whether a value left its fixed-point range.
 
-    Row by row: minus X[k][i] starts at L'[k][i] truncated to 2^-10 and loses,
-    for j = i + 1 to k - 1 in turn, L'[k][j] truncated to 2^-17 times minus
-    X[j][i], floored to 2^-10. |L'| must stay below 2^5 and every partial
+    Row by row: minus X[k][i] starts at L'[k][i] truncated to 2^-7 and loses,
+    for j = i + 1 to k - 1 in turn, L'[k][j] truncated to 2^-14 times minus
+    X[j][i], floored to 2^-7. |L'| must stay below 2^5 and every partial
     value below 2^6.
     """
     overflow = any(abs(lower[k][j]) >= LOWER_RANGE for k in range(6) for j in range(k))
@@ -332,7 +332,7 @@ def fixed_point_inverse(lower):
 
 
 def residual_limit(k, i):
-    """|R[k][i]| < 2^-10 (1 + 1.5 n), n = k - 1 - i products."""
+    """|R[k][i]| < 2^-7 (1 + 1.5 n), n = k - 1 - i products."""
     return INVERSE_UNIT * (1 + Fraction(3, 2) * (k - 1 - i))
 
 
@@ -536,17 +536,17 @@ class ScoreAccuracyTest(unittest.TestCase):
         # Exponent biases of 2N and of log_down(s), then the 11 binary orders of the bound
         self.assertEqual(solver.NORM_LIMIT, 2 * (32 + 16) * 127 - 32 * 127 + 32 * 11)
 
-        # The residual factor (1 - 0.0268)^2 takes between 2 and 3 units off 14 binary orders
-        self.assertEqual(solver.CONDITION_LIMIT, 14 * 32 - 3)
-        self.assertGreaterEqual((1 - RESIDUAL_NORM) ** 64, Fraction(1, 8))
-        self.assertLess((1 - RESIDUAL_NORM) ** 64, Fraction(1, 4))
+        # The residual factor (1 - 0.214)^2 takes between 22 and 23 units off 14 binary orders
+        self.assertEqual(solver.CONDITION_LIMIT, 14 * 32 - 23)
+        self.assertGreaterEqual((1 - RESIDUAL_NORM) ** 64, Fraction(1, 2 ** 23))
+        self.assertLess((1 - RESIDUAL_NORM) ** 64, Fraction(1, 2 ** 22))
 
         # Fixed-point formats of L' and X
         self.assertEqual(Fraction(1, 2 ** solver.LOWER_FRACTION), LOWER_UNIT)
         self.assertEqual(Fraction(1, 2 ** solver.INVERSE_FRACTION), INVERSE_UNIT)
         self.assertEqual(2 ** solver.LOWER_RANGE, LOWER_RANGE)
         self.assertEqual(2 ** solver.INVERSE_RANGE, INVERSE_RANGE)
-        self.assertEqual(solver.INVERSE_BITS, 17)
+        self.assertEqual(solver.INVERSE_BITS, 14)
 
     def test_condition_slack(self):
         # The slacks follow from the tables: a rounded-up log overstates its
@@ -583,33 +583,33 @@ class ScoreAccuracyTest(unittest.TestCase):
         one = fp32.ONE
 
         # L'[1][0] = L[1][0] * 2^(e[0] - e[1]) with A[0][0] = 64 (e[0] = 3):
-        # 32 - 2^-18 is kept and truncated to 32 - 2^-10, and 32 overflows
+        # 32 - 2^-18 is kept and truncated to 32 - 2^-7, and 32 overflows
         diagonal = [fp32.from_float(64.0)] + [one] * 5
         trace = self.condition_of(diagonal, {(1, 0): fp32.from_float(4 - 2.0 ** -21)})
         self.assertFalse(trace.overflow)
-        self.assertEqual(trace.inverse[1][0], -(2 ** 15 - 1))
+        self.assertEqual(trace.inverse[1][0], -(2 ** 12 - 1))
         trace = self.condition_of(diagonal, {(1, 0): fp32.from_float(4.0)})
         self.assertTrue(trace.overflow)
 
         # X[2][0] = -L'[2][0] + L'[2][1] L'[1][0] reaches 2^6 at 8 * 8, and a
-        # value of 2^6 or more wraps to 17 bits
+        # value of 2^6 or more wraps to 14 bits
         diagonal = [one] * 6
         eight = fp32.from_float(8.0)
-        trace = self.condition_of(diagonal, {(1, 0): eight, (2, 1): eight, (2, 0): fp32.from_float(2.0 ** -10)})
+        trace = self.condition_of(diagonal, {(1, 0): eight, (2, 1): eight, (2, 0): fp32.from_float(2.0 ** -7)})
         self.assertFalse(trace.overflow)
-        self.assertEqual(trace.inverse[2][0], 2 ** 16 - 1)
+        self.assertEqual(trace.inverse[2][0], 2 ** 13 - 1)
         trace = self.condition_of(diagonal, {(1, 0): eight, (2, 1): eight})
         self.assertTrue(trace.overflow)
-        self.assertEqual(trace.inverse[2][0], 2 ** 16)
+        self.assertEqual(trace.inverse[2][0], 2 ** 13)
         trace = self.condition_of(diagonal, {(1, 0): eight, (2, 1): fp32.negate(eight)})
         self.assertTrue(trace.overflow)
-        self.assertEqual(trace.inverse[2][0], 2 ** 16)
+        self.assertEqual(trace.inverse[2][0], 2 ** 13)
 
         # Infinite and NaN words leave the range
         for word in (fp32.POSITIVE_INFINITY, fp32.NEGATIVE_INFINITY, fp32.QUIET_NAN):
             self.assertTrue(self.condition_of(diagonal, {(3, 2): word}).overflow)
 
-        # A zero exponent field reads as zero, and a word below 2^-17 truncates to it
+        # A zero exponent field reads as zero, and a word below 2^-14 truncates to it
         for word in (fp32.POSITIVE_ZERO, fp32.NEGATIVE_ZERO, 0x00000001, 0x807FFFFF, fp32.from_float(2.0 ** -18)):
             trace = self.condition_of(diagonal, {(1, 0): word})
             self.assertFalse(trace.overflow)
@@ -692,10 +692,10 @@ class ScoreAccuracyTest(unittest.TestCase):
 
         # The hard regime: about 190 backgrounds with a smallest correlation
         # eigenvalue below 1e-6, and about 420 scores that would miss the
-        # accuracy had they been valid. 84 of the 9x9 scores and 54 of the
+        # accuracy had they been valid. 69 of the 9x9 scores and 41 of the
         # 7x7 ones are valid
-        self.assertGreater(valid[9], 70)
-        self.assertGreater(valid[7], 45)
+        self.assertGreater(valid[9], 60)
+        self.assertGreater(valid[7], 35)
         for size in (7, 9):
             self.assertGreater(invalid[size], 700)
         self.assertGreater(weak, 150)
@@ -954,11 +954,11 @@ class ConditioningBoundTest(unittest.TestCase):
 
     def test_lower_bound(self):
         # mu, the smallest eigenvalue of C = S L D L' S with S^2 = diag(A[i][i])^-1
-        # and L and D the solver's words, is at least (1 - 0.0268)^2 * 2^(-T / 32)
+        # and L and D the solver's words, is at least (1 - 0.214)^2 * 2^(-T / 32)
         # wherever the inverse kept its range: exactly, L D L' less that
         # bound, rounded up, times diag(A[i][i]) is positive definite. The
-        # bound is within a factor of 6 (1 + 0.0268)^2 / (1 - 0.0268)^2 *
-        # 2^(35 / 32) of mu, so L D L' less 6 (1 + 0.0268)^2 * 2^(-(T - 35) / 32),
+        # bound is within a factor of 6 (1 + 0.214)^2 / (1 - 0.214)^2 *
+        # 2^(35 / 32) of mu, so L D L' less 6 (1 + 0.214)^2 * 2^(-(T - 35) / 32),
         # rounded down, times diag(A[i][i]) is not. Where the test passes, A
         # less (2^-14 - 114u) diag(A[i][i]) is positive definite as well, so
         # the exact A is not singular
@@ -984,7 +984,7 @@ class ConditioningBoundTest(unittest.TestCase):
             product = factor_product(result)
             bound = (1 - RESIDUAL_NORM) ** 2 * power_above(-units)
             self.assertTrue(positive_definite(shifted(product, bound, diagonal)),
-                            "bound (1 - 0.0268)^2 * 2^(-%d / 32) above the smallest eigenvalue" % units)
+                            "bound (1 - 0.214)^2 * 2^(-%d / 32) above the smallest eigenvalue" % units)
             ceiling = 6 * (1 + RESIDUAL_NORM) ** 2 * power_below(TRACE_SLACK - units)
             self.assertFalse(positive_definite(shifted(product, ceiling, diagonal)),
                              "smallest eigenvalue more than the slack above the bound of T = %d" % units)
