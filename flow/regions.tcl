@@ -493,6 +493,13 @@ for {set column 1} {$column < 3} {incr column} {
   create_blockage -region [list [expr {$x0 - $reach}] [expr {$core_y + $centre_top}] \
     [expr {$x1 + $reach}] [expr {$core_y + $row_y(N3)}]] -soft
 
+  # Above N2 the buses of rows N1 and N2 leave their shared band of slices
+  # down the corridor; without this mouth kept clear the slices spread into
+  # it, and 53 horizontal edges there went over at global route
+  set north_y0 [expr {$core_y + $row_y(N2) + $macro_height + $macro_pin_keepout}]
+  set north_y1 [expr {$core_y + $row_y(N1) - $macro_pin_keepout}]
+  create_blockage -region [list [expr {$x0 - $reach}] $north_y0 [expr {$x1 + $reach}] $north_y1] -soft
+
   # Below the corridor they turn along channel S, among the slices of rows
   # S1 and S2
   set mouth_y0 [expr {$core_y + $row_y(S1) + $macro_height + $macro_pin_keepout}]

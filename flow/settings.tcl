@@ -22,11 +22,16 @@ set track_pitch_y 0.42
 # no violation. The clock rule below takes tracks too: with it, one edge in
 # the line buffer's north channel, where the corridor beside slot 1 meets
 # it, stayed one track over at 0.25 and at 0.2 on Metal2 and Metal3, and
-# Metal5's reserve of 0.1 routed it with none.
+# Metal5's reserve of 0.1 routed it with none. With the larger lanes one
+# vertical edge at the foot of that corridor, beside slot 7's macro corner
+# (6 tracks), went one track over at a Metal4 reserve of 0.1, and at 0.05
+# three vertical edges in lane 2 stayed one track over on Metal4 after the
+# repairs at global route, however many rounds the router took; Metal4 keeps
+# no reserve.
 set route_layer_adjustment {
   Metal2 0.25
   Metal3 0.25
-  Metal4 0.1
+  Metal4 0.0
   Metal5 0.05
 }
 
@@ -102,8 +107,11 @@ set region_density 0.65
 set output_density 0.5
 set region_density_most 0.9
 
-# The covariance former at 0.81 routed; where the lanes grow the centre past
-# that density, the former keeps it and the lanes fill their regions more
+# Where the lanes grow the centre past this density, the covariance former
+# keeps it and the lanes fill their regions more (0.75 with the conditioning
+# test's inverse). At 0.85 the former left the lanes 0.73, and three edges,
+# one in lane 3 and two at the corridors' mouths, went one track over at the
+# first global route.
 set covariance_density_most 0.81
 
 # Least width and height of a lane's box beside the input or output region
