@@ -3,15 +3,17 @@
 
 fma: one operation a line, "negate a b c result" in hex.
 solver: one load a line, "score last_row first_strip mark w0 .. w26 score invalid
-present sum score_log causes ratio_log column_log columns column_sum0 ..
-column_sum4 lower_infinite" in hex. score and invalid come from the model's
-solver and the mark, present and sum are the model's error-bound sum (whether
-it took a term, and its value or 0), and score_log is log_down of the score.
-causes has a bit for each of the model's marks (0 pivot, 1 conditioning test,
-2 error bound, 3 score not finite). ratio_log and column_log are the
-conditioning test's sums, columns has a bit for each column with a term, and
-the column sums are their logs (15 bits, or 0 for a column without a term).
-lower_infinite is 1 where an L has an exponent field of 255."""
+present sum score_log causes features lower_infinite overflow trace_log
+row_log1 .. row_log5 pivot_log1 .. pivot_log5 acc0 .. acc14" in hex. score and
+invalid come from the model's solver and the mark, present and sum are the
+model's error-bound sum (whether it took a term, and its value or 0), and
+score_log is log_down of the score. causes has a bit for each of the model's
+marks (0 pivot, 1 conditioning test, 2 error bound, 3 score not finite), and
+features a bit for each edge of the conditioning test that the load reaches
+(the FEATURES bits below). lower_infinite is 1 where an L has an exponent
+field of 255. overflow, trace_log, the row logs and the scaled pivots' logs
+(16 bits each) are the conditioning test's, and acc e = k * (k - 1) / 2 + i
+is acc[k][i] = -X[k][i] in 17 bits."""
 
 import argparse
 import math
@@ -435,8 +437,8 @@ def bound_margin(answer):
 
 
 def condition_margin(answer):
-    """Units by which the conditioning test's sums exceed its limit."""
-    return answer.ratio_log + answer.column_log - solver.CONDITION_LIMIT
+    """Units by which the trace sum exceeds the conditioning limit, 1024 where L' or acc left its range."""
+    return (1024 if answer.overflow else answer.trace_log) - solver.CONDITION_LIMIT
 
 
 def causes_of(answer):
@@ -448,6 +450,64 @@ def causes_of(answer):
 def lower_infinite_of(answer):
     """Whether an L has an exponent field of 255."""
     return int(any(fp32.exponent_of(lower) == 0xFF for row in answer.lower for lower in row))
+
+
+def diagonal_of(words):
+    return [words[solver.lower_index(i, i)] for i in range(6)]
+
+
+def inverse_steps(words, answer):
+    """Each update of acc before it is wrapped, and the binary order of each nonzero L'.
+
+    This repeats the model's loop to see each value before it wraps. It only
+    chooses and labels loads; every expected value is the model's own.
+    """
+    half = [solver.half_exponent(diagonal) for diagonal in diagonal_of(words)]
+    acc = [[0] * 6 for _ in range(6)]
+    updates = []
+    powers = []
+    for j in range(5):
+        for k in range(j + 1, 6):
+            lower_word = answer.lower[k][j]
+            lower, _ = solver.scaled_lower(lower_word, half[j] - half[k])
+            if fp32.exponent_of(lower_word) != 0:
+                powers.append(fp32.exponent_of(lower_word) - 127 + half[j] - half[k])
+            for i in range(j):
+                value = acc[k][i] - ((lower * acc[j][i]) >> solver.LOWER_FRACTION)
+                updates.append(value)
+                acc[k][i] = solver.wrap_inverse(value)
+            magnitude = abs(lower) >> (solver.LOWER_FRACTION - solver.INVERSE_FRACTION)
+            acc[k][j] = -magnitude if lower < 0 else magnitude
+    return updates, powers
+
+
+# Bits of the features field: which edges of the conditioning test a load reaches
+LOWER_WIDE = 1
+INVERSE_WIDE_ALONE = 2
+INVERSE_AT_LIMIT = 4
+INVERSE_BELOW_LIMIT = 8
+LOWER_ZERO = 16
+LOWER_TOP_ORDER = 32
+LOWER_FIRST_WIDE_ORDER = 64
+CONDITION_EDGE = 128
+FEATURES = 8
+
+
+def features_of(words, answer):
+    updates, powers = inverse_steps(words, answer)
+    limit = 1 << (solver.INVERSE_RANGE + solver.INVERSE_FRACTION)
+    lower_wide = any(power >= solver.LOWER_RANGE for power in powers)
+    features = 0
+    features |= LOWER_WIDE if lower_wide else 0
+    features |= INVERSE_WIDE_ALONE if answer.overflow and not lower_wide else 0
+    features |= INVERSE_AT_LIMIT if limit in map(abs, updates) else 0
+    features |= INVERSE_BELOW_LIMIT if limit - 1 in map(abs, updates) else 0
+    features |= LOWER_ZERO if any(fp32.exponent_of(lower) == 0 for row in answer.lower for lower in row) else 0
+    features |= LOWER_TOP_ORDER if solver.LOWER_RANGE - 1 in powers else 0
+    features |= LOWER_FIRST_WIDE_ORDER if solver.LOWER_RANGE in powers else 0
+    edge = condition_margin(answer)
+    features |= CONDITION_EDGE if not answer.pivot_bad and -2 <= edge <= 2 else 0
+    return features
 
 
 def matrix_words(entries, diagonal=ONE):
@@ -579,36 +639,118 @@ def bound_edge_loads(rng, size):
     sys.exit("gen_vectors: no %dx%d window on both sides of the error bound" % (size, size))
 
 
-def ill_conditioned_block(entries, top, scale):
-    """Rows top to top + 2 of A: d[top + 1] is 2^-20 and L[top + 2][top + 1] is 2^20.
+def exact_factor_words(lower, pivots, diagonal=None):
+    """21 A words of L * D * L' for a unit lower L given as {(i, j): value} and pivots D, each exact in FP32.
 
-    The term of column top + 1 is then 2^40 / A[top + 2][top + 2], with that
-    entry 2^scale.
+    diagonal, {i: value}, replaces diagonal entries, so that the lane's own
+    pivot there follows from the factorization.
     """
-    entries[(top, top)] = ONE
-    entries[(top + 1, top)] = ONE
-    entries[(top + 1, top + 1)] = word(0, 127, 8)
-    entries[(top + 2, top + 1)] = ONE
-    entries[(top + 2, top + 2)] = word(0, 127 + scale, 0)
+    factor = [[Fraction(int(i == j)) for j in range(6)] for i in range(6)]
+    for (i, j), value in lower.items():
+        factor[i][j] = Fraction(value)
+    entries = {}
+    for i in range(6):
+        for j in range(i + 1):
+            value = sum(factor[i][m] * pivots[m] * factor[j][m] for m in range(6))
+            if diagonal is not None and i == j and i in diagonal:
+                value = Fraction(diagonal[i])
+            entries[(i, j)] = exact_word(value) if value != 0 else PLUS_ZERO
+    return matrix_words(entries)
 
 
-def column_log_loads(rng):
-    """Column logs whose total crosses the limit of 1023 while each stays below it.
+def inverse_range_loads():
+    """acc updates of exactly 2^6 and just below, on both signs.
 
-    Columns 1 and 4 take one term each, 2^19, 2^15 or 2^11 (about 614, 486
-    and 358 units of column log), beside columns 0 and 3 at about 37 each.
+    L'[1][0] = 1 and L'[2][1] = 8 give acc[2][1] = 8 and acc[2][0] = -8, so
+    L'[3][2] = 8 takes acc[3][0] to +2^6 and acc[3][1] to -2^6 (and the
+    other way round for -8). The pivots d[1] = d[2] = 2^-6 keep every
+    diagonal entry in [1, 4), so each L' is its L word. L'[3][0] and L'[3][1]
+    of one unit (2^-10) move both entries one or two units inside the range.
     """
     loads = []
-    for first in range(21, 26):
-        for second in (21, 25, 29):
-            entries = {}
-            ill_conditioned_block(entries, 0, first)
-            ill_conditioned_block(entries, 3, second)
-            loads.append(matrix_words(entries) + [random_normal(rng, 120, 134) for _ in range(6)])
-    logs = [solver.solve(words[:21], words[21:]).column_log for words in loads]
-    if solver.COLUMN_LOG_LIMIT not in logs or not any(900 < total < solver.COLUMN_LOG_LIMIT for total in logs):
-        sys.exit("gen_vectors: the column log loads do not cross the limit")
+    pivots = [Fraction(1), Fraction(1, 64), Fraction(1, 64), Fraction(1), Fraction(1), Fraction(1)]
+    for sign in (1, -1):
+        for inside in (False, True):
+            lower = {(1, 0): 1, (2, 1): 8, (3, 2): 8 * sign}
+            if inside:
+                lower[(3, 0)] = Fraction(-sign, 1024)
+                lower[(3, 1)] = Fraction(sign, 1024)
+            words = exact_factor_words(lower, pivots, {3: 2}) + [ONE] * 6
+            answer = solver.solve(words[:21], words[21:])
+            features = features_of(words, answer)
+            wanted = INVERSE_BELOW_LIMIT if inside else INVERSE_AT_LIMIT | INVERSE_WIDE_ALONE
+            if answer.pivot_bad or features & wanted != wanted or answer.overflow == inside:
+                sys.exit("gen_vectors: an acc range load misses the edge of 2^6 in the model")
+            loads.append(words)
     return loads
+
+
+def lower_range_loads():
+    """L'[2][1] at 2^5 and at the largest word below, with every pivot positive.
+
+    With d[1] = 2^-9 and L[2][1] about 32, A[2][2] is about 3, so both
+    diagonal entries are in [1, 4) and L' is the L word itself. A[2][1] is
+    moved an ulp at a time until the lane's L[2][1] is each word.
+    """
+    loads = []
+    pivots = [Fraction(1), Fraction(1, 512), Fraction(1), Fraction(1), Fraction(1), Fraction(1)]
+    for target in (word(0, 132, 0), word(0, 131, 0x7FFFFF), word(1, 132, 0), word(1, 131, 0x7FFFFF)):
+        value = fp32.to_fraction(target)
+        words = exact_factor_words({(1, 0): 1, (2, 1): value}, pivots, {2: 3}) + [ONE] * 6
+        position = solver.lower_index(2, 1)
+        centre = words[position]
+        for step in sorted(range(-8, 9), key=abs):
+            words[position] = centre + step
+            answer = solver.solve(words[:21], words[21:])
+            if answer.lower[2][1] == target:
+                break
+        else:
+            sys.exit("gen_vectors: no A[2][1] gives L[2][1] = %08x in the model" % target)
+        if answer.pivot_bad or answer.overflow != (fp32.exponent_of(target) == 132):
+            sys.exit("gen_vectors: an L' range load misses the edge of 2^5 in the model")
+        loads.append(list(words))
+    return loads
+
+
+def shifted_zero_lower_load():
+    """A zero L[1][0] scaled by 2^125 (e[0] = 62, e[1] = -63), where a zero exponent field must still read as zero."""
+    words = matrix_words({(0, 0): word(0, 251, 0), (1, 1): SMALLEST_NORMAL}) + [ONE] * 6
+    answer = solver.solve(words[:21], words[21:])
+    if fp32.exponent_of(answer.lower[1][0]) != 0 or answer.pivot_bad:
+        sys.exit("gen_vectors: the shifted zero L load has no zero L in the model")
+    return words
+
+
+def directed_windows():
+    """The model's directed windows: near-singular, boundary, material edge, chains and amplified chains."""
+    names = ("NEAR_SINGULAR_9", "NEAR_SINGULAR_7", "MATERIAL_EDGE_9", "MATERIAL_EDGE_7", "CHAIN_9", "CHAIN_7",
+             "CHAIN_9_SPREAD", "AMPLIFIED_CHAIN_1", "AMPLIFIED_CHAIN_2", "AMPLIFIED_CHAIN_3", "AMPLIFIED_CHAIN_4")
+    loads = []
+    for name in names:
+        size, centre, pixels = getattr(directed, name)
+        words = load_from_window(directed.guarded_window(size, centre, pixels))
+        answer = solver.solve(words[:21], words[21:])
+        if name.startswith("MATERIAL_EDGE") and answer.invalid:
+            sys.exit("gen_vectors: %s scores invalid in the model" % name)
+        if name.startswith(("NEAR_SINGULAR", "AMPLIFIED_CHAIN")) and not features_of(words, answer) & LOWER_WIDE:
+            sys.exit("gen_vectors: %s keeps every L' in range in the model" % name)
+        loads.append(words)
+    loads.append(load_from_window(directed.chain_window()))
+    return loads
+
+
+def chain_family_loads(count):
+    """Windows of the amplified-chain family whose acc leaves its range while every L' stays in range."""
+    generator = random.Random(7)
+    loads = []
+    for _ in range(2000):
+        words = load_from_window(directed.chain_family_window(generator))
+        answer = solver.solve(words[:21], words[21:])
+        if features_of(words, answer) & INVERSE_WIDE_ALONE and not answer.pivot_bad:
+            loads.append(words)
+            if len(loads) == count:
+                return loads
+    sys.exit("gen_vectors: too few chain windows whose acc alone leaves its range")
 
 
 def square_root_modulo(target, bits):
@@ -621,14 +763,13 @@ def square_root_modulo(target, bits):
 
 
 def deep_cancellation_load(rng):
-    """A column sum above 2047 units, whose log no longer fits 11 bits, with every pivot positive.
+    """A scaled pivot near 2^-72, so that row 2 adds a term above 2047 units to the trace sum, with every pivot positive.
 
     d[2] = (A[2][2] - A[2][0]^2) - A[2][1]^2 cancels twice. A[2][0] = c * 2^-23
     with c^2 + t a multiple of 2^24, so that A[2][2] = (c^2 + t) * 2^-46 is
     exact and the first step leaves t * 2^-46. A[2][1] = e * 2^-v with e^2 just
-    below t * 2^(2v - 46) leaves d[2] = r * 2^-2v, about 2^-70. Row 3 then
-    gives column 2 a term between A[2][2] / (16 d[2]) and A[2][2] / (4 d[2]),
-    about 2^69.
+    below t * 2^(2v - 46) leaves d[2] = r * 2^-2v, about 2^-70, against an
+    A[2][2] of about 2.
     """
     for t in range(7, 1 << 16, 8):
         c = square_root_modulo(-t % (1 << 24), 24)
@@ -655,8 +796,8 @@ def deep_cancellation_load(rng):
         entries[(3, 3)] = word(0, 127 + least.numerator.bit_length() - least.denominator.bit_length() + 1, 0)
         words = matrix_words(entries) + [random_normal(rng, 120, 134) for _ in range(6)]
         answer = solver.solve(words[:21], words[21:])
-        if answer.pivot_bad or answer.column_sums[2] is None or answer.column_sums[2] < 2048:
-            sys.exit("gen_vectors: the cancelling load gives no column log above 2047")
+        if answer.pivot_bad or answer.trace_log < 2048:
+            sys.exit("gen_vectors: the cancelling load gives no trace sum above 2047")
         return words
     sys.exit("gen_vectors: no cancelling load")
 
@@ -778,10 +919,16 @@ def write_solver(path, rng, count):
             sys.exit("gen_vectors: an overflowing score is not marked by the score alone")
         add(words)
 
-    # directed: the conditioning test's column terms
-    for words in column_log_loads(rng) + zero_lower_loads(rng) + infinite_lower_loads():
+    # directed: the conditioning test's fixed-point ranges, zero and infinite L words, a tiny scaled pivot
+    for words in inverse_range_loads() + lower_range_loads() + chain_family_loads(3):
+        add(words)
+    for words in zero_lower_loads(rng) + [shifted_zero_lower_load()] + infinite_lower_loads():
         add(words)
     add(deep_cancellation_load(rng))
+
+    # directed: the model's windows across the conditioning bound
+    for words in directed_windows():
+        add(words)
 
     # directed: x4 below x5 by 226 to 256 units, the far end of the log-add table
     for index in range(32):
@@ -827,30 +974,37 @@ def write_solver(path, rng, count):
         score = 0 if rng.random() < 0.15 else 1
         add(words, score=score, mark=int(rng.random() < 0.1))
 
-    # Each mark must occur alone on a scored load
+    # Each mark must occur alone on a scored load, and each edge of the conditioning test on one
     alone = [0] * 4
+    reached = [0] * FEATURES
     invalid_count = 0
     with open(path, "w") as stream:
         for score, last_row, first_strip, mark, words in loads:
             result, invalid, answer = solver_expectation(words, mark)
             invalid_count += invalid and score
             causes = causes_of(answer)
+            features = features_of(words, answer)
             for bit in range(4):
                 alone[bit] += score and causes == 1 << bit
+            for bit in range(FEATURES):
+                reached[bit] += score and features >> bit & 1
             present = answer.norm_log is not None
+            diagonal = diagonal_of(words)
             fields = ["%x" % score, "%x" % last_row, "%x" % first_strip, "%x" % mark]
             fields += ["%08x" % w for w in words]
             fields += ["%08x" % result, "%x" % invalid]
             fields += ["%x" % present, "%04x" % (answer.norm_log if present else 0)]
             fields += ["%04x" % solver.log_down(result)]
-            columns = sum(1 << j for j, total in enumerate(answer.column_sums) if total is not None)
-            fields += ["%x" % causes, "%04x" % (answer.ratio_log & 0x7FFF), "%03x" % answer.column_log]
-            fields += ["%02x" % columns]
-            fields += ["%04x" % ((total or 0) & 0x7FFF) for total in answer.column_sums]
-            fields += ["%x" % lower_infinite_of(answer)]
+            fields += ["%x" % causes, "%02x" % features, "%x" % lower_infinite_of(answer)]
+            fields += ["%x" % answer.overflow, "%04x" % (answer.trace_log & 0xFFFF)]
+            fields += ["%04x" % (total & 0xFFFF) for total in answer.row_logs]
+            fields += ["%04x" % (solver.pivot_log(answer.pivots[k], diagonal[k]) & 0xFFFF) for k in range(1, 6)]
+            fields += ["%05x" % (-answer.inverse[k][i] & 0x1FFFF) for k in range(1, 6) for i in range(k)]
             stream.write(" ".join(fields) + "\n")
     if 0 in alone:
         sys.exit("gen_vectors: a mark never occurs alone (pivot, conditioning, bound, score): %s" % alone)
+    if 0 in reached:
+        sys.exit("gen_vectors: an edge of the conditioning test is never reached: %s" % reached)
     return len(loads), invalid_count
 
 

@@ -6,9 +6,9 @@ module solver_tb;
   localparam int STEP = (rxd_schedule_pkg::SLOTS + LANES - 1) / LANES;
   localparam int FRAME = LANES * STEP;
   localparam int LOAD_CYCLES = rxd_pkg::LOAD_CYCLES;
-  localparam int FMA_LATENCY = rxd_pkg::FMA_LATENCY;
-  localparam int COLUMNS = 5;
-  localparam int CONDITION_LIMIT = 448;
+  localparam int ROWS = 5;
+  localparam int ENTRIES = 15;
+  localparam int FEATURES = 8;
 
   // A frame starts three cycles after the last load cycle, behind the
   // solver's load register and the lane's, and the score leaves the solver
@@ -57,6 +57,17 @@ module solver_tb;
     .result_first_strip (result_first_strip)
   );
 
+  longint cycle = 0;
+  int errors = 0;
+  int checked = 0;
+  int pivot_marks = 0;
+  int condition_marks = 0;
+  int bound_marks = 0;
+  int score_marks = 0;
+  int infinite_lowers = 0;
+  int reached [FEATURES] = '{default: 0};
+  int failed = 0;
+
   // loads
   typedef struct {
     logic score;
@@ -70,11 +81,13 @@ module solver_tb;
     logic [13:0] expected_sum;
     logic [12:0] expected_score_log;
     logic [3:0] expected_causes;
-    logic [14:0] expected_ratio_log;
-    logic [9:0] expected_column_log;
-    logic [COLUMNS-1:0] expected_columns;
-    logic [14:0] expected_column_sum [COLUMNS];
+    logic [FEATURES-1:0] expected_features;
     logic expected_lower_infinite;
+    logic expected_overflow;
+    logic [15:0] expected_trace_log;
+    logic [15:0] expected_row_log [ROWS];
+    logic [15:0] expected_pivot_log [ROWS];
+    logic [16:0] expected_inverse [ENTRIES];
   } load_t;
 
   load_t loads [$];
@@ -104,13 +117,18 @@ module solver_tb;
       end
       fields += $fscanf(file, "%h %h %h %h %h", load.expected_score, load.expected_invalid,
                         load.expected_present, load.expected_sum, load.expected_score_log);
-      fields += $fscanf(file, "%h %h %h %h", load.expected_causes, load.expected_ratio_log,
-                        load.expected_column_log, load.expected_columns);
-      for (int j = 0; j < COLUMNS; j++) begin
-        fields += $fscanf(file, "%h", load.expected_column_sum[j]);
+      fields += $fscanf(file, "%h %h %h %h %h", load.expected_causes, load.expected_features,
+                        load.expected_lower_infinite, load.expected_overflow, load.expected_trace_log);
+      for (int k = 0; k < ROWS; k++) begin
+        fields += $fscanf(file, "%h", load.expected_row_log[k]);
       end
-      fields += $fscanf(file, "%h\n", load.expected_lower_infinite);
-      if (fields != 45) begin
+      for (int k = 0; k < ROWS; k++) begin
+        fields += $fscanf(file, "%h", load.expected_pivot_log[k]);
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        fields += $fscanf(file, "%h", load.expected_inverse[e]);
+      end
+      if (fields != 65) begin
         $fatal(1, "solver_tb: bad line %0d in %s", loads.size() + 1, path);
       end
       loads.push_back(load);
@@ -126,107 +144,111 @@ module solver_tb;
     logic invalid;
     logic last_row;
     logic first_strip;
-    logic present;
-    logic [13:0] sum;
-    logic [12:0] score_log;
-    logic [3:0] causes;
-    logic [14:0] ratio_log;
-    logic [9:0] column_log;
-    logic [COLUMNS-1:0] columns;
-    logic [14:0] column_sum [COLUMNS];
-    logic lower_infinite;
+    load_t load;
   } expected_t;
 
   expected_t expected [$];
 
-  // The error-bound sum, the score's log and the conditioning test's sums of
-  // each finished pixel, read inside its lane at the score's write-back, one
-  // cycle ahead of the result. Each column sum is taken as its column
-  // finishes, with the column index carried from the last L's write-back.
+  // The lane's state of each finished pixel at the score's write-back, one
+  // cycle ahead of the result: the error-bound sum and the score's log, and
+  // the conditioning test's trace sum, overflow and inverse entries. Each
+  // row sum is taken as its row completes and again where it joins the
+  // trace sum, with the pivot's log that it joins with. Rows are counted in
+  // the order in which they complete, which is row order.
   typedef struct {
     logic present;
     logic [13:0] sum;
     logic [12:0] score_log;
-    logic [14:0] ratio_log;
-    logic [9:0] column_log;
-    logic [COLUMNS-1:0] finished;
-    logic finished_twice;
-    logic [COLUMNS-1:0] columns;
-    logic [14:0] column_sum [COLUMNS];
+    logic [15:0] trace_log;
+    logic overflow;
+    logic [16:0] inverse [ENTRIES];
+    int rows;
+    logic [15:0] row_log [ROWS];
+    int joins;
+    logic [15:0] joined_row_log [ROWS];
+    logic [15:0] joined_pivot_log [ROWS];
     logic lower_infinite;
-  } bound_t;
+    logic queue_overflow;
+  } state_t;
 
-  bound_t observed [$];
+  state_t observed [$];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_observe
-    logic [2:0] writeback_index;
-    logic [2:0] step_index;
-    logic [2:0] done_index;
-    logic [COLUMNS-1:0] finished [2];
-    logic [1:0] finished_twice;
-    logic [COLUMNS-1:0] columns [2];
-    logic [14:0] column_sum [2][COLUMNS];
+    int rows [2];
+    logic [15:0] row_log [2][ROWS];
+    int joins [2];
+    logic [15:0] joined_row_log [2][ROWS];
+    logic [15:0] joined_pivot_log [2][ROWS];
+    logic [1:0] row_ready_before;
     logic [1:0] lower_infinite;
+    logic [1:0] queue_overflow;
+    logic [1:0] joining;
 
-    always @(posedge clk) begin
-      writeback_index <= u_solver.g_lane[lane].u_lane.diagonal_index_q[FMA_LATENCY-2];
-      step_index <= writeback_index;
-      done_index <= step_index;
-    end
+    assign joining[0] = u_solver.g_lane[lane].u_lane.g_trace[0].joining;
+    assign joining[1] = u_solver.g_lane[lane].u_lane.g_trace[1].joining;
 
     always @(negedge clk) begin
       if (rst_n && u_solver.g_lane[lane].u_lane.result_valid === 1'b1) begin
-        bound_t bound;
+        state_t state;
         logic context_select;
         context_select = u_solver.g_lane[lane].u_lane.writeback_context;
-        bound.present = u_solver.g_lane[lane].u_lane.norm_present_q[context_select];
-        bound.sum = u_solver.g_lane[lane].u_lane.norm_log;
-        bound.score_log = u_solver.g_lane[lane].u_lane.score_log;
-        bound.ratio_log = u_solver.g_lane[lane].u_lane.ratio_log_q[context_select];
-        bound.column_log = u_solver.g_lane[lane].u_lane.column_log_q[context_select];
-        bound.finished = finished[context_select];
-        bound.finished_twice = finished_twice[context_select];
-        bound.columns = columns[context_select];
-        bound.column_sum = column_sum[context_select];
-        bound.lower_infinite = lower_infinite[context_select];
-        observed.push_back(bound);
+        state.present = u_solver.g_lane[lane].u_lane.norm_present_q[context_select];
+        state.sum = u_solver.g_lane[lane].u_lane.norm_log;
+        state.score_log = u_solver.g_lane[lane].u_lane.score_log;
+        state.trace_log = u_solver.g_lane[lane].u_lane.trace_log_q[context_select];
+        state.overflow = u_solver.g_lane[lane].u_lane.inverse_wide_q[context_select];
+        for (int e = 0; e < ENTRIES; e++) begin
+          state.inverse[e] = u_solver.g_lane[lane].u_lane.inverse_q[context_select][e];
+        end
+        state.rows = rows[context_select];
+        state.row_log = row_log[context_select];
+        state.joins = joins[context_select];
+        state.joined_row_log = joined_row_log[context_select];
+        state.joined_pivot_log = joined_pivot_log[context_select];
+        state.lower_infinite = lower_infinite[context_select];
+        state.queue_overflow = queue_overflow[context_select];
+        observed.push_back(state);
       end
 
       for (int c = 0; c < 2; c++) begin
         if (u_solver.g_lane[lane].u_lane.load_first && u_solver.g_lane[lane].u_lane.load_target == 1'(c)) begin
-          finished[c] = '0;
-          finished_twice[c] = 1'b0;
-          columns[c] = '0;
+          rows[c] = 0;
+          joins[c] = 0;
           lower_infinite[c] = 1'b0;
+          queue_overflow[c] = 1'b0;
         end else begin
-          if (u_solver.g_lane[lane].u_lane.column_done_q
-              && u_solver.g_lane[lane].u_lane.column_done_context_q == 1'(c)) begin
-            if (done_index >= COLUMNS || finished[c][done_index]) begin
-              finished_twice[c] = 1'b1;
-            end else begin
-              finished[c][done_index] = 1'b1;
-              columns[c][done_index] = u_solver.g_lane[lane].u_lane.column_done_present_q;
-              column_sum[c][done_index] = u_solver.g_lane[lane].u_lane.column_done_sum_q;
+          if (u_solver.g_lane[lane].u_lane.row_ready_q[c] && !row_ready_before[c]) begin
+            if (rows[c] < ROWS) begin
+              row_log[c][rows[c]] = u_solver.g_lane[lane].u_lane.row_log_q[c];
             end
+            rows[c]++;
+          end
+          if (joining[c]) begin
+            if (joins[c] < ROWS) begin
+              joined_row_log[c][joins[c]] = u_solver.g_lane[lane].u_lane.row_log_q[c];
+              joined_pivot_log[c][joins[c]] = u_solver.g_lane[lane].u_lane.pivot_log_q[c];
+            end
+            joins[c]++;
           end
           if (u_solver.g_lane[lane].u_lane.lower_infinite
               && u_solver.g_lane[lane].u_lane.writeback_context == 1'(c)) begin
             lower_infinite[c] = 1'b1;
           end
         end
+        row_ready_before[c] = u_solver.g_lane[lane].u_lane.row_ready_q[c];
+      end
+
+      // The job queue has room for the job in progress and one more, so an
+      // L written back while it holds two overflows it, even where the head
+      // would leave in the same cycle
+      if (rst_n && u_solver.g_lane[lane].u_lane.writeback_lower && u_solver.g_lane[lane].u_lane.job_count_q >= 2'd2) begin
+        queue_overflow[u_solver.g_lane[lane].u_lane.writeback_context] = 1'b1;
+      end
+      if (rst_n && u_solver.g_lane[lane].u_lane.job_count_q > 2'd2) begin
+        queue_overflow = 2'b11;
       end
     end
   end
-
-  longint cycle = 0;
-  int errors = 0;
-  int checked = 0;
-  int pivot_marks = 0;
-  int condition_marks = 0;
-  int bound_marks = 0;
-  int score_marks = 0;
-  int condition_edges = 0;
-  int infinite_lowers = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -325,15 +347,7 @@ module solver_tb;
             entry.invalid = load.expected_invalid;
             entry.last_row = load.last_row;
             entry.first_strip = load.first_strip;
-            entry.present = load.expected_present;
-            entry.sum = load.expected_sum;
-            entry.score_log = load.expected_score_log;
-            entry.causes = load.expected_causes;
-            entry.ratio_log = load.expected_ratio_log;
-            entry.column_log = load.expected_column_log;
-            entry.columns = load.expected_columns;
-            entry.column_sum = load.expected_column_sum;
-            entry.lower_infinite = load.expected_lower_infinite;
+            entry.load = load;
             expected.push_back(entry);
           end
         end else begin
@@ -357,19 +371,43 @@ module solver_tb;
       $display("solver_tb: %0d scores missing, first of load %0d", expected.size(), expected[0].number);
     end
     $display("solver_tb: LANES %0d, %0d loads, %0d scores checked, %0d passed, %0d failed",
-             LANES, loads.size(), checked, checked - errors, errors);
-    $display("solver_tb: marks checked: pivot %0d, conditioning %0d, error bound %0d, score %0d; %0d within two units of the conditioning limit, %0d with an infinite L",
-             pivot_marks, condition_marks, bound_marks, score_marks, condition_edges, infinite_lowers);
-    if (pivot_marks == 0 || condition_marks == 0 || bound_marks == 0 || score_marks == 0
-        || condition_edges == 0 || infinite_lowers == 0) begin
+             LANES, loads.size(), checked, checked - failed, failed);
+    $display("solver_tb: marks checked: pivot %0d, conditioning %0d, error bound %0d, score %0d, infinite L %0d",
+             pivot_marks, condition_marks, bound_marks, score_marks, infinite_lowers);
+    $display("solver_tb: conditioning edges checked: L' of 2^5 or more %0d, acc of 2^6 or more with L' in range %0d, acc update of 2^6 %0d, of 2^6 less one unit %0d, zero L %0d, L' in [2^4, 2^5) %0d, in [2^5, 2^6) %0d, trace within two units of the limit %0d",
+             reached[0], reached[1], reached[2], reached[3], reached[4], reached[5], reached[6], reached[7]);
+    if (pivot_marks == 0 || condition_marks == 0 || bound_marks == 0 || score_marks == 0 || infinite_lowers == 0) begin
       errors++;
-      $display("solver_tb: a mark or an edge of the conditioning test was never checked");
+      $display("solver_tb: a mark was never checked");
+    end
+    foreach (reached[feature]) begin
+      if (reached[feature] == 0) begin
+        errors++;
+        $display("solver_tb: an edge of the conditioning test was never checked");
+        break;
+      end
     end
     if (errors != 0 || checked == 0) begin
       $fatal(1, "solver_tb: FAILED");
     end
     $finish;
   end
+
+  // One line for each quantity of a load that differs from the model
+  function automatic void report(int number, string quantity, longint value, longint wanted);
+    errors++;
+    if (errors <= 40) begin
+      $display("solver_tb: load %0d at cycle %0d: %s %0d, expected %0d", number, cycle, quantity, value, wanted);
+    end
+  endfunction
+
+  function automatic longint signed16(logic [15:0] value);
+    return longint'($signed(value));
+  endfunction
+
+  function automatic longint signed17(logic [16:0] value);
+    return longint'($signed(value));
+  endfunction
 
   // results, checked bit for bit at their fixed latency
   always @(negedge clk) begin
@@ -379,78 +417,92 @@ module solver_tb;
         $display("solver_tb: cycle %0d: score %08h without a load", cycle, result_score);
       end else begin
         expected_t entry;
-        bound_t bound;
-        logic pivots_pass;
-        logic sums_differ;
-        logic lower_differs;
-        int margin;
+        load_t load;
+        state_t state;
+        int first_errors;
         entry = expected.pop_front();
+        load = entry.load;
         checked++;
-        bound.present = 1'bx;
-        bound.sum = 'x;
-        bound.score_log = 'x;
-        bound.finished = '0;
-        bound.finished_twice = 1'b1;
-        bound.lower_infinite = 1'bx;
-        if (observed.size() != 0) begin
-          bound = observed.pop_front();
-        end
+        first_errors = errors;
+        if (observed.size() == 0) begin
+          report(entry.number, "lane states observed", 0, 1);
+        end else begin
+          state = observed.pop_front();
 
-        // The model's conditioning sums are defined where every pivot passed
-        pivots_pass = !entry.causes[0];
-        sums_differ = bound.ratio_log !== entry.ratio_log || bound.column_log !== entry.column_log
-                      || bound.finished !== '1 || bound.finished_twice !== 1'b0 || bound.columns !== entry.columns;
-        for (int j = 0; j < COLUMNS; j++) begin
-          sums_differ |= entry.columns[j] && bound.column_sum[j] !== entry.column_sum[j];
-        end
-        lower_differs = bound.lower_infinite !== entry.lower_infinite;
-
-        margin = int'($signed(entry.ratio_log)) + int'(entry.column_log) - CONDITION_LIMIT;
-        pivot_marks += int'(entry.causes[0]);
-        condition_marks += int'(entry.causes[1]);
-        bound_marks += int'(entry.causes[2]);
-        score_marks += int'(entry.causes[3]);
-        condition_edges += int'(pivots_pass && margin >= -2 && margin <= 2);
-        infinite_lowers += int'(entry.lower_infinite);
-
-        if (bound.present !== entry.present || (entry.present && bound.sum !== entry.sum)
-            || bound.score_log !== entry.score_log) begin
-          errors++;
-          if (errors <= 20) begin
-            $display("solver_tb: load %0d at cycle %0d: sum %0d present %0d score log %0d, expected %0d %0d %0d",
-                     entry.number, cycle, bound.sum, bound.present, bound.score_log,
-                     entry.sum, entry.present, entry.score_log);
+          pivot_marks += int'(load.expected_causes[0]);
+          condition_marks += int'(load.expected_causes[1]);
+          bound_marks += int'(load.expected_causes[2]);
+          score_marks += int'(load.expected_causes[3]);
+          infinite_lowers += int'(load.expected_lower_infinite);
+          foreach (reached[feature]) begin
+            reached[feature] += int'(load.expected_features[feature]);
           end
-        end else if (pivots_pass && sums_differ) begin
-          errors++;
-          if (errors <= 20) begin
-            $display("solver_tb: load %0d at cycle %0d: ratio log %0d column log %0d columns with a term %b (finished %b, twice %0d), expected %0d %0d %b",
-                     entry.number, cycle, $signed(bound.ratio_log), bound.column_log, bound.columns,
-                     bound.finished, bound.finished_twice, $signed(entry.ratio_log), entry.column_log, entry.columns);
-            for (int j = 0; j < COLUMNS; j++) begin
-              if (entry.columns[j] && bound.column_sum[j] !== entry.column_sum[j]) begin
-                $display("solver_tb: load %0d: column %0d sum %0d, expected %0d",
-                         entry.number, j, $signed(bound.column_sum[j]), $signed(entry.column_sum[j]));
-              end
+
+          // error-bound test
+          if (state.present !== load.expected_present) begin
+            report(entry.number, "error-bound sum present", state.present, load.expected_present);
+          end
+          if (load.expected_present && state.sum !== load.expected_sum) begin
+            report(entry.number, "error-bound sum", state.sum, load.expected_sum);
+          end
+          if (state.score_log !== load.expected_score_log) begin
+            report(entry.number, "score log", state.score_log, load.expected_score_log);
+          end
+
+          // conditioning test
+          if (state.trace_log !== load.expected_trace_log) begin
+            report(entry.number, "trace sum", signed16(state.trace_log), signed16(load.expected_trace_log));
+          end
+          if (state.overflow !== load.expected_overflow) begin
+            report(entry.number, "L' or acc out of range", state.overflow, load.expected_overflow);
+          end
+          for (int e = 0; e < ENTRIES; e++) begin
+            if (state.inverse[e] !== load.expected_inverse[e]) begin
+              report(entry.number, $sformatf("acc entry %0d", e), signed17(state.inverse[e]),
+                     signed17(load.expected_inverse[e]));
             end
           end
-        end else if (lower_differs) begin
-          errors++;
-          if (errors <= 20) begin
-            $display("solver_tb: load %0d at cycle %0d: infinite L %0d, expected %0d",
-                     entry.number, cycle, bound.lower_infinite, entry.lower_infinite);
+          if (state.rows != ROWS) begin
+            report(entry.number, "rows completed", state.rows, ROWS);
           end
-        end else if (result_score !== entry.score || result_invalid !== entry.invalid
+          if (state.joins != ROWS) begin
+            report(entry.number, "rows joined into the trace sum", state.joins, ROWS);
+          end
+          for (int k = 0; k < ROWS; k++) begin
+            if (k < state.rows && state.row_log[k] !== load.expected_row_log[k]) begin
+              report(entry.number, $sformatf("row %0d sum", k + 1), signed16(state.row_log[k]),
+                     signed16(load.expected_row_log[k]));
+            end
+            if (k < state.joins && state.joined_row_log[k] !== load.expected_row_log[k]) begin
+              report(entry.number, $sformatf("row %0d sum as it joins", k + 1), signed16(state.joined_row_log[k]),
+                     signed16(load.expected_row_log[k]));
+            end
+            if (k < state.joins && state.joined_pivot_log[k] !== load.expected_pivot_log[k]) begin
+              report(entry.number, $sformatf("row %0d pivot log as it joins", k + 1),
+                     signed16(state.joined_pivot_log[k]), signed16(load.expected_pivot_log[k]));
+            end
+          end
+          if (state.queue_overflow !== 1'b0) begin
+            report(entry.number, "L written back onto a full job queue", 1, 0);
+          end
+          if (state.lower_infinite !== load.expected_lower_infinite) begin
+            report(entry.number, "infinite L", state.lower_infinite, load.expected_lower_infinite);
+          end
+        end
+
+        // the score port
+        if (result_score !== entry.score || result_invalid !== entry.invalid
             || result_last_row !== entry.last_row || result_first_strip !== entry.first_strip
             || cycle != entry.due) begin
           errors++;
-          if (errors <= 20) begin
+          if (errors <= 40) begin
             $display("solver_tb: load %0d at cycle %0d (due %0d): score %08h invalid %0d side %0d%0d, expected %08h %0d side %0d%0d",
                      entry.number, cycle, entry.due, result_score, result_invalid,
                      result_last_row, result_first_strip,
                      entry.score, entry.invalid, entry.last_row, entry.first_strip);
           end
         end
+        failed += int'(errors != first_errors);
       end
     end else if (rst_n && result_valid !== 1'b0) begin
       errors++;
