@@ -424,7 +424,7 @@ module rxd_lane
     1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1
   };
   localparam logic [14:0] NORM_LIMIT = 15'd8480;
-  localparam logic signed [15:0] CONDITION_LIMIT = 16'sd445;
+  localparam logic signed [15:0] CONDITION_LIMIT = 16'sd425;
 
   // diagonal entries of the write-back's term, pivot or L
 
@@ -554,11 +554,39 @@ module rxd_lane
     return 4'((6'(row) * (6'(row) - 6'd1)) >> 1) + 4'(column);
   endfunction
 
+  // Register of entry e of a context. The two contexts share every entry
+  // but acc[4][0] (entry 6) and acc[5][0] (entry 10), whose second copies
+  // are registers 15 and 16: the next pixel's L of column 0 set those while
+  // this pixel's L[5][4] still reads and updates them, and its first L of
+  // column 1 come after this pixel's last update.
+  function automatic logic [4:0] inverse_register(input logic context_index, input logic [3:0] entry);
+    if (context_index && entry == 4'd6) begin
+      return 5'd15;
+    end
+    if (context_index && entry == 4'd10) begin
+      return 5'd16;
+    end
+    return 5'(entry);
+  endfunction
+
+  // The diagonal entry i of a context, for i = 0 to 5
+  function automatic logic [12:0] diagonal_entry(input logic [1:0][5:0][12:0] entries,
+                                                input logic context_index, input logic [2:0] index);
+    logic [12:0] entry;
+    entry = '0;
+    for (int i = 0; i < 6; i++) begin
+      if (index == 3'(i)) begin
+        entry = entries[context_index][i];
+      end
+    end
+    return entry;
+  endfunction
+
   // An infinite or NaN L marks the score
   logic lower_infinite;
   assign lower_infinite = writeback_lower && fma_result[30:23] == 8'hFF;
 
-  // Each written-back L[k][j] is scaled by 2^(e[j] - e[k]) into L' with 17
+  // Each written-back L[k][j] is scaled by 2^(e[j] - e[k]) into L' with 14
   // fraction bits, its magnitude truncated. A zero exponent field reads as
   // zero; at 2^5 or more the value is zero and the context's overflow is set.
   logic [2:0] lower_row_q;
@@ -566,8 +594,8 @@ module rxd_lane
   logic signed [10:0] lower_power;
   logic [10:0] lower_right;
   logic lower_wide;
-  logic [21:0] lower_magnitude;
-  logic signed [22:0] lower_value;
+  logic [18:0] lower_magnitude;
+  logic signed [19:0] lower_value;
 
   always_ff @(posedge clk) begin
     if (lower_q[LATENCY-2]) begin
@@ -578,15 +606,15 @@ module rxd_lane
 
   assign lower_power = $signed({3'd0, fma_result[30:23]}) - 11'sd127 + 11'(lower_shift_q);
   assign lower_wide = fma_result[30:23] != 8'd0 && lower_power >= 11'sd5;
-  assign lower_right = 11'(11'sd6 - lower_power);
+  assign lower_right = 11'(11'sd9 - lower_power);
   assign lower_magnitude = fma_result[30:23] == 8'd0 || lower_wide || lower_right >= 11'd24 ? '0
-                           : 22'({1'b1, fma_result[22:0]} >> lower_right[4:0]);
+                           : 19'({1'b1, fma_result[22:0]} >> lower_right[4:0]);
   assign lower_value = fma_result[31] ? -$signed({1'b0, lower_magnitude}) : $signed({1'b0, lower_magnitude});
 
   // Jobs, one an L, in write-back order. For L[k][j], steps i = 0 to j - 1
   // take floor(L'[k][j] * acc[j][i]) from acc[k][i], and step j sets
-  // acc[k][j] to L'[k][j] with 10 fraction bits (magnitude truncated). acc
-  // is minus the inverse of the scaled unit lower factor, with 10 fraction
+  // acc[k][j] to L'[k][j] with 7 fraction bits (magnitude truncated). acc
+  // is minus the inverse of the scaled unit lower factor, with 7 fraction
   // bits, and any value of 2^6 or more in magnitude sets the overflow. The
   // schedule writes back every L of a column before the next column, so the
   // rows that a job reads are complete. Two jobs can wait: the head and one.
@@ -594,7 +622,7 @@ module rxd_lane
     logic context_index;
     logic [2:0] row;
     logic [2:0] column;
-    logic signed [22:0] value;
+    logic signed [19:0] value;
   } job_t;
 
   job_t [1:0] job_q;
@@ -625,8 +653,23 @@ module rxd_lane
     end
   end
 
-  // inverse entries, each behind its own clock gate
-  logic signed [16:0] inverse_q [2][15];
+  // inverse registers, each behind its own clock gate
+  localparam int INVERSE_REGISTERS = 17;
+  logic signed [13:0] inverse_q [INVERSE_REGISTERS];
+  logic [4:0] operand_register;
+  logic signed [13:0] operand_inverse;
+
+  // The operand acc[j][i] of step i < j; the setting step reads none
+  assign operand_register = inverse_register(job_q[0].context_index, inverse_entry(job_q[0].column, job_step_q));
+
+  always_comb begin
+    operand_inverse = '0;
+    for (int r = 0; r < INVERSE_REGISTERS; r++) begin
+      if (operand_register == 5'(r)) begin
+        operand_inverse = inverse_q[r];
+      end
+    end
+  end
 
   // step stage: the step's acc[j][i] and the job's L'
   logic step_valid_q;
@@ -635,8 +678,8 @@ module rxd_lane
   logic [2:0] step_index_q;
   logic step_set_q;
   logic step_last_q;
-  logic signed [22:0] step_lower_q;
-  logic signed [16:0] step_inverse_q;
+  logic signed [19:0] step_lower_q;
+  logic signed [13:0] step_inverse_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -654,25 +697,25 @@ module rxd_lane
       step_set_q <= job_pop;
       step_last_q <= job_q[0].row == job_q[0].column + 3'd1;
       step_lower_q <= job_q[0].value;
-      step_inverse_q <= inverse_q[job_q[0].context_index][inverse_entry(job_q[0].column, job_step_q)];
+      step_inverse_q <= operand_inverse;
     end
   end
 
-  // product stage: the product floored to 10 fraction bits, or the value set
-  logic signed [39:0] product;
-  logic [21:0] set_magnitude;
-  logic signed [22:0] set_value;
+  // product stage: the product floored to 7 fraction bits, or the value set
+  logic signed [33:0] product;
+  logic [11:0] set_magnitude;
+  logic signed [19:0] set_value;
   logic product_valid_q;
   logic product_context_q;
   logic [2:0] product_row_q;
   logic [2:0] product_index_q;
   logic product_set_q;
   logic product_last_q;
-  logic signed [22:0] product_q;
+  logic signed [19:0] product_q;
 
   assign product = step_lower_q * step_inverse_q;
-  assign set_magnitude = 22'((step_lower_q[22] ? -step_lower_q : step_lower_q) >> 7);
-  assign set_value = step_lower_q[22] ? -$signed({1'b0, set_magnitude}) : $signed({1'b0, set_magnitude});
+  assign set_magnitude = 12'((step_lower_q[19] ? -step_lower_q : step_lower_q) >> 7);
+  assign set_value = step_lower_q[19] ? -20'($signed({1'b0, set_magnitude})) : 20'($signed({1'b0, set_magnitude}));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -689,39 +732,46 @@ module rxd_lane
       product_index_q <= step_index_q;
       product_set_q <= step_set_q;
       product_last_q <= step_last_q;
-      product_q <= step_set_q ? set_value : 23'(product >>> 17);
+      product_q <= step_set_q ? set_value : 20'(product >>> 14);
     end
   end
 
   // update stage: acc[k][i] less the product, or the value set
-  logic signed [16:0] update_target;
-  logic signed [23:0] update;
+  logic signed [13:0] update_target;
+  logic signed [21:0] update;
   logic update_wide;
-  logic [3:0] update_entry;
+  logic [4:0] update_register;
 
-  assign update_entry = inverse_entry(product_row_q, product_index_q);
-  assign update_target = inverse_q[product_context_q][update_entry];
-  assign update = product_set_q ? 24'(product_q) : 24'(update_target) - 24'(product_q);
-  assign update_wide = update >= 24'sh010000 || update <= -24'sh010000;
+  assign update_register = inverse_register(product_context_q, inverse_entry(product_row_q, product_index_q));
 
-  for (genvar c = 0; c < 2; c++) begin : g_inverse_context
-    for (genvar e = 0; e < 15; e++) begin : g_inverse
-      logic inverse_clock;
-      logic signed [16:0] entry_q;
-
-      rxd_clock_gate u_clock_gate (
-        .clk         (clk),
-        .enable      (product_valid_q && product_context_q == 1'(c) && update_entry == 4'(e)),
-        .test_enable (scan_en),
-        .gated_clk   (inverse_clock)
-      );
-
-      always_ff @(posedge inverse_clock) begin
-        entry_q <= update[16:0];
+  always_comb begin
+    update_target = '0;
+    for (int r = 0; r < INVERSE_REGISTERS; r++) begin
+      if (update_register == 5'(r)) begin
+        update_target = inverse_q[r];
       end
-
-      assign inverse_q[c][e] = entry_q;
     end
+  end
+
+  assign update = product_set_q ? 22'(product_q) : 22'(update_target) - 22'(product_q);
+  assign update_wide = update >= 22'sh002000 || update <= -22'sh002000;
+
+  for (genvar r = 0; r < INVERSE_REGISTERS; r++) begin : g_inverse
+    logic inverse_clock;
+    logic signed [13:0] entry_q;
+
+    rxd_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (product_valid_q && update_register == 5'(r)),
+      .test_enable (scan_en),
+      .gated_clk   (inverse_clock)
+    );
+
+    always_ff @(posedge inverse_clock) begin
+      entry_q <= update[13:0];
+    end
+
+    assign inverse_q[r] = entry_q;
   end
 
   // The entries of row k are final as the job of L[k][k-1] takes them; each
@@ -731,7 +781,7 @@ module rxd_lane
   logic [2:0] term_row_q;
   logic [2:0] term_index_q;
   logic term_last_q;
-  logic signed [16:0] term_inverse_q;
+  logic signed [13:0] term_inverse_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -747,59 +797,66 @@ module rxd_lane
       term_row_q <= product_row_q;
       term_index_q <= product_index_q;
       term_last_q <= product_set_q;
-      term_inverse_q <= update[16:0];
+      term_inverse_q <= update[13:0];
     end
   end
 
-  // 32 * log2 of the entry's magnitude (2^-10 units), rounded up from the
-  // five bits below its leading one
-  logic [16:0] term_magnitude;
-  logic [4:0] term_top;
-  logic [21:0] term_shifted;
-  logic signed [15:0] term_log;
-  logic signed [15:0] term_units;
+  // 32 * log2 of the entry's magnitude (2^-7 units), rounded up from the
+  // five bits below its leading one: the leading one and those bits in one
+  // stage, the term in the next
+  logic [13:0] term_magnitude;
+  logic [3:0] term_top;
+  logic [18:0] term_shifted;
 
-  assign term_magnitude = 17'(term_inverse_q[16] ? -term_inverse_q : term_inverse_q);
+  assign term_magnitude = 14'(term_inverse_q[13] ? -term_inverse_q : term_inverse_q);
 
   always_comb begin
     term_top = '0;
-    for (int b = 0; b < 17; b++) begin
+    for (int b = 0; b < 14; b++) begin
       if (term_magnitude[b]) begin
-        term_top = 5'(b);
+        term_top = 4'(b);
       end
     end
   end
 
   assign term_shifted = {term_magnitude, 5'd0} >> term_top;
-  assign term_log = (($signed({11'd0, term_top}) - 16'sd10) <<< 5) + 16'(LOG_UP[term_shifted[4:0]]);
-  assign term_units = 16'(term_log <<< 1) + weight_log(diagonal_q[term_context_q][term_index_q]);
 
-  logic sum_valid_q;
-  logic sum_context_q;
-  logic [2:0] sum_row_q;
-  logic sum_first_q;
-  logic sum_last_q;
-  logic sum_present_q;
-  logic signed [15:0] sum_units_q;
+  logic log_valid_q;
+  logic log_context_q;
+  logic [2:0] log_row_q;
+  logic [2:0] log_index_q;
+  logic log_last_q;
+  logic log_present_q;
+  logic [3:0] log_top_q;
+  logic [4:0] log_below_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_valid_q <= 1'b0;
+      log_valid_q <= 1'b0;
     end else begin
-      sum_valid_q <= term_valid_q;
+      log_valid_q <= term_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (term_valid_q) begin
-      sum_context_q <= term_context_q;
-      sum_row_q <= term_row_q;
-      sum_first_q <= term_index_q == 3'd0;
-      sum_last_q <= term_last_q;
-      sum_present_q <= term_magnitude != '0;
-      sum_units_q <= term_units;
+      log_context_q <= term_context_q;
+      log_row_q <= term_row_q;
+      log_index_q <= term_index_q;
+      log_last_q <= term_last_q;
+      log_present_q <= term_magnitude != '0;
+      log_top_q <= term_top;
+      log_below_q <= term_shifted[4:0];
     end
   end
+
+  // The term X[k][i]^2 * w[i] in logs, log-added into the row sum in the
+  // same cycle
+  logic signed [15:0] term_log;
+  logic signed [15:0] term_units;
+
+  assign term_log = (($signed({12'd0, log_top_q}) - 16'sd7) <<< 5) + 16'(LOG_UP[log_below_q]);
+  assign term_units = 16'(term_log <<< 1) + weight_log(diagonal_entry(diagonal_q, log_context_q, log_index_q));
 
   // Row sum of the context: it starts at w[k] with the row's first entry and
   // log-adds each nonzero entry's term in order of i. The trace sum starts
@@ -815,8 +872,9 @@ module rxd_lane
   logic [1:0][15:0] pivot_log_q;
   logic [1:0][15:0] trace_log_q;
 
-  assign row_base = sum_first_q ? weight_log(diagonal_q[sum_context_q][sum_row_q]) : row_log_q[sum_context_q];
-  assign row_next = sum_present_q ? log_add(row_base, sum_units_q) : row_base;
+  assign row_base = log_index_q == 3'd0 ? weight_log(diagonal_entry(diagonal_q, log_context_q, log_row_q))
+                    : row_log_q[log_context_q];
+  assign row_next = log_present_q ? log_add(row_base, term_units) : row_base;
   assign captured_log = 16'($signed({8'd0, fma_result[30:23], LOG_DOWN[fma_result[22:18]]})) - 16'sd4064
                         - 16'(64 * 16'(pivot_half_q));
 
@@ -828,7 +886,7 @@ module rxd_lane
     assign joining = row_ready_q[c] && pivot_ready_q[c];
 
     always_ff @(posedge clk) begin
-      if (sum_valid_q && sum_context_q == 1'(c)) begin
+      if (log_valid_q && log_context_q == 1'(c)) begin
         row_log_q[c] <= row_next;
       end
       if (writeback_capture && writeback_context == 1'(c)) begin
@@ -851,7 +909,7 @@ module rxd_lane
           row_ready_q[c] <= 1'b0;
           pivot_ready_q[c] <= 1'b0;
         end else begin
-          if (sum_valid_q && sum_last_q && sum_context_q == 1'(c)) begin
+          if (log_valid_q && log_last_q && log_context_q == 1'(c)) begin
             row_ready_q[c] <= 1'b1;
           end
           if (writeback_capture && writeback_context == 1'(c)) begin
