@@ -13,7 +13,7 @@ features a bit for each edge of the conditioning test that the load reaches
 (the FEATURES bits below). lower_infinite is 1 where an L has an exponent
 field of 255. overflow, trace_log, the row logs and the scaled pivots' logs
 (16 bits each) are the conditioning test's, and acc e = k * (k - 1) / 2 + i
-is acc[k][i] = -X[k][i] in 17 bits."""
+is acc[k][i] = -X[k][i] in 14 bits."""
 
 import argparse
 import math
@@ -490,7 +490,9 @@ LOWER_ZERO = 16
 LOWER_TOP_ORDER = 32
 LOWER_FIRST_WIDE_ORDER = 64
 CONDITION_EDGE = 128
-FEATURES = 8
+LOWER_LEAST_ORDER = 256
+LOWER_BELOW_LEAST = 512
+FEATURES = 10
 
 
 def features_of(words, answer):
@@ -505,6 +507,8 @@ def features_of(words, answer):
     features |= LOWER_ZERO if any(fp32.exponent_of(lower) == 0 for row in answer.lower for lower in row) else 0
     features |= LOWER_TOP_ORDER if solver.LOWER_RANGE - 1 in powers else 0
     features |= LOWER_FIRST_WIDE_ORDER if solver.LOWER_RANGE in powers else 0
+    features |= LOWER_LEAST_ORDER if -solver.LOWER_FRACTION in powers else 0
+    features |= LOWER_BELOW_LEAST if any(power < -solver.LOWER_FRACTION for power in powers) else 0
     edge = condition_margin(answer)
     features |= CONDITION_EDGE if not answer.pivot_bad and -2 <= edge <= 2 else 0
     return features
@@ -665,16 +669,18 @@ def inverse_range_loads():
     L'[3][2] = 8 takes acc[3][0] to +2^6 and acc[3][1] to -2^6 (and the
     other way round for -8). The pivots d[1] = d[2] = 2^-6 keep every
     diagonal entry in [1, 4), so each L' is its L word. L'[3][0] and L'[3][1]
-    of one unit (2^-10) move both entries one or two units inside the range.
+    of one unit of acc (2^-7) move both entries one or two units inside the
+    range.
     """
     loads = []
+    unit = Fraction(1, 2 ** solver.INVERSE_FRACTION)
     pivots = [Fraction(1), Fraction(1, 64), Fraction(1, 64), Fraction(1), Fraction(1), Fraction(1)]
     for sign in (1, -1):
         for inside in (False, True):
             lower = {(1, 0): 1, (2, 1): 8, (3, 2): 8 * sign}
             if inside:
-                lower[(3, 0)] = Fraction(-sign, 1024)
-                lower[(3, 1)] = Fraction(sign, 1024)
+                lower[(3, 0)] = -sign * unit
+                lower[(3, 1)] = sign * unit
             words = exact_factor_words(lower, pivots, {3: 2}) + [ONE] * 6
             answer = solver.solve(words[:21], words[21:])
             features = features_of(words, answer)
@@ -685,30 +691,55 @@ def inverse_range_loads():
     return loads
 
 
-def lower_range_loads():
-    """L'[2][1] at 2^5 and at the largest word below, with every pivot positive.
+def lower_load(target):
+    """A load whose L[2][1] is the word target, with every pivot positive.
 
-    With d[1] = 2^-9 and L[2][1] about 32, A[2][2] is about 3, so both
-    diagonal entries are in [1, 4) and L' is the L word itself. A[2][1] is
-    moved an ulp at a time until the lane's L[2][1] is each word.
+    With d[1] = 2^-9 and A[2][2] about 3, both diagonal entries are in [1, 4)
+    and L' is the L word itself. A[2][1] is moved an ulp at a time until the
+    lane's L[2][1] is the word.
+    """
+    pivots = [Fraction(1), Fraction(1, 512), Fraction(1), Fraction(1), Fraction(1), Fraction(1)]
+    value = fp32.to_fraction(target)
+    words = exact_factor_words({(1, 0): 1, (2, 1): value}, pivots, {2: 3}) + [ONE] * 6
+    position = solver.lower_index(2, 1)
+    centre = words[position]
+    for step in sorted(range(-8, 9), key=abs):
+        words[position] = centre + step
+        answer = solver.solve(words[:21], words[21:])
+        if answer.lower[2][1] == target:
+            return words, answer
+    sys.exit("gen_vectors: no A[2][1] gives L[2][1] = %08x in the model" % target)
+
+
+def lower_range_loads():
+    """L'[2][1] at 2^5 and at the largest word below, on both signs."""
+    loads = []
+    top = 127 + solver.LOWER_RANGE
+    for target in (word(0, top, 0), word(0, top - 1, 0x7FFFFF), word(1, top, 0), word(1, top - 1, 0x7FFFFF)):
+        words, answer = lower_load(target)
+        if answer.pivot_bad or answer.overflow != (fp32.exponent_of(target) == top):
+            sys.exit("gen_vectors: an L' range load misses the edge of 2^5 in the model")
+        loads.append(words)
+    return loads
+
+
+def lower_least_loads():
+    """L'[2][1] at the least unit of L' (2^-14), at the largest word below it and just below 2^-22, on both signs.
+
+    L' keeps one unit of the least word of its lowest binary order and reads
+    the word below as zero. Below 2^-22 the shift of the mantissa passes 31,
+    and the word's low bits are all ones. A negative L' of one unit takes
+    floor(-2^-14 * acc[1][0]) = -2^-7 from acc[2][0].
     """
     loads = []
-    pivots = [Fraction(1), Fraction(1, 512), Fraction(1), Fraction(1), Fraction(1), Fraction(1)]
-    for target in (word(0, 132, 0), word(0, 131, 0x7FFFFF), word(1, 132, 0), word(1, 131, 0x7FFFFF)):
-        value = fp32.to_fraction(target)
-        words = exact_factor_words({(1, 0): 1, (2, 1): value}, pivots, {2: 3}) + [ONE] * 6
-        position = solver.lower_index(2, 1)
-        centre = words[position]
-        for step in sorted(range(-8, 9), key=abs):
-            words[position] = centre + step
-            answer = solver.solve(words[:21], words[21:])
-            if answer.lower[2][1] == target:
-                break
-        else:
-            sys.exit("gen_vectors: no A[2][1] gives L[2][1] = %08x in the model" % target)
-        if answer.pivot_bad or answer.overflow != (fp32.exponent_of(target) == 132):
-            sys.exit("gen_vectors: an L' range load misses the edge of 2^5 in the model")
-        loads.append(list(words))
+    least = 127 - solver.LOWER_FRACTION
+    for sign in (0, 1):
+        for target in (word(sign, least, 0), word(sign, least - 1, 0x7FFFFF), word(sign, least - 9, 0x7FFFFF)):
+            words, answer = lower_load(target)
+            wanted = LOWER_LEAST_ORDER if fp32.exponent_of(target) == least else LOWER_BELOW_LEAST
+            if answer.pivot_bad or answer.overflow or not features_of(words, answer) & wanted:
+                sys.exit("gen_vectors: an L' load misses the least unit of L' in the model")
+            loads.append(words)
     return loads
 
 
@@ -920,7 +951,7 @@ def write_solver(path, rng, count):
         add(words)
 
     # directed: the conditioning test's fixed-point ranges, zero and infinite L words, a tiny scaled pivot
-    for words in inverse_range_loads() + lower_range_loads() + chain_family_loads(3):
+    for words in inverse_range_loads() + lower_range_loads() + lower_least_loads() + chain_family_loads(3):
         add(words)
     for words in zero_lower_loads(rng) + [shifted_zero_lower_load()] + infinite_lower_loads():
         add(words)
@@ -995,11 +1026,12 @@ def write_solver(path, rng, count):
             fields += ["%08x" % result, "%x" % invalid]
             fields += ["%x" % present, "%04x" % (answer.norm_log if present else 0)]
             fields += ["%04x" % solver.log_down(result)]
-            fields += ["%x" % causes, "%02x" % features, "%x" % lower_infinite_of(answer)]
+            fields += ["%x" % causes, "%03x" % features, "%x" % lower_infinite_of(answer)]
             fields += ["%x" % answer.overflow, "%04x" % (answer.trace_log & 0xFFFF)]
             fields += ["%04x" % (total & 0xFFFF) for total in answer.row_logs]
             fields += ["%04x" % (solver.pivot_log(answer.pivots[k], diagonal[k]) & 0xFFFF) for k in range(1, 6)]
-            fields += ["%05x" % (-answer.inverse[k][i] & 0x1FFFF) for k in range(1, 6) for i in range(k)]
+            fields += ["%04x" % (-answer.inverse[k][i] & ((1 << solver.INVERSE_BITS) - 1))
+                       for k in range(1, 6) for i in range(k)]
             stream.write(" ".join(fields) + "\n")
     if 0 in alone:
         sys.exit("gen_vectors: a mark never occurs alone (pivot, conditioning, bound, score): %s" % alone)

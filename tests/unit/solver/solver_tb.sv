@@ -8,7 +8,7 @@ module solver_tb;
   localparam int LOAD_CYCLES = rxd_pkg::LOAD_CYCLES;
   localparam int ROWS = 5;
   localparam int ENTRIES = 15;
-  localparam int FEATURES = 8;
+  localparam int FEATURES = 10;
 
   // A frame starts three cycles after the last load cycle, behind the
   // solver's load register and the lane's, and the score leaves the solver
@@ -87,7 +87,7 @@ module solver_tb;
     logic [15:0] expected_trace_log;
     logic [15:0] expected_row_log [ROWS];
     logic [15:0] expected_pivot_log [ROWS];
-    logic [16:0] expected_inverse [ENTRIES];
+    logic [13:0] expected_inverse [ENTRIES];
   } load_t;
 
   load_t loads [$];
@@ -151,8 +151,13 @@ module solver_tb;
 
   // The lane's state of each finished pixel at the score's write-back, one
   // cycle ahead of the result: the error-bound sum and the score's log, and
-  // the conditioning test's trace sum, overflow and inverse entries. Each
-  // row sum is taken as its row completes and again where it joins the
+  // the conditioning test's trace sum and overflow. The two contexts share
+  // most inverse registers, and the next pixel overwrites them long before
+  // this pixel's score, so each entry of acc is read from the register that
+  // the update stage wrote, in the cycle after each write; the last of its
+  // k - i writes (acc[k][i]) gives its final value. Every operand that a
+  // step reads must be such a final value of its own pixel, still in place.
+  // Each row sum is taken as its row completes and again where it joins the
   // trace sum, with the pivot's log that it joins with. Rows are counted in
   // the order in which they complete, which is row order.
   typedef struct {
@@ -161,7 +166,11 @@ module solver_tb;
     logic [12:0] score_log;
     logic [15:0] trace_log;
     logic overflow;
-    logic [16:0] inverse [ENTRIES];
+    logic [13:0] inverse [ENTRIES];
+    int inverse_writes [ENTRIES];
+    int stale_reads;
+    int outside_steps;
+    logic overlap;
     int rows;
     logic [15:0] row_log [ROWS];
     int joins;
@@ -173,7 +182,36 @@ module solver_tb;
 
   state_t observed [$];
 
+  // Position of acc[k][i] in row order, and the writes that it takes in a
+  // pixel: set by the job of L[k][i], then one update for each L[k][j], i < j < k
+  function automatic int entry_of(int row, int column);
+    return row * (row - 1) / 2 + column;
+  endfunction
+
+  function automatic int writes_of(int entry);
+    int row;
+    row = 1;
+    while (entry_of(row + 1, 0) <= entry) begin
+      row++;
+    end
+    return row - (entry - entry_of(row, 0));
+  endfunction
+
+  // Scores whose L[5][4] job read acc[4][0] and updated acc[5][0] after the
+  // next pixel, in the other context, had set its own acc[4][0] and acc[5][0]
+  int shared_overlaps = 0;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_observe
+    logic [13:0] inverse [2][ENTRIES];
+    int inverse_writes [2][ENTRIES];
+    logic write_pending;
+    logic write_context;
+    int write_entry;
+    logic [4:0] write_register;
+    longint set_cycle [2][ENTRIES];
+    logic overlap [2];
+    int stale_reads [2];
+    int outside_steps [2];
     int rows [2];
     logic [15:0] row_log [2][ROWS];
     int joins [2];
@@ -197,9 +235,11 @@ module solver_tb;
         state.score_log = u_solver.g_lane[lane].u_lane.score_log;
         state.trace_log = u_solver.g_lane[lane].u_lane.trace_log_q[context_select];
         state.overflow = u_solver.g_lane[lane].u_lane.inverse_wide_q[context_select];
-        for (int e = 0; e < ENTRIES; e++) begin
-          state.inverse[e] = u_solver.g_lane[lane].u_lane.inverse_q[context_select][e];
-        end
+        state.inverse = inverse[context_select];
+        state.inverse_writes = inverse_writes[context_select];
+        state.overlap = overlap[context_select];
+        state.stale_reads = stale_reads[context_select];
+        state.outside_steps = outside_steps[context_select];
         state.rows = rows[context_select];
         state.row_log = row_log[context_select];
         state.joins = joins[context_select];
@@ -210,12 +250,71 @@ module solver_tb;
         observed.push_back(state);
       end
 
+      // The register that the update stage wrote in the last cycle
+      if (write_pending) begin
+        inverse[write_context][write_entry] = u_solver.g_lane[lane].u_lane.inverse_q[write_register];
+      end
+      write_pending = 1'b0;
+      if (rst_n && u_solver.g_lane[lane].u_lane.product_valid_q) begin
+        int row;
+        int index;
+        row = u_solver.g_lane[lane].u_lane.product_row_q;
+        index = u_solver.g_lane[lane].u_lane.product_index_q;
+        write_pending = 1'b1;
+        write_context = u_solver.g_lane[lane].u_lane.product_context_q;
+        write_entry = entry_of(row, index);
+        write_register = u_solver.g_lane[lane].u_lane.update_register;
+        if (row >= 1 && row <= ROWS && index < row) begin
+          inverse_writes[write_context][write_entry]++;
+          if (u_solver.g_lane[lane].u_lane.product_set_q) begin
+            set_cycle[write_context][write_entry] = cycle;
+          end
+
+          // acc[5][0] takes its last update from L[5][4], whose step 0 reads acc[4][0]
+          if (write_entry == entry_of(5, 0) && inverse_writes[write_context][write_entry] == writes_of(write_entry)
+              && set_cycle[!write_context][entry_of(4, 0)] > set_cycle[write_context][entry_of(5, 0)]
+              && set_cycle[!write_context][entry_of(5, 0)] > set_cycle[write_context][entry_of(5, 0)]) begin
+            overlap[write_context] = 1'b1;
+          end
+        end else begin
+          write_pending = 1'b0;
+          outside_steps[write_context]++;
+        end
+      end
+
+      // The operand acc[j][i] of a step of an L of column j
+      if (rst_n && u_solver.g_lane[lane].u_lane.job_valid && !u_solver.g_lane[lane].u_lane.job_pop) begin
+        int column;
+        int index;
+        int read_entry;
+        logic read_context;
+        column = u_solver.g_lane[lane].u_lane.job_q[0].column;
+        index = u_solver.g_lane[lane].u_lane.job_step_q;
+        read_context = u_solver.g_lane[lane].u_lane.job_q[0].context_index;
+        read_entry = entry_of(column, index);
+        if (column >= 1 && column < ROWS && index < column) begin
+          if (inverse_writes[read_context][read_entry] != writes_of(read_entry)
+              || u_solver.g_lane[lane].u_lane.operand_inverse !== inverse[read_context][read_entry]) begin
+            stale_reads[read_context]++;
+          end
+        end else begin
+          outside_steps[read_context]++;
+        end
+      end
+
       for (int c = 0; c < 2; c++) begin
         if (u_solver.g_lane[lane].u_lane.load_first && u_solver.g_lane[lane].u_lane.load_target == 1'(c)) begin
           rows[c] = 0;
           joins[c] = 0;
           lower_infinite[c] = 1'b0;
           queue_overflow[c] = 1'b0;
+          overlap[c] = 1'b0;
+          stale_reads[c] = 0;
+          outside_steps[c] = 0;
+          for (int e = 0; e < ENTRIES; e++) begin
+            inverse[c][e] = 'x;
+            inverse_writes[c][e] = 0;
+          end
         end else begin
           if (u_solver.g_lane[lane].u_lane.row_ready_q[c] && !row_ready_before[c]) begin
             if (rows[c] < ROWS) begin
@@ -374,8 +473,11 @@ module solver_tb;
              LANES, loads.size(), checked, checked - failed, failed);
     $display("solver_tb: marks checked: pivot %0d, conditioning %0d, error bound %0d, score %0d, infinite L %0d",
              pivot_marks, condition_marks, bound_marks, score_marks, infinite_lowers);
-    $display("solver_tb: conditioning edges checked: L' of 2^5 or more %0d, acc of 2^6 or more with L' in range %0d, acc update of 2^6 %0d, of 2^6 less one unit %0d, zero L %0d, L' in [2^4, 2^5) %0d, in [2^5, 2^6) %0d, trace within two units of the limit %0d",
-             reached[0], reached[1], reached[2], reached[3], reached[4], reached[5], reached[6], reached[7]);
+    $display("solver_tb: conditioning edges checked: L' of 2^5 or more %0d, acc of 2^6 or more with L' in range %0d, acc update of 2^6 %0d, of 2^6 less one unit %0d, zero L %0d, L' in [2^4, 2^5) %0d, in [2^5, 2^6) %0d, trace within two units of the limit %0d, L' in [2^-14, 2^-13) %0d, nonzero L below 2^-14 %0d",
+             reached[0], reached[1], reached[2], reached[3], reached[4], reached[5], reached[6], reached[7],
+             reached[8], reached[9]);
+    $display("solver_tb: scores whose L[5][4] job followed the next pixel's acc[4][0] and acc[5][0]: %0d",
+             shared_overlaps);
     if (pivot_marks == 0 || condition_marks == 0 || bound_marks == 0 || score_marks == 0 || infinite_lowers == 0) begin
       errors++;
       $display("solver_tb: a mark was never checked");
@@ -386,6 +488,10 @@ module solver_tb;
         $display("solver_tb: an edge of the conditioning test was never checked");
         break;
       end
+    end
+    if (shared_overlaps == 0) begin
+      errors++;
+      $display("solver_tb: no L[5][4] job ran after the next pixel's column 0");
     end
     if (errors != 0 || checked == 0) begin
       $fatal(1, "solver_tb: FAILED");
@@ -405,7 +511,7 @@ module solver_tb;
     return longint'($signed(value));
   endfunction
 
-  function automatic longint signed17(logic [16:0] value);
+  function automatic longint signed14(logic [13:0] value);
     return longint'($signed(value));
   endfunction
 
@@ -434,6 +540,7 @@ module solver_tb;
           bound_marks += int'(load.expected_causes[2]);
           score_marks += int'(load.expected_causes[3]);
           infinite_lowers += int'(load.expected_lower_infinite);
+          shared_overlaps += int'(state.overlap);
           foreach (reached[feature]) begin
             reached[feature] += int'(load.expected_features[feature]);
           end
@@ -456,10 +563,19 @@ module solver_tb;
           if (state.overflow !== load.expected_overflow) begin
             report(entry.number, "L' or acc out of range", state.overflow, load.expected_overflow);
           end
+          if (state.stale_reads != 0) begin
+            report(entry.number, "operands of acc not final or overwritten", state.stale_reads, 0);
+          end
+          if (state.outside_steps != 0) begin
+            report(entry.number, "steps that read or write outside acc", state.outside_steps, 0);
+          end
           for (int e = 0; e < ENTRIES; e++) begin
+            if (state.inverse_writes[e] != writes_of(e)) begin
+              report(entry.number, $sformatf("writes of acc entry %0d", e), state.inverse_writes[e], writes_of(e));
+            end
             if (state.inverse[e] !== load.expected_inverse[e]) begin
-              report(entry.number, $sformatf("acc entry %0d", e), signed17(state.inverse[e]),
-                     signed17(load.expected_inverse[e]));
+              report(entry.number, $sformatf("acc entry %0d", e), signed14(state.inverse[e]),
+                     signed14(load.expected_inverse[e]));
             end
           end
           if (state.rows != ROWS) begin
