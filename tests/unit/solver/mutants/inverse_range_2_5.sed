@@ -1,3 +1,3 @@
 # files: rxd_lane.sv
 # acc range limit at 2^5
-s/^  assign update_wide = update >= 24'sh010000 || update <= -24'sh010000;$/  assign update_wide = update >= 24'sh008000 || update <= -24'sh008000;/
+s/^  assign update_wide = update >= 22'sh002000 || update <= -22'sh002000;$/  assign update_wide = update >= 22'sh001000 || update <= -22'sh001000;/

@@ -1,0 +1,3 @@
+# files: rxd_lane.sv
+# Entry's log read with 6 fraction bits
+s/^  assign term_log = ((\$signed({12'd0, log_top_q}) - 16'sd7) <<< 5) + 16'(LOG_UP\[log_below_q\]);$/  assign term_log = (($signed({12'd0, log_top_q}) - 16'sd6) <<< 5) + 16'(LOG_UP[log_below_q]);/

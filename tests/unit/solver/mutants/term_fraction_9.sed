@@ -1,3 +1,0 @@
-# files: rxd_lane.sv
-# Entry's log read with 9 fraction bits
-s/^  assign term_log = ((\$signed({11'd0, term_top}) - 16'sd10) <<< 5) + 16'(LOG_UP\[term_shifted\[4:0\]\]);$/  assign term_log = (($signed({11'd0, term_top}) - 16'sd9) <<< 5) + 16'(LOG_UP[term_shifted[4:0]]);/
