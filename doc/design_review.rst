@@ -79,8 +79,8 @@ is part of *Tanana-RXD detector: specification*.
        cannot catch it.
      - Serious
      - A floor on each pivot was adopted first. The conditioning test of C1
-       replaced it. Here t[1] is about 1.7e7 and the test is 11.7 binary
-       orders over, so the score is invalid.
+       replaced it. Here t[1] is about 1.7e7 and the test's trace sum is
+       11.9 binary orders over, so the score is invalid.
      - singular, the model's own tests (exact rational arithmetic)
    * - R7
      - With a 0.4 ns lead of the SRAM clock, the data-in hold of 1.05 ns
@@ -177,26 +177,35 @@ is part of *Tanana-RXD detector: specification*.
        (0, 0, 500, 0, 0, 0) scores a valid 82.
      - Serious
      - The lane bounds the smallest eigenvalue of the correlation matrix
-       that the computed factors L * D * L' represent, from their own words:
-       the sum of the ratios t[j] = A[j][j] / d[j] times the product over the
-       columns of 1 + a[j]^2, with a[j]^2 the sum of L[i][j]^2 * A[j][j] /
-       A[i][i], must stay at or below 2^14 (the conditioning test). A bound
-       of 2^-14 leaves the background's own correlation matrix positive
-       definite after the factorization's rounding, and with the error-bound
-       test (m^2 at most 2^11 * s, m the sum of sqrt(A[j][j]) * abs(x[j]))
-       it keeps a valid score within 0.79 * 2^-8 of the exact value, with no
-       term left out as second order. Here the test is 23.8 binary orders
-       over and the error bound 15 bits over. Tests that read the pivots and
-       the solution as if they were A's missed chains whose weak direction
-       the rounding had lost: a ratio guard at 2^13 and the error-bound test
-       passed scores up to 97% wrong, and a bound on each ratio alone up to
-       35% (specification, section Marks).
-     - singular (this case, the near-singular, material-boundary, chain and
-       amplified-chain windows, and windows just inside and just outside each
-       test, all expecting the new rule's result), the model's own tests
-       against exact rational arithmetic (random, one weak direction, chain,
-       amplified-chain family and singular searches, and the test's bound
-       against the eigenvalues of the factors' own matrix)
+       that the computed factors L * D * L' represent, from their own words,
+       by the reciprocal of the trace of its inverse, which is never more
+       than a factor of 6 below it: it forms the inverse of the scaled unit
+       lower factor in fixed point (L' with 14 fraction bits, the inverse
+       with 7), sums its rows over the scaled pivots in logarithms rounded
+       upward, and counts the fixed-point residual, so that a trace sum
+       within 2^(425/32), with no value out of its range, puts the bound at
+       2^-14 or above (the conditioning test). A bound of 2^-14 leaves the
+       background's own correlation matrix positive definite after the
+       factorization's rounding, and with the error-bound test (m^2 at most
+       2^11 * s, m the sum of sqrt(A[j][j]) * abs(x[j])) it keeps a valid
+       score within 0.79 * 2^-8 of the exact value, with no term left out as
+       second order. Every background whose smallest correlation eigenvalue
+       is 2^-7.75 or more passes, 1.5 binary orders inside the limit. Here
+       L'[2][1] leaves its range, so the score is invalid. Tests that read
+       the pivots and the solution as if they were A's missed chains whose
+       weak direction the rounding had lost: a ratio guard at 2^13 and the
+       error-bound test passed scores up to 97% wrong, and a bound on each
+       ratio alone up to 35%. A product of one Schur step's worst case per
+       column, in place of the trace, withheld accurate scores across the
+       edge of two materials (specification, section Marks).
+     - singular (this case, the near-singular, material-boundary, edge,
+       chain and amplified-chain windows, and windows just inside and just
+       outside each test, all expecting the rule's result), the model's own
+       tests against exact rational arithmetic (random, one weak direction,
+       chain, amplified-chain family, two-material family and singular
+       searches, matrices drawn with a given spectrum, the fixed-point
+       residual, and the test's bound against the eigenvalues of the
+       factors' own matrix), the solver unit bench
    * - C2
      - A clk_core reset alone clears the write pointer while the read side
        still holds its own (at 20, say), so the read side offers stale words
