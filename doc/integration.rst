@@ -8,37 +8,38 @@ straps and TopMetal2 left free for the chip. These notes give what chip
 integration needs to place, power, clock, time and test it. What is seen at
 the ports is specified in *Tanana-RXD detector: interface*.
 
-Two revisions ship from one frozen base (section Revisions). Release 1.2.3
-laid both out again: the conditioning test made each lane 1,904 cells larger
-(17,051 cells against 15,147), the floorplan moves the middle column so that
-the four lane regions are filled alike, and the finished DEFs carry each
-net's wiring statements in an order in which a DEF reader joins them. The
-ports, the outline, the macros and every signal pin are release 1.1's
-(section Pins). Of the figures in these notes, only the following were
-measured again on the release 1.2.3 layouts: the sign-off figures named in
-this introduction and the base's power, the clock report of the base (``make
-clock-report``), the base's interface paths (``make interface-paths``), the
-base's views and their checks (``make views-check``: the timing models and
-abstract, the clock arrivals, the port budgets and the reset paths), the
-correlation of the base's parasitics with its whole sign-off run (``make
-views-rc-check``), the effect of the kit's resistance spread on the base's
-slack (``make rc-spread``) and the base's scan chains. Every other figure
-below is that of the release 1.2.2 layouts, written by ``make
-eco-views-check``, ``make eco-views-rc-check``, ``make eco-rc-spread``,
-``make eco-clock-report`` and ``make power-breakdown`` on those layouts, and
-was not measured again for release 1.2.3. The ECO revision's views of
-release 1.2.3 were not written or checked. The base revision's layout is the
-one in ``build/rxd``, and the ECO revision's is the one that the ECO stage
-built on it in ``build/eco/layout``. Where a figure is given once, it holds
-for both revisions.
+Two revisions ship from one frozen base (section Revisions). Release 1.2.4
+laid both out again: the conditioning test's fixed-point inverse made each
+lane 3,548 cells larger (20,599 cells against 17,051), the covariance former
+keeps its density while the lanes fill their regions to 0.75, and the
+placed design fills 71.0% of the core. The ports, the outline, the macros
+and every signal pin are release 1.1's (section Pins). Of the figures in
+these notes, only the following were measured again on the release 1.2.4
+layouts: the sign-off figures named in this introduction, the base's and
+the ECO revision's static drop and power totals, the base's power breakdown
+(``make power-breakdown``), the clock reports of both revisions (``make
+clock-report``, ``make eco-clock-report``), the base's clock arrivals from
+its views (``make views-check``, which also checked the timing models,
+abstract, port budgets and reset paths), the correlation of the base's
+parasitics with its whole sign-off run (``make views-rc-check``) and the
+effect of the kit's resistance spread on the base's slack (``make
+rc-spread``). Every other figure below is that of an earlier release's
+layouts, as its paragraph or table says, and was not measured again for
+release 1.2.4; in particular the tables of port budgets, views and
+interface paths give release 1.2.3's base and release 1.2.2's ECO revision.
+The ECO revision's views of release 1.2.4 were not written or checked. The
+base revision's layout is the one in ``build/rxd``, and the ECO revision's
+is the one that the ECO stage built on it in ``build/eco/layout``. Where a
+figure is given once, it holds for both revisions.
 
-The base revision of release 1.2.3 was signed off in a whole sign-off run of
+The base revision of release 1.2.4 was signed off in a whole sign-off run of
 its layout in the working build (``build/signoff/rxd``), with sign-off's
-``--record``: SIGNOFF PASS with 29 checks, setup slack +0.325 ns (func mode,
-slow corner) and hold slack +0.074 ns (fast corner). The ECO revision's whole
-run on the new base, in its patched copy with ``--record``, gave SIGNOFF PASS
-with 29 checks, frozen 12 of 12, setup +0.206 ns and hold +0.074 ns. Sign-off,
-synthesis, the layout and the views all take the kit's own cell Liberty.
+``--record``: SIGNOFF PASS with 29 checks, setup slack +0.227 ns (func mode,
+slow corner) and hold slack +0.078 ns (fast corner). The ECO revision's whole
+run on the new base, in a copy of its patched tree with ``--record``, gave
+SIGNOFF PASS with 30 checks, frozen 12 of 12, setup +0.206 ns and hold
++0.078 ns. Sign-off, synthesis, the layout and the views all take the kit's
+own cell Liberty.
 
 Views
 =====
@@ -50,10 +51,10 @@ layout must be finished first (``make finish`` for the base, ``make
 eco-layout`` for the ECO revision). The base's views land in
 ``build/rxd/views``, and the ECO revision's in ``build/eco/layout/views``
 with ``make views BUILD_DIR=build/eco/layout`` (``make eco-views-check``
-builds and checks them). None of them is committed. For release 1.2.3 the
+builds and checks them). None of them is committed. For release 1.2.4 the
 base's views were written and checked again on its new layout (``make
-views-check``), while the ECO revision's are still those of its release
-1.2.2 layout.
+views-check``, which passed), while the ECO revision's were checked last on
+its release 1.2.2 layout.
 
 .. list-table::
    :header-rows: 1
@@ -122,20 +123,20 @@ same timing on the nominal resistance:
 ==========================  ==================  ====================  ====================
 Slack                       Nominal resistance  0.83 times            1.17 times
 ==========================  ==================  ====================  ====================
-setup, slow (func)          +0.325 ns           +0.338 ns (+13.2 ps)  +0.310 ns (-14.2 ps)
-hold, slow (every mode)     +0.290 ns           +0.270 ns (-20.7 ps)  +0.298 ns (+7.8 ps)
-hold, fast (every mode)     +0.075 ns           +0.085 ns (+10.7 ps)  +0.056 ns (-18.7 ps)
+setup, slow (func)          +0.227 ns           +0.233 ns (+5.9 ps)   +0.218 ns (-9.3 ps)
+hold, slow (every mode)     +0.301 ns           +0.294 ns (-7.1 ps)   +0.309 ns (+7.5 ps)
+hold, fast (every mode)     +0.078 ns           +0.090 ns (+12.1 ps)  +0.061 ns (-16.8 ps)
 ==========================  ==================  ====================  ====================
 
 The nominal column equals sign-off's slacks to 1 ps. These are the base's
-figures of release 1.2.3 (``make rc-spread``,
+figures of release 1.2.4 (``make rc-spread``,
 ``reports/rc_spread/rc_spread.rpt``).
 No slack turns negative. In the base the largest loss of func setup is
-14.2 ps at slow when the resistance rises, which leaves +0.310 ns. The
-largest loss of hold is 20.7 ps at slow when the resistance falls, on
-+0.290 ns, and at fast it is 18.7 ps when the resistance rises, which
-leaves +0.056 ns (release 1.1: 16.3 ps of hold at either corner). Capture
-mode's setup at slow, with 16.76 ns to spare, loses 22.1 ps at 1.17 times.
+9.3 ps at slow when the resistance rises, which leaves +0.218 ns. The
+largest loss of hold is 7.1 ps at slow when the resistance falls, on
++0.301 ns, and at fast it is 16.8 ps when the resistance rises, which
+leaves +0.061 ns (release 1.1: 16.3 ps of hold at either corner). Capture
+mode's setup at slow, with 17.52 ns to spare, loses 48.2 ps at 1.17 times.
 The ECO revision's figures are those of its release 1.2.2 layout (``make
 eco-rc-spread``), which was not timed again. There its setup at slow was
 +0.132 ns on the nominal resistance and moved by +5.7 and -6.3 ps. Its hold
@@ -154,7 +155,7 @@ files. The total capacitance of each net must agree within 1% or 0.1 fF,
 with a mean difference of at most 0.2%, and the sum of its resistors within
 1% or 1 ohm. The block's func port timing on either file must agree within
 0.5% or 2 ps at every point of the slew and load grid of section Checks.
-The base's rows come from ``make views-rc-check`` on the release 1.2.3
+The base's rows come from ``make views-rc-check`` on the release 1.2.4
 layout, against the parasitics of its whole sign-off run in
 ``build/signoff/rxd``. The ECO revision's rows are those of the release
 1.2.2 layouts (``make eco-views-rc-check``), against that release's whole
@@ -164,9 +165,9 @@ sign-off run of the ECO revision.
 Revision  Corner             Nets     Capacitance per net,  Resistance per  Port timing,
                                       largest and mean      net, largest    largest
 ========  =================  =======  ====================  ==============  ============
-base      slow, max RC       153,659  0.001%, under 0.001%  under 0.001%    0.1 ps
-base      typical, nom RC    153,659  0.001%, under 0.001%  under 0.001%    0.0 ps
-base      fast, min RC       153,659  0.001%, under 0.001%  under 0.001%    0.1 ps
+base      slow, max RC       171,949  0.00%, 0.000%         0.00%           0.1 ps
+base      typical, nom RC    171,949  0.00%, 0.000%         0.00%           0.0 ps
+base      fast, min RC       171,949  0.00%, 0.000%         0.00%           0.1 ps
 ECO       slow, max RC       146,256  0.001%, under 0.001%  under 0.001%    0.1 ps
 ECO       typical, nom RC    146,256  0.001%, under 0.001%  under 0.001%    0.0 ps
 ECO       fast, min RC       146,256  0.001%, under 0.001%  under 0.001%    0.1 ps
@@ -233,48 +234,49 @@ join every strap from its TopMetal2 grid.
 Below the straps the block has Metal1 rails along the cell rows and Metal5
 straps over the macros only, 2.0 um wide at a 28 um pitch, which cross the
 macros' Metal4 supply pins. The block's own static drop from its TopMetal1
-pins is 0.098% on the worst rail in the release 1.2.3 base (0.188% on VDD
-and 0.093% on VSS in release 1.2.2's ECO revision; release 1.1: 0.07% on
-each), and its power at the typical corner on the testbench's sustained
-workload is 97.78 mW in the release 1.2.3 base and was 92.55 mW in release
-1.2.2's ECO revision (release 1.1.1: 128.85 and 129.04 mW), each from a
-whole sign-off run.
+pins is 0.090% on the worst rail in both revisions of release 1.2.4
+(release 1.1: 0.07% on each), and its power at the typical corner on the
+testbench's sustained workload is 104.01 mW in the release 1.2.4 base and
+104.03 mW in its ECO revision (release 1.1.1: 128.85 and 129.04 mW), each
+from a whole sign-off run.
 The limit of 3% per rail in the specification is the block's alone, and the
 chip's drop above the pins comes on top.
 
-Where the release 1.2.3 base draws its power, from ``make power-breakdown``
+Where the release 1.2.4 base draws its power, from ``make power-breakdown``
 on its whole sign-off run (the same activity and parasitics as sign-off's
-figure, whose total it equals; ``runs/power/base-1.2.3.rpt``; release 1.2.2's
+figure, whose total it equals; ``runs/power/base-1.2.4.rpt``; release 1.2.2's
 ECO revision's is ``runs/power/eco-1.2.2.rpt``, 92.552 mW)::
 
     group                                                     mW       %
-    clock network                                         54.747   55.99
-      clock buffers and inverters, internal               12.349   12.63
-      clock gates (367 sg13g2_slgcp_1), internal           0.935    0.96
-      clock wires, switching of the clock nets            11.959   12.23
-      register clock pins, internal with the clock alone  29.504   30.18
-    register internal power otherwise                     17.267   17.66
-    register outputs, switching                            2.323    2.38
-    combinational logic, internal and switching           20.856   21.33
-      hold and repair cells among it                       6.894    7.05
-    SRAM macros (19)                                       1.156    1.18
-    spare cells                                            1.389    1.42
-    leakage, all cells                                     0.038    0.04
-    total                                                 97.776  100.00
+    clock network                                         59.958   57.65
+      clock buffers and inverters, internal               13.105   12.60
+      clock gates (435 sg13g2_slgcp_1), internal           1.101    1.06
+      clock wires, switching of the clock nets            13.166   12.66
+      register clock pins, internal with the clock alone  32.586   31.33
+    register internal power otherwise                     17.704   17.02
+    register outputs, switching                            2.318    2.23
+    combinational logic, internal and switching           21.440   20.61
+      hold and repair cells among it                       7.472    7.18
+    SRAM macros (19)                                       1.157    1.11
+    spare cells                                            1.390    1.34
+    leakage, all cells                                     0.042    0.04
+    total                                                104.008  100.00
 
-The split by unit of release 1.2.2's base is in ``runs/power/base-1.2.2.rpt``
-and that of release 1.2.3's in ``runs/power/base-1.2.3.rpt``; the lanes'
-registers of the conditioning test load through enables on the free-running
-clock, which is most of the 4.76 mW that the clock network gained.
+The split by unit of release 1.2.2's base is in ``runs/power/base-1.2.2.rpt``,
+that of release 1.2.3's in ``runs/power/base-1.2.3.rpt`` and that of release
+1.2.4's in ``runs/power/base-1.2.4.rpt``; the conditioning test's job
+queue, pipeline and sums in the lanes load through enables on the
+free-running clock, which is most of the 5.21 mW that the clock network
+gained over release 1.2.3.
 
-In release 1.2.2's base 82.6% of the registers sat behind a clock gate
-(18,694 of the 22,629 in sign-off's netlist, behind 367 gates); the release
-1.2.3 base has 23,123 registers from synthesis, the conditioning test's 708
-more among the ungated ones. The power scales with the pixel
+In the release 1.2.4 base 79.2% of the registers sit behind a clock gate
+(19,646 of the 24,809 in sign-off's netlist, behind 435 gates; release
+1.2.2: 82.6%, 18,694 of 22,629 behind 367). The power scales with the pixel
 rate: on the workload a pixel enters every 30 cycles. A chip that keeps the
 block idle gates clk_core outside it. The registers that stay ungated
-inside are mainly the lanes' (3,152 of the 3,935), whose multiply-add
-stages the schedule keeps busy in 117 of 120 slots.
+inside are mainly the lanes' (4,380 of the 5,163), whose multiply-add
+stages the schedule keeps busy in 117 of 120 slots and whose conditioning
+test loads through enables.
 
 Clocks
 ======
@@ -288,13 +290,13 @@ The table gives the arrival of the rising edge at the clock pins inside
 the block, counted from the edge at the block's pin, with the 5% derate of
 sign-off (late at the latest, early at the earliest), from
 ``reports/views_check/clocks_func_*.txt`` of each build folder. The base
-columns are those of the release 1.2.3 layout (``make views-check``). The
+columns are those of the release 1.2.4 layout (``make views-check``). The
 ECO columns are those of the release 1.2.2 layouts (``make
 eco-views-check``), because the ECO revision's views were not written again
-on its new layout. The mean over the registers is the point from which the
+on its later layouts. The mean over the registers is the point from which the
 port budgets count. The macros' clock pins hang on an early branch, and
 their lead is the registers' mean less the macros' arrival. The base of
-release 1.2.3 has 23,260 clk_core registers. In release 1.2.2 both
+release 1.2.4 has 24,732 clk_core registers. In release 1.2.2 both
 revisions had 22,552, the 213 spare flops among them, because the ECO
 revision's 19 new flops are spare flops that hang on clk_core leaves in the
 base already.
@@ -311,87 +313,85 @@ base already.
      - fast, min RC, base
      - fast, min RC, ECO
    * - clk_core registers, latest
-     - 2.712
+     - 2.951
      - 2.812
-     - 1.788
+     - 1.936
      - 1.881
-     - 1.265
+     - 1.369
      - 1.352
    * - clk_core registers, earliest
-     - 2.155
+     - 2.307
      - 2.157
-     - 1.403
+     - 1.497
      - 1.391
-     - 0.970
+     - 1.022
      - 0.953
    * - clk_core registers, mean
-     - 2.436
+     - 2.589
      - 2.414
-     - 1.576
+     - 1.678
      - 1.566
-     - 1.093
+     - 1.166
      - 1.088
    * - clk_core macros
-     - 1.140 to 1.412
+     - 1.234 to 1.537
      - 1.135 to 1.337
-     - 0.760 to 0.922
+     - 0.811 to 1.028
      - 0.745 to 0.874
-     - 0.543 to 0.661
+     - 0.575 to 0.750
      - 0.527 to 0.629
    * - macro lead
-     - 1.02 to 1.30
+     - 1.05 to 1.35
      - 1.08 to 1.28
-     - 0.65 to 0.82
+     - 0.65 to 0.87
      - 0.69 to 0.82
-     - 0.43 to 0.55
+     - 0.42 to 0.59
      - 0.46 to 0.56
    * - clk_mem registers, latest
-     - 0.395
+     - 0.409
      - 0.405
-     - 0.256
+     - 0.270
      - 0.262
-     - 0.182
+     - 0.195
      - 0.185
    * - clk_mem registers, mean
+     - 0.378
      - 0.366
-     - 0.366
-     - 0.237
+     - 0.247
      - 0.238
-     - 0.167
+     - 0.176
      - 0.169
 
 The base's earliest clk_core register arrives 0.28 ns ahead of the mean at
-slow and 0.74 ns after the latest macro. The port budgets count from the
+slow and 0.77 ns after the latest macro. The port budgets count from the
 mean, not from these extremes. The figures are on the views' parasitics,
 which are sign-off's. Against release 1.1 the base's clk_core registers see
-the clock 0.12 ns later at the mean at slow (release 1.1: 2.318 ns), the
-macros 0.02 to 0.07 ns later (release 1.1: 1.117 to 1.345 ns), and the
-clk_mem registers 0.03 ns earlier (0.400 ns). The clk_mem reset
+the clock 0.27 ns later at the mean at slow (release 1.1: 2.318 ns), the
+macros 0.12 to 0.19 ns later (release 1.1: 1.117 to 1.345 ns), and the
+clk_mem registers 0.02 ns earlier (0.400 ns). The clk_mem reset
 synchronizer's two stages are placed in the output region, which lies within
 470 um of the east edge (``reports/floorplan/regions.rpt``), beside the read
 side that they reset, so the clk_mem tree stays short.
 
 The specification limits the clk_core insertion delay to 3.0 ns at the slow
 corner. The project's clock report, on the flow's nominal extraction, gives
-2.564 ns there for the release 1.2.3 base (release 1.1: 2.519 ns). On the views' max
-extraction of the release 1.2.3 base, which sign-off's slow corner times,
-the latest register sits at 2.583 ns before the derate (the table's figure
-without its 5%, as in the models' clock tree path below) and at 2.712 ns
-with it, so the limit holds there too, by 0.42 and 0.29 ns. The clock
-balance aims the macros' branch 1.2 ns ahead of the register leaves at slow
-before routing. After routing, the macro lead over the registers that launch
-into each macro is 1.017 to 1.306 ns at slow (floor 0.90 ns, ceiling 1.50
-ns) and 0.399 to 0.499 ns at fast (floor 0.35 ns). The skew of the clk_core
-port registers about the mean is 0.062 ns at slow and 0.018 ns at fast, and
-that of the clk_mem port registers 0.004 and 0.002 ns. On release 1.2.2's
-ECO revision's layout (``make eco-clock-report``) the same report gave
-2.605 ns, a macro
-lead of 1.050 to 1.295 ns at slow and 0.402 to 0.540 ns at fast, and port
-register skews of 0.102 and 0.049 ns (clk_core) and 0.004 and 0.002 ns
-(clk_mem). Every figure passes, in the release 1.2.3 base the insertion delay
-with 436 ps and the macro lead with 117 ps at slow and 49 ps at fast to
-spare.
-The ECO revision's clock cells and the clock nets of all 22,629 registers
+2.748 ns there for the release 1.2.4 base (release 1.1: 2.519 ns). On the
+views' max extraction of the release 1.2.4 base, which sign-off's slow corner
+times, the latest register sits at 2.811 ns before the derate (the table's
+figure without its 5%) and at 2.951 ns with it, so the limit holds there
+too, by 0.19 and 0.05 ns. The clock balance aims the macros' branch 1.2 ns
+ahead of the register leaves at slow before routing. After routing, the
+macro lead over the registers that launch into each macro is 1.003 to 1.321
+ns at slow (floor 0.90 ns, ceiling 1.50 ns) and 0.410 to 0.523 ns at fast
+(floor 0.35 ns). The skew of the clk_core port registers about the mean is
+0.097 ns at slow and 0.032 ns at fast, and that of the clk_mem port
+registers 0.004 and 0.002 ns. On release 1.2.4's ECO revision's layout
+(``make eco-clock-report``) the same report gave 2.751 ns, a macro lead of
+1.006 to 1.323 ns at slow and 0.413 to 0.525 ns at fast, and the same port
+register skews. Every figure passes, in the release 1.2.4 base the
+insertion delay with 252 ps and the macro lead with 103 ps at slow and 60 ps
+at fast to spare.
+The ECO revision's clock cells and the clock nets of all 24,809 registers
 are the base's (the frozen check of its whole sign-off run).
 
 On the release 1.2.2 layouts the ECO revision's clk_core registers saw their

@@ -647,3 +647,43 @@ run's record in this folder. The mutant draws and coverage are recorded in
      - DRC 0, LVS pass; mutants 26/30, 16/20; extra DRC rules not run
      - cell area 2.7450 mm2
      - Release 1.2.2 repair: the conditioning test
+   * - Repair of 1.2.3, r1 and r2: trace conditioning test in 10/17 and then 7/14 fraction bits
+     - 1094504, 91d133b
+     - floorplan (stopped)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - 146,325 and 140,478 cells from synthesis; centre 0.92 and 0.90 full
+     - Release 1.2.3 repair: the trace of the inverse factors
+   * - Repair r3 to r9: covariance former at 0.81 or 0.85, mouth above N2 kept clear, Metal4 reserve 0.05, routability-driven placement, 100 router rounds
+     - 91d133b and trials not kept
+     - route (stopped at global route)
+     - not reached; +0.147 after repair in r5 and r8
+     - 0
+     - +0.039 (fast) after repair in r5 and r8
+     - 53 edges; 1; 0 then 3 after the repairs; 3; 725; as r5; as r5
+     - not routed
+     - lanes filled to 0.75 (0.73 in r6 and r7)
+     - Release 1.2.3 repair: the trace of the inverse factors
+   * - Repair r10: Metal4 keeps no reserve
+     - 396f826
+     - GDS
+     - +0.189
+     - 0
+     - +0.071 (fast)
+     - 0
+     - 0
+     - 140,478 cells from synthesis; 71.0% of the core after placement
+     - Release 1.2.3 repair: the trace of the inverse factors
+   * - Whole sign-off of the base, --record
+     - 396f826's layout
+     - SIGNOFF PASS, 29 checks; 104.01 mW
+     - sign-off +0.227
+     - 0
+     - sign-off +0.078 (fast)
+     - 0
+     - DRC 0, LVS pass; mutants 27/30, 15/20
+     - cell area 2.9905 mm2
+     - Release 1.2.3 repair: the trace of the inverse factors
