@@ -687,3 +687,13 @@ run's record in this folder. The mutant draws and coverage are recorded in
      - DRC 0, LVS pass; mutants 27/30, 15/20
      - cell area 2.9905 mm2
      - Release 1.2.3 repair: the trace of the inverse factors
+   * - Whole sign-off of the ECO revision on the new base, --record
+     - 809eac9's tree, 396f826's layouts
+     - SIGNOFF PASS, 30 checks, frozen 12 of 12; 104.03 mW
+     - sign-off +0.206
+     - 0
+     - sign-off +0.078 (fast)
+     - 0
+     - DRC 0, LVS pass; mutants 26/30, 16/20; extra DRC rules not run
+     - cell area 2.9905 mm2
+     - Release 1.2.3 repair: the trace of the inverse factors

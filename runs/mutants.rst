@@ -228,3 +228,57 @@ Base        90 and 101 (control)                   90 proved as before; 101 is l
 The ECO revision's whole run on the new base caught 26 of 30 and 16 of 20
 in control logic; its survivors are 1, 13, 15, 29, 95, 98, 101 and 105, the
 eight of release 1.2.1 under the same numbers, handled as there.
+
+Release 1.2.4
+=============
+
+The whole sign-off run of the base with the trace-based conditioning test
+drew the mutants again (run record "Release 1.2.3 repair: the trace of the
+inverse factors"). The base caught 27 of 30 over all modules (2 set aside by
+rule, 6 and 27; 1 proved equivalent) and 15 of 20 in control logic (1
+proved equivalent). The solver unit bench's scripts for the survivors of
+release 1.2.3's draw whose logic is gone (``base_23_column_log_bit``,
+``base_28_present_context``, ``control_96_done_present``) were deleted with
+it; they run at commit d56b5a6.
+
+==========  =====================================  ==========================================
+Revision    Survivor                               Outcome
+==========  =====================================  ==========================================
+Base        11, cs1's capture gate stuck open      killed by the clock-gate bench, as before
+Base        26, lane 3's second job slot, row      not killed: only L[5][3] (row 5, bit 1
+            bit 1 stuck at 0                       clear) ever waits in that slot under the
+                                                   schedule, 505, 513 and 523 times at 4, 7
+                                                   and 9 lanes in an instrumented bench run;
+                                                   listed with that reason
+                                                   (``equivalent/base_26_job_slot_row_bit``)
+Base        28, bit 9 of lane 3's inverse          killed by the solver unit bench
+            register 14 stuck at 1                 (``base_28_inverse_register_14_bit.sed``:
+                                                   "acc entry 14 523, expected 11"); register
+                                                   14 holds acc[5][4], which no step reads
+                                                   and whose term the row sum takes from the
+                                                   update stage, so no output shows it: a
+                                                   register the design keeps to no use
+Base        90 (control), lane 0's inverse         killed by the solver unit bench
+            register 6 never clocked               (``base_90_inverse_6_enable.sed``: "acc
+                                                   entry 6 0, expected 6")
+Base        91 (control), ``port_valid_q`` never   proved to change no output (``make
+            reset                                  mutant-proofs``), as survivor 90 of the
+                                                   earlier draws
+Base        94 (control), lane 0's                 killed by the solver unit bench's check
+            ``pivot_ready_q[0]`` inverted          that a row joins the trace sum in the
+                                                   cycle after its row and pivot are in
+                                                   (``base_94_pivot_ready_inverted.sed``:
+                                                   "rows joined after the cycle that follows
+                                                   their row and pivot 2, expected 0"); its
+                                                   values stay the model's
+Base        99 (control), lane 3's                 the listed miss of the earlier draws (98
+            ``current_q`` never reset              and 101 there)
+Base        104 (control), bit 2 of lane 3's       killed by the solver unit bench
+            job step inverted in its increment     (``base_104_job_step_bit.sed``: "operands
+                                                   of acc not final or overwritten 4,
+                                                   expected 0")
+==========  =====================================  ==========================================
+
+The ECO revision's whole run on the new base caught 26 of 30 and 16 of 20
+in control logic; its survivors are 1, 13, 15, 29, 95, 98, 101 and 105, the
+eight of release 1.2.1 under the same numbers, handled as there.

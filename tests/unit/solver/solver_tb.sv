@@ -159,7 +159,10 @@ module solver_tb;
   // step reads must be such a final value of its own pixel, still in place.
   // Each row sum is taken as its row completes and again where it joins the
   // trace sum, with the pivot's log that it joins with. Rows are counted in
-  // the order in which they complete, which is row order.
+  // the order in which they complete, which is row order. A row joins in the
+  // cycle after both its last term and its pivot are in (specification,
+  // section Marks: the trace sum log-adds the row once both are in), so a
+  // join in any later cycle counts as late.
   typedef struct {
     logic present;
     logic [13:0] sum;
@@ -174,6 +177,7 @@ module solver_tb;
     int rows;
     logic [15:0] row_log [ROWS];
     int joins;
+    int late_joins;
     logic [15:0] joined_row_log [ROWS];
     logic [15:0] joined_pivot_log [ROWS];
     logic lower_infinite;
@@ -215,6 +219,9 @@ module solver_tb;
     int rows [2];
     logic [15:0] row_log [2][ROWS];
     int joins [2];
+    int late_joins [2];
+    longint row_in [2];
+    longint pivot_in [2];
     logic [15:0] joined_row_log [2][ROWS];
     logic [15:0] joined_pivot_log [2][ROWS];
     logic [1:0] row_ready_before;
@@ -243,6 +250,7 @@ module solver_tb;
         state.rows = rows[context_select];
         state.row_log = row_log[context_select];
         state.joins = joins[context_select];
+        state.late_joins = late_joins[context_select];
         state.joined_row_log = joined_row_log[context_select];
         state.joined_pivot_log = joined_pivot_log[context_select];
         state.lower_infinite = lower_infinite[context_select];
@@ -306,6 +314,9 @@ module solver_tb;
         if (u_solver.g_lane[lane].u_lane.load_first && u_solver.g_lane[lane].u_lane.load_target == 1'(c)) begin
           rows[c] = 0;
           joins[c] = 0;
+          late_joins[c] = 0;
+          row_in[c] = 0;
+          pivot_in[c] = 0;
           lower_infinite[c] = 1'b0;
           queue_overflow[c] = 1'b0;
           overlap[c] = 1'b0;
@@ -323,6 +334,9 @@ module solver_tb;
             rows[c]++;
           end
           if (joining[c]) begin
+            if (cycle != (row_in[c] > pivot_in[c] ? row_in[c] : pivot_in[c]) + 1) begin
+              late_joins[c]++;
+            end
             if (joins[c] < ROWS) begin
               joined_row_log[c][joins[c]] = u_solver.g_lane[lane].u_lane.row_log_q[c];
               joined_pivot_log[c][joins[c]] = u_solver.g_lane[lane].u_lane.pivot_log_q[c];
@@ -332,6 +346,15 @@ module solver_tb;
           if (u_solver.g_lane[lane].u_lane.lower_infinite
               && u_solver.g_lane[lane].u_lane.writeback_context == 1'(c)) begin
             lower_infinite[c] = 1'b1;
+          end
+          // The cycles in which a row's last term and a pivot are in
+          if (u_solver.g_lane[lane].u_lane.log_valid_q && u_solver.g_lane[lane].u_lane.log_last_q
+              && u_solver.g_lane[lane].u_lane.log_context_q == 1'(c)) begin
+            row_in[c] = cycle;
+          end
+          if (u_solver.g_lane[lane].u_lane.writeback_capture
+              && u_solver.g_lane[lane].u_lane.writeback_context == 1'(c)) begin
+            pivot_in[c] = cycle;
           end
         end
         row_ready_before[c] = u_solver.g_lane[lane].u_lane.row_ready_q[c];
@@ -583,6 +606,9 @@ module solver_tb;
           end
           if (state.joins != ROWS) begin
             report(entry.number, "rows joined into the trace sum", state.joins, ROWS);
+          end
+          if (state.late_joins != 0) begin
+            report(entry.number, "rows joined after the cycle that follows their row and pivot", state.late_joins, 0);
           end
           for (int k = 0; k < ROWS; k++) begin
             if (k < state.rows && state.row_log[k] !== load.expected_row_log[k]) begin
