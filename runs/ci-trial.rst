@@ -77,8 +77,15 @@ e382183     pass          2,686 s   the ECO's capture flops beside cs9's pins,
                                     the whole sign-off runs of both revisions;
                                     both revisions' final.def byte for byte
                                     the working build's
+e1c5634     pass          3,978 s   release 1.2.4's trace conditioning test, its
+                                    solver bench and 58 mutant scripts, after
+                                    both revisions' whole sign-off runs; both
+                                    revisions' final.def byte for byte the
+                                    working build's
 ==========  ============  ========  ==============================================
 
-CI thus stays near the 30 minutes that it aims at, with the flow to GDS,
-the ECO stage and both benches. About two fifths of it is sign-off's mutant
-draw (478 s in the first trial).
+CI now takes about an hour, twice the 30 minutes that it aims at, with the
+flow to GDS, the ECO stage, both benches, the solver unit bench's mutant
+run and sign-off's mutant draw. A first start of the e1c5634 trial, with
+PDK_ROOT passed into its environment, was stopped by hand at once and the
+trial started again with the environment of the earlier trials.
