@@ -380,9 +380,9 @@ inverse of the factor in fixed point, and counts the error of that inverse.
 
 Let e[i] = floor((E[i] - 127) / 2), where E[i] is the exponent field of the
 word A[i][i], and w[i] = A[i][i] * 2^(-2 * e[i]), which lies in [1, 4). With P
-the diagonal matrix of the 2^(-e[i]), the matrix P * G * P = L' * D' * L''
-has the factor L'[k][j] = L[k][j] * 2^(e[j] - e[k]) and the pivots d'[k] =
-d[k] * 2^(-2 * e[k]), both exact. The lane forms X, an approximate inverse of
+the diagonal matrix of the 2^(-e[i]), the matrix P * G * P = L' * D' *
+transpose(L') has the unit lower factor L'[k][j] = L[k][j] * 2^(e[j] - e[k])
+and the pivots d'[k] = d[k] * 2^(-2 * e[k]), both exact. The lane forms X, an approximate inverse of
 the unit lower L', and R = L' * X - I is its residual. Then P * G * P = (I + R)
 * M * (I + R)', where M = inverse(X) * D' * inverse(X)', and with Gamma the
 diagonal matrix of the 1 / sqrt(w[i]) the scaled G is
