@@ -82,6 +82,11 @@ e1c5634     pass          3,978 s   release 1.2.4's trace conditioning test, its
                                     both revisions' whole sign-off runs; both
                                     revisions' final.def byte for byte the
                                     working build's
+c632859     pass          4,290 s   the same with the solver bench's join
+                                    timing check and sign-off's survivors
+                                    (62 of 62 solver mutants killed); both
+                                    revisions' final.def byte for byte the
+                                    working build's
 ==========  ============  ========  ==============================================
 
 CI now takes about an hour, twice the 30 minutes that it aims at, with the
